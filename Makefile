@@ -13,7 +13,7 @@ include tools/backend.mk
 CONFIG := signoff/hawkmoth.toml
 SIGNOFF_CORES := 8
 
-.PHONY: all ci lock bench mutants early check-floorplan read-registers picture signoff clean
+.PHONY: all ci lock bench mutants coverage function early check-floorplan read-registers picture signoff clean
 
 all: place
 
@@ -23,6 +23,13 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+
+# bench, mutants and coverage in one run, for CI
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
 
 # constraints and taps of the placed design
 early: place
@@ -64,7 +71,7 @@ runs/hawkmoth_place.png: $(STAMP_DIR)/picture.sha256
 	  openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1 || { tail -n 20 build/picture.log; exit 1; }
 
 # the continuous-integration set
-ci: mutants place equivalence-placed early check-floorplan reset-xcheck scan-shift
+ci: function place equivalence-placed early check-floorplan reset-xcheck scan-shift
 
 # every level from a clean checkout to GDS, then the whole sign-off
 # Global routing after the clock tree still overflows, so this target stops there and the sign-off does not run.
