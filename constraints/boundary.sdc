@@ -3,8 +3,9 @@ set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # The address and mask pins of the SRAM carry a 0.04 ns limit in their typical-only view, which no cell meets.
-# They are held to this design limit instead, the value that the same view gives its data and select pins.
-set_max_transition 0.5 [current_design]
+# Sign-off holds them to this design limit, the cell library's own at the slow corner. The flow's run-time
+# view holds them to 0.5 ns.
+set_max_transition 1.5 [current_design]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95

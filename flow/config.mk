@@ -29,14 +29,14 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C
 # A 1.6:1 outline on the row and site grid, whose cells after the scan swap fill 46% of the core less the
 # macros and halos. Each macro column is closed over the full core height, so with ten macros the free area
 # is the core height H times the core width less 2297.70 um, five columns of 416.54 um, four channels less
-# their 50 um strips and 3 um gaps, and the 40 um east gap. For the measured 462,036 um2 of cells,
-# (1.6 (H + 5.44) - 4.60 - 2297.70) H = 462,036 / 0.46 gives H = 1785.16 um, 1784.32 um on the rows, and a
-# core 2858.90 um wide on the sites. The logic block is then 361.20 um wide. The stack of two macro rows and
-# the middle channel is 1456.20 um tall, and the rest goes to routing bands of 164 um at the north and south
-# edges. The floorplan check prints this derivation and fails when these figures no longer follow from the
-# cell area.
-export DIE_AREA = 0 0 2863.5 1789.76
-export CORE_AREA = 2.3 2.72 2861.2 1787.04
+# their 50 um strips and 3 um gaps, and the 40 um east gap. For the measured 443,464 um2 of cells,
+# (1.6 (H + 5.44) - 4.60 - 2297.70) H = 443,464 / 0.46 gives H = 1773.28 um, 1773.44 um on the rows, and a
+# core 2841.42 um wide on the sites. The logic block is then 343.72 um wide. The stack of two macro rows and
+# the 210 um middle channel is 1576.20 um tall, and the rest goes to routing bands of 98.62 um at the north
+# and south edges. The floorplan check prints this derivation and fails when these figures no longer follow
+# from the cell area.
+export DIE_AREA = 0 0 2846.02 1778.88
+export CORE_AREA = 2.3 2.72 2843.72 1776.16
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # macro placement
@@ -66,7 +66,13 @@ export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/macro_straps.tcl
 
 # global placement
+# Cells are padded by two sites on each side, so that the lane strips and the logic block keep room for their
+# mostly vertical local wiring. Unpadded, both overflowed at global routing at under 50% utilization.
+# The placement is not timing-driven, because its early repair sized the netlist for wires that the final
+# placement does not have and added about a quarter of the cell area; repair follows on legal places instead.
 export PLACE_DENSITY = 0.62
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = pclk pclk pclk pclk pclk pclk pclk rclk
 

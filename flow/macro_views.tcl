@@ -16,11 +16,16 @@ proc write_text {path text} {
   close $channel
 }
 
-# liberty without the 0.04 ns pin limit
+# liberty with a 0.5 ns limit on the address and mask pins
 # The typical view limits the slew at the address and mask pins to 0.04 ns, which no cell meets at the slow
-# corner and which stops the repair of the design. The SDC sets the design limit on these pins instead.
+# corner and which stops the repair of the design. The flow holds them instead to the 0.5 ns that the same
+# view gives its other pins.
 set liberty [read_text $kit/lib/${macro}_TT_1p8V_25C.lib]
-regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $liberty {} liberty
+set limits [regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;)} $liberty {\10.5\2} liberty]
+if {$limits != 3} {
+  puts stderr "expected 3 pin limits of 0.04 ns in the SRAM view, found $limits"
+  exit 1
+}
 write_text $out/${macro}_TT_1p8V_25C.lib $liberty
 
 # lef with antenna gate area on every input

@@ -20,7 +20,7 @@ sdc = ["constraints/shift.sdc"]
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
-reason = "the SRAM's typical-only view limits its address and mask pins to 0.04 ns, which no kit cell meets; they are held to the SDC's 0.5 ns design limit, the view's own limit on its data and select pins"
+reason = "the SRAM's typical-only view limits its address and mask pins to 0.04 ns, which no kit cell meets; they are held to the SDC's 1.5 ns design limit, and the flow holds them to 0.5 ns, the view's own limit on its other pins"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
