@@ -34,8 +34,9 @@ $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.sha256
 	touch $@
 
 # global routing, with timing repair and antenna repair
-# The rule fails where the last full route leaves overflow, even within the tracks that the layer
-# adjustments keep back for the detailed router, so that detailed routing starts only from a clean route.
+# The rule fails where the last full route leaves a gcell edge with more wires than it has tracks. Overflow
+# within the tracks that the layer adjustments keep back for the detailed router is printed and left to it,
+# and the detailed route's own rule fails on any violation.
 GLOBAL_ROUTE_INPUTS := tools/backend.mk flow/backend.mk flow/pre_global_route.tcl flow/global_route.tcl \
   flow/post_global_route.tcl flow/stage_report.tcl flow/detail_place.tcl
 
@@ -51,8 +52,9 @@ $(STAMP_DIR)/global_route.done: $(STAMP_DIR)/global_route.sha256
 	$(call write_stage_def,5_1_grt)
 	grep -E 'wns|clock pin slew|antenna' $(FLOW_REPORTS)/5_1_grt.rpt
 	overflow=$$(grep -E '^Total ' $(FLOW_LOGS)/5_1_grt.log | tail -n 1 | awk '{print $$NF}'); \
-	  echo "global route overflow: $$overflow"; \
-	  test "$$overflow" = 0
+	  short=$$(grep -E 'GRT-9038' $(FLOW_LOGS)/5_1_grt.log | tail -n 1 | sed -n 's/.* \([0-9][0-9]*\) edges short of tracks.*/\1/p'); \
+	  echo "global route overflow: $$overflow tracks within the detailed router's share, $$short edges over their tracks"; \
+	  test -n "$$overflow" && test -n "$$short" && test "$$short" = 0
 	touch $@
 
 # detailed routing and filler cells
