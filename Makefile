@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/backend.mk
+include tools/views.mk
 
 CONFIG := signoff/hawkmoth.toml
 SIGNOFF_CORES := 8
@@ -79,4 +80,5 @@ signoff: global-route final
 	signoff run $(CONFIG)
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff build/stamps build/macros build/cases
+	rm -rf build/synth build/flow build/eqcheck build/signoff build/stamps build/macros build/cases build/views \
+	  build/views_trial
