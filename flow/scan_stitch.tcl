@@ -222,7 +222,7 @@ foreach clock [lsort -unique $chain_clocks] {
         set driver [$iterm getInst]
       }
     }
-    set gate_net [odb::dbNet_create $block "scan_out_gate_$chain"]
+    set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
     [$gate findITerm X] connect $gate_net
     if {$driver != "NULL" && [is_buffer $driver]} {
       foreach iterm [$driver getITerms] {
