@@ -14,7 +14,8 @@ include tools/views.mk
 CONFIG := signoff/hawkmoth.toml
 SIGNOFF_CORES := 8
 
-.PHONY: all ci lock bench mutants coverage function early check-floorplan read-registers picture signoff clean
+.PHONY: all ci lock bench mutants coverage function early check-floorplan read-registers check-final picture signoff \
+  clean
 
 all: place
 
@@ -58,11 +59,18 @@ check-floorplan: place
 
 # template read registers within 100 um of their memory's read-data pins
 # Not yet met, so it stands outside the CI set and in signoff/pending.
-read-registers: place
-	CHECK_DEF=$(PLACED_DEF) MACRO_LEFS=$(MACRO_LEF) openroad -no_init -exit scripts/check_read_registers.tcl | grep -E '^(PASS|FAIL)'
+READ_REGISTERS_DEF ?= $(PLACED_DEF)
 
-# picture of the placed design, with the placement density over cells and macros
-picture: runs/hawkmoth_place.png
+read-registers: place
+	CHECK_DEF=$(READ_REGISTERS_DEF) MACRO_LEFS=$(MACRO_LEF) openroad -no_init -exit scripts/check_read_registers.tcl | \
+	  grep -E '^(PASS|FAIL)'
+
+# floorplan, keep-out, pin, grid and chain checks of the final layout
+check-final: final
+	CHECK_STAGE=place CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
+
+# pictures of the placed design, with the placement density over cells and macros, and of the routed design
+picture: runs/hawkmoth_place.png runs/hawkmoth_route.png
 
 $(STAMP_DIR)/picture.sha256: $(STAMP_DIR)/place.done flow/picture.tcl FORCE
 	$(call stamp,$(PLACED_DEF) flow/picture.tcl,true)
@@ -71,13 +79,27 @@ runs/hawkmoth_place.png: $(STAMP_DIR)/picture.sha256
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(PLACED_DEF) IMAGE_WIDTH=1000 IMAGE_FILE=$@ \
 	  openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1 || { tail -n 20 build/picture.log; exit 1; }
 
+$(STAMP_DIR)/route_picture.sha256: $(STAMP_DIR)/final.done flow/picture.tcl FORCE
+	$(call stamp,$(FINAL_DEF) flow/picture.tcl,true)
+
+runs/hawkmoth_route.png: $(STAMP_DIR)/route_picture.sha256
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(FINAL_DEF) IMAGE_WIDTH=1000 IMAGE_FILE=$@ SHOW_ROUTES=1 \
+	  openroad -no_init -exit flow/picture.tcl > build/route_picture.log 2>&1 || \
+	  { tail -n 20 build/route_picture.log; exit 1; }
+
 # the continuous-integration set
 ci: function place equivalence-placed early check-floorplan reset-xcheck scan-shift
 
-# every level from a clean checkout to GDS, then the whole sign-off
-# Global routing after the clock tree still overflows, so this target stops there and the sign-off does not run.
-signoff: global-route final
-	signoff run $(CONFIG)
+# every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
+# Each check runs even where an earlier one fails, and the target fails at the end if any did.
+signoff: final views
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(FINAL_DEF) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/synth build/flow build/eqcheck build/signoff build/stamps build/macros build/cases build/views \

@@ -122,31 +122,77 @@ Static IR drop inside the block is limited to 3% of each rail, 54 mV at ``tt_025
 Views
 -----
 
-Each view will be built by ``make`` from a clean checkout, for the base revision and for the ECO revision. The two
-revisions differ only in the checker's rule for edge pixels and in the revision byte of ``ID`` (0x01 and 0x02), as
-given in Hawkmoth-TTV interface, section Telltale checks. The flow ends at placement for now, so none has been built
-yet.
+``make views`` builds the hand-off views from the final database of the layout flow and writes them into
+``build/views``. The same target serves the base revision and the ECO revision. The two revisions differ only in the
+checker's rule for edge pixels and in the revision byte of ``ID`` (0x01 and 0x02), as given in Hawkmoth-TTV interface,
+section Telltale checks.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-   * - GDS
-     - the routed layout with the memories merged in
-   * - LEF
-     - the abstract, with pins, obstructions and the met5 supply straps
-   * - Liberty
-     - the block's timing at ``ss_100C_1v60``, ``ff_n40C_1v95`` and ``tt_025C_1v80``
-   * - netlist
-     - the routed gate-level Verilog netlist, with scan
-   * - SPEF
+     - corner or mode
+   * - ``hawkmoth.gds``
+     - the routed layout with the memories merged in, and the pin shapes also on the drawing datatype
+     - all
+   * - ``hawkmoth.lef``
+     - the abstract, with the signal pins, the met5 supply straps ``VDD`` and ``VSS`` as pins, and obstructions
+     - all
+   * - ``hawkmoth_slow.lib``
+     - timing model
+     - ``ss_100C_1v60``, largest extracted parasitics
+   * - ``hawkmoth_fast.lib``
+     - timing model
+     - ``ff_n40C_1v95``, smallest extracted parasitics
+   * - ``hawkmoth_typical.lib``
+     - timing model
+     - ``tt_025C_1v80``, nominal extracted parasitics
+   * - ``hawkmoth.v``
+     - the routed gate-level netlist, with scan
+     - all
+   * - ``hawkmoth_slow.spef``
      - the extracted parasitics of the routed layout
-   * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - slow
+   * - ``hawkmoth_fast.spef``
+     - the extracted parasitics of the routed layout
+     - fast
+   * - ``hawkmoth_typical.spef``
+     - the extracted parasitics of the routed layout, from the kit's nominal rules
+     - typical
+   * - ``hawkmoth_func.sdc``
+     - the block's constraints in functional mode
+     - ``func``
+   * - ``hawkmoth_shift.sdc``
+     - the block's constraints in scan shift
+     - ``shift``
 
-The memories have a typical Liberty view only, which the block's timing uses at every corner with a 10% derate. Every
-figure in the views that involves the memories is therefore an estimate.
+The abstract blocks every layer from li1 to met5 over the whole block, apart from the pins. No chip wiring can
+therefore cross the block, and the chip's grid connects to the block's straps on met5.
+
+Each Liberty file holds one cell, ``hawkmoth``, in a library named for its corner. It is a timing model that the router
+writes from the routed database, in a session of its own for each corner, since a session with several corners gives
+the fast model the slow corner's delays. The model contains the setup and hold checks of each input against its clock,
+the delay from each clock to each output, the clock tree delays and the pin capacitances. It is written in functional
+mode from the flow's constraints without the driving cell of the inputs, so that no arc contains the delay of a driver
+that the chip replaces with its own. Scan is held off in the model, so ``scan_in`` has no checks and ``scan_out`` no
+arcs. The model contains the block's on-chip variation derates (5% on cells and wires, 10% on the memories) and its
+transition limit, so the chip must not derate the cell again. Exceptions between the two clocks do not enter
+the model, which can make it tighter than the block's own timing.
+
+The two SDC files are written by the router from the block's constraints once the clock tree is built, and they read
+without any other file. Their clocks are propagated, and their port delays name a register clock pin of the block as
+reference, the one nearest the mean clock arrival at the slow corner. They keep the block's own input driver and output
+load.
+
+The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
+involves the memories is therefore an estimate.
+
+The views have not yet been built from a routed database of this flow. The abstract and the slow model were built
+from the database after the clock tree, with wires estimated from the placement. The abstract read back into OpenROAD
+with its 283 signal pins and two supply pins, and the model read back into OpenSTA with the same 283 signal ports. The
+copies of the GDS, the netlist and the parasitics, the fast and typical models and the SDC files are unchecked on this
+flow's own layout. No view has yet been used in a chip's timing or compared with flat timing of the block.
 
 What the chip must guarantee
 ----------------------------
