@@ -87,7 +87,7 @@ FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefil
 PLACE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_3_place_gp 3_4_place_resized
 PLACE_INPUTS := $(SYNTH_NETLIST) flow/config.mk $(SDC_FILES) flow/macros.tcl \
   flow/pins.tcl flow/halos.tcl flow/pdn.tcl flow/ring_stripes.tcl flow/macro_straps.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/detail_place.tcl flow/place_repair.tcl flow/write_def.tcl
+  flow/scan_stitch.tcl flow/read_registers.tcl flow/detail_place.tcl flow/place_repair.tcl flow/write_def.tcl
 
 .PHONY: macro-views place trial-route place-timing
 macro-views: $(STAMP_DIR)/macro_views.done
