@@ -58,7 +58,6 @@ check-floorplan: place
 	echo "misplaced macros refused"
 
 # template read registers within 100 um of their memory's read-data pins
-# Not yet met, so it stands outside the CI set and in signoff/pending.
 READ_REGISTERS_DEF ?= $(PLACED_DEF)
 
 read-registers: place
@@ -88,7 +87,7 @@ runs/hawkmoth_route.png: $(STAMP_DIR)/route_picture.sha256
 	  { tail -n 20 build/route_picture.log; exit 1; }
 
 # the continuous-integration set
-ci: function place equivalence-placed early check-floorplan reset-xcheck scan-shift
+ci: function place equivalence-placed early check-floorplan read-registers reset-xcheck scan-shift
 
 # every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
 # Each check runs even where an earlier one fails, and the target fails at the end if any did.

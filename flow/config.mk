@@ -70,7 +70,8 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/macro_straps.tcl
 # mostly vertical local wiring. Unpadded, both overflowed at global routing at under 50% utilization.
 # The placement is not timing-driven, because its early repair sized the netlist for wires that the final
 # placement does not have and added about a quarter of the cell area; repair follows on legal places instead.
-export PLACE_DENSITY = 0.62
+# With the padding, the least density that the placer accepts is 0.65.
+export PLACE_DENSITY = 0.65
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -1,3 +1,6 @@
+# template read registers to their pins, ahead of the chains that follow the placement
+source [file join [file dirname [info script]] read_registers.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
