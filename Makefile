@@ -90,10 +90,13 @@ runs/hawkmoth_route.png: $(STAMP_DIR)/route_picture.sha256
 ci: function place equivalence-placed early check-floorplan read-registers reset-xcheck scan-shift
 
 # every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
-# Each check runs even where an earlier one fails, and the target fails at the end if any did.
+# Each check runs even where an earlier one fails, and the target fails at the end if any did. After a change
+# that moves the recorded figures, SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final views
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \

@@ -359,13 +359,13 @@ stays within one row or one strip.
      - routing halo, crossed by the wires between the two lanes of each column, and where the wires between the logic
        block and the lanes turn into the channels
    * - north and south bands
-     - 104 um
+     - 98.6 um
      - routing halos between the memory rows and the core edge
    * - east gap
      - 40 um
      - routing halo between the memories and the core edge
    * - logic block
-     - 372.8 um
+     - 355.3 um
      - full core height on the west, up to a 3 um gap before the read face of the westmost column
 
 The halos are the parts of the channels, bands and gaps kept free of cells by placement blockages, one for each column
@@ -375,7 +375,8 @@ nets crossed it over column 1 against about 264 tracks, and after the clock tree
 it (run t20-k). At 210 um the overflow fell by about half on two placer seeds (runs t20-t5 and t20-t5s2), with the outline
 and utilization unchanged, because the extra height comes out of the bands. The floorplan check measures channels of
 89.92 and 90.38 um, a middle channel of 209.74 um, bands of 104.19 um and an east gap of 40.24 um, since the memories
-stand on the site grid and on the met3 tracks of their pins.
+stand on the site grid and on the met3 tracks of their pins. With the outline fixed at RTL freeze it measures bands
+of 98.75 um and the same channels.
 
 The logic block holds the layer input registers along the west edge, next to their pins. In the placement of run t20-g1
 the window decoder, the blend predictor and the checker lie in its north half under the tap and strobe pins, and the
@@ -407,16 +408,16 @@ where ``w`` is the turned memory's width and ``C`` the column count. The core wi
 The core must also hold the stack of two memory rows and the middle channel with bands of at least 20 um, and the
 height beyond the stack goes to two equal bands.
 
-With five columns ``K`` is 2,297.70 um, and the margins are 2.30 and 2.72 um. The scan-inserted netlist has
-``A = 462,036 um²``, so ``A / 0.46`` is 1,004,425 um² and ``H`` is 1,785.16 um, 1,784.32 um on the 2.72 um rows. The
-core is then 2,858.90 um wide on the 0.46 um sites, and the die 2,863.50 by 1,789.76 um. The stack with a 210 um middle channel is 1,576.20 um tall,
-which leaves about 104 um for each band. The free width of 561.20 um holds the logic block and four lane strips of 47 um
-open width, so the logic block is 373.2 um wide, and 372.82 um in the layout. The floorplan check (``make
-check-floorplan``) prints this derivation from the floorplan's cell area and holds the die in the settings to it. On the
-floorplans of runs t20-a and t20-g1 it measures 462,036 um² of cells over 1,000,682 um² free, 46.17%, with tap cells
-1.56% more.
+With five columns ``K`` is 2,297.70 um, and the margins are 2.30 and 2.72 um. The scan-inserted netlist of the RTL
+freeze has ``A = 443,464 um²``, so ``A / 0.46`` is 964,052 um² and ``H`` is 1,773.28 um, 1,773.44 um on the 2.72 um
+rows. The core is then 2,841.42 um wide on the 0.46 um sites, and the die 2,846.02 by 1,778.88 um, an area of
+5,062,684 um². The stack with a 210 um middle channel is 1,576.20 um tall, which leaves 98.62 um for each band. The
+free width of 543.72 um holds the logic block and four lane strips of 47 um open width, so the logic block is 355.72 um
+wide, and 355.34 um in the layout. The floorplan check (``make check-floorplan``) prints this derivation from the
+floorplan's cell area and holds the die in the settings to it. On the floorplan of run t20-w it measures 443,464 um²
+of cells over 963,581 um² free, 46.02%, with tap cells 1.57% more. The outline is fixed from the RTL freeze on.
 
-Placement adds repair buffers and resizes cells. In run t20-g1 the placed cells take 587,979 um², 58.76% of the free
+Placement adds repair buffers and resizes cells. In run t20-w the placed cells take 481,389 um², 49.96% of the free
 area, as the same check reports on the placed design.
 
 Pins

@@ -7,8 +7,10 @@ synth = "build/synth/hawkmoth.v"
 def = "build/flow/results/sky130hd/hawkmoth/base/6_final.def"
 gds = "build/flow/results/sky130hd/hawkmoth/base/6_final.gds"
 
+# the flow's run-time copy of the LEF, which states a gate area on every input for the antenna rules
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
