@@ -118,7 +118,11 @@ proc scan_sinks {net} {
       if {[[$iterm getMTerm] getName] == "SCD"} {
         lappend sinks $inst
       } elseif {[is_repeater $inst]} {
-        lappend nets [[lindex [signal_iterms $inst out] 0] getNet]
+        # antenna repair hangs buffers with open outputs on long nets as gate loads, and these pass nothing on
+        set output_net [[lindex [signal_iterms $inst out] 0] getNet]
+        if {$output_net != "NULL"} {
+          lappend nets $output_net
+        }
       }
     }
   }
