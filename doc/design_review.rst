@@ -23,22 +23,23 @@ is not yet shown to hold.
        gaps, about 620 wires against about 350 free tracks.
      - The lanes hold their own origins, and one lane bus passes from lane to lane with a register in each. The
        read-write port only writes. Only the lane bus, the position copy with the enable bits and the class bits leave
-       the logic block, about 185 wires at 20 telltales. The middle channel is 210 um wide and the bands 104 um.
-     - Open. The trial route of run t20-g1 (``make trial-route``) had 4,300 tracks of overflow against the adjusted
-       capacity and none over the raw capacity, but the global route after the clock tree (``make global-route``)
-       overflows by 3,394 tracks with the 210 um middle channel (runs t20-k, t20-t), in the logic block and beside
-       columns 1 and 2. Detailed routing has not been run.
+       the logic block, about 185 wires at 20 telltales. The middle channel is 210 um wide and the bands 98.6 um.
+       Global placement pads each cell by two sites, and the global router keeps back little of met2 to met4, since
+       the logic block and the strips route mostly upright.
+     - The global route after the clock tree leaves no gcell edge over its tracks (``make global-route``, run t20-x),
+       and the detailed route ends without a violation (``make route``). The routing check of the sign-off run passes.
+       Runs t20-k, t20-t and t20-v record the overflow before these settings.
    * - R2
      - high
      - A template read from the east column leaves ``dout0`` into a blocked gap, about 570 um and 120 fF from the
        nearest register, against the memory's limit of 27.6 fF. The read port in a blocked channel fails the same way.
      - Every read side has a lane strip of 50 um, and the template read registers must stand within 100 um of ``dout1``.
        Template reads use the read port in cycles without a fetch.
-     - Open. ``make read-registers`` follows each ``dout1`` net through its buffers and finds 71 of the 320 template read
-       registers more than 100 um from their pin in the placed design (farthest 492 um with the 210 um middle channel), among them lane 1's, which
-       were placed in the strip of the next column. The output load
-       check of the sign-off run has not been run. Template reads during fetches are covered by bench run
-       ``+test=registers``.
+     - After global placement a flow step moves each read register, with any buffer before it, into the strip level
+       with its pin. ``make read-registers`` follows each ``dout1`` net through its buffers and finds every one of the
+       320 template read registers within 100 um of its pin (farthest 31.9 um, run t20-x), and fails on the placements before
+       that step (53 to 124 over 100 um). The electrical check of the sign-off run passes on the memory outputs.
+       Template reads during fetches are covered by bench run ``+test=registers``.
    * - R3
      - high
      - With the colour difference at edge 3 and the class at edge 13, the ECO's edge rule needs ten delay flip-flops a
@@ -55,15 +56,16 @@ is not yet shown to hold.
      - The floorplan takes the memory count from the netlist and places two rows of half as many columns. The outline
        and halos are derived for 20 telltales and ten memories.
      - ``make check-floorplan``, part of ``make ci``, which finds 10 memories in 2 rows of 5 columns and the outline
-       derived from the cell area in run t20-g1.
+       derived from the cell area in run t20-x.
    * - R5
      - medium
      - A core 1,450 um tall leaves 1.5 um beside a stack of memories 1,446 um tall, the channels are blocked yet hold
        lanes, and the area left after memories and halos is undefined, so 46% cannot be measured.
      - Halos are the cell-free parts of the channels, bands and gaps, and the lane strips are placeable. The outline,
-       2,863.50 by 1,789.76 um, is derived from the measured cell area of the scan-inserted netlist.
-     - Utilization check of ``make check-floorplan``, which measures 46.17% on the floorplan of run t20-g1. ``make
-       signoff`` ends at placement and does not yet run it.
+       2,846.02 by 1,778.88 um, is derived from the measured cell area of the scan-inserted netlist.
+     - Utilization check of ``make check-floorplan``, which measures 46.02% on the floorplan of the RTL freeze (run
+       t20-x), with the outline of 2,846.02 by 1,778.88 um derived from its cell area. ``make signoff`` runs the same
+       check on the final layout.
    * - R6
      - medium
      - Turned by 90 degrees, a memory's met4 ring runs parallel to met5, and met5 straps across it connect to none of
@@ -71,8 +73,8 @@ is not yet shown to hold.
      - After the grid is built, a script lays met5 straps on each memory's ring stripes and joins them to the core's
        met4 straps. Unturned memories in three rows were the fallback and were not needed.
      - Supply checks of ``make check-floorplan``, which find a via to met5 on every ring stripe and each supply net in
-       one piece in run t20-g1, and fail on the misplaced-memory case. The grid and IR drop checks of the sign-off run
-       have not been run.
+       one piece in run t20-x, and fail on the misplaced-memory case. The grid and IR drop checks of the sign-off run
+       pass (run t20-x).
    * - R7
      - high
      - With line start stuck low, data enable low for a whole frame, or a frame of 600 lines, a rectangle below the
@@ -108,8 +110,8 @@ is not yet shown to hold.
        edge 16, which the plan allowed as a spare edge, is late.
      - Edge 15 is the last strobe edge and there is no spare. A later stage must come out of edges 13 to 15.
      - Bench run ``+test=workload``, whose figure ``strobe_latency_cycles`` is 4 (``make bench``), with ``fault_strobe``
-       checked against the reference model at every edge. The strobe's output budget has not been timed with a clock
-       tree.
+       checked against the reference model at every edge. The strobe's output budget of 7.32 ns is met on the final
+       layout by the slack check of the sign-off run (run t20-x).
    * - R12
      - low
      - If a lane's clock gate also stops its position counters, a telltale enabled at a frame start misses that frame

@@ -54,8 +54,9 @@ The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. I
 ports run at 25 MHz. Every flip-flop is on one of eight scan chains. Chain 7 holds the ``rclk`` flip-flops and chains 0
 to 6 the ``pclk`` flip-flops, so no chain crosses a clock domain and no lockup latch is needed. The flip-flops are
 replaced by scan flip-flops after the floorplan, and the chains are stitched by location after global placement. In the
-placed design of run t20-g1 the floorplan check (``make check-floorplan``) finds all 10,134 scan flip-flops on the
-chains, 1,434 or 1,435 on each ``pclk`` chain and 91 on the ``rclk`` chain.
+final layout of run t20-x the floorplan check (``make check-final``) finds all 10,134 scan flip-flops on the chains,
+1,434 or 1,435 on each ``pclk`` chain and 91 on the ``rclk`` chain, and the scan shift simulation through the final
+netlist returns its pattern from every chain.
 
 Each domain has an asynchronous, active-low reset (``prst_n``, ``rrst_n``). It is asserted at once and released through
 a two-flop reset synchronizer of its own domain. The ``rclk`` domain also receives the ``pclk`` domain's reset through a
@@ -381,7 +382,13 @@ of 98.75 um and the same channels.
 The logic block holds the layer input registers along the west edge, next to their pins. In the placement of run t20-g1
 the window decoder, the blend predictor and the checker lie in its north half under the tap and strobe pins, and the
 counters, the configuration registers and the register port in its south half over their pins. Global placement aims at
-a density of 0.62 over the whole block, and no region is reserved for the cells of the ECO.
+a density of 0.65 over the whole block, the least that it accepts with every cell padded by two sites on each side, and
+no region is reserved for the cells of the ECO. The padding keeps room for the local wiring of the logic block and the
+strips, which are narrow and route mostly upright (run t20-v). After global placement each template read register,
+with any buffer before it, is moved into the strip level with its ``dout1`` pin, and the placement is spread again
+around the moved cells. The rest of a lane stays where the placer put it. In run t20-x lanes 0 to 3 stand mostly in
+the strip east of their memory, in front of its write face, lanes 4 to 7 are split between the two strips beside their
+memory, and lanes 8 and 9 stand in their own strip.
 
 The plan's fallback of unturned memories in three rows was not evaluated, since the trial route of run f2-r8 found pin
 access to the turned memories complete.
@@ -447,7 +454,7 @@ Pins
 Each pin takes the centre of an equal slot of its stretch of edge. The west edge takes 133 pins in 894.9 um. The north
 edge takes 25 and the south edge 125, each in the 338.1 um from 20 um east of the die's corner to 20 um short of the
 westmost memory column. The floorplan check of run
-t20-g1 finds all 283 pins on their sides. Every input and output is registered next to its pin, and no port has a
+t20-x finds all 283 pins on their sides. Every input and output is registered next to its pin, and no port has a
 combinational path through the block.
 
 Power grid
@@ -463,8 +470,8 @@ cross none of it. After the grid is built, a script lays a met5 strap along the 
 (``vssd1`` at 1.36 to 3.1 um from the memory's north and south edges and ``vccd1`` at 4.76 to 6.5 um) across the core,
 with vias to the stripe of every memory in the row and to each met4 strap of its net that it crosses. The grid builder
 cannot lay these straps, because it keeps parallel straps of the two nets further apart than the stripes are. The
-regular met5 straps fill the space between the rings and keep 4 um clear of each stripe. In run t20-g1 the script laid 8
-straps with 1,020 vias, and the floorplan check finds a via to met5 on every ring stripe and each supply net in one
+regular met5 straps fill the space between the rings and keep 4 um clear of each stripe. In run t20-x the script laid 8
+straps with 1,018 vias, and the floorplan check finds a via to met5 on every ring stripe and each supply net in one
 piece.
 
 Static IR drop is limited to 3% of each rail at ``tt_025C_1v80``, which is 54 mV on ``VDD`` and 54 mV on ``VSS``. Each
@@ -548,8 +555,8 @@ has no other timing exception in the sign-off modes.
 The layout flow times one merged mode in which both scan controls are free, so that the scan paths are timed and their
 hold repaired beside the functional paths. There no path starts at ``scan_mode``, which is set before a test and held
 until it ends, and ``scan_en`` has no input delay, because the tester changes it at least one shift cycle ahead of the
-next clock edge. In run t20-g1 the placed design has a worst setup slack of +1.09 ns at the slow corner and a worst hold
-slack of +0.03 ns at the fast corner, with ideal clocks and wires estimated from the placement (``make place-timing``).
+next clock edge. On the final layout of run t20-x, sign-off times each mode on its own and measures a worst setup
+slack of +0.892 ns at the slow corner and a worst hold slack of +0.091 ns at the fast corner, on extracted parasitics.
 
 ECO
 ---

@@ -2,16 +2,15 @@ Runs
 ====
 
 Every run below up to t20-h3 ends with a trial global route of the placed design, before the clock tree. The t20-t
-runs end with the global route after the clock tree and its repair. None has been routed in detail, so no DRC count
-exists yet. Setup slack is read at the slow corner and hold at the fast corner, both with ideal
+runs end with the global route after the clock tree and its repair, and none of them was routed in detail. Setup slack is read at the slow corner and hold at the fast corner, both with ideal
 clocks and wires estimated from the placement. Overflow is counted against the capacity left after the layer
 adjustments of the global route. Where the router reported it, the note says whether any gcell edge is also over its
 raw capacity. Area is the standard-cell area after placement, tap cells included and memories left out. For the
 t20-t runs, slack and area are read after the repair that follows the clock tree, with propagated clocks.
 
 Runs f2-r1 to f2-r8 placed sixteen telltales (eight memories) in a die of 2,415.46 by 1,509.60 um. Runs t20-a onwards
-place twenty telltales (ten memories) in the outline derived in the Floorplan section of the specification, 2,863.50 by
-1,789.76 um. Runs marked with a seed differ from the run before them only in the placer's random seed, and were made to
+place twenty telltales (ten memories) in the outline of the Floorplan section of the specification, 2,863.50 by
+1,789.76 um up to t20-v15, and 2,846.02 by 1,778.88 um, the outline of the RTL freeze, from t20-v16 on. Runs marked with a seed differ from the run before them only in the placer's random seed, and were made to
 judge a change over several draws rather than one.
 
 .. list-table::
@@ -314,9 +313,57 @@ judge a change over several draws rather than one.
      - 3,394
      - not run
      - not read
+   * - t20-v3
+     - placement not timing-driven, 1.5 ns design transition limit
+     - global route
+     - +0.41
+     - 0
+     - +0.10
+     - 4,288
+     - not run
+     - 521,917
+   * - t20-v9
+     - t20-v3, met2 to met4 adjustments 0.25, 0.05, 0.05 and two sites of padding
+     - detailed route
+     - +0.66
+     - 0
+     - +0.10
+     - 26
+     - 0
+     - 528,437
+   * - t20-v16
+     - t20-v9 with the netlist and outline of the RTL freeze
+     - detailed route
+     - +0.48
+     - 0
+     - +0.10
+     - 85
+     - 0
+     - 522,210
+   * - t20-w
+     - t20-v16 through the whole flow, and the whole sign-off
+     - sign-off, SIGNOFF PASS
+     - +0.443
+     - 0
+     - +0.078
+     - 85
+     - 0
+     - 510,994
+   * - t20-x
+     - t20-w with the read registers moved to their pins
+     - sign-off, SIGNOFF PASS
+     - +0.892
+     - 0
+     - +0.091
+     - 70
+     - 0
+     - 521,659
 
-The flow now stands at t20-u. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
-density on a 20 um grid.
+From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
+and t20-x, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at the fast
+corner, on extracted parasitics, and the cell area without fill), and for the t20-v runs the flow's at global routing.
+The flow now stands at t20-x. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
+density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires.
 
 Records
 -------
@@ -331,3 +378,6 @@ Records
 - ``t20-g.rst``: repair after legalization.
 - ``t20-k.rst``: clock tree and global route, which overflows beside memory columns 0 and 1.
 - ``t20-t.rst``: global routing after the clock tree, with overflow left in every run.
+- ``t20-v.rst``: the area growth and the placement and routing settings that clear global routing.
+- ``t20-w.rst``: the first full pass to GDS and the whole sign-off.
+- ``t20-x.rst``: the full pass with the read registers at their pins, by ``make signoff``.

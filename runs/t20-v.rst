@@ -149,8 +149,8 @@ the new netlist in the old die, and t20-v16 to t20-v18 the new netlist in the ne
      - 103
 
 Area is the standard-cell area at global routing, taps and clock tree included. Hold at the fast corner was +0.10 ns
-in every run. In t20-v12 the transition limit alone, with the same placement settings, gave 85 tracks, and with the
-same settings t20-v3 left 285 gcell edges over their raw track count, where t20-v9 and every later run left none.
+in every run. After its last full route t20-v3 left 14 gcell edges with more wires than their raw track count, and
+t20-v9 and every later run left none.
 
 Findings
 --------
