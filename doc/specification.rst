@@ -418,7 +418,7 @@ height beyond the stack goes to two equal bands.
 With five columns ``K`` is 2,297.70 um, and the margins are 2.30 and 2.72 um. The scan-inserted netlist of the RTL
 freeze has ``A = 443,464 um²``, so ``A / 0.46`` is 964,052 um² and ``H`` is 1,773.28 um, 1,773.44 um on the 2.72 um
 rows. The core is then 2,841.42 um wide on the 0.46 um sites, and the die 2,846.02 by 1,778.88 um, an area of
-5,062,684 um². The stack with a 210 um middle channel is 1,576.20 um tall, which leaves 98.62 um for each band. The
+5,062,728 um². The stack with a 210 um middle channel is 1,576.20 um tall, which leaves 98.62 um for each band. The
 free width of 543.72 um holds the logic block and four lane strips of 47 um open width, so the logic block is 355.72 um
 wide, and 355.34 um in the layout. The floorplan check (``make check-floorplan``) prints this derivation from the
 floorplan's cell area and holds the die in the settings to it. On the floorplan of run t20-w it measures 443,464 um²

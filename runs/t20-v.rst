@@ -35,7 +35,7 @@ Fix
 - Global placement pads every cell by two sites on each side (CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2).
 
 The new transition limit changed the synthesized netlist to 31,763 cells and 443,464 um² after the scan swap, so
-the outline was derived again: the die is now 2,846.02 by 1,778.88 um (5,062,684 um²), with a logic block of
+the outline was derived again: the die is now 2,846.02 by 1,778.88 um (5,062,728 um²), with a logic block of
 343.72 um and bands of 98.62 um.
 
 Runs

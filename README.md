@@ -28,7 +28,7 @@ below come from run t20-x, on commit b316121, unless a row names another source.
 | hold at ff | >= 0 | +0.091 ns in both modes | sign-off, run t20-x |
 | register clock, scan shift | 20 ns, 40 ns | met in both modes at both corners | sign-off corners and slack checks |
 | uncertainty, port budgets, drivers and loads | as the locked limits | sign-off's sdc, constrained and clocks checks pass | sign-off, run t20-x |
-| outline | 1.6:1 rectangle, fixed at RTL freeze | die 2,846.02 x 1,778.88 um (5,062,684 um²), 1.5999:1 | `make check-floorplan` |
+| outline | 1.6:1 rectangle, fixed at RTL freeze | die 2,846.02 x 1,778.88 um (5,062,728 um²), 1.5999:1 | `make check-floorplan` |
 | utilization | 46% of the core less macros and halos | 46.02% after the scan swap, 49.96% placed | `make check-floorplan` |
 | pin sides | layer bus west, tap and strobe north, register port south | 283 of 283 pins on their side | `make check-floorplan`, `make check-final` |
 | signal and grid layers | met1 to met4; met4 and met5 for the grid | signals on met1 to met4; supply wires on met1, met4, met5 | `make check-final`, sign-off routing check |
