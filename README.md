@@ -85,8 +85,8 @@ sign-off of the placed design, the four-state reset check and the scan shift sim
 
 `make signoff` rebuilds the design from a clean checkout to GDS and the hand-off views, runs the whole sign-off
 (`signoff run signoff/hawkmoth.toml`), and then the project's own checks on the final layout: the scan shift
-simulation through the final netlist, the four-state reset check, the floorplan, grid and chain check, and the
-read-register check. It fails if any of them fails. Open sign-off items stand in `signoff/pending`.
+simulation through the final netlist, the four-state reset check, the floorplan check with its utilization and
+outline verdicts, the floorplan, grid and chain check of the final layout, and the read-register check. It fails if any of them fails. Open sign-off items stand in `signoff/pending`.
 
 The project needs the installed sign-off command `signoff`, OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A kit in
 `$PDK_ROOT`, OpenROAD, KLayout and Verilator, and the four tools listed in [tools/README.rst](tools/README.rst), which
