@@ -188,11 +188,11 @@ load.
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
 
-The views have not yet been built from a routed database of this flow. The abstract and the slow model were built
-from the database after the clock tree, with wires estimated from the placement. The abstract read back into OpenROAD
-with its 283 signal pins and two supply pins, and the model read back into OpenSTA with the same 283 signal ports. The
-copies of the GDS, the netlist and the parasitics, the fast and typical models and the SDC files are unchecked on this
-flow's own layout. No view has yet been used in a chip's timing or compared with flat timing of the block.
+The views of the base revision were built from the routed database of run t20-x (``make views``). Every view session
+ended without a warning of the timer or the extraction, and each view is present and not empty. Before that, the
+abstract and the slow model of the database after the clock tree read back into OpenROAD with 283 signal pins and two
+supply pins, and into OpenSTA with the same 283 signal ports. No view has been used in a chip's timing or compared
+with flat timing of the block, and the views of the ECO revision do not exist yet.
 
 What the chip must guarantee
 ----------------------------

@@ -245,8 +245,8 @@ to read the first word before the frame start, while its template could still be
 
 The read port serves fetches first. At most two of every 16 cycles are fetches, and a register read of a template takes
 the next cycle in which neither telltale fetches. The read-write port only writes. The memory's read data may drive at
-most 27.6 fF, so the template read registers must stand within 100 um of the ``dout1`` pins. The placement does not yet
-hold them there (see Hawkmoth-TTV design review, row R2).
+most 27.6 fF, so the template read registers must stand within 100 um of the ``dout1`` pins. A placement step moves
+them there after global placement (see Floorplan, and Hawkmoth-TTV design review, row R2).
 
 Lane bus
 --------
@@ -541,8 +541,11 @@ with 10 fF in the constraints.
 
 Cells and wires are derated by 5% at every corner. The memory has a typical Liberty view only, which is used at every
 corner with a 10% derate. Every figure that involves the memories is therefore an estimate. The transition limit is
-0.5 ns on every net. The memory's view limits its address and mask pins to 0.04 ns, which no cell meets, so these pins
-are held to the 0.5 ns limit of its own data and select pins.
+1.5 ns on every net, the cell library's own limit at the slow corner. The memory's view limits its address and mask
+pins to 0.04 ns, which no cell meets. The layout flow holds these pins to 0.5 ns, the limit that the view gives its
+other pins, and sign-off holds them to the design limit. The constraints set no separate limit on clock paths. The
+clock tree builder aims at 0.2 ns at the slow corner, and sign-off measures at most 140 ps at the register clock pins
+at the typical corner, against its limit of 150 ps (run t20-x).
 
 The paths between ``pclk`` and ``rclk`` in the register crossing are bounded by a maximum delay of 11.26 ns, one
 ``pclk`` period, and their hold is not timed, because the holding registers are stable for two cycles of the receiving
@@ -570,5 +573,5 @@ applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales (``
 before the patch and 8,693 after it, 65 cells added and no flip-flop, inside the limit of 300 cells added or moved.
 
 Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision,
-proved equivalent to the changed RTL, and both revisions are handed over. The flow does not yet reach a routed database,
-so the layout ECO has not been made.
+proved equivalent to the changed RTL, and both revisions are handed over. The routed database of the base revision
+exists (run t20-x), and the layout ECO on it has not been made yet.
