@@ -72,6 +72,11 @@ Open:
 - DRC does not check the density rules, and static IR drop is read with ideal supplies at the met5 straps, so the chip's
   own grid comes on top.
 - Setup and hold on paths through the memories are estimates, since the memory has a typical timing view only.
+- The testbench accepts `fail_vec`, `irq` and the fall of the strobe within 24 `pclk` cycles of the reference model's
+  frame closure, and register reads of values that pixels drive within a window, so it checks watchdog expiry only
+  within that window. The rise of the strobe is checked to the cycle.
+- The bench runs from random start states (the resets among them) run on the synthesized and final netlists in the
+  sign-off's gate simulation, outside CI. The RTL runs start from the simulator's initial values.
 
 ## Building and testing
 
