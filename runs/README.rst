@@ -358,11 +358,20 @@ judge a change over several draws rather than one.
      - 70
      - 0
      - 521,659
+   * - t20-y
+     - ``make signoff`` from a clean checkout of t20-x's flow
+     - sign-off and own checks, all pass
+     - +0.892
+     - 0
+     - +0.091
+     - 70
+     - 0
+     - 521,659
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
-and t20-x, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at the fast
+to t20-y, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at the fast
 corner, on extracted parasitics, and the cell area without fill), and for the t20-v runs the flow's at global routing.
-The flow now stands at t20-x. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
+The flow now stands at t20-x, repeated from a clean checkout as t20-y. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
 density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires.
 
 Records
@@ -381,3 +390,4 @@ Records
 - ``t20-v.rst``: the area growth and the placement and routing settings that clear global routing.
 - ``t20-w.rst``: the first full pass to GDS and the whole sign-off.
 - ``t20-x.rst``: the full pass with the read registers at their pins, by ``make signoff``.
+- ``t20-y.rst``: ``make signoff`` from a clean checkout.

@@ -16,11 +16,10 @@ and met4 in the logic block and the strips, level ones on met1 and met3 in the b
 
 ## Status
 
-The base revision passes sign-off: `make signoff` on commit b316121 (run t20-x) gave `SIGNOFF PASS`, with every check
-of the sign-off command passing. Of the project's own checks on the final layout, the scan shift, reset and
-read-register checks passed, and the floorplan and chain check stopped on buffers with open outputs, which its chain
-walk now passes over; it then passed on the same layout. The RTL is frozen. The ECO revision is not yet made. Figures
-below come from run t20-x, on commit b316121, unless a row names another source.
+The base revision is signed off. `make signoff` from a clean checkout of commit 34e2d60 (run t20-y) rebuilt it to GDS
+and the hand-off views, gave `SIGNOFF PASS` with every check of the sign-off command passing, and passed every one of
+the project's own checks on the final layout. The RTL is frozen. The ECO revision is not yet made. Figures below come
+from runs t20-x and t20-y, whose figures are equal, unless a row names another source.
 
 | target | specification | measured | source |
 |---|---|---|---|
