@@ -105,5 +105,5 @@ signoff: final views
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow build/eqcheck build/signoff build/stamps build/macros build/cases build/views \
+	rm -rf build/synth build/flow $(EQCHECK_DIR) build/signoff build/stamps build/macros build/cases build/views \
 	  build/views_trial
