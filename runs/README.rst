@@ -391,3 +391,6 @@ Records
 - ``t20-w.rst``: the first full pass to GDS and the whole sign-off.
 - ``t20-x.rst``: the full pass with the read registers at their pins, by ``make signoff``.
 - ``t20-y.rst``: ``make signoff`` from a clean checkout.
+
+``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
+command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t20-x) and is not edited by hand.
