@@ -1158,8 +1158,8 @@ module hawkmoth_tb;
   task automatic run_normal();
     telltale_bits_t mask;
     logic [31:0] data;
-    int n[10];
-    n = '{0, 3, 4, 7, 9, 11, 12, 15, 16, T - 1};
+    int n[12];
+    n = '{0, 3, 4, 7, 9, 11, 12, 15, 16, T - 1, 13, 17};
     base_display(144, 80);
     add_telltale(n[0], 0, 0, 1, STYLE_DISC, 32'hFFC0_2020, 0, 0, 0, 0);
     add_telltale(n[1], 64, 0, 1, STYLE_FRAME, 32'hFF20_C020, 4, 6, 0, 0);
@@ -1167,18 +1167,25 @@ module hawkmoth_tb;
     add_telltale(n[3], 48, 12, 3, STYLE_CHECKED, 32'hFFF0_F000, 2, 4, 255, 0);
     add_telltale(n[4], 80, 16, 2, STYLE_MIXED, 32'hFF80_8080, 8, 10, 255, 0);
     add_telltale(n[5], 80, 16, 1, STYLE_DISC, 32'hC040_A0E0, 3, 5, 0, 0);
+
+    // the second telltales of lanes 6 and 8 are programmed before their lane partners
+    add_telltale(n[10], 8, 8, 2, STYLE_DISC, 32'hFF30_A0D0, 4, 5, 255, 0);
+    add_telltale(n[11], 80, 0, 2, STYLE_FRAME, 32'hFFD0_9040, 4, 6, 160, 0);
     add_telltale(n[6], 0, 16, 0, STYLE_CORE, 32'hFF60_6060, 10, 12, 200, 0);
     add_telltale(n[7], 72, 0, 2, STYLE_BACKGROUND, 32'h0000_0000, 0, 2, 0, 0);
     add_telltale(n[8], 56, 10, 0, STYLE_MIXED, 32'hFFFF_FF00, 1, 3, 32, 0);
     add_telltale(n[9], 80, 0, 3, STYLE_DISC, 32'hFF40_C0C0, 6, 8, 255, 0);
     mask = '0;
-    for (int k = 0; k < 10; k++) begin
+    for (int k = 0; k < 12; k++) begin
       mask[n[k]] = 1'b1;
       scene_next.inject_rate[n[k]] = 1;
     end
     scene_next.inject_rate[n[1]] = 8;
     scene_next.inject_rate[n[7]] = 4;
     scene_next.icon_x[n[8]] = 54;
+
+    // tap faults on core pixels of telltale 13 whose colour and occlusion checks pass
+    scene_next.inject_rate[n[10]] = 6;
     set_thresholds(mask, 1'b1);
     write(ADDR_IRQ_MASK, 32'hAAAA_AAAA & MASK_TELLTALES);
     enable_and_wait(mask);
@@ -1345,6 +1352,15 @@ module hawkmoth_tb;
     for (int t = 0; t < telltale_loop; t++) begin
       read_expect(telltale_address(t, TT_ORIGIN), (32'(t % 4) << 28) | (32'(2 * t) << 16) | 32'(3 * t + 1), '1, 1'b0,
                   "origin kept through the other writes");
+    end
+
+    // origins again from the last telltale down, so that each lane's second origin is written before its first
+    for (int t = telltale_loop - 1; t >= 0; t--) begin
+      write(telltale_address(t, TT_ORIGIN), (32'((t + 1) % 4) << 28) | (32'(3 * t + 5) << 16) | 32'(5 * t + 2));
+    end
+    for (int t = 0; t < telltale_loop; t++) begin
+      read_expect(telltale_address(t, TT_ORIGIN), (32'((t + 1) % 4) << 28) | (32'(3 * t + 5) << 16) | 32'(5 * t + 2),
+                  '1, 1'b0, "origin kept through the lane partner's write");
     end
     write(ADDR_WATCHDOG, WATCHDOG_RESET);
     write(ADDR_IRQ_MASK, 32'h0);
@@ -1534,13 +1550,22 @@ module hawkmoth_tb;
     int frame;
     int long_frame;
     telltale_bits_t used;
+    telltale_bits_t wide;
     slot = '{T - 2, 1, 2, 3};
     used = slots(4'h3);
+    wide = used;
+    wide[16] = 1'b1;
+    wide[17] = 1'b1;
     display_width = 96;
     display_height = 64;
+
+    // rectangles right of the 96-pixel lines, placed while the reset geometry is in force; only the pixels of a
+    // line whose line start is missing reach them, at columns that count data-enable pixels alone
+    add_telltale(16, 96, 0, 1, STYLE_CORE, 32'hFF80_8080, 0, 0, 0, 4096);
+    add_telltale(17, 140, 0, 1, STYLE_CORE, 32'hFF80_8080, 0, 0, 0, 4096);
     small_display(4'h3, -1);
     write(ADDR_IRQ_MASK, 32'(used));
-    enable_and_wait(used);
+    enable_and_wait(wide);
     frame = 104 * 64 + 40;
 
     // faulty frames back to back, each checked early in the next one
@@ -1552,13 +1577,15 @@ module hawkmoth_tb;
     wait_frames(1);
     wait_edges(1500);
     check_last_frame("short frame");
-    require(outcomes[0].status_geometry && outcomes[0].fail_vector == used, "short frame fails every telltale");
+    require(outcomes[0].status_geometry && outcomes[0].fail_vector == wide, "short frame fails every telltale");
     scene_next.line_start_skip_from = -1;
     scene_next.line_start_skip_to = -1;
     scene_next.de_off_from = 40;
     wait_frames(1);
     wait_edges(1500);
     check_last_frame("frame with four line starts missing");
+    require(outcomes[0].last_count[16][12:0] > 0 && outcomes[0].last_count[17][12:0] > 0,
+            "lines without a line start reach the rectangles right of the frame");
     scene_next.de_off_from = -1;
     scene_next.lines = 70;
     wait_frames(1);
@@ -1596,7 +1623,7 @@ module hawkmoth_tb;
     wait_edges(1500);
     read_expect(ADDR_STATUS, 32'h14, 32'h16, 1'b0, "frame open and closed by the watchdog last");
     check_last_frame("watchdog closure with lines going on");
-    require(outcomes[0].status_watchdog && outcomes[0].fail_vector == used, "watchdog closure fails every telltale");
+    require(outcomes[0].status_watchdog && outcomes[0].fail_vector == wide, "watchdog closure fails every telltale");
 
     // the source stops altogether
     write(ADDR_WATCHDOG, 32'(frame + 1000));
@@ -1635,7 +1662,7 @@ module hawkmoth_tb;
     wait_frames(1);
     wait_edges(1500);
     check_last_frame("data enable low for a whole frame period, watchdog off");
-    require(!outcomes[0].status_watchdog && !outcomes[0].status_geometry && outcomes[0].fail_vector == 32'h0,
+    require(!outcomes[0].status_watchdog && !outcomes[0].status_geometry && (outcomes[0].fail_vector & used) == 32'h0,
             "a pause is no fault when the watchdog is off");
     report_stats("geometry", used);
     require(outcomes[0].stat_geometry_faults >= 5 && outcomes[0].stat_watchdog_closures >= 3,
