@@ -39,7 +39,7 @@ from runs t20-x and t20-y, whose figures are equal, unless a row names another s
 | prediction latency | 12 clocks from the layer pins | prediction at edge 11; tap one clock early or late fails every pixel | bench runs tap_early, tap_late |
 | size | about 36,000 cells (ceiling 72,000) | 31,753 cells at synthesis, 20 telltales | sign-off size check |
 | coverage | 90% of lines and branches | 99.7% of lines, 97.7% of branches | `make function`, in CI |
-| mutants | 85% of 30, 70% of 20 in control | 86.7%, 90% in control, four survivors | `make function`, in CI |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 20 of 20 in control | `make function` on commit ebe54b9, in CI |
 | template read registers | within 100 um of `dout1` (design review R2) | 0 of 320 over 100 um, farthest 31.9 um | `make read-registers`, in CI |
 | scan chains | every flop on a chain, none across clocks | 7 chains of 1,434 or 1,435 `pclk` flops, 1 of 91 `rclk` flops; shift passes through all 8 | `make check-final`, `make scan-shift` |
 | ECO size | at most 300 cells, a few flip-flops | 65 cells, no flip-flop (checker trial synthesis) | `make eco-trial` |
@@ -66,8 +66,13 @@ Closed:
 Open:
 
 - The layout ECO on the routed database, its own sign-off configuration and its bench run.
-- Four mutants survive (two of them in control logic): the class of an inactive telltale in a lane, two synchronizer
-  flops without reset that the bench cannot observe, an origin-write address bit and a data-enable copy in a lane.
+- Three mutants survive, none in control logic. Two remove the reset of a flip-flop (a synchronizer's second stage and
+  a lane's return-valid flag) whose only sources are reset flip-flops, so with the clocks running during reset, as the
+  interface requires, both hold 0 after the first edge. The third turns the class of an inactive telltale in lane 6
+  into core. It reaches the ports only when frames last fewer than 12 `pclk` cycles, and in such frames a scratch
+  bench outside the project found the unchanged design setting a `fail_vec` bit that the reference model does not
+  expect, as if an `ENABLE` change reached the verdicts one frame early. The interface states no least frame length, so
+  either that length or the design must be settled; until then no bench run covers it.
 - DRC does not check the density rules, and static IR drop is read with ideal supplies at the met5 straps, so the chip's
   own grid comes on top.
 - Setup and hold on paths through the memories are estimates, since the memory has a typical timing view only.
