@@ -18,7 +18,9 @@ and met4 in the logic block and the strips, level ones on met1 and met3 in the b
 
 The base revision is signed off. `make signoff` from a clean checkout of commit 34e2d60 (run t20-y) rebuilt it to GDS
 and the hand-off views, gave `SIGNOFF PASS` with every check of the sign-off command passing, and passed every one of
-the project's own checks on the final layout. The RTL is frozen. The ECO revision is not yet made. Figures below come
+the project's own checks on the final layout. Later commits changed documents and the testbench alone, and the
+sign-off's bench, gate simulation, mutant and coverage checks passed again with the new testbench on commit ebe54b9.
+The RTL is frozen. The ECO revision is not yet made. Figures below come
 from runs t20-x and t20-y, whose figures are equal, unless a row names another source.
 
 | target | specification | measured | source |
