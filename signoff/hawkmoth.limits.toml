@@ -117,3 +117,10 @@ min = 1000
 [[goal]]
 figure = "bench_strobe_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: the 1.6:1 rectangle whose scan-inserted cells fill
+# 46% of the core less the macros and halos, 2,846.02 x 1,778.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 5062000
+max = 5063500
