@@ -262,8 +262,19 @@ cleared by writing 1 to it. When a closure sets a bit in the cycle in which a wr
 Enabling telltales and committing settings
 -------------------------------------------
 
-``ENABLE`` is always writable. Each frame start copies it into ``ACTIVE``, so enabling and disabling take effect at a
-frame start, and ``ACTIVE`` shows the telltales checked in the open frame.
+``ENABLE`` is always writable. Each frame start takes a copy of it, the frame's enables, and the frame is checked and
+closed with that copy, so enabling and disabling take effect at a frame start. ``ACTIVE`` shows the enables of the open
+frame from the edge on which the frame opens at the verdicts, 14 edges after its frame-start pixel was sampled at the
+layer pins, until the next frame opens.
+
+A frame start needs 14 edges to reach the verdicts, so a frame shorter than that is still in the pipeline when the next
+frame starts. Such frames come only from a failing controller or a glitch on ``layer_fs``, and the block keeps every
+frame's enables equal at the lanes and at the verdicts. A frame-start pixel sampled on edge n copies ``ENABLE`` only when
+no other frame-start pixel was sampled on edges n-12 to n-1. Otherwise the new frame takes the enables of the frame
+before it, and ``ENABLE`` is next copied at a frame start that follows its predecessor by 13 edges or more. Every frame,
+of any length down to one pixel and with frame starts on consecutive pixels, is closed by the next frame start or the
+watchdog and gets its verdicts, its strobe and its interrupt by the same rules as a frame of full size. A frame shorter
+than a rectangle never shows the last pixel of an active telltale's rectangle, so every telltale active in it fails.
 
 The plane windows, ``ZORDER``, ``BACKGROUND`` and ``GEOMETRY`` are shadowed. A write changes the written copy, which is
 what a read returns. Writing 1 to ``CONTROL.COMMIT`` makes the commit pending, and the next frame start loads every

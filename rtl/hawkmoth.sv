@@ -101,6 +101,7 @@ module hawkmoth #(
   logic [TELLTALES-1:0][7:0]  tt_occlusion;
   logic [TELLTALES-1:0][12:0] tt_threshold;
   logic [TELLTALES-1:0]       active_next;
+  logic                       frame_pending;
   logic [23:0]                watchdog_limit;
   logic [TELLTALES-1:0]       active;
   logic                       close_pulse;
@@ -136,6 +137,7 @@ module hawkmoth #(
     .access_error         (access_error),
     .access_rdata         (access_rdata),
     .frame_load           (frame_load),
+    .frame_pending        (frame_pending),
     .win_enable           (win_enable),
     .win_x0               (win_x0),
     .win_y0               (win_y0),
@@ -338,7 +340,8 @@ module hawkmoth #(
     .close_geometry_fault (close_geometry_fault),
     .close_watchdog       (close_watchdog),
     .close_pixels         (close_pixels),
-    .frame_open           (frame_open)
+    .frame_open           (frame_open),
+    .frame_pending        (frame_pending)
   );
 
 endmodule

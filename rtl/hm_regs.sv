@@ -15,6 +15,7 @@ module hm_regs #(
   output logic [31:0]                access_rdata,
 
   input  logic                       frame_load,
+  input  logic                       frame_pending,
 
   output logic [3:0]                 win_enable,
   output logic [3:0][10:0]           win_x0,
@@ -274,7 +275,9 @@ module hm_regs #(
     end else begin
       if (frame_load) begin
         commit_pending <= commit_request && !commit_pending;
-        active_next <= enable;
+        if (!frame_pending) begin
+          active_next <= enable;
+        end
       end else if (commit_request) begin
         commit_pending <= 1'b1;
       end

@@ -21,7 +21,8 @@ module hm_verdict #(
   output logic                       close_geometry_fault,
   output logic                       close_watchdog,
   output logic [31:0]                close_pixels,
-  output logic                       frame_open
+  output logic                       frame_open,
+  output logic                       frame_pending
 );
 
   localparam int MARKER_STAGES = 12;
@@ -53,6 +54,10 @@ module hm_verdict #(
   always_ff @(posedge clk) begin
     geometry_marker <= {geometry_marker[MARKER_STAGES-2:0], frame_geometry_fault};
   end
+
+  // A frame start while an earlier one is still in the markers keeps the enables of the frame before, so that
+  // each frame is checked and closed with the enables its lanes took at its start.
+  assign frame_pending = frame_start | (|start_marker[MARKER_STAGES-2:0]);
 
   // closure
   assign frame_begin = start_marker[MARKER_STAGES-1];
