@@ -249,7 +249,8 @@ Fault strobe
 ~~~~~~~~~~~~
 
 ``fault_strobe`` goes high when the count of any active telltale first exceeds its fail threshold in the open frame, and
-stays high until that frame is closed. It also goes high at a watchdog closure and stays high until the next frame start.
+stays high until the edge after that frame's closure. It also goes high on the edge after a watchdog closure and stays
+high until the edge after the next frame opens. Output timing gives these edges.
 When the tap sample on edge n makes a count exceed its threshold, the strobe register is set on edge n+3, so the strobe
 leaves the block within four clock cycles of the pixel reaching the ``tap_rgb`` pins.
 
@@ -258,6 +259,71 @@ Interrupt
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` is 1 with the same bit of ``IRQ_MASK``. A bit of ``IRQ_STATUS`` is
 cleared by writing 1 to it. When a closure sets a bit in the cycle in which a write clears it, the bit stays set.
+
+Output timing
+~~~~~~~~~~~~~
+
+Edges are counted from edge n, on which a frame-start pixel is sampled at the layer pins. That frame start closes the
+open frame on edge n+14, and the frame it starts opens on the same edge. ``L`` stands for a nonzero
+``WATCHDOG.LIMIT``. The frame that opens on edge n+14 is closed by the watchdog on edge n+L+14 when no frame-start
+pixel is sampled on edges n+1 to n+L. A frame-start pixel sampled on edge n+L or earlier closes the frame itself. A
+register write is performed on one ``pclk`` edge between the edge that samples its request and its ``reg_ack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output or register
+     - event
+     - edge
+   * - ``fault_strobe``, ``STATUS`` bit 3
+     - rise, when the pixel sampled on edge p takes a count past its threshold
+     - p+15
+   * - ``STATUS`` bit 0
+     - a pending commit is taken by the frame start
+     - n+1
+   * - ``ACTIVE``
+     - the frame opens
+     - n+14
+   * - ``STATUS`` bit 4
+     - rise, when the frame opens after a reset or a watchdog closure
+     - n+14
+   * - ``fail_vec``, ``FAIL_VECTOR``, ``IRQ_STATUS``, ``irq``
+     - closure by the frame start
+     - n+14
+   * - ``TT_LAST_COUNT``, ``FRAME_COUNT``, ``PIXEL_COUNT``, ``STATUS`` bits 1 and 2
+     - closure by the frame start
+     - n+14
+   * - ``fault_strobe``, ``STATUS`` bit 3
+     - fall, after a closure by the frame start, or at a frame start that follows a watchdog closure
+     - n+15
+   * - ``fail_vec``, ``FAIL_VECTOR``, ``IRQ_STATUS``, ``irq``
+     - closure by the watchdog
+     - n+L+14
+   * - ``TT_LAST_COUNT``, ``FRAME_COUNT``, ``STATUS`` bits 1, 2 and 4
+     - closure by the watchdog
+     - n+L+14
+   * - ``fault_strobe``, ``STATUS`` bit 3
+     - rise, at the closure by the watchdog
+     - n+L+15
+   * - ``IRQ_STATUS``, ``irq``
+     - write of 1 to a bit of ``IRQ_STATUS``
+     - the edge on which the write is performed
+   * - ``irq``
+     - write to ``IRQ_MASK``
+     - the edge on which the write is performed
+
+The strobe stays high past edge n+15 only when the frame-start pixel itself takes a count past a threshold of 0. A
+watchdog closure leaves ``ACTIVE`` and ``PIXEL_COUNT`` unchanged. Frame starts on consecutive pixels close their frames
+on consecutive edges, each with the records of its own frame. When the one pixel of such a frame takes a count past
+its threshold, the strobe is high for one cycle, from edge n+15 to edge n+16. A frame-start pixel sampled on edge n+L+1
+opens its frame on edge n+L+15, one edge after the watchdog closure, and the strobe is then high for that one cycle
+only.
+
+A read of a value that changes on ``pclk`` edge e returns the new value when the ``rclk`` edge that samples its request
+comes after edge e. It returns the old value when its ``reg_ack`` rises before edge e. Only a read whose request comes
+before edge e and whose answer comes after it can return either, so a testbench needs a window of at most 40 ``rclk``
+cycles before edge e. Because a write is performed before its ``reg_ack``, ``irq`` shows the effect of a write to
+``IRQ_STATUS`` or ``IRQ_MASK`` by the time ``reg_ack`` rises.
 
 Enabling telltales and committing settings
 -------------------------------------------
