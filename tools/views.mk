@@ -2,14 +2,12 @@
 # The router writes the abstract, one timing model a corner and the constraints of each mode, every one in a
 # session of its own, since a session with several corners gives the fast model the slow corner's delays.
 # The models are written from constraints/timing_model.sdc, which has no port drive.
-VIEWS_DIR := build/views
+VIEWS_ROOT := build/views
 FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
-FINAL_SLOW_SPEF := $(FLOW_RESULTS)/6_final_slow.spef
-FINAL_FAST_SPEF := $(FLOW_RESULTS)/6_final_fast.spef
 FAST_CELL_LIB := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 TYPICAL_CELL_LIB := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 MACRO_LIB := $(MACRO_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-NOMINAL_RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
 MODEL_SDC := constraints/timing_model.sdc
 VIEWS_INPUTS := tools/views.mk flow/views.tcl $(SDC_FILES) $(MODEL_SDC)
 VIEW_FILES := hawkmoth.gds hawkmoth.lef hawkmoth_slow.lib hawkmoth_fast.lib hawkmoth_typical.lib hawkmoth.v hawkmoth_typical.spef \
@@ -33,37 +31,48 @@ define check_views
 	done
 endef
 
+# the views of one revision
+# Arguments: the revision, its routed database, GDS and netlist, and the marker of the stage that writes them.
+# Each corner's session extracts its own parasitics, the slow corner with the kit's largest rules, the fast
+# corner with its smallest and the typical corner with its nominal ones, and times its model on them. The
+# constraints of each mode are written at the slow corner, where their port delays take the register clock pin
+# nearest the mean clock arrival as reference.
+define revision_views
+.PHONY: views-$(1)
+views-$(1): $$(STAMP_DIR)/views_$(1).done
+
+$$(STAMP_DIR)/views_$(1).sha256: $(5) $$(VIEWS_INPUTS) FORCE
+	$$(call stamp,$(2) $(3) $(4) $$(MACRO_LIB) $$(VIEWS_INPUTS),laypnr --version)
+
+$$(STAMP_DIR)/views_$(1).done: $$(STAMP_DIR)/views_$(1).sha256
+	rm -rf $$(VIEWS_ROOT)/$(1) $$@
+	mkdir -p $$(VIEWS_ROOT)/$(1)/logs
+	cp $(3) $$(VIEWS_ROOT)/$(1)/hawkmoth.gds
+	cp $(4) $$(VIEWS_ROOT)/$(1)/hawkmoth.v
+	$$(call write_views,$$(VIEWS_ROOT)/$(1)/logs/slow.log,ODB_FILE=$(2) LIB_FILES="$$(CELL_LIB) $$(MACRO_LIB)" \
+	  SDC_FILE=$$(MODEL_SDC) RC_RULES=$$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre \
+	  VIEWS_DIR=$$(VIEWS_ROOT)/$(1) CORNER=slow ABSTRACT=1)
+	$$(call write_views,$$(VIEWS_ROOT)/$(1)/logs/fast.log,ODB_FILE=$(2) LIB_FILES="$$(FAST_CELL_LIB) $$(MACRO_LIB)" \
+	  SDC_FILE=$$(MODEL_SDC) RC_RULES=$$(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre \
+	  VIEWS_DIR=$$(VIEWS_ROOT)/$(1) CORNER=fast)
+	$$(call write_views,$$(VIEWS_ROOT)/$(1)/logs/typical.log,ODB_FILE=$(2) \
+	  LIB_FILES="$$(TYPICAL_CELL_LIB) $$(MACRO_LIB)" SDC_FILE=$$(MODEL_SDC) \
+	  RC_RULES=$$(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre VIEWS_DIR=$$(VIEWS_ROOT)/$(1) CORNER=typical)
+	$$(call write_views,$$(VIEWS_ROOT)/$(1)/logs/func.log,ODB_FILE=$(2) LIB_FILES="$$(CELL_LIB) $$(MACRO_LIB)" \
+	  SDC_FILE=constraints/func.sdc SPEF_FILE=$$(VIEWS_ROOT)/$(1)/hawkmoth_slow.spef VIEWS_DIR=$$(VIEWS_ROOT)/$(1) \
+	  MODE=func)
+	$$(call write_views,$$(VIEWS_ROOT)/$(1)/logs/shift.log,ODB_FILE=$(2) LIB_FILES="$$(CELL_LIB) $$(MACRO_LIB)" \
+	  SDC_FILE=constraints/shift.sdc SPEF_FILE=$$(VIEWS_ROOT)/$(1)/hawkmoth_slow.spef VIEWS_DIR=$$(VIEWS_ROOT)/$(1) \
+	  MODE=shift)
+	$$(call check_views,$$(VIEWS_ROOT)/$(1),$$(VIEW_FILES))
+	touch $$@
+endef
+
 .PHONY: views views-trial
 
-views: $(STAMP_DIR)/views.done
+views: views-base
 
-$(STAMP_DIR)/views.sha256: $(STAMP_DIR)/final.done $(VIEWS_INPUTS) FORCE
-	$(call stamp,$(FINAL_ODB) $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SLOW_SPEF) $(FINAL_FAST_SPEF) $(MACRO_LIB) \
-	  $(VIEWS_INPUTS),laypnr --version)
-
-# Each model is timed on the extraction of its own corner. The flow extracts only the slow and fast corners, so
-# the typical session extracts with the kit's nominal rules and writes its own SPEF. The constraints of each mode are written at the slow
-# corner, where their port delays take the register clock pin nearest the mean clock arrival as reference.
-$(STAMP_DIR)/views.done: $(STAMP_DIR)/views.sha256
-	rm -rf $(VIEWS_DIR) $@
-	mkdir -p $(VIEWS_DIR)
-	cp $(FINAL_GDS) $(VIEWS_DIR)/hawkmoth.gds
-	cp $(FINAL_NETLIST) $(VIEWS_DIR)/hawkmoth.v
-	cp $(FINAL_SLOW_SPEF) $(VIEWS_DIR)/hawkmoth_slow.spef
-	cp $(FINAL_FAST_SPEF) $(VIEWS_DIR)/hawkmoth_fast.spef
-	$(call write_views,$(FLOW_LOGS)/views_slow.log,ODB_FILE=$(FINAL_ODB) LIB_FILES="$(CELL_LIB) $(MACRO_LIB)" \
-	  SDC_FILE=$(MODEL_SDC) SPEF_FILE=$(FINAL_SLOW_SPEF) VIEWS_DIR=$(VIEWS_DIR) CORNER=slow ABSTRACT=1)
-	$(call write_views,$(FLOW_LOGS)/views_fast.log,ODB_FILE=$(FINAL_ODB) LIB_FILES="$(FAST_CELL_LIB) $(MACRO_LIB)" \
-	  SDC_FILE=$(MODEL_SDC) SPEF_FILE=$(FINAL_FAST_SPEF) VIEWS_DIR=$(VIEWS_DIR) CORNER=fast)
-	$(call write_views,$(FLOW_LOGS)/views_typical.log,ODB_FILE=$(FINAL_ODB) \
-	  LIB_FILES="$(TYPICAL_CELL_LIB) $(MACRO_LIB)" SDC_FILE=$(MODEL_SDC) RC_RULES=$(NOMINAL_RC_RULES) \
-	  VIEWS_DIR=$(VIEWS_DIR) CORNER=typical)
-	$(call write_views,$(FLOW_LOGS)/views_func.log,ODB_FILE=$(FINAL_ODB) LIB_FILES="$(CELL_LIB) $(MACRO_LIB)" \
-	  SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SLOW_SPEF) VIEWS_DIR=$(VIEWS_DIR) MODE=func)
-	$(call write_views,$(FLOW_LOGS)/views_shift.log,ODB_FILE=$(FINAL_ODB) LIB_FILES="$(CELL_LIB) $(MACRO_LIB)" \
-	  SDC_FILE=constraints/shift.sdc SPEF_FILE=$(FINAL_SLOW_SPEF) VIEWS_DIR=$(VIEWS_DIR) MODE=shift)
-	$(call check_views,$(VIEWS_DIR),$(VIEW_FILES))
-	touch $@
+$(eval $(call revision_views,base,$(FINAL_ODB),$(FINAL_GDS),$(FINAL_NETLIST),$(STAMP_DIR)/final.done))
 
 # abstract and slow model of the clock-tree database
 # A trial of the view sessions before a routed database exists, on wires estimated from the placement. It
