@@ -14,8 +14,8 @@ include tools/views.mk
 CONFIG := signoff/hawkmoth.toml
 SIGNOFF_CORES := 8
 
-.PHONY: all ci lock bench mutants coverage function early check-floorplan read-registers check-final picture signoff \
-  clean
+.PHONY: all ci ci-checks lock bench mutants coverage function early check-floorplan read-registers check-final picture \
+  excerpts check-excerpts signoff clean
 
 all: place
 
@@ -87,7 +87,33 @@ runs/hawkmoth_route.png: $(STAMP_DIR)/route_picture.sha256
 	  { tail -n 20 build/route_picture.log; exit 1; }
 
 # the continuous-integration set
-ci: function place equivalence-placed early check-floorplan read-registers reset-xcheck scan-shift
+# .ci/run reads the list from ci-checks and runs each check as a step of its own.
+CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start scan-shift
+
+ci: $(CI_CHECKS)
+
+ci-checks:
+	@echo $(CI_CHECKS)
+
+# timing excerpts of the last whole sign-off, for its run record
+SIGNOFF_OUT := build/signoff/full
+EXCERPTS := python3 scripts/timing_excerpts.py
+
+excerpts:
+	@$(EXCERPTS) $(SIGNOFF_OUT)
+
+# The copy with a hold report cut short must make the excerpt fail.
+check-excerpts:
+	mkdir -p $(CASE_DIR)
+	$(EXCERPTS) $(SIGNOFF_OUT) > $(CASE_DIR)/excerpts.rst
+	echo "excerpts of $(SIGNOFF_OUT) written to $(CASE_DIR)/excerpts.rst"
+	python3 tests/cases/hold_report_cut.py $(SIGNOFF_OUT) $(CASE_DIR)/hold_report_cut
+	status=0; $(EXCERPTS) $(CASE_DIR)/hold_report_cut > $(CASE_DIR)/hold_report_cut.out 2>&1 || status=$$?; \
+	cat $(CASE_DIR)/hold_report_cut.out; \
+	if [ $$status -ne 1 ] || ! grep -q 'path without a slack line' $(CASE_DIR)/hold_report_cut.out; then \
+	  echo "the excerpt did not refuse the cut hold report (exit $$status)"; exit 1; \
+	fi
+	echo "cut hold report refused"
 
 # every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
 # Each check runs even where an earlier one fails, and the target fails at the end if any did. After a change

@@ -20,6 +20,38 @@ reset-xcheck:
 	grep -q "XCHECK FAIL" $(XCHECK_DIR)/planted.log
 	echo "reset check fails on the planted bug, as it must"
 
+# testbench's normal run on the RTL from a random start state, and seen to fail on the planted bug
+# The design's flip-flops and memories start from values drawn with a fixed seed, so that every landing draws the
+# same state and a reset that clears too little fails at once. The testbench itself starts in four states.
+RANDOM_START_DIR := build/random_start
+RANDOM_START_SEED := 7
+design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); \
+  print(" ".join(value) if isinstance(value, list) else value)')
+BENCH_TOP = $(call design_field,["bench"]["top"])
+BENCH_FILES = $(call design_field,["bench"]["files"])
+BENCH_TIMESCALE = $(call design_field,["bench"]["timescale"])
+BENCH_PERIOD = $(call design_field,["clocks"][0]["period_ns"])
+RANDOM_START = poppy sim $(POPPY_MODELS) --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) \
+  --two-state=random:$(RANDOM_START_SEED) --two-state-module hawkmoth $(BENCH_FILES) +test=normal +period_ns=$(BENCH_PERIOD)
+
+.PHONY: random-start
+random-start:
+	rm -rf $(RANDOM_START_DIR)
+	mkdir -p $(RANDOM_START_DIR)/planted
+	test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_TIMESCALE)" -a -n "$(BENCH_PERIOD)"
+	echo "random start state, seed $(RANDOM_START_SEED)" | tee $(RANDOM_START_DIR)/rtl.log
+	$(RANDOM_START) $(RTL_FILES) >> $(RANDOM_START_DIR)/rtl.log 2> $(RANDOM_START_DIR)/rtl.err || \
+	  { grep -E "ERROR|FAIL|error" $(RANDOM_START_DIR)/rtl.log $(RANDOM_START_DIR)/rtl.err | head -n 5; exit 1; }
+	! grep -q "BENCH FAIL" $(RANDOM_START_DIR)/rtl.log
+	tail -n 1 $(RANDOM_START_DIR)/rtl.log | grep -x "BENCH PASS"
+	cp -r rtl $(RANDOM_START_DIR)/planted/rtl
+	patch -s -d $(RANDOM_START_DIR)/planted -p1 < tests/cases/fail_vec_without_reset.patch
+	echo "random start state, seed $(RANDOM_START_SEED)" > $(RANDOM_START_DIR)/planted.log
+	if $(RANDOM_START) $(RANDOM_START_DIR)/planted/rtl/*.sv >> $(RANDOM_START_DIR)/planted.log \
+	  2> $(RANDOM_START_DIR)/planted.err; then echo "random start passed a design without the fail_vec reset"; exit 1; fi
+	grep -q "BENCH FAIL" $(RANDOM_START_DIR)/planted.log
+	echo "random start fails on the planted bug, as it must"
+
 # scan shift through every chain of the placed netlist, and seen to fail with one scan input cut
 SCAN_DIR := build/scan_shift
 SCAN_NETLIST ?= $(PLACED_NETLIST)
