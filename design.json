@@ -41,7 +41,8 @@
       "+test=tap_late",
       "+test=reset_pclk",
       "+test=reset_rclk",
-      "+test=workload"
+      "+test=workload",
+      "+test=frames"
     ]
   },
   "spec": "doc/interface.rst",

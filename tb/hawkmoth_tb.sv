@@ -79,6 +79,8 @@ module hawkmoth_tb;
   // pixel source
   hm_scene scene_next;
   hm_scene scene_now;
+  hm_scene plan[$];
+  longint start_edge_of[int];
   int source_frame;
   int source_cycle;
   int source_length;
@@ -104,7 +106,9 @@ module hawkmoth_tb;
   // register access in flight
   bit access_pending;
   bit access_sampled;
+  bit access_taken;
   real access_sample_time;
+  longint access_sample_edge;
   longint access_sample_rcyc;
   longint access_request_edge;
   bit access_we;
@@ -183,7 +187,12 @@ module hawkmoth_tb;
     irq_free_until = 0;
     access_pending = 1'b0;
     access_sampled = 1'b0;
+    access_taken = 1'b0;
     access_sample_time = 0.0;
+    access_sample_edge = 0;
+    for (int i = 0; i < 64; i++) begin
+      edge_time[i] = 0.0;
+    end
     access_sample_rcyc = 0;
     access_request_edge = 0;
     access_we = 1'b0;
@@ -298,6 +307,18 @@ module hawkmoth_tb;
   logic [127:0] drive_planes;
   logic [23:0] drive_tap;
 
+  // the last pclk edge at or before a time in the recent past
+  real edge_time[64];
+
+  function automatic longint edge_at(real at);
+    longint e;
+    e = pclk_edge;
+    while (e > 0 && pclk_edge - e < 63 && edge_time[e % 64] > at) begin
+      e--;
+    end
+    return e;
+  endfunction
+
   // pixel edge: model, then the next pixel and tap
   function automatic void pixel_edge();
     logic de;
@@ -323,6 +344,7 @@ module hawkmoth_tb;
     logic [23:0] next_fault;
     longint pixel;
     pclk_edge++;
+    edge_time[pclk_edge % 64] = $realtime;
     de = layer_de;
     line_start = layer_ls;
     frame_start = layer_fs;
@@ -331,10 +353,10 @@ module hawkmoth_tb;
     ignore = prst_low || (pclk_edge - prst_release_edge <= 2);
     uncertain = !ignore && (pclk_edge - prst_release_edge <= 6);
 
-    // a write in flight may fall before or after this edge's events
+    // a write in flight may fall before or after this edge's events, once its request has been sampled
     foreach (outcomes[i]) begin
       outcomes[i].coming_events(pclk_edge, ignore, de, frame_start, frame_start_event, closure_event);
-      if (outcomes[i].write_sensitive(frame_start_event, closure_event)) begin
+      if (access_taken && outcomes[i].write_sensitive(frame_start_event, closure_event)) begin
         c = outcomes[i].copy();
         c.perform_write(pclk_edge);
         extra.push_back(c);
@@ -389,11 +411,16 @@ module hawkmoth_tb;
 
     // next cycle of the source
     if (source_cycle >= source_length) begin
-      scene_now = scene_next.copy();
+      if (plan.size() > 0) begin
+        scene_now = plan.pop_front();
+      end else begin
+        scene_now = scene_next.copy();
+      end
       source_frame++;
       source_cycle = 0;
       source_length = scene_now.frame_cycles();
       frame_start_edge = pclk_edge + 1;
+      start_edge_of[source_frame] = frame_start_edge;
       last_frame_de_cycles = frame_de_cycles;
       frame_de_cycles = 0;
     end
@@ -440,18 +467,17 @@ module hawkmoth_tb;
     fails = fail_vec;
     free_irq = irq_free || pclk_edge <= irq_free_until;
     foreach (outcomes[i]) begin
-      ok = outcomes[i].output_allowed(OUT_STROBE, 16'(strobe), pclk_edge);
-      ok = outcomes[i].output_allowed(OUT_FAIL, 16'(fails), pclk_edge) && ok;
+      ok = outcomes[i].pin(OUT_STROBE) === 32'(strobe) && outcomes[i].pin(OUT_FAIL) === 32'(fails);
       if (!free_irq) begin
-        ok = outcomes[i].output_allowed(OUT_IRQ, 16'(interrupt), pclk_edge) && ok;
+        ok = ok && outcomes[i].pin(OUT_IRQ) === 32'(interrupt);
       end
       agree.push_back(ok);
       all_agree = all_agree && ok;
     end
     if (!all_agree) begin
       settle(agree, $sformatf("pclk edge %0d: fault_strobe %b fail_vec %h irq %b, expected %0b %h %0b",
-                              pclk_edge, strobe, fails, interrupt, outcomes[0].out_value[OUT_STROBE][0],
-                              outcomes[0].out_value[OUT_FAIL][T-1:0], outcomes[0].out_value[OUT_IRQ][0]));
+                              pclk_edge, strobe, fails, interrupt, outcomes[0].pin(OUT_STROBE)[0],
+                              outcomes[0].pin(OUT_FAIL)[T-1:0], outcomes[0].pin(OUT_IRQ)[0]));
     end
     if (strobe_watch && strobe === 1'b1 && strobe_latency < 0) begin
       // the failing tap pixel is at the pins after edge strobe_tap_edge - 1
@@ -474,7 +500,9 @@ module hawkmoth_tb;
     end
     if (access_pending && !access_sampled && !rrst_low && reg_req === 1'b1) begin
       access_sampled = 1'b1;
+      access_taken = 1'b1;
       access_sample_time = $realtime;
+      access_sample_edge = edge_at($realtime - 0.001);
       access_sample_rcyc = rclk_edge;
       access_in_reset = prst_low;
     end
@@ -509,6 +537,7 @@ module hawkmoth_tb;
   function automatic void access_open(bit we, logic [15:0] address, logic [31:0] data);
     access_pending = 1'b1;
     access_sampled = 1'b0;
+    access_taken = 1'b0;
     access_request_edge = pclk_edge;
     access_we = we;
     access_address = address;
@@ -545,7 +574,7 @@ module hawkmoth_tb;
     access_pending = 1'b0;
     if (irq_free) begin
       irq_free = 1'b0;
-      irq_free_until = pclk_edge + 8;
+      irq_free_until = pclk_edge;
     end
     if (!access_we && error && rdata !== '0) begin
       fail($sformatf("refused read of 0x%04h returned reg_rdata %h, must be 0", access_address, rdata));
@@ -604,11 +633,9 @@ module hawkmoth_tb;
         end else if (!error && outcomes[i].is_dynamic(access_address)) begin
           check.address = access_address;
           check.data = rdata;
-          check.low = 64'(access_request_edge - READ_LAG);
-          if (outcomes[i].last_write_edge > longint'(check.low)) begin
-            check.low = 64'(outcomes[i].last_write_edge);
-          end
-          check.high = 64'(pclk_edge + READ_LEAD);
+          // the value of any pclk edge between the sampled request and the answer
+          check.low = 64'(access_sampled ? access_sample_edge : access_request_edge);
+          check.high = 64'(edge_at(access_ack_time));
           outcomes[i].read_checks.push_back(check);
         end else if (!error && unknown) begin
           outcomes[i].learn_template((int'(a) - int'(ADDR_TEMPLATE)) / 4, rdata);
@@ -1881,6 +1908,226 @@ module hawkmoth_tb;
     report_stats(choose(shift < 0, "tap_early", "tap_late"), mask);
   endtask
 
+  // frames shorter than the verdict pipeline
+  function automatic hm_scene short_frame(int pixels);
+    hm_scene s;
+    s = scene_next.copy();
+    s.width = pixels;
+    s.lines = 1;
+    s.hblank = 0;
+    s.vblank = 0;
+    return s;
+  endfunction
+
+  function automatic hm_scene pause_frame(int cycles);
+    hm_scene s;
+    s = scene_next.copy();
+    s.lines = 0;
+    s.vblank = cycles;
+    return s;
+  endfunction
+
+  function automatic telltale_bits_t pick(int a, int b = -1, int c = -1);
+    telltale_bits_t bits;
+    bits = '0;
+    bits[a] = 1'b1;
+    if (b >= 0) begin
+      bits[b] = 1'b1;
+    end
+    if (c >= 0) begin
+      bits[c] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  task automatic wait_source_frame(input int index);
+    while (source_frame < index || pclk_edge < start_edge_of[index]) begin
+      @(posedge pclk);
+    end
+  endtask
+
+  task automatic load_rows(input int t, input int rows);
+    for (int i = 0; i < 4 * rows; i++) begin
+      write(template_address(t, i / 4, i % 4), scene_next.template_word[t * TEMPLATE_WORDS + i]);
+    end
+  endtask
+
+  task automatic check_gap(input string why);
+    logic [31:0] data;
+    read(ADDR_ACTIVE, data);
+    read(ADDR_FAIL_VECTOR, data);
+    read(ADDR_STATUS, data);
+    read(ADDR_FRAME_COUNT, data);
+    read(ADDR_IRQ_STATUS, data);
+    read(telltale_address(12, TT_LAST_COUNT), data);
+    pass_note($sformatf("%s: %0d frames closed, frame enables %h, verdicts %h", why, outcomes[0].frame_count,
+                        outcomes[0].active, outcomes[0].fail_vector));
+  endtask
+
+  // a chain of short frames copies its first frame's enables while ENABLE changes under it
+  task automatic chain_case(input int count, input int length, input int last, input int last_count,
+                            input telltale_bits_t first_enables, input telltale_bits_t next_enables, input string why);
+    int first;
+    telltale_bits_t expected;
+    write_expect(ADDR_ENABLE, 32'(first_enables), 1'b0, why);
+    write(ADDR_IRQ_STATUS, MASK_TELLTALES);
+    first = source_frame + 1;
+    for (int k = 0; k < count; k++) begin
+      plan.push_back(short_frame(length));
+    end
+    for (int k = 0; k < last_count; k++) begin
+      plan.push_back(short_frame(last));
+    end
+    wait_source_frame(first);
+    write_expect(ADDR_ENABLE, 32'(next_enables), 1'b0, {why, ": ENABLE changed under the chain"});
+    require(source_frame < first + count, "ENABLE written before the chain's last frames");
+    wait_source_frame(first + count + last_count);
+    expected = (last >= ENABLE_HOLD + 1) ? next_enables : first_enables;
+    require(outcomes[0].active == expected, $sformatf("%s: frame after the chain takes %h", why, expected));
+    wait_edges(20);
+    check_gap(why);
+  endtask
+
+  // a frame start a few pixels after a real one, with an ENABLE write sampled between the two
+  task automatic glitch_case(input int glitch, input telltale_bits_t first_enables, input telltale_bits_t next_enables,
+                             input string why);
+    int first;
+    hm_scene s;
+    bit answered;
+    bit error;
+    logic [31:0] data;
+    int failed[T];
+    longint start;
+    real at;
+    real gap;
+    real best;
+    real start_time;
+    int delay;
+    write_expect(ADDR_ENABLE, 32'(first_enables), 1'b0, why);
+    write(ADDR_IRQ_STATUS, MASK_TELLTALES);
+
+    // the frame start just ahead of an rclk edge, so that the write is sampled right after it
+    s = scene_next.copy();
+    start = start_edge_of[source_frame] + source_length + s.frame_cycles();
+    best = RCLK_PERIOD;
+    delay = 0;
+    for (int k = 0; k < 4; k++) begin
+      at = edge_time[pclk_edge % 64] + real'(start + k - pclk_edge) * pclk_period;
+      gap = RCLK_PHASE + RCLK_PERIOD * $ceil((at + 0.5 - RCLK_PHASE) / RCLK_PERIOD) - at;
+      if (gap < best) begin
+        best = gap;
+        delay = k;
+        start_time = at;
+      end
+    end
+    s.vblank = s.vblank + delay;
+    first = source_frame + 2;
+    plan.push_back(s);
+    s = scene_next.copy();
+    s.glitch_cycle = glitch;
+    plan.push_back(s);
+    wait_source_frame(first - 1);
+    wait_edges(20);
+    failed = outcomes[0].stat_fail_frames;
+    wait_source_frame(first - 1);
+    #(start_time + 0.01 - $realtime);
+    access(1'b1, ADDR_ENABLE, 32'(next_enables), 1'b1, 0, answered, error, data);
+    require(access_sample_edge == start_edge_of[first], "ENABLE write sampled right after the frame start");
+    expect_write(ADDR_ENABLE, 32'(next_enables), 1'b0, {why, ": ENABLE written after the frame start"});
+    wait_source_frame(first + 1);
+    wait_edges(20);
+    require(outcomes.size() == 1, "one outcome");
+    for (int t = 0; t < telltale_loop; t++) begin
+      require(outcomes[0].stat_fail_frames[t] - failed[t] == (first_enables[t] ? 3 : 0),
+              $sformatf("%s: telltale %0d fails in the frames before and after the glitch only when active first", why, t));
+    end
+    require(outcomes[0].active == next_enables, "ENABLE copied at the next real frame start");
+    check_gap(why);
+  endtask
+
+  task automatic run_frames();
+    hm_scene s;
+    int first;
+    logic [31:0] data;
+    scene_next.width = 64;
+    scene_next.lines = 4;
+    scene_next.hblank = 8;
+    scene_next.vblank = 200;
+    scene_next.plane_style[0] = PLANE_GRADIENT;
+    scene_next.plane_style[1] = PLANE_CLEAR;
+    scene_next.plane_style[2] = PLANE_OPAQUE;
+    scene_next.plane_style[3] = PLANE_BLOCKS;
+    set_geometry(64, 64);
+    write(ADDR_BACKGROUND, 32'h0030_5070);
+    for (int p = 0; p < plane_loop; p++) begin
+      set_window(p, 1'b1, 0, 0, 63, 63);
+    end
+    write_expect(ADDR_CONTROL, 32'd1, 1'b0, "commit");
+
+    // every rectangle at the origin; telltale 8 matches its icon, the others see tap faults in their first rows
+    scene_next.make_template(8, STYLE_CORE);
+    place_icon(8, 0, 0, 2, 32'hFF50_A0F0, 0);
+    load_template(8);
+    program_telltale(8, 0, 0, 2, 32'hFF50_A0F0, 0, 255, 8191);
+    scene_next.make_template(3, STYLE_CORE);
+    scene_next.make_template(5, STYLE_BACKGROUND);
+    scene_next.make_template(12, STYLE_CORE);
+    scene_next.make_template(13, STYLE_MIXED);
+    load_rows(3, 4);
+    load_rows(5, 4);
+    load_rows(12, 4);
+    load_rows(13, 4);
+    program_telltale(3, 0, 0, 1, 32'hFF20_4060, 8, 255, 0);
+    program_telltale(5, 0, 0, 0, 32'hFF20_4060, 8, 255, 8191);
+    program_telltale(12, 0, 0, 3, 32'hFF20_4060, 8, 0, 0);
+    program_telltale(13, 0, 0, 0, 32'hFF20_4060, 8, 0, 3);
+    scene_next.inject_rate[3] = 60;
+    scene_next.inject_x[3] = 0;
+    scene_next.inject_y[3] = 0;
+    write(ADDR_IRQ_MASK, 32'(pick(3, 5, 12) | pick(13)));
+    enable_and_wait(pick(8));
+
+    // consecutive frame starts, and chains that end in frames of 12, 13, 11 and 1 pixels
+    chain_case(80, 1, 12, 1, pick(8, 3, 12), pick(8, 5, 13), "frames of 1 pixel, then 12");
+    chain_case(40, 2, 13, 2, pick(8, 5), pick(8, 12, 13), "frames of 2 pixels, then two of 13");
+    chain_case(80, 1, 11, 1, pick(8, 12, 13), pick(8), "frames of 1 pixel, then 11");
+    chain_case(40, 2, 1, 1, pick(3, 13), pick(8, 12), "frames of 2 pixels, then 1");
+    chain_case(40, 2, 13, 2, pick(8, 12), pick(3, 5), "frames of 2 pixels, then two of 13, lane 6 active first");
+
+    // ENABLE written between a frame start and a glitch 5 or 9 pixels later
+    glitch_case(5, pick(3, 8), pick(8), "telltale 3 disabled after the frame start, glitch 5 pixels later");
+    glitch_case(5, pick(8), pick(5, 8), "telltale 5 enabled after the frame start, glitch 5 pixels later");
+    glitch_case(9, pick(3, 12), pick(5, 13), "lane 6 swapped after the frame start, glitch 9 pixels later");
+
+    // a passing frame, then the watchdog against frame starts L+1 and L edges after the last
+    write(ADDR_ENABLE, 32'(pick(8)));
+    write(ADDR_IRQ_STATUS, MASK_TELLTALES);
+    scene_next.inject_rate[3] = 0;
+    s = scene_next.copy();
+    s.lines = 64;
+    first = source_frame + 1;
+    plan.push_back(s);
+    s = scene_next.copy();
+    s.lines = 2;
+    s.vblank = 0;
+    plan.push_back(s);
+    plan.push_back(pause_frame(157));
+    plan.push_back(s);
+    plan.push_back(pause_frame(156));
+    plan.push_back(s);
+    plan.push_back(pause_frame(600));
+    wait_source_frame(first + 1);
+    wait_edges(20);
+    require(outcomes[0].stat_pass_frames[8] > 0 && outcomes[0].fail_vector == '0, "telltale 8 passes a whole frame");
+    write_expect(ADDR_WATCHDOG, 32'd300, 1'b0, "watchdog of 300 cycles");
+    wait_source_frame(first + 7);
+    write_expect(ADDR_WATCHDOG, 32'd0, 1'b0, "watchdog off");
+    check_gap("watchdog closures");
+    report_stats("frames", pick(3, 5, 8) | pick(12, 13));
+    require(outcomes[0].stat_watchdog_closures == 2, "two watchdog closures");
+    require(outcomes[0].stat_strobe_rises > 20, "strobe rises in short frames");
+  endtask
+
   task automatic run_workload();
     int width;
     int height;
@@ -2214,7 +2461,7 @@ module hawkmoth_tb;
     power_on();
     pass_note($sformatf("run %s: resets released at their minimum lengths", test_name));
     if (!(test_name inside {"normal", "registers", "geometry", "reconfig", "visibility", "tap_early", "tap_late",
-                            "reset_pclk", "reset_rclk", "workload"})) begin
+                            "reset_pclk", "reset_rclk", "workload", "frames"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2295,6 +2542,14 @@ module hawkmoth_tb;
     @(run_start);
     if (test_name == "reset_rclk") begin
       run_reset_rclk();
+      -> run_done;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "frames") begin
+      run_frames();
       -> run_done;
     end
   end

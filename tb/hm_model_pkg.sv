@@ -3,13 +3,14 @@ package hm_model_pkg;
   localparam int TELLTALES = 20;
   localparam int TAP_LATENCY = 12;
   localparam int STROBE_LATENCY = 3;
+  localparam int ENABLE_HOLD = 12;
 
-  // allowed lateness of the block against the model, in pclk cycles
-  localparam int CLOSE_LAG = 24;
-  localparam int READ_LAG = 40;
-  localparam int READ_LEAD = 16;
+  // edges from the tap stage of a pixel to the outputs and registers that it changes
+  localparam int CLOSE_DELAY = 2;
+  localparam int OPEN_DELAY = 2;
+  localparam int COMMIT_DELAY = 1;
 
-  localparam int HISTORY = 64;
+  localparam int HISTORY = 256;
   localparam int RING = 16;
   localparam int TEMPLATE_WORDS = 256;
   localparam int MAX_COUNT = 8191;
@@ -170,7 +171,23 @@ package hm_model_pkg;
   localparam int OUT_STROBE = 0;
   localparam int OUT_IRQ = 1;
   localparam int OUT_FAIL = 2;
-  localparam int OLD_VALUES = 6;
+
+  localparam int VIEW_CLOSE = 0;
+  localparam int VIEW_OPEN = 1;
+  localparam int VIEW_STROBE = 2;
+  localparam int VIEW_COMMIT = 3;
+
+  // a change of the registers and outputs, due on a later edge
+  typedef struct packed {
+    logic [63:0] due;
+    logic [1:0] kind;
+    logic value;
+    logic geometry;
+    telltale_bits_t bits;
+    telltale_bits_t active;
+    logic [31:0] pixels;
+    logic [TELLTALES-1:0][16:0] counts;
+  } view_change_t;
 
   class hm_model;
 
@@ -228,19 +245,20 @@ package hm_model_pkg;
     telltale_bits_t seen;
     telltale_bits_t crossed;
 
-    // expected outputs, each with older values still allowed for a while
-    logic [15:0] out_value[3];
-    logic [15:0] old_value[3][OLD_VALUES];
-    longint old_until[3][OLD_VALUES];
+    // the strobe as the tap stage sees it; registers and outputs on their own edges, changes queued until due
+    bit strobe_state;
+    dynamic_t view;
+    view_change_t view_changes[$];
     longint strobe_rise_edge;
-    bit strobe_rise_frame_closed;
+    longint watchdog_tap_edge;
+    longint last_frame_start_edge;
+    bit coming_enable_copy;
 
     // read-visible history of pixel-driven registers
     dynamic_t history_value[HISTORY];
     longint history_edge[HISTORY];
     int history_count;
     bit dynamic_dirty;
-    longint last_write_edge;
     read_check_t read_checks[$];
 
     // write in flight on the register port
@@ -355,16 +373,17 @@ package hm_model_pkg;
       c.count = count;
       c.seen = seen;
       c.crossed = crossed;
-      c.out_value = out_value;
-      c.old_value = old_value;
-      c.old_until = old_until;
+      c.strobe_state = strobe_state;
+      c.view = view;
+      c.view_changes = view_changes;
       c.strobe_rise_edge = strobe_rise_edge;
-      c.strobe_rise_frame_closed = strobe_rise_frame_closed;
+      c.watchdog_tap_edge = watchdog_tap_edge;
+      c.last_frame_start_edge = last_frame_start_edge;
+      c.coming_enable_copy = coming_enable_copy;
       c.history_value = history_value;
       c.history_edge = history_edge;
       c.history_count = history_count;
       c.dynamic_dirty = dynamic_dirty;
-      c.last_write_edge = last_write_edge;
       c.read_checks = read_checks;
       c.write_valid = write_valid;
       c.write_done = write_done;
@@ -449,62 +468,79 @@ package hm_model_pkg;
       tap_active = '0;
       seen = '0;
       crossed = '0;
-      for (int o = 0; o < 3; o++) begin
-        out_value[o] = '0;
-        for (int k = 0; k < OLD_VALUES; k++) begin
-          old_value[o][k] = '0;
-          old_until[o][k] = -1;
-        end
-      end
+      strobe_state = 1'b0;
+      view = '0;
+      view_changes.delete();
       strobe_rise_edge = -1;
-      strobe_rise_frame_closed = 1'b0;
+      watchdog_tap_edge = -1;
+      last_frame_start_edge = edge_index - 1000;
+      coming_enable_copy = 1'b0;
       last_active = '0;
-      last_write_edge = edge_index;
       dynamic_dirty = 1'b1;
       edge_now = edge_index;
       push_history(edge_index);
     endfunction
 
-    // expected outputs
-    function void set_output(int o, logic [15:0] value, longint old_allowed_until);
-      int slot;
-      if (value === out_value[o]) begin
-        return;
+    // changes due on one edge apply in the order they were made
+    function void queue_change(view_change_t change);
+      int k;
+      k = view_changes.size();
+      while (k > 0 && view_changes[k - 1].due > change.due) begin
+        k--;
       end
-      if (old_allowed_until >= edge_now) begin
-        slot = 0;
-        for (int k = 0; k < OLD_VALUES; k++) begin
-          if (old_until[o][k] < old_until[o][slot]) begin
-            slot = k;
+      view_changes.insert(k, change);
+    endfunction
+
+    function void queue_strobe(bit value, longint due);
+      view_change_t change;
+      change = '0;
+      change.due = 64'(due);
+      change.kind = VIEW_STROBE;
+      change.value = value;
+      queue_change(change);
+      strobe_state = value;
+    endfunction
+
+    function void advance_view(longint edge_index);
+      view_change_t c;
+      while (view_changes.size() > 0 && longint'(view_changes[0].due) <= edge_index) begin
+        c = view_changes.pop_front();
+        case (c.kind)
+          VIEW_CLOSE: begin
+            view.fail_vector = c.bits;
+            view.irq_status = view.irq_status | c.bits;
+            view.last_active = c.active;
+            view.last_count = c.counts;
+            view.frame_count = view.frame_count + 1;
+            view.status[2] = c.value;
+            view.status[1] = c.geometry;
+            if (c.value) begin
+              view.status[4] = 1'b0;
+            end else begin
+              view.pixel_count = c.pixels;
+            end
           end
-        end
-        old_value[o][slot] = out_value[o];
-        old_until[o][slot] = old_allowed_until;
+          VIEW_OPEN: begin
+            view.active = c.bits;
+            view.status[4] = 1'b1;
+          end
+          VIEW_STROBE: view.status[3] = c.value;
+          default: begin
+            view.pending = c.value;
+            view.status[0] = c.value;
+          end
+        endcase
+        dynamic_dirty = 1'b1;
       end
-      out_value[o] = value;
     endfunction
 
-    function void clear_old(int o);
-      for (int k = 0; k < OLD_VALUES; k++) begin
-        old_until[o][k] = -1;
-      end
-    endfunction
-
-    function bit output_allowed(int o, logic [15:0] observed, longint edge_index);
-      if (observed === out_value[o]) begin
-        clear_old(o);
-        return 1'b1;
-      end
-      for (int k = 0; k < OLD_VALUES; k++) begin
-        if (old_until[o][k] >= edge_index && observed === old_value[o][k]) begin
-          return 1'b1;
-        end
-      end
-      return 1'b0;
-    endfunction
-
-    function void update_irq(longint old_allowed_until);
-      set_output(OUT_IRQ, 16'(|(irq_status & irq_mask)), old_allowed_until);
+    // the pclk outputs as the pins show them after an edge
+    function logic [31:0] pin(int o);
+      case (o)
+        OUT_STROBE: return 32'(view.status[3]);
+        OUT_IRQ: return 32'(|(view.irq_status & irq_mask));
+        default: return 32'(view.fail_vector);
+      endcase
     endfunction
 
     // settings helpers
@@ -564,19 +600,7 @@ package hm_model_pkg;
 
     // history of the registers that pixel events change
     function dynamic_t dynamic_now();
-      dynamic_t d;
-      d.pending = pending;
-      d.status = {layer_open, out_value[OUT_STROBE][0], status_watchdog, status_geometry, pending};
-      d.active = active;
-      d.irq_status = irq_status;
-      d.frame_count = frame_count;
-      d.pixel_count = pixel_count;
-      d.fail_vector = fail_vector;
-      d.last_active = last_active;
-      for (int t = 0; t < telltale_loop; t++) begin
-        d.last_count[t] = last_count[t];
-      end
-      return d;
+      return view;
     endfunction
 
     function void push_history(longint edge_index);
@@ -783,7 +807,6 @@ package hm_model_pkg;
           return 1'b1;
         end
       end
-      last_write_edge = edge_index;
       if (word >= 0) begin
         template_word[t * TEMPLATE_WORDS + word] = data;
         template_known[t * TEMPLATE_WORDS + word] = 1'b1;
@@ -811,6 +834,8 @@ package hm_model_pkg;
         ADDR_CONTROL: begin
           if (data[0]) begin
             pending = 1'b1;
+            view.pending = 1'b1;
+            view.status[0] = 1'b1;
             dynamic_dirty = 1'b1;
           end
         end
@@ -818,6 +843,7 @@ package hm_model_pkg;
         ADDR_ENABLE: enable = data[TELLTALES-1:0];
         ADDR_IRQ_STATUS: begin
           irq_status = irq_status & ~data[TELLTALES-1:0];
+          view.irq_status = view.irq_status & ~data[TELLTALES-1:0];
           dynamic_dirty = 1'b1;
         end
         ADDR_IRQ_MASK: irq_mask = data[TELLTALES-1:0];
@@ -826,7 +852,6 @@ package hm_model_pkg;
         ADDR_WATCHDOG: watchdog = data & MASK_WATCHDOG;
         default: ;
       endcase
-      update_irq(-1);
       if (dynamic_dirty) begin
         push_history(edge_index);
       end
@@ -856,7 +881,7 @@ package hm_model_pkg;
       if (!frame_start_event) begin
         return 1'b0;
       end
-      if (a == ADDR_ENABLE || (a == ADDR_CONTROL && write_data[0])) begin
+      if ((a == ADDR_ENABLE && coming_enable_copy) || (a == ADDR_CONTROL && write_data[0])) begin
         return 1'b1;
       end
       if (shadowed && pending) begin
@@ -882,12 +907,14 @@ package hm_model_pkg;
       entry_t e;
       e = ring[slot(edge_index - TAP_LATENCY)];
       frame_start_event = !ignore && de && frame_start;
+      coming_enable_copy = frame_start_event && edge_index - last_frame_start_edge > ENABLE_HOLD;
       closure_event = (e.valid && e.frame_start && e.edge_index == 64'(edge_index - TAP_LATENCY))
-                      || watchdog_due(edge_index);
+                      || watchdog_tap_edge == edge_index;
     endfunction
 
+    // expiry once no frame start came on the LIMIT edges after the last
     function bit watchdog_due(longint edge_index);
-      return layer_open && watchdog[23:0] != 0 && edge_index - layer_start_edge >= longint'(watchdog[23:0]) - 1;
+      return layer_open && watchdog[23:0] != 0 && edge_index - layer_start_edge > longint'(watchdog[23:0]);
     endfunction
 
     // forget frames in progress, for a dry run of one frame
@@ -896,6 +923,8 @@ package hm_model_pkg;
       tap_open = 1'b0;
       strobe_until_start = 1'b0;
       strobe_rise_edge = -1;
+      watchdog_tap_edge = -1;
+      last_frame_start_edge = -1000000;
       for (int i = 0; i < RING; i++) begin
         ring[i] = '0;
       end
@@ -918,17 +947,14 @@ package hm_model_pkg;
       if (layer_open != o.layer_open || layer_frame != o.layer_frame || tap_open != o.tap_open
           || tap_frame != o.tap_frame || seen != o.seen || strobe_rise_edge != o.strobe_rise_edge
           || write_valid != o.write_valid || write_done != o.write_done
-          || read_checks.size() != o.read_checks.size()) begin
+          || read_checks.size() != o.read_checks.size() || last_frame_start_edge != o.last_frame_start_edge
+          || view != o.view || view_changes != o.view_changes || strobe_state != o.strobe_state
+          || watchdog_tap_edge != o.watchdog_tap_edge) begin
         return 1'b0;
       end
       for (int p = 0; p < plane_loop; p++) begin
         if (window_start_written[p] != o.window_start_written[p] || window_end_written[p] != o.window_end_written[p]
             || window_start_force[p] != o.window_start_force[p] || window_end_force[p] != o.window_end_force[p]) begin
-          return 1'b0;
-        end
-      end
-      for (int k = 0; k < plane_loop - 1; k++) begin
-        if (out_value[k] != o.out_value[k]) begin
           return 1'b0;
         end
       end
@@ -949,7 +975,7 @@ package hm_model_pkg;
     // frame closure at the tap stage
     function void close_frame(bit geometry_fault, bit by_watchdog, int pixels, longint edge_index);
       telltale_bits_t verdict;
-      logic [15:0] strobe_value;
+      view_change_t change;
       verdict = '0;
       for (int t = 0; t < telltale_loop; t++) begin
         last_count[t] = '0;
@@ -988,15 +1014,19 @@ package hm_model_pkg;
       end
       stat_closures++;
       tap_open = 1'b0;
-      set_output(OUT_FAIL, 16'(verdict), edge_index + CLOSE_LAG);
-      update_irq(edge_index + CLOSE_LAG);
-      strobe_value = by_watchdog ? 16'd1 : 16'd0;
-      if (strobe_rise_edge > edge_index) begin
-        // a rise of the closed frame still on its way may be seen or not
-        set_output(OUT_STROBE, 16'd1, edge_index + CLOSE_LAG);
-        strobe_rise_edge = -1;
+      change = '0;
+      change.due = 64'(edge_index + CLOSE_DELAY);
+      change.kind = VIEW_CLOSE;
+      change.value = by_watchdog;
+      change.geometry = by_watchdog ? 1'b0 : geometry_fault;
+      change.bits = verdict;
+      change.active = tap_active;
+      change.pixels = 32'(pixels);
+      for (int t = 0; t < telltale_loop; t++) begin
+        change.counts[t] = last_count[t];
       end
-      set_output(OUT_STROBE, strobe_value, edge_index + CLOSE_LAG);
+      queue_change(change);
+      queue_strobe(by_watchdog, edge_index + STROBE_LATENCY);
       strobe_until_start = by_watchdog;
       dynamic_dirty = 1'b1;
     endfunction
@@ -1005,6 +1035,13 @@ package hm_model_pkg;
       entry_t e;
       telltale_bits_t prediction_fail;
       telltale_bits_t mismatch;
+      view_change_t opened;
+      if (watchdog_tap_edge == edge_index) begin
+        watchdog_tap_edge = -1;
+        if (tap_open) begin
+          close_frame(1'b0, 1'b1, 0, edge_index);
+        end
+      end
       e = ring[slot(edge_index - TAP_LATENCY)];
       if (e.edge_index != 64'(edge_index - TAP_LATENCY) || !e.valid) begin
         return;
@@ -1013,9 +1050,18 @@ package hm_model_pkg;
         if (e.close_valid && tap_open && tap_frame == int'(e.close_frame)) begin
           close_frame(e.close_geometry, 1'b0, int'(e.close_pixels), edge_index);
         end
+        if (strobe_until_start) begin
+          queue_strobe(1'b0, edge_index + STROBE_LATENCY);
+          strobe_until_start = 1'b0;
+        end
         tap_open = 1'b1;
         tap_frame = int'(e.frame);
         tap_active = e.active;
+        opened = '0;
+        opened.due = 64'(edge_index + OPEN_DELAY);
+        opened.kind = VIEW_OPEN;
+        opened.bits = e.active;
+        queue_change(opened);
         seen = '0;
         crossed = '0;
         for (int t = 0; t < telltale_loop; t++) begin
@@ -1047,7 +1093,8 @@ package hm_model_pkg;
           end
           if (count[t] > int'(tt_threshold[t][12:0]) && !crossed[t]) begin
             crossed[t] = 1'b1;
-            if (out_value[OUT_STROBE] == 0 && strobe_rise_edge < 0) begin
+            if (!strobe_state) begin
+              queue_strobe(1'b1, edge_index + STROBE_LATENCY);
               strobe_rise_edge = edge_index + STROBE_LATENCY;
               stat_strobe_rises++;
             end
@@ -1069,6 +1116,7 @@ package hm_model_pkg;
       int cls;
       int tolerance;
       logic [31:0] word;
+      view_change_t committed;
       e = '0;
       e.edge_index = 64'(edge_index);
       if (de && frame_start) begin
@@ -1082,6 +1130,10 @@ package hm_model_pkg;
           e.close_frame = 32'(layer_frame);
         end
         if (pending) begin
+          committed = '0;
+          committed.due = 64'(edge_index + COMMIT_DELAY);
+          committed.kind = VIEW_COMMIT;
+          queue_change(committed);
           window_start_force = window_start_written;
           window_end_force = window_end_written;
           zorder_force = zorder_written;
@@ -1089,11 +1141,11 @@ package hm_model_pkg;
           geometry_force = geometry_written;
           pending = 1'b0;
         end
-        active = enable;
-        if (strobe_until_start) begin
-          set_output(OUT_STROBE, 16'd0, edge_index + TAP_LATENCY + CLOSE_LAG);
-          strobe_until_start = 1'b0;
+        // a frame start too close behind the last keeps the enables of the frame before
+        if (edge_index - last_frame_start_edge > ENABLE_HOLD) begin
+          active = enable;
         end
+        last_frame_start_edge = edge_index;
         layer_open = 1'b1;
         layer_frame++;
         layer_x = 0;
@@ -1182,19 +1234,16 @@ package hm_model_pkg;
     function void step(longint edge_index, bit ignore, logic de, logic line_start, logic frame_start,
                        logic [127:0] planes, logic [23:0] tap, output logic [23:0] prediction);
       edge_now = edge_index;
+      advance_view(edge_index);
       if (strobe_rise_edge == edge_index) begin
-        set_output(OUT_STROBE, 16'd1, -1);
-        clear_old(OUT_STROBE);
         strobe_rise_edge = -1;
-        dynamic_dirty = 1'b1;
       end
       tap_stage(edge_index, tap);
+
+      // pixels sampled up to the expiry are counted before the watchdog closes the frame
       if (watchdog_due(edge_index)) begin
         layer_open = 1'b0;
-        if (tap_open) begin
-          close_frame(1'b0, 1'b1, 0, edge_index);
-        end
-        dynamic_dirty = 1'b1;
+        watchdog_tap_edge = edge_index + TAP_LATENCY - 1;
       end
       if (ignore) begin
         ring[slot(edge_index)] = '0;

@@ -75,6 +75,7 @@ package hm_scene_pkg;
     int de_off_from;
     int short_line;
     int short_line_width;
+    int glitch_cycle;
 
     // picture
     logic [31:0] seed;
@@ -104,6 +105,7 @@ package hm_scene_pkg;
       de_off_from = -1;
       short_line = -1;
       short_line_width = 0;
+      glitch_cycle = -1;
       seed = 32'h1234_5678;
       vary_by_frame = 1'b0;
       for (int p = 0; p < plane_loop; p++) begin
@@ -138,6 +140,7 @@ package hm_scene_pkg;
       c.de_off_from = de_off_from;
       c.short_line = short_line;
       c.short_line_width = short_line_width;
+      c.glitch_cycle = glitch_cycle;
       c.seed = seed;
       c.vary_by_frame = vary_by_frame;
       c.plane_style = plane_style;
@@ -203,7 +206,7 @@ package hm_scene_pkg;
         gx = c % line_length;
         de = gx < ((gy == short_line) ? short_line_width : width) && (de_off_from < 0 || gy < de_off_from);
         line_start = de && gx == 0 && !(gy >= line_start_skip_from && gy < line_start_skip_to);
-        frame_start = de && gx == 0 && gy == 0 && !frame_start_missing;
+        frame_start = de && ((gx == 0 && gy == 0 && !frame_start_missing) || c == glitch_cycle);
       end
       frame_key = vary_by_frame ? 32'(frame_number) * 32'h27D4_EB2F : 32'd0;
       for (int p = 0; p < plane_loop; p++) begin
