@@ -4,7 +4,8 @@ Hawkmoth-TTV design review
 The plan of Hawkmoth-TTV was tested against its targets by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives a fault that was shown with a failing case, how the design answers it, and the test or run that
-covers it. Rows R1 to R13 were found on the first plan, and rows S1 to S5 on the plan after those fixes. No target was
+covers it. Rows R1 to R13 were found on the first plan, rows S1 to S5 on the plan after those fixes, and row S6 on the
+signed-off base revision. No target was
 relaxed. The design described in Hawkmoth-TTV specification contains every fix, and the last column says where a fix
 is not yet shown to hold.
 
@@ -168,3 +169,17 @@ is not yet shown to hold.
      - Writes to shadowed registers are refused with ``reg_err`` while a commit is pending.
      - Bench run ``+test=registers``, which sees a write to every shadowed register refused while a commit is pending,
        and bench run ``+test=reconfig``.
+   * - S6
+     - high
+     - Frame k starts on edge n, a glitch on ``layer_fs`` starts frame k+1 on edge n+5, and a write clearing bit 3 of
+       ``ENABLE`` lands between them. The verdicts took the enables of the frame start that had entered last when
+       frame k reached them, so frame k, which has a geometry fault, closed with telltale 3 inactive. It passed with no
+       strobe, although telltale 3 was active when frame k began and its lane checked it. A newly enabled telltale
+       could likewise fail one frame early.
+     - A frame start copies ``ENABLE`` only when no other frame start was sampled in the 12 edges before it, and
+       otherwise keeps the enables of the frame before, so every frame is checked and closed with one set of enables,
+       down to frames of one pixel. The rule is stated in Hawkmoth-TTV interface, section Enabling telltales and
+       committing settings. This was an RTL change after the freeze.
+     - Bench run ``+test=frames``, with frames of 1, 2, 11, 12 and 13 pixels, frame starts on consecutive pixels,
+       glitches and ``ENABLE`` changed in each gap, which fails on the RTL before the change. A commit taken by a frame
+       shorter than the pipeline is not tested.
