@@ -38,7 +38,8 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
 
 # floorplan and scan targets of the floorplan and the placed design
-# The misplaced-macro case must make the check fail, on the macro's orientation and on its supply.
+# The misplaced-macro case must make the check fail, on the macro's orientation and on its supply, and the
+# misplaced-lane case on the lane figure.
 CHECK_FLOORPLAN := FLOW_CONFIG=flow/config.mk MACRO_LEFS=$(MACRO_LEF) openroad -no_init -exit scripts/check_floorplan.tcl
 CASE_DIR := build/cases
 
@@ -56,6 +57,15 @@ check-floorplan: place
 	  echo "the check did not refuse the misplaced macros (exit $$status)"; exit 1; \
 	fi
 	echo "misplaced macros refused"
+	GOOD_DEF=$(PLACED_DEF) BAD_DEF=$(CASE_DIR)/lanes_misplaced.def MACRO_LEFS=$(MACRO_LEF) \
+	  openroad -no_init -exit tests/cases/lanes_misplaced.tcl > $(CASE_DIR)/lanes_misplaced.log 2>&1
+	status=0; CHECK_STAGE=place CHECK_DEF=$(CASE_DIR)/lanes_misplaced.def $(CHECK_FLOORPLAN) \
+	  > $(CASE_DIR)/lanes_misplaced.out 2>&1 || status=$$?; \
+	grep -E '^FAIL' $(CASE_DIR)/lanes_misplaced.out; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  lane_strips' $(CASE_DIR)/lanes_misplaced.out; then \
+	  echo "the check did not refuse the misplaced lane (exit $$status)"; exit 1; \
+	fi
+	echo "misplaced lane refused"
 
 # template read registers within 100 um of their memory's read-data pins
 READ_REGISTERS_DEF ?= $(PLACED_DEF)

@@ -200,6 +200,83 @@ foreach row [$block getRows] {
 }
 verdict [expr {$narrow == 0}] rows "$narrow rows narrower than [setting ROW_MIN_WIDTH] um or inside a halo"
 
+# lanes at their read faces
+# A lane's registers and clock gates carry its name (g_lane[N]), as does its memory. Each lane is measured by
+# the share of these cells in the strip before its memory's read face, on the memory's side of the middle
+# channel's centre line, and by their mean distance to the nearest read-data pin of the memory. For the
+# westmost column that strip is the east edge of the logic block.
+if {$stage == "place"} {
+  set middle_y [expr {([lindex $rows 0] + $macro_height + [lindex $rows end]) / 2.0}]
+  set lane_memory [dict create]
+  set lane_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^g_lane\\\[(\d+)\\\]\.} [$inst getName] -> lane]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      dict set lane_memory $lane $inst
+    } elseif {[$inst isPlaced]} {
+      dict lappend lane_cells $lane $inst
+    }
+  }
+
+  # Ten lanes share the four strips, because the logic fills the logic block at the placement density and
+  # leaves the westmost column's lanes no room at their read face. A lane may therefore stand in the strip in
+  # front of its memory's write face, 500 to 650 um from its read pins on average, but it keeps its 32 read
+  # registers, 7% of its cells, at the read face and stands no farther away than that strip.
+  set share_min 0.06
+  set distance_max 700.0
+  set scattered {}
+  foreach lane [lsort -integer [dict keys $lane_memory]] {
+    set memory [dict get $lane_memory $lane]
+    set box [$memory getBBox]
+    set read_face [$box xMin]
+    set north [expr {[$box yMin] > $middle_y}]
+    set pins {}
+    foreach iterm [$memory getITerms] {
+      if {[string match {dout1*} [[$iterm getMTerm] getName]]} {
+        set pin [$iterm getBBox]
+        lappend pins [list [$pin xMin] [expr {([$pin yMin] + [$pin yMax]) / 2.0}]]
+      }
+    }
+    set cells {}
+    if {[dict exists $lane_cells $lane]} {
+      set cells [dict get $lane_cells $lane]
+    }
+    set inside 0
+    set distance 0.0
+    foreach inst $cells {
+      set cell [$inst getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2.0}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2.0}]
+      if {$x >= $read_face - $strip && $x <= $read_face - $pin_gap && ($y > $middle_y) == $north} {
+        incr inside
+      }
+      set nearest 1e12
+      foreach pin $pins {
+        lassign $pin pin_x pin_y
+        set nearest [expr {min($nearest, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      set distance [expr {$distance + $nearest}]
+    }
+    if {[llength $cells] == 0 || [llength $pins] == 0} {
+      lappend scattered "lane $lane (no cells or no read pins)"
+      continue
+    }
+    set share [expr {double($inside) / [llength $cells]}]
+    set mean [um [expr {$distance / [llength $cells]}]]
+    puts [format "INFO  %-22s %d of %d cells in the strip at its memory's read face (%.0f%%), %.1f um from the read pins" \
+            lane_$lane $inside [llength $cells] [expr {100.0 * $share}] $mean]
+    if {$share < $share_min || $mean > $distance_max} {
+      lappend scattered [format "lane %d (%.0f%%, %.0f um)" $lane [expr {100.0 * $share}] $mean]
+    }
+  }
+  verdict [expr {[dict size $lane_memory] > 0 && [llength $scattered] == 0}] lane_strips \
+    [format "%d of %d lanes with at least %.0f%% of their cells at the read face and on average within %.0f um of their read pins%s" \
+       [expr {[dict size $lane_memory] - [llength $scattered]}] [dict size $lane_memory] [expr {100.0 * $share_min}] \
+       $distance_max [expr {[llength $scattered] ? ", not [join [lrange $scattered 0 3] {, }]" : ""}]]
+}
+
 # utilization of the core less macros and halos
 proc union_area {rects} {
   set xs {}
