@@ -386,9 +386,16 @@ a density of 0.65 over the whole block, the least that it accepts with every cel
 no region is reserved for the cells of the ECO. The padding keeps room for the local wiring of the logic block and the
 strips, which are narrow and route mostly upright (run t20-v). After global placement each template read register,
 with any buffer before it, is moved into the strip level with its ``dout1`` pin, and the placement is spread again
-around the moved cells. The rest of a lane stays where the placer put it. In run t20-x lanes 0 to 3 stand mostly in
-the strip east of their memory, in front of its write face, lanes 4 to 7 are split between the two strips beside their
-memory, and lanes 8 and 9 stand in their own strip.
+around the moved cells. The rest of a lane stays where the placer put it. Lanes 0 to 3 and 5 then stand mostly in the
+strip east of their memory, in front of its write face, lanes 4, 6 and 7 mostly at their read face, and lanes 8 and 9
+in their own strip (run t21-l0). The westmost column has no strip of its own, since the logic block fills its area at
+the placement density, so its two lanes take the next column's read-face strip and push the later lanes east. Each lane
+also has about four times as many nets towards the lane bus and the write ports as towards its read face. Fences and
+regions that held whole lanes or their read side at the read face cost up to 0.6 ns of setup and failed the global
+route on some placer seeds, and a strip for the westmost column does not fit the frozen outline (run record t21-l).
+The floorplan check prints each lane's share of cells at its read face and its mean distance to the read pins. It
+fails below 6% or beyond 700 um, the figures that the routed placement reaches, which a lane keeps through its 32 read
+registers alone.
 
 The plan's fallback of unturned memories in three rows was not evaluated, since the trial route of run f2-r8 found pin
 access to the turned memories complete.
