@@ -611,7 +611,7 @@ module hawkmoth_tb;
           check.high = 64'(pclk_edge + READ_LEAD);
           outcomes[i].read_checks.push_back(check);
         end else if (!error && unknown) begin
-          outcomes[i].learn_template((int'(a) - int'(ADDR_TEMPLATE)) / 4, rdata);
+          outcomes[i].learn(a, rdata);
         end else if (!error && rdata !== pdata) begin
           ok = 1'b0;
           message = $sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h", access_address, rdata, pdata);
@@ -1266,7 +1266,7 @@ module hawkmoth_tb;
     pattern[3] = 32'h5A5A_5A5A;
 
     // reset values
-    read_expect(ADDR_ID, ID_VALUE, '1, 1'b0, "ID reset value");
+    read_expect(ADDR_ID, outcomes[0].id_value(), '1, 1'b0, "ID reset value");
     read_expect(ADDR_CONTROL, 32'd0, '1, 1'b0, "CONTROL reset value");
     read_expect(ADDR_STATUS, 32'd0, 32'hFFFF_FFEF, 1'b0, "STATUS reset value");
     read_expect(ADDR_GEOMETRY, GEOMETRY_RESET, '1, 1'b0, "GEOMETRY reset value");
@@ -1298,9 +1298,9 @@ module hawkmoth_tb;
       read_expect(unmapped[i], 32'd0, '1, 1'b1, "read outside the map");
       write_expect(unmapped[i], 32'hFFFF_FFFF, 1'b1, "write outside the map");
     end
-    read_expect(16'h0001, ID_VALUE, '1, 1'b0, "address bit 0 ignored");
-    read_expect(16'h0002, ID_VALUE, '1, 1'b0, "address bit 1 ignored");
-    read_expect(16'h0003, ID_VALUE, '1, 1'b0, "address bits 1 and 0 ignored");
+    read_expect(16'h0001, outcomes[0].id_value(), '1, 1'b0, "address bit 0 ignored");
+    read_expect(16'h0002, outcomes[0].id_value(), '1, 1'b0, "address bit 1 ignored");
+    read_expect(16'h0003, outcomes[0].id_value(), '1, 1'b0, "address bits 1 and 0 ignored");
     write_expect(16'h0013, 32'h0000_0000, 1'b0, "ENABLE written at a byte address");
 
     // read-only registers
@@ -1313,7 +1313,7 @@ module hawkmoth_tb;
     for (int t = 0; t < telltale_loop; t += 5) begin
       write_expect(telltale_address(t, TT_LAST_COUNT), 32'h1FFF, 1'b1, "write to TT_LAST_COUNT");
     end
-    read_expect(ADDR_ID, ID_VALUE, '1, 1'b0, "ID unchanged");
+    read_expect(ADDR_ID, outcomes[0].id_value(), '1, 1'b0, "ID unchanged");
 
     // writable registers keep their named bits; every origin distinct, read back after the other writes
     for (int t = 0; t < telltale_loop; t++) begin
@@ -1476,7 +1476,7 @@ module hawkmoth_tb;
     // a request held high after its answer is not served again
     access(1'b0, ADDR_FRAME_COUNT, '0, 1'b0, 12, answered, error, data);
     pass_note("request held for 12 cycles after reg_ack was not served again");
-    read_expect(ADDR_ID, ID_VALUE, '1, 1'b0, "next access after the held request");
+    read_expect(ADDR_ID, outcomes[0].id_value(), '1, 1'b0, "next access after the held request");
 
     for (int f = 0; f < checked_frames; f++) begin
       wait_in_frame(4000);
@@ -1794,7 +1794,8 @@ module hawkmoth_tb;
     place_icon(v[0], 0, 0, 1, 32'hFFD0_3030, 0);
     load_template(v[0]);
     program_telltale(v[0], 0, 0, 1, 32'hFFD0_3030, 2, 0, 0);
-    add_telltale(v[1], 64, 0, 1, STYLE_DISC, 32'hFF30_D030, 2, 0, 0, 0);
+    // its edge pixels are drawn up to 15 off the colour, within twice the tolerance, so it matches in both revisions
+    add_telltale(v[1], 64, 0, 1, STYLE_DISC, 32'hFF30_D030, 8, 0, 0, 0);
     add_telltale(v[2], 128, 0, 1, STYLE_DISC, 32'hFF30_30D0, 2, 0, 0, 0);
     scene_next.icon_alpha_zero[v[2]] = 1'b1;
     add_telltale(v[3], 0, 8, 3, STYLE_FRAME, 32'hFFD0_D030, 2, 0, 0, 0);
@@ -2210,9 +2211,18 @@ module hawkmoth_tb;
   event run_done;
 
   initial begin
+    logic [31:0] id;
     #0.002;
     power_on();
     pass_note($sformatf("run %s: resets released at their minimum lengths", test_name));
+
+    // the revision that the block shows decides the model's rule for edge pixels
+    read(ADDR_ID, id);
+    if (id[31:16] !== ID_NAME || id[7:0] !== 8'(T) || !(id[15:8] inside {REVISION_BASE, REVISION_ECO})) begin
+      fail($sformatf("ID reads 0x%08h, which names no revision of the block", id));
+    end else begin
+      pass_note($sformatf("ID 0x%08h, revision 0x%02h", id, id[15:8]));
+    end
     if (!(test_name inside {"normal", "registers", "geometry", "reconfig", "visibility", "tap_early", "tap_late",
                             "reset_pclk", "reset_rclk", "workload"})) begin
       fail($sformatf("unknown test %s", test_name));

@@ -45,7 +45,9 @@ package hm_model_pkg;
   localparam int TT_THRESHOLD = 3;
   localparam int TT_LAST_COUNT = 4;
 
-  localparam logic [31:0] ID_VALUE = {16'h484D, 8'h01, 8'(TELLTALES)};
+  localparam logic [15:0] ID_NAME = 16'h484D;
+  localparam logic [7:0] REVISION_BASE = 8'h01;
+  localparam logic [7:0] REVISION_ECO = 8'h02;
   localparam logic [31:0] MASK_TELLTALES = 32'((64'd1 << TELLTALES) - 1);
   localparam logic [31:0] GEOMETRY_RESET = 32'h02D0_0780;
   localparam logic [31:0] ZORDER_RESET = 32'h0000_00E4;
@@ -140,6 +142,7 @@ package hm_model_pkg;
     telltale_bits_t core_fail;
     telltale_bits_t colour_fail;
     telltale_bits_t occlusion_fail;
+    telltale_bits_t edge_fail;
     telltale_bits_t end_seen;
     logic close_valid;
     logic close_geometry;
@@ -205,6 +208,9 @@ package hm_model_pkg;
     logic [31:0] template_word[TELLTALES * TEMPLATE_WORDS];
     bit template_known[TELLTALES * TEMPLATE_WORDS];
 
+    // revision byte of ID, 0 until the bench has read it from the block
+    logic [7:0] revision;
+
     // layer stage
     bit layer_open;
     int layer_frame;
@@ -255,6 +261,7 @@ package hm_model_pkg;
     int stat_checked_background[TELLTALES];
     int stat_checked_core[TELLTALES];
     int stat_edge[TELLTALES];
+    int stat_edge_fail[TELLTALES];
     int stat_dont_care[TELLTALES];
     int stat_colour_fail[TELLTALES];
     int stat_occlusion_fail[TELLTALES];
@@ -279,6 +286,7 @@ package hm_model_pkg;
         stat_checked_background[t] = 0;
         stat_checked_core[t] = 0;
         stat_edge[t] = 0;
+        stat_edge_fail[t] = 0;
         stat_dont_care[t] = 0;
         stat_colour_fail[t] = 0;
         stat_occlusion_fail[t] = 0;
@@ -301,6 +309,7 @@ package hm_model_pkg;
       write_address = '0;
       write_data = '0;
       write_request_edge = 0;
+      revision = '0;
       reset_pclk(0);
     endfunction
 
@@ -336,6 +345,7 @@ package hm_model_pkg;
       c.status_watchdog = status_watchdog;
       c.template_word = template_word;
       c.template_known = template_known;
+      c.revision = revision;
       c.layer_open = layer_open;
       c.layer_frame = layer_frame;
       c.layer_x = layer_x;
@@ -375,6 +385,7 @@ package hm_model_pkg;
       c.stat_checked_background = stat_checked_background;
       c.stat_checked_core = stat_checked_core;
       c.stat_edge = stat_edge;
+      c.stat_edge_fail = stat_edge_fail;
       c.stat_dont_care = stat_dont_care;
       c.stat_colour_fail = stat_colour_fail;
       c.stat_occlusion_fail = stat_occlusion_fail;
@@ -550,8 +561,14 @@ package hm_model_pkg;
       return value;
     endfunction
 
-    // a template word read back that was never written here
-    function void learn_template(int index, logic [31:0] value);
+    // a value that only the block knows: the ID, or a template word never written here
+    function void learn(logic [15:0] address, logic [31:0] value);
+      int index;
+      if (address == ADDR_ID) begin
+        revision = value[15:8];
+        return;
+      end
+      index = (int'(address) - int'(ADDR_TEMPLATE)) / 4;
       template_word[index] = value;
       template_known[index] = 1'b1;
     endfunction
@@ -701,7 +718,7 @@ package hm_model_pkg;
       end
     endfunction
 
-    // a read of the present state; unknown is set for a template word never written
+    // a read of the present state; unknown is set for a template word never written and for the ID not yet read
     function void read_register(logic [15:0] address, output bit error, output logic [31:0] data, output bit unknown);
       logic [15:0] a;
       bit mapped;
@@ -743,7 +760,10 @@ package hm_model_pkg;
         return;
       end
       case (a)
-        ADDR_ID: data = ID_VALUE;
+        ADDR_ID: begin
+          data = id_value();
+          unknown = revision == '0;
+        end
         ADDR_GEOMETRY: data = geometry_written;
         ADDR_ENABLE: data = 32'(enable);
         ADDR_IRQ_MASK: data = 32'(irq_mask);
@@ -1027,7 +1047,7 @@ package hm_model_pkg;
       end
       prediction_fail = (tap !== e.prediction) ? '1 : '0;
       mismatch = tap_active & ((e.check_background & prediction_fail)
-                               | (e.check_core & (e.core_fail | prediction_fail)));
+                               | (e.check_core & (e.core_fail | prediction_fail)) | e.edge_fail);
       seen = seen | (e.end_seen & tap_active);
       for (int t = 0; t < telltale_loop; t++) begin
         if (tap_active[t]) begin
@@ -1036,6 +1056,9 @@ package hm_model_pkg;
           end
           if (e.check_core[t] && e.occlusion_fail[t]) begin
             stat_occlusion_fail[t]++;
+          end
+          if (e.edge_fail[t]) begin
+            stat_edge_fail[t]++;
           end
           if ((e.check_core[t] || e.check_background[t]) && prediction_fail[t]) begin
             stat_prediction_fail[t]++;
@@ -1056,6 +1079,27 @@ package hm_model_pkg;
       end
     endfunction
 
+    function logic [31:0] id_value();
+      return {ID_NAME, revision, 8'(TELLTALES)};
+    endfunction
+
+    // colour check of telltale t against a limit, with the alpha of an uncovered plane taken as 0
+    function bit colour_outside(int t, logic [127:0] planes, logic [3:0] covered, int limit);
+      int plane;
+      logic [31:0] word;
+      plane = int'(tt_origin[t][29:28]);
+      word = planes[32*plane +: 32];
+      if (!covered[plane]) begin
+        word[31:24] = 8'd0;
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (channel_distance(word[8*c +: 8], tt_colour[t][8*c +: 8]) > limit) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
     function void layer_stage(longint edge_index, logic de, logic line_start, logic frame_start,
                               logic [127:0] planes, output logic [23:0] prediction);
       entry_t e;
@@ -1067,8 +1111,6 @@ package hm_model_pkg;
       int plane;
       int level;
       int cls;
-      int tolerance;
-      logic [31:0] word;
       e = '0;
       e.edge_index = 64'(edge_index);
       if (de && frame_start) begin
@@ -1143,6 +1185,11 @@ package hm_model_pkg;
             e.check_core[t] = (cls == 1);
             if (cls == 2) begin
               stat_edge[t]++;
+
+              // edge pixels of the ECO revision at twice the tolerance
+              if (revision == REVISION_ECO) begin
+                e.edge_fail[t] = colour_outside(t, planes, covered, 2 * int'(tt_limits[t][7:0]));
+              end
             end
             if (cls == 3) begin
               stat_dont_care[t]++;
@@ -1153,16 +1200,7 @@ package hm_model_pkg;
             if (cls == 1) begin
               stat_checked_core[t]++;
               plane = int'(tt_origin[t][29:28]);
-              word = planes[32*plane +: 32];
-              if (!covered[plane]) begin
-                word[31:24] = 8'd0;
-              end
-              tolerance = int'(tt_limits[t][7:0]);
-              for (int c = 0; c < 4; c++) begin
-                if (channel_distance(word[8*c +: 8], tt_colour[t][8*c +: 8]) > tolerance) begin
-                  e.colour_fail[t] = 1'b1;
-                end
-              end
+              e.colour_fail[t] = colour_outside(t, planes, covered, int'(tt_limits[t][7:0]));
               level = level_of_plane(zorder_force[7:0], plane);
               for (int l = level + 1; l < 4; l++) begin
                 if (covered[zorder_force[2*l +: 2]]
