@@ -2193,6 +2193,106 @@ module hawkmoth_tb;
     check_last_frame("frames after both resets");
   endtask
 
+  // edge pixels in the ECO revision, off in one channel by once, twice and twice plus one the tolerance
+  task automatic run_eco();
+    int telltale[4];
+    int x[4];
+    int y[4];
+    int plane[4];
+    int tolerance[4];
+    int occlusion[4];
+    logic [31:0] colour[4];
+    logic [31:0] template_word[TEMPLATE_WORDS];
+    logic [31:0] word;
+    int column;
+    int cls;
+    telltale_bits_t mask;
+    int edge_fail[4];
+    if (outcomes[0].revision != REVISION_ECO) begin
+      fail($sformatf("run eco needs the ECO revision, and the block shows revision 0x%02h", outcomes[0].revision));
+      return;
+    end
+    read_expect(ADDR_ID, {ID_NAME, REVISION_ECO, 8'(T)}, '1, 1'b0, "ID of the ECO revision");
+
+    // plane 1 leaves the last eight rows of its rectangles uncovered, plane 2 the outer eight columns
+    scene_next.width = 128;
+    scene_next.lines = 72;
+    scene_next.hblank = 8;
+    scene_next.vblank = 40;
+    scene_next.plane_style[0] = PLANE_OPAQUE;
+    scene_next.plane_style[1] = PLANE_CLEAR;
+    scene_next.plane_style[2] = PLANE_CLEAR;
+    scene_next.plane_style[3] = PLANE_BLOCKS;
+    set_geometry(128, 72);
+    write(ADDR_ZORDER, 32'hE4);
+    set_window(0, 1'b1, 0, 0, 127, 71);
+    set_window(1, 1'b1, 0, 0, 127, 55);
+    set_window(2, 1'b1, 8, 0, 119, 71);
+    set_window(3, 1'b1, 0, 0, 127, 71);
+    write_expect(ADDR_CONTROL, 32'd1, 1'b0, "commit");
+
+    // mostly edge pixels, with edges in the first and the last word of nearly every row
+    for (int row = 0; row < icon_rows; row++) begin
+      for (int w = 0; w < icon_words; w++) begin
+        word = '0;
+        for (int i = 0; i < word_pixels; i++) begin
+          column = 16 * w + i;
+          cls = 2;
+          if (column % 5 == 2) begin
+            cls = 1;
+          end else if (column % 7 == 3) begin
+            cls = 0;
+          end else if ((row + column) % 31 == 17) begin
+            cls = 3;
+          end
+          word[2*i +: 2] = 2'(cls);
+        end
+        template_word[row * 4 + w] = word;
+      end
+    end
+
+    // tolerance 0 at the origin, 127 at the end of the lines; 128 and 255 reach no edge failure, and the telltale at
+    // 128 is occluded wherever a plane above covers it
+    telltale = '{6, 12, 7, 19};
+    x = '{0, 64, 64, 0};
+    y = '{0, 8, 0, 8};
+    plane = '{1, 2, 1, 2};
+    tolerance = '{0, 127, 128, 255};
+    occlusion = '{128, 200, 0, 255};
+    colour = '{32'h0080_8080, 32'hFF00_FF00, 32'hFF00_FF00, 32'h00FF_00FF};
+    mask = '0;
+    for (int k = 0; k < 4; k++) begin
+      mask[telltale[k]] = 1'b1;
+      for (int i = 0; i < TEMPLATE_WORDS; i++) begin
+        scene_next.template_word[telltale[k] * TEMPLATE_WORDS + i] = template_word[i];
+      end
+      load_template(telltale[k]);
+      program_telltale(telltale[k], x[k], y[k], plane[k], colour[k], tolerance[k], occlusion[k], 0);
+      place_icon(telltale[k], x[k], y[k], plane[k], colour[k], 1);
+      scene_next.icon_edge_tolerance[telltale[k]] = tolerance[k];
+      scene_next.inject_rate[telltale[k]] = 16;
+    end
+    set_thresholds(mask, 1'b1);
+    write(ADDR_IRQ_MASK, 32'(mask));
+    enable_and_wait(mask);
+    wait_in_frame(3000);
+    check_last_frame("edge rule, counts at and one over the thresholds");
+
+    // other tap faults and plane colours
+    scene_next.vary_by_frame = 1'b1;
+    wait_frames(1);
+    wait_in_frame(3000);
+    check_last_frame("edge rule, varied frame");
+    report_stats("eco", mask);
+    for (int k = 0; k < 4; k++) begin
+      edge_fail[k] = outcomes[0].stat_edge_fail[telltale[k]];
+    end
+    $display("eco: edge pixels failing at tolerance 0 %0d, 127 %0d, 128 %0d, 255 %0d", edge_fail[0], edge_fail[1],
+             edge_fail[2], edge_fail[3]);
+    require(edge_fail[0] > 0 && edge_fail[1] > 0 && edge_fail[2] == 0 && edge_fail[3] == 0,
+            "edge pixels fail beyond twice the tolerance, and never at 128 or 255");
+  endtask
+
   // test watchdog
   initial begin
     real limit_ms;
@@ -2224,7 +2324,7 @@ module hawkmoth_tb;
       pass_note($sformatf("ID 0x%08h, revision 0x%02h", id, id[15:8]));
     end
     if (!(test_name inside {"normal", "registers", "geometry", "reconfig", "visibility", "tap_early", "tap_late",
-                            "reset_pclk", "reset_rclk", "workload"})) begin
+                            "reset_pclk", "reset_rclk", "workload", "eco"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2313,6 +2413,14 @@ module hawkmoth_tb;
     @(run_start);
     if (test_name == "workload") begin
       run_workload();
+      -> run_done;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "eco") begin
+      run_eco();
       -> run_done;
     end
   end

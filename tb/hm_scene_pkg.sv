@@ -88,6 +88,7 @@ package hm_scene_pkg;
     logic [31:0] icon_colour[TELLTALES];
     int icon_noise[TELLTALES];
     bit icon_alpha_zero[TELLTALES];
+    int icon_edge_tolerance[TELLTALES];
     int inject_rate[TELLTALES];
     int inject_x[TELLTALES];
     int inject_y[TELLTALES];
@@ -118,6 +119,7 @@ package hm_scene_pkg;
         icon_colour[t] = 32'hFF00_0000;
         icon_noise[t] = 0;
         icon_alpha_zero[t] = 1'b0;
+        icon_edge_tolerance[t] = -1;
         inject_rate[t] = 0;
         inject_x[t] = 0;
         inject_y[t] = 0;
@@ -149,6 +151,7 @@ package hm_scene_pkg;
       c.icon_colour = icon_colour;
       c.icon_noise = icon_noise;
       c.icon_alpha_zero = icon_alpha_zero;
+      c.icon_edge_tolerance = icon_edge_tolerance;
       c.inject_rate = inject_rate;
       c.inject_x = inject_x;
       c.inject_y = inject_y;
@@ -177,6 +180,33 @@ package hm_scene_pkg;
 
     function int frame_cycles();
       return lines * (width + hblank) + vblank;
+    endfunction
+
+    // an edge pixel off the template colour in one channel by the tolerance, twice it or twice it and one, as far as
+    // the channel reaches; every channel and step comes in every column over the rows
+    function logic [31:0] edge_word(logic [31:0] colour, int tolerance, int row, int column);
+      int channel;
+      int step;
+      int value;
+      bit up;
+      bit down;
+      logic [31:0] word;
+      channel = row % 4;
+      step = (row / 4 + column) % 3;
+      step = (step == 0) ? tolerance : 2 * tolerance + step - 1;
+      value = int'(colour[8*channel +: 8]);
+      up = value + step <= 255;
+      down = value - step >= 0;
+      if (down && (!up || (row / 12 + column) % 2 == 1)) begin
+        value = value - step;
+      end else if (up) begin
+        value = value + step;
+      end else begin
+        value = (value > 127) ? 0 : 255;
+      end
+      word = colour;
+      word[8*channel +: 8] = 8'(value);
+      return word;
     endfunction
 
     // the layer bus and the tap fault of one cycle of a frame
@@ -232,6 +262,8 @@ package hm_scene_pkg;
               if (icon_alpha_zero[t]) begin
                 word[31:24] = 8'h00;
               end
+            end else if (cls == 2 && icon_edge_tolerance[t] >= 0) begin
+              word = edge_word(icon_colour[t], icon_edge_tolerance[t], gy - icon_y[t], gx - icon_x[t]);
             end else if (cls == 2) begin
               word = {icon_colour[t][31:25], 1'b0, icon_colour[t][23:0] ^ h[23:0] & 24'h0F0F0F};
             end
