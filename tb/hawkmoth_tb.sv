@@ -2195,19 +2195,19 @@ module hawkmoth_tb;
 
   // edge pixels in the ECO revision, off in one channel by once, twice and twice plus one the tolerance
   task automatic run_eco();
-    int telltale[4];
-    int x[4];
-    int y[4];
-    int plane[4];
-    int tolerance[4];
-    int occlusion[4];
-    logic [31:0] colour[4];
+    int telltale[6];
+    int x[6];
+    int y[6];
+    int plane[6];
+    int tolerance[6];
+    int occlusion[6];
+    logic [31:0] colour[6];
     logic [31:0] template_word[TEMPLATE_WORDS];
     logic [31:0] word;
     int column;
     int cls;
     telltale_bits_t mask;
-    int edge_fail[4];
+    int edge_fail[6];
     if (outcomes[0].revision != REVISION_ECO) begin
       fail($sformatf("run eco needs the ECO revision, and the block shows revision 0x%02h", outcomes[0].revision));
       return;
@@ -2251,17 +2251,18 @@ module hawkmoth_tb;
       end
     end
 
-    // tolerance 0 at the origin, 127 at the end of the lines; 128 and 255 reach no edge failure, and the telltale at
-    // 128 is occluded wherever a plane above covers it
-    telltale = '{6, 12, 7, 19};
-    x = '{0, 64, 64, 0};
-    y = '{0, 8, 0, 8};
-    plane = '{1, 2, 1, 2};
-    tolerance = '{0, 127, 128, 255};
-    occlusion = '{128, 200, 0, 255};
-    colour = '{32'h0080_8080, 32'hFF00_FF00, 32'hFF00_FF00, 32'h00FF_00FF};
+    // tolerance 0 at the origin and 127 at the end of the lines; 128 and 255 reach no edge failure, and the telltale at
+    // 128 is occluded wherever a plane above covers it. The other runs have no failing edge pixel in telltales 2, 5,
+    // 8 and 14, so these take the tolerances that fail.
+    telltale = '{2, 5, 7, 19, 8, 14};
+    x = '{0, 64, 64, 0, 0, 64};
+    y = '{0, 8, 0, 8, 4, 4};
+    plane = '{1, 2, 1, 2, 0, 0};
+    tolerance = '{0, 127, 128, 255, 1, 100};
+    occlusion = '{128, 200, 0, 255, 255, 0};
+    colour = '{32'h0080_8080, 32'hFF00_FF00, 32'hFF00_FF00, 32'h00FF_00FF, 32'h8080_8080, 32'h00FF_00FF};
     mask = '0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 6; k++) begin
       mask[telltale[k]] = 1'b1;
       for (int i = 0; i < TEMPLATE_WORDS; i++) begin
         scene_next.template_word[telltale[k] * TEMPLATE_WORDS + i] = template_word[i];
@@ -2284,13 +2285,13 @@ module hawkmoth_tb;
     wait_in_frame(3000);
     check_last_frame("edge rule, varied frame");
     report_stats("eco", mask);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 6; k++) begin
       edge_fail[k] = outcomes[0].stat_edge_fail[telltale[k]];
+      $display("eco: telltale %0d, tolerance %0d, %0d edge pixels failing", telltale[k], tolerance[k], edge_fail[k]);
     end
-    $display("eco: edge pixels failing at tolerance 0 %0d, 127 %0d, 128 %0d, 255 %0d", edge_fail[0], edge_fail[1],
-             edge_fail[2], edge_fail[3]);
-    require(edge_fail[0] > 0 && edge_fail[1] > 0 && edge_fail[2] == 0 && edge_fail[3] == 0,
-            "edge pixels fail beyond twice the tolerance, and never at 128 or 255");
+    require(edge_fail[0] > 0 && edge_fail[1] > 0 && edge_fail[4] > 0 && edge_fail[5] > 0,
+            "edge pixels fail beyond twice the tolerance");
+    require(edge_fail[2] == 0 && edge_fail[3] == 0, "no edge pixel fails at tolerance 128 or 255");
   endtask
 
   // test watchdog
