@@ -2253,12 +2253,13 @@ module hawkmoth_tb;
 
     // tolerance 0 at the origin and 127 at the end of the lines; 128 and 255 reach no edge failure, and the telltale at
     // 128 is occluded wherever a plane above covers it. The other runs have no failing edge pixel in telltales 2, 5,
-    // 8 and 14, so these take the tolerances that fail.
+    // 8 and 14, so these take the tolerances that fail. Twice each of their tolerances plus one is all ones (1, 3,
+    // 127, 255), so a failing difference that loses any one bit passes.
     telltale = '{2, 5, 7, 19, 8, 14};
     x = '{0, 64, 64, 0, 0, 64};
     y = '{0, 8, 0, 8, 4, 4};
     plane = '{1, 2, 1, 2, 0, 0};
-    tolerance = '{0, 127, 128, 255, 1, 100};
+    tolerance = '{0, 127, 128, 255, 1, 63};
     occlusion = '{128, 200, 0, 255, 255, 0};
     colour = '{32'h0080_8080, 32'hFF00_FF00, 32'hFF00_FF00, 32'h00FF_00FF, 32'h8080_8080, 32'h00FF_00FF};
     mask = '0;
