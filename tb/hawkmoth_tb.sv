@@ -638,7 +638,7 @@ module hawkmoth_tb;
           check.high = 64'(edge_at(access_ack_time));
           outcomes[i].read_checks.push_back(check);
         end else if (!error && unknown) begin
-          outcomes[i].learn_template((int'(a) - int'(ADDR_TEMPLATE)) / 4, rdata);
+          outcomes[i].learn(a, rdata);
         end else if (!error && rdata !== pdata) begin
           ok = 1'b0;
           message = $sformatf("read of 0x%04h gave 0x%08h, expected 0x%08h", access_address, rdata, pdata);
@@ -1293,7 +1293,7 @@ module hawkmoth_tb;
     pattern[3] = 32'h5A5A_5A5A;
 
     // reset values
-    read_expect(ADDR_ID, ID_VALUE, '1, 1'b0, "ID reset value");
+    read_expect(ADDR_ID, outcomes[0].id_value(), '1, 1'b0, "ID reset value");
     read_expect(ADDR_CONTROL, 32'd0, '1, 1'b0, "CONTROL reset value");
     read_expect(ADDR_STATUS, 32'd0, 32'hFFFF_FFEF, 1'b0, "STATUS reset value");
     read_expect(ADDR_GEOMETRY, GEOMETRY_RESET, '1, 1'b0, "GEOMETRY reset value");
@@ -1325,9 +1325,9 @@ module hawkmoth_tb;
       read_expect(unmapped[i], 32'd0, '1, 1'b1, "read outside the map");
       write_expect(unmapped[i], 32'hFFFF_FFFF, 1'b1, "write outside the map");
     end
-    read_expect(16'h0001, ID_VALUE, '1, 1'b0, "address bit 0 ignored");
-    read_expect(16'h0002, ID_VALUE, '1, 1'b0, "address bit 1 ignored");
-    read_expect(16'h0003, ID_VALUE, '1, 1'b0, "address bits 1 and 0 ignored");
+    read_expect(16'h0001, outcomes[0].id_value(), '1, 1'b0, "address bit 0 ignored");
+    read_expect(16'h0002, outcomes[0].id_value(), '1, 1'b0, "address bit 1 ignored");
+    read_expect(16'h0003, outcomes[0].id_value(), '1, 1'b0, "address bits 1 and 0 ignored");
     write_expect(16'h0013, 32'h0000_0000, 1'b0, "ENABLE written at a byte address");
 
     // read-only registers
@@ -1340,7 +1340,7 @@ module hawkmoth_tb;
     for (int t = 0; t < telltale_loop; t += 5) begin
       write_expect(telltale_address(t, TT_LAST_COUNT), 32'h1FFF, 1'b1, "write to TT_LAST_COUNT");
     end
-    read_expect(ADDR_ID, ID_VALUE, '1, 1'b0, "ID unchanged");
+    read_expect(ADDR_ID, outcomes[0].id_value(), '1, 1'b0, "ID unchanged");
 
     // writable registers keep their named bits; every origin distinct, read back after the other writes
     for (int t = 0; t < telltale_loop; t++) begin
@@ -1503,7 +1503,7 @@ module hawkmoth_tb;
     // a request held high after its answer is not served again
     access(1'b0, ADDR_FRAME_COUNT, '0, 1'b0, 12, answered, error, data);
     pass_note("request held for 12 cycles after reg_ack was not served again");
-    read_expect(ADDR_ID, ID_VALUE, '1, 1'b0, "next access after the held request");
+    read_expect(ADDR_ID, outcomes[0].id_value(), '1, 1'b0, "next access after the held request");
 
     for (int f = 0; f < checked_frames; f++) begin
       wait_in_frame(4000);
@@ -1821,7 +1821,8 @@ module hawkmoth_tb;
     place_icon(v[0], 0, 0, 1, 32'hFFD0_3030, 0);
     load_template(v[0]);
     program_telltale(v[0], 0, 0, 1, 32'hFFD0_3030, 2, 0, 0);
-    add_telltale(v[1], 64, 0, 1, STYLE_DISC, 32'hFF30_D030, 2, 0, 0, 0);
+    // its edge pixels are drawn up to 15 off the colour, within twice the tolerance, so it matches in both revisions
+    add_telltale(v[1], 64, 0, 1, STYLE_DISC, 32'hFF30_D030, 8, 0, 0, 0);
     add_telltale(v[2], 128, 0, 1, STYLE_DISC, 32'hFF30_30D0, 2, 0, 0, 0);
     scene_next.icon_alpha_zero[v[2]] = 1'b1;
     add_telltale(v[3], 0, 8, 3, STYLE_FRAME, 32'hFFD0_D030, 2, 0, 0, 0);
@@ -2439,6 +2440,108 @@ module hawkmoth_tb;
     check_last_frame("frames after both resets");
   endtask
 
+  // edge pixels in the ECO revision, off in one channel by once, twice and twice plus one the tolerance
+  task automatic run_eco();
+    int telltale[6];
+    int x[6];
+    int y[6];
+    int plane[6];
+    int tolerance[6];
+    int occlusion[6];
+    logic [31:0] colour[6];
+    logic [31:0] template_word[TEMPLATE_WORDS];
+    logic [31:0] word;
+    int column;
+    int cls;
+    telltale_bits_t mask;
+    int edge_fail[6];
+    if (outcomes[0].revision != REVISION_ECO) begin
+      fail($sformatf("run eco needs the ECO revision, and the block shows revision 0x%02h", outcomes[0].revision));
+      return;
+    end
+    read_expect(ADDR_ID, {ID_NAME, REVISION_ECO, 8'(T)}, '1, 1'b0, "ID of the ECO revision");
+
+    // plane 1 leaves the last eight rows of its rectangles uncovered, plane 2 the outer eight columns
+    scene_next.width = 128;
+    scene_next.lines = 72;
+    scene_next.hblank = 8;
+    scene_next.vblank = 40;
+    scene_next.plane_style[0] = PLANE_OPAQUE;
+    scene_next.plane_style[1] = PLANE_CLEAR;
+    scene_next.plane_style[2] = PLANE_CLEAR;
+    scene_next.plane_style[3] = PLANE_BLOCKS;
+    set_geometry(128, 72);
+    write(ADDR_ZORDER, 32'hE4);
+    set_window(0, 1'b1, 0, 0, 127, 71);
+    set_window(1, 1'b1, 0, 0, 127, 55);
+    set_window(2, 1'b1, 8, 0, 119, 71);
+    set_window(3, 1'b1, 0, 0, 127, 71);
+    write_expect(ADDR_CONTROL, 32'd1, 1'b0, "commit");
+
+    // mostly edge pixels, with edges in the first and the last word of nearly every row
+    for (int row = 0; row < icon_rows; row++) begin
+      for (int w = 0; w < icon_words; w++) begin
+        word = '0;
+        for (int i = 0; i < word_pixels; i++) begin
+          column = 16 * w + i;
+          cls = 2;
+          if (column % 5 == 2) begin
+            cls = 1;
+          end else if (column % 7 == 3) begin
+            cls = 0;
+          end else if ((row + column) % 31 == 17) begin
+            cls = 3;
+          end
+          word[2*i +: 2] = 2'(cls);
+        end
+        template_word[row * 4 + w] = word;
+      end
+    end
+
+    // tolerance 0 at the origin and 127 at the end of the lines; 128 and 255 reach no edge failure, and the telltale at
+    // 128 is occluded wherever a plane above covers it. The other runs have no failing edge pixel in telltales 2, 5,
+    // 8 and 14, so these take the tolerances that fail. Twice each of their tolerances plus one is all ones (1, 3,
+    // 127, 255), so a failing difference that loses any one bit passes.
+    telltale = '{2, 5, 7, 19, 8, 14};
+    x = '{0, 64, 64, 0, 0, 64};
+    y = '{0, 8, 0, 8, 4, 4};
+    plane = '{1, 2, 1, 2, 0, 0};
+    tolerance = '{0, 127, 128, 255, 1, 63};
+    occlusion = '{128, 200, 0, 255, 255, 0};
+    colour = '{32'h0080_8080, 32'hFF00_FF00, 32'hFF00_FF00, 32'h00FF_00FF, 32'h8080_8080, 32'h00FF_00FF};
+    mask = '0;
+    for (int k = 0; k < 6; k++) begin
+      mask[telltale[k]] = 1'b1;
+      for (int i = 0; i < TEMPLATE_WORDS; i++) begin
+        scene_next.template_word[telltale[k] * TEMPLATE_WORDS + i] = template_word[i];
+      end
+      load_template(telltale[k]);
+      program_telltale(telltale[k], x[k], y[k], plane[k], colour[k], tolerance[k], occlusion[k], 0);
+      place_icon(telltale[k], x[k], y[k], plane[k], colour[k], 1);
+      scene_next.icon_edge_tolerance[telltale[k]] = tolerance[k];
+      scene_next.inject_rate[telltale[k]] = 16;
+    end
+    set_thresholds(mask, 1'b1);
+    write(ADDR_IRQ_MASK, 32'(mask));
+    enable_and_wait(mask);
+    wait_in_frame(3000);
+    check_last_frame("edge rule, counts at and one over the thresholds");
+
+    // other tap faults and plane colours
+    scene_next.vary_by_frame = 1'b1;
+    wait_frames(1);
+    wait_in_frame(3000);
+    check_last_frame("edge rule, varied frame");
+    report_stats("eco", mask);
+    for (int k = 0; k < 6; k++) begin
+      edge_fail[k] = outcomes[0].stat_edge_fail[telltale[k]];
+      $display("eco: telltale %0d, tolerance %0d, %0d edge pixels failing", telltale[k], tolerance[k], edge_fail[k]);
+    end
+    require(edge_fail[0] > 0 && edge_fail[1] > 0 && edge_fail[4] > 0 && edge_fail[5] > 0,
+            "edge pixels fail beyond twice the tolerance");
+    require(edge_fail[2] == 0 && edge_fail[3] == 0, "no edge pixel fails at tolerance 128 or 255");
+  endtask
+
   // test watchdog
   initial begin
     real limit_ms;
@@ -2457,11 +2560,20 @@ module hawkmoth_tb;
   event run_done;
 
   initial begin
+    logic [31:0] id;
     #0.002;
     power_on();
     pass_note($sformatf("run %s: resets released at their minimum lengths", test_name));
+
+    // the revision that the block shows decides the model's rule for edge pixels
+    read(ADDR_ID, id);
+    if (id[31:16] !== ID_NAME || id[7:0] !== 8'(T) || !(id[15:8] inside {REVISION_BASE, REVISION_ECO})) begin
+      fail($sformatf("ID reads 0x%08h, which names no revision of the block", id));
+    end else begin
+      pass_note($sformatf("ID 0x%08h, revision 0x%02h", id, id[15:8]));
+    end
     if (!(test_name inside {"normal", "registers", "geometry", "reconfig", "visibility", "tap_early", "tap_late",
-                            "reset_pclk", "reset_rclk", "workload", "frames"})) begin
+                            "reset_pclk", "reset_rclk", "workload", "frames", "eco"})) begin
       fail($sformatf("unknown test %s", test_name));
       $display("BENCH FAIL");
       $finish;
@@ -2558,6 +2670,14 @@ module hawkmoth_tb;
     @(run_start);
     if (test_name == "workload") begin
       run_workload();
+      -> run_done;
+    end
+  end
+
+  initial begin
+    @(run_start);
+    if (test_name == "eco") begin
+      run_eco();
       -> run_done;
     end
   end
