@@ -52,3 +52,120 @@ eco-trial: $(ECO_DIR)/trial.done
 	} > $(ECO_DIR)/trial.txt; \
 	cat $(ECO_DIR)/trial.txt; \
 	! grep -q '^FAIL' $(ECO_DIR)/trial.txt
+
+# synthesis of the ECO revision
+# The synthesis script reads rtl/ and constraints/ from its working folder, so it runs in the patched copy of
+# both, with the base's script and settings.
+ECO_SYNTH_DIR := build/eco_synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/hawkmoth.v
+
+.PHONY: eco-synth eco-layout eco-equivalence
+
+eco-synth: $(ECO_NETLIST)
+
+$(STAMP_DIR)/eco_synth.sha256: $(STAMP_DIR)/eco_rtl.done tools/synth.tcl FORCE
+	$(call stamp,tools/synth.tcl $(ECO_RTL_FILES) $(ECO_RTL_DIR)/constraints/*.sdc,gatesyn --version)
+
+$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.sha256
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_RTL_DIR) && gatesyn --run-record $(abspath $(ECO_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) \
+	  $(abspath $(ECO_SYNTH_DIR)) $(KIT_LIBS) > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 || \
+	  { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+
+# registers whose next state changed
+# The two synthesized netlists are compared register by register. They must differ, and the points where
+# they do are listed for the layout step, which rebuilds the logic in front of those registers alone. The
+# check's diagnosis left 345 points undecided in one of seven runs on a busy machine, and none in the
+# others, so it runs up to three times until every point is decided.
+ECO_DIFF_DIR := build/eco_diff
+ECO_POINTS := $(ECO_DIFF_DIR)/points.txt
+ECO_DIFF_INPUTS := tools/eco_diff.yaml tools/eco_points.tcl
+
+$(STAMP_DIR)/eco_diff.sha256: $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_INPUTS) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_INPUTS),eqcheck --version)
+
+$(ECO_POINTS): $(STAMP_DIR)/eco_diff.sha256
+	rm -rf $(ECO_DIFF_DIR)
+	mkdir -p $(ECO_DIFF_DIR)/inputs
+	cp $(SYNTH_NETLIST) $(ECO_DIFF_DIR)/inputs/base.v
+	cp $(ECO_NETLIST) $(ECO_DIFF_DIR)/inputs/eco.v
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eco_diff.yaml > $(ECO_DIFF_DIR)/job.yaml
+	for run in 1 2 3; do \
+	  status=0; \
+	  (cd $$(realpath $(ECO_DIFF_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$$?; \
+	  if [ $$status -ne 1 ]; then tail -n 20 $(ECO_DIFF_DIR)/eqcheck.out; echo "the revisions must differ, and the comparison ended with exit $$status"; exit 1; fi; \
+	  if tclsh tools/eco_points.tcl $(ECO_DIFF_DIR)/report.json > $@.new; then break; fi; \
+	  rm -f $@.new; \
+	done
+	mv $@.new $@
+	echo "$$(wc -l < $@) points differ"
+
+# layout ECO on the base's routed database
+# The step runs in the stock flow's environment, in a work folder of its own, and the GDS is merged there
+# as in the base's final stage.
+ECO_WORK := build/eco_flow
+ECO_RESULTS := $(ECO_WORK)/results/sky130hd/hawkmoth/base
+ECO_REPORTS := $(ECO_WORK)/reports/sky130hd/hawkmoth/base
+ECO_LOGS := $(ECO_WORK)/logs/sky130hd/hawkmoth/base
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+ECO_GDS := $(ECO_RESULTS)/6_final.gds
+ECO_FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+ECO_FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_WORK)) OPENROAD_EXE=$(shell command -v laypnr) \
+  NUM_CORES=4
+ECO_PATCH_LOGIC := $(ECO_RESULTS)/eco_patch.v
+ECO_PATCH_NETLIST := $(ECO_RESULTS)/eco_patch_netlist.v
+ECO_LAYOUT_INPUTS := tools/eco.mk tools/eco_patch.tcl flow/config.mk flow/backend.mk flow/eco_patch.tcl flow/eco.tcl \
+  flow/eco_logic.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py
+
+eco-layout: $(STAMP_DIR)/eco_layout.done
+
+$(STAMP_DIR)/eco_layout.sha256: $(STAMP_DIR)/final.done $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS),laypnr --version)
+
+$(STAMP_DIR)/eco_layout.done: $(STAMP_DIR)/eco_layout.sha256
+	rm -rf $(ECO_WORK) $@
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	$(ECO_FLOW) ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_POINTS=$(abspath $(ECO_POINTS)) \
+	  RUN_SCRIPT=$(abspath flow/eco_patch.tcl) RUN_LOG_NAME_STEM=eco_patch run > $(ECO_WORK)/eco_patch.log 2>&1 || \
+	  { tail -n 30 $(ECO_WORK)/eco_patch.log; exit 1; }
+	grep -E 'FLW-020[48]' $(ECO_LOGS)/eco_patch.log
+	gatesyn tools/eco_patch.tcl $(ECO_PATCH_LOGIC) $(ECO_PATCH_NETLIST) $(KIT_LIBS) > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || \
+	  { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }
+	grep -E 'PROOF-001|FLOW-040' $(ECO_LOGS)/eco_patch_synth.log
+	$(ECO_FLOW) ECO_PATCH_NETLIST=$(abspath $(ECO_PATCH_NETLIST)) ECO_POINTS=$(abspath $(ECO_POINTS)) \
+	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run > $(ECO_WORK)/eco.log 2>&1 || \
+	  { tail -n 30 $(ECO_WORK)/eco.log; exit 1; }
+	test -s $(ECO_DEF) && test -s $(ECO_FINAL_NETLIST)
+	cp $(ECO_RESULTS)/5_eco_start.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-gds > $(ECO_WORK)/gds.log 2>&1 || { tail -n 30 $(ECO_WORK)/gds.log; exit 1; }
+	klayout -b -r flow/gds_pins.py -rd gds=$(ECO_GDS) > $(ECO_LOGS)/6_gds_pins.log 2>&1 || \
+	  { tail -n 20 $(ECO_LOGS)/6_gds_pins.log; exit 1; }
+	violations=$$(grep -c 'violation type' $(ECO_REPORTS)/eco_route_drc.rpt || true); \
+	  echo "router violations: $$violations"; \
+	  test "$$violations" = 0
+	cat $(ECO_REPORTS)/eco.rpt
+	echo "base:"; head -n 4 $(FLOW_REPORTS)/6_final.rpt
+	echo "ECO:"; head -n 4 $(ECO_REPORTS)/6_final.rpt
+	touch $@
+
+# equivalence of the ECO's final netlist with the patched RTL
+# As for the base, scan outputs are taken off both sides, and the checker runs in the real folder. The final
+# netlist holds the copies of clock gates that the clock tree made, which the job lets pair with their gate.
+ECO_EQCHECK_DIR := build/eco_eqcheck
+
+eco-equivalence: $(STAMP_DIR)/eco_layout.done
+	rm -rf $(ECO_EQCHECK_DIR)
+	mkdir -p $(ECO_EQCHECK_DIR)/inputs
+	gatesyn ref --top hawkmoth --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out --threads 4 \
+	  --findings $(ECO_EQCHECK_DIR)/inputs/findings.txt -o $(ECO_EQCHECK_DIR)/inputs/reference.v $(ECO_RTL_FILES) \
+	  > $(ECO_EQCHECK_DIR)/reference.log 2>&1 || { tail -n 30 $(ECO_EQCHECK_DIR)/reference.log; exit 1; }
+	tclsh tools/remove_port.tcl scan_out $(ECO_FINAL_NETLIST) $(ECO_EQCHECK_DIR)/inputs/netlist.v
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQCHECK_DIR)/inputs/stages
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eco_eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(ECO_EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 30 eqcheck.out; exit 1; }
+	tail -n 1 $(ECO_EQCHECK_DIR)/eqcheck.out
