@@ -96,6 +96,34 @@ runs/hawkmoth_route.png: $(STAMP_DIR)/route_picture.sha256
 	  openroad -no_init -exit flow/picture.tcl > build/route_picture.log 2>&1 || \
 	  { tail -n 20 build/route_picture.log; exit 1; }
 
+# ECO revision's RTL and constraints, the base's with the patch applied
+.PHONY: eco-rtl eco-check eco-scan-shift eco
+
+ECO_RTL_DIR := build/eco_rtl
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
+
+eco-rtl: $(STAMP_DIR)/eco_rtl.done
+
+$(STAMP_DIR)/eco_rtl.sha256: $(ECO_PATCH) $(RTL_FILES) $(SDC_FILES) FORCE
+	$(call stamp,$(ECO_PATCH) $(RTL_FILES) $(SDC_FILES),true)
+
+$(STAMP_DIR)/eco_rtl.done: $(STAMP_DIR)/eco_rtl.sha256
+	rm -rf $(ECO_RTL_DIR) $@
+	mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl constraints $(ECO_RTL_DIR)/
+	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_RTL_DIR) -i $(abspath $(ECO_PATCH))
+	touch $@
+
+# floorplan, keep-out, pin, grid and chain checks of the ECO's layout, and its scan shift
+eco-check: eco-layout
+	CHECK_STAGE=place CHECK_DEF=$(ECO_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
+
+eco-scan-shift: eco-layout
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=build/eco_scan_shift
+
+# the ECO revision from the base's final layout
+eco: final eco-layout eco-equivalence eco-check eco-scan-shift
+
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start scan-shift
@@ -142,4 +170,4 @@ signoff: final views
 
 clean:
 	rm -rf build/synth build/flow $(EQCHECK_DIR) build/signoff build/stamps build/macros build/cases build/views \
-	  build/views_trial
+	  build/views_trial $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) $(ECO_WORK) $(ECO_EQCHECK_DIR) build/eco_scan_shift

@@ -1,0 +1,453 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_eco_start.sdc
+source [file join [file dirname [info script]] eco_logic.tcl]
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# start of the figures
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getName] in $::env(FILL_CELLS)}]
+}
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+array set start_cell {}
+foreach inst [$block getInsts] {
+  if {![is_filler $inst]} {
+    set start_cell([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+array set start_wire {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    set start_wire([$net getName]) [wire_shape $net]
+  }
+}
+
+# patch and database
+# The patch is the synthesized logic of the changed registers, with its inputs named by database nets.
+# Its nets are paired with the database's where a proof holds, so the copy reuses every net that it can.
+interp recursionlimit {} 100000
+expr {srand(1)}
+eco::read_netlist eco $::env(ECO_PATCH_NETLIST)
+eco::read_block block $block
+eco::index_other block
+set endpoints [eco::read_points $::env(ECO_POINTS)]
+
+# fillers out
+remove_fillers
+global_route -start_incremental
+
+# copy of the patch
+# Each net is either paired with a database net, or built anew from its driver in the patch, whose inputs
+# are built the same way. The patch's inputs are database nets and always pair.
+array set made_net {}
+array set made_cell {}
+set new_cells {}
+set new_nets {}
+set touched {}
+proc net_for {net} {
+  global made_net made_cell new_cells new_nets touched db block
+  if {[info exists made_net($net)]} {
+    return $made_net($net)
+  }
+  eco::resolve $net
+  if {[info exists eco::pair($net)]} {
+    set made_net($net) [$block findNet $eco::pair($net)]
+    lappend touched $made_net($net)
+    return $made_net($net)
+  }
+  if {[eco::cut_key eco $net] ne ""} {
+    utl::error FLW 205 "no database net for $net"
+  }
+  lassign $eco::eco::driver($net) cell pin
+  if {![info exists made_cell($cell)]} {
+    set master [$db findMaster $eco::eco::master($cell)]
+    set made_cell($cell) [odb::dbInst_create $block $master "eco_[regsub -all {[^A-Za-z0-9_]} $cell _]"]
+    lappend new_cells $made_cell($cell)
+  }
+  set inst $made_cell($cell)
+  set made_net($net) [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9_]} $net _]"]
+  lappend touched $made_net($net)
+  lappend new_nets $made_net($net)
+  [$inst findITerm $pin] connect $made_net($net)
+  foreach argument [lindex [dict get [eco::master_info $eco::eco::master($cell)] function $pin] 1] {
+    set iterm [$inst findITerm $argument]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [net_for [dict get $eco::eco::pins($cell) $argument]]
+    }
+  }
+  return $made_net($net)
+}
+
+set old_nets {}
+foreach register $endpoints {
+  set iterm [$eco::block::object($register) findITerm D]
+  set net [net_for "data:$register"]
+  set old [$iterm getNet]
+  if {$old ne $net} {
+    $iterm disconnect
+    $iterm connect $net
+    lappend old_nets $old
+    lappend touched $old
+  }
+}
+
+# first places of the new cells
+# A new cell starts at the mean place of the old cells and ports that it connects to, and then of its new
+# neighbours, so that the legaliser finds it a site nearby.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+proc place_new_cells {new_cells} {
+  array set place {}
+  foreach round {1 2 3 4} {
+    foreach inst $new_cells {
+      set points {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[info exists place($neighbour)]} {
+            lappend points $place($neighbour)
+          } elseif {[lsearch -exact $new_cells $neighbour] < 0} {
+            lappend points [centre_of $neighbour]
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          set box [$bterm getBBox]
+          lappend points [list [$box xCenter] [$box yCenter]]
+        }
+      }
+      if {[llength $points] > 0} {
+        set x 0
+        set y 0
+        foreach point $points {
+          incr x [lindex $point 0]
+          incr y [lindex $point 1]
+        }
+        set place($inst) [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+      }
+    }
+  }
+  foreach inst $new_cells {
+    $inst setLocation {*}$place($inst)
+    $inst setPlacementStatus PLACED
+  }
+}
+place_new_cells $new_cells
+
+# nearest copies of the inputs
+# A register or port that the new logic reads often reaches the old logic through a buffer tree. Each new
+# cell reads the copy whose driver stands nearest, proven equal behind its buffers, rather than the far
+# register output, and the cells that its move pulls are placed again.
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre_of [$iterm getInst]]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+array set copies {}
+foreach inst $new_cells {
+  lassign [centre_of $inst] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [lsearch -exact $new_nets $net] >= 0} {
+      continue
+    }
+    set name [$net getName]
+    if {![info exists copies($name)]} {
+      set copies($name) {}
+      foreach candidate $eco::by_value([eco::net_value block $name]) {
+        if {$candidate eq $name || [eco::prove_copy block $candidate $name]} {
+          lappend copies($name) [$block findNet $candidate]
+        }
+      }
+    }
+    set best $net
+    set best_distance inf
+    foreach copy $copies($name) {
+      lassign [driver_place $copy] copy_x copy_y
+      set distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      lappend touched $best
+    }
+  }
+}
+place_new_cells $new_cells
+
+# gates left driving nothing
+# A net is dead when nothing but antenna diodes reads it. Its logic driver goes, with the diodes, and the
+# driver's inputs are looked at in turn.
+proc is_logic {inst} {
+  return [expr {[dict get [eco::master_info [[$inst getMaster] getName]] kind] eq "logic"}]
+}
+set removed {}
+set pending $old_nets
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[info exists gone($net)] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set drivers {}
+  set diodes {}
+  set readers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $inst
+    } elseif {[dict get [eco::master_info [[$inst getMaster] getName]] kind] eq "sink"} {
+      lappend diodes $inst
+    } else {
+      incr readers
+    }
+  }
+  if {$readers > 0 || [llength $drivers] != 1 || ![is_logic [lindex $drivers 0]]} {
+    continue
+  }
+  set driver [lindex $drivers 0]
+  set alive 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      set alive 1
+    }
+  }
+  if {$alive} {
+    continue
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+      lappend touched [$iterm getNet]
+    }
+  }
+  foreach inst [concat $diodes [list $driver]] {
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+  }
+  set gone($net) 1
+  odb::dbNet_destroy $net
+}
+set touched [lsort -unique $touched]
+set live {}
+foreach net $touched {
+  if {![info exists gone($net)]} {
+    lappend live $net
+  }
+}
+set touched $live
+global_connect
+
+# legal places for the new cells alone
+proc lock_old_cells {new_cells} {
+  array set is_new {}
+  foreach inst $new_cells {
+    set is_new($inst) 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![info exists is_new($inst)]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+source [file join [file dirname [info script]] detail_place.tcl]
+set locked [lock_old_cells $new_cells]
+detailed_placement
+unlock $locked
+
+# global routing of the touched nets
+# Their old wires go, so that the global router routes them again and the detailed router follows.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+destroy_wires $touched
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# timing repair of the new logic
+# The checker's rows are full, so many new cells land rows away from their loads. Old cells are held with
+# dont-touch, so that repair sizes and buffers the new logic and the nets that it reads, and changes nothing
+# else. Its buffers are new cells, and are placed like them.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 1
+}
+foreach inst $new_cells {
+  $inst setDoNotTouch 0
+}
+set touched_names {}
+foreach net $touched {
+  lappend touched_names [$net getName]
+}
+estimate_parasitics -global_routing
+repair_design -slew_margin 25 -cap_margin 25
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+
+# old cells back in place
+# Repair can still move an old cell off a sagging supply rail, so such a cell goes back to its place.
+array set is_new {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lassign $start_cell([$inst getName]) master x y orient
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+  } elseif {![is_filler $inst]} {
+    set is_new($inst) 1
+  }
+}
+set new_cells [array names is_new]
+
+# nets of the new cells and of the nets that lost a reader
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend touched_names [[$iterm getNet] getName]
+    }
+  }
+}
+set touched {}
+foreach name [lsort -unique $touched_names] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend touched $net
+  }
+}
+
+# legal places and global routes after repair
+global_route -start_incremental
+set locked [lock_old_cells $new_cells]
+detailed_placement
+unlock $locked
+destroy_wires $touched
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_repaired.rpt
+
+# placement check
+# The base already has antenna diodes against tie cells, which fail the padding check, so placement is
+# checked for overlaps and sites without the padding.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters $tie_masters -left 0 -right 0
+check_placement -verbose
+
+# detailed routing
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_arguments
+
+# antennas
+# Rerouted nets can break the antenna rules again, so diodes are added and the router runs again, up to
+# three times. Old cells stay locked while the diodes are placed.
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  set locked [lock_old_cells $new_cells]
+  repair_antennas -iterations 5 -ratio_margin 30
+  unlock $locked
+  detailed_route {*}$route_arguments
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# fillers and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# results
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+
+# figures of the ECO
+set added 0
+set resized 0
+set moved 0
+array set final_cell {}
+foreach inst [$block getInsts] {
+  if {[is_filler $inst]} {
+    continue
+  }
+  set name [$inst getName]
+  set final_cell($name) 1
+  if {![info exists start_cell($name)]} {
+    incr added
+    continue
+  }
+  lassign $start_cell($name) master x y orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+set cells_removed 0
+foreach name [array names start_cell] {
+  if {![info exists final_cell($name)]} {
+    incr cells_removed
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![info exists start_wire($name)] || $start_wire($name) ne [wire_shape $net]} {
+    incr rerouted
+  }
+}
+set report [open $::env(REPORTS_DIR)/eco.rpt w]
+puts $report "registers changed [llength $endpoints]"
+puts $report "cells added $added"
+puts $report "cells removed $cells_removed"
+puts $report "cells resized $resized"
+puts $report "cells moved $moved"
+puts $report "nets rerouted $rerouted"
+foreach name [lsort $removed] {
+  puts $report "removed $name"
+}
+close $report
+utl::info FLW 207 "ECO: [llength $endpoints] registers, $added cells added, $cells_removed removed,\
+  $resized resized, $moved moved, $rerouted nets rerouted"
+
+# timing on extracted parasitics
+source [file join [file dirname [info script]] final_timing.tcl]

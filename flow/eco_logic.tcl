@@ -1,0 +1,863 @@
+namespace eval eco {
+  variable width 4096
+  variable mask_value [expr {(1 << $width) - 1}]
+  variable exact_limit 20
+  variable cut
+  array set cut {}
+  namespace eval gate {}
+}
+
+# cell functions
+# Each output of a combinational cell becomes a procedure of its inputs, built from the Liberty function,
+# that works on all simulated patterns at once, one bit a pattern. Liberty binds ! before ^, ^ before
+# AND and AND before OR, so the expression is parsed rather than rewritten.
+proc eco::next_token {tokens_name position_name} {
+  upvar 1 $tokens_name tokens $position_name position
+  return [lindex $tokens $position]
+}
+
+proc eco::parse_or {tokens_name position_name} {
+  upvar 1 $tokens_name tokens $position_name position
+  set text [parse_and tokens position]
+  while {[next_token tokens position] in {+ |}} {
+    incr position
+    set text "($text | [parse_and tokens position])"
+  }
+  return $text
+}
+
+proc eco::parse_and {tokens_name position_name} {
+  upvar 1 $tokens_name tokens $position_name position
+  set text [parse_xor tokens position]
+  while 1 {
+    set token [next_token tokens position]
+    if {$token in {* &}} {
+      incr position
+    } elseif {$token eq "" || $token in {+ | ^ )}} {
+      break
+    }
+    set text "($text & [parse_xor tokens position])"
+  }
+  return $text
+}
+
+proc eco::parse_xor {tokens_name position_name} {
+  upvar 1 $tokens_name tokens $position_name position
+  set text [parse_not tokens position]
+  while {[next_token tokens position] eq "^"} {
+    incr position
+    set text "($text ^ [parse_not tokens position])"
+  }
+  return $text
+}
+
+proc eco::parse_not {tokens_name position_name} {
+  upvar 1 $tokens_name tokens $position_name position
+  set token [next_token tokens position]
+  incr position
+  if {$token eq "!"} {
+    return "(~[parse_not tokens position])"
+  }
+  if {$token eq "("} {
+    set text [parse_or tokens position]
+    if {[next_token tokens position] ne ")"} {
+      error "unbalanced function"
+    }
+    incr position
+  } elseif {$token eq "1"} {
+    set text "-1"
+  } elseif {$token eq "0"} {
+    set text "0"
+  } elseif {[regexp {^[A-Za-z_]\w*$} $token]} {
+    set text "\$$token"
+  } else {
+    error "unexpected '$token' in function"
+  }
+  while {[next_token tokens position] eq "'"} {
+    incr position
+    set text "(~$text)"
+  }
+  return $text
+}
+
+# kind, pins and functions of a master
+# A master is logic when every output has a function, a sink when it has no output (diodes), and a cut
+# otherwise (flip-flops, latches, clock gates, memories). Masters without a Liberty cell (taps, fill) are
+# physical.
+proc eco::master_info {master} {
+  variable info
+  if {[info exists info($master)]} {
+    return $info($master)
+  }
+  set cell [lindex [get_lib_cells -quiet */$master] 0]
+  if {$cell eq ""} {
+    set info($master) [dict create kind physical]
+    return $info($master)
+  }
+  set inputs {}
+  set clocks {}
+  set outputs {}
+  set functions {}
+  foreach pin [get_lib_pins -of_objects $cell] {
+    set name [get_property $pin name]
+    set direction [get_property $pin direction]
+    if {$direction eq "input"} {
+      if {[get_property $pin is_clock]} {
+        lappend clocks $name
+      } else {
+        lappend inputs $name
+      }
+    } elseif {$direction eq "output"} {
+      lappend outputs $name
+      dict set functions $name [get_property $pin function]
+    }
+  }
+  set kind logic
+  if {[llength $outputs] == 0} {
+    set kind sink
+  } elseif {[get_property $cell is_sequential] || [llength $clocks] > 0} {
+    set kind cut
+  }
+  foreach output $outputs {
+    if {[dict get $functions $output] eq ""} {
+      set kind cut
+    }
+  }
+  set record [dict create kind $kind inputs $inputs clocks $clocks outputs $outputs]
+  if {$kind eq "logic"} {
+    foreach output $outputs {
+      set function [dict get $functions $output]
+      set tokens [regexp -all -inline {[A-Za-z_]\w*|[01]|[!'*&+|^()]} $function]
+      set position 0
+      set text [parse_or tokens position]
+      set arguments [lsort -unique [regexp -all -inline {[A-Za-z_]\w*} $function]]
+      set command ::eco::gate::$master.$output
+      proc $command $arguments "expr {$text}"
+      dict set record function $output [list $command $arguments]
+      dict set record text $output $text
+    }
+  }
+  set info($master) $record
+  return $record
+}
+
+# gate-level netlists
+# A netlist is kept in the namespace ::eco::TAG: master(cell), pins(cell) as pin and net pairs,
+# driver(net) as cell and pin, port(net) for input ports, and outputs for output port nets. Escaped names
+# lose their backslash, so synthesis and the database spell a cell alike.
+proc eco::plain_name {name} {
+  return [string map {\\ {}} [string trim $name]]
+}
+
+proc eco::verilog_identifier {name} {
+  set name [string trim $name]
+  if {[string index $name 0] eq "\\"} {
+    set name [string range $name 1 end]
+  }
+  return $name
+}
+
+proc eco::clear_netlist {tag} {
+  if {[namespace exists ::eco::$tag]} {
+    namespace delete ::eco::$tag
+  }
+  namespace eval ::eco::$tag {
+    variable master
+    variable pins
+    variable driver
+    variable port
+    variable outputs {}
+    variable value
+    variable support
+    array set master {}
+    array set pins {}
+    array set driver {}
+    array set port {}
+    array set value {}
+    array set support {}
+  }
+}
+
+proc eco::add_drivers {tag} {
+  upvar #0 ::eco::${tag}::master master ::eco::${tag}::pins pins ::eco::${tag}::driver driver
+  foreach cell [array names master] {
+    set record [master_info $master($cell)]
+    if {[dict get $record kind] eq "physical"} {
+      continue
+    }
+    foreach output [dict get $record outputs] {
+      if {[dict exists $pins($cell) $output]} {
+        set driver([dict get $pins($cell) $output]) [list $cell $output]
+      }
+    }
+  }
+}
+
+proc eco::read_netlist {tag path} {
+  clear_netlist $tag
+  upvar #0 ::eco::${tag}::master master ::eco::${tag}::pins pins ::eco::${tag}::port port \
+    ::eco::${tag}::outputs outputs
+  set file [open $path r]
+  set cell ""
+  while {[gets $file line] >= 0} {
+    if {$cell ne ""} {
+      if {[regexp {^\s*\.(\w+)\((.*)\),?\s*$} $line -> pin connection]} {
+        set connection [string trim $connection]
+        if {[string match "\{*" $connection]} {
+          set bits [split [string trim $connection "{} "] ","]
+          set index [llength $bits]
+          foreach bit $bits {
+            incr index -1
+            dict set pins($cell) "$pin\[$index\]" [verilog_identifier $bit]
+          }
+        } elseif {$connection ne ""} {
+          dict set pins($cell) $pin [verilog_identifier $connection]
+        }
+      } elseif {[regexp {^\s*\);} $line]} {
+        set cell ""
+      }
+    } elseif {[regexp {^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([^\s;]+)\s*;} $line -> direction msb lsb name]} {
+      set names [list $name]
+      if {$msb ne ""} {
+        set names {}
+        for {set index $msb} {$index >= $lsb} {incr index -1} {
+          lappend names "$name\[$index\]"
+        }
+      }
+      foreach name $names {
+        set name [verilog_identifier $name]
+        if {$direction eq "input"} {
+          set port($name) $name
+        } else {
+          lappend outputs $name
+        }
+      }
+    } elseif {[regexp {^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(\s*$} $line -> cell_master name]} {
+      set cell [verilog_identifier $name]
+      set master($cell) $cell_master
+      set pins($cell) {}
+    }
+  }
+  close $file
+  add_drivers $tag
+}
+
+# the database's netlist, with each cell's database object in object(cell)
+proc eco::read_block {tag block} {
+  clear_netlist $tag
+  upvar #0 ::eco::${tag}::master master ::eco::${tag}::pins pins ::eco::${tag}::port port \
+    ::eco::${tag}::outputs outputs
+  namespace eval ::eco::$tag {
+    variable object
+    array set object {}
+  }
+  upvar #0 ::eco::${tag}::object object
+  foreach inst [$block getInsts] {
+    set name [plain_name [$inst getName]]
+    set master($name) [[$inst getMaster] getName]
+    if {[dict get [master_info $master($name)] kind] eq "physical"} {
+      unset master($name)
+      continue
+    }
+    set object($name) $inst
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      dict set connections [[$iterm getMTerm] getName] [$net getName]
+    }
+    set pins($name) $connections
+  }
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set port([$net getName]) [$bterm getName]
+    } else {
+      lappend outputs [$bterm getName]
+    }
+  }
+  add_drivers $tag
+}
+
+# simulated value of a net
+# Input ports and the outputs of cuts take random patterns by name, so that the same register, memory pin or
+# port reads alike in every netlist. A table other than the random one holds its own patterns in
+# ::eco::inputs_TABLE, by the same names.
+proc eco::cut_value {key table} {
+  if {$table ne "value"} {
+    upvar #0 ::eco::inputs_$table inputs
+    return $inputs($key)
+  }
+  variable cut
+  variable width
+  if {![info exists cut($key)]} {
+    set pattern 0
+    for {set bit 0} {$bit < $width} {incr bit 30} {
+      set pattern [expr {($pattern << 30) | int(rand() * (1 << 30))}]
+    }
+    set cut($key) [expr {$pattern & $::eco::mask_value}]
+  }
+  return $cut($key)
+}
+
+proc eco::cut_key {tag net} {
+  upvar #0 ::eco::${tag}::port port ::eco::${tag}::driver driver ::eco::${tag}::master master
+  if {[info exists port($net)]} {
+    if {[regexp {^net:(.+)$} $port($net) -> name]} {
+      return "net $name"
+    }
+    return "port $port($net)"
+  }
+  if {![info exists driver($net)]} {
+    return "undriven"
+  }
+  lassign $driver($net) cell pin
+  if {[dict get [master_info $master($cell)] kind] ne "logic"} {
+    return "pin $cell/$pin"
+  }
+  return ""
+}
+
+proc eco::net_value {tag net {table value}} {
+  upvar #0 ::eco::${tag}::$table value
+  if {[info exists value($net)]} {
+    return $value($net)
+  }
+  upvar #0 ::eco::${tag}::driver driver ::eco::${tag}::master master ::eco::${tag}::pins pins
+  set key [cut_key $tag $net]
+  if {$key eq "undriven"} {
+    set result 0
+  } elseif {$key ne ""} {
+    set result [cut_value $key $table]
+  } else {
+    lassign $driver($net) cell pin
+    lassign [dict get [master_info $master($cell)] function $pin] command arguments
+    set values {}
+    foreach argument $arguments {
+      if {[dict exists $pins($cell) $argument]} {
+        lappend values [net_value $tag [dict get $pins($cell) $argument] $table]
+      } else {
+        lappend values 0
+      }
+    }
+    set result [expr {[$command {*}$values] & [set ::eco::mask_$table]}]
+  }
+  set value($net) $result
+  return $result
+}
+
+
+# proven pairs
+# An ECO net is paired with a database net of the same random patterns only where a proof holds. The proof
+# follows the database net back to nets already paired, or to ports, registers and memory pins, and the ECO
+# net back to nets paired with nets on that way. It then simulates every combination of the nets where the
+# database side stopped, which is exact. Where the first way is too narrow, the database side is followed
+# to ports and registers alone. A proof is tried where it takes at most 16 inputs and 64 cells a side, and
+# nets are taken in order from the inputs, so that the windows stay small.
+namespace eval eco {
+  variable input_limit 16
+  variable cell_limit 64
+  variable pair
+  variable image
+  variable by_value
+  variable resolved
+  variable other block
+  array set pair {}
+  array set image {}
+  array set by_value {}
+  array set resolved {}
+}
+
+proc eco::walk {tag net stop frontier_name seen_name count_name {root 0} {limit ""}} {
+  upvar 1 $frontier_name frontier $seen_name seen $count_name count
+  if {$limit eq ""} {
+    set limit $::eco::cell_limit
+  }
+  if {[info exists seen($net)] || $count > $limit} {
+    return
+  }
+  set seen($net) 1
+  if {[cut_key $tag $net] ne "" || (!$root && [{*}$stop $net])} {
+    lappend frontier $net
+    return
+  }
+  incr count
+  upvar #0 ::eco::${tag}::driver driver ::eco::${tag}::master master ::eco::${tag}::pins pins
+  lassign $driver($net) cell pin
+  foreach argument [lindex [dict get [master_info $master($cell)] function $pin] 1] {
+    if {[dict exists $pins($cell) $argument]} {
+      walk $tag [dict get $pins($cell) $argument] $stop frontier seen count 0 $limit
+    }
+  }
+}
+
+proc eco::is_image {net} {
+  return [info exists ::eco::image($net)]
+}
+
+proc eco::is_net {target net} {
+  return [expr {$net eq $target}]
+}
+
+proc eco::never {net} {
+  return 0
+}
+
+proc eco::paired_inside {seen_name net} {
+  upvar #0 $seen_name seen
+  return [expr {[info exists ::eco::pair($net)] && [info exists seen($::eco::pair($net))]}]
+}
+
+# patterns of every combination of the inputs
+proc eco::exhaustive {inputs} {
+  set patterns [expr {1 << [llength $inputs]}]
+  set ::eco::mask_exact [expr {(1 << $patterns) - 1}]
+  set result {}
+  set index 0
+  foreach input $inputs {
+    set run [expr {1 << $index}]
+    set pattern [expr {((1 << $run) - 1) << $run}]
+    for {set length [expr {2 * $run}]} {$length < $patterns} {set length [expr {2 * $length}]} {
+      set pattern [expr {$pattern | ($pattern << $length)}]
+    }
+    dict set result $input $pattern
+    incr index
+  }
+  return $result
+}
+
+proc eco::prove_with {net other_net stop} {
+  variable input_limit
+  variable cell_limit
+  variable other
+  array unset ::eco::window
+  set other_frontier {}
+  set other_count 0
+  walk $other $other_net $stop other_frontier ::eco::window other_count 1
+  if {$other_count > $cell_limit} {
+    return 0
+  }
+  set eco_frontier {}
+  set eco_count 0
+  walk eco $net [list ::eco::paired_inside ::eco::window] eco_frontier eco_seen eco_count 1
+  if {$eco_count > $cell_limit} {
+    return 0
+  }
+
+  # free inputs: where the database side stopped, and ECO inputs outside its window
+  set inputs $other_frontier
+  foreach frontier_net $eco_frontier {
+    if {![paired_inside ::eco::window $frontier_net]} {
+      lappend inputs "eco $frontier_net"
+    }
+  }
+  if {[llength $inputs] > $input_limit} {
+    return 0
+  }
+  set patterns [exhaustive $inputs]
+  array unset ::eco::${other}::exact
+  array unset ::eco::eco::exact
+  foreach frontier_net $other_frontier {
+    set ::eco::${other}::exact($frontier_net) [dict get $patterns $frontier_net]
+  }
+  foreach frontier_net $eco_frontier {
+    if {[paired_inside ::eco::window $frontier_net]} {
+      set ::eco::eco::exact($frontier_net) [net_value $other $::eco::pair($frontier_net) exact]
+    } else {
+      set ::eco::eco::exact($frontier_net) [dict get $patterns "eco $frontier_net"]
+    }
+  }
+  return [expr {[net_value eco $net exact] == [net_value $other $other_net exact]}]
+}
+
+proc eco::prove {net other_net} {
+  variable other
+  if {[net_value eco $net] != [net_value $other $other_net]} {
+    return 0
+  }
+  return [expr {[prove_with $net $other_net ::eco::is_image] || [prove_with $net $other_net ::eco::never]}]
+}
+
+# two database nets alike, such as a net and its copy behind buffers
+proc eco::prove_copy {tag net copy} {
+  if {[net_value $tag $net] != [net_value $tag $copy]} {
+    return 0
+  }
+  set frontier {}
+  set count 0
+  walk $tag $net [list ::eco::is_net $copy] frontier seen count 1
+  set inputs [lsort -unique [concat $frontier [list $copy]]]
+  if {$count > $::eco::cell_limit || [llength $inputs] > $::eco::input_limit} {
+    return 0
+  }
+  set patterns [exhaustive $inputs]
+  array unset ::eco::${tag}::exact
+  dict for {frontier_net pattern} $patterns {
+    set ::eco::${tag}::exact($frontier_net) $pattern
+  }
+  return [expr {[net_value $tag $net exact] == [dict get $patterns $copy]}]
+}
+
+# nets of the other netlist by value, their readers, and the cuts paired by name
+proc eco::index_other {tag} {
+  variable by_value
+  variable pair
+  variable image
+  variable resolved
+  variable other $tag
+  array unset by_value
+  array unset pair
+  array unset image
+  array unset resolved
+  upvar #0 ::eco::${tag}::driver driver ::eco::${tag}::port port ::eco::${tag}::master master \
+    ::eco::${tag}::pins pins ::eco::${tag}::readers readers
+  array unset readers
+  foreach net [concat [array names driver] [array names port]] {
+    lappend by_value([net_value $tag $net]) $net
+  }
+  foreach cell [array names master] {
+    set record [master_info $master($cell)]
+    if {[dict get $record kind] ne "logic"} {
+      continue
+    }
+    foreach input [dict get $record inputs] {
+      if {[dict exists $pins($cell) $input]} {
+        lappend readers([dict get $pins($cell) $input]) $cell
+      }
+    }
+  }
+  variable cut_net
+  variable complement
+  array unset cut_net
+  array unset complement
+  foreach net [concat [array names driver] [array names port]] {
+    set key [cut_key $tag $net]
+    if {$key ne ""} {
+      set cut_net($key) $net
+    }
+  }
+  upvar #0 ::eco::eco::driver eco_driver ::eco::eco::port eco_port
+  foreach net [concat [array names eco_driver] [array names eco_port]] {
+    set key [cut_key eco $net]
+    if {[regexp {^net (.+)$} $key -> name]} {
+      set cut_net($key) $name
+    }
+    if {$key ne "" && [info exists cut_net($key)]} {
+      set pair($net) $cut_net($key)
+      set image($cut_net($key)) 1
+    }
+  }
+}
+
+# pair an ECO net, after its inputs
+# The database nets that read the inputs' pairs, and the nets behind their buffers, are tried first.
+proc eco::resolve {net} {
+  variable resolved
+  if {[info exists resolved($net)]} {
+    return
+  }
+  set resolved($net) 1
+  if {[cut_key eco $net] ne ""} {
+    return
+  }
+  upvar #0 ::eco::eco::driver driver ::eco::eco::master master ::eco::eco::pins pins
+  lassign $driver($net) cell pin
+  set near {}
+  foreach argument [lindex [dict get [master_info $master($cell)] function $pin] 1] {
+    if {![dict exists $pins($cell) $argument]} {
+      continue
+    }
+    set input [dict get $pins($cell) $argument]
+    resolve $input
+    if {[info exists ::eco::pair($input)]} {
+      lappend near {*}[other_outputs [other_outputs $::eco::pair($input)]]
+    }
+  }
+  set value [net_value eco $net]
+  if {![info exists ::eco::by_value($value)]} {
+    return
+  }
+  set candidates {}
+  foreach candidate [lsort -unique $near] {
+    if {[net_value $::eco::other $candidate] == $value} {
+      lappend candidates $candidate
+    }
+  }
+  lappend candidates {*}[lrange $::eco::by_value($value) 0 3]
+  foreach candidate $candidates {
+    if {[prove $net $candidate]} {
+      set ::eco::pair($net) $candidate
+      set ::eco::image($candidate) 1
+      return
+    }
+  }
+}
+
+proc eco::other_outputs {nets} {
+  variable other
+  upvar #0 ::eco::${other}::readers readers ::eco::${other}::master master ::eco::${other}::pins pins
+  set result $nets
+  foreach net $nets {
+    if {![info exists readers($net)]} {
+      continue
+    }
+    foreach cell $readers($net) {
+      foreach output [dict get [master_info $master($cell)] outputs] {
+        if {[dict exists $pins($cell) $output]} {
+          lappend result [dict get $pins($cell) $output]
+        }
+      }
+    }
+  }
+  return $result
+}
+
+
+# patch logic for synthesis
+# Synthesis of the ECO revision rebuilds the changed logic in its own way, so its cones share next to no
+# nets with the database even where the function is the same, and copied whole they cost far more cells than
+# the patch adds. Each changed register therefore gets a patch: where the old and new next state can differ
+# only under a few fixed inputs (a class code and a hit, say), the patch is a choice between the old next
+# state and the new function with those inputs fixed, and synthesis keeps only what that function needs.
+# Elsewhere the patch is the new cone, cut at nets that the database already has. Inputs are named by the
+# database nets that they stand for (net:NAME) and outputs by their register (data:REGISTER), so that the
+# synthesized patch pairs with the database by name.
+proc eco::verilog_name {name} {
+  return "\\$name "
+}
+
+proc eco::cone_text {tag net prefix constants names_name lines_name inputs_name} {
+  upvar 1 $names_name names $lines_name lines $inputs_name inputs
+  if {[info exists names($prefix,$net)]} {
+    return $names($prefix,$net)
+  }
+  set key [cut_key $tag $net]
+  if {$key eq "undriven"} {
+    return "1'b0"
+  }
+  if {$tag eq "eco" && $key eq "" && [info exists ::eco::pair($net)]} {
+    set key "net $::eco::pair($net)"
+  }
+  if {$key ne ""} {
+    set block_net [key_net $key]
+    if {[dict exists $constants $block_net]} {
+      return "1'b[dict get $constants $block_net]"
+    }
+    set complement ""
+    if {$prefix ne "eco"} {
+      set complement [complement_of $block_net]
+    }
+    if {$complement ne ""} {
+      set name "~[verilog_name net:$complement]"
+      dict set inputs [verilog_name net:$complement] 1
+    } else {
+      set name [verilog_name net:$block_net]
+      dict set inputs $name 1
+    }
+    set names($prefix,$net) $name
+    return $name
+  }
+  upvar #0 ::eco::${tag}::driver driver ::eco::${tag}::master master ::eco::${tag}::pins pins
+  lassign $driver($net) cell pin
+  set record [master_info $master($cell)]
+  set map {-1 1'b1}
+  foreach argument [lindex [dict get $record function $pin] 1] {
+    if {[dict exists $pins($cell) $argument]} {
+      set input [cone_text $tag [dict get $pins($cell) $argument] $prefix $constants names lines inputs]
+    } else {
+      set input "1'b0"
+    }
+    lappend map "\$$argument" $input
+  }
+  set name "${prefix}_[array size names]"
+  set names($prefix,$net) $name
+  lappend lines "  wire $name;" "  assign $name = [string map $map [dict get $record text $pin]];"
+  return $name
+}
+
+# complements that the database already has
+# Where the database holds the complement of an input, a choice patch reads that complement, inverted, in
+# place of the input. Synthesis then takes either polarity, and the old inverters serve the patch. A whole
+# cone keeps its inputs, since its copy came out smaller so.
+proc eco::key_net {key} {
+  variable cut_net
+  if {[regexp {^net (.+)$} $key -> name]} {
+    return $name
+  }
+  return $cut_net($key)
+}
+
+proc eco::complement_of {net} {
+  variable complement
+  if {[info exists complement($net)]} {
+    return $complement($net)
+  }
+  set complement($net) ""
+  set inverse [expr {~[net_value block $net] & $::eco::mask_value}]
+  if {![info exists ::eco::by_value($inverse)]} {
+    return ""
+  }
+  foreach candidate $::eco::by_value($inverse) {
+    set frontier {}
+    set count 0
+    walk block $candidate [list ::eco::is_net $net] frontier seen count 1
+    array unset seen
+    if {$count > $::eco::cell_limit || [llength [lsort -unique $frontier]] > $::eco::input_limit} {
+      continue
+    }
+    set patterns [exhaustive [lsort -unique [concat $frontier [list $net]]]]
+    array unset ::eco::block::exact
+    dict for {frontier_net pattern} $patterns {
+      set ::eco::block::exact($frontier_net) $pattern
+    }
+    if {[net_value block $candidate exact] == (~[dict get $patterns $net] & $::eco::mask_exact)} {
+      set complement($net) $candidate
+      break
+    }
+  }
+  return $complement($net)
+}
+
+# inputs on which the old and new next state never differ
+# Both cones are followed back as for a proof, to nets that the database and the ECO netlist share, and
+# simulated over every combination of those nets. A net joins the choice where the two agree whenever it
+# takes one value, and it is then fixed at the other in the new function. The nets are taken as free,
+# which can only keep a net out of the choice, never let a wrong one in. Where the shared nets are too
+# many, the database side is followed to registers and ports alone.
+proc eco::choice {net old_net} {
+  set choice [choice_with $net $old_net ::eco::is_image]
+  if {[dict size [lindex $choice 0]] == 0} {
+    set choice [choice_with $net $old_net ::eco::never]
+  }
+  return $choice
+}
+
+proc eco::choice_with {net old_net stop} {
+  variable exact_limit
+  array unset ::eco::window
+  set old_frontier {}
+  set old_count 0
+  walk block $old_net $stop old_frontier ::eco::window old_count 1 inf
+  set eco_frontier {}
+  set eco_count 0
+  walk eco $net [list ::eco::paired_inside ::eco::window] eco_frontier eco_seen eco_count 1 inf
+  set inputs $old_frontier
+  foreach frontier_net $eco_frontier {
+    if {![info exists ::eco::pair($frontier_net)]} {
+      return {}
+    }
+    if {![paired_inside ::eco::window $frontier_net]} {
+      lappend inputs $::eco::pair($frontier_net)
+    }
+  }
+  set inputs [lsort -unique $inputs]
+  if {[llength $inputs] > $exact_limit} {
+    return {}
+  }
+  set patterns [exhaustive $inputs]
+  array unset ::eco::block::exact
+  array unset ::eco::eco::exact
+  dict for {input pattern} $patterns {
+    set ::eco::block::exact($input) $pattern
+  }
+  foreach frontier_net $eco_frontier {
+    set ::eco::eco::exact($frontier_net) [net_value block $::eco::pair($frontier_net) exact]
+  }
+  set old [net_value block $old_net exact]
+  set difference [expr {[net_value eco $net exact] ^ $old}]
+  set choice {}
+  set region $::eco::mask_exact
+  dict for {input pattern} $patterns {
+    if {($difference & $pattern) == 0} {
+      dict set choice $input 0
+      set region [expr {$region & ~$pattern}]
+    } elseif {($difference & ~$pattern & $::eco::mask_exact) == 0} {
+      dict set choice $input 1
+      set region [expr {$region & $pattern}]
+    }
+    set difference [expr {$difference & $region}]
+  }
+
+  # the old next state where the choice holds, if it is constant there
+  set old_value ""
+  if {($old & $region) == 0} {
+    set old_value 0
+  } elseif {($old & $region) == $region} {
+    set old_value 1
+  }
+  return [list $choice $old_value]
+}
+
+proc eco::write_patch {path registers} {
+  array set names {}
+  set lines {}
+  set inputs {}
+  set outputs {}
+  set choices {}
+  foreach register $registers {
+    set net [dict get $::eco::eco::pins($register) D]
+    set old_net [dict get $::eco::block::pins($register) D]
+    set output [verilog_name "data:$register"]
+    lappend outputs $output
+    resolve $net
+    lassign [choice $net $old_net] choice old_value
+    if {[dict size $choice] == 0} {
+      lappend lines "  assign $output = [cone_text eco $net eco {} names lines inputs];"
+      lappend choices "$register: whole cone"
+      continue
+    }
+    set terms {}
+    dict for {input value} $choice {
+      set name [verilog_name net:$input]
+      dict set inputs $name 1
+      lappend terms [expr {$value ? $name : "~$name"}]
+    }
+    set prefix "patch[llength $outputs]"
+    set function [cone_text eco $net $prefix $choice names lines inputs]
+    set old [verilog_name "net:$old_net"]
+    dict set inputs $old 1
+    set select "([join $terms { & }])"
+    if {$old_value eq "0"} {
+      lappend lines "  assign $output = $old | ($select & $function);"
+    } elseif {$old_value eq "1"} {
+      lappend lines "  assign $output = $old & (~$select | $function);"
+    } else {
+      lappend lines "  assign $output = $select ? $function : $old;"
+    }
+    lappend choices "$register: [dict size $choice] inputs fixed"
+  }
+  set file [open $path w]
+  puts $file "module eco_patch ([join [concat [dict keys $inputs] $outputs] {, }]);"
+  foreach input [dict keys $inputs] {
+    puts $file "  input $input;"
+  }
+  foreach output $outputs {
+    puts $file "  output $output;"
+  }
+  puts $file [join $lines \n]
+  puts $file "endmodule"
+  close $file
+  return $choices
+}
+
+# registers of the points file, whose next state changed
+proc eco::read_points {path} {
+  set registers {}
+  set file [open $path r]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(.+):data$} [string trim $line] -> register]} {
+      utl::error FLW 201 "unexpected point '$line' in $path"
+    }
+    if {![info exists ::eco::block::object($register)]} {
+      utl::error FLW 202 "register $register is not in the database"
+    }
+    lappend registers $register
+  }
+  close $file
+  return $registers
+}

@@ -1,0 +1,79 @@
+include = "signoff/hawkmoth.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+[files]
+synth = "build/eco_synth/hawkmoth.v"
+def = "build/eco_flow/results/sky130hd/hawkmoth/base/6_final.def"
+gds = "build/eco_flow/results/sky130hd/hawkmoth/base/6_final.gds"
+
+# the ECO is a change of the base's routed layout
+# The cells under except are the old logic of the revision byte's two read-data bits, with its buffers, which
+# the ECO leaves driving nothing and removes. No old cell moves.
+[frozen]
+start = "build/flow/results/sky130hd/hawkmoth/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_25556_", "_25561_", "_25591_", "_25592_", "_25593_", "_25594_", "_25595_", "_25596_", "_25597_", "_25598_",
+  "_25599_", "_25600_", "_25605_", "_25606_", "_25607_", "_25608_", "_25609_", "_25611_", "_25612_", "_25613_",
+  "_25614_", "_25622_", "_25623_", "_25624_", "_25625_", "antbuf11234", "load_slew2211", "load_slew2689",
+  "load_slew2739",
+]
+reason = "the edge rule is a functional ECO on the routed base, whose memories, pins, grid and clock tree stay as they are, and the cells under except are the old read-data logic that it removes"
+
+# at most 300 cells added or moved
+[[goal]]
+figure = "eco_cells_added_or_moved"
+value = "cells_added + cells_moved"
+max = 300
+
+# the flow's run-time copy of the LEF, which states a gate area on every input for the antenna rules
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
+reason = "the SRAM's typical-only view limits its address and mask pins to 0.04 ns, which no kit cell meets; they are held to the SDC's 1.5 ns design limit, and the flow holds them to 0.5 ns, the view's own limit on its other pins"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port takes whole 32-bit words, so the two byte-address bits are ignored"
+
+[[crossing]]
+scheme = "reset"
+from = ["prst_n", "rrst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pclk_reset.second_stage"]
+modes = ["func"]
+reason = "the released pclk reset clears the rclk-side pclk-ready, busy and answered synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.cross_request", "u_reg_port.pclk_busy", "u_reg_port.pclk_answered"]
+gated_by = ["u_pclk_reset.second_stage"]
+reason = "four-phase register-port handshake, each signal through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_regs.access_rdata", "u_regs.access_error"]
+reason = "access and answer words held still while the request or answer is up, loaded under a synchronized handshake signal"
