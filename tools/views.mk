@@ -70,9 +70,10 @@ endef
 
 .PHONY: views views-trial
 
-views: views-base
+views: views-base views-eco
 
 $(eval $(call revision_views,base,$(FINAL_ODB),$(FINAL_GDS),$(FINAL_NETLIST),$(STAMP_DIR)/final.done))
+$(eval $(call revision_views,eco,$(ECO_RESULTS)/6_final.odb,$(ECO_GDS),$(ECO_FINAL_NETLIST),$(STAMP_DIR)/eco_layout.done))
 
 # abstract and slow model of the clock-tree database
 # A trial of the view sessions before a routed database exists, on wires estimated from the placement. It
