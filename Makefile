@@ -153,19 +153,27 @@ check-excerpts:
 	fi
 	echo "cut hold report refused"
 
-# every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
-# Each check runs even where an earlier one fails, and the target fails at the end if any did. After a change
-# that moves the recorded figures, SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_ARGS ?=
+# every level of both revisions from a clean checkout to GDS and views, then the whole sign-off of each and the
+# project's own checks on both layouts
+# Each check runs even where an earlier one fails, and the target fails at the end if any did. The sign-off runs
+# at the release bars. A change that moves the recorded figures needs a run of its own with SIGNOFF_ARGS=--record,
+# which renews runs/signoff.csv.
+ECO_CONFIG := signoff/hawkmoth_eco.toml
+SIGNOFF_ARGS ?= --release
 
-signoff: final views
+signoff: final eco-layout views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-check || status=1; \
+	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(ECO_DEF) || status=1; \
 	exit $$status
 
 clean:
