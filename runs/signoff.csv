@@ -4,16 +4,16 @@ hawkmoth,bench_pixels_per_kcycle,1000
 hawkmoth,bench_strobe_latency_cycles,4
 hawkmoth,bench_workload_from_ns,1.88206e+06
 hawkmoth,bench_workload_to_ns,2.34948e+06
-hawkmoth,cell_area_um2,521659
+hawkmoth,cell_area_um2,520328
 hawkmoth,core_area_um2,4.22331e+06
 hawkmoth,die_area_um2,5.06273e+06
-hawkmoth,excepted_endpoints,8883
+hawkmoth,excepted_endpoints,8965
 hawkmoth,exceptions,11
-hawkmoth,hold_slack_ns,0.091181
+hawkmoth,hold_slack_ns,0.095734
 hawkmoth,max_delays_ns,11.26
 hawkmoth,period_ns,11.26
-hawkmoth,power_mw,126.084
-hawkmoth,setup_slack_ns,0.892396
-hawkmoth,synth_cells,31753
-hawkmoth,timed_endpoints,49866
-hawkmoth,wire_length_um,3.49621e+06
+hawkmoth,power_mw,126.64
+hawkmoth,setup_slack_ns,1.0892
+hawkmoth,synth_cells,32058
+hawkmoth,timed_endpoints,49924
+hawkmoth,wire_length_um,3.61693e+06
