@@ -551,8 +551,15 @@ corner with a 10% derate. Every figure that involves the memories is therefore a
 1.5 ns on every net, the cell library's own limit at the slow corner. The memory's view limits its address and mask
 pins to 0.04 ns, which no cell meets. The layout flow holds these pins to 0.5 ns, the limit that the view gives its
 other pins, and sign-off holds them to the design limit. The constraints set no separate limit on clock paths. The
-clock tree builder aims at 0.2 ns at the slow corner, and sign-off measures at most 140 ps at the register clock pins
-at the typical corner, against its limit of 150 ps (run t20-x).
+clock tree builder aims at 0.2 ns at the slow corner, and sign-off measures at most 138 ps at the register clock pins
+at the typical corner, against its limit of 150 ps (run t21-a).
+
+The ``pclk`` tree reaches its registers after 4.67 ns at the slow corner and 1.71 ns at the fast corner, with 0.56 ns
+of skew at the slow corner, and the ``rclk`` tree after 0.86 and 0.31 ns (run t21-a). The tree builder roots the
+``pclk`` tree near the middle of the die, since the lanes spread its sinks across it, so the clock of the logic block
+travels east and back, and every branch is then padded to the slowest. A trunk laid from the pin, with one tap for each
+half of the logic block and of each lane strip, took 14% off the insertion delay but left 182 gcell edges short of
+tracks and 0.17 ns less setup slack after global routing, so the stock tree is kept (run record t21-c).
 
 The paths between ``pclk`` and ``rclk`` in the register crossing are bounded by a maximum delay of 11.26 ns, one
 ``pclk`` period, and their hold is not timed, because the holding registers are stable for two cycles of the receiving
@@ -565,8 +572,8 @@ has no other timing exception in the sign-off modes.
 The layout flow times one merged mode in which both scan controls are free, so that the scan paths are timed and their
 hold repaired beside the functional paths. There no path starts at ``scan_mode``, which is set before a test and held
 until it ends, and ``scan_en`` has no input delay, because the tester changes it at least one shift cycle ahead of the
-next clock edge. On the final layout of run t20-x, sign-off times each mode on its own and measures a worst setup
-slack of +0.892 ns at the slow corner and a worst hold slack of +0.091 ns at the fast corner, on extracted parasitics.
+next clock edge. On the final layout of run t21-a, sign-off times each mode on its own and measures a worst setup
+slack of +1.089 ns at the slow corner and a worst hold slack of +0.096 ns at the fast corner, on extracted parasitics.
 
 ECO
 ---
