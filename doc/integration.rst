@@ -7,6 +7,33 @@ twelve clocks later, the blended output, and it reports to the controller's safe
 island. Its ports and registers are defined in Hawkmoth-TTV interface, and its construction in Hawkmoth-TTV
 specification.
 
+Revisions
+---------
+
+Two revisions of the block are delivered. They have the same ports, pins, outline, memories, power grid, clock tree and
+placement, and differ only in the checker's rule for edge-class pixels and in the revision byte of ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - edge-class pixels
+     - build
+   * - base
+     - 0x484D0114
+     - never a mismatch
+     - ``make final``, views in ``build/views/base``
+   * - ECO
+     - 0x484D0214
+     - a mismatch when any channel differs from the template colour by more than twice the tolerance
+     - ``make eco-layout`` after ``make final``, views in ``build/views/eco``
+
+The ECO revision carries the edge rule that the requirements ask for, so it is the one to integrate once that rule is
+approved. The base revision serves a chip whose approval still rests on the rule without edge checks. The ECO revision
+is made as a change of the base revision's routed layout, so a chip can take either without other changes to its
+floorplan, its grid or its clock tree. Software tells the two apart by the revision byte of ``ID``.
+
 Clocks and resets
 -----------------
 
@@ -41,6 +68,27 @@ the delays outside the block. They count from the mean arrival of the clock at t
 controller's own registers on the same balanced tree, so the chip's tree must deliver the clock to the block's pin
 earlier by the block's mean insertion delay. That delay is given with the block's Liberty view. Hold is checked with no
 external delay.
+
+The mean insertion delay of each clock, measured by sign-off on the final layout of the base revision (run t21-a), is
+given below. The port budgets count from these arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - ``ss_100C_1v60``
+     - ``tt_025C_1v80``
+     - ``ff_n40C_1v95``
+   * - ``pclk``
+     - 4.67 ns
+     - 2.57 ns
+     - 1.71 ns
+   * - ``rclk``
+     - 0.86 ns
+     - 0.46 ns
+     - 0.31 ns
+
+The ECO revision keeps the clock tree of the base revision unchanged, cell for cell.
 
 .. list-table::
    :header-rows: 1
