@@ -97,7 +97,7 @@ runs/hawkmoth_route.png: $(STAMP_DIR)/route_picture.sha256
 	  { tail -n 20 build/route_picture.log; exit 1; }
 
 # ECO revision's RTL and constraints, the base's with the patch applied
-.PHONY: eco-rtl eco-check eco-scan-shift eco
+.PHONY: eco-rtl eco-check eco-scan-shift eco-frozen eco
 
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
@@ -121,8 +121,17 @@ eco-check: eco-layout
 eco-scan-shift: eco-layout
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=build/eco_scan_shift
 
+# frozen exceptions of the ECO's sign-off configuration
+# The layout step lists the base cells that it removed, and the committed list must equal it. On a
+# difference the rule fails and prints the list to paste.
+ECO_SIGNOFF_CONFIG := signoff/hawkmoth_eco.toml
+ECO_REMOVED := $(ECO_RESULTS)/eco_removed.txt
+
+eco-frozen: eco-layout
+	tclsh flow/eco_frozen.tcl $(ECO_SIGNOFF_CONFIG) $(ECO_REMOVED)
+
 # the ECO revision from the base's final layout
-eco: final eco-layout eco-equivalence eco-check eco-scan-shift
+eco: final eco-layout eco-equivalence eco-check eco-scan-shift eco-frozen
 
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
@@ -173,6 +182,7 @@ signoff: final eco-layout views
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
+	$(MAKE) --no-print-directory eco-frozen || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(ECO_DEF) || status=1; \
 	exit $$status
 

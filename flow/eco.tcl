@@ -99,15 +99,24 @@ foreach register $endpoints {
 }
 
 # first places of the new cells
-# A new cell starts at the mean place of the old cells and ports that it connects to, and then of its new
-# neighbours, so that the legaliser finds it a site nearby.
+# A new cell starts at the median place of the drivers of its inputs and the loads of its outputs, old
+# cells and ports first and then its new neighbours. A median keeps a gate beside the cluster that most of
+# its pins reach, so that each long way is crossed by one wire, and the legaliser finds a site nearby.
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [$box xCenter] [$box yCenter]]
 }
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {([llength $values] - 1) / 2}]]
+}
 proc place_new_cells {new_cells} {
+  array set is_new {}
+  foreach inst $new_cells {
+    set is_new($inst) 1
+  }
   array set place {}
-  foreach round {1 2 3 4} {
+  foreach round {1 2 3 4 5 6 7 8} {
     foreach inst $new_cells {
       set points {}
       foreach iterm [$inst getITerms] {
@@ -115,14 +124,15 @@ proc place_new_cells {new_cells} {
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
           continue
         }
+        set driving [$iterm isOutputSignal]
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
-          if {$neighbour eq $inst} {
+          if {$neighbour eq $inst || ($driving == [$other isOutputSignal])} {
             continue
           }
           if {[info exists place($neighbour)]} {
             lappend points $place($neighbour)
-          } elseif {[lsearch -exact $new_cells $neighbour] < 0} {
+          } elseif {![info exists is_new($neighbour)]} {
             lappend points [centre_of $neighbour]
           }
         }
@@ -132,13 +142,13 @@ proc place_new_cells {new_cells} {
         }
       }
       if {[llength $points] > 0} {
-        set x 0
-        set y 0
+        set xs {}
+        set ys {}
         foreach point $points {
-          incr x [lindex $point 0]
-          incr y [lindex $point 1]
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
         }
-        set place($inst) [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+        set place($inst) [list [median $xs] [median $ys]]
       }
     }
   }
@@ -281,8 +291,9 @@ proc unlock {locked} {
     $inst setPlacementStatus PLACED
   }
 }
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+# The base's padding reserves the gaps between the old cells, which are much of the room left in the
+# full checker rows, so the ECO legalises with no padding but the tie cells' own.
+set_placement_padding -global -left 0 -right 0
 source [file join [file dirname [info script]] detail_place.tcl]
 set locked [lock_old_cells $new_cells]
 detailed_placement
@@ -302,9 +313,10 @@ destroy_wires $touched
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 # timing repair of the new logic
-# The checker's rows are full, so many new cells land rows away from their loads. Old cells are held with
-# dont-touch, so that repair sizes and buffers the new logic and the nets that it reads, and changes nothing
-# else. Its buffers are new cells, and are placed like them.
+# Old cells and the nets that the ECO leaves alone are held with dont-touch, so that repair sizes and
+# buffers the new logic and the nets that it reads, and changes nothing else. Held cells alone left repair
+# free to buffer about ten old nets against crosstalk, which no limit asks for. Its buffers are new cells,
+# and are placed like them.
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
 }
@@ -315,9 +327,68 @@ set touched_names {}
 foreach net $touched {
   lappend touched_names [$net getName]
 }
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched_names [[$iterm getNet] getName]
+    }
+  }
+}
+array set is_touched {}
+foreach name $touched_names {
+  set is_touched($name) 1
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![info exists is_touched([$net getName])]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 estimate_parasitics -global_routing
-repair_design -slew_margin 25 -cap_margin 25
+
+# drive of the new gates
+# A new gate whose output breaks a slew or load limit on the estimated wires first takes the strongest
+# drive of its kind, because a resized new gate adds no cell and a buffer does. Repair then mends the rest.
+set limits_report $::env(REPORTS_DIR)/eco_limits.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits_report
+array set is_new_name {}
+foreach inst $new_cells {
+  set is_new_name([$inst getName]) $inst
+}
+set file [open $limits_report r]
+set weak {}
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> name pin] && [info exists is_new_name($name)]} {
+    set iterm [$is_new_name($name) findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+      lappend weak $name
+    }
+  }
+}
+close $file
+foreach name [lsort -unique $weak] {
+  set master [[$is_new_name($name) getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master -> family size]} {
+    continue
+  }
+  set strongest $master
+  foreach drive {2 4 8 12 16} {
+    if {$drive > $size && [$db findMaster ${family}_$drive] ne "NULL"} {
+      set strongest ${family}_$drive
+    }
+  }
+  if {$strongest ne $master} {
+    replace_cell $name $strongest
+  }
+}
+utl::info FLW 209 "[llength [lsort -unique $weak]] new gates break a limit before repair"
+
+repair_design
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 # old cells back in place
 # Repair can still move an old cell off a sagging supply rail, so such a cell goes back to its place.
@@ -419,12 +490,19 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-set cells_removed 0
-foreach name [array names start_cell] {
+set cells_removed {}
+foreach name [lsort [array names start_cell]] {
   if {![info exists final_cell($name)]} {
-    incr cells_removed
+    lappend cells_removed $name
   }
 }
+
+# removed cells, one a line, for the sign-off configuration's frozen exceptions
+set listing [open $::env(RESULTS_DIR)/eco_removed.txt w]
+foreach name $cells_removed {
+  puts $listing $name
+}
+close $listing
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -438,7 +516,7 @@ foreach net [$block getNets] {
 set report [open $::env(REPORTS_DIR)/eco.rpt w]
 puts $report "registers changed [llength $endpoints]"
 puts $report "cells added $added"
-puts $report "cells removed $cells_removed"
+puts $report "cells removed [llength $cells_removed]"
 puts $report "cells resized $resized"
 puts $report "cells moved $moved"
 puts $report "nets rerouted $rerouted"
@@ -446,7 +524,7 @@ foreach name [lsort $removed] {
   puts $report "removed $name"
 }
 close $report
-utl::info FLW 207 "ECO: [llength $endpoints] registers, $added cells added, $cells_removed removed,\
+utl::info FLW 207 "ECO: [llength $endpoints] registers, $added cells added, [llength $cells_removed] removed,\
   $resized resized, $moved moved, $rerouted nets rerouted"
 
 # timing on extracted parasitics

@@ -1,6 +1,7 @@
 namespace eval eco {
   variable width 4096
   variable mask_value [expr {(1 << $width) - 1}]
+  variable mask_sparse $mask_value
   variable exact_limit 20
   variable cut
   array set cut {}
@@ -288,19 +289,32 @@ proc eco::read_block {tag block} {
 # Input ports and the outputs of cuts take random patterns by name, so that the same register, memory pin or
 # port reads alike in every netlist. A table other than the random one holds its own patterns in
 # ::eco::inputs_TABLE, by the same names.
+proc eco::random_word {} {
+  variable width
+  set pattern 0
+  for {set bit 0} {$bit < $width} {incr bit 30} {
+    set pattern [expr {($pattern << 30) | int(rand() * (1 << 30))}]
+  }
+  return [expr {$pattern & $::eco::mask_value}]
+}
+
+# The sparse table sets each cut in one pattern of eight, so that wide OR trees, such as a read
+# multiplexer of one-hot selects, also take the value 0 and show their differences.
 proc eco::cut_value {key table} {
+  if {$table eq "sparse"} {
+    upvar #0 ::eco::inputs_sparse inputs
+    if {![info exists inputs($key)]} {
+      set inputs($key) [expr {[random_word] & [random_word] & [random_word]}]
+    }
+    return $inputs($key)
+  }
   if {$table ne "value"} {
     upvar #0 ::eco::inputs_$table inputs
     return $inputs($key)
   }
   variable cut
-  variable width
   if {![info exists cut($key)]} {
-    set pattern 0
-    for {set bit 0} {$bit < $width} {incr bit 30} {
-      set pattern [expr {($pattern << 30) | int(rand() * (1 << 30))}]
-    }
-    set cut($key) [expr {$pattern & $::eco::mask_value}]
+    set cut($key) [random_word]
   }
   return $cut($key)
 }
@@ -729,15 +743,211 @@ proc eco::complement_of {net} {
 # takes one value, and it is then fixed at the other in the new function. The nets are taken as free,
 # which can only keep a net out of the choice, never let a wrong one in. Where the shared nets are too
 # many, the database side is followed to registers and ports alone.
-proc eco::choice {net old_net} {
-  set choice [choice_with $net $old_net ::eco::is_image]
+proc eco::choice {net old_net {free {}}} {
+  set choice [choice_with $net $old_net ::eco::is_image $free]
   if {[dict size [lindex $choice 0]] == 0} {
-    set choice [choice_with $net $old_net ::eco::never]
+    set choice [choice_with $net $old_net ::eco::never $free]
   }
   return $choice
 }
 
-proc eco::choice_with {net old_net stop} {
+# choice from simulation
+# Where the cones have too many shared nets to take every combination, the choice is taken from the
+# random and sparse patterns: a net shared with the ECO cone joins it where it holds one value in every
+# pattern in which the old and new next state differ. This is not a proof, and the equivalence check of
+# the final netlist decides.
+proc eco::choice_simulated {net old_net free} {
+  set difference {}
+  set old {}
+  foreach table {value sparse} {
+    dict set difference $table [expr {[net_value eco $net $table] ^ [net_value block $old_net $table]}]
+    dict set old $table [net_value block $old_net $table]
+  }
+  if {[dict get $difference sparse] == 0 && [dict get $difference value] == 0} {
+    return {}
+  }
+  set frontier {}
+  set count 0
+  walk eco $net ::eco::never frontier seen count 1 inf
+  set choice {}
+  foreach frontier_net [lsort -unique $frontier] {
+    if {![info exists ::eco::pair($frontier_net)] || $::eco::pair($frontier_net) in $free} {
+      continue
+    }
+    set input $::eco::pair($frontier_net)
+    foreach value {0 1} {
+      set holds 1
+      foreach table {value sparse} {
+        set pattern [net_value block $input $table]
+        if {$value == 0} {
+          set pattern [expr {~$pattern & $::eco::mask_value}]
+        }
+        if {([dict get $difference $table] & ~$pattern) != 0} {
+          set holds 0
+        }
+      }
+      if {$holds} {
+        dict set choice $input $value
+      }
+    }
+  }
+  if {[dict size $choice] == 0} {
+    return {}
+  }
+  set old_value ""
+  set new_value ""
+  foreach constant {0 1} {
+    set old_holds 1
+    set new_holds 1
+    foreach table {value sparse} {
+      set region $::eco::mask_value
+      dict for {input value} $choice {
+        set pattern [net_value block $input $table]
+        set region [expr {$region & ($value ? $pattern : ~$pattern)}]
+      }
+      set constant_region [expr {$constant ? $region : 0}]
+      if {([dict get $old $table] & $region) != $constant_region} {
+        set old_holds 0
+      }
+      if {([net_value eco $net $table] & $region) != $constant_region} {
+        set new_holds 0
+      }
+    }
+    if {$old_holds} {
+      set old_value $constant
+    }
+    if {$new_holds} {
+      set new_value $constant
+    }
+  }
+  return [list $choice $old_value $new_value]
+}
+
+# old next state with one net held
+# Where the new next state is the old one with a net of its cone held at a constant, such as a select
+# whose word no longer sets a bit, the patch is a copy of the old gates between that net and the
+# register alone. Candidates are tried on the random and sparse patterns, and the one with the fewest
+# gates in between is taken.
+proc eco::held_value {net held value table memo_name} {
+  upvar 1 $memo_name memo
+  if {$net eq $held} {
+    return [expr {$value ? $::eco::mask_value : 0}]
+  }
+  if {[info exists memo($net)]} {
+    return $memo($net)
+  }
+  upvar #0 ::eco::block::driver driver ::eco::block::master master ::eco::block::pins pins
+  if {[cut_key block $net] ne ""} {
+    set memo($net) [net_value block $net $table]
+    return $memo($net)
+  }
+  lassign $driver($net) cell pin
+  lassign [dict get [master_info $master($cell)] function $pin] command arguments
+  set values {}
+  foreach argument $arguments {
+    if {[dict exists $pins($cell) $argument]} {
+      lappend values [held_value [dict get $pins($cell) $argument] $held $value $table memo]
+    } else {
+      lappend values 0
+    }
+  }
+  set memo($net) [expr {[$command {*}$values] & $::eco::mask_value}]
+  return $memo($net)
+}
+
+proc eco::reaches {net held reach_name} {
+  upvar 1 $reach_name reach
+  if {[info exists reach($net)]} {
+    return $reach($net)
+  }
+  set reach($net) [expr {$net eq $held}]
+  if {!$reach($net) && [cut_key block $net] eq ""} {
+    upvar #0 ::eco::block::driver driver ::eco::block::master master ::eco::block::pins pins
+    lassign $driver($net) cell pin
+    foreach argument [lindex [dict get [master_info $master($cell)] function $pin] 1] {
+      if {[dict exists $pins($cell) $argument] && [reaches [dict get $pins($cell) $argument] $held reach]} {
+        set reach($net) 1
+      }
+    }
+  }
+  return $reach($net)
+}
+
+proc eco::held_net {net old_net} {
+  set target {}
+  foreach table {value sparse} {
+    dict set target $table [net_value eco $net $table]
+  }
+  if {[dict get $target value] == [net_value block $old_net value] &&
+      [dict get $target sparse] == [net_value block $old_net sparse]} {
+    return {}
+  }
+  set frontier {}
+  set count 0
+  array unset ::eco::held_seen
+  walk block $old_net ::eco::never frontier ::eco::held_seen count 1 inf
+  set best {}
+  set best_size inf
+  foreach candidate [array names ::eco::held_seen] {
+    foreach value {0 1} {
+      set matches 1
+      foreach table {value sparse} {
+        array unset memo
+        if {[held_value $old_net $candidate $value $table memo] != [dict get $target $table]} {
+          set matches 0
+          break
+        }
+      }
+      if {!$matches} {
+        continue
+      }
+      array unset reach
+      reaches $old_net $candidate reach
+      set size 0
+      foreach reached [array names reach] {
+        incr size $reach($reached)
+      }
+      if {$size < $best_size} {
+        set best [list $candidate $value]
+        set best_size $size
+      }
+    }
+  }
+  return $best
+}
+
+proc eco::held_text {net held value reach_name names_name lines_name inputs_name} {
+  upvar 1 $reach_name reach $names_name names $lines_name lines $inputs_name inputs
+  if {$net eq $held} {
+    return "1'b$value"
+  }
+  if {![info exists reach($net)] || !$reach($net)} {
+    set name [verilog_name net:$net]
+    dict set inputs $name 1
+    return $name
+  }
+  if {[info exists names(held,$net)]} {
+    return $names(held,$net)
+  }
+  upvar #0 ::eco::block::driver driver ::eco::block::master master ::eco::block::pins pins
+  lassign $driver($net) cell pin
+  set record [master_info $master($cell)]
+  set map {-1 1'b1}
+  foreach argument [lindex [dict get $record function $pin] 1] {
+    if {[dict exists $pins($cell) $argument]} {
+      set input [held_text [dict get $pins($cell) $argument] $held $value reach names lines inputs]
+    } else {
+      set input "1'b0"
+    }
+    lappend map "\$$argument" $input
+  }
+  set name "held_[array size names]"
+  set names(held,$net) $name
+  lappend lines "  wire $name;" "  assign $name = [string map $map [dict get $record text $pin]];"
+  return $name
+}
+
+proc eco::choice_with {net old_net stop free} {
   variable exact_limit
   array unset ::eco::window
   set old_frontier {}
@@ -773,6 +983,9 @@ proc eco::choice_with {net old_net stop} {
   set choice {}
   set region $::eco::mask_exact
   dict for {input pattern} $patterns {
+    if {$input in $free} {
+      continue
+    }
     if {($difference & $pattern) == 0} {
       dict set choice $input 0
       set region [expr {$region & ~$pattern}]
@@ -793,6 +1006,67 @@ proc eco::choice_with {net old_net stop} {
   return [list $choice $old_value]
 }
 
+# choice inputs that stand with the function
+# A choice input whose driver stands nearer the drivers of the function's inputs than those of the other
+# choice inputs is left to the function, so that the choice and the function are each built beside their
+# own inputs and only their results cross the die. The choice then covers more, which keeps it exact.
+proc eco::driver_point {net} {
+  if {![info exists ::eco::block::driver($net)]} {
+    return ""
+  }
+  set inst $::eco::block::object([lindex $::eco::block::driver($net) 0])
+  return [$inst getLocation]
+}
+
+proc eco::median_point {points} {
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 0]
+    lappend ys [lindex $point 1]
+  }
+  set middle [expr {([llength $points] - 1) / 2}]
+  return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
+}
+
+proc eco::distance {first second} {
+  return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+proc eco::function_side {net choice} {
+  array set probe_names {}
+  set probe_lines {}
+  set probe_inputs {}
+  cone_text eco $net probe $choice probe_names probe_lines probe_inputs
+  set function_points {}
+  foreach name [dict keys $probe_inputs] {
+    if {[regexp {^\\net:(.*) $} $name -> input] && [driver_point $input] ne ""} {
+      lappend function_points [driver_point $input]
+    }
+  }
+  set literal_points {}
+  dict for {input value} $choice {
+    if {[driver_point $input] ne ""} {
+      dict set literal_points $input [driver_point $input]
+    }
+  }
+  if {[llength $function_points] == 0 || [dict size $literal_points] < 2} {
+    return {}
+  }
+  set function_centre [median_point $function_points]
+  set free {}
+  dict for {input point} $literal_points {
+    set others [dict values [dict remove $literal_points $input]]
+    if {[distance $point $function_centre] < [distance $point [median_point $others]]} {
+      lappend free $input
+    }
+  }
+  if {[llength $free] == [dict size $choice]} {
+    return {}
+  }
+  return $free
+}
+
 proc eco::write_patch {path registers} {
   array set names {}
   set lines {}
@@ -805,7 +1079,47 @@ proc eco::write_patch {path registers} {
     set output [verilog_name "data:$register"]
     lappend outputs $output
     resolve $net
+    set method choice
     lassign [choice $net $old_net] choice old_value
+    if {[dict size $choice] == 0} {
+      set held [held_net $net $old_net]
+      if {[llength $held] > 0} {
+        lassign $held held_net held_value
+        array unset reach
+        reaches $old_net $held_net reach
+        lappend lines "  assign $output = [held_text $old_net $held_net $held_value reach names lines inputs];"
+        lappend choices "$register: old cone with $held_net held at $held_value"
+        continue
+      }
+      set method choice_simulated
+      lassign [choice_simulated $net $old_net {}] choice old_value new_value
+
+      # a choice under which the new next state is constant forces the old one
+      if {[dict size $choice] > 0 && $new_value ne ""} {
+        set terms {}
+        dict for {input value} $choice {
+          set name [verilog_name net:$input]
+          dict set inputs $name 1
+          lappend terms [expr {$value ? $name : "~$name"}]
+        }
+        set old [verilog_name "net:$old_net"]
+        dict set inputs $old 1
+        set select "([join $terms { & }])"
+        if {$new_value} {
+          lappend lines "  assign $output = $old | $select;"
+        } else {
+          lappend lines "  assign $output = $old & ~$select;"
+        }
+        lappend choices "$register: forced to $new_value under [dict size $choice] inputs, from simulation"
+        continue
+      }
+    }
+    if {[dict size $choice] > 0} {
+      set free [function_side $net $choice]
+      if {[llength $free] > 0} {
+        lassign [$method $net $old_net $free] choice old_value
+      }
+    }
     if {[dict size $choice] == 0} {
       lappend lines "  assign $output = [cone_text eco $net eco {} names lines inputs];"
       lappend choices "$register: whole cone"
@@ -821,7 +1135,12 @@ proc eco::write_patch {path registers} {
     set function [cone_text eco $net $prefix $choice names lines inputs]
     set old [verilog_name "net:$old_net"]
     dict set inputs $old 1
-    set select "([join $terms { & }])"
+    # The choice and the function are kept as nets of their own, so that synthesis does not fold their
+    # inputs into the last gate, which stands by the register and would draw their wires across the die.
+    set select "${prefix}_select"
+    lappend lines "  (* keep *) wire $select;" "  assign $select = [join $terms { & }];"
+    lappend lines "  (* keep *) wire ${prefix}_function;" "  assign ${prefix}_function = $function;"
+    set function "${prefix}_function"
     if {$old_value eq "0"} {
       lappend lines "  assign $output = $old | ($select & $function);"
     } elseif {$old_value eq "1"} {
@@ -829,7 +1148,7 @@ proc eco::write_patch {path registers} {
     } else {
       lappend lines "  assign $output = $select ? $function : $old;"
     }
-    lappend choices "$register: [dict size $choice] inputs fixed"
+    lappend choices "$register: [dict size $choice] inputs fixed[expr {$method eq "choice" ? "" : ", from simulation"}]"
   }
   set file [open $path w]
   puts $file "module eco_patch ([join [concat [dict keys $inputs] $outputs] {, }]);"

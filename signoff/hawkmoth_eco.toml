@@ -8,16 +8,15 @@ def = "build/eco_flow/results/sky130hd/hawkmoth/base/6_final.def"
 gds = "build/eco_flow/results/sky130hd/hawkmoth/base/6_final.gds"
 
 # the ECO is a change of the base's routed layout
-# The cells under except are the old logic of the revision byte's two read-data bits, with its buffers, which
-# the ECO leaves driving nothing and removes. No old cell moves.
+# No old cell moves. The cells under except are those that the ECO removes, the old driver of the first
+# revision bit of the read data, which it rebuilds with the ID word's select held. The list is generated:
+# make eco writes the removed cells with the layout and fails, printing the list to paste here, when this
+# one differs.
 [frozen]
 start = "build/flow/results/sky130hd/hawkmoth/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_25556_", "_25561_", "_25591_", "_25592_", "_25593_", "_25594_", "_25595_", "_25596_", "_25597_", "_25598_",
-  "_25599_", "_25600_", "_25605_", "_25606_", "_25607_", "_25608_", "_25609_", "_25611_", "_25612_", "_25613_",
-  "_25614_", "_25622_", "_25623_", "_25624_", "_25625_", "antbuf11234", "load_slew2211", "load_slew2689",
-  "load_slew2739",
+  "_25556_",
 ]
 reason = "the edge rule is a functional ECO on the routed base, whose memories, pins, grid and clock tree stay as they are, and the cells under except are the old read-data logic that it removes"
 
