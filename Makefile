@@ -78,8 +78,8 @@ read-registers: place
 check-final: final
 	CHECK_STAGE=place CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
 
-# pictures of the placed design, with the placement density over cells and macros, and of the routed design
-picture: runs/hawkmoth_place.png runs/hawkmoth_route.png
+# pictures of the placed design, with the placement density over cells and macros, of the routed design and of the ECO
+picture: runs/hawkmoth_place.png runs/hawkmoth_route.png runs/hawkmoth_eco.png
 
 $(STAMP_DIR)/picture.sha256: $(STAMP_DIR)/place.done flow/picture.tcl FORCE
 	$(call stamp,$(PLACED_DEF) flow/picture.tcl,true)
@@ -132,6 +132,12 @@ eco-frozen: eco-layout
 
 # the ECO revision from the base's final layout
 eco: final eco-layout eco-equivalence eco-check eco-scan-shift eco-frozen
+
+# the ECO's patch cells and their routed nets alone, over the memories
+runs/hawkmoth_eco.png: $(STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(ECO_DEF) NEW_CELLS='eco_*' IMAGE_WIDTH=1000 \
+	  IMAGE_FILE=$@ openroad -no_init -exit flow/eco_picture.tcl > build/eco_picture.log 2>&1 || \
+	  { tail -n 20 build/eco_picture.log; exit 1; }
 
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
