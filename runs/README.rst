@@ -367,10 +367,56 @@ judge a change over several draws rather than one.
      - 70
      - 0
      - 521,659
+   * - t21-a
+     - the enable rule for short frames (RTL change after freeze), flow of t20-x
+     - sign-off, SIGNOFF PASS
+     - +1.089
+     - 0
+     - +0.096
+     - 336, none over raw
+     - 0
+     - 520,328
+   * - t21-c0
+     - t21-a's netlist and flow, to global route, clock tree figures read
+     - global route
+     - +0.922
+     - not read
+     - +0.100
+     - none over raw
+     - not run
+     - not read
+   * - t21-c2
+     - a hand-laid ``pclk`` trunk with ten taps, not kept
+     - global route
+     - +0.749
+     - not read
+     - +0.100
+     - 754, 182 edges over raw
+     - not run
+     - not read
+   * - t21-l0
+     - t21-a's netlist and flow, to global route, lane figures read
+     - global route
+     - +0.922
+     - not read
+     - +0.100
+     - 336, none over raw
+     - not run
+     - not read
+   * - t21-l10
+     - regions for each lane's read side at its read face, not kept
+     - global route
+     - +0.66
+     - not read
+     - +0.100
+     - 172, none over raw (1,473 and 664 edges over raw on a second seed)
+     - not run
+     - not read
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
-to t20-y, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at the fast
-corner, on extracted parasitics, and the cell area without fill), and for the t20-v runs the flow's at global routing.
+to t20-y and for t21-a, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
+the fast corner, on extracted parasitics, and the cell area without fill), and for the t20-v, t21-c and t21-l runs the
+flow's at global routing.
 The flow now stands at t20-x, repeated from a clean checkout as t20-y. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
 density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires.
 
@@ -391,6 +437,9 @@ Records
 - ``t20-w.rst``: the first full pass to GDS and the whole sign-off.
 - ``t20-x.rst``: the full pass with the read registers at their pins, by ``make signoff``.
 - ``t20-y.rst``: ``make signoff`` from a clean checkout.
+- ``t21-a.rst``: the base revision with the enable rule for short frames, with timing excerpts.
+- ``t21-c.rst``: where the ``pclk`` insertion delay goes, and a hand-laid trunk, not kept.
+- ``t21-l.rst``: why the lanes stand east of their memories, and the placement attempts, none kept.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
-command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t20-x) and is not edited by hand.
+command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t21-a) and is not edited by hand.
