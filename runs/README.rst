@@ -406,9 +406,9 @@ judge a change over several draws rather than one.
    * - t21-l10
      - regions for each lane's read side at its read face, not kept
      - global route
-     - +0.66
+     - +0.664
      - not read
-     - +0.100
+     - +0.101
      - 172, none over raw (1,473 and 664 edges over raw on a second seed)
      - not run
      - not read
