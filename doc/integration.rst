@@ -170,10 +170,8 @@ Static IR drop inside the block is limited to 3% of each rail, 54 mV at ``tt_025
 Views
 -----
 
-``make views`` builds the hand-off views from the final database of the layout flow and writes them into
-``build/views``. The same target serves the base revision and the ECO revision. The two revisions differ only in the
-checker's rule for edge pixels and in the revision byte of ``ID`` (0x01 and 0x02), as given in Hawkmoth-TTV interface,
-section Telltale checks.
+``make views`` builds the hand-off views of both revisions from their final databases, those of the base revision into
+``build/views/base`` and those of the ECO revision into ``build/views/eco``. The two sets have the same files.
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +234,13 @@ load.
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
 
-The views of the base revision were built from the routed database of run t20-x (``make views``). Every view session
-ended without a warning of the timer or the extraction, and each view is present and not empty. Before that, the
-abstract and the slow model of the database after the clock tree read back into OpenROAD with 283 signal pins and two
-supply pins, and into OpenSTA with the same 283 signal ports. No view has been used in a chip's timing or compared
-with flat timing of the block, and the views of the ECO revision do not exist yet.
+The views of both revisions were built by ``make views`` in the release rebuild (run t21-r). Every view session ended
+without a warning of the timer or the extraction, and each view is present and not empty. Earlier, the abstract and
+the slow model of the base revision's database after the clock tree read back into OpenROAD with 283 signal pins and
+two supply pins, and into OpenSTA with the same 283 signal ports. The views were not checked further. No view has been
+used in a chip's timing or compared with flat timing of the block, the timing models were not compared with the
+block's own sign-off timing, the abstract was not checked against the GDS by a DRC run at the chip level, and the SDC
+files were not read by a tool other than the one that wrote them.
 
 What the chip must guarantee
 ----------------------------
