@@ -587,5 +587,9 @@ applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales (``
 before the patch and 8,693 after it, 65 cells added and no flip-flop, inside the limit of 300 cells added or moved.
 
 Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision,
-proved equivalent to the changed RTL, and both revisions are handed over. The routed database of the base revision
-exists (run t20-x), and the layout ECO on it has not been made yet.
+proved equivalent to the changed RTL, and both revisions are handed over. On the routed base of run t21-a it finds 22
+changed registers, the 20 mismatch registers of the checker and two read-data bits of the revision byte, and adds 341
+cells, removes one and moves none (run t21-e). The trial's 65 cells are the net change of a synthesis that draws the
+checker anew, while the ECO keeps every old cell and adds a compare and a select for each telltale beside the old
+logic, with buffers on the select wires that come from the lanes. The ECO therefore misses its limit of 300 cells
+added or moved by 41, and the item stands open. Setup and hold slack of the ECO revision are +1.088 and +0.096 ns.
