@@ -226,7 +226,8 @@ Rectangles may overlap, and each telltale counts its own pixels.
 
 In the ECO revision, whose ``ID`` shows revision 0x02, an edge pixel is a mismatch when any of the four channels of the
 telltale's plane, with the alpha taken as for the colour check, differs from the template colour's by more than twice
-the tolerance. Edge pixels take no prediction or occlusion check in either revision. The base revision shows revision
+the tolerance. A channel differs by at most 255, so at a tolerance of 128 or more no edge pixel is a mismatch. Edge
+pixels take no prediction or occlusion check in either revision. The base revision shows revision
 0x01. Both revisions are delivered.
 
 Counters and verdicts
