@@ -412,13 +412,31 @@ judge a change over several draws rather than one.
      - 172, none over raw (1,473 and 664 edges over raw on a second seed)
      - not run
      - not read
+   * - t21-e
+     - the layout ECO on t21-a's routed database
+     - sign-off, SIGNOFF OPEN on the cell goal
+     - +1.088
+     - 0
+     - +0.096
+     - none over raw
+     - 0
+     - 522,806
+   * - t21-r
+     - ``make signoff`` of both revisions from a clean checkout of commit 1da4070
+     - sign-off at the release bars and own checks; base PASS, ECO FAIL on the cell goal
+     - +1.089, +1.088
+     - 0
+     - +0.096
+     - 336, none over raw
+     - 0
+     - 520,328, 522,806
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
-to t20-y and for t21-a, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
+to t20-y and for t21-a, t21-e and t21-r, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
 the fast corner, on extracted parasitics, and the cell area without fill), and for the t20-v, t21-c and t21-l runs the
 flow's at global routing.
-The flow now stands at t20-x, repeated from a clean checkout as t20-y. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
-density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires.
+The flow now stands at t21-a, rebuilt from a clean checkout with the ECO as t21-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
+density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires, both from run t21-r. The ECO's picture ``hawkmoth_eco.png`` shows its patch cells and their nets alone.
 
 Records
 -------
@@ -440,6 +458,8 @@ Records
 - ``t21-a.rst``: the base revision with the enable rule for short frames, with timing excerpts.
 - ``t21-c.rst``: where the ``pclk`` insertion delay goes, and a hand-laid trunk, not kept.
 - ``t21-l.rst``: why the lanes stand east of their memories, and the placement attempts, none kept.
+- ``t21-e.rst``: the layout ECO, its counts and its sign-off, with ``hawkmoth_eco.png``.
+- ``t21-r.rst``: the release rebuild of both revisions.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t21-a) and is not edited by hand.
