@@ -429,7 +429,9 @@ rows. The core is then 2,841.42 um wide on the 0.46 um sites, and the die 2,846.
 free width of 543.72 um holds the logic block and four lane strips of 47 um open width, so the logic block is 355.72 um
 wide, and 355.34 um in the layout. The floorplan check (``make check-floorplan``) prints this derivation from the
 floorplan's cell area and holds the die in the settings to it. On the floorplan of run t20-w it measures 443,464 um²
-of cells over 963,581 um² free, 46.02%, with tap cells 1.57% more. The outline is fixed from the RTL freeze on.
+of cells over 963,581 um² free, 46.02%, with tap cells 1.57% more. The outline is fixed from the RTL freeze on. After
+the RTL change for short frames the same check measures 443,769 um², 46.05%, and finds the outline still derived from
+it (run t21-r).
 
 Placement adds repair buffers and resizes cells. In run t20-w the placed cells take 481,389 um², 49.96% of the free
 area, as the same check reports on the placed design.
