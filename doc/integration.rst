@@ -153,7 +153,7 @@ The block has full scan in eight chains. Chain 7 holds the ``rclk`` flip-flops a
 flip-flops, and no chain crosses a clock domain. During shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run
 at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach the flip-flops directly, and
 holds every clock gate open. In functional mode both ``scan_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
-is 0. In the final layout of run t20-x the ``pclk`` chains hold 1,434 or 1,435 scan flip-flops each and the ``rclk``
+is 0. In the final layouts of run t21-r, for both revisions, the ``pclk`` chains hold 1,434 or 1,435 scan flip-flops each and the ``rclk``
 chain, which holds only the ``rclk`` half of the register port and its synchronizers, holds 91. The chain lengths of the
 delivered netlist are set by the stitching after placement.
 
