@@ -88,6 +88,8 @@ Open:
 - After a watchdog closure `ACTIVE` keeps the closed frame's enables until the next frame opens, so software that
   waits for a cleared `ACTIVE` bit waits for a frame start.
 - The hand-off views have not been used in a chip's timing.
+- The base runs accept either revision's `ID` and check the rule that goes with it, and only run eco pins revision
+  0x02, so no run pins the base revision to 0x01.
 - The bench's runs take about 33 to 35 s together against the sign-off command's 40 s, and the ECO revision's rose to
   44 s once on a loaded machine.
 
