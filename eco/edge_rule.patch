@@ -8,20 +8,18 @@
  
    logic [13:3]                 valid_at;
    logic [12:2]                 load_enable;
-@@ -141,9 +142,15 @@
-   // class decode and colour compare
+@@ -142,8 +143,14 @@
    always_comb begin
      for (int telltale = 0; telltale < TELLTALES; telltale++) begin
-+      logic [8:0] colour_limit;
        logic colour_fail;
++      logic [7:0] half_difference;
++      logic edge_fail;
  
--      colour_fail = colour_difference[telltale] > tt_tolerance[telltale];
-+      // edge pixels take twice the tolerance
-+      colour_limit = {1'b0, tt_tolerance[telltale]};
-+      if (cls_class[telltale] == CLASS_EDGE) begin
-+        colour_limit = {tt_tolerance[telltale], 1'b0};
-+      end
-+      colour_fail = {1'b0, colour_difference[telltale]} > colour_limit;
+       colour_fail = colour_difference[telltale] > tt_tolerance[telltale];
++      // Edge pixels take twice the tolerance. A difference exceeds twice the tolerance exactly when its half,
++      // rounded up, exceeds the tolerance, and that half fits eight bits.
++      half_difference = {1'b0, colour_difference[telltale][7:1]} + {7'd0, colour_difference[telltale][0]};
++      edge_fail = half_difference > tt_tolerance[telltale];
        next_local_fail[telltale] = 1'b0;
        next_prediction_checked[telltale] = 1'b0;
        if (cls_hit[telltale]) begin
@@ -30,14 +28,14 @@
              next_prediction_checked[telltale] = 1'b1;
            end
 +          CLASS_EDGE: begin
-+            next_local_fail[telltale] = colour_fail;
++            next_local_fail[telltale] = edge_fail;
 +          end
            default: begin
            end
          endcase
 --- a/rtl/hm_regs.sv
 +++ b/rtl/hm_regs.sv
-@@ -57,7 +57,7 @@
+@@ -58,7 +58,7 @@
    input  logic [31:0]                return_data
  );
  
