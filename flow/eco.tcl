@@ -99,9 +99,11 @@ foreach register $endpoints {
 }
 
 # first places of the new cells
-# A new cell starts at the median place of the drivers of its inputs and the loads of its outputs, old
-# cells and ports first and then its new neighbours. A median keeps a gate beside the cluster that most of
-# its pins reach, so that each long way is crossed by one wire, and the legaliser finds a site nearby.
+# Each new cell goes where the wire that it adds is shortest. A net of the base already runs between its
+# pins, so reaching it costs the way to its nearest pin; a net among new cells costs the growth of the box
+# round its pins. Each cell in turn takes the cheapest of the places of its nets' pins and of their
+# median, and the rounds repeat until no cell moves. A median alone, taken in x and in y apart, put a gate
+# between two far clusters, where it stood near neither, and each of its wires then crossed the die.
 proc centre_of {inst} {
   set box [$inst getBBox]
   return [list [$box xCenter] [$box yCenter]]
@@ -110,48 +112,119 @@ proc median {values} {
   set values [lsort -integer $values]
   return [lindex $values [expr {([llength $values] - 1) / 2}]]
 }
+proc net_points {inst is_new_name place_name} {
+  upvar 1 $is_new_name is_new $place_name place
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set old_points {}
+    set new_points {}
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      if {[info exists is_new($neighbour)]} {
+        if {[info exists place($neighbour)]} {
+          lappend new_points $place($neighbour)
+        }
+      } else {
+        lappend old_points [centre_of $neighbour]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend old_points [list [$box xCenter] [$box yCenter]]
+    }
+    lappend nets [list $old_points $new_points]
+  }
+  return $nets
+}
+proc added_wire {nets point} {
+  lassign $point x y
+  set cost 0
+  foreach net $nets {
+    lassign $net old_points new_points
+    set points $new_points
+    if {[llength $old_points] > 0} {
+      set nearest ""
+      set nearest_distance inf
+      foreach old $old_points {
+        set distance [expr {abs([lindex $old 0] - $x) + abs([lindex $old 1] - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $old
+          set nearest_distance $distance
+        }
+      }
+      lappend points $nearest
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other $points {
+      lappend xs [lindex $other 0]
+      lappend ys [lindex $other 1]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set cost [expr {$cost + max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])
+                          + max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+  }
+  return $cost
+}
 proc place_new_cells {new_cells} {
   array set is_new {}
   foreach inst $new_cells {
     set is_new($inst) 1
   }
   array set place {}
-  foreach round {1 2 3 4 5 6 7 8} {
+  for {set round 1} {$round <= 20} {incr round} {
+    set moves 0
     foreach inst $new_cells {
-      set points {}
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set driving [$iterm isOutputSignal]
-        foreach other [$net getITerms] {
-          set neighbour [$other getInst]
-          if {$neighbour eq $inst || ($driving == [$other isOutputSignal])} {
-            continue
-          }
-          if {[info exists place($neighbour)]} {
-            lappend points $place($neighbour)
-          } elseif {![info exists is_new($neighbour)]} {
-            lappend points [centre_of $neighbour]
-          }
-        }
-        foreach bterm [$net getBTerms] {
-          set box [$bterm getBBox]
-          lappend points [list [$box xCenter] [$box yCenter]]
-        }
-      }
-      if {[llength $points] > 0} {
-        set xs {}
-        set ys {}
-        foreach point $points {
+      set nets [net_points $inst is_new place]
+      set candidates {}
+      set xs {}
+      set ys {}
+      foreach net $nets {
+        foreach point [concat {*}$net] {
+          lappend candidates $point
           lappend xs [lindex $point 0]
           lappend ys [lindex $point 1]
         }
-        set place($inst) [list [median $xs] [median $ys]]
+      }
+      if {[llength $candidates] == 0} {
+        continue
+      }
+      lappend candidates [list [median $xs] [median $ys]]
+      if {[info exists place($inst)]} {
+        set best $place($inst)
+        set best_cost [added_wire $nets $best]
+      } else {
+        set best ""
+        set best_cost inf
+      }
+      foreach candidate $candidates {
+        set cost [added_wire $nets $candidate]
+        if {$cost < $best_cost} {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      if {![info exists place($inst)] || $place($inst) ne $best} {
+        set place($inst) $best
+        incr moves
       }
     }
+    if {$moves == 0} {
+      break
+    }
   }
+  utl::info FLW 210 "new cells placed in $round rounds"
   foreach inst $new_cells {
     $inst setLocation {*}$place($inst)
     $inst setPlacementStatus PLACED
