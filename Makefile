@@ -97,7 +97,7 @@ runs/hawkmoth_route.png: $(STAMP_DIR)/route_picture.sha256
 	  { tail -n 20 build/route_picture.log; exit 1; }
 
 # ECO revision's RTL and constraints, the base's with the patch applied
-.PHONY: eco-rtl eco-check eco-scan-shift eco-frozen eco
+.PHONY: eco-rtl eco-check eco-scan-shift eco-frozen eco-cones-check eco
 
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
@@ -130,8 +130,32 @@ ECO_REMOVED := $(ECO_RESULTS)/eco_removed.txt
 eco-frozen: eco-layout
 	tclsh flow/eco_frozen.tcl $(ECO_SIGNOFF_CONFIG) $(ECO_REMOVED)
 
+# the cone step of the layout ECO on a small reference
+# The cone of a register that holds a sum must come out with the sum's register bits and the input word as its
+# inputs, and the cone of a register that reads a latch must stop the step.
+ECO_CONES_CASE := $(CASE_DIR)/eco_cones
+
+eco-cones-check: tests/cases/eco_cones.v flow/eco_cones.tcl
+	rm -rf $(ECO_CONES_CASE)
+	mkdir -p $(ECO_CONES_CASE)
+	printf 'sum[1]$$_DFF_P_:data\n' > $(ECO_CONES_CASE)/sum.txt
+	printf 'late$$_DFF_P_:data\n' > $(ECO_CONES_CASE)/latch.txt
+	ECO_REFERENCE=tests/cases/eco_cones.v ECO_POINTS=$(ECO_CONES_CASE)/sum.txt ECO_CONES=$(ECO_CONES_CASE)/sum \
+	  yosys -q -l $(ECO_CONES_CASE)/sum.log -c flow/eco_cones.tcl > /dev/null
+	inputs=$$(grep -E '^\s*input ' $(ECO_CONES_CASE)/sum_0.v | tr -s ' ' | sort | tr '\n' ' '); \
+	if [ "$$inputs" != ' input \a[0] ;  input \a[1] ;  input \sum.q[0] ;  input \sum.q[1] ; ' ]; then \
+	  echo "the cone of the sum has the inputs $$inputs"; exit 1; \
+	fi
+	grep -qE '^\s*output \\sum\.d\[1\] ;' $(ECO_CONES_CASE)/sum_0.v
+	if ECO_REFERENCE=tests/cases/eco_cones.v ECO_POINTS=$(ECO_CONES_CASE)/latch.txt ECO_CONES=$(ECO_CONES_CASE)/latch \
+	  yosys -q -l $(ECO_CONES_CASE)/latch.log -c flow/eco_cones.tcl > /dev/null 2>&1; then \
+	  echo "the cone step took a cone through a latch"; exit 1; \
+	fi
+	grep -q 'Assertion failed' $(ECO_CONES_CASE)/latch.log
+	echo "cone of the sum as expected, cone through a latch refused"
+
 # the ECO revision from the base's final layout
-eco: final eco-layout eco-equivalence eco-check eco-scan-shift eco-frozen
+eco: final eco-cones-check eco-layout eco-equivalence eco-check eco-scan-shift eco-frozen
 
 # the ECO's patch cells and their routed nets alone, over the memories
 runs/hawkmoth_eco.png: $(STAMP_DIR)/eco_layout.done flow/eco_picture.tcl

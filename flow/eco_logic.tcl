@@ -1067,10 +1067,113 @@ proc eco::function_side {net choice} {
   return $free
 }
 
+# functions from the RTL's cones
+# The patched RTL's cone of each changed register bit, cut at registers, comes as a module of its own
+# (eco_cones.tcl). Where every input of the cone is a register of the database and every fixed input of the
+# choice is among them, the function is an instance of that module, with the fixed inputs tied and the others
+# read from the database, through complements that the database already has. Synthesis for area then builds
+# the RTL's sums and compares anew, which takes fewer cells than a copy of the gates that synthesis for speed
+# made of them. Elsewhere the function stays a copy of the gates.
+proc eco::read_cones {prefix registers} {
+  variable cone_of
+  variable cone_module
+  set index 0
+  foreach register $registers {
+    set path ${prefix}_$index.v
+    incr index
+    if {![file exists $path]} {
+      utl::error FLW 213 "no cone for $register in $path"
+    }
+    set file [open $path r]
+    set text [read $file]
+    close $file
+    if {![regexp {module\s+(\S+)\s*\(} $text -> module]} {
+      utl::error FLW 211 "no module in $path"
+    }
+    set ports {}
+    set output ""
+    foreach {- direction port} [regexp -all -inline -line {^\s*(input|output)\s+\\(\S+)\s*;} $text] {
+      if {$direction eq "input"} {
+        lappend ports $port
+      } elseif {$output eq ""} {
+        set output $port
+      } else {
+        utl::error FLW 212 "$path has more than one output"
+      }
+    }
+    set cone_of($register) [list $module $ports $output]
+    set cone_module($module) [list $path $text]
+  }
+}
+
+# the database net of a register bit that a cone reads, by the register's name
+proc eco::register_net {port} {
+  variable register_cell
+  if {![info exists register_cell]} {
+    array set register_cell {}
+    foreach cell [array names ::eco::block::master] {
+      if {[regexp {^(.*)\$_\w+$} $cell -> key] && [dict get [master_info $::eco::block::master($cell)] kind] eq "cut"} {
+        set register_cell($key) $cell
+      }
+    }
+  }
+  if {![regexp {^(.*)\.q(\[\d+\])?$} $port -> word bit]} {
+    return ""
+  }
+  if {![info exists register_cell($word$bit)] || ![dict exists $::eco::block::pins($register_cell($word$bit)) Q]} {
+    return ""
+  }
+  return [dict get $::eco::block::pins($register_cell($word$bit)) Q]
+}
+
+proc eco::cone_instance {register prefix constants lines_name inputs_name modules_name} {
+  upvar 1 $lines_name lines $inputs_name inputs $modules_name modules
+  variable cone_of
+  if {![info exists cone_of($register)]} {
+    return ""
+  }
+  lassign $cone_of($register) module ports output
+  set connections {}
+  set tied {}
+  set read {}
+  foreach port $ports {
+    set net [register_net $port]
+    if {$net eq ""} {
+      return ""
+    }
+    if {[dict exists $constants $net]} {
+      lappend connections ".[verilog_name $port](1'b[dict get $constants $net])"
+      dict set tied $net 1
+      continue
+    }
+    set complement [complement_of $net]
+    if {$complement ne ""} {
+      lappend connections ".[verilog_name $port](~[verilog_name net:$complement])"
+      dict set read [verilog_name net:$complement] 1
+    } else {
+      lappend connections ".[verilog_name $port]([verilog_name net:$net])"
+      dict set read [verilog_name net:$net] 1
+    }
+  }
+  if {[dict size $tied] != [dict size $constants]} {
+    return ""
+  }
+  foreach name [dict keys $read] {
+    dict set inputs $name 1
+  }
+  if {$module ni $modules} {
+    lappend modules $module
+  }
+  set name "${prefix}_cone"
+  lappend lines "  wire $name;" "  $module ${prefix}_rtl ([join $connections {, }], .[verilog_name $output]($name));"
+  return $name
+}
+
 proc eco::write_patch {path registers} {
   array set names {}
   set lines {}
   set inputs {}
+  set modules {}
   set outputs {}
   set choices {}
   foreach register $registers {
@@ -1132,7 +1235,13 @@ proc eco::write_patch {path registers} {
       lappend terms [expr {$value ? $name : "~$name"}]
     }
     set prefix "patch[llength $outputs]"
-    set function [cone_text eco $net $prefix $choice names lines inputs]
+    set function [cone_instance $register $prefix $choice lines inputs modules]
+    if {$function eq ""} {
+      set function [cone_text eco $net $prefix $choice names lines inputs]
+      set source gates
+    } else {
+      set source RTL
+    }
     set old [verilog_name "net:$old_net"]
     dict set inputs $old 1
     # The choice and the function are kept as nets of their own, so that synthesis does not fold their
@@ -1148,7 +1257,8 @@ proc eco::write_patch {path registers} {
     } else {
       lappend lines "  assign $output = $select ? $function : $old;"
     }
-    lappend choices "$register: [dict size $choice] inputs fixed[expr {$method eq "choice" ? "" : ", from simulation"}]"
+    lappend choices "$register: [dict size $choice] inputs fixed[expr {$method eq "choice" ? "" : ", from simulation"}],\
+      function from the $source"
   }
   set file [open $path w]
   puts $file "module eco_patch ([join [concat [dict keys $inputs] $outputs] {, }]);"
@@ -1160,6 +1270,9 @@ proc eco::write_patch {path registers} {
   }
   puts $file [join $lines \n]
   puts $file "endmodule"
+  foreach module $modules {
+    puts $file [lindex $::eco::cone_module($module) 1]
+  }
   close $file
   return $choices
 }

@@ -14,6 +14,7 @@ eco::index_other block
 # miss rare differences such as a register read at one address, so the list of changed registers comes
 # from the equivalence check of the two synthesized netlists.
 set registers [eco::read_points $::env(ECO_POINTS)]
+eco::read_cones $::env(ECO_CONES) $registers
 foreach cell [array names eco::eco::master] {
   if {[dict get [eco::master_info $eco::eco::master($cell)] kind] eq "cut" && ![info exists eco::block::object($cell)]} {
     utl::error FLW 203 "$cell is new in the ECO netlist, and new registers are not placed by this step"
