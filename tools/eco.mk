@@ -117,20 +117,26 @@ ECO_FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Mak
   NUM_CORES=4
 ECO_PATCH_LOGIC := $(ECO_RESULTS)/eco_patch.v
 ECO_PATCH_NETLIST := $(ECO_RESULTS)/eco_patch_netlist.v
+ECO_REFERENCE := $(ECO_RESULTS)/eco_reference.v
+ECO_CONES := $(ECO_RESULTS)/eco_cone
 ECO_LAYOUT_INPUTS := tools/eco.mk tools/eco_patch.tcl flow/config.mk flow/backend.mk flow/eco_patch.tcl flow/eco.tcl \
-  flow/eco_logic.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py
+  flow/eco_logic.tcl flow/eco_cones.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py
 
 eco-layout: $(STAMP_DIR)/eco_layout.done
 
 $(STAMP_DIR)/eco_layout.sha256: $(STAMP_DIR)/final.done $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS),laypnr --version)
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V)
 
 $(STAMP_DIR)/eco_layout.done: $(STAMP_DIR)/eco_layout.sha256
 	rm -rf $(ECO_WORK) $@
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
-	$(ECO_FLOW) ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_POINTS=$(abspath $(ECO_POINTS)) \
+	gatesyn ref --top hawkmoth --lib $(CELL_LIB) --lib $(SRAM_LIB) --threads 4 -o $(ECO_REFERENCE) $(ECO_RTL_FILES) \
+	  > $(ECO_LOGS)/eco_reference.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_reference.log; exit 1; }
+	ECO_REFERENCE=$(ECO_REFERENCE) ECO_POINTS=$(ECO_POINTS) ECO_CONES=$(ECO_CONES) yosys -q -l $(ECO_LOGS)/eco_cones.log \
+	  -c flow/eco_cones.tcl > /dev/null || { tail -n 30 $(ECO_LOGS)/eco_cones.log; exit 1; }
+	$(ECO_FLOW) ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_POINTS=$(abspath $(ECO_POINTS)) ECO_CONES=$(abspath $(ECO_CONES)) \
 	  RUN_SCRIPT=$(abspath flow/eco_patch.tcl) RUN_LOG_NAME_STEM=eco_patch run > $(ECO_WORK)/eco_patch.log 2>&1 || \
 	  { tail -n 30 $(ECO_WORK)/eco_patch.log; exit 1; }
 	grep -E 'FLW-020[48]' $(ECO_LOGS)/eco_patch.log
