@@ -582,16 +582,18 @@ ECO
 
 The ECO makes edge-class pixels count as mismatches when any channel differs from the template colour by more than twice
 the tolerance. It lands in the class decode and colour compare between edges 10 and 11, where the largest channel
-difference of each telltale is already registered. For an edge pixel the class decode selects the tolerance shifted
-left by one bit as the second operand of the compare, which is nine bits wide, so a tolerance of 128 or more never
-overflows. The ECO adds no flip-flop, and it sets the revision byte of ``ID`` to 0x02. The RTL change is a patch that is
-applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales (``make eco-trial``) counts 8,628 cells
-before the patch and 8,693 after it, 65 cells added and no flip-flop, inside the limit of 300 cells added or moved.
+difference of each telltale is already registered. An edge pixel fails when that difference, halved and rounded up,
+exceeds the tolerance, which holds exactly when the difference exceeds twice the tolerance; the half fits eight bits, so
+a tolerance of 128 or more never fails an edge pixel. The class decode takes that compare for edge pixels and the old
+one for core pixels. The ECO adds no flip-flop, and it sets the revision byte of ``ID`` to 0x02. The RTL change is a
+patch that is applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales (``make eco-trial``) counts
+8,628 cells before the patch and 8,916 after it, 288 cells added and no flip-flop, inside the limit of 300 cells added
+or moved. The trial draws the whole checker anew, so its difference is not the layout ECO's count, which follows.
 
-Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision,
-proved equivalent to the changed RTL, and both revisions are handed over. On the routed base of run t21-a it finds 22
-changed registers, the 20 mismatch registers of the checker and two read-data bits of the revision byte, and adds 341
-cells, removes one and moves none (run t21-e). The trial's 65 cells are the net change of a synthesis that draws the
-checker anew, while the ECO keeps every old cell and adds a compare and a select for each telltale beside the old
-logic, with buffers on the select wires that come from the lanes. The ECO therefore misses its limit of 300 cells
-added or moved by 41, and the item stands open. Setup and hold slack of the ECO revision are +1.088 and +0.096 ns.
+Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision, proved
+equivalent to the changed RTL, and both revisions are handed over. On the routed base of run t21-a it finds 22 changed
+registers, the 20 mismatch registers of the checker and two read-data bits of the revision byte. It keeps every old cell
+and adds, beside each telltale's old logic, the edge compare and the choice of edge pixels, taking the compare from the
+patched RTL and building it for area as a chain of majority gates. It adds 274 cells, removes one and moves none (run
+t22-e), within the limit of 300 cells added or moved. Setup and hold slack of the ECO revision are +0.844 and +0.096 ns;
+the worst setup path is the ECO's compare chain.

@@ -9,13 +9,19 @@ RTL
 ---
 
 The patch ``edge_rule.patch`` changes only the class stage of the checker, between edges 10 and 11, where the largest
-channel difference is already registered for the core colour check. For an edge pixel the class decode selects a
-second tolerance operand, the tolerance shifted left by one bit, and the compare is nine bits wide, so a tolerance of
-128 or more never overflows. The patch adds no flip-flop. It also sets the revision byte of the ``ID`` register to
-0x02. ``make eco-rtl`` applies it with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco_rtl``, and nothing under
-``rtl/`` changes. The ECO revision's design description is ``eco/design.json``, which names that copy and runs every
-bench run of the base revision together with the run ``eco``. The reference model takes the revision from the ``ID``
-that the bench reads at the start of each run.
+channel difference is already registered for the core colour check. An edge pixel fails when the difference, halved and
+rounded up, exceeds the tolerance: a difference exceeds twice the tolerance exactly then, and the half fits eight bits,
+so a tolerance of 128 or more never fails an edge pixel. The class decode takes that compare for edge pixels and the old
+one for core pixels. The patch adds no flip-flop. It also sets the revision byte of the ``ID`` register to 0x02.
+``make eco-rtl`` applies it with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco_rtl``, and nothing under ``rtl/``
+changes. The ECO revision's design description is ``eco/design.json``, which names that copy and runs every bench run
+of the base revision together with the run ``eco``. The reference model takes the revision from the ``ID`` that the
+bench reads at the start of each run.
+
+An earlier form of the patch compared the difference with the tolerance shifted left by one bit, nine bits wide. Both
+forms give the same result for all 65,536 pairs of difference and tolerance, which an exhaustive comparison of the two
+expressions showed. The rounded-up half is a carry chain of one majority gate a bit when it is built for area, about
+nine cells a telltale, where the nine-bit compare took about twelve, and the ECO's cell count is what its limit judges.
 
 ``make eco-trial`` synthesizes the checker of both revisions and fails when the patch adds more than 300 cells or more
 than four flip-flops, with the counts in ``build/eco/trial.txt``.
@@ -25,13 +31,27 @@ Layout
 
 ``make eco`` builds the ECO revision from the routed database of the base revision. The patched copy of the RTL is
 synthesized with the base's script and settings. An exact comparison of the two synthesized netlists, register by
-register, lists the registers whose next state changed: the 20 mismatch registers of the checker and two read-data
-bits of the register port. For each of them the ECO stage writes patch logic whose inputs are nets of the routed
-database, synthesizes it, and copies it into the database, reusing every database net that it is proved equal to. Gates
-left driving nothing are removed. The base's cells stay locked while the new cells are placed, each starting at the
-median place of its pins, and legalized. Only the touched nets are routed again, by incremental global routing and
-detailed routing, with antenna repair and filler cells after them. The memories, pins, power grid, clock tree and the
-place of every base cell stay as they are.
+register, lists the registers whose next state changed: the 20 mismatch registers of the checker and two read-data bits
+of the register port. For each of them the ECO stage writes patch logic whose inputs are nets of the routed database,
+synthesizes it for area, and copies it into the database, reusing every database net that it is proved equal to. Gates
+left driving nothing are removed.
+
+Where the old and new next state differ only under a few fixed inputs (for a mismatch register, a hit of the telltale
+and the edge class), the patch keeps the old next state and adds a choice: under those inputs it takes the new function.
+The function comes from the patched RTL itself: the reference of the patched RTL, with its sums and compares as
+operators, is cut at the registers into one cone for each changed register bit (``flow/eco_cones.tcl``, which ``make
+eco-cones-check`` tries on a small case that must pass and one through a latch that must fail), and the patch
+instantiates that cone with the fixed inputs tied and the others read from the database, through complements that the
+database already holds. Synthesis for area then builds the edge compare of 19 of the 20 telltales as a chain of seven
+majority gates on the inverted differences that the old compare already has, and a telltale's patch takes 10 to 13 cells
+with its choice. A copy of the gates that synthesis for speed had made of the same compare took 12 to 13 cells a
+telltale before the choice.
+
+The base's cells stay locked while the new cells are placed and legalized. Each new cell goes where the wire that it
+adds is shortest: reaching a net of the base costs the way to that net's nearest pin, since the net already runs between
+its pins, and a net among new cells costs the growth of the box round its pins. Only the touched nets are routed again,
+by incremental global routing and detailed routing, with antenna repair and filler cells after them. The memories, pins,
+power grid, clock tree and the place of every base cell stay as they are.
 
 The stage writes the ECO's database, DEF, GDS and netlist in ``build/eco_flow``, and its figures in ``eco.rpt``. It
 also lists the base cells that it removed, and ``make eco-frozen`` fails when the frozen exceptions in
@@ -43,10 +63,10 @@ routed DEF, and a goal of at most 300 cells added and moved.
 Result
 ------
 
-On the base revision of run t21-a the ECO adds 341 cells, removes one and moves none, and routes 1,377 nets again, as
-the sign-off command counts them (run t21-e). That is 41 cells over the goal of 300, and the item stands open in
-``signoff/pending``. The patch logic takes 293 cells, about 14 for each telltale's nine-bit edge compare and the
-select of its edge pixels, and 41 buffers drive the select wires, which come from the class registers in the lanes up
-to 1.5 mm away. A patch that fed each telltale's old comparator with the shifted tolerance through multiplexers
-instead took 414 cells, since its multiplexers cost as much as the compare they replace and the select then lies on
-the compare's setup path. Setup and hold slack stay at +1.088 and +0.096 ns.
+On the base revision of run t21-a the ECO adds 274 cells, removes one and moves none, and routes 1,106 nets again, as
+the sign-off command counts them (run t22-e), within the goal of 300 cells added or moved. The patch logic takes 236
+cells, 10 to 13 for each telltale's edge compare and choice and 10 for the two read-data bits; 34 repair buffers, 3
+antenna repeaters and one antenna load gate make up the rest. Setup slack is +0.844 ns, on the ECO's own compare chain,
+and hold slack +0.096 ns. The first ECO (run t21-e) added 341 cells, with the nine-bit compare, functions copied from
+the gates of the ECO netlist and a placement at the median of the pins; run record t22-x sets out what each change
+saved.

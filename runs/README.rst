@@ -430,9 +430,45 @@ judge a change over several draws rather than one.
      - 336, none over raw
      - 0
      - 520,328, 522,806
+   * - t22-x1
+     - layout ECO, new cells placed by shortest added wire
+     - layout ECO, 343 cells added by the stage's count
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - t22-x2
+     - t22-x1 with the edge compare as the rounded-up half
+     - layout ECO, 320 cells added by the stage's count
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - t22-x3
+     - t22-x2 with functions from the patched RTL's cones, median placement
+     - layout ECO, 313 cells added by the stage's count
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - t22-e
+     - the layout ECO with the three changes of t22-x, on t21-a's routed database
+     - sign-off; goals failed only on the stale pending row of the cell goal, 274 cells added
+     - +0.844
+     - 0
+     - +0.096
+     - 108 edges, none over raw
+     - 0
+     - 522,789
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
-to t20-y and for t21-a, t21-e and t21-r, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
+to t20-y and for t21-a, t21-e, t21-r and t22-e, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
 the fast corner, on extracted parasitics, and the cell area without fill), and for the t20-v, t21-c and t21-l runs the
 flow's at global routing.
 The flow now stands at t21-a, rebuilt from a clean checkout with the ECO as t21-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
@@ -458,8 +494,10 @@ Records
 - ``t21-a.rst``: the base revision with the enable rule for short frames, with timing excerpts.
 - ``t21-c.rst``: where the ``pclk`` insertion delay goes, and a hand-laid trunk, not kept.
 - ``t21-l.rst``: why the lanes stand east of their memories, and the placement attempts, none kept.
-- ``t21-e.rst``: the layout ECO, its counts and its sign-off, with ``hawkmoth_eco.png``.
+- ``t21-e.rst``: the first layout ECO, 41 cells over its goal, its counts and its sign-off.
 - ``t21-r.rst``: the release rebuild of both revisions.
+- ``t22-x.rst``: what moved the ECO's cell count: placement, the form of the compare, and functions from the RTL.
+- ``t22-e.rst``: the layout ECO within its goal, its counts and its sign-off, with ``hawkmoth_eco.png``.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t21-a) and is not edited by hand.

@@ -22,17 +22,17 @@ hawkmoth_eco,bench_pixels_per_kcycle,1000
 hawkmoth_eco,bench_strobe_latency_cycles,4
 hawkmoth_eco,bench_workload_from_ns,1.88206e+06
 hawkmoth_eco,bench_workload_to_ns,2.34948e+06
-hawkmoth_eco,cell_area_um2,522806
+hawkmoth_eco,cell_area_um2,522789
 hawkmoth_eco,core_area_um2,4.22331e+06
 hawkmoth_eco,die_area_um2,5.06273e+06
-hawkmoth_eco,eco_cells_added_or_moved,341
+hawkmoth_eco,eco_cells_added_or_moved,274
 hawkmoth_eco,excepted_endpoints,8965
 hawkmoth_eco,exceptions,11
-hawkmoth_eco,hold_slack_ns,0.095744
+hawkmoth_eco,hold_slack_ns,0.095735
 hawkmoth_eco,max_delays_ns,11.26
 hawkmoth_eco,period_ns,11.26
-hawkmoth_eco,power_mw,126.802
-hawkmoth_eco,setup_slack_ns,1.08776
-hawkmoth_eco,synth_cells,32166
+hawkmoth_eco,power_mw,126.733
+hawkmoth_eco,setup_slack_ns,0.844098
+hawkmoth_eco,synth_cells,32487
 hawkmoth_eco,timed_endpoints,49924
-hawkmoth_eco,wire_length_um,3.69391e+06
+hawkmoth_eco,wire_length_um,3.67731e+06
