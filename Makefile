@@ -213,6 +213,7 @@ signoff: final eco-layout views
 	$(MAKE) --no-print-directory eco-check || status=1; \
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco-frozen || status=1; \
+	$(MAKE) --no-print-directory eco-cones-check || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(ECO_DEF) || status=1; \
 	exit $$status
 
