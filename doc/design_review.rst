@@ -46,10 +46,10 @@ is not yet shown to hold.
      - With the colour difference at edge 3 and the class at edge 13, the ECO's edge rule needs ten delay flip-flops a
        telltale, about 400 cells at 16 telltales, over the limit of 300.
      - The class bits meet delayed plane data at the class stage, where the class decode, colour and occlusion checks
-       are made, and only one-bit results travel on. The ECO adds a second tolerance operand to the compare and no
-       flip-flop.
-     - ``make eco-trial``, in which the checker alone at 20 telltales gains 65 cells and no flip-flop. The layout ECO,
-       and with it the count of cells added and moved, has not been made.
+       are made, and only one-bit results travel on. The ECO adds a second compare of the registered difference with
+       the tolerance, for edge pixels, and no flip-flop.
+     - ``make eco-trial``, in which the checker alone at 20 telltales, drawn anew, gains 288 cells and no flip-flop. The
+       layout ECO on the routed base adds 274 cells and moves none (run t22-e).
    * - R4
      - high
      - A count of 18 or 20 telltales needs nine or ten memories, which two rows of four cannot hold, and the outline
