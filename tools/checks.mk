@@ -69,3 +69,43 @@ scan-shift: place
 	  > $(SCAN_DIR)/cut.log 2>&1; then echo "scan shift passed a netlist with a cut chain"; exit 1; fi
 	grep -q "SCAN FAIL" $(SCAN_DIR)/cut.log
 	echo "scan shift fails on the cut chain, as it must"
+
+# mutants of the ECO's edge compare
+# Each mutant of tests/cases/eco_compare_mutants.txt is applied to a copy of the patched RTL, and bench run eco must
+# end with BENCH FAIL on it; the patched RTL itself must pass the same run first.
+ECO_MUTANTS_DIR := build/eco_mutants
+ECO_MUTANTS := tests/cases/eco_compare_mutants.txt
+ECO_BENCH_RUN = poppy sim $(POPPY_MODELS) --timescale 1ns/1ps --top hawkmoth_tb tb/hm_model_pkg.sv tb/hm_scene_pkg.sv \
+  tb/hawkmoth_tb.sv $(1)/*.sv +test=eco +period_ns=11.26 > $(2) 2>&1
+
+.PHONY: eco-mutants
+eco-mutants: eco-rtl
+	rm -rf $(ECO_MUTANTS_DIR)
+	mkdir -p $(ECO_MUTANTS_DIR)
+	$(call ECO_BENCH_RUN,$(ECO_RTL_DIR)/rtl,$(ECO_MUTANTS_DIR)/patched.log) || \
+	  { grep -E "ERROR|FAIL|error" $(ECO_MUTANTS_DIR)/patched.log | head -n 5; exit 1; }
+	grep -q "^BENCH PASS" $(ECO_MUTANTS_DIR)/patched.log
+	! grep -q "^BENCH FAIL" $(ECO_MUTANTS_DIR)/patched.log
+	echo "patched RTL: BENCH PASS"
+	status=0; caught=0; count=0; \
+	while IFS=$$'\t' read -r name substitution; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  count=$$((count + 1)); \
+	  mkdir -p $(ECO_MUTANTS_DIR)/$$name; \
+	  cp $(ECO_RTL_DIR)/rtl/*.sv $(ECO_MUTANTS_DIR)/$$name/; \
+	  perl -0pi -e "$$substitution" $(ECO_MUTANTS_DIR)/$$name/hm_checker.sv; \
+	  if cmp -s $(ECO_MUTANTS_DIR)/$$name/hm_checker.sv $(ECO_RTL_DIR)/rtl/hm_checker.sv; then \
+	    echo "$$name: the substitution changes nothing"; status=1; continue; \
+	  fi; \
+	  $(call ECO_BENCH_RUN,$(ECO_MUTANTS_DIR)/$$name,$(ECO_MUTANTS_DIR)/$$name.log) || true; \
+	  if grep -q "^BENCH FAIL" $(ECO_MUTANTS_DIR)/$$name.log; then \
+	    echo "$$name: caught"; caught=$$((caught + 1)); \
+	  elif grep -q "^BENCH PASS" $(ECO_MUTANTS_DIR)/$$name.log; then \
+	    echo "$$name: survived"; status=1; \
+	  else \
+	    echo "$$name: the run ended without a verdict"; status=1; \
+	  fi; \
+	done < $(ECO_MUTANTS); \
+	echo "$$caught of $$count mutants caught"; \
+	test $$count -gt 0; \
+	exit $$status
