@@ -466,13 +466,22 @@ judge a change over several draws rather than one.
      - 108 edges, none over raw
      - 0
      - 522,789
+   * - t22-r
+     - ``make signoff`` of both revisions from a clean checkout of commit 4b357a4
+     - sign-off at the release bars and own checks; base PASS, ECO PASS
+     - +1.089, +0.844
+     - 0
+     - +0.096
+     - 336, none over raw
+     - 0
+     - 520,328, 522,789
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
-to t20-y and for t21-a, t21-e, t21-r and t22-e, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
+to t20-y and for t21-a, t21-e, t21-r, t22-e and t22-r, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
 the fast corner, on extracted parasitics, and the cell area without fill), and for the t20-v, t21-c and t21-l runs the
 flow's at global routing.
-The flow now stands at t21-a, rebuilt from a clean checkout with the ECO as t21-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
-density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires, both from run t21-r. The ECO's picture ``hawkmoth_eco.png`` shows its patch cells and their nets alone.
+The flow now stands at t21-a for the base and t22-e for the ECO, both rebuilt from a clean checkout as t22-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
+density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires, both from run t21-r, which t22-r rebuilt unchanged. The ECO's picture ``hawkmoth_eco.png``, from run t22-e, shows its patch cells and their nets alone.
 
 Records
 -------
@@ -498,6 +507,7 @@ Records
 - ``t21-r.rst``: the release rebuild of both revisions.
 - ``t22-x.rst``: what moved the ECO's cell count: placement, the form of the compare, and functions from the RTL.
 - ``t22-e.rst``: the layout ECO within its goal, its counts and its sign-off, with ``hawkmoth_eco.png``.
+- ``t22-r.rst``: the release rebuild of both revisions, both signed off.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t21-a) and is not edited by hand.
