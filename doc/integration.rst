@@ -153,7 +153,7 @@ The block has full scan in eight chains. Chain 7 holds the ``rclk`` flip-flops a
 flip-flops, and no chain crosses a clock domain. During shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run
 at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach the flip-flops directly, and
 holds every clock gate open. In functional mode both ``scan_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
-is 0. In the final layouts of run t21-r, for both revisions, the ``pclk`` chains hold 1,434 or 1,435 scan flip-flops each and the ``rclk``
+is 0. In the final layouts of runs t21-r and t22-r, for both revisions, the ``pclk`` chains hold 1,434 or 1,435 scan flip-flops each and the ``rclk``
 chain, which holds only the ``rclk`` half of the register port and its synchronizers, holds 91. The chain lengths of the
 delivered netlist are set by the stitching after placement.
 
@@ -234,13 +234,16 @@ load.
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
 
-The views of both revisions were built by ``make views`` in the release rebuild (run t21-r). Every view session ended
-without a warning of the timer or the extraction, and each view is present and not empty. Earlier, the abstract and
-the slow model of the base revision's database after the clock tree read back into OpenROAD with 283 signal pins and
-two supply pins, and into OpenSTA with the same 283 signal ports. The views were not checked further. No view has been
-used in a chip's timing or compared with flat timing of the block, the timing models were not compared with the
-block's own sign-off timing, the abstract was not checked against the GDS by a DRC run at the chip level, and the SDC
-files were not read by a tool other than the one that wrote them.
+The views of both revisions were built by ``make views`` in the release rebuild (run t22-r), which gave the base
+revision's views of run t21-r again and the ECO revision's anew. No view session printed a warning of the timer or the
+extraction, and each view is present and not empty. Each session that writes a timing model warned that the model leaves
+out path exceptions given with -through or -to, so each model may be tighter than the block's own timing on the paths
+that those exceptions cover, such as the crossings' maximum delays and the false hold paths between the clocks. Earlier,
+the abstract and the slow model of the base revision's database after the clock tree read back into OpenROAD with 283
+signal pins and two supply pins, and into OpenSTA with the same 283 signal ports. The views were not checked further. No
+view has been used in a chip's timing or compared with flat timing of the block, the timing models were not compared
+with the block's own sign-off timing, the abstract was not checked against the GDS by a DRC run at the chip level, and
+the SDC files were not read by a tool other than the one that wrote them.
 
 What the chip must guarantee
 ----------------------------
