@@ -124,3 +124,8 @@ max = 4
 figure = "die_area_um2"
 min = 5062000
 max = 5063500
+
+# workload power at the typical corner, a third below the 126.6 mW of release 1.0
+[[goal]]
+figure = "power_mw"
+max = 85
