@@ -163,6 +163,7 @@ $(STAMP_DIR)/eco_layout.done: $(STAMP_DIR)/eco_layout.sha256
 # As for the base, scan outputs are taken off both sides, and the checker runs in the real folder. The final
 # netlist holds the copies of clock gates that the clock tree made, which the job lets pair with their gate.
 ECO_EQCHECK_DIR := build/eco_eqcheck
+TOOL_BUILD_DIRS += $(ECO_EQCHECK_DIR)
 
 eco-equivalence: $(STAMP_DIR)/eco_layout.done
 	rm -rf $(ECO_EQCHECK_DIR)

@@ -52,6 +52,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 # with its inputs one level down. Scan outputs are taken off both sides, since the RTL ties them low.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := build/eqcheck
+TOOL_BUILD_DIRS += $(EQCHECK_DIR)
 
 .PHONY: eqcheck
 eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
