@@ -218,5 +218,5 @@ signoff: final eco-layout views
 	exit $$status
 
 clean:
-	rm -rf build/synth build/flow $(EQCHECK_DIR) build/signoff build/stamps build/macros build/cases build/views \
-	  build/views_trial $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) $(ECO_WORK) $(ECO_EQCHECK_DIR) build/eco_scan_shift
+	rm -rf build/synth build/flow build/signoff build/stamps build/macros build/cases build/views \
+	  build/views_trial $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) $(ECO_WORK) build/eco_scan_shift $(TOOL_BUILD_DIRS)
