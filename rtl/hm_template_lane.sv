@@ -304,16 +304,29 @@ module hm_template_lane #(
 
   // memory
   logic write_enable;
+  logic write_issued;
 
   assign write_enable = forward_valid && forward_local && forward_write && !forward_origin;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_issued <= 1'b0;
+    end else begin
+      write_issued <= write_enable;
+    end
+  end
+
   hm_sram u_sram (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .write_enable  (write_enable),
+    .write_issued  (write_issued),
     .write_address (forward_address),
     .write_mask    (4'b1111),
     .write_data    (forward_data),
     .read_enable   (read_enable),
+    .read_issued   (read_valid_issued),
     .read_address  (read_address),
     .read_data     (read_data)
   );
