@@ -24,7 +24,7 @@ CTS_INPUTS := tools/backend.mk flow/backend.mk flow/cts.tcl flow/post_cts.tcl fl
 cts: $(STAMP_DIR)/cts.done
 
 $(STAMP_DIR)/cts.sha256: $(STAMP_DIR)/place.done $(CTS_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/3_place.odb $(CTS_INPUTS),laypnr --version)
+	$(call stamp,$(FLOW_RESULTS)/3_place.odb $(CTS_INPUTS),laypnr --version,$(FLOW_RESULTS)/4_cts.odb)
 
 $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.sha256
 	rm -f $@
@@ -43,7 +43,7 @@ GLOBAL_ROUTE_INPUTS := tools/backend.mk flow/backend.mk flow/pre_global_route.tc
 global-route: $(STAMP_DIR)/global_route.done
 
 $(STAMP_DIR)/global_route.sha256: $(STAMP_DIR)/cts.done $(GLOBAL_ROUTE_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/4_cts.odb $(GLOBAL_ROUTE_INPUTS),laypnr --version)
+	$(call stamp,$(FLOW_RESULTS)/4_cts.odb $(GLOBAL_ROUTE_INPUTS),laypnr --version,$(FLOW_RESULTS)/5_1_grt.odb)
 
 $(STAMP_DIR)/global_route.done: $(STAMP_DIR)/global_route.sha256
 	rm -f $@
@@ -64,7 +64,7 @@ ROUTE_INPUTS := tools/backend.mk flow/backend.mk
 route: $(STAMP_DIR)/route.done
 
 $(STAMP_DIR)/route.sha256: $(STAMP_DIR)/global_route.done $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),laypnr --version)
+	$(call stamp,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),laypnr --version,$(FLOW_RESULTS)/5_route.odb)
 
 $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.sha256
 	rm -f $@
@@ -85,7 +85,7 @@ FINAL_INPUTS := tools/backend.mk flow/backend.mk flow/final_timing.tcl flow/stag
 final: $(STAMP_DIR)/final.done
 
 $(STAMP_DIR)/final.sha256: $(STAMP_DIR)/route.done $(FINAL_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/5_route.odb $(FINAL_INPUTS),laypnr --version)
+	$(call stamp,$(FLOW_RESULTS)/5_route.odb $(FINAL_INPUTS),laypnr --version,$(FLOW_RESULTS)/6_final.def)
 
 $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.sha256
 	rm -f $@

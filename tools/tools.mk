@@ -18,11 +18,12 @@ check-tools:
 # content stamps
 # A stamp holds the checksums of a stage's inputs and the version of its tool, where it has one. It is
 # rewritten only when these change, so a stage is redone when the content of an input changes and never for
-# a date alone.
+# a date alone. A stamp whose stage output is missing is dropped, so that the stage runs again.
 STAMP_DIR := build/stamps
 
 define stamp
 	@mkdir -p $(@D)
+	@$(if $(3),test -f $(3) || rm -f $@)
 	@{ sha256sum $(1); $(2); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -105,7 +106,7 @@ $(STAMP_DIR)/macro_views.done: $(STAMP_DIR)/macro_views.sha256
 place: $(STAMP_DIR)/place.done
 
 $(STAMP_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(PLACE_INPUTS),laypnr --version)
+	$(call stamp,$(PLACE_INPUTS),laypnr --version,$(FLOW_RESULTS)/3_place.odb)
 
 $(STAMP_DIR)/place.done: $(STAMP_DIR)/place.sha256 $(STAMP_DIR)/macro_views.done
 	rm -rf $(FLOW_WORK) $@
