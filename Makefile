@@ -15,7 +15,7 @@ CONFIG := signoff/hawkmoth.toml
 SIGNOFF_CORES := 8
 
 .PHONY: all ci ci-checks lock bench mutants coverage function early check-floorplan read-registers check-final picture \
-  excerpts check-excerpts signoff clean
+  excerpts check-excerpts power-units signoff clean
 
 all: place
 
@@ -191,6 +191,21 @@ check-excerpts:
 	  echo "the excerpt did not refuse the cut hold report (exit $$status)"; exit 1; \
 	fi
 	echo "cut hold report refused"
+
+# power of the last whole sign-off by unit, for its run record
+# Each memory's access power is the specification's, which sign-off adds to the instance table's figures.
+# The table with a malformed row must make the report fail.
+POWER_NETLIST := $(FINAL_NETLIST)
+MACRO_MW := $(shell sed -n 's/^macro_mw\.[a-z0-9_]* = //p' signoff/hawkmoth.limits.toml)
+
+power-units:
+	test -n "$(MACRO_MW)" || { echo "no memory access power in the limits"; exit 1; }
+	python3 scripts/power_by_unit.py --macro-mw $(MACRO_MW) $(SIGNOFF_OUT)/power/instances.tsv $(POWER_NETLIST)
+	mkdir -p $(CASE_DIR)
+	status=0; python3 scripts/power_by_unit.py tests/cases/power_by_unit_bad.tsv $(POWER_NETLIST) \
+	  > $(CASE_DIR)/power_by_unit_bad.out 2>&1 || status=$$?; \
+	cat $(CASE_DIR)/power_by_unit_bad.out; \
+	if [ $$status -ne 1 ]; then echo "the report did not refuse the malformed table (exit $$status)"; exit 1; fi
 
 # every level of both revisions from a clean checkout to GDS and views, then the whole sign-off of each and the
 # project's own checks on both layouts
