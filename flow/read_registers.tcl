@@ -73,6 +73,33 @@ foreach macro [$block getInsts] {
 utl::info FLW 192 [format "moved %d read registers and buffers into the lane strips, farthest by %.1f um" \
                      [llength $moved] [expr {$farthest / double($dbu)}]]
 
+# read clock gates in front of their pins
+# The gate of a memory's read clock follows its enable logic, which may stand in the strip on the far side of
+# the memory, and its clock would then run round the memory. Each gate is put level with its clk1 pin, on the
+# read face like the read registers.
+set gates 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set read_face [[$macro getBBox] xMin]
+  set pin [$macro findITerm clk1]
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver == "NULL" || ![string match *__sdlclkp_* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 194 "[$macro getName]/clk1 is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  set box [$gate getBBox]
+  set pin_box [$pin getBBox]
+  set x [expr {$read_face - $pin_gap - [$box dx]}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 - [$box dy] / 2}]
+  $gate setLocation $x $y
+  $gate setPlacementStatus FIRM
+  lappend moved $gate
+  incr gates
+}
+utl::info FLW 195 "moved $gates read clock gates in front of their clk1 pins"
+
 # spread the placement again around them
 # The moved registers land on cells of the strip. The placement is spread once more while they are held, so
 # that detailed placement need not push them or their neighbours far.
