@@ -75,9 +75,10 @@ export PLACE_DENSITY = 0.65
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
 export GPL_TIMING_DRIVEN = 0
 
-# The placer swells cells where its global route is crowded. By default it looks at routes only from a
-# density overflow of 0.15, two rounds before it ends, which left the channel mouths at 1.16 to 1.18 of the
-# target. From 0.3 it takes about twice as many rounds.
+# The placer swells cells where its global route is crowded. By default it first looks at its routes at a
+# density overflow of 0.15, near its end, which left the channel mouths at 1.16 to 1.18 of its target and
+# the global route with edges over their tracks. From an overflow of 0.3, a third of the way in, the cells
+# swell early and the placement spreads around them in the rounds that follow.
 export GLOBAL_PLACEMENT_ARGS = -routability_check_overflow 0.6
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = pclk pclk pclk pclk pclk pclk pclk rclk
