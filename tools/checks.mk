@@ -52,6 +52,37 @@ random-start:
 	grep -q "BENCH FAIL" $(RANDOM_START_DIR)/planted.log
 	echo "random start fails on the planted bug, as it must"
 
+# memory port clocks rise again at the edge after every access on three bench runs, and the check is seen to
+# fail on a read port left open, which the testbench's own checks pass
+MEMORY_CLOCK_DIR := build/memory_clock
+MEMORY_CLOCK_RUNS := normal workload reset_pclk
+MEMORY_CLOCK_BENCH = poppy sim $(POPPY_MODELS) --threads 4 --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) \
+  $(BENCH_FILES) tests/cases/memory_clock_monitor.sv $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) \
+  > $(MEMORY_CLOCK_DIR)/$(3).log 2>&1
+
+.PHONY: memory-clock-check
+memory-clock-check:
+	rm -rf $(MEMORY_CLOCK_DIR)
+	mkdir -p $(MEMORY_CLOCK_DIR)/open
+	test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_TIMESCALE)" -a -n "$(BENCH_PERIOD)"
+	for run in $(MEMORY_CLOCK_RUNS); do \
+	  $(call MEMORY_CLOCK_BENCH,$(RTL_FILES),$$run,$$run) || \
+	    { grep -E "ERROR|FAIL|error" $(MEMORY_CLOCK_DIR)/$$run.log | head -n 5; exit 1; }; \
+	  if grep -q "BENCH FAIL" $(MEMORY_CLOCK_DIR)/$$run.log; then exit 1; fi; \
+	  grep -qx "BENCH PASS" $(MEMORY_CLOCK_DIR)/$$run.log; \
+	  grep -x "MEMORY CLOCK PASS: [1-9][0-9]* closing edges seen on [1-9][0-9]* ports" \
+	    $(MEMORY_CLOCK_DIR)/$$run.log | sed "s/^/$$run: /"; \
+	done
+	cp -r rtl $(MEMORY_CLOCK_DIR)/open/rtl
+	patch -s -d $(MEMORY_CLOCK_DIR)/open -p1 < tests/cases/memory_clock_open.patch
+	if $(call MEMORY_CLOCK_BENCH,$(MEMORY_CLOCK_DIR)/open/rtl/*.sv,normal,open); then \
+	  echo "memory clock check passed a read port left open"; exit 1; \
+	fi
+	grep -qx "BENCH PASS" $(MEMORY_CLOCK_DIR)/open.log
+	grep -m 1 "read port clock missed the closing edge" $(MEMORY_CLOCK_DIR)/open.log
+	grep -o "MEMORY CLOCK FAIL.*" $(MEMORY_CLOCK_DIR)/open.log
+	echo "memory clock check fails on the port left open, as it must"
+
 # scan shift through every chain of the placed netlist, and seen to fail with one scan input cut
 SCAN_DIR := build/scan_shift
 SCAN_NETLIST ?= $(PLACED_NETLIST)
