@@ -165,7 +165,8 @@ runs/hawkmoth_eco.png: $(STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
 
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
-CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start scan-shift
+CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
+  memory-clock-check scan-shift
 
 ci: $(CI_CHECKS)
 
@@ -221,6 +222,7 @@ signoff: final eco-layout views
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory memory-clock-check || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(FINAL_DEF) || status=1; \
