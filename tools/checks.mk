@@ -52,10 +52,10 @@ random-start:
 	grep -q "BENCH FAIL" $(RANDOM_START_DIR)/planted.log
 	echo "random start fails on the planted bug, as it must"
 
-# memory port clocks rise again at the edge after every access on three bench runs, and the check is seen to
+# memory port clocks rise again at the edge after every access on four bench runs, and the check is seen to
 # fail on a read port left open, which the testbench's own checks pass
 MEMORY_CLOCK_DIR := build/memory_clock
-MEMORY_CLOCK_RUNS := normal workload reset_pclk
+MEMORY_CLOCK_RUNS := normal frames workload reset_pclk
 MEMORY_CLOCK_BENCH = poppy sim $(POPPY_MODELS) --threads 4 --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) \
   $(BENCH_FILES) tests/cases/memory_clock_monitor.sv $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) \
   > $(MEMORY_CLOCK_DIR)/$(3).log 2>&1
