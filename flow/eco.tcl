@@ -571,9 +571,12 @@ foreach name [lsort [array names start_cell]] {
 }
 
 # removed cells, one a line, for the sign-off configuration's frozen exceptions
+# Antenna diodes are left out, since sign-off's frozen check does not count them as changes.
 set listing [open $::env(RESULTS_DIR)/eco_removed.txt w]
 foreach name $cells_removed {
-  puts $listing $name
+  if {![string match *__diode_* [lindex $start_cell($name) 0]]} {
+    puts $listing $name
+  }
 }
 close $listing
 set rerouted 0
