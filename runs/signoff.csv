@@ -4,35 +4,35 @@ hawkmoth,bench_pixels_per_kcycle,1000
 hawkmoth,bench_strobe_latency_cycles,4
 hawkmoth,bench_workload_from_ns,1.88206e+06
 hawkmoth,bench_workload_to_ns,2.34948e+06
-hawkmoth,cell_area_um2,520328
+hawkmoth,cell_area_um2,506168
 hawkmoth,core_area_um2,4.22331e+06
 hawkmoth,die_area_um2,5.06273e+06
-hawkmoth,excepted_endpoints,8965
+hawkmoth,excepted_endpoints,8933
 hawkmoth,exceptions,11
-hawkmoth,hold_slack_ns,0.095734
+hawkmoth,hold_slack_ns,0.09551
 hawkmoth,max_delays_ns,11.26
 hawkmoth,period_ns,11.26
-hawkmoth,power_mw,126.64
-hawkmoth,setup_slack_ns,1.0892
-hawkmoth,synth_cells,32058
-hawkmoth,timed_endpoints,49924
-hawkmoth,wire_length_um,3.61693e+06
+hawkmoth,power_mw,75.8082
+hawkmoth,setup_slack_ns,0.278853
+hawkmoth,synth_cells,32078
+hawkmoth,timed_endpoints,49905
+hawkmoth,wire_length_um,3.50254e+06
 hawkmoth_eco,bench_cycles,41512
 hawkmoth_eco,bench_pixels_per_kcycle,1000
 hawkmoth_eco,bench_strobe_latency_cycles,4
 hawkmoth_eco,bench_workload_from_ns,1.88206e+06
 hawkmoth_eco,bench_workload_to_ns,2.34948e+06
-hawkmoth_eco,cell_area_um2,522789
+hawkmoth_eco,cell_area_um2,508526
 hawkmoth_eco,core_area_um2,4.22331e+06
 hawkmoth_eco,die_area_um2,5.06273e+06
-hawkmoth_eco,eco_cells_added_or_moved,274
-hawkmoth_eco,excepted_endpoints,8965
+hawkmoth_eco,eco_cells_added_or_moved,260
+hawkmoth_eco,excepted_endpoints,8933
 hawkmoth_eco,exceptions,11
-hawkmoth_eco,hold_slack_ns,0.095735
+hawkmoth_eco,hold_slack_ns,0.09551
 hawkmoth_eco,max_delays_ns,11.26
 hawkmoth_eco,period_ns,11.26
-hawkmoth_eco,power_mw,126.733
-hawkmoth_eco,setup_slack_ns,0.844098
-hawkmoth_eco,synth_cells,32487
-hawkmoth_eco,timed_endpoints,49924
-hawkmoth_eco,wire_length_um,3.67731e+06
+hawkmoth_eco,power_mw,75.8875
+hawkmoth_eco,setup_slack_ns,0.263959
+hawkmoth_eco,synth_cells,32269
+hawkmoth_eco,timed_endpoints,49905
+hawkmoth_eco,wire_length_um,3.55472e+06
