@@ -48,14 +48,15 @@ Clocks, resets and modes
      - safety island, asynchronous to ``pclk``
 
 The two clocks are asynchronous, and the only paths between them are the register crossing and the reset synchronizers.
-Both ports of every memory are clocked by ``pclk``.
+Each port of a memory runs on its own gated copy of ``pclk``, which pulses at every access of the port, at the edge
+after it and in reset.
 
 The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1 and both clock
 ports run at 25 MHz. Every flip-flop is on one of eight scan chains. Chain 7 holds the ``rclk`` flip-flops and chains 0
 to 6 the ``pclk`` flip-flops, so no chain crosses a clock domain and no lockup latch is needed. The flip-flops are
 replaced by scan flip-flops after the floorplan, and the chains are stitched by location after global placement. In the
-final layout of run t20-x the floorplan check (``make check-final``) finds all 10,134 scan flip-flops on the chains,
-1,434 or 1,435 on each ``pclk`` chain and 91 on the ``rclk`` chain, and the scan shift simulation through the final
+final layout of run t23-a the floorplan check (``make check-final``) finds all 10,144 scan flip-flops on the chains,
+1,436 or 1,437 on each ``pclk`` chain and 91 on the ``rclk`` chain, and the scan shift simulation through the final
 netlist returns its pattern from every chain.
 
 Each domain has an asynchronous, active-low reset (``prst_n``, ``rrst_n``). It is asserted at once and released through
@@ -64,11 +65,112 @@ reset synchronizer of its own, so that the register port knows when the ``pclk``
 is 1, every reset synchronizer is bypassed and the reset pins drive the flip-flops directly. What each reset does and
 its minimum length are given in Hawkmoth-TTV interface, section Resets.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper. They stop the clock of register banks that have a
-write enable, of the template read registers and word buffers between reads, and of the pixel pipeline's data registers
-for pixels outside data enable. The test enable of every gate is ``scan_en`` or ``scan_mode``, which holds every gate
-open during test. The position counters, the frame-start path and the frame's enable copy in the lanes never sit behind
-a telltale's clock gate.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind a wrapper. A gate passes a rising edge of its clock when its
+enable was high in the cycle before that edge, and its output rests low in between. The test enable of every gate is
+``scan_en`` or ``scan_mode``, which holds every gate open during test. The RTL contains the 213 gates listed below, all
+on ``pclk`` except the holding gate of the register crossing. The clock tree builder later copies some of them for each
+region of the layout, and these copies are not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers or pins it clocks
+     - enable
+     - count
+   * - ``u_argb_gate``
+     - plane data at edge 1
+     - data enable registered at the pins
+     - 1
+   * - ``u_decode_gate``
+     - window decoder results at edge 2
+     - valid pixel at edge 1
+     - 1
+   * - ``u_gate`` in ``hm_blend_predict``
+     - data registers of one of the edges 3 to 11
+     - valid pixel at the edge before
+     - 9
+   * - ``u_gate`` in ``hm_checker``
+     - data registers of one of the edges 3 to 13
+     - valid pixel at the edge before
+     - 11
+   * - ``u_in_force_gate``
+     - settings in force
+     - commit at a frame start, or reset
+     - 1
+   * - ``u_start_gate``, ``u_end_gate``, ``u_geometry_gate``, ``u_background_gate``, ``u_zorder_gate``,
+       ``u_watchdog_gate``, ``u_enable_gate``, ``u_irq_mask_gate``, ``u_colour_gate``, ``u_limits_gate``,
+       ``u_threshold_gate``
+     - written copy of one register (window start or end, geometry, background, z-order, watchdog, ``ENABLE``,
+       ``IRQ_MASK``, or a telltale's colour, limits or threshold)
+     - write to that register, or reset
+     - 74
+   * - ``u_close_gate``, ``u_pixel_gate``
+     - frame closure records and the pixel count of the closed frame
+     - frame closure, for the pixel count one not forced by the watchdog, or reset
+     - 2
+   * - ``u_bus_gate``
+     - lane bus request in the configuration registers
+     - start of a lane access
+     - 1
+   * - ``u_answer_gate``
+     - answer of a register access
+     - answer ready
+     - 1
+   * - ``u_hold_gate``
+     - ``rclk`` holding registers of the crossing
+     - access accepted at the register port
+     - 1
+   * - ``u_access_gate``
+     - ``pclk`` copy of the access
+     - request taken in the ``pclk`` domain
+     - 1
+   * - ``u_forward_gate``
+     - lane bus stage of a lane
+     - lane bus transfer at the lane's input
+     - 10
+   * - ``u_origin_gate``
+     - origin of a telltale
+     - origin write, or reset
+     - 20
+   * - ``u_read_word_gate``
+     - template read register
+     - ``read_valid_issued``, a read in the cycle before
+     - 10
+   * - ``u_buffer_gate``
+     - one word buffer of a telltale
+     - load of that buffer
+     - 40
+   * - ``u_return_gate``
+     - read return stage of a lane
+     - own answer or a passing return
+     - 10
+   * - ``u_write_gate`` in ``hm_sram``
+     - memory pin ``clk0``
+     - write enable, or ``write_issued``, the write enable of the cycle before, or reset
+     - 10
+   * - ``u_read_gate`` in ``hm_sram``
+     - memory pin ``clk1``
+     - read enable, or ``read_valid_issued``, or reset
+     - 10
+
+The memory gates let each port's clock run on the edge of every access and on the edge after it, which closes the
+access. The closing edge is needed because the memory latches its chip select at a rising edge and drives its word line,
+write drivers and sense enable in the low phase of its clock for as long as the latched select holds. Without it, the
+last template write of a memory would keep its word line and write drivers on, and the row of the last fetch would stay
+selected through every idle stretch. Neither the memory's simulation model nor the sign-off checks show this, because
+they look only at the select pin. With the closing edge the memory sees the same clock edges around every access as on
+a free-running clock, and its latched select is deasserted at the edge after each access. ``write_issued`` is a reset
+flip-flop in each lane, and ``read_valid_issued`` is the read tag that also enables the template read register.
+
+In release 1.0 both memory ports ran on ``pclk`` in every cycle, and the memories' clock inputs took 49.2 mW of the
+126.6 mW of the sustained workload (run t22-r). In that workload a memory is selected for reads in 594 of 214,847 cycles
+(0.28%) and for writes in 512 (0.24%). With the gated ports the base revision takes 75.8 mW on the same workload, and the
+memories' own share falls from 49.2 to 0.4 mW (run t23-a). Both memory figures are estimates, since the memory has a
+typical timing and power view only.
+
+The position counters, the frame-start path and the frame's enable copy in the lanes never sit behind a telltale's clock
+gate.
 
 The ``pclk`` tree spans the logic block and the lanes in the channels. The port budgets count from the mean arrival of
 the clock at the block's registers, and the tree therefore keeps the port registers on the west, north and south edges
@@ -210,10 +312,11 @@ Units
 The planned figures were made for 16 telltales and add up to about 35,000 cells and 6,500 flip-flops. The first
 synthesis counted 27,904 cells at 16 telltales and 32,615 cells at 20. The count rises with the telltale count and 20 is
 the largest count accepted, so 20 telltales come nearest the planned 36,000 cells, and the block is built with
-``TELLTALES = 20`` and ten memories. Synthesis of the present RTL and constraints (``make synth``) counts 33,517 cells,
-10,134 of them flip-flops and 193 clock gates. The block is therefore about 33,500 cells at synthesis, not 36,000. It is
+``TELLTALES = 20`` and ten memories. Synthesis of the RTL at its freeze (``make synth``) counted 33,517 cells, 10,134
+of them flip-flops and 193 clock gates. The block is therefore about 33,500 cells at synthesis, not 36,000. It is
 neither padded to the planned size nor cut, and the plan's estimate of 6,500 flip-flops is superseded by the count. The
-outline follows from the measured cell area of the scan-inserted netlist (see Floorplan).
+gated memory clocks of release 1.1 add one flip-flop and two clock gates to each lane, and synthesis of the present RTL
+counts 32,088 cells, 10,144 of them flip-flops and 213 clock gates. The outline follows from the measured cell area of the scan-inserted netlist (see Floorplan).
 
 Template lanes
 --------------
@@ -226,12 +329,13 @@ to 511, with word w of row r at 4r + w.
 
 A mask word covers 16 pixels of a row. When the region match finds the first pixel of a word inside the rectangle of a
 telltale that is active in the pixel's frame, the lane presents that word's address to the read port. The memory samples
-the address at edge 5 and delivers the data after the falling edge, and the template read register captures it at edge
-6. When both telltales of a memory reach the first pixel of a word in the same cycle, telltale 2m is served first and
-2m+1 one cycle later, so its word buffer loads at edge 8 instead of 7. The class selection at edge 9 is timed for the
-later case. Each telltale has two word buffers, one for even and one for odd words, so that a word that arrives early
-does not overwrite the word whose pixels are still being selected. The class selection picks the pixel's two bits from
-the buffer of its word, and it gives the don't-care class to a telltale that is not active in the pixel's frame.
+the address at edge 5 and delivers the data after the falling edge that follows, and the template read register captures
+it at edge 6, on which the memory's read clock also pulses (see Memory pin timing). When both telltales of a memory
+reach the first pixel of a word in the same cycle, telltale 2m is served first and 2m+1 one cycle later, so its word
+buffer loads at edge 8 instead of 7. The class selection at edge 9 is timed for the later case. Each telltale has two
+word buffers, one for even and one for odd words, so that a word that arrives early does not overwrite the word whose
+pixels are still being selected. The class selection picks the pixel's two bits from the buffer of its word, and it
+gives the don't-care class to a telltale that is not active in the pixel's frame.
 
 A lane returns four bits for each telltale: in rectangle, last pixel of the rectangle, and the class. Every lane
 registers them at edge 10, and they reach the class decode in the checker within the next cycle.
@@ -247,6 +351,58 @@ The read port serves fetches first. At most two of every 16 cycles are fetches, 
 the next cycle in which neither telltale fetches. The read-write port only writes. The memory's read data may drive at
 most 27.6 fF, so the template read registers must stand within 100 um of the ``dout1`` pins. A placement step moves
 them there after global placement (see Floorplan, and Hawkmoth-TTV design review, row R2).
+
+Memory pin timing
+~~~~~~~~~~~~~~~~~
+
+Port 0 of each memory only writes and port 1 only reads, and each runs on its own gated clock. In the table, edge n is
+the ``pclk`` edge of an access. A write is sampled at the edge after the lane's bus stage registers a template write for
+the lane, and a read at the end of each cycle in which the read enable is high, which is edge 5 for a fetch. ``web0`` is
+tied low and ``dout0`` is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - connected to
+     - timing
+   * - ``clk0``
+     - write gate, enabled by the write enable, ``write_issued`` or reset
+     - pulses at edge n and at edge n+1
+   * - ``csb0``
+     - inverted write enable
+     - sampled at each rising edge of ``clk0``, low at edge n and high at edge n+1
+   * - ``addr0``
+     - word address of the lane's bus stage
+     - sampled at edge n
+   * - ``din0``
+     - write data of the lane's bus stage
+     - sampled at edge n and written in the low phase that follows
+   * - ``wmask0``
+     - tied to 1111
+     - every write fills the whole word
+   * - ``clk1``
+     - read gate, enabled by the read enable, ``read_valid_issued`` or reset
+     - pulses at edge n and at edge n+1
+   * - ``csb1``
+     - inverted read enable
+     - sampled at each rising edge of ``clk1``, low at edge n, and at edge n+1 high unless a read follows
+   * - ``addr1``
+     - fetch address of either telltale, or the address of a template read
+     - sampled at edge n
+   * - ``dout1``
+     - template read register
+     - driven after the falling edge that follows edge n and held until the next read, captured at edge n+1
+
+Edge n+1 closes the access. It is the edge at which the template read register takes the data, so it adds no cycle to a
+read. When reads follow in consecutive cycles, the read gate stays open and only the last of them is followed by a
+closing edge. When both telltales of a memory fetch in the same cycle, the read clock pulses at edges 5 and 6 for the
+two reads and at edge 7 to close them, the template read register loads at edges 6 and 7, and the word buffers at edges
+7 and 8.
+
+Both memory gates are also open while the ``pclk`` domain is in reset. A reset asserted in the cycle after an access
+clears ``write_issued`` and ``read_valid_issued`` at once, and the port still gets its closing edge, because every
+select is high in reset.
 
 Lane bus
 --------
