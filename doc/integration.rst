@@ -153,8 +153,8 @@ The block has full scan in eight chains. Chain 7 holds the ``rclk`` flip-flops a
 flip-flops, and no chain crosses a clock domain. During shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run
 at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach the flip-flops directly, and
 holds every clock gate open. In functional mode both ``scan_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
-is 0. In the final layouts of runs t21-r and t22-r, for both revisions, the ``pclk`` chains hold 1,434 or 1,435 scan flip-flops each and the ``rclk``
-chain, which holds only the ``rclk`` half of the register port and its synchronizers, holds 91. The chain lengths of the
+is 0. In the final layouts of run t23-a and of its ECO, the ``pclk`` chains hold 1,436 or 1,437 scan flip-flops
+each and the ``rclk`` chain, which holds only the ``rclk`` half of the register port and its synchronizers, holds 91. The chain lengths of the
 delivered netlist are set by the stitching after placement.
 
 Power
@@ -166,6 +166,40 @@ met5 for its grid, so no chip wiring may cross it below met5, and over it met5 c
 
 Static IR drop inside the block is limited to 3% of each rail, 54 mV at ``tt_025C_1v80``, with each memory taken at
 3 mW. The drop of the chip's grid up to the block's straps adds to this and must be kept within the chip's own share.
+
+The sustained workload of the testbench (214,847 pixel clock cycles with template writes, reads and fetches) takes
+the power below at ``tt_025C_1v80``, on the extracted parasitics of each final layout. Each memory port's clock runs
+only on the edges of its accesses, on the edge after each and in reset, so the memories' clock power follows their
+access rate. The specification's 3 mW for each memory at full read rate is included, which makes the memory figures
+an estimate. Release 1.0, whose memory clocks ran on every cycle, took 126.6 mW on the same workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - total
+     - clock tree
+     - registers
+     - logic
+     - memories, with 3 mW each
+     - run
+   * - base
+     - 75.8 mW
+     - 15.8 mW
+     - 21.9 mW
+     - 7.7 mW
+     - 30.4 mW
+     - t23-a
+   * - ECO
+     - 75.9 mW
+     - 15.8 mW
+     - 21.9 mW
+     - 7.7 mW
+     - 30.4 mW
+     - t23-e
+
+At that power the static drop is 1.6 mV (0.09%) on each rail of either revision, with ideal supplies at the met5
+straps (runs t23-a and t23-e).
 
 Views
 -----
