@@ -4,8 +4,8 @@ Hawkmoth-TTV design review
 The plan of Hawkmoth-TTV was tested against its targets by working concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives a fault that was shown with a failing case, how the design answers it, and the test or run that
-covers it. Rows R1 to R13 were found on the first plan, rows S1 to S5 on the plan after those fixes, and row S6 on the
-signed-off base revision. No target was
+covers it. Rows R1 to R13 were found on the first plan, rows S1 to S5 on the plan after those fixes, row S6 on the
+signed-off base revision, and rows P1 to P7 on the gated memory clocks of release 1.1. No target was
 relaxed. The design described in Hawkmoth-TTV specification contains every fix, and the last column says where a fix
 is not yet shown to hold.
 
@@ -183,3 +183,65 @@ is not yet shown to hold.
      - Bench run ``+test=frames``, with frames of 1, 2, 11, 12 and 13 pixels, frame starts on consecutive pixels,
        glitches and ``ENABLE`` changed in each gap, which fails on the RTL before the change. A commit taken by a frame
        shorter than the pipeline is not tested.
+   * - P1
+     - high
+     - A memory port whose clock gate opens only for its accesses stays in its last access. The memory takes its select
+       at a rising edge and drives its word line, write drivers and sense enable through the low phase while that
+       select holds, and a gated clock rests low. The last template write of a memory (word 511 in the workload) would
+       keep its word line and write drivers on while every frame reads that word, and the last fetched row would stay
+       selected through every idle stretch. Neither the memory's simulation model nor sign-off sees it, since both
+       look at the select pin.
+     - Each port's gate is enabled by the port's select, by the access of the cycle before and by reset, so the
+       memory gets the closing edge after every access, the same edges as on a free-running clock.
+     - ``make memory-clock-check`` binds a monitor to every memory wrapper in bench runs ``normal``, ``frames``,
+       ``workload`` and ``reset_pclk``, and fails on a selected port that gets no rise at the next pixel clock edge. A
+       read gate without its closing term fails it with 13,777 misses while the testbench passes.
+   * - P2
+     - medium
+     - Found while checking P1. A reset asserted in the cycle after an access clears the record of that access at
+       once, so a gate enabled only by the access and the access before gave no closing edge, and the row stayed
+       selected through the reset.
+     - The gates are also enabled while the ``pclk`` domain is in reset, when every select is high.
+     - Without the reset term, bench run ``reset_pclk`` of ``make memory-clock-check`` finds four misses in its reset
+       sweep (a trial, not kept as a case). With it the run passes.
+   * - P3
+     - medium
+     - When both telltales of a lane fetch in one cycle, the read port is selected on two edges in a row. A read
+       register clocked by the port's own gated clock, or gated by the select, would load at the access edges instead
+       of the edges after them.
+     - The template read register keeps its own gate, enabled by the read issued the cycle before, and loads on the
+       two edges after the two reads. The port's gate stays open over both reads and closes after the second.
+     - Bench run ``frames`` puts every rectangle at the origin, so both telltales of every lane fetch together, and
+       passes on the RTL and in sign-off on both netlists of both revisions (run t23-a). ``make memory-clock-check``
+       counts 1,742 closing edges in that run.
+   * - P4
+     - medium
+     - The ECO of release 1.0 took 274 of its 300 cells, 34 of them repair buffers that depend on the base's drivers
+       and wires. A base laid out again for the gated clocks could take the ECO over its limit.
+     - The ECO stage runs on every candidate base, and a base whose ECO adds more than about 285 cells is rejected.
+     - The first candidate gave 281 cells by the stage's count, the kept base 261 (run record t23-c). Sign-off's count
+       on the kept base is in run t23-e.
+   * - P5
+     - medium
+     - The re-laid base failed its global route twice at the mouths of the two middle channels in the north row,
+       where three lanes share a strip and the lanes east of their memories meet the wires that turn in from the
+       middle channel: 241 and 181 gcell edges over their tracks.
+     - The placer looks at its global route from a density overflow of 0.3 instead of 0.15, so that cells in the
+       crowded places swell early, and the read clock gates stand level with their ``clk1`` pins.
+     - Run record t23-c. The kept base leaves no gcell edge over its tracks and no router violation.
+   * - P6
+     - low
+     - Two other levers would cut power further but reopen settled items. A shallower ``pclk`` tree (the trunk of run
+       t21-c) cost 182 gcell edges and 0.17 ns of setup, and gating the lanes' position counters, frame-start path and
+       enable copy reopens row R12.
+     - Neither is taken, because the gated memory clocks alone meet the goal of 85 mW.
+     - Run t23-a measures the workload power of the base revision with the gated memory clocks alone.
+   * - P7
+     - low
+     - The figures of the power report split two ways that a reader may not sum alike. The instance table holds the
+       cells' internal, switching and leakage power, and sign-off adds the specification's 3 mW for each memory to the
+       memories' group only.
+     - Run records give the power by kind with the memories' 30 mW as its own line, and by group, each summing to
+       the sign-off figure, and by unit from ``make power-units``, which fails where its units do not sum to the
+       instance table.
+     - Runs t23-a and t23-e.
