@@ -212,15 +212,15 @@ is not yet shown to hold.
      - The template read register keeps its own gate, enabled by the read issued the cycle before, and loads on the
        two edges after the two reads. The port's gate stays open over both reads and closes after the second.
      - Bench run ``frames`` puts every rectangle at the origin, so both telltales of every lane fetch together, and
-       passes on the RTL and in sign-off on both netlists of both revisions (run t23-a). ``make memory-clock-check``
+       passes on the RTL and in sign-off on both netlists of both revisions (runs t23-a and t23-e). ``make memory-clock-check``
        counts 1,742 closing edges in that run.
    * - P4
      - medium
      - The ECO of release 1.0 took 274 of its 300 cells, 34 of them repair buffers that depend on the base's drivers
        and wires. A base laid out again for the gated clocks could take the ECO over its limit.
      - The ECO stage runs on every candidate base, and a base whose ECO adds more than about 285 cells is rejected.
-     - The first candidate gave 281 cells by the stage's count, the kept base 261 (run record t23-c). Sign-off's count
-       on the kept base is in run t23-e.
+     - The first candidate gave 281 cells by the stage's count, the kept base 261 (run record t23-c), and sign-off
+       counts 260 cells added and none moved on the kept base (run t23-e).
    * - P5
      - medium
      - The re-laid base failed its global route twice at the mouths of the two middle channels in the north row,
@@ -235,7 +235,7 @@ is not yet shown to hold.
        t21-c) cost 182 gcell edges and 0.17 ns of setup, and gating the lanes' position counters, frame-start path and
        enable copy reopens row R12.
      - Neither is taken, because the gated memory clocks alone meet the goal of 85 mW.
-     - Run t23-a measures the workload power of the base revision with the gated memory clocks alone.
+     - Runs t23-a and t23-e measure 75.8 and 75.9 mW with the gated memory clocks alone.
    * - P7
      - low
      - The figures of the power report split two ways that a reader may not sum alike. The instance table holds the
