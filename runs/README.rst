@@ -475,13 +475,60 @@ judge a change over several draws rather than one.
      - 336, none over raw
      - 0
      - 520,328, 522,789
+   * - t23-c1
+     - gated memory clocks without their reset term
+     - final, ECO stage 281 cells
+     - +0.502 (flow)
+     - 0
+     - +0.061 (flow)
+     - 163, none over raw
+     - 0
+     -
+   * - t23-c2
+     - t23-c1 with the memory clock gates also open in reset
+     - global route, failed
+     -
+     -
+     -
+     - 1,088, 241 edges over raw
+     -
+     -
+   * - t23-c3
+     - t23-c2 with the read clock gates at their ``clk1`` pins
+     - global route, failed
+     -
+     -
+     -
+     - 750, 181 edges over raw
+     -
+     -
+   * - t23-a
+     - t23-c3 with the placer looking at routes from an overflow of 0.3 (t23-c4), whole sign-off
+     - sign-off; every check passed but the stale power pending row; 75.8 mW
+     - +0.279
+     - 0
+     - +0.096
+     - 763, none over raw
+     - 0
+     - 506,168
+   * - t23-e
+     - the layout ECO on t23-a's routed database, whole sign-off
+     - sign-off; failed only on two diode names and the stale power pending row; 260 cells; 75.9 mW
+     - +0.264
+     - 0
+     - +0.096
+     -
+     - 0
+     - 508,526
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
-to t20-y and for t21-a, t21-e, t21-r, t22-e and t22-r, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
+to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a and t23-e, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
 the fast corner, on extracted parasitics, and the cell area without fill), and for the t20-v, t21-c and t21-l runs the
 flow's at global routing.
-The flow now stands at t21-a for the base and t22-e for the ECO, both rebuilt from a clean checkout as t22-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the placement
-density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires, both from run t21-r, which t22-r rebuilt unchanged. The ECO's picture ``hawkmoth_eco.png``, from run t22-e, shows its patch cells and their nets alone.
+The flow now stands at t23-a for the base and t23-e for the ECO. Its placed picture is ``hawkmoth_place.png``, in
+which the colours give the placement density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows
+the signal wires, both from run t23-a. The ECO's picture ``hawkmoth_eco.png``, from run t23-e, shows its patch cells and
+their nets alone.
 
 Records
 -------
@@ -508,6 +555,10 @@ Records
 - ``t22-x.rst``: what moved the ECO's cell count: placement, the form of the compare, and functions from the RTL.
 - ``t22-e.rst``: the layout ECO within its goal, its counts and its sign-off, with ``hawkmoth_eco.png``.
 - ``t22-r.rst``: the release rebuild of both revisions, both signed off.
+- ``t23-c.rst``: the base laid out again for the gated memory clocks, the candidates and the congestion at the
+  channel mouths.
+- ``t23-a.rst``: the base revision's sign-off with the gated memory clocks, with its power by kind, group and unit.
+- ``t23-e.rst``: the ECO on the re-laid base, its counts and its sign-off.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t21-a) and is not edited by hand.
