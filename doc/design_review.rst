@@ -49,7 +49,8 @@ is not yet shown to hold.
        are made, and only one-bit results travel on. The ECO adds a second compare of the registered difference with
        the tolerance, for edge pixels, and no flip-flop.
      - ``make eco-trial``, in which the checker alone at 20 telltales, drawn anew, gains 288 cells and no flip-flop. The
-       layout ECO on the routed base adds 274 cells and moves none (run t22-e).
+       layout ECO on the routed base adds 260 cells and moves none (run t23-e), and 274 on the base of release 1.0
+       (run t22-e).
    * - R4
      - high
      - A count of 18 or 20 telltales needs nine or ten memories, which two rows of four cannot hold, and the outline

@@ -69,7 +69,7 @@ controller's own registers on the same balanced tree, so the chip's tree must de
 earlier by the block's mean insertion delay. That delay is given with the block's Liberty view. Hold is checked with no
 external delay.
 
-The mean insertion delay of each clock, measured by sign-off on the final layout of the base revision (run t21-a), is
+The mean insertion delay of each clock, measured by sign-off on the final layout of the base revision (run t23-a), is
 given below. The port budgets count from these arrivals.
 
 .. list-table::
@@ -80,13 +80,13 @@ given below. The port budgets count from these arrivals.
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
    * - ``pclk``
-     - 4.67 ns
-     - 2.57 ns
-     - 1.71 ns
+     - 3.75 ns
+     - 2.09 ns
+     - 1.40 ns
    * - ``rclk``
-     - 0.86 ns
-     - 0.46 ns
-     - 0.31 ns
+     - 0.73 ns
+     - 0.40 ns
+     - 0.27 ns
 
 The ECO revision keeps the clock tree of the base revision unchanged, cell for cell.
 

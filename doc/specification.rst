@@ -587,7 +587,8 @@ wide, and 355.34 um in the layout. The floorplan check (``make check-floorplan``
 floorplan's cell area and holds the die in the settings to it. On the floorplan of run t20-w it measures 443,464 um²
 of cells over 963,581 um² free, 46.02%, with tap cells 1.57% more. The outline is fixed from the RTL freeze on. After
 the RTL change for short frames the same check measures 443,769 um², 46.05%, and finds the outline still derived from
-it (run t21-r).
+it (run t21-r). With the gated memory clocks it measures 444,800 um², 46.16%, within the range that the fixed rows
+allow (run t23-a).
 
 Placement adds repair buffers and resizes cells. In run t20-w the placed cells take 481,389 um², 49.96% of the free
 area, as the same check reports on the placed design.
@@ -709,11 +710,18 @@ corner with a 10% derate. Every figure that involves the memories is therefore a
 1.5 ns on every net, the cell library's own limit at the slow corner. The memory's view limits its address and mask
 pins to 0.04 ns, which no cell meets. The layout flow holds these pins to 0.5 ns, the limit that the view gives its
 other pins, and sign-off holds them to the design limit. The constraints set no separate limit on clock paths. The
-clock tree builder aims at 0.2 ns at the slow corner, and sign-off measures at most 138 ps at the register clock pins
-at the typical corner, against its limit of 150 ps (run t21-a).
+clock tree builder aims at 0.2 ns at the slow corner, and sign-off measures at most 145 ps at the register clock pins
+at the typical corner, against its limit of 150 ps (run t23-a).
 
-The ``pclk`` tree reaches its registers after 4.67 ns at the slow corner and 1.71 ns at the fast corner, with 0.56 ns
-of skew at the slow corner, and the ``rclk`` tree after 0.86 and 0.31 ns (run t21-a). The tree builder roots the
+The enables of every clock gate, the memory gates included, are timed against the clock at the gate by the gate's own
+setup and hold. On the final layout of run t23-a the memory gates' enables meet their setup at the slow corner by
+1.97 ns or more and their hold at the fast corner by 0.29 ns or more. The memories' input pins meet their setup by
+2.16 ns and their hold by 0.18 ns, the template read registers take ``dout1`` with 4.18 ns to spare, and the slowest
+address edge at a memory pin is 0.34 ns at the slow corner, all as in release 1.0 within 0.32 ns.
+
+The ``pclk`` tree reaches its registers after 3.75 ns at the slow corner and 1.40 ns at the fast corner, with 0.56 ns
+of skew at the slow corner, and the ``rclk`` tree after 0.73 and 0.27 ns (run t23-a). The memory clock pins stand
+behind their gates, and the tree builder balances them with the registers. The tree builder roots the
 ``pclk`` tree near the middle of the die, since the lanes spread its sinks across it, so the clock of the logic block
 travels east and back, and every branch is then padded to the slowest. A trunk laid from the pin, with one tap for each
 half of the logic block and of each lane strip, took 14% off the insertion delay but left 182 gcell edges short of
@@ -730,8 +738,9 @@ has no other timing exception in the sign-off modes.
 The layout flow times one merged mode in which both scan controls are free, so that the scan paths are timed and their
 hold repaired beside the functional paths. There no path starts at ``scan_mode``, which is set before a test and held
 until it ends, and ``scan_en`` has no input delay, because the tester changes it at least one shift cycle ahead of the
-next clock edge. On the final layout of run t21-a, sign-off times each mode on its own and measures a worst setup
-slack of +1.089 ns at the slow corner and a worst hold slack of +0.096 ns at the fast corner, on extracted parasitics.
+next clock edge. On the final layout of run t23-a, sign-off times each mode on its own and measures a worst setup
+slack of +0.279 ns at the slow corner and a worst hold slack of +0.096 ns at the fast corner, on extracted parasitics.
+The worst setup path runs through the read multiplexer of the configuration registers.
 
 ECO
 ---
@@ -747,9 +756,9 @@ patch that is applied to a copy of the RTL. Synthesis of the checker alone at 20
 or moved. The trial draws the whole checker anew, so its difference is not the layout ECO's count, which follows.
 
 Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision, proved
-equivalent to the changed RTL, and both revisions are handed over. On the routed base of run t21-a it finds 22 changed
+equivalent to the changed RTL, and both revisions are handed over. On the routed base of run t23-a it finds 22 changed
 registers, the 20 mismatch registers of the checker and two read-data bits of the revision byte. It keeps every old cell
 and adds, beside each telltale's old logic, the edge compare and the choice of edge pixels, taking the compare from the
-patched RTL and building it for area as a chain of majority gates. It adds 274 cells, removes one and moves none (run
-t22-e), within the limit of 300 cells added or moved. Setup and hold slack of the ECO revision are +0.844 and +0.096 ns;
-the worst setup path is the ECO's compare chain.
+patched RTL and building it for area as a chain of majority gates. It adds 260 cells, removes 11 and moves none (run
+t23-e), within the limit of 300 cells added or moved, against 274 on the base of release 1.0 (run t22-e). Setup and
+hold slack of the ECO revision are +0.264 and +0.096 ns, and the worst setup path is the base's.
