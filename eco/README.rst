@@ -63,10 +63,11 @@ routed DEF, and a goal of at most 300 cells added and moved.
 Result
 ------
 
-On the base revision of run t21-a the ECO adds 274 cells, removes one and moves none, and routes 1,106 nets again, as
-the sign-off command counts them (run t22-e), within the goal of 300 cells added or moved. The patch logic takes 236
-cells, 10 to 13 for each telltale's edge compare and choice and 10 for the two read-data bits; 34 repair buffers, 3
-antenna repeaters and one antenna load gate make up the rest. Setup slack is +0.844 ns, on the ECO's own compare chain,
-and hold slack +0.096 ns. The first ECO (run t21-e) added 341 cells, with the nine-bit compare, functions copied from
-the gates of the ECO netlist and a placement at the median of the pins; run record t22-x sets out what each change
-saved.
+On the base revision of run t23-a, laid out again for the gated memory clocks, the ECO adds 260 cells, removes 11 and
+moves none, and routes 1,204 nets again, as the sign-off command counts them (run t23-e), within the goal of 300 cells
+added or moved. The removed cells are the old logic of the ID word's revision bits and its buffers. Repair adds 21
+buffers, against 34 on the base of release 1.0, and the antenna repair one repeater and two load gates. Setup slack is
++0.264 ns, on the base's own worst path, and hold slack +0.096 ns. On the base of release 1.0 (run t21-a) the same
+ECO added 274 cells and removed one (run t22-e). The first ECO (run t21-e) added 341 cells, with the nine-bit compare,
+functions copied from the gates of the ECO netlist and a placement at the median of the pins; run record t22-x sets out
+what each change saved.
