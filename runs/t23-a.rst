@@ -156,6 +156,12 @@ fans out over buffered wires of 70 to 155 fF at 0.8 to 1.1 ns a stage. It lies o
 and its loss of 0.81 ns against release 1.0 comes from the new placement, not from the gates. The clock slew at the
 registers is 5 ps under its limit.
 
+Behind their gates the memories keep their pin timing. The enables of the memory gates meet their setup at ss by
+1.97 ns or more (the read gate of lane 5) and their hold at ff by 0.29 ns or more (the write gate of lane 6). The
+memories' input pins meet setup by 2.16 ns (2.48 in t22-r) and hold by 0.18 ns (0.17), the read registers take
+``dout1`` with 4.18 ns to spare (4.19), and the slowest address edge is 0.34 ns at ss (0.35), against the flow's
+0.5 ns and the design limit of 1.5 ns. The figures come from the sign-off timer's endpoint tables of both runs.
+
 Function and checks
 -------------------
 
