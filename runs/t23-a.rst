@@ -22,6 +22,15 @@ and for writes on 512 of the 214,847 cycles. With each port's clock gated to its
 reset, the memories' own power fell to 0.4 mW. The clock tree lost the memories' 20 clock pins as leaves of the trunk
 and took 1.5 mW less. No other lever was used (design review row P6).
 
+Lane 0's memory and its two gates in this run's ``power/instances.tsv`` (internal, switching, leakage and total, in
+watts), where each memory drew about 4.9 mW before:
+
+.. code-block:: text
+
+   g_lane[0].u_lane.u_sram.u_macro              sky130_sram_2kbyte_1rw1r_32x512_8  2.58e-05  4.57e-08  1.77e-05  4.36e-05
+   g_lane[0].u_lane.u_sram.u_read_gate.u_cell   sky130_fd_sc_hd__sdlclkp_1         2.44e-06  1.27e-08  1.42e-11  2.45e-06
+   g_lane[0].u_lane.u_sram.u_write_gate.u_cell  sky130_fd_sc_hd__sdlclkp_4         2.46e-06  3.10e-08  1.32e-11  2.49e-06
+
 Power at ``tt_025C_1v80`` on the workload, with the specification's 3 mW for each memory, which sign-off adds to the
 memories' group. Both splits sum to ``power_mw``. The memory figures are estimates, from the memory's typical-only
 view.
