@@ -14,8 +14,7 @@ The first candidate, t23-c1, had the gates without their reset term. It routed w
 added 281 cells and removed 10. Reasoning on it then found that a reset asserted in the cycle after an access clears
 the record of that access, so that port got no closing edge (design review row P2). The reset term was added.
 
-With the reset term the global route failed (t23-c2): 1,088 tracks over on 888 gcell edges, 241 of them short of
-tracks. The congestion report put nearly all of it upright on met2 at the mouths of the two middle channels in the
+With the reset term the global route failed (t23-c2): 862 tracks over, with 241 gcell edges short of tracks. The congestion report put nearly all of it upright on met2 at the mouths of the two middle channels in the
 north row, (1,300 to 1,400, 1,000 to 1,100) um and (1,800 to 1,900, 1,000 to 1,100) um. Those strips each hold three
 lanes. Lanes 2 and 5 stand east of their memories, where the write ports of the north row face the middle channel, and
 the nets in the crowded gcells were theirs (origins, read words, word buffers) and the return path of lanes 6 and 7,
@@ -33,10 +32,12 @@ ended without a violation. t23-c4 is the base of run t23-a.
 
 .. code-block:: text
 
-   t23-c2  [INFO GRT-9038] Overflow: 1088 tracks on 888 gcell edges, 241 edges short of tracks.
-   t23-c3  [INFO GRT-9038] Overflow: 750 tracks on 642 gcell edges, 181 edges short of tracks.
-   t23-c4  [INFO GRT-9038] Overflow: 763 tracks on 562 gcell edges, 0 edges short of tracks.
-   t23-c4  [INFO GRT-9011] Tightest area (1876.8, 993.6) (1904.4, 1021.2) um: 134% of what detailed routing can fill; 1.7% of the die is above 100%.
+   t23-c2  global route overflow: 862 tracks within the detailed router's share, 241 edges over their tracks
+   t23-c3  global route overflow: 570 tracks within the detailed router's share, 181 edges over their tracks
+   t23-c4  global route overflow: 763 tracks within the detailed router's share, 0 edges over their tracks
+
+The tightest gcells of t23-c4 lie at (1,877 to 1,904, 994 to 1,021) um, at 134% of what detailed routing can fill,
+and 1.7% of the die is above 100%.
 
 A global placement with the global-route estimate asked for explicitly changed nothing, since the placer already judges
 congestion from global routes, and it is not kept.
