@@ -490,7 +490,7 @@ judge a change over several draws rather than one.
      -
      -
      -
-     - 1,088, 241 edges over raw
+     - 862, 241 edges over raw
      -
      -
    * - t23-c3
@@ -499,7 +499,7 @@ judge a change over several draws rather than one.
      -
      -
      -
-     - 750, 181 edges over raw
+     - 570, 181 edges over raw
      -
      -
    * - t23-a
@@ -520,12 +520,21 @@ judge a change over several draws rather than one.
      -
      - 0
      - 508,526
+   * - t23-r
+     - ``make signoff`` of both revisions from a clean checkout of commit 456200e
+     - sign-off at the release bars and own checks; base PASS, ECO PASS
+     - +0.279, +0.264
+     - 0
+     - +0.096
+     - 763, none over raw
+     - 0
+     - 506,168, 508,526
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
-to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a and t23-e, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
+to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e and t23-r, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
 the fast corner, on extracted parasitics, and the cell area without fill), and for the t20-v, t21-c and t21-l runs the
 flow's at global routing.
-The flow now stands at t23-a for the base and t23-e for the ECO. Its placed picture is ``hawkmoth_place.png``, in
+The flow now stands at t23-a for the base and t23-e for the ECO, both rebuilt from a clean checkout as t23-r. Its placed picture is ``hawkmoth_place.png``, in
 which the colours give the placement density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows
 the signal wires, both from run t23-a. The ECO's picture ``hawkmoth_eco.png``, from run t23-e, shows its patch cells and
 their nets alone.
@@ -559,6 +568,7 @@ Records
   channel mouths.
 - ``t23-a.rst``: the base revision's sign-off with the gated memory clocks, with its power by kind, group and unit.
 - ``t23-e.rst``: the ECO on the re-laid base, its counts and its sign-off.
+- ``t23-r.rst``: the release rebuild of release 1.1, both revisions signed off with the power goal.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t21-a) and is not edited by hand.
