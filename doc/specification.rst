@@ -371,7 +371,7 @@ tied low and ``dout0`` is left open.
      - pulses at edge n and at edge n+1
    * - ``csb0``
      - inverted write enable
-     - sampled at each rising edge of ``clk0``, low at edge n and high at edge n+1
+     - sampled at each rising edge of ``clk0``, low at edge n, and at edge n+1 high unless a write follows
    * - ``addr0``
      - word address of the lane's bus stage
      - sampled at edge n
