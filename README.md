@@ -57,7 +57,7 @@ at commit 456200e, and from the own checks of t23-r.
 | frames shorter than the pipeline | every active telltale's fault reported | frames of 1 to 13 pixels and glitches checked | the same | bench run frames |
 | edge rule | ECO revision only | not present, `ID` 0x484D0114 | checked at tolerances 0 to 255, `ID` 0x484D0214 | bench run eco |
 | size | about 36,000 cells (ceiling 72,000) | 32,078 cells at synthesis | 32,269 | sign-off size check, runs t23-a and t23-e |
-| coverage | 90% of lines and branches | pass | pass | sign-off, runs t23-a and t23-e; base in CI |
+| coverage | 90% of lines and branches | 99.7%, 97.7% | 99.7%, 97.7% | sign-off, run t23-r; base in CI |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 9 of 9 hand mutants of the edge compare | sign-off, runs t23-a and t23-e; `make eco-mutants` |
 | template read registers | within 100 um of `dout1` (design review R2) | 0 of 320 over 100 um, farthest 23.4 um | unchanged | `make read-registers` |
 | scan chains | every flop on a chain, none across clocks | 8 chains of 1,436 or 1,437 and 91 flops, shift passes through all | the same chains | `make check-final`, `make scan-shift`, `make eco-scan-shift` |
