@@ -21,12 +21,12 @@ endef
 CTS_INPUTS := tools/backend.mk flow/backend.mk flow/cts.tcl flow/post_cts.tcl flow/stage_report.tcl \
   flow/detail_place.tcl $(SDC_FILES)
 
-cts: $(STAMP_DIR)/cts.done
+cts: $(GRADE_STAMP_DIR)/cts.done
 
-$(STAMP_DIR)/cts.sha256: $(STAMP_DIR)/place.done $(CTS_INPUTS) FORCE
+$(GRADE_STAMP_DIR)/cts.sha256: $(GRADE_STAMP_DIR)/place.done $(CTS_INPUTS) FORCE
 	$(call stamp,$(FLOW_RESULTS)/3_place.odb $(CTS_INPUTS),laypnr --version,$(FLOW_RESULTS)/4_cts.odb)
 
-$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.sha256
+$(GRADE_STAMP_DIR)/cts.done: $(GRADE_STAMP_DIR)/cts.sha256
 	rm -f $@
 	$(BACKEND_FLOW) do-cts > $(FLOW_WORK)/cts.log 2>&1 || { tail -n 30 $(FLOW_WORK)/cts.log; exit 1; }
 	$(call write_stage_def,4_cts)
@@ -40,12 +40,12 @@ $(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.sha256
 GLOBAL_ROUTE_INPUTS := tools/backend.mk flow/backend.mk flow/pre_global_route.tcl flow/global_route.tcl \
   flow/post_global_route.tcl flow/stage_report.tcl flow/detail_place.tcl
 
-global-route: $(STAMP_DIR)/global_route.done
+global-route: $(GRADE_STAMP_DIR)/global_route.done
 
-$(STAMP_DIR)/global_route.sha256: $(STAMP_DIR)/cts.done $(GLOBAL_ROUTE_INPUTS) FORCE
+$(GRADE_STAMP_DIR)/global_route.sha256: $(GRADE_STAMP_DIR)/cts.done $(GLOBAL_ROUTE_INPUTS) FORCE
 	$(call stamp,$(FLOW_RESULTS)/4_cts.odb $(GLOBAL_ROUTE_INPUTS),laypnr --version,$(FLOW_RESULTS)/5_1_grt.odb)
 
-$(STAMP_DIR)/global_route.done: $(STAMP_DIR)/global_route.sha256
+$(GRADE_STAMP_DIR)/global_route.done: $(GRADE_STAMP_DIR)/global_route.sha256
 	rm -f $@
 	$(BACKEND_FLOW) do-5_1_grt > $(FLOW_WORK)/global_route.log 2>&1 || \
 	  { tail -n 30 $(FLOW_WORK)/global_route.log; exit 1; }
@@ -61,12 +61,12 @@ $(STAMP_DIR)/global_route.done: $(STAMP_DIR)/global_route.sha256
 # The rule fails where the router leaves a violation.
 ROUTE_INPUTS := tools/backend.mk flow/backend.mk
 
-route: $(STAMP_DIR)/route.done
+route: $(GRADE_STAMP_DIR)/route.done
 
-$(STAMP_DIR)/route.sha256: $(STAMP_DIR)/global_route.done $(ROUTE_INPUTS) FORCE
+$(GRADE_STAMP_DIR)/route.sha256: $(GRADE_STAMP_DIR)/global_route.done $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_1_grt.odb $(ROUTE_INPUTS),laypnr --version,$(FLOW_RESULTS)/5_route.odb)
 
-$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.sha256
+$(GRADE_STAMP_DIR)/route.done: $(GRADE_STAMP_DIR)/route.sha256
 	rm -f $@
 	$(BACKEND_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(FLOW_WORK)/route.log 2>&1 || \
 	  { tail -n 30 $(FLOW_WORK)/route.log; exit 1; }
@@ -82,12 +82,12 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.sha256
 # datatype, where wires of the level above can meet them.
 FINAL_INPUTS := tools/backend.mk flow/backend.mk flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py
 
-final: $(STAMP_DIR)/final.done
+final: $(GRADE_STAMP_DIR)/final.done
 
-$(STAMP_DIR)/final.sha256: $(STAMP_DIR)/route.done $(FINAL_INPUTS) FORCE
+$(GRADE_STAMP_DIR)/final.sha256: $(GRADE_STAMP_DIR)/route.done $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_route.odb $(FINAL_INPUTS),laypnr --version,$(FLOW_RESULTS)/6_final.def)
 
-$(STAMP_DIR)/final.done: $(STAMP_DIR)/final.sha256
+$(GRADE_STAMP_DIR)/final.done: $(GRADE_STAMP_DIR)/final.sha256
 	rm -f $@
 	$(BACKEND_FLOW) do-finish do-gds > $(FLOW_WORK)/final.log 2>&1 || { tail -n 30 $(FLOW_WORK)/final.log; exit 1; }
 	klayout -b -r flow/gds_pins.py -rd gds=$(FINAL_GDS) > $(FLOW_LOGS)/6_gds_pins.log 2>&1 || \

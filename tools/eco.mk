@@ -69,7 +69,7 @@ $(STAMP_DIR)/eco_synth.sha256: $(STAMP_DIR)/eco_rtl.done tools/synth.tcl FORCE
 $(ECO_NETLIST): $(STAMP_DIR)/eco_synth.sha256
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(ECO_RTL_DIR) && gatesyn --run-record $(abspath $(ECO_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) \
+	cd $(ECO_RTL_DIR) && GRADE=88.8 gatesyn --run-record $(abspath $(ECO_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) \
 	  $(abspath $(ECO_SYNTH_DIR)) $(KIT_LIBS) > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 || \
 	  { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
@@ -105,7 +105,7 @@ $(ECO_POINTS): $(STAMP_DIR)/eco_diff.sha256
 # layout ECO on the base's routed database
 # The step runs in the stock flow's environment, in a work folder of its own, and the GDS is merged there
 # as in the base's final stage.
-ECO_WORK := build/eco_flow
+ECO_WORK := build/eco_flow$(G)
 ECO_RESULTS := $(ECO_WORK)/results/sky130hd/hawkmoth/base
 ECO_REPORTS := $(ECO_WORK)/reports/sky130hd/hawkmoth/base
 ECO_LOGS := $(ECO_WORK)/logs/sky130hd/hawkmoth/base
@@ -122,12 +122,12 @@ ECO_CONES := $(ECO_RESULTS)/eco_cone
 ECO_LAYOUT_INPUTS := tools/eco.mk tools/eco_patch.tcl flow/config.mk flow/backend.mk flow/eco_patch.tcl flow/eco.tcl \
   flow/eco_logic.tcl flow/eco_cones.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py
 
-eco-layout: $(STAMP_DIR)/eco_layout.done
+eco-layout: $(GRADE_STAMP_DIR)/eco_layout.done
 
-$(STAMP_DIR)/eco_layout.sha256: $(STAMP_DIR)/final.done $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS) FORCE
+$(GRADE_STAMP_DIR)/eco_layout.sha256: $(GRADE_STAMP_DIR)/final.done $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS) FORCE
 	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V)
 
-$(STAMP_DIR)/eco_layout.done: $(STAMP_DIR)/eco_layout.sha256
+$(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	rm -rf $(ECO_WORK) $@
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
@@ -162,10 +162,10 @@ $(STAMP_DIR)/eco_layout.done: $(STAMP_DIR)/eco_layout.sha256
 # equivalence of the ECO's final netlist with the patched RTL
 # As for the base, scan outputs are taken off both sides, and the checker runs in the real folder. The final
 # netlist holds the copies of clock gates that the clock tree made, which the job lets pair with their gate.
-ECO_EQCHECK_DIR := build/eco_eqcheck
-TOOL_BUILD_DIRS += $(ECO_EQCHECK_DIR)
+ECO_EQCHECK_DIR := build/eco_eqcheck$(G)
+TOOL_BUILD_DIRS += build/eco_eqcheck build/eco_eqcheck_100
 
-eco-equivalence: $(STAMP_DIR)/eco_layout.done
+eco-equivalence: $(GRADE_STAMP_DIR)/eco_layout.done
 	rm -rf $(ECO_EQCHECK_DIR)
 	mkdir -p $(ECO_EQCHECK_DIR)/inputs
 	gatesyn ref --top hawkmoth --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out --threads 4 \

@@ -20,6 +20,8 @@ check-tools:
 # rewritten only when these change, so a stage is redone when the content of an input changes and never for
 # a date alone. A stamp whose stage output is missing is dropped, so that the stage runs again.
 STAMP_DIR := build/stamps
+# stamps of the stages that each speed grade builds for itself
+GRADE_STAMP_DIR := $(STAMP_DIR)$(G)
 
 define stamp
 	@mkdir -p $(@D)
@@ -45,7 +47,7 @@ $(STAMP_DIR)/synth.sha256: $(SYNTH_INPUTS) FORCE
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(KIT_LIBS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	GRADE=88.8 gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(KIT_LIBS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # equivalence of a netlist with the RTL, in functional mode
@@ -73,7 +75,7 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 # flow's constraints. The layout tool's databases are written as DEF after each stage, since the open tools
 # cannot read them, and the placed netlist is written for the equivalence check.
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_WORK := build/flow
+FLOW_WORK := build/flow$(G)
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/hawkmoth/base
 FLOW_REPORTS := $(FLOW_WORK)/reports/sky130hd/hawkmoth/base
 FLOW_LOGS := $(FLOW_WORK)/logs/sky130hd/hawkmoth/base
@@ -103,12 +105,12 @@ $(STAMP_DIR)/macro_views.done: $(STAMP_DIR)/macro_views.sha256
 	touch $@
 
 # floorplan to detailed placement
-place: $(STAMP_DIR)/place.done
+place: $(GRADE_STAMP_DIR)/place.done
 
-$(STAMP_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
+$(GRADE_STAMP_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),laypnr --version,$(FLOW_RESULTS)/3_place.odb)
 
-$(STAMP_DIR)/place.done: $(STAMP_DIR)/place.sha256 $(STAMP_DIR)/macro_views.done
+$(GRADE_STAMP_DIR)/place.done: $(GRADE_STAMP_DIR)/place.sha256 $(STAMP_DIR)/macro_views.done
 	rm -rf $(FLOW_WORK) $@
 	mkdir -p $(FLOW_RESULTS)
 	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
@@ -130,10 +132,10 @@ TRIAL_INPUTS := flow/trial_route.tcl flow/global_route.tcl
 
 trial-route: $(FLOW_WORK)/trial_route.done
 
-$(STAMP_DIR)/trial_route.sha256: $(STAMP_DIR)/place.done $(TRIAL_INPUTS) FORCE
+$(GRADE_STAMP_DIR)/trial_route.sha256: $(GRADE_STAMP_DIR)/place.done $(TRIAL_INPUTS) FORCE
 	$(call stamp,$(FLOW_RESULTS)/3_place.odb $(TRIAL_INPUTS),laypnr --version)
 
-$(FLOW_WORK)/trial_route.done: $(STAMP_DIR)/trial_route.sha256
+$(FLOW_WORK)/trial_route.done: $(GRADE_STAMP_DIR)/trial_route.sha256
 	rm -f $@
 	$(FLOW) RUN_SCRIPT=$(abspath flow/trial_route.tcl) RUN_LOG_NAME_STEM=trial_route run > /dev/null 2>&1 || \
 	  { tail -n 30 $(FLOW_LOGS)/trial_route.log; exit 1; }
@@ -147,10 +149,10 @@ TIMING_INPUTS := flow/place_timing.tcl
 
 place-timing: $(FLOW_WORK)/place_timing.done
 
-$(STAMP_DIR)/place_timing.sha256: $(STAMP_DIR)/place.done $(TIMING_INPUTS) FORCE
+$(GRADE_STAMP_DIR)/place_timing.sha256: $(GRADE_STAMP_DIR)/place.done $(TIMING_INPUTS) FORCE
 	$(call stamp,$(FLOW_RESULTS)/3_place.odb $(TIMING_INPUTS),laypnr --version)
 
-$(FLOW_WORK)/place_timing.done: $(STAMP_DIR)/place_timing.sha256
+$(FLOW_WORK)/place_timing.done: $(GRADE_STAMP_DIR)/place_timing.sha256
 	rm -f $@
 	$(FLOW) RUN_SCRIPT=$(abspath flow/place_timing.tcl) RUN_LOG_NAME_STEM=place_timing run > /dev/null 2>&1 || \
 	  { tail -n 30 $(FLOW_LOGS)/place_timing.log; exit 1; }

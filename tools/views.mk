@@ -39,12 +39,12 @@ endef
 # nearest the mean clock arrival as reference.
 define revision_views
 .PHONY: views-$(1)
-views-$(1): $$(STAMP_DIR)/views_$(1).done
+views-$(1): $$(GRADE_STAMP_DIR)/views_$(1).done
 
-$$(STAMP_DIR)/views_$(1).sha256: $(5) $$(VIEWS_INPUTS) FORCE
+$$(GRADE_STAMP_DIR)/views_$(1).sha256: $(5) $$(VIEWS_INPUTS) FORCE
 	$$(call stamp,$(2) $(3) $(4) $$(MACRO_LIB) $$(VIEWS_INPUTS),laypnr --version)
 
-$$(STAMP_DIR)/views_$(1).done: $$(STAMP_DIR)/views_$(1).sha256
+$$(GRADE_STAMP_DIR)/views_$(1).done: $$(GRADE_STAMP_DIR)/views_$(1).sha256
 	rm -rf $$(VIEWS_ROOT)/$(1) $$@
 	mkdir -p $$(VIEWS_ROOT)/$(1)/logs
 	cp $(3) $$(VIEWS_ROOT)/$(1)/hawkmoth.gds
@@ -70,15 +70,15 @@ endef
 
 .PHONY: views views-trial
 
-views: views-base views-eco
+views: views-base$(G) views-eco$(G)
 
-$(eval $(call revision_views,base,$(FINAL_ODB),$(FINAL_GDS),$(FINAL_NETLIST),$(STAMP_DIR)/final.done))
-$(eval $(call revision_views,eco,$(ECO_RESULTS)/6_final.odb,$(ECO_GDS),$(ECO_FINAL_NETLIST),$(STAMP_DIR)/eco_layout.done))
+$(eval $(call revision_views,base$(G),$(FINAL_ODB),$(FINAL_GDS),$(FINAL_NETLIST),$(GRADE_STAMP_DIR)/final.done))
+$(eval $(call revision_views,eco$(G),$(ECO_RESULTS)/6_final.odb,$(ECO_GDS),$(ECO_FINAL_NETLIST),$(GRADE_STAMP_DIR)/eco_layout.done))
 
 # abstract and slow model of the clock-tree database
 # A trial of the view sessions before a routed database exists, on wires estimated from the placement. It
 # reads the database as it stands and builds nothing ahead of it.
-VIEWS_TRIAL_DIR ?= build/views_trial
+VIEWS_TRIAL_DIR ?= build/views_trial$(G)
 TRIAL_ODB := $(FLOW_RESULTS)/4_cts.odb
 
 views-trial: $(TRIAL_ODB) $(MACRO_LIB)
