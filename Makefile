@@ -5,13 +5,28 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
+# speed grade
+# The block is built for the 88.8 MHz pixel clock of release 1.1 or for 100 MHz, from the same sources: make GRADE=100.
+# The 100 MHz grade builds its layouts, views and sign-off runs in folders of its own, whose names end in _100, and
+# shares synthesis, the memories' run-time views and the ECO's RTL, synthesis and register comparison with the
+# 88.8 MHz grade.
+GRADE ?= 88.8
+export GRADE
+ifeq ($(GRADE),88.8)
+  G :=
+else ifeq ($(GRADE),100)
+  G := _100
+else
+  $(error GRADE must be 88.8 or 100)
+endif
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
 include tools/backend.mk
 include tools/views.mk
 
-CONFIG := signoff/hawkmoth.toml
+CONFIG := signoff/hawkmoth$(G).toml
 SIGNOFF_CORES := 8
 
 .PHONY: all ci ci-checks lock bench mutants coverage function early check-floorplan read-registers check-final picture \
@@ -21,27 +36,27 @@ all: place
 
 # specification's lock, design description and testbench
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench$(G)
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants$(G)
 
 coverage:
-	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+	signoff run $(CONFIG) --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage$(G)
 
 # bench, mutants and coverage in one run, for CI
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/function$(G)
 
 # constraints and taps of the placed design
 early: place
-	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early$(G)
 
 # floorplan and scan targets of the floorplan and the placed design
 # The misplaced-macro case must make the check fail, on the macro's orientation and on its supply, and the
 # misplaced-lane case on the lane figure.
 CHECK_FLOORPLAN := FLOW_CONFIG=flow/config.mk MACRO_LEFS=$(MACRO_LEF) openroad -no_init -exit scripts/check_floorplan.tcl
-CASE_DIR := build/cases
+CASE_DIR := build/cases$(G)
 
 check-floorplan: place
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
@@ -79,22 +94,22 @@ check-final: final
 	CHECK_STAGE=place CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
 
 # pictures of the placed design, with the placement density over cells and macros, of the routed design and of the ECO
-picture: runs/hawkmoth_place.png runs/hawkmoth_route.png runs/hawkmoth_eco.png
+picture: runs/hawkmoth$(G)_place.png runs/hawkmoth$(G)_route.png runs/hawkmoth$(G)_eco.png
 
-$(STAMP_DIR)/picture.sha256: $(STAMP_DIR)/place.done flow/picture.tcl FORCE
+$(GRADE_STAMP_DIR)/picture.sha256: $(GRADE_STAMP_DIR)/place.done flow/picture.tcl FORCE
 	$(call stamp,$(PLACED_DEF) flow/picture.tcl,true)
 
-runs/hawkmoth_place.png: $(STAMP_DIR)/picture.sha256
+runs/hawkmoth$(G)_place.png: $(GRADE_STAMP_DIR)/picture.sha256
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(PLACED_DEF) IMAGE_WIDTH=1000 IMAGE_FILE=$@ \
-	  openroad -no_init -exit flow/picture.tcl > build/picture.log 2>&1 || { tail -n 20 build/picture.log; exit 1; }
+	  openroad -no_init -exit flow/picture.tcl > build/picture$(G).log 2>&1 || { tail -n 20 build/picture$(G).log; exit 1; }
 
-$(STAMP_DIR)/route_picture.sha256: $(STAMP_DIR)/final.done flow/picture.tcl FORCE
+$(GRADE_STAMP_DIR)/route_picture.sha256: $(GRADE_STAMP_DIR)/final.done flow/picture.tcl FORCE
 	$(call stamp,$(FINAL_DEF) flow/picture.tcl,true)
 
-runs/hawkmoth_route.png: $(STAMP_DIR)/route_picture.sha256
+runs/hawkmoth$(G)_route.png: $(GRADE_STAMP_DIR)/route_picture.sha256
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(FINAL_DEF) IMAGE_WIDTH=1000 IMAGE_FILE=$@ SHOW_ROUTES=1 \
-	  openroad -no_init -exit flow/picture.tcl > build/route_picture.log 2>&1 || \
-	  { tail -n 20 build/route_picture.log; exit 1; }
+	  openroad -no_init -exit flow/picture.tcl > build/route_picture$(G).log 2>&1 || \
+	  { tail -n 20 build/route_picture$(G).log; exit 1; }
 
 # ECO revision's RTL and constraints, the base's with the patch applied
 .PHONY: eco-rtl eco-check eco-scan-shift eco-frozen eco-cones-check eco
@@ -119,12 +134,12 @@ eco-check: eco-layout
 	CHECK_STAGE=place CHECK_DEF=$(ECO_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
 
 eco-scan-shift: eco-layout
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=build/eco_scan_shift
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=build/eco_scan_shift$(G)
 
 # frozen exceptions of the ECO's sign-off configuration
 # The layout step lists the base cells that it removed, and the committed list must equal it. On a
 # difference the rule fails and prints the list to paste.
-ECO_SIGNOFF_CONFIG := signoff/hawkmoth_eco.toml
+ECO_SIGNOFF_CONFIG := signoff/hawkmoth_eco$(G).toml
 ECO_REMOVED := $(ECO_RESULTS)/eco_removed.txt
 
 eco-frozen: eco-layout
@@ -158,15 +173,24 @@ eco-cones-check: tests/cases/eco_cones.v flow/eco_cones.tcl
 eco: final eco-cones-check eco-layout eco-equivalence eco-check eco-scan-shift eco-frozen
 
 # the ECO's patch cells and their routed nets alone, over the memories
-runs/hawkmoth_eco.png: $(STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
+runs/hawkmoth$(G)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(ECO_DEF) NEW_CELLS='eco_*' IMAGE_WIDTH=1000 \
-	  IMAGE_FILE=$@ openroad -no_init -exit flow/eco_picture.tcl > build/eco_picture.log 2>&1 || \
-	  { tail -n 20 build/eco_picture.log; exit 1; }
+	  IMAGE_FILE=$@ openroad -no_init -exit flow/eco_picture.tcl > build/eco_picture$(G).log 2>&1 || \
+	  { tail -n 20 build/eco_picture$(G).log; exit 1; }
 
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
-  memory-clock-check scan-shift
+  memory-clock-check scan-shift check-dropin place-100 early-100
+
+# the 100 MHz grade's placement and its early sign-off
+.PHONY: place-100 early-100
+
+place-100:
+	$(MAKE) --no-print-directory place GRADE=100
+
+early-100:
+	$(MAKE) --no-print-directory early GRADE=100
 
 ci: $(CI_CHECKS)
 
@@ -174,7 +198,7 @@ ci-checks:
 	@echo $(CI_CHECKS)
 
 # timing excerpts of the last whole sign-off, for its run record
-SIGNOFF_OUT := build/signoff/full
+SIGNOFF_OUT := build/signoff/full$(G)
 EXCERPTS := python3 scripts/timing_excerpts.py
 
 excerpts:
@@ -197,7 +221,7 @@ check-excerpts:
 # Each memory's access power is the specification's, which sign-off adds to the instance table's figures.
 # The table with a malformed row must make the report fail.
 POWER_NETLIST := $(FINAL_NETLIST)
-MACRO_MW := $(shell sed -n 's/^macro_mw\.[a-z0-9_]* = //p' signoff/hawkmoth.limits.toml)
+MACRO_MW := $(shell sed -n 's/^macro_mw\.[a-z0-9_]* = //p' signoff/hawkmoth$(G).limits.toml)
 
 power-units:
 	test -n "$(MACRO_MW)" || { echo "no memory access power in the limits"; exit 1; }
@@ -208,21 +232,86 @@ power-units:
 	cat $(CASE_DIR)/power_by_unit_bad.out; \
 	if [ $$status -ne 1 ]; then echo "the report did not refuse the malformed table (exit $$status)"; exit 1; fi
 
-# every level of both revisions from a clean checkout to GDS and views, then the whole sign-off of each and the
-# project's own checks on both layouts
-# Each check runs even where an earlier one fails, and the target fails at the end if any did. The sign-off runs
-# at the release bars. A change that moves the recorded figures needs a run of its own with SIGNOFF_ARGS=--record,
-# which renews runs/signoff.csv.
-ECO_CONFIG := signoff/hawkmoth_eco.toml
+# drop-in abstract of each revision, its hand-off abstract without the antenna figures that follow the routing
+# Sign-off compares it with release 1.1's, in signoff/release-1.1. The case with a statement that the script
+# does not know inside a pin must make the script fail and write nothing.
+DROPIN := python3 scripts/dropin_abstract.py
+
+.PHONY: dropin check-dropin release-sdc
+
+dropin: $(VIEWS_ROOT)/base$(G)/hawkmoth_dropin.lef $(VIEWS_ROOT)/eco$(G)/hawkmoth_dropin.lef
+
+$(VIEWS_ROOT)/%/hawkmoth_dropin.lef: $(GRADE_STAMP_DIR)/views_%.done scripts/dropin_abstract.py
+	$(DROPIN) $(VIEWS_ROOT)/$*/hawkmoth.lef $@
+
+check-dropin: tests/cases/dropin_unknown_statement.lef
+	mkdir -p $(CASE_DIR)
+	rm -f $(CASE_DIR)/dropin_unknown_statement.lef
+	status=0; $(DROPIN) tests/cases/dropin_unknown_statement.lef $(CASE_DIR)/dropin_unknown_statement.lef \
+	  > $(CASE_DIR)/dropin_unknown_statement.out 2>&1 || status=$$?; \
+	cat $(CASE_DIR)/dropin_unknown_statement.out; \
+	if [ $$status -ne 1 ] || [ -e $(CASE_DIR)/dropin_unknown_statement.lef ] || \
+	   ! grep -q 'unknown statement SUPPLYSENSITIVITY in PIN pclk' $(CASE_DIR)/dropin_unknown_statement.out; then \
+	  echo "the drop-in step did not refuse the unknown statement (exit $$status)"; exit 1; \
+	fi
+	echo "unknown statement refused"
+
+# the 88.8 MHz grade's written constraints against release 1.1's
+# Only the comment lines that name the router, its version and the libraries are left out. The port delays
+# take the register nearest the mean clock arrival as reference, so a layout that does not reproduce the
+# release's fails here too. The copy with one output delay at 45% of the period must make it fail. Only the
+# 88.8 MHz grade has a release to compare with.
+RELEASE_DIR := signoff/release-1.1
+RELEASE_SDC := python3 scripts/release_sdc.py compare
+
+release-sdc: $(STAMP_DIR)/views_base.done
+	test "$(GRADE)" = 88.8 || { echo "release 1.1 has the 88.8 MHz grade alone: make release-sdc GRADE=88.8"; exit 1; }
+	status=0; \
+	for mode in func shift; do \
+	  $(RELEASE_SDC) $(RELEASE_DIR)/hawkmoth_$$mode.sdc $(VIEWS_ROOT)/base/hawkmoth_$$mode.sdc || status=1; \
+	done; \
+	exit $$status
+	mkdir -p $(CASE_DIR)
+	python3 tests/cases/sdc_port_delay.py $(VIEWS_ROOT)/base/hawkmoth_func.sdc $(CASE_DIR)/sdc_port_delay.sdc
+	status=0; $(RELEASE_SDC) $(RELEASE_DIR)/hawkmoth_func.sdc $(CASE_DIR)/sdc_port_delay.sdc \
+	  > $(CASE_DIR)/sdc_port_delay.out 2>&1 || status=$$?; \
+	cat $(CASE_DIR)/sdc_port_delay.out; \
+	if [ $$status -ne 1 ] || ! grep -q '^  written  [0-9]*: set_output_delay 5.0670 ' $(CASE_DIR)/sdc_port_delay.out; then \
+	  echo "the comparison did not refuse the changed port delay (exit $$status)"; exit 1; \
+	fi
+	echo "changed port delay refused"
+
+# both grades of both revisions from a clean checkout to GDS and views, then the whole sign-off of each and the
+# project's own checks on all four layouts
+# The stages that both grades share are built first, then each grade's layouts, sign-off and checks run side by
+# side, each with its output prefixed by its grade. Each check runs even where an earlier one fails, and the
+# target fails at the end if any did. The sign-off runs at the release bars. A change that moves the recorded
+# figures needs a run of its own with SIGNOFF_ARGS=--record, which renews runs/signoff.csv. The 88.8 MHz grade's
+# written constraints are then compared with release 1.1's.
+ECO_CONFIG := signoff/hawkmoth_eco$(G).toml
 SIGNOFF_ARGS ?= --release
 
-signoff: final eco-layout views
+.PHONY: signoff-grade
+
+signoff: $(SYNTH_NETLIST) macro-views eco-rtl $(ECO_NETLIST) $(ECO_POINTS)
+	status=0; pids=(); \
+	for grade in 88.8 100; do \
+	  ( $(MAKE) --no-print-directory signoff-grade GRADE=$$grade 2>&1 | sed -u "s/^/[$$grade] /" ) & pids+=($$!); \
+	done; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	$(MAKE) --no-print-directory release-sdc GRADE=88.8 2>&1 | sed -u "s/^/[88.8] /" || status=1; \
+	exit $$status
+
+# one grade: its layouts and views, the sign-off of both revisions and the own checks
+signoff-grade: final eco-layout views dropin
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full$(G) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco$(G) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
 	$(MAKE) --no-print-directory memory-clock-check || status=1; \
+	$(MAKE) --no-print-directory memory-clock-netlists || status=1; \
+	if [ "$(GRADE)" = 100 ]; then $(MAKE) --no-print-directory phase-check || status=1; fi; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(FINAL_DEF) || status=1; \
@@ -231,9 +320,14 @@ signoff: final eco-layout views
 	$(MAKE) --no-print-directory eco-scan-shift || status=1; \
 	$(MAKE) --no-print-directory eco-frozen || status=1; \
 	$(MAKE) --no-print-directory eco-cones-check || status=1; \
+	$(MAKE) --no-print-directory check-dropin || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(ECO_DEF) || status=1; \
 	exit $$status
 
+# the folders that each grade has, the 100 MHz grade's with the suffix _100
+GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift memory_clock memory_clock_netlists \
+  phase_check reset_xcheck
+
 clean:
-	rm -rf build/synth build/flow build/signoff build/stamps build/macros build/cases build/views \
-	  build/views_trial $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) $(ECO_WORK) build/eco_scan_shift $(TOOL_BUILD_DIRS)
+	rm -rf build/synth build/macros build/signoff build/stamps build/views $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) \
+	  $(TOOL_BUILD_DIRS) $(foreach d,$(GRADE_DIRS),build/$(d) build/$(d)_100)

@@ -10,14 +10,14 @@ source [file join [file dirname [info script]] func_ports.sdc]
 # functional clocks and keep 40% of those periods, with the shift mode's hold budgets.
 set pixel_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set register_scan [get_ports {scan_in[7]}]
-set_input_delay {*}$pixel -max 4.5 $pixel_scan
+set_input_delay {*}$pixel -max [grade_figure flow_pixel_scan] $pixel_scan
 set_input_delay {*}$pixel -min 0.0 $pixel_scan
-set_input_delay {*}$register -max 8.0 $register_scan
+set_input_delay {*}$register -max [grade_figure flow_register_scan] $register_scan
 set_input_delay {*}$register -min 0.0 $register_scan
 set pixel_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$pixel -max 4.5 $pixel_scan_out
+set_output_delay {*}$pixel -max [grade_figure flow_pixel_scan] $pixel_scan_out
 set_output_delay {*}$pixel -min 0.0 $pixel_scan_out
-set_output_delay {*}$register -max 8.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$register -max [grade_figure flow_register_scan] [get_ports {scan_out[7]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[7]}]
 
 # scan enable

@@ -1,10 +1,11 @@
 # shift clocks
-create_clock -name pclk -period 40.0 [get_ports pclk]
-set_clock_uncertainty -setup 1.2 [get_clocks pclk]
-set_clock_uncertainty -hold 0.05 [get_clocks pclk]
-create_clock -name rclk -period 40.0 [get_ports rclk]
-set_clock_uncertainty -setup 1.2 [get_clocks rclk]
-set_clock_uncertainty -hold 0.05 [get_clocks rclk]
+source [file join [file dirname [info script]] grades.sdc]
+create_clock -name pclk -period [grade_figure shift_period] [get_ports pclk]
+set_clock_uncertainty -setup [grade_figure shift_setup] [get_clocks pclk]
+set_clock_uncertainty -hold [grade_figure shift_hold] [get_clocks pclk]
+create_clock -name rclk -period [grade_figure shift_period] [get_ports rclk]
+set_clock_uncertainty -setup [grade_figure shift_setup] [get_clocks rclk]
+set_clock_uncertainty -hold [grade_figure shift_hold] [get_clocks rclk]
 
 # after the clock tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -23,14 +24,14 @@ set register [at_mean_arrival rclk]
 
 # scan chains
 set pixel_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay {*}$pixel -max 16.0 $pixel_scan_in
+set_input_delay {*}$pixel -max [grade_figure scan_in] $pixel_scan_in
 set_input_delay {*}$pixel -min 0.0 $pixel_scan_in
-set_input_delay {*}$register -max 16.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$register -max [grade_figure scan_in] [get_ports {scan_in[7]}]
 set_input_delay {*}$register -min 0.0 [get_ports {scan_in[7]}]
 set pixel_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$pixel -max 16.0 $pixel_scan_out
+set_output_delay {*}$pixel -max [grade_figure scan_out] $pixel_scan_out
 set_output_delay {*}$pixel -min 0.0 $pixel_scan_out
-set_output_delay {*}$register -max 16.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$register -max [grade_figure scan_out] [get_ports {scan_out[7]}]
 set_output_delay {*}$register -min 0.0 [get_ports {scan_out[7]}]
 
 # functional ports

@@ -35,10 +35,12 @@ lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { GRADE = "88.8" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "88.8" }
 
 [[timing.macro_pin]]
 name = ["*/addr0*", "*/addr1*", "*/wmask0*"]
@@ -77,3 +79,10 @@ reason = "four-phase register-port handshake, each signal through a two-flop syn
 scheme = "qualified"
 from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_wdata", "u_regs.access_rdata", "u_regs.access_error"]
 reason = "access and answer words held still while the request or answer is up, loaded under a synchronized handshake signal"
+
+# the drop-in abstract of release 1.1: outline, pins with their shapes and order, supply straps and obstructions
+# The antenna figures follow the routing and are left out of both sides, so each layout must keep the release's
+# floorplan exactly.
+[[rebuilt]]
+committed = "signoff/release-1.1/hawkmoth_dropin.lef"
+built = "build/views/eco/hawkmoth_dropin.lef"
