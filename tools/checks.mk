@@ -3,7 +3,7 @@
 KIT_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 POPPY_MODELS := -DFUNCTIONAL -DUNIT_DELAY= -v $(KIT_VERILOG)/primitives.v -v $(KIT_VERILOG)/sky130_fd_sc_hd.v -v $(SRAM_VERILOG)
-XCHECK_DIR := build/reset_xcheck
+XCHECK_DIR := build/reset_xcheck$(G)
 
 # four-state reset check: no control output unknown after reset, on the RTL, and seen to fail on a planted bug
 .PHONY: reset-xcheck
@@ -20,12 +20,57 @@ reset-xcheck:
 	grep -q "XCHECK FAIL" $(XCHECK_DIR)/planted.log
 	echo "reset check fails on the planted bug, as it must"
 
+# four-state reset check on the final netlists of both revisions, and seen to fail on a netlist whose fail_vec[0]
+# flop lost its reset
+# Every flop of the netlist starts unknown in the cell models. The layout gates the scan outputs with scan_mode, so
+# they read 0 in functional mode as in the RTL.
+XCHECK_NETLIST_DIR := build/reset_xcheck_netlists$(G)
+XCHECK_NETLIST ?= $(FINAL_NETLIST)
+XCHECK_ECO_NETLIST ?= $(ECO_FINAL_NETLIST)
+XCHECK_NETLIST_BENCH = poppy sim $(POPPY_MODELS) -nospecify --threads 4 --top reset_xcheck_tb tb/reset_xcheck_tb.sv \
+  $(1) > $(2) 2>&1
+
+# run of one netlist, with its verdict and time
+# A run passes only with exit 0, no XCHECK FAIL and XCHECK PASS as its last verdict, and a missing netlist fails.
+xcheck_netlist = \
+  log=$(XCHECK_NETLIST_DIR)/$(1).log; \
+  start=$$SECONDS; \
+  if [ ! -s "$(2)" ]; then echo "$(1): no netlist $(2)"; failed=1; else \
+    code=0; \
+    $(call XCHECK_NETLIST_BENCH,$(2),$$log) || code=$$?; \
+    verdict=$$(grep -E '^XCHECK (PASS|FAIL)' $$log | tail -n 1) || true; \
+    if [ $$code -eq 0 ] && [ "$$verdict" = "XCHECK PASS" ] && ! grep -q '^XCHECK FAIL' $$log; then \
+      echo "$(1): XCHECK PASS on $(2), $$((SECONDS - start)) s"; \
+    else \
+      echo "$(1): $${verdict:-no verdict}, exit $$code, on $(2), $$((SECONDS - start)) s"; \
+      { grep -m 2 -E '^ERROR|error' $$log || true; } | sed 's/^/  /'; \
+      failed=1; \
+    fi; \
+  fi
+
+.PHONY: reset-xcheck-netlists
+reset-xcheck-netlists:
+	rm -rf $(XCHECK_NETLIST_DIR)
+	mkdir -p $(XCHECK_NETLIST_DIR)
+	failed=0; \
+	$(call xcheck_netlist,base,$(XCHECK_NETLIST)); \
+	$(call xcheck_netlist,eco,$(XCHECK_ECO_NETLIST)); \
+	exit $$failed
+	python3 tests/cases/fail_vec_reset_cut_netlist.py $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/cut.v
+	if $(call XCHECK_NETLIST_BENCH,$(XCHECK_NETLIST_DIR)/cut.v,$(XCHECK_NETLIST_DIR)/cut.log); then \
+	  echo "reset check passed a netlist without the fail_vec[0] reset"; exit 1; \
+	fi
+	grep -m 1 -E "fail_vec [01]*x irq" $(XCHECK_NETLIST_DIR)/cut.log
+	grep -x "XCHECK FAIL: [1-9][0-9]* unknown outputs" $(XCHECK_NETLIST_DIR)/cut.log
+	echo "reset check fails on the netlist without the fail_vec[0] reset, as it must"
+
 # testbench's normal run on the RTL from a random start state, and seen to fail on the planted bug
 # The design's flip-flops and memories start from values drawn with a fixed seed, so that every landing draws the
 # same state and a reset that clears too little fails at once. The testbench itself starts in four states.
 RANDOM_START_DIR := build/random_start
 RANDOM_START_SEED := 7
-design_field = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); \
+DESIGN_DESCRIPTION := design$(G).json
+design_field = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN_DESCRIPTION)"))$(1); \
   print(" ".join(value) if isinstance(value, list) else value)')
 BENCH_TOP = $(call design_field,["bench"]["top"])
 BENCH_FILES = $(call design_field,["bench"]["files"])
@@ -54,11 +99,10 @@ random-start:
 
 # memory port clocks rise again at the edge after every access on four bench runs, and the check is seen to
 # fail on a read port left open, which the testbench's own checks pass
-MEMORY_CLOCK_DIR := build/memory_clock
+MEMORY_CLOCK_DIR := build/memory_clock$(G)
 MEMORY_CLOCK_RUNS := normal frames workload reset_pclk
 MEMORY_CLOCK_BENCH = poppy sim $(POPPY_MODELS) --threads 4 --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) \
-  $(BENCH_FILES) tests/cases/memory_clock_monitor.sv $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) \
-  > $(MEMORY_CLOCK_DIR)/$(3).log 2>&1
+  $(BENCH_FILES) tests/cases/memory_clock_monitor.sv $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
 
 .PHONY: memory-clock-check
 memory-clock-check:
@@ -66,7 +110,7 @@ memory-clock-check:
 	mkdir -p $(MEMORY_CLOCK_DIR)/open
 	test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_TIMESCALE)" -a -n "$(BENCH_PERIOD)"
 	for run in $(MEMORY_CLOCK_RUNS); do \
-	  $(call MEMORY_CLOCK_BENCH,$(RTL_FILES),$$run,$$run) || \
+	  $(call MEMORY_CLOCK_BENCH,$(RTL_FILES),$$run,$(MEMORY_CLOCK_DIR)/$$run.log) || \
 	    { grep -E "ERROR|FAIL|error" $(MEMORY_CLOCK_DIR)/$$run.log | head -n 5; exit 1; }; \
 	  if grep -q "BENCH FAIL" $(MEMORY_CLOCK_DIR)/$$run.log; then exit 1; fi; \
 	  grep -qx "BENCH PASS" $(MEMORY_CLOCK_DIR)/$$run.log; \
@@ -75,7 +119,7 @@ memory-clock-check:
 	done
 	cp -r rtl $(MEMORY_CLOCK_DIR)/open/rtl
 	patch -s -d $(MEMORY_CLOCK_DIR)/open -p1 < tests/cases/memory_clock_open.patch
-	if $(call MEMORY_CLOCK_BENCH,$(MEMORY_CLOCK_DIR)/open/rtl/*.sv,normal,open); then \
+	if $(call MEMORY_CLOCK_BENCH,$(MEMORY_CLOCK_DIR)/open/rtl/*.sv,normal,$(MEMORY_CLOCK_DIR)/open.log); then \
 	  echo "memory clock check passed a read port left open"; exit 1; \
 	fi
 	grep -qx "BENCH PASS" $(MEMORY_CLOCK_DIR)/open.log
@@ -83,8 +127,120 @@ memory-clock-check:
 	grep -o "MEMORY CLOCK FAIL.*" $(MEMORY_CLOCK_DIR)/open.log
 	echo "memory clock check fails on the port left open, as it must"
 
+# memory clock monitor on the final netlists of both revisions, and seen to fail on a netlist whose read port clock
+# runs only in a cycle with a read
+# The flat netlist has no hm_sram, so the monitor's own binds find no target there. It keeps each memory's instance
+# and pins, so every monitor binds into the top instead and takes its port clock and select at the memory's pins.
+# The pclk port stands in for the clock at the gates, because the cell models have no delay.
+MEMORY_NETLIST_DIR := build/memory_clock_netlists$(G)
+MEMORY_NETLIST ?= $(FINAL_NETLIST)
+MEMORY_ECO_NETLIST ?= $(ECO_FINAL_NETLIST)
+MEMORY_CELL := sky130_sram_2kbyte_1rw1r_32x512_8
+
+MEMORY_MONITOR_BIND := bind hawkmoth memory_clock_monitor \#(.PORT ("%s")) %s_%s_clock_monitor  (.clk (pclk), \
+  .port_clock (%s .clk%s), .select (!%s .csb%s));\n
+memory_monitor_binds = sed -nE 's/^ *$(MEMORY_CELL) +(\\[^ ]+|[A-Za-z_][A-Za-z0-9_$$]*) .*/\1/p' $(1) | \
+  while read -r memory; do \
+    for port in 0 1; do \
+      kind=$$([ $$port -eq 0 ] && echo write || echo read); \
+      printf '$(MEMORY_MONITOR_BIND)' $$kind "$$memory" $$kind "$$memory" $$port "$$memory" $$port; \
+    done; \
+  done > $(2)
+
+# bench runs of one netlist, where every port of every memory must see its closing edges
+define memory_clock_netlist
+	test -s $(2) || { echo "$(1): no netlist $(2)"; exit 1; }
+	$(call memory_monitor_binds,$(2),$(MEMORY_NETLIST_DIR)/$(1)_monitors.sv)
+	ports=$$(grep -c '^bind' $(MEMORY_NETLIST_DIR)/$(1)_monitors.sv || true); \
+	test "$$ports" -gt 0 || { echo "$(1): no memory in $(2)"; exit 1; }; \
+	echo "$(1): $$ports memory ports in $(2)"; \
+	for run in $(MEMORY_CLOCK_RUNS); do \
+	  log=$(MEMORY_NETLIST_DIR)/$(1)_$$run.log; \
+	  start=$$SECONDS; \
+	  $(call MEMORY_CLOCK_BENCH,-nospecify $(2) $(MEMORY_NETLIST_DIR)/$(1)_monitors.sv,$$run,$$log) || \
+	    { grep -E "ERROR|FAIL|error" $$log | head -n 5; exit 1; }; \
+	  if grep -q "BENCH FAIL" $$log; then exit 1; fi; \
+	  grep -qx "BENCH PASS" $$log; \
+	  result=$$(grep -x "MEMORY CLOCK PASS: [1-9][0-9]* closing edges seen on $$ports ports" $$log) || \
+	    { echo "$(1) $$run: not every port seen"; grep "MEMORY CLOCK" $$log; exit 1; }; \
+	  echo "$(1) $$run: $$result, $$((SECONDS - start)) s"; \
+	done
+endef
+
+.PHONY: memory-clock-netlists
+memory-clock-netlists:
+	rm -rf $(MEMORY_NETLIST_DIR)
+	mkdir -p $(MEMORY_NETLIST_DIR)
+	test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_TIMESCALE)" -a -n "$(BENCH_PERIOD)"
+	$(call memory_clock_netlist,base,$(MEMORY_NETLIST))
+	$(call memory_clock_netlist,eco,$(MEMORY_ECO_NETLIST))
+	python3 tests/cases/memory_clock_open_netlist.py $(MEMORY_NETLIST) $(MEMORY_NETLIST_DIR)/open.v
+	open="-nospecify $(MEMORY_NETLIST_DIR)/open.v $(MEMORY_NETLIST_DIR)/base_monitors.sv"; \
+	if $(call MEMORY_CLOCK_BENCH,$$open,normal,$(MEMORY_NETLIST_DIR)/open.log); then \
+	  echo "memory clock check passed a netlist with a read port left open"; exit 1; \
+	fi
+	grep -qx "BENCH PASS" $(MEMORY_NETLIST_DIR)/open.log
+	grep -m 1 "read port clock missed the closing edge" $(MEMORY_NETLIST_DIR)/open.log
+	grep -o "MEMORY CLOCK FAIL.*" $(MEMORY_NETLIST_DIR)/open.log
+	echo "memory clock check fails on the netlist with the port left open, as it must"
+
+# bench runs registers, reset_pclk and reset_rclk at a pixel clock period of 10.07 ns on the RTL and final netlist
+# of both revisions, and seen to fail on a register port whose ready flag misses the pclk reset
+# The testbench holds rclk at 20 ns, exactly twice 10 ns, so at the 100 MHz period every rclk edge meets pclk at
+# one phase. At 10.07 ns the phase moves 0.14 ns each rclk cycle and passes through every offset within a run.
+PHASE_DIR := build/phase_check$(G)
+PHASE_PERIOD := 10.07
+PHASE_RUNS := registers reset_pclk reset_rclk
+PHASE_NETLIST ?= $(FINAL_NETLIST)
+PHASE_ECO_NETLIST ?= $(ECO_FINAL_NETLIST)
+PHASE_BENCH = poppy sim $(POPPY_MODELS) --threads 4 --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) $(BENCH_FILES) \
+  $(1) +test=$(2) +period_ns=$(PHASE_PERIOD) > $(3) 2>&1
+
+# runs of one design, each with its verdict and time
+# A run passes only with exit 0, no BENCH FAIL and BENCH PASS as its last verdict, and a missing netlist fails.
+phase_runs = \
+  if [ -n "$(3)" ] && [ ! -s "$(3)" ]; then echo "$(1): no netlist $(3)"; failed=1; else \
+  for run in $(PHASE_RUNS); do \
+    log=$(PHASE_DIR)/$(1)_$$run.log; \
+    start=$$SECONDS; \
+    code=0; \
+    $(call PHASE_BENCH,$(2),$$run,$$log) || code=$$?; \
+    verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1) || true; \
+    checks=$$(sed -nE "s/^run $$run: ([0-9]+ checks, [0-9]+ errors).*/\1/p" $$log); \
+    if [ $$code -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+      echo "$(1) $$run: BENCH PASS, $$checks, $$((SECONDS - start)) s"; \
+    else \
+      echo "$(1) $$run: $${verdict:-no verdict}, exit $$code, $${checks:-no summary}, $$((SECONDS - start)) s"; \
+      { grep -m 2 -E '^ERROR|error' $$log || true; } | sed 's/^/  /'; \
+      failed=1; \
+    fi; \
+  done; fi
+
+.PHONY: phase-check
+phase-check:
+	rm -rf $(PHASE_DIR)
+	mkdir -p $(PHASE_DIR)/eco $(PHASE_DIR)/planted
+	test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_TIMESCALE)"
+	cp -r rtl $(PHASE_DIR)/eco/rtl
+	patch -s --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(PHASE_DIR)/eco -i $(abspath $(ECO_PATCH))
+	failed=0; \
+	$(call phase_runs,rtl,$(RTL_FILES)); \
+	$(call phase_runs,eco_rtl,$(PHASE_DIR)/eco/rtl/*.sv); \
+	$(call phase_runs,netlist,-nospecify $(PHASE_NETLIST),$(PHASE_NETLIST)); \
+	$(call phase_runs,eco_netlist,-nospecify $(PHASE_ECO_NETLIST),$(PHASE_ECO_NETLIST)); \
+	exit $$failed
+	cp -r rtl $(PHASE_DIR)/planted/rtl
+	patch -s -d $(PHASE_DIR)/planted -p1 < tests/cases/ready_without_pclk_reset.patch
+	failed=0; \
+	$(call phase_runs,planted,$(PHASE_DIR)/planted/rtl/*.sv); \
+	if [ $$failed -eq 0 ]; then \
+	  echo "phase check passed a register port whose ready flag misses the pclk reset"; exit 1; \
+	fi
+	grep -q '^BENCH FAIL' $(PHASE_DIR)/planted_*.log
+	echo "phase check fails on the planted bug, as it must"
+
 # scan shift through every chain of the placed netlist, and seen to fail with one scan input cut
-SCAN_DIR := build/scan_shift
+SCAN_DIR := build/scan_shift$(G)
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: scan-shift
