@@ -309,6 +309,7 @@ signoff-grade: final eco-layout views dropin
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco$(G) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-xcheck || status=1; \
+	$(MAKE) --no-print-directory reset-xcheck-netlists || status=1; \
 	$(MAKE) --no-print-directory memory-clock-check || status=1; \
 	$(MAKE) --no-print-directory memory-clock-netlists || status=1; \
 	if [ "$(GRADE)" = 100 ]; then $(MAKE) --no-print-directory phase-check || status=1; fi; \
@@ -326,7 +327,7 @@ signoff-grade: final eco-layout views dropin
 
 # the folders that each grade has, the 100 MHz grade's with the suffix _100
 GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift memory_clock memory_clock_netlists \
-  phase_check reset_xcheck
+  phase_check reset_xcheck reset_xcheck_netlists
 
 clean:
 	rm -rf build/synth build/macros build/signoff build/stamps build/views $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) \
