@@ -68,9 +68,14 @@ $$(GRADE_STAMP_DIR)/views_$(1).done: $$(GRADE_STAMP_DIR)/views_$(1).sha256
 	touch $$@
 endef
 
-.PHONY: views views-trial
+.PHONY: views views-grade views-trial
 
-views: views-base$(G) views-eco$(G)
+# both revisions of both grades, each in a folder of its own
+views:
+	$(MAKE) --no-print-directory views-grade GRADE=88.8
+	$(MAKE) --no-print-directory views-grade GRADE=100
+
+views-grade: views-base$(G) views-eco$(G)
 
 $(eval $(call revision_views,base$(G),$(FINAL_ODB),$(FINAL_GDS),$(FINAL_NETLIST),$(GRADE_STAMP_DIR)/final.done))
 $(eval $(call revision_views,eco$(G),$(ECO_RESULTS)/6_final.odb,$(ECO_GDS),$(ECO_FINAL_NETLIST),$(GRADE_STAMP_DIR)/eco_layout.done))
