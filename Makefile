@@ -303,7 +303,7 @@ signoff: $(SYNTH_NETLIST) macro-views eco-rtl $(ECO_NETLIST) $(ECO_POINTS)
 	exit $$status
 
 # one grade: its layouts and views, the sign-off of both revisions and the own checks
-signoff-grade: final eco-layout views dropin
+signoff-grade: final eco-layout views-grade dropin
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full$(G) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco$(G) $(SIGNOFF_ARGS) || status=1; \
