@@ -91,4 +91,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
+# 100 MHz grade
+# Settings of the faster grade alone. The 88.8 MHz grade is built as in release 1.1.
+ifeq ($(GRADE),100)
+export SCAN_INPUT_BUFFERS = 1
+
+# Repair after the tree and after global routing keeps 0.4 ns of setup slack in hand. The ECO revision rebuilds
+# the logic of two register read bits behind the read multiplexer, one of the base's slowest paths, and its
+# new cells cost such a path up to 0.5 ns; without the margin the first layouts left the ECO 0.03 ns short.
+export SETUP_SLACK_MARGIN = 0.4
+endif
+
 include $(FLOW_SCRIPTS)/backend.mk

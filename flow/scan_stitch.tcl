@@ -145,6 +145,8 @@ foreach clock [lsort -unique $chain_clocks] {
 
 # chains
 set and_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
+set core [$block getCoreArea]
 set scan_mode [[$block findBTerm scan_mode] getNet]
 foreach clock [lsort -unique $chain_clocks] {
   set chains [lsearch -all $chain_clocks $clock]
@@ -199,6 +201,22 @@ foreach clock [lsort -unique $chain_clocks] {
     if {$net == "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $net
+    }
+
+    # scan input buffer
+    # A scan input drives nothing until the chains are stitched, so the buffers that the ports get before
+    # global placement pass it by, and it meets its first flop directly unless a later repair puts a buffer
+    # there. Where SCAN_INPUT_BUFFERS is set, it gets a buffer beside its pin, as the other inputs have.
+    if {[info exists ::env(SCAN_INPUT_BUFFERS)] && $::env(SCAN_INPUT_BUFFERS)} {
+      set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+      set pin [$scan_in getBBox]
+      set x [expr {max([$core xMin], min([$core xMax], [$pin xMin]))}]
+      set y [expr {max([$core yMin], min([$core yMax] - 2720, [$pin yMin]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$buffer findITerm X] connect $net
     }
     foreach inst $members {
       [$inst findITerm SCD] connect $net

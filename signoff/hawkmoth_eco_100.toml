@@ -16,8 +16,7 @@ gds = "build/eco_flow_100/results/sky130hd/hawkmoth/base/6_final.gds"
 start = "build/flow_100/results/sky130hd/hawkmoth/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_25345_", "_25346_", "_25349_", "_25350_", "_25356_", "_25357_", "_25358_", "load_slew2207", "load_slew2672",
-  "rebuffer4051", "rebuffer4052",
+  "_25358_",
 ]
 reason = "the edge rule is a functional ECO on the routed base, whose memories, pins, grid and clock tree stay as they are, and the cells under except are the old read-data logic that it removes"
 
