@@ -17,6 +17,24 @@ hawkmoth,setup_slack_ns,0.278853
 hawkmoth,synth_cells,32078
 hawkmoth,timed_endpoints,49905
 hawkmoth,wire_length_um,3.50254e+06
+hawkmoth_100,bench_cycles,41512
+hawkmoth_100,bench_pixels_per_kcycle,1000
+hawkmoth_100,bench_strobe_latency_cycles,4
+hawkmoth_100,bench_workload_from_ns,1.76978e+06
+hawkmoth_100,bench_workload_to_ns,2.1849e+06
+hawkmoth_100,cell_area_um2,526067
+hawkmoth_100,core_area_um2,4.22331e+06
+hawkmoth_100,die_area_um2,5.06273e+06
+hawkmoth_100,excepted_endpoints,8969
+hawkmoth_100,exceptions,11
+hawkmoth_100,hold_slack_ns,0.078083
+hawkmoth_100,max_delays_ns,10
+hawkmoth_100,period_ns,10
+hawkmoth_100,power_mw,87.5213
+hawkmoth_100,setup_slack_ns,0.368956
+hawkmoth_100,synth_cells,32078
+hawkmoth_100,timed_endpoints,49938
+hawkmoth_100,wire_length_um,3.4976e+06
 hawkmoth_eco,bench_cycles,41512
 hawkmoth_eco,bench_pixels_per_kcycle,1000
 hawkmoth_eco,bench_strobe_latency_cycles,4
@@ -36,3 +54,22 @@ hawkmoth_eco,setup_slack_ns,0.263959
 hawkmoth_eco,synth_cells,32269
 hawkmoth_eco,timed_endpoints,49905
 hawkmoth_eco,wire_length_um,3.55472e+06
+hawkmoth_eco_100,bench_cycles,41512
+hawkmoth_eco_100,bench_pixels_per_kcycle,1000
+hawkmoth_eco_100,bench_strobe_latency_cycles,4
+hawkmoth_eco_100,bench_workload_from_ns,1.76978e+06
+hawkmoth_eco_100,bench_workload_to_ns,2.1849e+06
+hawkmoth_eco_100,cell_area_um2,528584
+hawkmoth_eco_100,core_area_um2,4.22331e+06
+hawkmoth_eco_100,die_area_um2,5.06273e+06
+hawkmoth_eco_100,eco_cells_added_or_moved,269
+hawkmoth_eco_100,excepted_endpoints,8969
+hawkmoth_eco_100,exceptions,11
+hawkmoth_eco_100,hold_slack_ns,0.078845
+hawkmoth_eco_100,max_delays_ns,10
+hawkmoth_eco_100,period_ns,10
+hawkmoth_eco_100,power_mw,87.6031
+hawkmoth_eco_100,setup_slack_ns,0.35362
+hawkmoth_eco_100,synth_cells,32269
+hawkmoth_eco_100,timed_endpoints,49938
+hawkmoth_eco_100,wire_length_um,3.55298e+06
