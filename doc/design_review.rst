@@ -246,3 +246,110 @@ is not yet shown to hold.
        the sign-off figure, and by unit from ``make power-units``, which fails where its units do not sum to the
        instance table.
      - Runs t23-a and t23-e.
+
+100 MHz speed grade
+-------------------
+
+The plan for the 100 MHz speed grade (``pclk`` at 10.0 ns in both revisions, on a floorplan that drops into the place
+of release 1.1) was tested in the same way, with cases worked through the budgets at 10 ns across grades, corners and
+modes, and through the ECO and the drop-in. Rows G1 to G5 were found on the plan as first written, and rows H1 to H4
+on the plan with release 1.1, its gated memory clocks, its power goal and its new worst path as the base. No target was
+relaxed, and no RTL change was made for the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+   * - G1
+     - high
+     - The ECO's edge compare, seven ``maj3_1`` of about 0.85 ns and a ``buf_4`` on 280 fF, has 0.844 ns to spare at
+       11.26 ns and misses 10 ns by about 0.38 ns. The ECO of release 1.1 adds 260 of the 300 cells allowed, and the
+       faster form of the compare took 276 patch cells against 236 for the majority chain, which uses up the headroom.
+     - The ECO path is closed first by means that add no cells: the drive strength and placement of the new cells
+       and the load on the shared select. The ECO is tried on the first routed 100 MHz base and run again on the
+       finished one.
+     - ECO trial on the first routed 100 MHz base (run t24-c) and the final ECO (run t24-e). Sign-off of the 100 MHz
+       ECO configuration, with its slack, its frozen check and its goal on cells added or moved.
+   * - G2
+     - high
+     - The chip balances its tree to the block's mean insertion delay, 3.75 ns at ss in release 1.1. A 100 MHz tree
+       0.8 ns shorter, in a chip balanced for release 1.1, makes the tap data arrive 0.8 ns late at its capture, and a
+       tap path with 0.65 ns to spare fails while the block's own sign-off passes.
+     - The insertion delay is not part of the drop-in. The integration notes give each grade's insertion delay at ss,
+       tt and ff, and say that the chip's tree is balanced to the grade that the chip takes.
+     - Hawkmoth-TTV integration notes, section Speed grades, and the clocks figures of the sign-off run of each
+       configuration.
+   * - G3
+     - medium
+     - The worst path's launch and capture clocks differ by 0.47 ns on the layout of release 1.0. The gap is the 5%
+       derate on about 4.7 ns of tree (1.05 x 4.72 = 4.96 ns late, 0.95 x 4.73 = 4.49 ns early) less 0.23 ns of
+       reconvergence credit, and not skew, so lowering the tree's skew of 0.56 ns does not change it.
+     - The gap is treated as derate, and the starting point's paths were read with and without it. No clock lever
+       was needed: laid out with the 10 ns constraints, the flow's repair closed the data paths, and the 100 MHz tree
+       is 0.43 ns longer than release 1.1's. A local copy of the plane settings beside the checker would remove the
+       plane select's 34 loads, but it was not made, since its flip-flops would grow the core (row H2).
+     - Run records t24-s, the starting point with its worst paths read with and without the derate, and t24-a, the
+       closed base with its worst paths before and after.
+   * - G4
+     - medium
+     - Port budgets and uncertainties computed from the period fall under the 88.8 MHz grade's locked figures
+       (0.03 x 11.26 = 0.3378 ns against 0.338 ns, 0.45 x 11.26 = 5.067 ns against 5.1 ns), and the sdc check of
+       sign-off fails that grade.
+     - Each grade's figures are written into the constraints as the limits state them, never computed from the
+       period. The 88.8 MHz grade's constraints as written by the timer are compared with release 1.1's.
+     - The grade table of ``constraints/grades.sdc``. ``make release-sdc`` compares the 88.8 MHz grade's written
+       constraints with release 1.1's, and fails on a copy with one output delay at 5.067 ns. The sdc check of
+       sign-off on all four configurations.
+   * - G5
+     - medium
+     - A frozen start rebuilt from the same checkout moves with it. A change to the pin or macro scripts moves the
+       pins of both grades, and the check still passes.
+     - The drop-in is compared with the released layout itself, through release 1.1's committed abstract. An RTL
+       change would have brought a rebuild, ECO and sign-off of the 88.8 MHz grade into the work.
+     - The ``[[rebuilt]]`` entry of each configuration compares the layout's drop-in abstract with release 1.1's,
+       committed in ``signoff/release-1.1``. The 88.8 MHz grade's layouts, ECO and written constraints reproduce
+       release 1.1 (run t24-r).
+   * - H1
+     - high
+     - In scan shift the synchronizers are bypassed, and ``prst_n`` drives every reset and the reset term of every
+       clock gate from the pin, bounded only by the resets' maximum delay with no clock term. The worst shift path of
+       run t23-a has 1.231 ns to spare at 11.26 ns, so -0.029 ns at 10.0 ns, and the ECO of release 1.0 took 17 ps
+       more from it. The plan's starting point named only functional paths.
+     - The starting point times both modes and every path group, and the base closes the reset fan-out with the
+       ECO's cost to spare.
+     - The starting-point record, run t24-s, which times both modes and every group. Sign-off of both 100 MHz
+       configurations in mode ``shift``.
+   * - H2
+     - medium
+     - The floorplan check derives the die from the scan-inserted cell area, and the fixed 652 rows hold up to
+       445,827 um². Release 1.1 has 444,800 um², room for about 39 scan flip-flops. A local copy of two plane-select
+       bits for 20 telltales is 40 flip-flops (1,051 um²), and the derived core would grow by one row in both grades.
+     - Any RTL change must keep the scan-inserted area within the range, checked on its synthesis before any layout.
+     - No RTL change was made, so the netlist and its area of 444,800 um² are release 1.1's. ``make check-floorplan``
+       and the die-area goal of sign-off on all four configurations.
+   * - H3
+     - medium
+     - The testbench runs ``rclk`` at 20 ns with a phase of 7.3 ns. At 10.0 ns every ``rclk`` edge falls 2.3 ns
+       after a ``pclk`` rise for the whole run, so the register and reset runs test one alignment of two
+       asynchronous clocks. At 11.26 ns the offset moves 2.52 ns a cycle and covers every phase.
+     - A separate check runs bench runs ``registers``, ``reset_pclk`` and ``reset_rclk`` at a period of 10.07 ns, at
+       which the phase moves 0.14 ns each ``rclk`` cycle.
+     - ``make phase-check``, on the RTL of both revisions and the final netlists of both 100 MHz revisions, as part
+       of ``make signoff``. It fails on a register port whose ready flag misses the ``pclk`` reset.
+   * - H4
+     - medium
+     - ``u_regs.access_rdata[8]`` and ``[9]`` are ECO registers on the register read multiplexer, the worst path of
+       release 1.1, and the ECO's loads took 15 ps from it (+0.279 to +0.264 ns, run t23-e). A base that closes that
+       path by 14 ps or less leaves the ECO revision failing, with no lever that adds no cells.
+     - The base closes every ``access_rdata`` endpoint and the reset fan-out with at least the ECO's measured cost to
+       spare, and the ECO runs again on the finished base as the final decision. Repair of the 100 MHz base keeps
+       0.4 ns of setup slack in hand, after a trial ECO ended 0.031 ns short on ``access_rdata[8]`` (run t24-c).
+     - The base's closure of every ``access_rdata`` endpoint, the ECO trial and final runs (t24-c and t24-e) and
+       sign-off of the 100 MHz ECO configuration. Note that the starting point found the ECO's rebuilt
+       ``access_rdata[9]`` 0.503 ns slower than the base's on the layout of release 1.1, far more than the 15 ps
+       assumed (run t24-s).

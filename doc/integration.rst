@@ -7,6 +7,39 @@ twelve clocks later, the blended output, and it reports to the controller's safe
 island. Its ports and registers are defined in Hawkmoth-TTV interface, and its construction in Hawkmoth-TTV
 specification.
 
+Speed grades
+------------
+
+The block is delivered for two pixel clocks. Both speed grades are built from the same RTL and the same synthesized
+netlist, in the same outline, with the same ports, pin positions and pin order, memories and supply straps, so either
+is a drop-in for the other in the chip's floorplan. They differ in their layouts after placement, in their clock
+trees and in the port budgets, which keep the same shares of the pixel period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``pclk``
+     - for pixel rates
+     - build
+     - views
+   * - 88.8 MHz
+     - 11.26 ns
+     - up to 88.8 MHz
+     - ``make final``, as in release 1.1
+     - ``build/views/base``, ``build/views/eco``
+   * - 100 MHz
+     - 10.0 ns
+     - above 88.8 MHz and up to 100 MHz
+     - ``make final GRADE=100``
+     - ``build/views/base_100``, ``build/views/eco_100``
+
+A display whose pixel rate is 88.8 MHz or less takes the 88.8 MHz grade, which is release 1.1 unchanged and takes
+less power. A faster display, up to 100 MHz, takes the 100 MHz grade. The chip's clock tree
+must be balanced to the insertion delay of the grade that it takes (section Port timing), since the port budgets count
+from the block's mean clock arrival. The 100 MHz grade's tree is 0.43 ns longer at the slow corner,
+so a chip tree balanced to one grade and given the other moves every port's timing by that much.
+
 Revisions
 ---------
 
@@ -23,16 +56,17 @@ placement, and differ only in the checker's rule for edge-class pixels and in th
    * - base
      - 0x484D0114
      - never a mismatch
-     - ``make final``, views in ``build/views/base``
+     - ``make final``, views in ``build/views/base`` (``base_100`` at 100 MHz)
    * - ECO
      - 0x484D0214
      - a mismatch when any channel differs from the template colour by more than twice the tolerance
-     - ``make eco-layout`` after ``make final``, views in ``build/views/eco``
+     - ``make eco-layout`` after ``make final``, views in ``build/views/eco`` (``eco_100`` at 100 MHz)
 
 The ECO revision carries the edge rule that the requirements ask for, so it is the one to integrate once that rule is
 approved. The base revision serves a chip whose approval still rests on the rule without edge checks. The ECO revision
 is made as a change of the base revision's routed layout, so a chip can take either without other changes to its
-floorplan, its grid or its clock tree. Software tells the two apart by the revision byte of ``ID``.
+floorplan, its grid or its clock tree. Software tells the two apart by the revision byte of ``ID``. Each speed grade
+has both revisions, and each grade's ECO revision is made on that grade's base.
 
 Clocks and resets
 -----------------
@@ -43,7 +77,8 @@ Clocks and resets
    * - port
      - to provide
    * - ``pclk``
-     - the blender's pixel clock, 88.8 MHz, from the same balanced tree as the controller's output stage registers
+     - the blender's pixel clock, 88.8 MHz or 100 MHz by speed grade, from the same balanced tree as the controller's
+       output stage registers
    * - ``rclk``
      - the safety island's register clock, 50 MHz, asynchronous to ``pclk``
    * - ``prst_n``
@@ -69,58 +104,76 @@ controller's own registers on the same balanced tree, so the chip's tree must de
 earlier by the block's mean insertion delay. That delay is given with the block's Liberty view. Hold is checked with no
 external delay.
 
-The mean insertion delay of each clock, measured by sign-off on the final layout of the base revision (run t23-a), is
-given below. The port budgets count from these arrivals.
+The mean insertion delay of each clock, measured by sign-off on the final layout of each grade's base revision (runs
+t23-a and t24-a), is given below. The port budgets count from these arrivals, so the chip's tree must be balanced to
+the figures of the grade that it takes.
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
+   * - grade
+     - clock
      - ``ss_100C_1v60``
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
-   * - ``pclk``
+   * - 88.8 MHz
+     - ``pclk``
      - 3.75 ns
      - 2.09 ns
      - 1.40 ns
-   * - ``rclk``
+   * - 88.8 MHz
+     - ``rclk``
      - 0.73 ns
      - 0.40 ns
      - 0.27 ns
+   * - 100 MHz
+     - ``pclk``
+     - 4.18 ns
+     - 2.27 ns
+     - 1.50 ns
+   * - 100 MHz
+     - ``rclk``
+     - 0.87 ns
+     - 0.48 ns
+     - 0.32 ns
 
-The ECO revision keeps the clock tree of the base revision unchanged, cell for cell.
+The ECO revision of each grade keeps the clock tree of its base revision unchanged, cell for cell.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - input delay
-     - output delay
+     - delay outside the block, 88.8 MHz
+     - delay outside the block, 100 MHz
    * - ``layer_argb``, ``layer_de``, ``layer_ls``, ``layer_fs``
      - ``pclk``
-     - 4.51 ns
-     -
+     - input 4.51 ns
+     - input 4.0 ns
    * - ``tap_rgb``
      - ``pclk``
-     - 7.32 ns
-     -
+     - input 7.32 ns
+     - input 6.5 ns
    * - ``fault_strobe``
      - ``pclk``
-     -
-     - 7.32 ns
+     - output 7.32 ns
+     - output 6.5 ns
    * - ``fail_vec``, ``irq``
      - ``pclk``
-     -
-     - 5.10 ns
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_err``, ``reg_rdata``
+     - output 5.10 ns
+     - output 4.5 ns
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - ``rclk``
-     - 10.0 ns
-     - 10.0 ns
+     - input 10.0 ns
+     - input 10.0 ns
+   * - ``reg_ack``, ``reg_err``, ``reg_rdata``
+     - ``rclk``
+     - output 10.0 ns
+     - output 10.0 ns
    * - ``scan_in``, ``scan_out``
      - both, in shift
-     - 16.0 ns
-     - 16.0 ns
+     - input and output 16.0 ns
+     - input and output 16.0 ns
 
 The block's constraints drive each input with a ``sky130_fd_sc_hd__buf_2`` and load each output with 10 fF. A stronger
 load or a weaker driver is the chip's to time.
@@ -168,44 +221,64 @@ Static IR drop inside the block is limited to 3% of each rail, 54 mV at ``tt_025
 3 mW. The drop of the chip's grid up to the block's straps adds to this and must be kept within the chip's own share.
 
 The sustained workload of the testbench (214,847 pixel clock cycles with template writes, reads and fetches) takes
-the power below at ``tt_025C_1v80``, on the extracted parasitics of each final layout. Each memory port's clock runs
+the power below at ``tt_025C_1v80``, at each grade's pixel clock, on the extracted parasitics of each final layout. Each memory port's clock runs
 only on the edges of its accesses, on the edge after each and in reset, so the memories' clock power follows their
-access rate. The specification's 3 mW for each memory at full read rate is included, which makes the memory figures
-an estimate. Release 1.0, whose memory clocks ran on every cycle, took 126.6 mW on the same workload.
+access rate. The specification's 3 mW for each memory at full read rate at 88.8 MHz, 3.4 mW at 100 MHz, is included,
+which makes the memory figures an estimate. Release 1.0, whose memory clocks ran on every cycle, took 126.6 mW on the same workload.
 
 .. list-table::
    :header-rows: 1
 
-   * - revision
+   * - grade and revision
      - total
      - clock tree
      - registers
      - logic
-     - memories, with 3 mW each
+     - memories, with their access power
      - run
-   * - base
+   * - 88.8 MHz base
      - 75.8 mW
      - 15.8 mW
      - 21.9 mW
      - 7.7 mW
      - 30.4 mW
      - t23-a
-   * - ECO
+   * - 88.8 MHz ECO
      - 75.9 mW
      - 15.8 mW
      - 21.9 mW
      - 7.7 mW
      - 30.4 mW
      - t23-e
+   * - 100 MHz base
+     - 87.5 mW
+     - 19.3 mW
+     - 24.6 mW
+     - 9.1 mW
+     - 34.4 mW
+     - t24-a
+   * - 100 MHz ECO
+     - 87.6 mW
+     - 19.4 mW
+     - 24.6 mW
+     - 9.2 mW
+     - 34.4 mW
+     - t24-e
 
-At that power the static drop is 1.6 mV (0.09%) on each rail of either revision, with ideal supplies at the met5
-straps (runs t23-a and t23-e).
+The power goals are at most 85 mW at 88.8 MHz and at most 95 mW at 100 MHz, the same energy for each pixel.
+
+At that power the static drop is 1.6 mV (0.09%) on each rail of either revision of the 88.8 MHz grade, and 1.8 mV (0.10%)
+at 100 MHz, with ideal supplies at the met5 straps (runs t23-a, t23-e, t24-a and t24-e).
 
 Views
 -----
 
-``make views`` builds the hand-off views of both revisions from their final databases, those of the base revision into
-``build/views/base`` and those of the ECO revision into ``build/views/eco``. The two sets have the same files.
+``make views`` builds the hand-off views of both revisions of both grades from their final databases: those of the
+88.8 MHz grade into ``build/views/base`` and ``build/views/eco``, and those of the 100 MHz grade into
+``build/views/base_100`` and ``build/views/eco_100``. The four sets have the same files, and their abstracts differ only
+in the antenna figures of the pins, which follow each layout's routing. Every configuration's sign-off compares the
+abstract without those figures with release 1.1's, so the outline, pins and supply straps of all four are those of
+release 1.1.
 
 .. list-table::
    :header-rows: 1

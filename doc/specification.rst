@@ -39,7 +39,7 @@ Clocks, resets and modes
      - period in ``shift``
      - source
    * - ``pclk``
-     - 11.26 ns (88.8 MHz)
+     - 11.26 ns (88.8 MHz) or 10.0 ns (100 MHz), by speed grade
      - 40 ns (25 MHz)
      - pixel clock, shared with the blender
    * - ``rclk``
@@ -727,8 +727,8 @@ travels east and back, and every branch is then padded to the slowest. A trunk l
 half of the logic block and of each lane strip, took 14% off the insertion delay but left 182 gcell edges short of
 tracks and 0.17 ns less setup slack after global routing, so the stock tree is kept (run record t21-c).
 
-The paths between ``pclk`` and ``rclk`` in the register crossing are bounded by a maximum delay of 11.26 ns, one
-``pclk`` period, and their hold is not timed, because the holding registers are stable for two cycles of the receiving
+The paths between ``pclk`` and ``rclk`` in the register crossing are bounded by a maximum delay of one ``pclk``
+period, 11.26 ns or 10.0 ns by speed grade, and their hold is not timed, because the holding registers are stable for two cycles of the receiving
 clock before they are used. The reset pins are bounded the same way, because they feed their synchronizers
 asynchronously and only the release is timed inside the block. In ``func`` no path from ``scan_in`` is timed, because no
 flip-flop takes its scan input while ``scan_en`` is 0. In ``shift`` no path from a functional input or to a functional
@@ -741,6 +741,61 @@ until it ends, and ``scan_en`` has no input delay, because the tester changes it
 next clock edge. On the final layout of run t23-a, sign-off times each mode on its own and measures a worst setup
 slack of +0.279 ns at the slow corner and a worst hold slack of +0.096 ns at the fast corner, on extracted parasitics.
 The worst setup path runs through the read multiplexer of the configuration registers.
+
+Speed grades
+------------
+
+The block is built at two pixel clocks from the same RTL, the same synthesized netlist and the same floorplan: 88.8 MHz
+(11.26 ns), the grade of release 1.1, and 100 MHz (10.0 ns). The budgets of the 100 MHz grade keep the shares of the
+period in the table above. Each grade's figures are written in ``constraints/grades.sdc`` as its limits state them,
+and the variable ``GRADE`` (88.8 or 100) selects them. They are not computed from the period, because the 88.8 MHz
+figures are rounded up and exact shares of 11.26 ns would fall below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 88.8 MHz
+     - 100 MHz
+   * - ``pclk`` period and setup uncertainty
+     - 11.26 ns, 0.338 ns
+     - 10.0 ns, 0.30 ns
+   * - layer bus input
+     - 4.51 ns
+     - 4.0 ns
+   * - ``tap_rgb`` input, ``fault_strobe`` output
+     - 7.32 ns
+     - 6.5 ns
+   * - ``fail_vec`` and ``irq`` outputs
+     - 5.1 ns
+     - 4.5 ns
+   * - crossings and resets, maximum delay
+     - 11.26 ns
+     - 10.0 ns
+   * - workload power goal at typical
+     - 85 mW
+     - 95 mW
+   * - each memory's access power at full read rate
+     - 3 mW
+     - 3.4 mW
+
+The register port, the scan shift, the hold uncertainty and the clock slew limit of 150 ps are the same at both grades.
+Synthesis reads the 88.8 MHz constraints for both grades, so the two grades lay out one netlist and share the ECO's
+netlist and register comparison.
+
+The 100 MHz grade keeps the floorplan, the memory places, the pins and the grid of release 1.1. Its flow differs in two
+settings of that grade alone. Each scan input is stitched through a buffer beside its pin, because the ports are
+buffered before the chains exist and the 88.8 MHz layouts have a buffer there only by the repairs' chance. Repair after
+the clock tree and after global routing keeps 0.4 ns of setup slack in hand, because the ECO rebuilds two read bits of
+the register read multiplexer, one of the slowest paths, and on the first layouts its new cells cost that path up to
+0.5 ns (run records t24-s and t24-c). Release 1.1's layout misses 10 ns by 0.94 ns in ``func`` and 29 ps in ``shift``
+(run t24-s), mostly on the read multiplexer, the checker's subtractors and the lanes' region match, whose weak cells
+drive long wires. Laid out with the 10 ns constraints, the flow's repair sizes and buffers those paths. The final base
+of run t24-a meets setup by 0.369 ns at the slow corner in ``func`` and 0.924 ns in ``shift``, and hold by 0.078 ns at
+the fast corner. Its ``pclk`` tree reaches the registers after 4.18 ns at the slow corner, 0.43 ns later than the
+88.8 MHz grade's, with 0.56 ns of skew and 133 ps of clock slew at the registers. Its ECO (run t24-e) adds 269 cells,
+moves none, removes one, and meets setup by 0.354 ns and hold by 0.079 ns. The workload takes 87.5 mW in the base and
+87.6 mW in the ECO revision at 100 MHz, against the grade's goal of 95 mW.
 
 ECO
 ---
