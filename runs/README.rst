@@ -529,15 +529,74 @@ judge a change over several draws rather than one.
      - 763, none over raw
      - 0
      - 506,168, 508,526
+   * - t24-s
+     - release 1.1's layouts of both revisions timed at 100 MHz, not a layout
+     - sign-off's timing group; setup fails in both modes
+     - -0.943, -0.958
+     - -114.40, -116.19
+     - +0.096
+     -
+     - not run
+     -
+   * - t24-c1
+     - the 100 MHz constraints alone, with the flow of release 1.1
+     - final, sign-off's timing group failed on an unbuffered scan input; ECO 277 cells
+     - +0.548
+     - 0
+     - +0.095
+     - 256, none over raw
+     -
+     -
+   * - t24-c2
+     - t24-c1 with a buffer on each scan input
+     - final, ECO stage 296 cells, ECO 0.031 ns short
+     - +0.111 (flow)
+     - 0
+     - +0.094 (flow)
+     - 155, none over raw
+     -
+     -
+   * - t24-c3
+     - t24-c2 with repair keeping 0.4 ns of setup slack in hand
+     - final, ECO stage 281 cells
+     - +0.365 (flow)
+     - 0
+     - +0.093 (flow)
+     - 71, none over raw
+     -
+     -
+   * - t24-a
+     - t24-c3, whole sign-off of the 100 MHz grade
+     - sign-off, SIGNOFF PASS; 87.5 mW
+     - +0.369
+     - 0
+     - +0.078
+     - 71, none over raw
+     - 0
+     - 526,067
+   * - t24-e
+     - the layout ECO on t24-a's routed database, whole sign-off
+     - sign-off, SIGNOFF PASS; 269 cells; 87.6 mW
+     - +0.354
+     - 0
+     - +0.079
+     - 114, none over raw
+     - 0
+     - 528,584
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
-to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e and t23-r, WNS, hold and area are sign-off's figures on the final layout (setup at the slow and hold at
-the fast corner, on extracted parasitics, and the cell area without fill), and for the t20-v, t21-c and t21-l runs the
-flow's at global routing.
-The flow now stands at t23-a for the base and t23-e for the ECO, both rebuilt from a clean checkout as t23-r. Its placed picture is ``hawkmoth_place.png``, in
-which the colours give the placement density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows
-the signal wires, both from run t23-a. The ECO's picture ``hawkmoth_eco.png``, from run t23-e, shows its patch cells and
-their nets alone.
+to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
+sign-off's figures on the final layout (setup at the slow and hold at the fast corner, on extracted parasitics, and the
+cell area without fill), and for the t20-v, t21-c and t21-l runs the flow's at global routing. The t24 runs time
+``pclk`` at 10.0 ns. For t24-s (both revisions) and t24-c1, WNS, TNS and hold come from sign-off's timing group alone,
+and figures marked (flow) are the flow's own timing on the extracted layout.
+
+The flow now stands at two speed grades. The 88.8 MHz grade stands at t23-a for the base and t23-e for the ECO, both
+rebuilt from a clean checkout as t23-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the
+placement density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires, both
+from run t23-a. The ECO's picture ``hawkmoth_eco.png``, from run t23-e, shows its patch cells and their nets alone. The
+100 MHz grade stands at t24-a for the base and t24-e for the ECO. Its pictures ``hawkmoth_100_place.png`` and
+``hawkmoth_100_route.png`` come from run t24-a, and ``hawkmoth_100_eco.png`` from run t24-e, drawn in the same way.
 
 Records
 -------
@@ -569,6 +628,13 @@ Records
 - ``t23-a.rst``: the base revision's sign-off with the gated memory clocks, with its power by kind, group and unit.
 - ``t23-e.rst``: the ECO on the re-laid base, its counts and its sign-off.
 - ``t23-r.rst``: the release rebuild of release 1.1, both revisions signed off with the power goal.
+- ``t24-s.rst``: release 1.1's layouts timed at 100 MHz, the starting point of the faster grade.
+- ``t24-c.rst``: the first 100 MHz layouts and their ECO trials, which decided the scan input buffers and the setup
+  margin of repair.
+- ``t24-a.rst``: the 100 MHz base revision's sign-off, the paths of t24-s before and after, and its power by kind, group
+  and unit.
+- ``t24-e.rst``: the 100 MHz ECO, its counts and its sign-off.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
-command in ``make signoff SIGNOFF_ARGS=--record`` (last in run t21-a) and is not edited by hand.
+command with ``--record`` and is not edited by hand. Its rows of the 88.8 MHz configurations come from runs t23-a and
+t23-e, and those of the 100 MHz configurations from runs t24-a and t24-e.

@@ -15,8 +15,8 @@ Runs
 
 Figures of c1 come from sign-off's timing and frozen groups (``signoff run ... --only timing``, and ``--only
 timing,frozen,goals`` for its ECO). Figures of c2 and c3 are the flow's own timing at the slow and fast corners on
-the extracted layout, which on c1 lay within 30 ps of sign-off's. Overflow is that of the global route after repair,
-in tracks within the detailed router's share, and no run had an edge over its raw capacity.
+the extracted layout, which on c1 lay within 30 ps of sign-off's. Overflow is that of the full global route that the stage
+prints, before its repairs, in tracks within the detailed router's share, and no run had an edge over its raw capacity.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ in tracks within the detailed router's share, and no run had an edge over its ra
      - +0.365
      - +0.093
      - 71
-     - 281, with 14 diodes
+     - 281, 12 of them antenna diodes; 269 by sign-off's count
      - +0.363
 
 c1
@@ -84,6 +84,6 @@ c3
 
 Repair after the tree and after global routing now keeps 0.4 ns of setup slack in hand (``SETUP_SLACK_MARGIN``, a
 setting of the 100 MHz grade alone). The placement is c2's. The base ended at +0.365 ns, with 13,800 um² (about 3%) more cell
-area than c2 after global routing, and less overflow (71 tracks against 155), since the repair resized cells on the long wires at the channel mouths.
-The ECO added 281 cells and ended at +0.363 ns. It removes a single old cell from this base, where release 1.1's ECO
+area than c2 after global routing, and less overflow (71 tracks against 155).
+The ECO added 281 cells, 12 of them antenna diodes, and ended at +0.363 ns. It removes a single old cell from this base, where release 1.1's ECO
 removed eleven, because the base's repair had already rebuilt the old read-data logic around it.
