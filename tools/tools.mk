@@ -19,6 +19,7 @@ check-tools:
 # A stamp holds the checksums of a stage's inputs and the version of its tool, where it has one. It is
 # rewritten only when these change, so a stage is redone when the content of an input changes and never for
 # a date alone. A stamp whose stage output is missing is dropped, so that the stage runs again.
+# Both grades of make signoff check the shared stamps at once, so each check writes its own temporary file.
 STAMP_DIR := build/stamps
 # stamps of the stages that each speed grade builds for itself
 GRADE_STAMP_DIR := $(STAMP_DIR)$(G)
@@ -26,8 +27,8 @@ GRADE_STAMP_DIR := $(STAMP_DIR)$(G)
 define stamp
 	@mkdir -p $(@D)
 	@$(if $(3),test -f $(3) || rm -f $@)
-	@{ sha256sum $(1); $(2); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); $(2); } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 .PHONY: FORCE
