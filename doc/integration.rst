@@ -341,8 +341,8 @@ load.
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
 
-The views of both revisions were built by ``make views`` in the release rebuild of release 1.1 (run t23-r), from the
-layouts of runs t23-a and t23-e. No view session printed a warning of the timer or the
+The views of all four were built in the release rebuild of release 1.2 (run t24-r), from the layouts of runs t23-a
+and t23-e at 88.8 MHz and t24-a and t24-e at 100 MHz. No view session printed a warning of the timer or the
 extraction, and each view is present and not empty. Each session that writes a timing model warned that the model leaves
 out path exceptions given with -through or -to, so each model may be tighter than the block's own timing on the paths
 that those exceptions cover, such as the crossings' maximum delays and the false hold paths between the clocks. Earlier,

@@ -583,6 +583,15 @@ judge a change over several draws rather than one.
      - 114, none over raw
      - 0
      - 528,584
+   * - t24-r
+     - ``make signoff`` of both grades and both revisions from a clean checkout of commit a7407e6
+     - sign-off at the release bars and own checks; all four PASS
+     - +0.279, +0.264, +0.369, +0.354
+     - 0
+     - +0.096, +0.096, +0.078, +0.079
+     -
+     - 0
+     - as t23-a, t23-e, t24-a and t24-e
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -595,7 +604,7 @@ The flow now stands at two speed grades. The 88.8 MHz grade stands at t23-a for 
 rebuilt from a clean checkout as t23-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the
 placement density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires, both
 from run t23-a. The ECO's picture ``hawkmoth_eco.png``, from run t23-e, shows its patch cells and their nets alone. The
-100 MHz grade stands at t24-a for the base and t24-e for the ECO. Its pictures ``hawkmoth_100_place.png`` and
+100 MHz grade stands at t24-a for the base and t24-e for the ECO, both rebuilt from a clean checkout as t24-r. Its pictures ``hawkmoth_100_place.png`` and
 ``hawkmoth_100_route.png`` come from run t24-a, and ``hawkmoth_100_eco.png`` from run t24-e, drawn in the same way.
 
 Records
@@ -634,6 +643,7 @@ Records
 - ``t24-a.rst``: the 100 MHz base revision's sign-off, the paths of t24-s before and after, and its power by kind, group
   and unit.
 - ``t24-e.rst``: the 100 MHz ECO, its counts and its sign-off.
+- ``t24-r.rst``: the release rebuild of release 1.2, all four configurations signed off, with the own checks.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows of the 88.8 MHz configurations come from runs t23-a and

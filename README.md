@@ -5,96 +5,118 @@ display controller's blender and the blended pixel twelve clocks later, predicts
 over-blend stages, and checks twenty 64x64 telltale rectangles against templates held in ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` memories. Per-telltale mismatch counters give a frame verdict (`fail_vec`), a fault
 strobe and an interrupt. A safety island configures it over a 32-bit request/acknowledge register port on its own clock.
-The block is one flat sky130hd level, `hawkmoth`, with a 88.8 MHz pixel clock (`pclk`) and a 50 MHz register clock
-(`rclk`). It is delivered in two revisions: the base revision, and the ECO revision, whose edge-class pixels count as
-mismatches beyond twice the tolerance. The ECO revision is a change of the base revision's routed layout.
+The block is one flat sky130hd level, `hawkmoth`, with a pixel clock (`pclk`) and a 50 MHz register clock (`rclk`).
+It is built at two speed grades from the same RTL, netlist and floorplan, with the pixel clock at 88.8 MHz or at
+100 MHz, and each grade is delivered in two revisions: the base revision, and the ECO revision, whose edge-class
+pixels count as mismatches beyond twice the tolerance. The ECO revision is a change of its grade's routed base.
 
-<img src="runs/hawkmoth_route.png" alt="routed layout" width="500">
+<img src="runs/hawkmoth_100_route.png" alt="routed layout of the 100 MHz base" width="500">
 
-The picture is the routed base revision of run t23-a, which the release rebuild t23-r rebuilt unchanged: the logic
-block on the west, two rows of five turned memories with their lane strips, the 210 um middle channel, and the routing
-bands above and below the rows.
+The picture is the routed base revision of the 100 MHz grade (run t24-a): the logic block on the west, two rows of five
+turned memories with their lane strips, the 210 um middle channel, and the routing bands above and below the rows.
+The 88.8 MHz grade has the same floorplan (`runs/hawkmoth_route.png`, run t23-a).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 456200e. It gates the clock of each memory port to the port's accesses, the edge after each
-access and reset, which takes the workload power from 126.6 mW to 75.8 mW for the base revision and 75.9 mW for the
-ECO revision, against the goal of at most 85 mW. Function, ports, pins, outline, memories and port timing are those
-of release 1.0 (commit 4b357a4, README at ff1a3c0), which is the design before this change. `make signoff` in a clean
-checkout of commit 456200e (run t23-r) rebuilt both revisions to GDS and their hand-off views, ran the whole sign-off
-of each at the release bars and the project's own checks on both layouts, and ended with exit 0. Its verdict lines
-were
+Release 1.2 is commit a7407e6. It adds the 100 MHz speed grade of both revisions, a drop-in for release 1.1 in the
+chip's floorplan: the same outline, ports, pin positions and order, and supply straps, which every sign-off
+configuration compares with release 1.1's abstract. The 88.8 MHz grade is release 1.1 (commit 456200e, README at
+761fad7), which is the design before this change, rebuilt unchanged from the same checkout: its layouts, ECO and the
+constraints that the timer writes for it equal release 1.1's. No RTL changed. `make signoff` in a clean checkout of
+commit a7407e6 (run t24-r) rebuilt both grades of both revisions to GDS and their hand-off views, ran the whole
+sign-off of all four configurations at the release bars and the project's own checks on all four layouts, and ended
+with exit 0. Its verdict lines were
 
-    SIGNOFF PASS hawkmoth: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS hawkmoth_eco: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS hawkmoth_100: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS hawkmoth_eco_100: 32 passed; not applicable: levels, faults
 
-Every own check passed on both layouts, the memory clock check included. Both revisions are signed off, with the
-power goal. The ECO revision adds 260 cells to the routed base and moves none, within the 300 cells added or moved
-that the specification allows. The rebuild took 44 minutes, and CI passed in another clone (10 of 10 checks). Later
-commits add only documents and run records. Tools, their versions and which tool runs each step
-are listed in [tools/README.rst](tools/README.rst).
+Every own check passed on all four layouts, the phase check of the 100 MHz grade and the comparison of the 88.8 MHz
+grade's written constraints with release 1.1's included. All four configurations are signed off, each grade with its
+power goal. At 100 MHz the ECO revision adds 269 cells to the routed base and moves none, within the 300 cells added or
+moved that the specification allows. The rebuild took 61 minutes, and CI passed in another clone. Later commits add
+only documents and run records. Tools, their versions and which tool runs each step are listed in [tools/README.rst](tools/README.rst).
 
-The figures below come from the sign-off runs t23-a (base) and t23-e (ECO), which the release rebuild t23-r reproduced
-at commit 456200e, and from the own checks of t23-r.
+The figures below come from the sign-off runs t23-a and t23-e (88.8 MHz) and t24-a and t24-e (100 MHz), which the
+release rebuild t24-r reproduced at commit a7407e6, and from the own checks of t24-r.
 
-| target | specification | base revision | ECO revision | source |
-|---|---|---|---|---|
-| pixel clock, setup at ss 1.60 V 100 C | 11.26 ns, slack >= 0 | +0.279 ns | +0.264 ns | sign-off, runs t23-a and t23-e |
-| hold at ff | >= 0 | +0.096 ns | +0.096 ns | sign-off, runs t23-a and t23-e |
-| register clock, scan shift | 20 ns, 40 ns | met in both modes at both corners | met | sign-off corners and slack checks |
-| uncertainty, port budgets, drivers and loads | as the locked limits | sdc, constrained and clocks checks pass | pass | sign-off, runs t23-a and t23-e |
-| workload power at typical | at most 85 mW | 75.8 mW (126.6 in release 1.0) | 75.9 mW (126.7) | sign-off power and goals checks, runs t23-a and t23-e |
-| outline | 1.6:1 rectangle, fixed at RTL freeze | die 2,846.02 x 1,778.88 um (5,062,728 um²) | the same | sign-off goals check, `make check-floorplan` |
-| utilization | 46% of the core less macros and halos | 46.16% after the scan swap | the base's placement with 260 cells added | `make check-floorplan`, run t23-r |
-| pin sides | layer bus west, tap and strobe north, register port south | 283 of 283 pins on their side | unchanged | `make check-final`, `make eco-check` |
-| static IR drop | within 3% per rail, 3 mW per memory | 0.09% (1.6 mV), supplies ideal at the met5 straps | 0.09% | sign-off, runs t23-a and t23-e |
-| clock tree | clock slew at most 150 ps at typical; port registers near the mean arrival | 145 ps; `pclk` 3.75 ns, skew 0.56 ns at ss; port skew 0.11 ns | unchanged tree; 145 ps; 3.76 ns, 0.56 ns; 0.11 ns | sign-off clocks check, runs t23-a and t23-e |
-| memory clocks | each access closed by the next edge | 16,849, 1,742, 11,020 and 2,276 closing edges in four bench runs, none missed | the same RTL gating | `make memory-clock-check` |
-| routing, DRC, LVS, antennas | clean | all pass, no router violation | all pass | sign-off, runs t23-a and t23-e |
-| throughput | one pixel per clock | 1000 pixels per kilocycle | the same | bench run workload |
-| strobe latency | at most 4 clocks | 4 clocks | 4 clocks | bench run workload |
-| outputs to the cycle | the edges of the interface's output timing | `fail_vec`, `irq` and `fault_strobe` checked to the edge in every run | the same | bench, all runs |
-| frames shorter than the pipeline | every active telltale's fault reported | frames of 1 to 13 pixels and glitches checked | the same | bench run frames |
-| edge rule | ECO revision only | not present, `ID` 0x484D0114 | checked at tolerances 0 to 255, `ID` 0x484D0214 | bench run eco |
-| size | about 36,000 cells (ceiling 72,000) | 32,078 cells at synthesis | 32,269 | sign-off size check, runs t23-a and t23-e |
-| coverage | 90% of lines and branches | 99.7%, 97.7% | 99.7%, 97.7% | sign-off, run t23-r; base in CI |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20; 9 of 9 hand mutants of the edge compare | sign-off, runs t23-a and t23-e; `make eco-mutants` |
-| template read registers | within 100 um of `dout1` (design review R2) | 0 of 320 over 100 um, farthest 23.4 um | unchanged | `make read-registers` |
-| scan chains | every flop on a chain, none across clocks | 8 chains of 1,436 or 1,437 and 91 flops, shift passes through all | the same chains | `make check-final`, `make scan-shift`, `make eco-scan-shift` |
-| ECO size | at most 300 cells added or moved | | 260 added, 0 moved, 11 removed | sign-off frozen and goals checks, run t23-e |
-| ECO equivalence | the ECO's netlist equal to the patched RTL | | proved, and sign-off's equiv and rtl pass | `make eco-equivalence`, run t23-e |
+| target | specification | 88.8 MHz base | 88.8 MHz ECO | 100 MHz base | 100 MHz ECO | source |
+|---|---|---|---|---|---|---|
+| pixel clock, setup at ss 1.60 V 100 C | 11.26 ns or 10.0 ns, slack >= 0 | +0.279 ns | +0.264 ns | +0.369 ns | +0.354 ns | sign-off, runs t23-a, t23-e, t24-a, t24-e |
+| scan shift, setup at ss | 40 ns, resets bounded to one pixel period | met | met | +0.924 ns | +0.918 ns | sign-off, same runs |
+| hold at ff | >= 0 | +0.096 ns | +0.096 ns | +0.078 ns | +0.079 ns | sign-off, same runs |
+| uncertainty, port budgets, drivers and loads | as each grade's locked limits | sdc, constrained and clocks checks pass | pass | pass | pass | sign-off, same runs |
+| workload power at typical | at most 85 mW (88.8 MHz), 95 mW (100 MHz) | 75.8 mW | 75.9 mW | 87.5 mW | 87.6 mW | sign-off power and goals checks, same runs |
+| drop-in | outline, pins and straps of release 1.1 | die 2,846.02 x 1,778.88 um; abstract equal to release 1.1's | equal | equal | equal | sign-off rebuilt and goals checks, run t24-r |
+| written constraints of the 88.8 MHz grade | equal to release 1.1's | equal in both modes | | | | `make release-sdc`, run t24-r |
+| utilization | 46% of the core less macros and halos | 46.16% after the scan swap | base plus 260 cells | 46.16% | base plus 269 cells | `make check-floorplan` |
+| pin sides | layer bus west, tap and strobe north, register port south | 283 of 283 pins on their side | unchanged | 283 of 283 | unchanged | `make check-final`, `make eco-check` |
+| static IR drop | within 3% per rail | 0.09% (1.6 mV), ideal supplies at the met5 straps | 0.09% | 0.10% (1.8 mV) | 0.10% | sign-off, same runs |
+| clock tree | clock slew at most 150 ps at typical; port registers near the mean arrival | 145 ps; `pclk` 3.75 ns, skew 0.56 ns at ss; port skew 0.11 ns | unchanged tree | 133 ps; 4.18 ns, 0.56 ns; 0.14 ns | unchanged tree | sign-off clocks check, same runs |
+| memory clocks | each access closed by the next edge | no closing edge missed in four bench runs, on the RTL and on both final netlists | the same | the same at 10.0 ns | the same | `make memory-clock-check`, `make memory-clock-netlists`, run t24-r |
+| register port at every clock phase | the crossings at any alignment of `pclk` and `rclk` | bench at 11.26 ns sweeps the phase | the same | runs `registers`, `reset_pclk`, `reset_rclk` pass at 10.07 ns on RTL and netlist | the same | `make phase-check`, run t24-r |
+| routing, DRC, LVS, antennas | clean | all pass | all pass | all pass | all pass | sign-off, same runs |
+| throughput, strobe latency | one pixel per clock, at most 4 clocks | 1000 pixels per kilocycle, 4 clocks | the same | the same at 10.0 ns | the same | bench run workload |
+| edge rule | ECO revision only | not present, `ID` 0x484D0114 | checked, `ID` 0x484D0214 | not present | checked | bench run eco |
+| size | about 36,000 cells (ceiling 72,000) | 32,078 cells at synthesis | 32,269 | 32,078 | 32,269 | sign-off size check |
+| coverage | 90% of lines and branches | 99.7%, 97.7% | 99.7%, 97.7% | 99.7%, 97.7% | 99.7%, 97.7% | sign-off coverage check |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutants check |
+| scan chains | every flop on a chain, none across clocks | 8 chains of 1,436 or 1,437 and 91 flops, shift passes through all | the same chains | the same | the same chains | `make check-final`, `make scan-shift`, `make eco-scan-shift` |
+| ECO size | at most 300 cells added or moved | | 260 added, 0 moved, 11 removed | | 269 added, 0 moved, 1 removed | sign-off frozen and goals checks, runs t23-e and t24-e |
+| ECO equivalence | the ECO's netlist equal to the patched RTL | | proved | | proved | `make eco-equivalence`, sign-off equiv and rtl checks |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface with the output timing to the edge, integration notes for both revisions, and the design
-  review table in `doc/`, with rows P1 to P7 on the gated memory clocks.
+- Specification, interface with the output timing to the edge, integration notes for both grades and both revisions,
+  and the design review table in `doc/`, with rows P1 to P7 on the gated memory clocks and G1 to G5 and H1 to H4 on the
+  100 MHz grade.
 - RTL of every unit, with the enable rule for frames shorter than the verdict pipeline (design review row S6) and the
   gated memory clocks of release 1.1 (rows P1 to P3), each an RTL change after the freeze for a stated reason.
 - The testbench and reference model, written from the interface and locked as released: eleven runs on the base
   revision, and the same runs with run eco on the ECO revision, every `pclk` output checked to the edge.
 - The memory clock check, which binds a monitor to every memory port beside the testbench and fails on an access that
-  its port clock does not close.
-- Both revisions laid out in the outline of the RTL freeze and signed off with the power goal, with their hand-off
-  views. The ECO revision is a scripted change of the routed base, proved equal to the patched RTL, adding 260 cells
-  and moving none (run t23-e).
+  its port clock does not close, on the RTL and on the final netlists of each grade.
+- One set of constraints for both grades, with a table of each grade's locked figures; the 88.8 MHz grade's layouts,
+  ECO and written constraints equal release 1.1's.
+- The 100 MHz grade of both revisions, laid out in release 1.1's floorplan and signed off with its power goal (runs
+  t24-a and t24-e), from a starting point that missed 10 ns by 0.94 ns (run t24-s) and three trial layouts (run
+  t24-c). Its ECO adds 269 cells and moves none.
+- The phase check, which runs the register and reset bench runs at 10.07 ns so that `rclk` meets every phase of the
+  100 MHz `pclk`, and the four-state reset check on the final netlists.
+- Both revisions of the 88.8 MHz grade laid out in the outline of the RTL freeze and signed off with the power goal,
+  with their hand-off views. The ECO revision is a scripted change of the routed base, proved equal to the patched RTL,
+  adding 260 cells and moving none (run t23-e).
 - The base laid out again after two failed global routes at the channel mouths (run record t23-c).
 - The clock tree and the lanes' placement, each studied with an attempt recorded and not kept (runs t21-c and t21-l).
 
 Open:
 
-- Three mutants survive on both revisions. Two remove the reset of a flip-flop (a synchronizer's second stage and a
+- Three mutants survive on both revisions of both grades. Two remove the reset of a flip-flop (a synchronizer's second stage and a
   lane's return-valid flag) whose only sources are reset flip-flops, so with the clocks running during reset, as the
   interface requires, both hold 0 after the first edge. The third holds the reset term of a read clock gate's enable
   at 0, which no functional test can see, since the simulation model looks at the select pin; the memory clock check
   fails on it when it is applied to the wrapper.
-- The memory figures of power, IR drop and timing are estimates, since the memory has a typical view only, and the
-  memory's closing edge is checked in simulation on the RTL, not on the netlists.
-- The worst setup path (+0.279 ns) is the register read multiplexer of the configuration registers, 0.81 ns slower
-  than in release 1.0 through the new placement, and the largest clock slew at a register is 145 ps against 150.
-- The global route of the kept base leaves 763 tracks within the detailed router's share, against 336 in release 1.0,
-  at the mouths of the two middle channels, where three lanes share a strip.
+- The memory figures of power, IR drop and timing are estimates, since the memory has a typical view only. The memory's
+  closing edge is checked in zero-delay simulation, on the RTL and on the final netlists with the `pclk` port as the
+  reference clock, not with the tree's delays.
+- At 88.8 MHz the worst setup path (+0.279 ns) is the register read multiplexer of the configuration registers, and
+  the largest clock slew at a register is 145 ps against 150. The global route of the kept base leaves 763 tracks
+  within the detailed router's share at the mouths of the two middle channels.
+- At 100 MHz hold has 0.078 ns to spare, against 0.096 at 88.8 MHz. The `pclk` tree is 4.18 ns deep at ss, 0.43 ns
+  more than at 88.8 MHz, where the first trial layout had 3.39 ns; why the tree builder's result moved by 0.8 ns
+  between layouts of nearly the same placement was not studied.
+- The ECO's count depends on the base it lands on. On the three 100 MHz trial bases it added 277 cells (sign-off's
+  count), 296 and 281 (the flow's counts, diodes included), and 269 by sign-off's count on the kept base, of the 300
+  allowed. On the second it missed timing by 0.031 ns, until repair kept 0.4 ns of setup slack in hand (run t24-c). On release
+  1.1's layout at 10 ns it costs the rebuilt read bit `access_rdata[9]` 0.503 ns (run t24-s).
+- In the 88.8 MHz grade the scan inputs have a buffer only where a repair put one, since the ports are buffered before
+  the chains are stitched. The 100 MHz grade stitches them through buffers; the 88.8 MHz grade keeps release 1.1's
+  layout.
+- The phase check's planted fault also fails at 10.0 ns, so it shows that a failing register or reset run is caught,
+  not that 10.07 ns finds a fault that 10.0 ns misses, and zero-delay simulation does not test the crossings' timing.
 - Lanes 0 to 3 and 5 stand mostly east of their memory, in front of its write face. The floorplan check bounds the
   lane figure at 6% at the read face and 700 um, which only catches a lane moved far off.
 - DRC does not check the density rules, and static IR drop is read with ideal supplies at the met5 straps.
@@ -102,7 +124,7 @@ Open:
   whether the pixel sampled on the watchdog's expiry edge counts.
 - After a watchdog closure `ACTIVE` keeps the closed frame's enables until the next frame opens, so software that
   waits for a cleared `ACTIVE` bit waits for a frame start.
-- The hand-off views have not been used in a chip's timing, and their timing models leave out the exceptions with
+- The hand-off views of neither grade have been used in a chip's timing, and their timing models leave out the exceptions with
   `-to`, so they may be tighter than the block's own timing.
 - The base runs accept either revision's `ID` and check the rule that goes with it, and only run eco pins revision
   0x02, so no run pins the base revision to 0x01.
@@ -121,15 +143,21 @@ passed: the sign-off command's lock, design, bench, mutant and coverage checks o
 flow through detailed placement with its scan and read-register steps, equivalence of the placed netlist with the RTL,
 the early sign-off of the placed design, the floorplan check with its misplaced-macro and misplaced-lane cases, the
 read-register check, the four-state reset check, one bench run on the RTL from a random start state with a fixed seed,
-the memory clock check, and the scan shift simulation through every chain.
+the memory clock check, the scan shift simulation through every chain, the drop-in step's refusal of an abstract that
+it cannot read, and the 100 MHz grade's flow through detailed placement with its early sign-off.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS and their hand-off views (`build/views/base` and
-`build/views/eco`), runs the whole sign-off of each configuration at the release bars (`signoff run
-signoff/hawkmoth.toml --release` and `signoff run signoff/hawkmoth_eco.toml --release`), and then the project's own
-checks on both layouts: the scan shift simulation through each final netlist, the four-state reset check, the memory
-clock check, the floorplan check with its utilization and outline verdicts, the floorplan, grid, chain and lane check of each final layout, the
-read-register check of each, the equivalence of the ECO's netlist with the patched RTL, the check of the ECO's
-frozen exceptions and the ECO's cone check on its small cases. It fails if any of them fails. A run with
+`GRADE=100` selects the 100 MHz grade for any target (`make final GRADE=100`), whose layouts, views and results stand
+in folders ending in `_100`; the default is the 88.8 MHz grade. `make signoff` rebuilds both grades of both revisions
+from a clean checkout to GDS and their hand-off views (`build/views/base`, `eco`, `base_100` and `eco_100`), the two
+grades side by side, and runs the whole sign-off of each of the four configurations at the release bars
+(`signoff/hawkmoth.toml`, `hawkmoth_eco.toml`, `hawkmoth_100.toml` and `hawkmoth_eco_100.toml` with `--release`).
+Then, for each grade, it runs the project's own checks on both layouts: the scan shift simulation through each final
+netlist, the four-state reset check on the RTL and both final netlists, the memory clock check on the RTL and both
+final netlists, the floorplan check with its utilization and outline verdicts, the floorplan, grid, chain and lane
+check of each final layout, the read-register check of each, the equivalence of the ECO's netlist with the patched
+RTL, the check of the ECO's frozen exceptions, the ECO's cone check on its small cases and the drop-in step's case,
+and for the 100 MHz grade the phase check. At the end it compares the 88.8 MHz grade's written constraints with
+release 1.1's (`make release-sdc`). It fails if any of them fails. A run with
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the recorded figures. Open sign-off items
 stand in `signoff/pending`, which is empty. `make excerpts` prints the timing excerpts of the last whole sign-off for a run record.
 `make eco-mutants` runs bench run eco on nine hand mutants of the ECO's edge compare, each of which must fail it.
@@ -144,11 +172,11 @@ Only `SIGNOFF PASS` of the sign-off command signs a revision off.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, reference model, four-state reset check, scan shift bench |
-| `constraints/` | SDC by mode (`func`, `shift`), the flow's SDC and the constraints of the timing models |
+| `constraints/` | SDC by mode (`func`, `shift`), the table of each grade's figures, the flow's SDC and the constraints of the timing models |
 | `flow/` | floorplan, grid, scan, placement, routing, ECO, picture and view scripts and settings |
-| `scripts/` | floorplan, scan-chain and read-register checks, the timing excerpts and the power by unit of a sign-off run |
-| `eco/` | the functional ECO as an RTL patch, and the ECO revision's design description |
-| `signoff/` | sign-off configurations of both revisions, locked limits and pending items |
+| `scripts/` | floorplan, scan-chain and read-register checks, the timing excerpts and the power by unit of a sign-off run, the drop-in abstract and the comparison of written constraints |
+| `eco/` | the functional ECO as an RTL patch, and the ECO revision's design descriptions of both grades |
+| `signoff/` | sign-off configurations of both revisions at both grades, locked limits, pending items, and release 1.1's drop-in abstract and written constraints |
 | `doc/` | specification, interface, integration notes, design review |
 | `tests/` | bad inputs that the project's own checks must refuse, and the memory clock monitor |
 | `runs/` | run table, records, pictures and the sign-off figures |
