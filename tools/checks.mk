@@ -296,3 +296,87 @@ eco-mutants: eco-rtl
 	echo "$$caught of $$count mutants caught"; \
 	test $$count -gt 0; \
 	exit $$status
+
+# setup slack of every endpoint of the base and the ECO layout in both modes, and the base held to each
+# endpoint's loss in the ECO plus a margin
+# The spares that the ECO connects load nets of the base, so the ECO costs slack on endpoints that it does not
+# drive. Each table is read at the slow corner on its layout's slow parasitics. The ECO's own registers are held
+# to a slack of 0 instead.
+ENDPOINT_DIR := build/endpoints$(G)
+ENDPOINT_MARGIN := 0.050
+ENDPOINT_MODES := func shift
+ENDPOINT_COMPARE := python3 scripts/endpoint_compare.py
+TOOL_BUILD_DIRS += build/endpoints build/endpoints_100 build/endpoint_cases
+
+# table of one layout in one mode
+# Arguments: the revision, its results folder and the mode. A constraint that matches nothing is only a
+# warning of the timer, so the session fails on any such warning but the count of nets without parasitics.
+endpoint_table = \
+  for input in $(2)/6_final.odb $(2)/6_final_slow.spef; do \
+    test -s $$input || { echo "no $$input"; exit 1; }; \
+  done; \
+  log=$(ENDPOINT_DIR)/$(1)_$(3).log; \
+  LIB_FILES="$(CELL_LIB) $(MACRO_LIB)" ODB_FILE=$(2)/6_final.odb SDC_FILE=constraints/$(3).sdc \
+    SPEF_FILE=$(2)/6_final_slow.spef TABLE_FILE=$(ENDPOINT_DIR)/$(1)_$(3).txt \
+    laypnr -threads 4 -exit flow/endpoint_slack.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+  if grep -P '^\[WARNING STA-(?!3366\])' $$log; then exit 1; fi; \
+  echo "$(1) $(3): $$(grep '^endpoints:' $$log)"
+
+.PHONY: endpoint-compare endpoint-compare-cases
+
+endpoint-compare: $(GRADE_STAMP_DIR)/eco_layout.done
+	rm -rf $(ENDPOINT_DIR)
+	mkdir -p $(ENDPOINT_DIR)
+	for mode in $(ENDPOINT_MODES); do \
+	  $(call endpoint_table,base,$(FLOW_RESULTS),$$mode); \
+	  $(call endpoint_table,eco,$(ECO_RESULTS),$$mode); \
+	done
+	failed=0; \
+	for mode in $(ENDPOINT_MODES); do \
+	  status=0; \
+	  $(ENDPOINT_COMPARE) $(ENDPOINT_DIR)/base_$$mode.txt $(ENDPOINT_DIR)/eco_$$mode.txt --changed $(ECO_POINTS) \
+	    --margin $(ENDPOINT_MARGIN) --out $(ENDPOINT_DIR)/compare_$$mode.txt > $(ENDPOINT_DIR)/compare_$$mode.out 2>&1 || \
+	    status=$$?; \
+	  grep -E '^(endpoints with a loss|worst ECO slack)' $(ENDPOINT_DIR)/compare_$$mode.out | sed "s/^/$$mode: /"; \
+	  echo "$$mode: $$(tail -n 1 $(ENDPOINT_DIR)/compare_$$mode.out)"; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	done; \
+	exit $$failed
+
+# the comparison on two small tables
+# The tables as written must fail on access_rdata[20], whose base keeps 60 ps against a loss of 15 ps. With a
+# loss of 5 ps there the comparison must pass, and it must fail on an ECO register below 0, on an endpoint missing
+# from the ECO's table and on a slack that is not a number.
+ENDPOINT_CASES := build/endpoint_cases
+ENDPOINT_CASE_BASE := tests/cases/endpoints_base.txt
+ENDPOINT_CASE_ECO := tests/cases/endpoints_eco.txt
+ENDPOINT_CASE_CHANGED := tests/cases/endpoints_changed.txt
+
+# a case: its name, the base and ECO tables, the exit status and the line that the comparison must print
+define endpoint_case
+	status=0; $(ENDPOINT_COMPARE) $(2) $(3) --changed $(ENDPOINT_CASE_CHANGED) --margin $(ENDPOINT_MARGIN) \
+	  > $(ENDPOINT_CASES)/$(1).out 2>&1 || status=$$?; \
+	if [ $$status -ne $(4) ] || ! grep -qF '$(5)' $(ENDPOINT_CASES)/$(1).out; then \
+	  tail -n 5 $(ENDPOINT_CASES)/$(1).out; \
+	  echo "endpoint comparison, case $(1): exit $$status, expected $(4) with '$(5)'"; exit 1; \
+	fi; \
+	echo "case $(1): exit $$status, $$(grep -F '$(5)' $(ENDPOINT_CASES)/$(1).out | head -n 1)"
+endef
+
+endpoint-compare-cases:
+	rm -rf $(ENDPOINT_CASES)
+	mkdir -p $(ENDPOINT_CASES)
+	sed 's|^\(u_regs.access_rdata\[20\]\S* data - \)0.0450$$|\10.0550|' $(ENDPOINT_CASE_ECO) > $(ENDPOINT_CASES)/eco_kept.txt
+	sed 's|^\(u_checker.local_fail\[0\]\S* data - \)1.8107$$|\1-0.0100|' $(ENDPOINT_CASES)/eco_kept.txt \
+	  > $(ENDPOINT_CASES)/eco_negative.txt
+	sed '/^fail_vec\[8\] /d' $(ENDPOINT_CASE_ECO) > $(ENDPOINT_CASES)/eco_missing.txt
+	sed 's|^\(u_checker.upper_difference\[0\]\S* data - \)0.2397$$|\10.23x7|' $(ENDPOINT_CASE_ECO) > $(ENDPOINT_CASES)/eco_garbled.txt
+	! cmp -s $(ENDPOINT_CASE_ECO) $(ENDPOINT_CASES)/eco_kept.txt
+	! cmp -s $(ENDPOINT_CASES)/eco_kept.txt $(ENDPOINT_CASES)/eco_negative.txt
+	! cmp -s $(ENDPOINT_CASE_ECO) $(ENDPOINT_CASES)/eco_garbled.txt
+	$(call endpoint_case,short,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASE_ECO),1,FAIL  1 endpoints below their loss plus 50 ps)
+	$(call endpoint_case,kept,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASES)/eco_kept.txt,0,PASS  every endpoint keeps)
+	$(call endpoint_case,negative,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASES)/eco_negative.txt,1,FAIL  0 endpoints below their loss plus 50 ps and 1 changed endpoints below 0)
+	$(call endpoint_case,missing,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASES)/eco_missing.txt,2,fail_vec[8]: only in the base)
+	$(call endpoint_case,garbled,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASES)/eco_garbled.txt,2,slack 0.23x7 is not a number)
+	echo "endpoint comparison fails on each bad case, as it must"

@@ -120,12 +120,16 @@ ECO_PATCH_NETLIST := $(ECO_RESULTS)/eco_patch_netlist.v
 ECO_REFERENCE := $(ECO_RESULTS)/eco_reference.v
 ECO_CONES := $(ECO_RESULTS)/eco_cone
 ECO_LAYOUT_INPUTS := tools/eco.mk tools/eco_patch.tcl flow/config.mk flow/backend.mk flow/eco_patch.tcl flow/eco.tcl \
-  flow/eco_logic.tcl flow/eco_cones.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py
+  flow/eco_logic.tcl flow/eco_cones.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py \
+  flow/eco_common.tcl flow/eco_metal.tcl scripts/spare_fit.py
+# on a base with spares the patch is built from the spares' masters and bound to free spares
+ECO_STAGE := $(if $(filter 1,$(SPARE_BANK)),flow/eco_metal.tcl,flow/eco.tcl)
+ECO_SPARE_MASTERS := $(if $(filter 1,$(SPARE_BANK)),$(ECO_RESULTS)/eco_spare_masters.txt)
 
 eco-layout: $(GRADE_STAMP_DIR)/eco_layout.done
 
 $(GRADE_STAMP_DIR)/eco_layout.sha256: $(GRADE_STAMP_DIR)/final.done $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V)
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V; echo SPARE_BANK=$(SPARE_BANK))
 
 $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	rm -rf $(ECO_WORK) $@
@@ -140,11 +144,23 @@ $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	  RUN_SCRIPT=$(abspath flow/eco_patch.tcl) RUN_LOG_NAME_STEM=eco_patch run > $(ECO_WORK)/eco_patch.log 2>&1 || \
 	  { tail -n 30 $(ECO_WORK)/eco_patch.log; exit 1; }
 	grep -E 'FLW-020[48]' $(ECO_LOGS)/eco_patch.log
+ifeq ($(SPARE_BANK),1)
+	for attempt in 1 2 3 4 5; do \
+	  gatesyn tools/eco_patch.tcl $(ECO_PATCH_LOGIC) $(ECO_PATCH_NETLIST) $(KIT_LIBS) $(ECO_SPARE_MASTERS) \
+	    > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }; \
+	  status=0; python3 scripts/spare_fit.py $(ECO_PATCH_NETLIST) $(ECO_RESULTS)/eco_spares_free.txt $(ECO_SPARE_MASTERS) \
+	    > $(ECO_LOGS)/eco_spare_fit.log 2>&1 || status=$$?; \
+	  tail -n 2 $(ECO_LOGS)/eco_spare_fit.log; \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$status -ne 1 ] || [ $$attempt -eq 5 ]; then echo "the patch does not fit the free spares"; exit 1; fi; \
+	done
+else
 	gatesyn tools/eco_patch.tcl $(ECO_PATCH_LOGIC) $(ECO_PATCH_NETLIST) $(KIT_LIBS) > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || \
 	  { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }
+endif
 	grep -E 'PROOF-001|FLOW-040' $(ECO_LOGS)/eco_patch_synth.log
 	$(ECO_FLOW) ECO_PATCH_NETLIST=$(abspath $(ECO_PATCH_NETLIST)) ECO_POINTS=$(abspath $(ECO_POINTS)) \
-	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run > $(ECO_WORK)/eco.log 2>&1 || \
+	  RUN_SCRIPT=$(abspath $(ECO_STAGE)) RUN_LOG_NAME_STEM=eco run > $(ECO_WORK)/eco.log 2>&1 || \
 	  { tail -n 30 $(ECO_WORK)/eco.log; exit 1; }
 	test -s $(ECO_DEF) && test -s $(ECO_FINAL_NETLIST)
 	cp $(ECO_RESULTS)/5_eco_start.sdc $(ECO_RESULTS)/6_final.sdc
@@ -160,7 +176,8 @@ $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	touch $@
 
 # equivalence of the ECO's final netlist with the patched RTL
-# As for the base, scan outputs are taken off both sides, and the checker runs in the real folder. The final
+# As for the base, scan outputs are taken off both sides and unused spares off the netlist, and the checker
+# runs in the real folder. The final
 # netlist holds the copies of clock gates that the clock tree made, which the job lets pair with their gate.
 ECO_EQCHECK_DIR := build/eco_eqcheck$(G)
 TOOL_BUILD_DIRS += build/eco_eqcheck build/eco_eqcheck_100
@@ -171,8 +188,24 @@ eco-equivalence: $(GRADE_STAMP_DIR)/eco_layout.done
 	gatesyn ref --top hawkmoth --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out --threads 4 \
 	  --findings $(ECO_EQCHECK_DIR)/inputs/findings.txt -o $(ECO_EQCHECK_DIR)/inputs/reference.v $(ECO_RTL_FILES) \
 	  > $(ECO_EQCHECK_DIR)/reference.log 2>&1 || { tail -n 30 $(ECO_EQCHECK_DIR)/reference.log; exit 1; }
-	tclsh tools/remove_port.tcl scan_out $(ECO_FINAL_NETLIST) $(ECO_EQCHECK_DIR)/inputs/netlist.v
+	tclsh tools/remove_port.tcl scan_out $(ECO_FINAL_NETLIST) $(ECO_EQCHECK_DIR)/ports_removed.v
+	python3 scripts/strip_spares.py $(ECO_EQCHECK_DIR)/ports_removed.v $(ECO_EQCHECK_DIR)/inputs/netlist.v
 	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQCHECK_DIR)/inputs/stages
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eco_eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(ECO_EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 30 eqcheck.out; exit 1; }
 	tail -n 1 $(ECO_EQCHECK_DIR)/eqcheck.out
+
+# spare mix from a trial ECO
+# Run with SPARE_BANK=0: the grade's base is built without spares and the ECO adds its cells, as in release
+# 1.2, and the committed table of the grade's spare bank is written again from that trial. It rebuilds the
+# grade's layout folders.
+SPARE_MIX := flow/spare_mix_$(GRADE).txt
+
+.PHONY: spare-mix
+spare-mix: $(GRADE_STAMP_DIR)/eco_layout.done
+	test "$(SPARE_BANK)" = 0 || { echo "spare-mix needs a trial on a base without spares: make spare-mix SPARE_BANK=0"; exit 1; }
+	BASE_DEF=$(FINAL_DEF) ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_POINTS=$(ECO_POINTS) MIX_FILE=$(SPARE_MIX) \
+	  PATCH_NETLIST=$(ECO_PATCH_NETLIST) \
+	  MIX_GRADE=$(GRADE) MIX_BIN=100 laypnr -exit flow/spare_mix.tcl > build/spare_mix$(G).log 2>&1 || \
+	  { tail -n 20 build/spare_mix$(G).log; exit 1; }
+	tail -n 1 build/spare_mix$(G).log

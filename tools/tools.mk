@@ -53,7 +53,8 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha256
 
 # equivalence of a netlist with the RTL, in functional mode
 # The checker refuses paths through a link and inputs in its own folder, so it runs in the real folder
-# with its inputs one level down. Scan outputs are taken off both sides, since the RTL ties them low.
+# with its inputs one level down. Scan outputs are taken off both sides, since the RTL ties them low, and
+# unused spare cells off the netlist, since the RTL has no such registers or gates.
 EQCHECK_NETLIST ?= $(SYNTH_NETLIST)
 EQCHECK_DIR := build/eqcheck
 TOOL_BUILD_DIRS += $(EQCHECK_DIR)
@@ -65,7 +66,8 @@ eqcheck: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	gatesyn ref --top hawkmoth --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out --threads 4 \
 	  --findings $(EQCHECK_DIR)/inputs/findings.txt -o $(EQCHECK_DIR)/inputs/reference.v $(RTL_FILES) \
 	  > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -n 30 $(EQCHECK_DIR)/reference.log; exit 1; }
-	tclsh tools/remove_port.tcl scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/inputs/netlist.v
+	tclsh tools/remove_port.tcl scan_out $(EQCHECK_NETLIST) $(EQCHECK_DIR)/ports_removed.v
+	python3 scripts/strip_spares.py $(EQCHECK_DIR)/ports_removed.v $(EQCHECK_DIR)/inputs/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/inputs/stages
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 30 eqcheck.out; exit 1; }
@@ -92,7 +94,8 @@ FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefil
 PLACE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorplan 3_3_place_gp 3_4_place_resized
 PLACE_INPUTS := $(SYNTH_NETLIST) flow/config.mk $(SDC_FILES) flow/macros.tcl \
   flow/pins.tcl flow/halos.tcl flow/pdn.tcl flow/ring_stripes.tcl flow/macro_straps.tcl flow/scan_swap.tcl \
-  flow/scan_stitch.tcl flow/read_registers.tcl flow/detail_place.tcl flow/place_repair.tcl flow/write_def.tcl
+  flow/scan_stitch.tcl flow/read_registers.tcl flow/detail_place.tcl flow/place_repair.tcl flow/write_def.tcl \
+  flow/spares.tcl $(wildcard flow/spare_mix_*.txt)
 
 .PHONY: macro-views place trial-route place-timing
 macro-views: $(STAMP_DIR)/macro_views.done
@@ -109,7 +112,7 @@ $(STAMP_DIR)/macro_views.done: $(STAMP_DIR)/macro_views.sha256
 place: $(GRADE_STAMP_DIR)/place.done
 
 $(GRADE_STAMP_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(PLACE_INPUTS),laypnr --version,$(FLOW_RESULTS)/3_place.odb)
+	$(call stamp,$(PLACE_INPUTS),laypnr --version; echo SPARE_BANK=$(SPARE_BANK),$(FLOW_RESULTS)/3_place.odb)
 
 $(GRADE_STAMP_DIR)/place.done: $(GRADE_STAMP_DIR)/place.sha256 $(STAMP_DIR)/macro_views.done
 	rm -rf $(FLOW_WORK) $@
