@@ -1,6 +1,11 @@
 # template read registers to their pins, ahead of the chains that follow the placement
 source [file join [file dirname [info script]] read_registers.tcl]
 
+# spare bank, whose flip-flops the chains take in
+if {[info exists ::env(SPARE_BANK)] && $::env(SPARE_BANK)} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]

@@ -313,6 +313,8 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set free_area [expr {($core_area - [union_area $closed]) / $dbu / $dbu}]
 set cell_area 0.0
 set tap_area 0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master isFiller]} {
@@ -324,6 +326,10 @@ foreach inst [$block getInsts] {
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set figure [format "cells %.0f um2 over %.0f um2 free (core %.0f less macros and halos; rows %.0f) = %.2f%%, taps %.2f%% more" \
@@ -333,6 +339,24 @@ if {$stage == "floorplan"} {
   verdict [expr {abs($utilization - 46.0) <= 1.0}] utilization $figure
 } else {
   puts [format "INFO  %-22s %s" utilization_placed $figure]
+}
+
+# spare bank
+# Spares and their tie cells are named spare_*, and come in after the floorplan. The floorplan's cells with
+# the spares must stay within its 46 +- 1%. Placement repair adds buffers to both, so the placed figures are
+# given with and without the spares.
+if {$stage != "floorplan"} {
+  puts [format "INFO  %-22s %d cells, %.0f um2, %.2f points of the free area; placed utilization %.2f%% without them" \
+          spare_bank $spare_count $spare_area [expr {100.0 * $spare_area / $free_area}] \
+          [expr {100.0 * ($cell_area - $spare_area) / $free_area}]]
+  if {![info exists ::env(FLOORPLAN_CELL_AREA)] || ![string is double -strict $::env(FLOORPLAN_CELL_AREA)]} {
+    verdict 0 utilization_spares "the floorplan's cell area is not given (FLOORPLAN_CELL_AREA)"
+  } else {
+    set with_spares [expr {100.0 * ($::env(FLOORPLAN_CELL_AREA) + $spare_area) / $free_area}]
+    verdict [expr {abs($with_spares - 46.0) <= 1.0}] utilization_spares \
+      [format "%.0f um2 of the floorplan's cells and %.0f um2 of spares over %.0f um2 free = %.2f%%" \
+         $::env(FLOORPLAN_CELL_AREA) $spare_area $free_area $with_spares]
+  }
 }
 
 # outline for 46%
