@@ -1,0 +1,198 @@
+# procedures of both ECO stages
+
+proc net_for {net} {
+  global made_net made_cell new_cells new_nets touched db block
+  if {[info exists made_net($net)]} {
+    return $made_net($net)
+  }
+  eco::resolve $net
+  if {[info exists eco::pair($net)]} {
+    set made_net($net) [$block findNet $eco::pair($net)]
+    lappend touched $made_net($net)
+    return $made_net($net)
+  }
+  if {[eco::cut_key eco $net] ne ""} {
+    utl::error FLW 205 "no database net for $net"
+  }
+  lassign $eco::eco::driver($net) cell pin
+  if {![info exists made_cell($cell)]} {
+    set master [$db findMaster $eco::eco::master($cell)]
+    set made_cell($cell) [odb::dbInst_create $block $master "eco_[regsub -all {[^A-Za-z0-9_]} $cell _]"]
+    lappend new_cells $made_cell($cell)
+  }
+  set inst $made_cell($cell)
+  set made_net($net) [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9_]} $net _]"]
+  lappend touched $made_net($net)
+  lappend new_nets $made_net($net)
+  [$inst findITerm $pin] connect $made_net($net)
+  foreach argument [lindex [dict get [eco::master_info $eco::eco::master($cell)] function $pin] 1] {
+    set iterm [$inst findITerm $argument]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect [net_for [dict get $eco::eco::pins($cell) $argument]]
+    }
+  }
+  return $made_net($net)
+}
+
+proc is_filler {inst} {
+  return [expr {[[$inst getMaster] getName] in $::env(FILL_CELLS)}]
+}
+
+proc wire_shape {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire length] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc median {values} {
+  set values [lsort -integer $values]
+  return [lindex $values [expr {([llength $values] - 1) / 2}]]
+}
+
+proc net_points {inst is_new_name place_name} {
+  upvar 1 $is_new_name is_new $place_name place
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set old_points {}
+    set new_points {}
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} {
+        continue
+      }
+      if {[info exists is_new($neighbour)]} {
+        if {[info exists place($neighbour)]} {
+          lappend new_points $place($neighbour)
+        }
+      } else {
+        lappend old_points [centre_of $neighbour]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend old_points [list [$box xCenter] [$box yCenter]]
+    }
+    lappend nets [list $old_points $new_points]
+  }
+  return $nets
+}
+
+proc added_wire {nets point} {
+  lassign $point x y
+  set cost 0
+  foreach net $nets {
+    lassign $net old_points new_points
+    set points $new_points
+    if {[llength $old_points] > 0} {
+      set nearest ""
+      set nearest_distance inf
+      foreach old $old_points {
+        set distance [expr {abs([lindex $old 0] - $x) + abs([lindex $old 1] - $y)}]
+        if {$distance < $nearest_distance} {
+          set nearest $old
+          set nearest_distance $distance
+        }
+      }
+      lappend points $nearest
+    }
+    if {[llength $points] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach other $points {
+      lappend xs [lindex $other 0]
+      lappend ys [lindex $other 1]
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set cost [expr {$cost + max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])
+                          + max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
+  }
+  return $cost
+}
+
+proc place_new_cells {new_cells} {
+  array set is_new {}
+  foreach inst $new_cells {
+    set is_new($inst) 1
+  }
+  array set place {}
+  for {set round 1} {$round <= 20} {incr round} {
+    set moves 0
+    foreach inst $new_cells {
+      set nets [net_points $inst is_new place]
+      set candidates {}
+      set xs {}
+      set ys {}
+      foreach net $nets {
+        foreach point [concat {*}$net] {
+          lappend candidates $point
+          lappend xs [lindex $point 0]
+          lappend ys [lindex $point 1]
+        }
+      }
+      if {[llength $candidates] == 0} {
+        continue
+      }
+      lappend candidates [list [median $xs] [median $ys]]
+      if {[info exists place($inst)]} {
+        set best $place($inst)
+        set best_cost [added_wire $nets $best]
+      } else {
+        set best ""
+        set best_cost inf
+      }
+      foreach candidate $candidates {
+        set cost [added_wire $nets $candidate]
+        if {$cost < $best_cost} {
+          set best $candidate
+          set best_cost $cost
+        }
+      }
+      if {![info exists place($inst)] || $place($inst) ne $best} {
+        set place($inst) $best
+        incr moves
+      }
+    }
+    if {$moves == 0} {
+      break
+    }
+  }
+  utl::info FLW 210 "new cells placed in $round rounds"
+  foreach inst $new_cells {
+    $inst setLocation {*}$place($inst)
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc driver_place {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [centre_of [$iterm getInst]]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
