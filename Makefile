@@ -20,6 +20,14 @@ else
   $(error GRADE must be 88.8 or 100)
 endif
 
+# spare bank and metal-only ECO, a setting of each grade
+# With SPARE_BANK=1 the grade's base holds spare cells and its ECO revision connects them in metal and via
+# layers alone; with 0 the base has none and the ECO adds its cells, as in release 1.2.
+SPARE_BANK_88.8 := 1
+SPARE_BANK_100 := 0
+SPARE_BANK ?= $(SPARE_BANK_$(GRADE))
+export SPARE_BANK
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
@@ -58,9 +66,14 @@ early: place
 CHECK_FLOORPLAN := FLOW_CONFIG=flow/config.mk MACRO_LEFS=$(MACRO_LEF) openroad -no_init -exit scripts/check_floorplan.tcl
 CASE_DIR := build/cases$(G)
 
+# The floorplan's cell area goes to the checks of the placed and final layouts, which add the spares to it.
+FLOORPLAN_CELL_AREA = $$(CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) | \
+  sed -n 's/^[A-Z]*  *utilization  *cells \([0-9]*\) um2 .*/\1/p')
+
 check-floorplan: place
 	CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
-	CHECK_STAGE=place CHECK_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
+	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) CHECK_STAGE=place CHECK_DEF=$(PLACED_DEF) $(CHECK_FLOORPLAN) | \
+	  grep -E '^(PASS|FAIL|INFO)|checks failed'
 	mkdir -p $(CASE_DIR)
 	GOOD_DEF=$(PLACED_DEF) BAD_DEF=$(CASE_DIR)/sram_misplaced.def MACRO_LEFS=$(MACRO_LEF) \
 	  openroad -no_init -exit tests/cases/sram_misplaced.tcl > $(CASE_DIR)/sram_misplaced.log 2>&1
@@ -91,7 +104,89 @@ read-registers: place
 
 # floorplan, keep-out, pin, grid and chain checks of the final layout
 check-final: final
-	CHECK_STAGE=place CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
+	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) CHECK_STAGE=place CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN) | \
+	  grep -E '^(PASS|FAIL|INFO)|checks failed'
+
+# spare cells of the placed, final and ECO netlists
+# Each spare flip-flop must have its D tied and its Q read by scan inputs alone, and each spare gate or diode
+# must have its inputs tied and its output open, unless the ECO lists it as connected. A layout built with
+# SPARE_BANK=0 holds no spare and passes without one.
+CELL_LEF := $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+SPARES := python3 scripts/check_spares.py --lef $(CELL_LEF)
+SPARE_DIR := build/spares$(G)
+ECO_SPARES := $(ECO_REPORTS)/eco_spares.txt
+SPARES_NONE := $(if $(filter 0,$(SPARE_BANK)),--allow-none)
+
+.PHONY: check-spares check-spares-placed eco-check-spares check-spares-cases
+
+check-spares: final
+	mkdir -p $(SPARE_DIR)
+	$(SPARES) --lef $(MACRO_LEF) $(SPARES_NONE) --netlist $(FINAL_NETLIST) --out $(SPARE_DIR)/final.txt
+
+check-spares-placed: place
+	mkdir -p $(SPARE_DIR)
+	$(SPARES) --lef $(MACRO_LEF) $(SPARES_NONE) --netlist $(PLACED_NETLIST) --out $(SPARE_DIR)/placed.txt
+
+eco-check-spares: eco-layout
+	mkdir -p $(SPARE_DIR)
+	$(SPARES) --lef $(MACRO_LEF) $(if $(SPARES_NONE),--allow-none,--eco-spares $(ECO_SPARES)) \
+	  --netlist $(ECO_FINAL_NETLIST) --out $(SPARE_DIR)/eco.txt
+
+# the spare check and the stripped copy on small netlists
+# The good netlist and its ECO form must pass, and each netlist made from it with one fault must make the
+# check fail with the line given. The stripped copy of the good netlist must hold no spare and the stripped
+# ECO form the two connected spares and their tie cell alone, with the scan chain closed over the removed
+# flip-flops.
+SPARE_CASES := $(CASE_DIR)/spares
+UNLISTED := spare_c0_0: input A on data[0] not tied and not accounted for by the ECO list
+
+# a case: its name, the netlist, further options, the exit status and the line that the check must print
+define spare_case
+	status=0; $(SPARES) --netlist $(2) $(3) --out $(SPARE_CASES)/$(1).txt > $(SPARE_CASES)/$(1).out 2>&1 || \
+	  status=$$?; \
+	grep -E '^FAIL|^check_spares' $(SPARE_CASES)/$(1).out || true; \
+	if [ $$status -ne $(4) ] || ! grep -qF '$(5)' $(SPARE_CASES)/$(1).out; then \
+	  echo "the spare check did not refuse $(1) (exit $$status)"; exit 1; \
+	fi
+endef
+
+check-spares-cases: tests/cases/spares.v tests/cases/spares_netlists.py
+	rm -rf $(SPARE_CASES)
+	mkdir -p $(SPARE_CASES)
+	python3 tests/cases/spares_netlists.py tests/cases/spares.v $(SPARE_CASES)
+	printf 'spare_c0_0\nspare_c0_1\n' > $(SPARE_CASES)/eco_spares.txt
+	printf 'spare_c0_1\n' > $(SPARE_CASES)/eco_spares_short.txt
+	$(SPARES) --netlist tests/cases/spares.v --out $(SPARE_CASES)/good.txt
+	$(SPARES) --netlist $(SPARE_CASES)/eco.v --eco-spares $(SPARE_CASES)/eco_spares.txt --out $(SPARE_CASES)/eco.txt
+	$(call spare_case,flop_d_logic,$(SPARE_CASES)/flop_d_logic.v,,1,spare_f0: D on _1_ not tied)
+	$(call spare_case,flop_q_logic,$(SPARE_CASES)/flop_q_logic.v,,1,spare_f0: Q reaches _2_.B which is not a scan input)
+	$(call spare_case,gate_untied,$(SPARE_CASES)/gate_untied.v,,1,spare_c0_2: input A on data[0] not tied)
+	$(call spare_case,eco_unlisted,$(SPARE_CASES)/eco.v,--eco-spares $(SPARE_CASES)/eco_spares_short.txt,1,$(UNLISTED))
+	$(call spare_case,positional,$(SPARE_CASES)/positional.v,,2,connection by position on spare_c0_3)
+	echo "bad netlists refused"
+	python3 scripts/strip_spares.py tests/cases/spares.v $(SPARE_CASES)/stripped.v
+	python3 scripts/strip_spares.py $(SPARE_CASES)/eco.v $(SPARE_CASES)/eco_stripped.v
+	$(call spare_case,no_spare,$(SPARE_CASES)/stripped.v,,1,no spare (no instance named spare_*) in the netlist)
+	$(SPARES) --netlist $(SPARE_CASES)/stripped.v --allow-none --out $(SPARE_CASES)/stripped.txt
+	$(SPARES) --netlist $(SPARE_CASES)/eco_stripped.v --eco-spares $(SPARE_CASES)/eco_spares.txt \
+	  --out $(SPARE_CASES)/eco_stripped.txt
+	for netlist in stripped eco_stripped; do \
+	  left=$$(awk '$$1 ~ /^sky130_fd_sc_hd__/ && $$2 ~ /^spare_/ {print $$2}' $(SPARE_CASES)/$$netlist.v | \
+	    sort | tr '\n' ' '); \
+	  expected=$$([ $$netlist = stripped ] || echo 'spare_c0_0 spare_c0_1 spare_c0_tie0 '); \
+	  if [ "$$left" != "$$expected" ]; then echo "$$netlist.v keeps the spares $$left"; exit 1; fi; \
+	  if ! grep -qF '.SCD(\u_core.count[0] )' $(SPARE_CASES)/$$netlist.v || \
+	     ! grep -qF '_3_ (.A(\u_core.count[1] )' $(SPARE_CASES)/$$netlist.v; then \
+	    echo "$$netlist.v: the scan chain is not closed over the removed flip-flops"; exit 1; \
+	  fi; \
+	done
+	python3 scripts/strip_spares.py $(SPARE_CASES)/stripped.v $(SPARE_CASES)/stripped_again.v
+	cmp $(SPARE_CASES)/stripped.v $(SPARE_CASES)/stripped_again.v
+	status=0; python3 scripts/strip_spares.py $(SPARE_CASES)/flop_q_logic.v $(SPARE_CASES)/flop_q_logic_stripped.v \
+	  > $(SPARE_CASES)/flop_q_logic_stripped.out 2>&1 || status=$$?; \
+	cat $(SPARE_CASES)/flop_q_logic_stripped.out; \
+	if [ $$status -ne 1 ]; then echo "the strip removed a spare flip-flop read by logic (exit $$status)"; exit 1; fi
+	echo "stripped copies as expected"
 
 # pictures of the placed design, with the placement density over cells and macros, of the routed design and of the ECO
 picture: runs/hawkmoth$(G)_place.png runs/hawkmoth$(G)_route.png runs/hawkmoth$(G)_eco.png
@@ -112,7 +207,7 @@ runs/hawkmoth$(G)_route.png: $(GRADE_STAMP_DIR)/route_picture.sha256
 	  { tail -n 20 build/route_picture$(G).log; exit 1; }
 
 # ECO revision's RTL and constraints, the base's with the patch applied
-.PHONY: eco-rtl eco-check eco-scan-shift eco-frozen eco-cones-check eco
+.PHONY: eco-rtl eco-check eco-scan-shift eco-frozen eco-cones-check eco mask-diff mask-diff-cases
 
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
@@ -131,7 +226,8 @@ $(STAMP_DIR)/eco_rtl.done: $(STAMP_DIR)/eco_rtl.sha256
 
 # floorplan, keep-out, pin, grid and chain checks of the ECO's layout, and its scan shift
 eco-check: eco-layout
-	CHECK_STAGE=place CHECK_DEF=$(ECO_DEF) $(CHECK_FLOORPLAN) | grep -E '^(PASS|FAIL|INFO)|checks failed'
+	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) CHECK_STAGE=place CHECK_DEF=$(ECO_DEF) $(CHECK_FLOORPLAN) | \
+	  grep -E '^(PASS|FAIL|INFO)|checks failed'
 
 eco-scan-shift: eco-layout
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_DIR=build/eco_scan_shift$(G)
@@ -144,6 +240,85 @@ ECO_REMOVED := $(ECO_RESULTS)/eco_removed.txt
 
 eco-frozen: eco-layout
 	tclsh flow/eco_frozen.tcl $(ECO_SIGNOFF_CONFIG) $(ECO_REMOVED)
+
+# layers that differ between the base and the ECO layout, the masks that the ECO revision needs
+PYTHON_EXE ?= python3
+GDS_LAYER_DIFF := $(PYTHON_EXE) scripts/gds_layer_diff.py
+MASK_DIFF_DIR := build/mask_diff$(G)
+
+# On a grade with a spare bank the ECO must leave every layer at or below li1 as it is.
+mask-diff: eco-layout
+	mkdir -p $(MASK_DIFF_DIR)
+	$(GDS_LAYER_DIFF) $(FINAL_GDS) $(ECO_GDS) $(MASK_DIFF_DIR)/layers.txt $(if $(filter 1,$(SPARE_BANK)),--expect-metal-only)
+
+# whether a patch fits the free spares, on a small patch
+# Three maj3 cells of drive 1, 1 and 2 fit one spare each of drive 1, 2 and 4, and do not fit when the drive 4
+# spare is missing; the maj3 masters must then leave the allowed list.
+SPARE_FIT_CASE := $(CASE_DIR)/spare_fit
+
+.PHONY: spare-fit-cases
+spare-fit-cases: scripts/spare_fit.py tests/cases/spare_fit_patch.v
+	rm -rf $(SPARE_FIT_CASE)
+	mkdir -p $(SPARE_FIT_CASE)
+	printf 'sky130_fd_sc_hd__maj3_1\nsky130_fd_sc_hd__maj3_2\nsky130_fd_sc_hd__nand2_1\n' > $(SPARE_FIT_CASE)/allowed.txt
+	python3 scripts/spare_fit.py tests/cases/spare_fit_patch.v tests/cases/spare_fit_enough.txt $(SPARE_FIT_CASE)/allowed.txt
+	status=0; python3 scripts/spare_fit.py tests/cases/spare_fit_patch.v tests/cases/spare_fit_short.txt \
+	  $(SPARE_FIT_CASE)/allowed.txt > $(SPARE_FIT_CASE)/short.out 2>&1 || status=$$?; \
+	cat $(SPARE_FIT_CASE)/short.out; \
+	if [ $$status -ne 1 ] || grep -q maj3 $(SPARE_FIT_CASE)/allowed.txt || ! grep -q nand2_1 $(SPARE_FIT_CASE)/allowed.txt; then \
+	  echo "the fit did not refuse the patch that lacks a spare (exit $$status)"; exit 1; \
+	fi
+	echo "patch without enough spares refused"
+
+# the layer comparison on small layouts
+# A truncated layout and one without the top cell must stop the comparison. An added poly shape must be listed
+# at or below li1 and fail the metal-only expectation, and an added met2 shape alone must pass it. An added
+# placement of a cell, which the comparison finds through the cell hierarchy, must be listed on the cell's base
+# layers.
+MASK_DIFF_CASE := $(CASE_DIR)/mask_diff
+
+mask-diff-cases: tests/cases/mask_diff_layouts.py scripts/gds_layer_diff.py
+	rm -rf $(MASK_DIFF_CASE)
+	$(PYTHON_EXE) tests/cases/mask_diff_layouts.py $(MASK_DIFF_CASE)
+	status=0; $(GDS_LAYER_DIFF) $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/truncated.gds \
+	  $(MASK_DIFF_CASE)/truncated.txt > $(MASK_DIFF_CASE)/truncated.out 2>&1 || status=$$?; \
+	cat $(MASK_DIFF_CASE)/truncated.out; \
+	if [ $$status -ne 1 ] || [ -e $(MASK_DIFF_CASE)/truncated.txt ] || \
+	   ! grep -q 'truncated.gds: cannot read the layout' $(MASK_DIFF_CASE)/truncated.out; then \
+	  echo "the comparison did not refuse the truncated layout (exit $$status)"; exit 1; \
+	fi
+	echo "truncated layout refused"
+	status=0; $(GDS_LAYER_DIFF) $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/other_top.gds \
+	  $(MASK_DIFF_CASE)/other_top.txt > $(MASK_DIFF_CASE)/other_top.out 2>&1 || status=$$?; \
+	cat $(MASK_DIFF_CASE)/other_top.out; \
+	if [ $$status -ne 1 ] || [ -e $(MASK_DIFF_CASE)/other_top.txt ] || \
+	   ! grep -q 'other_top.gds: no cell hawkmoth' $(MASK_DIFF_CASE)/other_top.out; then \
+	  echo "the comparison did not refuse the layout without the top cell (exit $$status)"; exit 1; \
+	fi
+	echo "layout without the top cell refused"
+	$(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/base.gds \
+	  $(MASK_DIFF_CASE)/same.txt
+	grep -q '^differing layers: none$$' $(MASK_DIFF_CASE)/same.txt
+	status=0; $(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/poly_added.gds \
+	  $(MASK_DIFF_CASE)/poly_added.txt > $(MASK_DIFF_CASE)/poly_added.out 2>&1 || status=$$?; \
+	cat $(MASK_DIFF_CASE)/poly_added.out; \
+	if [ $$status -ne 1 ] || ! grep -qE '^poly\.drawing +66/20 .* differs$$' $(MASK_DIFF_CASE)/poly_added.txt || \
+	   ! grep -q '^layers at or below li1 differ: yes (poly.drawing 66/20)' $(MASK_DIFF_CASE)/poly_added.txt; then \
+	  echo "the comparison did not refuse the added poly shape (exit $$status)"; exit 1; \
+	fi
+	echo "added poly shape refused"
+	$(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/met2_added.gds \
+	  $(MASK_DIFF_CASE)/met2_added.txt
+	grep -q '^differing layers: met2.drawing 69/20$$' $(MASK_DIFF_CASE)/met2_added.txt
+	echo "added met2 shape passed as metal alone"
+	status=0; $(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/cell_added.gds \
+	  $(MASK_DIFF_CASE)/cell_added.txt > $(MASK_DIFF_CASE)/cell_added.out 2>&1 || status=$$?; \
+	cat $(MASK_DIFF_CASE)/cell_added.out; \
+	if [ $$status -ne 1 ] || ! grep -qE '^diff\.drawing +65/20 .* differs$$' $(MASK_DIFF_CASE)/cell_added.txt || \
+	   ! grep -qE '^poly\.drawing +66/20 .* differs$$' $(MASK_DIFF_CASE)/cell_added.txt; then \
+	  echo "the comparison did not refuse the added placement (exit $$status)"; exit 1; \
+	fi
+	echo "added placement refused"
 
 # the cone step of the layout ECO on a small reference
 # The cone of a register that holds a sum must come out with the sum's register bits and the input word as its
@@ -181,16 +356,20 @@ runs/hawkmoth$(G)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.t
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
-  memory-clock-check scan-shift check-dropin place-100 early-100
+  memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases spare-fit-cases mask-diff-cases \
+  endpoint-compare-cases place-100 early-100 check-spares-placed-100
 
-# the 100 MHz grade's placement and its early sign-off
-.PHONY: place-100 early-100
+# the 100 MHz grade's placement, its early sign-off and its spares
+.PHONY: place-100 early-100 check-spares-placed-100
 
 place-100:
 	$(MAKE) --no-print-directory place GRADE=100
 
 early-100:
 	$(MAKE) --no-print-directory early GRADE=100
+
+check-spares-placed-100:
+	$(MAKE) --no-print-directory check-spares-placed GRADE=100
 
 ci: $(CI_CHECKS)
 
@@ -323,11 +502,19 @@ signoff-grade: final eco-layout views-grade dropin
 	$(MAKE) --no-print-directory eco-cones-check || status=1; \
 	$(MAKE) --no-print-directory check-dropin || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(ECO_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory eco-check-spares || status=1; \
+	$(MAKE) --no-print-directory check-spares-cases || status=1; \
+	$(MAKE) --no-print-directory spare-fit-cases || status=1; \
+	$(MAKE) --no-print-directory mask-diff || status=1; \
+	$(MAKE) --no-print-directory mask-diff-cases || status=1; \
+	$(MAKE) --no-print-directory endpoint-compare || status=1; \
+	$(MAKE) --no-print-directory endpoint-compare-cases || status=1; \
 	exit $$status
 
 # the folders that each grade has, the 100 MHz grade's with the suffix _100
 GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift memory_clock memory_clock_netlists \
-  phase_check reset_xcheck reset_xcheck_netlists
+  phase_check reset_xcheck reset_xcheck_netlists spares mask_diff endpoints
 
 clean:
 	rm -rf build/synth build/macros build/signoff build/stamps build/views $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) \
