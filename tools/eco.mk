@@ -129,7 +129,7 @@ ECO_SPARE_MASTERS := $(if $(filter 1,$(SPARE_BANK)),$(ECO_RESULTS)/eco_spare_mas
 eco-layout: $(GRADE_STAMP_DIR)/eco_layout.done
 
 $(GRADE_STAMP_DIR)/eco_layout.sha256: $(GRADE_STAMP_DIR)/final.done $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V; echo SPARE_BANK=$(SPARE_BANK))
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V; echo SPARE_BANK=$(SPARE_BANK) SPARE_TRIAL=$(SPARE_TRIAL))
 
 $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	rm -rf $(ECO_WORK) $@
@@ -196,14 +196,15 @@ eco-equivalence: $(GRADE_STAMP_DIR)/eco_layout.done
 	tail -n 1 $(ECO_EQCHECK_DIR)/eqcheck.out
 
 # spare mix from a trial ECO
-# Run with SPARE_BANK=0: the grade's base is built without spares and the ECO adds its cells, as in release
-# 1.2, and the committed table of the grade's spare bank is written again from that trial. It rebuilds the
-# grade's layout folders.
+# Run with SPARE_BANK=0 SPARE_TRIAL=1: the grade's base is built without spares but with the settings of a base
+# with spares, the ECO adds its cells, as in release 1.2, and the committed table of the grade's spare bank is
+# written again from that trial. It rebuilds the grade's layout folders.
 SPARE_MIX := flow/spare_mix_$(GRADE).txt
 
 .PHONY: spare-mix
 spare-mix: $(GRADE_STAMP_DIR)/eco_layout.done
-	test "$(SPARE_BANK)" = 0 || { echo "spare-mix needs a trial on a base without spares: make spare-mix SPARE_BANK=0"; exit 1; }
+	test "$(SPARE_BANK) $(SPARE_TRIAL)" = "0 1" || \
+	  { echo "spare-mix needs a trial on a base without spares: make spare-mix SPARE_BANK=0 SPARE_TRIAL=1"; exit 1; }
 	BASE_DEF=$(FINAL_DEF) ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_POINTS=$(ECO_POINTS) MIX_FILE=$(SPARE_MIX) \
 	  PATCH_NETLIST=$(ECO_PATCH_NETLIST) \
 	  MIX_GRADE=$(GRADE) MIX_BIN=100 laypnr -exit flow/spare_mix.tcl > build/spare_mix$(G).log 2>&1 || \

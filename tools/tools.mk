@@ -112,7 +112,7 @@ $(STAMP_DIR)/macro_views.done: $(STAMP_DIR)/macro_views.sha256
 place: $(GRADE_STAMP_DIR)/place.done
 
 $(GRADE_STAMP_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(PLACE_INPUTS),laypnr --version; echo SPARE_BANK=$(SPARE_BANK),$(FLOW_RESULTS)/3_place.odb)
+	$(call stamp,$(PLACE_INPUTS),laypnr --version; echo SPARE_BANK=$(SPARE_BANK) SPARE_TRIAL=$(SPARE_TRIAL),$(FLOW_RESULTS)/3_place.odb)
 
 $(GRADE_STAMP_DIR)/place.done: $(GRADE_STAMP_DIR)/place.sha256 $(STAMP_DIR)/macro_views.done
 	rm -rf $(FLOW_WORK) $@
