@@ -22,11 +22,13 @@ endif
 
 # spare bank and metal-only ECO, a setting of each grade
 # With SPARE_BANK=1 the grade's base holds spare cells and its ECO revision connects them in metal and via
-# layers alone; with 0 the base has none and the ECO adds its cells, as in release 1.2.
-SPARE_BANK_88.8 := 1
+# layers alone; with 0 the base has none and the ECO adds its cells, as in release 1.2. Neither grade's
+# metal-only ECO met its timing in three attempts (run records t25-b and t25-m), so both keep release 1.2's.
+SPARE_BANK_88.8 := 0
 SPARE_BANK_100 := 0
 SPARE_BANK ?= $(SPARE_BANK_$(GRADE))
-export SPARE_BANK
+SPARE_TRIAL ?= 0
+export SPARE_BANK SPARE_TRIAL
 
 include tools/tools.mk
 include tools/checks.mk

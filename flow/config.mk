@@ -92,20 +92,23 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # spare bank
-# Each grade's base holds spare cells on which the ECO revision is made in metal and via layers alone
-# (flow/spares.tcl, after global placement). The mix is the grade's table, written by flow/spare_mix.tcl
-# from a trial of the ECO stage on the grade's spare-free base. SPARE_BANK = 0 builds the base without spares,
-# as release 1.2 did.
-export SPARE_BANK ?= 1
+# With SPARE_BANK = 1 the grade's base holds spare cells on which the ECO revision is made in metal and via
+# layers alone (flow/spares.tcl, after global placement). The mix is the grade's table, written by
+# flow/spare_mix.tcl from a trial of the ECO stage on the grade's base without spares, built with SPARE_TRIAL
+# = 1. With SPARE_BANK = 0 and no trial the base is built as in release 1.2.
+export SPARE_BANK ?= 0
+export SPARE_TRIAL ?= 0
 export SPARE_PREFIX = spare_
 export SPARE_MIX = $(FLOW_SCRIPTS)/spare_mix_$(GRADE).txt
 
-# 88.8 MHz grade
-# Repair after the tree and after global routing keeps 0.1 ns of setup slack in hand. A metal-only ECO cannot
-# size the base's cells, and the loads of its wires and spare inputs cost up to 23 ps on endpoints that it does
-# not drive; each endpoint keeps that loss and 50 ps more.
+# 88.8 MHz grade with spares
+# Repair keeps 0.1 ns of setup slack in hand. A metal-only ECO cannot size the base's cells, and the loads of
+# its wires and spare inputs cost up to 23 ps on endpoints that it does not drive; each endpoint keeps that loss
+# and 50 ps more. The trial for the spare mix is built the same way, so that its placement is the bank's.
 ifeq ($(GRADE),88.8)
+ifneq ($(SPARE_BANK)$(SPARE_TRIAL),00)
 export SETUP_SLACK_MARGIN = 0.1
+endif
 endif
 
 # 100 MHz grade

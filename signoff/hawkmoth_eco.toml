@@ -7,17 +7,21 @@ synth = "build/eco_synth/hawkmoth.v"
 def = "build/eco_flow/results/sky130hd/hawkmoth/base/6_final.def"
 gds = "build/eco_flow/results/sky130hd/hawkmoth/base/6_final.gds"
 
-# the ECO is a change of the base's metal and via layers
-# The ECO connects spare cells that the base already holds, so every cell of the base, fill included, keeps
-# its master and its place, and no cell is removed.
+# the ECO is a change of the base's routed layout
+# No old cell moves. The cells under except are those that the ECO removes, the old logic of the ID word's
+# revision bits with the buffers of its nets, which it rebuilds with the word's select held. The list is
+# generated: make eco writes the removed cells with the layout and fails, printing the list to paste here,
+# when this one differs.
 [frozen]
 start = "build/flow/results/sky130hd/hawkmoth/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-except = []
-reason = "the edge rule is a functional ECO made in metal and via layers alone on spare cells of the routed base, whose memories, pins, grid and clock tree stay as they are"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = [
+  "_25345_", "_25346_", "_25349_", "_25350_", "_25356_", "_25357_", "_25358_", "load_slew2207", "load_slew2672",
+  "rebuffer4051", "rebuffer4052",
+]
+reason = "the edge rule is a functional ECO on the routed base, whose memories, pins, grid and clock tree stay as they are, and the cells under except are the old read-data logic that it removes"
 
-# at most 300 cells added or moved, which a metal-only change keeps at 0; the ECO stage itself fails when it
-# connects more than 300 spares
+# at most 300 cells added or moved
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"
