@@ -55,9 +55,9 @@ foreach inst [$block getInsts] {
   }
 }
 # cells of the revision byte
-# The cells whose fan-out reaches a read-data register through other added cells form one cluster, named by
-# the cell of the base that they read most often, the old read multiplexer: their logic follows a long path
-# of the base, and must stand together beside it.
+# The cells whose fan-out reaches a read-data register through other added cells follow a long path of the
+# base, along which the trial spread them one by one, so each of them has a cluster of its own, named by the
+# nearest cell of the base that it connects to.
 array set is_added {}
 foreach inst $added {
   set is_added($inst) 1
@@ -88,35 +88,39 @@ proc reaches_read_data {inst} {
   return 0
 }
 set read_cells {}
-array set read_count {}
 foreach inst $added {
-  if {![reaches_read_data $inst]} {
-    continue
-  }
-  lappend read_cells $inst
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach other [[$iterm getNet] getITerms] {
-      set name [[$other getInst] getName]
-      if {[$other isOutputSignal] && [info exists start($name)] && [regexp {^_\d+_$} $name]} {
-        incr read_count($name)
-      }
-    }
-  }
-}
-set read_anchor ""
-foreach name [lsort [array names read_count]] {
-  if {$read_anchor eq "" || $read_count($name) > $read_count($read_anchor)} {
-    set read_anchor $name
+  if {[reaches_read_data $inst]} {
+    lappend read_cells $inst
   }
 }
 array set bin_cells {}
+array set read_anchor {}
 foreach inst $added {
-  if {$read_anchor ne "" && [lsearch -exact $read_cells $inst] >= 0} {
-    lappend bin_cells(read) $inst
-    continue
+  if {[lsearch -exact $read_cells $inst] >= 0} {
+    set anchor ""
+    set best 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        set name [[$other getInst] getName]
+        if {[info exists start($name)] && [regexp {^_\d+_$} $name]} {
+          set box [[$other getInst] getBBox]
+          set mine [$inst getBBox]
+          set distance [expr {abs([$box xCenter] - [$mine xCenter]) + abs([$box yCenter] - [$mine yCenter])}]
+          if {$anchor eq "" || $distance < $best} {
+            set anchor $name
+            set best $distance
+          }
+        }
+      }
+    }
+    if {$anchor ne ""} {
+      lappend bin_cells(read:$anchor) $inst
+      set read_anchor(read:$anchor) $anchor
+      continue
+    }
   }
   set box [$inst getBBox]
   lappend bin_cells([expr {[$box xCenter] / $bin}],[expr {[$box yCenter] / $bin}]) $inst
@@ -160,8 +164,8 @@ foreach key [lsort -dictionary [array names bin_cells]] {
   set cluster ""
   set nearest inf
   set candidates $flops
-  if {$key eq "read"} {
-    set cluster $read_anchor
+  if {[info exists read_anchor($key)]} {
+    set cluster $read_anchor($key)
     set nearest 0
     set candidates {}
   }
