@@ -353,3 +353,93 @@ relaxed, and no RTL change was made for the grade.
        sign-off of the 100 MHz ECO configuration. Note that the starting point found the ECO's rebuilt
        ``access_rdata[9]`` 0.503 ns slower than the base's on the layout of release 1.1, far more than the 15 ps
        assumed (run t24-s).
+
+Metal-only ECO
+--------------
+
+The plan for release 1.3 (a spare bank in the base of both grades, and the ECO revision made in metal and via layers
+alone, so that both revisions share the masks of the base layers) was tested with cases worked through drive
+strength, the revision byte, the slack of the endpoints that the ECO loads, equivalence and the release. No target
+was relaxed. The metal-only ECO missed setup at both grades (run record t25-b), so release 1.3 builds both grades
+without the bank. The last column says for each row what covers it in the release and where its fix is not in the
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+   * - M1
+     - high
+     - A metal-only ECO cannot resize. At 100 MHz the stage's repair resized 104 of its own cells (run t24-e), and the
+       final patch holds 70 ``maj3_2``, 58 ``maj3_1`` and 7 ``maj3_4``. Its worst chain, to ``local_fail[13]`` at
+       +1.052 ns, ends in a ``maj3_4`` on 137 fF, above the 97 fF that a ``maj3_1`` may drive at ss. A spare mix taken
+       from the area synthesis of the patch holds only ``maj3_1``, and that chain fails the load check. The plan also
+       quoted +1.414 ns (``local_fail[9]``) as the ECO's worst.
+     - The spare mix is counted by master from a trial ECO's cells before and after its repair, at each grade, and
+       each cluster holds 1.5 times the larger count. The 100 MHz mix holds 208 ``maj3_1``, 109 ``maj3_2`` and 13
+       ``maj3_4``. The metal-only stage sizes and buffers the patch with the spares' masters before it binds it, and
+       its own repair moves a cell to a stronger free spare or puts a spare buffer in, against the stage's 0.2 ns margin
+       and the library's slew and load limits. The ECO's own worst path and the slew and load checks decide.
+     - The trials of run t25-m and the metal-only attempts of run t25-b on the spare base of each grade. No attempt
+       met setup (-1.334 ns at best at 88.8 MHz, -1.587 ns at 100 MHz), so the fix is not in the release. Release
+       1.3's ECO adds and sizes its own cells as release 1.2's did, and sign-off of both ECO configurations checks its
+       slack, slew, load and frozen cells.
+   * - M2
+     - medium
+     - The revision byte has no tie to move, since synthesis folded 0x01 into the read multiplexer. At 88.8 MHz the ECO
+       removes 11 cells and rebuilds ``access_rdata[8]`` and ``[9]``. At 100 MHz bit 8 needs five new cells ending in
+       an ``a22o_1`` in place of ``_25358_`` (-0.247 ns) and bit 9 an ``a21o_2`` behind a ``nand2_4`` (-0.713 ns).
+     - The cones of both bits count in the spare mix. In attempt 3b their cells stood in one cluster beside the
+       register read multiplexer, and in attempt 4 each in a cluster of its own beside the base cell that it connects
+       to. The slack of both bits is part of the decision.
+     - Runs t25-m and t25-b. From attempt 3 on, ``access_rdata[8]`` was the worst ECO endpoint at 88.8 MHz, at
+       -1.334, -3.619 and -6.916 ns in attempts 3, 3b and 4, so the fix is not in the release. Release 1.3's ECO is
+       release 1.2's, whose sign-off timed bit 8 at +0.425 ns and bit 9 at +1.040 ns at 100 MHz (run t24-e). The
+       endpoint comparison of ``make signoff`` holds both bits to 0 at each grade, and on release 1.3's layouts it
+       finds bit 8 the worst changed endpoint, at +0.678 ns at 88.8 MHz and +0.416 ns at 100 MHz in the flow's timing
+       (run record t25-b).
+   * - M3
+     - medium
+     - The ECO's loads cost slack on endpoints that it does not drive, 15 ps on the base's worst path in both grades,
+       2 to 23 ps on the other read bits and 6 ps on the worst shift path (17 ps in release 1.0, row H1). The 88.8 MHz
+       repair keeps no margin, so a base at +0.010 ns on ``access_rdata[20]`` passes and its metal-only ECO fails at
+       about -0.005 ns with no sizing to recover it.
+     - The full endpoint tables of base and ECO are compared in both modes, and the base must keep each endpoint's loss
+       plus 50 ps, every ``access_rdata`` bit and the reset fan-out included. On a base with spares, or its trial, the
+       88.8 MHz repair after the tree and after global routing keeps 0.1 ns of setup slack in hand.
+     - ``make endpoint-compare`` on both grades in ``make signoff``, and its cases in CI, which must fail on an
+       endpoint below its loss plus 50 ps, on a changed endpoint below 0, on a missing endpoint and on a garbled
+       table. On attempt 3b (run t25-b) no endpoint fell below its loss plus 50 ps in either mode, while two changed
+       endpoints fell below 0. The 0.1 ns margin applies only to a base with spares and is not in the release, whose
+       88.8 MHz layouts are release 1.2's.
+   * - M4
+     - medium
+     - The project's equivalence runs pair every register and refuse one that nothing explains. A spare flip-flop has a
+       tied data input and an output that reaches only a scan input held off by ``scan_en``, so the placed netlist's
+       equivalence in CI and the ECO's equivalence would fail on every landing once spares are placed.
+     - Spares carry the prefix ``spare_``. A check of the project's own lists every spare and fails on a spare
+       flip-flop whose data input is not tied or whose output reaches anything but a scan input, and on a spare gate
+       with an input that is neither tied nor in the ECO's list. The copy that each equivalence run reads leaves the
+       unused spares out, as it leaves out the scan outputs.
+     - ``make check-spares-cases`` in CI, which must fail on each bad netlist, ``make check-spares-placed`` of both
+       grades in CI, and ``make check-spares`` and ``make eco-check-spares`` in ``make signoff``. On attempt 3b the
+       spare check passed and the ECO's netlist, with 583 unused spares and tie cells left out, was proved equivalent
+       to the patched RTL (run t25-b). In release 1.3 no netlist holds a spare, the check passes because the setting
+       allows a netlist without spares, and the equivalence runs read the netlists unchanged.
+   * - M5
+     - medium
+     - The fallback let a grade whose metal-only ECO misses keep release 1.2 as its signed-off release. The release 1.3
+       checkout would still build that grade's spare base and a failing ECO, so its one clean ``make signoff`` would
+       give three SIGNOFF PASS lines and a FAIL, and nothing in it would rebuild release 1.2's layout.
+     - The spare bank and the metal-only stage are a setting of each grade (``SPARE_BANK_88.8`` and
+       ``SPARE_BANK_100``). A grade that misses after three well-founded attempts keeps release 1.2's ECO on a base
+       without spares in the same checkout, and the integration notes say that its revision is chosen at the base
+       masks.
+     - Both settings are 0 in release 1.3, and both grades' layouts are release 1.2's, DEF for DEF (run record
+       t25-b). Hawkmoth-TTV integration notes, section Revisions, lists the layers in which the revisions differ.
+       ``make signoff`` of the release checkout must give four SIGNOFF PASS lines (the release rebuild, run t25-r).

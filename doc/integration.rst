@@ -68,6 +68,31 @@ is made as a change of the base revision's routed layout, so a chip can take eit
 floorplan, its grid or its clock tree. Software tells the two apart by the revision byte of ``ID``. Each speed grade
 has both revisions, and each grade's ECO revision is made on that grade's base.
 
+In release 1.3 the ECO revision of each grade adds its cells to a base without spares, as in release 1.2, and the two
+revisions differ in base layers as well as in metal. A comparison of each grade's base and ECO GDS, layer by layer
+(``make mask-diff``), lists the layers below, the same for both grades, on the layouts of runs t23-a and t23-e at
+88.8 MHz and t24-a and t24-e at 100 MHz, which release 1.3 builds again DEF for DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - that differ between base and ECO, both grades
+   * - drawn layers
+     - ``diff`` 65/20, ``poly`` 66/20, ``licon1`` 66/44, ``li1`` 67/20, ``mcon`` 67/44, ``met1`` 68/20, ``via`` 68/44,
+       ``met2`` 69/20, ``via2`` 69/44, ``met3`` 70/20, ``via3`` 70/44, ``met4`` 71/20, ``psdm`` 94/20, ``npc`` 95/20
+   * - pins, labels, markers and text
+     - ``nwell.label`` 64/5, ``nwell.pin`` 64/16, ``pwell.label`` 64/59, ``pwell.pin`` 122/16, ``li1.label`` 67/5,
+       ``li1.pin`` 67/16, ``met1.label`` 68/5, ``met1.pin`` 68/16, ``areaid.diode`` 81/23, ``text`` 83/44,
+       ``boundary`` 236/0
+
+``nwell``, ``tap``, ``nsdm``, ``hvtp``, ``via4`` and ``met5`` are the same in both revisions. The ECO revision
+therefore needs masks of its own for every drawn layer in the table, and a chip chooses its revision when the base
+masks are made. A change from one revision to the other later takes a new set of base masks, not a metal change
+alone. A base with spare cells, on which the ECO revision changes metal and via layers alone, was tried for release
+1.3 and not taken, because its ECO missed setup at both grades (Hawkmoth-TTV specification, section Spare bank and
+metal-only ECO).
+
 Clocks and resets
 -----------------
 
@@ -137,7 +162,8 @@ the figures of the grade that it takes.
      - 0.48 ns
      - 0.32 ns
 
-The ECO revision of each grade keeps the clock tree of its base revision unchanged, cell for cell.
+The ECO revision of each grade keeps the clock tree of its base revision unchanged, cell for cell. Release 1.3
+builds the layouts of release 1.2 again, DEF for DEF, so these insertion delays are release 1.2's and hold for it.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +232,38 @@ The block has full scan in eight chains. Chain 7 holds the ``rclk`` flip-flops a
 flip-flops, and no chain crosses a clock domain. During shift, ``scan_mode`` and ``scan_en`` are 1 and both clocks run
 at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach the flip-flops directly, and
 holds every clock gate open. In functional mode both ``scan_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
-is 0. In the final layouts of run t23-a and of its ECO, the ``pclk`` chains hold 1,436 or 1,437 scan flip-flops
-each and the ``rclk`` chain, which holds only the ``rclk`` half of the register port and its synchronizers, holds 91. The chain lengths of the
-delivered netlist are set by the stitching after placement.
+is 0. The ``rclk`` chain holds only the ``rclk`` half of the register port and its synchronizers. The chain lengths
+of the delivered netlist are set by the stitching after placement. The floorplan and chain check of release 1.3's
+layouts finds all 10,144 scan flip-flops on the chains in both revisions of both grades, with the lengths below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade and revision
+     - chains 0 to 5, ``pclk``
+     - chain 6, ``pclk``
+     - chain 7, ``rclk``
+     - layout
+   * - 88.8 MHz base
+     - 1,436 each
+     - 1,437
+     - 91
+     - as run t23-a
+   * - 88.8 MHz ECO
+     - 1,436 each
+     - 1,437
+     - 91
+     - as run t23-e
+   * - 100 MHz base
+     - 1,436 each
+     - 1,437
+     - 91
+     - as run t24-a
+   * - 100 MHz ECO
+     - 1,436 each
+     - 1,437
+     - 91
+     - as run t24-e
 
 Power
 -----

@@ -797,6 +797,91 @@ the fast corner. Its ``pclk`` tree reaches the registers after 4.18 ns at the sl
 moves none, removes one, and meets setup by 0.354 ns and hold by 0.079 ns. The workload takes 87.5 mW in the base and
 87.6 mW in the ECO revision at 100 MHz, against the grade's goal of 95 mW.
 
+Spare bank and metal-only ECO
+-----------------------------
+
+A grade can carry a bank of spare cells in its base, so that its ECO revision (see ECO) is made in metal and via
+layers alone and both revisions share the masks of the base layers. The bank is a setting of each grade,
+``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` in the top Makefile, which sets ``SPARE_BANK`` for the flow. With 0 the
+base holds no spare and the ECO adds its own cells.
+
+The bank has three parts. Clusters of spare gates stand where a trial of the ECO placed its cells, in the mix that
+the trial needed. A general set of about 0.5% of the logic cells stands in groups spread over the standard cells, for
+a fix that no trial foresaw. Each group holds one ``inv_2``, ``buf_2``, ``buf_4``, ``nand2_2``, ``nor2_2``,
+``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``maj3_2``, ``dlygate4sd3_1`` and
+``diode_2``. Eight spare flip-flops (``sdfxtp_1``), one for each scan chain, seven on ``pclk`` and one on ``rclk``,
+stand beside the general groups.
+
+Every spare is named with the prefix ``spare_``. Gates and diodes are ``spare_c<k>_<n>`` in cluster k and
+``spare_g<k>_<n>`` in general group k, and the flip-flops are ``spare_f<k>``. The inputs of each group of four spares
+are tied low by a tie cell of their own (``sky130_fd_sc_hd__conb_1``), named ``spare_..._tie<m>`` with the net
+``spare_..._tie<m>_lo``, and the outputs of the spare gates are open. The spare gates and diodes, the tie cells and the
+tie nets are dont_touch, and no repair sizes, buffers or removes them. A spare flip-flop has its data input tied,
+its clock pin on its clock's port net and its scan enable on that of the nearest scan flip-flop of the same clock. It
+is left free, so that the clock tree builder takes it as a sink, and the stitching puts it into its chain, with its
+output on the next flip-flop's scan input or on the chain's ``scan_out`` gate.
+
+The mix of the clusters comes from a trial of the ECO on the grade's base built without spares but with the settings
+of a base with spares (``make spare-mix SPARE_BANK=0 SPARE_TRIAL=1``). The trial's cells are counted by master before
+and after the repair of the ECO stage, and a cluster holds 1.5 times the larger count of each master, rounded up,
+which leaves a spare for every drive that the repair chose. The trial's cells are binned on a 100 um grid, and each
+bin's cluster is named by the flip-flop of the base nearest the centre of its cells, so that the spare stage finds the
+place again in a new layout of the same netlist. The cells that rebuild the revision byte of ``ID`` follow a long
+path of the base, along which the trial spreads them, and each of them gets a cluster of its own, named by the nearest
+cell of the base that it connects to. The tables are ``flow/spare_mix_88.8.txt`` and ``flow/spare_mix_100.txt``. The
+settings of a base with spares differ from those of release 1.2 at 88.8 MHz only, where repair keeps 0.1 ns of setup
+slack in hand, since a metal-only ECO cannot size the base's cells.
+
+The bank is placed after global placement and before the chains are stitched. Each cluster stands round its named cell
+in columns 12 um apart and two rows high, and each general group round a cell taken at even steps along the rows.
+Detailed placement then puts every spare on a legal site. The floorplan check adds the bank's area to the floorplan's
+cells and holds the sum to 46 ± 1% of the free area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 88.8 MHz
+     - 100 MHz
+   * - trial's cells before and after repair
+     - 231, 277
+     - 228, 281
+   * - cluster spares
+     - 510 in 50 clusters (attempt 3b), 514 in 63 clusters (attempt 4)
+     - 662 in 57 clusters
+   * - general set
+     - 163 cells, rounded up to 12 groups of 14
+     - not recorded
+   * - spares and tie cells in the base
+     - 686 spares and 201 tie cells, 887 cells of 6,586 um²
+     - not recorded
+   * - bank's share of the free area of 963,581 um²
+     - 0.68 points
+     - not recorded
+   * - floorplan's cells (444,800 um²) with the bank
+     - 46.84%
+     - not recorded
+   * - placed cells with and without the bank
+     - 50.79%, 50.11%
+     - not recorded
+
+The 88.8 MHz figures of the base are those of the spare base of attempt 3b (run t25-b), and the trials are
+recorded in run record t25-m.
+The placed figures lie above the floorplan's because placement repair adds buffers after the floorplan.
+
+On a base with a bank, the ECO stage synthesizes its patch from the masters of the free spares alone, sizes and
+buffers it as the ECO that adds cells does, binds each cell to a free spare of its kind near its place and connects
+that spare by moving its inputs from the tie to the patch's nets. It then routes the touched nets and fails when a cell
+of the base was added, removed, resized or moved, or when more than 300 spares were used, as ECO revision, section
+Metal-only revision, describes.
+
+In release 1.3 both grades are built without the bank, with ``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` at 0. On the
+88.8 MHz spare base the metal-only ECO was proved equivalent to the changed RTL, passed the spare check and changed
+eight metal and via masks and nothing at or below li1. It missed setup in four attempts at 88.8 MHz, by 1.334 ns at
+best, and in three at 100 MHz, by 1.587 ns at best (run records t25-m and t25-b). Both grades therefore keep release
+1.2's ECO, which adds its cells to a base without spares. Their layouts are release 1.2's, DEF for DEF, and each
+grade's revision is chosen when the base masks are made (Hawkmoth-TTV integration notes, section Revisions).
+
 ECO
 ---
 

@@ -71,3 +71,111 @@ buffers, against 34 on the base of release 1.0, and the antenna repair one repea
 ECO added 274 cells and removed one (run t22-e). The first ECO (run t21-e) added 341 cells, with the nine-bit compare,
 functions copied from the gates of the ECO netlist and a placement at the median of the pins; run record t22-x sets out
 what each change saved.
+
+Metal-only revision
+-------------------
+
+On a grade whose base holds a spare bank (Hawkmoth-TTV specification, section Spare bank and metal-only ECO),
+``make eco-layout`` runs the stage ``flow/eco_metal.tcl`` in place of the ECO that adds cells. The revision is then
+made by connecting spares that the base already holds, and the base layers stay as they are. The stage works in the
+steps below.
+
+Free spares
+   A spare is free while every input is on a tie net and its output is open. The stage releases the dont_touch of the
+   spares and their tie nets and lists the free ones by master. The spare flip-flops are never taken, since the patch
+   adds no flip-flop.
+
+Patch
+   The changed registers and the patch logic come from the same steps as above. The patch is synthesized from the
+   masters of the free spares alone, tie cells and diodes apart. A cell can take a spare of its master or a stronger
+   one of its kind, so ``scripts/spare_fit.py`` passes a kind when, for every drive, the patch has no more cells of
+   that drive or stronger than the bank has spares. The masters of a kind that does not fit are barred and the patch
+   is synthesized again, up to five times, after which ``make eco-layout`` fails.
+
+Sizing and buffering
+   The patch is copied into the database as cells that stand in for spares, placed where the ECO that adds cells
+   would place them, and its inputs are taken from the nearest net that is proved equal to the one that it names. With
+   every base cell and every net that the patch leaves alone held, and the masters of the free spares the only ones
+   allowed, a cell that breaks a slew or load limit takes the strongest drive of its kind in the bank, and the repair
+   sizes and buffers the patch on estimated wires with a setup margin of 0.2 ns, as the ECO that adds cells does. This
+   comes before binding, because the mix was counted from that ECO's cells after the same repair.
+
+Binding
+   Each sized cell is bound to a free spare of its master or of another drive of its kind, the nearest to its place. A
+   step of drive counts as 20 um of distance and a weaker drive 80 um more, and the pairs are taken in the order of
+   their cost. Rounds of exchanges follow, in which two cells of a kind swap their spares, or a cell takes a free
+   spare, where that lowers the sum of the squares of their costs, so that one far binding weighs more than two near
+   ones. ``eco_binding.rpt`` lists each cell, its spare and their distance.
+
+Connection
+   Each bound spare's inputs leave their tie net and its pins take the nets of its patch cell, which is then deleted.
+
+Repair on spares
+   The stage cannot size or add a cell, so its own repair moves the patch between spares. A spare that drives a net
+   beyond the library's slew or load limit, or stands on the path of a changed register with less than 0.2 ns of setup
+   slack, moves to a stronger free spare of its kind if that adds no more than 40 um of wire, the three slowest stages
+   of a path first. Where a base cell, or a spare that has no stronger one near, drives such a net, the spares that
+   read it move to free spares beside it, or a free spare buffer beside it drives them. A spare on such a path that
+   stands far from its neighbours on it moves to a free spare that shortens the way by more than 30 um, and a changed
+   register that misses hold takes a free delay spare in front of its data input. A spare given back is tied again to
+   the nearest spare tie cell. The touched nets are routed globally after each round, and the rounds end when nothing
+   changes, or after twelve.
+
+Routing
+   Only the touched nets are routed in detail. The router's usual antenna repair adds diodes and load gates, which
+   would change the base layers, so antennas are mended with metal bridges alone. A net that still breaks the antenna
+   rules takes the nearest free spare diode and is routed again, up to three times.
+
+Figures
+   Every cell of the result, fill cells included, is compared with the start. The stage fails when a cell of the base
+   was added, removed, resized or moved, and when it used more than 300 spares, the limit of 300 cells added or moved
+   counted on the spares that it connects. ``eco.rpt`` gives the changed registers, these counts, the spares and spare
+   diodes used, the rerouted nets and the spares by master, and ``eco_spares.txt`` names every spare used.
+
+On such a grade ``make signoff`` also runs the spare check on the final and ECO netlists, which fails on a spare gate
+with an input that is not tied or not in the stage's list and on a spare flip-flop whose data input is not tied or
+whose output reaches anything but a scan input. It compares the base and ECO GDS layer by layer and fails where a
+layer at or below li1 differs, and it compares the setup slack of every endpoint in both modes, holding the base to
+each endpoint's loss plus 50 ps and the changed registers to 0. The equivalence runs read a copy of each netlist
+without the unused spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change
+     - ECO setup, 88.8 MHz
+     - ECO setup, 100 MHz
+   * - 1
+     - clusters at the changed register that each trial cell reaches, each cell bound to the spare of least wire
+       cost, repair by stronger spares
+     - -6.945 ns, 242 spares
+     - -10.708 ns, 241 spares
+   * - 2
+     - clusters where the trial placed its cells, 1.5 times the larger count before and after repair, repeater chains
+       and buffers of spares, up to 12 repair rounds
+     - -1.905 ns, 290 spares
+     - -1.587 ns, 274 spares
+   * - 3
+     - patch sized and buffered before binding, nearest spare of its kind, exchanges, straightened paths
+     - -1.334 ns, 282 spares
+     - -2.109 to -3.619 ns over runs, 291 to 296 spares
+   * - 3b
+     - the read-data cells in one cluster beside the old read multiplexer
+     - -3.619 ns, 277 spares
+     - not run
+   * - 4
+     - each read-data cell in a cluster of its own, beside the base cell that it connects to
+     - -6.916 ns, 278 spares
+     - not run
+
+The table gives the flow's own timing of the ECO revision at the slow corner on the extracted layout (run record
+t25-b). No attempt added, moved, resized or removed a cell of the base. On the layouts of attempt 3b at 88.8 MHz the
+ECO was proved equivalent to the patched RTL, the spare check passed, and the GDS comparison found eight layers
+changed, mcon, met1, via, met2, via2, met3, via3 and met4, and nothing at or below li1. From attempt 3 on, the
+88.8 MHz grade missed setup on ``u_regs.access_rdata[8]``, the rebuilt revision bit behind the register read
+multiplexer. Attempts 1 and 2, and the 100 MHz grade in attempt 3, also missed on mismatch registers of the checker. Each grade had three attempts and the 88.8 MHz grade a fourth, and neither met
+its timing.
+
+In release 1.3 both grades are therefore built without the bank, and their ECO revision is the ECO that adds cells,
+release 1.2's, on release 1.2's layouts. Sections Layout and Result above describe it and stay valid for release 1.3.

@@ -592,13 +592,68 @@ judge a change over several draws rather than one.
      -
      - 0
      - as t23-a, t23-e, t24-a and t24-e
+   * - t25-m
+     - trials of the ECO for the spare mix, on each grade's base without spares and with the spare settings
+     - ECO stage, 277 and 281 cells; mixes of 514 and 662 spares
+     - +0.090, +0.363 (flow)
+     - 0
+     - +0.089, +0.093 (flow)
+     -
+     - 0
+     -
+   * - t25-b1
+     - metal-only ECO on the spare bases, clusters at the changed registers
+     - ECO on spares, 242 and 241 spares; setup missed
+     - -6.945, -10.708 (flow)
+     -
+     -
+     -
+     -
+     -
+   * - t25-b2
+     - clusters where the trial placed its cells, repeater chains of spares
+     - ECO on spares, 290 and 274 spares; setup missed
+     - -1.905, -1.587 (flow)
+     -
+     -
+     -
+     -
+     -
+   * - t25-b3
+     - patch sized and buffered before binding, exchanges of spares
+     - ECO on spares, 282 and 291 to 296 spares; setup missed
+     - -1.334, -2.109 to -3.619 (flow)
+     -
+     -
+     -
+     -
+     -
+   * - t25-b3b
+     - 88.8 MHz alone, the read-data cells in one cluster beside the read multiplexer
+     - ECO on spares, 277 spares; equivalence, spare and mask checks pass; setup missed
+     - -3.619 (flow)
+     - -4.108 (flow)
+     - +0.075 (flow)
+     -
+     - 0
+     - 489,407, placed base
+   * - t25-b4
+     - 88.8 MHz alone, each read-data cell in a cluster of its own
+     - ECO on spares, 278 spares; setup missed
+     - -6.916 (flow)
+     - -7.535 (flow)
+     - +0.094 (flow)
+     -
+     - 0
+     -
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
 sign-off's figures on the final layout (setup at the slow and hold at the fast corner, on extracted parasitics, and the
 cell area without fill), and for the t20-v, t21-c and t21-l runs the flow's at global routing. The t24 runs time
 ``pclk`` at 10.0 ns. For t24-s (both revisions) and t24-c1, WNS, TNS and hold come from sign-off's timing group alone,
-and figures marked (flow) are the flow's own timing on the extracted layout.
+and figures marked (flow) are the flow's own timing on the extracted layout. The t25 runs give the ECO revision's
+figures, those of the 88.8 MHz grade first where a row has two.
 
 The flow now stands at two speed grades. The 88.8 MHz grade stands at t23-a for the base and t23-e for the ECO, both
 rebuilt from a clean checkout as t23-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the
@@ -606,6 +661,8 @@ placement density on a 20 um grid, and its routed picture ``hawkmoth_route.png``
 from run t23-a. The ECO's picture ``hawkmoth_eco.png``, from run t23-e, shows its patch cells and their nets alone. The
 100 MHz grade stands at t24-a for the base and t24-e for the ECO, both rebuilt from a clean checkout as t24-r. Its pictures ``hawkmoth_100_place.png`` and
 ``hawkmoth_100_route.png`` come from run t24-a, and ``hawkmoth_100_eco.png`` from run t24-e, drawn in the same way.
+Release 1.3 builds these layouts again, DEF for DEF, since the metal-only ECO on a base with spares missed setup at both
+grades (runs t25-m and t25-b) and neither grade keeps the spare bank.
 
 Records
 -------
@@ -644,6 +701,9 @@ Records
   and unit.
 - ``t24-e.rst``: the 100 MHz ECO, its counts and its sign-off.
 - ``t24-r.rst``: the release rebuild of release 1.2, all four configurations signed off, with the own checks.
+- ``t25-m.rst``: the trials of the ECO on each grade's base without spares, from which the spare mixes were written.
+- ``t25-b.rst``: the metal-only ECO on the spare bases of both grades, its attempts, the checks of attempt 3b and the
+  fall back to release 1.2's ECO.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows of the 88.8 MHz configurations come from runs t23-a and
