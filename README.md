@@ -16,30 +16,39 @@ The picture is the routed base revision of the 100 MHz grade (run t24-a): the lo
 turned memories with their lane strips, the 210 um middle channel, and the routing bands above and below the rows.
 The 88.8 MHz grade has the same floorplan (`runs/hawkmoth_route.png`, run t23-a).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit a7407e6. It adds the 100 MHz speed grade of both revisions, a drop-in for release 1.1 in the
-chip's floorplan: the same outline, ports, pin positions and order, and supply straps, which every sign-off
-configuration compares with release 1.1's abstract. The 88.8 MHz grade is release 1.1 (commit 456200e, README at
-761fad7), which is the design before this change, rebuilt unchanged from the same checkout: its layouts, ECO and the
-constraints that the timer writes for it equal release 1.1's. No RTL changed. `make signoff` in a clean checkout of
-commit a7407e6 (run t24-r) rebuilt both grades of both revisions to GDS and their hand-off views, ran the whole
-sign-off of all four configurations at the release bars and the project's own checks on all four layouts, and ended
-with exit 0. Its verdict lines were
+Release 1.3 is commit 642cc04. Its job was to make each grade's ECO revision a change of metal and via layers alone, on
+spare cells held in the base, so that both revisions share one set of base-layer masks. That is not achieved: both
+grades keep release 1.2's ECO on a base without spares, and each grade's revision is still chosen when the base masks
+are made. The spare bank (`flow/spares.tcl`), its mix derived from a trial of the ECO (`flow/spare_mix.tcl`) and the
+ECO stage on spares (`flow/eco_metal.tcl`) are built and kept as a setting of each grade (`SPARE_BANK_88.8` and
+`SPARE_BANK_100` in the Makefile, both 0). On the 88.8 MHz spare base the ECO on spares added, moved, resized and
+removed no cell, its netlist was proved equal to the patched RTL, and the GDS comparison found eight metal and via
+masks changed and nothing at or below li1, but it missed setup on the rebuilt read-data bit `access_rdata[8]` in each
+of four attempts (by 1.334 ns at best) and the 100 MHz grade's in each of three (by 1.587 ns at best), run record
+t25-b. Release 1.2 (commit a7407e6, README at b0a6d8d) is the design before this change, and both grades' layouts are
+release 1.2's, DEF for DEF. No RTL, constraint, locked limit or testbench changed.
+
+`make signoff` in a clean checkout of commit 642cc04 placed beside the lock (run t25-r) rebuilt both grades of both
+revisions to GDS and their hand-off views, ran the whole sign-off of all four configurations at the release bars and
+every own check on all four layouts, the new spare, mask and endpoint checks included, and ended with exit 0. Its
+verdict lines were
 
     SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
     SIGNOFF PASS hawkmoth_100: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS hawkmoth_eco_100: 32 passed; not applicable: levels, faults
 
-Every own check passed on all four layouts, the phase check of the 100 MHz grade and the comparison of the 88.8 MHz
-grade's written constraints with release 1.1's included. All four configurations are signed off, each grade with its
-power goal. At 100 MHz the ECO revision adds 269 cells to the routed base and moves none, within the 300 cells added or
-moved that the specification allows. The rebuild took 61 minutes, and CI passed in another clone. Later commits add
-only documents and run records. Tools, their versions and which tool runs each step are listed in [tools/README.rst](tools/README.rst).
+New own checks: the spare check of each placed, final and ECO netlist (`make check-spares`, `eco-check-spares`,
+`check-spares-placed`), with its cases; the equivalence copies without unused spares; the fit of a patch to the free
+spares (`make spare-fit-cases`); the GDS comparison by layer of each grade's base and ECO (`make mask-diff`), with its
+cases; the comparison of every endpoint's setup slack in the base and the ECO in both modes, which holds the base to the
+ECO's loss plus 50 ps (`make endpoint-compare`), with its cases; and the floorplan check's verdict on the floorplan's
+cells with the spares (46 +- 1%). Later commits add only documents and run records.
 
-The figures below come from the sign-off runs t23-a and t23-e (88.8 MHz) and t24-a and t24-e (100 MHz), which the
-release rebuild t24-r reproduced at commit a7407e6, and from the own checks of t24-r.
+The figures below come from the sign-off runs t23-a and t23-e (88.8 MHz) and t24-a and t24-e (100 MHz), whose
+layouts the release rebuild t25-r built again at commit 642cc04, and from the own checks of t25-r.
 
 | target | specification | 88.8 MHz base | 88.8 MHz ECO | 100 MHz base | 100 MHz ECO | source |
 |---|---|---|---|---|---|---|
@@ -65,11 +74,16 @@ release rebuild t24-r reproduced at commit a7407e6, and from the own checks of t
 | scan chains | every flop on a chain, none across clocks | 8 chains of 1,436 or 1,437 and 91 flops, shift passes through all | the same chains | the same | the same chains | `make check-final`, `make scan-shift`, `make eco-scan-shift` |
 | ECO size | at most 300 cells added or moved | | 260 added, 0 moved, 11 removed | | 269 added, 0 moved, 1 removed | sign-off frozen and goals checks, runs t23-e and t24-e |
 | ECO equivalence | the ECO's netlist equal to the patched RTL | | proved | | proved | `make eco-equivalence`, sign-off equiv and rtl checks |
+| masks of the ECO revision | metal and via layers alone (release 1.3's aim) | | not met: 25 layers differ, diff, poly, licon1 and li1 among them | | the same 25 layers | `make mask-diff`, run t25-r |
+| spare cells | spares in the base, the ECO on spares | none (`SPARE_BANK_88.8` = 0) | none | none (`SPARE_BANK_100` = 0) | none | `make check-spares`, `make eco-check-spares`, run t25-r |
+| endpoints that the ECO does not drive | base keeps the ECO's loss plus 50 ps | | 12,893 of 25,051 endpoints lose slack, at most 619 ps; each keeps its loss plus 50 ps; the ECO's own registers +0.678 ns at worst | | 12,810 lose, at most 819 ps (`prediction_checked[7]`); each keeps its loss plus 50 ps; own registers +0.416 ns at worst | `make endpoint-compare`, run t25-r |
 
 ## Closed and open
 
 Closed:
 
+- The spare bank and the ECO stage on spares, a setting of each grade, with the spare mix from a trial of the ECO,
+  and the spare, fit, mask and endpoint checks, each seen to fail on its bad cases (runs t25-m, t25-b, t25-r).
 - Specification, interface with the output timing to the edge, integration notes for both grades and both revisions,
   and the design review table in `doc/`, with rows P1 to P7 on the gated memory clocks and G1 to G5 and H1 to H4 on the
   100 MHz grade.
@@ -94,6 +108,17 @@ Closed:
 
 Open:
 
+- Release 1.3's aim, the ECO revision in metal and via layers alone on spares in the base, is not met at either grade.
+  The ECO on spares missed setup on `access_rdata[8]` (88.8 MHz) and on mismatch registers and `access_rdata[8]`
+  (100 MHz) in every attempt, so both grades keep release 1.2's ECO and each revision needs its own base masks (run
+  record t25-b, review rows M1 to M5). The stage places the patch anew on the spare base, where the trial that sized the
+  bank had placed it elsewhere, so clusters and bound cells need not agree; a stronger driver of a rare kind was missing
+  near the read multiplexer; and the old read-data logic before the rebuilt bit leaves it about 3.3 ns of an 11.26 ns
+  period. The 100 MHz spare mix comes from a trial of release 1.2's ECO on that grade's spare-free base, and its bank's
+  placed figures were not recorded.
+- The spare check reads the final netlist, which leaves out physical-only cells, so it never sees the spare diodes.
+  The mask comparison counts labels, markers and text as base layers. The endpoint comparison takes the timer's own
+  endpoint list at the slow corner for setup alone, not sign-off's.
 - Three mutants survive on both revisions of both grades. Two remove the reset of a flip-flop (a synchronizer's second stage and a
   lane's return-valid flag) whose only sources are reset flip-flops, so with the clocks running during reset, as the
   interface requires, both hold 0 after the first edge. The third holds the reset term of a read clock gate's enable
@@ -144,7 +169,8 @@ flow through detailed placement with its scan and read-register steps, equivalen
 the early sign-off of the placed design, the floorplan check with its misplaced-macro and misplaced-lane cases, the
 read-register check, the four-state reset check, one bench run on the RTL from a random start state with a fixed seed,
 the memory clock check, the scan shift simulation through every chain, the drop-in step's refusal of an abstract that
-it cannot read, and the 100 MHz grade's flow through detailed placement with its early sign-off.
+it cannot read, the spare check of the placed netlist and the cases of the spare, fit, mask and endpoint checks, and
+the 100 MHz grade's flow through detailed placement with its early sign-off and spare check.
 
 `GRADE=100` selects the 100 MHz grade for any target (`make final GRADE=100`), whose layouts, views and results stand
 in folders ending in `_100`; the default is the 88.8 MHz grade. `make signoff` rebuilds both grades of both revisions
@@ -156,7 +182,8 @@ netlist, the four-state reset check on the RTL and both final netlists, the memo
 final netlists, the floorplan check with its utilization and outline verdicts, the floorplan, grid, chain and lane
 check of each final layout, the read-register check of each, the equivalence of the ECO's netlist with the patched
 RTL, the check of the ECO's frozen exceptions, the ECO's cone check on its small cases and the drop-in step's case,
-and for the 100 MHz grade the phase check. At the end it compares the 88.8 MHz grade's written constraints with
+the spare check of both final netlists, the GDS comparison by layer of base and ECO, the endpoint comparison in both
+modes, the cases of these checks, and for the 100 MHz grade the phase check. At the end it compares the 88.8 MHz grade's written constraints with
 release 1.1's (`make release-sdc`). It fails if any of them fails. A run with
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` after a change that moves the recorded figures. Open sign-off items
 stand in `signoff/pending`, which is empty. `make excerpts` prints the timing excerpts of the last whole sign-off for a run record.
@@ -173,8 +200,8 @@ Only `SIGNOFF PASS` of the sign-off command signs a revision off.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, reference model, four-state reset check, scan shift bench |
 | `constraints/` | SDC by mode (`func`, `shift`), the table of each grade's figures, the flow's SDC and the constraints of the timing models |
-| `flow/` | floorplan, grid, scan, placement, routing, ECO, picture and view scripts and settings |
-| `scripts/` | floorplan, scan-chain and read-register checks, the timing excerpts and the power by unit of a sign-off run, the drop-in abstract and the comparison of written constraints |
+| `flow/` | floorplan, grid, scan, spare bank, placement, routing, ECO (with and without spares), picture and view scripts and settings, and the spare mixes |
+| `scripts/` | floorplan, scan-chain and read-register checks, the timing excerpts and the power by unit of a sign-off run, the drop-in abstract and the comparison of written constraints, the spare check and fit, the GDS comparison by layer and the endpoint comparison |
 | `eco/` | the functional ECO as an RTL patch, and the ECO revision's design descriptions of both grades |
 | `signoff/` | sign-off configurations of both revisions at both grades, locked limits, pending items, and release 1.1's drop-in abstract and written constraints |
 | `doc/` | specification, interface, integration notes, design review |
