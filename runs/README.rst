@@ -646,6 +646,16 @@ judge a change over several draws rather than one.
      -
      - 0
      -
+   * - t25-r
+     - ``make signoff`` of both grades and both revisions from a clean checkout of commit 642cc04, both grades without
+       spares
+     - sign-off at the release bars and own checks, the spare, mask and endpoint checks included; all four PASS
+     - +0.279, +0.264, +0.369, +0.354
+     - 0
+     - +0.096, +0.096, +0.078, +0.079
+     -
+     - 0
+     - as t23-a, t23-e, t24-a and t24-e
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -704,6 +714,8 @@ Records
 - ``t25-m.rst``: the trials of the ECO on each grade's base without spares, from which the spare mixes were written.
 - ``t25-b.rst``: the metal-only ECO on the spare bases of both grades, its attempts, the checks of attempt 3b and the
   fall back to release 1.2's ECO.
+- ``t25-r.rst``: the release rebuild of release 1.3 on release 1.2's layouts, all four configurations signed off, with
+  the own checks.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows of the 88.8 MHz configurations come from runs t23-a and
