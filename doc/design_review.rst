@@ -402,7 +402,7 @@ release.
        release 1.2's, whose sign-off timed bit 8 at +0.425 ns and bit 9 at +1.040 ns at 100 MHz (run t24-e). The
        endpoint comparison of ``make signoff`` holds both bits to 0 at each grade, and on release 1.3's layouts it
        finds bit 8 the worst changed endpoint, at +0.678 ns at 88.8 MHz and +0.416 ns at 100 MHz in the flow's timing
-       (run record t25-b).
+       (run t25-r).
    * - M3
      - medium
      - The ECO's loads cost slack on endpoints that it does not drive, 15 ps on the base's worst path in both grades,
