@@ -13,6 +13,7 @@
     "rtl/hm_verdict.sv",
     "rtl/hm_region_match.sv",
     "rtl/hm_template_lane.sv",
+    "rtl/hm_revision_strap.sv",
     "rtl/hm_regs.sv",
     "rtl/hm_reg_port.sv",
     "rtl/hawkmoth.sv"

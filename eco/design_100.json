@@ -13,6 +13,7 @@
     "build/eco_rtl/rtl/hm_verdict.sv",
     "build/eco_rtl/rtl/hm_region_match.sv",
     "build/eco_rtl/rtl/hm_template_lane.sv",
+    "build/eco_rtl/rtl/hm_revision_strap.sv",
     "build/eco_rtl/rtl/hm_regs.sv",
     "build/eco_rtl/rtl/hm_reg_port.sv",
     "build/eco_rtl/rtl/hawkmoth.sv"

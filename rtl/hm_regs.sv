@@ -633,8 +633,15 @@ module hm_regs #(
   logic [12:0] selected_last_count;
   logic        selected_incomplete;
   logic [FAIL_VECTOR:0][31:0] global_value;
+  logic [7:0]  revision;
 
-  assign global_value[ID] = {16'h484D, REVISION, 8'(TELLTALES)};
+  hm_revision_strap #(
+    .VALUE (REVISION)
+  ) u_revision_strap (
+    .value (revision)
+  );
+
+  assign global_value[ID] = {16'h484D, revision, 8'(TELLTALES)};
   assign global_value[CONTROL] = {31'b0, commit_pending};
   assign global_value[STATUS] = {27'b0, frame_open, fault_strobe, last_watchdog, last_geometry_fault, commit_pending};
   assign global_value[GEOMETRY] = {5'b0, written_height, 5'b0, written_width};
