@@ -75,13 +75,17 @@ $(ECO_NETLIST): $(STAMP_DIR)/eco_synth.sha256
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
 
 # registers whose next state changed
-# The two synthesized netlists are compared register by register. They must differ, and the points where
-# they do are listed for the layout step, which rebuilds the logic in front of those registers alone. The
-# check's diagnosis left 345 points undecided in one of seven runs on a busy machine, and none in the
-# others, so it runs up to three times until every point is decided.
+# The revision straps of the two synthesized netlists are compared first, and each strap bit that differs is
+# moved to its tie cell's other output in a copy of the base's netlist, as the layout step moves it in the
+# database. That copy and the revision's netlist are then compared register by register. They must differ,
+# and the points where they do are listed for the layout step, which rebuilds the logic in front of those
+# registers alone; a read-data register among them means that the strap did not account for the revision
+# field, and fails. The check's diagnosis left 345 points undecided in one of seven runs on a busy machine,
+# and none in the others, so it runs up to three times until every point is decided.
 ECO_DIFF_DIR := build/eco_diff
 ECO_POINTS := $(ECO_DIFF_DIR)/points.txt
-ECO_DIFF_INPUTS := tools/eco_diff.yaml tools/eco_points.tcl
+ECO_STRAP_MOVES := $(ECO_DIFF_DIR)/strap_moves.txt
+ECO_DIFF_INPUTS := tools/eco_diff.yaml tools/eco_points.tcl scripts/strap_move.py scripts/check_strap.py
 
 $(STAMP_DIR)/eco_diff.sha256: $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_INPUTS) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_INPUTS),eqcheck --version)
@@ -89,7 +93,7 @@ $(STAMP_DIR)/eco_diff.sha256: $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_INPUTS)
 $(ECO_POINTS): $(STAMP_DIR)/eco_diff.sha256
 	rm -rf $(ECO_DIFF_DIR)
 	mkdir -p $(ECO_DIFF_DIR)/inputs
-	cp $(SYNTH_NETLIST) $(ECO_DIFF_DIR)/inputs/base.v
+	python3 scripts/strap_move.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_DIR)/inputs/base.v $(ECO_STRAP_MOVES)
 	cp $(ECO_NETLIST) $(ECO_DIFF_DIR)/inputs/eco.v
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eco_diff.yaml > $(ECO_DIFF_DIR)/job.yaml
 	for run in 1 2 3; do \
@@ -99,6 +103,8 @@ $(ECO_POINTS): $(STAMP_DIR)/eco_diff.sha256
 	  if tclsh tools/eco_points.tcl $(ECO_DIFF_DIR)/report.json > $@.new; then break; fi; \
 	  rm -f $@.new; \
 	done
+	if grep -q 'access_rdata' $@.new; then echo "read-data registers still differ after the strap moves:"; \
+	  grep 'access_rdata' $@.new; exit 1; fi
 	mv $@.new $@
 	echo "$$(wc -l < $@) points differ"
 
@@ -122,14 +128,15 @@ ECO_CONES := $(ECO_RESULTS)/eco_cone
 ECO_LAYOUT_INPUTS := tools/eco.mk tools/eco_patch.tcl flow/config.mk flow/backend.mk flow/eco_patch.tcl flow/eco.tcl \
   flow/eco_logic.tcl flow/eco_cones.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py \
   flow/eco_common.tcl flow/eco_metal.tcl scripts/spare_fit.py
-# on a base with spares the patch is built from the spares' masters and bound to free spares
-ECO_STAGE := $(if $(filter 1,$(SPARE_BANK)),flow/eco_metal.tcl,flow/eco.tcl)
+# On a base with spares the patch is bound to free spares. On the trial base for the spare mix the same stage
+# sizes and places the patch and lists its cells, and ends there.
+ECO_STAGE := $(if $(filter 1,$(SPARE_BANK) $(SPARE_TRIAL)),flow/eco_metal.tcl,flow/eco.tcl)
 ECO_SPARE_MASTERS := $(if $(filter 1,$(SPARE_BANK)),$(ECO_RESULTS)/eco_spare_masters.txt)
 
 eco-layout: $(GRADE_STAMP_DIR)/eco_layout.done
 
 $(GRADE_STAMP_DIR)/eco_layout.sha256: $(GRADE_STAMP_DIR)/final.done $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V; echo SPARE_BANK=$(SPARE_BANK) SPARE_TRIAL=$(SPARE_TRIAL))
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_STRAP_MOVES) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V; echo SPARE_BANK=$(SPARE_BANK) SPARE_TRIAL=$(SPARE_TRIAL))
 
 $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	rm -rf $(ECO_WORK) $@
@@ -145,8 +152,11 @@ $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	  { tail -n 30 $(ECO_WORK)/eco_patch.log; exit 1; }
 	grep -E 'FLW-020[48]' $(ECO_LOGS)/eco_patch.log
 ifeq ($(SPARE_BANK),1)
+	# The first synthesis is the trial's, with every master; where it does not fit the free spares, the
+	# masters of the kinds that do not fit leave the list for the next.
 	for attempt in 1 2 3 4 5; do \
-	  gatesyn tools/eco_patch.tcl $(ECO_PATCH_LOGIC) $(ECO_PATCH_NETLIST) $(KIT_LIBS) $(ECO_SPARE_MASTERS) \
+	  masters=$$( [ $$attempt -gt 1 ] && echo $(ECO_SPARE_MASTERS) ); \
+	  gatesyn tools/eco_patch.tcl $(ECO_PATCH_LOGIC) $(ECO_PATCH_NETLIST) $(KIT_LIBS) "$$masters" \
 	    > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }; \
 	  status=0; python3 scripts/spare_fit.py $(ECO_PATCH_NETLIST) $(ECO_RESULTS)/eco_spares_free.txt $(ECO_SPARE_MASTERS) \
 	    > $(ECO_LOGS)/eco_spare_fit.log 2>&1 || status=$$?; \
@@ -160,8 +170,13 @@ else
 endif
 	grep -E 'PROOF-001|FLOW-040' $(ECO_LOGS)/eco_patch_synth.log
 	$(ECO_FLOW) ECO_PATCH_NETLIST=$(abspath $(ECO_PATCH_NETLIST)) ECO_POINTS=$(abspath $(ECO_POINTS)) \
-	  RUN_SCRIPT=$(abspath $(ECO_STAGE)) RUN_LOG_NAME_STEM=eco run > $(ECO_WORK)/eco.log 2>&1 || \
+	  ECO_STRAP_MOVES=$(abspath $(ECO_STRAP_MOVES)) RUN_SCRIPT=$(abspath $(ECO_STAGE)) RUN_LOG_NAME_STEM=eco run > $(ECO_WORK)/eco.log 2>&1 || \
 	  { tail -n 30 $(ECO_WORK)/eco.log; exit 1; }
+ifeq ($(SPARE_TRIAL),1)
+	grep -E 'FLW-02(84|86|98)' $(ECO_LOGS)/eco.log
+	test -s $(ECO_RESULTS)/eco_trial_cells.txt
+	touch $@
+else
 	test -s $(ECO_DEF) && test -s $(ECO_FINAL_NETLIST)
 	cp $(ECO_RESULTS)/5_eco_start.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-gds > $(ECO_WORK)/gds.log 2>&1 || { tail -n 30 $(ECO_WORK)/gds.log; exit 1; }
@@ -174,6 +189,7 @@ endif
 	echo "base:"; head -n 4 $(FLOW_REPORTS)/6_final.rpt
 	echo "ECO:"; head -n 4 $(ECO_REPORTS)/6_final.rpt
 	touch $@
+endif
 
 # equivalence of the ECO's final netlist with the patched RTL
 # As for the base, scan outputs are taken off both sides and unused spares off the netlist, and the checker
@@ -195,18 +211,22 @@ eco-equivalence: $(GRADE_STAMP_DIR)/eco_layout.done
 	cd $$(realpath $(ECO_EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 30 eqcheck.out; exit 1; }
 	tail -n 1 $(ECO_EQCHECK_DIR)/eqcheck.out
 
-# spare mix from a trial ECO
+# spare mix from the metal-only stage's trial
 # Run with SPARE_BANK=0 SPARE_TRIAL=1: the grade's base is built without spares but with the settings of a base
-# with spares, the ECO adds its cells, as in release 1.2, and the committed table of the grade's spare bank is
-# written again from that trial. It rebuilds the grade's layout folders.
+# with spares, the metal-only stage sizes and places the patch on it and lists its cells, and the committed
+# table of the grade's spare bank is written again from that list. The bank's bound takes the floorplan's cell
+# area and free area from the floorplan check. It rebuilds the grade's layout folders.
 SPARE_MIX := flow/spare_mix_$(GRADE).txt
+SPARE_MIX_BOUND := 47
 
 .PHONY: spare-mix
 spare-mix: $(GRADE_STAMP_DIR)/eco_layout.done
 	test "$(SPARE_BANK) $(SPARE_TRIAL)" = "0 1" || \
 	  { echo "spare-mix needs a trial on a base without spares: make spare-mix SPARE_BANK=0 SPARE_TRIAL=1"; exit 1; }
-	BASE_DEF=$(FINAL_DEF) ECO_ODB=$(ECO_RESULTS)/6_final.odb ECO_POINTS=$(ECO_POINTS) MIX_FILE=$(SPARE_MIX) \
-	  PATCH_NETLIST=$(ECO_PATCH_NETLIST) \
-	  MIX_GRADE=$(GRADE) MIX_BIN=100 laypnr -exit flow/spare_mix.tcl > build/spare_mix$(G).log 2>&1 || \
-	  { tail -n 20 build/spare_mix$(G).log; exit 1; }
-	tail -n 1 build/spare_mix$(G).log
+	figures=$$(CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) | \
+	  sed -n 's/^[A-Z]*  *utilization  *cells \([0-9]*\) um2 over \([0-9]*\) um2 free .*/\1 \2/p'); \
+	test -n "$$figures" || { echo "the floorplan check gave no cell and free area"; exit 1; }; \
+	set -- $$figures; \
+	python3 scripts/spare_mix.py --cells $(ECO_RESULTS)/eco_trial_cells.txt --def $(FINAL_DEF) \
+	  --floorplan-def $(FLOORPLAN_DEF) --lef $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+	  --cell-area $$1 --free-area $$2 --bound $(SPARE_MIX_BOUND) --grade $(GRADE) --bin 100 --out $(SPARE_MIX)

@@ -36,6 +36,10 @@ set_timing_derate -late -cell_delay 1.10
 # Clock gates stay as instantiated, also where an enable turns out constant.
 set_dont_touch [get_cells -filter {ref_name =~ sky130_fd_sc_hd__sdlclkp*} *]
 
+# The revision strap's tie cells stay as instantiated, with their nets, so that their constants are not folded
+# into the read multiplexer and a revision can move a bit to the other output in metal alone.
+set_dont_touch [get_cells -filter {ref_name == sky130_fd_sc_hd__conb_1} *u_revision_strap*]
+
 synthesize -stages $out/stages
 write_netlist $out/hawkmoth.v
 
