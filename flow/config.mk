@@ -37,6 +37,7 @@ export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C
 # from the cell area.
 export DIE_AREA = 0 0 2846.02 1778.88
 export CORE_AREA = 2.3 2.72 2843.72 1776.16
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/revision_strap.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # macro placement
@@ -94,8 +95,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # spare bank
 # With SPARE_BANK = 1 the grade's base holds spare cells on which the ECO revision is made in metal and via
 # layers alone (flow/spares.tcl, after global placement). The mix is the grade's table, written by
-# flow/spare_mix.tcl from a trial of the ECO stage on the grade's base without spares, built with SPARE_TRIAL
-# = 1. With SPARE_BANK = 0 and no trial the base is built as in release 1.2.
+# scripts/spare_mix.py from the metal-only ECO stage's trial on the grade's routed base without spares, built
+# with SPARE_TRIAL = 1. With SPARE_BANK = 0 and no trial the base is built without spares.
 export SPARE_BANK ?= 0
 export SPARE_TRIAL ?= 0
 export SPARE_PREFIX = spare_

@@ -19,6 +19,9 @@ foreach net [$block getNets] {
   }
 }
 
+# revision strap
+set strap_nets [move_strap $::env(ECO_STRAP_MOVES)]
+
 # patch and database
 # The patch is the synthesized logic of the changed registers, with its inputs named by database nets.
 # Its nets are paired with the database's where a proof holds, so the copy reuses every net that it can.
@@ -28,6 +31,7 @@ eco::read_netlist eco $::env(ECO_PATCH_NETLIST)
 eco::read_block block $block
 eco::index_other block
 set endpoints [eco::read_points $::env(ECO_POINTS)]
+refuse_read_data $endpoints
 
 # fillers out
 remove_fillers
@@ -40,7 +44,7 @@ array set made_net {}
 array set made_cell {}
 set new_cells {}
 set new_nets {}
-set touched {}
+set touched $strap_nets
 
 set old_nets {}
 foreach register $endpoints {

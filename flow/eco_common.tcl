@@ -196,3 +196,74 @@ proc destroy_wires {nets} {
     }
   }
 }
+
+# revision strap
+# Each strap bit that differs between the revisions moves its read term to the other output of its own tie
+# cell, in the database, before the patch is read, so that the patch sees the revision's strap. The strap's
+# cells and nets are held in the base, so the hold is lifted for the move and set again. Returns the nets of
+# both outputs of each moved bit, for routing.
+proc move_strap {path} {
+  set block [ord::get_db_block]
+  set nets {}
+  set file [open $path r]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[llength $line] != 4 || ![regexp {^[0-7]$} [lindex $line 0]] ||
+        [lsort [lrange $line 2 3]] ne {HI LO}} {
+      utl::error FLW 293 "unexpected line '$line' in $path"
+    }
+    lassign $line bit name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 294 "no strap cell $name in the database"
+    }
+    set source [$inst findITerm $from]
+    set target [$inst findITerm $to]
+    set net [$source getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 295 "$from of $name has no net"
+    }
+    set readers {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $source} {
+        lappend readers $iterm
+      }
+    }
+    if {[llength $readers] != 1 || [llength [$net getBTerms]] != 0} {
+      utl::error FLW 296 "$from of $name has [llength $readers] readers, not its read term alone"
+    }
+    set reader [lindex $readers 0]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    set other [$target getNet]
+    if {$other eq "NULL"} {
+      set other [odb::dbNet_create $block "[regsub -all {[^A-Za-z0-9_]} $name _]_$to"]
+      $target connect $other
+    } elseif {[llength [$other getITerms]] != 1 || [llength [$other getBTerms]] != 0} {
+      utl::error FLW 297 "$to of $name is not open"
+    }
+    $other setDoNotTouch 0
+    $reader disconnect
+    $reader connect $other
+    foreach held [list $inst $net $other] {
+      $held setDoNotTouch 1
+    }
+    utl::info FLW 298 "strap bit $bit: [[$reader getInst] getName]/[[$reader getMTerm] getName] moved from $from\
+      to $to of $name"
+    lappend nets $net $other
+  }
+  close $file
+  return $nets
+}
+
+# A read-data register among the changed registers means that its logic would be rebuilt behind the read
+# multiplexer, which the strap exists to avoid.
+proc refuse_read_data {registers} {
+  foreach register $registers {
+    if {[string match {*access_rdata*} $register]} {
+      utl::error FLW 299 "read-data register $register is listed as changed after the strap moves"
+    }
+  }
+}
