@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set prefix $::env(SPARE_PREFIX)
 set spare_limit 300
 set setup_margin 0.2
+set trial [expr {[info exists ::env(SPARE_TRIAL)] && $::env(SPARE_TRIAL) eq "1"}]
 
 # start of the figures
 # Every cell counts here, fill cells too, since the base layers must not change.
@@ -62,10 +63,13 @@ foreach inst [$block getInsts] {
   lappend free([[$inst getMaster] getName]) $inst
   incr spare_total
 }
-if {$spare_total == 0} {
+if {$spare_total == 0 && !$trial} {
   utl::error FLW 270 "the base holds no free spare named $prefix*"
 }
 utl::info FLW 271 "$spare_total free spares of [array size free] masters"
+
+# revision strap
+set strap_nets [move_strap $::env(ECO_STRAP_MOVES)]
 
 # patch and database
 interp recursionlimit {} 100000
@@ -74,6 +78,7 @@ eco::read_netlist eco $::env(ECO_PATCH_NETLIST)
 eco::read_block block $block
 eco::index_other block
 set endpoints [eco::read_points $::env(ECO_POINTS)]
+refuse_read_data $endpoints
 global_route -start_incremental
 
 # copy of the patch
@@ -83,7 +88,7 @@ array set made_net {}
 array set made_cell {}
 set new_cells {}
 set new_nets {}
-set touched {}
+set touched $strap_nets
 foreach register $endpoints {
   set iterm [$eco::block::object($register) findITerm D]
   set net [net_for "data:$register"]
@@ -136,8 +141,8 @@ place_new_cells $new_cells
 # sizing and buffering as if cells could be added
 # The patch is sized and buffered as the ECO that adds cells does it, by repair on estimated wires, with
 # every cell of the base and every net that the patch leaves alone held, and with the masters of the free
-# spares alone in use. The bank was counted from that ECO's cells after this repair, and placed where it put
-# them, so each sized cell then finds a spare of its master near its place. Timing repair swaps no pins,
+# spares alone in use. The bank's clusters were made from this step's own result on the trial base, where they
+# stand, so each sized cell then finds a spare of its master in its cluster. Timing repair swaps no pins,
 # clones no gate and leaves the clock tree alone.
 proc family_of {master} {
   regsub {_\d+$} $master {} family
@@ -149,9 +154,27 @@ proc drive_of {master} {
   }
   return 0
 }
+# On a trial base without spares every master of the patch's kinds and of the buffers and inverters that repair
+# may add is offered, as the bank will offer them.
+array set offered {}
+if {$trial} {
+  set kinds {sky130_fd_sc_hd__buf sky130_fd_sc_hd__inv}
+  foreach inst $new_cells {
+    lappend kinds [family_of [[$inst getMaster] getName]]
+  }
+  foreach cell [get_lib_cells sky130_fd_sc_hd__*] {
+    if {[family_of [get_name $cell]] in $kinds} {
+      set offered([get_name $cell]) 1
+    }
+  }
+} else {
+  foreach master [array names free] {
+    set offered($master) 1
+  }
+}
 set barred {}
 foreach cell [get_lib_cells *] {
-  if {![info exists free([get_name $cell])] && [get_name $cell] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
+  if {![info exists offered([get_name $cell])] && [get_name $cell] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} {
     lappend barred $cell
   }
 }
@@ -203,7 +226,7 @@ close $file
 foreach name [lsort -unique $weak] {
   set master [[$is_new_name($name) getMaster] getName]
   set strongest $master
-  foreach other [array names free] {
+  foreach other [array names offered] {
     if {[family_of $other] eq [family_of $master] && [drive_of $other] > [drive_of $strongest]} {
       set strongest $other
     }
@@ -237,11 +260,43 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 284 "[llength $new_cells] cells after sizing and buffering"
 
+# estimated slack of each sized cell, the worst at its output
+estimate_parasitics -placement
+array set cell_slack {}
+foreach inst $new_cells {
+  set cell_slack($inst) inf
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set slack [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] slack_max]
+      if {[string is double -strict $slack] && $slack < $cell_slack($inst)} {
+        set cell_slack($inst) $slack
+      }
+    }
+  }
+}
+
+# trial for the spare mix
+# On the trial base the stage ends here: it lists each sized cell with its master, its place and its slack,
+# from which scripts/spare_mix.py makes the bank's clusters.
+if {$trial} {
+  set listing [open $::env(RESULTS_DIR)/eco_trial_cells.txt w]
+  puts $listing "# cell master x y slack"
+  foreach inst $new_cells {
+    lassign [centre_of $inst] x y
+    puts $listing [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] \
+                     [expr {$y / 1000.0}] [expr {$cell_slack($inst) eq "inf" ? "-" : [format %.3f $cell_slack($inst)]}]]
+  }
+  close $listing
+  utl::info FLW 286 "trial: [llength $new_cells] sized cells listed for the spare mix"
+  exit
+}
+
 # binding to spares
-# Each sized cell takes a free spare of its master, or of another drive of its kind, the nearest to its
-# place; another drive counts 20 um more a step, and a weaker one 80 um more besides. The pairs of cell and
-# spare are taken in the order of their cost, so that the nearest bindings come first, and the own repair
-# that follows mends what a weaker or farther spare costs.
+# Each sized cell is bound inside the cluster that the mix made for it, to a free spare of its master or of
+# another drive of its kind; another drive counts 20 um more a step, and a weaker one 80 um more besides. The
+# cells are taken in the order of their estimated slack, so that the cells of the most critical paths choose
+# first, each the spare that adds least wire to its nets. A cell whose cluster has no such spare, or that the
+# mix does not list, takes the cheapest free spare of its kind elsewhere, and the report lists it.
 proc take {spare} {
   global free
   set master [[$spare getMaster] getName]
@@ -252,122 +307,207 @@ proc give_back {spare} {
   global free
   lappend free([[$spare getMaster] getName]) $spare
 }
-set drives {0 1 2 3 4 6 8 12 16}
-set pairs {}
-foreach inst $new_cells {
-  set master [[$inst getMaster] getName]
-  lassign [centre_of $inst] x y
-  foreach other [array names free] {
-    if {[family_of $other] ne [family_of $master]} {
+proc spare_cost {spare point} {
+  set cost 0
+  foreach iterm [$spare getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set steps [expr {abs([lsearch $drives [drive_of $other]] - [lsearch $drives [drive_of $master]])}]
-    if {[drive_of $other] < [drive_of $master]} {
-      incr steps 4
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $spare} {
+        lassign [centre_of [$other getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
     }
-    foreach spare $free($other) {
-      lassign [centre_of $spare] sx sy
-      lappend pairs [list [expr {abs($sx - $x) + abs($sy - $y) + 20000 * $steps}] $inst $spare]
+    if {[llength $xs] == 0} {
+      continue
     }
+    lassign $point x y
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set cost [expr {$cost + max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])
+                          + max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
   }
+  return $cost
 }
-array set bound {}
-array set taken {}
-foreach pair [lsort -integer -index 0 $pairs] {
-  lassign $pair cost inst spare
-  if {[info exists bound($inst)] || [info exists taken($spare)]} {
-    continue
-  }
-  set bound($inst) $spare
-  set taken($spare) 1
-  take $spare
-}
-foreach inst $new_cells {
-  if {![info exists bound($inst)]} {
-    utl::error FLW 272 "no free spare for [$inst getName] of [[$inst getMaster] getName]"
-  }
-}
-
-# exchanges
-# Taken nearest first, a cell can be left with a far spare that a neighbour took from it. Rounds then let two
-# cells of a kind exchange their spares, or a cell take a free one, where that lowers the sum of the squares
-# of their costs, which weighs a far binding more than two near ones.
-proc binding_cost {inst spare} {
+set drives {0 1 2 3 4 6 8 12 16}
+proc drive_steps {master other} {
   global drives
-  set master [[$inst getMaster] getName]
-  set other [[$spare getMaster] getName]
-  lassign [centre_of $inst] x y
-  lassign [centre_of $spare] sx sy
   set steps [expr {abs([lsearch $drives [drive_of $other]] - [lsearch $drives [drive_of $master]])}]
   if {[drive_of $other] < [drive_of $master]} {
     incr steps 4
   }
-  return [expr {(abs($sx - $x) + abs($sy - $y) + 20000 * $steps) / 1000.0}]
+  return $steps
 }
-array set kind_cells {}
+proc binding_cost {inst spare} {
+  set steps [drive_steps [[$inst getMaster] getName] [[$spare getMaster] getName]]
+  return [expr {([spare_cost $inst [centre_of $spare]] + 20000 * $steps) / 1000.0}]
+}
+proc spare_cluster {spare} {
+  if {[regexp "^$::env(SPARE_PREFIX)(c\\d+)_\\d+\$" [$spare getName] -> cluster]} {
+    return $cluster
+  }
+  return ""
+}
+array set recorded {}
+array set record_master {}
+array set cluster_point {}
+set file [open $::env(SPARE_MIX) r]
+while {[gets $file line] >= 0} {
+  if {[lindex $line 0] eq "cell"} {
+    set recorded([lindex $line 1]) [lindex $line 3]
+    set record_master([lindex $line 1]) [lindex $line 2]
+  } elseif {[lindex $line 0] eq "cluster"} {
+    set cluster_point([lindex $line 1]) [list [expr {round([lindex $line 2] * 1000)}] [expr {round([lindex $line 3] * 1000)}]]
+  }
+}
+close $file
+if {[array size recorded] == 0} {
+  utl::error FLW 287 "$::env(SPARE_MIX) lists no cell of the trial"
+}
+set order {}
 foreach inst $new_cells {
-  lappend kind_cells([family_of [[$inst getMaster] getName]]) $inst
+  lappend order [list $cell_slack($inst) $inst]
 }
+
+# cells that repair named anew
+# Repair names the buffers that it adds by a count, which differs between the trial and this base. Such a cell
+# takes the cluster of a trial cell of its master that no cell of this name claims, the one nearest to its
+# place, so that it is bound where the trial's counterpart stood.
+array set present {}
+foreach inst $new_cells {
+  set present([$inst getName]) 1
+}
+array set unclaimed {}
+foreach name [array names recorded] {
+  if {![info exists present($name)]} {
+    lappend unclaimed($record_master($name)) $recorded($name)
+  }
+}
+set matched 0
+foreach entry [lsort -real -index 0 $order] {
+  set inst [lindex $entry 1]
+  set master [[$inst getMaster] getName]
+  if {[info exists recorded([$inst getName])] || ![info exists unclaimed($master)] || [llength $unclaimed($master)] == 0} {
+    continue
+  }
+  lassign [centre_of $inst] x y
+  set best_index -1
+  set best_distance inf
+  set index 0
+  foreach cluster $unclaimed($master) {
+    lassign $cluster_point($cluster) cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$distance < $best_distance} {
+      set best_index $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set recorded([$inst getName]) [lindex $unclaimed($master) $best_index]
+  set unclaimed($master) [lreplace $unclaimed($master) $best_index $best_index]
+  incr matched
+}
+utl::info FLW 301 "$matched cells named anew by repair took the cluster of a trial cell of their master"
+array set bound {}
+array set outside {}
+foreach entry [lsort -real -index 0 $order] {
+  set inst [lindex $entry 1]
+  set master [[$inst getMaster] getName]
+  set cluster [expr {[info exists recorded([$inst getName])] ? $recorded([$inst getName]) : ""}]
+  set best ""
+  set best_cost inf
+  set best_inside ""
+  set best_inside_cost inf
+  foreach other [array names free] {
+    if {[family_of $other] ne [family_of $master]} {
+      continue
+    }
+    foreach spare $free($other) {
+      set cost [binding_cost $inst $spare]
+      if {$cost < $best_cost} {
+        set best $spare
+        set best_cost $cost
+      }
+      if {$cluster ne "" && [spare_cluster $spare] eq $cluster && $cost < $best_inside_cost} {
+        set best_inside $spare
+        set best_inside_cost $cost
+      }
+    }
+  }
+  if {$best_inside ne ""} {
+    set best $best_inside
+  } elseif {$best eq ""} {
+    utl::error FLW 272 "no free spare for [$inst getName] of $master"
+  } else {
+    set outside($inst) [expr {$cluster eq "" ? "not in the mix" : "cluster $cluster had no free spare of its kind"}]
+  }
+  set bound($inst) $best
+  take $best
+}
+
+# exchanges
+# Two cells of one master and one cluster exchange their spares where that lowers the larger of their two
+# costs, which helps the cell on the worse path without moving a cell out of its cluster.
+array set group_cells {}
+foreach inst $new_cells {
+  set cluster [expr {[info exists recorded([$inst getName])] ? $recorded([$inst getName]) : "-"}]
+  lappend group_cells([[$inst getMaster] getName],$cluster) $inst
+}
+set exchanges 0
 for {set round 1} {$round <= 10} {incr round} {
-  set exchanges 0
-  foreach kind [array names kind_cells] {
-    set cells $kind_cells($kind)
+  set changed 0
+  foreach key [lsort [array names group_cells]] {
+    set cells $group_cells($key)
     foreach inst $cells {
-      set own [binding_cost $inst $bound($inst)]
       foreach other $cells {
-        if {$other eq $inst} {
+        if {$other eq $inst || [info exists outside($inst)] || [info exists outside($other)]} {
           continue
         }
-        set theirs [binding_cost $other $bound($other)]
-        set swapped_own [binding_cost $inst $bound($other)]
-        set swapped_theirs [binding_cost $other $bound($inst)]
-        if {$swapped_own ** 2 + $swapped_theirs ** 2 < $own ** 2 + $theirs ** 2 - 1.0} {
+        set before [expr {max([binding_cost $inst $bound($inst)], [binding_cost $other $bound($other)])}]
+        set after [expr {max([binding_cost $inst $bound($other)], [binding_cost $other $bound($inst)])}]
+        if {$after < $before - 1.0} {
           set spare $bound($inst)
           set bound($inst) $bound($other)
           set bound($other) $spare
-          set own $swapped_own
-          incr exchanges
-        }
-      }
-      foreach master [array names free] {
-        if {[family_of $master] ne $kind} {
-          continue
-        }
-        foreach spare $free($master) {
-          set cost [binding_cost $inst $spare]
-          if {$cost ** 2 < $own ** 2 - 1.0} {
-            give_back $bound($inst)
-            take $spare
-            set bound($inst) $spare
-            set own $cost
-            incr exchanges
-          }
+          incr changed
         }
       }
     }
   }
-  if {$exchanges == 0} {
+  incr exchanges $changed
+  if {$changed == 0} {
     break
   }
 }
-utl::info FLW 285 "bindings improved in $round rounds"
+utl::info FLW 285 "$exchanges exchanges of bound spares in $round rounds"
 
 # distance of each bound spare from its cell's place
 set listing [open $::env(REPORTS_DIR)/eco_binding.rpt w]
+puts $listing [format "%-24s %-28s %-20s %-28s %8s %9s  %s" cell master spare "spare master" distance slack cluster]
 set far 0
-foreach inst $new_cells {
+set farthest 0.0
+foreach entry [lsort -real -index 0 $order] {
+  set inst [lindex $entry 1]
   lassign [centre_of $inst] x y
   lassign [centre_of $bound($inst)] sx sy
   set distance [expr {(abs($sx - $x) + abs($sy - $y)) / 1000.0}]
+  set farthest [expr {max($farthest, $distance)}]
   if {$distance > 100} {
     incr far
   }
-  puts $listing [format "%-16s %-28s %-16s %-28s %8.1f um from (%.1f, %.1f) to (%.1f, %.1f)" [$inst getName] \
-                   [[$inst getMaster] getName] [$bound($inst) getName] [[$bound($inst) getMaster] getName] $distance \
-                   [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$sx / 1000.0}] [expr {$sy / 1000.0}]]
+  set where [expr {[info exists outside($inst)] ? "outside: $outside($inst)" : "in [spare_cluster $bound($inst)]"}]
+  puts $listing [format "%-24s %-28s %-20s %-28s %5.1f um %9s  %s" [$inst getName] [[$inst getMaster] getName] \
+                   [$bound($inst) getName] [[$bound($inst) getMaster] getName] $distance \
+                   [expr {$cell_slack($inst) eq "inf" ? "-" : [format %.3f $cell_slack($inst)]}] $where]
 }
 close $listing
-utl::info FLW 273 "[llength $new_cells] cells bound to spares, $far more than 100 um from their place"
+utl::info FLW 273 "[llength $new_cells] cells bound to spares, [array size outside] outside their cluster,\
+  $far more than 100 um from their place, the farthest [format %.1f $farthest] um"
 
 # spares connected
 # Each bound spare's pins leave their tie nets and take the nets of its patch cell, which then goes.
@@ -429,7 +569,10 @@ route_touched
 # wire. On a path the three slowest stages that can be mended go first. Where a cell of the base, or a spare that
 # has no stronger one near, drives such a net, the spares that read it move to free spares of their kind
 # beside it, or a free spare buffer beside it drives them. A register that misses
-# hold takes a free delay spare in front of its data input. The rounds end when nothing more can be done.
+# hold takes a free delay spare in front of its data input. A spare that a cell leaves is tied again and not
+# taken back, so that repair never undoes its own change. The rounds end when nothing more can be done, or
+# when a round gained nothing: neither the worst setup slack of the ECO's registers nor the count of slew and
+# load violations improved.
 proc stronger_spare {spare} {
   global free
   set master [[$spare getMaster] getName]
@@ -546,33 +689,6 @@ proc spare_near {spare point} {
   }
   return $best
 }
-proc spare_cost {spare point} {
-  set cost 0
-  foreach iterm [$spare getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set xs {}
-    set ys {}
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $spare} {
-        lassign [centre_of [$other getInst]] x y
-        lappend xs $x
-        lappend ys $y
-      }
-    }
-    if {[llength $xs] == 0} {
-      continue
-    }
-    lassign $point x y
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set cost [expr {$cost + max(0, [lindex $xs 0] - $x, $x - [lindex $xs end])
-                          + max(0, [lindex $ys 0] - $y, $y - [lindex $ys end])}]
-  }
-  return $cost
-}
 proc move_to {spare target} {
   global used
   set nets [nets_of $spare]
@@ -584,7 +700,6 @@ proc move_to {spare target} {
   take $target
   rebind $target $nets
   tie_back $spare
-  give_back $spare
   set index [lsearch -exact $used $spare]
   set used [lreplace $used $index $index $target]
 }
@@ -625,8 +740,34 @@ proc endpoint_pin {register} {
   return [get_pins "[$eco::block::object($register) getName]/D"]
 }
 set delay_masters {sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_1}
+proc worst_setup {endpoints} {
+  set worst inf
+  foreach register $endpoints {
+    set path [lindex [find_timing_paths -to [endpoint_pin $register] -path_delay max] 0]
+    if {$path ne ""} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+# The repair judges slew on estimated wires against 80% of the constraints' 1.5 ns limit, since the extracted
+# layout at the slow corner gave up to 6% more slew than the estimate on the spares' long nets.
+set_max_transition 1.2 [current_design]
+set last_worst ""
+set last_violations ""
 for {set round 1} {$round <= 12} {incr round} {
   set moved {}
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_limits.rpt
+  set violations [llength [regexp -all -inline {VIOLATED} [read [set file [open $::env(REPORTS_DIR)/eco_limits.rpt r]]]]]
+  close $file
+  set worst [worst_setup $endpoints]
+  utl::info FLW 288 "repair round $round starts at worst setup slack [format %.3f $worst] ns, $violations limit violations"
+  if {$last_worst ne "" && $worst <= $last_worst + 0.001 && $violations >= $last_violations} {
+    utl::info FLW 289 "repair round [expr {$round - 1}] gained nothing; repair ends"
+    break
+  }
+  set last_worst $worst
+  set last_violations $violations
 
   # slew and load
   set limits_report $::env(REPORTS_DIR)/eco_limits.rpt
@@ -806,6 +947,8 @@ for {set round 1} {$round <= 12} {incr round} {
   route_touched
 }
 
+set_max_transition 1.5 [current_design]
+
 # detailed routing of the touched nets
 # The router's own antenna cure would add diodes and load gates, and so the base layers, so it cures the
 # touched nets with metal bridges alone.
@@ -965,3 +1108,56 @@ if {[llength $used] > $spare_limit} {
 
 # timing on extracted parasitics
 source [file join [file dirname [info script]] final_timing.tcl]
+
+# go or no-go
+# The ECO's own registers, the read-data registers of the revision field, whose strap terms the base's timing
+# saw as constants, the library's limits, the antenna rules and the spares used, on extracted parasitics.
+proc worst_to {patterns} {
+  set worst inf
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[$inst findITerm D] eq "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        incr count
+        set path [lindex [find_timing_paths -to [get_pins "[$inst getName]/D"] -path_delay max] 0]
+        if {$path ne ""} {
+          set worst [expr {min($worst, [get_property $path slack])}]
+        }
+      }
+    }
+  }
+  return [list $worst $count]
+}
+set go 1
+set report [open $::env(REPORTS_DIR)/eco_go.rpt w]
+set read_bits {}
+for {set bit 8} {$bit <= 15} {incr bit} {
+  lappend read_bits "u_regs.access_rdata\\\[$bit\\\]*"
+}
+foreach {label patterns} [list local_fail [list {u_checker.local_fail\[*}] "access_rdata 8 to 15" $read_bits] {
+  lassign [worst_to $patterns] worst count
+  if {$count == 0 || $worst < 0} {
+    set go 0
+  }
+  puts $report [format "%-20s %3d registers, worst setup slack %s ns" $label $count \
+                  [expr {$worst eq "inf" ? "none" : [format %.3f $worst]}]]
+}
+set limits_report $::env(REPORTS_DIR)/eco_go_limits.rpt
+report_check_types -max_slew -max_capacitance -violators > $limits_report
+set file [open $limits_report r]
+set limits [llength [regexp -all -inline VIOLATED [read $file]]]
+close $file
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_go_antennas.log]
+puts $report "slew and load violations $limits"
+puts $report "antenna violations $antennas"
+puts $report "spares used [llength $used] of $spare_limit"
+if {$limits > 0 || $antennas > 0 || [llength $used] > $spare_limit} {
+  set go 0
+}
+puts $report [expr {$go ? "GO" : "NO-GO"}]
+close $report
+utl::info FLW 300 "go or no-go: [expr {$go ? "GO" : "NO-GO"}], see eco_go.rpt"

@@ -1,38 +1,67 @@
 # Spare bank
 # Sourced after global placement and before the scan chains are stitched, where SPARE_BANK is set. It puts
 # into the base the spare cells on which the ECO revision is made in metal and via layers alone:
-# - clusters where a trial of the ECO placed its cells, each beside the register that names it, with the mix
-#   of masters that SPARE_MIX gives (1.5 times the trial's own cells, flow/spare_mix.tcl);
-# - a general set of about 0.5% of the cell count, in groups spread over the standard cells, for a later fix;
+# - clusters at the places that SPARE_MIX gives, each with its mix of masters, from the metal-only ECO
+#   stage's trial on a routed trial base (scripts/spare_mix.py);
+# - a general set of groups of common gates spread over the standard cells, as many as the mix allows;
 # - eight spare flip-flops, one for each scan chain's clock in SCAN_CHAIN_CLOCKS, which the stitching that
 #   follows puts into the chains.
-# Every spare is named with SPARE_PREFIX. The inputs of each group of four spares are tied low through a tie
-# cell of its own, named with SPARE_PREFIX and "tie", and their outputs are open. Gates, diodes, tie cells
-# and tie nets are dont_touch, so that no repair sizes, buffers or removes them; the flip-flops are left free,
-# so that the tree builder takes them as sinks. Detailed placement then puts them on legal sites.
+# Every spare is named with SPARE_PREFIX, a cluster's spares also with its name. The inputs of each group of
+# four spares are tied low through a tie cell of its own, named with SPARE_PREFIX and "tie", and their outputs
+# are open. Gates, diodes, tie cells and tie nets are dont_touch, so that no repair sizes, buffers or removes
+# them; the flip-flops are left free, so that the tree builder takes them as sinks. Detailed placement then
+# puts them on legal sites.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix $::env(SPARE_PREFIX)
+set dbu [$block getDbUnitsPerMicron]
 
-# the mix: cluster, master, trial count, spares
+# the mix: general set, clusters and their spares
+set general_groups ""
+set general_masters {}
+set cluster_names {}
+array set cluster_place {}
+array set cluster_anchor {}
 set mix {}
 set file [open $::env(SPARE_MIX) r]
 while {[gets $file line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
-  if {[llength $line] != 5 || ![string is integer -strict [lindex $line 4]]} {
-    utl::error FLW 260 "unexpected line '$line' in $::env(SPARE_MIX)"
+  switch -- [lindex $line 0] {
+    general {
+      set general_groups [lindex $line 1]
+      set general_masters [lrange $line 2 end]
+    }
+    cluster {
+      if {[llength $line] != 6} {
+        utl::error FLW 260 "unexpected line '$line' in $::env(SPARE_MIX)"
+      }
+      lassign $line - cluster x y register kind
+      lappend cluster_names $cluster
+      set cluster_place($cluster) [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+      set cluster_anchor($cluster) [list $register $kind]
+    }
+    spares {
+      lassign $line - cluster master spares
+      if {![info exists cluster_place($cluster)] || ![string is integer -strict $spares]} {
+        utl::error FLW 260 "unexpected line '$line' in $::env(SPARE_MIX)"
+      }
+      if {[$db findMaster $master] eq "NULL"} {
+        utl::error FLW 261 "no master $master for the spare mix"
+      }
+      dict lappend mix $cluster [list $master $spares]
+    }
+    cell {
+    }
+    default {
+      utl::error FLW 260 "unexpected line '$line' in $::env(SPARE_MIX)"
+    }
   }
-  lassign $line cluster master before after spares
-  if {[$db findMaster $master] eq "NULL"} {
-    utl::error FLW 261 "no master $master for the spare mix"
-  }
-  dict lappend mix $cluster [list $master $spares]
 }
 close $file
-if {[dict size $mix] == 0} {
-  utl::error FLW 262 "$::env(SPARE_MIX) holds no cluster"
+if {[dict size $mix] == 0 || ![string is integer -strict $general_groups] || [llength $general_masters] == 0} {
+  utl::error FLW 262 "$::env(SPARE_MIX) holds no cluster or no general set"
 }
 
 # cells by name, without the escapes of the database's names
@@ -122,36 +151,42 @@ proc tie_in_fours {insts stem point} {
   place_group $placed $point
 }
 
-# clusters of the ECO's registers
-set index 0
-foreach cluster [dict keys $mix] {
-  if {![info exists cell_named($cluster)]} {
-    utl::error FLW 263 "no register $cluster, which names a cluster, in the design"
+# clusters
+# A cluster stands at the place that the mix gives. The register named beside it must be in the design and of
+# the recorded kind, since a name that finds another cell or none means that the mix was written from another
+# netlist; the kind leaves out the drive, which repair after the bank may change.
+set core [$block getCoreArea]
+foreach cluster $cluster_names {
+  lassign $cluster_anchor($cluster) register kind
+  if {![info exists cell_named($register)]} {
+    utl::error FLW 263 "no register $register, which stands beside cluster $cluster, in the design"
   }
-  set point [centre [list $cell_named($cluster)]]
+  set master [[$cell_named($register) getMaster] getName]
+  regsub {_\d+$} $master {} register_kind
+  if {$register_kind ne $kind} {
+    utl::error FLW 268 "register $register beside cluster $cluster is a $master, not of kind $kind"
+  }
+  set point $cluster_place($cluster)
+  lassign $point x y
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    utl::error FLW 269 "cluster $cluster lies outside the core"
+  }
   set insts {}
   foreach entry [dict get $mix $cluster] {
     lassign $entry master spares
     for {set n 0} {$n < $spares} {incr n} {
-      set inst [spare_cell $master "${prefix}c${index}_[llength $insts]"]
+      set inst [spare_cell $master "${prefix}${cluster}_[llength $insts]"]
       lappend insts $inst
     }
   }
-  tie_in_fours $insts "${prefix}c${index}" $point
-  utl::info FLW 264 "spare cluster $index for $cluster: [llength $insts] cells at\
-    ([format %.1f [expr {[lindex $point 0] / 1000.0}]], [format %.1f [expr {[lindex $point 1] / 1000.0}]]) um"
-  incr index
+  tie_in_fours $insts "${prefix}${cluster}" $point
+  utl::info FLW 264 "spare cluster $cluster beside $register: [llength $insts] cells at\
+    ([format %.1f [expr {$x / double($dbu)}]], [format %.1f [expr {$y / double($dbu)}]]) um"
 }
 
 # general set
-# A group of one of each of the common gates, buffers, a delay cell and a diode, at places spread over the
-# standard cells: the cells in the order of a sweep along the rows, one group at every so many.
-set general_masters {
-  sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__nand2_2
-  sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__or2_2 sky130_fd_sc_hd__a21oi_2
-  sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__xor2_2 sky130_fd_sc_hd__maj3_2
-  sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__diode_2
-}
+# A group of one of each master of the mix's general set, at places spread over the standard cells: the cells
+# in the order of a sweep along the rows, one group at every so many.
 set logic {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -162,11 +197,10 @@ foreach inst [$block getInsts] {
   lappend logic [list [$box yMin] [$box xMin] $inst]
 }
 set logic [lsort -integer -index 0 [lsort -integer -index 1 $logic]]
-set general_cells [expr {int(ceil(0.005 * [llength $logic]))}]
-set groups [expr {int(ceil(double($general_cells) / [llength $general_masters]))}]
-set flops_left [llength $::env(SCAN_CHAIN_CLOCKS)]
+set groups [expr {max(1, $general_groups)}]
+set general_cells [expr {$general_groups * [llength $general_masters]}]
 set step [expr {[llength $logic] / $groups}]
-for {set group 0} {$group < $groups} {incr group} {
+for {set group 0} {$group < $general_groups} {incr group} {
   set anchor [lindex $logic [expr {$group * $step + $step / 2}] 2]
   set insts {}
   foreach master $general_masters {
@@ -212,6 +246,5 @@ foreach clock $::env(SCAN_CHAIN_CLOCKS) {
   incr clock_index
 }
 
-set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 267 "spare bank: $spares::count spares and $spares::ties tie cells,\
-  [format %.0f [expr {double($spares::area) / $dbu / $dbu}]] um2, of which $general_cells or more in $groups general groups"
+  [format %.0f [expr {double($spares::area) / $dbu / $dbu}]] um2, of which $general_cells in $general_groups general groups"
