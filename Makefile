@@ -63,8 +63,9 @@ early: place
 	signoff run $(CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES) --out build/signoff/early$(G)
 
 # floorplan and scan targets of the floorplan and the placed design
-# The misplaced-macro case must make the check fail, on the macro's orientation and on its supply, and the
-# misplaced-lane case on the lane figure.
+# The misplaced-macro case must make the check fail, on the macro's orientation and on its supply but not on
+# the utilization, and the misplaced-lane case on the lane figure alone. Both get the floorplan's cell area, as
+# the placed design's check does.
 CHECK_FLOORPLAN := FLOW_CONFIG=flow/config.mk MACRO_LEFS=$(MACRO_LEF) openroad -no_init -exit scripts/check_floorplan.tcl
 CASE_DIR := build/cases$(G)
 
@@ -79,20 +80,22 @@ check-floorplan: place
 	mkdir -p $(CASE_DIR)
 	GOOD_DEF=$(PLACED_DEF) BAD_DEF=$(CASE_DIR)/sram_misplaced.def MACRO_LEFS=$(MACRO_LEF) \
 	  openroad -no_init -exit tests/cases/sram_misplaced.tcl > $(CASE_DIR)/sram_misplaced.log 2>&1
-	status=0; CHECK_STAGE=place CHECK_DEF=$(CASE_DIR)/sram_misplaced.def $(CHECK_FLOORPLAN) \
-	  > $(CASE_DIR)/sram_misplaced.out 2>&1 || status=$$?; \
+	status=0; FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) CHECK_STAGE=place CHECK_DEF=$(CASE_DIR)/sram_misplaced.def \
+	  $(CHECK_FLOORPLAN) > $(CASE_DIR)/sram_misplaced.out 2>&1 || status=$$?; \
 	grep -E '^FAIL' $(CASE_DIR)/sram_misplaced.out; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL  macro_orientation' $(CASE_DIR)/sram_misplaced.out || \
-	   ! grep -q '^FAIL  macro_supply' $(CASE_DIR)/sram_misplaced.out; then \
+	   ! grep -q '^FAIL  macro_supply' $(CASE_DIR)/sram_misplaced.out || \
+	   grep -q '^FAIL  utilization' $(CASE_DIR)/sram_misplaced.out; then \
 	  echo "the check did not refuse the misplaced macros (exit $$status)"; exit 1; \
 	fi
 	echo "misplaced macros refused"
 	GOOD_DEF=$(PLACED_DEF) BAD_DEF=$(CASE_DIR)/lanes_misplaced.def MACRO_LEFS=$(MACRO_LEF) \
 	  openroad -no_init -exit tests/cases/lanes_misplaced.tcl > $(CASE_DIR)/lanes_misplaced.log 2>&1
-	status=0; CHECK_STAGE=place CHECK_DEF=$(CASE_DIR)/lanes_misplaced.def $(CHECK_FLOORPLAN) \
-	  > $(CASE_DIR)/lanes_misplaced.out 2>&1 || status=$$?; \
+	status=0; FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) CHECK_STAGE=place CHECK_DEF=$(CASE_DIR)/lanes_misplaced.def \
+	  $(CHECK_FLOORPLAN) > $(CASE_DIR)/lanes_misplaced.out 2>&1 || status=$$?; \
 	grep -E '^FAIL' $(CASE_DIR)/lanes_misplaced.out; \
-	if [ $$status -ne 1 ] || ! grep -q '^FAIL  lane_strips' $(CASE_DIR)/lanes_misplaced.out; then \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  lane_strips' $(CASE_DIR)/lanes_misplaced.out || \
+	   [ $$(grep -c '^FAIL' $(CASE_DIR)/lanes_misplaced.out) -ne 1 ]; then \
 	  echo "the check did not refuse the misplaced lane (exit $$status)"; exit 1; \
 	fi
 	echo "misplaced lane refused"
@@ -109,10 +112,11 @@ check-final: final
 	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) CHECK_STAGE=place CHECK_DEF=$(FINAL_DEF) $(CHECK_FLOORPLAN) | \
 	  grep -E '^(PASS|FAIL|INFO)|checks failed'
 
-# spare cells of the placed, final and ECO netlists
+# spare cells of the placed, final and ECO layouts
 # Each spare flip-flop must have its D tied and its Q read by scan inputs alone, and each spare gate or diode
-# must have its inputs tied and its output open, unless the ECO lists it as connected. A layout built with
-# SPARE_BANK=0 holds no spare and passes without one.
+# must have its inputs tied and its output open, unless the ECO lists it as connected. The netlist leaves out
+# the diodes, so the spares are also read from the layout's DEF, which must agree with the netlist. A layout
+# built with SPARE_BANK=0 holds no spare and passes without one.
 CELL_LEF := $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SPARES := python3 scripts/check_spares.py --lef $(CELL_LEF)
 SPARE_DIR := build/spares$(G)
@@ -123,24 +127,98 @@ SPARES_NONE := $(if $(filter 0,$(SPARE_BANK)),--allow-none)
 
 check-spares: final
 	mkdir -p $(SPARE_DIR)
-	$(SPARES) --lef $(MACRO_LEF) $(SPARES_NONE) --netlist $(FINAL_NETLIST) --out $(SPARE_DIR)/final.txt
+	$(SPARES) --lef $(MACRO_LEF) $(SPARES_NONE) --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) \
+	  --out $(SPARE_DIR)/final.txt
 
 check-spares-placed: place
 	mkdir -p $(SPARE_DIR)
-	$(SPARES) --lef $(MACRO_LEF) $(SPARES_NONE) --netlist $(PLACED_NETLIST) --out $(SPARE_DIR)/placed.txt
+	$(SPARES) --lef $(MACRO_LEF) $(SPARES_NONE) --netlist $(PLACED_NETLIST) --def $(PLACED_DEF) \
+	  --out $(SPARE_DIR)/placed.txt
 
 eco-check-spares: eco-layout
 	mkdir -p $(SPARE_DIR)
 	$(SPARES) --lef $(MACRO_LEF) $(if $(SPARES_NONE),--allow-none,--eco-spares $(ECO_SPARES)) \
-	  --netlist $(ECO_FINAL_NETLIST) --out $(SPARE_DIR)/eco.txt
+	  --netlist $(ECO_FINAL_NETLIST) --def $(ECO_DEF) --out $(SPARE_DIR)/eco.txt
 
-# the spare check and the stripped copy on small netlists
+# revision strap
+# The strap's eight tie cells must stand by name after synthesis, after the floorplan's tie repair and in the
+# placed, final and ECO layouts, each with one output on its read term and the other open, and give the
+# revision's value.
+STRAP := python3 scripts/check_strap.py
+STRAP_DIR := build/strap$(G)
+STRAP_BASE := 0x01
+STRAP_ECO := 0x02
+
+.PHONY: check-strap check-strap-final check-strap-cases
+
+check-strap: place
+	mkdir -p $(STRAP_DIR)
+	$(STRAP) $(SYNTH_NETLIST) --value $(STRAP_BASE) > $(STRAP_DIR)/synth.txt || { cat $(STRAP_DIR)/synth.txt; exit 1; }
+	$(STRAP) $(FLOW_RESULTS)/2_1_floorplan.def --value $(STRAP_BASE) > $(STRAP_DIR)/floorplan.txt || \
+	  { cat $(STRAP_DIR)/floorplan.txt; exit 1; }
+	$(STRAP) $(PLACED_DEF) --value $(STRAP_BASE) > $(STRAP_DIR)/placed.txt || { cat $(STRAP_DIR)/placed.txt; exit 1; }
+	tail -q -n 1 $(STRAP_DIR)/synth.txt $(STRAP_DIR)/floorplan.txt $(STRAP_DIR)/placed.txt
+
+check-strap-final: final eco-layout
+	mkdir -p $(STRAP_DIR)
+	$(STRAP) $(FINAL_DEF) --value $(STRAP_BASE) > $(STRAP_DIR)/final.txt || { cat $(STRAP_DIR)/final.txt; exit 1; }
+	$(STRAP) $(ECO_DEF) --value $(STRAP_ECO) > $(STRAP_DIR)/eco.txt || { cat $(STRAP_DIR)/eco.txt; exit 1; }
+	tail -q -n 1 $(STRAP_DIR)/final.txt $(STRAP_DIR)/eco.txt
+
+# The synthesized netlist without the strap cell of bit 3 must fail the check, and so must the netlist with the
+# revision's value where the base's is expected.
+STRAP_CASE := $(CASE_DIR)/strap
+
+check-strap-cases: $(SYNTH_NETLIST) scripts/check_strap.py
+	rm -rf $(STRAP_CASE)
+	mkdir -p $(STRAP_CASE)
+	sed '/u_regs.u_revision_strap.g_bit\[3\].u_tie /,/);/d' $(SYNTH_NETLIST) > $(STRAP_CASE)/missing.v
+	status=0; $(STRAP) $(STRAP_CASE)/missing.v --value $(STRAP_BASE) > $(STRAP_CASE)/missing.txt || status=$$?; \
+	cat $(STRAP_CASE)/missing.txt; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  bit 3: no cell u_regs.u_revision_strap.g_bit\[3\].u_tie$$' $(STRAP_CASE)/missing.txt; then \
+	  echo "the strap check passed a netlist without the cell of bit 3 (exit $$status)"; exit 1; \
+	fi
+	status=0; $(STRAP) $(SYNTH_NETLIST) --value $(STRAP_ECO) > $(STRAP_CASE)/value.txt || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  strap value 0x01, expected $(STRAP_ECO)$$' $(STRAP_CASE)/value.txt; then \
+	  cat $(STRAP_CASE)/value.txt; echo "the strap check took the base's value for the revision's (exit $$status)"; exit 1; \
+	fi
+	echo "netlist without a strap cell and wrong strap value refused"
+
+# the spare mix writer on a small trial
+# The mix of a small trial must come out with its two clusters, and the same trial must fail when the free area
+# leaves no room for its clusters and flip-flops under the bound.
+SPARE_MIX_CASE := $(CASE_DIR)/spare_mix
+SPARE_MIX_CASE_ARGS := --cells tests/cases/spare_mix_trial.txt --def tests/cases/spare_mix_base.def \
+  --floorplan-def tests/cases/spare_mix_base.def --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+  --cell-area 1000 --grade 88.8
+
+.PHONY: spare-mix-cases
+spare-mix-cases: scripts/spare_mix.py tests/cases/spare_mix_trial.txt tests/cases/spare_mix_base.def
+	rm -rf $(SPARE_MIX_CASE)
+	mkdir -p $(SPARE_MIX_CASE)
+	python3 scripts/spare_mix.py $(SPARE_MIX_CASE_ARGS) --free-area 100000 --out $(SPARE_MIX_CASE)/room.txt
+	test "$$(grep -c '^cluster ' $(SPARE_MIX_CASE)/room.txt)" = 2
+	grep -q '^spares c0 sky130_fd_sc_hd__nand2_2 1$$' $(SPARE_MIX_CASE)/room.txt
+	status=0; python3 scripts/spare_mix.py $(SPARE_MIX_CASE_ARGS) --free-area 2500 --out $(SPARE_MIX_CASE)/full.txt \
+	  > $(SPARE_MIX_CASE)/full.out 2>&1 || status=$$?; \
+	cat $(SPARE_MIX_CASE)/full.out; \
+	if [ $$status -ne 1 ] || [ -e $(SPARE_MIX_CASE)/full.txt ] || \
+	   ! grep -q '^FAIL  the clusters and flip-flops alone exceed the bound' $(SPARE_MIX_CASE)/full.out; then \
+	  echo "the mix writer passed a bank above the bound (exit $$status)"; exit 1; \
+	fi
+	echo "mix within the bound written, mix above the bound refused"
+
+# the spare check and the stripped copy on small netlists and layouts
 # The good netlist and its ECO form must pass, and each netlist made from it with one fault must make the
-# check fail with the line given. The stripped copy of the good netlist must hold no spare and the stripped
-# ECO form the two connected spares and their tie cell alone, with the scan chain closed over the removed
-# flip-flops.
+# check fail with the line given. The good netlist without its diode, as the netlist writer leaves it, must
+# pass with the good DEF, where the diode is tied, and with a DEF where it is open, and each DEF with one fault
+# must make the check fail too. A DEF cut short must stop it. The stripped copy of the good netlist must hold
+# no spare and the stripped ECO form the two connected spares and their tie cell alone, with the scan chain
+# closed over the removed flip-flops.
 SPARE_CASES := $(CASE_DIR)/spares
 UNLISTED := spare_c0_0: input A on data[0] not tied and not accounted for by the ECO list
+DIODE_USED := spare_c0_3: DIODE on the signal net data[1], but the netlist uses no spare
+GATE_MOVED := spare_c0_2: A tied in the netlist but on the signal net data[1] in the DEF
 
 # a case: its name, the netlist, further options, the exit status and the line that the check must print
 define spare_case
@@ -152,7 +230,8 @@ define spare_case
 	fi
 endef
 
-check-spares-cases: tests/cases/spares.v tests/cases/spares_netlists.py
+check-spares-cases: tests/cases/spares.v tests/cases/spares_netlists.py tests/cases/spares.def \
+  tests/cases/spares_layouts.py
 	rm -rf $(SPARE_CASES)
 	mkdir -p $(SPARE_CASES)
 	python3 tests/cases/spares_netlists.py tests/cases/spares.v $(SPARE_CASES)
@@ -166,6 +245,15 @@ check-spares-cases: tests/cases/spares.v tests/cases/spares_netlists.py
 	$(call spare_case,eco_unlisted,$(SPARE_CASES)/eco.v,--eco-spares $(SPARE_CASES)/eco_spares_short.txt,1,$(UNLISTED))
 	$(call spare_case,positional,$(SPARE_CASES)/positional.v,,2,connection by position on spare_c0_3)
 	echo "bad netlists refused"
+	python3 tests/cases/spares_layouts.py tests/cases/spares.def $(SPARE_CASES)
+	$(SPARES) --netlist $(SPARE_CASES)/no_diode.v --def tests/cases/spares.def --out $(SPARE_CASES)/layout.txt
+	grep -qE '^spare_c0_3 +sky130_fd_sc_hd__diode_2 +tied +DEF' $(SPARE_CASES)/layout.txt
+	$(SPARES) --netlist $(SPARE_CASES)/no_diode.v --def $(SPARE_CASES)/diode_open.def --out $(SPARE_CASES)/diode_open.txt
+	grep -qE '^spare_c0_3 +sky130_fd_sc_hd__diode_2 +open +DEF' $(SPARE_CASES)/diode_open.txt
+	$(call spare_case,diode_signal,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/diode_signal.def,1,$(DIODE_USED))
+	$(call spare_case,gate_moved,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/gate_moved.def,1,$(GATE_MOVED))
+	$(call spare_case,truncated,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/truncated.def,2,file ends inside NETS)
+	echo "bad layouts refused"
 	python3 scripts/strip_spares.py tests/cases/spares.v $(SPARE_CASES)/stripped.v
 	python3 scripts/strip_spares.py $(SPARE_CASES)/eco.v $(SPARE_CASES)/eco_stripped.v
 	$(call spare_case,no_spare,$(SPARE_CASES)/stripped.v,,1,no spare (no instance named spare_*) in the netlist)
@@ -274,10 +362,11 @@ spare-fit-cases: scripts/spare_fit.py tests/cases/spare_fit_patch.v
 
 # the layer comparison on small layouts
 # A truncated layout and one without the top cell must stop the comparison. An added poly shape must be listed
-# at or below li1 and fail the metal-only expectation, and an added met2 shape alone must pass it. An added
-# placement of a cell, which the comparison finds through the cell hierarchy, must be listed on the cell's base
-# layers.
+# at or below li1 and fail the metal-only expectation, and an added met2 shape alone must pass it. An added pin,
+# label and text on li1 make no mask, so they must pass it too and be listed apart. An added placement of a cell,
+# which the comparison finds through the cell hierarchy, must be listed on the cell's base layers.
 MASK_DIFF_CASE := $(CASE_DIR)/mask_diff
+MASK_DIFF_LABELS := li1.label 67/5, li1.pin 67/16, li1.drawing 67/20 texts
 
 mask-diff-cases: tests/cases/mask_diff_layouts.py scripts/gds_layer_diff.py
 	rm -rf $(MASK_DIFF_CASE)
@@ -313,6 +402,11 @@ mask-diff-cases: tests/cases/mask_diff_layouts.py scripts/gds_layer_diff.py
 	  $(MASK_DIFF_CASE)/met2_added.txt
 	grep -q '^differing layers: met2.drawing 69/20$$' $(MASK_DIFF_CASE)/met2_added.txt
 	echo "added met2 shape passed as metal alone"
+	$(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/labels.gds \
+	  $(MASK_DIFF_CASE)/labels.txt
+	grep -q '^differing layers: none$$' $(MASK_DIFF_CASE)/labels.txt
+	grep -qx 'differing labels, pins, markers and text, not judged: $(MASK_DIFF_LABELS)' $(MASK_DIFF_CASE)/labels.txt
+	echo "added li1 pin, label and text passed as no mask change and listed"
 	status=0; $(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/cell_added.gds \
 	  $(MASK_DIFF_CASE)/cell_added.txt > $(MASK_DIFF_CASE)/cell_added.out 2>&1 || status=$$?; \
 	cat $(MASK_DIFF_CASE)/cell_added.out; \
@@ -359,10 +453,10 @@ runs/hawkmoth$(G)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.t
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
   memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases spare-fit-cases mask-diff-cases \
-  endpoint-compare-cases place-100 early-100 check-spares-placed-100
+  endpoint-compare-cases check-strap check-strap-cases spare-mix-cases place-100 early-100 check-spares-placed-100 check-strap-100
 
 # the 100 MHz grade's placement, its early sign-off and its spares
-.PHONY: place-100 early-100 check-spares-placed-100
+.PHONY: place-100 early-100 check-spares-placed-100 check-strap-100
 
 place-100:
 	$(MAKE) --no-print-directory place GRADE=100
@@ -372,6 +466,9 @@ early-100:
 
 check-spares-placed-100:
 	$(MAKE) --no-print-directory check-spares-placed GRADE=100
+
+check-strap-100:
+	$(MAKE) --no-print-directory check-strap GRADE=100
 
 ci: $(CI_CHECKS)
 
@@ -512,11 +609,15 @@ signoff-grade: final eco-layout views-grade dropin
 	$(MAKE) --no-print-directory mask-diff-cases || status=1; \
 	$(MAKE) --no-print-directory endpoint-compare || status=1; \
 	$(MAKE) --no-print-directory endpoint-compare-cases || status=1; \
+	$(MAKE) --no-print-directory check-strap || status=1; \
+	$(MAKE) --no-print-directory check-strap-final || status=1; \
+	$(MAKE) --no-print-directory check-strap-cases || status=1; \
+	$(MAKE) --no-print-directory spare-mix-cases || status=1; \
 	exit $$status
 
 # the folders that each grade has, the 100 MHz grade's with the suffix _100
 GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift memory_clock memory_clock_netlists \
-  phase_check reset_xcheck reset_xcheck_netlists spares mask_diff endpoints
+  phase_check reset_xcheck reset_xcheck_netlists spares mask_diff endpoints strap
 
 clean:
 	rm -rf build/synth build/macros build/signoff build/stamps build/views $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) \

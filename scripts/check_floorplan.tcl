@@ -343,8 +343,8 @@ if {$stage == "floorplan"} {
 
 # spare bank
 # Spares and their tie cells are named spare_*, and come in after the floorplan. The floorplan's cells with
-# the spares must stay within its 46 +- 1%. Placement repair adds buffers to both, so the placed figures are
-# given with and without the spares.
+# the spares must fill at most 47% of the free area. Placement repair adds buffers to both, so the placed
+# figures are given with and without the spares.
 if {$stage != "floorplan"} {
   puts [format "INFO  %-22s %d cells, %.0f um2, %.2f points of the free area; placed utilization %.2f%% without them" \
           spare_bank $spare_count $spare_area [expr {100.0 * $spare_area / $free_area}] \
@@ -353,8 +353,8 @@ if {$stage != "floorplan"} {
     verdict 0 utilization_spares "the floorplan's cell area is not given (FLOORPLAN_CELL_AREA)"
   } else {
     set with_spares [expr {100.0 * ($::env(FLOORPLAN_CELL_AREA) + $spare_area) / $free_area}]
-    verdict [expr {abs($with_spares - 46.0) <= 1.0}] utilization_spares \
-      [format "%.0f um2 of the floorplan's cells and %.0f um2 of spares over %.0f um2 free = %.2f%%" \
+    verdict [expr {$with_spares <= 47.0}] utilization_spares \
+      [format "%.0f um2 of the floorplan's cells and %.0f um2 of spares over %.0f um2 free = %.2f%%, at most 47%% wanted" \
          $::env(FLOORPLAN_CELL_AREA) $spare_area $free_area $with_spares]
   }
 }

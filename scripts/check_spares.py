@@ -5,7 +5,7 @@ import re
 import sys
 from collections import Counter
 
-from flat_netlist import Netlist, ParseError, display, read_lef
+from flat_netlist import Instance, Netlist, ParseError, display, read_lef
 
 PREFIX = "spare_"
 TIE_NAME = "spare_*_tie*"
@@ -14,6 +14,11 @@ BUFFER_MASTER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6
 SCAN_OUT_GATE = "scan_out_gate_*"
 FLOP_SCAN_PINS = ("CLK", "SCD", "SCE")
 SHOWN = 20
+DEF_ESCAPE = re.compile(r"\\(.)")
+DEF_SECTIONS = ("COMPONENTS", "PINS", "NETS")
+DEF_SKIPPED = ("PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "BLOCKAGES", "SLOTS", "FILLS",
+               "SPECIALNETS", "SCANCHAINS", "GROUPS", "PINPROPERTIES", "BEGINEXT")
+DEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout", "FEEDTHRU": "inout"}
 
 
 class Check:
@@ -26,6 +31,150 @@ class Check:
             self.failures[check] = []
             self.order.append(check)
         self.failures[check].append(message)
+
+
+# cells and connections of a DEF, in the form of a connected netlist
+# The netlist writer leaves out cells without a function, spare diodes among them, which the DEF keeps. Only
+# the pin lists of NETS are read, not their routing.
+class Layout:
+    tied = Netlist.tied
+
+    def __init__(self, path, lef):
+        self.path = path
+        self.design = None
+        self.instances = []
+        self.by_name = {}
+        self.pins = {}
+        self.nets = {}
+        self.directions = {}
+        self.net_pins = []
+        self.read(path)
+        self.connect(lef)
+
+    def read(self, path):
+        section = None
+        skipped = None
+        expected = 0
+        count = 0
+        words = None
+        header = False
+        ended = False
+        seen = set()
+        with open(path, encoding="utf-8", errors="strict") as source:
+            for number, line in enumerate(source, 1):
+                tokens = line.split()
+                if not tokens or tokens[0].startswith("#"):
+                    continue
+                if skipped is not None:
+                    if tokens[:2] == ["END", skipped]:
+                        skipped = None
+                    continue
+                if section is None:
+                    if ended:
+                        raise ParseError(f"{path}:{number}: {tokens[0]} after END DESIGN")
+                    if tokens[0] == "DESIGN" and len(tokens) >= 2:
+                        self.design = def_name(tokens[1])
+                    elif tokens[0] in DEF_SECTIONS:
+                        if len(tokens) < 3 or not tokens[1].isdigit() or tokens[2] != ";":
+                            raise ParseError(f"{path}:{number}: {tokens[0]} without its count")
+                        if tokens[0] in seen:
+                            raise ParseError(f"{path}:{number}: second {tokens[0]} section")
+                        section = tokens[0]
+                        seen.add(section)
+                        expected = int(tokens[1])
+                        count = 0
+                    elif tokens[0] in DEF_SKIPPED:
+                        skipped = tokens[0]
+                    elif tokens[:2] == ["END", "DESIGN"]:
+                        ended = True
+                    continue
+                if words is None:
+                    if tokens[:2] == ["END", section]:
+                        if count != expected:
+                            raise ParseError(f"{path}:{number}: {count} statements in {section}, "
+                                             f"{expected} announced")
+                        section = None
+                        continue
+                    if tokens[0] != "-" or len(tokens) < 2:
+                        raise ParseError(f"{path}:{number}: statement of {section} expected, found {tokens[0]}")
+                    words = []
+                    header = True
+                    start = number
+                if header:
+                    for token in tokens:
+                        if section == "NETS" and token == "+":
+                            header = False
+                            break
+                        words.append(token)
+                if tokens[-1] == ";":
+                    if words[-1] == ";":
+                        words.pop()
+                    self.statement(section, words, f"{path}:{start}")
+                    count += 1
+                    words = None
+        if skipped is not None or section is not None or words is not None:
+            raise ParseError(f"{path}: file ends inside {skipped or section}")
+        if not ended:
+            raise ParseError(f"{path}: no END DESIGN")
+        for name in ("COMPONENTS", "NETS"):
+            if name not in seen:
+                raise ParseError(f"{path}: no {name} section")
+
+    def statement(self, section, words, where):
+        if section == "COMPONENTS":
+            if len(words) < 3:
+                raise ParseError(f"{where}: component without a master")
+            instance = Instance(words[2], def_name(words[1]), where)
+            if instance.name in self.by_name:
+                raise ParseError(f"{where}: component {instance.name} given twice")
+            self.by_name[instance.name] = instance
+            self.instances.append(instance)
+        elif section == "PINS":
+            if "DIRECTION" in words[:-1]:
+                direction = words[words.index("DIRECTION") + 1]
+                if direction not in DEF_DIRECTIONS:
+                    raise ParseError(f"{where}: direction {direction} of pin {def_name(words[1])}")
+                self.directions[def_name(words[1])] = DEF_DIRECTIONS[direction]
+        else:
+            net = def_name(words[1])
+            index = 2
+            while index < len(words):
+                if words[index] != "(" or index + 3 >= len(words) or ")" not in words[index + 3:]:
+                    raise ParseError(f"{where}: unexpected {words[index]} in the pins of net {net}")
+                close = words.index(")", index + 3)
+                self.net_pins.append((net, def_name(words[index + 1]), def_name(words[index + 2]), where))
+                index = close + 1
+
+    def connect(self, lef):
+        for instance in self.instances:
+            if instance.master not in lef:
+                raise ParseError(f"{instance.start}: master {instance.master} is in no LEF read")
+            self.pins[instance.name] = {}
+        for net, name, pin, where in self.net_pins:
+            if name == "*":
+                continue
+            if name == "PIN":
+                if pin not in self.directions:
+                    raise ParseError(f"{where}: net {net} has the pin {pin}, which PINS does not give a direction")
+                self.nets.setdefault(net, []).append((None, pin, f"{self.directions[pin]}_port"))
+                continue
+            instance = self.by_name.get(name)
+            if instance is None:
+                raise ParseError(f"{where}: net {net} names {name}, which is not a component")
+            master_pins = lef[instance.master]
+            if pin not in master_pins:
+                raise ParseError(f"{where}: {instance.master} has no pin {pin} (component {name} on net {net})")
+            if master_pins[pin][1] in ("POWER", "GROUND"):
+                continue
+            if pin in self.pins[name]:
+                raise ParseError(f"{where}: pin {pin} of {name} on two nets")
+            self.pins[name][pin] = net
+            self.nets.setdefault(net, []).append((instance, pin, master_pins[pin][0]))
+        self.net_pins = []
+
+
+def def_name(token):
+    return DEF_ESCAPE.sub(r"\1", token)
 
 
 def signal_pins(master_pins, direction):
@@ -135,6 +284,31 @@ def judge_used(netlist, instance, master_pins):
     return problems
 
 
+# what a pin is on, by kind, so that a netlist's constants and assigns compare with a DEF's tie nets
+def connection(design, instance, pin):
+    net = design.pins[instance.name].get(pin)
+    if design.tied(net):
+        return "tied", "tied"
+    if net is None or not others(design, net, (instance, pin)):
+        return "open", "open"
+    return "signal", f"on the signal net {display(net)}"
+
+
+# a spare without an output that the netlist leaves out, a diode
+# The bank ties its pin low with those of its group. A pin that is open, or whose net reaches nothing else, is
+# as free as a tied one.
+def judge_physical(layout, instance, master_pins):
+    problems = []
+    open_pins = 0
+    for pin in signal_pins(master_pins, "input") + signal_pins(master_pins, "inout"):
+        kind, text = connection(layout, instance, pin)
+        if kind == "open":
+            open_pins += 1
+        elif kind == "signal":
+            problems.append(f"{pin} {text}")
+    return problems, open_pins
+
+
 def read_list(path):
     names = []
     with open(path, encoding="utf-8") as source:
@@ -152,6 +326,7 @@ def main():
                         help="cell LEF, and one for each macro of the netlist")
     parser.add_argument("--eco-spares", help="spares that the ECO connected, one instance name a line")
     parser.add_argument("--allow-none", action="store_true", help="pass a netlist without spares")
+    parser.add_argument("--def", dest="layout", help="the same design's DEF, which also holds the spare diodes")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -160,6 +335,10 @@ def main():
         netlist = Netlist(arguments.netlist)
         netlist.connect(lef)
         listed = read_list(arguments.eco_spares) if arguments.eco_spares else None
+        layout = Layout(arguments.layout, lef) if arguments.layout else None
+        if layout is not None and layout.design != netlist.module:
+            raise ParseError(f"{arguments.layout}: design {layout.design}, but the netlist's module is "
+                             f"{display(netlist.module)}")
     except (OSError, UnicodeDecodeError, ParseError) as error:
         print(f"check_spares: {error}", file=sys.stderr)
         return 2
@@ -200,11 +379,55 @@ def main():
                     check.fail("spare_gates", f"{instance.name}: {problem} and not accounted for by the ECO list")
                 else:
                     check.fail("spare_gates", f"{instance.name}: {problem}")
-        rows.append((instance.name, instance.master, state, "; ".join(problems)))
+        rows.append((instance.name, instance.master, state, "; ".join(problems), "netlist"))
+
+    # spares of the DEF against the netlist, and those that the DEF alone holds
+    physical = 0
+    if layout is not None:
+        for instance in netlist.instances:
+            if not instance.name.startswith(PREFIX):
+                continue
+            placed = layout.by_name.get(instance.name)
+            if placed is None:
+                check.fail("spare_layout", f"{instance.name} is in the netlist but not in the DEF")
+            elif placed.master != instance.master:
+                check.fail("spare_layout", f"{instance.name} is a {instance.master} in the netlist but a "
+                           f"{placed.master} in the DEF")
+            else:
+                master_pins = lef[instance.master]
+                for pin in signal_pins(master_pins, "input") + signal_pins(master_pins, "output"):
+                    kind, text = connection(netlist, instance, pin)
+                    placed_kind, placed_text = connection(layout, placed, pin)
+                    if kind != placed_kind:
+                        check.fail("spare_layout", f"{instance.name}: {pin} {text} in the netlist but {placed_text} "
+                                   "in the DEF")
+        for instance in layout.instances:
+            if not instance.name.startswith(PREFIX) or instance.name in netlist.by_name:
+                continue
+            master_pins = lef[instance.master]
+            if signal_pins(master_pins, "output"):
+                check.fail("spare_layout", f"{instance.name}, a {instance.master}, is in the DEF but not in the "
+                           "netlist")
+                continue
+            physical += 1
+            if eco and instance.name in used_names:
+                problems = judge_used(layout, instance, master_pins)
+                state = "used"
+                for problem in problems:
+                    check.fail("spare_gates", f"{instance.name}: used by the ECO but {problem}")
+            else:
+                problems, open_pins = judge_physical(layout, instance, master_pins)
+                state = "untied" if problems else "open" if open_pins else "tied"
+                for problem in problems:
+                    if eco:
+                        check.fail("spare_gates", f"{instance.name}: {problem} and not accounted for by the ECO list")
+                    else:
+                        check.fail("spare_gates", f"{instance.name}: {problem}, but the netlist uses no spare")
+            rows.append((instance.name, instance.master, state, "; ".join(problems), "DEF"))
 
     # the ECO's list against the netlist
     if eco:
-        kinds = {name: state for name, _, state, _ in rows}
+        kinds = {row[0]: row[2] for row in rows}
         if not listed:
             check.fail("eco_list", f"{arguments.eco_spares} names no spare")
         for name in sorted(set(listed)):
@@ -215,26 +438,31 @@ def main():
             elif name in netlist.by_name:
                 check.fail("eco_list", f"{name} is not a spare")
             else:
-                check.fail("eco_list", f"{name} is not in the netlist")
+                check.fail("eco_list", f"{name} is not in the netlist{' or the DEF' if layout else ''}")
         for name, count in sorted(Counter(listed).items()):
             if count > 1:
                 check.fail("eco_list", f"{name} listed {count} times")
 
     if not rows and not arguments.allow_none:
-        check.fail("spares", f"no spare (no instance named {PREFIX}*) in the netlist")
+        where = "the netlist or the DEF" if layout else "the netlist"
+        check.fail("spares", f"no spare (no instance named {PREFIX}*) in {where}")
 
-    # tie cells and what they drive
+    # tie cells and what they drive, in the DEF where it is given, so that the diodes count
     tie_rows = []
     for tie in ties:
+        design = netlist
+        if layout is not None and tie.name in layout.by_name:
+            design = layout
+            tie = layout.by_name[tie.name]
         spare_pins = 0
         other_pins = 0
         nets = []
         for pin in ("HI", "LO"):
-            net = netlist.pins[tie.name].get(pin)
+            net = design.pins[tie.name].get(pin)
             if net is None:
                 continue
             nets.append(display(net))
-            for instance, _, _ in readers(netlist, net, (tie, pin)):
+            for instance, _, _ in readers(design, net, (tie, pin)):
                 if instance is not None and instance.name.startswith(PREFIX):
                     spare_pins += 1
                 else:
@@ -248,17 +476,21 @@ def main():
         return 2
 
     # verdict
-    states = Counter(state for _, _, state, _ in rows)
+    states = Counter(row[2] for row in rows)
     flops = states["flop"]
     gates = len(rows) - flops
     summaries = {
         "spares": f"{len(rows)} spares and {len(ties)} tie cells" if rows else "no spare, allowed",
         "spare_flops": f"{flops} flip-flops with tied inputs and Q into scan inputs alone",
-        "spare_gates": f"{gates} gates and diodes: {states['tied']} tied, {states['used']} used",
+        "spare_gates": f"{gates} gates and diodes: {states['tied']} tied, {states['open']} open, "
+                       f"{states['used']} used",
         "spare_ties": f"{len(ties)} tie cells",
     }
+    if layout is not None:
+        summaries["spare_layout"] = (f"{len(rows) - physical + len(ties)} spares and tie cells of the netlist in the "
+                                     f"DEF with their masters and connections, diodes in the DEF alone: {physical}")
     if eco:
-        summaries["eco_list"] = f"{len(set(listed))} spares listed, all of them spare gates in the netlist"
+        summaries["eco_list"] = f"{len(set(listed))} spares listed, all of them spare gates or diodes"
     for name, summary in summaries.items():
         if name not in check.failures:
             print(f"PASS  {name:<12} {summary}")
@@ -276,13 +508,14 @@ def main():
 
 def write_report(arguments, eco, rows, tie_rows, check):
     mode = f"ECO, with the used spares of {arguments.eco_spares}" if eco else "base"
-    lines = [f"Spares of {arguments.netlist}", f"mode: {mode}", ""]
+    inputs = f"{arguments.netlist} and {arguments.layout}" if arguments.layout else arguments.netlist
+    lines = [f"Spares of {inputs}", f"mode: {mode}", ""]
 
     width = max([len(row[0]) for row in rows] + [8])
     master_width = max([len(row[1]) for row in rows] + [6])
-    lines.append(f"{'instance':<{width}}  {'master':<{master_width}}  {'state':<6}  problem")
-    for name, master, state, problems in sorted(rows, key=lambda row: natural(row[0])):
-        lines.append(f"{name:<{width}}  {master:<{master_width}}  {state:<6}  {problems}".rstrip())
+    lines.append(f"{'instance':<{width}}  {'master':<{master_width}}  {'state':<6}  {'from':<7}  problem")
+    for name, master, state, problems, source in sorted(rows, key=lambda row: natural(row[0])):
+        lines.append(f"{name:<{width}}  {master:<{master_width}}  {state:<6}  {source:<7}  {problems}".rstrip())
     lines.append("")
 
     width = max([len(row[0]) for row in tie_rows] + [8])
@@ -301,7 +534,7 @@ def write_report(arguments, eco, rows, tie_rows, check):
 
     states = Counter(row[2] for row in rows)
     lines.append("state   spares")
-    for state in ("tied", "used", "flop", "untied"):
+    for state in ("tied", "open", "used", "flop", "untied"):
         lines.append(f"{state:<6}  {states[state]:>6}")
     lines.append("")
 

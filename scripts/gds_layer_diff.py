@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import os
+import re
 import sys
 from pathlib import Path
+from xml.etree import ElementTree
 
 import klayout.db as db
 
@@ -10,81 +12,21 @@ TOP_CELL = "hawkmoth"
 THREADS = 4
 TILE_UM = 100.0
 
-# sky130 GDS layers, named as in the PDK's KLayout layer properties
-LAYER_NAMES = {
-    (22, 21): "cfom.maskAdd",
-    (22, 22): "cfom.maskDrop",
-    (33, 42): "cp1m.maskDrop",
-    (33, 43): "cp1m.maskAdd",
-    (64, 5): "nwell.label",
-    (64, 16): "nwell.pin",
-    (64, 18): "dnwell.drawing",
-    (64, 20): "nwell.drawing",
-    (64, 59): "pwell.label",
-    (122, 16): "pwell.pin",
-    (65, 5): "tap.label",
-    (65, 6): "diff.label",
-    (65, 16): "diff.pin",
-    (65, 20): "diff.drawing",
-    (65, 44): "tap.drawing",
-    (65, 48): "tap.pin",
-    (66, 5): "poly.label",
-    (66, 15): "poly.short",
-    (66, 16): "poly.pin",
-    (66, 20): "poly.drawing",
-    (66, 44): "licon1.drawing",
-    (66, 83): "poly.model",
-    (67, 5): "li1.label",
-    (67, 16): "li1.pin",
-    (67, 20): "li1.drawing",
-    (67, 44): "mcon.drawing",
-    (67, 48): "mcon.pin",
-    (68, 5): "met1.label",
-    (68, 16): "met1.pin",
-    (68, 20): "met1.drawing",
-    (68, 44): "via.drawing",
-    (68, 58): "via.pin",
-    (69, 5): "met2.label",
-    (69, 16): "met2.pin",
-    (69, 20): "met2.drawing",
-    (69, 44): "via2.drawing",
-    (69, 58): "via2.pin",
-    (70, 5): "met3.label",
-    (70, 16): "met3.pin",
-    (70, 20): "met3.drawing",
-    (70, 44): "via3.drawing",
-    (70, 48): "via3.pin",
-    (71, 5): "met4.label",
-    (71, 16): "met4.pin",
-    (71, 20): "met4.drawing",
-    (71, 44): "via4.drawing",
-    (71, 48): "via4.pin",
-    (72, 5): "met5.label",
-    (72, 16): "met5.pin",
-    (72, 20): "met5.drawing",
-    (75, 20): "hvi.drawing",
-    (76, 5): "pad.label",
-    (76, 16): "pad.pin",
-    (76, 20): "pad.drawing",
-    (78, 44): "hvtp.drawing",
-    (81, 1): "areaid.seal",
-    (81, 2): "areaid.core",
-    (81, 4): "areaid.standardc",
-    (81, 23): "areaid.diode",
-    (81, 79): "areaid.analog",
-    (83, 44): "text.drawing",
-    (93, 44): "nsdm.drawing",
-    (94, 20): "psdm.drawing",
-    (95, 20): "npc.drawing",
-    (125, 44): "lvtn.drawing",
-    (235, 0): "boundary",
-    (235, 4): "prBoundary.boundary",
-    (236, 0): "boundary",
-}
+# layer names from the PDK's KLayout layer properties, "met1.drawing - 68/20" for 68/20
+# Purposes are taken from the kit's names rather than from datatypes, because datatype 44 is the drawing of tap,
+# licon1, the cut and via layers and some implants while 83/44 is text, and pins and labels use several datatypes.
+LAYER_PROPERTIES = "sky130A/libs.tech/klayout/tech/sky130A.lyp"
+LAYER_SOURCE = re.compile(r"(\d+)/(\d+)@\d+")
+LAYER_TITLE = re.compile(r"(\S+) - (\d+)/(\d+)")
+
+# purposes that make a mask, and drawn layers that do not
+# A layer that the kit does not name counts as a mask layer, so that a metal-only revision is claimed only
+# where nothing unknown changed. Pins, labels, area markers, boundaries and text are listed, not judged.
+MASK_PURPOSES = {"drawing", "mask", "maskAdd", "maskDrop", "fill"}
+TEXT_LAYERS = {"text"}
 
 # mcon and the metal and via layers above it
-# Every other layer counts as at or below li1, markers, boundaries and unnamed layers included, so that a
-# metal-only revision is claimed only where nothing else changed.
+# Every other mask layer counts as at or below li1.
 METAL_STACK = {"mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"}
 
 
@@ -106,16 +48,40 @@ class AreaSum(db.TileOutputReceiver):
         self.total += area
 
 
-def layer_name(key):
-    return LAYER_NAMES.get(key, "unnamed")
+def read_layer_names(path):
+    try:
+        root = ElementTree.parse(path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        raise CompareError(f"{path}: cannot read the layer properties: {error}")
+    names = {}
+    for properties in root.iter("properties"):
+        source = LAYER_SOURCE.fullmatch((properties.findtext("source") or "").strip())
+        title = LAYER_TITLE.fullmatch((properties.findtext("name") or "").strip())
+        if source and title and source.groups() == title.groups()[1:]:
+            names[(int(source.group(1)), int(source.group(2)))] = title.group(1)
+    if not names:
+        raise CompareError(f"{path}: no layer named in the form 'met1.drawing - 68/20'")
+    return names
 
 
-def layer_label(key):
-    return f"{layer_name(key)} {key[0]}/{key[1]}"
+class Layers:
+    def __init__(self, names):
+        self.names = names
 
+    def name(self, key):
+        return self.names.get(key, "unnamed")
 
-def in_metal_stack(key):
-    return layer_name(key).split(".")[0] in METAL_STACK
+    def label(self, key):
+        return f"{self.name(key)} {key[0]}/{key[1]}"
+
+    def makes_mask(self, key):
+        if key not in self.names:
+            return True
+        base, _, purpose = self.names[key].partition(".")
+        return purpose in MASK_PURPOSES and base not in TEXT_LAYERS
+
+    def in_metal_stack(self, key):
+        return self.name(key).split(".")[0] in METAL_STACK
 
 
 def read_layout(path):
@@ -299,30 +265,49 @@ def compare(base_path, eco_path):
     areas = xor_areas(base, base_top, base_indexes, eco, eco_top, eco_indexes, flatten) if flatten else {}
     for key in keys:
         rows[key]["xor_area"] = areas.get(key, 0)
-        rows[key]["differs"] = rows[key]["xor_area"] != 0 or rows[key]["unmatched"] != 0
     return rows, base.dbu
 
 
-def write_report(path, rows, dbu):
-    lines = [f"{'layer':<22}{'gds':<9}{'base_shapes':>13}{'eco_shapes':>13}{'base_texts':>12}{'eco_texts':>12}"
+# Texts make no mask, so a mask layer is judged by its shapes alone and its texts are listed.
+def result(row, mask):
+    if row["xor_area"] or (row["unmatched"] and not mask):
+        return "differs"
+    if row["unmatched"]:
+        return "texts differ"
+    return "same"
+
+
+def table(title, keys, rows, dbu, layers):
+    lines = [title, f"{'layer':<22}{'gds':<9}{'base_shapes':>13}{'eco_shapes':>13}{'base_texts':>12}{'eco_texts':>12}"
              f"{'xor_um2':>16}{'unmatched_texts':>17}  {'check':<7}result"]
-    for key, row in rows.items():
+    for key in keys:
+        row = rows[key]
         gds = f"{key[0]}/{key[1]}"
         area = row["xor_area"] * dbu * dbu
-        result = "differs" if row["differs"] else "same"
-        lines.append(f"{layer_name(key):<22}{gds:<9}{row['base_shapes']:>13}{row['eco_shapes']:>13}"
+        lines.append(f"{layers.name(key):<22}{gds:<9}{row['base_shapes']:>13}{row['eco_shapes']:>13}"
                      f"{row['base_texts']:>12}{row['eco_texts']:>12}{area:>16.6f}{row['unmatched']:>17}  "
-                     f"{row['check']:<7}{result}")
+                     f"{row['check']:<7}{result(row, layers.makes_mask(key))}")
+    return lines + [""]
 
-    differing = [key for key, row in rows.items() if row["differs"]]
-    below = [key for key in differing if not in_metal_stack(key)]
-    differing_list = ", ".join(layer_label(key) for key in differing) if differing else "none"
+
+def write_report(path, rows, dbu, layers):
+    mask = [key for key in rows if layers.makes_mask(key)]
+    other = [key for key in rows if not layers.makes_mask(key)]
+    lines = table("mask layers", mask, rows, dbu, layers)
+    lines += table("labels, pins, markers and text", other, rows, dbu, layers)
+
+    differing = [key for key in mask if result(rows[key], True) == "differs"]
+    below = [key for key in differing if not layers.in_metal_stack(key)]
+    differing_list = ", ".join(layers.label(key) for key in differing) if differing else "none"
     summary = [f"differing layers: {differing_list}"]
     if below:
-        summary.append(f"layers at or below li1 differ: yes ({', '.join(layer_label(key) for key in below)}), "
+        summary.append(f"layers at or below li1 differ: yes ({', '.join(layers.label(key) for key in below)}), "
                        "so the revision is not a change of metal and via layers alone")
     else:
         summary.append("layers at or below li1 differ: no, so the revision changes metal and via layers alone")
+    listed = [layers.label(key) + (" texts" if key in mask else "") for key in rows
+              if key not in differing and result(rows[key], key in mask) != "same"]
+    summary.append(f"differing labels, pins, markers and text, not judged: {', '.join(listed) if listed else 'none'}")
 
     partial = path.with_name(path.name + ".partial")
     partial.write_text("\n".join(lines + summary) + "\n")
@@ -336,17 +321,25 @@ def main():
     parser.add_argument("eco", type=Path)
     parser.add_argument("out", type=Path)
     parser.add_argument("--expect-metal-only", action="store_true",
-                        help="fail when a layer at or below li1 differs")
+                        help="fail when a mask layer at or below li1 differs")
+    parser.add_argument("--layer-properties", type=Path,
+                        help=f"the PDK's KLayout layer properties, $PDK_ROOT/{LAYER_PROPERTIES} if not given")
     arguments = parser.parse_args()
 
     # A report left from an earlier run must not outlive a comparison that fails.
     arguments.out.unlink(missing_ok=True)
 
+    properties = arguments.layer_properties
+    if properties is None:
+        if not os.environ.get("PDK_ROOT"):
+            raise CompareError("PDK_ROOT is not set and no --layer-properties is given")
+        properties = Path(os.environ["PDK_ROOT"]) / LAYER_PROPERTIES
+    layers = Layers(read_layer_names(properties))
     rows, dbu = compare(arguments.base, arguments.eco)
-    summary, below_differs = write_report(arguments.out, rows, dbu)
+    summary, below_differs = write_report(arguments.out, rows, dbu, layers)
     print("\n".join(summary))
     if arguments.expect_metal_only and below_differs:
-        raise CompareError("layers at or below li1 differ where metal and via layers alone were expected")
+        raise CompareError("mask layers at or below li1 differ where metal and via layers alone were expected")
 
 
 if __name__ == "__main__":

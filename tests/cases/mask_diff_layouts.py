@@ -12,6 +12,7 @@ POLY = (66, 20)
 LICON = (66, 44)
 LI1 = (67, 20)
 LI1_LABEL = (67, 5)
+LI1_PIN = (67, 16)
 MCON = (67, 44)
 MET1 = (68, 20)
 VIA = (68, 44)
@@ -66,6 +67,13 @@ met2, top = layout()
 box(top, met2.layer(*MET2), 0.2, 3.0, 7.0, 3.3)
 met2.write(str(folder / "met2_added.gds"))
 
+# a pin of the block on li1 with its label, and a text on li1's drawing layer, all of which make no mask
+labels, top = layout()
+box(top, labels.layer(*LI1_PIN), 0.25, 0.4, 0.55, 0.9)
+top.shapes(labels.layer(*LI1_LABEL)).insert(db.DText("data", db.DTrans(db.DVector(0.4, 0.65))))
+top.shapes(labels.layer(*LI1)).insert(db.DText("data", db.DTrans(db.DVector(0.4, 0.65))))
+labels.write(str(folder / "labels.gds"))
+
 # a fifth placement of the cell
 placed, top = layout()
 top.insert(db.DCellInstArray(placed.cell("inverter").cell_index(), db.DTrans(db.DVector(8.0, 0.0))))
@@ -79,5 +87,5 @@ data = (folder / "base.gds").read_bytes()
 other, _ = layout("hawkmoth_top")
 other.write(str(folder / "other_top.gds"))
 
-print(f"{folder}: base.gds, poly_added.gds, met2_added.gds, cell_added.gds, "
+print(f"{folder}: base.gds, poly_added.gds, met2_added.gds, labels.gds, cell_added.gds, "
       f"truncated.gds ({len(data) // 2 + 1} of {len(data)} bytes), other_top.gds")

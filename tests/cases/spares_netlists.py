@@ -38,6 +38,12 @@ write("eco", eco, "spare_c0_0 and spare_c0_1 connected by the ECO")
 write("flop_d_logic", rewire(text, "spare_f0", "D", "_1_"), "spare_f0's D on a logic net")
 write("flop_q_logic", rewire(text, "_2_", "B", "scan_link_0"), "spare_f0's Q read by a logic input")
 write("gate_untied", rewire(text, "spare_c0_2", "A", "data[0]"), "spare_c0_2's A on a logic net")
+
+no_diode = re.sub(r"^ sky130_fd_sc_hd__diode_2 spare_c0_3 \(.*\n", "", text, flags=re.MULTILINE)
+if no_diode == text:
+    sys.exit(f"{good}: the diode spare_c0_3 is not written as expected")
+write("no_diode", no_diode, "without the spare diode spare_c0_3, as the netlist writer leaves out diodes")
+
 positional = text.replace("spare_c0_3 (.DIODE(spare_c0_tie0_lo));", "spare_c0_3 (spare_c0_tie0_lo);")
 if positional == text:
     sys.exit(f"{good}: the diode spare_c0_3 is not written as expected")
