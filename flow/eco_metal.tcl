@@ -374,32 +374,39 @@ foreach inst $new_cells {
   lappend order [list $cell_slack($inst) $inst]
 }
 
-# cells that repair named anew
-# Repair names the buffers that it adds by a count, which differs between the trial and this base. Such a cell
-# takes the cluster of a trial cell of its master that no cell of this name claims, the one nearest to its
-# place, so that it is bound where the trial's counterpart stood.
+# cells without a trial counterpart by name
+# Repair names the buffers that it adds by a count, and the patch's inputs are the base's nets, whose buffered
+# copies have other names on another base, so a cell may have no trial cell of its name and kind. Such a cell
+# takes the cluster of a trial cell of its kind that no cell claims by name, the one nearest to its place, so
+# that it is bound where its trial counterpart stood.
 array set present {}
 foreach inst $new_cells {
-  set present([$inst getName]) 1
+  set present([$inst getName]) [family_of [[$inst getMaster] getName]]
 }
 array set unclaimed {}
 foreach name [array names recorded] {
-  if {![info exists present($name)]} {
-    lappend unclaimed($record_master($name)) $recorded($name)
+  set family [family_of $record_master($name)]
+  if {![info exists present($name)] || $present($name) ne $family} {
+    lappend unclaimed($family) $recorded($name)
   }
 }
 set matched 0
 foreach entry [lsort -real -index 0 $order] {
   set inst [lindex $entry 1]
-  set master [[$inst getMaster] getName]
-  if {[info exists recorded([$inst getName])] || ![info exists unclaimed($master)] || [llength $unclaimed($master)] == 0} {
+  set name [$inst getName]
+  set family [family_of [[$inst getMaster] getName]]
+  if {[info exists recorded($name)] && [family_of $record_master($name)] eq $family} {
+    continue
+  }
+  unset -nocomplain recorded($name)
+  if {![info exists unclaimed($family)] || [llength $unclaimed($family)] == 0} {
     continue
   }
   lassign [centre_of $inst] x y
   set best_index -1
   set best_distance inf
   set index 0
-  foreach cluster $unclaimed($master) {
+  foreach cluster $unclaimed($family) {
     lassign $cluster_point($cluster) cx cy
     set distance [expr {abs($cx - $x) + abs($cy - $y)}]
     if {$distance < $best_distance} {
@@ -408,11 +415,11 @@ foreach entry [lsort -real -index 0 $order] {
     }
     incr index
   }
-  set recorded([$inst getName]) [lindex $unclaimed($master) $best_index]
-  set unclaimed($master) [lreplace $unclaimed($master) $best_index $best_index]
+  set recorded($name) [lindex $unclaimed($family) $best_index]
+  set unclaimed($family) [lreplace $unclaimed($family) $best_index $best_index]
   incr matched
 }
-utl::info FLW 301 "$matched cells named anew by repair took the cluster of a trial cell of their master"
+utl::info FLW 301 "$matched cells without a trial counterpart by name took the cluster of a trial cell of their kind"
 array set bound {}
 array set outside {}
 foreach entry [lsort -real -index 0 $order] {
@@ -571,8 +578,8 @@ route_touched
 # beside it, or a free spare buffer beside it drives them. A register that misses
 # hold takes a free delay spare in front of its data input. A spare that a cell leaves is tied again and not
 # taken back, so that repair never undoes its own change. The rounds end when nothing more can be done, or
-# when a round gained nothing: neither the worst setup slack of the ECO's registers nor the count of slew and
-# load violations improved.
+# when a round gained nothing: neither the worst setup slack of the ECO's registers nor the summed excess of
+# the slew and load violations over their limits improved.
 proc stronger_spare {spare} {
   global free
   set master [[$spare getMaster] getName]
@@ -758,16 +765,28 @@ set last_violations ""
 for {set round 1} {$round <= 12} {incr round} {
   set moved {}
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_limits.rpt
-  set violations [llength [regexp -all -inline {VIOLATED} [read [set file [open $::env(REPORTS_DIR)/eco_limits.rpt r]]]]]
+  set file [open $::env(REPORTS_DIR)/eco_limits.rpt r]
+  set violations 0
+  set excess 0.0
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\S+\s+([-0-9.]+)\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> limit slack]} {
+      incr violations
+      if {$limit > 0} {
+        set excess [expr {$excess - $slack / $limit}]
+      }
+    }
+  }
   close $file
   set worst [worst_setup $endpoints]
-  utl::info FLW 288 "repair round $round starts at worst setup slack [format %.3f $worst] ns, $violations limit violations"
-  if {$last_worst ne "" && $worst <= $last_worst + 0.001 && $violations >= $last_violations} {
+  utl::info FLW 288 "repair round $round starts at worst setup slack [format %.3f $worst] ns, $violations limit violations\
+    of [format %.2f $excess] limits in excess"
+  # A round gains when the worst setup slack rises or the summed excess over the limits falls.
+  if {$last_worst ne "" && $worst <= $last_worst + 0.001 && $excess >= $last_violations - 0.001} {
     utl::info FLW 289 "repair round [expr {$round - 1}] gained nothing; repair ends"
     break
   }
   set last_worst $worst
-  set last_violations $violations
+  set last_violations $excess
 
   # slew and load
   set limits_report $::env(REPORTS_DIR)/eco_limits.rpt
