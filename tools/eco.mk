@@ -152,16 +152,18 @@ $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	  { tail -n 30 $(ECO_WORK)/eco_patch.log; exit 1; }
 	grep -E 'FLW-020[48]' $(ECO_LOGS)/eco_patch.log
 ifeq ($(SPARE_BANK),1)
-	# The first synthesis is the trial's, with every master; where it does not fit the free spares, the
-	# masters of the kinds that do not fit leave the list for the next.
+	# The first synthesis is the trial's, with every master. Where it does not fit the free spares, the next
+	# takes the masters of the free spares alone, and then the masters of each kind that still does not fit
+	# leave the list.
 	for attempt in 1 2 3 4 5; do \
-	  masters=$$( [ $$attempt -gt 1 ] && echo $(ECO_SPARE_MASTERS) ); \
+	  masters=$$(if [ $$attempt -gt 1 ]; then echo $(ECO_SPARE_MASTERS); fi); \
 	  gatesyn tools/eco_patch.tcl $(ECO_PATCH_LOGIC) $(ECO_PATCH_NETLIST) $(KIT_LIBS) "$$masters" \
 	    > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }; \
 	  status=0; python3 scripts/spare_fit.py $(ECO_PATCH_NETLIST) $(ECO_RESULTS)/eco_spares_free.txt $(ECO_SPARE_MASTERS) \
 	    > $(ECO_LOGS)/eco_spare_fit.log 2>&1 || status=$$?; \
 	  tail -n 2 $(ECO_LOGS)/eco_spare_fit.log; \
 	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ $$attempt -eq 1 ] && grep -q 'already barred' $(ECO_LOGS)/eco_spare_fit.log; then continue; fi; \
 	  if [ $$status -ne 1 ] || [ $$attempt -eq 5 ]; then echo "the patch does not fit the free spares"; exit 1; fi; \
 	done
 else

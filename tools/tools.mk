@@ -96,7 +96,7 @@ PLACE_INPUTS := $(SYNTH_NETLIST) flow/config.mk $(SDC_FILES) flow/macros.tcl \
   flow/pins.tcl flow/halos.tcl flow/pdn.tcl flow/ring_stripes.tcl flow/macro_straps.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/read_registers.tcl flow/detail_place.tcl flow/place_repair.tcl flow/write_def.tcl \
   flow/revision_strap.tcl \
-  flow/spares.tcl $(wildcard flow/spare_mix_*.txt)
+  flow/spares.tcl flow/spare_mix_$(GRADE).txt
 
 .PHONY: macro-views place trial-route place-timing
 macro-views: $(STAMP_DIR)/macro_views.done
