@@ -8,17 +8,14 @@ def = "build/eco_flow_100/results/sky130hd/hawkmoth/base/6_final.def"
 gds = "build/eco_flow_100/results/sky130hd/hawkmoth/base/6_final.gds"
 
 # the ECO is a change of the base's routed layout
-# No old cell moves. The cells under except are those that the ECO removes, the old logic of the ID word's
-# revision bits with the buffers of its nets, which it rebuilds with the word's select held. The list is
-# generated: make eco writes the removed cells with the layout and fails, printing the list to paste here,
-# when this one differs.
+# No old cell moves. The revision field of ID is moved at its strap in metal, so the ECO rebuilds no read logic
+# and removes no cell, and the list under except is empty. The list is generated: make eco writes the removed
+# cells with the layout and fails, printing the list to paste here, when this one differs.
 [frozen]
 start = "build/flow_100/results/sky130hd/hawkmoth/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = [
-  "_25358_",
-]
-reason = "the edge rule is a functional ECO on the routed base, whose memories, pins, grid and clock tree stay as they are, and the cells under except are the old read-data logic that it removes"
+except = []
+reason = "the edge rule is a functional ECO on the routed base, whose memories, pins, grid and clock tree stay as they are"
 
 # at most 300 cells added or moved
 [[goal]]
