@@ -279,19 +279,24 @@ check-spares-cases: tests/cases/spares.v tests/cases/spares_netlists.py tests/ca
 	echo "stripped copies as expected"
 
 # pictures of the placed design, with the placement density over cells and macros, of the routed design and of the ECO
-picture: runs/hawkmoth$(G)_place.png runs/hawkmoth$(G)_route.png runs/hawkmoth$(G)_eco.png
+# A grade built with its spare bank draws its pictures under names of their own, and its ECO picture shows the
+# spares, the used ones with the nets that the ECO routed.
+PICTURE := hawkmoth$(G)$(if $(filter 1,$(SPARE_BANK)),_spare)
+ECO_PICTURE_CELLS := $(if $(filter 1,$(SPARE_BANK)),spare_*,eco_*)
+
+picture: runs/$(PICTURE)_place.png runs/$(PICTURE)_route.png runs/$(PICTURE)_eco.png
 
 $(GRADE_STAMP_DIR)/picture.sha256: $(GRADE_STAMP_DIR)/place.done flow/picture.tcl FORCE
 	$(call stamp,$(PLACED_DEF) flow/picture.tcl,true)
 
-runs/hawkmoth$(G)_place.png: $(GRADE_STAMP_DIR)/picture.sha256
+runs/$(PICTURE)_place.png: $(GRADE_STAMP_DIR)/picture.sha256
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(PLACED_DEF) IMAGE_WIDTH=1000 IMAGE_FILE=$@ \
 	  openroad -no_init -exit flow/picture.tcl > build/picture$(G).log 2>&1 || { tail -n 20 build/picture$(G).log; exit 1; }
 
 $(GRADE_STAMP_DIR)/route_picture.sha256: $(GRADE_STAMP_DIR)/final.done flow/picture.tcl FORCE
 	$(call stamp,$(FINAL_DEF) flow/picture.tcl,true)
 
-runs/hawkmoth$(G)_route.png: $(GRADE_STAMP_DIR)/route_picture.sha256
+runs/$(PICTURE)_route.png: $(GRADE_STAMP_DIR)/route_picture.sha256
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(FINAL_DEF) IMAGE_WIDTH=1000 IMAGE_FILE=$@ SHOW_ROUTES=1 \
 	  openroad -no_init -exit flow/picture.tcl > build/route_picture$(G).log 2>&1 || \
 	  { tail -n 20 build/route_picture$(G).log; exit 1; }
@@ -444,8 +449,8 @@ eco-cones-check: tests/cases/eco_cones.v flow/eco_cones.tcl
 eco: final eco-cones-check eco-layout eco-equivalence eco-check eco-scan-shift eco-frozen
 
 # the ECO's patch cells and their routed nets alone, over the memories
-runs/hawkmoth$(G)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(ECO_DEF) NEW_CELLS='eco_*' IMAGE_WIDTH=1000 \
+runs/$(PICTURE)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(ECO_DEF) NEW_CELLS='$(ECO_PICTURE_CELLS)' IMAGE_WIDTH=1000 \
 	  IMAGE_FILE=$@ openroad -no_init -exit flow/eco_picture.tcl > build/eco_picture$(G).log 2>&1 || \
 	  { tail -n 20 build/eco_picture$(G).log; exit 1; }
 

@@ -419,7 +419,7 @@ foreach entry [lsort -real -index 0 $order] {
   set unclaimed($family) [lreplace $unclaimed($family) $best_index $best_index]
   incr matched
 }
-utl::info FLW 301 "$matched cells without a trial counterpart by name took the cluster of a trial cell of their kind"
+utl::info FLW 302 "$matched cells without a trial counterpart by name took the cluster of a trial cell of their kind"
 array set bound {}
 array set outside {}
 foreach entry [lsort -real -index 0 $order] {
