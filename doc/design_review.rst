@@ -443,3 +443,112 @@ release.
      - Both settings are 0 in release 1.3, and both grades' layouts are release 1.2's, DEF for DEF (run record
        t25-b). Hawkmoth-TTV integration notes, section Revisions, lists the layers in which the revisions differ.
        ``make signoff`` of the release checkout must give four SIGNOFF PASS lines (the release rebuild, run t25-r).
+
+Revision strap and second metal-only ECO
+----------------------------------------
+
+Release 1.3's metal-only ECO missed setup at both grades, by 1.334 ns on ``access_rdata[8]`` at 88.8 MHz at best and
+by 1.587 ns on ``local_fail[8]`` at 100 MHz (run record t25-b). The plan for release 1.4 sets the revision field of
+``ID`` in metal through a strap of tie cells, places the spare clusters from the metal-only stage's own sizing and
+placement, and binds the patch in the order of its slack. It was tested with cases worked through ordinary operation,
+limits and mode changes, and the budgets. No target was relaxed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+   * - N1
+     - high
+     - The ECO stage takes its changed registers from an exact comparison of the two synthesized netlists, which reads
+       a tie cell's outputs as constants. With the strap's value changed by the patch, ``access_rdata[8]`` and ``[9]``
+       still come out as changed, and the stage rebuilds their read logic from spares behind the old multiplexer,
+       which was the first cause of release 1.3's miss. The ECO netlist would still be equivalent to the patched RTL,
+       so no check would notice. The ECO that adds cells has the same fault.
+     - Both ECO stages compare the straps of the two synthesized netlists first, list each differing bit as a move to
+       the other output of its tie cell, and compare registers on a copy of the base netlist with those bits moved.
+       Each stage moves the listed bits in the database before it reads the patch and logs each move. The register
+       comparison and both stages fail when a read-data register is still listed as changed, so the changed
+       registers are the 20 mismatch registers alone.
+     - The register comparison of ``make eco-layout``, with its list of strap moves and changed registers, and the
+       stage's log of each moved bit, in the trial and the final ECO of each grade. ``make check-strap-final``, which
+       holds the ECO's strap to 0x02, ``make eco-equivalence`` and, on a grade with the bank, ``make mask-diff``.
+
+       Runs t26-m, t26-b, t26-f and t26-r: every trial and ECO listed strap bits 0 and 1 as moved and the 20
+       ``local_fail`` registers alone as changed; the ECO's strap reads 0x02 and the ECO netlists were proved
+       equivalent; on the 88.8 MHz spare base only ``mcon`` to ``met4`` changed.
+   * - N2
+     - high
+     - The floorplan check bounds the floorplan's cells and spares at 47% of the free area, which leaves a bank of
+       about 8,083 um². The 88.8 MHz bank held 6,586 um² (46.84%), but release 1.3's 100 MHz mix of 662 cluster
+       spares came to about 8,300 um² with its ties, general set and flip-flops, and a stronger drive for each master
+       on top of it would take the sum to about 47.2%. The 100 MHz bank's placed figures were never recorded.
+     - Stronger drives replace part of the extra copies instead of adding to them. A cluster holds one spare of each
+       cell's master for each cell and half as many again, rounded up, of the next stronger drive. The mix writer
+       sums each grade's bank, ties and flip-flops included, fails when the clusters and flip-flops alone exceed the
+       bound, and gives the general set only what remains, up to 0.5% of the floorplan's cells. The floorplan check
+       holds the floorplan's cells and the bank to at most 47%.
+     - The utilization with spares of ``make check-floorplan`` on the spare base of each grade, and the mix writer's
+       bound in ``make spare-mix`` of each grade.
+
+       Runs t26-m and t26-b: the mixes hold 6,469 and 6,550 um², 46.84% and 46.85% with the floorplan's cells, and
+       both spare bases' placed figures are recorded; ``make spare-mix-cases`` refuses a bank above the bound.
+   * - N3
+     - medium
+     - The floorplan step runs the tie fan-out repair on the library's tie cell before the hook that follows the
+       floorplan can set dont_touch. It puts a new tie beside each load and deletes an old tie whose other output is
+       unused, which is every strap cell, so nothing named as the strap survives. Synthesis can also fold a tie's
+       constant into its loads.
+     - Synthesis keeps the strap's cells as instantiated, so their constants stay out of the read terms. A step before
+       the tie repair holds the eight cells and the nets of both their outputs with dont_touch, and fails unless it
+       finds all eight. A check finds all eight by name, each a tie cell with one output on its read term alone and
+       the other open, and gives the strap's value.
+     - ``make check-strap`` in CI at both grades, on the synthesized netlist, the floorplan and the placed design.
+       ``make check-strap-final`` in ``make signoff``, on the final layout and the ECO's layout. ``make
+       check-strap-cases`` in CI, which must fail on a netlist without the cell of bit 3 and on a wrong expected
+       value.
+
+       Runs t26-f and t26-r: all eight strap cells found by name after synthesis, the floorplan and placement, and
+       in the final and ECO layouts of both grades, with the values 0x01 and 0x02.
+   * - N4
+     - medium
+     - Clusters placed from the stage's sizing and placement at global placement would not match the stage on the
+       routed base. Sizing at that point sees ideal clocks and several tenths of a nanosecond more slack (base slack
+       +0.718 ns after the tree and +0.090 ns final at 88.8 MHz, run t25-m), so it chooses weaker drives than the 70
+       ``maj3_2`` and 7 ``maj3_4`` that the routed 100 MHz stage needed, and later repair moves the pins of the nets.
+       Running the ECO's synthesis and equivalence inside the base's placement would also load CI.
+     - The metal-only stage runs as a trial on a routed trial base of each grade, built with the spare settings and
+       without spares. It sizes and places the patch as on a spare base, lists each cell's master, place and
+       estimated slack, and ends before binding. The mix table anchors each cluster by coordinates and records each
+       cell's cluster. The stage binds each cell inside its recorded cluster, the worst estimated slack first, and a
+       cell whose cluster has no spare of its kind takes the cheapest one elsewhere and is reported. The spare stage
+       reads the committed table alone.
+     - ``make spare-mix SPARE_BANK=0 SPARE_TRIAL=1`` on each grade. The binding report of the trial and final ECO,
+       which lists each cell's spare, distance, slack and cluster and each cell bound outside its cluster, and the
+       ECO's timing on each grade.
+
+       Runs t26-m and t26-b. At 88.8 MHz the binding put every cell inside its cluster from attempt 2 on, but the
+       100 MHz patch cut from the spare base was not the trial's and 111 cells were bound outside their clusters in
+       attempt 1; neither grade passed its go or no-go, which is listed as open.
+   * - N5
+     - medium
+     - The strap changes the frozen base RTL, so both grades' bases are synthesized and laid out anew and no longer
+       equal release 1.2's netlist. Every generated name changes with it, among them the frozen exception lists and
+       release 1.3's cluster anchors (``_24887_`` and others), which would then find another cell by the same number
+       or none. A strap added at layout, with the ECO revision at 0x03, would keep the RTL but change the ``ID`` that
+       the locked testbench expects (0x02).
+     - The RTL change is taken, with its reason from run record t25-b, as release 1.1's gated memory clocks were, and
+       the ECO stays a script on its own base. Clusters are anchored by coordinates, with the nearest register
+       recorded by its hierarchical name and kind. The spare stage fails on a register that it cannot find or that is
+       not of the recorded kind, and on a cluster outside the core. The frozen exceptions are written from the new
+       base.
+     - ``make check-floorplan`` on the synthesis of the changed RTL (row H2), the spare stage's anchor check,
+       ``make eco-frozen`` and the frozen checks of both ECO configurations, and the locked testbench on the netlists
+       of all four layouts in sign-off.
+
+       Runs t26-b, t26-f and t26-r: the anchor check passed on both spare bases, both ECO configurations' frozen lists
+       are empty and match the removed cells, and the locked testbench passed on all four layouts.

@@ -44,7 +44,7 @@ Revisions
 ---------
 
 Two revisions of the block are delivered. They have the same ports, pins, outline, memories, power grid, clock tree and
-placement, and differ only in the checker's rule for edge-class pixels and in the revision byte of ``ID``.
+placement, and differ only in the checker's rule for edge-class pixels and in the revision field of ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -65,33 +65,32 @@ placement, and differ only in the checker's rule for edge-class pixels and in th
 The ECO revision carries the edge rule that the requirements ask for, so it is the one to integrate once that rule is
 approved. The base revision serves a chip whose approval still rests on the rule without edge checks. The ECO revision
 is made as a change of the base revision's routed layout, so a chip can take either without other changes to its
-floorplan, its grid or its clock tree. Software tells the two apart by the revision byte of ``ID``. Each speed grade
+floorplan, its grid or its clock tree. Software tells the two apart by the revision field of ``ID``. Each speed grade
 has both revisions, and each grade's ECO revision is made on that grade's base.
 
-In release 1.3 the ECO revision of each grade adds its cells to a base without spares, as in release 1.2, and the two
-revisions differ in base layers as well as in metal. A comparison of each grade's base and ECO GDS, layer by layer
-(``make mask-diff``), lists the layers below, the same for both grades, on the layouts of runs t23-a and t23-e at
-88.8 MHz and t24-a and t24-e at 100 MHz, which release 1.3 builds again DEF for DEF.
+The revision field of ``ID`` comes from eight tie cells of the block, one a bit, and the ECO revision moves bits 0 and
+1 to the other outputs of their own cells in contact and metal layers alone (Hawkmoth-TTV specification, section
+Revision strap). In release 1.4 the ECO revision of each grade still adds its cells to a base without spares, since the
+metal-only ECO on a base with spares missed its go or no-go at both grades (run record t26-b), so the two revisions
+differ in base layers as well as in metal. A comparison of each grade's base and ECO GDS, layer by layer (``make
+mask-diff``), judges the drawn mask layers and lists labels, pins, markers and text apart. On the layouts of release
+1.4 (runs t26-f and t26-r) it lists the same layers at both grades.
 
 .. list-table::
    :header-rows: 1
 
-   * - layers
+   * - masks
      - that differ between base and ECO, both grades
-   * - drawn layers
-     - ``diff`` 65/20, ``poly`` 66/20, ``licon1`` 66/44, ``li1`` 67/20, ``mcon`` 67/44, ``met1`` 68/20, ``via`` 68/44,
-       ``met2`` 69/20, ``via2`` 69/44, ``met3`` 70/20, ``via3`` 70/44, ``met4`` 71/20, ``psdm`` 94/20, ``npc`` 95/20
-   * - pins, labels, markers and text
-     - ``nwell.label`` 64/5, ``nwell.pin`` 64/16, ``pwell.label`` 64/59, ``pwell.pin`` 122/16, ``li1.label`` 67/5,
-       ``li1.pin`` 67/16, ``met1.label`` 68/5, ``met1.pin`` 68/16, ``areaid.diode`` 81/23, ``text`` 83/44,
-       ``boundary`` 236/0
+   * - at or below li1
+     - ``diff`` 65/20, ``poly`` 66/20, ``licon1`` 66/44, ``li1`` 67/20, ``psdm`` 94/20, ``npc`` 95/20
+   * - contact, metal and via
+     - ``mcon`` 67/44, ``met1`` 68/20, ``via`` 68/44, ``met2`` 69/20, ``via2`` 69/44, ``met3`` 70/20, ``via3`` 70/44,
+       ``met4`` 71/20
 
-``nwell``, ``tap``, ``nsdm``, ``hvtp``, ``via4`` and ``met5`` are the same in both revisions. The ECO revision
-therefore needs masks of its own for every drawn layer in the table, and a chip chooses its revision when the base
-masks are made. A change from one revision to the other later takes a new set of base masks, not a metal change
-alone. A base with spare cells, on which the ECO revision changes metal and via layers alone, was tried for release
-1.3 and not taken, because its ECO missed setup at both grades (Hawkmoth-TTV specification, section Spare bank and
-metal-only ECO).
+The other mask layers, among them ``nwell``, ``tap``, ``nsdm``, ``hvtp``, ``via4`` and ``met5``, are the same in both
+revisions. The ECO revision therefore needs masks of its own for every layer in the table, and a chip chooses its
+revision when the base masks are made. A change from one revision to the other later takes a new set of base masks,
+not a metal change alone.
 
 Clocks and resets
 -----------------

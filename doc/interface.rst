@@ -397,8 +397,8 @@ W1C (write one to clear) and RS (read and write, shadowed).
    * - 0x0000
      - ``ID``
      - RO
-     - [31:16] 0x484D, [15:8] revision (0x01, or 0x02 in the ECO revision), [7:0] T
-     - 0x484D0114, or 0x484D0214 in the ECO revision
+     - [31:16] 0x484D, [15:8] revision, set in metal (0x01 in the base revision, 0x02 in the ECO revision), [7:0] T
+     - 0x484D0114 in the base revision, 0x484D0214 in the ECO revision
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -508,7 +508,8 @@ W1C (write one to clear) and RS (read and write, shadowed).
 
 Telltale registers exist for t from 0 to T-1, plane registers for p from 0 to 3, and template words for r from 0 to 63
 and w from 0 to 3. Other addresses are not in the map. ``STATUS`` bits 1 and 2 and ``TT_LAST_COUNT`` describe the last
-closed frame. ``PIXEL_COUNT`` is not updated by a watchdog closure.
+closed frame. ``PIXEL_COUNT`` is not updated by a watchdog closure. The revision field of ``ID`` is set in the metal
+layers of each revision's layout, and no write or reset changes it.
 
 Requests that meet
 ------------------

@@ -312,11 +312,16 @@ Units
 The planned figures were made for 16 telltales and add up to about 35,000 cells and 6,500 flip-flops. The first
 synthesis counted 27,904 cells at 16 telltales and 32,615 cells at 20. The count rises with the telltale count and 20 is
 the largest count accepted, so 20 telltales come nearest the planned 36,000 cells, and the block is built with
-``TELLTALES = 20`` and ten memories. Synthesis of the RTL at its freeze (``make synth``) counted 33,517 cells, 10,134
-of them flip-flops and 193 clock gates. The block is therefore about 33,500 cells at synthesis, not 36,000. It is
-neither padded to the planned size nor cut, and the plan's estimate of 6,500 flip-flops is superseded by the count. The
-gated memory clocks of release 1.1 add one flip-flop and two clock gates to each lane, and synthesis of the present RTL
-counts 32,088 cells, 10,144 of them flip-flops and 213 clock gates. The outline follows from the measured cell area of the scan-inserted netlist (see Floorplan).
+``TELLTALES = 20`` and ten memories. Synthesis of the RTL at its freeze (``make synth``) counted 33,517 cells, 10,134 of
+them flip-flops and 193 clock gates. The block is therefore about 33,500 cells at synthesis, not 36,000. It is neither
+padded to the planned size nor cut, and the plan's estimate of 6,500 flip-flops is superseded by the count. The gated
+memory clocks of release 1.1 add one flip-flop and two clock gates to each lane, and synthesis of that RTL counts 32,088
+cells, 10,144 of them flip-flops and 213 clock gates. Release 1.4 takes the revision field of ``ID`` from eight tie
+cells that synthesis keeps, in place of a constant that it folded into the register read multiplexer (see Revision
+strap). This is an RTL change after the freeze, and both speed grades take the same RTL. It was made because every ECO
+rebuilt the read logic of ``ID`` bits 8 and 9 behind that multiplexer, the base's worst path, and in the best of release
+1.3's metal-only attempts at 88.8 MHz that logic was the only endpoint to miss setup, ``access_rdata[8]`` at -1.334 ns
+(run record t25-b). The outline follows from the measured cell area of the scan-inserted netlist (see Floorplan).
 
 Template lanes
 --------------
@@ -805,37 +810,79 @@ layers alone and both revisions share the masks of the base layers. The bank is 
 ``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` in the top Makefile, which sets ``SPARE_BANK`` for the flow. With 0 the
 base holds no spare and the ECO adds its own cells.
 
-The bank has three parts. Clusters of spare gates stand where a trial of the ECO placed its cells, in the mix that
-the trial needed. A general set of about 0.5% of the logic cells stands in groups spread over the standard cells, for
-a fix that no trial foresaw. Each group holds one ``inv_2``, ``buf_2``, ``buf_4``, ``nand2_2``, ``nor2_2``,
+The bank has three parts. Clusters of spare gates stand where the metal-only ECO stage placed the patch's cells in a
+trial, with the masters that its sizing chose. A general set of groups of common gates stands spread over the standard
+cells, for a fix that no trial foresaw. Each group holds one ``inv_2``, ``buf_2``, ``buf_4``, ``nand2_2``, ``nor2_2``,
 ``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``maj3_2``, ``dlygate4sd3_1`` and
 ``diode_2``. Eight spare flip-flops (``sdfxtp_1``), one for each scan chain, seven on ``pclk`` and one on ``rclk``,
 stand beside the general groups.
 
 Every spare is named with the prefix ``spare_``. Gates and diodes are ``spare_c<k>_<n>`` in cluster k and
-``spare_g<k>_<n>`` in general group k, and the flip-flops are ``spare_f<k>``. The inputs of each group of four spares
-are tied low by a tie cell of their own (``sky130_fd_sc_hd__conb_1``), named ``spare_..._tie<m>`` with the net
-``spare_..._tie<m>_lo``, and the outputs of the spare gates are open. The spare gates and diodes, the tie cells and the
-tie nets are dont_touch, and no repair sizes, buffers or removes them. A spare flip-flop has its data input tied,
-its clock pin on its clock's port net and its scan enable on that of the nearest scan flip-flop of the same clock. It
-is left free, so that the clock tree builder takes it as a sink, and the stitching puts it into its chain, with its
-output on the next flip-flop's scan input or on the chain's ``scan_out`` gate.
+``spare_g<k>_<n>`` in general group k, and the flip-flops are ``spare_f<k>``. The inputs of each group of up to four
+spares are tied low by a tie cell of their own (``sky130_fd_sc_hd__conb_1``), named ``spare_..._tie<m>`` with the net
+``spare_..._tie<m>_lo``, and the outputs of the spare gates are open. Each spare flip-flop has a tie cell of its own.
+The spare gates and diodes, the tie cells and the tie nets are dont_touch, and no repair sizes, buffers or removes
+them. A spare flip-flop has its data input tied, its clock pin on its clock's port net and its scan enable on that of
+the nearest scan flip-flop of the same clock. It is left free, so that the clock tree builder takes it as a sink, and
+the stitching puts it into its chain, with its output on the next flip-flop's scan input or on the chain's
+``scan_out`` gate.
 
-The mix of the clusters comes from a trial of the ECO on the grade's base built without spares but with the settings
-of a base with spares (``make spare-mix SPARE_BANK=0 SPARE_TRIAL=1``). The trial's cells are counted by master before
-and after the repair of the ECO stage, and a cluster holds 1.5 times the larger count of each master, rounded up,
-which leaves a spare for every drive that the repair chose. The trial's cells are binned on a 100 um grid, and each
-bin's cluster is named by the flip-flop of the base nearest the centre of its cells, so that the spare stage finds the
-place again in a new layout of the same netlist. The cells that rebuild the revision byte of ``ID`` follow a long
-path of the base, along which the trial spreads them, and each of them gets a cluster of its own, named by the nearest
-cell of the base that it connects to. The tables are ``flow/spare_mix_88.8.txt`` and ``flow/spare_mix_100.txt``. The
-settings of a base with spares differ from those of release 1.2 at 88.8 MHz only, where repair keeps 0.1 ns of setup
-slack in hand, since a metal-only ECO cannot size the base's cells.
+The mix of the clusters comes from a trial of the metal-only ECO stage itself (``make spare-mix SPARE_BANK=0
+SPARE_TRIAL=1``). The grade's base is laid out and routed with the settings of a base with spares but without the
+bank, and the stage sizes and places the patch on that routed base as it would on a base with spares, lists each
+sized cell with its master, its place and its estimated slack, and ends before binding (ECO revision, section
+Metal-only revision). The trial runs on the routed base because sizing at global placement sees ideal clocks and
+several tenths of a nanosecond more slack, and would choose weaker drives than the ECO needs on the finished layout.
+``scripts/spare_mix.py`` bins the trial's cells on a 100 um grid, and each bin becomes a cluster at the mean place of
+its cells. For each master among a cluster's cells, the cluster holds one spare of that master for each cell, and half
+as many again, rounded up, of the next stronger drive that the library has, or of the same master where the library
+has none stronger. The table anchors each cluster by its coordinates and records for reference the register nearest
+to it, by its hierarchical name and its kind, which is its master without the drive. It also records each trial
+cell's master and cluster, which the binding uses. The tables are ``flow/spare_mix_88.8.txt`` and
+``flow/spare_mix_100.txt``. The settings of a base with spares differ from those of a base without spares at 88.8 MHz
+only, where repair keeps 0.1 ns of setup slack in hand, since a metal-only ECO cannot size the base's cells.
 
-The bank is placed after global placement and before the chains are stitched. Each cluster stands round its named cell
-in columns 12 um apart and two rows high, and each general group round a cell taken at even steps along the rows.
-Detailed placement then puts every spare on a legal site. The floorplan check adds the bank's area to the floorplan's
-cells and holds the sum to 46 ± 1% of the free area.
+The floorplan's cells and the bank together may fill at most 47% of the free area defined in Outline, one point above
+the floorplan's 46%. The mix writer sums the area of the clusters, the flip-flops and their tie cells, and fails when
+these alone exceed the bound. The general set then takes as many groups as the rest of the bound holds, up to 0.5% of
+the floorplan's cell count, so that the clusters are never cut to make room for it.
+
+The bank is placed after global placement and before the chains are stitched. The spare stage reads the committed
+table alone. Each cluster stands round its recorded coordinates in columns 12 um apart and two rows high, and each
+general group round a cell taken at even steps along the rows. The stage fails when a cluster's reference register is
+missing or is not of the recorded kind, since the table was then written from another netlist, and when a cluster
+lies outside the core. Detailed placement then puts every spare on a legal site. The floorplan check adds the bank's
+area to the floorplan's cells and holds the sum to at most 47% of the free area.
+
+On a base with a bank, the ECO stage moves the revision strap's bits (see Revision strap), synthesizes its patch,
+sizes and buffers it with the masters of the free spares, and binds each sized cell inside the cluster that the table
+records for it. The cells are bound in the order of their estimated slack, the worst first, each to the free spare of
+its kind that adds least wire to its nets, and a cell whose cluster has no such spare takes the cheapest one
+elsewhere and is reported. A bound spare is connected by moving its inputs from the tie to the patch's nets. The
+stage's own repair then moves cells between spares, since it can neither size nor add a cell. A spare that a cell
+leaves is tied again and never taken back, and the repair ends when a round improves neither the worst setup slack of
+the ECO's registers nor the summed excess of the slew and load violations over their limits. A cell that has no trial
+cell of its name and kind takes the cluster of the nearest unclaimed trial cell of its kind. The stage ends with a go
+or no-go on the extracted layout, over the ECO's registers, the read-data registers of the revision field, the limits,
+the antennas and the spares used. The stage fails when a cell of the base was added,
+removed, resized or moved, or when more than 300 spares were used. ECO revision, section Metal-only revision, gives
+the costs and steps.
+
+In release 1.3 the mix was taken from a trial of the ECO that adds cells, and both grades were built without the
+bank, with ``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` at 0. On the 88.8 MHz spare base the metal-only ECO was proved
+equivalent to the changed RTL, passed the spare check and changed eight metal and via masks and nothing at or below
+li1. It missed setup in four attempts at 88.8 MHz, by 1.334 ns at best, and in three at 100 MHz, by 1.587 ns at best
+(run records t25-m and t25-b). Both grades therefore kept release 1.2's ECO, which adds its cells to a base without
+spares, on release 1.2's layouts, DEF for DEF, and each grade's revision is chosen when the base masks are made
+(Hawkmoth-TTV integration notes, section Revisions).
+
+Release 1.4 tried again with the revision strap, the mix from the stage's own trial and the binding above, three
+attempts at each grade (run records t26-m and t26-b). The changed registers were the 20 mismatch registers alone,
+and at 88.8 MHz every register that the ECO drives met setup, by +0.637 ns at best, with 259 spares and only ``mcon``
+to ``met4`` changed. No attempt passed its go or no-go: at 88.8 MHz slew limits broke on nets that the stage's repair
+had moved onto far spares, and at 100 MHz the patch cut from the spare base matched the trial's clusters poorly and
+needed more than 300 spares. Both grades of release 1.4 are therefore built without the bank, and the ECO revision adds
+its cells to a base with the strap. The spare bases of both releases had the figures below, release 1.3's first.
 
 .. list-table::
    :header-rows: 1
@@ -866,21 +913,35 @@ cells and holds the sum to 46 ± 1% of the free area.
      - not recorded
 
 The 88.8 MHz figures of the base are those of the spare base of attempt 3b (run t25-b), and the trials are
-recorded in run record t25-m.
+recorded in run record t25-m. Release 1.4's spare bases, from the mixes of run t26-m, had the figures below (run
+t26-b, ``make check-floorplan SPARE_BANK=1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 88.8 MHz
+     - 100 MHz
+   * - trial's cells after the stage's sizing
+     - 262
+     - 275
+   * - cluster spares
+     - 448 in 50 clusters
+     - 458 in 50 clusters
+   * - general set
+     - 168 cells in 12 groups of 14
+     - 168 cells in 12 groups of 14
+   * - spares and tie cells in the base
+     - 624 spares and 189 tie cells, 813 cells of 6,469 um²
+     - 634 spares and 192 tie cells, 826 cells of 6,550 um²
+   * - floorplan's cells with the bank, at most 47%
+     - 46.84%
+     - 46.85%
+   * - placed cells with and without the bank
+     - 50.69%, 50.02%
+     - 51.24%, 50.56%
+
 The placed figures lie above the floorplan's because placement repair adds buffers after the floorplan.
-
-On a base with a bank, the ECO stage synthesizes its patch from the masters of the free spares alone, sizes and
-buffers it as the ECO that adds cells does, binds each cell to a free spare of its kind near its place and connects
-that spare by moving its inputs from the tie to the patch's nets. It then routes the touched nets and fails when a cell
-of the base was added, removed, resized or moved, or when more than 300 spares were used, as ECO revision, section
-Metal-only revision, describes.
-
-In release 1.3 both grades are built without the bank, with ``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` at 0. On the
-88.8 MHz spare base the metal-only ECO was proved equivalent to the changed RTL, passed the spare check and changed
-eight metal and via masks and nothing at or below li1. It missed setup in four attempts at 88.8 MHz, by 1.334 ns at
-best, and in three at 100 MHz, by 1.587 ns at best (run records t25-m and t25-b). Both grades therefore keep release
-1.2's ECO, which adds its cells to a base without spares. Their layouts are release 1.2's, DEF for DEF, and each
-grade's revision is chosen when the base masks are made (Hawkmoth-TTV integration notes, section Revisions).
 
 ECO
 ---
@@ -890,10 +951,11 @@ the tolerance. It lands in the class decode and colour compare between edges 10 
 difference of each telltale is already registered. An edge pixel fails when that difference, halved and rounded up,
 exceeds the tolerance, which holds exactly when the difference exceeds twice the tolerance; the half fits eight bits, so
 a tolerance of 128 or more never fails an edge pixel. The class decode takes that compare for edge pixels and the old
-one for core pixels. The ECO adds no flip-flop, and it sets the revision byte of ``ID`` to 0x02. The RTL change is a
-patch that is applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales (``make eco-trial``) counts
-8,628 cells before the patch and 8,916 after it, 288 cells added and no flip-flop, inside the limit of 300 cells added
-or moved. The trial draws the whole checker anew, so its difference is not the layout ECO's count, which follows.
+one for core pixels. The ECO adds no flip-flop, and it sets the revision field of ``ID`` to 0x02 (see Revision strap).
+The RTL change is a patch that is applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales (``make
+eco-trial``) counts 8,628 cells before the patch and 8,916 after it, 288 cells added and no flip-flop, inside the limit
+of 300 cells added or moved. The trial draws the whole checker anew, so its difference is not the layout ECO's count,
+which follows.
 
 Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision, proved
 equivalent to the changed RTL, and both revisions are handed over. On the routed base of run t23-a it finds 22 changed
@@ -902,3 +964,32 @@ and adds, beside each telltale's old logic, the edge compare and the choice of e
 patched RTL and building it for area as a chain of majority gates. It adds 260 cells, removes 11 and moves none (run
 t23-e), within the limit of 300 cells added or moved, against 274 on the base of release 1.0 (run t22-e). Setup and
 hold slack of the ECO revision are +0.264 and +0.096 ns, and the worst setup path is the base's.
+
+Revision strap
+~~~~~~~~~~~~~~
+
+The revision field of ``ID`` (bits 15:8) comes from the revision strap ``u_regs.u_revision_strap``, eight tie cells
+(``sky130_fd_sc_hd__conb_1``), one for each bit. Each tie cell has a high output (``HI``) and a low output (``LO``).
+The read term of each bit in the register read multiplexer is connected to the output that gives the revision's value,
+and the other output is left open. The base revision connects bit 0 to ``HI`` and bits 1 to 7 to ``LO``, which gives
+0x01. The ECO revision's 0x02 moves bits 0 and 1 (``ID`` bits 8 and 9) to the other output of their own tie cells, a
+change in the contact (``mcon``) and metal layers alone. The value is a parameter of the strap, which the ECO's patch
+sets, and both speed grades synthesize the same RTL.
+
+Synthesis keeps the strap's cells as instantiated (dont_touch), so that their constants are not folded into the read
+multiplexer. The floorplan step's tie fan-out repair would give each read term a tie cell of its own and remove every
+strap cell, since each has an unused output. A step before that repair therefore holds the eight cells and the nets
+of both their outputs with dont_touch (``flow/revision_strap.tcl``), and fails unless it finds all eight.
+
+Both ECO stages compare the straps of the base's and the patched RTL's synthesized netlists before they compare
+registers. Each bit whose value differs is listed as a move, and the register comparison runs on a copy of the base
+netlist with those bits moved, so that the revision field is not seen as a change of the read-data registers. The ECO
+stage moves each listed bit in the database before it reads the patch (ECO revision, section Layout). The comparison
+and both stages fail when a read-data register (``access_rdata``) is still listed as changed. The ECO's changed
+registers are then the 20 mismatch registers of the checker alone, and the read logic of ``ID`` is never rebuilt.
+
+``make check-strap`` finds the eight cells by name (``u_regs.u_revision_strap.g_bit[i].u_tie``) in the synthesized
+netlist, the floorplan and the placed design, each a tie cell with one output on its read term alone and the other
+open, and holds the value to 0x01. It runs in CI at both grades. ``make check-strap-final``, part of ``make signoff``,
+holds the final layout to 0x01 and the ECO's layout to 0x02. ``make check-strap-cases``, in CI, must fail on a netlist
+without the cell of bit 3 and on a wrong expected value.
