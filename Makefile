@@ -22,8 +22,9 @@ endif
 
 # spare bank and metal-only ECO, a setting of each grade
 # With SPARE_BANK=1 the grade's base holds spare cells and its ECO revision connects them in metal and via
-# layers alone; with 0 the base has none and the ECO adds its cells, as in release 1.2. Neither grade's
-# metal-only ECO met its timing in three attempts (run records t25-b and t25-m), so both keep release 1.2's.
+# layers alone; with 0 the base has none and the ECO adds its cells. Neither grade's metal-only ECO passed its go
+# or no-go in three attempts of release 1.3 (run record t25-b) nor in three of release 1.4 (run record t26-b), so
+# both grades keep the ECO that adds cells, on a base with the revision strap.
 SPARE_BANK_88.8 := 0
 SPARE_BANK_100 := 0
 SPARE_BANK ?= $(SPARE_BANK_$(GRADE))
