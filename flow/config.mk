@@ -84,6 +84,10 @@ export GLOBAL_PLACEMENT_ARGS = -routability_check_overflow 0.6
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = pclk pclk pclk pclk pclk pclk pclk rclk
 
+# Each scan input gets a buffer beside its pin when the chains are stitched. On the 88.8 MHz base laid out with the
+# revision strap no later repair put one on scan_in[1], which then met its first flip-flop directly (run t26-f).
+export SCAN_INPUT_BUFFERS = 1
+
 # detailed placement
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
@@ -115,11 +119,11 @@ endif
 # 100 MHz grade
 # Settings of the faster grade alone.
 ifeq ($(GRADE),100)
-export SCAN_INPUT_BUFFERS = 1
-
-# Repair after the tree and after global routing keeps 0.4 ns of setup slack in hand. The ECO revision rebuilds
-# the logic of two register read bits behind the read multiplexer, one of the base's slowest paths, and its
-# new cells cost such a path up to 0.5 ns; without the margin the first layouts left the ECO 0.03 ns short.
+# Repair after the tree and after global routing keeps 0.4 ns of setup slack in hand. Before the revision strap
+# the ECO revision rebuilt the logic of two register read bits behind the read multiplexer, one of the base's
+# slowest paths, and its new cells cost such a path up to 0.5 ns; without the margin the first layouts left the ECO
+# 0.03 ns short. The strap took that logic out of the ECO, and the margin is kept, since no layout of release 1.4
+# was tried without it.
 export SETUP_SLACK_MARGIN = 0.4
 endif
 
