@@ -542,9 +542,10 @@ check-dropin: tests/cases/dropin_unknown_statement.lef
 
 # the 88.8 MHz grade's written constraints against release 1.1's
 # Only the comment lines that name the router, its version and the libraries are left out. The port delays
-# take the register nearest the mean clock arrival as reference, so a layout that does not reproduce the
-# release's fails here too. The copy with one output delay at 45% of the period must make it fail. Only the
-# 88.8 MHz grade has a release to compare with.
+# take the register nearest the mean clock arrival as reference, and that register's name is the layout's, not
+# a constraint: release 1.4's base is laid out anew from the RTL with the revision strap, so the names are listed
+# apart and every other word must be equal. The copy with one output delay at 45% of the period must make it
+# fail. Only the 88.8 MHz grade has a release to compare with.
 RELEASE_DIR := signoff/release-1.1
 RELEASE_SDC := python3 scripts/release_sdc.py compare
 
