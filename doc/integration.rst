@@ -128,9 +128,11 @@ controller's own registers on the same balanced tree, so the chip's tree must de
 earlier by the block's mean insertion delay. That delay is given with the block's Liberty view. Hold is checked with no
 external delay.
 
-The mean insertion delay of each clock, measured by sign-off on the final layout of each grade's base revision (runs
-t23-a and t24-a), is given below. The port budgets count from these arrivals, so the chip's tree must be balanced to
-the figures of the grade that it takes.
+The mean insertion delay of each clock, measured by sign-off on the final layout of each grade's base revision of
+release 1.4 (run t26-a, rebuilt in run t26-r), is given below. The port budgets count from these arrivals, so the
+chip's tree must be balanced to the figures of the grade that it takes. The bases of release 1.4 are laid out anew
+from the RTL with the revision strap, and their trees differ from release 1.2's, whose ``pclk`` delays at ss were
+3.75 ns (88.8 MHz) and 4.18 ns (100 MHz).
 
 .. list-table::
    :header-rows: 1
@@ -142,27 +144,26 @@ the figures of the grade that it takes.
      - ``ff_n40C_1v95``
    * - 88.8 MHz
      - ``pclk``
-     - 3.75 ns
-     - 2.09 ns
-     - 1.40 ns
+     - 3.86 ns
+     - 2.15 ns
+     - 1.44 ns
    * - 88.8 MHz
      - ``rclk``
-     - 0.73 ns
-     - 0.40 ns
-     - 0.27 ns
+     - 0.79 ns
+     - 0.44 ns
+     - 0.29 ns
    * - 100 MHz
      - ``pclk``
-     - 4.18 ns
-     - 2.27 ns
-     - 1.50 ns
+     - 4.42 ns
+     - 2.43 ns
+     - 1.61 ns
    * - 100 MHz
      - ``rclk``
-     - 0.87 ns
-     - 0.48 ns
-     - 0.32 ns
+     - 0.96 ns
+     - 0.53 ns
+     - 0.35 ns
 
-The ECO revision of each grade keeps the clock tree of its base revision unchanged, cell for cell. Release 1.3
-builds the layouts of release 1.2 again, DEF for DEF, so these insertion delays are release 1.2's and hold for it.
+The ECO revision of each grade keeps the clock tree of its base revision unchanged, cell for cell.
 
 .. list-table::
    :header-rows: 1
@@ -232,8 +233,9 @@ flip-flops, and no chain crosses a clock domain. During shift, ``scan_mode`` and
 at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach the flip-flops directly, and
 holds every clock gate open. In functional mode both ``scan_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
 is 0. The ``rclk`` chain holds only the ``rclk`` half of the register port and its synchronizers. The chain lengths
-of the delivered netlist are set by the stitching after placement. The floorplan and chain check of release 1.3's
-layouts finds all 10,144 scan flip-flops on the chains in both revisions of both grades, with the lengths below.
+of the delivered netlist are set by the stitching after placement. The floorplan and chain check of release 1.4's
+layouts finds all 10,144 scan flip-flops on the chains in both revisions of both grades, with the lengths below (runs
+t26-f and t26-r). Each scan input reaches its chain through a buffer beside its pin.
 
 .. list-table::
    :header-rows: 1
@@ -247,22 +249,22 @@ layouts finds all 10,144 scan flip-flops on the chains in both revisions of both
      - 1,436 each
      - 1,437
      - 91
-     - as run t23-a
+     - run t26-r
    * - 88.8 MHz ECO
      - 1,436 each
      - 1,437
      - 91
-     - as run t23-e
+     - run t26-r
    * - 100 MHz base
      - 1,436 each
      - 1,437
      - 91
-     - as run t24-a
+     - run t26-r
    * - 100 MHz ECO
      - 1,436 each
      - 1,437
      - 91
-     - as run t24-e
+     - run t26-r
 
 Power
 -----

@@ -958,12 +958,14 @@ of 300 cells added or moved. The trial draws the whole checker anew, so its diff
 which follows.
 
 Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision, proved
-equivalent to the changed RTL, and both revisions are handed over. On the routed base of run t23-a it finds 22 changed
-registers, the 20 mismatch registers of the checker and two read-data bits of the revision byte. It keeps every old cell
-and adds, beside each telltale's old logic, the edge compare and the choice of edge pixels, taking the compare from the
-patched RTL and building it for area as a chain of majority gates. It adds 260 cells, removes 11 and moves none (run
-t23-e), within the limit of 300 cells added or moved, against 274 on the base of release 1.0 (run t22-e). Setup and
-hold slack of the ECO revision are +0.264 and +0.096 ns, and the worst setup path is the base's.
+equivalent to the changed RTL, and both revisions are handed over. With the revision strap it moves strap bits 0 and
+1 to the other outputs of their tie cells and finds 20 changed registers, the mismatch registers of the checker, and
+adds, beside each telltale's old logic, the edge compare and the choice of edge pixels, taking the compare from the
+patched RTL and building it for area as a chain of majority gates. On release 1.4's bases it adds 248 cells at
+88.8 MHz and 251 at 100 MHz, removes none and moves none (run t26-a), within the limit of 300 cells added or moved.
+Setup and hold slack of the ECO revision are +0.487 and +0.084 ns at 88.8 MHz and +0.816 and +0.089 ns at 100 MHz.
+Before the strap, on the routed base of run t23-a, the ECO also rebuilt the read logic of ``ID`` bits 8 and 9 and
+added 260 cells and removed 11 (run t23-e).
 
 Revision strap
 ~~~~~~~~~~~~~~

@@ -71,14 +71,15 @@ routed DEF, and a goal of at most 300 cells added and moved.
 Result
 ------
 
-On the base revision of run t23-a, laid out again for the gated memory clocks, the ECO adds 260 cells, removes 11 and
-moves none, and routes 1,204 nets again, as the sign-off command counts them (run t23-e), within the goal of 300 cells
-added or moved. The removed cells are the old logic of the ID word's revision bits and its buffers. Repair adds 21
-buffers, against 34 on the base of release 1.0, and the antenna repair one repeater and two load gates. Setup slack is
-+0.264 ns, on the base's own worst path, and hold slack +0.096 ns. On the base of release 1.0 (run t21-a) the same
-ECO added 274 cells and removed one (run t22-e). The first ECO (run t21-e) added 341 cells, with the nine-bit compare,
-functions copied from the gates of the ECO netlist and a placement at the median of the pins; run record t22-x sets out
-what each change saved.
+On release 1.4's base of each grade, laid out anew with the revision strap, the ECO moves strap bits 0 and 1 and
+rebuilds the logic of the 20 mismatch registers alone. It adds 248 cells at 88.8 MHz and 251 at 100 MHz, removes and
+moves none, and routes 978 and 1,003 nets again, as the sign-off command counts them (run t26-a), within the goal of
+300 cells added or moved. Setup slack is +0.487 ns at 88.8 MHz and +0.816 ns at 100 MHz, both on paths of the base
+that the ECO does not drive, and hold slack +0.084 and +0.089 ns. On the base of run t23-a, before the strap, the ECO
+added 260 cells and removed 11, the old logic of the ID word's revision bits and its buffers (run t23-e); on the base
+of release 1.0 it added 274 and removed one (run t22-e). The first ECO (run t21-e) added 341 cells, with the nine-bit
+compare, functions copied from the gates of the ECO netlist and a placement at the median of the pins; run record
+t22-x sets out what each change saved.
 
 Metal-only revision
 -------------------

@@ -656,7 +656,53 @@ judge a change over several draws rather than one.
      -
      - 0
      - as t23-a, t23-e, t24-a and t24-e
-
+   * - t26-m
+     - revision strap; trials of the metal-only stage on each grade's routed base with the spare settings, for the
+       spare mix
+     - metal-only stage to its sizing, 262 and 275 cells; mixes of 448 and 458 cluster spares
+     - +0.378, +0.597 (flow, trial bases)
+     - 0
+     - +0.078, +0.096 (flow)
+     -
+     - 0
+     - bank 6,469 and 6,550
+   * - t26-b1
+     - metal-only ECO on the spare bases, binding inside the recorded clusters in the order of slack
+     - ECO on spares, 257 and 295 spares; go or no-go missed
+     - +0.438, -1.515 (flow)
+     -
+     - +0.067, +0.086 (flow)
+     -
+     - 0
+     -
+   * - t26-b2
+     - cells without a trial counterpart take a cluster of their kind, slew judged at 1.2 ns in repair
+     - ECO on spares, 259 spares at 88.8 MHz, 304 at 100 MHz; go or no-go missed
+     - +0.637 (flow), 100 MHz stopped
+     -
+     - +0.068 (flow)
+     -
+     - 0
+     -
+   * - t26-b3
+     - repair rounds judged by the summed excess of the violations
+     - the same layouts as t26-b2
+     - +0.637 (flow), 100 MHz stopped
+     -
+     - +0.068 (flow)
+     -
+     - 0
+     -
+   * - t26-f
+     - both grades with the strap and without spares, the ECO that adds cells; scan input buffers at both grades
+     - final and ECO, 249 and 256 cells added; trial sign-off of both ECO configurations
+     - +0.360, +0.346, +0.597, +0.593 (flow)
+     - 0
+     - +0.097, +0.097, +0.096, +0.096 (flow)
+     -
+     - 0
+     -
+T26R_ROW
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
 sign-off's figures on the final layout (setup at the slow and hold at the fast corner, on extracted parasitics, and the
@@ -665,14 +711,16 @@ cell area without fill), and for the t20-v, t21-c and t21-l runs the flow's at g
 and figures marked (flow) are the flow's own timing on the extracted layout. The t25 runs give the ECO revision's
 figures, those of the 88.8 MHz grade first where a row has two.
 
-The flow now stands at two speed grades. The 88.8 MHz grade stands at t23-a for the base and t23-e for the ECO, both
-rebuilt from a clean checkout as t23-r. Its placed picture is ``hawkmoth_place.png``, in which the colours give the
-placement density on a 20 um grid, and its routed picture ``hawkmoth_route.png``, which shows the signal wires, both
-from run t23-a. The ECO's picture ``hawkmoth_eco.png``, from run t23-e, shows its patch cells and their nets alone. The
-100 MHz grade stands at t24-a for the base and t24-e for the ECO, both rebuilt from a clean checkout as t24-r. Its pictures ``hawkmoth_100_place.png`` and
-``hawkmoth_100_route.png`` come from run t24-a, and ``hawkmoth_100_eco.png`` from run t24-e, drawn in the same way.
-Release 1.3 builds these layouts again, DEF for DEF, since the metal-only ECO on a base with spares missed setup at both
-grades (runs t25-m and t25-b) and neither grade keeps the spare bank.
+The flow now stands at two speed grades, both laid out anew for release 1.4 with the revision strap and without spares:
+run t26-f built them, t26-a signed them off with the record, and t26-r rebuilt them from a clean checkout. The placed
+pictures ``hawkmoth_place.png`` and ``hawkmoth_100_place.png`` give the placement density on a 20 um grid, the routed
+pictures ``hawkmoth_route.png`` and ``hawkmoth_100_route.png`` show the signal wires, and the ECO pictures
+``hawkmoth_eco.png`` and ``hawkmoth_100_eco.png`` show the ECO's patch cells and their nets alone, all from run t26-f.
+The pictures of the spare bases, ``hawkmoth_spare_place.png``, ``hawkmoth_spare_route.png``,
+``hawkmoth_100_spare_place.png`` and ``hawkmoth_100_spare_route.png``, and of the 88.8 MHz metal-only ECO,
+``hawkmoth_spare_eco.png``, which shows the spare cells with every net that reaches them, come from run t26-b (attempt 3
+for the ECO); the 100 MHz attempts stopped above 300 spares and left no layout to draw. The pictures of releases 1.1
+to 1.3 (runs t23-a, t23-e, t24-a and t24-e) are replaced.
 
 Records
 -------
@@ -716,7 +764,14 @@ Records
   fall back to release 1.2's ECO.
 - ``t25-r.rst``: the release rebuild of release 1.3 on release 1.2's layouts, all four configurations signed off, with
   the own checks.
+- ``t26-m.rst``: the trial bases of release 1.4, the metal-only stage's trials on them and the spare mixes, and why
+  release 1.3's clusters stood elsewhere than its stage put the cells.
+- ``t26-b.rst``: the metal-only ECO of release 1.4 on the spare bases of both grades, its three attempts at each
+  grade, the checks of the 88.8 MHz attempt 3, and the comparison with release 1.3 and release 1.2.
+- ``t26-f.rst``: both grades with the revision strap and without spares, the trial sign-off of the ECO
+  configurations and the scan input buffers.
+- ``t26-a.rst``: the sign-off of release 1.4's four configurations that renewed the record, with its figures.
+- ``t26-r.rst``: the release rebuild of release 1.4, all four configurations signed off, with the own checks.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
-command with ``--record`` and is not edited by hand. Its rows of the 88.8 MHz configurations come from runs t23-a and
-t23-e, and those of the 100 MHz configurations from runs t24-a and t24-e.
+command with ``--record`` and is not edited by hand. Its rows of all four configurations come from run t26-a.
