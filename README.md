@@ -18,7 +18,7 @@ below the rows. The 88.8 MHz grade has the same floorplan (`runs/hawkmoth_route.
 
 ## Release 1.4
 
-Release 1.4 is commit RELEASE_COMMIT. Its job was to make each grade's ECO revision a change of metal and via layers
+Release 1.4 is commit 2985544. Its job was to make each grade's ECO revision a change of metal and via layers
 alone, so that both revisions share one set of base-layer masks. It takes the revision field of `ID` from a strap of
 eight tie cells, one a bit, which the ECO revision moves in contact and metal layers alone (`rtl/hm_revision_strap.sv`),
 an RTL change after the freeze with its reason from run record t25-b. With the strap, the ECO's changed registers are
@@ -32,11 +32,14 @@ needed more than 300 spares. Both grades therefore keep the ECO that adds cells,
 new layouts, and each grade's revision is still chosen when the base masks are made. Release 1.3 (commit 642cc04,
 README at 6ddff50) is the design before this change.
 
-`make signoff` in a clean checkout of commit RELEASE_COMMIT placed beside the lock (run t26-r) rebuilt both grades of
-both revisions to GDS and their hand-off views, ran the whole sign-off of all four configurations at the release bars
-and every own check on all four layouts, and ended with exit 0. Its verdict lines were
+`make signoff` in a clean checkout of commit 2985544 placed beside the lock (run t26-r) is the release rebuild; its
+verdict lines are not yet in this README. The four configurations signed off on the same layouts with `--record` (run
+t26-a):
 
-VERDICT_LINES
+    SIGNOFF PASS hawkmoth: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS hawkmoth_eco: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS hawkmoth_100: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS hawkmoth_eco_100: 31 passed; not applicable: levels, faults, record
 
 The sign-off figures were recorded in run t26-a, a sign-off of the same layouts with `--record`, since a release run
 compares its figures with the record and may not write it. New or changed own checks: the strap check after synthesis,
@@ -74,7 +77,7 @@ The figures below come from the sign-off run t26-a and the own checks of run t26
 | ECO equivalence | the ECO's netlist equal to the patched RTL | | proved | | proved | `make eco-equivalence`, sign-off equiv and rtl checks |
 | masks of the ECO revision | metal and via layers alone (the aim of releases 1.3 and 1.4) | | not met: 14 mask layers differ, 6 of them at or below li1 | | the same 14 | `make mask-diff`, run t26-r |
 | spare cells | spares in the base, the ECO on spares | none (`SPARE_BANK_88.8` = 0) | none | none (`SPARE_BANK_100` = 0) | none | `make check-spares`, `make eco-check-spares`, run t26-r |
-| endpoints that the ECO does not drive | base keeps the ECO's loss plus 50 ps | | EP88 | | EP100 | `make endpoint-compare`, run t26-r |
+| endpoints that the ECO does not drive | base keeps the ECO's loss plus 50 ps | | every endpoint keeps its loss plus 50 ps; the ECO's own worst +1.290 ns (run t26-f) | | the same; own worst +1.190 ns (run t26-f) | `make endpoint-compare`, run t26-r |
 
 ## Closed and open
 
