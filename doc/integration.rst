@@ -287,44 +287,28 @@ which makes the memory figures an estimate. Release 1.0, whose memory clocks ran
 
    * - grade and revision
      - total
-     - clock tree
-     - registers
-     - logic
-     - memories, with their access power
      - run
    * - 88.8 MHz base
      - 75.8 mW
-     - 15.8 mW
-     - 21.9 mW
-     - 7.7 mW
-     - 30.4 mW
-     - t23-a
+     - t26-a
    * - 88.8 MHz ECO
      - 75.9 mW
-     - 15.8 mW
-     - 21.9 mW
-     - 7.7 mW
-     - 30.4 mW
-     - t23-e
+     - t26-a
    * - 100 MHz base
-     - 87.5 mW
-     - 19.3 mW
-     - 24.6 mW
-     - 9.1 mW
-     - 34.4 mW
-     - t24-a
+     - 85.8 mW
+     - t26-a
    * - 100 MHz ECO
-     - 87.6 mW
-     - 19.4 mW
-     - 24.6 mW
-     - 9.2 mW
-     - 34.4 mW
-     - t24-e
+     - 85.9 mW
+     - t26-a
+
+The split by kind was read for release 1.2's layouts (runs t23-a and t24-a: at 88.8 MHz 15.8 mW in the clock tree,
+21.9 mW in registers, 7.7 mW in logic and 30.4 mW in the memories with their access power) and not again for release
+1.4's.
 
 The power goals are at most 85 mW at 88.8 MHz and at most 95 mW at 100 MHz, the same energy for each pixel.
 
 At that power the static drop is 1.6 mV (0.09%) on each rail of either revision of the 88.8 MHz grade, and 1.8 mV (0.10%)
-at 100 MHz, with ideal supplies at the met5 straps (runs t23-a, t23-e, t24-a and t24-e).
+at 100 MHz, with ideal supplies at the met5 straps (run t26-a).
 
 Views
 -----
@@ -397,8 +381,7 @@ load.
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
 
-The views of all four were built in the release rebuild of release 1.2 (run t24-r), from the layouts of runs t23-a
-and t23-e at 88.8 MHz and t24-a and t24-e at 100 MHz. No view session printed a warning of the timer or the
+The views of all four were built in the release rebuild of release 1.4 (run t26-r), from its layouts. No view session printed a warning of the timer or the
 extraction, and each view is present and not empty. Each session that writes a timing model warned that the model leaves
 out path exceptions given with -through or -to, so each model may be tighter than the block's own timing on the paths
 that those exceptions cover, such as the crossings' maximum delays and the false hold paths between the clocks. Earlier,

@@ -702,7 +702,26 @@ judge a change over several draws rather than one.
      -
      - 0
      -
-T26R_ROW
+   * - t26-a
+     - sign-off of the four configurations of commit 34ff582's layouts with ``--record``
+     - sign-off, all four PASS; renews ``signoff.csv``
+     - +0.509, +0.487, +0.821, +0.816
+     - 0
+     - +0.084, +0.084, +0.088, +0.089
+     -
+     - 0
+     - 514,093 and 519,972 (bases)
+   * - t26-r
+     - ``make signoff`` of both grades and both revisions from a clean checkout of commit 2985544, both grades with the
+       strap and without spares
+     - sign-off at the release bars against the record of t26-a, and own checks, the strap check included; all four
+       PASS
+     - +0.509, +0.487, +0.821, +0.816
+     - 0
+     - +0.084, +0.084, +0.088, +0.089
+     -
+     - 0
+     - 514,093 and 519,972 (bases)
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
 sign-off's figures on the final layout (setup at the slow and hold at the fast corner, on extracted parasitics, and the

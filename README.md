@@ -32,17 +32,18 @@ needed more than 300 spares. Both grades therefore keep the ECO that adds cells,
 new layouts, and each grade's revision is still chosen when the base masks are made. Release 1.3 (commit 642cc04,
 README at 6ddff50) is the design before this change.
 
-`make signoff` in a clean checkout of commit 2985544 placed beside the lock (run t26-r) is the release rebuild; its
-verdict lines are not yet in this README. The four configurations signed off on the same layouts with `--record` (run
-t26-a):
+`make signoff` in a clean checkout of commit 2985544 placed beside the lock (run t26-r) rebuilt both grades of both
+revisions to GDS and their hand-off views, ran the whole sign-off of all four configurations at the release bars and
+every own check on all four layouts, and ended with exit 0. Its verdict lines were
 
-    SIGNOFF PASS hawkmoth: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS hawkmoth_eco: 31 passed; not applicable: levels, faults, record
-    SIGNOFF PASS hawkmoth_100: 30 passed; not applicable: frozen, levels, faults, record
-    SIGNOFF PASS hawkmoth_eco_100: 31 passed; not applicable: levels, faults, record
+    SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
+    SIGNOFF PASS hawkmoth_100: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS hawkmoth_eco_100: 32 passed; not applicable: levels, faults
 
 The sign-off figures were recorded in run t26-a, a sign-off of the same layouts with `--record`, since a release run
-compares its figures with the record and may not write it. New or changed own checks: the strap check after synthesis,
+compares its figures with the record and may not write it; t26-r's figures equal them, and the two final DEFs compared
+(88.8 MHz base, 100 MHz ECO) equal t26-a's. Later commits add only documents and run records. New or changed own checks: the strap check after synthesis,
 after the floorplan and after placement in CI and on the final and ECO layouts in `make signoff`, with its cases; the
 register comparison on the base netlist with the strap moved, which fails on a read-data register; the mix writer's
 bound of 47% of the free area, with its case; the stage's go or no-go; the spare check, which now reads spare diodes
@@ -77,7 +78,7 @@ The figures below come from the sign-off run t26-a and the own checks of run t26
 | ECO equivalence | the ECO's netlist equal to the patched RTL | | proved | | proved | `make eco-equivalence`, sign-off equiv and rtl checks |
 | masks of the ECO revision | metal and via layers alone (the aim of releases 1.3 and 1.4) | | not met: 14 mask layers differ, 6 of them at or below li1 | | the same 14 | `make mask-diff`, run t26-r |
 | spare cells | spares in the base, the ECO on spares | none (`SPARE_BANK_88.8` = 0) | none | none (`SPARE_BANK_100` = 0) | none | `make check-spares`, `make eco-check-spares`, run t26-r |
-| endpoints that the ECO does not drive | base keeps the ECO's loss plus 50 ps | | every endpoint keeps its loss plus 50 ps; the ECO's own worst +1.290 ns (run t26-f) | | the same; own worst +1.190 ns (run t26-f) | `make endpoint-compare`, run t26-r |
+| endpoints that the ECO does not drive | base keeps the ECO's loss plus 50 ps | | every endpoint keeps its loss plus 50 ps in both modes; the ECO's own worst +0.822 ns (`local_fail[12]`) | | the same; own worst +1.190 ns (`local_fail[0]`) | `make endpoint-compare`, run t26-r |
 
 ## Closed and open
 
