@@ -22,14 +22,14 @@ endif
 
 # spare bank and metal-only ECO, a setting of each grade
 # With SPARE_BANK=1 the grade's base holds spare cells and its ECO revision connects them in metal and via
-# layers alone; with 0 the base has none and the ECO adds its cells. Neither grade's metal-only ECO passed its go
-# or no-go in three attempts of release 1.3 (run record t25-b) nor in three of release 1.4 (run record t26-b), so
-# both grades keep the ECO that adds cells, on a base with the revision strap.
-SPARE_BANK_88.8 := 0
-SPARE_BANK_100 := 0
+# layers alone; with 0 the base has none and the ECO adds its cells. Release 1.5 puts the spare gates in after
+# detailed routing on the sites of the metal-only stage's own trial, and both grades' metal-only ECOs passed their
+# go or no-go at the first attempt (run record t27-b).
+SPARE_BANK_88.8 := 1
+SPARE_BANK_100 := 1
 SPARE_BANK ?= $(SPARE_BANK_$(GRADE))
-SPARE_TRIAL ?= 0
-export SPARE_BANK SPARE_TRIAL
+export SPARE_BANK
+SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/config.mk)
 
 include tools/tools.mk
 include tools/checks.mk
@@ -185,29 +185,80 @@ check-strap-cases: $(SYNTH_NETLIST) scripts/check_strap.py
 	fi
 	echo "netlist without a strap cell and wrong strap value refused"
 
-# the spare mix writer on a small trial
-# The mix of a small trial must come out with its two clusters, and the same trial must fail when the free area
-# leaves no room for its clusters and flip-flops under the bound.
+# the spare table writer on a small trial
+# The table of a small trial must list its three cells, two alternates and two tie cells on their sites with
+# the saved base's digest, the same trial must fail when the free area leaves no room under the bound, and a
+# trial line that is not understood must stop the writer.
 SPARE_MIX_CASE := $(CASE_DIR)/spare_mix
-SPARE_MIX_CASE_ARGS := --cells tests/cases/spare_mix_trial.txt --def tests/cases/spare_mix_base.def \
-  --floorplan-def tests/cases/spare_mix_base.def --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
-  --cell-area 1000 --grade 88.8
+SPARE_MIX_CASE_ARGS := --def tests/cases/spare_mix_base.def \
+  --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --cell-area 1000 --grade 88.8
 
 .PHONY: spare-mix-cases
 spare-mix-cases: scripts/spare_mix.py tests/cases/spare_mix_trial.txt tests/cases/spare_mix_base.def
 	rm -rf $(SPARE_MIX_CASE)
 	mkdir -p $(SPARE_MIX_CASE)
-	python3 scripts/spare_mix.py $(SPARE_MIX_CASE_ARGS) --free-area 100000 --out $(SPARE_MIX_CASE)/room.txt
-	test "$$(grep -c '^cluster ' $(SPARE_MIX_CASE)/room.txt)" = 2
-	grep -q '^spares c0 sky130_fd_sc_hd__nand2_2 1$$' $(SPARE_MIX_CASE)/room.txt
-	status=0; python3 scripts/spare_mix.py $(SPARE_MIX_CASE_ARGS) --free-area 2500 --out $(SPARE_MIX_CASE)/full.txt \
-	  > $(SPARE_MIX_CASE)/full.out 2>&1 || status=$$?; \
+	python3 scripts/spare_mix.py --trial tests/cases/spare_mix_trial.txt $(SPARE_MIX_CASE_ARGS) --free-area 100000 \
+	  --out $(SPARE_MIX_CASE)/room.txt
+	test "$$(grep -c '^spare ' $(SPARE_MIX_CASE)/room.txt)" = 5
+	test "$$(grep -c '^tie ' $(SPARE_MIX_CASE)/room.txt)" = 2
+	grep -qx 'spare spare_p1a sky130_fd_sc_hd__a21oi_2 116380 214880 MX alternate spare_p1' $(SPARE_MIX_CASE)/room.txt
+	grep -qx 'tie spare_t0 sky130_fd_sc_hd__conb_1 110400 209440 R0 spare_p0 spare_p0a spare_p1 spare_p1a' $(SPARE_MIX_CASE)/room.txt
+	grep -qx "digest $$(python3 scripts/spare_mix.py --digest tests/cases/spare_mix_base.def)" $(SPARE_MIX_CASE)/room.txt
+	status=0; python3 scripts/spare_mix.py --trial tests/cases/spare_mix_trial.txt $(SPARE_MIX_CASE_ARGS) --free-area 2200 \
+	  --out $(SPARE_MIX_CASE)/full.txt > $(SPARE_MIX_CASE)/full.out 2>&1 || status=$$?; \
 	cat $(SPARE_MIX_CASE)/full.out; \
 	if [ $$status -ne 1 ] || [ -e $(SPARE_MIX_CASE)/full.txt ] || \
-	   ! grep -q '^FAIL  the clusters and flip-flops alone exceed the bound' $(SPARE_MIX_CASE)/full.out; then \
-	  echo "the mix writer passed a bank above the bound (exit $$status)"; exit 1; \
+	   ! grep -q '^FAIL  the bank exceeds the bound' $(SPARE_MIX_CASE)/full.out; then \
+	  echo "the table writer passed a bank above the bound (exit $$status)"; exit 1; \
 	fi
-	echo "mix within the bound written, mix above the bound refused"
+	sed 's/^tie 424660 609280 R0 cell:rebuffer3$$/tie 424660 609280 R0 eco_c/' tests/cases/spare_mix_trial.txt \
+	  > $(SPARE_MIX_CASE)/garbled_trial.txt
+	! cmp -s tests/cases/spare_mix_trial.txt $(SPARE_MIX_CASE)/garbled_trial.txt
+	status=0; python3 scripts/spare_mix.py --trial $(SPARE_MIX_CASE)/garbled_trial.txt $(SPARE_MIX_CASE_ARGS) \
+	  --free-area 100000 --out $(SPARE_MIX_CASE)/garbled.txt > $(SPARE_MIX_CASE)/garbled.out 2>&1 || status=$$?; \
+	cat $(SPARE_MIX_CASE)/garbled.out; \
+	if [ $$status -ne 2 ] || [ -e $(SPARE_MIX_CASE)/garbled.txt ]; then \
+	  echo "the table writer took a tie group that names no cell (exit $$status)"; exit 1; \
+	fi
+	echo "table within the bound written, table above the bound and a garbled trial refused"
+
+# the spare step's check on small layouts
+# The layout after a good step must pass and list its rerouted net, and the routed base must pass against
+# itself. Each layout with one fault must make the check fail with the line given, and a layout cut short must
+# stop it.
+SPARE_STEP_CASE := $(CASE_DIR)/spare_step
+SPARE_STEP := python3 scripts/check_spare_step.py --prefix spare_ --before $(SPARE_STEP_CASE)/before.def
+
+# a case: its name, the exit status and the line that the check must print
+define spare_step_case
+	status=0; $(SPARE_STEP) --after $(SPARE_STEP_CASE)/$(1).def --out $(SPARE_STEP_CASE)/$(1).txt \
+	  > $(SPARE_STEP_CASE)/$(1).out 2>&1 || status=$$?; \
+	grep -E '^FAIL|^check_spare_step' $(SPARE_STEP_CASE)/$(1).out || true; \
+	if [ $$status -ne $(2) ] || ! grep -qxF '$(3)' $(SPARE_STEP_CASE)/$(1).out; then \
+	  echo "the spare step's check did not refuse $(1) (exit $$status)"; exit 1; \
+	fi
+endef
+
+.PHONY: check-spare-step-cases
+check-spare-step-cases: scripts/check_spare_step.py tests/cases/spare_step_defs.py
+	rm -rf $(SPARE_STEP_CASE)
+	mkdir -p $(SPARE_STEP_CASE)
+	python3 tests/cases/spare_step_defs.py $(SPARE_STEP_CASE)
+	$(SPARE_STEP) --after $(SPARE_STEP_CASE)/before.def --out $(SPARE_STEP_CASE)/same.txt > /dev/null
+	grep -qx 'base nets rerouted 0' $(SPARE_STEP_CASE)/same.txt
+	$(SPARE_STEP) --after $(SPARE_STEP_CASE)/good.def --out $(SPARE_STEP_CASE)/good.txt | tail -n 1
+	grep -qx 'spares added 2 (by master sky130_fd_sc_hd__conb_1 1, sky130_fd_sc_hd__nand2_1 1)' $(SPARE_STEP_CASE)/good.txt
+	grep -qx 'fillers removed 1 added 1' $(SPARE_STEP_CASE)/good.txt
+	grep -A 1 -x 'base nets rerouted 1' $(SPARE_STEP_CASE)/good.txt | grep -qx '  _n1_'
+	$(call spare_step_case,moved,1,FAIL  base cells moved 1)
+	$(call spare_step_case,resized,1,FAIL  base cells resized 1)
+	$(call spare_step_case,removed,1,FAIL  base cells removed 1)
+	$(call spare_step_case,added,1,FAIL  non-spare cells added 1)
+	$(call spare_step_case,reconnected,1,FAIL  base nets reconnected 1)
+	$(call spare_step_case,foreign_net,1,FAIL  new nets not of the spares 1)
+	$(call spare_step_case,grid,1,FAIL  special nets changed 1)
+	$(call spare_step_case,truncated,2,check_spare_step: $(SPARE_STEP_CASE)/truncated.def: file ends inside NETS)
+	echo "good step passed, changed base cells, nets and grid and a cut DEF refused"
 
 # the spare check and the stripped copy on small netlists and layouts
 # The good netlist and its ECO form must pass, and each netlist made from it with one fault must make the
@@ -347,25 +398,6 @@ mask-diff: eco-layout
 	mkdir -p $(MASK_DIFF_DIR)
 	$(GDS_LAYER_DIFF) $(FINAL_GDS) $(ECO_GDS) $(MASK_DIFF_DIR)/layers.txt $(if $(filter 1,$(SPARE_BANK)),--expect-metal-only)
 
-# whether a patch fits the free spares, on a small patch
-# Three maj3 cells of drive 1, 1 and 2 fit one spare each of drive 1, 2 and 4, and do not fit when the drive 4
-# spare is missing; the maj3 masters must then leave the allowed list.
-SPARE_FIT_CASE := $(CASE_DIR)/spare_fit
-
-.PHONY: spare-fit-cases
-spare-fit-cases: scripts/spare_fit.py tests/cases/spare_fit_patch.v
-	rm -rf $(SPARE_FIT_CASE)
-	mkdir -p $(SPARE_FIT_CASE)
-	printf 'sky130_fd_sc_hd__maj3_1\nsky130_fd_sc_hd__maj3_2\nsky130_fd_sc_hd__nand2_1\n' > $(SPARE_FIT_CASE)/allowed.txt
-	python3 scripts/spare_fit.py tests/cases/spare_fit_patch.v tests/cases/spare_fit_enough.txt $(SPARE_FIT_CASE)/allowed.txt
-	status=0; python3 scripts/spare_fit.py tests/cases/spare_fit_patch.v tests/cases/spare_fit_short.txt \
-	  $(SPARE_FIT_CASE)/allowed.txt > $(SPARE_FIT_CASE)/short.out 2>&1 || status=$$?; \
-	cat $(SPARE_FIT_CASE)/short.out; \
-	if [ $$status -ne 1 ] || grep -q maj3 $(SPARE_FIT_CASE)/allowed.txt || ! grep -q nand2_1 $(SPARE_FIT_CASE)/allowed.txt; then \
-	  echo "the fit did not refuse the patch that lacks a spare (exit $$status)"; exit 1; \
-	fi
-	echo "patch without enough spares refused"
-
 # the layer comparison on small layouts
 # A truncated layout and one without the top cell must stop the comparison. An added poly shape must be listed
 # at or below li1 and fail the metal-only expectation, and an added met2 shape alone must pass it. An added pin,
@@ -458,8 +490,8 @@ runs/$(PICTURE)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
-  memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases spare-fit-cases mask-diff-cases \
-  endpoint-compare-cases check-strap check-strap-cases spare-mix-cases place-100 early-100 check-spares-placed-100 check-strap-100
+  memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases mask-diff-cases \
+  endpoint-compare-cases check-strap check-strap-cases spare-mix-cases check-spare-step-cases place-100 early-100 check-spares-placed-100 check-strap-100
 
 # the 100 MHz grade's placement, its early sign-off and its spares
 .PHONY: place-100 early-100 check-spares-placed-100 check-strap-100
@@ -611,7 +643,6 @@ signoff-grade: final eco-layout views-grade dropin
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory eco-check-spares || status=1; \
 	$(MAKE) --no-print-directory check-spares-cases || status=1; \
-	$(MAKE) --no-print-directory spare-fit-cases || status=1; \
 	$(MAKE) --no-print-directory mask-diff || status=1; \
 	$(MAKE) --no-print-directory mask-diff-cases || status=1; \
 	$(MAKE) --no-print-directory endpoint-compare || status=1; \
@@ -620,11 +651,12 @@ signoff-grade: final eco-layout views-grade dropin
 	$(MAKE) --no-print-directory check-strap-final || status=1; \
 	$(MAKE) --no-print-directory check-strap-cases || status=1; \
 	$(MAKE) --no-print-directory spare-mix-cases || status=1; \
+	$(MAKE) --no-print-directory check-spare-step-cases || status=1; \
 	exit $$status
 
 # the folders that each grade has, the 100 MHz grade's with the suffix _100
 GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift memory_clock memory_clock_netlists \
-  phase_check reset_xcheck reset_xcheck_netlists spares mask_diff endpoints strap
+  phase_check reset_xcheck reset_xcheck_netlists spares mask_diff endpoints strap spare_trial
 
 clean:
 	rm -rf build/synth build/macros build/signoff build/stamps build/views $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) $(ECO_DIFF_DIR) \

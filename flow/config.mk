@@ -98,20 +98,24 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route.tcl
 # spare bank
 # With SPARE_BANK = 1 the grade's base holds spare cells on which the ECO revision is made in metal and via
-# layers alone (flow/spares.tcl, after global placement). The mix is the grade's table, written by
-# scripts/spare_mix.py from the metal-only ECO stage's trial on the grade's routed base without spares, built
-# with SPARE_TRIAL = 1. With SPARE_BANK = 0 and no trial the base is built without spares.
+# layers alone. The general set and the spare flip-flops go in after global placement (flow/spares.tcl), since
+# the flip-flops need the tree and the chains. The spare gates on which the patch is bound go in after detailed
+# routing, on the sites of the metal-only ECO stage's own trial on the saved routed base, from the grade's table
+# (flow/spare_step.tcl), which no step before it reads. With SPARE_BANK = 0 the base has no spares.
 export SPARE_BANK ?= 0
-export SPARE_TRIAL ?= 0
 export SPARE_PREFIX = spare_
-export SPARE_MIX = $(FLOW_SCRIPTS)/spare_mix_$(GRADE).txt
+export SPARE_GENERAL_GROUPS = 12
+export SPARE_GENERAL_MASTERS = sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 \
+  sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__and2_2 sky130_fd_sc_hd__or2_2 \
+  sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2 sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__xor2_2 \
+  sky130_fd_sc_hd__maj3_2 sky130_fd_sc_hd__dlygate4sd3_1 sky130_fd_sc_hd__diode_2
 
 # 88.8 MHz grade with spares
 # Repair keeps 0.1 ns of setup slack in hand. A metal-only ECO cannot size the base's cells, and the loads of
 # its wires and spare inputs cost up to 23 ps on endpoints that it does not drive; each endpoint keeps that loss
-# and 50 ps more. The trial for the spare mix is built the same way, so that its placement is the bank's.
+# and 50 ps more.
 ifeq ($(GRADE),88.8)
-ifneq ($(SPARE_BANK)$(SPARE_TRIAL),00)
+ifeq ($(SPARE_BANK),1)
 export SETUP_SLACK_MARGIN = 0.1
 endif
 endif

@@ -27,27 +27,3 @@ foreach line [eco::write_patch $::env(RESULTS_DIR)/eco_patch.v $registers] {
   utl::info FLW 208 $line
 }
 
-# masters of the free spares
-# On a base with a spare bank, the patch is built from the masters that its free spares have, and every
-# other master is barred from its synthesis.
-if {[info exists ::env(SPARE_BANK)] && $::env(SPARE_BANK)} {
-  array set spares {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $::env(SPARE_PREFIX)* [$inst getName]] && [$inst findITerm CLK] eq "NULL" &&
-        [[$inst getMaster] getName] ni {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__diode_2}} {
-      incr spares([[$inst getMaster] getName])
-    }
-  }
-  if {[array size spares] == 0} {
-    utl::error FLW 211 "the base holds no spare named $::env(SPARE_PREFIX)*"
-  }
-  set counts [open $::env(RESULTS_DIR)/eco_spares_free.txt w]
-  set masters [open $::env(RESULTS_DIR)/eco_spare_masters.txt w]
-  foreach master [lsort [array names spares]] {
-    puts $counts "$master $spares($master)"
-    puts $masters $master
-  }
-  close $counts
-  close $masters
-  utl::info FLW 212 "[array size spares] masters among the spares"
-}

@@ -1,73 +1,27 @@
 # Spare bank
 # Sourced after global placement and before the scan chains are stitched, where SPARE_BANK is set. It puts
-# into the base the spare cells on which the ECO revision is made in metal and via layers alone:
-# - clusters at the places that SPARE_MIX gives, each with its mix of masters, from the metal-only ECO
-#   stage's trial on a routed trial base (scripts/spare_mix.py);
-# - a general set of groups of common gates spread over the standard cells, as many as the mix allows;
+# into the base the spares that must be there before the clock tree and the chains:
+# - a general set of groups of common gates spread over the standard cells;
 # - eight spare flip-flops, one for each scan chain's clock in SCAN_CHAIN_CLOCKS, which the stitching that
 #   follows puts into the chains.
-# Every spare is named with SPARE_PREFIX, a cluster's spares also with its name. The inputs of each group of
-# four spares are tied low through a tie cell of its own, named with SPARE_PREFIX and "tie", and their outputs
-# are open. Gates, diodes, tie cells and tie nets are dont_touch, so that no repair sizes, buffers or removes
-# them; the flip-flops are left free, so that the tree builder takes them as sinks. Detailed placement then
-# puts them on legal sites.
+# The spare gates on which the ECO's patch is bound go in after detailed routing (spare_step.tcl). Every spare
+# is named with SPARE_PREFIX. The inputs of each group of four spares are tied low through a tie cell of its
+# own, named with SPARE_PREFIX and "tie", and their outputs are open. Gates, diodes, tie cells and tie nets are
+# dont_touch, so that no repair sizes, buffers or removes them; the flip-flops are left free, so that the tree
+# builder takes them as sinks. Detailed placement then puts them on legal sites.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set prefix $::env(SPARE_PREFIX)
 set dbu [$block getDbUnitsPerMicron]
-
-# the mix: general set, clusters and their spares
-set general_groups ""
-set general_masters {}
-set cluster_names {}
-array set cluster_place {}
-array set cluster_anchor {}
-set mix {}
-set file [open $::env(SPARE_MIX) r]
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
-  switch -- [lindex $line 0] {
-    general {
-      set general_groups [lindex $line 1]
-      set general_masters [lrange $line 2 end]
-    }
-    cluster {
-      if {[llength $line] != 6} {
-        utl::error FLW 260 "unexpected line '$line' in $::env(SPARE_MIX)"
-      }
-      lassign $line - cluster x y register kind
-      lappend cluster_names $cluster
-      set cluster_place($cluster) [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-      set cluster_anchor($cluster) [list $register $kind]
-    }
-    spares {
-      lassign $line - cluster master spares
-      if {![info exists cluster_place($cluster)] || ![string is integer -strict $spares]} {
-        utl::error FLW 260 "unexpected line '$line' in $::env(SPARE_MIX)"
-      }
-      if {[$db findMaster $master] eq "NULL"} {
-        utl::error FLW 261 "no master $master for the spare mix"
-      }
-      dict lappend mix $cluster [list $master $spares]
-    }
-    cell {
-    }
-    default {
-      utl::error FLW 260 "unexpected line '$line' in $::env(SPARE_MIX)"
-    }
-  }
+set general_groups $::env(SPARE_GENERAL_GROUPS)
+set general_masters $::env(SPARE_GENERAL_MASTERS)
+if {![string is integer -strict $general_groups] || [llength $general_masters] == 0} {
+  utl::error FLW 262 "no general set of spares in SPARE_GENERAL_GROUPS and SPARE_GENERAL_MASTERS"
 }
-close $file
-if {[dict size $mix] == 0 || ![string is integer -strict $general_groups] || [llength $general_masters] == 0} {
-  utl::error FLW 262 "$::env(SPARE_MIX) holds no cluster or no general set"
-}
-
-# cells by name, without the escapes of the database's names
-array set cell_named {}
-foreach inst [$block getInsts] {
-  set cell_named([string map {\\ {}} [$inst getName]]) $inst
+foreach master $general_masters {
+  if {[$db findMaster $master] eq "NULL"} {
+    utl::error FLW 261 "no master $master for the general set of spares"
+  }
 }
 
 proc centre {insts} {
@@ -151,41 +105,8 @@ proc tie_in_fours {insts stem point} {
   place_group $placed $point
 }
 
-# clusters
-# A cluster stands at the place that the mix gives. The register named beside it must be in the design and of
-# the recorded kind, since a name that finds another cell or none means that the mix was written from another
-# netlist; the kind leaves out the drive, which repair after the bank may change.
-set core [$block getCoreArea]
-foreach cluster $cluster_names {
-  lassign $cluster_anchor($cluster) register kind
-  if {![info exists cell_named($register)]} {
-    utl::error FLW 263 "no register $register, which stands beside cluster $cluster, in the design"
-  }
-  set master [[$cell_named($register) getMaster] getName]
-  regsub {_\d+$} $master {} register_kind
-  if {$register_kind ne $kind} {
-    utl::error FLW 268 "register $register beside cluster $cluster is a $master, not of kind $kind"
-  }
-  set point $cluster_place($cluster)
-  lassign $point x y
-  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
-    utl::error FLW 269 "cluster $cluster lies outside the core"
-  }
-  set insts {}
-  foreach entry [dict get $mix $cluster] {
-    lassign $entry master spares
-    for {set n 0} {$n < $spares} {incr n} {
-      set inst [spare_cell $master "${prefix}${cluster}_[llength $insts]"]
-      lappend insts $inst
-    }
-  }
-  tie_in_fours $insts "${prefix}${cluster}" $point
-  utl::info FLW 264 "spare cluster $cluster beside $register: [llength $insts] cells at\
-    ([format %.1f [expr {$x / double($dbu)}]], [format %.1f [expr {$y / double($dbu)}]]) um"
-}
-
 # general set
-# A group of one of each master of the mix's general set, at places spread over the standard cells: the cells
+# A group of one of each master of the general set, at places spread over the standard cells: the cells
 # in the order of a sweep along the rows, one group at every so many.
 set logic {}
 foreach inst [$block getInsts] {

@@ -1,35 +1,23 @@
-"""Spare mix of a speed grade, from the metal-only ECO stage's trial.
+"""Spare bank of a speed grade after detailed routing, from the metal-only ECO stage's trial.
 
-The trial lists each cell of the patch as the stage sized and placed it on a routed trial base, before
-binding. Its cells are binned by place, and each bin becomes a cluster at the mean place of its cells. For
-each master of a cluster's cells the cluster holds as many spares of that master as there are cells, and half
-as many again, rounded up, of the next stronger drive that the library has (all of the master where it has
-none). A general set of groups of common gates spread over the block and a spare flip-flop for each scan
-chain complete the bank, each group of four spares with a tie cell. The bank and the floorplan's cells together
-may fill at most BOUND percent of the free area: the general set takes what the clusters and flip-flops leave,
-up to its share of the cell count, and the writer fails when even the clusters do not fit.
+The trial lists each cell of the patch on its legal site of the saved routed base, an alternate of the next
+stronger drive beside each cell where the library has one, and the tie cells that hold their inputs. Each
+becomes a spare of the same master on the same site. The table also carries a digest of the saved base (each
+component's name, master, place and orientation), which the spare step recomputes, so that a table written on
+another base is refused. The floorplan's cells, the spares that the base already holds (general set and
+flip-flops) and the new spares together may fill at most BOUND percent of the free area, and the writer fails
+above it.
 
-usage: spare_mix.py --cells TRIAL.txt --def TRIAL_BASE.def --floorplan-def FLOORPLAN.def --lef CELLS.lef
-                    --cell-area UM2 --free-area UM2 --grade GRADE --out TABLE [--bin UM] [--bound PERCENT]
+usage: spare_mix.py --trial TRIAL.txt --def SAVED_BASE.def --lef CELLS.lef --cell-area UM2 --free-area UM2
+                    --grade GRADE --out TABLE [--bound PERCENT] [--prefix spare_]
+       spare_mix.py --digest SAVED_BASE.def
 """
 import argparse
-import math
+import hashlib
 import re
 import sys
-from collections import Counter, defaultdict
 
-GENERAL_MASTERS = [
-    "sky130_fd_sc_hd__inv_2", "sky130_fd_sc_hd__buf_2", "sky130_fd_sc_hd__buf_4", "sky130_fd_sc_hd__nand2_2",
-    "sky130_fd_sc_hd__nor2_2", "sky130_fd_sc_hd__and2_2", "sky130_fd_sc_hd__or2_2", "sky130_fd_sc_hd__a21oi_2",
-    "sky130_fd_sc_hd__o21ai_2", "sky130_fd_sc_hd__mux2_2", "sky130_fd_sc_hd__xor2_2", "sky130_fd_sc_hd__maj3_2",
-    "sky130_fd_sc_hd__dlygate4sd3_1", "sky130_fd_sc_hd__diode_2",
-]
-GENERAL_SHARE = 0.005
 TIE = "sky130_fd_sc_hd__conb_1"
-FLOP = "sky130_fd_sc_hd__sdfxtp_1"
-SCAN_CHAINS = 8
-SPARES_PER_TIE = 4
-DRIVE = re.compile(r"^(sky130_fd_sc_hd__\w+?)_(\d+)$")
 
 
 class MixError(Exception):
@@ -53,150 +41,148 @@ def read_lef(path):
     return sizes
 
 
-def stronger(master, sizes):
-    match = DRIVE.match(master)
-    if not match:
-        return None
-    family, drive = match.group(1), int(match.group(2))
-    drives = sorted(int(DRIVE.match(other).group(2)) for other in sizes
-                    if DRIVE.match(other) and DRIVE.match(other).group(1) == family)
-    above = [other for other in drives if other > drive]
-    return f"{family}_{above[0]}" if above else None
-
-
 def read_components(path):
+    """Each component of a DEF as (name, master, x, y, orientation)."""
     with open(path) as file:
         text = file.read()
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    if not section or not units:
-        raise MixError(f"{path}: no COMPONENTS section or UNITS")
-    scale = float(units.group(1))
+    match = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not match:
+        raise MixError(f"{path}: no COMPONENTS section")
     components = []
-    for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(1), re.S | re.M):
-        name, master, rest = match.groups()
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
-        point = (int(place.group(1)) / scale, int(place.group(2)) / scale) if place else None
-        components.append((name.replace("\\", ""), master, point))
-    if not components:
-        raise MixError(f"{path}: no component")
+    for statement in match.group(2).split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        found = re.match(r"^- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not found:
+            raise MixError(f"{path}: component statement not understood: {statement[:120]}")
+        components.append(found.groups())
+    if len(components) != int(match.group(1)):
+        raise MixError(f"{path}: {len(components)} components read, {match.group(1)} declared")
     return components
+
+
+def digest(components):
+    lines = sorted(" ".join(component) for component in components)
+    return hashlib.sha256("\n".join(lines).encode()).hexdigest()
 
 
 def read_trial(path):
     cells = []
+    alternates = {}
+    ties = []
+    slacks = []
     with open(path) as file:
         for number, line in enumerate(file, 1):
-            if not line.strip() or line.startswith("#"):
+            if line.startswith("#") or not line.strip():
                 continue
             words = line.split()
-            if len(words) != 5:
-                raise MixError(f"{path}:{number}: unexpected line '{line.rstrip()}'")
-            name, master, x, y, _slack = words
-            cells.append((name, master, float(x), float(y)))
+            kind = words[0]
+            if kind == "cell" and len(words) == 6:
+                cells.append(words[1:])
+            elif kind == "alternate" and len(words) == 6:
+                alternates[words[1]] = words[2:]
+            elif kind == "tie" and len(words) >= 5:
+                members = [member.split(":", 1) for member in words[4:]]
+                ties.append((words[1:4], members))
+            elif kind == "slack" and len(words) == 3:
+                slacks.append(words[1:])
+            elif kind == "pin" and len(words) == 4:
+                pass
+            else:
+                raise MixError(f"{path}:{number}: line not understood: {line.strip()}")
     if not cells:
-        raise MixError(f"{path}: no cell")
-    return cells
+        raise MixError(f"{path}: no cell of the trial")
+    return cells, alternates, ties, slacks
+
+
+def write_table(args):
+    sizes = read_lef(args.lef)
+    components = read_components(args.def_file)
+    cells, alternates, ties, slacks = read_trial(args.trial)
+    names = {}
+    rows = []
+    for index, (cell, master, x, y, orient) in enumerate(cells):
+        name = f"{args.prefix}p{index}"
+        names[("cell", cell)] = name
+        rows.append(("spare", name, master, x, y, orient, "cell", cell))
+    for index, (cell, master, x, y, orient) in enumerate(cells):
+        if cell in alternates:
+            other, ax, ay, aorient = alternates[cell]
+            name = names[("cell", cell)] + "a"
+            names[("alternate", cell)] = name
+            rows.append(("spare", name, other, ax, ay, aorient, "alternate", names[("cell", cell)]))
+    for cell in alternates:
+        if ("cell", cell) not in names:
+            raise MixError(f"alternate of {cell}, which the trial does not list")
+    for index, ((x, y, orient), members) in enumerate(ties):
+        spares = []
+        for member in members:
+            if len(member) != 2 or tuple(member) not in names:
+                raise MixError(f"tie group member {member} is not a listed cell or alternate")
+            spares.append(names[tuple(member)])
+        rows.append(("tie", f"{args.prefix}t{index}", TIE, x, y, orient, *spares))
+    for row in rows:
+        if row[2] not in sizes:
+            raise MixError(f"no master {row[2]} in {args.lef}")
+
+    held = [component for component in components if component[0].startswith(args.prefix)]
+    held_area = sum(sizes.get(component[1], 0.0) for component in held)
+    gate_area = sum(sizes[row[2]] for row in rows if row[0] == "spare" and row[6] == "cell")
+    alternate_area = sum(sizes[row[2]] for row in rows if row[0] == "spare" and row[6] == "alternate")
+    tie_area = sum(sizes[row[2]] for row in rows if row[0] == "tie")
+    bank = held_area + gate_area + alternate_area + tie_area
+    share = 100.0 * (args.cell_area + bank) / args.free_area
+    figures = (f"bank {bank:.0f} um2 (cells {gate_area:.0f}, alternates {alternate_area:.0f}, ties {tie_area:.0f}, "
+               f"general set and flip-flops {held_area:.0f}); floorplan cells {args.cell_area:.0f} um2 and bank "
+               f"{share:.2f}% of {args.free_area:.0f} um2 free, bound {args.bound:g}%")
+    print(figures)
+    if share > args.bound:
+        print(f"FAIL  the bank exceeds the bound: {share:.2f}% of the free area, bound {args.bound:g}%")
+        return 1
+    worst = min((float(slack) for _, slack in slacks if slack != "-"), default=None)
+    with open(args.out, "w") as out:
+        out.write(f"# Spare bank of the {args.grade} MHz grade after detailed routing, written by scripts/spare_mix.py "
+                  "from the metal-only ECO\n")
+        out.write("# stage's trial on the grade's saved routed base: each spare's master, site in database units and "
+                  "orientation, the\n")
+        out.write("# trial cell or the spare that it stands for, and each tie cell with the spares that it holds. "
+                  "Generated; do not edit.\n")
+        out.write(f"# {figures}\n")
+        out.write(f"# trial: {len(cells)} cells, {len(alternates)} alternates, {len(ties)} tie cells, worst estimated "
+                  f"setup slack of the changed registers {'none' if worst is None else f'{worst:.3f} ns'}\n")
+        out.write(f"digest {digest(components)}\n")
+        for row in rows:
+            out.write(" ".join(row) + "\n")
+    print(f"PASS  {len(rows)} spares and tie cells written to {args.out}")
+    return 0
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    for option in ("--cells", "--def", "--floorplan-def", "--lef", "--grade", "--out"):
-        parser.add_argument(option, required=True)
-    parser.add_argument("--cell-area", type=float, required=True)
-    parser.add_argument("--free-area", type=float, required=True)
-    parser.add_argument("--bin", type=float, default=100.0)
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("--digest", metavar="DEF")
+    parser.add_argument("--trial")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--lef")
+    parser.add_argument("--cell-area", type=float)
+    parser.add_argument("--free-area", type=float)
+    parser.add_argument("--grade")
+    parser.add_argument("--out")
     parser.add_argument("--bound", type=float, default=47.0)
+    parser.add_argument("--prefix", default="spare_")
     args = parser.parse_args()
-
     try:
-        sizes = read_lef(args.lef)
-        trial = read_trial(args.cells)
-    except (OSError, MixError) as error:
-        print(f"spare mix: {error}")
+        if args.digest:
+            print(digest(read_components(args.digest)))
+            return 0
+        missing = [option for option in ("trial", "def_file", "lef", "cell_area", "free_area", "grade", "out")
+                   if getattr(args, option) is None]
+        if missing:
+            parser.error("missing " + ", ".join(missing))
+        return write_table(args)
+    except (MixError, OSError) as error:
+        print(f"spare_mix: {error}", file=sys.stderr)
         return 2
-    return write(args, sizes, trial)
-
-
-def write(args, sizes, trial):
-    try:
-        registers = [(name, master, point) for name, master, point in read_components(getattr(args, "def"))
-                     if point and "$_DFF" in name]
-        floorplan_cells = [master for _name, master, _point in read_components(args.floorplan_def)
-                           if master in sizes and "tapvpwrvgnd" not in master]
-    except (OSError, MixError) as error:
-        print(f"spare mix: {error}")
-        return 2
-    if not registers:
-        print(f"spare mix: no register in {getattr(args, 'def')}")
-        return 2
-    for _name, master, _x, _y in trial:
-        if master not in sizes:
-            print(f"spare mix: no master {master} in {args.lef}")
-            return 2
-
-    # clusters by place
-    bins = defaultdict(list)
-    for cell in trial:
-        bins[(int(cell[2] // args.bin), int(cell[3] // args.bin))].append(cell)
-    clusters = []
-    for key in sorted(bins):
-        cells = bins[key]
-        x = sum(cell[2] for cell in cells) / len(cells)
-        y = sum(cell[3] for cell in cells) / len(cells)
-        nearest = min(registers, key=lambda register: abs(register[2][0] - x) + abs(register[2][1] - y))
-        spares = Counter()
-        for master, count in sorted(Counter(cell[1] for cell in cells).items()):
-            total = math.ceil(1.5 * count)
-            next_drive = stronger(master, sizes)
-            if next_drive:
-                spares[master] += count
-                spares[next_drive] += total - count
-            else:
-                spares[master] += total
-        clusters.append({"id": f"c{len(clusters)}", "x": x, "y": y, "register": nearest, "cells": cells,
-                         "spares": spares})
-
-    # bank area against the bound
-    tie_area = sizes[TIE]
-    cluster_area = sum(sizes[master] * count for cluster in clusters for master, count in cluster["spares"].items())
-    cluster_area += tie_area * sum(math.ceil(sum(cluster["spares"].values()) / SPARES_PER_TIE) for cluster in clusters)
-    flop_area = SCAN_CHAINS * (sizes[FLOP] + tie_area)
-    group_area = sum(sizes[master] for master in GENERAL_MASTERS) + \
-        tie_area * math.ceil(len(GENERAL_MASTERS) / SPARES_PER_TIE)
-    limit = args.bound / 100.0 * args.free_area - args.cell_area
-    share = math.ceil(math.ceil(GENERAL_SHARE * len(floorplan_cells)) / len(GENERAL_MASTERS))
-    room = max(0, math.floor((limit - cluster_area - flop_area) / group_area))
-    groups = min(share, room)
-    bank = cluster_area + flop_area + groups * group_area
-    with_bank = 100.0 * (args.cell_area + bank) / args.free_area
-    summary = (f"bank {bank:.0f} um2 (clusters {cluster_area:.0f}, flip-flops {flop_area:.0f}, {groups} general groups "
-               f"{groups * group_area:.0f}); floorplan cells {args.cell_area:.0f} um2 and bank {with_bank:.2f}% "
-               f"of {args.free_area:.0f} um2 free, bound {args.bound:.0f}%")
-    if cluster_area + flop_area > limit:
-        print(f"FAIL  the clusters and flip-flops alone exceed the bound: {summary}")
-        return 1
-    if groups < share:
-        print(f"INFO  general set cut from {share} to {groups} groups by the bound")
-
-    with open(args.out, "w") as out:
-        out.write(f"# Spare mix of the {args.grade} MHz grade, written by scripts/spare_mix.py from the metal-only ECO\n")
-        out.write("# stage's trial on the grade's routed trial base: each cluster's place in um, with the register\n")
-        out.write("# nearest to it and that register's kind for reference, its spares by master, and each trial cell's\n")
-        out.write("# master and cluster. Generated; do not edit.\n")
-        out.write(f"# {summary}\n")
-        out.write(f"general {groups} {' '.join(GENERAL_MASTERS)}\n")
-        for cluster in clusters:
-            name, master, _point = cluster["register"]
-            kind = DRIVE.match(master).group(1) if DRIVE.match(master) else master
-            out.write(f"cluster {cluster['id']} {cluster['x']:.2f} {cluster['y']:.2f} {name} {kind}\n")
-            for spare_master, count in sorted(cluster["spares"].items()):
-                out.write(f"spares {cluster['id']} {spare_master} {count}\n")
-            for cell in sorted(cluster["cells"]):
-                out.write(f"cell {cell[0]} {cell[1]} {cluster['id']}\n")
-    spares = sum(sum(cluster["spares"].values()) for cluster in clusters)
-    print(f"spare mix: {len(trial)} trial cells, {spares} cluster spares in {len(clusters)} clusters; {summary}")
-    return 0
 
 
 if __name__ == "__main__":

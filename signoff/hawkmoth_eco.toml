@@ -13,9 +13,9 @@ gds = "build/eco_flow/results/sky130hd/hawkmoth/base/6_final.gds"
 # cells with the layout and fails, printing the list to paste here, when this one differs.
 [frozen]
 start = "build/flow/results/sky130hd/hawkmoth/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 except = []
-reason = "the edge rule is a functional ECO on the routed base, whose memories, pins, grid and clock tree stay as they are"
+reason = "the edge rule is a metal-only functional ECO on the routed base with spares, whose base layers, placement, memories, pins, grid and clock tree stay as they are"
 
 # at most 300 cells added or moved
 [[goal]]
