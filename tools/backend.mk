@@ -75,6 +75,49 @@ $(GRADE_STAMP_DIR)/route.done: $(GRADE_STAMP_DIR)/route.sha256
 	violations=$$(grep -c 'violation type' $(FLOW_REPORTS)/5_route_drc.rpt || true); \
 	  echo "router violations: $$violations"; \
 	  test "$$violations" = 0
+ifeq ($(SPARE_BANK),1)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route_base.odb
+	cp $(FLOW_RESULTS)/5_route.def $(FLOW_RESULTS)/5_route_base.def
+endif
+	touch $@
+
+# spares after detailed routing
+# With a spare bank the routed base is saved as 5_route_base, and the step puts the spares of the grade's
+# table on their sites of it and routes their tie nets into 5_route. It fails when the saved base's digest
+# or the trial's own table differs from the committed table, when a site is not free, or when the router
+# leaves a violation. The step's check then compares the two DEFs: no cell of the base added, moved, resized
+# or removed, with the base nets whose routes changed listed. The floorplan check judges the utilization with
+# the spares on the step's DEF.
+SPARE_STEP_INPUTS := tools/backend.mk flow/backend.mk flow/spare_step.tcl $(SPARE_MIX) scripts/spare_mix.py \
+  scripts/check_spare_step.py
+SPARE_STEP_DEF := $(FLOW_RESULTS)/5_route.def
+
+.PHONY: spare-step
+spare-step: $(GRADE_STAMP_DIR)/spare_step.done
+
+$(GRADE_STAMP_DIR)/spare_step.sha256: $(GRADE_STAMP_DIR)/spare_trial.done $(SPARE_STEP_INPUTS) FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_route_base.odb $(SPARE_TABLE_BUILT) $(SPARE_STEP_INPUTS),laypnr --version,$(FLOW_RESULTS)/5_route.odb)
+
+$(GRADE_STAMP_DIR)/spare_step.done: $(GRADE_STAMP_DIR)/spare_step.sha256
+	rm -f $@
+	digest=$$(python3 scripts/spare_mix.py --digest $(FLOW_RESULTS)/5_route_base.def); \
+	  grep -qx "digest $$digest" $(SPARE_MIX) || \
+	  { echo "the saved routed base's digest $$digest differs from the one in $(SPARE_MIX)"; exit 1; }
+	cmp -s $(SPARE_TABLE_BUILT) $(SPARE_MIX) || { diff $(SPARE_MIX) $(SPARE_TABLE_BUILT) | head -n 20; \
+	  echo "the trial's table differs from $(SPARE_MIX); make spare-mix GRADE=$(GRADE) SPARE_BANK=1 writes it"; exit 1; }
+	$(FLOW) SPARE_MIX=$(abspath $(SPARE_MIX)) RUN_SCRIPT=$(abspath flow/spare_step.tcl) RUN_LOG_NAME_STEM=5_4_spare_step run \
+	  > $(FLOW_WORK)/spare_step.log 2>&1 || { tail -n 30 $(FLOW_WORK)/spare_step.log; exit 1; }
+	$(call write_stage_def,5_route)
+	grep -E 'FLW-0338' $(FLOW_LOGS)/5_4_spare_step.log
+	violations=$$(grep -c 'violation type' $(FLOW_REPORTS)/spare_step_drc.rpt || true); \
+	  echo "router violations: $$violations"; \
+	  test "$$violations" = 0
+	python3 scripts/check_spare_step.py --before $(FLOW_RESULTS)/5_route_base.def --after $(SPARE_STEP_DEF) \
+	  --prefix $(SPARE_PREFIX) --out $(FLOW_REPORTS)/spare_step_check.txt > $(FLOW_LOGS)/spare_step_check.log 2>&1 || \
+	  { tail -n 20 $(FLOW_LOGS)/spare_step_check.log; exit 1; }
+	grep -E '^(base|spares|fillers|PASS|FAIL)' $(FLOW_REPORTS)/spare_step_check.txt
+	FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) CHECK_STAGE=place CHECK_DEF=$(SPARE_STEP_DEF) $(CHECK_FLOORPLAN) | \
+	  grep -E '^(PASS|FAIL|INFO)  utilization|checks failed'
 	touch $@
 
 # final report, netlist and GDS
@@ -84,7 +127,9 @@ FINAL_INPUTS := tools/backend.mk flow/backend.mk flow/final_timing.tcl flow/stag
 
 final: $(GRADE_STAMP_DIR)/final.done
 
-$(GRADE_STAMP_DIR)/final.sha256: $(GRADE_STAMP_DIR)/route.done $(FINAL_INPUTS) FORCE
+FINAL_AFTER := $(GRADE_STAMP_DIR)/$(if $(filter 1,$(SPARE_BANK)),spare_step,route).done
+
+$(GRADE_STAMP_DIR)/final.sha256: $(FINAL_AFTER) $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FLOW_RESULTS)/5_route.odb $(FINAL_INPUTS),laypnr --version,$(FLOW_RESULTS)/6_final.def)
 
 $(GRADE_STAMP_DIR)/final.done: $(GRADE_STAMP_DIR)/final.sha256

@@ -127,22 +127,90 @@ ECO_REFERENCE := $(ECO_RESULTS)/eco_reference.v
 ECO_CONES := $(ECO_RESULTS)/eco_cone
 ECO_LAYOUT_INPUTS := tools/eco.mk tools/eco_patch.tcl flow/config.mk flow/backend.mk flow/eco_patch.tcl flow/eco.tcl \
   flow/eco_logic.tcl flow/eco_cones.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py \
-  flow/eco_common.tcl flow/eco_metal.tcl scripts/spare_fit.py
-# On a base with spares the patch is bound to free spares. On the trial base for the spare mix the same stage
-# sizes and places the patch and lists its cells, and ends there.
-ECO_STAGE := $(if $(filter 1,$(SPARE_BANK) $(SPARE_TRIAL)),flow/eco_metal.tcl,flow/eco.tcl)
-ECO_SPARE_MASTERS := $(if $(filter 1,$(SPARE_BANK)),$(ECO_RESULTS)/eco_spare_masters.txt)
+  flow/eco_common.tcl flow/eco_metal.tcl
+
+# trial of the metal-only ECO on the saved routed base
+# With a spare bank the base is saved after detailed routing, before the spares go in. The trial cuts and
+# synthesizes the patch on that base as the ECO that adds cells does, and the trial stage legalizes, sizes and
+# lists it with alternates and tie cells. The grade's table of spares is written from that listing into the
+# trial's folder; the spare step compares it with the committed table, and make spare-mix commits it.
+SPARE_TRIAL_WORK := build/spare_trial$(G)
+SPARE_TRIAL_RESULTS := $(SPARE_TRIAL_WORK)/results/sky130hd/hawkmoth/base
+SPARE_TRIAL_LOGS := $(SPARE_TRIAL_WORK)/logs/sky130hd/hawkmoth/base
+SPARE_TRIAL_LISTING := $(SPARE_TRIAL_RESULTS)/spare_trial.txt
+SPARE_TABLE_BUILT := $(SPARE_TRIAL_WORK)/spare_mix.txt
+SPARE_MIX := flow/spare_mix_$(GRADE).txt
+SPARE_MIX_BOUND := 47
+SPARE_TRIAL_FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(SPARE_TRIAL_WORK)) OPENROAD_EXE=$(shell command -v laypnr) \
+  NUM_CORES=4
+SPARE_TRIAL_INPUTS := tools/eco.mk tools/eco_patch.tcl flow/config.mk flow/eco_patch.tcl flow/spare_trial.tcl \
+  flow/eco_logic.tcl flow/eco_cones.tcl flow/detail_place.tcl flow/eco_common.tcl scripts/spare_mix.py
+
+.PHONY: spare-trial spare-mix
+spare-trial: $(GRADE_STAMP_DIR)/spare_trial.done
+
+$(GRADE_STAMP_DIR)/spare_trial.sha256: $(GRADE_STAMP_DIR)/route.done $(ECO_NETLIST) $(ECO_POINTS) $(SPARE_TRIAL_INPUTS) FORCE
+	$(call stamp,$(FLOW_RESULTS)/5_route_base.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_STRAP_MOVES) $(ECO_RTL_FILES) \
+	  $(SPARE_TRIAL_INPUTS),laypnr --version; gatesyn --version; yosys -V,$(SPARE_TABLE_BUILT))
+
+$(GRADE_STAMP_DIR)/spare_trial.done: $(GRADE_STAMP_DIR)/spare_trial.sha256
+	test "$(SPARE_BANK)" = 1 || { echo "the trial belongs to a base with a spare bank: SPARE_BANK=1"; exit 1; }
+	rm -rf $(SPARE_TRIAL_WORK) $@
+	mkdir -p $(SPARE_TRIAL_RESULTS) $(SPARE_TRIAL_LOGS)
+	cp $(FLOW_RESULTS)/5_route_base.odb $(SPARE_TRIAL_RESULTS)/5_eco_start.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(SPARE_TRIAL_RESULTS)/5_eco_start.sdc
+	gatesyn ref --top hawkmoth --lib $(CELL_LIB) --lib $(SRAM_LIB) --threads 4 -o $(SPARE_TRIAL_RESULTS)/eco_reference.v \
+	  $(ECO_RTL_FILES) > $(SPARE_TRIAL_LOGS)/eco_reference.log 2>&1 || { tail -n 30 $(SPARE_TRIAL_LOGS)/eco_reference.log; exit 1; }
+	ECO_REFERENCE=$(SPARE_TRIAL_RESULTS)/eco_reference.v ECO_POINTS=$(ECO_POINTS) ECO_CONES=$(SPARE_TRIAL_RESULTS)/eco_cone \
+	  yosys -q -l $(SPARE_TRIAL_LOGS)/eco_cones.log -c flow/eco_cones.tcl > /dev/null || \
+	  { tail -n 30 $(SPARE_TRIAL_LOGS)/eco_cones.log; exit 1; }
+	$(SPARE_TRIAL_FLOW) ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_POINTS=$(abspath $(ECO_POINTS)) \
+	  ECO_CONES=$(abspath $(SPARE_TRIAL_RESULTS))/eco_cone RUN_SCRIPT=$(abspath flow/eco_patch.tcl) \
+	  RUN_LOG_NAME_STEM=eco_patch run > $(SPARE_TRIAL_WORK)/eco_patch.log 2>&1 || { tail -n 30 $(SPARE_TRIAL_WORK)/eco_patch.log; exit 1; }
+	gatesyn tools/eco_patch.tcl $(SPARE_TRIAL_RESULTS)/eco_patch.v $(SPARE_TRIAL_RESULTS)/eco_patch_netlist.v $(KIT_LIBS) \
+	  > $(SPARE_TRIAL_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $(SPARE_TRIAL_LOGS)/eco_patch_synth.log; exit 1; }
+	grep -E 'PROOF-001|FLOW-040' $(SPARE_TRIAL_LOGS)/eco_patch_synth.log
+	$(SPARE_TRIAL_FLOW) ECO_PATCH_NETLIST=$(abspath $(SPARE_TRIAL_RESULTS))/eco_patch_netlist.v ECO_POINTS=$(abspath $(ECO_POINTS)) \
+	  ECO_STRAP_MOVES=$(abspath $(ECO_STRAP_MOVES)) RUN_SCRIPT=$(abspath flow/spare_trial.tcl) RUN_LOG_NAME_STEM=spare_trial run \
+	  > $(SPARE_TRIAL_WORK)/spare_trial.log 2>&1 || { tail -n 30 $(SPARE_TRIAL_WORK)/spare_trial.log; exit 1; }
+	grep -E 'FLW-032[0-3]' $(SPARE_TRIAL_LOGS)/spare_trial.log
+	figures=$$(CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) | \
+	  sed -n 's/^[A-Z]*  *utilization  *cells \([0-9]*\) um2 over \([0-9]*\) um2 free .*/\1 \2/p'); \
+	test -n "$$figures" || { echo "the floorplan check gave no cell and free area"; exit 1; }; \
+	set -- $$figures; \
+	python3 scripts/spare_mix.py --trial $(SPARE_TRIAL_LISTING) --def $(FLOW_RESULTS)/5_route_base.def \
+	  --lef $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --cell-area $$1 --free-area $$2 --bound $(SPARE_MIX_BOUND) \
+	  --grade $(GRADE) --prefix $(SPARE_PREFIX) --out $(SPARE_TABLE_BUILT)
+	touch $@
+
+# the grade's table from its trial, to commit
+spare-mix: $(GRADE_STAMP_DIR)/spare_trial.done
+	cp $(SPARE_TABLE_BUILT) $(SPARE_MIX)
+	head -n 5 $(SPARE_MIX)
+
+# On a base with spares the stage binds the trial's patch to the spares on its sites and neither synthesizes,
+# sizes nor places anything of its own.
+ECO_TRIAL_INPUTS := $(if $(filter 1,$(SPARE_BANK)),$(SPARE_TRIAL_LISTING))
 
 eco-layout: $(GRADE_STAMP_DIR)/eco_layout.done
 
 $(GRADE_STAMP_DIR)/eco_layout.sha256: $(GRADE_STAMP_DIR)/final.done $(ECO_NETLIST) $(ECO_POINTS) $(ECO_LAYOUT_INPUTS) FORCE
-	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_STRAP_MOVES) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS),laypnr --version; yosys -V; echo SPARE_BANK=$(SPARE_BANK) SPARE_TRIAL=$(SPARE_TRIAL))
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(ECO_NETLIST) $(ECO_POINTS) $(ECO_STRAP_MOVES) $(ECO_RTL_FILES) $(ECO_LAYOUT_INPUTS) \
+	  $(ECO_TRIAL_INPUTS),laypnr --version; yosys -V; echo SPARE_BANK=$(SPARE_BANK))
 
 $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	rm -rf $(ECO_WORK) $@
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_eco_start.sdc
+ifeq ($(SPARE_BANK),1)
+	cp $(SPARE_TRIAL_LISTING) $(ECO_RESULTS)/spare_trial.txt
+	$(ECO_FLOW) ECO_TRIAL=$(abspath $(ECO_RESULTS))/spare_trial.txt ECO_POINTS=$(abspath $(ECO_POINTS)) \
+	  ECO_STRAP_MOVES=$(abspath $(ECO_STRAP_MOVES)) RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=eco run \
+	  > $(ECO_WORK)/eco.log 2>&1 || { tail -n 30 $(ECO_WORK)/eco.log; exit 1; }
+	grep -E 'FLW-0(273|279|300)|FLW-03(40|41|42)' $(ECO_LOGS)/eco.log
+else
 	gatesyn ref --top hawkmoth --lib $(CELL_LIB) --lib $(SRAM_LIB) --threads 4 -o $(ECO_REFERENCE) $(ECO_RTL_FILES) \
 	  > $(ECO_LOGS)/eco_reference.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_reference.log; exit 1; }
 	ECO_REFERENCE=$(ECO_REFERENCE) ECO_POINTS=$(ECO_POINTS) ECO_CONES=$(ECO_CONES) yosys -q -l $(ECO_LOGS)/eco_cones.log \
@@ -151,34 +219,13 @@ $(GRADE_STAMP_DIR)/eco_layout.done: $(GRADE_STAMP_DIR)/eco_layout.sha256
 	  RUN_SCRIPT=$(abspath flow/eco_patch.tcl) RUN_LOG_NAME_STEM=eco_patch run > $(ECO_WORK)/eco_patch.log 2>&1 || \
 	  { tail -n 30 $(ECO_WORK)/eco_patch.log; exit 1; }
 	grep -E 'FLW-020[48]' $(ECO_LOGS)/eco_patch.log
-ifeq ($(SPARE_BANK),1)
-	# The first synthesis is the trial's, with every master. Where it does not fit the free spares, the next
-	# takes the masters of the free spares alone, and then the masters of each kind that still does not fit
-	# leave the list.
-	for attempt in 1 2 3 4 5; do \
-	  masters=$$(if [ $$attempt -gt 1 ]; then echo $(ECO_SPARE_MASTERS); fi); \
-	  gatesyn tools/eco_patch.tcl $(ECO_PATCH_LOGIC) $(ECO_PATCH_NETLIST) $(KIT_LIBS) "$$masters" \
-	    > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }; \
-	  status=0; python3 scripts/spare_fit.py $(ECO_PATCH_NETLIST) $(ECO_RESULTS)/eco_spares_free.txt $(ECO_SPARE_MASTERS) \
-	    > $(ECO_LOGS)/eco_spare_fit.log 2>&1 || status=$$?; \
-	  tail -n 2 $(ECO_LOGS)/eco_spare_fit.log; \
-	  if [ $$status -eq 0 ]; then break; fi; \
-	  if [ $$attempt -eq 1 ] && grep -q 'already barred' $(ECO_LOGS)/eco_spare_fit.log; then continue; fi; \
-	  if [ $$status -ne 1 ] || [ $$attempt -eq 5 ]; then echo "the patch does not fit the free spares"; exit 1; fi; \
-	done
-else
 	gatesyn tools/eco_patch.tcl $(ECO_PATCH_LOGIC) $(ECO_PATCH_NETLIST) $(KIT_LIBS) > $(ECO_LOGS)/eco_patch_synth.log 2>&1 || \
 	  { tail -n 30 $(ECO_LOGS)/eco_patch_synth.log; exit 1; }
-endif
 	grep -E 'PROOF-001|FLOW-040' $(ECO_LOGS)/eco_patch_synth.log
 	$(ECO_FLOW) ECO_PATCH_NETLIST=$(abspath $(ECO_PATCH_NETLIST)) ECO_POINTS=$(abspath $(ECO_POINTS)) \
-	  ECO_STRAP_MOVES=$(abspath $(ECO_STRAP_MOVES)) RUN_SCRIPT=$(abspath $(ECO_STAGE)) RUN_LOG_NAME_STEM=eco run > $(ECO_WORK)/eco.log 2>&1 || \
+	  ECO_STRAP_MOVES=$(abspath $(ECO_STRAP_MOVES)) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run > $(ECO_WORK)/eco.log 2>&1 || \
 	  { tail -n 30 $(ECO_WORK)/eco.log; exit 1; }
-ifeq ($(SPARE_TRIAL),1)
-	grep -E 'FLW-02(84|86|98)' $(ECO_LOGS)/eco.log
-	test -s $(ECO_RESULTS)/eco_trial_cells.txt
-	touch $@
-else
+endif
 	test -s $(ECO_DEF) && test -s $(ECO_FINAL_NETLIST)
 	cp $(ECO_RESULTS)/5_eco_start.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-gds > $(ECO_WORK)/gds.log 2>&1 || { tail -n 30 $(ECO_WORK)/gds.log; exit 1; }
@@ -191,7 +238,6 @@ else
 	echo "base:"; head -n 4 $(FLOW_REPORTS)/6_final.rpt
 	echo "ECO:"; head -n 4 $(ECO_REPORTS)/6_final.rpt
 	touch $@
-endif
 
 # equivalence of the ECO's final netlist with the patched RTL
 # As for the base, scan outputs are taken off both sides and unused spares off the netlist, and the checker
@@ -212,23 +258,3 @@ eco-equivalence: $(GRADE_STAMP_DIR)/eco_layout.done
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eco_eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(ECO_EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 30 eqcheck.out; exit 1; }
 	tail -n 1 $(ECO_EQCHECK_DIR)/eqcheck.out
-
-# spare mix from the metal-only stage's trial
-# Run with SPARE_BANK=0 SPARE_TRIAL=1: the grade's base is built without spares but with the settings of a base
-# with spares, the metal-only stage sizes and places the patch on it and lists its cells, and the committed
-# table of the grade's spare bank is written again from that list. The bank's bound takes the floorplan's cell
-# area and free area from the floorplan check. It rebuilds the grade's layout folders.
-SPARE_MIX := flow/spare_mix_$(GRADE).txt
-SPARE_MIX_BOUND := 47
-
-.PHONY: spare-mix
-spare-mix: $(GRADE_STAMP_DIR)/eco_layout.done
-	test "$(SPARE_BANK) $(SPARE_TRIAL)" = "0 1" || \
-	  { echo "spare-mix needs a trial on a base without spares: make spare-mix SPARE_BANK=0 SPARE_TRIAL=1"; exit 1; }
-	figures=$$(CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DEF) $(CHECK_FLOORPLAN) | \
-	  sed -n 's/^[A-Z]*  *utilization  *cells \([0-9]*\) um2 over \([0-9]*\) um2 free .*/\1 \2/p'); \
-	test -n "$$figures" || { echo "the floorplan check gave no cell and free area"; exit 1; }; \
-	set -- $$figures; \
-	python3 scripts/spare_mix.py --cells $(ECO_RESULTS)/eco_trial_cells.txt --def $(FINAL_DEF) \
-	  --floorplan-def $(FLOORPLAN_DEF) --lef $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
-	  --cell-area $$1 --free-area $$2 --bound $(SPARE_MIX_BOUND) --grade $(GRADE) --bin 100 --out $(SPARE_MIX)

@@ -1,4 +1,4 @@
-lassign $argv source out kit spare_masters
+lassign $argv source out kit
 set_thread_count 4
 
 # the base's library and cells
@@ -10,21 +10,6 @@ set_dont_use {
   sky130_fd_sc_hd__clkbuf* sky130_fd_sc_hd__clkinv* sky130_fd_sc_hd__clkdlybuf*
   sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
   sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*
-}
-
-# spares alone
-# On a base with spare cells the patch may use only the masters that free spares have.
-if {$spare_masters ne ""} {
-  set file [open $spare_masters r]
-  set allowed [split [string trim [read $file]] \n]
-  close $file
-  set barred {}
-  foreach cell [get_lib_cells *] {
-    if {[get_name $cell] ni $allowed} {
-      lappend barred [get_name $cell]
-    }
-  }
-  set_dont_use $barred
 }
 
 # The patch is logic alone, and each of its cells is a cell added to the routed layout, so it is built for

@@ -95,8 +95,7 @@ PLACE_STAGES := 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_floorp
 PLACE_INPUTS := $(SYNTH_NETLIST) flow/config.mk $(SDC_FILES) flow/macros.tcl \
   flow/pins.tcl flow/halos.tcl flow/pdn.tcl flow/ring_stripes.tcl flow/macro_straps.tcl flow/scan_swap.tcl \
   flow/scan_stitch.tcl flow/read_registers.tcl flow/detail_place.tcl flow/place_repair.tcl flow/write_def.tcl \
-  flow/revision_strap.tcl \
-  flow/spares.tcl flow/spare_mix_$(GRADE).txt
+  flow/revision_strap.tcl flow/spares.tcl
 
 .PHONY: macro-views place trial-route place-timing
 macro-views: $(STAMP_DIR)/macro_views.done
@@ -113,7 +112,7 @@ $(STAMP_DIR)/macro_views.done: $(STAMP_DIR)/macro_views.sha256
 place: $(GRADE_STAMP_DIR)/place.done
 
 $(GRADE_STAMP_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
-	$(call stamp,$(PLACE_INPUTS),laypnr --version; echo SPARE_BANK=$(SPARE_BANK) SPARE_TRIAL=$(SPARE_TRIAL),$(FLOW_RESULTS)/3_place.odb)
+	$(call stamp,$(PLACE_INPUTS),laypnr --version; echo SPARE_BANK=$(SPARE_BANK),$(FLOW_RESULTS)/3_place.odb)
 
 $(GRADE_STAMP_DIR)/place.done: $(GRADE_STAMP_DIR)/place.sha256 $(STAMP_DIR)/macro_views.done
 	rm -rf $(FLOW_WORK) $@
