@@ -116,8 +116,8 @@ check-final: final
 # spare cells of the placed, final and ECO layouts
 # Each spare flip-flop must have its D tied and its Q read by scan inputs alone, and each spare gate or diode
 # must have its inputs tied and its output open, unless the ECO lists it as connected. The netlist leaves out
-# the diodes, so the spares are also read from the layout's DEF, which must agree with the netlist. A layout
-# built with SPARE_BANK=0 holds no spare and passes without one.
+# the diodes, so the spares are also read from the layout's DEF, which must put each spare pin on the net that
+# the netlist gives it. A layout built with SPARE_BANK=0 holds no spare and passes without one.
 CELL_LEF := $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 SPARES := python3 scripts/check_spares.py --lef $(CELL_LEF)
 SPARE_DIR := build/spares$(G)
@@ -264,13 +264,18 @@ check-spare-step-cases: scripts/check_spare_step.py tests/cases/spare_step_defs.
 # The good netlist and its ECO form must pass, and each netlist made from it with one fault must make the
 # check fail with the line given. The good netlist without its diode, as the netlist writer leaves it, must
 # pass with the good DEF, where the diode is tied, and with a DEF where it is open, and each DEF with one fault
-# must make the check fail too. A DEF cut short must stop it. The stripped copy of the good netlist must hold
+# must make the check fail too, among them DEFs whose spare pin keeps its kind of connection on another net: a
+# tie net, a signal net, and a tie net of the other value where the netlist has a constant. A DEF cut short
+# must stop it. The stripped copy of the good netlist must hold
 # no spare and the stripped ECO form the two connected spares and their tie cell alone, with the scan chain
 # closed over the removed flip-flops.
 SPARE_CASES := $(CASE_DIR)/spares
 UNLISTED := spare_c0_0: input A on data[0] not tied and not accounted for by the ECO list
 DIODE_USED := spare_c0_3: DIODE on the signal net data[1], but the netlist uses no spare
 GATE_MOVED := spare_c0_2: A tied in the netlist but on the signal net data[1] in the DEF
+TIE_SWAPPED := spare_c0_1: A on spare_c0_tie0_lo in the netlist but on spare_f0_tie0_lo in the DEF
+SCAN_SWAPPED := spare_f0: SCD on u_core.count[0] in the netlist but on u_core.count[1] in the DEF
+CONSTANT_HIGH := spare_c0_2: C on the constant 0 in the netlist but on spare_c0_tie0_hi in the DEF
 
 # a case: its name, the netlist, further options, the exit status and the line that the check must print
 define spare_case
@@ -304,6 +309,9 @@ check-spares-cases: tests/cases/spares.v tests/cases/spares_netlists.py tests/ca
 	grep -qE '^spare_c0_3 +sky130_fd_sc_hd__diode_2 +open +DEF' $(SPARE_CASES)/diode_open.txt
 	$(call spare_case,diode_signal,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/diode_signal.def,1,$(DIODE_USED))
 	$(call spare_case,gate_moved,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/gate_moved.def,1,$(GATE_MOVED))
+	$(call spare_case,tie_swapped,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/tie_swapped.def,1,$(TIE_SWAPPED))
+	$(call spare_case,scan_swapped,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/scan_swapped.def,1,$(SCAN_SWAPPED))
+	$(call spare_case,constant_high,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/constant_high.def,1,$(CONSTANT_HIGH))
 	$(call spare_case,truncated,$(SPARE_CASES)/no_diode.v,--def $(SPARE_CASES)/truncated.def,2,file ends inside NETS)
 	echo "bad layouts refused"
 	python3 scripts/strip_spares.py tests/cases/spares.v $(SPARE_CASES)/stripped.v

@@ -5,7 +5,7 @@ import re
 import sys
 from collections import Counter
 
-from flat_netlist import Instance, Netlist, ParseError, display, read_lef
+from flat_netlist import CONSTANTS, TIE_CELL, TIE_PINS, Instance, Netlist, ParseError, display, read_lef
 
 PREFIX = "spare_"
 TIE_NAME = "spare_*_tie*"
@@ -19,6 +19,7 @@ DEF_SECTIONS = ("COMPONENTS", "PINS", "NETS")
 DEF_SKIPPED = ("PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "BLOCKAGES", "SLOTS", "FILLS",
                "SPECIALNETS", "SCANCHAINS", "GROUPS", "PINPROPERTIES", "BEGINEXT")
 DEF_DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout", "FEEDTHRU": "inout"}
+TIE_VALUES = {"HI": "1'b1", "LO": "1'b0"}
 
 
 class Check:
@@ -294,6 +295,41 @@ def connection(design, instance, pin):
     return "signal", f"on the signal net {display(net)}"
 
 
+# names that the netlist's assign statements join to each net, as the DEF writes them
+def net_aliases(netlist):
+    aliases = {}
+    for name in netlist.parent:
+        aliases.setdefault(netlist.root(name), {display(netlist.root(name))}).add(display(name))
+    return aliases
+
+
+def tie_value(design, net):
+    for instance, pin, _ in design.nets.get(net, ()):
+        if instance is not None and pin in TIE_PINS and TIE_CELL.fullmatch(instance.master):
+            return TIE_VALUES[pin]
+    return None
+
+
+def net_description(net):
+    if net in CONSTANTS:
+        return f"the constant {net[-1]}"
+    return display(net)
+
+
+# whether a spare pin is on the same net in the netlist and in the DEF
+# Names agree apart from escapes and the assign statements that join nets of the netlist. The netlist writer
+# may give a tied pin a constant where the DEF has a tie cell's net, so a constant agrees with a tied net of the
+# same value. Two open pins agree whatever their nets are named.
+def same_net(netlist, aliases, instance, layout, placed, pin):
+    net = netlist.pins[instance.name].get(pin)
+    placed_net = layout.pins[placed.name].get(pin)
+    if connection(netlist, instance, pin)[0] == "open":
+        return True
+    if net in CONSTANTS:
+        return layout.tied(placed_net) and tie_value(layout, placed_net) == net
+    return placed_net in aliases.get(net, {display(net)})
+
+
 # a spare without an output that the netlist leaves out, a diode
 # The bank ties its pin low with those of its group. A pin that is open, or whose net reaches nothing else, is
 # as free as a tied one.
@@ -384,6 +420,7 @@ def main():
     # spares of the DEF against the netlist, and those that the DEF alone holds
     physical = 0
     if layout is not None:
+        aliases = net_aliases(netlist)
         for instance in netlist.instances:
             if not instance.name.startswith(PREFIX):
                 continue
@@ -401,6 +438,11 @@ def main():
                     if kind != placed_kind:
                         check.fail("spare_layout", f"{instance.name}: {pin} {text} in the netlist but {placed_text} "
                                    "in the DEF")
+                    elif not same_net(netlist, aliases, instance, layout, placed, pin):
+                        net = netlist.pins[instance.name][pin]
+                        placed_net = layout.pins[placed.name][pin]
+                        check.fail("spare_layout", f"{instance.name}: {pin} on {net_description(net)} in the netlist "
+                                   f"but on {placed_net} in the DEF")
         for instance in layout.instances:
             if not instance.name.startswith(PREFIX) or instance.name in netlist.by_name:
                 continue
@@ -488,7 +530,7 @@ def main():
     }
     if layout is not None:
         summaries["spare_layout"] = (f"{len(rows) - physical + len(ties)} spares and tie cells of the netlist in the "
-                                     f"DEF with their masters and connections, diodes in the DEF alone: {physical}")
+                                     f"DEF with their masters and nets, diodes in the DEF alone: {physical}")
     if eco:
         summaries["eco_list"] = f"{len(set(listed))} spares listed, all of them spare gates or diodes"
     for name, summary in summaries.items():
