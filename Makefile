@@ -401,18 +401,32 @@ PYTHON_EXE ?= python3
 GDS_LAYER_DIFF := $(PYTHON_EXE) scripts/gds_layer_diff.py
 MASK_DIFF_DIR := build/mask_diff$(G)
 
-# On a grade with a spare bank the ECO must leave every layer at or below li1 as it is.
+# Only the layers that the kit's layer map names as drawn mask layers are judged, and every other layer is
+# listed apart. On a grade with a spare bank the ECO must leave every layer at or below li1 as it is.
 mask-diff: eco-layout
 	mkdir -p $(MASK_DIFF_DIR)
 	$(GDS_LAYER_DIFF) $(FINAL_GDS) $(ECO_GDS) $(MASK_DIFF_DIR)/layers.txt $(if $(filter 1,$(SPARE_BANK)),--expect-metal-only)
 
 # the layer comparison on small layouts
-# A truncated layout and one without the top cell must stop the comparison. An added poly shape must be listed
-# at or below li1 and fail the metal-only expectation, and an added met2 shape alone must pass it. An added pin,
-# label and text on li1 make no mask, so they must pass it too and be listed apart. An added placement of a cell,
-# which the comparison finds through the cell hierarchy, must be listed on the cell's base layers.
+# A truncated layout and one without the top cell must stop the comparison, and so must a layer map that is
+# missing or cut short. An added poly shape must be listed at or below li1 and fail the metal-only expectation,
+# and an added met2 shape alone must pass it. An added pin, label and text on li1 make no mask, so they must pass
+# it too and be listed apart, and so must a shape on a layer number that the layer map does not name. An added
+# placement of a cell, which the comparison finds through the cell hierarchy, must be listed on the cell's base
+# layers.
 MASK_DIFF_CASE := $(CASE_DIR)/mask_diff
 MASK_DIFF_LABELS := li1.label 67/5, li1.pin 67/16, li1.drawing 67/20 texts
+MASK_LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp
+
+# a case of the layer map: its name and the map, which must stop the comparison with the line given
+define mask_map_case
+	status=0; $(GDS_LAYER_DIFF) --layer-properties $(2) $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/poly_added.gds \
+	  $(MASK_DIFF_CASE)/$(1).txt > $(MASK_DIFF_CASE)/$(1).out 2>&1 || status=$$?; \
+	cat $(MASK_DIFF_CASE)/$(1).out; \
+	if [ $$status -ne 1 ] || [ -e $(MASK_DIFF_CASE)/$(1).txt ] || ! grep -qF '$(3)' $(MASK_DIFF_CASE)/$(1).out; then \
+	  echo "the comparison ran without a readable layer map, case $(1) (exit $$status)"; exit 1; \
+	fi
+endef
 
 mask-diff-cases: tests/cases/mask_diff_layouts.py scripts/gds_layer_diff.py
 	rm -rf $(MASK_DIFF_CASE)
@@ -433,6 +447,10 @@ mask-diff-cases: tests/cases/mask_diff_layouts.py scripts/gds_layer_diff.py
 	  echo "the comparison did not refuse the layout without the top cell (exit $$status)"; exit 1; \
 	fi
 	echo "layout without the top cell refused"
+	$(call mask_map_case,map_missing,$(MASK_DIFF_CASE)/missing.lyp,missing.lyp: cannot read the layer properties)
+	head -c 20000 $(MASK_LAYER_MAP) > $(MASK_DIFF_CASE)/cut.lyp
+	$(call mask_map_case,map_cut,$(MASK_DIFF_CASE)/cut.lyp,cut.lyp: cannot read the layer properties)
+	echo "missing and cut layer maps refused"
 	$(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/base.gds \
 	  $(MASK_DIFF_CASE)/same.txt
 	grep -q '^differing layers: none$$' $(MASK_DIFF_CASE)/same.txt
@@ -453,6 +471,12 @@ mask-diff-cases: tests/cases/mask_diff_layouts.py scripts/gds_layer_diff.py
 	grep -q '^differing layers: none$$' $(MASK_DIFF_CASE)/labels.txt
 	grep -qx 'differing labels, pins, markers and text, not judged: $(MASK_DIFF_LABELS)' $(MASK_DIFF_CASE)/labels.txt
 	echo "added li1 pin, label and text passed as no mask change and listed"
+	$(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/unnamed_added.gds \
+	  $(MASK_DIFF_CASE)/unnamed_added.txt
+	grep -q '^differing layers: none$$' $(MASK_DIFF_CASE)/unnamed_added.txt
+	grep -qx 'layers that the layer map does not name, not judged: 14/0 differs' $(MASK_DIFF_CASE)/unnamed_added.txt
+	grep -qE '^unnamed +14/0 .* differs$$' $(MASK_DIFF_CASE)/unnamed_added.txt
+	echo "added shape on an unnamed layer passed as no mask change and listed apart"
 	status=0; $(GDS_LAYER_DIFF) --expect-metal-only $(MASK_DIFF_CASE)/base.gds $(MASK_DIFF_CASE)/cell_added.gds \
 	  $(MASK_DIFF_CASE)/cell_added.txt > $(MASK_DIFF_CASE)/cell_added.out 2>&1 || status=$$?; \
 	cat $(MASK_DIFF_CASE)/cell_added.out; \

@@ -20,8 +20,8 @@ LAYER_SOURCE = re.compile(r"(\d+)/(\d+)@\d+")
 LAYER_TITLE = re.compile(r"(\S+) - (\d+)/(\d+)")
 
 # purposes that make a mask, and drawn layers that do not
-# A layer that the kit does not name counts as a mask layer, so that a metal-only revision is claimed only
-# where nothing unknown changed. Pins, labels, area markers, boundaries and text are listed, not judged.
+# Only the layers that the kit names with one of these purposes are judged. Pins, labels, area markers,
+# boundaries, text and layers that the kit does not name at all are listed apart, not judged.
 MASK_PURPOSES = {"drawing", "mask", "maskAdd", "maskDrop", "fill"}
 TEXT_LAYERS = {"text"}
 
@@ -61,12 +61,15 @@ def read_layer_names(path):
             names[(int(source.group(1)), int(source.group(2)))] = title.group(1)
     if not names:
         raise CompareError(f"{path}: no layer named in the form 'met1.drawing - 68/20'")
+    if not any(Layers(names).makes_mask(key) for key in names):
+        raise CompareError(f"{path}: no layer named as a drawn mask layer")
     return names
 
 
 class Layers:
-    def __init__(self, names):
+    def __init__(self, names, path=None):
         self.names = names
+        self.path = path
 
     def name(self, key):
         return self.names.get(key, "unnamed")
@@ -76,7 +79,7 @@ class Layers:
 
     def makes_mask(self, key):
         if key not in self.names:
-            return True
+            return False
         base, _, purpose = self.names[key].partition(".")
         return purpose in MASK_PURPOSES and base not in TEXT_LAYERS
 
@@ -292,9 +295,13 @@ def table(title, keys, rows, dbu, layers):
 
 def write_report(path, rows, dbu, layers):
     mask = [key for key in rows if layers.makes_mask(key)]
-    other = [key for key in rows if not layers.makes_mask(key)]
-    lines = table("mask layers", mask, rows, dbu, layers)
+    other = [key for key in rows if not layers.makes_mask(key) and key in layers.names]
+    unnamed = [key for key in rows if key not in layers.names]
+    judged = sum(1 for key in layers.names if layers.makes_mask(key))
+    lines = [f"layer map {layers.path}: {len(layers.names)} layers named, {judged} of them drawn mask layers", ""]
+    lines += table("mask layers", mask, rows, dbu, layers)
     lines += table("labels, pins, markers and text", other, rows, dbu, layers)
+    lines += table("layers that the layer map does not name", unnamed, rows, dbu, layers)
 
     differing = [key for key in mask if result(rows[key], True) == "differs"]
     below = [key for key in differing if not layers.in_metal_stack(key)]
@@ -306,8 +313,10 @@ def write_report(path, rows, dbu, layers):
     else:
         summary.append("layers at or below li1 differ: no, so the revision changes metal and via layers alone")
     listed = [layers.label(key) + (" texts" if key in mask else "") for key in rows
-              if key not in differing and result(rows[key], key in mask) != "same"]
+              if key not in differing and key not in unnamed and result(rows[key], key in mask) != "same"]
     summary.append(f"differing labels, pins, markers and text, not judged: {', '.join(listed) if listed else 'none'}")
+    unnamed_list = ", ".join(f"{key[0]}/{key[1]} {result(rows[key], False)}" for key in unnamed) or "none"
+    summary.append(f"layers that the layer map does not name, not judged: {unnamed_list}")
 
     partial = path.with_name(path.name + ".partial")
     partial.write_text("\n".join(lines + summary) + "\n")
@@ -334,7 +343,7 @@ def main():
         if not os.environ.get("PDK_ROOT"):
             raise CompareError("PDK_ROOT is not set and no --layer-properties is given")
         properties = Path(os.environ["PDK_ROOT"]) / LAYER_PROPERTIES
-    layers = Layers(read_layer_names(properties))
+    layers = Layers(read_layer_names(properties), properties)
     rows, dbu = compare(arguments.base, arguments.eco)
     summary, below_differs = write_report(arguments.out, rows, dbu, layers)
     print("\n".join(summary))

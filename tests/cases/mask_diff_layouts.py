@@ -19,6 +19,7 @@ VIA = (68, 44)
 MET2 = (69, 20)
 MET2_PIN = (69, 16)
 MET2_LABEL = (69, 5)
+UNNAMED = (14, 0)
 
 
 def box(cell, layer, left, bottom, right, top):
@@ -74,6 +75,11 @@ top.shapes(labels.layer(*LI1_LABEL)).insert(db.DText("data", db.DTrans(db.DVecto
 top.shapes(labels.layer(*LI1)).insert(db.DText("data", db.DTrans(db.DVector(0.4, 0.65))))
 labels.write(str(folder / "labels.gds"))
 
+# a shape on a layer number that the kit does not name, as the flow writes on 14/0
+unnamed, top = layout()
+box(top, unnamed.layer(*UNNAMED), 1.7, 0.5, 1.85, 1.5)
+unnamed.write(str(folder / "unnamed_added.gds"))
+
 # a fifth placement of the cell
 placed, top = layout()
 top.insert(db.DCellInstArray(placed.cell("inverter").cell_index(), db.DTrans(db.DVector(8.0, 0.0))))
@@ -87,5 +93,5 @@ data = (folder / "base.gds").read_bytes()
 other, _ = layout("hawkmoth_top")
 other.write(str(folder / "other_top.gds"))
 
-print(f"{folder}: base.gds, poly_added.gds, met2_added.gds, labels.gds, cell_added.gds, "
+print(f"{folder}: base.gds, poly_added.gds, met2_added.gds, labels.gds, unnamed_added.gds, cell_added.gds, "
       f"truncated.gds ({len(data) // 2 + 1} of {len(data)} bytes), other_top.gds")
