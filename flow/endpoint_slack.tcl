@@ -31,16 +31,28 @@ foreach start [get_fanin -to [all_registers -async_pins] -startpoints_only -trac
 }
 puts "reset ports: [lsort $reset_ports]"
 
-# endpoints and their setup slack
+# endpoints and their slack
 # The timer's endpoints are kept where a check or a constraint ends a path: output ports, memory pins,
 # asynchronous and data pins of registers, clock gate enables, and any other pin with a finite slack, such as a
 # reset multiplexer input at which case analysis stops a bounded path. Open outputs, antenna diodes and tied
-# or unused inputs are left out. An endpoint that the mode leaves untimed is written with slack inf. Only the
-# worst setup and recovery slack is written, so removal and hold are not in the table.
+# or unused inputs are left out. An endpoint that the mode leaves untimed is written with slack inf. A table
+# holds one check, the worst setup and recovery slack or the worst hold and removal slack, at the corner whose
+# views the session reads.
+set check $::env(CHECK)
+if {$check eq "setup"} {
+  set slack_property slack_max
+  set asynchronous_kind recovery
+} elseif {$check eq "hold"} {
+  set slack_property slack_min
+  set asynchronous_kind removal
+} else {
+  puts stderr "CHECK must be setup or hold, not $check"
+  exit 1
+}
 set rows {}
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
-  set slack [get_property $pin slack_max]
+  set slack [get_property $pin $slack_property]
   set timed [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
   if {[get_property $pin is_port]} {
     set kind output
@@ -51,7 +63,7 @@ foreach pin [sta::endpoints] {
     if {[get_property $cell is_memory]} {
       set kind macro
     } elseif {[info exists asynchronous($name)]} {
-      set kind recovery
+      set kind $asynchronous_kind
     } elseif {[info exists data($name)]} {
       set kind data
     } elseif {[get_property $cell is_clock_gate]} {
@@ -79,7 +91,8 @@ foreach pin [sta::endpoints] {
 
 # table
 set table [open $::env(TABLE_FILE) w]
-puts $table "# database $::env(ODB_FILE) constraints $::env(SDC_FILE) parasitics $::env(SPEF_FILE) grade $::env(GRADE)"
+puts $table "# database $::env(ODB_FILE) constraints $::env(SDC_FILE) parasitics $::env(SPEF_FILE) grade $::env(GRADE)\
+  check $check corner $::env(CORNER)"
 puts $table "endpoint kind reset slack"
 foreach row [lsort -index 0 $rows] {
   puts $table [join $row " "]

@@ -4,7 +4,7 @@ import re
 import sys
 
 HEADER = ["endpoint", "kind", "reset", "slack"]
-KINDS = ("data", "recovery", "gate", "macro", "output", "internal")
+KINDS = ("data", "recovery", "removal", "gate", "macro", "output", "internal")
 LOSS_BINS = ((0.005, "up to 5 ps"), (0.010, "5 to 10 ps"), (0.020, "10 to 20 ps"), (0.050, "20 to 50 ps"),
              (float("inf"), "over 50 ps"))
 SHOWN = 20
@@ -115,17 +115,17 @@ def bit_order(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
-def compare(base, eco, changed, margin, watched):
-    report = Report()
-    status = 0
-
-    # same mode and grade
-    for setting in ("constraints", "grade"):
+# same mode, grade and check, and the same endpoints but the changed ones
+# A table that does not state its check is a setup table.
+def match_tables(base, eco, changed, check):
+    for setting in ("constraints", "grade", "check", "corner"):
         if base.settings.get(setting) != eco.settings.get(setting):
             raise InputError(f"the tables differ in {setting}: {base.settings.get(setting)} in {base.path}, "
                              f"{eco.settings.get(setting)} in {eco.path}")
+    if base.settings.get("check", "setup") != check:
+        raise InputError(f"the tables hold {base.settings.get('check', 'setup')} slack, {check} slack is to be "
+                         "compared")
 
-    # endpoint sets
     changed = sorted(set(changed), key=bit_order)
     missing = [pin for pin in changed if pin not in base.rows or pin not in eco.rows]
     if missing:
@@ -153,6 +153,24 @@ def compare(base, eco, changed, margin, watched):
             print(difference, file=sys.stderr)
         raise InputError(f"the endpoint sets differ beyond the {len(changed)} changed endpoints: "
                          f"{len(differences)} differences")
+    return changed
+
+
+def kind_rows(table):
+    rows = []
+    for kind in KINDS:
+        names = [name for name, row in table.rows.items() if row[0] == kind]
+        if names:
+            timed = sum(1 for name in names if table.rows[name][2] is not None)
+            rows.append([kind, len(names), timed, len(names) - timed])
+    rows.append(["total", len(table.rows), sum(row[2] for row in rows), sum(row[3] for row in rows)])
+    return rows
+
+
+def compare(base, eco, changed, margin, watched):
+    report = Report()
+    status = 0
+    changed = match_tables(base, eco, changed, "setup")
 
     report.line(f"base  {base.path}")
     report.line(f"ECO   {eco.path}")
@@ -164,15 +182,8 @@ def compare(base, eco, changed, margin, watched):
     report.line()
 
     # endpoints by kind
-    rows = []
-    for kind in KINDS:
-        names = [name for name, row in base.rows.items() if row[0] == kind]
-        if names:
-            timed = sum(1 for name in names if base.rows[name][2] is not None)
-            rows.append([kind, len(names), timed, len(names) - timed])
-    rows.append(["total", len(base.rows), sum(row[2] for row in rows), sum(row[3] for row in rows)])
     report.line("endpoints")
-    report.table(["kind", "endpoints", "timed", "untimed"], rows)
+    report.table(["kind", "endpoints", "timed", "untimed"], kind_rows(base))
     report.line()
 
     # loss on every timed endpoint but the changed ones
@@ -296,11 +307,113 @@ def compare(base, eco, changed, margin, watched):
     return status, report.lines
 
 
+# hold slack of every endpoint of the ECO at the fast corner, held to 0, and the endpoints whose slack fell
+def compare_hold(base, eco, changed):
+    report = Report()
+    changed = match_tables(base, eco, changed, "hold")
+
+    report.line(f"base  {base.path}")
+    report.line(f"ECO   {eco.path}")
+    report.line(f"constraints {base.settings.get('constraints', 'not recorded')}, "
+                f"grade {base.settings.get('grade', 'not recorded')}, hold at corner "
+                f"{base.settings.get('corner', 'not recorded')}, {len(changed)} changed endpoints")
+    report.line("Every endpoint of the ECO must keep a hold slack of 0. Endpoints whose slack fell from the base "
+                "are listed.")
+    report.line()
+
+    report.line("endpoints")
+    report.table(["kind", "endpoints", "timed", "untimed"], kind_rows(eco))
+    report.line()
+
+    # fall of every endpoint timed in both layouts
+    # A changed endpoint that the ECO leaves untimed, where the base times it, fails.
+    falls = {}
+    failures = []
+    for name, (kind, _, eco_slack) in eco.rows.items():
+        base_slack = base.rows[name][2]
+        if eco_slack is None:
+            if base_slack is not None:
+                failures.append(name)
+            continue
+        if eco_slack < -EPSILON:
+            failures.append(name)
+        if base_slack is not None:
+            falls[name] = round(base_slack - eco_slack, 4)
+
+    def fall_row(name):
+        kind, _, eco_slack = eco.rows[name]
+        verdict = "FAIL" if name in failures else "ok"
+        own = "yes" if name in changed else ""
+        return [name, kind, slack_text(base.rows[name][2]), slack_text(eco_slack), loss_text(falls.get(name)), own,
+                verdict]
+
+    fall_header = ["endpoint", "kind", "base ns", "ECO ns", "fall ps", "changed", "result"]
+
+    counts = [0] * len(LOSS_BINS)
+    rises = 0
+    unchanged = 0
+    for fall in falls.values():
+        if fall < -EPSILON:
+            rises += 1
+        elif fall <= EPSILON:
+            unchanged += 1
+        else:
+            for index, (upper, _) in enumerate(LOSS_BINS):
+                if fall <= upper + EPSILON:
+                    counts[index] += 1
+                    break
+    fell = [name for name in falls if falls[name] > EPSILON]
+    report.line(f"fall distribution over {len(falls)} endpoints timed in both layouts")
+    rows = [["rise", rises], ["none", unchanged]] + [[label, count] for (_, label), count in zip(LOSS_BINS, counts)]
+    report.table(["fall", "endpoints"], rows)
+    report.line(f"endpoints whose hold slack fell: {len(fell)}")
+    if fell:
+        largest = min(fell, key=lambda name: (-falls[name], name))
+        report.line(f"largest fall {loss_text(falls[largest])} ps at {largest}")
+    report.line()
+
+    report.line("endpoints whose hold slack fell, the largest falls first")
+    ranked = sorted(fell, key=lambda name: (-falls[name], name))[:SHOWN]
+    report.table(fall_header, [fall_row(name) for name in ranked])
+    report.line()
+
+    report.line("endpoints whose hold slack fell, the lowest ECO slack first")
+    ranked = sorted(fell, key=lambda name: (eco.rows[name][2], name))[:SHOWN]
+    report.table(fall_header, [fall_row(name) for name in ranked])
+    report.line()
+
+    report.line("the ECO's own endpoints")
+    report.table(fall_header, [fall_row(name) for name in changed])
+    report.line()
+
+    timed = [name for name, row in eco.rows.items() if row[2] is not None]
+    if not timed:
+        raise InputError(f"{eco.path}: no endpoint with a hold slack")
+    worst = min(timed, key=lambda name: (eco.rows[name][2], name))
+    report.line(f"worst ECO hold slack {slack_text(eco.rows[worst][2])} ns at {worst}")
+    report.line()
+
+    # verdict
+    if failures:
+        report.line(f"endpoints below a hold slack of 0: {len(failures)}")
+        ranked = sorted(failures, key=lambda name: (eco.rows[name][2] is not None, eco.rows[name][2] or 0, name))
+        report.table(fall_header, [fall_row(name) for name in ranked[:SHOWN]])
+        report.line()
+        untimed = sum(1 for name in failures if eco.rows[name][2] is None)
+        report.line(f"FAIL  {len(failures) - untimed} endpoints of the ECO below a hold slack of 0 and {untimed} "
+                    "untimed where the base times them")
+        return 1, report.lines
+    report.line("PASS  every endpoint of the ECO keeps a hold slack of 0")
+    return 0, report.lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the endpoint slack tables of a base and its ECO layout.")
     parser.add_argument("base")
     parser.add_argument("eco")
     parser.add_argument("--changed", required=True, help="the ECO's changed registers, one point or pin a line")
+    parser.add_argument("--check", choices=("setup", "hold"), default="setup",
+                        help="setup: the base keeps each loss plus the margin; hold: the ECO keeps a hold slack of 0")
     parser.add_argument("--margin", type=float, default=0.050, help="ns kept beyond each endpoint's loss")
     parser.add_argument("--watch", action="append", help="endpoints whose name holds this text are all listed")
     parser.add_argument("--out", help="report file")
@@ -311,7 +424,10 @@ def main():
         base = Table(arguments.base)
         eco = Table(arguments.eco)
         changed = read_changed(arguments.changed)
-        status, lines = compare(base, eco, changed, arguments.margin, watched)
+        if arguments.check == "hold":
+            status, lines = compare_hold(base, eco, changed)
+        else:
+            status, lines = compare(base, eco, changed, arguments.margin, watched)
     except InputError as error:
         print(f"endpoint_compare: {error}", file=sys.stderr)
         return 2
