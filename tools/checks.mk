@@ -297,30 +297,43 @@ eco-mutants: eco-rtl
 	test $$count -gt 0; \
 	exit $$status
 
-# setup slack of every endpoint of the base and the ECO layout in both modes, and the base held to each
-# endpoint's loss in the ECO plus a margin
+# setup and hold slack of every endpoint of the base and the ECO layout in both modes, the base held to each
+# endpoint's setup loss in the ECO plus a margin, and the ECO to a hold slack of 0
 # The spares that the ECO connects load nets of the base, so the ECO costs slack on endpoints that it does not
-# drive. Each table is read at the slow corner on its layout's slow parasitics. The ECO's own registers are held
-# to a slack of 0 instead.
+# drive. Setup is read at the slow corner on each layout's slow parasitics, and the ECO's own registers are held
+# to a setup slack of 0 instead. Hold is read at the fast corner on the fast parasitics, with the memory's
+# typical view, and the endpoints whose hold slack fell are listed.
 ENDPOINT_DIR := build/endpoints$(G)
 ENDPOINT_MARGIN := 0.050
 ENDPOINT_MODES := func shift
 ENDPOINT_COMPARE := python3 scripts/endpoint_compare.py
 TOOL_BUILD_DIRS += build/endpoints build/endpoints_100 build/endpoint_cases
 
-# table of one layout in one mode
-# Arguments: the revision, its results folder and the mode. A constraint that matches nothing is only a
-# warning of the timer, so the session fails on any such warning but the count of nets without parasitics.
+# corner of each check, and the suffix of its tables
+ENDPOINT_CORNER_setup := slow
+ENDPOINT_CORNER_hold := fast
+ENDPOINT_LIBS_slow = $(CELL_LIB) $(MACRO_LIB)
+ENDPOINT_LIBS_fast = $(FAST_CELL_LIB) $(MACRO_LIB)
+ENDPOINT_SUFFIX_setup :=
+ENDPOINT_SUFFIX_hold := _hold
+
+# table of one layout in one mode for one check
+# Arguments: the revision, its results folder, the mode and the check. Each table is written in a session of
+# its own, because a session that holds the views of both corners mixes them. A constraint that matches nothing
+# is only a warning of the timer, so the session fails on any such warning but the count of nets without
+# parasitics.
 endpoint_table = \
-  for input in $(2)/6_final.odb $(2)/6_final_slow.spef; do \
+  corner=$(ENDPOINT_CORNER_$(4)); \
+  for input in $(2)/6_final.odb $(2)/6_final_$$corner.spef; do \
     test -s $$input || { echo "no $$input"; exit 1; }; \
   done; \
-  log=$(ENDPOINT_DIR)/$(1)_$(3).log; \
-  LIB_FILES="$(CELL_LIB) $(MACRO_LIB)" ODB_FILE=$(2)/6_final.odb SDC_FILE=constraints/$(3).sdc \
-    SPEF_FILE=$(2)/6_final_slow.spef TABLE_FILE=$(ENDPOINT_DIR)/$(1)_$(3).txt \
+  name="$(1)_$(3)"$(ENDPOINT_SUFFIX_$(4)); \
+  log=$(ENDPOINT_DIR)/$$name.log; \
+  LIB_FILES="$(ENDPOINT_LIBS_$(ENDPOINT_CORNER_$(4)))" ODB_FILE=$(2)/6_final.odb SDC_FILE=constraints/$(3).sdc \
+    SPEF_FILE=$(2)/6_final_$$corner.spef TABLE_FILE=$(ENDPOINT_DIR)/$$name.txt CHECK=$(4) CORNER=$$corner \
     laypnr -threads 4 -exit flow/endpoint_slack.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
   if grep -P '^\[WARNING STA-(?!3366\])' $$log; then exit 1; fi; \
-  echo "$(1) $(3): $$(grep '^endpoints:' $$log)"
+  echo "$(1) $(3) $(4) at $$corner: $$(grep '^endpoints:' $$log)"
 
 .PHONY: endpoint-compare endpoint-compare-cases
 
@@ -328,8 +341,10 @@ endpoint-compare: $(GRADE_STAMP_DIR)/eco_layout.done
 	rm -rf $(ENDPOINT_DIR)
 	mkdir -p $(ENDPOINT_DIR)
 	for mode in $(ENDPOINT_MODES); do \
-	  $(call endpoint_table,base,$(FLOW_RESULTS),$$mode); \
-	  $(call endpoint_table,eco,$(ECO_RESULTS),$$mode); \
+	  $(call endpoint_table,base,$(FLOW_RESULTS),$$mode,setup); \
+	  $(call endpoint_table,eco,$(ECO_RESULTS),$$mode,setup); \
+	  $(call endpoint_table,base,$(FLOW_RESULTS),$$mode,hold); \
+	  $(call endpoint_table,eco,$(ECO_RESULTS),$$mode,hold); \
 	done
 	failed=0; \
 	for mode in $(ENDPOINT_MODES); do \
@@ -340,21 +355,35 @@ endpoint-compare: $(GRADE_STAMP_DIR)/eco_layout.done
 	  grep -E '^(endpoints with a loss|worst ECO slack)' $(ENDPOINT_DIR)/compare_$$mode.out | sed "s/^/$$mode: /"; \
 	  echo "$$mode: $$(tail -n 1 $(ENDPOINT_DIR)/compare_$$mode.out)"; \
 	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	  status=0; \
+	  $(ENDPOINT_COMPARE) $(ENDPOINT_DIR)/base_$${mode}_hold.txt $(ENDPOINT_DIR)/eco_$${mode}_hold.txt --check hold \
+	    --changed $(ECO_POINTS) --out $(ENDPOINT_DIR)/compare_$${mode}_hold.txt \
+	    > $(ENDPOINT_DIR)/compare_$${mode}_hold.out 2>&1 || status=$$?; \
+	  grep -E '^(endpoints whose hold slack fell:|largest fall|worst ECO hold slack)' \
+	    $(ENDPOINT_DIR)/compare_$${mode}_hold.out | sed "s/^/$$mode hold: /"; \
+	  echo "$$mode hold: $$(tail -n 1 $(ENDPOINT_DIR)/compare_$${mode}_hold.out)"; \
+	  if [ $$status -ne 0 ]; then failed=1; fi; \
 	done; \
 	exit $$failed
 
-# the comparison on two small tables
-# The tables as written must fail on access_rdata[20], whose base keeps 60 ps against a loss of 15 ps. With a
-# loss of 5 ps there the comparison must pass, and it must fail on an ECO register below 0, on an endpoint missing
-# from the ECO's table and on a slack that is not a number.
+# the comparison on small tables
+# The setup tables as written must fail on access_rdata[20], whose base keeps 60 ps against a loss of 15 ps.
+# With a loss of 5 ps there the comparison must pass, and it must fail on an ECO register below 0, on an endpoint
+# missing from the ECO's table and on a slack that is not a number. The hold tables as written must pass and list
+# the two endpoints whose slack fell. The hold comparison must fail on an ECO endpoint below 0 and on an ECO
+# register that the ECO leaves untimed, and it must stop on a hold slack that is not a number, on a row without
+# its slack, on an endpoint missing from the ECO's table and on setup tables.
 ENDPOINT_CASES := build/endpoint_cases
 ENDPOINT_CASE_BASE := tests/cases/endpoints_base.txt
 ENDPOINT_CASE_ECO := tests/cases/endpoints_eco.txt
 ENDPOINT_CASE_CHANGED := tests/cases/endpoints_changed.txt
+ENDPOINT_CASE_BASE_HOLD := tests/cases/endpoints_base_hold.txt
+ENDPOINT_CASE_ECO_HOLD := tests/cases/endpoints_eco_hold.txt
 
-# a case: its name, the base and ECO tables, the exit status and the line that the comparison must print
+# a case: its name, the base and ECO tables, the exit status, the line that the comparison must print and
+# further options
 define endpoint_case
-	status=0; $(ENDPOINT_COMPARE) $(2) $(3) --changed $(ENDPOINT_CASE_CHANGED) --margin $(ENDPOINT_MARGIN) \
+	status=0; $(ENDPOINT_COMPARE) $(2) $(3) --changed $(ENDPOINT_CASE_CHANGED) --margin $(ENDPOINT_MARGIN) $(6) \
 	  > $(ENDPOINT_CASES)/$(1).out 2>&1 || status=$$?; \
 	if [ $$status -ne $(4) ] || ! grep -qF '$(5)' $(ENDPOINT_CASES)/$(1).out; then \
 	  tail -n 5 $(ENDPOINT_CASES)/$(1).out; \
@@ -379,4 +408,25 @@ endpoint-compare-cases:
 	$(call endpoint_case,negative,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASES)/eco_negative.txt,1,FAIL  0 endpoints below their loss plus 50 ps and 1 changed endpoints below 0)
 	$(call endpoint_case,missing,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASES)/eco_missing.txt,2,fail_vec[8]: only in the base)
 	$(call endpoint_case,garbled,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASES)/eco_garbled.txt,2,slack 0.23x7 is not a number)
+	sed 's|^\(u_checker.upper_difference\[0\]\S* data - \)0.0127$$|\1-0.0040|' $(ENDPOINT_CASE_ECO_HOLD) \
+	  > $(ENDPOINT_CASES)/eco_hold_negative.txt
+	sed 's|^\(u_checker.local_fail\[0\]\S* data - \)0.0611$$|\1inf|' $(ENDPOINT_CASE_ECO_HOLD) \
+	  > $(ENDPOINT_CASES)/eco_hold_untimed.txt
+	sed 's|^\(u_checker.local_fail\[0\]\S* data - \)0.0611$$|\10.06l1|' $(ENDPOINT_CASE_ECO_HOLD) \
+	  > $(ENDPOINT_CASES)/eco_hold_garbled.txt
+	sed 's|^\(u_regs.access_rdata\[20\]\S* data -\) 0.0368$$|\1|' $(ENDPOINT_CASE_ECO_HOLD) \
+	  > $(ENDPOINT_CASES)/eco_hold_blank.txt
+	sed '/^fail_vec\[8\] /d' $(ENDPOINT_CASE_ECO_HOLD) > $(ENDPOINT_CASES)/eco_hold_missing.txt
+	for case in negative untimed garbled blank missing; do \
+	  if cmp -s $(ENDPOINT_CASE_ECO_HOLD) $(ENDPOINT_CASES)/eco_hold_$$case.txt; then \
+	    echo "eco_hold_$$case.txt is the hold table unchanged"; exit 1; \
+	  fi; \
+	done
+	$(call endpoint_case,hold_kept,$(ENDPOINT_CASE_BASE_HOLD),$(ENDPOINT_CASE_ECO_HOLD),0,endpoints whose hold slack fell: 2,--check hold)
+	$(call endpoint_case,hold_negative,$(ENDPOINT_CASE_BASE_HOLD),$(ENDPOINT_CASES)/eco_hold_negative.txt,1,FAIL  1 endpoints of the ECO below a hold slack of 0 and 0 untimed,--check hold)
+	$(call endpoint_case,hold_untimed,$(ENDPOINT_CASE_BASE_HOLD),$(ENDPOINT_CASES)/eco_hold_untimed.txt,1,FAIL  0 endpoints of the ECO below a hold slack of 0 and 1 untimed,--check hold)
+	$(call endpoint_case,hold_garbled,$(ENDPOINT_CASE_BASE_HOLD),$(ENDPOINT_CASES)/eco_hold_garbled.txt,2,slack 0.06l1 is not a number,--check hold)
+	$(call endpoint_case,hold_blank,$(ENDPOINT_CASE_BASE_HOLD),$(ENDPOINT_CASES)/eco_hold_blank.txt,2,expected 4 fields,--check hold)
+	$(call endpoint_case,hold_missing,$(ENDPOINT_CASE_BASE_HOLD),$(ENDPOINT_CASES)/eco_hold_missing.txt,2,fail_vec[8]: only in the base,--check hold)
+	$(call endpoint_case,hold_setup_tables,$(ENDPOINT_CASE_BASE),$(ENDPOINT_CASE_ECO),2,the tables hold setup slack,--check hold)
 	echo "endpoint comparison fails on each bad case, as it must"
