@@ -188,10 +188,15 @@ check-strap-cases: $(SYNTH_NETLIST) scripts/check_strap.py
 # the spare table writer on a small trial
 # The table of a small trial must list its three cells, two alternates and two tie cells on their sites with
 # the saved base's digest, the same trial must fail when the free area leaves no room under the bound, and a
-# trial line that is not understood must stop the writer.
+# trial line that is not understood must stop the writer. The digest comparison of the spare step must refuse
+# the base with one cell moved by a site.
 SPARE_MIX_CASE := $(CASE_DIR)/spare_mix
 SPARE_MIX_CASE_ARGS := --def tests/cases/spare_mix_base.def \
   --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --cell-area 1000 --grade 88.8
+
+# the saved base's digest against a table's, as the spare step compares them
+spare_digest = digest=$$(python3 scripts/spare_mix.py --digest $(1)); \
+  grep -qx "digest $$digest" $(2) || { echo "the saved routed base's digest $$digest differs from the one in $(2)"; exit 1; }
 
 .PHONY: spare-mix-cases
 spare-mix-cases: scripts/spare_mix.py tests/cases/spare_mix_trial.txt tests/cases/spare_mix_base.def
@@ -202,7 +207,7 @@ spare-mix-cases: scripts/spare_mix.py tests/cases/spare_mix_trial.txt tests/case
 	test "$$(grep -c '^spare ' $(SPARE_MIX_CASE)/room.txt)" = 5
 	test "$$(grep -c '^tie ' $(SPARE_MIX_CASE)/room.txt)" = 2
 	grep -qx 'spare spare_p1a sky130_fd_sc_hd__a21oi_2 116380 214880 MX alternate spare_p1' $(SPARE_MIX_CASE)/room.txt
-	grep -qx 'tie spare_t0 sky130_fd_sc_hd__conb_1 110400 209440 R0 spare_p0 spare_p0a spare_p1 spare_p1a' $(SPARE_MIX_CASE)/room.txt
+	grep -qx 'tie spare_p0_tie sky130_fd_sc_hd__conb_1 110400 209440 R0 spare_p0 spare_p0a spare_p1 spare_p1a' $(SPARE_MIX_CASE)/room.txt
 	grep -qx "digest $$(python3 scripts/spare_mix.py --digest tests/cases/spare_mix_base.def)" $(SPARE_MIX_CASE)/room.txt
 	status=0; python3 scripts/spare_mix.py --trial tests/cases/spare_mix_trial.txt $(SPARE_MIX_CASE_ARGS) --free-area 2200 \
 	  --out $(SPARE_MIX_CASE)/full.txt > $(SPARE_MIX_CASE)/full.out 2>&1 || status=$$?; \
@@ -220,7 +225,17 @@ spare-mix-cases: scripts/spare_mix.py tests/cases/spare_mix_trial.txt tests/case
 	if [ $$status -ne 2 ] || [ -e $(SPARE_MIX_CASE)/garbled.txt ]; then \
 	  echo "the table writer took a tie group that names no cell (exit $$status)"; exit 1; \
 	fi
-	echo "table within the bound written, table above the bound and a garbled trial refused"
+	$(call spare_digest,tests/cases/spare_mix_base.def,$(SPARE_MIX_CASE)/room.txt)
+	sed 's/^\(    - _01234_ sky130_fd_sc_hd__nand2_1 + PLACED ( \)200100 /\1200560 /' tests/cases/spare_mix_base.def \
+	  > $(SPARE_MIX_CASE)/moved_base.def
+	! cmp -s tests/cases/spare_mix_base.def $(SPARE_MIX_CASE)/moved_base.def
+	status=0; ( $(call spare_digest,$(SPARE_MIX_CASE)/moved_base.def,$(SPARE_MIX_CASE)/room.txt) ) \
+	  > $(SPARE_MIX_CASE)/moved.out 2>&1 || status=$$?; \
+	cat $(SPARE_MIX_CASE)/moved.out; \
+	if [ $$status -ne 1 ] || ! grep -q "digest .* differs from the one in" $(SPARE_MIX_CASE)/moved.out; then \
+	  echo "the digest comparison took a base with a moved cell (exit $$status)"; exit 1; \
+	fi
+	echo "table within the bound written; table above the bound, a garbled trial and a moved base refused"
 
 # the spare step's check on small layouts
 # The layout after a good step must pass and list its rerouted net, and the routed base must pass against
@@ -340,9 +355,10 @@ check-spares-cases: tests/cases/spares.v tests/cases/spares_netlists.py tests/ca
 
 # pictures of the placed design, with the placement density over cells and macros, of the routed design and of the ECO
 # A grade built with its spare bank draws its pictures under names of their own, and its ECO picture shows the
-# spares, the used ones with the nets that the ECO routed.
-PICTURE := hawkmoth$(G)$(if $(filter 1,$(SPARE_BANK)),_spare)
-ECO_PICTURE_CELLS := $(if $(filter 1,$(SPARE_BANK)),spare_*,eco_*)
+# spares on the trial's sites, the used ones with the nets that the ECO routed. The names with _spare are release
+# 1.4's attempts.
+PICTURE := hawkmoth$(G)$(if $(filter 1,$(SPARE_BANK)),_bank)
+ECO_PICTURE_CELLS := $(if $(filter 1,$(SPARE_BANK)),spare_p*,eco_*)
 
 picture: runs/$(PICTURE)_place.png runs/$(PICTURE)_route.png runs/$(PICTURE)_eco.png
 

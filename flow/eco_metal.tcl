@@ -125,11 +125,11 @@ if {[llength $trial_cells] == 0} {
 global_route -start_incremental
 
 # binding by site
-# Each cell of the trial is bound to the free spare of its master on its site.
+# Each cell of the trial is bound to the free spare of its master on its site, in its orientation.
 array set spare_at {}
 foreach master [array names free] {
   foreach inst $free($master) {
-    set spare_at([join [list $master {*}[$inst getLocation]] ,]) $inst
+    set spare_at([join [list $master {*}[$inst getLocation] [$inst getOrient]] ,]) $inst
   }
 }
 proc take {spare} {
@@ -147,9 +147,9 @@ array set cell_site {}
 set used {}
 foreach entry $trial_cells {
   lassign $entry name master x y orient
-  set key [join [list $master $x $y] ,]
+  set key [join [list $master $x $y $orient] ,]
   if {![info exists spare_at($key)] || [lsearch -exact $used $spare_at($key)] >= 0} {
-    utl::error FLW 340 "no free spare of $master at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um for trial cell $name"
+    utl::error FLW 340 "no free spare of $master at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um in $orient for trial cell $name"
   }
   set bound($name) $spare_at($key)
   set current($name) $bound($name)

@@ -115,13 +115,15 @@ def write_table(args):
     for cell in alternates:
         if ("cell", cell) not in names:
             raise MixError(f"alternate of {cell}, which the trial does not list")
-    for index, ((x, y, orient), members) in enumerate(ties):
+    for (x, y, orient), members in ties:
         spares = []
+        if not members:
+            raise MixError(f"tie cell at ({x}, {y}) holds no spare")
         for member in members:
             if len(member) != 2 or tuple(member) not in names:
                 raise MixError(f"tie group member {member} is not a listed cell or alternate")
             spares.append(names[tuple(member)])
-        rows.append(("tie", f"{args.prefix}t{index}", TIE, x, y, orient, *spares))
+        rows.append(("tie", f"{spares[0]}_tie", TIE, x, y, orient, *spares))
     for row in rows:
         if row[2] not in sizes:
             raise MixError(f"no master {row[2]} in {args.lef}")
