@@ -100,9 +100,7 @@ $(GRADE_STAMP_DIR)/spare_step.sha256: $(GRADE_STAMP_DIR)/spare_trial.done $(SPAR
 
 $(GRADE_STAMP_DIR)/spare_step.done: $(GRADE_STAMP_DIR)/spare_step.sha256
 	rm -f $@
-	digest=$$(python3 scripts/spare_mix.py --digest $(FLOW_RESULTS)/5_route_base.def); \
-	  grep -qx "digest $$digest" $(SPARE_MIX) || \
-	  { echo "the saved routed base's digest $$digest differs from the one in $(SPARE_MIX)"; exit 1; }
+	$(call spare_digest,$(FLOW_RESULTS)/5_route_base.def,$(SPARE_MIX))
 	cmp -s $(SPARE_TABLE_BUILT) $(SPARE_MIX) || { diff $(SPARE_MIX) $(SPARE_TABLE_BUILT) | head -n 20; \
 	  echo "the trial's table differs from $(SPARE_MIX); make spare-mix GRADE=$(GRADE) SPARE_BANK=1 writes it"; exit 1; }
 	$(FLOW) SPARE_MIX=$(abspath $(SPARE_MIX)) RUN_SCRIPT=$(abspath flow/spare_step.tcl) RUN_LOG_NAME_STEM=5_4_spare_step run \
