@@ -552,3 +552,90 @@ limits and mode changes, and the budgets. No target was relaxed.
 
        Runs t26-b, t26-f and t26-r: the anchor check passed on both spare bases, both ECO configurations' frozen lists
        are empty and match the removed cells, and the locked testbench passed on all four layouts.
+
+Spares after detailed routing
+-----------------------------
+
+Release 1.4's metal-only ECO missed its go or no-go at both grades (run record t26-b). At 88.8 MHz every register that
+the ECO drives met setup, by +0.637 ns with 259 spares and only ``mcon`` to ``met4`` changed, but one repair move onto
+a far spare of the general set broke the slew limit. At 100 MHz the patch cut on the spare base did not match the
+trial's, 111 cells were bound outside their clusters in attempt 1, and the later attempts stopped at 304 spares. The
+first plan for release 1.5 put the clusters in after the clock tree and its repair with every base cell fixed, cut the
+patch against the nets of the synthesized netlist, kept the trial's sizing and judged the repair move by move. It was
+tested with cases worked through ordinary operation, limits and mode changes, and the budgets. No target was relaxed.
+Rows T1 to T5 give its faults and the fixes that release 1.5 took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+   * - T1
+     - high
+     - The trial's table holds cells that the trial's own repair made, 34 of 262 at 88.8 MHz and 49 of 275 at
+       100 MHz, which are buffers and inverter pairs for slew, load and rebuffering named by a counter. A patch cut
+       against the synthesized netlist holds none of them, so the stage must repair again, which is the second sizing
+       that the plan meant to remove, and one buffer more or fewer renames every later one. Release 1.4's attempt 1
+       lost 29 cells this way. Repair on global routes after a cluster step before routing would also change the cells
+       round the patch differently on the two bases.
+     - The spares go in after detailed routing, on the sites of the trial's own legalized cells, so the base round the
+       patch is the trial's base. The trial runs in the same build on the saved routed base. The metal-only stage takes
+       the trial's cells, masters and nets from that build and binds each cell to the spare on its site, with no
+       synthesis, sizing or placement of its own.
+     - The spare step's check, which fails on a base cell or base net changed and lists the base nets rerouted, with
+       its cases in ``make check-spare-step-cases``. The stage's slack after binding against the trial's
+       (``eco_binding.rpt``) and its report of the bound cells (``eco_bound.rpt``).
+
+       Run t27-b: at 88.8 MHz the spare step's check passed with 219 base nets rerouted. All 265 and 268 trial cells
+       were bound on their sites, with +0.619 ns after binding against the trial's +0.777 ns at 88.8 MHz and
+       +1.165 ns against +1.236 ns at 100 MHz.
+   * - T2
+     - medium
+     - Each grade builds in one folder, and the placement's stamp held the setting and the table, so writing a new
+       table laid the grade out again from placement and deleted the trial base. The comparison of the two bases could
+       never run, and a clean ``make signoff`` would hold the spare base alone.
+     - No step up to detailed routing reads the table, and the general set and the spare flip-flops are settings of
+       the flow (``SPARE_GENERAL_GROUPS`` and ``SPARE_GENERAL_MASTERS``). The table carries a digest of the saved
+       routed base over every cell's name, master, place and orientation, and the spare step recomputes it and fails
+       on a difference. The build also fails when the table that the trial writes differs from the committed one.
+     - The digest and table comparisons before the spare step, in every build with the bank, and the release rebuild
+       (run t27-r).
+   * - T3
+     - medium
+     - The trial sized its cells at wire-cost places that were not yet legal, on placement parasitics and against the
+       full slew limit, and each cell then moved to its bin's mean. At 88.8 MHz the trial's +1.408 ns became
+       +0.687 ns after binding and +0.637 ns extracted. The 100 MHz trial's +0.645 ns is below that loss, so the plan's
+       starting point would fail there.
+     - The trial legalizes every cell and sizes it again on the global route estimate with slew judged against 80% of
+       the limit, and the spare stands on the cell's own site. The 100 MHz attempts start only when the trial's
+       legalized figure clears the stage's margin of 0.2 ns.
+     - The trial's listing of the estimated slack of each changed register, the stage's slack after binding, and the
+       go or no-go on the extracted layout, at both grades.
+
+       Run t27-b: the trial's legalized figures are +0.777 ns at 88.8 MHz and +1.236 ns at 100 MHz, and +0.619 and
+       +1.165 ns after binding. At 88.8 MHz the changed registers meet setup by +0.358 ns on the extracted layout, and
+       both grades give GO.
+   * - T4
+     - medium
+     - The patch cut is shared by both ECO stages, and port names alone change its synthesis (four kinds that the trial
+       never used at 100 MHz in release 1.4). Cutting against the synthesized netlist in the shared step would change
+       the patch of the ECO that adds cells, so a grade that misses could no longer rebuild release 1.4's ECO of 248
+       or 251 cells DEF for DEF.
+     - The flow of the setting 0 is not touched, and the cut is not renamed. With the setting at 0 the base and ECO of
+       each grade are compared with release 1.4's DEFs before the first attempt.
+     - That comparison, in run record t27-b. The scripts of the ECO that adds cells, its cut and its patch synthesis are
+       those of release 1.4. The four configurations of the release rebuild (run t27-r).
+   * - T5
+     - low
+     - The floorplan check counts the ``spare_*`` cells of the placed DEF. With the gates put in after routing it would
+       see only the flip-flops and the general set, about 46.36% against the bound of 47%, whatever the bank holds.
+     - The utilization with spares is judged on the DEF after the spare step and on the final layout, and the table
+       writer sums the bank and fails above the bound.
+     - The floorplan check in the spare step and in ``make check-final`` at both grades, and ``make
+       spare-mix-cases``, which must refuse a bank above the bound.
+
+       Run t27-b: the table writer finds 46.91% at 88.8 MHz and 46.98% at 100 MHz.

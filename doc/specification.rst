@@ -805,116 +805,97 @@ moves none, removes one, and meets setup by 0.354 ns and hold by 0.079 ns. The w
 Spare bank and metal-only ECO
 -----------------------------
 
-A grade can carry a bank of spare cells in its base, so that its ECO revision (see ECO) is made in metal and via
+Both grades carry a bank of spare cells in their base, so that the ECO revision (see ECO) is made in metal and via
 layers alone and both revisions share the masks of the base layers. The bank is a setting of each grade,
-``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` in the top Makefile, which sets ``SPARE_BANK`` for the flow. With 0 the
-base holds no spare and the ECO adds its own cells.
+``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` in the top Makefile, which sets ``SPARE_BANK`` for the flow, and both are 1.
+With 0 the base holds no spare, and the ECO adds its own cells with the scripts of release 1.4.
 
-The bank has three parts. Clusters of spare gates stand where the metal-only ECO stage placed the patch's cells in a
-trial, with the masters that its sizing chose. A general set of groups of common gates stands spread over the standard
-cells, for a fix that no trial foresaw. Each group holds one ``inv_2``, ``buf_2``, ``buf_4``, ``nand2_2``, ``nor2_2``,
-``and2_2``, ``or2_2``, ``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``maj3_2``, ``dlygate4sd3_1`` and
-``diode_2``. Eight spare flip-flops (``sdfxtp_1``), one for each scan chain, seven on ``pclk`` and one on ``rclk``,
-stand beside the general groups.
+The bank goes into the base in two steps. A general set of common gates and eight spare flip-flops are added after
+global placement, because the flip-flops must be in the clock tree and the scan chains. The spares on which the ECO's
+patch is bound are added after detailed routing, on the sites where a trial of the metal-only stage put the patch's
+cells on the same routed base. No step up to detailed routing reads the table of these spares, so a new table never
+lays out the base again.
 
-Every spare is named with the prefix ``spare_``. Gates and diodes are ``spare_c<k>_<n>`` in cluster k and
-``spare_g<k>_<n>`` in general group k, and the flip-flops are ``spare_f<k>``. The inputs of each group of up to four
-spares are tied low by a tie cell of their own (``sky130_fd_sc_hd__conb_1``), named ``spare_..._tie<m>`` with the net
-``spare_..._tie<m>_lo``, and the outputs of the spare gates are open. Each spare flip-flop has a tie cell of its own.
-The spare gates and diodes, the tie cells and the tie nets are dont_touch, and no repair sizes, buffers or removes
-them. A spare flip-flop has its data input tied, its clock pin on its clock's port net and its scan enable on that of
-the nearest scan flip-flop of the same clock. It is left free, so that the clock tree builder takes it as a sink, and
-the stitching puts it into its chain, with its output on the next flip-flop's scan input or on the chain's
-``scan_out`` gate.
+General set and spare flip-flops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mix of the clusters comes from a trial of the metal-only ECO stage itself (``make spare-mix SPARE_BANK=0
-SPARE_TRIAL=1``). The grade's base is laid out and routed with the settings of a base with spares but without the
-bank, and the stage sizes and places the patch on that routed base as it would on a base with spares, lists each
-sized cell with its master, its place and its estimated slack, and ends before binding (ECO revision, section
-Metal-only revision). The trial runs on the routed base because sizing at global placement sees ideal clocks and
-several tenths of a nanosecond more slack, and would choose weaker drives than the ECO needs on the finished layout.
-``scripts/spare_mix.py`` bins the trial's cells on a 100 um grid, and each bin becomes a cluster at the mean place of
-its cells. For each master among a cluster's cells, the cluster holds one spare of that master for each cell, and half
-as many again, rounded up, of the next stronger drive that the library has, or of the same master where the library
-has none stronger. The table anchors each cluster by its coordinates and records for reference the register nearest
-to it, by its hierarchical name and its kind, which is its master without the drive. It also records each trial
-cell's master and cluster, which the binding uses. The tables are ``flow/spare_mix_88.8.txt`` and
-``flow/spare_mix_100.txt``. The settings of a base with spares differ from those of a base without spares at 88.8 MHz
-only, where repair keeps 0.1 ns of setup slack in hand, since a metal-only ECO cannot size the base's cells.
+The general set serves a fix that the trial did not foresee. The flow's settings ``SPARE_GENERAL_GROUPS`` and
+``SPARE_GENERAL_MASTERS`` give 12 groups spread over the standard cells, each placed round a cell taken at even steps
+along the rows. Each group holds one ``inv_2``, ``buf_2``, ``buf_4``, ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``,
+``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``maj3_2``, ``dlygate4sd3_1`` and ``diode_2``. Eight spare
+flip-flops (``sdfxtp_1``), one for each scan chain, seven on ``pclk`` and one on ``rclk``, stand beside the general
+groups.
 
-The floorplan's cells and the bank together may fill at most 47% of the free area defined in Outline, one point above
-the floorplan's 46%. The mix writer sums the area of the clusters, the flip-flops and their tie cells, and fails when
-these alone exceed the bound. The general set then takes as many groups as the rest of the bound holds, up to 0.5% of
-the floorplan's cell count, so that the clusters are never cut to make room for it.
+Every spare is named with the prefix ``spare_``. The gates and diodes of general group k are ``spare_g<k>_<n>``, and
+the flip-flops are ``spare_f<k>``. The inputs of every four spares of a group are tied low by a tie cell of their own
+(``sky130_fd_sc_hd__conb_1``), named ``spare_g<k>_tie<m>`` with the net ``spare_g<k>_tie<m>_lo``, and the outputs of
+the spare gates are open. Each spare flip-flop has a tie cell of its own. The spare gates and diodes, the tie cells and
+the tie nets are dont_touch, and no repair sizes, buffers or removes them. A spare flip-flop has its data input tied,
+its clock pin on its clock's port net and its scan enable on that of the nearest scan flip-flop of the same clock. It
+is left free, so that the clock tree builder takes it as a sink, and the stitching puts it into its chain, with its
+output on the next flip-flop's scan input or on the chain's ``scan_out`` gate.
 
-The bank is placed after global placement and before the chains are stitched. The spare stage reads the committed
-table alone. Each cluster stands round its recorded coordinates in columns 12 um apart and two rows high, and each
-general group round a cell taken at even steps along the rows. The stage fails when a cluster's reference register is
-missing or is not of the recorded kind, since the table was then written from another netlist, and when a cluster
-lies outside the core. Detailed placement then puts every spare on a legal site. The floorplan check adds the bank's
-area to the floorplan's cells and holds the sum to at most 47% of the free area.
+Trial and table
+~~~~~~~~~~~~~~~
 
-On a base with a bank, the ECO stage moves the revision strap's bits (see Revision strap), synthesizes its patch,
-sizes and buffers it with the masters of the free spares, and binds each sized cell inside the cluster that the table
-records for it. The cells are bound in the order of their estimated slack, the worst first, each to the free spare of
-its kind that adds least wire to its nets, and a cell whose cluster has no such spare takes the cheapest one
-elsewhere and is reported. A bound spare is connected by moving its inputs from the tie to the patch's nets. The
-stage's own repair then moves cells between spares, since it can neither size nor add a cell. A spare that a cell
-leaves is tied again and never taken back, and the repair ends when a round improves neither the worst setup slack of
-the ECO's registers nor the summed excess of the slew and load violations over their limits. A cell that has no trial
-cell of its name and kind takes the cluster of the nearest unclaimed trial cell of its kind. The stage ends with a go
-or no-go on the extracted layout, over the ECO's registers, the read-data registers of the revision field, the limits,
-the antennas and the spares used. The stage fails when a cell of the base was added,
-removed, resized or moved, or when more than 300 spares were used. ECO revision, section Metal-only revision, gives
-the costs and steps.
+With the bank, the route stage saves the routed base as ``5_route_base``. The build then runs the trial of the
+metal-only stage (``flow/spare_trial.tcl``) on a copy of that database, in a folder of its own. The trial moves the
+revision strap's bits, and the patch is cut and synthesized as for the ECO that adds cells. Its cells are placed
+where they add the least wire and then legalized on free sites, with the base's cells locked and the filler removed.
+With the base's cells and the nets that the patch leaves alone held, the patch is sized and repaired on the global
+route estimate, and slew is judged against 1.2 ns, 80% of the 1.5 ns limit, because the extracted layout gave more
+slew than the estimate on long nets. The cells are then legalized again. The trial removes no cell of the base, so the
+old logic of the changed registers stays in place and drives nothing, where the ECO that adds cells removes it.
 
-In release 1.3 the mix was taken from a trial of the ECO that adds cells, and both grades were built without the
-bank, with ``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` at 0. On the 88.8 MHz spare base the metal-only ECO was proved
-equivalent to the changed RTL, passed the spare check and changed eight metal and via masks and nothing at or below
-li1. It missed setup in four attempts at 88.8 MHz, by 1.334 ns at best, and in three at 100 MHz, by 1.587 ns at best
-(run records t25-m and t25-b). Both grades therefore kept release 1.2's ECO, which adds its cells to a base without
-spares, on release 1.2's layouts, DEF for DEF, and each grade's revision is chosen when the base masks are made
-(Hawkmoth-TTV integration notes, section Revisions).
+The trial lists each patch cell's name, master, site and orientation, the nets of its pins, every pin of the base that
+it reconnects, and the estimated setup slack of each of the 20 changed registers. Beside each cell it places an
+alternate, a cell of the next stronger drive of the same kind, where the library has one. Each cell and its nearest
+unpaired neighbour within 30 um share a tie cell, which holds both cells and their alternates.
 
-Release 1.4 tried again with the revision strap, the mix from the stage's own trial and the binding above, three
-attempts at each grade (run records t26-m and t26-b). The changed registers were the 20 mismatch registers alone,
-and at 88.8 MHz every register that the ECO drives met setup, by +0.637 ns at best, with 259 spares and only ``mcon``
-to ``met4`` changed. No attempt passed its go or no-go: at 88.8 MHz slew limits broke on nets that the stage's repair
-had moved onto far spares, and at 100 MHz the patch cut from the spare base matched the trial's clusters poorly and
-needed more than 300 spares. Both grades of release 1.4 are therefore built without the bank, and the ECO revision adds
-its cells to a base with the strap. The spare bases of both releases had the figures below, release 1.3's first.
+``scripts/spare_mix.py`` writes the grade's table (``flow/spare_mix_88.8.txt`` or ``flow/spare_mix_100.txt``) from
+that listing. Trial cell n becomes the spare ``spare_p<n>`` of the same master on the same site and in the same
+orientation, its alternate becomes ``spare_p<n>a``, and each tie cell is named after the first spare that it holds, ``spare_p<n>_tie``, with the spares that it
+holds. The table begins with a digest of the saved base, a SHA-256 over each component's name, master, place and
+orientation in its DEF. The writer sums the bank, which is the new spares together with the general set and the
+flip-flops that the base already holds. It fails when the floorplan's cells and the bank fill more than 47% of the free
+area defined in Outline, one point above the floorplan's 46%. The build compares the table that it writes with the
+committed table and fails on any difference, and ``make spare-mix`` writes the committed table of the grade in
+``GRADE`` from the build's.
 
-.. list-table::
-   :header-rows: 1
+Spare step
+~~~~~~~~~~
 
-   * - figure
-     - 88.8 MHz
-     - 100 MHz
-   * - trial's cells before and after repair
-     - 231, 277
-     - 228, 281
-   * - cluster spares
-     - 510 in 50 clusters (attempt 3b), 514 in 63 clusters (attempt 4)
-     - 662 in 57 clusters
-   * - general set
-     - 163 cells, rounded up to 12 groups of 14
-     - not recorded
-   * - spares and tie cells in the base
-     - 686 spares and 201 tie cells, 887 cells of 6,586 um²
-     - not recorded
-   * - bank's share of the free area of 963,581 um²
-     - 0.68 points
-     - not recorded
-   * - floorplan's cells (444,800 um²) with the bank
-     - 46.84%
-     - not recorded
-   * - placed cells with and without the bank
-     - 50.79%, 50.11%
-     - not recorded
+The spare step (``flow/spare_step.tcl``) adds the table's spares to the saved base. It fails when the saved base's
+digest differs from the table's, when a cell other than filler stands on a spare's site, or when two spares overlap.
+It removes the filler under the spares, puts each spare on its site, ties the spare's inputs to the ``LO`` net of its
+tie cell (``spare_p<n>_tie_lo``), and holds the spares, the tie cells and the tie nets with dont_touch. Filler is then
+placed again, the placement is checked, and the new tie nets are routed by incremental global routing and the detailed
+router. The step writes ``5_route``, from which the final stage continues.
 
-The 88.8 MHz figures of the base are those of the spare base of attempt 3b (run t25-b), and the trials are
-recorded in run record t25-m. Release 1.4's spare bases, from the mixes of run t26-m, had the figures below (run
-t26-b, ``make check-floorplan SPARE_BANK=1``).
+``scripts/check_spare_step.py`` compares the DEFs before and after the step. It fails when a base cell was moved,
+resized, reoriented or removed, when a cell other than a spare or filler was added, when a base net was reconnected,
+when a pin, row or supply net changed, or when a new net connects anything but the new spares. It counts the filler cells apart and lists the base nets whose routes
+changed. The floorplan check holds the floorplan's cells and every spare to at most 47% of the free area, on the step's
+DEF and on the final layout.
+
+Metal-only stage
+~~~~~~~~~~~~~~~~
+
+The metal-only stage runs on the final layout with spares. It takes the trial's listing from the same build, moves the
+strap's bits, binds each trial cell to the free spare of its master on the cell's site, and connects the listed pins
+to the trial's nets. It synthesizes, sizes and places nothing. Its repair can only move a bound cell to a stronger
+spare of its kind or put a spare buffer in, one timed move at a time. The stage ends with a go or no-go on the
+extracted layout, over the ECO's registers, the read-data registers of the revision field, the limits, the antennas
+and the spares used. It fails when a cell of the base was added, removed, resized or moved, or when more than 300
+spares were used. ECO revision, section Metal-only revision, gives the steps.
+
+The settings of a base with spares differ from those of a base without spares at 88.8 MHz only, where repair keeps
+0.1 ns of setup slack in hand, since a metal-only ECO cannot size the base's cells.
+
+Figures
+~~~~~~~
+
+Release 1.5's first attempt gave the figures below (run record t27-b).
 
 .. list-table::
    :header-rows: 1
@@ -922,26 +903,37 @@ t26-b, ``make check-floorplan SPARE_BANK=1``).
    * - figure
      - 88.8 MHz
      - 100 MHz
-   * - trial's cells after the stage's sizing
-     - 262
-     - 275
-   * - cluster spares
-     - 448 in 50 clusters
-     - 458 in 50 clusters
-   * - general set
-     - 168 cells in 12 groups of 14
-     - 168 cells in 12 groups of 14
-   * - spares and tie cells in the base
-     - 624 spares and 189 tie cells, 813 cells of 6,469 um²
-     - 634 spares and 192 tie cells, 826 cells of 6,550 um²
+   * - trial's cells, all on legal sites
+     - 265
+     - 268
+   * - trial's worst estimated setup slack of the changed registers
+     - +0.777 ns
+     - +1.236 ns
+   * - trial's limit violations, with slew judged against 1.2 ns
+     - 2
+     - 0
+   * - alternates and tie cells
+     - 241 and 155
+     - 244 and 151
+   * - area of the patch's spares, alternates, tie cells, and general set with flip-flops
+     - 2,338, 2,461, 582 and 1,757 um²
+     - 2,576, 2,819, 567 and 1,757 um²
+   * - bank
+     - 7,138 um²
+     - 7,719 um²
    * - floorplan's cells with the bank, at most 47%
-     - 46.84%
-     - 46.85%
-   * - placed cells with and without the bank
-     - 50.69%, 50.02%
-     - 51.24%, 50.56%
+     - 46.91%
+     - 46.98%
 
-The placed figures lie above the floorplan's because placement repair adds buffers after the floorplan.
+At 88.8 MHz the spare step put 661 spares and tie cells on their sites in place of 979 filler cells and rerouted 219
+nets of the base, and its check passed.
+
+Releases 1.3 and 1.4 placed clusters of spare gates at global placement from a trial on another base, and their
+metal-only stage synthesized, sized and bound its own patch inside those clusters. Neither release's metal-only ECO
+passed its go or no-go at either grade, so both built their grades without the bank (run records t25-b and t26-b). In
+release 1.4 every register that the ECO drives met setup at 88.8 MHz, by +0.637 ns, but a repair move onto a far spare
+broke the slew limit, and at 100 MHz the patch cut on the spare base did not match the trial's and needed more than
+300 spares.
 
 ECO
 ---
@@ -959,13 +951,20 @@ which follows.
 
 Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision, proved
 equivalent to the changed RTL, and both revisions are handed over. With the revision strap it moves strap bits 0 and
-1 to the other outputs of their tie cells and finds 20 changed registers, the mismatch registers of the checker, and
-adds, beside each telltale's old logic, the edge compare and the choice of edge pixels, taking the compare from the
-patched RTL and building it for area as a chain of majority gates. On release 1.4's bases it adds 248 cells at
-88.8 MHz and 251 at 100 MHz, removes none and moves none (run t26-a), within the limit of 300 cells added or moved.
-Setup and hold slack of the ECO revision are +0.487 and +0.084 ns at 88.8 MHz and +0.816 and +0.089 ns at 100 MHz.
-Before the strap, on the routed base of run t23-a, the ECO also rebuilt the read logic of ``ID`` bits 8 and 9 and
-added 260 cells and removed 11 (run t23-e).
+1 to the other outputs of their tie cells and finds 20 changed registers, the mismatch registers of the checker. Its
+patch adds, beside each telltale's old logic, the edge compare and the choice of edge pixels, taking the compare from
+the patched RTL and building it for area as a chain of majority gates.
+
+Both grades of release 1.5 make the patch from spares (see Spare bank and metal-only ECO). The metal-only stage binds
+the trial's 265 cells at 88.8 MHz and 268 at 100 MHz to the spares on their sites, so it uses 265 and 268 spares
+against the limit of 300 cells added or moved, and its go or no-go is GO at both grades (run record t27-b). At
+88.8 MHz no cell of the base was added, removed, resized or moved, and on the extracted layout the changed registers
+meet setup by 0.358 ns and ``access_rdata[8]`` to ``[15]`` by 0.659 ns.
+
+With the setting at 0 the ECO adds its own cells. On release 1.4's bases it adds 248 cells at 88.8 MHz and 251 at
+100 MHz, removes none and moves none (run t26-a). Setup and hold slack of that ECO revision are +0.487 and +0.084 ns at
+88.8 MHz and +0.816 and +0.089 ns at 100 MHz. Before the strap, on the routed base of run t23-a, the ECO also rebuilt
+the read logic of ``ID`` bits 8 and 9 and added 260 cells and removed 11 (run t23-e).
 
 Revision strap
 ~~~~~~~~~~~~~~

@@ -30,19 +30,23 @@ than four flip-flops, with the counts in ``build/eco/trial.txt``.
 Layout
 ------
 
-``make eco`` builds the ECO revision from the routed database of the base revision. The patched copy of the RTL is
-synthesized with the base's script and settings. ``scripts/strap_move.py`` then compares the revision straps of the two
-synthesized netlists and lists each bit whose value differs as a move of its read term to the other output of its own
-tie cell, bits 0 and 1 for 0x01 to 0x02. It writes a copy of the base netlist with those bits moved. An exact
-comparison of that copy and the ECO netlist, register by register, lists the registers whose next state changed, the
-20 mismatch registers of the checker. The comparison fails when a read-data register (``access_rdata``) is still in
-the list, since the stage would then rebuild read logic behind the register read multiplexer.
+``make eco`` builds the ECO revision from the routed database of the base revision. Both grades carry a spare bank
+(Hawkmoth-TTV specification, section Spare bank and metal-only ECO), so the revision is made by the metal-only stage in
+metal and via layers alone (section Metal-only revision). With ``SPARE_BANK`` at 0 the ECO stage adds its own cells
+instead (section ECO that adds cells). Both take the changed registers and the patch from the steps below.
 
-Both ECO stages, the one that adds cells and the metal-only stage, move each listed strap bit in the database before
-they read the patch, and log each move (``strap bit 0: CELL/PIN moved from HI to LO of ...``). Each stage also refuses
-a read-data register among the changed registers. For each changed register the ECO stage writes patch logic whose
-inputs are nets of the routed database, synthesizes it for area, and copies it into the database, reusing every
-database net that it is proved equal to. Gates left driving nothing are removed.
+The patched copy of the RTL is synthesized with the base's script and settings. ``scripts/strap_move.py`` then compares
+the revision straps of the two synthesized netlists and lists each bit whose value differs as a move of its read term
+to the other output of its own tie cell, bits 0 and 1 for 0x01 to 0x02. It writes a copy of the base netlist with those
+bits moved. An exact comparison of that copy and the ECO netlist, register by register, lists the registers whose next
+state changed, the 20 mismatch registers of the checker. The comparison fails when a read-data register
+(``access_rdata``) is still in the list, since the stage would then rebuild read logic behind the register read
+multiplexer.
+
+Each stage that builds or binds the patch in a database moves every listed strap bit there first, and logs each move
+(``strap bit 0: CELL/PIN moved from HI to LO of ...``). Each stage also refuses a read-data register among the changed
+registers. For each changed register the patch logic takes its inputs from nets of the routed database. It is
+synthesized for area and copied into the database, reusing every database net that it is proved equal to.
 
 Where the old and new next state differ only under a few fixed inputs (for a mismatch register, a hit of the telltale
 and the edge class), the patch keeps the old next state and adds a choice: under those inputs it takes the new function.
@@ -55,104 +59,66 @@ majority gates on the inverted differences that the old compare already has, and
 with its choice. A copy of the gates that synthesis for speed had made of the same compare took 12 to 13 cells a
 telltale before the choice.
 
-The base's cells stay locked while the new cells are placed and legalized. Each new cell goes where the wire that it
-adds is shortest: reaching a net of the base costs the way to that net's nearest pin, since the net already runs between
-its pins, and a net among new cells costs the growth of the box round its pins. Only the touched nets are routed again,
-by incremental global routing and detailed routing, with antenna repair and filler cells after them. The memories, pins,
-power grid, clock tree and the place of every base cell stay as they are.
-
-The stage writes the ECO's database, DEF, GDS and netlist in ``build/eco_flow``, and its figures in ``eco.rpt``. It
-also lists the base cells that it removed, and ``make eco-frozen`` fails when the frozen exceptions in
-``signoff/hawkmoth_eco.toml`` differ from that list. ``make eco`` then proves the ECO's netlist equal to the patched
-RTL, and runs the floorplan and chain check and the scan shift simulation on it. The ECO's sign-off configuration is
-``signoff/hawkmoth_eco.toml``, with the same locked limits as the base, a frozen table that starts from the base's
-routed DEF, and a goal of at most 300 cells added and moved.
-
-Result
-------
-
-On release 1.4's base of each grade, laid out anew with the revision strap, the ECO moves strap bits 0 and 1 and
-rebuilds the logic of the 20 mismatch registers alone. It adds 248 cells at 88.8 MHz and 251 at 100 MHz, removes and
-moves none, and routes 978 and 1,003 nets again, as the sign-off command counts them (run t26-a), within the goal of
-300 cells added or moved. Setup slack is +0.487 ns at 88.8 MHz and +0.816 ns at 100 MHz, both on paths of the base
-that the ECO does not drive, and hold slack +0.084 and +0.089 ns. On the base of run t23-a, before the strap, the ECO
-added 260 cells and removed 11, the old logic of the ID word's revision bits and its buffers (run t23-e); on the base
-of release 1.0 it added 274 and removed one (run t22-e). The first ECO (run t21-e) added 341 cells, with the nine-bit
-compare, functions copied from the gates of the ECO netlist and a placement at the median of the pins; run record
-t22-x sets out what each change saved.
-
 Metal-only revision
 -------------------
 
-On a grade whose base holds a spare bank (Hawkmoth-TTV specification, section Spare bank and metal-only ECO),
-``make eco-layout`` runs the stage ``flow/eco_metal.tcl`` in place of the ECO that adds cells. The revision is then
-made by connecting spares that the base already holds, and the base layers stay as they are. The stage works in the
-steps below.
+On a grade with the bank the patch is built once, by a trial on the routed base before the patch's spares go in, and
+the stage ``flow/eco_metal.tcl`` binds that same patch to the spares of the final layout. The base layers stay as they
+are. The steps are below.
+
+Trial
+   The route stage saves the routed base as ``5_route_base``, and the build runs ``flow/spare_trial.tcl`` on a copy of
+   it in ``build/spare_trial`` (``build/spare_trial_100`` at 100 MHz). The trial moves the strap bits, and the patch is
+   cut and synthesized as above. Each cell is placed where the wire that it adds is shortest (section ECO that adds
+   cells), its inputs are taken from the nearest net that is proved equal to the one that it names, and it is placed
+   again. Every cell of the patch is then legalized on free sites, with the base's cells locked and the filler
+   removed. With the base's cells and every net that the patch leaves alone held, a new gate that breaks a slew, load
+   or fanout limit first takes the strongest drive of its kind, and the repair sizes and buffers the patch on the
+   global route estimate with a setup margin of 0.2 ns. Slew is judged against 1.2 ns, 80% of the constraints' limit,
+   since the extracted layout gave more slew than the estimate on long nets. The cells are then legalized again. The
+   trial removes no cell of the base, so the old logic of the changed registers stays in place and drives nothing.
+
+Listing
+   The trial writes ``spare_trial.txt`` with each cell's name, master, site and orientation, the nets of its pins,
+   every pin of the base that it reconnects and the estimated setup slack of each changed register, and writes the
+   paths to those registers in ``spare_trial_paths.rpt``. Beside each cell it places an alternate of the next stronger
+   drive of its kind, where the library has one, and each cell and its nearest unpaired neighbour within 30 um share a
+   tie cell that holds both cells and their alternates. ``scripts/spare_mix.py`` writes the grade's table of spares
+   from the listing, and the spare step puts a spare of each cell's master on the cell's site (Hawkmoth-TTV
+   specification, section Spare bank and metal-only ECO).
 
 Free spares
    A spare is free while every input is on a tie net and its output is open. The stage releases the dont_touch of the
-   spares and their tie nets and lists the free ones by master. The spare flip-flops are never taken, since the patch
-   adds no flip-flop.
+   spares and their tie nets, lists the free ones by master and records the tie net of each. The spare flip-flops are
+   never taken, since the patch adds no flip-flop.
 
 Revision strap
-   The strap bits that the register comparison listed move to the other output of their tie cells, as in the ECO
-   that adds cells (section Layout).
-
-Patch
-   The changed registers and the patch logic come from the same steps as above. The patch is first synthesized with
-   every master, as in the trial that made the bank. A cell can take a spare of its master or a stronger one of its
-   kind, so ``scripts/spare_fit.py`` passes a kind when, for every drive, the patch has no more cells of that drive or
-   stronger than the bank has free spares. The masters of a kind that does not fit are barred and the patch is
-   synthesized again, up to five times, after which ``make eco-layout`` fails.
-
-Sizing and buffering
-   The patch is copied into the database as cells that stand in for spares, placed where the ECO that adds cells
-   would place them, and its inputs are taken from the nearest net that is proved equal to the one that it names. With
-   every base cell and every net that the patch leaves alone held, and the masters of the free spares the only ones
-   allowed, a cell that breaks a slew or load limit takes the strongest drive of its kind in the bank, and the repair
-   sizes and buffers the patch on estimated wires with a setup margin of 0.2 ns. Each sized cell's estimated slack is
-   the worst at its output.
-
-Trial
-   On the trial base for the spare mix (``SPARE_TRIAL=1``), where every master of the patch's kinds is allowed, the
-   stage writes each sized cell's master, place and estimated slack to ``eco_trial_cells.txt`` and ends here.
-   ``make spare-mix`` makes the grade's table from that list (Hawkmoth-TTV specification, section Spare bank and
-   metal-only ECO).
+   The strap bits that the register comparison listed move to the other output of their tie cells, as in the trial.
 
 Binding
-   Each sized cell is bound inside the cluster that the table records for it, to a free spare of its master or of
-   another drive of its kind. The cost of a spare is the wire that it adds to the cell's nets, with 20 um more for
-   each step of drive and 80 um more again for a weaker drive. The cells are taken in the order of their estimated
-   slack, the worst first, and each takes the spare of least cost in its cluster. A cell that has no trial cell of its
-   name and kind, such as a buffer that repair named by a count or a cell whose inputs are other buffered copies of
-   the same signals on this base, first takes the cluster of the nearest trial cell of its kind that no cell claims
-   by name. A cell whose cluster has no free spare of its kind takes the cheapest one elsewhere. Rounds of exchanges
-   follow, in which two cells of one master and one cluster swap their spares where that lowers the larger of their
-   two costs. ``eco_binding.rpt`` lists each cell with its spare, distance, slack and cluster, and names each cell bound
-   outside its cluster with the reason. The log gives the cells bound outside their cluster and the farthest distance.
+   The stage reads the trial's listing from the same build and binds each trial cell to the free spare of its master
+   on the cell's site. It fails on a cell that has no such spare. The bound spare's inputs leave their tie net, and
+   every pin that the trial lists, on the spares and on the base, takes the trial's net, which the stage makes where
+   the base has no net of that name. The stage synthesizes, sizes and places nothing of its own.
 
-Connection
-   Each bound spare's inputs leave their tie net and its pins take the nets of its patch cell, which is then deleted.
+Slack after binding
+   On the global route estimate the stage compares the worst setup slack to each changed register with the trial's,
+   and flags each register whose slack differs by more than 50 ps. ``eco_binding.rpt`` gives both slacks, and
+   ``eco_binding_paths.rpt`` the paths after binding, to be traced against the trial's ``spare_trial_paths.rpt``.
 
 Repair on spares
-   The stage cannot size or add a cell, so its own repair moves the patch between spares. A spare that drives a net
-   beyond the library's slew or load limit, or stands on the path of a changed register with less than 0.2 ns of setup
-   slack, moves to a stronger free spare of its kind if that adds no more than 40 um of wire, the three slowest stages
-   of a path first. Where a base cell, or a spare that has no stronger one near, drives such a net, the spares that
-   read it move to free spares beside it, or a free spare buffer beside it drives them. A spare on such a path that
-   stands far from its neighbours on it moves to a free spare that shortens the way by more than 30 um, and a changed
-   register that misses hold takes a free delay spare in front of its data input. A spare that a cell leaves is tied
-   again to the nearest spare tie cell and never taken back, so that the repair does not undo its own change. The
-   touched nets are routed globally after each round. The rounds end when a round changes nothing, when a round
-   gained nothing (neither the worst setup slack of the changed registers rose nor the summed excess of the slew and
-   load violations over their limits fell), or after twelve. The repair judges slew against 1.2 ns, 80% of the
-   constraints' limit, since the extracted layout gave more slew than the estimated wires on the spares' long nets.
-
-Go or no-go
-   On the extracted layout the stage reports the worst setup slack of the changed registers and of the read-data
-   registers of the revision field, ``access_rdata[8]`` to ``[15]``, whose strap terms the base timed as constants,
-   the slew and load violations, the antenna violations and the spares used, in ``eco_go.rpt``, and gives GO only
-   when all slacks are 0 or more, no violation remains and at most 300 spares were used.
+   The stage can neither size nor add a cell, so its repair moves the patch between spares, one move at a time. A move
+   puts a bound cell on its alternate or on a stronger free spare of its kind, or puts a free spare buffer between a
+   driver of the base and the spares that it drives. A spare other than the cell's own alternate, such as one of the
+   general set, is taken only where the net that it would drive, measured as the half perimeter of its pins' box, is
+   no longer than the length L at which 2.2 R (c L + C) meets the slew aim of 1.2 ns, with R the spare's drive
+   resistance at the slow corner, c the wire capacitance per um and C the net's other loads. Moves are proposed for the
+   drivers of the nets that break a limit, then for the slowest spare stages of each changed register's path with
+   less than 0.2 ns of setup slack. Each move is timed on the global route estimate and undone when it lowers the worst
+   setup slack of the changed registers, raises the summed excess over the slew, load and fanout limits, or gains
+   neither. A spare that a move leaves goes back on the tie net that held it. The repair ends when no move gains, and
+   it tries at most 80 moves. ``eco_moves.rpt`` lists each move, kept or undone, with the reason, and ``eco_bound.rpt``
+   gives each trial cell's master and site against its spare at the end.
 
 Routing
    Only the touched nets are routed in detail. The router's usual antenna repair adds diodes and load gates, which
@@ -165,84 +131,102 @@ Figures
    counted on the spares that it connects. ``eco.rpt`` gives the changed registers, these counts, the spares and spare
    diodes used, the rerouted nets and the spares by master, and ``eco_spares.txt`` names every spare used.
 
-On such a grade ``make signoff`` also runs the spare check on the final and ECO layouts, which fails on a spare gate
-with an input that is not tied or not in the stage's list and on a spare flip-flop whose data input is not tied or
-whose output reaches anything but a scan input. It reads the spare diodes, which the netlist leaves out, from the
-DEF. It compares the base and ECO GDS layer by layer, lists the drawn mask layers apart from labels, pins, markers
-and text, and fails where a drawn mask layer at or below li1 differs. It also compares the setup slack of every
-endpoint in both modes, holding the base to each endpoint's loss plus 50 ps and the changed registers to 0. The
-equivalence runs read a copy of each netlist without the unused spares.
+Go or no-go
+   On the extracted layout the stage reports the worst setup slack of the changed registers and of the read-data
+   registers of the revision field, ``access_rdata[8]`` to ``[15]``, whose strap terms the base timed as constants,
+   the slew and load violations, the antenna violations and the spares used, in ``eco_go.rpt``, and gives GO only
+   when all slacks are 0 or more, no violation remains and at most 300 spares were used.
+
+Outputs and checks
+------------------
+
+The ECO stage writes the ECO's database, DEF, GDS and netlist in ``build/eco_flow`` (``build/eco_flow_100`` at
+100 MHz), and its figures in ``eco.rpt``. It also lists the base cells that it removed, and ``make eco-frozen`` fails
+when the frozen exceptions of the ECO's sign-off configuration differ from that list. ``make eco`` then proves the
+ECO's netlist equal to the patched RTL, and runs the floorplan and chain check and the scan shift simulation on it. The
+ECO's sign-off configurations are ``signoff/hawkmoth_eco.toml`` and ``signoff/hawkmoth_eco_100.toml``, with the same
+locked limits as the base, a frozen table that starts from the base's routed DEF and keeps its base layers and
+placement, and a goal of at most 300 cells added and moved.
+
+``make signoff`` also runs the spare check on the final and ECO layouts. It fails on a spare gate with an input that is
+not tied or not in the stage's list, on a spare flip-flop whose data input is not tied or whose output reaches
+anything but a scan input, and on a spare pin whose net in the DEF is not, by name, the net that the netlist gives it.
+It reads the spare diodes, which the netlist leaves out, from the DEF. The layer comparison compares the base and ECO
+GDS layer by layer. It judges only the layers that the kit's layer properties name as drawn mask layers, lists labels,
+pins, markers, text and the layers that the properties do not name apart, stops when the properties cannot be read,
+and on a grade with the bank fails where a drawn mask layer at or below li1 differs. The endpoint comparison reads the
+setup slack of every endpoint at the slow corner in both modes, and holds the base to each endpoint's loss plus 50 ps
+and the changed registers to 0. It also reads the hold slack of every endpoint at the fast corner in both modes, holds
+every endpoint of the ECO's layout to 0 and lists the endpoints whose hold slack fell. The equivalence runs read a copy
+of each netlist without the unused spares.
+
+Result
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - attempt
-     - change
-     - ECO setup, 88.8 MHz
-     - ECO setup, 100 MHz
-   * - 1
-     - clusters at the changed register that each trial cell reaches, each cell bound to the spare of least wire
-       cost, repair by stronger spares
-     - -6.945 ns, 242 spares
-     - -10.708 ns, 241 spares
-   * - 2
-     - clusters where the trial placed its cells, 1.5 times the larger count before and after repair, repeater chains
-       and buffers of spares, up to 12 repair rounds
-     - -1.905 ns, 290 spares
-     - -1.587 ns, 274 spares
-   * - 3
-     - patch sized and buffered before binding, nearest spare of its kind, exchanges, straightened paths
-     - -1.334 ns, 282 spares
-     - -2.109 to -3.619 ns over runs, 291 to 296 spares
-   * - 3b
-     - the read-data cells in one cluster beside the old read multiplexer
-     - -3.619 ns, 277 spares
-     - not run
-   * - 4
-     - each read-data cell in a cluster of its own, beside the base cell that it connects to
-     - -6.916 ns, 278 spares
-     - not run
-
-The table gives release 1.3's attempts, in the flow's own timing of the ECO revision at the slow corner on the extracted
-layout (run record t25-b). No attempt added, moved, resized or removed a cell of the base. On the layouts of attempt 3b
-at 88.8 MHz the ECO was proved equivalent to the patched RTL, the spare check passed, and the GDS comparison found eight
-layers changed, mcon, met1, via, met2, via2, met3, via3 and met4, and nothing at or below li1. From attempt 3 on, the
-88.8 MHz grade missed setup on ``u_regs.access_rdata[8]``, the rebuilt revision bit behind the register read
-multiplexer. Attempts 1 and 2, and the 100 MHz grade in attempt 3, also missed on mismatch registers of the checker.
-Each grade had three attempts and the 88.8 MHz grade a fourth, and neither met its timing.
-
-Release 1.3 therefore built both grades without the bank, and their ECO revision was the ECO that adds cells,
-release 1.2's, on release 1.2's layouts. The revision strap now takes the read logic of ``ID`` out of every ECO
-(section Layout), and the bank's clusters and the binding above follow the metal-only stage's own sizing on a routed
-trial base (run record t26-m).
-
-.. list-table::
-   :header-rows: 1
-
-   * - attempt
-     - change
+   * - figure
      - 88.8 MHz
      - 100 MHz
-   * - 1
-     - strap moved, clusters from the stage's own trial, binding inside the recorded cluster by slack, repair that
-       never takes back a spare
-     - +0.438 ns, 257 spares, 3 slew violations; NO-GO
-     - -1.515 ns, 295 spares, 49 slew and load violations; NO-GO
-   * - 2
-     - cells without a trial counterpart by name take a cluster of their kind, slew judged at 1.2 ns in repair
-     - +0.637 ns, 259 spares, 6 slew and load violations; NO-GO
-     - stopped at 304 spares
-   * - 3
-     - a repair round gains by the summed excess of the violations
-     - the same layout as attempt 2; NO-GO
-     - stopped at 304 spares
+   * - trial's cells, all on legal sites
+     - 265
+     - 268
+   * - trial's worst estimated setup slack of the changed registers
+     - +0.777 ns
+     - +1.236 ns
+   * - cells bound on their trial sites
+     - 265
+     - 268
+   * - worst estimated setup slack of the changed registers after binding
+     - +0.619 ns
+     - +1.165 ns
+   * - registers whose slack after binding differs from the trial's by more than 50 ps
+     - 8
+     - 7
+   * - repair moves kept and undone
+     - 0 and 0
+     - 0 and 0
+   * - spares used, at most 300
+     - 265
+     - 268
+   * - nets rerouted
+     - 1,206
+     - 1,100
+   * - go or no-go
+     - GO
+     - GO
 
-The table gives release 1.4's attempts in the flow's own timing (run record t26-b). In every attempt the changed
-registers were the 20 mismatch registers alone, and no cell of the base was added, moved, resized or removed. At
-88.8 MHz every register that the ECO drives met setup from attempt 1 on, and on the layouts of attempt 3 the ECO was
-proved equivalent to the patched RTL, the spare check passed and the GDS comparison found only ``mcon`` to ``met4``
-changed. The attempts missed on slew: one move of the stage's repair put a cell on a stronger spare of a general group,
-whose long net then broke the limit, and the repair, which judges a round only after it, kept the move. At 100 MHz the
-patch cut from the spare base was not the trial's, since its inputs were other buffered copies of the same signals,
-and its cells matched the clusters poorly. Neither grade met its go or no-go in three attempts, so release 1.4 builds
-both grades without the bank, and the ECO revision adds its cells to a base with the revision strap (section Result).
+The table gives release 1.5's first attempt at each grade, in the flow's own timing (run record t27-b). At 88.8 MHz
+no cell of the base was added, removed, resized or moved. On the extracted layout the changed registers meet
+setup by 0.358 ns and ``access_rdata[8]`` to ``[15]`` by 0.659 ns, with no slew, load or antenna violation.
+
+Release 1.3 took its spare clusters from a trial of the ECO that adds cells, and release 1.4 from a trial of the
+metal-only stage on another routed base. In both, the stage synthesized and sized the patch again on the spare base
+and bound it to the spares of the clusters, and neither release's metal-only ECO passed its go or no-go at either
+grade (run records t25-b and t26-b). Release 1.3 missed setup by 1.334 ns at best at 88.8 MHz, on the rebuilt
+revision bit ``access_rdata[8]``. Release 1.4 met setup on every register that the ECO drives at 88.8 MHz, by
++0.637 ns with 259 spares and only ``mcon`` to ``met4`` changed, but a repair move onto a far spare of the general set
+broke the slew limit. At 100 MHz its patch cut on the spare base was not the trial's and needed more than 300 spares.
+Both releases therefore built their grades without the bank.
+
+ECO that adds cells
+-------------------
+
+With ``SPARE_BANK`` at 0, ``make eco-layout`` runs the stage ``flow/eco.tcl`` with the scripts of release 1.4, and the
+patch is cut and synthesized in the ECO's own folder. The base's cells stay locked while the new cells are placed and
+legalized. Each new cell goes where the wire that it adds is shortest: reaching a net of the base costs the way to
+that net's nearest pin, since the net already runs between its pins, and a net among new cells costs the growth of the
+box round its pins. Gates of the base left driving nothing are removed. Only the touched nets are routed again, by
+incremental global routing and detailed routing, with antenna repair and filler cells after them. The memories, pins,
+power grid, clock tree and the place of every base cell stay as they are.
+
+On release 1.4's base of each grade, laid out anew with the revision strap, this ECO moves strap bits 0 and 1 and
+rebuilds the logic of the 20 mismatch registers alone. It adds 248 cells at 88.8 MHz and 251 at 100 MHz, removes and
+moves none, and routes 978 and 1,003 nets again, as the sign-off command counts them (run t26-a), within the goal of
+300 cells added or moved. Setup slack is +0.487 ns at 88.8 MHz and +0.816 ns at 100 MHz, both on paths of the base
+that the ECO does not drive, and hold slack +0.084 and +0.089 ns. On the base of run t23-a, before the strap, the ECO
+added 260 cells and removed 11, the old logic of the ID word's revision bits and its buffers (run t23-e); on the base
+of release 1.0 it added 274 and removed one (run t22-e). The first ECO (run t21-e) added 341 cells, with the nine-bit
+compare, functions copied from the gates of the ECO netlist and a placement at the median of the pins; run record
+t22-x sets out what each change saved.
