@@ -603,7 +603,11 @@ Rows T1 to T5 give its faults and the fixes that release 1.5 took.
        routed base over every cell's name, master, place and orientation, and the spare step recomputes it and fails
        on a difference. The build also fails when the table that the trial writes differs from the committed one.
      - The digest and table comparisons before the spare step, in every build with the bank, and the release rebuild
-       (run t27-r).
+       (run t27-r). ``make spare-mix-cases`` runs the digest comparison on a base with one cell moved by a site, which
+       it refuses.
+
+       Run t27-b: the trial ran three times in the same build, the later runs with changes to its reports and to the
+       names of the tie cells alone, and gave the same listing each time.
    * - T3
      - medium
      - The trial sized its cells at wire-cost places that were not yet legal, on placement parasitics and against the

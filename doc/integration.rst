@@ -70,27 +70,29 @@ has both revisions, and each grade's ECO revision is made on that grade's base.
 
 The revision field of ``ID`` comes from eight tie cells of the block, one a bit, and the ECO revision moves bits 0 and
 1 to the other outputs of their own cells in contact and metal layers alone (Hawkmoth-TTV specification, section
-Revision strap). In release 1.4 the ECO revision of each grade still adds its cells to a base without spares, since the
-metal-only ECO on a base with spares missed its go or no-go at both grades (run record t26-b), so the two revisions
-differ in base layers as well as in metal. A comparison of each grade's base and ECO GDS, layer by layer (``make
-mask-diff``), judges the drawn mask layers and lists labels, pins, markers and text apart. On the layouts of release
-1.4 (runs t26-f and t26-r) it lists the same layers at both grades.
+Revision strap). From release 1.5 each grade's base holds a bank of spare cells, and its ECO revision connects the
+spares on which the patch was laid out in the metal and via layers alone, with no cell of the base added, moved,
+resized or removed (Hawkmoth-TTV specification, section Spare bank and metal-only ECO). A comparison of each grade's
+base and ECO GDS, layer by layer (``make mask-diff``), judges the layers that the kit's layer map names as drawn mask
+layers and lists labels, pins, markers, text and unnamed layers apart. On the layouts of release 1.5 (run t27-b) it
+lists the same layers at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - masks
-     - that differ between base and ECO, both grades
-   * - at or below li1
-     - ``diff`` 65/20, ``poly`` 66/20, ``licon1`` 66/44, ``li1`` 67/20, ``psdm`` 94/20, ``npc`` 95/20
-   * - contact, metal and via
+     - that differ between base and ECO
+   * - 88.8 MHz grade
      - ``mcon`` 67/44, ``met1`` 68/20, ``via`` 68/44, ``met2`` 69/20, ``via2`` 69/44, ``met3`` 70/20, ``via3`` 70/44,
        ``met4`` 71/20
+   * - 100 MHz grade
+     - the same eight
 
-The other mask layers, among them ``nwell``, ``tap``, ``nsdm``, ``hvtp``, ``via4`` and ``met5``, are the same in both
-revisions. The ECO revision therefore needs masks of its own for every layer in the table, and a chip chooses its
-revision when the base masks are made. A change from one revision to the other later takes a new set of base masks,
-not a metal change alone.
+Every layer at or below ``li1``, among them ``nwell``, ``diff``, ``tap``, ``poly``, ``licon1``, ``li1``, the implants
+and ``npc``, is the same in both revisions of a grade, and so are ``via4`` and ``met5``. A chip therefore makes the
+base layers of a grade once and chooses the revision with the eight contact, metal and via masks of the table. The two
+grades share no mask, since their layouts differ after placement. In release 1.4 the ECO revision added its cells to a
+base without spares, and fourteen mask layers differed, six of them at or below ``li1`` (run record t26-b).
 
 Clocks and resets
 -----------------

@@ -926,7 +926,8 @@ Release 1.5's first attempt gave the figures below (run record t27-b).
      - 46.98%
 
 At 88.8 MHz the spare step put 661 spares and tie cells on their sites in place of 979 filler cells and rerouted 219
-nets of the base, and its check passed.
+nets of the base, and at 100 MHz 663 in place of 1,036 filler cells with 131 nets rerouted. Its check passed at both
+grades.
 
 Releases 1.3 and 1.4 placed clusters of spare gates at global placement from a trial on another base, and their
 metal-only stage synthesized, sized and bound its own patch inside those clusters. Neither release's metal-only ECO
