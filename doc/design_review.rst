@@ -590,7 +590,8 @@ Rows T1 to T5 give its faults and the fixes that release 1.5 took.
        its cases in ``make check-spare-step-cases``. The stage's slack after binding against the trial's
        (``eco_binding.rpt``) and its report of the bound cells (``eco_bound.rpt``).
 
-       Run t27-b: at 88.8 MHz the spare step's check passed with 219 base nets rerouted. All 265 and 268 trial cells
+       Run t27-b: the spare step's check passed with 219 base nets rerouted at 88.8 MHz and 131 at 100 MHz. All 265
+       and 268 trial cells
        were bound on their sites, with +0.619 ns after binding against the trial's +0.777 ns at 88.8 MHz and
        +1.165 ns against +1.236 ns at 100 MHz.
    * - T2
@@ -608,6 +609,9 @@ Rows T1 to T5 give its faults and the fixes that release 1.5 took.
 
        Run t27-b: the trial ran three times in the same build, the later runs with changes to its reports and to the
        names of the tie cells alone, and gave the same listing each time.
+
+       Run t27-a: from a clean checkout and an empty build folder, the trial of each grade wrote a table equal to the
+       committed one, and the spare step's digest comparison passed.
    * - T3
      - medium
      - The trial sized its cells at wire-cost places that were not yet legal, on placement parasitics and against the
@@ -621,8 +625,8 @@ Rows T1 to T5 give its faults and the fixes that release 1.5 took.
        go or no-go on the extracted layout, at both grades.
 
        Run t27-b: the trial's legalized figures are +0.777 ns at 88.8 MHz and +1.236 ns at 100 MHz, and +0.619 and
-       +1.165 ns after binding. At 88.8 MHz the changed registers meet setup by +0.358 ns on the extracted layout, and
-       both grades give GO.
+       +1.165 ns after binding. The changed registers meet setup by +0.358 ns at 88.8 MHz and +1.162 ns at 100 MHz on
+       the extracted layout, and both grades give GO.
    * - T4
      - medium
      - The patch cut is shared by both ECO stages, and port names alone change its synthesis (four kinds that the trial
@@ -633,6 +637,10 @@ Rows T1 to T5 give its faults and the fixes that release 1.5 took.
        each grade are compared with release 1.4's DEFs before the first attempt.
      - That comparison, in run record t27-b. The scripts of the ECO that adds cells, its cut and its patch synthesis are
        those of release 1.4. The four configurations of the release rebuild (run t27-r).
+
+       Run t27-b: with the setting 0, the placed DEF, the final DEF and netlist of the base and the final DEF and
+       netlist of the ECO equal release 1.4's byte for byte at both grades. The comparison ran beside the first attempt,
+       a few minutes after it started, and not before it.
    * - T5
      - low
      - The floorplan check counts the ``spare_*`` cells of the placed DEF. With the gates put in after routing it would
@@ -642,4 +650,5 @@ Rows T1 to T5 give its faults and the fixes that release 1.5 took.
      - The floorplan check in the spare step and in ``make check-final`` at both grades, and ``make
        spare-mix-cases``, which must refuse a bank above the bound.
 
-       Run t27-b: the table writer finds 46.91% at 88.8 MHz and 46.98% at 100 MHz.
+       Run t27-b: the table writer finds 46.91% at 88.8 MHz and 46.98% at 100 MHz, and the floorplan check passes
+       with the same figures on the spare step's DEF and on the final layout of each grade.

@@ -131,10 +131,10 @@ earlier by the block's mean insertion delay. That delay is given with the block'
 external delay.
 
 The mean insertion delay of each clock, measured by sign-off on the final layout of each grade's base revision of
-release 1.4 (run t26-a, rebuilt in run t26-r), is given below. The port budgets count from these arrivals, so the
-chip's tree must be balanced to the figures of the grade that it takes. The bases of release 1.4 are laid out anew
-from the RTL with the revision strap, and their trees differ from release 1.2's, whose ``pclk`` delays at ss were
-3.75 ns (88.8 MHz) and 4.18 ns (100 MHz).
+release 1.5 (run t27-a, rebuilt in run t27-r), is given below. The port budgets count from these arrivals, so the
+chip's tree must be balanced to the figures of the grade that it takes. The bases of release 1.5 are laid out anew
+with their spare banks, and their trees differ from those of earlier releases, whose ``pclk`` delays at ss were 3.75
+ns (88.8 MHz) and 4.18 ns (100 MHz) in release 1.2 and 3.86 ns and 4.42 ns in release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -146,26 +146,27 @@ from the RTL with the revision strap, and their trees differ from release 1.2's,
      - ``ff_n40C_1v95``
    * - 88.8 MHz
      - ``pclk``
-     - 3.86 ns
-     - 2.15 ns
-     - 1.44 ns
+     - 4.17 ns
+     - 2.30 ns
+     - 1.54 ns
    * - 88.8 MHz
      - ``rclk``
+     - 1.47 ns
      - 0.79 ns
-     - 0.44 ns
-     - 0.29 ns
+     - 0.51 ns
    * - 100 MHz
      - ``pclk``
-     - 4.42 ns
-     - 2.43 ns
-     - 1.61 ns
+     - 3.51 ns
+     - 1.96 ns
+     - 1.31 ns
    * - 100 MHz
      - ``rclk``
-     - 0.96 ns
-     - 0.53 ns
-     - 0.35 ns
+     - 1.64 ns
+     - 0.88 ns
+     - 0.58 ns
 
-The ECO revision of each grade keeps the clock tree of its base revision unchanged, cell for cell.
+The ECO revision of each grade keeps the clock tree of its base revision unchanged, cell for cell (sign-off's frozen check);
+its mean ``pclk`` arrivals on the extracted layout lie within 18 ps of the base's (run t27-a).
 
 .. list-table::
    :header-rows: 1
@@ -235,9 +236,10 @@ flip-flops, and no chain crosses a clock domain. During shift, ``scan_mode`` and
 at 25 MHz. ``scan_mode`` bypasses the reset synchronizers, so that the reset pins reach the flip-flops directly, and
 holds every clock gate open. In functional mode both ``scan_mode`` and ``scan_en`` must be held at 0, and ``scan_out``
 is 0. The ``rclk`` chain holds only the ``rclk`` half of the register port and its synchronizers. The chain lengths
-of the delivered netlist are set by the stitching after placement. The floorplan and chain check of release 1.4's
-layouts finds all 10,144 scan flip-flops on the chains in both revisions of both grades, with the lengths below (runs
-t26-f and t26-r). Each scan input reaches its chain through a buffer beside its pin.
+of the delivered netlist are set by the stitching after placement, and the bank's eight spare flip-flops, tied at
+their inputs, are on the chains too. The floorplan and chain check of release 1.5's layouts finds all 10,152 scan
+flip-flops, the spares among them, on the chains in both revisions of both grades, with the lengths below (runs t27-a
+and t27-r). Each scan input reaches its chain through a buffer beside its pin.
 
 .. list-table::
    :header-rows: 1
@@ -248,25 +250,25 @@ t26-f and t26-r). Each scan input reaches its chain through a buffer beside its 
      - chain 7, ``rclk``
      - layout
    * - 88.8 MHz base
-     - 1,436 each
-     - 1,437
-     - 91
-     - run t26-r
+     - 1,437 each
+     - 1,438
+     - 92
+     - run t27-r
    * - 88.8 MHz ECO
-     - 1,436 each
-     - 1,437
-     - 91
-     - run t26-r
+     - 1,437 each
+     - 1,438
+     - 92
+     - run t27-r
    * - 100 MHz base
-     - 1,436 each
-     - 1,437
-     - 91
-     - run t26-r
+     - 1,437 each
+     - 1,438
+     - 92
+     - run t27-r
    * - 100 MHz ECO
-     - 1,436 each
-     - 1,437
-     - 91
-     - run t26-r
+     - 1,437 each
+     - 1,438
+     - 92
+     - run t27-r
 
 Power
 -----
@@ -291,26 +293,26 @@ which makes the memory figures an estimate. Release 1.0, whose memory clocks ran
      - total
      - run
    * - 88.8 MHz base
-     - 75.8 mW
-     - t26-a
+     - 76.6 mW
+     - t27-a
    * - 88.8 MHz ECO
-     - 75.9 mW
-     - t26-a
+     - 76.6 mW
+     - t27-a
    * - 100 MHz base
-     - 85.8 mW
-     - t26-a
+     - 85.4 mW
+     - t27-a
    * - 100 MHz ECO
-     - 85.9 mW
-     - t26-a
+     - 85.5 mW
+     - t27-a
 
-The split by kind was read for release 1.2's layouts (runs t23-a and t24-a: at 88.8 MHz 15.8 mW in the clock tree,
-21.9 mW in registers, 7.7 mW in logic and 30.4 mW in the memories with their access power) and not again for release
-1.4's.
+By kind, the 88.8 MHz base takes 16.4 mW in the clock tree, 21.8 mW in registers, 7.9 mW in logic and 30.4 mW in the
+memories with their access power, and the 100 MHz base 17.8, 24.6, 8.6 and 34.4 mW (run t27-a). Leakage, the spare
+bank's included, is 0.18 mW in each layout.
 
 The power goals are at most 85 mW at 88.8 MHz and at most 95 mW at 100 MHz, the same energy for each pixel.
 
 At that power the static drop is 1.6 mV (0.09%) on each rail of either revision of the 88.8 MHz grade, and 1.8 mV (0.10%)
-at 100 MHz, with ideal supplies at the met5 straps (run t26-a).
+at 100 MHz, with ideal supplies at the met5 straps (run t27-a).
 
 Views
 -----
@@ -383,7 +385,7 @@ load.
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
 
-The views of all four were built in the release rebuild of release 1.4 (run t26-r), from its layouts. No view session printed a warning of the timer or the
+The views of all four were built in the release rebuild of release 1.5 (run t27-r), from its layouts. No view session printed a warning of the timer or the
 extraction, and each view is present and not empty. Each session that writes a timing model warned that the model leaves
 out path exceptions given with -through or -to, so each model may be tighter than the block's own timing on the paths
 that those exceptions cover, such as the crossings' maximum delays and the false hold paths between the clocks. Earlier,

@@ -958,9 +958,9 @@ the patched RTL and building it for area as a chain of majority gates.
 
 Both grades of release 1.5 make the patch from spares (see Spare bank and metal-only ECO). The metal-only stage binds
 the trial's 265 cells at 88.8 MHz and 268 at 100 MHz to the spares on their sites, so it uses 265 and 268 spares
-against the limit of 300 cells added or moved, and its go or no-go is GO at both grades (run record t27-b). At
-88.8 MHz no cell of the base was added, removed, resized or moved, and on the extracted layout the changed registers
-meet setup by 0.358 ns and ``access_rdata[8]`` to ``[15]`` by 0.659 ns.
+against the limit of 300 cells added or moved, and its go or no-go is GO at both grades (run record t27-b). At both
+grades no cell of the base was added, removed, resized or moved, and on the extracted layout the changed registers
+meet setup by 0.358 ns at 88.8 MHz and 1.162 ns at 100 MHz, and ``access_rdata[8]`` to ``[15]`` by 0.659 and 1.389 ns.
 
 With the setting at 0 the ECO adds its own cells. On release 1.4's bases it adds 248 cells at 88.8 MHz and 251 at
 100 MHz, removes none and moves none (run t26-a). Setup and hold slack of that ECO revision are +0.487 and +0.084 ns at

@@ -197,9 +197,12 @@ Result
      - GO
      - GO
 
-The table gives release 1.5's first attempt at each grade, in the flow's own timing (run record t27-b). At 88.8 MHz
-no cell of the base was added, removed, resized or moved. On the extracted layout the changed registers meet
-setup by 0.358 ns and ``access_rdata[8]`` to ``[15]`` by 0.659 ns, with no slew, load or antenna violation.
+The table gives release 1.5's first attempt at each grade, in the flow's own timing (run record t27-b). At both
+grades no cell of the base was added, removed, resized or moved. On the extracted layout the changed registers meet
+setup by 0.358 ns at 88.8 MHz and 1.162 ns at 100 MHz, and ``access_rdata[8]`` to ``[15]`` by 0.659 and 1.389 ns, with
+no slew, load or antenna violation. Sign-off of the ECO revisions (run t27-a) finds setup slack of +0.261 ns and
++0.577 ns, both on paths of the base that the ECO does not drive, hold slack of +0.093 and +0.071 ns, and 0 cells
+added or moved against the goal of 300.
 
 Release 1.3 took its spare clusters from a trial of the ECO that adds cells, and release 1.4 from a trial of the
 metal-only stage on another routed base. In both, the stage synthesized and sized the patch again on the spare base
