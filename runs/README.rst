@@ -722,6 +722,35 @@ judge a change over several draws rather than one.
      -
      - 0
      - 514,093 and 519,972 (bases)
+   * - t27-b
+     - spares after detailed routing on the sites of the metal-only stage's trial, the trial's patch bound to them,
+       attempt 1 at both grades
+     - final and metal-only ECO, 265 and 268 spares used, 0 cells added or moved; go or no-go passed at both grades
+     - +0.358, +1.162 (flow, the ECO's registers)
+     - 0
+     -
+     -
+     - 0
+     -
+   * - t27-a
+     - sign-off of the four configurations of commit 9a3539f's layouts with ``--record``, rebuilt from a clean checkout
+     - sign-off, all four PASS; renews ``signoff.csv``
+     - +0.262, +0.261, +0.565, +0.577
+     - 0
+     - +0.093, +0.093, +0.071, +0.071
+     -
+     - 0
+     - 516,590 and 522,096 (bases)
+   * - t27-r
+     - ``make signoff`` of both grades and both revisions from a clean checkout of commit 847a429, both grades with
+       spare banks and metal-only ECOs
+     - sign-off at the release bars against the record of t27-a, and own checks; all four PASS
+     - +0.262, +0.261, +0.565, +0.577
+     - 0
+     - +0.093, +0.093, +0.071, +0.071
+     -
+     - 0
+     - 516,590 and 522,096 (bases)
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
 sign-off's figures on the final layout (setup at the slow and hold at the fast corner, on extracted parasitics, and the
@@ -730,16 +759,16 @@ cell area without fill), and for the t20-v, t21-c and t21-l runs the flow's at g
 and figures marked (flow) are the flow's own timing on the extracted layout. The t25 runs give the ECO revision's
 figures, those of the 88.8 MHz grade first where a row has two.
 
-The flow now stands at two speed grades, both laid out anew for release 1.4 with the revision strap and without spares:
-run t26-f built them, t26-a signed them off with the record, and t26-r rebuilt them from a clean checkout. The placed
-pictures ``hawkmoth_place.png`` and ``hawkmoth_100_place.png`` give the placement density on a 20 um grid, the routed
-pictures ``hawkmoth_route.png`` and ``hawkmoth_100_route.png`` show the signal wires, and the ECO pictures
-``hawkmoth_eco.png`` and ``hawkmoth_100_eco.png`` show the ECO's patch cells and their nets alone, all from run t26-f.
-The pictures of the spare bases, ``hawkmoth_spare_place.png``, ``hawkmoth_spare_route.png``,
-``hawkmoth_100_spare_place.png`` and ``hawkmoth_100_spare_route.png``, and of the 88.8 MHz metal-only ECO,
-``hawkmoth_spare_eco.png``, which shows the spare cells with every net that reaches them, come from run t26-b (attempt 3
-for the ECO); the 100 MHz attempts stopped above 300 spares and left no layout to draw. The pictures of releases 1.1
-to 1.3 (runs t23-a, t23-e, t24-a and t24-e) are replaced.
+The flow now stands at two speed grades, both laid out anew for release 1.5 with their spare banks: run t27-b built
+them, t27-a rebuilt and signed them off with the record, and t27-r rebuilt them from a clean checkout of the release
+commit. The pictures of the spare bases and their metal-only ECOs come from run t27-b: the placed pictures
+``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the placement density on a 20 um grid, the routed
+pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png`` show the signal wires, and the ECO pictures
+``hawkmoth_bank_eco.png`` and ``hawkmoth_100_bank_eco.png`` show the spares that each ECO uses with every net that
+reaches them. The pictures without ``bank`` in their names are of release 1.4's layouts without spares (run t26-f:
+``hawkmoth_place.png``, ``hawkmoth_route.png``, ``hawkmoth_eco.png`` and their ``_100`` twins), which the setting-0
+flow still builds, and those with ``spare`` are of release 1.4's spare bases and its 88.8 MHz metal-only attempt 3
+(run t26-b). The pictures of releases 1.1 to 1.3 (runs t23-a, t23-e, t24-a and t24-e) are replaced.
 
 Records
 -------
@@ -791,6 +820,12 @@ Records
   configurations and the scan input buffers.
 - ``t26-a.rst``: the sign-off of release 1.4's four configurations that renewed the record, with its figures.
 - ``t26-r.rst``: the release rebuild of release 1.4, all four configurations signed off, with the own checks.
+- ``t27-b.rst``: release 1.5's spare bases of both grades, the setting-0 comparison with release 1.4, the trials and
+  tables, the spare step, attempt 1 of the metal-only ECO that binds the trial's patch, the differences after binding
+  traced, and the comparison with release 1.4.
+- ``t27-a.rst``: the sign-off of release 1.5's four configurations that renewed the record, with its figures and
+  worst paths.
+- ``t27-r.rst``: the release rebuild of release 1.5, all four configurations signed off, with the own checks.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
-command with ``--record`` and is not edited by hand. Its rows of all four configurations come from run t26-a.
+command with ``--record`` and is not edited by hand. Its rows of all four configurations come from run t27-a.
