@@ -83,7 +83,7 @@ The figures below come from the sign-off run t27-a and the own checks of run t27
 | spare cells | spares in the base, the ECO on spares | 682 spares and 211 tie cells, 7,138 um² (`SPARE_BANK_88.8` = 1) | 265 spares used | 688 spares and 207 tie cells, 7,719 um² (`SPARE_BANK_100` = 1) | 268 spares used | `make check-spares`, `make eco-check-spares`, run t27-r |
 | ECO size | at most 300 cells added or moved | | 0 added, 0 moved, 0 removed | | 0 added, 0 moved, 0 removed | sign-off frozen and goals checks, run t27-a |
 | ECO equivalence | the ECO's netlist equal to the patched RTL | | proved | | proved | `make eco-equivalence`, sign-off equiv and rtl checks |
-| masks of the ECO revision | metal and via layers alone (the aim of releases 1.3 to 1.5) | | met: 8 layers differ, `mcon` to `met4`; none at or below `li1` | | met: the same 8 | `make mask-diff`, run t27-r |
+| masks of the ECO revision | metal and via layers alone (the aim of releases 1.3 to 1.5) | | aim met: 8 layers differ, `mcon` to `met4`, none at or below `li1` | | aim met: the same 8 | `make mask-diff`, run t27-r |
 | endpoints that the ECO does not drive | base keeps the ECO's loss plus 50 ps | | every endpoint keeps its loss plus 50 ps in both modes, and every ECO endpoint its hold at ff; the ECO's own worst +0.359 ns (`local_fail[9]`) | | the same; own worst +1.162 ns (`local_fail[0]`) | `make endpoint-compare`, run t27-r |
 
 ## Closed and open
