@@ -12,7 +12,8 @@ block is built.
 The block is one flat level named ``hawkmoth`` in the sky130hd library. It contains ``TELLTALES/2`` memories of type
 ``sky130_sram_2kbyte_1rw1r_32x512_8``, each holding the templates of two telltales. The RTL accepts every even telltale
 count from 12 to 20. The block is built with ``TELLTALES = 20`` and ten memories, the count whose first synthesis came
-nearest the planned 36,000 cells (see Units).
+nearest the planned 36,000 cells (see Units). It is laid out at two speed grades, and each grade is delivered in a base
+revision and an ECO revision (see Speed grades and ECO).
 
 Data flow
 ---------
@@ -49,15 +50,14 @@ Clocks, resets and modes
 
 The two clocks are asynchronous, and the only paths between them are the register crossing and the reset synchronizers.
 Each port of a memory runs on its own gated copy of ``pclk``, which pulses at every access of the port, at the edge
-after it and in reset.
+after it and in reset (see Memory pin timing).
 
 The block has two modes. In ``func`` both ``scan_en`` and ``scan_mode`` are 0. In ``shift`` both are 1 and both clock
 ports run at 25 MHz. Every flip-flop is on one of eight scan chains. Chain 7 holds the ``rclk`` flip-flops and chains 0
 to 6 the ``pclk`` flip-flops, so no chain crosses a clock domain and no lockup latch is needed. The flip-flops are
-replaced by scan flip-flops after the floorplan, and the chains are stitched by location after global placement. In the
-final layout of run t23-a the floorplan check (``make check-final``) finds all 10,144 scan flip-flops on the chains,
-1,436 or 1,437 on each ``pclk`` chain and 91 on the ``rclk`` chain, and the scan shift simulation through the final
-netlist returns its pattern from every chain.
+replaced by scan flip-flops after the floorplan, and the chains are stitched by location after global placement. Each
+scan input is stitched through a buffer beside its pin, because the ports are buffered before the chains exist. The
+chain lengths of the delivered layouts are given in Hawkmoth-TTV integration notes, section Scan.
 
 Each domain has an asynchronous, active-low reset (``prst_n``, ``rrst_n``). It is asserted at once and released through
 a two-flop reset synchronizer of its own domain. The ``rclk`` domain also receives the ``pclk`` domain's reset through a
@@ -154,27 +154,16 @@ region of the layout, and these copies are not listed.
      - read enable, or ``read_valid_issued``, or reset
      - 10
 
-The memory gates let each port's clock run on the edge of every access and on the edge after it, which closes the
-access. The closing edge is needed because the memory latches its chip select at a rising edge and drives its word line,
-write drivers and sense enable in the low phase of its clock for as long as the latched select holds. Without it, the
-last template write of a memory would keep its word line and write drivers on, and the row of the last fetch would stay
-selected through every idle stretch. Neither the memory's simulation model nor the sign-off checks show this, because
-they look only at the select pin. With the closing edge the memory sees the same clock edges around every access as on
-a free-running clock, and its latched select is deasserted at the edge after each access. ``write_issued`` is a reset
-flip-flop in each lane, and ``read_valid_issued`` is the read tag that also enables the template read register.
-
-In release 1.0 both memory ports ran on ``pclk`` in every cycle, and the memories' clock inputs took 49.2 mW of the
-126.6 mW of the sustained workload (run t22-r). In that workload a memory is selected for reads in 594 of 214,847 cycles
-(0.28%) and for writes in 512 (0.24%). With the gated ports the base revision takes 75.8 mW on the same workload, and the
-memories' own share falls from 49.2 to 0.4 mW (run t23-a). Both memory figures are estimates, since the memory has a
-typical timing and power view only.
-
 The position counters, the frame-start path and the frame's enable copy in the lanes never sit behind a telltale's clock
 gate.
 
-The ``pclk`` tree spans the logic block and the lanes in the channels. The port budgets count from the mean arrival of
-the clock at the block's registers, and the tree therefore keeps the port registers on the west, north and south edges
-close to that mean. The sign-off run checks the skew at the port registers.
+The ``pclk`` tree spans the logic block and the lanes in the channels. The tree builder roots it near the middle of the
+die, since the lanes spread its sinks across it, so the clock of the logic block travels east and back, and every branch
+is then padded to the slowest. The memory clock pins stand behind their gates, and the tree builder balances them with
+the registers. The port budgets count from the mean arrival of the clock at the block's registers, and the tree
+therefore keeps the port registers on the west, north and south edges close to that mean. The sign-off run checks the
+skew at the port registers. The mean insertion delay of each clock on the delivered layouts is given in Hawkmoth-TTV
+integration notes.
 
 Pixel pipeline
 --------------
@@ -262,9 +251,10 @@ itself.
 The strobe has no spare edge. The tap pixel is at the pins 7.32 ns after edge 11, at 11.65 cycles, and the strobe must
 leave within four clocks of that, by 15.65 cycles. The output budget of 7.32 ns leaves the strobe 3.94 ns after the edge
 of its register to reach the pins, which is 15.35 cycles for a register at edge 15 and 16.35 cycles for one at edge 16.
-A stage added after edge 12 must therefore be taken out of edges 13 to 15. If placement shows that a stage misses, the
-table is changed here and in the RTL, never by a multicycle path. The alignment of tap and prediction is shown by bench
-runs in which the tap comes one clock early or one clock late and every checked pixel must mismatch.
+The 100 MHz grade's budgets keep the same shares of the period, so these figures in cycles hold at both grades. A stage
+added after edge 12 must therefore be taken out of edges 13 to 15. If placement shows that a stage misses, the table is
+changed here and in the RTL, never by a multicycle path. The alignment of tap and prediction is shown by bench runs in
+which the tap comes one clock early or one clock late and every checked pixel must mismatch.
 
 The lanes return their class bits at edge 10 because the mask words are fetched just in time (see Template lanes). The
 checker's plane data are delayed to meet them, and only one-bit results travel on from edge 11.
@@ -312,16 +302,10 @@ Units
 The planned figures were made for 16 telltales and add up to about 35,000 cells and 6,500 flip-flops. The first
 synthesis counted 27,904 cells at 16 telltales and 32,615 cells at 20. The count rises with the telltale count and 20 is
 the largest count accepted, so 20 telltales come nearest the planned 36,000 cells, and the block is built with
-``TELLTALES = 20`` and ten memories. Synthesis of the RTL at its freeze (``make synth``) counted 33,517 cells, 10,134 of
-them flip-flops and 193 clock gates. The block is therefore about 33,500 cells at synthesis, not 36,000. It is neither
-padded to the planned size nor cut, and the plan's estimate of 6,500 flip-flops is superseded by the count. The gated
-memory clocks of release 1.1 add one flip-flop and two clock gates to each lane, and synthesis of that RTL counts 32,088
-cells, 10,144 of them flip-flops and 213 clock gates. Release 1.4 takes the revision field of ``ID`` from eight tie
-cells that synthesis keeps, in place of a constant that it folded into the register read multiplexer (see Revision
-strap). This is an RTL change after the freeze, and both speed grades take the same RTL. It was made because every ECO
-rebuilt the read logic of ``ID`` bits 8 and 9 behind that multiplexer, the base's worst path, and in the best of release
-1.3's metal-only attempts at 88.8 MHz that logic was the only endpoint to miss setup, ``access_rdata[8]`` at -1.334 ns
-(run record t25-b). The outline follows from the measured cell area of the scan-inserted netlist (see Floorplan).
+``TELLTALES = 20`` and ten memories. Synthesis of the RTL (``make synth``) counts 32,020 cells, 10,144 of them
+flip-flops (run t26-f), and the sign-off size check of release 1.5 counts 32,010 cells (run t27-a). The block is neither
+padded to the planned size nor cut, and the flip-flop count supersedes the plan's estimate of 6,500. The outline follows
+from the measured cell area of the scan-inserted netlist at the RTL freeze (see Floorplan).
 
 Template lanes
 --------------
@@ -347,23 +331,26 @@ registers them at edge 10, and they reach the class decode in the checker within
 
 The ``ENABLE`` copy made at edge 1 of the frame-start pixel is wired to the lanes, two bits to each, and a lane takes
 its bits at edge 3 of that pixel, when its own copy of the frame start passes. A lane fetches only for telltales that
-are active in the pixel's frame. Because a word is fetched when its first pixel reaches the region match, the first
-word of a row or of a frame is never fetched before its telltale is active. This holds for a rectangle at origin
-(0, 0) as well, whose first word is fetched by the frame-start pixel itself. Fetching a word ahead of use would have had
-to read the first word before the frame start, while its template could still be written.
+are active in the pixel's frame. Because a word is fetched when its first pixel reaches the region match, the first word
+of a row or of a frame is never fetched before its telltale is active. This holds for a rectangle at origin (0, 0) as
+well, whose first word is fetched by the frame-start pixel itself. Fetching a word ahead of use would have had to read
+the first word before the frame start, while its template could still be written.
 
 The read port serves fetches first. At most two of every 16 cycles are fetches, and a register read of a template takes
 the next cycle in which neither telltale fetches. The read-write port only writes. The memory's read data may drive at
-most 27.6 fF, so the template read registers must stand within 100 um of the ``dout1`` pins. A placement step moves
-them there after global placement (see Floorplan, and Hawkmoth-TTV design review, row R2).
+most 27.6 fF, so the template read registers must stand within 100 um of the ``dout1`` pins. A placement step moves them
+there after global placement (see Floorplan, and Hawkmoth-TTV design review, row R2).
 
 Memory pin timing
 ~~~~~~~~~~~~~~~~~
 
-Port 0 of each memory only writes and port 1 only reads, and each runs on its own gated clock. In the table, edge n is
-the ``pclk`` edge of an access. A write is sampled at the edge after the lane's bus stage registers a template write for
-the lane, and a read at the end of each cycle in which the read enable is high, which is edge 5 for a fetch. ``web0`` is
-tied low and ``dout0`` is left open.
+Port 0 of each memory only writes and port 1 only reads, and each runs on its own gated clock. ``write_issued`` is a
+reset flip-flop in each lane, and ``read_valid_issued`` is the read tag that also enables the template read register.
+Gating keeps the memories' clock power to their access rate. In the sustained workload of the testbench a memory is
+selected for reads in 594 of 214,847 cycles (0.28%) and for writes in 512 (0.24%), as counted in run t23-a. In the
+table, edge n is the ``pclk`` edge of an access. A write is sampled at the edge after the lane's bus stage registers a
+template write for the lane, and a read at the end of each cycle in which the read enable is high, which is edge 5 for a
+fetch. ``web0`` is tied low and ``dout0`` is left open.
 
 .. list-table::
    :header-rows: 1
@@ -399,11 +386,16 @@ tied low and ``dout0`` is left open.
      - template read register
      - driven after the falling edge that follows edge n and held until the next read, captured at edge n+1
 
-Edge n+1 closes the access. It is the edge at which the template read register takes the data, so it adds no cycle to a
-read. When reads follow in consecutive cycles, the read gate stays open and only the last of them is followed by a
-closing edge. When both telltales of a memory fetch in the same cycle, the read clock pulses at edges 5 and 6 for the
-two reads and at edge 7 to close them, the template read register loads at edges 6 and 7, and the word buffers at edges
-7 and 8.
+Edge n+1 closes the access. The closing edge is needed because the memory latches its chip select at a rising edge and
+drives its word line, write drivers and sense enable in the low phase of its clock for as long as the latched select
+holds. Without it, the last template write of a memory would keep its word line and write drivers on, and the row of the
+last fetch would stay selected through every idle stretch. Neither the memory's simulation model nor the sign-off checks
+show this, because they look only at the select pin. With the closing edge the memory sees the same clock edges around
+every access as on a free-running clock, and its latched select is deasserted at the edge after each access. For a read
+it is the edge at which the template read register takes the data, so it adds no cycle. When reads follow in consecutive
+cycles, the read gate stays open and only the last of them is followed by a closing edge. When both telltales of a
+memory fetch in the same cycle, the read clock pulses at edges 5 and 6 for the two reads and at edge 7 to close them,
+the template read register loads at edges 6 and 7, and the word buffers at edges 7 and 8.
 
 Both memory gates are also open while the ``pclk`` domain is in reset. A reset asserted in the cycle after an access
 clears ``write_issued`` and ``read_valid_issued`` at once, and the port still gets its closing edge, because every
@@ -413,9 +405,9 @@ Lane bus
 --------
 
 The configuration registers reach the lanes over one lane bus, which passes from lane to lane with a register stage in
-each. It carries writes (lane select, word address and data) for template words and origins, read requests, and a
-32-bit read return that passes back the same way. A write over the lane bus is answered to the register port only after
-the lane has taken it, so that any later access, a write of ``ENABLE`` included, is performed after the word is in the
+each. It carries writes (lane select, word address and data) for template words and origins, read requests, and a 32-bit
+read return that passes back the same way. A write over the lane bus is answered to the register port only after the
+lane has taken it, so that any later access, a write of ``ENABLE`` included, is performed after the word is in the
 memory.
 
 Only the lane bus, the position copy with the ``ENABLE`` copy, and the class bits pass between the logic block and the
@@ -428,11 +420,10 @@ Checker
 The checker holds, for each telltale, the selection of its plane, the colour difference, the occlusion test and the
 class decode. The four planes' ARGB words, with the alpha already forced to 0 where a plane does not cover the pixel,
 and their levels in the z-order are delayed from edge 2 through edges 3 to 8. Between edges 8 and 9 each telltale
-selects its plane, takes the differences of the four channels from its template colour and the larger of each pair,
-and compares the alpha of every plane above its own level with its occlusion threshold. The largest of the four
-differences is registered at edge 10. Between edges 10 and 11 the class decode meets the class bits from the lanes,
-compares the largest difference with the tolerance, and reduces the checks to one-bit results, which travel on to edge
-13.
+selects its plane, takes the differences of the four channels from its template colour and the larger of each pair, and
+compares the alpha of every plane above its own level with its occlusion threshold. The largest of the four differences
+is registered at edge 10. Between edges 10 and 11 the class decode meets the class bits from the lanes, compares the
+largest difference with the tolerance, and reduces the checks to one-bit results, which travel on to edge 13.
 
 The tap is registered at edge 12 and compared with the prediction once for all telltales. At edge 13 each telltale's
 mismatch combines that compare with its one-bit results, following the classes in Hawkmoth-TTV interface, section
@@ -498,9 +489,9 @@ The outline is a rectangle of 1.6:1. The ten memories stand turned by 90 degrees
 683.10 um tall, in two rows of five columns on the east side. Turned this way, the read data and read clock (``dout1``,
 ``clk1``) face west, and the write port and two read-address bits face east. The other read-address pins and the read
 chip select lie on the north side of each memory, and the write clock, chip select and write enable on its south side,
-where they face the bands and the middle channel. The floorplan scripts take the memory count from the netlist and
-place two rows of half as many columns. They accept only an even count, so of the telltale counts that the RTL accepts,
-12, 16 and 20 can be laid out.
+where they face the bands and the middle channel. The floorplan scripts take the memory count from the netlist and place
+two rows of half as many columns. They accept only an even count, so of the telltale counts that the RTL accepts, 12, 16
+and 20 can be laid out.
 
 The memories follow the lane bus in a serpentine order. Lane 0 stands in the south row of the westmost column and lane 1
 north of it, lane 2 in the north row of the next column and lane 3 south of it, and so on, so that every hop of the bus
@@ -534,32 +525,27 @@ The halos are the parts of the channels, bands and gaps kept free of cells by pl
 from 3 um west of its read face to the next lane strip or the core's east edge. No row of cells narrower than 14 um is
 left, because such rows get no tap cells. The middle channel is wider than its least 60 um. At 90 um, in run t20-d, 277
 nets crossed it over column 1 against about 264 tracks, and after the clock tree global routing overflowed most around
-it (run t20-k). At 210 um the overflow fell by about half on two placer seeds (runs t20-t5 and t20-t5s2), with the outline
-and utilization unchanged, because the extra height comes out of the bands. The floorplan check measures channels of
-89.92 and 90.38 um, a middle channel of 209.74 um, bands of 104.19 um and an east gap of 40.24 um, since the memories
-stand on the site grid and on the met3 tracks of their pins. With the outline fixed at RTL freeze it measures bands
-of 98.75 um and the same channels.
+it (run t20-k). At 210 um the overflow fell by about half on two placer seeds (runs t20-t5 and t20-t5s2), with the
+outline and utilization unchanged, because the extra height comes out of the bands. On the outline fixed at the RTL
+freeze the floorplan check measures channels of 89.92 and 90.38 um, a middle channel of 209.74 um and bands of 98.75 um,
+since the memories stand on the site grid and on the met3 tracks of their pins.
 
 The logic block holds the layer input registers along the west edge, next to their pins. In the placement of run t20-g1
 the window decoder, the blend predictor and the checker lie in its north half under the tap and strobe pins, and the
 counters, the configuration registers and the register port in its south half over their pins. Global placement aims at
-a density of 0.65 over the whole block, the least that it accepts with every cell padded by two sites on each side, and
-no region is reserved for the cells of the ECO. The padding keeps room for the local wiring of the logic block and the
-strips, which are narrow and route mostly upright (run t20-v). After global placement each template read register,
-with any buffer before it, is moved into the strip level with its ``dout1`` pin, and the placement is spread again
-around the moved cells. The rest of a lane stays where the placer put it. Lanes 0 to 3 and 5 then stand mostly in the
-strip east of their memory, in front of its write face, lanes 4, 6 and 7 mostly at their read face, and lanes 8 and 9
-in their own strip (run t21-l0). The westmost column has no strip of its own, since the logic block fills its area at
-the placement density, so its two lanes take the next column's read-face strip and push the later lanes east. Each lane
-also has about four times as many nets towards the lane bus and the write ports as towards its read face. Fences and
-regions that held whole lanes or their read side at the read face cost up to 0.6 ns of setup and failed the global
-route on some placer seeds, and a strip for the westmost column does not fit the frozen outline (run record t21-l).
-The floorplan check prints each lane's share of cells at its read face and its mean distance to the read pins. It
-fails below 6% or beyond 700 um, the figures that the routed placement reaches, which a lane keeps through its 32 read
-registers alone.
+a density of 0.65 over the whole block, the least that it accepts with every cell padded by two sites on each side, to
+keep room for the local wiring of the logic block and the narrow strips, which route mostly upright (run t20-v). No
+region is reserved for the cells of the ECO.
 
-The plan's fallback of unturned memories in three rows was not evaluated, since the trial route of run f2-r8 found pin
-access to the turned memories complete.
+After global placement each template read register, with any buffer before it, is moved into the strip level with its
+``dout1`` pin, and the placement is spread again around the moved cells. The rest of a lane stays where the placer put
+it. Lanes 0 to 3 and 5 then stand mostly in the strip east of their memory, in front of its write face, lanes 4, 6 and 7
+mostly at their read face, and lanes 8 and 9 in their own strip (run t21-l0). A lane has about four times as many nets
+towards the lane bus and the write ports as towards its read face. The westmost column has no strip of its own, because
+the logic block fills that area at the placement density and a strip there does not fit the frozen outline (run record
+t21-l), so its two lanes take the next column's read-face strip and push the later lanes east. The floorplan check
+prints each lane's share of cells at its read face and its mean distance to the read pins, and fails below 6% or beyond
+700 um, the figures that the routed placement reaches, which a lane keeps through its 32 read registers alone.
 
 Outline
 ~~~~~~~
@@ -573,30 +559,26 @@ free area is therefore the core height ``H`` times the core width ``W`` less the
    K = C w + (C - 1)(90 - 50 + 3) + 40 + 3
 
 where ``w`` is the turned memory's width and ``C`` the column count. The core width follows from the ratio,
-``W = 1.6 (H + 2 m_y) - 2 m_x``, with ``m_x`` and ``m_y`` the margins between die and core. The free area
-``(W - K) H`` must be ``A / 0.46``, which gives
+``W = 1.6 (H + 2 m_y) - 2 m_x``, with ``m_x`` and ``m_y`` the margins between die and core. The free area ``(W - K) H``
+must be ``A / 0.46``, which gives
 
 .. math::
 
    H = \frac{-b + \sqrt{b^2 + 6.4 A / 0.46}}{3.2}, \qquad b = 3.2 m_y - 2 m_x - K
 
-The core must also hold the stack of two memory rows and the middle channel with bands of at least 20 um, and the
-height beyond the stack goes to two equal bands.
+The core must also hold the stack of two memory rows and the middle channel with bands of at least 20 um, and the height
+beyond the stack goes to two equal bands.
 
 With five columns ``K`` is 2,297.70 um, and the margins are 2.30 and 2.72 um. The scan-inserted netlist of the RTL
 freeze has ``A = 443,464 um²``, so ``A / 0.46`` is 964,052 um² and ``H`` is 1,773.28 um, 1,773.44 um on the 2.72 um
-rows. The core is then 2,841.42 um wide on the 0.46 um sites, and the die 2,846.02 by 1,778.88 um, an area of
-5,062,728 um². The stack with a 210 um middle channel is 1,576.20 um tall, which leaves 98.62 um for each band. The
-free width of 543.72 um holds the logic block and four lane strips of 47 um open width, so the logic block is 355.72 um
-wide, and 355.34 um in the layout. The floorplan check (``make check-floorplan``) prints this derivation from the
-floorplan's cell area and holds the die in the settings to it. On the floorplan of run t20-w it measures 443,464 um²
-of cells over 963,581 um² free, 46.02%, with tap cells 1.57% more. The outline is fixed from the RTL freeze on. After
-the RTL change for short frames the same check measures 443,769 um², 46.05%, and finds the outline still derived from
-it (run t21-r). With the gated memory clocks it measures 444,800 um², 46.16%, within the range that the fixed rows
-allow (run t23-a).
+rows. The core is then 2,841.42 um wide on the 0.46 um sites, and the die 2,846.02 by 1,778.88 um, an area of 5,062,728
+um². The stack with a 210 um middle channel is 1,576.20 um tall, which leaves 98.62 um for each band. The free width of
+543.72 um holds the logic block and four lane strips of 47 um open width, so the logic block is 355.72 um wide, and
+355.34 um in the layout.
 
-Placement adds repair buffers and resizes cells. In run t20-w the placed cells take 481,389 um², 49.96% of the free
-area, as the same check reports on the placed design.
+The outline is fixed from the RTL freeze on. The floorplan check (``make check-floorplan``) prints this derivation from
+the floorplan's cell area and holds the die in the settings to it. It measures a free area of 963,581 um² (run t20-y).
+On the floorplan of release 1.5 the cells fill 46.17% of it (run t27-r).
 
 Pins
 ~~~~
@@ -624,9 +606,8 @@ Pins
 
 Each pin takes the centre of an equal slot of its stretch of edge. The west edge takes 133 pins in 894.9 um. The north
 edge takes 25 and the south edge 125, each in the 338.1 um from 20 um east of the die's corner to 20 um short of the
-westmost memory column. The floorplan check of run
-t20-x finds all 283 pins on their sides. Every input and output is registered next to its pin, and no port has a
-combinational path through the block.
+westmost memory column. The block has 283 signal pins in all, and the floorplan check holds each to its side. Every
+input and output is registered next to its pin, and no port has a combinational path through the block.
 
 Power grid
 ----------
@@ -646,56 +627,71 @@ straps with 1,018 vias, and the floorplan check finds a via to met5 on every rin
 piece.
 
 Static IR drop is limited to 3% of each rail at ``tt_025C_1v80``, which is 54 mV on ``VDD`` and 54 mV on ``VSS``. Each
-memory is taken at 3 mW at full read rate, 1.67 mA. The standard cells' current comes from the activity of the
-sustained workload run of the testbench. The limit covers the block's grid from its met5 straps inward. The IR drop
-analysis has not been run, since the flow ends at placement.
+memory is taken at its access power at full read rate, given for each grade in Speed grades. The standard cells' current
+comes from the activity of the sustained workload run of the testbench. The limit covers the block's grid from its met5
+straps inward, and sign-off reads the drop with ideal supplies at those straps.
 
 Timing
 ------
 
 The port budgets are the block's targets, each taken as the larger of its nanosecond and percentage figures and rounded
 up to 10 ps. They count from the mean arrival of the clock at the block's registers, since the controller's registers
-sit on the same balanced SoC tree. The setup uncertainty is 3% of each period (0.34 ns on ``pclk``, 0.60 ns on ``rclk``,
-1.20 ns in ``shift``), and the hold uncertainty is 50 ps. Each port is driven by a ``sky130_fd_sc_hd__buf_2`` and loaded
-with 10 fF in the constraints.
+sit on the same balanced SoC tree. The setup uncertainty is 3% of each period (0.338 ns on ``pclk`` at 88.8 MHz and 0.30
+ns at 100 MHz, 0.60 ns on ``rclk``, 1.20 ns in ``shift``), and the hold uncertainty is 50 ps. Each port is driven by a
+``sky130_fd_sc_hd__buf_2`` and loaded with 10 fF in the constraints. The table gives the budget outside the block and
+the time left inside after the uncertainty.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
-     - budget outside
      - share of period
-     - left inside after uncertainty
+     - 88.8 MHz, outside
+     - 88.8 MHz, left inside
+     - 100 MHz, outside
+     - 100 MHz, left inside
    * - layer bus
      - ``pclk``
-     - input 4.51 ns
      - 40%
+     - input 4.51 ns
      - 6.41 ns
+     - input 4.0 ns
+     - 5.70 ns
    * - ``tap_rgb``
      - ``pclk``
-     - input 7.32 ns
      - 65%
+     - input 7.32 ns
      - 3.60 ns
+     - input 6.5 ns
+     - 3.20 ns
    * - ``fault_strobe``
      - ``pclk``
-     - output 7.32 ns
      - 65%
+     - output 7.32 ns
      - 3.60 ns
+     - output 6.5 ns
+     - 3.20 ns
    * - ``fail_vec``, ``irq``
      - ``pclk``
-     - output 5.10 ns
      - 45%
+     - output 5.10 ns
      - 5.82 ns
+     - output 4.5 ns
+     - 5.20 ns
    * - register port inputs and outputs
      - ``rclk``
-     - 10.0 ns
      - 50%
+     - 10.0 ns
+     - 9.40 ns
+     - 10.0 ns
      - 9.40 ns
    * - ``scan_in``, ``scan_out``
      - both, in ``shift``
-     - 16.0 ns
      - 40%
+     - 16.0 ns
+     - 22.8 ns
+     - 16.0 ns
      - 22.8 ns
 
 .. list-table::
@@ -711,50 +707,37 @@ with 10 fF in the constraints.
      - power and IR drop
 
 Cells and wires are derated by 5% at every corner. The memory has a typical Liberty view only, which is used at every
-corner with a 10% derate. Every figure that involves the memories is therefore an estimate. The transition limit is
-1.5 ns on every net, the cell library's own limit at the slow corner. The memory's view limits its address and mask
-pins to 0.04 ns, which no cell meets. The layout flow holds these pins to 0.5 ns, the limit that the view gives its
-other pins, and sign-off holds them to the design limit. The constraints set no separate limit on clock paths. The
-clock tree builder aims at 0.2 ns at the slow corner, and sign-off measures at most 145 ps at the register clock pins
-at the typical corner, against its limit of 150 ps (run t23-a).
+corner with a 10% derate. Every figure that involves the memories is therefore an estimate. The transition limit is 1.5
+ns on every net, the cell library's own limit at the slow corner. The memory's view limits its address and mask pins to
+0.04 ns, which no cell meets. The layout flow holds these pins to 0.5 ns, the limit that the view gives its other pins,
+and sign-off holds them to the design limit. The constraints set no separate limit on clock paths. The clock tree
+builder aims at 0.2 ns at the slow corner, and sign-off holds the clock slew at the register clock pins to 150 ps at the
+typical corner.
 
 The enables of every clock gate, the memory gates included, are timed against the clock at the gate by the gate's own
-setup and hold. On the final layout of run t23-a the memory gates' enables meet their setup at the slow corner by
-1.97 ns or more and their hold at the fast corner by 0.29 ns or more. The memories' input pins meet their setup by
-2.16 ns and their hold by 0.18 ns, the template read registers take ``dout1`` with 4.18 ns to spare, and the slowest
-address edge at a memory pin is 0.34 ns at the slow corner, all as in release 1.0 within 0.32 ns.
+setup and hold.
 
-The ``pclk`` tree reaches its registers after 3.75 ns at the slow corner and 1.40 ns at the fast corner, with 0.56 ns
-of skew at the slow corner, and the ``rclk`` tree after 0.73 and 0.27 ns (run t23-a). The memory clock pins stand
-behind their gates, and the tree builder balances them with the registers. The tree builder roots the
-``pclk`` tree near the middle of the die, since the lanes spread its sinks across it, so the clock of the logic block
-travels east and back, and every branch is then padded to the slowest. A trunk laid from the pin, with one tap for each
-half of the logic block and of each lane strip, took 14% off the insertion delay but left 182 gcell edges short of
-tracks and 0.17 ns less setup slack after global routing, so the stock tree is kept (run record t21-c).
-
-The paths between ``pclk`` and ``rclk`` in the register crossing are bounded by a maximum delay of one ``pclk``
-period, 11.26 ns or 10.0 ns by speed grade, and their hold is not timed, because the holding registers are stable for two cycles of the receiving
-clock before they are used. The reset pins are bounded the same way, because they feed their synchronizers
-asynchronously and only the release is timed inside the block. In ``func`` no path from ``scan_in`` is timed, because no
-flip-flop takes its scan input while ``scan_en`` is 0. In ``shift`` no path from a functional input or to a functional
-output is timed, because every flip-flop takes its scan input and the tester does not strobe those outputs. The design
-has no other timing exception in the sign-off modes.
+The paths between ``pclk`` and ``rclk`` in the register crossing are bounded by a maximum delay of one ``pclk`` period,
+11.26 ns or 10.0 ns by speed grade, and their hold is not timed, because the holding registers are stable for two cycles
+of the receiving clock before they are used. The reset pins are bounded the same way, because they feed their
+synchronizers asynchronously and only the release is timed inside the block. In ``func`` no path from ``scan_in`` is
+timed, because no flip-flop takes its scan input while ``scan_en`` is 0. In ``shift`` no path from a functional input or
+to a functional output is timed, because every flip-flop takes its scan input and the tester does not strobe those
+outputs. The design has no other timing exception in the sign-off modes.
 
 The layout flow times one merged mode in which both scan controls are free, so that the scan paths are timed and their
 hold repaired beside the functional paths. There no path starts at ``scan_mode``, which is set before a test and held
 until it ends, and ``scan_en`` has no input delay, because the tester changes it at least one shift cycle ahead of the
-next clock edge. On the final layout of run t23-a, sign-off times each mode on its own and measures a worst setup
-slack of +0.279 ns at the slow corner and a worst hold slack of +0.096 ns at the fast corner, on extracted parasitics.
-The worst setup path runs through the read multiplexer of the configuration registers.
+next clock edge. Sign-off times each mode on its own, on extracted parasitics.
 
 Speed grades
 ------------
 
 The block is built at two pixel clocks from the same RTL, the same synthesized netlist and the same floorplan: 88.8 MHz
-(11.26 ns), the grade of release 1.1, and 100 MHz (10.0 ns). The budgets of the 100 MHz grade keep the shares of the
-period in the table above. Each grade's figures are written in ``constraints/grades.sdc`` as its limits state them,
-and the variable ``GRADE`` (88.8 or 100) selects them. They are not computed from the period, because the 88.8 MHz
-figures are rounded up and exact shares of 11.26 ns would fall below them.
+(11.26 ns) and 100 MHz (10.0 ns). The variable ``GRADE`` (88.8 or 100) selects a grade. Each grade's figures are written
+in ``constraints/grades.sdc`` as its limits state them. They are not computed from the period, because the 88.8 MHz
+figures are rounded up and exact shares of 11.26 ns would fall below them. Besides the period, its uncertainty, the port
+budgets and the crossings' maximum delay (see Timing), the grades differ in these figures:
 
 .. list-table::
    :header-rows: 1
@@ -762,59 +745,92 @@ figures are rounded up and exact shares of 11.26 ns would fall below them.
    * - figure
      - 88.8 MHz
      - 100 MHz
-   * - ``pclk`` period and setup uncertainty
-     - 11.26 ns, 0.338 ns
-     - 10.0 ns, 0.30 ns
-   * - layer bus input
-     - 4.51 ns
-     - 4.0 ns
-   * - ``tap_rgb`` input, ``fault_strobe`` output
-     - 7.32 ns
-     - 6.5 ns
-   * - ``fail_vec`` and ``irq`` outputs
-     - 5.1 ns
-     - 4.5 ns
-   * - crossings and resets, maximum delay
-     - 11.26 ns
-     - 10.0 ns
    * - workload power goal at typical
      - 85 mW
      - 95 mW
    * - each memory's access power at full read rate
-     - 3 mW
+     - 3 mW (1.67 mA)
      - 3.4 mW
 
 The register port, the scan shift, the hold uncertainty and the clock slew limit of 150 ps are the same at both grades.
 Synthesis reads the 88.8 MHz constraints for both grades, so the two grades lay out one netlist and share the ECO's
-netlist and register comparison.
+netlist and register comparison. Both grades keep the outline, memory places, pins and supply straps of release 1.1, and
+each configuration's sign-off compares its abstract with release 1.1's.
 
-The 100 MHz grade keeps the floorplan, the memory places, the pins and the grid of release 1.1. Its flow differs in two
-settings of that grade alone. Each scan input is stitched through a buffer beside its pin, because the ports are
-buffered before the chains exist and the 88.8 MHz layouts have a buffer there only by the repairs' chance. Repair after
-the clock tree and after global routing keeps 0.4 ns of setup slack in hand, because the ECO rebuilds two read bits of
-the register read multiplexer, one of the slowest paths, and on the first layouts its new cells cost that path up to
-0.5 ns (run records t24-s and t24-c). Release 1.1's layout misses 10 ns by 0.94 ns in ``func`` and 29 ps in ``shift``
-(run t24-s), mostly on the read multiplexer, the checker's subtractors and the lanes' region match, whose weak cells
-drive long wires. Laid out with the 10 ns constraints, the flow's repair sizes and buffers those paths. The final base
-of run t24-a meets setup by 0.369 ns at the slow corner in ``func`` and 0.924 ns in ``shift``, and hold by 0.078 ns at
-the fast corner. Its ``pclk`` tree reaches the registers after 4.18 ns at the slow corner, 0.43 ns later than the
-88.8 MHz grade's, with 0.56 ns of skew and 133 ps of clock slew at the registers. Its ECO (run t24-e) adds 269 cells,
-moves none, removes one, and meets setup by 0.354 ns and hold by 0.079 ns. The workload takes 87.5 mW in the base and
-87.6 mW in the ECO revision at 100 MHz, against the grade's goal of 95 mW.
+The layouts of the two grades differ from placement on. At 88.8 MHz with the spare bank, repair keeps 0.1 ns of setup
+slack in hand, because a metal-only ECO cannot size the base's cells. At 100 MHz, repair after the clock tree and after
+global routing keeps 0.4 ns in hand. The 100 MHz margin was set while the ECO still rebuilt two read bits of the
+register read multiplexer, one of the slowest paths, whose new cells cost that path up to 0.5 ns on the first layouts
+(run records t24-s and t24-c). The revision strap has since taken that logic out of the ECO, and the margin is kept,
+since no layout was tried without it.
+
+Run record t27-a gives the sign-off figures and worst paths of both revisions of both grades.
+
+ECO
+---
+
+The ECO makes edge-class pixels count as mismatches when any channel differs from the template colour by more than twice
+the tolerance. It lands in the class decode and colour compare between edges 10 and 11, where the largest channel
+difference of each telltale is already registered. An edge pixel fails when that difference, halved and rounded up,
+exceeds the tolerance, which holds exactly when the difference exceeds twice the tolerance. The half fits eight bits, so
+a tolerance of 128 or more never fails an edge pixel. The class decode takes that compare for edge pixels and the old
+one for core pixels. The ECO adds no flip-flop, and it sets the revision field of ``ID`` to 0x02 (see Revision strap).
+The RTL change is a patch that is applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales
+(``make eco-trial``) counts 8,628 cells before the patch and 8,916 after it, 288 cells added and no flip-flop, inside
+the limit of 300 cells added or moved. The trial draws the whole checker anew, so its difference is not the layout ECO's
+count, which follows.
+
+Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision, proved
+equivalent to the changed RTL, and both revisions are handed over. It moves strap bits 0 and 1 (see Revision strap), and
+its changed registers are the 20 mismatch registers of the checker. Its patch adds, beside each telltale's old logic,
+the edge compare and the choice of edge pixels, taking the compare from the patched RTL and building it for area as a
+chain of majority gates.
+
+Both grades make the patch from spares (see Spare bank and metal-only ECO). The stage's figures at each grade are
+given in ECO revision, section Result.
+
+Revision strap
+~~~~~~~~~~~~~~
+
+The revision field of ``ID`` (bits 15:8) comes from the revision strap ``u_regs.u_revision_strap``, eight tie cells
+(``sky130_fd_sc_hd__conb_1``), one for each bit. Each tie cell has a high output (``HI``) and a low output (``LO``). The
+read term of each bit in the register read multiplexer is connected to the output that gives the revision's value, and
+the other output is left open. The base revision connects bit 0 to ``HI`` and bits 1 to 7 to ``LO``, which gives 0x01.
+The ECO revision's 0x02 moves bits 0 and 1 (``ID`` bits 8 and 9) to the other output of their own tie cells, a change in
+the contact (``mcon``) and metal layers alone. The value is a parameter of the strap, which the ECO's patch sets, and
+both speed grades synthesize the same RTL.
+
+Synthesis keeps the strap's cells as instantiated (dont_touch), so that their constants are not folded into the read
+multiplexer. The floorplan step's tie fan-out repair would give each read term a tie cell of its own and remove every
+strap cell, since each has an unused output. A step before that repair therefore holds the eight cells and the nets of
+both their outputs with dont_touch (``flow/revision_strap.tcl``), and fails unless it finds all eight.
+
+Before the register comparison of the two revisions, each strap bit whose value differs between the base's and the
+patched RTL's synthesized netlists is listed as a move and applied to a copy of the base netlist, so that the revision
+field is not seen as a change of the read-data registers. Each ECO stage moves the listed bits in the database before it
+reads the patch (ECO revision, section Layout). The comparison and both stages fail when a read-data register
+(``access_rdata``) is still listed as changed, so the read logic of ``ID`` is never rebuilt.
+
+``make check-strap`` finds the eight cells by name (``u_regs.u_revision_strap.g_bit[i].u_tie``) in the synthesized
+netlist, the floorplan and the placed design, each a tie cell with one output on its read term alone and the other open,
+and holds the value to 0x01. It runs in CI at both grades. ``make check-strap-final``, part of ``make signoff``, holds
+the final layout to 0x01 and the ECO's layout to 0x02. ``make check-strap-cases``, in CI, must fail on a netlist without
+the cell of bit 3 and on a wrong expected value.
 
 Spare bank and metal-only ECO
 -----------------------------
 
-Both grades carry a bank of spare cells in their base, so that the ECO revision (see ECO) is made in metal and via
-layers alone and both revisions share the masks of the base layers. The bank is a setting of each grade,
-``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` in the top Makefile, which sets ``SPARE_BANK`` for the flow, and both are 1.
-With 0 the base holds no spare, and the ECO adds its own cells with the scripts of release 1.4.
+Both grades carry a bank of spare cells in their base, so that the ECO revision is made in metal and via layers alone
+and both revisions share the masks of the base layers. The bank is a setting of each grade, ``SPARE_BANK_88.8`` and
+``SPARE_BANK_100`` in the top Makefile, which sets ``SPARE_BANK`` for the flow, and both are 1. With 0 the base holds no
+spares and the ECO revision adds its own cells (ECO revision, section ECO that adds cells). That setting rebuilds the
+layouts of release 1.4 DEF for DEF at both grades (run record t27-b).
 
 The bank goes into the base in two steps. A general set of common gates and eight spare flip-flops are added after
 global placement, because the flip-flops must be in the clock tree and the scan chains. The spares on which the ECO's
 patch is bound are added after detailed routing, on the sites where a trial of the metal-only stage put the patch's
-cells on the same routed base. No step up to detailed routing reads the table of these spares, so a new table never
-lays out the base again.
+cells on the same routed base. No step up to detailed routing reads the table of these spares, so a new table never lays
+out the base again.
 
 General set and spare flip-flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -822,80 +838,72 @@ General set and spare flip-flops
 The general set serves a fix that the trial did not foresee. The flow's settings ``SPARE_GENERAL_GROUPS`` and
 ``SPARE_GENERAL_MASTERS`` give 12 groups spread over the standard cells, each placed round a cell taken at even steps
 along the rows. Each group holds one ``inv_2``, ``buf_2``, ``buf_4``, ``nand2_2``, ``nor2_2``, ``and2_2``, ``or2_2``,
-``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``maj3_2``, ``dlygate4sd3_1`` and ``diode_2``. Eight spare
-flip-flops (``sdfxtp_1``), one for each scan chain, seven on ``pclk`` and one on ``rclk``, stand beside the general
-groups.
+``a21oi_2``, ``o21ai_2``, ``mux2_2``, ``xor2_2``, ``maj3_2``, ``dlygate4sd3_1`` and ``diode_2``. Eight spare flip-flops
+(``sdfxtp_1``), one for each scan chain, seven on ``pclk`` and one on ``rclk``, stand beside the general groups.
 
-Every spare is named with the prefix ``spare_``. The gates and diodes of general group k are ``spare_g<k>_<n>``, and
-the flip-flops are ``spare_f<k>``. The inputs of every four spares of a group are tied low by a tie cell of their own
-(``sky130_fd_sc_hd__conb_1``), named ``spare_g<k>_tie<m>`` with the net ``spare_g<k>_tie<m>_lo``, and the outputs of
-the spare gates are open. Each spare flip-flop has a tie cell of its own. The spare gates and diodes, the tie cells and
-the tie nets are dont_touch, and no repair sizes, buffers or removes them. A spare flip-flop has its data input tied,
-its clock pin on its clock's port net and its scan enable on that of the nearest scan flip-flop of the same clock. It
-is left free, so that the clock tree builder takes it as a sink, and the stitching puts it into its chain, with its
-output on the next flip-flop's scan input or on the chain's ``scan_out`` gate.
+Every spare is named with the prefix ``spare_``. The gates and diodes of general group k are ``spare_g<k>_<n>``, and the
+flip-flops are ``spare_f<k>``. The inputs of every four spares of a group are tied low by a tie cell of their own
+(``sky130_fd_sc_hd__conb_1``), named ``spare_g<k>_tie<m>`` with the net ``spare_g<k>_tie<m>_lo``, and the outputs of the
+spare gates are open. Each spare flip-flop has a tie cell of its own. The spare gates and diodes, the tie cells and the
+tie nets are dont_touch, and no repair sizes, buffers or removes them. A spare flip-flop has its data input tied, its
+clock pin on its clock's port net and its scan enable on that of the nearest scan flip-flop of the same clock. It is
+left free, so that the clock tree builder takes it as a sink, and the stitching puts it into its chain, with its output
+on the next flip-flop's scan input or on the chain's ``scan_out`` gate.
 
 Trial and table
 ~~~~~~~~~~~~~~~
 
-With the bank, the route stage saves the routed base as ``5_route_base``. The build then runs the trial of the
-metal-only stage (``flow/spare_trial.tcl``) on a copy of that database, in a folder of its own. The trial moves the
-revision strap's bits, and the patch is cut and synthesized as for the ECO that adds cells. Its cells are placed
-where they add the least wire and then legalized on free sites, with the base's cells locked and the filler removed.
-With the base's cells and the nets that the patch leaves alone held, the patch is sized and repaired on the global
-route estimate, and slew is judged against 1.2 ns, 80% of the 1.5 ns limit, because the extracted layout gave more
-slew than the estimate on long nets. The cells are then legalized again. The trial removes no cell of the base, so the
-old logic of the changed registers stays in place and drives nothing, where the ECO that adds cells removes it.
+With the bank, the route stage saves the routed base as ``5_route_base``, and the build runs the trial of the metal-only
+stage (``flow/spare_trial.tcl``) on a copy of it in a folder of its own. The trial lays out the ECO's patch on free
+sites of the saved base, with the base's cells locked, and repairs it on the global route estimate (ECO revision,
+section Metal-only revision, gives its steps). It removes no cell of the base, so the old logic of the changed
+registers stays in place and drives nothing. It lists each patch cell's name, master, site and orientation, the nets of
+its pins, every pin of the base that it reconnects, and the estimated setup slack of each of the 20 changed registers.
+Beside each cell it places an alternate of the next stronger drive of the same kind, where the library has one, and each
+cell and its nearest unpaired neighbour within 30 um share a tie cell, which holds both cells and their alternates.
 
-The trial lists each patch cell's name, master, site and orientation, the nets of its pins, every pin of the base that
-it reconnects, and the estimated setup slack of each of the 20 changed registers. Beside each cell it places an
-alternate, a cell of the next stronger drive of the same kind, where the library has one. Each cell and its nearest
-unpaired neighbour within 30 um share a tie cell, which holds both cells and their alternates.
-
-``scripts/spare_mix.py`` writes the grade's table (``flow/spare_mix_88.8.txt`` or ``flow/spare_mix_100.txt``) from
-that listing. Trial cell n becomes the spare ``spare_p<n>`` of the same master on the same site and in the same
-orientation, its alternate becomes ``spare_p<n>a``, and each tie cell is named after the first spare that it holds, ``spare_p<n>_tie``, with the spares that it
-holds. The table begins with a digest of the saved base, a SHA-256 over each component's name, master, place and
-orientation in its DEF. The writer sums the bank, which is the new spares together with the general set and the
-flip-flops that the base already holds. It fails when the floorplan's cells and the bank fill more than 47% of the free
-area defined in Outline, one point above the floorplan's 46%. The build compares the table that it writes with the
-committed table and fails on any difference, and ``make spare-mix`` writes the committed table of the grade in
-``GRADE`` from the build's.
+``scripts/spare_mix.py`` writes the grade's table (``flow/spare_mix_88.8.txt`` or ``flow/spare_mix_100.txt``) from that
+listing. Trial cell n becomes the spare ``spare_p<n>`` of the same master on the same site and in the same orientation,
+its alternate becomes ``spare_p<n>a``, and each tie cell is named after the first spare that it holds,
+``spare_p<n>_tie``, with the spares that it holds. The table begins with a digest of the saved base, a SHA-256 over each
+component's name, master, place and orientation in its DEF. The writer sums the bank, which is the new spares together
+with the general set and the flip-flops that the base already holds. It fails when the floorplan's cells and the bank
+fill more than 47% of the free area defined in Outline, one point above the floorplan's 46%. The build compares the
+table that it writes with the committed table and fails on any difference, and ``make spare-mix`` writes the committed
+table of the grade in ``GRADE`` from the build's.
 
 Spare step
 ~~~~~~~~~~
 
 The spare step (``flow/spare_step.tcl``) adds the table's spares to the saved base. It fails when the saved base's
-digest differs from the table's, when a cell other than filler stands on a spare's site, or when two spares overlap.
-It removes the filler under the spares, puts each spare on its site, ties the spare's inputs to the ``LO`` net of its
-tie cell (``spare_p<n>_tie_lo``), and holds the spares, the tie cells and the tie nets with dont_touch. Filler is then
+digest differs from the table's, when a cell other than filler stands on a spare's site, or when two spares overlap. It
+removes the filler under the spares, puts each spare on its site, ties the spare's inputs to the ``LO`` net of its tie
+cell (``spare_p<n>_tie_lo``), and holds the spares, the tie cells and the tie nets with dont_touch. Filler is then
 placed again, the placement is checked, and the new tie nets are routed by incremental global routing and the detailed
 router. The step writes ``5_route``, from which the final stage continues.
 
 ``scripts/check_spare_step.py`` compares the DEFs before and after the step. It fails when a base cell was moved,
 resized, reoriented or removed, when a cell other than a spare or filler was added, when a base net was reconnected,
-when a pin, row or supply net changed, or when a new net connects anything but the new spares. It counts the filler cells apart and lists the base nets whose routes
-changed. The floorplan check holds the floorplan's cells and every spare to at most 47% of the free area, on the step's
-DEF and on the final layout.
+when a pin, row or supply net changed, or when a new net connects anything but the new spares. It counts the filler
+cells apart and lists the base nets whose routes changed. The floorplan check holds the floorplan's cells and every
+spare to at most 47% of the free area, on the step's DEF and on the final layout.
 
 Metal-only stage
 ~~~~~~~~~~~~~~~~
 
 The metal-only stage runs on the final layout with spares. It takes the trial's listing from the same build, moves the
-strap's bits, binds each trial cell to the free spare of its master on the cell's site, and connects the listed pins
-to the trial's nets. It synthesizes, sizes and places nothing. Its repair can only move a bound cell to a stronger
-spare of its kind or put a spare buffer in, one timed move at a time. The stage ends with a go or no-go on the
-extracted layout, over the ECO's registers, the read-data registers of the revision field, the limits, the antennas
-and the spares used. It fails when a cell of the base was added, removed, resized or moved, or when more than 300
-spares were used. ECO revision, section Metal-only revision, gives the steps.
-
-The settings of a base with spares differ from those of a base without spares at 88.8 MHz only, where repair keeps
-0.1 ns of setup slack in hand, since a metal-only ECO cannot size the base's cells.
+strap's bits, binds each trial cell to the free spare of its master on the cell's site, and connects the listed pins to
+the trial's nets. It synthesizes, sizes and places nothing. Its repair can only move a bound cell to a stronger spare of
+its kind or put a spare buffer in, one timed move at a time. The stage ends with a go or no-go on the extracted layout,
+over the ECO's registers, the read-data registers of the revision field, the limits, the antennas and the spares used.
+It fails when a cell of the base was added, removed, resized or moved, or when more than 300 spares were used. ECO
+revision, section Metal-only revision, gives the steps.
 
 Figures
 ~~~~~~~
 
-Release 1.5's first attempt gave the figures below (run record t27-b).
+The trial, the table and the spare step of each grade give the figures below (run record t27-b, repeated line for line
+in run t27-a). The trial's cell count and slack are given in ECO revision, section Result.
 
 .. list-table::
    :header-rows: 1
@@ -903,12 +911,6 @@ Release 1.5's first attempt gave the figures below (run record t27-b).
    * - figure
      - 88.8 MHz
      - 100 MHz
-   * - trial's cells, all on legal sites
-     - 265
-     - 268
-   * - trial's worst estimated setup slack of the changed registers
-     - +0.777 ns
-     - +1.236 ns
    * - trial's limit violations, with slew judged against 1.2 ns
      - 2
      - 0
@@ -924,74 +926,11 @@ Release 1.5's first attempt gave the figures below (run record t27-b).
    * - floorplan's cells with the bank, at most 47%
      - 46.91%
      - 46.98%
+   * - spares and tie cells put on their sites by the spare step, filler cells replaced
+     - 661, 979
+     - 663, 1,036
+   * - base nets rerouted by the spare step
+     - 219
+     - 131
 
-At 88.8 MHz the spare step put 661 spares and tie cells on their sites in place of 979 filler cells and rerouted 219
-nets of the base, and at 100 MHz 663 in place of 1,036 filler cells with 131 nets rerouted. Its check passed at both
-grades.
-
-Releases 1.3 and 1.4 placed clusters of spare gates at global placement from a trial on another base, and their
-metal-only stage synthesized, sized and bound its own patch inside those clusters. Neither release's metal-only ECO
-passed its go or no-go at either grade, so both built their grades without the bank (run records t25-b and t26-b). In
-release 1.4 every register that the ECO drives met setup at 88.8 MHz, by +0.637 ns, but a repair move onto a far spare
-broke the slew limit, and at 100 MHz the patch cut on the spare base did not match the trial's and needed more than
-300 spares.
-
-ECO
----
-
-The ECO makes edge-class pixels count as mismatches when any channel differs from the template colour by more than twice
-the tolerance. It lands in the class decode and colour compare between edges 10 and 11, where the largest channel
-difference of each telltale is already registered. An edge pixel fails when that difference, halved and rounded up,
-exceeds the tolerance, which holds exactly when the difference exceeds twice the tolerance; the half fits eight bits, so
-a tolerance of 128 or more never fails an edge pixel. The class decode takes that compare for edge pixels and the old
-one for core pixels. The ECO adds no flip-flop, and it sets the revision field of ``ID`` to 0x02 (see Revision strap).
-The RTL change is a patch that is applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales (``make
-eco-trial``) counts 8,628 cells before the patch and 8,916 after it, 288 cells added and no flip-flop, inside the limit
-of 300 cells added or moved. The trial draws the whole checker anew, so its difference is not the layout ECO's count,
-which follows.
-
-Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision, proved
-equivalent to the changed RTL, and both revisions are handed over. With the revision strap it moves strap bits 0 and
-1 to the other outputs of their tie cells and finds 20 changed registers, the mismatch registers of the checker. Its
-patch adds, beside each telltale's old logic, the edge compare and the choice of edge pixels, taking the compare from
-the patched RTL and building it for area as a chain of majority gates.
-
-Both grades of release 1.5 make the patch from spares (see Spare bank and metal-only ECO). The metal-only stage binds
-the trial's 265 cells at 88.8 MHz and 268 at 100 MHz to the spares on their sites, so it uses 265 and 268 spares
-against the limit of 300 cells added or moved, and its go or no-go is GO at both grades (run record t27-b). At both
-grades no cell of the base was added, removed, resized or moved, and on the extracted layout the changed registers
-meet setup by 0.358 ns at 88.8 MHz and 1.162 ns at 100 MHz, and ``access_rdata[8]`` to ``[15]`` by 0.659 and 1.389 ns.
-
-With the setting at 0 the ECO adds its own cells. On release 1.4's bases it adds 248 cells at 88.8 MHz and 251 at
-100 MHz, removes none and moves none (run t26-a). Setup and hold slack of that ECO revision are +0.487 and +0.084 ns at
-88.8 MHz and +0.816 and +0.089 ns at 100 MHz. Before the strap, on the routed base of run t23-a, the ECO also rebuilt
-the read logic of ``ID`` bits 8 and 9 and added 260 cells and removed 11 (run t23-e).
-
-Revision strap
-~~~~~~~~~~~~~~
-
-The revision field of ``ID`` (bits 15:8) comes from the revision strap ``u_regs.u_revision_strap``, eight tie cells
-(``sky130_fd_sc_hd__conb_1``), one for each bit. Each tie cell has a high output (``HI``) and a low output (``LO``).
-The read term of each bit in the register read multiplexer is connected to the output that gives the revision's value,
-and the other output is left open. The base revision connects bit 0 to ``HI`` and bits 1 to 7 to ``LO``, which gives
-0x01. The ECO revision's 0x02 moves bits 0 and 1 (``ID`` bits 8 and 9) to the other output of their own tie cells, a
-change in the contact (``mcon``) and metal layers alone. The value is a parameter of the strap, which the ECO's patch
-sets, and both speed grades synthesize the same RTL.
-
-Synthesis keeps the strap's cells as instantiated (dont_touch), so that their constants are not folded into the read
-multiplexer. The floorplan step's tie fan-out repair would give each read term a tie cell of its own and remove every
-strap cell, since each has an unused output. A step before that repair therefore holds the eight cells and the nets
-of both their outputs with dont_touch (``flow/revision_strap.tcl``), and fails unless it finds all eight.
-
-Both ECO stages compare the straps of the base's and the patched RTL's synthesized netlists before they compare
-registers. Each bit whose value differs is listed as a move, and the register comparison runs on a copy of the base
-netlist with those bits moved, so that the revision field is not seen as a change of the read-data registers. The ECO
-stage moves each listed bit in the database before it reads the patch (ECO revision, section Layout). The comparison
-and both stages fail when a read-data register (``access_rdata``) is still listed as changed. The ECO's changed
-registers are then the 20 mismatch registers of the checker alone, and the read logic of ``ID`` is never rebuilt.
-
-``make check-strap`` finds the eight cells by name (``u_regs.u_revision_strap.g_bit[i].u_tie``) in the synthesized
-netlist, the floorplan and the placed design, each a tie cell with one output on its read term alone and the other
-open, and holds the value to 0x01. It runs in CI at both grades. ``make check-strap-final``, part of ``make signoff``,
-holds the final layout to 0x01 and the ECO's layout to 0x02. ``make check-strap-cases``, in CI, must fail on a netlist
-without the cell of bit 3 and on a wrong expected value.
+The spare step's check passed at both grades.

@@ -3,103 +3,93 @@ ECO revision
 
 The ECO revision counts edge-class pixels as mismatches when any channel (A, R, G, B, with the alpha taken as 0 where
 the telltale's plane does not cover the pixel) differs from the template colour by more than twice the telltale's
-tolerance. Edge pixels still take no prediction or occlusion check. It shows revision 0x02 in ``ID``.
+tolerance. Edge pixels still take no prediction or occlusion check. It shows revision 0x02 in ``ID``. Each grade's ECO
+revision is made in the contact, metal and via layers alone, on spare cells that the grade's routed base holds.
 
 RTL
 ---
 
-The patch ``edge_rule.patch`` changes only the class stage of the checker, between edges 10 and 11, where the largest
-channel difference is already registered for the core colour check. An edge pixel fails when the difference, halved and
-rounded up, exceeds the tolerance: a difference exceeds twice the tolerance exactly then, and the half fits eight bits,
-so a tolerance of 128 or more never fails an edge pixel. The class decode takes that compare for edge pixels and the old
-one for core pixels. The patch adds no flip-flop. It also sets the revision field of ``ID`` to 0x02, the value of the
-revision strap (Hawkmoth-TTV specification, section Revision strap).
-``make eco-rtl`` applies it with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco_rtl``, and nothing under ``rtl/``
-changes. The ECO revision's design description is ``eco/design.json``, which names that copy and runs every bench run
-of the base revision together with the run ``eco``. The reference model takes the revision from the ``ID`` that the
-bench reads at the start of each run.
+The patch ``edge_rule.patch`` changes only the class stage of the checker, as Hawkmoth-TTV specification, section ECO,
+describes, and sets the revision field of ``ID`` to 0x02. It compares the rounded-up half of the largest difference with
+the tolerance, because synthesis for area builds that half as a chain of one majority gate a bit, about nine cells a
+telltale, where a nine-bit compare with the doubled tolerance takes about twelve (run t22-x), and the ECO's cell count
+is what its limit judges.
 
-An earlier form of the patch compared the difference with the tolerance shifted left by one bit, nine bits wide. Both
-forms give the same result for all 65,536 pairs of difference and tolerance, which an exhaustive comparison of the two
-expressions showed. The rounded-up half is a carry chain of one majority gate a bit when it is built for area, about
-nine cells a telltale, where the nine-bit compare took about twelve, and the ECO's cell count is what its limit judges.
-
-``make eco-trial`` synthesizes the checker of both revisions and fails when the patch adds more than 300 cells or more
-than four flip-flops, with the counts in ``build/eco/trial.txt``.
+``make eco-rtl`` applies the patch with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco_rtl``, and nothing under
+``rtl/`` changes. The ECO revision's design description is ``eco/design.json``, which names that copy and runs every
+bench run of the base revision together with the run ``eco``. The reference model takes the revision from the ``ID``
+that the bench reads at the start of each run. ``make eco-trial`` synthesizes the checker of both revisions and fails
+when the patch adds more than 300 cells or more than four flip-flops, with the counts in ``build/eco/trial.txt``.
 
 Layout
 ------
 
-``make eco`` builds the ECO revision from the routed database of the base revision. Both grades carry a spare bank
-(Hawkmoth-TTV specification, section Spare bank and metal-only ECO), so the revision is made by the metal-only stage in
-metal and via layers alone (section Metal-only revision). With ``SPARE_BANK`` at 0 the ECO stage adds its own cells
-instead (section ECO that adds cells). Both take the changed registers and the patch from the steps below.
+``make eco`` builds the ECO revision from the routed database of the base revision. On a base with spares the
+metal-only stage makes it (section Metal-only revision), and on a base without spares the stage that adds cells
+(section ECO that adds cells). Both take the changed registers and the patch from the steps below.
 
-The patched copy of the RTL is synthesized with the base's script and settings. ``scripts/strap_move.py`` then compares
-the revision straps of the two synthesized netlists and lists each bit whose value differs as a move of its read term
-to the other output of its own tie cell, bits 0 and 1 for 0x01 to 0x02. It writes a copy of the base netlist with those
-bits moved. An exact comparison of that copy and the ECO netlist, register by register, lists the registers whose next
-state changed, the 20 mismatch registers of the checker. The comparison fails when a read-data register
+The patched copy of the RTL is synthesized with the base's script and settings. ``scripts/strap_move.py`` then
+compares the revision straps of the two synthesized netlists and lists each bit whose value differs as a move of its
+read term to the other output of its own tie cell, bits 0 and 1 for 0x01 to 0x02. It writes a copy of the base netlist
+with those bits moved. An exact comparison of that copy and the ECO netlist, register by register, lists the registers
+whose next state changed, the 20 mismatch registers of the checker. The comparison fails when a read-data register
 (``access_rdata``) is still in the list, since the stage would then rebuild read logic behind the register read
 multiplexer.
 
-Each stage that builds or binds the patch in a database moves every listed strap bit there first, and logs each move
-(``strap bit 0: CELL/PIN moved from HI to LO of ...``). Each stage also refuses a read-data register among the changed
-registers. For each changed register the patch logic takes its inputs from nets of the routed database. It is
-synthesized for area and copied into the database, reusing every database net that it is proved equal to.
+Each stage that builds or binds the patch in a database moves every listed strap bit there first and logs each move
+(``strap bit 0: CELL/PIN moved from HI to LO of ...``), and refuses a read-data register among the changed registers.
 
-Where the old and new next state differ only under a few fixed inputs (for a mismatch register, a hit of the telltale
-and the edge class), the patch keeps the old next state and adds a choice: under those inputs it takes the new function.
-The function comes from the patched RTL itself: the reference of the patched RTL, with its sums and compares as
-operators, is cut at the registers into one cone for each changed register bit (``flow/eco_cones.tcl``, which ``make
-eco-cones-check`` tries on a small case that must pass and one through a latch that must fail), and the patch
-instantiates that cone with the fixed inputs tied and the others read from the database, through complements that the
-database already holds. Synthesis for area then builds the edge compare of 19 of the 20 telltales as a chain of seven
-majority gates on the inverted differences that the old compare already has, and a telltale's patch takes 10 to 13 cells
-with its choice. A copy of the gates that synthesis for speed had made of the same compare took 12 to 13 cells a
-telltale before the choice.
+For each changed register the patch logic takes its inputs from nets of the routed database. Where the old and new next
+state differ only under a few fixed inputs (for a mismatch register, a hit of the telltale and the edge class), the
+patch keeps the old next state and adds a choice that takes the new function under those inputs. The function comes
+from the patched RTL itself. The reference of the patched RTL, with its sums and compares as operators, is cut at the
+registers into one cone for each changed register bit (``flow/eco_cones.tcl``, which ``make eco-cones-check`` tries on
+a small case that must pass and one through a latch that must fail). The patch instantiates that cone with the fixed
+inputs tied and the others read from the database, through complements that the database already holds. It is
+synthesized for area and copied into the database, reusing every database net that it is proved equal to. Synthesis
+builds the edge compare of 19 of the 20 telltales as a chain of seven majority gates on the inverted differences that
+the old compare already has, and a telltale's patch takes 10 to 13 cells with its choice (run t22-e).
 
 Metal-only revision
 -------------------
 
-On a grade with the bank the patch is built once, by a trial on the routed base before the patch's spares go in, and
-the stage ``flow/eco_metal.tcl`` binds that same patch to the spares of the final layout. The base layers stay as they
-are. The steps are below.
+Both grades carry a spare bank, since ``SPARE_BANK_88.8`` and ``SPARE_BANK_100`` in the top Makefile are 1
+(Hawkmoth-TTV specification, section Spare bank and metal-only ECO). The patch is built once, by a trial on the routed
+base before the patch's spares go in, and the stage ``flow/eco_metal.tcl`` binds that same patch to the spares of the
+final layout. The base layers stay as they are. The steps are below.
 
 Trial
    The route stage saves the routed base as ``5_route_base``, and the build runs ``flow/spare_trial.tcl`` on a copy of
    it in ``build/spare_trial`` (``build/spare_trial_100`` at 100 MHz). The trial moves the strap bits, and the patch is
-   cut and synthesized as above. Each cell is placed where the wire that it adds is shortest (section ECO that adds
-   cells), its inputs are taken from the nearest net that is proved equal to the one that it names, and it is placed
-   again. Every cell of the patch is then legalized on free sites, with the base's cells locked and the filler
-   removed. With the base's cells and every net that the patch leaves alone held, a new gate that breaks a slew, load
-   or fanout limit first takes the strongest drive of its kind, and the repair sizes and buffers the patch on the
-   global route estimate with a setup margin of 0.2 ns. Slew is judged against 1.2 ns, 80% of the constraints' limit,
-   since the extracted layout gave more slew than the estimate on long nets. The cells are then legalized again. The
-   trial removes no cell of the base, so the old logic of the changed registers stays in place and drives nothing.
+   cut and synthesized as above. Each cell is placed where the wire that it adds is shortest. Reaching a net of the
+   base costs the way to that net's nearest pin, since the net already runs between its pins, and a net among new
+   cells costs the growth of the box round its pins. Each cell's inputs are taken from the nearest net that is proved
+   equal to the one that it names, and the cell is placed again. Every cell of the patch is then legalized on free
+   sites, with the base's cells locked and the filler removed. With the base's cells and every net that the patch
+   leaves alone held, a new gate that breaks a slew, load or fanout limit first takes the strongest drive of its kind,
+   and the repair sizes and buffers the patch on the global route estimate with a setup margin of 0.2 ns. Slew is
+   judged against 1.2 ns, 80% of the constraints' limit, since the extracted layout gave more slew than the estimate
+   on long nets. The cells are then legalized again. The trial removes no cell of the base, so the old logic of the
+   changed registers stays in place and drives nothing.
 
 Listing
    The trial writes ``spare_trial.txt`` with each cell's name, master, site and orientation, the nets of its pins,
    every pin of the base that it reconnects and the estimated setup slack of each changed register, and writes the
-   paths to those registers in ``spare_trial_paths.rpt``. Beside each cell it places an alternate of the next stronger
-   drive of its kind, where the library has one, and each cell and its nearest unpaired neighbour within 30 um share a
-   tie cell that holds both cells and their alternates. ``scripts/spare_mix.py`` writes the grade's table of spares
-   from the listing, and the spare step puts a spare of each cell's master on the cell's site (Hawkmoth-TTV
-   specification, section Spare bank and metal-only ECO).
+   paths to those registers in ``spare_trial_paths.rpt``. It also places an alternate of the next stronger drive
+   beside each cell, and the tie cells. ``scripts/spare_mix.py`` writes the grade's table of spares from the listing,
+   and the spare step puts a spare of each cell's master on the cell's site (Hawkmoth-TTV specification, section
+   Trial and table).
 
 Free spares
    A spare is free while every input is on a tie net and its output is open. The stage releases the dont_touch of the
    spares and their tie nets, lists the free ones by master and records the tie net of each. The spare flip-flops are
    never taken, since the patch adds no flip-flop.
 
-Revision strap
-   The strap bits that the register comparison listed move to the other output of their tie cells, as in the trial.
-
 Binding
-   The stage reads the trial's listing from the same build and binds each trial cell to the free spare of its master
-   on the cell's site. It fails on a cell that has no such spare. The bound spare's inputs leave their tie net, and
-   every pin that the trial lists, on the spares and on the base, takes the trial's net, which the stage makes where
-   the base has no net of that name. The stage synthesizes, sizes and places nothing of its own.
+   After moving the strap bits, the stage reads the trial's listing from the same build and binds each trial cell to
+   the free spare of its master on the cell's site. It fails on a cell that has no such spare. The bound spare's inputs
+   leave their tie net, and every pin that the trial lists, on the spares and on the base, takes the trial's net, which
+   the stage makes where the base has no net of that name. The stage synthesizes, sizes and places nothing of its own.
 
 Slack after binding
    On the global route estimate the stage compares the worst setup slack to each changed register with the trial's,
@@ -109,16 +99,16 @@ Slack after binding
 Repair on spares
    The stage can neither size nor add a cell, so its repair moves the patch between spares, one move at a time. A move
    puts a bound cell on its alternate or on a stronger free spare of its kind, or puts a free spare buffer between a
-   driver of the base and the spares that it drives. A spare other than the cell's own alternate, such as one of the
-   general set, is taken only where the net that it would drive, measured as the half perimeter of its pins' box, is
-   no longer than the length L at which 2.2 R (c L + C) meets the slew aim of 1.2 ns, with R the spare's drive
-   resistance at the slow corner, c the wire capacitance per um and C the net's other loads. Moves are proposed for the
-   drivers of the nets that break a limit, then for the slowest spare stages of each changed register's path with
-   less than 0.2 ns of setup slack. Each move is timed on the global route estimate and undone when it lowers the worst
-   setup slack of the changed registers, raises the summed excess over the slew, load and fanout limits, or gains
-   neither. A spare that a move leaves goes back on the tie net that held it. The repair ends when no move gains, and
-   it tries at most 80 moves. ``eco_moves.rpt`` lists each move, kept or undone, with the reason, and ``eco_bound.rpt``
-   gives each trial cell's master and site against its spare at the end.
+   driver of the base and the spares that it drives. A spare other than the cell's own alternate is taken only where
+   the net that it would drive, measured as the half perimeter of its pins' box, is no longer than the length L at
+   which 2.2 R (c L + C) meets the slew aim of 1.2 ns, with R the spare's drive resistance at the slow corner, c the
+   wire capacitance per um and C the net's other loads. Moves are proposed for the drivers of the nets that break a
+   limit, then for the slowest spare stages of each changed register's path with less than 0.2 ns of setup slack.
+   Each move is timed on the global route estimate and undone when it lowers the worst setup slack of the changed
+   registers, raises the summed excess over the slew, load and fanout limits, or gains neither. A spare that a move
+   leaves goes back on the tie net that held it. The repair ends when no move gains, after at most 60 moves and 80
+   tries. ``eco_moves.rpt`` lists each move, kept or undone, with the reason, and ``eco_bound.rpt`` gives each trial
+   cell's master and site against its spare at the end.
 
 Routing
    Only the touched nets are routed in detail. The router's usual antenna repair adds diodes and load gates, which
@@ -134,8 +124,8 @@ Figures
 Go or no-go
    On the extracted layout the stage reports the worst setup slack of the changed registers and of the read-data
    registers of the revision field, ``access_rdata[8]`` to ``[15]``, whose strap terms the base timed as constants,
-   the slew and load violations, the antenna violations and the spares used, in ``eco_go.rpt``, and gives GO only
-   when all slacks are 0 or more, no violation remains and at most 300 spares were used.
+   the slew and load violations, the antenna violations and the spares used, in ``eco_go.rpt``. It gives GO only when
+   all slacks are 0 or more, no violation remains and at most 300 spares were used.
 
 Outputs and checks
 ------------------
@@ -163,6 +153,9 @@ of each netlist without the unused spares.
 Result
 ------
 
+The table gives the metal-only stage's figures at each grade, in the flow's own timing (run record t27-b). The release
+rebuild gave the same cells, spares and rerouted nets (run t27-r).
+
 .. list-table::
    :header-rows: 1
 
@@ -175,9 +168,6 @@ Result
    * - trial's worst estimated setup slack of the changed registers
      - +0.777 ns
      - +1.236 ns
-   * - cells bound on their trial sites
-     - 265
-     - 268
    * - worst estimated setup slack of the changed registers after binding
      - +0.619 ns
      - +1.165 ns
@@ -187,49 +177,35 @@ Result
    * - repair moves kept and undone
      - 0 and 0
      - 0 and 0
-   * - spares used, at most 300
+   * - spares used, each bound on its trial cell's site, at most 300
      - 265
      - 268
    * - nets rerouted
      - 1,206
      - 1,100
+   * - worst setup slack of the changed registers, extracted
+     - +0.358 ns
+     - +1.162 ns
+   * - worst setup slack of ``access_rdata[8]`` to ``[15]``, extracted
+     - +0.659 ns
+     - +1.389 ns
    * - go or no-go
      - GO
      - GO
 
-The table gives release 1.5's first attempt at each grade, in the flow's own timing (run record t27-b). At both
-grades no cell of the base was added, removed, resized or moved. On the extracted layout the changed registers meet
-setup by 0.358 ns at 88.8 MHz and 1.162 ns at 100 MHz, and ``access_rdata[8]`` to ``[15]`` by 0.659 and 1.389 ns, with
-no slew, load or antenna violation. Sign-off of the ECO revisions (run t27-a) finds setup slack of +0.261 ns and
-+0.577 ns, both on paths of the base that the ECO does not drive, hold slack of +0.093 and +0.071 ns, and 0 cells
-added or moved against the goal of 300.
-
-Release 1.3 took its spare clusters from a trial of the ECO that adds cells, and release 1.4 from a trial of the
-metal-only stage on another routed base. In both, the stage synthesized and sized the patch again on the spare base
-and bound it to the spares of the clusters, and neither release's metal-only ECO passed its go or no-go at either
-grade (run records t25-b and t26-b). Release 1.3 missed setup by 1.334 ns at best at 88.8 MHz, on the rebuilt
-revision bit ``access_rdata[8]``. Release 1.4 met setup on every register that the ECO drives at 88.8 MHz, by
-+0.637 ns with 259 spares and only ``mcon`` to ``met4`` changed, but a repair move onto a far spare of the general set
-broke the slew limit. At 100 MHz its patch cut on the spare base was not the trial's and needed more than 300 spares.
-Both releases therefore built their grades without the bank.
+At both grades no cell of the base was added, removed, resized or moved, and no slew, load or antenna violation
+remained. The layer comparison lists ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and ``met4``
+and no layer at or below ``li1`` (run t27-r). Sign-off of the ECO revisions (run t27-a) finds setup slack of +0.261 ns
+at 88.8 MHz and +0.577 ns at 100 MHz, both on paths of the base that the ECO does not drive, hold slack of +0.093 and
++0.071 ns, and 0 cells added or moved against the goal of 300.
 
 ECO that adds cells
 -------------------
 
-With ``SPARE_BANK`` at 0, ``make eco-layout`` runs the stage ``flow/eco.tcl`` with the scripts of release 1.4, and the
-patch is cut and synthesized in the ECO's own folder. The base's cells stay locked while the new cells are placed and
-legalized. Each new cell goes where the wire that it adds is shortest: reaching a net of the base costs the way to
-that net's nearest pin, since the net already runs between its pins, and a net among new cells costs the growth of the
-box round its pins. Gates of the base left driving nothing are removed. Only the touched nets are routed again, by
-incremental global routing and detailed routing, with antenna repair and filler cells after them. The memories, pins,
-power grid, clock tree and the place of every base cell stay as they are.
-
-On release 1.4's base of each grade, laid out anew with the revision strap, this ECO moves strap bits 0 and 1 and
-rebuilds the logic of the 20 mismatch registers alone. It adds 248 cells at 88.8 MHz and 251 at 100 MHz, removes and
-moves none, and routes 978 and 1,003 nets again, as the sign-off command counts them (run t26-a), within the goal of
-300 cells added or moved. Setup slack is +0.487 ns at 88.8 MHz and +0.816 ns at 100 MHz, both on paths of the base
-that the ECO does not drive, and hold slack +0.084 and +0.089 ns. On the base of run t23-a, before the strap, the ECO
-added 260 cells and removed 11, the old logic of the ID word's revision bits and its buffers (run t23-e); on the base
-of release 1.0 it added 274 and removed one (run t22-e). The first ECO (run t21-e) added 341 cells, with the nine-bit
-compare, functions copied from the gates of the ECO netlist and a placement at the median of the pins; run record
-t22-x sets out what each change saved.
+With ``SPARE_BANK`` at 0 the base holds no spare, and ``make eco-layout`` runs the stage of a base without spares,
+``flow/eco.tcl``, which adds its own cells. The patch is cut and synthesized in the ECO's own folder as above, and its
+cells are placed and legalized as in the trial, with the base's cells locked. Gates of the base left driving nothing
+are removed. Only the touched nets are routed again, by incremental global routing and detailed routing, with antenna
+repair and filler cells after them. The memories, pins, power grid, clock tree and the place of every base cell stay
+as they are. With the setting at 0 at both grades the flow rebuilds release 1.4's layouts DEF for DEF (run t27-b), on
+which this ECO adds 248 cells at 88.8 MHz and 251 at 100 MHz and removes and moves none (run t26-a).

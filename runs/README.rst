@@ -1,17 +1,39 @@
 Runs
 ====
 
-Every run below up to t20-h3 ends with a trial global route of the placed design, before the clock tree. The t20-t
-runs end with the global route after the clock tree and its repair, and none of them was routed in detail. Setup slack is read at the slow corner and hold at the fast corner, both with ideal
-clocks and wires estimated from the placement. Overflow is counted against the capacity left after the layer
-adjustments of the global route. Where the router reported it, the note says whether any gcell edge is also over its
-raw capacity. Area is the standard-cell area after placement, tap cells included and memories left out. For the
-t20-t runs, slack and area are read after the repair that follows the clock tree, with propagated clocks.
+The table lists the runs of the layout flow in order, with these columns.
+
+run
+   The run's name, which is also the name of its record where it has one.
+change
+   The change that the run tried, or what it rebuilt and checked.
+stage reached
+   The last stage of the flow that the run completed, or its sign-off verdicts where it was signed off.
+WNS and TNS
+   The worst setup slack and the sum of the negative setup slacks, in ns.
+hold
+   The worst hold slack, in ns.
+overflow
+   The global route's overflow, in tracks.
+DRC
+   The count of the detailed router's violations, where the run reached detailed routing.
+area
+   The standard-cell area, in um².
+
+Setup is read at the slow corner and hold at the fast corner, and how a figure is read depends on the stage that the
+run reached. Runs up to t20-h3 end with a trial global route of the placed design, before the clock tree. They read
+slack with ideal clocks and wires estimated from the placement, and area after placement, tap cells included and
+memories left out. Overflow is counted against the capacity left after the layer adjustments of the global route, and
+where the router reported it, the entry says whether any gcell edge is also over its raw capacity. The t20-t runs end
+with the global route after the clock tree and its repair, and read slack and area after that repair, with propagated
+clocks. None of them was routed in detail. The paragraphs below the table give the readings of the runs that reach
+detailed routing and sign-off.
 
 Runs f2-r1 to f2-r8 placed sixteen telltales (eight memories) in a die of 2,415.46 by 1,509.60 um. Runs t20-a onwards
 place twenty telltales (ten memories) in the outline of the Floorplan section of the specification, 2,863.50 by
-1,789.76 um up to t20-v15, and 2,846.02 by 1,778.88 um, the outline of the RTL freeze, from t20-v16 on. Runs marked with a seed differ from the run before them only in the placer's random seed, and were made to
-judge a change over several draws rather than one.
+1,789.76 um up to t20-v15, and 2,846.02 by 1,778.88 um, the outline of the RTL freeze, from t20-v16 on. Runs marked
+with a seed differ from the run before them only in the placer's random seed, and were made to judge a change over
+several draws rather than one.
 
 .. list-table::
    :header-rows: 1
@@ -751,6 +773,7 @@ judge a change over several draws rather than one.
      -
      - 0
      - 516,590 and 522,096 (bases)
+
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
 sign-off's figures on the final layout (setup at the slow and hold at the fast corner, on extracted parasitics, and the
