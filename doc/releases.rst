@@ -1,0 +1,295 @@
+Hawkmoth-TTV release notes
+==========================
+
+Hawkmoth-TTV is the warning-telltale verifier of an instrument-cluster SoC, one flat sky130hd block with twenty
+telltales and ten SRAM macros. It is built at two speed grades from the same RTL and floorplan, with the pixel clock
+at 88.8 MHz (11.26 ns) and, from release 1.2, at 100 MHz (10.0 ns). Each grade ships in two revisions: the base
+revision, and the ECO revision, in which edge-class pixels count as mismatches beyond twice the tolerance.
+
+Each release was rebuilt and signed off by ``make signoff`` in a clean checkout, the release rebuild. In the
+tables, setup slack is sign-off's in the functional mode at the slow corner (ss, 1.60 V, 100 C), shift setup the same
+in the scan shift mode, and hold slack is read at the fast corner. Power is the workload power at the typical corner,
+and the insertion delay is the mean ``pclk`` arrival at the registers at ss.
+
+Release 1.5
+-----------
+
+The release commit is 847a429. Its README is commit 3acec44, and 893d985 states in the mask row that the aim is met.
+
+Release 1.5 meets the aim that releases 1.3 and 1.4 missed. Each grade's ECO revision changes the contact, metal and
+via layers alone, so a chip chooses its revision at the metal masks. The spares that carry the patch go into the base
+after detailed routing, on the sites where the metal-only stage's own trial, run on the grade's saved routed base in
+the same build, laid out the patch. The grade's table holds each trial cell's master and site, an alternate of the
+next stronger drive, the tie cells and a digest of the saved base, and a build fails when its trial or its base
+differs from the committed table. The stage binds each trial cell to the spare on its site and routes the patch in
+metal, with no synthesis, sizing or placement of its own. In releases 1.3 and 1.4 the clusters of spares came from a
+trial on another base and the stage sized the patch again, so patch and clusters did not agree.
+
+RTL, testbench, constraints, outline and pins are those of release 1.4. The base layouts are new, because the bank's
+general set and spare flip-flops stand in the rows from global placement on. With the bank set to 0 the flow rebuilds
+release 1.4's layouts byte for byte (run record t27-b).
+
+In the first attempt at each grade (run t27-b) every trial cell stood on its site with its master, no repair move was
+needed, and the stage's go or no-go passed. Run t27-a, a ``make signoff`` with ``--record`` in a clean checkout of
+commit 9a3539f, which differs from the release commit in the sign-off record alone, gave SIGNOFF PASS for all four
+configurations and wrote the record that the release commit holds. The release rebuild t27-r ended with exit 0 after
+71 minutes, with t27-a's figures and final DEFs, and its verdict lines were::
+
+   SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS hawkmoth_100: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS hawkmoth_eco_100: 32 passed; not applicable: levels, faults
+
+New or changed own checks:
+
+- the spare step's check, which fails on a base cell moved, resized, reoriented or removed or a base net reconnected
+- the digest and table comparisons, whose case refuses a base with one cell moved by a site
+- the floorplan check's utilization with spares, on the spare step's DEF and on the final layout
+- the spare check, now comparing each spare pin's net between the netlist and the DEF
+- the GDS comparison, now judging only the layers that the kit's layer map names as drawn mask layers
+- the endpoint comparison, now also holding every endpoint of the ECO to a hold slack of 0 at the fast corner
+
+The spare fit check of release 1.4 is gone. At both grades no cell of the base was added, removed, resized or moved,
+and the mask layers that differ are ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and ``met4``
+(runs t27-a and t27-r).
+
+====================  =========  ========  ========  ========  =====
+figure                88.8 base  88.8 ECO  100 base  100 ECO   run
+====================  =========  ========  ========  ========  =====
+setup (ns)            +0.262     +0.261    +0.565    +0.577    t27-a
+shift setup (ns)      +2.052     +2.042    +1.077    +1.078    t27-a
+hold (ns)             +0.093     +0.093    +0.071    +0.071    t27-a
+power (mW)            76.57      76.65     85.43     85.51     t27-a
+insertion delay (ns)  4.173      4.191     3.509     3.514     t27-a
+static IR drop        0.090%     0.090%    0.102%    0.102%    t27-a
+spares, tie cells     682, 211             688, 207            t27-a
+scan flip-flops       10,152     the same  10,152    the same  t27-r
+utilization           46.91%               46.98%              t27-r
+spares used                      265                 268       t27-r
+masks differing                  8                   8         t27-r
+ECO's own setup (ns)             +0.359              +1.162    t27-r
+ECO's own hold (ns)              +0.084              +0.057    t27-r
+====================  =========  ========  ========  ========  =====
+
+Open after release 1.5:
+
+- The stage's repair by single timed moves ran on no layout, since no cell needed a move in run t27-b.
+- After binding, eight registers at 88.8 MHz and seven at 100 MHz differed from the trial's estimated slack by more
+  than 50 ps (-0.157 to +0.081 ns and -0.153 to -0.059 ns), all through the global routes of the patch's long nets,
+  which run 10 to 20% longer on the spare base. The cause was traced and left (run record t27-b).
+- The setting-0 comparison with release 1.4's DEFs ran a few minutes after the first attempt started, not before.
+- The 88.8 MHz base keeps +0.262 ns of setup slack and the 100 MHz base +0.565 ns, since repair keeps 0.1 ns in hand
+  at 88.8 MHz with the bank and 0.4 ns at 100 MHz. The 0.4 ns margin was set for read logic that the strap has since
+  removed from the ECO, and neither grade was tried without its margin.
+- The bases have 0.247 ns (88.8 MHz) and 0.256 ns (100 MHz) less setup slack than release 1.4's, not traced path by
+  path (run t27-a). The 100 MHz ``pclk`` tree is now 0.66 ns shallower than the 88.8 MHz one, for reasons not studied.
+- The endpoint comparison reads hold on the timer's own view (100 MHz ECO +0.057 ns, sign-off +0.071 ns).
+- The 88.8 MHz grade's written constraints equal release 1.1's but for the name of the reference register of the mean
+  clock arrival, which the comparison lists apart (run t27-r).
+- Run t27-r compared two of the four final netlists with t27-a's, those of the 88.8 MHz base and the 100 MHz ECO.
+
+Release 1.4
+-----------
+
+The release commit is 2985544, which holds the sign-off record of run t26-a. Its README was written at commit c117732
+while the release rebuild ran, and completed at 604b181.
+
+The revision field of ``ID`` comes from a strap of eight tie cells, one a bit, which the ECO revision moves in contact
+and metal layers alone. This RTL change after the freeze follows run record t25-b, where the rebuilt read logic of
+``ID`` bit 8 (``access_rdata[8]``) was the metal-only ECO's only miss at 88.8 MHz. With the strap the ECO changes the
+20 mismatch registers alone. The spare clusters came from the metal-only stage's own trial on a routed trial base (run
+t26-m).
+
+No metal-only ECO passed the stage's go or no-go in three attempts at each grade (run record t26-b). At 88.8 MHz every
+register that the ECO drives met setup, by +0.637 ns with 259 spares and only ``mcon`` to ``met4`` changed, but a
+repair move onto a far spare left a slew of 3.54 ns against 1.5 ns. At 100 MHz the patch cut on the spare base did not
+match the trial's, 111 cells were bound outside their clusters in the first attempt, and the later attempts stopped at
+304 spares. Both grades therefore keep the ECO that adds cells, on new bases with the strap and without spares (run
+t26-f). Both grades now buffer each scan input beside its pin, since sign-off found ``scan_in[1]`` of the new 88.8 MHz
+base on its first flip-flop with no buffer.
+
+New or changed own checks are the strap check at every stage, the register comparison with the strap moved, which
+fails on a read-data register, the mix writer's bound of 47% of the free area, the stage's go or no-go, spare diodes
+read from the DEF, mask layers judged apart from labels and markers, and the reference register's name listed apart in
+the comparison of written constraints.
+
+Run t26-a signed off the layouts of commit 34ff582 with ``--record``, SIGNOFF PASS for all four configurations. The
+release rebuild t26-r of commit 2985544 ended with exit 0 after 70 minutes with the four verdict lines of release 1.5,
+word for word, and its figures equal t26-a's.
+
+====================  =========  =========  ========  =========  ============
+figure                88.8 base  88.8 ECO   100 base  100 ECO    run
+====================  =========  =========  ========  =========  ============
+setup (ns)            +0.509     +0.487     +0.821    +0.816     t26-a
+shift setup (ns)      +0.892     +0.888     +1.510    +1.505     t26-a
+hold (ns)             +0.084     +0.084     +0.088    +0.089     t26-a
+power (mW)            75.84      75.91      85.77     85.86      t26-a
+insertion delay (ns)  3.858      unchanged  4.415     unchanged  t26-a
+static IR drop        0.090%     0.090%     0.102%    0.102%     t26-a
+scan flip-flops       10,144     the same   10,144    the same   t26-r
+cells added                      248                  251        t26-a
+nets rerouted                    978                  1,003      t26-a
+masks differing                  14                   14         t26-r, t26-f
+ECO's own setup (ns)             +0.822               +1.190     t26-r
+====================  =========  =========  ========  =========  ============
+
+Release 1.4 missed its aim, so each revision still needs base masks of its own, and 14 mask layers differ, six of them
+at or below ``li1``. No fourth attempt addressed the two causes that run record t26-b names. The stage judged a repair
+move only after its round, and it cut the patch with each base's own buffered nets as inputs, so the patch was not the
+trial's.
+
+Release 1.3
+-----------
+
+The release commit is 642cc04, and its README is commit 6ddff50.
+
+Release 1.3 set out to make each grade's ECO revision a change of metal and via layers alone. It added a spare bank
+after global placement, with clusters where a trial of the ECO that adds cells had put its cells, and an ECO stage on
+spares. No attempt met setup, four at 88.8 MHz and three at 100 MHz (run record t25-b). The best missed by 1.334 ns on
+the rebuilt read-data bit ``access_rdata[8]`` at 88.8 MHz and by 1.587 ns on ``local_fail[8]`` at 100 MHz. No attempt
+changed a base cell, and on the 88.8 MHz attempt 3b the ECO was proved equivalent and changed ``mcon`` to ``met4``
+alone. The release commit gives each cell of the revision byte's cone a cluster of its own, and the fourth attempt on
+it missed by 6.916 ns. The bank settings (``SPARE_BANK_88.8``, ``SPARE_BANK_100``) are both 0, so both grades keep
+release 1.2's ECO and layouts, DEF for DEF.
+
+New own checks are the spare check, the fit of a patch to the free spares, the GDS comparison by layer, the endpoint
+comparison, which holds every endpoint of the base to the ECO's loss plus 50 ps and each changed endpoint to 0, and
+the floorplan check's utilization with spares.
+
+The release rebuild t25-r ended with exit 0 after 76 minutes with the four verdict lines of release 1.5, word for
+word. Its final DEFs equal those of run t24-r, so the figures of release 1.2 stand. The new checks gave these.
+
+=================================  ========  =======  =====
+figure                             88.8 ECO  100 ECO  run
+=================================  ========  =======  =====
+masks differing                    25        25       t25-r
+endpoints losing setup slack       12,893    12,810   t25-r
+largest loss, endpoint not driven  619 ps    819 ps   t25-r
+``access_rdata[8]`` setup (ns)     +0.678    +0.416   t25-r
+=================================  ========  =======  =====
+
+Release 1.3 missed its aim because the stage placed the patch anew on the spare base, so clusters and bound cells need
+not agree, and the bank held no stronger ``nand4b`` where one was needed (run record t25-b). The spare check missed
+the diodes, which the final netlist leaves out, and the placed figures of the 100 MHz bank were not recorded.
+
+Release 1.2
+-----------
+
+The release commit is a7407e6, and its README is commit b0a6d8d.
+
+Release 1.2 adds the 100 MHz grade of both revisions as a drop-in for release 1.1, with the same outline, pins and
+supply straps, which every configuration checks against release 1.1's abstract. Both grades take one netlist and one
+set of constraints, whose table of each grade's figures ``GRADE`` selects. The 88.8 MHz grade is release 1.1 rebuilt,
+with equal final DEFs and written constraints (run t24-r).
+
+Release 1.1's layout missed 10 ns by 0.943 ns in the functional mode and 29 ps in the shift mode (run t24-s), mostly
+on the read multiplexer, the checker's subtractors and the lanes' region match, and the ECO cost its rebuilt read bit
+``access_rdata[9]`` 0.503 ns there. Of three trial layouts (run t24-c), the first failed sign-off only on
+``scan_in[1]``, which met its first flip-flop with no buffer, and the second's ECO ended 0.031 ns short on
+``access_rdata[8]``. The 100 MHz flow therefore buffers each scan input beside its pin, and its repair keeps 0.4 ns of
+setup slack in hand. New own checks are the memory clock and reset checks on the final netlists, the phase check at
+10.07 ns and the comparison of written constraints with release 1.1's.
+
+A first rebuild at commit 4ecd6cf stopped when both grades checked one synthesis stamp at the same time, and commit
+a7407e6 gives each check its own temporary file. Its release rebuild t24-r ended with exit 0 after 61 minutes with the
+four verdict lines of release 1.5, word for word.
+
+====================  =========  ========  ========  ========  ==========================
+figure                88.8 base  88.8 ECO  100 base  100 ECO   run
+====================  =========  ========  ========  ========  ==========================
+setup (ns)            +0.279     +0.264    +0.369    +0.354    t24-r
+shift setup (ns)      +1.231     +1.221    +0.924    +0.918    t24-s, t24-a, t24-e
+hold (ns)             +0.096     +0.096    +0.078    +0.079    t24-r
+power (mW)            75.81      75.89     87.52     87.60     t24-r
+insertion delay (ns)  3.746      3.761     4.178     4.181     t24-r
+static IR drop (mV)   1.6        1.6       1.84      1.84      t23-a, t23-e, t24-a, t24-e
+scan flip-flops       10,144     the same  10,144    the same  t24-r
+cells added, removed             260, 11             269, 1    t24-r
+====================  =========  ========  ========  ========  ==========================
+
+Release 1.2 left several points open. The 100 MHz ``pclk`` tree is 0.43 ns deeper than the 88.8 MHz one, where the
+first trial layout had 3.39 ns (run t24-c), so a chip tree balanced to one grade moves every port's timing by that
+much on the other. The ECO took 277 cells on the first trial base and 269 on the kept one. The 88.8 MHz scan inputs
+have a buffer only where a repair put one. The memory clock counts at 10.0 ns differ slightly from those at 11.26 ns,
+for a cause not looked into, and the phase check's planted fault also fails at 10.0 ns, so the check shows that a
+failing run is caught, not a fault that only the moving phase finds (run t24-r).
+
+Release 1.1
+-----------
+
+The release commit is 456200e. Its README is commit 9502811, and 761fad7 added the coverage figures.
+
+Release 1.1 gates the clock of each memory port to its accesses, the edge after each access and reset, which adds one
+flip-flop and two clock gates to each lane. In release 1.0 the memories' clock edges took 49.2 mW of the 126.6 mW
+workload power, against a goal of at most 85 mW that the locked limits set after that release. With the gated clocks
+the memories' own power fell to 0.4 mW (run t23-a). The base was laid out again (run record t23-c), and its global
+route failed twice, first at the mouths of the middle channels and then at the mouth of the strip of lanes 5 to 7,
+until each read clock gate was placed level with its memory's ``clk1`` pin and the placer looked at its global route
+from a density overflow of 0.3. Behind their gates the memories
+keep their pin timing (run t23-a). On the new base the ECO also removes 11 cells, the old logic of the ``ID`` word's
+revision bits (run t23-e). The new memory clock check fails when an access of a memory port is not followed by its
+port clock's closing edge.
+
+The release rebuild t23-r ended with exit 0 after 44 minutes, its layouts equal those of runs t23-a and t23-e, and CI
+passed 10 of 10 checks in another clone. Its verdict lines were::
+
+   SIGNOFF PASS hawkmoth: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hawkmoth_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+====================  ======  ========  ============
+figure                base    ECO       run
+====================  ======  ========  ============
+setup (ns)            +0.279  +0.264    t23-r
+shift setup (ns)      +1.231  +1.221    t23-a, t24-s
+hold (ns)             +0.096  +0.096    t23-r
+power (mW)            75.81   75.89     t23-r
+insertion delay (ns)  3.75    3.76      t23-r
+static IR drop        0.09%   0.09%     t23-r
+utilization           46.16%            t23-r
+scan flip-flops       10,144  the same  t23-r
+cells added, removed          260, 11   t23-e
+====================  ======  ========  ============
+
+Release 1.1 left several points open. The worst setup path runs through the register read multiplexer, 0.81 ns slower
+than in release 1.0 through the new placement, and the clock slew of 145 ps is 5 ps under its limit (run t23-a). The
+global route leaves 763 tracks within the detailed router's share, against 336. A third mutant survives, which holds
+the reset term of a read clock gate's enable at 0. No functional test sees it, and the memory clock check fails on it
+when applied to the wrapper. The memory figures are estimates from a typical-only view, and the memory clock check ran
+on the RTL alone until release 1.2.
+
+Release 1.0
+-----------
+
+The release commit is 4b357a4, and its README is commit ff1a3c0.
+
+Release 1.0 is the first release. The base revision carries the enable rule for frames shorter than the verdict
+pipeline, an RTL change after the freeze (Hawkmoth-TTV design review, row S6). The ECO revision is a scripted change
+of the routed base, proved equivalent to the patched RTL, with a sign-off configuration of its own that freezes the
+base and allows at most 300 cells added or moved. An earlier rebuild of commit 1da4070 (run t21-r) failed the ECO on
+its 341 cells. Three changes brought it to 274 (run record t22-x): an edge compare on the rounded-up half of the
+difference, equal to the nine-bit compare with the doubled tolerance for all 65,536 pairs (commit 438e874), patch
+functions from the patched RTL's cones, and each new cell placed where the wire that it adds is shortest. The release
+commit adds the ECO's cone check to ``make signoff``. A hand-laid ``pclk`` trunk (run record t21-c) and regions that
+held the lanes at their read faces (run record t21-l) were tried before the release and not kept.
+
+The release rebuild t22-r ended with exit 0 after 55 minutes with the two verdict lines of release 1.1, word for word.
+Its layouts equal those of runs t21-a and t22-e.
+
+====================  ======  ======  ============
+figure                base    ECO     run
+====================  ======  ======  ============
+setup (ns)            +1.089  +0.844  t21-a, t22-e
+shift setup (ns)      +2.023  +2.006  t22-r
+hold (ns)             +0.096  +0.096  t21-a, t22-e
+power (mW)            126.6   126.7   t21-a, t22-e
+insertion delay (ns)  4.67    4.67    t22-e
+static IR drop        0.23%   0.23%   t21-a, t23-e
+utilization           46.05%          t22-r
+scan flip-flops       10,134          t22-r
+cells added, removed          274, 1  t22-e
+====================  ======  ======  ============
+
+Release 1.0 missed the workload goal of at most 85 mW, which the locked limits set after it, at 126.6 and 126.7 mW.
+Two mutants survive, which remove the reset of flip-flops whose only sources are reset flip-flops (run t21-a). The
+nine hand mutants of the ECO's edge compare (``make eco-mutants``) came in later commits, outside ``make signoff``.
+The hand-off views' timing models leave out path exceptions given with ``-through`` or ``-to`` (run t22-r).
