@@ -121,7 +121,8 @@ Base revision
        watchdog).
      - A frame watchdog closes the frame as failed for every active telltale and raises ``fault_strobe`` (interface
        section Frames).
-     - Bench run ``geometry``, with watchdog closures during lines and with the source stopped (run t27-r).
+     - Bench run ``geometry``, with watchdog closures during lines and with the source stopped (run t27-r). No run
+       checks whether the pixel sampled on the expiry edge counts.
    * - S2
      - medium
      - A reset of one domain changes the crossing's address or data while the other domain captures them (section
@@ -289,7 +290,8 @@ Gated memory clocks
      - The register and reset bench runs are repeated at a ``pclk`` period of 10.07 ns, so the phase moves 0.14 ns a
        cycle (run t24-r).
      - ``make phase-check`` in ``make signoff`` fails on a ready flag that misses the ``pclk`` reset, and passed in run
-       t27-r.
+       t27-r. The planted fault also fails at 10.0 ns, and the runs have no delays, so they do not time the crossings
+       (run t24-r).
    * - H4
      - medium
      - The ECO's loads took 15 ps from release 1.1's worst path (run t23-e), so a base that closes it by less leaves the

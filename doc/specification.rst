@@ -390,7 +390,10 @@ Edge n+1 closes the access. The closing edge is needed because the memory latche
 drives its word line, write drivers and sense enable in the low phase of its clock for as long as the latched select
 holds. Without it, the last template write of a memory would keep its word line and write drivers on, and the row of the
 last fetch would stay selected through every idle stretch. Neither the memory's simulation model nor the sign-off checks
-show this, because they look only at the select pin. With the closing edge the memory sees the same clock edges around
+show this, because they look only at the select pin. The memory clock check (``make memory-clock-check`` on the RTL,
+``make memory-clock-netlists`` on the final netlists) binds a monitor to every memory port and fails on an access that
+its port clock does not close. It runs without delays, with the ``pclk`` port standing in for the clock at the gates,
+so it does not see the clock tree's delays. With the closing edge the memory sees the same clock edges around
 every access as on a free-running clock, and its latched select is deasserted at the edge after each access. For a read
 it is the edge at which the template read register takes the data, so it adds no cycle. When reads follow in consecutive
 cycles, the read gate stays open and only the last of them is followed by a closing edge. When both telltales of a
@@ -761,8 +764,8 @@ The layouts of the two grades differ from placement on. At 88.8 MHz with the spa
 slack in hand, because a metal-only ECO cannot size the base's cells. At 100 MHz, repair after the clock tree and after
 global routing keeps 0.4 ns in hand. The 100 MHz margin was set while the ECO still rebuilt two read bits of the
 register read multiplexer, one of the slowest paths, whose new cells cost that path up to 0.5 ns on the first layouts
-(run records t24-s and t24-c). The revision strap has since taken that logic out of the ECO, and the margin is kept,
-since no layout was tried without it.
+(run records t24-s and t24-c). The revision strap has since taken that logic out of the ECO. The margin is kept, and
+neither grade was laid out without its margin.
 
 Run record t27-a gives the sign-off figures and worst paths of both revisions of both grades.
 
@@ -815,7 +818,9 @@ reads the patch (ECO revision, section Layout). The comparison and both stages f
 netlist, the floorplan and the placed design, each a tie cell with one output on its read term alone and the other open,
 and holds the value to 0x01. It runs in CI at both grades. ``make check-strap-final``, part of ``make signoff``, holds
 the final layout to 0x01 and the ECO's layout to 0x02. ``make check-strap-cases``, in CI, must fail on a netlist without
-the cell of bit 3 and on a wrong expected value.
+the cell of bit 3 and on a wrong expected value. The testbench accepts either revision's ``ID`` in the base runs and
+checks the edge rule that goes with it, and only run ``eco`` requires 0x02, so the strap check alone holds the base
+layout to 0x01.
 
 Spare bank and metal-only ECO
 -----------------------------

@@ -44,9 +44,13 @@ state differ only under a few fixed inputs (for a mismatch register, a hit of th
 patch keeps the old next state and adds a choice that takes the new function under those inputs. The function comes
 from the patched RTL itself. The reference of the patched RTL, with its sums and compares as operators, is cut at the
 registers into one cone for each changed register bit (``flow/eco_cones.tcl``, which ``make eco-cones-check`` tries on
-a small case that must pass and one through a latch that must fail). The patch instantiates that cone with the fixed
+a small case that must pass and one through a latch that must fail). The cone step stops where the reference holds
+registers with an enable or a synchronous reset, and where a cone reaches a memory, latch, clock gate or other cell
+that is not logic. The patch instantiates that cone with the fixed
 inputs tied and the others read from the database, through complements that the database already holds. It is
-synthesized for area and copied into the database, reusing every database net that it is proved equal to. Synthesis
+synthesized for area and copied into the database, reusing every database net that it is proved equal to. Where a
+cone's inputs are not all registers of the database, or the fixed inputs are not among them, the function stays a copy
+of the gates of the ECO's netlist. Synthesis
 builds the edge compare of 19 of the 20 telltales as a chain of seven majority gates on the inverted differences that
 the old compare already has, and a telltale's patch takes 10 to 13 cells with its choice (run t22-e).
 
