@@ -1,12 +1,13 @@
 # Hawkmoth-TTV
 
-Hawkmoth-TTV is the warning-telltale verifier of an instrument-cluster SoC. It taps the four ARGB planes of the display
-controller's blender and the blended pixel twelve clocks later, predicts each pixel through three over-blend stages,
-and checks twenty 64x64 telltales against templates in ten `sky130_sram_2kbyte_1rw1r_32x512_8` memories, giving frame
-verdicts, a fault strobe and an interrupt. A safety island configures it over a 32-bit register port on `rclk`. The
-block is one flat sky130hd level, `hawkmoth`, built from one RTL and floorplan at two speed grades, with the pixel clock
-`pclk` at 88.8 MHz or 100 MHz. Each grade ships as a base revision and an ECO revision, in which edge-class pixels count
-as mismatches beyond twice the tolerance. The two revisions of a grade differ in metal and via masks only.
+Hawkmoth-TTV is the warning-telltale verifier of an instrument-cluster SoC. It taps the four ARGB planes of the
+display controller's blender and the blended pixel twelve clocks later, predicts each pixel through three over-blend
+stages, and checks twenty 64x64 telltales against templates in ten `sky130_sram_2kbyte_1rw1r_32x512_8` memories,
+giving frame verdicts, a fault strobe and an interrupt. A safety island configures it over a 32-bit register port on
+`rclk`. The block is one flat sky130hd level, `hawkmoth`, built from one RTL and floorplan at two speed grades, with
+the pixel clock `pclk` at 88.8 MHz or 100 MHz. Each grade ships as a base revision and an ECO revision, in which
+edge-class pixels count as mismatches beyond twice the tolerance. The two revisions of a grade differ in metal and via
+masks only.
 
 <img src="runs/hawkmoth_bank_route.png" alt="routed 88.8 MHz base revision" width="400">
 
@@ -14,9 +15,10 @@ The routed 88.8 MHz base revision with its spare bank, from run t27-b.
 
 ## Release 1.5
 
-Release 1.5 is commit 847a429. It completes each grade's bank of spare cells after detailed routing, on the sites of the
-ECO's trial, and the ECO revision binds its patch to those spares in `mcon` to `met4` alone. `make signoff` in a clean checkout of that commit
-(run t27-r) rebuilt all four layouts, signed them off and ran every own check, with exit 0:
+Release 1.5 is commit 847a429. It completes each grade's bank of spare cells after detailed routing, on the sites of
+the ECO's trial, and the ECO revision binds its patch to those spares in `mcon` to `met4` alone. `make signoff` in a
+clean checkout of that commit (run t27-r) rebuilt all four layouts, signed them off, ran every own check and ended
+with exit 0:
 
     SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
@@ -64,19 +66,18 @@ Closed:
 
 - Both grades' ECO revisions in metal and via masks alone, no base cell changed (review rows T1 to T5, run t27-b).
 - All four configurations signed off in one clean rebuild (run t27-r).
-- Spare step, trial and table with their checks (specification, Spare bank and metal-only ECO).
-- The revision strap with its checks (specification, Revision strap).
+- Spare bank, trial, table and revision strap with their checks (specification, Spare bank and metal-only ECO, Revision strap).
 - RTL, reference model, testbench and every own check on all four layouts (run t27-r).
 
 Open:
 
-- The 88.8 MHz base keeps +0.262 ns and the 100 MHz base +0.565 ns, the stated reason being the repair margins of 0.1 and 0.4 ns, never tried without (run t27-a, specification, Speed grades).
+- The 88.8 MHz base keeps +0.262 ns and the 100 MHz base +0.565 ns, which the repair margins of 0.1 and 0.4 ns are stated to explain, never tried without (run t27-a, specification, Speed grades).
 - Run t27-r compared two of the four final netlists with run t27-a's (88.8 MHz base, 100 MHz ECO), though all four DEFs are equal (run t27-r).
 - Repair by moves, its alternates, its caps of 60 moves and 80 tries and its reach rule, which judges every candidate, never ran, since no move was needed (ECO revision, Metal-only revision, run t27-b).
 - After binding, 8 registers at 88.8 MHz and 7 at 100 MHz differ from the trial's slack by over 50 ps, losing up to 157 ps on longer global routes (run t27-b).
 - The trial and the stage judge slew against 80% of the limit on estimated wires (ECO revision, Metal-only revision).
 - The setting-0 comparison with release 1.4 ran after the first attempt started, not before (run t27-b).
-- A change upstream of routing changes the base's digest, and the build stops until `make spare-mix` (specification, Trial and table).
+- A change upstream of routing changes the base's digest, and the build stops until `make spare-mix` writes the table (specification, Trial and table).
 - The bases have 0.247 ns (88.8 MHz) and 0.256 ns (100 MHz) less setup slack than release 1.4's, not traced path by path (run t27-a).
 - The mask comparison takes every layer with a drawing purpose in the kit's layer map as a mask (ECO revision, Outputs and checks).
 - The endpoint comparison reads hold on the timer's fast view (+0.057 ns at 100 MHz against sign-off's +0.071 ns, run t27-a).
@@ -96,14 +97,15 @@ Open:
 ## Building and testing
 
 The test command, which `.ci/run` runs in CI, is `make ci`: the sign-off command's lock, design, bench, mutant and
-coverage checks, the flow through detailed placement at both grades with early sign-off, equivalence at 88.8 MHz, and the own
-checks with their bad cases. `make signoff` rebuilds both revisions of both grades from a clean checkout to GDS and
-the hand-off views in `build/views/`, signs off the four configurations in `signoff/` at the release bars and runs every
-own check. `GRADE=100` selects the 100 MHz grade for any target, and 88.8 MHz is the default. `signoff/pending` is empty.
+coverage checks, the flow through detailed placement at both grades with early sign-off, equivalence at 88.8 MHz, and
+the own checks with their bad cases. `make signoff` rebuilds both revisions of both grades from a clean checkout to
+GDS and the hand-off views in `build/views/`, signs off the four configurations in `signoff/` at the release bars and
+runs every own check. `GRADE=100` selects the 100 MHz grade for any target, and 88.8 MHz is the default.
+`signoff/pending` is empty.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS alone signs a revision off,
-OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, Yosys, and the four
-tools that [tools/README.rst](tools/README.rst) lists with their versions and steps.
+OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, Yosys, and the
+four tools that [tools/README.rst](tools/README.rst) lists with their versions and steps.
 
 | folder | content |
 |---|---|
