@@ -204,10 +204,10 @@ Gated memory clocks
      - The kept base gave 261 cells by the stage's count (run record t23-c) and 260 by sign-off's (run t23-e).
    * - P5
      - medium
-     - The re-laid base failed its global route at the mouths of the north row's middle channels, with 241 and 181
-       edges over (run record t23-c).
-     - The placer looks at its global route from a density overflow of 0.3, and the read clock gates stand level with
-       their ``clk1`` pins (run record t23-c).
+     - The re-laid base failed its global route with 241 edges short of tracks at the mouths of the north row's
+       middle channels, and then with 181 at the mouth of the strip of lanes 5 to 7 (run record t23-c).
+     - Routability-driven placement starts at a density overflow of 0.3 instead of 0.15, and the read clock gates stand
+       level with their ``clk1`` pins (run record t23-c).
      - The kept base of run record t23-c leaves no gcell edge over its tracks and no router violation.
    * - P6
      - low
@@ -334,7 +334,7 @@ Metal-only ECO
      - The ECO's loads cost 2 to 23 ps on read bits that it does not drive (run t24-a), so a base repaired with no
        margin leaves a metal-only ECO failing.
      - Each endpoint must keep its loss plus 50 ps, and with the bank the 88.8 MHz repair keeps 0.1 ns of setup slack
-       in hand (section Metal-only stage).
+       in hand (section Speed grades, and ECO revision, section Outputs and checks).
      - ``make endpoint-compare`` in ``make signoff``, with its cases in CI, passed in both modes at both grades (run
        t27-r).
    * - M4
@@ -342,7 +342,7 @@ Metal-only ECO
      - The equivalence runs refuse a spare flip-flop, whose output reaches only a scan input, as an unexplained
        register (run t25-b).
      - Spares carry the prefix ``spare_``, a check holds their ties and outputs, and equivalence reads a copy without
-       the unused spares (section Spare bank and metal-only ECO).
+       the unused spares (ECO revision, section Outputs and checks).
      - The spare checks of CI and ``make signoff`` found 682 and 688 spares, 265 and 268 used and listed (run t27-r).
    * - M5
      - medium
@@ -439,7 +439,7 @@ Spares after detailed routing
      - The trial sized cells at illegal places, so the 88.8 MHz trial's +1.408 ns became +0.687 ns after binding (runs
        t26-m and t26-b).
      - The trial legalizes and sizes again with slew judged at 80% of the limit, and an attempt needs the stage's
-       0.2 ns margin (section Trial and table).
+       0.2 ns margin (ECO revision, section Metal-only revision).
      - In run t27-b the changed registers meet setup by 0.358 and 1.162 ns on the extracted layout, and both grades
        give GO.
    * - T4

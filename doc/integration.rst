@@ -70,10 +70,9 @@ bit 0 to the high output of its cell and bits 1 to 7 to the low outputs, which g
 section Revision strap). The strap check reads 0x01 on each final base layout and 0x02 on each ECO layout (run t27-r).
 
 Each grade's ECO revision is made on that grade's routed base. The base holds a bank of spare cells, and the ECO
-revision connects the spares on which its patch was laid out in the contact, metal and via layers alone, with no cell
-of the base added, moved, resized or removed (Hawkmoth-TTV specification, section Spare bank and metal-only ECO). It
-uses 265 spares at 88.8 MHz and 268 at 100 MHz (run t27-r). A chip can therefore take either revision without other
-changes to its floorplan, its grid or its clock tree.
+revision connects the spares on which its patch was laid out in the contact, metal and via layers alone, with no cell of
+the base added, moved, resized or removed (Hawkmoth-TTV specification, section Spare bank and metal-only ECO). A chip
+can therefore take either revision without other changes to its floorplan, its grid or its clock tree.
 
 Masks
 -----
@@ -379,8 +378,8 @@ The block's supply pins ``VDD`` and ``VSS`` are its met5 straps, which run east 
 supply the memories. The chip's grid connects to them on met5. The block uses met1 to met4 for signals and met4 and
 met5 for its grid, so no chip wiring may cross it below met5, and over it met5 carries only the block's own straps.
 
-Static IR drop inside the block is limited to 3% of each rail, 54 mV at ``tt_025C_1v80``, with each memory taken at
-3 mW. The drop of the chip's grid up to the block's straps adds to this and must be kept within the chip's own share.
+Static IR drop inside the block is limited to 3% of each rail, 54 mV at ``tt_025C_1v80``. The drop of the chip's grid up
+to the block's straps adds to this and must be kept within the chip's own share.
 
 The power goals are at most 85 mW at 88.8 MHz and at most 95 mW at 100 MHz, the same energy for each pixel. The
 sustained workload of the testbench (214,847 pixel clock cycles with template writes, reads and fetches) takes the

@@ -14,7 +14,8 @@ and the insertion delay is the mean ``pclk`` arrival at the registers at ss.
 Release 1.5
 -----------
 
-The release commit is 847a429. Its README is commit 3acec44, and 893d985 states in the mask row that the aim is met.
+The release commit is 847a429. Its README was written at commit 3acec44, and commit 893d985 changed its mask row to
+say that the aim is met.
 
 Release 1.5 meets the aim that releases 1.3 and 1.4 missed. Each grade's ECO revision changes the contact, metal and
 via layers alone, so a chip chooses its revision at the metal masks. The spares that carry the patch go into the base
@@ -71,22 +72,8 @@ ECO's own setup (ns)             +0.359              +1.162    t27-r
 ECO's own hold (ns)              +0.084              +0.057    t27-r
 ====================  =========  ========  ========  ========  =====
 
-Open after release 1.5:
-
-- The stage's repair by single timed moves ran on no layout, since no cell needed a move in run t27-b.
-- After binding, eight registers at 88.8 MHz and seven at 100 MHz differed from the trial's estimated slack by more
-  than 50 ps (-0.157 to +0.081 ns and -0.153 to -0.059 ns), all through the global routes of the patch's long nets,
-  which run 10 to 20% longer on the spare base. The cause was traced and left (run record t27-b).
-- The setting-0 comparison with release 1.4's DEFs ran a few minutes after the first attempt started, not before.
-- The 88.8 MHz base keeps +0.262 ns of setup slack and the 100 MHz base +0.565 ns, since repair keeps 0.1 ns in hand
-  at 88.8 MHz with the bank and 0.4 ns at 100 MHz. The 0.4 ns margin was set for read logic that the strap has since
-  removed from the ECO, and neither grade was tried without its margin.
-- The bases have 0.247 ns (88.8 MHz) and 0.256 ns (100 MHz) less setup slack than release 1.4's, not traced path by
-  path (run t27-a). The 100 MHz ``pclk`` tree is now 0.66 ns shallower than the 88.8 MHz one, for reasons not studied.
-- The endpoint comparison reads hold on the timer's own view (100 MHz ECO +0.057 ns, sign-off +0.071 ns).
-- The 88.8 MHz grade's written constraints equal release 1.1's but for the name of the reference register of the mean
-  clock arrival, which the comparison lists apart (run t27-r).
-- Run t27-r compared two of the four final netlists with t27-a's, those of the 88.8 MHz base and the 100 MHz ECO.
+Release 1.5 met its aim at both grades. What it leaves open is listed in the Closed and open section of the
+Hawkmoth-TTV README.
 
 Release 1.4
 -----------
@@ -221,14 +208,13 @@ The release commit is 456200e. Its README is commit 9502811, and 761fad7 added t
 
 Release 1.1 gates the clock of each memory port to its accesses, the edge after each access and reset, which adds one
 flip-flop and two clock gates to each lane. In release 1.0 the memories' clock edges took 49.2 mW of the 126.6 mW
-workload power, against a goal of at most 85 mW that the locked limits set after that release. With the gated clocks
-the memories' own power fell to 0.4 mW (run t23-a). The base was laid out again (run record t23-c), and its global
-route failed twice, first at the mouths of the middle channels and then at the mouth of the strip of lanes 5 to 7,
-until each read clock gate was placed level with its memory's ``clk1`` pin and the placer looked at its global route
-from a density overflow of 0.3. Behind their gates the memories
-keep their pin timing (run t23-a). On the new base the ECO also removes 11 cells, the old logic of the ``ID`` word's
-revision bits (run t23-e). The new memory clock check fails when an access of a memory port is not followed by its
-port clock's closing edge.
+workload power, against a goal of at most 85 mW that the locked limits set after that release. With the gated clocks the
+memories' own power fell to 0.4 mW (run t23-a). The base was laid out again (run record t23-c), and its global route
+failed twice, first at the mouths of the middle channels and then at the mouth of the strip of lanes 5 to 7, until each
+read clock gate was placed level with its memory's ``clk1`` pin and routability-driven placement started at a density
+overflow of 0.3 instead of 0.15. Behind their gates the memories keep their pin timing (run t23-a). On the new base the
+ECO also removes 11 cells, the old logic of the ``ID`` word's revision bits (run t23-e). The new memory clock check
+fails when an access of a memory port is not followed by its port clock's closing edge.
 
 The release rebuild t23-r ended with exit 0 after 44 minutes, its layouts equal those of runs t23-a and t23-e, and CI
 passed 10 of 10 checks in another clone. Its verdict lines were::

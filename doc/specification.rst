@@ -163,7 +163,7 @@ is then padded to the slowest. The memory clock pins stand behind their gates, a
 the registers. The port budgets count from the mean arrival of the clock at the block's registers, and the tree
 therefore keeps the port registers on the west, north and south edges close to that mean. The sign-off run checks the
 skew at the port registers. The mean insertion delay of each clock on the delivered layouts is given in Hawkmoth-TTV
-integration notes.
+integration notes, section Port timing.
 
 Pixel pipeline
 --------------
@@ -781,7 +781,7 @@ one for core pixels. The ECO adds no flip-flop, and it sets the revision field o
 The RTL change is a patch that is applied to a copy of the RTL. Synthesis of the checker alone at 20 telltales
 (``make eco-trial``) counts 8,628 cells before the patch and 8,916 after it, 288 cells added and no flip-flop, inside
 the limit of 300 cells added or moved. The trial draws the whole checker anew, so its difference is not the layout ECO's
-count, which follows.
+count.
 
 Memories, pins, grid and clock tree stay frozen. The ECO is a script on the routed database of the base revision, proved
 equivalent to the changed RTL, and both revisions are handed over. It moves strap bits 0 and 1 (see Revision strap), and

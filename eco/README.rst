@@ -13,13 +13,16 @@ The patch ``edge_rule.patch`` changes only the class stage of the checker, as Ha
 describes, and sets the revision field of ``ID`` to 0x02. It compares the rounded-up half of the largest difference with
 the tolerance, because synthesis for area builds that half as a chain of one majority gate a bit, about nine cells a
 telltale, where a nine-bit compare with the doubled tolerance takes about twelve (run t22-x), and the ECO's cell count
-is what its limit judges.
+is what its limit judges. The two forms give the same result for all 65,536 pairs of difference and tolerance, as
+an exhaustive comparison of the two expressions showed (commit 438e874).
 
 ``make eco-rtl`` applies the patch with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco_rtl``, and nothing under
 ``rtl/`` changes. The ECO revision's design description is ``eco/design.json``, which names that copy and runs every
 bench run of the base revision together with the run ``eco``. The reference model takes the revision from the ``ID``
 that the bench reads at the start of each run. ``make eco-trial`` synthesizes the checker of both revisions and fails
 when the patch adds more than 300 cells or more than four flip-flops, with the counts in ``build/eco/trial.txt``.
+``make eco-mutants`` runs bench run ``eco`` on nine hand mutants of the edge compare, each of which must fail it. It
+is not part of ``make signoff``.
 
 Layout
 ------
@@ -143,16 +146,17 @@ locked limits as the base, a frozen table that starts from the base's routed DEF
 placement, and a goal of at most 300 cells added and moved.
 
 ``make signoff`` also runs the spare check on the final and ECO layouts. It fails on a spare gate with an input that is
-not tied or not in the stage's list, on a spare flip-flop whose data input is not tied or whose output reaches
-anything but a scan input, and on a spare pin whose net in the DEF is not, by name, the net that the netlist gives it.
-It reads the spare diodes, which the netlist leaves out, from the DEF. The layer comparison compares the base and ECO
-GDS layer by layer. It judges only the layers that the kit's layer properties name as drawn mask layers, lists labels,
-pins, markers, text and the layers that the properties do not name apart, stops when the properties cannot be read,
-and on a grade with the bank fails where a drawn mask layer at or below li1 differs. The endpoint comparison reads the
-setup slack of every endpoint at the slow corner in both modes, and holds the base to each endpoint's loss plus 50 ps
-and the changed registers to 0. It also reads the hold slack of every endpoint at the fast corner in both modes, holds
-every endpoint of the ECO's layout to 0 and lists the endpoints whose hold slack fell. The equivalence runs read a copy
-of each netlist without the unused spares.
+not tied or not in the stage's list, on a spare flip-flop whose data input is not tied or whose output reaches anything
+but a scan input, and on a spare pin whose net in the DEF is not, by name, the net that the netlist gives it. It reads
+the spare diodes, which the netlist leaves out, from the DEF. The layer comparison compares the base and ECO GDS layer
+by layer. It judges only the layers that the kit's layer properties name as drawn mask layers, lists labels, pins,
+markers, text and the layers that the properties do not name apart, stops when the properties cannot be read, and on a
+grade with the bank fails where a drawn mask layer at or below li1 differs. A layer counts as a mask layer by the
+purpose in its name, so a marker layer named with a drawing purpose would be judged as a mask. The endpoint comparison
+reads the setup slack of every endpoint at the slow corner in both modes, and holds the base to each endpoint's loss
+plus 50 ps and the changed registers to 0. It also reads the hold slack of every endpoint at the fast corner in both
+modes, holds every endpoint of the ECO's layout to 0 and lists the endpoints whose hold slack fell. The equivalence runs
+read a copy of each netlist without the unused spares.
 
 Result
 ------
@@ -199,9 +203,8 @@ rebuild gave the same cells, spares and rerouted nets (run t27-r).
 
 At both grades no cell of the base was added, removed, resized or moved, and no slew, load or antenna violation
 remained. The layer comparison lists ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and ``met4``
-and no layer at or below ``li1`` (run t27-r). Sign-off of the ECO revisions (run t27-a) finds setup slack of +0.261 ns
-at 88.8 MHz and +0.577 ns at 100 MHz, both on paths of the base that the ECO does not drive, hold slack of +0.093 and
-+0.071 ns, and 0 cells added or moved against the goal of 300.
+and no layer at or below ``li1`` (run t27-r). In sign-off the worst setup path of each ECO revision lies on a path of
+the base that the ECO does not drive (run t27-a).
 
 ECO that adds cells
 -------------------

@@ -30,8 +30,8 @@ clocks. None of them was routed in detail. The paragraphs below the table give t
 detailed routing and sign-off.
 
 Runs f2-r1 to f2-r8 placed sixteen telltales (eight memories) in a die of 2,415.46 by 1,509.60 um. Runs t20-a onwards
-place twenty telltales (ten memories) in the outline of the Floorplan section of the specification, 2,863.50 by
-1,789.76 um up to t20-v15, and 2,846.02 by 1,778.88 um, the outline of the RTL freeze, from t20-v16 on. Runs marked
+place twenty telltales (ten memories), in a die of 2,863.50 by 1,789.76 um up to t20-v15, and from t20-v16 on in the
+outline of the RTL freeze, 2,846.02 by 1,778.88 um (Hawkmoth-TTV specification, section Outline). Runs marked
 with a seed differ from the run before them only in the placer's random seed, and were made to judge a change over
 several draws rather than one.
 

@@ -6,31 +6,30 @@ stages, and checks twenty 64x64 telltales against templates in ten `sky130_sram_
 giving frame verdicts, a fault strobe and an interrupt. A safety island configures it over a 32-bit register port on
 `rclk`. The block is one flat sky130hd level, `hawkmoth`, built from one RTL and floorplan at two speed grades, with
 the pixel clock `pclk` at 88.8 MHz or 100 MHz. Each grade ships as a base revision and an ECO revision, in which
-edge-class pixels count as mismatches beyond twice the tolerance. The two revisions of a grade differ in metal and via
-masks only.
+edge-class pixels count as mismatches beyond twice the tolerance.
 
 <img src="runs/hawkmoth_bank_route.png" alt="routed 88.8 MHz base revision" width="400">
 
-The routed 88.8 MHz base revision with its spare bank, from run t27-b.
+The routed 88.8 MHz base revision with its spare bank (run t27-b).
 
 ## Release 1.5
 
 Release 1.5 is commit 847a429. It completes each grade's bank of spare cells after detailed routing, on the sites of
 the ECO's trial, and the ECO revision binds its patch to those spares in `mcon` to `met4` alone. `make signoff` in a
-clean checkout of that commit (run t27-r) rebuilt all four layouts, signed them off, ran every own check and ended
-with exit 0:
+clean checkout of that commit (run t27-r) rebuilt all four layouts, signed them off, ran all of the project's own
+checks and ended with exit 0:
 
     SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
     SIGNOFF PASS hawkmoth_100: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS hawkmoth_eco_100: 32 passed; not applicable: levels, faults
 
-Earlier releases are in `doc/releases.rst`.
+Earlier releases are described in the Hawkmoth-TTV release notes.
 
 ## Targets and results
 
-Sign-off figures come from run t27-a, the recorded sign-off of commit 9a3539f (`runs/signoff.csv`), and the own
-checks' figures from run t27-r on commit 847a429.
+Sign-off figures come from run t27-a, the recorded sign-off of commit 9a3539f (`runs/signoff.csv`), and the figures of
+the project's own checks from run t27-r on commit 847a429.
 
 | target | 88.8 MHz base | 88.8 MHz ECO | 100 MHz base | 100 MHz ECO | run |
 |---|---|---|---|---|---|
@@ -39,12 +38,15 @@ checks' figures from run t27-r on commit 847a429.
 | hold at ff | +0.093 ns | +0.093 ns | +0.071 ns | +0.071 ns | t27-a |
 | port budgets, slew, capacitance, fanout | pass | pass | pass | pass | t27-a |
 | clock slew at tt, at most 150 ps | 134.2 ps | 134.2 ps | 133.3 ps | 133.3 ps | t27-a |
-| workload power at tt, at most 85 or 95 mW | 76.57 mW | 76.65 mW | 85.43 mW | 85.51 mW | t27-a |
+| workload power at tt, at most 85 or 95 mW | 76.57 mW | 76.65 mW | 85.43 mW | 85.51 mW | t27-a [1] |
 | static IR drop, within 3% | 0.090% | 0.090% | 0.102% | 0.102% | t27-a [1] |
-| pixels a kilocycle, strobe latency (1000, 4 clocks) | 1000, 4 | 1000, 4 | 1000, 4 | 1000, 4 | t27-a |
+| pixels per 1,000 clocks, strobe latency (1,000, 4 clocks) | 1,000, 4 | 1,000, 4 | 1,000, 4 | 1,000, 4 | t27-a |
 | routing, DRC, LVS, antennas | pass | pass | pass | pass | t27-a |
 | outline and pins of release 1.1 | pass | pass | pass | pass | t27-a |
-| utilization 46%, at most 47% with spares | 46.91% | [2] | 46.98% | [2] | t27-r |
+| utilization 46%, at most 47% with spares | 46.17%, 46.91% | [2] | 46.17%, 46.98% | [2] | t27-r |
+| no control output unknown after reset | pass | pass | pass | pass | t27-r |
+| every memory access closed by the next edge | pass | pass | pass | pass | t27-r |
+| register port at every clock phase | | | pass | pass | t27-r |
 | about 36,000 cells (at synthesis) | 32,010 | 32,175 | 32,010 | 32,175 | t27-a |
 | lines, branches covered, at least 90% | 99.7%, 97.8% | 99.7%, 97.8% | 99.7%, 97.8% | 99.7%, 97.8% | t27-a |
 | mutants caught, at least 85% and 70% in control | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | 28/30, 19/20 | t27-a |
@@ -56,34 +58,32 @@ checks' figures from run t27-r on commit 847a429.
 | base endpoints keep the ECO's loss plus 50 ps | | pass | | pass | t27-r [3] |
 | revision field of `ID` | 0x01 | 0x02 | 0x01 | 0x02 | t27-r |
 
-[1] With ideal supplies at the met5 straps. Memory figures are estimates.
-[2] The base's, since the ECO adds no cell.
-[3] The ECO's own worst setup: +0.359 ns at 88.8 MHz, +1.162 ns at 100 MHz.
+[1] Figures that involve the memories are estimates. The drop is read with ideal supplies at the met5 straps.
+[2] The ECO adds no cell, so its figure is the base's.
+[3] The ECO's own worst setup is +0.359 ns at 88.8 MHz and +1.162 ns at 100 MHz.
 
 ## Closed and open
 
 Closed:
 
-- Both grades' ECO revisions in metal and via masks alone, no base cell changed (review rows T1 to T5, run t27-b).
-- All four configurations signed off in one clean rebuild (run t27-r).
-- Spare bank, trial, table and revision strap with their checks (specification, Spare bank and metal-only ECO, Revision strap).
-- RTL, reference model, testbench and every own check on all four layouts (run t27-r).
+- Both grades' ECO revisions differ from their bases in metal and via masks alone, and no base cell changed (review rows T1 to T5, run t27-b).
+- The spare bank, the trial, the table and the revision strap have their checks (specification, Spare bank and metal-only ECO, Revision strap).
 
 Open:
 
-- The 88.8 MHz base keeps +0.262 ns and the 100 MHz base +0.565 ns, which the repair margins of 0.1 and 0.4 ns are stated to explain, never tried without (run t27-a, specification, Speed grades).
+- The 88.8 MHz base keeps +0.262 ns and the 100 MHz base +0.565 ns. The stated reason is each grade's repair margin (0.1 and 0.4 ns), and neither grade was laid out without it (run t27-a, specification, Speed grades).
 - Run t27-r compared two of the four final netlists with run t27-a's (88.8 MHz base, 100 MHz ECO), though all four DEFs are equal (run t27-r).
-- Repair by moves, its alternates, its caps of 60 moves and 80 tries and its reach rule, which judges every candidate, never ran, since no move was needed (ECO revision, Metal-only revision, run t27-b).
+- Repair by moves, with its alternates, caps of 60 moves and 80 tries and reach rule, which judges every candidate, never ran (ECO revision, Metal-only revision, run t27-b).
 - After binding, 8 registers at 88.8 MHz and 7 at 100 MHz differ from the trial's slack by over 50 ps, losing up to 157 ps on longer global routes (run t27-b).
 - The trial and the stage judge slew against 80% of the limit on estimated wires (ECO revision, Metal-only revision).
-- The setting-0 comparison with release 1.4 ran after the first attempt started, not before (run t27-b).
+- The comparison with release 1.4's layouts, the bank set to 0, ran after the first attempt started, not before (run t27-b).
 - A change upstream of routing changes the base's digest, and the build stops until `make spare-mix` writes the table (specification, Trial and table).
 - The bases have 0.247 ns (88.8 MHz) and 0.256 ns (100 MHz) less setup slack than release 1.4's, not traced path by path (run t27-a).
-- The mask comparison takes every layer with a drawing purpose in the kit's layer map as a mask (ECO revision, Outputs and checks).
+- The mask comparison would judge a marker layer drawn with a drawing purpose as a mask (ECO revision, Outputs and checks).
 - The endpoint comparison reads hold on the timer's fast view (+0.057 ns at 100 MHz against sign-off's +0.071 ns, run t27-a).
-- The written constraints of the 88.8 MHz grade equal release 1.1's except for the name of the reference register (run t27-r).
+- The 88.8 MHz grade's written constraints equal release 1.1's but for the reference register's name (run t27-r).
 - Three mutants survive at both grades and revisions (runs t23-a and t27-a).
-- Memory power, drop and timing are estimates from a typical-only view, and the closing edge is checked without delays (specification, Timing and Memory pin timing).
+- Memory figures are estimates from a typical-only view, and the closing edge is checked without delays (specification, Memory pin timing).
 - The grades' `pclk` trees differ by 0.66 ns at ss, for a cause not studied (run t27-a, integration notes, Speed grades).
 - The phase check's planted fault also fails at 10.0 ns, and its runs do not time the crossings (review row H3, run t24-r).
 - Lanes 0 to 3 and 5 stand mostly east of their memory, and the lane bound catches only a lane far off (specification, Floorplan).
@@ -96,12 +96,11 @@ Open:
 
 ## Building and testing
 
-The test command, which `.ci/run` runs in CI, is `make ci`: the sign-off command's lock, design, bench, mutant and
-coverage checks, the flow through detailed placement at both grades with early sign-off, equivalence at 88.8 MHz, and
-the own checks with their bad cases. `make signoff` rebuilds both revisions of both grades from a clean checkout to
-GDS and the hand-off views in `build/views/`, signs off the four configurations in `signoff/` at the release bars and
-runs every own check. `GRADE=100` selects the 100 MHz grade for any target, and 88.8 MHz is the default.
-`signoff/pending` is empty.
+The test command is `make ci`, which `.ci/run` runs in CI. It runs the sign-off command's lock, design, bench, mutant
+and coverage checks, the flow through detailed placement at both grades with early sign-off, equivalence at 88.8 MHz,
+and the project's checks with their bad cases. `make signoff` rebuilds both revisions of both grades to GDS and the
+views in `build/views/`, signs off the four configurations in `signoff/` at the release bars and runs every project
+check. `GRADE=100` selects the 100 MHz grade, and 88.8 MHz is the default. `signoff/pending` is empty.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS alone signs a revision off,
 OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130A kit in `$PDK_ROOT`, OpenROAD, KLayout, Verilator, Yosys, and the
@@ -111,12 +110,12 @@ four tools that [tools/README.rst](tools/README.rst) lists with their versions a
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, reference model, reset and scan benches |
-| `constraints/` | SDC by mode, each grade's figures, the flow's and the timing models' SDC |
-| `flow/` | layout, spare, ECO, picture and view scripts, and the spare tables |
+| `constraints/` | SDC by mode and grade, the flow's and the timing models' SDC |
+| `flow/` | layout, spare, ECO, picture and view scripts, spare tables |
 | `scripts/` | the project's own checks and reports |
 | `eco/` | the ECO's RTL patch, notes and design descriptions |
 | `signoff/` | sign-off configurations, locked limits, pending items, release 1.1's views |
 | `doc/` | specification, interface, integration notes, design review, release notes |
-| `tests/` | bad inputs for the own checks, and the memory clock monitor |
+| `tests/` | bad inputs for the checks, memory clock monitor |
 | `runs/` | run table, run records, pictures, sign-off record |
 | `tools/` | everything that names the tools |
