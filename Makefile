@@ -31,6 +31,17 @@ SPARE_BANK ?= $(SPARE_BANK_$(GRADE))
 export SPARE_BANK
 SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/config.mk)
 
+# watchdog-release fix, a setting of each grade
+# With FIX=1 the grade also builds revisions 0x03 (the base with the fix) and 0x04 (the ECO revision with the fix)
+# on the routed databases of 0x01 and 0x02, in metal and via layers alone, and signs them off with the others.
+# With 0 the grade builds release 1.6's two revisions alone.
+FIX_88.8 := 1
+FIX_100 := 1
+FIX ?= $(FIX_$(GRADE))
+export FIX
+FIX_RESULTS := build/fix_flow$(G)/results/sky130hd/hawkmoth/base
+ECO_FIX_RESULTS := build/eco_fix_flow$(G)/results/sky130hd/hawkmoth/base
+
 include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
@@ -379,23 +390,45 @@ runs/$(PICTURE)_route.png: $(GRADE_STAMP_DIR)/route_picture.sha256
 	  openroad -no_init -exit flow/picture.tcl > build/route_picture$(G).log 2>&1 || \
 	  { tail -n 20 build/route_picture$(G).log; exit 1; }
 
-# ECO revision's RTL and constraints, the base's with the patch applied
-.PHONY: eco-rtl eco-check eco-scan-shift eco-frozen eco-cones-check eco mask-diff mask-diff-cases
+# revisions' RTL and constraints
+# Each revision is a copy of the base's RTL and constraints with its functional patches applied. Its revision field
+# is set in the copy afterwards, on the strap's one line, since both functional patches would otherwise change that
+# line.
+.PHONY: eco-rtl fix-rtl eco-fix-rtl eco-check eco-scan-shift eco-frozen eco-cones-check eco mask-diff mask-diff-cases
+
+REVISION_PATCHES_eco := $(ECO_PATCH)
+REVISION_PATCHES_fix := eco/watchdog_release.patch
+REVISION_PATCHES_eco_fix := $(ECO_PATCH) eco/watchdog_release.patch
+REVISION_ID_eco := 02
+REVISION_ID_fix := 03
+REVISION_ID_eco_fix := 04
+
+define revision_rtl
+$(STAMP_DIR)/$(1)_rtl.sha256: $(REVISION_PATCHES_$(1)) $(RTL_FILES) $(SDC_FILES) FORCE
+	$$(call stamp,$(REVISION_PATCHES_$(1)) $(RTL_FILES) $(SDC_FILES),echo revision $(REVISION_ID_$(1)))
+
+$(STAMP_DIR)/$(1)_rtl.done: $(STAMP_DIR)/$(1)_rtl.sha256
+	rm -rf build/$(1)_rtl $$@
+	mkdir -p build/$(1)_rtl
+	cp -r rtl constraints build/$(1)_rtl/
+	for patch in $(REVISION_PATCHES_$(1)); do \
+	  patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d build/$(1)_rtl -i $$$$(realpath $$$$patch); \
+	done
+	sed -i "s/^\(  localparam logic \[7:0\] REVISION = 8'h\)01;$$$$/\1$(REVISION_ID_$(1));/" build/$(1)_rtl/rtl/hm_regs.sv
+	grep -Fqx "  localparam logic [7:0] REVISION = 8'h$(REVISION_ID_$(1));" build/$(1)_rtl/rtl/hm_regs.sv
+	touch $$@
+endef
+
+$(foreach revision,eco fix eco_fix,$(eval $(call revision_rtl,$(revision))))
 
 ECO_RTL_DIR := build/eco_rtl
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
+FIX_RTL_FILES := $(patsubst rtl/%,build/fix_rtl/rtl/%,$(RTL_FILES))
+ECO_FIX_RTL_FILES := $(patsubst rtl/%,build/eco_fix_rtl/rtl/%,$(RTL_FILES))
 
 eco-rtl: $(STAMP_DIR)/eco_rtl.done
-
-$(STAMP_DIR)/eco_rtl.sha256: $(ECO_PATCH) $(RTL_FILES) $(SDC_FILES) FORCE
-	$(call stamp,$(ECO_PATCH) $(RTL_FILES) $(SDC_FILES),true)
-
-$(STAMP_DIR)/eco_rtl.done: $(STAMP_DIR)/eco_rtl.sha256
-	rm -rf $(ECO_RTL_DIR) $@
-	mkdir -p $(ECO_RTL_DIR)
-	cp -r rtl constraints $(ECO_RTL_DIR)/
-	patch --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_RTL_DIR) -i $(abspath $(ECO_PATCH))
-	touch $@
+fix-rtl: $(STAMP_DIR)/fix_rtl.done
+eco-fix-rtl: $(STAMP_DIR)/eco_fix_rtl.done
 
 # floorplan, keep-out, pin, grid and chain checks of the ECO's layout, and its scan shift
 eco-check: eco-layout
@@ -537,6 +570,57 @@ runs/$(PICTURE)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
 	  IMAGE_FILE=$@ openroad -no_init -exit flow/eco_picture.tcl > build/eco_picture$(G).log 2>&1 || \
 	  { tail -n 20 build/eco_picture$(G).log; exit 1; }
 
+# checks of the fix revisions
+# Each fix layout takes the checks of the ECO revision's layout against the layout that it starts from, revision
+# 0x03 against the base and 0x04 against the ECO revision. The spares that 0x04 may hold connected are the ECO
+# revision's and its own stage's.
+STRAP_FIX := 0x03
+STRAP_ECO_FIX := 0x04
+FIX_REPORTS := build/fix_flow$(G)/reports/sky130hd/hawkmoth/base
+ECO_FIX_REPORTS := build/eco_fix_flow$(G)/reports/sky130hd/hawkmoth/base
+
+# Arguments: the target prefix, the revision, its results and reports folders, the spare list of its start, the
+# start's GDS and the name of its strap value.
+define fix_checks
+.PHONY: $(1)-check $(1)-scan-shift $(1)-frozen $(1)-read-registers $(1)-check-spares $(1)-mask-diff $(1)-strap
+
+$(1)-check: $$(GRADE_STAMP_DIR)/$(2)_layout.done
+	FLOORPLAN_CELL_AREA=$$(FLOORPLAN_CELL_AREA) CHECK_STAGE=place CHECK_DEF=$(3)/6_final.def $$(CHECK_FLOORPLAN) | \
+	  grep -E '^(PASS|FAIL|INFO)|checks failed'
+
+$(1)-scan-shift: $$(GRADE_STAMP_DIR)/$(2)_layout.done
+	$$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(3)/6_final.v SCAN_DIR=build/$(2)_scan_shift$$(G)
+
+$(1)-frozen: $$(GRADE_STAMP_DIR)/$(2)_layout.done
+	tclsh flow/eco_frozen.tcl signoff/hawkmoth_$(2)$$(G).toml $(3)/eco_removed.txt
+
+$(1)-read-registers: $$(GRADE_STAMP_DIR)/$(2)_layout.done
+	CHECK_DEF=$(3)/6_final.def MACRO_LEFS=$$(MACRO_LEF) openroad -no_init -exit scripts/check_read_registers.tcl | \
+	  grep -E '^(PASS|FAIL)'
+
+$(1)-check-spares: $$(GRADE_STAMP_DIR)/$(2)_layout.done
+	mkdir -p $$(SPARE_DIR)
+	cat $(5) $(4)/eco_spares.txt > $$(SPARE_DIR)/$(2)_connected.txt
+	$$(SPARES) --lef $$(MACRO_LEF) --eco-spares $$(SPARE_DIR)/$(2)_connected.txt --netlist $(3)/6_final.v \
+	  --def $(3)/6_final.def --out $$(SPARE_DIR)/$(2).txt
+
+$(1)-mask-diff: $$(GRADE_STAMP_DIR)/$(2)_layout.done
+	mkdir -p $$(MASK_DIFF_DIR)
+	$$(GDS_LAYER_DIFF) $(6) $(3)/6_final.gds $$(MASK_DIFF_DIR)/$(2)_layers.txt --expect-metal-only
+
+$(1)-strap: $$(GRADE_STAMP_DIR)/$(2)_layout.done
+	mkdir -p $$(STRAP_DIR)
+	$$(STRAP) $(3)/6_final.def --value $$(STRAP_$(7)) > $$(STRAP_DIR)/$(2).txt || { cat $$(STRAP_DIR)/$(2).txt; exit 1; }
+	tail -n 1 $$(STRAP_DIR)/$(2).txt
+endef
+
+$(eval $(call fix_checks,fix,fix,$(FIX_RESULTS),$(FIX_REPORTS),,$$(FINAL_GDS),FIX))
+$(eval $(call fix_checks,eco-fix,eco_fix,$(ECO_FIX_RESULTS),$(ECO_FIX_REPORTS),$$(ECO_SPARES),$$(ECO_GDS),ECO_FIX))
+
+# every check of one fix revision, each run even where an earlier one fails
+FIX_CHECKS := equivalence check scan-shift frozen read-registers check-spares mask-diff strap endpoint-compare
+fix_check_runs = $(foreach check,$(FIX_CHECKS),$(MAKE) --no-print-directory $(1)-$(check) || status=1;)
+
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
@@ -609,7 +693,7 @@ DROPIN_RELEASE := signoff/release-1.6/hawkmoth_dropin.lef
 
 .PHONY: dropin check-dropin release-sdc
 
-dropin: $(VIEWS_ROOT)/base$(G)/hawkmoth_dropin.lef $(VIEWS_ROOT)/eco$(G)/hawkmoth_dropin.lef
+dropin: $(foreach set,$(VIEW_SETS),$(VIEWS_ROOT)/$(set)/hawkmoth_dropin.lef)
 
 $(VIEWS_ROOT)/%/hawkmoth_dropin.lef: $(GRADE_STAMP_DIR)/views_%.done scripts/dropin_abstract.py
 	$(DROPIN) $(VIEWS_ROOT)/$*/hawkmoth.lef $@
@@ -709,19 +793,22 @@ release-sdc: $(STAMP_DIR)/views_base.done
 	fi
 	echo "changed port delay refused"
 
-# both grades of both revisions from a clean checkout to GDS and views, then the whole sign-off of each and the
-# project's own checks on all four layouts
+# both grades of every revision from a clean checkout to GDS and views, then the whole sign-off of each and the
+# project's own checks on every layout
 # The stages that both grades share are built first, then each grade's layouts, sign-off and checks run side by
 # side, each with its output prefixed by its grade. Each check runs even where an earlier one fails, and the
 # target fails at the end if any did. The sign-off runs at the release bars. A change that moves the recorded
 # figures needs a run of its own with SIGNOFF_ARGS=--record, which renews runs/signoff.csv. The 88.8 MHz grade's
 # written constraints are then compared with release 1.1's.
 ECO_CONFIG := signoff/hawkmoth_eco$(G).toml
+FIX_CONFIG := signoff/hawkmoth_fix$(G).toml
+ECO_FIX_CONFIG := signoff/hawkmoth_eco_fix$(G).toml
 SIGNOFF_ARGS ?= --release
 
 .PHONY: signoff-grade
 
-signoff: $(SYNTH_NETLIST) macro-views eco-rtl $(ECO_NETLIST) $(ECO_POINTS)
+signoff: $(SYNTH_NETLIST) macro-views eco-rtl $(ECO_NETLIST) $(ECO_POINTS) $(if $(filter 1,$(FIX_88.8) $(FIX_100)),fix-rtl \
+  eco-fix-rtl $(FIX_NETLIST) $(ECO_FIX_NETLIST) $(FIX_POINTS) $(ECO_FIX_POINTS))
 	status=0; pids=(); \
 	for grade in 88.8 100; do \
 	  ( $(MAKE) --no-print-directory signoff-grade GRADE=$$grade 2>&1 | sed -u "s/^/[$$grade] /" ) & pids+=($$!); \
@@ -732,7 +819,7 @@ signoff: $(SYNTH_NETLIST) macro-views eco-rtl $(ECO_NETLIST) $(ECO_POINTS)
 
 # one grade: its layouts and views, the sign-off of both revisions, the own checks and the views' checks in a
 # chip's context
-signoff-grade: final eco-layout views-grade dropin
+signoff-grade: final eco-layout $(if $(filter 1,$(FIX)),fix-layout eco-fix-layout) views-grade dropin
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/full$(G) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco$(G) $(SIGNOFF_ARGS) || status=1; \
@@ -768,13 +855,20 @@ signoff-grade: final eco-layout views-grade dropin
 	$(MAKE) --no-print-directory context-cases || status=1; \
 	$(MAKE) --no-print-directory parent-layout || status=1; \
 	$(MAKE) --no-print-directory parent-cases || status=1; \
+	$(if $(filter 1,$(FIX)),$(call fix_checks_signoff)) \
 	exit $$status
+
+# the fix revisions' sign-off and checks, with FIX=1
+fix_checks_signoff = signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/fix$(G) $(SIGNOFF_ARGS) || status=1; \
+  signoff run $(ECO_FIX_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco_fix$(G) $(SIGNOFF_ARGS) || status=1; \
+  $(call fix_check_runs,fix) $(call fix_check_runs,eco-fix)
 
 # the folders that each grade has, the 100 MHz grade's with the suffix _100
 GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift memory_clock memory_clock_netlists \
-  phase_check reset_xcheck reset_xcheck_netlists spares mask_diff endpoints strap spare_trial parent
+  phase_check reset_xcheck reset_xcheck_netlists spares mask_diff endpoints strap spare_trial parent fix_flow eco_fix_flow \
+  fix_scan_shift eco_fix_scan_shift
 
 clean:
 	rm -rf build/synth build/macros build/signoff build/stamps build/views build/context $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) \
-	  $(ECO_DIFF_DIR) \
+	  $(ECO_DIFF_DIR) build/fix_rtl build/fix_synth build/fix_diff build/eco_fix_rtl build/eco_fix_synth build/eco_fix_diff \
 	  $(TOOL_BUILD_DIRS) $(foreach d,$(GRADE_DIRS),build/$(d) build/$(d)_100)

@@ -33,14 +33,3 @@
            default: begin
            end
          endcase
---- a/rtl/hm_regs.sv
-+++ b/rtl/hm_regs.sv
-@@ -58,7 +58,7 @@
-   input  logic [31:0]                return_data
- );
- 
--  localparam logic [7:0] REVISION = 8'h01;
-+  localparam logic [7:0] REVISION = 8'h02;
- 
-   localparam int ID = 0;
-   localparam int CONTROL = 1;
