@@ -55,6 +55,8 @@ reset-xcheck-netlists:
 	failed=0; \
 	$(call xcheck_netlist,base,$(XCHECK_NETLIST)); \
 	$(call xcheck_netlist,eco,$(XCHECK_ECO_NETLIST)); \
+	$(if $(filter 1,$(FIX)),$(call xcheck_netlist,fix,$(FIX_RESULTS)/6_final.v);) \
+	$(if $(filter 1,$(FIX)),$(call xcheck_netlist,eco_fix,$(ECO_FIX_RESULTS)/6_final.v);) \
 	exit $$failed
 	python3 tests/cases/fail_vec_reset_cut_netlist.py $(XCHECK_NETLIST) $(XCHECK_NETLIST_DIR)/cut.v
 	if $(call XCHECK_NETLIST_BENCH,$(XCHECK_NETLIST_DIR)/cut.v,$(XCHECK_NETLIST_DIR)/cut.log); then \
@@ -174,6 +176,8 @@ memory-clock-netlists:
 	test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_TIMESCALE)" -a -n "$(BENCH_PERIOD)"
 	$(call memory_clock_netlist,base,$(MEMORY_NETLIST))
 	$(call memory_clock_netlist,eco,$(MEMORY_ECO_NETLIST))
+	$(if $(filter 1,$(FIX)),$(call memory_clock_netlist,fix,$(FIX_RESULTS)/6_final.v))
+	$(if $(filter 1,$(FIX)),$(call memory_clock_netlist,eco_fix,$(ECO_FIX_RESULTS)/6_final.v))
 	python3 tests/cases/memory_clock_open_netlist.py $(MEMORY_NETLIST) $(MEMORY_NETLIST_DIR)/open.v
 	open="-nospecify $(MEMORY_NETLIST_DIR)/open.v $(MEMORY_NETLIST_DIR)/base_monitors.sv"; \
 	if $(call MEMORY_CLOCK_BENCH,$$open,normal,$(MEMORY_NETLIST_DIR)/open.log); then \
@@ -217,15 +221,13 @@ phase_runs = \
   done; fi
 
 .PHONY: phase-check
-phase-check:
+phase-check: eco-rtl
 	rm -rf $(PHASE_DIR)
-	mkdir -p $(PHASE_DIR)/eco $(PHASE_DIR)/planted
+	mkdir -p $(PHASE_DIR)/planted
 	test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_TIMESCALE)"
-	cp -r rtl $(PHASE_DIR)/eco/rtl
-	patch -s --batch --forward --fuzz=0 --no-backup-if-mismatch -p1 -d $(PHASE_DIR)/eco -i $(abspath $(ECO_PATCH))
 	failed=0; \
 	$(call phase_runs,rtl,$(RTL_FILES)); \
-	$(call phase_runs,eco_rtl,$(PHASE_DIR)/eco/rtl/*.sv); \
+	$(call phase_runs,eco_rtl,$(ECO_RTL_FILES)); \
 	$(call phase_runs,netlist,-nospecify $(PHASE_NETLIST),$(PHASE_NETLIST)); \
 	$(call phase_runs,eco_netlist,-nospecify $(PHASE_ECO_NETLIST),$(PHASE_ECO_NETLIST)); \
 	exit $$failed
@@ -307,7 +309,8 @@ ENDPOINT_DIR := build/endpoints$(G)
 ENDPOINT_MARGIN := 0.050
 ENDPOINT_MODES := func shift
 ENDPOINT_COMPARE := python3 scripts/endpoint_compare.py
-TOOL_BUILD_DIRS += build/endpoints build/endpoints_100 build/endpoint_cases
+TOOL_BUILD_DIRS += build/endpoints build/endpoints_100 build/endpoint_cases build/endpoints_fix build/endpoints_fix_100 \
+  build/endpoints_eco_fix build/endpoints_eco_fix_100
 
 # corner of each check, and the suffix of its tables
 ENDPOINT_CORNER_setup := slow
@@ -318,7 +321,7 @@ ENDPOINT_SUFFIX_setup :=
 ENDPOINT_SUFFIX_hold := _hold
 
 # table of one layout in one mode for one check
-# Arguments: the revision, its results folder, the mode and the check. Each table is written in a session of
+# Arguments: the revision, its results folder, the mode, the check and the output folder. Each table is written in a session of
 # its own, because a session that holds the views of both corners mixes them. A constraint that matches nothing
 # is only a warning of the timer, so the session fails on any such warning but the count of nets without
 # parasitics.
@@ -328,43 +331,54 @@ endpoint_table = \
     test -s $$input || { echo "no $$input"; exit 1; }; \
   done; \
   name="$(1)_$(3)"$(ENDPOINT_SUFFIX_$(4)); \
-  log=$(ENDPOINT_DIR)/$$name.log; \
+  log=$(5)/$$name.log; \
   LIB_FILES="$(ENDPOINT_LIBS_$(ENDPOINT_CORNER_$(4)))" ODB_FILE=$(2)/6_final.odb SDC_FILE=constraints/$(3).sdc \
-    SPEF_FILE=$(2)/6_final_$$corner.spef TABLE_FILE=$(ENDPOINT_DIR)/$$name.txt CHECK=$(4) CORNER=$$corner \
+    SPEF_FILE=$(2)/6_final_$$corner.spef TABLE_FILE=$(5)/$$name.txt CHECK=$(4) CORNER=$$corner \
     laypnr -threads 4 -exit flow/endpoint_slack.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
   if grep -P '^\[WARNING STA-(?!3366\])' $$log; then exit 1; fi; \
   echo "$(1) $(3) $(4) at $$corner: $$(grep '^endpoints:' $$log)"
 
 .PHONY: endpoint-compare endpoint-compare-cases
 
-endpoint-compare: $(GRADE_STAMP_DIR)/eco_layout.done
-	rm -rf $(ENDPOINT_DIR)
-	mkdir -p $(ENDPOINT_DIR)
-	for mode in $(ENDPOINT_MODES); do \
-	  $(call endpoint_table,base,$(FLOW_RESULTS),$$mode,setup); \
-	  $(call endpoint_table,eco,$(ECO_RESULTS),$$mode,setup); \
-	  $(call endpoint_table,base,$(FLOW_RESULTS),$$mode,hold); \
-	  $(call endpoint_table,eco,$(ECO_RESULTS),$$mode,hold); \
+# one comparison of a revision with the layout that it starts from
+# Arguments: the target, the revision's layout stamp, the output folder, the start's name and results folder, the
+# revision's name and results folder, and the revision's changed registers.
+define endpoint_compare_rule
+$(1): $(2)
+	rm -rf $(3)
+	mkdir -p $(3)
+	for mode in $$(ENDPOINT_MODES); do \
+	  $$(call endpoint_table,$(4),$(5),$$$$mode,setup,$(3)); \
+	  $$(call endpoint_table,$(6),$(7),$$$$mode,setup,$(3)); \
+	  $$(call endpoint_table,$(4),$(5),$$$$mode,hold,$(3)); \
+	  $$(call endpoint_table,$(6),$(7),$$$$mode,hold,$(3)); \
 	done
 	failed=0; \
-	for mode in $(ENDPOINT_MODES); do \
+	for mode in $$(ENDPOINT_MODES); do \
 	  status=0; \
-	  $(ENDPOINT_COMPARE) $(ENDPOINT_DIR)/base_$$mode.txt $(ENDPOINT_DIR)/eco_$$mode.txt --changed $(ECO_POINTS) \
-	    --margin $(ENDPOINT_MARGIN) --out $(ENDPOINT_DIR)/compare_$$mode.txt > $(ENDPOINT_DIR)/compare_$$mode.out 2>&1 || \
-	    status=$$?; \
-	  grep -E '^(endpoints with a loss|worst ECO slack)' $(ENDPOINT_DIR)/compare_$$mode.out | sed "s/^/$$mode: /"; \
-	  echo "$$mode: $$(tail -n 1 $(ENDPOINT_DIR)/compare_$$mode.out)"; \
-	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	  $$(ENDPOINT_COMPARE) $(3)/$(4)_$$$$mode.txt $(3)/$(6)_$$$$mode.txt --changed $(8) \
+	    --margin $$(ENDPOINT_MARGIN) --out $(3)/compare_$$$$mode.txt > $(3)/compare_$$$$mode.out 2>&1 || \
+	    status=$$$$?; \
+	  grep -E '^(endpoints with a loss|worst ECO slack)' $(3)/compare_$$$$mode.out | sed "s/^/$$$$mode: /"; \
+	  echo "$$$$mode: $$$$(tail -n 1 $(3)/compare_$$$$mode.out)"; \
+	  if [ $$$$status -ne 0 ]; then failed=1; fi; \
 	  status=0; \
-	  $(ENDPOINT_COMPARE) $(ENDPOINT_DIR)/base_$${mode}_hold.txt $(ENDPOINT_DIR)/eco_$${mode}_hold.txt --check hold \
-	    --changed $(ECO_POINTS) --out $(ENDPOINT_DIR)/compare_$${mode}_hold.txt \
-	    > $(ENDPOINT_DIR)/compare_$${mode}_hold.out 2>&1 || status=$$?; \
+	  $$(ENDPOINT_COMPARE) $(3)/$(4)_$$$${mode}_hold.txt $(3)/$(6)_$$$${mode}_hold.txt --check hold \
+	    --changed $(8) --out $(3)/compare_$$$${mode}_hold.txt \
+	    > $(3)/compare_$$$${mode}_hold.out 2>&1 || status=$$$$?; \
 	  grep -E '^(endpoints whose hold slack fell:|largest fall|worst ECO hold slack)' \
-	    $(ENDPOINT_DIR)/compare_$${mode}_hold.out | sed "s/^/$$mode hold: /"; \
-	  echo "$$mode hold: $$(tail -n 1 $(ENDPOINT_DIR)/compare_$${mode}_hold.out)"; \
-	  if [ $$status -ne 0 ]; then failed=1; fi; \
+	    $(3)/compare_$$$${mode}_hold.out | sed "s/^/$$$$mode hold: /"; \
+	  echo "$$$$mode hold: $$$$(tail -n 1 $(3)/compare_$$$${mode}_hold.out)"; \
+	  if [ $$$$status -ne 0 ]; then failed=1; fi; \
 	done; \
-	exit $$failed
+	exit $$$$failed
+endef
+
+# the ECO against the base, the fix against the base and the ECO with the fix against the ECO
+.PHONY: fix-endpoint-compare eco-fix-endpoint-compare
+$(eval $(call endpoint_compare_rule,endpoint-compare,$(GRADE_STAMP_DIR)/eco_layout.done,$(ENDPOINT_DIR),base,$$(FLOW_RESULTS),eco,$$(ECO_RESULTS),$$(ECO_POINTS)))
+$(eval $(call endpoint_compare_rule,fix-endpoint-compare,$(GRADE_STAMP_DIR)/fix_layout.done,build/endpoints_fix$(G),base,$$(FLOW_RESULTS),fix,$$(FIX_RESULTS),$$(FIX_POINTS)))
+$(eval $(call endpoint_compare_rule,eco-fix-endpoint-compare,$(GRADE_STAMP_DIR)/eco_fix_layout.done,build/endpoints_eco_fix$(G),eco,$$(ECO_RESULTS),eco_fix,$$(ECO_FIX_RESULTS),$$(ECO_FIX_POINTS)))
 
 # the comparison on small tables
 # The setup tables as written must fail on access_rdata[20], whose base keeps 60 ps against a loss of 15 ps.

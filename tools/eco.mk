@@ -53,60 +53,82 @@ eco-trial: $(ECO_DIR)/trial.done
 	cat $(ECO_DIR)/trial.txt; \
 	! grep -q '^FAIL' $(ECO_DIR)/trial.txt
 
-# synthesis of the ECO revision
-# The synthesis script reads rtl/ and constraints/ from its working folder, so it runs in the patched copy of
-# both, with the base's script and settings.
+# synthesis of each revision
+# The synthesis script reads rtl/ and constraints/ from its working folder, so it runs in the revision's patched
+# copy of both, with the base's script and settings.
 ECO_SYNTH_DIR := build/eco_synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/hawkmoth.v
+FIX_NETLIST := build/fix_synth/hawkmoth.v
+ECO_FIX_NETLIST := build/eco_fix_synth/hawkmoth.v
 
-.PHONY: eco-synth eco-layout eco-equivalence
+.PHONY: eco-synth fix-synth eco-fix-synth eco-layout eco-equivalence
 
 eco-synth: $(ECO_NETLIST)
+fix-synth: $(FIX_NETLIST)
+eco-fix-synth: $(ECO_FIX_NETLIST)
 
-$(STAMP_DIR)/eco_synth.sha256: $(STAMP_DIR)/eco_rtl.done tools/synth.tcl FORCE
-	$(call stamp,tools/synth.tcl $(ECO_RTL_FILES) $(ECO_RTL_DIR)/constraints/*.sdc,gatesyn --version)
+define revision_synth
+$(STAMP_DIR)/$(1)_synth.sha256: $(STAMP_DIR)/$(1)_rtl.done tools/synth.tcl FORCE
+	$$(call stamp,tools/synth.tcl $$(patsubst rtl/%,build/$(1)_rtl/rtl/%,$$(RTL_FILES)) build/$(1)_rtl/constraints/*.sdc,gatesyn --version)
 
-$(ECO_NETLIST): $(STAMP_DIR)/eco_synth.sha256
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	cd $(ECO_RTL_DIR) && GRADE=88.8 gatesyn --run-record $(abspath $(ECO_SYNTH_DIR))/run.json $(abspath tools/synth.tcl) \
-	  $(abspath $(ECO_SYNTH_DIR)) $(KIT_LIBS) > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 || \
-	  { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-6]|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+build/$(1)_synth/hawkmoth.v: $(STAMP_DIR)/$(1)_synth.sha256
+	rm -rf build/$(1)_synth
+	mkdir -p build/$(1)_synth
+	cd build/$(1)_rtl && GRADE=88.8 gatesyn --run-record $$(abspath build/$(1)_synth)/run.json $$(abspath tools/synth.tcl) \
+	  $$(abspath build/$(1)_synth) $$(KIT_LIBS) > $$(abspath build/$(1)_synth)/synth.log 2>&1 || \
+	  { tail -n 30 build/$(1)_synth/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' build/$(1)_synth/synth.log
+endef
+
+$(foreach revision,eco fix eco_fix,$(eval $(call revision_synth,$(revision))))
 
 # registers whose next state changed
 # The revision straps of the two synthesized netlists are compared first, and each strap bit that differs is
-# moved to its tie cell's other output in a copy of the base's netlist, as the layout step moves it in the
+# moved to its tie cell's other output in a copy of the start's netlist, as the layout step moves it in the
 # database. That copy and the revision's netlist are then compared register by register. They must differ,
 # and the points where they do are listed for the layout step, which rebuilds the logic in front of those
 # registers alone; a read-data register among them means that the strap did not account for the revision
 # field, and fails. The check's diagnosis left 345 points undecided in one of seven runs on a busy machine,
-# and none in the others, so it runs up to three times until every point is decided.
+# and none in the others, so it runs up to three times until every point is decided. Each revision is compared
+# with the revision that its layout starts from: the ECO and the fix with the base, the ECO with the fix with
+# the ECO.
 ECO_DIFF_DIR := build/eco_diff
 ECO_POINTS := $(ECO_DIFF_DIR)/points.txt
 ECO_STRAP_MOVES := $(ECO_DIFF_DIR)/strap_moves.txt
 ECO_DIFF_INPUTS := tools/eco_diff.yaml tools/eco_points.tcl scripts/strap_move.py scripts/check_strap.py
+FIX_POINTS := build/fix_diff/points.txt
+ECO_FIX_POINTS := build/eco_fix_diff/points.txt
 
-$(STAMP_DIR)/eco_diff.sha256: $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_INPUTS) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_INPUTS),eqcheck --version)
+.PHONY: fix-points eco-fix-points
+fix-points: $(FIX_POINTS)
+eco-fix-points: $(ECO_FIX_POINTS)
 
-$(ECO_POINTS): $(STAMP_DIR)/eco_diff.sha256
-	rm -rf $(ECO_DIFF_DIR)
-	mkdir -p $(ECO_DIFF_DIR)/inputs
-	python3 scripts/strap_move.py $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_DIFF_DIR)/inputs/base.v $(ECO_STRAP_MOVES)
-	cp $(ECO_NETLIST) $(ECO_DIFF_DIR)/inputs/eco.v
-	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eco_diff.yaml > $(ECO_DIFF_DIR)/job.yaml
+define revision_diff
+$(STAMP_DIR)/$(1)_diff.sha256: $(2) build/$(1)_synth/hawkmoth.v $$(ECO_DIFF_INPUTS) FORCE
+	$$(call stamp,$(2) build/$(1)_synth/hawkmoth.v $$(ECO_DIFF_INPUTS),eqcheck --version)
+
+build/$(1)_diff/points.txt: $(STAMP_DIR)/$(1)_diff.sha256
+	rm -rf build/$(1)_diff
+	mkdir -p build/$(1)_diff/inputs
+	python3 scripts/strap_move.py $(2) build/$(1)_synth/hawkmoth.v build/$(1)_diff/inputs/base.v build/$(1)_diff/strap_moves.txt
+	cp build/$(1)_synth/hawkmoth.v build/$(1)_diff/inputs/eco.v
+	sed -e 's|@CELL_LIB@|$$(CELL_LIB)|' -e 's|@SRAM_LIB@|$$(SRAM_LIB)|' tools/eco_diff.yaml > build/$(1)_diff/job.yaml
 	for run in 1 2 3; do \
 	  status=0; \
-	  (cd $$(realpath $(ECO_DIFF_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$$?; \
-	  if [ $$status -ne 1 ]; then tail -n 20 $(ECO_DIFF_DIR)/eqcheck.out; echo "the revisions must differ, and the comparison ended with exit $$status"; exit 1; fi; \
-	  if tclsh tools/eco_points.tcl $(ECO_DIFF_DIR)/report.json > $@.new; then break; fi; \
-	  rm -f $@.new; \
+	  (cd $$$$(realpath build/$(1)_diff) && eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$$$$?; \
+	  if [ $$$$status -ne 1 ]; then tail -n 20 build/$(1)_diff/eqcheck.out; echo "the revisions must differ, and the comparison ended with exit $$$$status"; exit 1; fi; \
+	  if tclsh tools/eco_points.tcl build/$(1)_diff/report.json > $$@.new; then break; fi; \
+	  rm -f $$@.new; \
 	done
-	if grep -q 'access_rdata' $@.new; then echo "read-data registers still differ after the strap moves:"; \
-	  grep 'access_rdata' $@.new; exit 1; fi
-	mv $@.new $@
-	echo "$$(wc -l < $@) points differ"
+	if grep -q 'access_rdata' $$@.new; then echo "read-data registers still differ after the strap moves:"; \
+	  grep 'access_rdata' $$@.new; exit 1; fi
+	mv $$@.new $$@
+	echo "$$$$(wc -l < $$@) points differ"
+endef
+
+$(eval $(call revision_diff,eco,$(SYNTH_NETLIST)))
+$(eval $(call revision_diff,fix,$(SYNTH_NETLIST)))
+$(eval $(call revision_diff,eco_fix,$(ECO_NETLIST)))
 
 # layout ECO on the base's routed database
 # The step runs in the stock flow's environment, in a work folder of its own, and the GDS is merged there

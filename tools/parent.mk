@@ -11,21 +11,18 @@ PARENT_ENV := TECH_LEF=$(KIT_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.
 CHECK_PARENT := laypnr -threads 4 -exit scripts/check_parent.tcl
 
 # a parent: its abstract, then its folder
-define parent_layout
-	rm -rf $(2)
-	mkdir -p $(2)
-	$(PARENT_ENV) BLOCK_LEF=$(1) PARENT_DIR=$(2) laypnr -threads 4 -exit flow/parent.tcl > $(2)/parent.log 2>&1 || \
-	  { tail -n 20 $(2)/parent.log; exit 1; }
-endef
+parent_layout = rm -rf $(2) && mkdir -p $(2) && { $(PARENT_ENV) BLOCK_LEF=$(1) PARENT_DIR=$(2) laypnr -threads 4 -exit \
+  flow/parent.tcl > $(2)/parent.log 2>&1 || { tail -n 20 $(2)/parent.log; exit 1; }; }
 
 .PHONY: parent-layout parent-cases
 
-# the grade's base and ECO sets, each checked even where the other fails
-parent-layout: $(GRADE_STAMP_DIR)/views_base$(G).done $(GRADE_STAMP_DIR)/views_eco$(G).done
-	$(call parent_layout,$(VIEWS_ROOT)/base$(G)/hawkmoth.lef,$(PARENT_ROOT)/base$(G))
-	$(call parent_layout,$(VIEWS_ROOT)/eco$(G)/hawkmoth.lef,$(PARENT_ROOT)/eco$(G))
+# every set of the grade, each checked even where another fails
+parent-layout: $(foreach set,$(VIEW_SETS),$(GRADE_STAMP_DIR)/views_$(set).done)
+	for set in $(VIEW_SETS); do \
+	  $(call parent_layout,$(VIEWS_ROOT)/$$set/hawkmoth.lef,$(PARENT_ROOT)/$$set); \
+	done
 	status=0; \
-	for set in base$(G) eco$(G); do \
+	for set in $(VIEW_SETS); do \
 	  echo "parent of $$set"; \
 	  $(PARENT_ENV) BLOCK_LEF=$(VIEWS_ROOT)/$$set/hawkmoth.lef PARENT_DIR=$(PARENT_ROOT)/$$set $(CHECK_PARENT) \
 	    > $(PARENT_ROOT)/$$set/check.log 2>&1 || status=1; \

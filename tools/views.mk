@@ -92,15 +92,20 @@ endef
 
 .PHONY: views views-grade views-trial
 
-# both revisions of both grades, each in a folder of its own
+# every revision of both grades, each in a folder of its own
 views:
 	$(MAKE) --no-print-directory views-grade GRADE=88.8
 	$(MAKE) --no-print-directory views-grade GRADE=100
 
-views-grade: views-base$(G) views-eco$(G)
+# the sets of the grade: both revisions of release 1.6, and with FIX=1 the two fix revisions
+VIEW_SETS := base$(G) eco$(G) $(if $(filter 1,$(FIX)),fix$(G) eco_fix$(G))
+
+views-grade: $(addprefix views-,$(VIEW_SETS))
 
 $(eval $(call revision_views,base$(G),$(FINAL_ODB),$(FINAL_GDS),$(FINAL_NETLIST),$(GRADE_STAMP_DIR)/final.done))
 $(eval $(call revision_views,eco$(G),$(ECO_RESULTS)/6_final.odb,$(ECO_GDS),$(ECO_FINAL_NETLIST),$(GRADE_STAMP_DIR)/eco_layout.done))
+$(eval $(call revision_views,fix$(G),$(FIX_RESULTS)/6_final.odb,$(FIX_RESULTS)/6_final.gds,$(FIX_RESULTS)/6_final.v,$(GRADE_STAMP_DIR)/fix_layout.done))
+$(eval $(call revision_views,eco_fix$(G),$(ECO_FIX_RESULTS)/6_final.odb,$(ECO_FIX_RESULTS)/6_final.gds,$(ECO_FIX_RESULTS)/6_final.v,$(GRADE_STAMP_DIR)/eco_fix_layout.done))
 
 # abstract and slow model of the clock-tree database
 # A trial of the view sessions before a routed database exists, on wires estimated from the placement. It
