@@ -61,9 +61,9 @@
    assign close_pixels = pixel_count;
    assign counting = check_valid & frame_open & ~close_by_watchdog;
  
-+  // A watchdog closure ends every telltale's frame. The lanes keep their enables when a frame start is already
-+  // on its way, since they may hold the next frame's enables by then.
-+  assign release_lanes = close_by_watchdog & ~frame_pending;
++  // A watchdog closure ends every telltale's frame. The lanes keep their enables when a frame-start pixel has
++  // already passed them, since they then hold the next frame's enables.
++  assign release_lanes = close_by_watchdog & ~(|start_marker[MARKER_STAGES-2:0]);
 +
    // frame state
    always_ff @(posedge clk or negedge rst_n) begin
