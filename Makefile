@@ -373,7 +373,8 @@ check-spares-cases: tests/cases/spares.v tests/cases/spares_netlists.py tests/ca
 PICTURE := hawkmoth$(G)$(if $(filter 1,$(SPARE_BANK)),_bank)
 ECO_PICTURE_CELLS := $(if $(filter 1,$(SPARE_BANK)),spare_p*,eco_*)
 
-picture: runs/$(PICTURE)_place.png runs/$(PICTURE)_route.png runs/$(PICTURE)_eco.png
+picture: runs/$(PICTURE)_place.png runs/$(PICTURE)_route.png runs/$(PICTURE)_eco.png \
+  $(if $(filter 1,$(FIX)),runs/$(PICTURE)_fix.png runs/$(PICTURE)_eco_fix.png)
 
 $(GRADE_STAMP_DIR)/picture.sha256: $(GRADE_STAMP_DIR)/place.done flow/picture.tcl FORCE
 	$(call stamp,$(PLACED_DEF) flow/picture.tcl,true)
@@ -569,6 +570,12 @@ runs/$(PICTURE)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(ECO_DEF) NEW_CELLS='$(ECO_PICTURE_CELLS)' IMAGE_WIDTH=1000 \
 	  IMAGE_FILE=$@ openroad -no_init -exit flow/eco_picture.tcl > build/eco_picture$(G).log 2>&1 || \
 	  { tail -n 20 build/eco_picture$(G).log; exit 1; }
+
+# the spares that each fix revision connects and their routed nets alone
+runs/$(PICTURE)_fix.png runs/$(PICTURE)_eco_fix.png: runs/$(PICTURE)_%.png: $(GRADE_STAMP_DIR)/%_layout.done flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=build/$*_flow$(G)/results/sky130hd/hawkmoth/base/6_final.def \
+	  NEW_CELL_LIST=build/$*_flow$(G)/reports/sky130hd/hawkmoth/base/eco_spares.txt IMAGE_WIDTH=1000 IMAGE_FILE=$@ \
+	  openroad -no_init -exit flow/eco_picture.tcl > build/$*_picture$(G).log 2>&1 || { tail -n 20 build/$*_picture$(G).log; exit 1; }
 
 # checks of the fix revisions
 # Each fix layout takes the checks of the ECO revision's layout against the layout that it starts from, revision

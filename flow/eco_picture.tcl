@@ -11,13 +11,29 @@ read_def $::env(DEF_FILE)
 # ECO placed its cells and how their nets were routed, over the memories.
 set block [ord::get_db_block]
 set new_cells 0
+
+# the cells named in a list, where one is given, instead of a pattern
+array set listed {}
+if {[info exists ::env(NEW_CELL_LIST)]} {
+  set file [open $::env(NEW_CELL_LIST) r]
+  foreach name [split [string trim [read $file]] "\n"] {
+    set listed([string trim $name]) 1
+  }
+  close $file
+}
+proc is_new {name} {
+  if {[info exists ::env(NEW_CELL_LIST)]} {
+    return [info exists ::listed($name)]
+  }
+  return [string match $::env(NEW_CELLS) $name]
+}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set keep 0
   foreach iterm [$net getITerms] {
-    if {[string match $::env(NEW_CELLS) [[$iterm getInst] getName]]} {
+    if {[is_new [[$iterm getInst] getName]]} {
       set keep 1
       break
     }
@@ -27,14 +43,14 @@ foreach net [$block getNets] {
   }
 }
 foreach inst [$block getInsts] {
-  if {[string match $::env(NEW_CELLS) [$inst getName]]} {
+  if {[is_new [$inst getName]]} {
     incr new_cells
   } elseif {![[$inst getMaster] isBlock]} {
     odb::dbInst_destroy $inst
   }
 }
 if {$new_cells == 0} {
-  utl::error FLW 301 "no cell matches $::env(NEW_CELLS)"
+  utl::error FLW 301 "no cell of the layout is among the new cells"
 }
 puts "new cells: $new_cells, nets: [llength [$block getNets]]"
 
