@@ -793,6 +793,15 @@ several draws rather than one.
      -
      - 0
      - 516,590 and 522,096 (bases)
+   * - t29-l
+     - the free spares within reach of each register that the watchdog release changes, on release 1.6's four layouts
+     - listing only; no layout stage run
+     - as t28-r
+     - as t28-r
+     - as t28-r
+     -
+     -
+     - as t28-r
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -873,6 +882,8 @@ Records
 - ``t28-a.rst``: release 1.5's views in a chip's context and in a parent layout, the faults found and their fixes.
 - ``t28-r.rst``: the release rebuild of release 1.6, all four configurations signed off, with the own checks and the
   views' checks, and its layouts compared with run t27-a's.
+- ``t29-l.rst``: the free spares within reach of each register of the watchdog release on release 1.6's layouts, and
+  the drive of its clear nets.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows of all four configurations come from run t27-a.
