@@ -49,6 +49,7 @@ include tools/backend.mk
 include tools/views.mk
 include tools/context.mk
 include tools/parent.mk
+include tools/revisions.mk
 
 CONFIG := signoff/hawkmoth$(G).toml
 SIGNOFF_CORES := 8
@@ -632,8 +633,8 @@ fix_check_runs = $(foreach check,$(FIX_CHECKS),$(MAKE) --no-print-directory $(1)
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
   memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases mask-diff-cases \
-  endpoint-compare-cases check-strap check-strap-cases spare-mix-cases check-spare-step-cases context-cases place-100 \
-  early-100 check-spares-placed-100 check-strap-100
+  endpoint-compare-cases check-strap check-strap-cases spare-mix-cases check-spare-step-cases context-cases \
+  revision-bench memory-word-case place-100 early-100 check-spares-placed-100 check-strap-100
 
 # the 100 MHz grade's placement, its early sign-off and its spares
 .PHONY: place-100 early-100 check-spares-placed-100 check-strap-100
@@ -860,8 +861,11 @@ signoff-grade: final eco-layout $(if $(filter 1,$(FIX)),fix-layout eco-fix-layou
 	$(MAKE) --no-print-directory check-spare-step-cases || status=1; \
 	$(MAKE) --no-print-directory context-timing || status=1; \
 	$(MAKE) --no-print-directory context-cases || status=1; \
+	$(MAKE) --no-print-directory context-insertion-cases || status=1; \
 	$(MAKE) --no-print-directory parent-layout || status=1; \
 	$(MAKE) --no-print-directory parent-cases || status=1; \
+	$(MAKE) --no-print-directory revision-bench || status=1; \
+	$(MAKE) --no-print-directory memory-word-case || status=1; \
 	$(if $(filter 1,$(FIX)),$(call fix_checks_signoff)) \
 	exit $$status
 
