@@ -2,8 +2,9 @@
 # A chip's view of the block, written from the Port timing section of the integration notes alone: the clocks
 # at the chip's ports, the outside registers clocked later than the block's clock pins by the block's mean
 # insertion delay, each port's outside delay at its budget, the stated driver and load, and hold with no
-# outside delay. CONTEXT_SET names the view set (base, eco, base_100 or eco_100), CORNER the corner (slow,
-# typical or fast) and MODE the mode (func or shift).
+# outside delay. CONTEXT_SET names the view set (base, eco, fix or eco_fix, with _100 at 100 MHz), CORNER the
+# corner (slow, typical or fast), MODE the mode (func or shift) and INSERTION_FILE the set's mean insertion delays
+# measured in that mode at that corner.
 set context_set $::env(CONTEXT_SET)
 set corner $::env(CORNER)
 set mode $::env(MODE)
@@ -16,14 +17,33 @@ set grades {
 set grade [expr {[string match *_100 $context_set] ? "100" : "88.8"}]
 set budget [dict get $grades $grade]
 
-# mean insertion delay of each set, in ns: pclk then rclk at slow, typical and fast
-set insertion {
-  base {slow {4.173 1.470} typical {2.301 0.786} fast {1.537 0.512}}
-  eco {slow {4.191 1.470} typical {2.312 0.786} fast {1.543 0.512}}
-  base_100 {slow {3.509 1.643} typical {1.955 0.881} fast {1.313 0.584}}
-  eco_100 {slow {3.514 1.644} typical {1.957 0.881} fast {1.314 0.584}}
+# mean insertion delay of the mode, measured on the set's layout at the corner
+# The table names its set, corner and mode, so that a table of another layout, corner or mode is refused.
+set path $::env(INSERTION_FILE)
+set file [open $path]
+set lines [split [string trimright [read $file] \n] \n]
+close $file
+set header "# insertion set $context_set corner $corner mode $mode"
+if {[lindex $lines 0] ne $header} {
+  error "context: $path:1: '$header' expected, found '[lindex $lines 0]'"
 }
-lassign [dict get $insertion $context_set $corner] pixel_insertion register_insertion
+set measured {}
+foreach line [lrange $lines 1 end] {
+  if {![regexp {^(\S+)\t([0-9]+\.[0-9]+)\t[0-9]+\t\S.*$} $line -> clock arrival]} {
+    error "context: $path: '$line' is not CLOCK, ARRIVAL, REGISTERS and CHAINS separated by tabs"
+  }
+  if {[dict exists $measured $clock]} {
+    error "context: $path: $clock given twice"
+  }
+  dict set measured $clock $arrival
+}
+foreach clock {pclk rclk} {
+  if {![dict exists $measured $clock]} {
+    error "context: $path: no mean insertion delay of $clock"
+  }
+}
+set pixel_insertion [dict get $measured pclk]
+set register_insertion [dict get $measured rclk]
 
 # clocks
 if {$mode eq "func"} {
