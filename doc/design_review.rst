@@ -7,7 +7,8 @@ power plans, and the design's own hazards. Each row is a fault shown with a fail
 the first plan, S1 to S5 on the plan after those fixes, S6 on the signed-off base revision and P1 to P7 on the gated
 memory clocks of release 1.1. Rows G1 to G5 were found on the plan for the 100 MHz grade and H1 to H4 on that plan with
 release 1.1 as its base. Rows M1 to M5 were found on the metal-only ECO of release 1.3, N1 to N5 on the revision strap
-of release 1.4 and T1 to T5 on the spares after detailed routing of release 1.5. No target was relaxed. Sign-off runs
+of release 1.4 and T1 to T5 on the spares after detailed routing of release 1.5. Rows U1 to U3 were found on the plan
+of release 1.7, the watchdog release in revisions 0x03 and 0x04. No target was relaxed. Sign-off runs
 every bench run of the testbench on the RTL and on each layout's netlist. A section named alone is one of the
 Hawkmoth-TTV specification, and an interface section one of the Hawkmoth-TTV interface.
 
@@ -121,8 +122,9 @@ Base revision
        watchdog).
      - A frame watchdog closes the frame as failed for every active telltale and raises ``fault_strobe`` (interface
        section Frames).
-     - Bench run ``geometry``, with watchdog closures during lines and with the source stopped (run t27-r). No run
-       checks whether the pixel sampled on the expiry edge counts.
+     - Bench run ``geometry``, with watchdog closures during lines and with the source stopped (run t27-r). Run
+       ``release`` of each revision's bench copy (``make revision-bench``) puts a rectangle's last pixel on edge n+L,
+       which is not counted, and on n+L-1, which is.
    * - S2
      - medium
      - A reset of one domain changes the crossing's address or data while the other domain captures them (section
@@ -459,3 +461,47 @@ Spares after detailed routing
      - Utilization with spares is judged on the spare step's DEF and the final layout, and the table writer fails above
        47% (section Trial and table).
      - In run t27-b the table writer and the floorplan check find 46.91% at 88.8 MHz and 46.98% at 100 MHz.
+
+Watchdog release
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+   * - U1
+     - high
+     - The lanes take a frame's enables at edge 3 of its frame-start pixel and the verdicts at edge 14. A frame-start
+       pixel already in the lanes when the watchdog closes the frame before it would lose its enables if the closure
+       cleared the lanes' copies, and that frame would pass whatever its icons show (section Watchdog release).
+     - The closure clears the verdicts' set always and the lanes' copies only when none of the verdict's frame-start
+       markers 0 to 10 is set, that is, when no frame-start pixel was sampled on edges n+L+1 to n+L+11. A later pixel
+       reaches the lanes after the closure and loads them itself (section Watchdog release).
+     - Bench run ``release`` on revisions 0x03 and 0x04: frame starts on n+L+1, +10, +11, +12 and +13 after limits of
+       1, 12, 13, 14 and 5048, each followed by a frame with a wrong icon that must fail, and ``make fix-mutants``,
+       whose six hand mutants of the clear are all caught by it.
+   * - U2
+     - medium
+     - The fix changes 20 verdict bits and 20 lane bits, which needs at least 40 spares, so 0x04 counted against the
+       spare base would connect 305 or more, over the 300 of the ECO's limit.
+     - Each metal-only change is counted on its own start: 0x03 on 0x01 and 0x04 on 0x02, whose edge rule keeps its
+       265 and 268 spares. The fix's stage holds itself to 300 spares (ECO revision, section Watchdog release).
+     - The stage's count on each start and the frozen table of each fix configuration, which starts from that
+       layout; the ECO notes give 0x04's total against the spare base.
+   * - U3
+     - medium
+     - Both functional patches would change the strap's one line, so the second fails on the 0x04 copy, and a model
+       that applies the edge rule only at 0x02 predicts the base's behaviour for 0x04.
+     - The build sets each revision's strap value after its patches, and the patched model keys the edge rule on 0x02
+       and 0x04 and the fix on 0x03 and 0x04 (section Revision strap).
+     - ``make revision-bench``, in which every run of each revision's bench copy holds ``ID`` to exactly its value,
+       and the strap checks of the four layouts of each grade.
+
+Lesser points were taken into the plan. A listing of the free spares within reach of each changed bit came before any
+layout (run t29-l). It found that no single spare drives the lanes' clear at the slew aim, ``buf_16`` included, so
+the clear is a tree, and that lanes 4 to 9 of the edge rule's layouts have no one-cell clear of their own in reach.

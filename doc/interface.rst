@@ -209,7 +209,7 @@ template holds a class for each pixel of the rectangle.
      - the colour, the prediction or the occlusion check fails
    * - 2
      - edge
-     - never in the base revision, and in the ECO revision when the colour check fails at twice the tolerance
+     - never in revisions 0x01 and 0x03, and in revisions 0x02 and 0x04 when the colour check fails at twice the tolerance
    * - 3
      - don't-care
      - never
@@ -224,11 +224,37 @@ The three checks are made for each pixel inside the rectangle.
 
 Rectangles may overlap, and each telltale counts its own pixels.
 
-In the ECO revision, whose ``ID`` shows revision 0x02, an edge pixel is a mismatch when any of the four channels of the
-telltale's plane, with the alpha taken as for the colour check, differs from the template colour's by more than twice
-the tolerance. A channel differs by at most 255, so at a tolerance of 128 or more no edge pixel is a mismatch. Edge
-pixels take no prediction or occlusion check in either revision. The base revision shows revision
-0x01. Both revisions are delivered.
+In the revisions with the edge rule, 0x02 and 0x04 in the revision field of ``ID``, an edge pixel is a mismatch when any
+of the four channels of the telltale's plane, with the alpha taken as for the colour check, differs from the template
+colour's by more than twice the tolerance. A channel differs by at most 255, so at a tolerance of 128 or more no edge
+pixel is a mismatch. Edge pixels take no prediction or occlusion check in any revision.
+
+Four revisions are delivered. They differ in two rules, the edge rule above and the release of the telltales at a
+watchdog closure (see Enabling telltales and committing settings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - name
+     - edge rule
+     - watchdog closure releases the telltales
+   * - 0x01
+     - base
+     - no
+     - no
+   * - 0x02
+     - ECO revision
+     - yes
+     - no
+   * - 0x03
+     - base with the fix
+     - no
+     - yes
+   * - 0x04
+     - ECO revision with the fix
+     - yes
+     - yes
 
 Counters and verdicts
 ---------------------
@@ -268,6 +294,8 @@ Edges are counted from edge n, on which a frame-start pixel is sampled at the la
 open frame on edge n+14, and the frame it starts opens on the same edge. ``L`` stands for a nonzero
 ``WATCHDOG.LIMIT``. The frame that opens on edge n+14 is closed by the watchdog on edge n+L+14 when no frame-start
 pixel is sampled on edges n+1 to n+L. A frame-start pixel sampled on edge n+L or earlier closes the frame itself. A
+frame closed by the watchdog holds the pixels sampled on edges n to n+L-1, and the pixel sampled on edge n+L is not
+counted. A
 register write is performed on one ``pclk`` edge between the edge that samples its request and its ``reg_ack``.
 
 .. list-table::
@@ -303,6 +331,9 @@ register write is performed on one ``pclk`` edge between the edge that samples i
    * - ``TT_LAST_COUNT``, ``FRAME_COUNT``, ``STATUS`` bits 1, 2 and 4
      - closure by the watchdog
      - n+L+14
+   * - ``ACTIVE``, revisions 0x03 and 0x04
+     - closure by the watchdog, every bit to 0
+     - n+L+14
    * - ``fault_strobe``, ``STATUS`` bit 3
      - rise, at the closure by the watchdog
      - n+L+15
@@ -314,7 +345,7 @@ register write is performed on one ``pclk`` edge between the edge that samples i
      - the edge on which the write is performed
 
 The strobe stays high past edge n+15 only when the frame-start pixel itself takes a count past a threshold of 0. A
-watchdog closure leaves ``ACTIVE`` and ``PIXEL_COUNT`` unchanged. Frame starts on consecutive pixels close their frames
+watchdog closure leaves ``PIXEL_COUNT`` unchanged, and in revisions 0x01 and 0x02 ``ACTIVE`` too. Frame starts on consecutive pixels close their frames
 on consecutive edges, each with the records of its own frame. When the one pixel of such a frame takes a count past
 its threshold, the strobe is high for one cycle, from edge n+15 to edge n+16. A frame-start pixel sampled on edge n+L+1
 opens its frame on edge n+L+15, one edge after the watchdog closure, and the strobe is then high for that one cycle
@@ -332,7 +363,8 @@ Enabling telltales and committing settings
 ``ENABLE`` is always writable. Each frame start takes a copy of it, the frame's enables, and the frame is checked and
 closed with that copy, so enabling and disabling take effect at a frame start. ``ACTIVE`` shows the enables of the open
 frame from the edge on which the frame opens at the verdicts, 14 edges after its frame-start pixel was sampled at the
-layer pins, until the next frame opens.
+layer pins, until the next frame opens. In revisions 0x03 and 0x04 a watchdog closure also ends them, and ``ACTIVE``
+then reads 0 until the next frame opens.
 
 A frame start needs 14 edges to reach the verdicts, so a frame shorter than that is still in the pipeline when the next
 frame starts. Such frames come only from a failing controller or a glitch on ``layer_fs``, and the block keeps every
@@ -353,6 +385,25 @@ A telltale's settings (``TT_ORIGIN``, ``TT_COLOUR``, ``TT_LIMITS``, ``TT_THRESHO
 only while its ``ENABLE`` and ``ACTIVE`` bits are both 0. To change them, software clears the enable bit, waits until
 ``ACTIVE`` shows 0 for that telltale, writes, and sets the enable bit again. Because a fetch reads only templates of
 active telltales, the write port never writes a word that a fetch reads. Reading a template is always allowed.
+
+In revisions 0x01 and 0x02 a watchdog closure leaves ``ACTIVE`` with the closed frame's enables, and no frame opens until
+the next frame start. While the display is stopped, software therefore waits for ``ACTIVE`` for as long as the outage
+lasts and can reload no telltale.
+
+Watchdog closure in revisions 0x03 and 0x04
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``L`` and n as in Output timing, the watchdog closes the frame on edge n+L+14. On that edge every bit of ``ACTIVE``
+becomes 0, so from then on the lock on a telltale's settings and template follows its ``ENABLE`` bit alone. A read of
+``ACTIVE`` and a write to a telltale whose ``ENABLE`` is 0 follow the rule for a value that changes on that edge: the
+read returns 0 and the write is accepted when the ``rclk`` edge that samples the request comes after edge n+L+14, and
+the read returns the old value and the write is refused when ``reg_ack`` rises before it. The closed frame's verdicts,
+strobe and interrupt are those of revisions 0x01 and 0x02. A frame that opens after the closure takes its enables by
+the rule above, including a frame whose frame-start pixel was already in the pipeline at the closure, which is checked
+in full.
+
+The closure also stops every template fetch of the closed frame. The write port still never writes a word that a fetch
+reads, because a fetch of the closed frame reads its memory before any write accepted after the closure reaches it.
 
 Register port
 -------------
@@ -397,8 +448,8 @@ W1C (write one to clear) and RS (read and write, shadowed).
    * - 0x0000
      - ``ID``
      - RO
-     - [31:16] 0x484D, [15:8] revision, set in metal (0x01 in the base revision, 0x02 in the ECO revision), [7:0] T
-     - 0x484D0114 in the base revision, 0x484D0214 in the ECO revision
+     - [31:16] 0x484D, [15:8] revision, set in metal (0x01 to 0x04, see Telltale checks), [7:0] T
+     - 0x484D0114 to 0x484D0414, by revision
    * - 0x0004
      - ``CONTROL``
      - RW

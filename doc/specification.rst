@@ -451,7 +451,8 @@ frame watchdog counts ``pclk`` cycles from the opening of the frame at the count
 frame-start pixel. The frame is closed as failed for every active telltale on the edge ``WATCHDOG.LIMIT`` cycles after
 its opening, and ``fault_strobe`` is raised and held until the next frame start. The reset value, 2,097,152 cycles or
 23.6 ms, is about 1.4 periods of a 60 Hz frame of 1,480,000 cycles, which catches a single missing frame start. The
-watchdog counts ``pclk`` cycles and cannot see a stopped pixel clock.
+watchdog counts ``pclk`` cycles and cannot see a stopped pixel clock. In revisions 0x03 and 0x04 the closure also ends
+the telltales' enables (see Watchdog release).
 
 Writes to an enabled telltale
 -----------------------------
@@ -460,7 +461,8 @@ A write to a telltale's settings or template is refused while its ``ENABLE`` or 
 Hawkmoth-TTV interface, section Register port. Together with the just-in-time fetch this keeps the write port away from
 every word that a fetch can read. ``ENABLE`` is set before the frame start that activates the telltale, and from then on
 writes are refused. ``ACTIVE`` falls only when the frame-start pixel reaches edge 14, when every pixel of the earlier
-frame has left the lanes. A write that was accepted earlier has reached the memory before its answer, because the lane
+frame has left the lanes, or in revisions 0x03 and 0x04 at a watchdog closure, which stops the closed frame's fetches
+first (see Watchdog release). A write that was accepted earlier has reached the memory before its answer, because the lane
 bus answers only after the lane has taken it.
 
 Register crossing
@@ -801,8 +803,10 @@ The revision field of ``ID`` (bits 15:8) comes from the revision strap ``u_regs.
 read term of each bit in the register read multiplexer is connected to the output that gives the revision's value, and
 the other output is left open. The base revision connects bit 0 to ``HI`` and bits 1 to 7 to ``LO``, which gives 0x01.
 The ECO revision's 0x02 moves bits 0 and 1 (``ID`` bits 8 and 9) to the other output of their own tie cells, a change in
-the contact (``mcon``) and metal layers alone. The value is a parameter of the strap, which the ECO's patch sets, and
-both speed grades synthesize the same RTL.
+the contact (``mcon``) and metal layers alone. Revision 0x03 moves bit 1 of the base, and 0x04 moves bits 1 and 2 of
+0x02. The value is a parameter of the strap. The build sets it in each revision's copy of the RTL after that
+revision's functional patches, on the strap's one line, because the edge rule's patch and the watchdog release's patch
+would otherwise both change that line. Both speed grades synthesize the same RTL.
 
 Synthesis keeps the strap's cells as instantiated (dont_touch), so that their constants are not folded into the read
 multiplexer. The floorplan step's tie fan-out repair would give each read term a tie cell of its own and remove every
@@ -818,10 +822,59 @@ reads the patch (ECO revision, section Layout). The comparison and both stages f
 ``make check-strap`` finds the eight cells by name (``u_regs.u_revision_strap.g_bit[i].u_tie``) in the synthesized
 netlist, the floorplan and the placed design, each a tie cell with one output on its read term alone and the other open,
 and holds the value to 0x01. It runs in CI at both grades. ``make check-strap-final``, part of ``make signoff``, holds
-the final layout to 0x01 and the ECO's layout to 0x02. ``make check-strap-cases``, in CI, must fail on a netlist without
+the final layout to 0x01 and the ECO's layout to 0x02, and ``make fix-strap`` and ``make eco-fix-strap`` hold the fix
+layouts to 0x03 and 0x04. ``make check-strap-cases``, in CI, must fail on a netlist without
 the cell of bit 3 and on a wrong expected value. The testbench accepts either revision's ``ID`` in the base runs and
 checks the edge rule that goes with it, and only run ``eco`` requires 0x02, so the strap check alone holds the base
 layout to 0x01.
+
+Watchdog release
+----------------
+
+Revisions 0x03 and 0x04 end every telltale's enables at a watchdog closure, so that ``ACTIVE`` reads 0 and the
+telltales can be reloaded while the display is stopped. Revision 0x03 is the base with this change and 0x04 the ECO
+revision with it. The change is the patch ``eco/watchdog_release.patch``, which the build applies to a copy of the RTL
+(after the edge rule's patch for 0x04), and it touches the verdict stage, the lanes and their wiring. Both revisions
+are made in metal and via layers alone on the routed layouts of 0x01 and 0x02 (ECO revision, section Watchdog release).
+
+The frame's enables are held in two places. The verdict stage's copy, ``active``, drives ``ACTIVE`` and the write lock,
+and is loaded at edge 14 of the frame-start pixel. Each lane's copy, ``frame_active``, gates its fetches and class
+selection, and is loaded at edge 3, eleven edges earlier. Its later stages (``match_active`` at edge 4 and
+``active_delay`` up to edge 8) follow it. With the patch, the watchdog closure on edge X = n+L+14 clears ``active``,
+and clears each lane's ``frame_active`` unless a frame-start pixel was sampled on edges n+L+1 to n+L+11. Such a pixel
+has loaded the lanes with its own frame's enables at its edge 3, on X or earlier, and clearing them would let that frame
+pass unchecked, with no fetch and every class read as don't-care (Hawkmoth-TTV design review, row U1). The verdict
+stage sees these pixels in its frame-start markers 0 to 10 in the cycle before X. A frame-start pixel sampled on
+n+L+12 or later reaches the lanes after X and loads them as usual, so every frame that opens after the closure is
+checked with its own enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event, revisions 0x03 and 0x04
+     - edge
+   * - watchdog closure, ``active`` and ``frame_active`` cleared
+     - X = n+L+14
+   * - last write decode that sees the closed frame's ``active``, and so refuses a locked telltale
+     - X
+   * - first write decode whose lock follows ``ENABLE`` alone
+     - X+1
+   * - last fetch address of the closed frame sampled by a memory
+     - X+1, or X+2 for the second telltale of a lane
+   * - first template write accepted after the closure, sampled by lane 0's memory
+     - X+4 at the earliest, lane m's at X+4+m
+
+No fetch therefore reads a word that a write accepted after the closure has reached. Where a frame-start pixel on
+n+L+1 to n+L+11 leaves the lanes with the next frame's enables, the lanes fetch only for telltales of that frame. A
+telltale can be in that set with its ``ENABLE`` at 0 only when software cleared ``ENABLE`` after the frame start took
+its copy, on edge 1 of the frame-start pixel, and the verdicts then lock it again from that frame's edge 14, so a write
+to it would be decoded at most 14 edges after the ``ENABLE`` write. Two accesses in turn are decoded at least 15 edges
+apart, because the handshake between them takes at least seven ``pclk`` and four ``rclk`` cycles (see Register
+crossing), 159 ns at 88.8 MHz and 150 ns at 100 MHz, so such a write is always refused. This margin of one edge at
+100 MHz follows from the handshake's stages and was not simulated.
+
+The lanes' later stages still hold the closed frame's enables for up to five edges after X. They only select classes
+for pixels of the closed frame, which no counter takes, because the verdict stage stops counting at the closure.
 
 Spare bank and metal-only ECO
 -----------------------------
