@@ -1,5 +1,13 @@
 # procedures of both ECO stages
 
+# a name that the database does not hold yet, since a start made by an earlier ECO holds names of its own
+proc new_name {find name} {
+  while {[[ord::get_db_block] $find $name] ne "NULL"} {
+    append name _
+  }
+  return $name
+}
+
 proc net_for {net} {
   global made_net made_cell new_cells new_nets touched db block
   if {[info exists made_net($net)]} {
@@ -17,11 +25,11 @@ proc net_for {net} {
   lassign $eco::eco::driver($net) cell pin
   if {![info exists made_cell($cell)]} {
     set master [$db findMaster $eco::eco::master($cell)]
-    set made_cell($cell) [odb::dbInst_create $block $master "eco_[regsub -all {[^A-Za-z0-9_]} $cell _]"]
+    set made_cell($cell) [odb::dbInst_create $block $master [new_name findInst "eco_[regsub -all {[^A-Za-z0-9_]} $cell _]"]]
     lappend new_cells $made_cell($cell)
   }
   set inst $made_cell($cell)
-  set made_net($net) [odb::dbNet_create $block "eco_[regsub -all {[^A-Za-z0-9_]} $net _]"]
+  set made_net($net) [odb::dbNet_create $block [new_name findNet "eco_[regsub -all {[^A-Za-z0-9_]} $net _]"]]
   lappend touched $made_net($net)
   lappend new_nets $made_net($net)
   [$inst findITerm $pin] connect $made_net($net)
@@ -266,4 +274,27 @@ proc refuse_read_data {registers} {
       utl::error FLW 299 "read-data register $register is listed as changed after the strap moves"
     }
   }
+}
+
+# free spares
+# A spare is free while each of its inputs is on a tie net and its output is open.
+proc is_tie_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc is_free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![is_tie_net $net])} {
+      return 0
+    }
+  }
+  return 1
 }

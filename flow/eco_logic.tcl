@@ -947,7 +947,7 @@ proc eco::held_text {net held value reach_name names_name lines_name inputs_name
   return $name
 }
 
-proc eco::choice_with {net old_net stop free} {
+proc eco::choice_with {net old_net stop free {eco_stop ""}} {
   variable exact_limit
   array unset ::eco::window
   set old_frontier {}
@@ -955,7 +955,10 @@ proc eco::choice_with {net old_net stop free} {
   walk block $old_net $stop old_frontier ::eco::window old_count 1 inf
   set eco_frontier {}
   set eco_count 0
-  walk eco $net [list ::eco::paired_inside ::eco::window] eco_frontier eco_seen eco_count 1 inf
+  if {$eco_stop eq ""} {
+    set eco_stop [list ::eco::paired_inside ::eco::window]
+  }
+  walk eco $net $eco_stop eco_frontier eco_seen eco_count 1 inf
   set inputs $old_frontier
   foreach frontier_net $eco_frontier {
     if {![info exists ::eco::pair($frontier_net)]} {
@@ -1169,7 +1172,185 @@ proc eco::cone_instance {register prefix constants lines_name inputs_name module
   return $name
 }
 
-proc eco::write_patch {path registers} {
+# a choice as the product of its literals, and the old next state forced by it
+proc eco::select_text {choice inputs_name {complements 0}} {
+  upvar 1 $inputs_name inputs
+  set terms {}
+  dict for {input value} $choice {
+    if {$complements && !$value && [complement_of $input] ne ""} {
+      set name [verilog_name net:[complement_of $input]]
+      dict set inputs $name 1
+      lappend terms $name
+      continue
+    }
+    set name [verilog_name net:$input]
+    dict set inputs $name 1
+    lappend terms [expr {$value ? $name : "~$name"}]
+  }
+  return "([join $terms { & }])"
+}
+
+proc eco::forced_text {choice old_net new_value inputs_name {complements 0}} {
+  upvar 1 $inputs_name inputs
+  set select [select_text $choice inputs $complements]
+  set old [verilog_name "net:$old_net"]
+  dict set inputs $old 1
+  if {$new_value} {
+    return "$old | $select"
+  }
+  return "$old & ~$select"
+}
+
+# registers of a choice that one database net already combines
+# The literals of a choice that read registers are replaced by one net of the database that equals their
+# product, or its complement, where one exists, proved over every combination of those registers. The patch
+# then reads that net, such as a frame's pending flag, in place of a wide product of its registers.
+proc eco::is_among {nets net} {
+  return [expr {$net in $nets}]
+}
+
+proc eco::joined_choice {choice} {
+  set registers {}
+  dict for {input value} $choice {
+    if {[cut_key block $input] ne ""} {
+      lappend registers $input
+    }
+  }
+  if {[llength $registers] < 2 || [llength $registers] > $::eco::input_limit} {
+    return $choice
+  }
+  set product $::eco::mask_value
+  foreach input $registers {
+    set pattern [net_value block $input]
+    set product [expr {$product & ([dict get $choice $input] ? $pattern : ~$pattern)}]
+  }
+  foreach {polarity value} [list 1 $product 0 [expr {~$product & $::eco::mask_value}]] {
+    if {![info exists ::eco::by_value($value)]} {
+      continue
+    }
+    foreach candidate $::eco::by_value($value) {
+      if {$candidate in $registers} {
+        continue
+      }
+      set frontier {}
+      set count 0
+      array unset seen
+      walk block $candidate [list ::eco::is_among $registers] frontier seen count 1
+      if {$count > $::eco::cell_limit || [llength [lsort -unique $frontier]] > [llength $registers]} {
+        continue
+      }
+      set outside 0
+      foreach frontier_net $frontier {
+        if {$frontier_net ni $registers} {
+          set outside 1
+        }
+      }
+      if {$outside} {
+        continue
+      }
+      set patterns [exhaustive $registers]
+      array unset ::eco::block::exact
+      set exact $::eco::mask_exact
+      dict for {input pattern} $patterns {
+        set ::eco::block::exact($input) $pattern
+        set exact [expr {$exact & ([dict get $choice $input] ? $pattern : ~$pattern)}]
+      }
+      if {!$polarity} {
+        set exact [expr {~$exact & $::eco::mask_exact}]
+      }
+      if {[net_value block $candidate exact] == $exact} {
+        set joined [dict remove $choice {*}$registers]
+        dict set joined $candidate $polarity
+        return $joined
+      }
+    }
+  }
+  return $choice
+}
+
+# choice that forces the old next state
+# A patch for spares alone clears or sets a register under a choice wherever it can, since that takes one
+# gate a register after a choice that registers share. The register's own output is kept out of the choice,
+# which would otherwise differ for each register, and the whole choice is kept, none of it left to the
+# function. An input that the choice wants low is read through its complement where the database has one.
+# The old cone is followed to registers and ports, and the new cone to the nets that the database already
+# has, such as a frame's closure that the new logic reads, or else to registers and ports too, so that no
+# input of the proof is a function of another. The new next state must then be constant under the choice,
+# exactly.
+proc eco::is_paired {net} {
+  return [info exists ::eco::pair($net)]
+}
+
+proc eco::forced_choice {net old_net own} {
+  foreach eco_stop {::eco::is_paired ""} {
+    lassign [choice_with $net $old_net ::eco::never [list $own] $eco_stop] choice old_value
+    if {[dict size $choice] == 0} {
+      continue
+    }
+    set region $::eco::mask_exact
+    dict for {input value} $choice {
+      set pattern $::eco::block::exact($input)
+      set region [expr {$region & ($value ? $pattern : ~$pattern)}]
+    }
+    set new [expr {[net_value eco $net exact] & $region}]
+    if {$new == 0} {
+      return [list $choice 0]
+    }
+    if {$new == $region} {
+      return [list $choice 1]
+    }
+  }
+  return ""
+}
+
+# inputs of the old next state's last gate that a choice can gate
+# Where the register's old next state comes from one gate that drives nothing else, the new next state may be
+# that gate with one input cleared (or set) under the choice, proved over the choice's own combinations. A
+# select that many registers' gates share, such as a multiplexer's select, then takes one gate for all of
+# them, in place of a gate a register. Returns the gate, pin and net of each input that can take the choice.
+proc eco::gated_pins {net old_net choice new_value} {
+  set old [[ord::get_db_block] findNet $old_net]
+  if {$old eq "NULL" || [llength [$old getITerms]] != 2 || [llength [$old getBTerms]] != 0 ||
+      ![info exists ::eco::block::driver($old_net)]} {
+    return {}
+  }
+  lassign $::eco::block::driver($old_net) cell pin
+  set record [master_info $::eco::block::master($cell)]
+  if {[dict get $record kind] ne "logic"} {
+    return {}
+  }
+  lassign [dict get $record function $pin] command arguments
+  set select $::eco::mask_exact
+  dict for {input value} $choice {
+    set pattern $::eco::block::exact($input)
+    set select [expr {$select & ($value ? $pattern : ~$pattern)}]
+  }
+  set wanted [expr {[net_value eco $net exact] & $::eco::mask_exact}]
+  set options {}
+  foreach argument $arguments {
+    if {![dict exists $::eco::block::pins($cell) $argument]} {
+      continue
+    }
+    set values {}
+    foreach other $arguments {
+      set value 0
+      if {[dict exists $::eco::block::pins($cell) $other]} {
+        set value [net_value block [dict get $::eco::block::pins($cell) $other] exact]
+      }
+      if {$other eq $argument} {
+        set value [expr {$new_value ? ($value | $select) : ($value & ~$select)}]
+      }
+      lappend values $value
+    }
+    if {([$command {*}$values] & $::eco::mask_exact) == $wanted} {
+      lappend options [list $cell $argument [dict get $::eco::block::pins($cell) $argument]]
+    }
+  }
+  return $options
+}
+
+proc eco::write_patch {path registers {forced 0}} {
+  set gated {}
   array set names {}
   set lines {}
   set inputs {}
@@ -1180,8 +1361,24 @@ proc eco::write_patch {path registers} {
     set net [dict get $::eco::eco::pins($register) D]
     set old_net [dict get $::eco::block::pins($register) D]
     set output [verilog_name "data:$register"]
-    lappend outputs $output
     resolve $net
+    if {$forced && [dict exists $::eco::block::pins($register) Q]} {
+      set forced_choice [forced_choice $net $old_net [dict get $::eco::block::pins($register) Q]]
+      if {$forced_choice ne ""} {
+        lassign $forced_choice choice new_value
+        set options [gated_pins $net $old_net $choice $new_value]
+        set choice [joined_choice $choice]
+        if {[llength $options] > 0} {
+          dict set gated $register [list $options $new_value $choice]
+          continue
+        }
+        lappend outputs $output
+        lappend lines "  assign $output = [forced_text $choice $old_net $new_value inputs 1];"
+        lappend choices "$register: forced to $new_value under [dict size $choice] inputs"
+        continue
+      }
+    }
+    lappend outputs $output
     set method choice
     lassign [choice $net $old_net] choice old_value
     if {[dict size $choice] == 0} {
@@ -1199,20 +1396,7 @@ proc eco::write_patch {path registers} {
 
       # a choice under which the new next state is constant forces the old one
       if {[dict size $choice] > 0 && $new_value ne ""} {
-        set terms {}
-        dict for {input value} $choice {
-          set name [verilog_name net:$input]
-          dict set inputs $name 1
-          lappend terms [expr {$value ? $name : "~$name"}]
-        }
-        set old [verilog_name "net:$old_net"]
-        dict set inputs $old 1
-        set select "([join $terms { & }])"
-        if {$new_value} {
-          lappend lines "  assign $output = $old | $select;"
-        } else {
-          lappend lines "  assign $output = $old & ~$select;"
-        }
+        lappend lines "  assign $output = [forced_text $choice $old_net $new_value inputs];"
         lappend choices "$register: forced to $new_value under [dict size $choice] inputs, from simulation"
         continue
       }
@@ -1260,6 +1444,60 @@ proc eco::write_patch {path registers} {
     lappend choices "$register: [dict size $choice] inputs fixed[expr {$method eq "choice" ? "" : ", from simulation"}],\
       function from the $source"
   }
+
+  # gated inputs, each on the net that most registers share under the same choice
+  # An output named pins:CELL/PIN,.. drives every listed pin of the database in place of the net that it
+  # gates. A literal of the choice on the gated net itself, or on its complement, is left out, since the gate
+  # holds it already, so that registers whose choices differ in that literal alone share one kept select, and
+  # each gate is an and2 (or an or2) of the net and that select.
+  if {$forced} {
+    set shared {}
+    dict for {register entry} $gated {
+      lassign $entry options new_value choice
+      foreach option $options {
+        dict incr shared [list [lindex $option 2] $new_value $choice]
+      }
+    }
+    set groups {}
+    dict for {register entry} $gated {
+      lassign $entry options new_value choice
+      set best ""
+      set best_count 0
+      foreach option $options {
+        set count [dict get $shared [list [lindex $option 2] $new_value $choice]]
+        if {$count > $best_count} {
+          set best $option
+          set best_count $count
+        }
+      }
+      lassign $best cell argument input
+      dict lappend groups [list $input $new_value $choice] $cell/$argument
+      lappend choices "$register: $cell/$argument gated to $new_value under [dict size $choice] inputs"
+    }
+    set selects {}
+    dict for {key pins} $groups {
+      lassign $key input new_value choice
+      dict for {literal value} $choice {
+        if {($literal eq $input && $value != $new_value) ||
+            ($value == $new_value && [complement_of $literal] eq $input)} {
+          set choice [dict remove $choice $literal]
+        }
+      }
+      set select [select_text $choice inputs 1]
+      set select [expr {$new_value ? $select : "~$select"}]
+      if {![dict exists $selects $select]} {
+        set wire "gate_select_[dict size $selects]"
+        dict set selects $select $wire
+        lappend lines "  (* keep *) wire $wire;" "  assign $wire = $select;"
+      }
+      set gated_net [verilog_name net:$input]
+      dict set inputs $gated_net 1
+      set output [verilog_name "pins:[join $pins ,]"]
+      lappend outputs $output
+      lappend lines "  assign $output = $gated_net [expr {$new_value ? "|" : "&"}] [dict get $selects $select];"
+    }
+  }
+
   set file [open $path w]
   puts $file "module eco_patch ([join [concat [dict keys $inputs] $outputs] {, }]);"
   foreach input [dict keys $inputs] {

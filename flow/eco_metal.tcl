@@ -24,26 +24,6 @@ foreach net [$block getNets] {
 # free spares
 # A spare is free while each of its inputs is on a tie net and its output is open. Spares are dont_touch in
 # the base, and so are their tie nets; both are released here so that the ECO can connect them.
-proc is_tie_net {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
-      return 1
-    }
-  }
-  return 0
-}
-proc is_free_spare {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      return 0
-    }
-    if {[$iterm isInputSignal] && ($net eq "NULL" || ![is_tie_net $net])} {
-      return 0
-    }
-  }
-  return 1
-}
 array set free {}
 set spare_total 0
 foreach inst [$block getInsts] {
@@ -124,8 +104,21 @@ if {[llength $trial_cells] == 0} {
 }
 global_route -start_incremental
 
+# drive of a spare at the slow corner, and the slew aim of the repair
+set slew_limit 1.2
+set slow_library sky130_fd_sc_hd__ss_100C_1v60
+proc drive_resistance {master} {
+  foreach port [get_lib_pins $::slow_library/$master/*] {
+    if {[get_property $port direction] eq "output"} {
+      return [get_property $port drive_resistance]
+    }
+  }
+  return 0
+}
+
 # binding by site
 # Each cell of the trial is bound to the free spare of its master on its site, in its orientation.
+set by_distance [expr {[info exists ::env(ECO_BINDING)] && $::env(ECO_BINDING) eq "distance"}]
 array set spare_at {}
 foreach master [array names free] {
   foreach inst $free($master) {
@@ -145,7 +138,31 @@ array set current {}
 array set holder {}
 array set cell_site {}
 set used {}
-foreach entry $trial_cells {
+
+# binding by distance
+# A trial on a layout that holds its spares already puts its cells where their wires are shortest, and each
+# cell is bound to a free spare that makes its function, near its place and its neighbours. The spare's
+# inputs that the function leaves stay on their tie net.
+array set pin_map {}
+if {$by_distance} {
+  source [file join [file dirname [info script]] spare_functions.tcl]
+  foreach {name inst} [bind_by_wire $trial_cells $trial_pins free $slew_limit] {
+    set bound($name) $inst
+    set current($name) $inst
+    set holder($inst) $name
+    take $inst
+    lappend used $inst
+  }
+  foreach entry $trial_cells {
+    lassign $entry name master x y orient
+    set cell_site($name) [list $master $x $y]
+    set pin_map($name) [spare_pin_map [[$bound($name) getMaster] getName] $master]
+  }
+  set trial_cells_by_site {}
+} else {
+  set trial_cells_by_site $trial_cells
+}
+foreach entry $trial_cells_by_site {
   lassign $entry name master x y orient
   set key [join [list $master $x $y $orient] ,]
   if {![info exists spare_at($key)] || [lsearch -exact $used $spare_at($key)] >= 0} {
@@ -166,6 +183,9 @@ set touched $strap_nets
 foreach name [array names bound] {
   foreach iterm [$bound($name) getITerms] {
     set net [$iterm getNet]
+    if {$by_distance && [[$iterm getMTerm] getName] ni [dict values $pin_map($name)]} {
+      continue
+    }
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       $iterm disconnect
       lappend touched $net
@@ -177,6 +197,9 @@ foreach entry $trial_pins {
   lassign $entry inst_name pin net_name
   if {[info exists bound($inst_name)]} {
     set inst $bound($inst_name)
+    if {$by_distance} {
+      set pin [dict get $pin_map($inst_name) $pin]
+    }
   } else {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -201,8 +224,8 @@ foreach entry $trial_pins {
   }
   lappend touched $net
 }
-utl::info FLW 342 "[array size bound] trial cells bound to the spares on their sites, [llength $trial_pins] pins\
-  connected, $made_nets nets made"
+utl::info FLW 342 "[array size bound] trial cells bound to the spares [expr {$by_distance ? "nearest them" : "on their sites"}],\
+  [llength $trial_pins] pins connected, $made_nets nets made"
 
 # estimated routes of the touched nets
 # The incremental global route follows the changes made since it started, and starts again for the next.
@@ -311,11 +334,14 @@ proc exchange {from to} {
   tie_home $from
   foreach iterm [$to getITerms] {
     set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {$::by_distance && [dict exists $nets $pin] && [is_tie_net [dict get $nets $pin]]} {
+      continue
+    }
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       $iterm disconnect
       lappend touched $net
     }
-    set pin [[$iterm getMTerm] getName]
     if {[dict exists $nets $pin]} {
       $iterm connect [dict get $nets $pin]
       lappend touched [dict get $nets $pin]
@@ -327,17 +353,7 @@ proc exchange {from to} {
   set used [lreplace $used $index $index $to]
 }
 set wire_capacitance [expr {[rsz::wire_signal_capacitance [sta::cmd_corner]] * 1e6}]
-set slew_limit 1.2
 utl::info FLW 344 "wire capacitance [format %.3e $wire_capacitance] pF/um for the reach of general-set spares"
-set slow_library sky130_fd_sc_hd__ss_100C_1v60
-proc drive_resistance {master} {
-  foreach port [get_lib_pins $::slow_library/$master/*] {
-    if {[get_property $port direction] eq "output"} {
-      return [get_property $port drive_resistance]
-    }
-  }
-  return 0
-}
 proc load_capacitance {net except} {
   set total 0.0
   foreach iterm [$net getITerms] {
@@ -488,7 +504,7 @@ proc buffer_move {net driver} {
     return ""
   }
   take $best
-  set buffered [odb::dbNet_create $block "eco_buffered_[llength $used]"]
+  set buffered [odb::dbNet_create $block [new_name findNet "eco_buffered_[llength $used]"]]
   foreach iterm [$best getITerms] {
     set old [$iterm getNet]
     if {$old ne "NULL" && [$old getSigType] ni {POWER GROUND}} {
@@ -653,7 +669,8 @@ foreach entry $trial_cells {
                    [expr {[lindex [$final getLocation] 0] / 1000.0}] [expr {[lindex [$final getLocation] 1] / 1000.0}]]
 }
 close $listing
-utl::info FLW 347 "[llength $trial_cells] trial cells, $at_site on the spare at their trial site, [llength $used] spares used"
+utl::info FLW 347 "[llength $trial_cells] trial cells, $at_site on the spare\
+  [expr {$by_distance ? "that they were bound to" : "at their trial site"}], [llength $used] spares used"
 
 # detailed routing of the touched nets
 # The router's own antenna repair would add diodes and load gates, and so the base layers. ECO_ROUTE_ARGS holds
@@ -802,6 +819,19 @@ puts $report "nets rerouted $rerouted"
 foreach master [lsort [array names by_master]] {
   puts $report "spare $master $by_master($master)"
 }
+if {$by_distance} {
+  array set by_group {}
+  foreach inst $used {
+    if {[regexp "^${prefix}g(\\d+)_" [$inst getName] -> group]} {
+      incr by_group($group)
+    } else {
+      incr by_group(bank)
+    }
+  }
+  foreach group [lsort -dictionary [array names by_group]] {
+    puts $report "spares of [expr {$group eq "bank" ? "the bank" : "general group $group"}] $by_group($group)"
+  }
+}
 close $report
 utl::info FLW 279 "ECO on spares: [llength $endpoints] registers, [llength $used] spares used, $added cells added,\
   $removed removed, $resized resized, $moved moved, $rerouted nets rerouted"
@@ -818,7 +848,7 @@ source [file join [file dirname [info script]] final_timing.tcl]
 # go or no-go
 # The ECO's own registers, the read-data registers of the revision field, whose strap terms the base's timing
 # saw as constants, the library's limits, the antenna rules and the spares used, on extracted parasitics.
-proc worst_to {patterns} {
+proc worst_to {patterns {delay max}} {
   set worst inf
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -829,7 +859,7 @@ proc worst_to {patterns} {
     foreach pattern $patterns {
       if {[string match $pattern $name]} {
         incr count
-        set path [lindex [find_timing_paths -to [get_pins "[$inst getName]/D"] -path_delay max] 0]
+        set path [lindex [find_timing_paths -to [get_pins "[$inst getName]/D"] -path_delay $delay] 0]
         if {$path ne ""} {
           set worst [expr {min($worst, [get_property $path slack])}]
         }
@@ -844,21 +874,38 @@ set read_bits {}
 for {set bit 8} {$bit <= 15} {incr bit} {
   lappend read_bits "u_regs.access_rdata\\\[$bit\\\]*"
 }
-foreach {label patterns} [list local_fail [list {u_checker.local_fail\[*}] "access_rdata 8 to 15" $read_bits] {
+set groups [list local_fail [list {u_checker.local_fail\[*}] "access_rdata 8 to 15" $read_bits]
+if {$by_distance} {
+  set changed {}
+  foreach register $endpoints {
+    lappend changed [string map {[ \\[ ] \\] * \\* ? \\?} $register]
+  }
+  set groups [list "changed registers" $changed "access_rdata 8 to 15" $read_bits]
+}
+foreach {label patterns} $groups {
   lassign [worst_to $patterns] worst count
   if {$count == 0 || $worst < 0} {
     set go 0
   }
   puts $report [format "%-20s %3d registers, worst setup slack %s ns" $label $count \
                   [expr {$worst eq "inf" ? "none" : [format %.3f $worst]}]]
+  if {$by_distance} {
+    lassign [worst_to $patterns min] hold
+    if {$hold < 0} {
+      set go 0
+    }
+    puts $report [format "%-20s %3d registers, worst hold slack %s ns" $label $count \
+                    [expr {$hold eq "inf" ? "none" : [format %.3f $hold]}]]
+  }
 }
 set limits_report $::env(REPORTS_DIR)/eco_go_limits.rpt
-report_check_types -max_slew -max_capacitance -violators > $limits_report
+set fanout [expr {$by_distance ? "-max_fanout" : ""}]
+report_check_types -max_slew -max_capacitance {*}$fanout -violators > $limits_report
 set file [open $limits_report r]
 set limits [llength [regexp -all -inline VIOLATED [read $file]]]
 close $file
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_go_antennas.log]
-puts $report "slew and load violations $limits"
+puts $report "slew and load[expr {$by_distance ? ", fanout" : ""}] violations $limits"
 puts $report "antenna violations $antennas"
 puts $report "spares used [llength $used] of $spare_limit"
 if {$limits > 0 || $antennas > 0 || [llength $used] > $spare_limit} {

@@ -147,18 +147,6 @@ proc tie_value {net} {
   }
   return ""
 }
-proc spare_is_free {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      return 0
-    }
-    if {[$iterm isInputSignal] && ($net eq "NULL" || [tie_value $net] eq "")} {
-      return 0
-    }
-  }
-  return 1
-}
 set prefix $::env(SPARE_PREFIX)
 array set free {}
 array set ties {}
@@ -172,7 +160,7 @@ foreach inst [$block getInsts] {
     incr flops
     continue
   }
-  if {![spare_is_free $inst]} {
+  if {![is_free_spare $inst]} {
     continue
   }
   set values {}
