@@ -34,9 +34,10 @@ SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/config.mk)
 # watchdog-release fix, a setting of each grade
 # With FIX=1 the grade also builds revisions 0x03 (the base with the fix) and 0x04 (the ECO revision with the fix)
 # on the routed databases of 0x01 and 0x02, in metal and via layers alone, and signs them off with the others.
-# With 0 the grade builds release 1.6's two revisions alone.
-FIX_88.8 := 1
-FIX_100 := 1
+# With 0 the grade builds release 1.6's two revisions alone. Both grades are at 0, because the metal-only fix
+# missed its go or no-go in three attempts at each grade (run record t29-b, signoff/pending).
+FIX_88.8 := 0
+FIX_100 := 0
 FIX ?= $(FIX_$(GRADE))
 export FIX
 FIX_RESULTS := build/fix_flow$(G)/results/sky130hd/hawkmoth/base
@@ -45,6 +46,7 @@ ECO_FIX_RESULTS := build/eco_fix_flow$(G)/results/sky130hd/hawkmoth/base
 include tools/tools.mk
 include tools/checks.mk
 include tools/eco.mk
+include tools/fix.mk
 include tools/backend.mk
 include tools/views.mk
 include tools/context.mk
