@@ -802,6 +802,16 @@ several draws rather than one.
      -
      -
      - as t28-r
+   * - t29-c
+     - release 1.6's four sets in a chip's context with the insertion delays of both modes measured, and the 100 MHz
+       models' optimism traced
+     - views' checks, all four sets pass; no layout stage run
+     - as t28-r
+     - as t28-r
+     - as t28-r
+     -
+     -
+     - as t28-r
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -884,6 +894,8 @@ Records
   views' checks, and its layouts compared with run t27-a's.
 - ``t29-l.rst``: the free spares within reach of each register of the watchdog release on release 1.6's layouts, and
   the drive of its clear nets.
+- ``t29-c.rst``: the insertion delays of both modes measured for the chip context, the cause of the 100 MHz models'
+  optimism, and the hand-off SPEFs' via resistances.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows of all four configurations come from run t27-a.
