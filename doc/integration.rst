@@ -64,6 +64,13 @@ and placement. They differ only in the checker's rule for edge-class pixels and 
 The ECO revision carries the edge rule, so it is the one to integrate once that rule is approved. The base revision
 serves a chip whose approval still rests on the rule without edge checks.
 
+Revisions 0x03 and 0x04 would add to these the release of the telltales at a watchdog closure, with ``ID`` reading
+0x484D0314 and 0x484D0414 (Hawkmoth-TTV interface, section Enabling telltales and committing settings). They are
+specified, and their RTL, model and testbench pass every run, but their metal-only layouts missed timing at both grades
+(run t29-b), so release 1.7 delivers 0x01 and 0x02 alone. In these two revisions ``ACTIVE`` keeps the closed frame's
+enables after a watchdog closure until the next frame opens, so a chip's software cannot reload a telltale while the
+display is stopped.
+
 The revision field comes from the revision strap, eight tie cells of the block, one a bit. The base revision connects
 bit 0 to the high output of its cell and bits 1 to 7 to the low outputs, which gives 0x01. The ECO revision moves bits
 0 and 1 (``ID`` bits 8 and 9) to the other outputs of their own cells, which gives 0x02 (Hawkmoth-TTV specification,
@@ -352,8 +359,17 @@ had to be traced.
 
 The figures come from run t28-a and were given again by run t28-r. A revision is named where the figure is that
 revision's alone. The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism,
-8.7 ps at 100 MHz, leaves 1.3 ps below the limit. The comparison does not cover the clock tree's own timing in a chip,
-crosstalk, or a driver or load other than those of section Port timing.
+8.7 ps at 100 MHz, leaves 1.3 ps below the limit. It comes from the 430 um port net of ``layer_argb[1]``, which the
+model shows as a lumped capacitance at the pin while the flat timing drives the wire itself, and from the model
+writer's setup checks, which leave that wire's derate out (run t29-c). A chip that drives a long port net of the block
+should allow for it. The comparison does not cover the clock tree's own timing in a chip, crosstalk, or a driver or
+load other than those of section Port timing.
+
+The hand-off SPEFs are extracted by the router with the via resistances of the flow's technology file, which are lower
+than the kit's that sign-off uses (via3 0.377 against 3.41 ohm, via4 0.0058 against 0.38 ohm), and by another
+extractor. Timed on the slow SPEF, the 100 MHz base's mean ``pclk`` arrival is 3.432 ns against sign-off's 3.509 ns
+(run t29-c). The published insertion delays are sign-off's, so a chip that times the block from the SPEF sees a tree
+about 78 ps shorter than they state.
 
 Parent layout
 ~~~~~~~~~~~~~
@@ -435,12 +451,14 @@ by the clock monitoring of the SoC.
 Port timing
 -----------
 
-Every input is registered next to its pin and every output comes from a register next to its pin. The budgets below are
-the delays outside the block. They count from the mean arrival of the clock at the block's registers, as for the
-controller's own registers on the same balanced tree, so the chip's tree must deliver the clock to the block's pin
-earlier by the block's mean insertion delay. That delay, measured by sign-off on each final layout (run t27-a, given
-again by runs t27-r and t28-r), is given below. The context of section Views in a chip's context uses the same figures
-in scan shift, which runs on the same clock tree. The mean arrival was not measured in shift.
+Every input reaches a register through a buffer and every output comes from a register through one. Not every buffer
+stands beside its pin: ``layer_argb[1]`` at 100 MHz has 430 um of wire from the pin to its buffer (run t29-c), and the
+port nets were not surveyed further. The budgets below are the delays outside the block. They count from the mean arrival of the clock at the
+block's registers, as for the controller's own registers on the same balanced tree, so the chip's tree must deliver the
+clock to the block's pin earlier by the block's mean insertion delay. That delay, measured by sign-off on each final
+layout (run t27-a, given again by runs t27-r and t28-r), is given below. Scan shift runs on the same clock tree, and its
+mean arrivals equal the functional ones at every corner (run t29-c). The context of section Views in a chip's context
+measures both modes' arrivals on each set's layout before it times the set.
 
 .. list-table::
    :header-rows: 1
