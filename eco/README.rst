@@ -4,20 +4,22 @@ ECO revision
 The ECO revision counts edge-class pixels as mismatches when any channel (A, R, G, B, with the alpha taken as 0 where
 the telltale's plane does not cover the pixel) differs from the template colour by more than twice the telltale's
 tolerance. Edge pixels still take no prediction or occlusion check. It shows revision 0x02 in ``ID``. Each grade's ECO
-revision is made in the contact, metal and via layers alone, on spare cells that the grade's routed base holds.
+revision is made in the contact, metal and via layers alone, on spare cells that the grade's routed base holds. The
+watchdog release of revisions 0x03 and 0x04 is described in section Watchdog release.
 
 RTL
 ---
 
 The patch ``edge_rule.patch`` changes only the class stage of the checker, as Hawkmoth-TTV specification, section ECO,
-describes, and sets the revision field of ``ID`` to 0x02. It compares the rounded-up half of the largest difference with
+describes. The build then sets the revision field of ``ID`` to 0x02 on the strap's line of the copy (Hawkmoth-TTV
+specification, section Revision strap). It compares the rounded-up half of the largest difference with
 the tolerance, because synthesis for area builds that half as a chain of one majority gate a bit, about nine cells a
 telltale, where a nine-bit compare with the doubled tolerance takes about twelve (run t22-x), and the ECO's cell count
 is what its limit judges. The two forms give the same result for all 65,536 pairs of difference and tolerance, as
 an exhaustive comparison of the two expressions showed (commit 438e874).
 
-``make eco-rtl`` applies the patch with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco_rtl``, and nothing under
-``rtl/`` changes. The ECO revision's design description is ``eco/design.json``, which names that copy and runs every
+``make eco-rtl`` applies the patch with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco_rtl`` and sets the strap's
+value there, and nothing under ``rtl/`` changes. The ECO revision's design description is ``eco/design.json``, which names that copy and runs every
 bench run of the base revision together with the run ``eco``. The reference model takes the revision from the ``ID``
 that the bench reads at the start of each run. ``make eco-trial`` synthesizes the checker of both revisions and fails
 when the patch adds more than 300 cells or more than four flip-flops, with the counts in ``build/eco/trial.txt``.
@@ -216,3 +218,87 @@ are removed. Only the touched nets are routed again, by incremental global routi
 repair and filler cells after them. The memories, pins, power grid, clock tree and the place of every base cell stay
 as they are. With the setting at 0 at both grades the flow rebuilds release 1.4's layouts DEF for DEF (run t27-b), on
 which this ECO adds 248 cells at 88.8 MHz and 251 at 100 MHz and removes and moves none (run t26-a).
+
+Watchdog release
+----------------
+
+Revisions 0x03 and 0x04 clear the telltales' enables at a watchdog closure (Hawkmoth-TTV specification, section
+Watchdog release). They are meant to be made in metal and via layers alone on the routed layouts of 0x01 and 0x02, as
+the ECO revision is made on 0x01, so that all four revisions of a grade share one set of base-layer masks.
+
+RTL, model and testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``watchdog_release.patch`` changes the verdict stage, the lanes and their wiring. ``make fix-rtl`` applies it to a copy
+of the RTL in ``build/fix_rtl`` and sets the strap to 0x03, and ``make eco-fix-rtl`` applies ``edge_rule.patch`` and
+then this patch in ``build/eco_fix_rtl`` and sets 0x04. ``watchdog_release_model.patch`` and
+``watchdog_release_bench.patch`` patch copies of the locked model and testbench, which ``make revision-bench`` builds
+for each of the four revisions with the revision that ``ID`` must show. The model applies the edge rule at 0x02 and
+0x04 and the fix at 0x03 and 0x04, and it now keeps every watchdog expiry, where the released model lost one that came
+within 11 edges of another. The design descriptions ``design_fix.json``, ``design_fix_100.json``,
+``design_eco_fix.json`` and ``design_eco_fix_100.json`` name the copies. A bench holds at most twelve runs, so 0x04
+runs ``eco`` and ``release`` in one simulation (``+test=eco,release``), with both resets between them.
+
+Bench run ``release`` covers the closure with the source stopped and with lines going on, reads ``ACTIVE`` and writes a
+disabled telltale from 40 and 33 edges before the closure, puts frame starts on n+L+1, +10, +11, +12 and +13 after
+limits of 1, 12, 13, 14 and 5048, each followed by a frame with a wrong icon, puts a rectangle's last pixel on the
+expiry edge and the edge before it, and resets ``prst_n`` alone six edges before a closure is due. With the memory
+wrapper's bench model bound in (``tests/cases/memory_word_monitor.sv``), it records lane 0's memory edges and fails a
+read and a write of one word on one edge. ``make memory-word-case`` shows that model failing on 0x03 with the lanes
+never released. ``make fix-mutants`` runs the six hand mutants of ``tests/cases/watchdog_release_mutants.txt`` on
+0x03, and run ``release`` catches each. Two further mutants cannot change the behaviour and are not listed: leaving
+marker 0 out of the lanes' condition, since a frame start at marker 0 loads the lanes on the closure's own edge, where
+the load comes first, and giving the clear priority over that load, since the clear never meets it.
+
+Layout
+~~~~~~
+
+``make fix-listing`` lists the free spares within reach of each of the 40 registers on both starts of a grade (run
+t29-l). ``make fix-layout`` and ``make eco-fix-layout`` build 0x03 on the final layout of 0x01 and 0x04 on that of 0x02
+in ``build/fix_flow`` and ``build/eco_fix_flow`` (``_100`` at 100 MHz), and ``make fix-equivalence`` and ``make
+eco-fix-equivalence`` prove each netlist equal to its patched RTL. The steps are those of section Metal-only revision,
+with these differences.
+
+- The patch is cut on the start itself. Where a changed register's new next state is its old one gated by a clear, the
+  patch is that gate, and where the register's last gate drives nothing else, one input of that gate is gated instead,
+  shared by the registers that share the input. The patch then holds 24 to 30 cells.
+- The patch is synthesized from the masters that at least 12 free spares of the start make, and the trial places it
+  where its wires are shortest and sizes and buffers it with those masters alone, holding every net of the base.
+- The stage binds each cell to the nearest free spare that makes its function, with any other input of the spare kept
+  on its low tie net, and then repairs by moves as written.
+- The go or no-go also holds the changed registers' hold slack and the fanout limit.
+
+Each metal-only change is counted on its own start: the fix's stage holds itself to 300 spares on 0x01 or 0x02, and
+the ECO revision keeps its own 265 and 268 (Hawkmoth-TTV design review, row U2). Counted against the spare base, 0x04
+connects the ECO revision's spares and its own, 362 at 88.8 MHz and 325 at 100 MHz in the third attempts of run
+t29-b.
+
+Result
+~~~~~~
+
+The fix missed its go or no-go in three attempts at each grade (run record t29-b). No attempt added, removed, resized
+or moved a cell of its start, every netlist that was checked was equivalent to its patched RTL, and no antenna
+violation remained. The fix's registers missed setup because the free spares stand far from the places where the trial
+put the cells, near the verdict stage and several lanes, so bound cells landed up to 2,088 um away at 88.8 MHz and
+2,715 um at 100 MHz, and the clear nets crossed the die with worst slews of 2.4 to 6.4 ns at the slow corner. The repair by moves can take a stronger spare of a cell's
+kind within reach or put in a spare buffer, and neither shortens a wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 88.8 MHz
+     - 100 MHz
+   * - best worst setup slack of the fix's registers, extracted
+     - -2.387 ns (0x03, attempt 3)
+     - -4.853 ns (0x04, attempt 3)
+   * - slew and load violations of that layout
+     - 71
+     - 45
+   * - spares used by that layout
+     - 93
+     - 57
+
+Both grades' settings ``FIX_88.8`` and ``FIX_100`` in the top Makefile are therefore 0, and ``make signoff`` builds
+and signs off release 1.6's four layouts. The misses stand in ``signoff/pending``.
+

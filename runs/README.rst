@@ -802,6 +802,16 @@ several draws rather than one.
      -
      -
      - as t28-r
+   * - t29-b
+     - the watchdog release's metal-only fix on the final layouts of 0x01 and 0x02, three attempts at each grade,
+       figures of the best layout of each grade (88.8 MHz 0x03 and 100 MHz 0x04, attempt 3)
+     - fix stage to GDS, NO-GO at every attempt; fix revisions turned off
+     - -2.387, -4.853
+     - -12.081, -77.134
+     - +0.402, +0.297
+     -
+     - 0
+     - as t28-r, no cell added
    * - t29-c
      - release 1.6's four sets in a chip's context with the insertion delays of both modes measured, and the 100 MHz
        models' optimism traced
@@ -894,6 +904,8 @@ Records
   views' checks, and its layouts compared with run t27-a's.
 - ``t29-l.rst``: the free spares within reach of each register of the watchdog release on release 1.6's layouts, and
   the drive of its clear nets.
+- ``t29-b.rst``: the metal-only fix of the watchdog release, its three attempts at each grade, the cause of the miss,
+  and the pictures ``hawkmoth_bank_fix.png``, ``hawkmoth_bank_eco_fix.png`` and their ``_100`` twins.
 - ``t29-c.rst``: the insertion delays of both modes measured for the chip context, the cause of the 100 MHz models'
   optimism, and the hand-off SPEFs' via resistances.
 
