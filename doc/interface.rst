@@ -229,7 +229,7 @@ of the four channels of the telltale's plane, with the alpha taken as for the co
 colour's by more than twice the tolerance. A channel differs by at most 255, so at a tolerance of 128 or more no edge
 pixel is a mismatch. Edge pixels take no prediction or occlusion check in any revision.
 
-Four revisions are delivered. They differ in two rules, the edge rule above and the release of the telltales at a
+Four revisions are specified. They differ in two rules, the edge rule above and the release of the telltales at a
 watchdog closure (see Enabling telltales and committing settings).
 
 .. list-table::

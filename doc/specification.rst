@@ -835,7 +835,9 @@ Revisions 0x03 and 0x04 end every telltale's enables at a watchdog closure, so t
 telltales can be reloaded while the display is stopped. Revision 0x03 is the base with this change and 0x04 the ECO
 revision with it. The change is the patch ``eco/watchdog_release.patch``, which the build applies to a copy of the RTL
 (after the edge rule's patch for 0x04), and it touches the verdict stage, the lanes and their wiring. Both revisions
-are made in metal and via layers alone on the routed layouts of 0x01 and 0x02 (ECO revision, section Watchdog release).
+are to be made in metal and via layers alone on the routed layouts of 0x01 and 0x02 (ECO revision, section Watchdog
+release). That layout missed timing at both grades in release 1.7 (run record t29-b), so the two revisions are
+specified and verified in RTL but not delivered, and a grade's setting ``FIX`` turns them on.
 
 The frame's enables are held in two places. The verdict stage's copy, ``active``, drives ``ACTIVE`` and the write lock,
 and is loaded at edge 14 of the frame-start pixel. Each lane's copy, ``frame_active``, gates its fetches and class
