@@ -326,10 +326,12 @@ lanes and to spares bound far from their places. The 88.8 MHz pictures hold abou
 Not checked
 -----------
 
-Sign-off, the endpoint comparison, the spare, strap, mask, chain and memory clock checks, the scan shift and the
-four-state reset simulation were not run on any fix layout, since every attempt ended NO-GO. The equivalence check ran
-on the attempt-3 layouts alone. The GDS of each layout was written, but the layers that differ from its start were not
-compared. The final form of the patch was never bound at 88.8 MHz, so the grade's best figure comes from an earlier
+Sign-off, the endpoint comparison, the chain and memory clock checks, the scan shift and the four-state reset
+simulation were not run on any fix layout, since every attempt ended NO-GO. The equivalence check ran on the attempt-3
+layouts alone. On those four layouts the layer comparison against each one's start, the strap check at 0x03 or 0x04
+and the spare check were run afterwards with the committed scripts, called directly because the make rules stop at a
+NO-GO. Each layout differs from its start in ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and
+``met4`` alone, and the strap and spare checks passed. The final form of the patch was never bound at 88.8 MHz, so the grade's best figure comes from an earlier
 state of the scripts than the one committed. A cut and trial of the final form on the 88.8 MHz base gave 24 patch cells
 and 35 trial cells at an estimated +1.318 ns, and went no further. How much of each path's delay comes from the binding
 and how much from the trial's own miss at 100 MHz was not separated.
