@@ -254,10 +254,12 @@ The two SDC files are written by the router from the block's constraints once th
 without any other file. Their clocks are propagated, and their port delays name a register clock pin of the block as
 reference, the one nearest the mean clock arrival at the slow corner. They keep the block's own input driver and output
 load. The 88.8 MHz grade's files equal release 1.1's in both modes apart from the names of the reference registers of
-``pclk`` and ``rclk``, since the layout puts other registers nearest the arrival (``make release-sdc``, run t28-r). The
+``pclk`` and ``rclk``, since the layout puts other registers nearest the arrival (``make release-sdc``, runs t28-r and
+t29-r). The
 SDC files were not read by a tool other than the one that wrote them.
 
-The views of all four sets were built in the release rebuild of release 1.6 (run t28-r), from its layouts. No step that
+The views of all four sets were built in the release rebuilds of releases 1.6 and 1.7 (runs t28-r and t29-r), from the
+same layouts. No step that
 wrote a view printed a warning of the timer or the extraction, apart from the one on exceptions left out of the models,
 and each view is present and not empty.
 
@@ -357,7 +359,8 @@ had to be traced.
      - 2.1 ps, ``scan_in[4]`` hold
      - 4.7 ps, ``scan_in[6]`` setup (base)
 
-The figures come from run t28-a and were given again by run t28-r. A revision is named where the figure is that
+The figures come from run t28-a and were given again by runs t28-r and t29-r, the latter with the insertion delays of
+both modes measured on each layout. A revision is named where the figure is that
 revision's alone. The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism,
 8.7 ps at 100 MHz, leaves 1.3 ps below the limit. It comes from the 430 um port net of ``layer_argb[1]``, which the
 model shows as a lumped capacitance at the pin while the flat timing drives the wire itself, and from the model
@@ -386,7 +389,7 @@ strap pin that no parent met5 of its net touches, a supply grid in pieces, and a
 parent-cases`` shows it failing on an abstract with one strap moved off the parent's joint and on the abstract
 without openings.
 
-Every set's parent passes (runs t28-a and t28-r).
+Every set's parent passes (runs t28-a, t28-r and t29-r).
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +459,7 @@ stands beside its pin: ``layer_argb[1]`` at 100 MHz has 430 um of wire from the 
 port nets were not surveyed further. The budgets below are the delays outside the block. They count from the mean arrival of the clock at the
 block's registers, as for the controller's own registers on the same balanced tree, so the chip's tree must deliver the
 clock to the block's pin earlier by the block's mean insertion delay. That delay, measured by sign-off on each final
-layout (run t27-a, given again by runs t27-r and t28-r), is given below. Scan shift runs on the same clock tree, and its
+layout (run t27-a, given again by runs t27-r, t28-r and t29-r), is given below. Scan shift runs on the same clock tree, and its
 mean arrivals equal the functional ones at every corner (run t29-c). The context of section Views in a chip's context
 measures both modes' arrivals on each set's layout before it times the set.
 

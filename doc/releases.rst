@@ -4,12 +4,79 @@ Hawkmoth-TTV release notes
 Hawkmoth-TTV is the warning-telltale verifier of an instrument-cluster SoC, one flat sky130hd block with twenty
 telltales and ten SRAM macros. It is built at two speed grades from the same RTL and floorplan, with the pixel clock
 at 88.8 MHz (11.26 ns) and, from release 1.2, at 100 MHz (10.0 ns). Each grade ships in two revisions: the base
-revision, and the ECO revision, in which edge-class pixels count as mismatches beyond twice the tolerance.
+revision, and the ECO revision, in which edge-class pixels count as mismatches beyond twice the tolerance. Release 1.7
+specifies two more, which release the telltales at a watchdog closure, and does not deliver them.
 
 Each release was rebuilt and signed off by ``make signoff`` in a clean checkout, the release rebuild. In the
 tables, setup slack is sign-off's in the functional mode at the slow corner (ss, 1.60 V, 100 C), shift setup the same
 in the scan shift mode, and hold slack is read at the fast corner. Power is the workload power at the typical corner,
 and the insertion delay is the mean ``pclk`` arrival at the registers at ss.
+
+Release 1.7
+-----------
+
+The release commit is 3f573ae. Its documents, run records and pictures were finished at later commits, which also
+reworded the two rows of ``signoff/pending``, rows that no sign-off configuration reads.
+
+Release 1.7 specifies revisions 0x03 and 0x04, in which a watchdog closure releases the telltales: ``ACTIVE`` reads 0
+from the closure, the write lock of a telltale's settings and template follows ``ENABLE`` alone, and no fetch reads a
+template of the closed frame (Hawkmoth-TTV interface, section Enabling telltales and committing settings). It keeps
+release 1.6's RTL, block constraints and four layouts, which its rebuild gave DEF for DEF.
+
+- The fix is the patch ``eco/watchdog_release.patch``. The build applies each revision's functional patches to a copy
+  of the RTL and then sets the revision's strap value, so the edge rule's patch no longer sets 0x02 itself and the
+  ECO revision's copy is unchanged file for file (Hawkmoth-TTV design review, row U3).
+- The testbench and the model take the fix as patches on copies, one copy for each revision, which holds ``ID`` to
+  exactly its own value. ``make revision-bench`` runs every run of each copy on its revision's RTL and the locked bench
+  on 0x01 and 0x02, 71 runs in all, with a bench model of the memory wrapper that fails a read and a write of one word
+  on one edge. Bench run ``release`` covers the closure with the source stopped and with lines going on, frame starts
+  on n+L+1 to n+L+13 after limits of 1, 12, 13, 14 and 5048, the pixel on the expiry edge and ``prst_n`` alone, and
+  catches the six hand mutants of ``make fix-mutants``.
+- The metal-only fix of 0x03 on 0x01 and 0x04 on 0x02 missed its go or no-go in three attempts at each grade (run
+  t29-b), best at -2.387 ns at 88.8 MHz and -4.853 ns at 100 MHz. The free spares stand far from where the trial
+  places the patch, so binding put cells up to 2,715 um away and the lanes' clear crossed the die, which the repair by
+  moves cannot shorten. ``FIX_88.8`` and ``FIX_100`` are therefore 0, the misses stand in ``signoff/pending``, and
+  release 1.7 delivers 0x01 and 0x02 alone.
+- The chip context measures each set's insertion delays in both modes on its layout, where scan shift's had never
+  been measured, and they equal the functional ones (run t29-c).
+- The 100 MHz models' 8.7 ps optimism comes from the 430 um port net of ``layer_argb[1]``, which the model lumps at
+  the pin (run t29-c). The same trace found that the hand-off SPEFs take lower via resistances than sign-off, so they
+  give a tree about 78 ps shorter than the published insertion delay.
+
+New own checks: ``make revision-bench`` and ``make memory-word-case`` in CI and in ``make signoff``, and ``make
+context-insertion-cases`` in ``make signoff``. ``make fix-listing``, ``make fix-mutants`` and the fix's layout and
+equivalence rules run outside it.
+
+The release rebuild t29-r ran ``make signoff`` in a clean checkout of commit 3f573ae, ended with exit 0 after 90 minutes
+and gave these verdict lines::
+
+   SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS hawkmoth_100: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS hawkmoth_eco_100: 32 passed; not applicable: levels, faults
+
+All four final DEFs and all four final netlists equal those of run t28-r. The Closed and open section of the
+Hawkmoth-TTV README lists what release 1.7 leaves open. These open items of earlier releases stand as they were:
+
+- After binding, 8 registers of the ECO at 88.8 MHz and 7 at 100 MHz differ from the trial's slack by over 50 ps,
+  losing up to 157 ps on longer global routes (run t27-b).
+- The trial and the metal-only stage judge slew against 80% of the limit on estimated wires.
+- The comparison with release 1.4's layouts, with the bank set to 0, ran after the first attempt of release 1.5 started
+  (run t27-b).
+- A change upstream of routing changes the base's digest, and the build stops until ``make spare-mix`` writes the
+  table.
+- The bases have 0.247 ns (88.8 MHz) and 0.256 ns (100 MHz) less setup slack than release 1.4's, not traced path by
+  path (run t27-a).
+- The mask comparison would judge a marker layer drawn with a drawing purpose as a mask.
+- The endpoint comparison reads hold on the timer's fast view (+0.057 ns at 100 MHz against sign-off's +0.071 ns, run
+  t27-a).
+- The 88.8 MHz grade's written constraints equal release 1.1's but for the reference registers' names.
+- The grades' ``pclk`` trees differ by 0.66 ns at ss, for a cause not studied (run t27-a).
+- The phase check's planted fault also fails at 10.0 ns, and its runs do not time the crossings (review row H3).
+- Lanes 0 to 3 and 5 stand mostly east of their memory, and the lane bound catches only a lane far off.
+- The ECO's cone step refuses registers with an enable or a synchronous reset, and cones through memories, latches or
+  clock gates. The fix's registers are enable registers, but the reference writes their enables as multiplexers, so the
+  refusal did not bind.
 
 Release 1.6
 -----------

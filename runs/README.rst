@@ -822,6 +822,17 @@ several draws rather than one.
      -
      -
      - as t28-r
+   * - t29-r
+     - ``make signoff`` of both grades and both revisions from a clean checkout of commit 3f573ae, the fix revisions
+       off
+     - sign-off at the release bars against the record of t27-a, own checks, the revisions' bench and views' checks;
+       all four PASS
+     - +0.262, +0.261, +0.565, +0.577
+     - 0
+     - +0.093, +0.093, +0.071, +0.071
+     -
+     - 0
+     - 516,590 and 522,096 (bases)
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -833,8 +844,9 @@ figures, those of the 88.8 MHz grade first where a row has two.
 
 The flow now stands at two speed grades, both laid out anew for release 1.5 with their spare banks: run t27-b built
 them, t27-a rebuilt and signed them off with the record, and t27-r rebuilt them from a clean checkout of the release
-commit. Release 1.6 keeps those layouts. Run t28-a wrote and checked their views anew, and t28-r rebuilt them from a
-clean checkout of the release commit. The pictures of the spare bases and their metal-only ECOs come from run t27-b: the
+commit. Releases 1.6 and 1.7 keep those layouts. Run t28-a wrote and checked their views anew, and t28-r and t29-r
+rebuilt them from clean checkouts of the release commits. The pictures with ``fix`` in their names show the attempt-3
+layouts of the watchdog release's fix, which missed (run t29-b). The pictures of the spare bases and their metal-only ECOs come from run t27-b: the
 placed pictures ``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the placement density on a 20 um
 grid, the routed pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png`` show the signal wires, and the
 ECO pictures ``hawkmoth_bank_eco.png`` and ``hawkmoth_100_bank_eco.png`` show the spares that each ECO uses with every
@@ -906,6 +918,8 @@ Records
   the drive of its clear nets.
 - ``t29-b.rst``: the metal-only fix of the watchdog release, its three attempts at each grade, the cause of the miss,
   and the pictures ``hawkmoth_bank_fix.png``, ``hawkmoth_bank_eco_fix.png`` and their ``_100`` twins.
+- ``t29-r.rst``: the release rebuild of release 1.7, release 1.6's four layouts signed off again with the fix
+  revisions off, with the own checks, the revisions' bench and the views' checks.
 - ``t29-c.rst``: the insertion delays of both modes measured for the chip context, the cause of the 100 MHz models'
   optimism, and the hand-off SPEFs' via resistances.
 
