@@ -7,10 +7,10 @@ power plans, and the design's own hazards. Each row is a fault shown with a fail
 the first plan, S1 to S5 on the plan after those fixes, S6 on the signed-off base revision and P1 to P7 on the gated
 memory clocks of release 1.1. Rows G1 to G5 were found on the plan for the 100 MHz grade and H1 to H4 on that plan with
 release 1.1 as its base. Rows M1 to M5 were found on the metal-only ECO of release 1.3, N1 to N5 on the revision strap
-of release 1.4 and T1 to T5 on the spares after detailed routing of release 1.5. Rows U1 to U3 were found on the plan
-of release 1.7, the watchdog release in revisions 0x03 and 0x04. No target was relaxed. Sign-off runs
-every bench run of the testbench on the RTL and on each layout's netlist. A section named alone is one of the
-Hawkmoth-TTV specification, and an interface section one of the Hawkmoth-TTV interface.
+of release 1.4 and T1 to T5 on the spares after detailed routing of release 1.5. Rows U1 to U3 were found on the plan of
+release 1.7, the watchdog release in revisions 0x03 and 0x04, and U4 on its design after the release rebuild. No target
+was relaxed. Sign-off runs every bench run of the testbench on the RTL and on each layout's netlist. A section named
+alone is one of the Hawkmoth-TTV specification, and an interface section one of the Hawkmoth-TTV interface.
 
 Base revision
 -------------
@@ -492,7 +492,7 @@ Watchdog release
      - Each metal-only change is counted on its own start: 0x03 on 0x01 and 0x04 on 0x02, whose edge rule keeps its
        265 and 268 spares. The fix's stage holds itself to 300 spares (ECO revision, section Watchdog release).
      - The stage's count on each start and the frozen table of each fix configuration, which starts from that
-       layout; the ECO notes give 0x04's total against the spare base.
+       layout. The ECO notes give 0x04's total against the spare base.
    * - U3
      - medium
      - Both functional patches would change the strap's one line, so the second fails on the 0x04 copy, and a model
@@ -501,7 +501,17 @@ Watchdog release
        and 0x04 and the fix on 0x03 and 0x04 (section Revision strap).
      - ``make revision-bench``, in which every run of each revision's bench copy holds ``ID`` to exactly its value,
        and the strap checks of the four layouts of each grade.
+   * - U4
+     - medium
+     - Found by reading release 1.7's design after its rebuild. With a watchdog limit of 11 or less, a frame start
+       within 12 edges of the closed frame's takes the closed frame's enables, the lanes keep them at the closure
+       while ``ACTIVE`` reads 0, and an ``ENABLE`` write and a template write 26 edges apart are both accepted, so
+       the write can meet a fetch of its word (section Watchdog release).
+     - None in release 1.7, whose revisions 0x03 and 0x04 are not delivered. A fix is to clear the verdicts' set only
+       when the lanes' copies are cleared too.
+     - Not covered. No bench run writes the template right after clearing ``ENABLE`` at such a limit.
 
 Lesser points were taken into the plan. A listing of the free spares within reach of each changed bit came before any
 layout (run t29-l). It found that no single spare drives the lanes' clear at the slew aim, ``buf_16`` included, so
-the clear is a tree, and that lanes 4 to 9 of the edge rule's layouts have no one-cell clear of their own in reach.
+the clear is a tree, and that lanes 5 to 9 of the edge rule's layout at 88.8 MHz and lanes 4 to 9 at 100 MHz have no
+one-cell clear of their own in reach.

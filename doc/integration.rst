@@ -5,7 +5,7 @@ Hawkmoth-TTV is the warning-telltale verifier of the instrument-cluster SoC. It 
 memories inside, placed beside the display controller's blender. It taps the four input planes of the blender and,
 twelve clocks later, the blended output, and it reports to the controller's safe-state multiplexer and to the safety
 island. Its ports and registers are defined in Hawkmoth-TTV interface, and its construction in Hawkmoth-TTV
-specification. These notes describe release 1.6.
+specification. These notes describe release 1.7.
 
 Speed grades
 ------------
@@ -363,8 +363,8 @@ The figures come from run t28-a and were given again by runs t28-r and t29-r, th
 both modes measured on each layout. A revision is named where the figure is that
 revision's alone. The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism,
 8.7 ps at 100 MHz, leaves 1.3 ps below the limit. It comes from the 430 um port net of ``layer_argb[1]``, which the
-model shows as a lumped capacitance at the pin while the flat timing drives the wire itself, and from the model
-writer's setup checks, which leave that wire's derate out (run t29-c). A chip that drives a long port net of the block
+model shows as a lumped capacitance at the pin, checked from an ideal ramp, while the flat timing drives the wire itself
+(run t29-c). A chip that drives a long port net of the block
 should allow for it. The comparison does not cover the clock tree's own timing in a chip, crosstalk, or a driver or
 load other than those of section Port timing.
 
@@ -455,13 +455,14 @@ Port timing
 -----------
 
 Every input reaches a register through a buffer and every output comes from a register through one. Not every buffer
-stands beside its pin: ``layer_argb[1]`` at 100 MHz has 430 um of wire from the pin to its buffer (run t29-c), and the
-port nets were not surveyed further. The budgets below are the delays outside the block. They count from the mean arrival of the clock at the
-block's registers, as for the controller's own registers on the same balanced tree, so the chip's tree must deliver the
-clock to the block's pin earlier by the block's mean insertion delay. That delay, measured by sign-off on each final
-layout (run t27-a, given again by runs t27-r, t28-r and t29-r), is given below. Scan shift runs on the same clock tree, and its
-mean arrivals equal the functional ones at every corner (run t29-c). The context of section Views in a chip's context
-measures both modes' arrivals on each set's layout before it times the set.
+stands beside its pin. ``layer_argb[1]`` at 100 MHz has 430 um of wire from the pin to its buffer, and
+``layer_argb[11]`` and ``layer_argb[17]`` at 100 MHz and ``layer_argb[22]`` at 88.8 MHz have port nets of 72 to 112 fF
+(run t29-c). The other port nets were not surveyed. The budgets below are the delays outside the block. They count from
+the mean arrival of the clock at the block's registers, as for the controller's own registers on the same balanced tree,
+so the chip's tree must deliver the clock to the block's pin earlier by the block's mean insertion delay. That delay,
+measured by sign-off on each final layout (run t27-a, given again by runs t27-r, t28-r and t29-r), is given below. Scan
+shift runs on the same clock tree, and its mean arrivals equal the functional ones at every corner (run t29-c). The
+context of section Views in a chip's context measures both modes' arrivals on each set's layout before it times the set.
 
 .. list-table::
    :header-rows: 1

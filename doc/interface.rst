@@ -345,11 +345,11 @@ register write is performed on one ``pclk`` edge between the edge that samples i
      - the edge on which the write is performed
 
 The strobe stays high past edge n+15 only when the frame-start pixel itself takes a count past a threshold of 0. A
-watchdog closure leaves ``PIXEL_COUNT`` unchanged, and in revisions 0x01 and 0x02 ``ACTIVE`` too. Frame starts on consecutive pixels close their frames
-on consecutive edges, each with the records of its own frame. When the one pixel of such a frame takes a count past
-its threshold, the strobe is high for one cycle, from edge n+15 to edge n+16. A frame-start pixel sampled on edge n+L+1
-opens its frame on edge n+L+15, one edge after the watchdog closure, and the strobe is then high for that one cycle
-only.
+watchdog closure leaves ``PIXEL_COUNT`` unchanged, and in revisions 0x01 and 0x02 ``ACTIVE`` too. Frame starts on
+consecutive pixels close their frames on consecutive edges, each with the records of its own frame. When the one pixel
+of such a frame takes a count past its threshold, the strobe is high for one cycle, from edge n+15 to edge n+16. A
+frame-start pixel sampled on edge n+L+1 opens its frame on edge n+L+15, one edge after the watchdog closure, and the
+strobe is then high for that one cycle only.
 
 A read of a value that changes on ``pclk`` edge e returns the new value when the ``rclk`` edge that samples its request
 comes after edge e. It returns the old value when its ``reg_ack`` rises before edge e. Only a read whose request comes
@@ -368,8 +368,8 @@ then reads 0 until the next frame opens.
 
 A frame start needs 14 edges to reach the verdicts, so a frame shorter than that is still in the pipeline when the next
 frame starts. Such frames come only from a failing controller or a glitch on ``layer_fs``, and the block keeps every
-frame's enables equal at the lanes and at the verdicts. A frame-start pixel sampled on edge n copies ``ENABLE`` only when
-no other frame-start pixel was sampled on edges n-12 to n-1. Otherwise the new frame takes the enables of the frame
+frame's enables equal at the lanes and at the verdicts. A frame-start pixel sampled on edge n copies ``ENABLE`` only
+when no other frame-start pixel was sampled on edges n-12 to n-1. Otherwise the new frame takes the enables of the frame
 before it, and ``ENABLE`` is next copied at a frame start that follows its predecessor by 13 edges or more. Every frame,
 of any length down to one pixel and with frame starts on consecutive pixels, is closed by the next frame start or the
 watchdog and gets its verdicts, its strobe and its interrupt by the same rules as a frame of full size. A frame shorter
@@ -386,9 +386,9 @@ only while its ``ENABLE`` and ``ACTIVE`` bits are both 0. To change them, softwa
 ``ACTIVE`` shows 0 for that telltale, writes, and sets the enable bit again. Because a fetch reads only templates of
 active telltales, the write port never writes a word that a fetch reads. Reading a template is always allowed.
 
-In revisions 0x01 and 0x02 a watchdog closure leaves ``ACTIVE`` with the closed frame's enables, and no frame opens until
-the next frame start. While the display is stopped, software therefore waits for ``ACTIVE`` for as long as the outage
-lasts and can reload no telltale.
+In revisions 0x01 and 0x02 a watchdog closure leaves ``ACTIVE`` with the closed frame's enables, and no frame opens
+until the next frame start. While the display is stopped, software therefore waits for ``ACTIVE`` for as long as the
+outage lasts and can reload no telltale.
 
 Watchdog closure in revisions 0x03 and 0x04
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,8 +402,11 @@ strobe and interrupt are those of revisions 0x01 and 0x02. A frame that opens af
 the rule above, including a frame whose frame-start pixel was already in the pipeline at the closure, which is checked
 in full.
 
-The closure also stops every template fetch of the closed frame. The write port still never writes a word that a fetch
-reads, because a fetch of the closed frame reads its memory before any write accepted after the closure reaches it.
+The closure also stops every template fetch of the closed frame, which reads its memory before any write accepted after
+the closure reaches it. With a watchdog limit of 11 or less, a frame start within 12 edges of the closed frame's takes
+the closed frame's enables, and a template write accepted after the closure can then meet a fetch of that frame. This
+is a known fault of revisions 0x03 and 0x04, which are not delivered (Hawkmoth-TTV design review, row U4). Software that
+waits for ``ACTIVE`` to read 0 before it writes, as above, is not exposed to it.
 
 Register port
 -------------
@@ -571,7 +574,11 @@ Requests that meet
    * - requests
      - outcome
    * - template write and a fetch in the same memory
-     - both proceed in the same cycle, since they never address the same telltale
+     - both proceed in the same cycle, since they never address the same telltale (in revisions 0x03 and 0x04, see
+       Watchdog closure in revisions 0x03 and 0x04 for the one exception)
+   * - watchdog closure and a read of ``ACTIVE`` or a write to a telltale whose ``ENABLE`` is 0, revisions 0x03 and
+       0x04
+     - the rule for a value that changes on the closure's edge (Watchdog closure in revisions 0x03 and 0x04)
    * - template read and a fetch in the same memory
      - the fetch goes first, and the read takes the next idle cycle of the read port
    * - register write and a frame start

@@ -23,25 +23,26 @@ from the closure, the write lock of a telltale's settings and template follows `
 template of the closed frame (Hawkmoth-TTV interface, section Enabling telltales and committing settings). It keeps
 release 1.6's RTL, block constraints and four layouts, which its rebuild gave DEF for DEF.
 
-- The fix is the patch ``eco/watchdog_release.patch``. The build applies each revision's functional patches to a copy
-  of the RTL and then sets the revision's strap value, so the edge rule's patch no longer sets 0x02 itself and the
-  ECO revision's copy is unchanged file for file (Hawkmoth-TTV design review, row U3).
+- The fix is the patch ``eco/watchdog_release.patch``. The build applies each revision's functional patches to a copy of
+  the RTL and then sets the revision's strap value, so the edge rule's patch no longer sets 0x02 itself and the ECO
+  revision's copy is unchanged file for file (Hawkmoth-TTV design review, row U3).
 - The testbench and the model take the fix as patches on copies, one copy for each revision, which holds ``ID`` to
   exactly its own value. ``make revision-bench`` runs every run of each copy on its revision's RTL and the locked bench
   on 0x01 and 0x02, 71 runs in all, with a bench model of the memory wrapper that fails a read and a write of one word
-  on one edge. Bench run ``release`` covers the closure with the source stopped and with lines going on, frame starts
-  on n+L+1 to n+L+13 after limits of 1, 12, 13, 14 and 5048, the pixel on the expiry edge and ``prst_n`` alone, and
-  catches the six hand mutants of ``make fix-mutants``.
+  on one edge. Bench run ``release`` covers the closure with the source stopped and with lines going on, frame starts on
+  n+L+1, +10, +11, +12 and +13 after limits of 1, 12, 13, 14 and 5048, the pixel on the expiry edge and ``prst_n``
+  alone, and catches the six hand mutants of ``make fix-mutants``.
 - The metal-only fix of 0x03 on 0x01 and 0x04 on 0x02 missed its go or no-go in three attempts at each grade (run
-  t29-b), best at -2.387 ns at 88.8 MHz and -4.853 ns at 100 MHz. The free spares stand far from where the trial
-  places the patch, so binding put cells up to 2,715 um away and the lanes' clear crossed the die, which the repair by
-  moves cannot shorten. ``FIX_88.8`` and ``FIX_100`` are therefore 0, the misses stand in ``signoff/pending``, and
-  release 1.7 delivers 0x01 and 0x02 alone.
-- The chip context measures each set's insertion delays in both modes on its layout, where scan shift's had never
-  been measured, and they equal the functional ones (run t29-c).
-- The 100 MHz models' 8.7 ps optimism comes from the 430 um port net of ``layer_argb[1]``, which the model lumps at
-  the pin (run t29-c). The same trace found that the hand-off SPEFs take lower via resistances than sign-off, so they
-  give a tree about 78 ps shorter than the published insertion delay.
+  t29-b), best at -2.387 ns at 88.8 MHz and -4.853 ns at 100 MHz. The free spares stand far from where the trial places
+  the patch, so binding put cells up to 2,715 um away and the lanes' clear crossed the die, which the repair by moves
+  cannot shorten. ``FIX_88.8`` and ``FIX_100`` are therefore 0, the misses stand in ``signoff/pending``, and release 1.7
+  delivers 0x01 and 0x02 alone.
+- The chip context measures each set's insertion delays in both modes on its layout, where scan shift's had never been
+  measured, and they equal the functional ones (run t29-c).
+- The 100 MHz models' 8.7 ps optimism comes from the 430 um port net of ``layer_argb[1]``, which the model lumps at the
+  pin (run t29-c). The same trace found that the hand-off SPEFs, extracted by the router and not by sign-off's
+  extractor, give a tree about 78 ps shorter than the published insertion delay, about 3.5 ps of it from the router's
+  lower via resistances.
 
 New own checks: ``make revision-bench`` and ``make memory-word-case`` in CI and in ``make signoff``, and ``make
 context-insertion-cases`` in ``make signoff``. ``make fix-listing``, ``make fix-mutants`` and the fix's layout and
@@ -88,16 +89,16 @@ settings, spare tables and limits are those of release 1.5, and the release rebu
 for DEF. The views, their checks and sign-off's drop-in reference changed, and the metal-only ECO takes the router's
 own routing option from its make rule, which changed no layout:
 
-- Each set holds timing models of scan shift at the three corners, written from the shift constraints without the
-  port drive, beside the functional ones.
-- Each set holds ``hawkmoth_physical.v``, the routed netlist with the antenna diodes, which the SPEF files name and
-  the final netlist leaves out.
-- The abstract's met5 obstruction is open from each edge to each supply strap's end, where the straps stop 2.3 um
-  inside the block. With release 1.5's abstract a parent's met5 could not reach the straps without a short on each of the
-  122 strap pins (run t28-a). Sign-off's drop-in comparison now takes release 1.6's abstract, which ``make check-dropin``
+- Each set holds timing models of scan shift at the three corners, written from the shift constraints without the port
+  drive, beside the functional ones.
+- Each set holds ``hawkmoth_physical.v``, the routed netlist with the antenna diodes, which the SPEF files name and the
+  final netlist leaves out.
+- The abstract's met5 obstruction is open from each edge to each supply strap's end, where the straps stop 2.3 um inside
+  the block. With release 1.5's abstract a parent's met5 could not reach the straps without a short on each of the 122
+  strap pins (run t28-a). Sign-off's drop-in comparison now takes release 1.6's abstract, which ``make check-dropin``
   shows to be release 1.1's with the openings.
-- The integration notes said that the models contain the block's derates. Their checks do, and their
-  clock-to-output arcs do not (run t28-a), so a chip must derate the block's model with its own cells.
+- The integration notes said that the models contain the block's derates. Their checks do, and their clock-to-output
+  arcs do not (run t28-a), so a chip must derate the block's model with its own cells.
 
 New own checks, all in ``make signoff``:
 

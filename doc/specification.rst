@@ -462,8 +462,8 @@ Hawkmoth-TTV interface, section Register port. Together with the just-in-time fe
 every word that a fetch can read. ``ENABLE`` is set before the frame start that activates the telltale, and from then on
 writes are refused. ``ACTIVE`` falls only when the frame-start pixel reaches edge 14, when every pixel of the earlier
 frame has left the lanes, or in revisions 0x03 and 0x04 at a watchdog closure, which stops the closed frame's fetches
-first (see Watchdog release). A write that was accepted earlier has reached the memory before its answer, because the lane
-bus answers only after the lane has taken it.
+first (see Watchdog release). A write that was accepted earlier has reached the memory before its answer, because the
+lane bus answers only after the lane has taken it.
 
 Register crossing
 -----------------
@@ -866,14 +866,25 @@ checked with its own enables.
    * - first template write accepted after the closure, sampled by lane 0's memory
      - X+4 at the earliest, lane m's at X+4+m
 
-No fetch therefore reads a word that a write accepted after the closure has reached. Where a frame-start pixel on
-n+L+1 to n+L+11 leaves the lanes with the next frame's enables, the lanes fetch only for telltales of that frame. A
-telltale can be in that set with its ``ENABLE`` at 0 only when software cleared ``ENABLE`` after the frame start took
-its copy, on edge 1 of the frame-start pixel, and the verdicts then lock it again from that frame's edge 14, so a write
-to it would be decoded at most 14 edges after the ``ENABLE`` write. Two accesses in turn are decoded at least 15 edges
-apart, because the handshake between them takes at least seven ``pclk`` and four ``rclk`` cycles (see Register
-crossing), 159 ns at 88.8 MHz and 150 ns at 100 MHz, so such a write is always refused. This margin of one edge at
-100 MHz follows from the handshake's stages and was not simulated.
+No fetch therefore reads a word that a write accepted after the closure has reached. Where a frame-start pixel on n+L+1
+to n+L+11 leaves the lanes with the next frame's enables, the lanes fetch only for telltales of that frame. When that
+frame took its own copy of ``ENABLE``, on edge 1 of its frame-start pixel, a telltale in its set has ``ENABLE`` at 0
+only when software cleared ``ENABLE`` after that edge, and the verdicts lock it again from the frame's edge 14, so a
+write to it would be decoded at most 14 edges after the ``ENABLE`` write. Two accesses in turn are decoded at least 15
+edges apart, because the handshake between them takes at least seven ``pclk`` and four ``rclk`` cycles (see Register
+crossing), 159 ns at 88.8 MHz and 150 ns at 100 MHz, so such a write is refused. The margin is one edge at both grades.
+It follows from the handshake's stages and was not simulated.
+
+The argument fails when the next frame took the closed frame's enables instead, because its frame start came within 12
+edges of the closed frame's (see Hawkmoth-TTV interface, section Enabling telltales and committing settings). That needs
+a watchdog limit of 11 or less. The lanes then keep the closed frame's set, ``ACTIVE`` is 0 from X, and the lock returns
+only at the next frame's edge 14, up to 26 edges after the closed frame's edge 1. With a limit of 1, for example, an
+``ENABLE`` write decoded on the closed frame's edge 0 and a template write to the same telltale decoded 26 edges later
+are both accepted, and the write can meet a fetch of its word on one edge. This case was found by reading the design
+after run t29-r and is not simulated (Hawkmoth-TTV design review, row U4). It must be closed before revisions 0x03 and
+0x04 are laid out again, for example by clearing the verdicts' set only when the lanes' copies are cleared as well.
+Software that waits for ``ACTIVE`` to read 0 before it writes is not exposed, since that read puts the write after
+X+15.
 
 The lanes' later stages still hold the closed frame's enables for up to five edges after X. They only select classes
 for pixels of the closed frame, which no counter takes, because the verdict stage stops counting at the closure.

@@ -19,12 +19,12 @@ is what its limit judges. The two forms give the same result for all 65,536 pair
 an exhaustive comparison of the two expressions showed (commit 438e874).
 
 ``make eco-rtl`` applies the patch with ``patch -p1`` to a copy of ``rtl/`` in ``build/eco_rtl`` and sets the strap's
-value there, and nothing under ``rtl/`` changes. The ECO revision's design description is ``eco/design.json``, which names that copy and runs every
-bench run of the base revision together with the run ``eco``. The reference model takes the revision from the ``ID``
-that the bench reads at the start of each run. ``make eco-trial`` synthesizes the checker of both revisions and fails
-when the patch adds more than 300 cells or more than four flip-flops, with the counts in ``build/eco/trial.txt``.
-``make eco-mutants`` runs bench run ``eco`` on nine hand mutants of the edge compare, each of which must fail it. It
-is not part of ``make signoff``.
+value there, and nothing under ``rtl/`` changes. The ECO revision's design description is ``eco/design.json``, which
+names that copy and runs every bench run of the base revision together with the run ``eco``. The reference model takes
+the revision from the ``ID`` that the bench reads at the start of each run. ``make eco-trial`` synthesizes the checker
+of both revisions and fails when the patch adds more than 300 cells or more than four flip-flops, with the counts in
+``build/eco/trial.txt``. ``make eco-mutants`` runs bench run ``eco`` on nine hand mutants of the edge compare, each of
+which must fail it. It is not part of ``make signoff``.
 
 Layout
 ------
@@ -236,8 +236,9 @@ then this patch in ``build/eco_fix_rtl`` and sets 0x04. ``watchdog_release_model
 for each of the four revisions with the revision that ``ID`` must show. The model applies the edge rule at 0x02 and
 0x04 and the fix at 0x03 and 0x04, and it now keeps every watchdog expiry, where the released model lost one that came
 within 11 edges of another. The design descriptions ``design_fix.json``, ``design_fix_100.json``,
-``design_eco_fix.json`` and ``design_eco_fix_100.json`` name the copies. A bench holds at most twelve runs, so 0x04
-runs ``eco`` and ``release`` in one simulation (``+test=eco,release``), with both resets between them.
+``design_eco_fix.json`` and ``design_eco_fix_100.json`` name the copies. A bench holds at most twelve runs, so the
+copies of 0x02 and 0x04 run ``eco`` and ``release`` in one simulation (``+test=eco,release``), with both resets between
+them.
 
 Bench run ``release`` covers the closure with the source stopped and with lines going on, reads ``ACTIVE`` and writes a
 disabled telltale from 40 and 33 edges before the closure, puts frame starts on n+L+1, +10, +11, +12 and +13 after
@@ -276,12 +277,12 @@ t29-b.
 Result
 ~~~~~~
 
-The fix missed its go or no-go in three attempts at each grade (run record t29-b). No attempt added, removed, resized
-or moved a cell of its start, every netlist that was checked was equivalent to its patched RTL, and no antenna
-violation remained. The fix's registers missed setup because the free spares stand far from the places where the trial
-put the cells, near the verdict stage and several lanes, so bound cells landed up to 2,088 um away at 88.8 MHz and
-2,715 um at 100 MHz, and the clear nets crossed the die with worst slews of 2.4 to 6.4 ns at the slow corner. The repair by moves can take a stronger spare of a cell's
-kind within reach or put in a spare buffer, and neither shortens a wire.
+The fix missed its go or no-go in three attempts at each grade (run record t29-b). No attempt added, removed, resized or
+moved a cell of its start, every netlist that was checked was equivalent to its patched RTL, and no antenna violation
+remained. The fix's registers missed setup because the free spares stand far from the places where the trial put the
+cells, near the verdict stage and several lanes, so bound cells landed up to 2,088 um away at 88.8 MHz and 2,715 um at
+100 MHz, and the clear nets crossed the die with worst slews of 2.4 to 6.4 ns at the slow corner. The repair by moves
+can take a stronger spare of a cell's kind within reach or put in a spare buffer, and neither shortens a wire.
 
 .. list-table::
    :header-rows: 1

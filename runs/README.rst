@@ -808,7 +808,7 @@ several draws rather than one.
      - fix stage to GDS, NO-GO at every attempt; fix revisions turned off
      - -2.387, -4.853
      - -12.081, -77.134
-     - +0.402, +0.297
+     - +0.101, +0.056
      -
      - 0
      - as t28-r, no cell added
@@ -846,14 +846,15 @@ The flow now stands at two speed grades, both laid out anew for release 1.5 with
 them, t27-a rebuilt and signed them off with the record, and t27-r rebuilt them from a clean checkout of the release
 commit. Releases 1.6 and 1.7 keep those layouts. Run t28-a wrote and checked their views anew, and t28-r and t29-r
 rebuilt them from clean checkouts of the release commits. The pictures with ``fix`` in their names show the attempt-3
-layouts of the watchdog release's fix, which missed (run t29-b). The pictures of the spare bases and their metal-only ECOs come from run t27-b: the
-placed pictures ``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the placement density on a 20 um
-grid, the routed pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png`` show the signal wires, and the
-ECO pictures ``hawkmoth_bank_eco.png`` and ``hawkmoth_100_bank_eco.png`` show the spares that each ECO uses with every
-net that reaches them. The pictures without ``bank`` in their names are of release 1.4's layouts without spares (run
-t26-f: ``hawkmoth_place.png``, ``hawkmoth_route.png``, ``hawkmoth_eco.png`` and their ``_100`` twins), which the
-setting-0 flow still builds, and those with ``spare`` are of release 1.4's spare bases and its 88.8 MHz metal-only
-attempt 3 (run t26-b). The pictures of releases 1.1 to 1.3 (runs t23-a, t23-e, t24-a and t24-e) are replaced.
+layouts of the watchdog release's fix, which missed (run t29-b). The pictures of the spare bases and their metal-only
+ECOs come from run t27-b: the placed pictures ``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the
+placement density on a 20 um grid, the routed pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png``
+show the signal wires, and the ECO pictures ``hawkmoth_bank_eco.png`` and ``hawkmoth_100_bank_eco.png`` show the spares
+that each ECO uses with every net that reaches them. The pictures without ``bank`` in their names are of release 1.4's
+layouts without spares (run t26-f: ``hawkmoth_place.png``, ``hawkmoth_route.png``, ``hawkmoth_eco.png`` and their
+``_100`` twins), which the setting-0 flow still builds, and those with ``spare`` are of release 1.4's spare bases and
+its 88.8 MHz metal-only attempt 3 (run t26-b). The pictures of releases 1.1 to 1.3 (runs t23-a, t23-e, t24-a and t24-e)
+are replaced.
 
 Records
 -------

@@ -14,13 +14,13 @@ stands in ``signoff/pending`` with its best figure and cause.
 
 The attempts ran on uncommitted states of the stage's scripts. The committed scripts (commits 23742ee and b223c5f) are
 the state of the 100 MHz attempt 3, the only one that cut the patch in its final form: ``make fix-layout`` and ``make
-eco-fix-layout`` at 100 MHz, run again from commit 3f573ae, gave that attempt's DEFs and netlists byte for byte. That form gates an input of the
-gate in front of each register with the clear, and one such gate serves several registers where a register's last gate
-drives nothing else. At 100 MHz the verdict's 20 bits take three gates, one for each net that carries their common
-input, and each lane's two bits take one. The 88.8 MHz attempts ran earlier states, which AND each register's old next
-state with the complement of its clear at its data pin, one gate a register. They were not repeated with the final state
-because the grade had used its three attempts. Revision 0x04 was built in attempt 3 at 88.8 MHz and in attempts 2 and 3
-at 100 MHz, and 0x03 in every attempt.
+eco-fix-layout`` at 100 MHz, run again from commit 3f573ae, gave that attempt's DEFs and netlists byte for byte. That
+form gates an input of the gate in front of each register with the clear, and one such gate serves several registers
+where a register's last gate drives nothing else. At 100 MHz the verdict's 20 bits take three gates, one for each net
+that carries their common input, and each lane's two bits take one. The 88.8 MHz attempts ran earlier states, which AND
+each register's old next state with the complement of its clear at its data pin, one gate a register. They were not
+repeated with the final state because the grade had used its three attempts. Revision 0x04 was built in attempt 3 at
+88.8 MHz and in attempts 2 and 3 at 100 MHz, and 0x03 in every attempt.
 
 Each run used four threads and took 1 min 44 s to 2 min 20 s. Timing figures are the flow's own, estimated on the global
 route where marked, and otherwise on the extracted layout with setup at the slow corner. Distances are measured along x
@@ -231,8 +231,8 @@ south-west corner. At 100 MHz 20 of the 37 trial cells of 0x03 and 17 of the 47 
 free spares there do not cover them, since binding gives the nearest spares to the nearest pairs first, and near several
 lanes few free spares are left (run t29-l). On 0x03 at 100 MHz 9 of those 20 cells were bound at x of 300 um or more,
 and 21 of all 37 cells were bound over 500 um from their places, 13 of them over 1,000 um. The worst path of that layout
-is the lanes' clear. It leaves frame-start marker 6 beside the verdict and crosses the die three times between its west and
-east sides before it reaches lane 9:
+is the lanes' clear. It leaves frame-start marker 6 beside the verdict and crosses the die three times between its west
+and east sides before it reaches lane 9:
 
 .. code-block:: text
 
@@ -279,8 +279,9 @@ so it does not buffer that net, and the ``inv_1`` drives 0.511 pF at a slew of 6
 The repair cannot mend these wires. A move puts a bound cell on a stronger spare of its kind within reach, or puts a
 spare buffer behind a driver of the base, and neither shortens a wire between far spares. Of the 104 kept moves of all
 attempts, 100 put a spare buffer behind a driver of the base, 44 of them behind the verdict's registers. At 88.8 MHz on
-0x03 in attempt 3, 14 buffer moves on unrelated nets each lowered the estimated worst slack by the same 4 ps and were
-undone, 13 of them after lowering the summed excess over the limits:
+0x03 in attempt 3, 14 buffer moves, five of them on the verdict's frame-start markers and nine on other nets, each
+lowered the estimated worst slack by the same 4 ps and were undone, 13 of them after lowering the summed excess over the
+limits:
 
 .. code-block:: text
 
@@ -304,8 +305,9 @@ Figures common to all layouts
 No layout added, removed, resized or moved a cell of its start, and none used a spare diode or more than 97 of the 300
 spares. The strap moves were as planned: bit 1 from the low to the high output of its tie cell on 0x03, and bit 1 from
 high to low and bit 2 from low to high on 0x04. The detailed route of the touched nets ended with no router violation.
-On the attempt-3 layouts it found 26 to 33 antenna violations, which metal bridges mended, and the go found none on any
-layout. ``access_rdata`` 8 to 15 kept +0.642 to +0.654 ns at 88.8 MHz and +1.368 to +1.390 ns at 100 MHz.
+On the attempt-3 layouts the global router found 26 to 33 antenna violations, which metal bridges mended, and the go
+found none on any layout. ``access_rdata`` 8 to 15 kept +0.642 to +0.654 ns at 88.8 MHz and +1.368 to +1.390 ns at 100
+MHz.
 
 The netlists of the four attempt-3 layouts, with the unused spares left out, were proved equivalent to their patched RTL
 by ``make fix-equivalence`` and ``make eco-fix-equivalence``. The 0x04 netlists keep 362 spares at 88.8 MHz and 325 at
@@ -326,12 +328,14 @@ lanes and to spares bound far from their places. The 88.8 MHz pictures hold abou
 Not checked
 -----------
 
-Sign-off, the endpoint comparison, the chain and memory clock checks, the scan shift and the four-state reset
+A sign-off of the fix configurations with their design and bench checks alone, on the RTL, passed both at 0x03 and 0x04,
+and noted that 0x04's bench runs took 41 s in all, over the 40 s that keeps sign-off's gate and mutant runs short. The
+whole sign-off, the endpoint comparison, the chain and memory clock checks, the scan shift and the four-state reset
 simulation were not run on any fix layout, since every attempt ended NO-GO. The equivalence check ran on the attempt-3
-layouts alone. On those four layouts the layer comparison against each one's start, the strap check at 0x03 or 0x04
-and the spare check were run afterwards with the committed scripts, called directly because the make rules stop at a
-NO-GO. Each layout differs from its start in ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and
-``met4`` alone, and the strap and spare checks passed. The final form of the patch was never bound at 88.8 MHz, so the grade's best figure comes from an earlier
-state of the scripts than the one committed. A cut and trial of the final form on the 88.8 MHz base gave 24 patch cells
-and 35 trial cells at an estimated +1.318 ns, and went no further. How much of each path's delay comes from the binding
-and how much from the trial's own miss at 100 MHz was not separated.
+layouts alone. On those four layouts the layer comparison against each one's start, the strap check at 0x03 or 0x04 and
+the spare check were run afterwards with the committed scripts, called directly because the make rules stop at a NO-GO.
+Each layout differs from its start in ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and ``met4``
+alone, and the strap and spare checks passed. The final form of the patch was never bound at 88.8 MHz, so the grade's
+best figure comes from an earlier state of the scripts than the one committed. A cut and trial of the final form on the
+88.8 MHz base gave 24 patch cells and 35 trial cells at an estimated +1.318 ns, and went no further. How much of each
+path's delay comes from the binding and how much from the trial's own miss at 100 MHz was not separated.

@@ -11,9 +11,9 @@ Insertion delays
 
 ``flow/insertion_delay.tcl`` extracts a set's final DEF in OpenROAD with the kit's via resistances, reads the mode's
 constraints, finds the clock of each scan chain from the first register that its ``scan_in`` reaches, and writes the
-mean arrival of each chain clock at the corner. The context (``make context-timing``) now runs it at each corner in
-both modes before its sessions, and ``constraints/context.sdc`` takes both modes' figures from its tables instead of
-typed ones. The extraction is OpenROAD's, as sign-off's is: the router's extraction of the 100 MHz base at the slow corner
+mean arrival of each chain clock at the corner. The context (``make context-timing``) now runs it at each corner in both
+modes before its sessions, and ``constraints/context.sdc`` takes both modes' figures from its tables instead of typed
+ones. The extraction is OpenROAD's, as sign-off's is: the router's extraction of the 100 MHz base at the slow corner
 held 2.7% more capacitance and 2.6% less resistance and gave a mean ``pclk`` arrival of 3.4350 ns against 3.5094 ns.
 
 .. list-table::

@@ -5,9 +5,8 @@ The watchdog-release fix changes the next state of 40 registers, the verdict's a
 ``[19]``) and the two copies of the frame's enables in each template lane (``g_lane[k].u_lane.frame_active[0]`` and
 ``[1]``). A metal-only change cannot alter a flip-flop, so each register needs a spare gate that forms its old next
 state AND the complement of a clear. The clear is the watchdog closure (``close_watchdog``) for the verdict's bits and
-the closure without a frame start past the lanes (``close_watchdog`` AND NOT any of the verdict's frame-start markers 0 to
-10) for the lanes' bits.
-This run lists, before any layout work, what release 1.6's four layouts offer for that.
+the closure without a frame start past the lanes (``close_watchdog`` AND NOT any of the verdict's frame-start markers 0
+to 10) for the lanes' bits. This run lists, before any layout work, what release 1.6's four layouts offer for that.
 
 ``flow/fix_listing.tcl`` reads one routed database with the slow Liberty and the platform's wire model (1.724e-4 pF/um),
 and writes ``fix_listing.txt``. It lists every free spare as the metal-only stage judges it (ECO revision, section
@@ -16,8 +15,8 @@ changed register it gives the centre, the driver of the data input and the clear
 rule that the net from the spare to the data pin is no longer than the length at which 2.2 R (c L + C) meets 1.2 ns. It
 then gives each register a spare of its own where the spares in reach allow, finds the clear nets by their truth tables
 over the registers that feed them, and gives the span and drive of the clear nets and the free buffers and inverters in
-reach of each lane. It ran on commit 3fda662, with four threads, on the final databases of the development build, which equal
-run t28-r's, in under two seconds each. A run with a spare prefix that names no cell stopped with FLW-403.
+reach of each lane. It ran on commit 3fda662, with four threads, on the final databases of the development build, which
+equal run t28-r's, in under two seconds each. A run with a spare prefix that names no cell stopped with FLW-403.
 
 Free spares and clear spares
 ----------------------------
@@ -312,11 +311,11 @@ box's half perimeter.
 Clear nets
 ----------
 
-``close_watchdog`` is a net at every start, driven by an ``and3_2`` (7.590 kOhm) next to the verdict. The OR of markers 0
-to 10 is a net at none, because synthesis folded it with ``lane_fs`` and ``frame_load`` into the load enable of the next
-frame's enables (``_04207_``). Its pieces are the NOR of markers 0 to 5 (``_04206_``, ``nor3_1`` ``_26961_``), the OR of
-markers 6 to 9 (``_04202_``, ``or4_1`` ``_26957_``) and the register of marker 10. The box of the 40 registers takes
-these drivers in.
+``close_watchdog`` is a net at every start, driven by an ``and3_2`` (7.590 kOhm) next to the verdict. The OR of markers
+0 to 10 is a net at none, because synthesis folded it with ``lane_fs`` and ``frame_load`` into the load enable of the
+next frame's enables (``_04207_``). Its pieces are the NOR of markers 0 to 5 (``_04206_``, ``nor3_1`` ``_26961_``), the
+OR of markers 6 to 9 (``_04202_``, ``or4_1`` ``_26957_``) and the register of marker 10. The box of the 40 registers
+takes these drivers in.
 
 .. list-table::
    :header-rows: 1
@@ -404,5 +403,5 @@ Not checked
 Reach and drive are the metal-only stage's estimates from half perimeters, the slow Liberty's drive resistance and the
 met1 wire capacitance. Nothing was routed, extracted or timed. The tree, the release gates and the bits' clear spares
 were not assigned together, so a spare counted for a register may also be the one that the tree needs. ``make
-fix-listing`` writes the listing of both starts of a grade. One entry was checked by hand: lane 9's bit 0 on the 88.8 MHz base is 201.6 um from ``spare_p259``
-(``and3b_4``), whose reach with a 0.0016 pF data pin is 630.4 um.
+fix-listing`` writes the listing of both starts of a grade. One entry was checked by hand: lane 9's bit 0 on the 88.8
+MHz base is 201.6 um from ``spare_p259`` (``and3b_4``), whose reach with a 0.0016 pF data pin is 630.4 um.

@@ -63,7 +63,7 @@ The last row gives the fix revisions' attempts, under the column of the revision
 | ECO netlist equal to the patched RTL | | pass | | pass | t27-a |
 | ECO mask layers that differ, `mcon` to `met4` only | | 8 | | 8 | t29-r |
 | base endpoints keep the ECO's loss plus 50 ps | | pass | | pass | t29-r [3] |
-| revision field of `ID`, held exactly by each revision's bench | 0x01 | 0x02 | 0x01 | 0x02 | t29-r |
+| revision field of `ID` on the layouts, by the strap check | 0x01 | 0x02 | 0x01 | 0x02 | t29-r |
 | models against flat timing, worst optimism at most 10 ps [4] | 3.8 ps | 3.8 ps | 8.7 ps | 8.7 ps | t29-r |
 | models against flat timing, worst pessimism, traced where over 50 ps | 8.0 ps | 8.0 ps | 10.3 ps | 10.2 ps | t29-r |
 | port budgets met in a chip's context with the models | pass | pass | pass | pass | t29-r |
@@ -89,9 +89,11 @@ Closed in release 1.7:
 Open:
 
 - The metal-only fix of 0x03 and 0x04 missed at both grades, so after a watchdog closure `ACTIVE` keeps the closed frame's enables until the next frame opens in the delivered revisions (run t29-b, `signoff/pending`). Binding put the patch up to 2,715 um from the trial's places. A next attempt needs the trial to place and buffer on the free spares' sites.
-- The fix layouts' views, context, parent and own checks were not built, since their layouts missed.
-- The hand-off SPEFs take lower via resistances than sign-off, so they give a tree about 78 ps shorter than the published insertion delay (run t29-c).
-- The bench model of the memory wrapper is bound only in the project's own runs, since sign-off's bench may not reach inside the design. The bench of 0x04 runs 41 s under sign-off, over its 40 s aim (run t29-r).
+- With a watchdog limit of 11 or less, the fix can accept a template write that meets a fetch, a fault found by reading the design after run t29-r and not simulated (review row U4, specification, Watchdog release).
+- The fix layouts' views, context and parent were not built, and of the own checks only equivalence, the layer comparison and the strap and spare checks ran on them (run t29-b).
+- The hand-off SPEFs are extracted by the router, not by sign-off's extractor, so they give a tree about 78 ps shorter than the published insertion delay, about 3.5 ps of it from the router's lower via resistances (run t29-c).
+- The bench model of the memory wrapper is bound only in the project's own runs, since sign-off's bench may not reach inside the design. The bench of 0x04 takes 41 s under sign-off, over its 40 s aim (run t29-b).
+- Each revision's bench holds `ID` to exactly its value on the RTL, but sign-off runs the locked bench on the layouts' netlists, which accepts either revision's `ID`, so on the layouts only the strap check holds the value (specification, Revision strap).
 - The margin of one edge at 100 MHz between an `ENABLE` write and a template write that could meet a fetch after a closure follows from the handshake's stages and was not simulated (specification, Watchdog release).
 - The released model locks a telltale's writes on the frame's enables from the frame start's edge n, where the RTL locks on `ACTIVE` from edge n+14. The fix revisions' model follows `ACTIVE`, and 0x01 and 0x02 keep the released rule.
 - The 88.8 MHz base keeps +0.262 ns and the 100 MHz base +0.565 ns, for each grade's repair margin (0.1 and 0.4 ns), and neither grade was laid out without it (run t27-a).
