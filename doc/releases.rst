@@ -37,6 +37,9 @@ release 1.6's RTL, block constraints and four layouts, which its rebuild gave DE
   the patch, so binding put cells up to 2,715 um away and the lanes' clear crossed the die, which the repair by moves
   cannot shorten. ``FIX_88.8`` and ``FIX_100`` are therefore 0, the misses stand in ``signoff/pending``, and release 1.7
   delivers 0x01 and 0x02 alone.
+- A reading of the design after the release rebuild found that the fix can accept a template write that meets a fetch
+  when the watchdog limit is 11 or less (Hawkmoth-TTV design review, row U4). The fault stays open with the revisions
+  that carry it, which are not delivered.
 - The chip context measures each set's insertion delays in both modes on its layout, where scan shift's had never been
   measured, and they equal the functional ones (run t29-c).
 - The 100 MHz models' 8.7 ps optimism comes from the 430 um port net of ``layer_argb[1]``, which the model lumps at the
