@@ -246,10 +246,13 @@ limits of 1, 12, 13, 14 and 5048, each followed by a frame with a wrong icon, pu
 expiry edge and the edge before it, and resets ``prst_n`` alone six edges before a closure is due. With the memory
 wrapper's bench model bound in (``tests/cases/memory_word_monitor.sv``), it records lane 0's memory edges and fails a
 read and a write of one word on one edge. ``make memory-word-case`` shows that model failing on 0x03 with the lanes
-never released. ``make fix-mutants`` runs the six hand mutants of ``tests/cases/watchdog_release_mutants.txt`` on
-0x03, and run ``release`` catches each. Two further mutants cannot change the behaviour and are not listed: leaving
-marker 0 out of the lanes' condition, since a frame start at marker 0 loads the lanes on the closure's own edge, where
-the load comes first, and giving the clear priority over that load, since the clear never meets it.
+never released. ``make fix-mutants`` runs the six hand mutants of ``tests/cases/watchdog_release_mutants.txt`` on 0x03,
+and run ``release`` catches each. Two further mutants cannot change the behaviour and are not listed: leaving marker 0
+out of the lanes' condition, since a frame start at marker 0 loads the lanes on the closure's own edge, where the load
+comes first, and giving the clear priority over that load, since the clear never meets it. At limits 1, 12, 13 and 14
+the next frame keeps the closed frame's ``ENABLE``, so a change of the next frame's enables is tested only at the limit
+of 5048. The run changes ``WATCHDOG`` only while no frame is open, because the model performs a write at ``reg_ack`` and
+cannot place a closure that a lowered limit forces at once.
 
 Layout
 ~~~~~~
