@@ -19,6 +19,29 @@ foreach net [$block getNets] {
   }
 }
 
+# held objects of the start
+# A start with a spare bank holds its spares, their tie cells and nets and the strap. Repair lifts every hold,
+# so each is set again before the results are written, and a held net must end with the pins it had.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+array set held_inst {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    set held_inst([$inst getName]) 1
+  }
+}
+array set held_net {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    set held_net([$net getName]) [net_pins $net]
+  }
+}
+
 # revision strap
 set strap_nets [move_strap $::env(ECO_STRAP_MOVES)]
 
@@ -46,8 +69,12 @@ set new_cells {}
 set new_nets {}
 set touched $strap_nets
 
+set gated [info exists ::env(ECO_GATED_PATCH)]
 set old_nets {}
 foreach register $endpoints {
+  if {$gated && "data:$register" ni $eco::eco::outputs} {
+    continue
+  }
   set iterm [$eco::block::object($register) findITerm D]
   set net [net_for "data:$register"]
   set old [$iterm getNet]
@@ -56,6 +83,28 @@ foreach register $endpoints {
     $iterm connect $net
     lappend old_nets $old
     lappend touched $old
+  }
+}
+
+# gated pins
+# A gated patch may gate an input of the gate in front of a register in place of its data input, with an
+# output named pins:CELL/PIN,.. for every pin of the layout that takes the gated net.
+if {$gated} {
+  foreach output $eco::eco::outputs {
+    if {![regexp {^pins:(.+)$} $output -> pins]} {
+      continue
+    }
+    set net [net_for $output]
+    foreach pin [split $pins ,] {
+      set iterm [$eco::block::object([file dirname $pin]) findITerm [file tail $pin]]
+      set old [$iterm getNet]
+      if {$old ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+        lappend old_nets $old
+        lappend touched $old
+      }
+    }
   }
 }
 
@@ -351,6 +400,54 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# holds of the start
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch [info exists held_inst([$inst getName])]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch [info exists held_net([$net getName])]
+}
+foreach net $strap_nets {
+  $net setDoNotTouch 1
+}
+foreach name [array names held_net] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 210 "held net $name of the start is gone"
+  }
+  if {[lsearch -exact $strap_nets $net] < 0 && [net_pins $net] ne $held_net($name)} {
+    utl::error FLW 210 "held net $name of the start changed its pins"
+  }
+}
+foreach name [array names held_inst] {
+  if {[$block findInst $name] eq "NULL"} {
+    utl::error FLW 210 "held cell $name of the start is gone"
+  }
+}
+
+# names of the stage
+# A later stage on this layout makes names from the same counters, so every cell and net made here takes the
+# stage's own prefix.
+if {[info exists ::env(ECO_NAME_PREFIX)]} {
+  set prefix $::env(ECO_NAME_PREFIX)
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists start_cell($name)] && ![is_filler $inst] && ![string match $prefix* $name]} {
+      $inst rename [new_name findInst $prefix$name]
+      incr renamed
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] ni {POWER GROUND} && ![info exists start_wire($name)] && ![string match $prefix* $name]} {
+      $net rename [new_name findNet $prefix$name]
+      incr renamed
+    }
+  }
+  utl::info FLW 214 "$renamed cells and nets renamed with prefix $prefix"
+}
+
 # results
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
@@ -414,6 +511,28 @@ puts $report "cells removed [llength $cells_removed]"
 puts $report "cells resized $resized"
 puts $report "cells moved $moved"
 puts $report "nets rerouted $rerouted"
+
+# base nets that repair buffered
+# A cell that repair added and that reads a net of the start splits that net, whose driver stays as it was.
+set patch_pattern [expr {[info exists ::env(ECO_NAME_PREFIX)] ? "$::env(ECO_NAME_PREFIX)eco_*" : "eco_*"}]
+set buffered {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start_cell($name)] || [is_filler $inst] || [string match $patch_pattern $name] ||
+      [string match *__diode_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [info exists start_wire([$net getName])]} {
+      lappend buffered "[$net getName] by $name, a [[$inst getMaster] getName]"
+    }
+  }
+}
+puts $report "base nets buffered [llength $buffered]"
+foreach line [lsort $buffered] {
+  puts $report "buffered $line"
+}
 foreach name [lsort $removed] {
   puts $report "removed $name"
 }
@@ -423,3 +542,43 @@ utl::info FLW 207 "ECO: [llength $endpoints] registers, $added cells added, [lle
 
 # timing on extracted parasitics
 source [file join [file dirname [info script]] final_timing.tcl]
+
+# go or no-go
+# Asked for by a setup margin, on extracted parasitics: the changed registers' setup slack at the margin and
+# their hold slack at 0, the library's limits, the antenna rules, and the cells added or moved.
+if {[info exists ::env(ECO_GO_SETUP_MARGIN)]} {
+  set margin $::env(ECO_GO_SETUP_MARGIN)
+  set cell_limit 300
+  set setup inf
+  set hold inf
+  foreach register $endpoints {
+    set pin [get_pins "[string map {[ \\[ ] \\] * \\* ? \\?} $register]/D"]
+    foreach {delay variable} {max setup min hold} {
+      set path [lindex [find_timing_paths -to $pin -path_delay $delay] 0]
+      if {$path ne ""} {
+        set $variable [expr {min([set $variable], [get_property $path slack])}]
+      }
+    }
+  }
+  set go [expr {$setup >= $margin && $hold >= 0 && $setup ne "inf" && $hold ne "inf"}]
+  set report [open $::env(REPORTS_DIR)/eco_go.rpt w]
+  puts $report [format "changed registers    %3d registers, worst setup slack %s ns, margin %.3f ns" \
+                  [llength $endpoints] [expr {$setup eq "inf" ? "none" : [format %.3f $setup]}] $margin]
+  puts $report [format "changed registers    %3d registers, worst hold slack %s ns" \
+                  [llength $endpoints] [expr {$hold eq "inf" ? "none" : [format %.3f $hold]}]]
+  set limits_report $::env(REPORTS_DIR)/eco_go_limits.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $limits_report
+  set file [open $limits_report r]
+  set limits [llength [regexp -all -inline VIOLATED [read $file]]]
+  close $file
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_go_antennas.log]
+  puts $report "slew, load and fanout violations $limits"
+  puts $report "antenna violations $antennas"
+  puts $report "cells added and moved [expr {$added + $moved}] of $cell_limit"
+  if {$limits > 0 || $antennas > 0 || $added + $moved > $cell_limit} {
+    set go 0
+  }
+  puts $report [expr {$go ? "GO" : "NO-GO"}]
+  close $report
+  utl::info FLW 215 "go or no-go: [expr {$go ? "GO" : "NO-GO"}], see eco_go.rpt"
+}

@@ -23,9 +23,11 @@ foreach cell [array names eco::eco::master] {
 utl::info FLW 204 "[llength $registers] registers change their next state"
 
 # patch for synthesis
-# A patch for a layout's spares alone clears or sets its registers under a shared choice where it can.
+# A patch for a layout's spares alone, or one asked for as gated, clears or sets its registers under a shared
+# choice where it can.
 set for_spares [info exists ::env(ECO_SPARE_MASTERS)]
-foreach line [eco::write_patch $::env(RESULTS_DIR)/eco_patch.v $registers $for_spares] {
+set gated [expr {$for_spares || [info exists ::env(ECO_GATED_PATCH)]}]
+foreach line [eco::write_patch $::env(RESULTS_DIR)/eco_patch.v $registers $gated] {
   utl::info FLW 208 $line
 }
 
