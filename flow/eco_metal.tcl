@@ -176,6 +176,86 @@ foreach entry $trial_cells_by_site {
   lappend used $bound($name)
 }
 
+# drivers and pins of a net, each an instance and pin or a port
+proc net_drivers {net} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] in {INPUT INOUT}} {
+      lappend drivers "port:[$bterm getName]"
+    }
+  }
+  return [lsort $drivers]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port:[$bterm getName]"
+  }
+  return [lsort $pins]
+}
+
+# trial's nets on a start that another ECO changed
+# The ECO that adds cells names its nets from the same counters as the trial, so a start that it made can hold a
+# net of a name that the trial made, with another driver. ECO_TRIAL_NETS, written from the trial's base by
+# flow/trial_nets.tcl, sorts the listed nets into those that the trial made, which are made here again with the
+# prefix edge_, and those of the trial's base, which must have the same drivers on the start.
+array set start_name {}
+array set kept_pins {}
+set buffer_prefix eco_buffered_
+if {[info exists ::env(ECO_TRIAL_NETS)]} {
+  set buffer_prefix edge_buffered_
+  array set sorted {}
+  set file [open $::env(ECO_TRIAL_NETS) r]
+  while {[gets $file line] >= 0} {
+    set words [split [string trim $line] " "]
+    set net_name [lindex $words 1]
+    set net [$block findNet $net_name]
+    switch -- [lindex $words 0] {
+      made {
+        set start_name($net_name) edge_$net_name
+        if {[$block findNet $start_name($net_name)] ne "NULL"} {
+          utl::error FLW 352 "the start holds $start_name($net_name) already, the name of the trial's net $net_name"
+        }
+        if {$net ne "NULL"} {
+          set kept_pins($net_name) [net_pins $net]
+          utl::info FLW 353 "the start's own net $net_name is kept, and the trial's net of that name is made\
+            as $start_name($net_name)"
+        }
+      }
+      base {
+        if {$net eq "NULL"} {
+          utl::error FLW 354 "net $net_name of the trial's base is not on the start"
+        }
+        set drivers [net_drivers $net]
+        if {$drivers ne [lsort [lrange $words 2 end]]} {
+          utl::error FLW 354 "net $net_name is driven by [expr {$drivers eq "" ? "nothing" : [join $drivers ", "]}] on\
+            the start, by [join [lrange $words 2 end] ", "] in the trial's base"
+        }
+      }
+      default {
+        utl::error FLW 350 "unexpected line '$line' in $::env(ECO_TRIAL_NETS)"
+      }
+    }
+    set sorted($net_name) 1
+  }
+  close $file
+  foreach entry $trial_pins {
+    if {![info exists sorted([lindex $entry 2])]} {
+      utl::error FLW 350 "$::env(ECO_TRIAL_NETS) does not give net [lindex $entry 2] of the listing"
+    }
+  }
+  utl::info FLW 355 "[array size sorted] listed nets: [array size start_name] made with the prefix edge_,\
+    [expr {[array size sorted] - [array size start_name]}] of the base with their drivers on the start"
+}
+
 # connections
 # A bound spare's inputs leave their tie net, and every listed pin takes the trial's net, made where the base
 # has none of that name.
@@ -210,6 +290,9 @@ foreach entry $trial_pins {
   if {$iterm eq "NULL"} {
     utl::error FLW 341 "[$inst getName] has no pin $pin"
   }
+  if {[info exists start_name($net_name)]} {
+    set net_name $start_name($net_name)
+  }
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $net_name]
@@ -226,6 +309,21 @@ foreach entry $trial_pins {
 }
 utl::info FLW 342 "[array size bound] trial cells bound to the spares [expr {$by_distance ? "nearest them" : "on their sites"}],\
   [llength $trial_pins] pins connected, $made_nets nets made"
+
+# one driver on every touched net, and the start's own nets as they were
+foreach net [lsort -unique $touched] {
+  set drivers [net_drivers $net]
+  if {[llength $drivers] > 1} {
+    utl::error FLW 356 "net [$net getName] has [llength $drivers] drivers after binding: [join $drivers ", "]"
+  }
+}
+foreach net_name [lsort [array names kept_pins]] {
+  set pins [net_pins [$block findNet $net_name]]
+  if {$pins ne $kept_pins($net_name)} {
+    utl::error FLW 357 "the start's own net $net_name changed its pins in binding: [join $pins ", "]"
+  }
+  utl::info FLW 357 "the start's own net $net_name keeps its pins after binding: [join $pins ", "]"
+}
 
 # estimated routes of the touched nets
 # The incremental global route follows the changes made since it started, and starts again for the next.
@@ -504,7 +602,7 @@ proc buffer_move {net driver} {
     return ""
   }
   take $best
-  set buffered [odb::dbNet_create $block [new_name findNet "eco_buffered_[llength $used]"]]
+  set buffered [odb::dbNet_create $block [new_name findNet "$::buffer_prefix[llength $used]"]]
   foreach iterm [$best getITerms] {
     set old [$iterm getNet]
     if {$old ne "NULL" && [$old getSigType] ni {POWER GROUND}} {
