@@ -574,23 +574,32 @@ runs/$(PICTURE)_eco.png: $(GRADE_STAMP_DIR)/eco_layout.done flow/eco_picture.tcl
 	  IMAGE_FILE=$@ openroad -no_init -exit flow/eco_picture.tcl > build/eco_picture$(G).log 2>&1 || \
 	  { tail -n 20 build/eco_picture$(G).log; exit 1; }
 
-# the spares that each fix revision connects and their routed nets alone
-runs/$(PICTURE)_fix.png runs/$(PICTURE)_eco_fix.png: runs/$(PICTURE)_%.png: $(GRADE_STAMP_DIR)/%_layout.done flow/eco_picture.tcl
-	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=build/$*_flow$(G)/results/sky130hd/hawkmoth/base/6_final.def \
-	  NEW_CELL_LIST=build/$*_flow$(G)/reports/sky130hd/hawkmoth/base/eco_spares.txt IMAGE_WIDTH=1000 IMAGE_FILE=$@ \
-	  openroad -no_init -exit flow/eco_picture.tcl > build/$*_picture$(G).log 2>&1 || { tail -n 20 build/$*_picture$(G).log; exit 1; }
+# the cells that the fix adds and the spares that the edge rule connects on it, with their routed nets alone
+runs/$(PICTURE)_fix_cells.png: $(GRADE_STAMP_DIR)/fix_layout.done flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(FIX_RESULTS)/6_final.def NEW_CELLS='$(FIX_PREFIX)*' \
+	  IMAGE_WIDTH=1000 IMAGE_FILE=$@ openroad -no_init -exit flow/eco_picture.tcl > build/fix_picture$(G).log 2>&1 || \
+	  { tail -n 20 build/fix_picture$(G).log; exit 1; }
+
+runs/$(PICTURE)_fix_cells_eco.png: $(GRADE_STAMP_DIR)/eco_fix_layout.done flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen MACRO_LEFS=$(MACRO_LEF) DEF_FILE=$(ECO_FIX_RESULTS)/6_final.def \
+	  NEW_CELL_LIST=$(ECO_FIX_REPORTS)/eco_spares.txt IMAGE_WIDTH=1000 IMAGE_FILE=$@ \
+	  openroad -no_init -exit flow/eco_picture.tcl > build/eco_fix_picture$(G).log 2>&1 || \
+	  { tail -n 20 build/eco_fix_picture$(G).log; exit 1; }
 
 # checks of the fix revisions
-# Each fix layout takes the checks of the ECO revision's layout against the layout that it starts from, revision
-# 0x03 against the base and 0x04 against the ECO revision. The spares that 0x04 may hold connected are the ECO
-# revision's and its own stage's.
+# Each fix layout takes the checks of the ECO revision's layout against the layout that it starts from. Revision
+# 0x03 starts from the base and adds cells, so its mask comparison lists the base layers that differ, and its spare
+# check holds it to a base's: every spare and tie cell of the base in its place and tied, no spare used. Revision
+# 0x04 starts from 0x03 in metal alone, and its spare check takes its own stage's list of spares.
 STRAP_FIX := 0x03
 STRAP_ECO_FIX := 0x04
-FIX_REPORTS := build/fix_flow$(G)/reports/sky130hd/hawkmoth/base
-ECO_FIX_REPORTS := build/eco_fix_flow$(G)/reports/sky130hd/hawkmoth/base
+SPARES_FIX := --start $(FINAL_DEF)
+SPARES_ECO_FIX := --start $(FIX_RESULTS)/6_final.def --eco-spares $(ECO_FIX_REPORTS)/eco_spares.txt
+MASKS_FIX :=
+MASKS_ECO_FIX := --expect-metal-only
 
-# Arguments: the target prefix, the revision, its results and reports folders, the spare list of its start, the
-# start's GDS and the name of its strap value.
+# Arguments: the target prefix, the revision, its results and reports folders, the start's GDS and the name of its
+# settings.
 define fix_checks
 .PHONY: $(1)-check $(1)-scan-shift $(1)-frozen $(1)-read-registers $(1)-check-spares $(1)-mask-diff $(1)-strap
 
@@ -610,22 +619,38 @@ $(1)-read-registers: $$(GRADE_STAMP_DIR)/$(2)_layout.done
 
 $(1)-check-spares: $$(GRADE_STAMP_DIR)/$(2)_layout.done
 	mkdir -p $$(SPARE_DIR)
-	cat $(5) $(4)/eco_spares.txt > $$(SPARE_DIR)/$(2)_connected.txt
-	$$(SPARES) --lef $$(MACRO_LEF) --eco-spares $$(SPARE_DIR)/$(2)_connected.txt --netlist $(3)/6_final.v \
-	  --def $(3)/6_final.def --out $$(SPARE_DIR)/$(2).txt
+	$$(SPARES) --lef $$(MACRO_LEF) $$(SPARES_$(6)) --netlist $(3)/6_final.v --def $(3)/6_final.def --out $$(SPARE_DIR)/$(2).txt
 
 $(1)-mask-diff: $$(GRADE_STAMP_DIR)/$(2)_layout.done
 	mkdir -p $$(MASK_DIFF_DIR)
-	$$(GDS_LAYER_DIFF) $(6) $(3)/6_final.gds $$(MASK_DIFF_DIR)/$(2)_layers.txt --expect-metal-only
+	$$(GDS_LAYER_DIFF) $(5) $(3)/6_final.gds $$(MASK_DIFF_DIR)/$(2)_layers.txt $$(MASKS_$(6))
+	grep -E '^(differing layers|layers at or below li1 differ)' $$(MASK_DIFF_DIR)/$(2)_layers.txt
 
 $(1)-strap: $$(GRADE_STAMP_DIR)/$(2)_layout.done
 	mkdir -p $$(STRAP_DIR)
-	$$(STRAP) $(3)/6_final.def --value $$(STRAP_$(7)) > $$(STRAP_DIR)/$(2).txt || { cat $$(STRAP_DIR)/$(2).txt; exit 1; }
+	$$(STRAP) $(3)/6_final.def --value $$(STRAP_$(6)) > $$(STRAP_DIR)/$(2).txt || { cat $$(STRAP_DIR)/$(2).txt; exit 1; }
 	tail -n 1 $$(STRAP_DIR)/$(2).txt
 endef
 
-$(eval $(call fix_checks,fix,fix,$(FIX_RESULTS),$(FIX_REPORTS),,$$(FINAL_GDS),FIX))
-$(eval $(call fix_checks,eco-fix,eco_fix,$(ECO_FIX_RESULTS),$(ECO_FIX_REPORTS),$$(ECO_SPARES),$$(ECO_GDS),ECO_FIX))
+$(eval $(call fix_checks,fix,fix,$(FIX_RESULTS),$(FIX_REPORTS),$$(FINAL_GDS),FIX))
+$(eval $(call fix_checks,eco-fix,eco_fix,$(ECO_FIX_RESULTS),$(ECO_FIX_REPORTS),$$(FIX_RESULTS)/6_final.gds,ECO_FIX))
+
+# the base's spare check on 0x03 with a spare moved
+# A copy of 0x03's DEF with its first spare one site to the east must fail the comparison with the base's places.
+FIX_SPARES_CASE := $(CASE_DIR)/fix_spares
+
+.PHONY: fix-spares-case
+fix-spares-case: $(GRADE_STAMP_DIR)/fix_layout.done
+	rm -rf $(FIX_SPARES_CASE)
+	mkdir -p $(FIX_SPARES_CASE)
+	awk '!done && $$1 == "-" && $$2 ~ /^$(SPARE_PREFIX)/ && $$5 == "PLACED" {$$7 += 460; done = 1} {print} END {exit !done}' \
+	  $(FIX_RESULTS)/6_final.def > $(FIX_SPARES_CASE)/moved.def
+	status=0; $(SPARES) --lef $(MACRO_LEF) $(SPARES_FIX) --netlist $(FIX_RESULTS)/6_final.v --def $(FIX_SPARES_CASE)/moved.def \
+	  --out $(FIX_SPARES_CASE)/moved.txt > $(FIX_SPARES_CASE)/moved.out 2>&1 || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL  spare_start' $(FIX_SPARES_CASE)/moved.out; then \
+	  cat $(FIX_SPARES_CASE)/moved.out; echo "the spare check did not refuse the moved spare (exit $$status)"; exit 1; \
+	fi
+	grep -m 1 '^FAIL  spare_start' $(FIX_SPARES_CASE)/moved.out
 
 # every check of one fix revision, each run even where an earlier one fails
 FIX_CHECKS := equivalence check scan-shift frozen read-registers check-spares mask-diff strap endpoint-compare
@@ -636,7 +661,7 @@ fix_check_runs = $(foreach check,$(FIX_CHECKS),$(MAKE) --no-print-directory $(1)
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
   memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases mask-diff-cases \
   endpoint-compare-cases check-strap check-strap-cases spare-mix-cases check-spare-step-cases context-cases \
-  revision-bench memory-word-case place-100 early-100 check-spares-placed-100 check-strap-100
+  revision-bench memory-word-case check-drivers-case place-100 early-100 check-spares-placed-100 check-strap-100
 
 # the 100 MHz grade's placement, its early sign-off and its spares
 .PHONY: place-100 early-100 check-spares-placed-100 check-strap-100
@@ -874,7 +899,12 @@ signoff-grade: final eco-layout $(if $(filter 1,$(FIX)),fix-layout eco-fix-layou
 # the fix revisions' sign-off and checks, with FIX=1
 fix_checks_signoff = signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/fix$(G) $(SIGNOFF_ARGS) || status=1; \
   signoff run $(ECO_FIX_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/eco_fix$(G) $(SIGNOFF_ARGS) || status=1; \
-  $(call fix_check_runs,fix) $(call fix_check_runs,eco-fix)
+  $(call fix_check_runs,fix) $(call fix_check_runs,eco-fix) \
+  $(MAKE) --no-print-directory eco-fix-drivers || status=1; \
+  $(MAKE) --no-print-directory fix-endpoint-cases || status=1; \
+  $(MAKE) --no-print-directory fix-spares-case || status=1; \
+  $(MAKE) --no-print-directory trial-net-case || status=1; \
+  $(MAKE) --no-print-directory check-drivers-case || status=1;
 
 # the folders that each grade has, the 100 MHz grade's with the suffix _100
 GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift memory_clock memory_clock_netlists \

@@ -355,6 +355,37 @@ def read_list(path):
     return names
 
 
+# spare components of a DEF with their masters and places
+def spare_places(path):
+    places = {}
+    inside = False
+    statement = []
+    with open(path, encoding="utf-8", errors="strict") as source:
+        for number, line in enumerate(source, 1):
+            tokens = line.split()
+            if not inside:
+                inside = tokens[:1] == ["COMPONENTS"]
+                continue
+            if tokens[:2] == ["END", "COMPONENTS"]:
+                return places
+            statement += tokens
+            if not statement or statement[-1] != ";":
+                continue
+            if statement[0] != "-" or len(statement) < 3:
+                raise ParseError(f"{path}:{number}: component statement expected")
+            name = statement[1].lstrip("\\")
+            if name.startswith(PREFIX):
+                place = None
+                for index, token in enumerate(statement):
+                    if token in ("PLACED", "FIXED") and statement[index + 1:index + 2] == ["("]:
+                        place = tuple(statement[index + 2:index + 4] + statement[index + 5:index + 6])
+                if place is None or len(place) != 3:
+                    raise ParseError(f"{path}:{number}: {name} has no placement")
+                places[name] = (statement[2],) + place
+            statement = []
+    raise ParseError(f"{path}: no complete COMPONENTS section")
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the spare cells of a flat netlist and check their ties.")
     parser.add_argument("--netlist", required=True)
@@ -363,6 +394,9 @@ def main():
     parser.add_argument("--eco-spares", help="spares that the ECO connected, one instance name a line")
     parser.add_argument("--allow-none", action="store_true", help="pass a netlist without spares")
     parser.add_argument("--def", dest="layout", help="the same design's DEF, which also holds the spare diodes")
+    parser.add_argument("--start", metavar="DEF",
+                        help="the start's DEF, whose every spare must stand unchanged and whose tie cells may drive "
+                             "spares alone")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -375,6 +409,10 @@ def main():
         if layout is not None and layout.design != netlist.module:
             raise ParseError(f"{arguments.layout}: design {layout.design}, but the netlist's module is "
                              f"{display(netlist.module)}")
+        if arguments.start and not arguments.layout:
+            raise ParseError("--start needs the layout's DEF")
+        start_places = spare_places(arguments.start) if arguments.start else None
+        layout_places = spare_places(arguments.layout) if arguments.start else None
     except (OSError, UnicodeDecodeError, ParseError) as error:
         print(f"check_spares: {error}", file=sys.stderr)
         return 2
@@ -510,6 +548,21 @@ def main():
                 else:
                     other_pins += 1
         tie_rows.append((tie.name, tie.master, " ".join(nets) or "-", spare_pins, other_pins))
+        if start_places is not None and other_pins:
+            check.fail("spare_ties", f"{tie.name} drives {other_pins} pins other than spares")
+
+    # every spare of the start in its place
+    if start_places is not None:
+        if not start_places and not arguments.allow_none:
+            check.fail("spare_start", f"{arguments.start}: no spare (no component named {PREFIX}*)")
+        for name, place in sorted(start_places.items(), key=lambda item: natural(item[0])):
+            if name not in layout_places:
+                check.fail("spare_start", f"{name} of the start is missing")
+            elif layout_places[name] != place:
+                check.fail("spare_start", f"{name} is {' '.join(layout_places[name])}, in the start "
+                           f"{' '.join(place)}")
+        for name in sorted(set(layout_places) - set(start_places), key=natural):
+            check.fail("spare_start", f"{name} is not in the start")
 
     try:
         write_report(arguments, eco, rows, tie_rows, check)
@@ -533,6 +586,9 @@ def main():
                                      f"DEF with their masters and nets, diodes in the DEF alone: {physical}")
     if eco:
         summaries["eco_list"] = f"{len(set(listed))} spares listed, all of them spare gates or diodes"
+    if start_places is not None:
+        summaries["spare_start"] = (f"{len(start_places)} spares and tie cells of the start in their places, "
+                                    "tie cells driving spares alone")
     for name, summary in summaries.items():
         if name not in check.failures:
             print(f"PASS  {name:<12} {summary}")

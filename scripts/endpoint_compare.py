@@ -167,7 +167,7 @@ def kind_rows(table):
     return rows
 
 
-def compare(base, eco, changed, margin, watched):
+def compare(base, eco, changed, margin, watched, changed_margin=0.0):
     report = Report()
     status = 0
     changed = match_tables(base, eco, changed, "setup")
@@ -178,7 +178,7 @@ def compare(base, eco, changed, margin, watched):
                 f"grade {base.settings.get('grade', 'not recorded')}, margin {margin:.3f} ns, "
                 f"{len(changed)} changed endpoints")
     report.line("The base must keep each endpoint's loss (base slack less ECO slack) plus the margin. "
-                "The ECO's own endpoints must keep a slack of 0.")
+                f"The ECO's own endpoints must keep a slack of {changed_margin * 1000:.0f} ps.")
     report.line()
 
     # endpoints by kind
@@ -276,14 +276,14 @@ def compare(base, eco, changed, margin, watched):
             verdict = "untimed" if base_slack is None else "FAIL"
             if base_slack is not None:
                 own_failures.append(name)
-        elif eco_slack < -EPSILON:
+        elif eco_slack < changed_margin - EPSILON:
             verdict = "FAIL"
             own_failures.append(name)
         else:
             verdict = "ok"
         change = "-" if base_slack is None or eco_slack is None else loss_text(eco_slack - base_slack)
         rows.append([name, slack_text(base_slack), slack_text(eco_slack), change, verdict])
-    report.line("the ECO's own endpoints, held to a slack of 0")
+    report.line(f"the ECO's own endpoints, held to a slack of {changed_margin * 1000:.0f} ps")
     report.table(["endpoint", "base ns", "ECO ns", "change ps", "result"], rows)
     timed_own = [name for name in changed if eco.rows[name][2] is not None]
     if timed_own:
@@ -292,6 +292,7 @@ def compare(base, eco, changed, margin, watched):
     report.line()
 
     # verdict
+    own_bar = f"{changed_margin * 1000:.0f} ps" if changed_margin else "0"
     if failures:
         report.line(f"endpoints below their loss plus margin: {len(failures)}")
         ranked = sorted(failures, key=lambda name: (base.rows[name][2] - losses[name] - margin, name))
@@ -300,10 +301,10 @@ def compare(base, eco, changed, margin, watched):
     if failures or own_failures:
         status = 1
         report.line(f"FAIL  {len(failures)} endpoints below their loss plus {margin * 1000:.0f} ps "
-                    f"and {len(own_failures)} changed endpoints below 0")
+                    f"and {len(own_failures)} changed endpoints below {own_bar}")
     else:
         report.line(f"PASS  every endpoint keeps its loss plus {margin * 1000:.0f} ps "
-                    f"and every changed endpoint keeps 0")
+                    f"and every changed endpoint keeps {own_bar}")
     return status, report.lines
 
 
@@ -415,6 +416,7 @@ def main():
     parser.add_argument("--check", choices=("setup", "hold"), default="setup",
                         help="setup: the base keeps each loss plus the margin; hold: the ECO keeps a hold slack of 0")
     parser.add_argument("--margin", type=float, default=0.050, help="ns kept beyond each endpoint's loss")
+    parser.add_argument("--changed-margin", type=float, default=0.0, help="ns that each changed endpoint keeps")
     parser.add_argument("--watch", action="append", help="endpoints whose name holds this text are all listed")
     parser.add_argument("--out", help="report file")
     arguments = parser.parse_args()
@@ -427,7 +429,7 @@ def main():
         if arguments.check == "hold":
             status, lines = compare_hold(base, eco, changed)
         else:
-            status, lines = compare(base, eco, changed, arguments.margin, watched)
+            status, lines = compare(base, eco, changed, arguments.margin, watched, arguments.changed_margin)
     except InputError as error:
         print(f"endpoint_compare: {error}", file=sys.stderr)
         return 2

@@ -7,17 +7,18 @@ synth = "build/eco_fix_synth/hawkmoth.v"
 def = "build/eco_fix_flow/results/sky130hd/hawkmoth/base/6_final.def"
 gds = "build/eco_fix_flow/results/sky130hd/hawkmoth/base/6_final.gds"
 
-# the fix is a change of the ECO revision's routed layout
-# No old cell moves. The revision field of ID is moved at its strap in metal, so the fix rebuilds no read logic
-# and removes no cell, and the list under except is empty. The list is generated: make eco writes the removed
-# cells with the layout and fails, printing the list to paste here, when this one differs.
+# the edge rule is a change of the fix's routed layout
+# No old cell moves. The revision field of ID is moved at its strap in metal, so the edge rule rebuilds no read
+# logic and removes no cell, and the list under except is empty. The list is generated: make eco-fix-frozen
+# compares it with the list that the layout stage writes and fails, printing the list to paste here, when they
+# differ.
 [frozen]
-start = "build/eco_flow/results/sky130hd/hawkmoth/base/6_final.def"
+start = "build/fix_flow/results/sky130hd/hawkmoth/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 except = []
-reason = "the watchdog release is a metal-only functional fix on the routed ECO revision, made on the spares that it leaves free, whose base layers, placement, memories, pins, grid and clock tree stay as they are"
+reason = "the edge rule is a metal-only functional ECO on the routed fix revision, made on the spare bank as on the base, whose base layers, placement, memories, pins, grid and clock tree stay as they are"
 
-# at most 300 cells added or moved, counted on the ECO revision, which keeps its own count
+# at most 300 cells added or moved, counted on the fix revision
 [[goal]]
 figure = "eco_cells_added_or_moved"
 value = "cells_added + cells_moved"

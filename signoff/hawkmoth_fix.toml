@@ -7,15 +7,15 @@ synth = "build/fix_synth/hawkmoth.v"
 def = "build/fix_flow/results/sky130hd/hawkmoth/base/6_final.def"
 gds = "build/fix_flow/results/sky130hd/hawkmoth/base/6_final.gds"
 
-# the fix is a change of the base's routed layout
-# No old cell moves. The revision field of ID is moved at its strap in metal, so the fix rebuilds no read logic
-# and removes no cell, and the list under except is empty. The list is generated: make eco writes the removed
-# cells with the layout and fails, printing the list to paste here, when this one differs.
+# the fix is a change of the base's routed layout that adds cells
+# No old cell moves. The fix takes base layers of its own, so they are not kept. The cells under except are those
+# that the fix removes; the list is generated: make fix-frozen compares it with the list that the layout stage
+# writes and fails, printing the list to paste here, when they differ.
 [frozen]
 start = "build/flow/results/sky130hd/hawkmoth/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = []
-reason = "the watchdog release is a metal-only functional fix on the routed base, made on its free spares, whose base layers, placement, memories, pins, grid and clock tree stay as they are"
+reason = "the watchdog release is a functional ECO on the routed base that adds its own cells, whose memories, pins, grid, clock tree and placed cells stay as they are, on a second set of base masks"
 
 # at most 300 cells added or moved, counted on the base
 [[goal]]
