@@ -342,7 +342,7 @@ endpoint_table = \
 
 # one comparison of a revision with the layout that it starts from
 # Arguments: the target, the revision's layout stamp, the output folder, the start's name and results folder, the
-# revision's name and results folder, and the revision's changed registers.
+# revision's name and results folder, the revision's changed registers and the setup slack that they keep.
 define endpoint_compare_rule
 $(1): $(2)
 	rm -rf $(3)
@@ -357,7 +357,7 @@ $(1): $(2)
 	for mode in $$(ENDPOINT_MODES); do \
 	  status=0; \
 	  $$(ENDPOINT_COMPARE) $(3)/$(4)_$$$$mode.txt $(3)/$(6)_$$$$mode.txt --changed $(8) \
-	    --margin $$(ENDPOINT_MARGIN) --out $(3)/compare_$$$$mode.txt > $(3)/compare_$$$$mode.out 2>&1 || \
+	    --margin $$(ENDPOINT_MARGIN) --changed-margin $(9) --out $(3)/compare_$$$$mode.txt > $(3)/compare_$$$$mode.out 2>&1 || \
 	    status=$$$$?; \
 	  grep -E '^(endpoints with a loss|worst ECO slack)' $(3)/compare_$$$$mode.out | sed "s/^/$$$$mode: /"; \
 	  echo "$$$$mode: $$$$(tail -n 1 $(3)/compare_$$$$mode.out)"; \
@@ -374,11 +374,33 @@ $(1): $(2)
 	exit $$$$failed
 endef
 
-# the ECO against the base, the fix against the base and the ECO with the fix against the ECO
+# the ECO against the base, the fix against the base and the ECO with the fix against the fix
+# The fix's registers keep 75 ps (FIX_SETUP_MARGIN), so that they still keep 50 ps as unchanged endpoints of the
+# ECO with the fix, whose loads cost up to 23 ps on the base.
 .PHONY: fix-endpoint-compare eco-fix-endpoint-compare
-$(eval $(call endpoint_compare_rule,endpoint-compare,$(GRADE_STAMP_DIR)/eco_layout.done,$(ENDPOINT_DIR),base,$$(FLOW_RESULTS),eco,$$(ECO_RESULTS),$$(ECO_POINTS)))
-$(eval $(call endpoint_compare_rule,fix-endpoint-compare,$(GRADE_STAMP_DIR)/fix_layout.done,build/endpoints_fix$(G),base,$$(FLOW_RESULTS),fix,$$(FIX_RESULTS),$$(FIX_POINTS)))
-$(eval $(call endpoint_compare_rule,eco-fix-endpoint-compare,$(GRADE_STAMP_DIR)/eco_fix_layout.done,build/endpoints_eco_fix$(G),eco,$$(ECO_RESULTS),eco_fix,$$(ECO_FIX_RESULTS),$$(ECO_FIX_POINTS)))
+$(eval $(call endpoint_compare_rule,endpoint-compare,$(GRADE_STAMP_DIR)/eco_layout.done,$(ENDPOINT_DIR),base,$$(FLOW_RESULTS),eco,$$(ECO_RESULTS),$$(ECO_POINTS),0))
+$(eval $(call endpoint_compare_rule,fix-endpoint-compare,$(GRADE_STAMP_DIR)/fix_layout.done,build/endpoints_fix$(G),base,$$(FLOW_RESULTS),fix,$$(FIX_RESULTS),$$(FIX_POINTS),$$(FIX_SETUP_MARGIN)))
+$(eval $(call endpoint_compare_rule,eco-fix-endpoint-compare,$(GRADE_STAMP_DIR)/eco_fix_layout.done,build/endpoints_eco_fix$(G),fix,$$(FIX_RESULTS),eco_fix,$$(ECO_FIX_RESULTS),$$(ECO_FIX_POINTS),0))
+
+# the fix's comparisons on their own tables
+# In the fix's comparison a changed register at 60 ps must fail against its 75 ps. In the comparison of the ECO
+# with the fix, a register that the fix changed is an endpoint like any other, and at 30 ps it must fail.
+.PHONY: fix-endpoint-cases
+fix-endpoint-cases:
+	register=$$(sed -n '1s/:data$$//p' $(FIX_POINTS)); \
+	test -n "$$register"; \
+	for case in fix eco_fix; do \
+	  if [ $$case = fix ]; then dir=build/endpoints_fix$(G); start=base; slack=0.0600; changed=$(FIX_POINTS); bar=$(FIX_SETUP_MARGIN); \
+	  else dir=build/endpoints_eco_fix$(G); start=fix; slack=0.0300; changed=$(ECO_FIX_POINTS); bar=0; fi; \
+	  test -s $$dir/$${case}_func.txt || { echo "no table $$dir/$${case}_func.txt: run make $(subst _,-,$$case)-endpoint-compare first"; exit 1; }; \
+	  awk -v pin="$$register/D" -v slack=$$slack '$$1 == pin {$$4 = slack; found = 1} {print} END {exit !found}' \
+	    $$dir/$${case}_func.txt > $$dir/$${case}_func_case.txt || { echo "$$register/D is not in $$dir/$${case}_func.txt"; exit 1; }; \
+	  status=0; \
+	  $(ENDPOINT_COMPARE) $$dir/$${start}_func.txt $$dir/$${case}_func_case.txt --changed $$changed --margin $(ENDPOINT_MARGIN) \
+	    --changed-margin $$bar > $$dir/compare_case.out 2>&1 || status=$$?; \
+	  if [ $$status -ne 1 ]; then tail -n 3 $$dir/compare_case.out; echo "$$case: $$register at $$slack ns passed (exit $$status)"; exit 1; fi; \
+	  echo "$$case: $$register at $$slack ns: $$(tail -n 1 $$dir/compare_case.out)"; \
+	done
 
 # the comparison on small tables
 # The setup tables as written must fail on access_rdata[20], whose base keeps 60 ps against a loss of 15 ps.

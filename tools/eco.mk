@@ -91,7 +91,7 @@ $(foreach revision,eco fix eco_fix,$(eval $(call revision_synth,$(revision))))
 # field, and fails. The check's diagnosis left 345 points undecided in one of seven runs on a busy machine,
 # and none in the others, so it runs up to three times until every point is decided. Each revision is compared
 # with the revision that its layout starts from: the ECO and the fix with the base, the ECO with the fix with
-# the ECO.
+# the fix.
 ECO_DIFF_DIR := build/eco_diff
 ECO_POINTS := $(ECO_DIFF_DIR)/points.txt
 ECO_STRAP_MOVES := $(ECO_DIFF_DIR)/strap_moves.txt
@@ -128,7 +128,7 @@ endef
 
 $(eval $(call revision_diff,eco,$(SYNTH_NETLIST)))
 $(eval $(call revision_diff,fix,$(SYNTH_NETLIST)))
-$(eval $(call revision_diff,eco_fix,$(ECO_NETLIST)))
+$(eval $(call revision_diff,eco_fix,$(FIX_NETLIST)))
 
 # layout ECO on the base's routed database
 # The step runs in the stock flow's environment, in a work folder of its own, and the GDS is merged there

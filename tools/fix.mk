@@ -1,11 +1,7 @@
-# metal-only fix on the final layout of each start
-# The fix goes onto the base's final layout (revision 0x03) and the ECO's (0x04). Its patch is cut on the
-# start's database and synthesized from the masters that the start's free spares make, the trial places it on
-# the start itself, and the metal-only stage binds it to the nearest spares that make its cells. A no-go fails
-# the rule after the GDS is written, so that the layout can be looked at.
-FIX_LAYOUT_INPUTS := tools/fix.mk tools/eco_patch.tcl flow/config.mk flow/backend.mk flow/eco_patch.tcl \
-  flow/spare_trial.tcl flow/eco_metal.tcl flow/eco_logic.tcl flow/eco_cones.tcl flow/eco_common.tcl \
-  flow/spare_functions.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py
+# the watchdog-release fix
+# Revision 0x03 is the base's final layout with the fix added by the stage that adds cells, on base layers of its
+# own. Revision 0x04 is 0x03's final layout with the edge rule in metal, on the spare bank, as 0x02 is on the base.
+# A no-go fails the rule after the GDS is written, so that the layout can be looked at.
 FIX_TOOLS := laypnr --version; gatesyn --version; yosys -V; echo SPARE_BANK=$(SPARE_BANK)
 
 .PHONY: fix-layout eco-fix-layout fix-equivalence eco-fix-equivalence
@@ -13,61 +9,172 @@ FIX_TOOLS := laypnr --version; gatesyn --version; yosys -V; echo SPARE_BANK=$(SP
 fix-layout: $(GRADE_STAMP_DIR)/fix_layout.done
 eco-fix-layout: $(GRADE_STAMP_DIR)/eco_fix_layout.done
 
-# $(1) revision, $(2) start's results, $(3) start's stamp, $(4) netlist, $(5) points, $(6) RTL files' variable
-define fix_layout
-$(1)_WORK := build/$(1)_flow$$(G)
-$(1)_RESULTS := $$($(1)_WORK)/results/sky130hd/hawkmoth/base
-$(1)_REPORTS := $$($(1)_WORK)/reports/sky130hd/hawkmoth/base
-$(1)_LOGS := $$($(1)_WORK)/logs/sky130hd/hawkmoth/base
-$(1)_FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $$(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$$(abspath flow/config.mk) WORK_HOME=$$(abspath $$($(1)_WORK)) OPENROAD_EXE=$$(shell command -v laypnr) \
+# 0x03 on the base's final layout
+# Every cell and net that the stage makes takes the prefix wdr_, since the edge rule's stage on 0x03 makes its
+# names from the same counters. The changed registers must keep 75 ps of setup slack, 50 ps and the largest loss
+# that the edge rule's loads caused on 0x01 (23 ps), so that 0x04 can still hold them as unchanged endpoints.
+FIX_PREFIX := wdr_
+FIX_SETUP_MARGIN := 0.075
+FIX_WORK := build/fix_flow$(G)
+FIX_REPORTS := $(FIX_WORK)/reports/sky130hd/hawkmoth/base
+fix_RESULTS := $(FIX_RESULTS)
+FIX_LOGS := $(FIX_WORK)/logs/sky130hd/hawkmoth/base
+FIX_FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FIX_WORK)) OPENROAD_EXE=$(shell command -v laypnr) \
   NUM_CORES=4
-$(1)_STRAP_MOVES := $$(dir $(5))strap_moves.txt
+FIX_LAYOUT_INPUTS := tools/fix.mk tools/eco_patch.tcl flow/config.mk flow/backend.mk flow/eco_patch.tcl flow/eco.tcl \
+  flow/eco_logic.tcl flow/eco_cones.tcl flow/eco_common.tcl flow/detail_place.tcl flow/final_timing.tcl \
+  flow/stage_report.tcl flow/gds_pins.py
 
-$$(GRADE_STAMP_DIR)/$(1)_layout.sha256: $(3) $(4) $(5) $$(FIX_LAYOUT_INPUTS) FORCE
-	$$(call stamp,$(2)/6_final.odb $(2)/6_final.sdc $(4) $(5) $$($(1)_STRAP_MOVES) $$($(6)) $$(FIX_LAYOUT_INPUTS),$$(FIX_TOOLS))
+$(GRADE_STAMP_DIR)/fix_layout.sha256: $(GRADE_STAMP_DIR)/final.done $(FIX_NETLIST) $(FIX_POINTS) $(FIX_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FIX_NETLIST) $(FIX_POINTS) build/fix_diff/strap_moves.txt \
+	  $(FIX_RTL_FILES) $(FIX_LAYOUT_INPUTS),$(FIX_TOOLS))
 
-$$(GRADE_STAMP_DIR)/$(1)_layout.done: $$(GRADE_STAMP_DIR)/$(1)_layout.sha256
-	test "$$(SPARE_BANK)" = 1 || { echo "the metal-only fix needs a start with spares: SPARE_BANK=1"; exit 1; }
-	rm -rf $$($(1)_WORK) $$@
-	mkdir -p $$($(1)_RESULTS) $$($(1)_LOGS)
-	cp $(2)/6_final.odb $$($(1)_RESULTS)/5_eco_start.odb
-	cp $(2)/6_final.sdc $$($(1)_RESULTS)/5_eco_start.sdc
-	gatesyn ref --top hawkmoth --lib $$(CELL_LIB) --lib $$(SRAM_LIB) --threads 4 -o $$($(1)_RESULTS)/eco_reference.v $$($(6)) \
-	  > $$($(1)_LOGS)/eco_reference.log 2>&1 || { tail -n 30 $$($(1)_LOGS)/eco_reference.log; exit 1; }
-	ECO_REFERENCE=$$($(1)_RESULTS)/eco_reference.v ECO_POINTS=$(5) ECO_CONES=$$($(1)_RESULTS)/eco_cone \
-	  yosys -q -l $$($(1)_LOGS)/eco_cones.log -c flow/eco_cones.tcl > /dev/null || { tail -n 30 $$($(1)_LOGS)/eco_cones.log; exit 1; }
-	$$($(1)_FLOW) ECO_NETLIST=$$(abspath $(4)) ECO_POINTS=$$(abspath $(5)) ECO_CONES=$$(abspath $$($(1)_RESULTS))/eco_cone \
-	  ECO_SPARE_MASTERS=$$(abspath $$($(1)_RESULTS))/spare_masters.txt RUN_SCRIPT=$$(abspath flow/eco_patch.tcl) \
-	  RUN_LOG_NAME_STEM=eco_patch run > $$($(1)_WORK)/eco_patch.log 2>&1 || { tail -n 30 $$($(1)_WORK)/eco_patch.log; exit 1; }
-	gatesyn tools/eco_patch.tcl $$($(1)_RESULTS)/eco_patch.v $$($(1)_RESULTS)/eco_patch_netlist.v $$(KIT_LIBS) \
-	  $$($(1)_RESULTS)/spare_masters.txt > $$($(1)_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $$($(1)_LOGS)/eco_patch_synth.log; exit 1; }
-	grep -E 'PROOF-001|FLOW-040' $$($(1)_LOGS)/eco_patch_synth.log
-	$$($(1)_FLOW) ECO_PATCH_NETLIST=$$(abspath $$($(1)_RESULTS))/eco_patch_netlist.v ECO_POINTS=$$(abspath $(5)) \
-	  ECO_STRAP_MOVES=$$(abspath $$($(1)_STRAP_MOVES)) ECO_SPARE_MASTERS=$$(abspath $$($(1)_RESULTS))/spare_masters.txt \
-	  RUN_SCRIPT=$$(abspath flow/spare_trial.tcl) RUN_LOG_NAME_STEM=spare_trial run > $$($(1)_WORK)/spare_trial.log 2>&1 || \
-	  { tail -n 30 $$($(1)_WORK)/spare_trial.log; exit 1; }
-	grep -E 'FLW-032[0-3]' $$($(1)_LOGS)/spare_trial.log
-	$$($(1)_FLOW) ECO_TRIAL=$$(abspath $$($(1)_RESULTS))/spare_trial.txt ECO_POINTS=$$(abspath $(5)) \
-	  ECO_STRAP_MOVES=$$(abspath $$($(1)_STRAP_MOVES)) ECO_BINDING=distance ECO_ROUTE_ARGS=-bridge_antennas \
-	  RUN_SCRIPT=$$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=eco run > $$($(1)_WORK)/eco.log 2>&1 || \
-	  { tail -n 30 $$($(1)_WORK)/eco.log; exit 1; }
-	grep -E 'FLW-0(273|279|300)|FLW-03(40|41|42|46)' $$($(1)_LOGS)/eco.log
-	test -s $$($(1)_RESULTS)/6_final.def && test -s $$($(1)_RESULTS)/6_final.v
-	cp $$($(1)_RESULTS)/5_eco_start.sdc $$($(1)_RESULTS)/6_final.sdc
-	$$($(1)_FLOW) do-gds > $$($(1)_WORK)/gds.log 2>&1 || { tail -n 30 $$($(1)_WORK)/gds.log; exit 1; }
-	klayout -b -r flow/gds_pins.py -rd gds=$$($(1)_RESULTS)/6_final.gds > $$($(1)_LOGS)/6_gds_pins.log 2>&1 || \
-	  { tail -n 20 $$($(1)_LOGS)/6_gds_pins.log; exit 1; }
-	violations=$$$$(grep -c 'violation type' $$($(1)_REPORTS)/eco_route_drc.rpt || true); \
-	  echo "router violations: $$$$violations"; \
-	  test "$$$$violations" = 0
-	cat $$($(1)_REPORTS)/eco.rpt $$($(1)_REPORTS)/eco_go.rpt
-	tail -n 1 $$($(1)_REPORTS)/eco_go.rpt | grep -qx GO
-	touch $$@
-endef
+$(GRADE_STAMP_DIR)/fix_layout.done: $(GRADE_STAMP_DIR)/fix_layout.sha256
+	rm -rf $(FIX_WORK) $@
+	mkdir -p $(FIX_RESULTS) $(FIX_LOGS)
+	cp $(FLOW_RESULTS)/6_final.odb $(FIX_RESULTS)/5_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(FIX_RESULTS)/5_eco_start.sdc
+	gatesyn ref --top hawkmoth --lib $(CELL_LIB) --lib $(SRAM_LIB) --threads 4 -o $(FIX_RESULTS)/eco_reference.v $(FIX_RTL_FILES) \
+	  > $(FIX_LOGS)/eco_reference.log 2>&1 || { tail -n 30 $(FIX_LOGS)/eco_reference.log; exit 1; }
+	ECO_REFERENCE=$(FIX_RESULTS)/eco_reference.v ECO_POINTS=$(FIX_POINTS) ECO_CONES=$(FIX_RESULTS)/eco_cone \
+	  yosys -q -l $(FIX_LOGS)/eco_cones.log -c flow/eco_cones.tcl > /dev/null || { tail -n 30 $(FIX_LOGS)/eco_cones.log; exit 1; }
+	$(FIX_FLOW) ECO_NETLIST=$(abspath $(FIX_NETLIST)) ECO_POINTS=$(abspath $(FIX_POINTS)) ECO_CONES=$(abspath $(FIX_RESULTS))/eco_cone \
+	  ECO_GATED_PATCH=1 RUN_SCRIPT=$(abspath flow/eco_patch.tcl) RUN_LOG_NAME_STEM=eco_patch run > $(FIX_WORK)/eco_patch.log 2>&1 || \
+	  { tail -n 30 $(FIX_WORK)/eco_patch.log; exit 1; }
+	grep -E 'FLW-020[48]' $(FIX_LOGS)/eco_patch.log
+	gatesyn tools/eco_patch.tcl $(FIX_RESULTS)/eco_patch.v $(FIX_RESULTS)/eco_patch_netlist.v $(KIT_LIBS) \
+	  > $(FIX_LOGS)/eco_patch_synth.log 2>&1 || { tail -n 30 $(FIX_LOGS)/eco_patch_synth.log; exit 1; }
+	grep -E 'PROOF-001|FLOW-040' $(FIX_LOGS)/eco_patch_synth.log
+	$(FIX_FLOW) ECO_PATCH_NETLIST=$(abspath $(FIX_RESULTS))/eco_patch_netlist.v ECO_POINTS=$(abspath $(FIX_POINTS)) \
+	  ECO_STRAP_MOVES=$(abspath build/fix_diff/strap_moves.txt) ECO_GATED_PATCH=1 ECO_NAME_PREFIX=$(FIX_PREFIX) \
+	  ECO_GO_SETUP_MARGIN=$(FIX_SETUP_MARGIN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run \
+	  > $(FIX_WORK)/eco.log 2>&1 || { tail -n 30 $(FIX_WORK)/eco.log; exit 1; }
+	grep -E 'FLW-02(07|09|14|15)' $(FIX_LOGS)/eco.log
+	test -s $(FIX_RESULTS)/6_final.def && test -s $(FIX_RESULTS)/6_final.v
+	cp $(FIX_RESULTS)/5_eco_start.sdc $(FIX_RESULTS)/6_final.sdc
+	$(FIX_FLOW) do-gds > $(FIX_WORK)/gds.log 2>&1 || { tail -n 30 $(FIX_WORK)/gds.log; exit 1; }
+	klayout -b -r flow/gds_pins.py -rd gds=$(FIX_RESULTS)/6_final.gds > $(FIX_LOGS)/6_gds_pins.log 2>&1 || \
+	  { tail -n 20 $(FIX_LOGS)/6_gds_pins.log; exit 1; }
+	violations=$$(grep -c 'violation type' $(FIX_REPORTS)/eco_route_drc.rpt || true); \
+	  echo "router violations: $$violations"; \
+	  test "$$violations" = 0
+	cat $(FIX_REPORTS)/eco.rpt $(FIX_REPORTS)/eco_go.rpt
+	tail -n 1 $(FIX_REPORTS)/eco_go.rpt | grep -qx GO
+	touch $@
 
-$(eval $(call fix_layout,fix,$(FLOW_RESULTS),$(GRADE_STAMP_DIR)/final.done,$(FIX_NETLIST),$(FIX_POINTS),FIX_RTL_FILES))
-$(eval $(call fix_layout,eco_fix,$(ECO_RESULTS),$(GRADE_STAMP_DIR)/eco_layout.done,$(ECO_FIX_NETLIST),$(ECO_FIX_POINTS),ECO_FIX_RTL_FILES))
+# 0x04 on 0x03's final layout, in metal alone
+# The edge rule's own trial and spare table serve, since 0x03 keeps every spare of the base in its place. Only the
+# register comparison and the strap moves are 0x03's to 0x04's. The stage that made 0x03 names its nets from the
+# same counters as the trial, so the listed nets are first sorted on the trial's base into those that the trial
+# made, which the metal-only stage makes again under names of its own, and those of the base, whose drivers it
+# holds to the trial base's.
+ECO_FIX_WORK := build/eco_fix_flow$(G)
+ECO_FIX_REPORTS := $(ECO_FIX_WORK)/reports/sky130hd/hawkmoth/base
+ECO_FIX_LOGS := $(ECO_FIX_WORK)/logs/sky130hd/hawkmoth/base
+eco_fix_RESULTS := $(ECO_FIX_RESULTS)
+ECO_FIX_FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ECO_FIX_WORK)) OPENROAD_EXE=$(shell command -v laypnr) \
+  NUM_CORES=4
+TRIAL_BASE := $(SPARE_TRIAL_RESULTS)/5_eco_start.odb
+ECO_FIX_LAYOUT_INPUTS := tools/fix.mk flow/config.mk flow/backend.mk flow/trial_nets.tcl flow/eco_metal.tcl \
+  flow/eco_logic.tcl flow/eco_common.tcl flow/detail_place.tcl flow/final_timing.tcl flow/stage_report.tcl flow/gds_pins.py
+
+$(GRADE_STAMP_DIR)/eco_fix_layout.sha256: $(GRADE_STAMP_DIR)/fix_layout.done $(GRADE_STAMP_DIR)/spare_trial.done $(ECO_FIX_NETLIST) \
+  $(ECO_FIX_POINTS) $(ECO_FIX_LAYOUT_INPUTS) FORCE
+	$(call stamp,$(FIX_RESULTS)/6_final.odb $(FIX_RESULTS)/6_final.sdc $(TRIAL_BASE) $(SPARE_TRIAL_LISTING) $(ECO_FIX_NETLIST) \
+	  $(ECO_FIX_POINTS) build/eco_fix_diff/strap_moves.txt $(ECO_FIX_RTL_FILES) $(ECO_FIX_LAYOUT_INPUTS),$(FIX_TOOLS))
+
+$(GRADE_STAMP_DIR)/eco_fix_layout.done: $(GRADE_STAMP_DIR)/eco_fix_layout.sha256
+	test "$(SPARE_BANK)" = 1 || { echo "the edge rule on 0x03 needs the spare bank: SPARE_BANK=1"; exit 1; }
+	rm -rf $(ECO_FIX_WORK) $@
+	mkdir -p $(ECO_FIX_RESULTS) $(ECO_FIX_LOGS)
+	cp $(FIX_RESULTS)/6_final.odb $(ECO_FIX_RESULTS)/5_eco_start.odb
+	cp $(FIX_RESULTS)/6_final.sdc $(ECO_FIX_RESULTS)/5_eco_start.sdc
+	cp $(SPARE_TRIAL_LISTING) $(ECO_FIX_RESULTS)/spare_trial.txt
+	ECO_TRIAL_BASE=$(TRIAL_BASE) ECO_TRIAL=$(ECO_FIX_RESULTS)/spare_trial.txt ECO_TRIAL_NETS=$(ECO_FIX_RESULTS)/trial_nets.txt \
+	  laypnr -threads 4 -exit flow/trial_nets.tcl > $(ECO_FIX_LOGS)/trial_nets.log 2>&1 || \
+	  { tail -n 20 $(ECO_FIX_LOGS)/trial_nets.log; exit 1; }
+	grep 'FLW-0351' $(ECO_FIX_LOGS)/trial_nets.log
+	$(ECO_FIX_FLOW) ECO_TRIAL=$(abspath $(ECO_FIX_RESULTS))/spare_trial.txt \
+	  ECO_TRIAL_NETS=$(abspath $(ECO_FIX_RESULTS))/trial_nets.txt ECO_POINTS=$(abspath $(ECO_FIX_POINTS)) \
+	  ECO_STRAP_MOVES=$(abspath build/eco_fix_diff/strap_moves.txt) ECO_ROUTE_ARGS=-bridge_antennas \
+	  RUN_SCRIPT=$(abspath flow/eco_metal.tcl) RUN_LOG_NAME_STEM=eco run > $(ECO_FIX_WORK)/eco.log 2>&1 || \
+	  { tail -n 30 $(ECO_FIX_WORK)/eco.log; exit 1; }
+	grep -E 'FLW-0(273|279|300)|FLW-03(40|41|42|53|55|57)' $(ECO_FIX_LOGS)/eco.log
+	test -s $(ECO_FIX_RESULTS)/6_final.def && test -s $(ECO_FIX_RESULTS)/6_final.v
+	cp $(ECO_FIX_RESULTS)/5_eco_start.sdc $(ECO_FIX_RESULTS)/6_final.sdc
+	$(ECO_FIX_FLOW) do-gds > $(ECO_FIX_WORK)/gds.log 2>&1 || { tail -n 30 $(ECO_FIX_WORK)/gds.log; exit 1; }
+	klayout -b -r flow/gds_pins.py -rd gds=$(ECO_FIX_RESULTS)/6_final.gds > $(ECO_FIX_LOGS)/6_gds_pins.log 2>&1 || \
+	  { tail -n 20 $(ECO_FIX_LOGS)/6_gds_pins.log; exit 1; }
+	violations=$$(grep -c 'violation type' $(ECO_FIX_REPORTS)/eco_route_drc.rpt || true); \
+	  echo "router violations: $$violations"; \
+	  test "$$violations" = 0
+	cat $(ECO_FIX_REPORTS)/eco.rpt $(ECO_FIX_REPORTS)/eco_go.rpt
+	tail -n 1 $(ECO_FIX_REPORTS)/eco_go.rpt | grep -qx GO
+	touch $@
+
+# nets with two drivers, and nets of 0x03 on a spare, in the 0x04 layout
+DRIVERS = python3 scripts/check_drivers.py --lef $(CELL_LEF) --spare-prefix $(SPARE_PREFIX) --own-prefix $(FIX_PREFIX)
+
+.PHONY: eco-fix-drivers check-drivers-case trial-net-case
+eco-fix-drivers: $(GRADE_STAMP_DIR)/eco_fix_layout.done
+	$(DRIVERS) --lef $(MACRO_LEF) --def $(ECO_FIX_RESULTS)/6_final.def
+
+check-drivers-case: scripts/check_drivers.py tests/cases/drivers.def
+	mkdir -p $(CASE_DIR)
+	status=0; $(DRIVERS) --def tests/cases/drivers.def > $(CASE_DIR)/drivers.out 2>&1 || status=$$?; \
+	cat $(CASE_DIR)/drivers.out; \
+	if [ $$status -ne 1 ] || ! grep -qF 'FAIL  two_drivers  _3_: 2 drivers, _1_.X, _2_.X' $(CASE_DIR)/drivers.out || \
+	   ! grep -qF 'FAIL  own_on_spare wdr_clear reaches spare_p0.A' $(CASE_DIR)/drivers.out || \
+	   [ $$(grep -c '^FAIL' $(CASE_DIR)/drivers.out) -ne 2 ]; then \
+	  echo "the driver check did not refuse tests/cases/drivers.def (exit $$status)"; exit 1; \
+	fi
+
+# 0x01's final layout with an extra net named like the trial's first made net
+# With the table of the trial's nets the metal-only stage must bind around that net and log its pins as they
+# were, and without the table it must stop at the net's two drivers. A table that gives the first net of the
+# base another driver must stop it before binding.
+TRIAL_NET_CASE = $(CASE_DIR)/trial_net_taken
+TRIAL_NET_RUN = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(TRIAL_NET_CASE))/$(1) OPENROAD_EXE=$(shell command -v laypnr) \
+  NUM_CORES=4 ECO_TRIAL=$(abspath $(SPARE_TRIAL_LISTING)) ECO_POINTS=$(abspath $(ECO_POINTS)) \
+  ECO_STRAP_MOVES=$(abspath $(ECO_STRAP_MOVES)) ECO_ROUTE_ARGS=-bridge_antennas RUN_SCRIPT=$(abspath flow/eco_metal.tcl) \
+  RUN_LOG_NAME_STEM=eco $(2) run > $(TRIAL_NET_CASE)/$(1).log 2>&1
+TRIAL_NET_LOG = $(TRIAL_NET_CASE)/$(1)/logs/sky130hd/hawkmoth/base/eco.log
+
+trial-net-case: $(GRADE_STAMP_DIR)/final.done $(GRADE_STAMP_DIR)/spare_trial.done $(ECO_POINTS) flow/trial_nets.tcl \
+  flow/eco_metal.tcl tests/cases/trial_net_taken.tcl
+	test "$(SPARE_BANK)" = 1 || { echo "the case needs a base with spares: SPARE_BANK=1"; exit 1; }
+	rm -rf $(TRIAL_NET_CASE)
+	for run in table plain driver; do \
+	  mkdir -p $(TRIAL_NET_CASE)/$$run/results/sky130hd/hawkmoth/base $(TRIAL_NET_CASE)/$$run/logs/sky130hd/hawkmoth/base; \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(TRIAL_NET_CASE)/$$run/results/sky130hd/hawkmoth/base/5_eco_start.sdc; \
+	done
+	ECO_TRIAL_BASE=$(TRIAL_BASE) ECO_TRIAL=$(SPARE_TRIAL_LISTING) ECO_TRIAL_NETS=$(TRIAL_NET_CASE)/trial_nets.txt \
+	  laypnr -threads 4 -exit flow/trial_nets.tcl > $(TRIAL_NET_CASE)/trial_nets.log 2>&1 || \
+	  { tail -n 20 $(TRIAL_NET_CASE)/trial_nets.log; exit 1; }
+	START_ODB=$(FLOW_RESULTS)/6_final.odb ECO_TRIAL_NETS=$(TRIAL_NET_CASE)/trial_nets.txt SPARE_PREFIX=$(SPARE_PREFIX) \
+	  TAKEN_ODB=$(TRIAL_NET_CASE)/table/results/sky130hd/hawkmoth/base/5_eco_start.odb \
+	  laypnr -threads 4 -exit tests/cases/trial_net_taken.tcl > $(TRIAL_NET_CASE)/taken.log 2>&1 || \
+	  { tail -n 20 $(TRIAL_NET_CASE)/taken.log; exit 1; }
+	grep '^net .* made, driven by' $(TRIAL_NET_CASE)/taken.log
+	cp $(TRIAL_NET_CASE)/table/results/sky130hd/hawkmoth/base/5_eco_start.odb $(TRIAL_NET_CASE)/plain/results/sky130hd/hawkmoth/base
+	cp $(TRIAL_NET_CASE)/table/results/sky130hd/hawkmoth/base/5_eco_start.odb $(TRIAL_NET_CASE)/driver/results/sky130hd/hawkmoth/base
+	awk '!moved && $$1 == "base" {$$3 = "elsewhere/X"; moved = 1} {print}' $(TRIAL_NET_CASE)/trial_nets.txt \
+	  > $(TRIAL_NET_CASE)/driver_moved.txt
+	$(call TRIAL_NET_RUN,table,ECO_TRIAL_NETS=$(abspath $(TRIAL_NET_CASE))/trial_nets.txt) || \
+	  { tail -n 30 $(TRIAL_NET_CASE)/table.log; echo "the stage failed on the case with the table"; exit 1; }
+	grep -E 'FLW-03(53|57)' $(call TRIAL_NET_LOG,table)
+	grep -q 'FLW-0357.*keeps its pins' $(call TRIAL_NET_LOG,table)
+	status=0; $(call TRIAL_NET_RUN,plain,) || status=$$?; \
+	grep -E 'FLW-0356' $(call TRIAL_NET_LOG,plain) || \
+	  { echo "the stage did not stop at two drivers without the table (exit $$status)"; exit 1; }; \
+	test $$status -ne 0
+	status=0; $(call TRIAL_NET_RUN,driver,ECO_TRIAL_NETS=$(abspath $(TRIAL_NET_CASE))/driver_moved.txt) || status=$$?; \
+	grep -E 'FLW-0354' $(call TRIAL_NET_LOG,driver) || \
+	  { echo "the stage did not stop at a driver other than the trial base's (exit $$status)"; exit 1; }; \
+	test $$status -ne 0
 
 # equivalence of each fix netlist with its patched RTL
 # As for the ECO: scan outputs off both sides, unused spares off the netlist, the revision's synthesis stages as
