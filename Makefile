@@ -903,6 +903,7 @@ fix_checks_signoff = signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --out build/s
   $(MAKE) --no-print-directory eco-fix-drivers || status=1; \
   $(MAKE) --no-print-directory fix-endpoint-cases || status=1; \
   $(MAKE) --no-print-directory fix-spares-case || status=1; \
+  $(MAKE) --no-print-directory fix-held-case || status=1; \
   $(MAKE) --no-print-directory trial-net-case || status=1; \
   $(MAKE) --no-print-directory check-drivers-case || status=1;
 
