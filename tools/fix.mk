@@ -176,6 +176,33 @@ trial-net-case: $(GRADE_STAMP_DIR)/final.done $(GRADE_STAMP_DIR)/spare_trial.don
 	  { echo "the stage did not stop at a driver other than the trial base's (exit $$status)"; exit 1; }; \
 	test $$status -ne 0
 
+# 0x01's final layout with the net on the fix's first gated pin held
+# The stage that adds cells must stop on the held net before it writes a result. The database refuses the new
+# connection to a held net (ODB-0373) before the stage's own check of held nets' pins after repair (FLW-0210).
+FIX_HELD_CASE = $(CASE_DIR)/fix_held
+FIX_HELD_RESULTS = $(FIX_HELD_CASE)/results/sky130hd/hawkmoth/base
+
+.PHONY: fix-held-case
+fix-held-case: $(GRADE_STAMP_DIR)/fix_layout.done tests/cases/held_net.tcl
+	rm -rf $(FIX_HELD_CASE)
+	mkdir -p $(FIX_HELD_RESULTS) $(FIX_HELD_CASE)/logs/sky130hd/hawkmoth/base
+	pin=$$(sed -n 's/^\[INFO FLW-0208\] [^ ]* \([^ ]*\) gated .*/\1/p' $(FIX_LOGS)/eco_patch.log | head -n 1); \
+	test -n "$$pin" || { echo "no gated pin in $(FIX_LOGS)/eco_patch.log"; exit 1; }; \
+	START_ODB=$(FLOW_RESULTS)/6_final.odb HELD_PIN=$$pin HELD_ODB=$(FIX_HELD_RESULTS)/5_eco_start.odb \
+	  laypnr -threads 4 -exit tests/cases/held_net.tcl > $(FIX_HELD_CASE)/held.log 2>&1 || { tail -n 20 $(FIX_HELD_CASE)/held.log; exit 1; }
+	grep '^net .* held' $(FIX_HELD_CASE)/held.log
+	cp $(FLOW_RESULTS)/6_final.sdc $(FIX_HELD_RESULTS)/5_eco_start.sdc
+	status=0; env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(abspath $(FIX_HELD_CASE)) OPENROAD_EXE=$(shell command -v laypnr) NUM_CORES=4 \
+	  ECO_PATCH_NETLIST=$(abspath $(FIX_RESULTS))/eco_patch_netlist.v ECO_POINTS=$(abspath $(FIX_POINTS)) \
+	  ECO_STRAP_MOVES=$(abspath build/fix_diff/strap_moves.txt) ECO_GATED_PATCH=1 ECO_NAME_PREFIX=$(FIX_PREFIX) \
+	  RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=eco run > $(FIX_HELD_CASE)/eco.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -qE 'ODB-0373.*dont_touch net|FLW-0210' $(FIX_HELD_CASE)/logs/sky130hd/hawkmoth/base/eco.log; then \
+	  tail -n 5 $(FIX_HELD_CASE)/eco.log; echo "the stage did not stop on the held net (exit $$status)"; exit 1; \
+	fi
+	test ! -e $(FIX_HELD_RESULTS)/6_final.odb
+	grep -m 1 -E 'ODB-0373|FLW-0210' $(FIX_HELD_CASE)/logs/sky130hd/hawkmoth/base/eco.log
+
 # equivalence of each fix netlist with its patched RTL
 # As for the ECO: scan outputs off both sides, unused spares off the netlist, the revision's synthesis stages as
 # hints, and the checker in the real folder.
