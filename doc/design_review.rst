@@ -8,8 +8,9 @@ the first plan, S1 to S5 on the plan after those fixes, S6 on the signed-off bas
 memory clocks of release 1.1. Rows G1 to G5 were found on the plan for the 100 MHz grade and H1 to H4 on that plan with
 release 1.1 as its base. Rows M1 to M5 were found on the metal-only ECO of release 1.3, N1 to N5 on the revision strap
 of release 1.4 and T1 to T5 on the spares after detailed routing of release 1.5. Rows U1 to U3 were found on the plan of
-release 1.7, the watchdog release in revisions 0x03 and 0x04, and U4 on its design after the release rebuild. No target
-was relaxed. Sign-off runs every bench run of the testbench on the RTL and on each layout's netlist. A section named
+release 1.7, the watchdog release in revisions 0x03 and 0x04, and U4 on its design after the release rebuild. Rows V1
+to V3 were found on the plan of release 1.8, which makes that release on a second set of base masks. No target was
+relaxed. Sign-off runs every bench run of the testbench on the RTL and on each layout's netlist. A section named
 alone is one of the Hawkmoth-TTV specification, and an interface section one of the Hawkmoth-TTV interface.
 
 Base revision
@@ -337,8 +338,9 @@ Metal-only ECO
      - medium
      - The ECO's loads cost 2 to 23 ps on read bits that it does not drive (run t24-a), so a base repaired with no
        margin leaves a metal-only ECO failing.
-     - Each endpoint must keep its loss plus 50 ps, and with the bank the 88.8 MHz repair keeps 0.1 ns of setup slack
-       in hand (section Speed grades, and ECO revision, section Outputs and checks).
+     - Each endpoint but the ECO's own changed registers must keep its loss plus 50 ps, and with the bank the 88.8 MHz
+       repair keeps 0.1 ns of setup slack in hand (section Speed grades, and ECO revision, section Outputs and
+       checks).
      - ``make endpoint-compare`` in ``make signoff``, with its cases in CI, passed in both modes at both grades (run
        t27-r).
    * - M4
@@ -515,3 +517,76 @@ Lesser points were taken into the plan. A listing of the free spares within reac
 layout (run t29-l). It found that no single spare drives the lanes' clear at the slew aim, ``buf_16`` included, so
 the clear is a tree, and that lanes 5 to 9 of the edge rule's layout at 88.8 MHz and lanes 4 to 9 at 100 MHz have no
 one-cell clear of their own in reach.
+
+Watchdog release on a second set of base masks
+----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+   * - V1
+     - high
+     - The edge rule's listing names the nets that its trial made on the routed base of 0x01 (the patch's ``eco_``
+       nets from ``_000_`` up, and repair nets from the database's next free index, such as ``load_slew13444`` at
+       100 MHz). The stage that adds cells names the fix's cells and nets on the same database from the same counters,
+       as release 1.7's fix trial named its buffers ``load_slew13444`` to ``13448`` (run t29-b). The metal-only stage
+       finds each listed net by name and makes one only where none exists, so on 0x03 an edge spare's output would
+       join a fix net, or an edge gate would read a fix signal, and 0x04 would fail equivalence in every attempt.
+     - Every cell and net that the stage adding cells makes takes the prefix ``wdr_``. The metal-only stage makes each
+       net that its trial made again as ``edge_`` and the trial's name, fails where a listed base net has a driver
+       other than the one it had in the trial's base, and stops on a touched net with two drivers (ECO revision,
+       section Watchdog release).
+     - ``make trial-net-case`` at both grades, on a copy of 0x01's final layout with an extra net named like the
+       trial's first made net (``eco__026_`` at 88.8 MHz, ``net10554`` at 100 MHz). With the table of the trial's nets
+       the stage made the trial's net as ``edge_eco__026_`` or ``edge_net10554`` and left the extra net with its one
+       pin, without the table it stopped at two drivers, and with one base net's driver changed in the table it stopped
+       before binding. On both 0x04 layouts ``make eco-fix-drivers`` found no net with two drivers and no net of 0x03
+       on a spare, and ``make eco-fix-equivalence`` proved them equivalent. ``make check-drivers-case`` fails on its
+       bad DEF. All in run t30-a.
+   * - V2
+     - medium
+     - The endpoint comparison holds every unchanged endpoint to its loss plus 50 ps, but the ECO's own changed
+       registers only to 0. A lane's ``frame_active`` at +30 ps on 0x03 passes there, then fails as an unchanged
+       endpoint when 0x04 is compared with 0x03, so 0x04 falls back for a margin that 0x03 never had to keep.
+     - The changed registers of 0x03 keep 75 ps of setup slack in its go or no-go and its endpoint comparison, which
+       covers 50 ps and the largest loss that the edge rule's loads caused on 0x01, 23 ps (row M3). Row M3 is stated
+       as the comparison applies it.
+     - In run t30-a the changed registers of 0x03 meet setup by 3.152 ns at 88.8 MHz and 0.731 ns at 100 MHz, and its
+       comparison with 0x01 passed in both modes. Compared with 0x03 in both modes, 0x04 cost those registers at most
+       7.5 and 6.2 ps and passed. ``make fix-endpoint-cases`` fails a changed register of 0x03 set to 60 ps against
+       0x01, and the same register set to 30 ps as an unchanged endpoint of 0x04 (run t30-a).
+   * - V3
+     - medium
+     - The fix revisions' checks followed release 1.7's chain. The mask comparison of 0x03 expected metal alone, its
+       configuration kept the base layers, its spare check read a list that the stage adding cells never writes,
+       0x04's spare check joined 0x02's list with its own, and 0x04's register comparison, strap moves, endpoint
+       comparison and frozen start named 0x02. Its strap moves would have given 0x05 on 0x03.
+     - 0x03 is compared with 0x01 with base layers allowed and listed, its spares are held as a base's and its frozen
+       table keeps placement without base layers. 0x04 is compared with 0x03 in metal alone, with its own spare list,
+       a register comparison and strap moves from 0x03 to 0x04, and 0x03's final DEF as its frozen start (ECO
+       revision, section Watchdog release).
+     - Run t30-a at both grades: 0x03's layer comparison lists ``diff``, ``poly``, ``licon1``, ``li1``, ``psdm`` and
+       ``npc`` beside ``mcon`` to ``met4``, its spare check finds every spare and tie cell of 0x01 in place and none
+       used, and ``make fix-spares-case`` fails a spare moved by one site. 0x04 differs from 0x03 in ``mcon`` to
+       ``met4`` alone, its spare check lists its own 265 and 268 spares, its register comparison against 0x03 finds
+       20 registers, and the strap checks read 0x03 and 0x04. The dry run of ``make signoff`` with the fix on and the
+       first clean rebuild have not been run.
+
+Lesser points were taken into the plan. The stage that adds cells holds every old cell with dont_touch during repair,
+so it can buffer a weak base net that the fix loads, counted in the 300, but not size its driver. It buffered none in
+run t30-a. Repair lifts every hold, so the stage sets the start's holds on the spares, their tie cells and nets and the
+strap again before writing, and fails where a held net changed its pins. The fix revisions' benches already hold the
+most runs a bench may have, and 0x04's took 41 s against the aim of 40 s, so the case of row U4 extends run
+``release`` and the bench time must stay under the aim. A monitor that flags any accepted template write to a telltale
+that its lane holds in ``frame_active`` catches row U4 without an exact alignment of fetch and write. The insertion
+delays timed from the hand-off SPEFs must be compared with sign-off's insertion report, since the context's own
+measurement uses the same extractor as those SPEFs and would agree by construction. With the cure of row U4,
+``ACTIVE`` keeps the closed frame's set when a frame start with fresh enables lies in markers 0 to 10, so the
+interface, the model patch and the expected values of run ``release`` change with the specification. That cure,
+worked through watchdog limits 1 to 14 and frame starts on n+L+1 to n+L+13, closes row U4 and does not reopen row U1.

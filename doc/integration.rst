@@ -5,7 +5,9 @@ Hawkmoth-TTV is the warning-telltale verifier of the instrument-cluster SoC. It 
 memories inside, placed beside the display controller's blender. It taps the four input planes of the blender and,
 twelve clocks later, the blended output, and it reports to the controller's safe-state multiplexer and to the safety
 island. Its ports and registers are defined in Hawkmoth-TTV interface, and its construction in Hawkmoth-TTV
-specification. These notes describe release 1.7.
+specification. These notes describe release 1.8, whose revisions 0x03 and 0x04 were laid out in run t30-a. The
+figures of the views, of the timing in a chip's context, of the insertion delays and of the power are those of
+revisions 0x01 and 0x02 as laid out for release 1.7, since the fix revisions' views and sign-off have not been run.
 
 Speed grades
 ------------
@@ -41,9 +43,9 @@ other moves every port's timing by that much.
 Revisions
 ---------
 
-Each speed grade is delivered in two revisions with the same ports, pins, outline, memories, power grid, clock tree
-and placement. They differ only in the checker's rule for edge-class pixels and in the revision field of ``ID`` (bits
-15:8), by which software tells them apart.
+Each speed grade is delivered in four revisions with the same ports, pins, outline, memories, power grid and clock
+tree. They differ in the checker's rule for edge-class pixels, in what a watchdog closure does to the telltales'
+enables, and in the revision field of ``ID`` (bits 15:8), by which software tells them apart.
 
 .. list-table::
    :header-rows: 1
@@ -52,66 +54,136 @@ and placement. They differ only in the checker's rule for edge-class pixels and 
      - revision field
      - ``ID`` reads
      - edge-class pixels
+     - at a watchdog closure
    * - base
      - 0x01
      - 0x484D0114
      - never a mismatch
+     - ``ACTIVE`` keeps the closed frame's enables until the next frame opens
    * - ECO
      - 0x02
      - 0x484D0214
      - a mismatch when any channel differs from the template colour by more than twice the tolerance
+     - as the base
+   * - base with the fix
+     - 0x03
+     - 0x484D0314
+     - never a mismatch
+     - ``ACTIVE`` and the lanes' enables cleared, unless a frame start has already reached the lanes
+   * - ECO with the fix
+     - 0x04
+     - 0x484D0414
+     - as the ECO revision
+     - as 0x03
 
-The ECO revision carries the edge rule, so it is the one to integrate once that rule is approved. The base revision
-serves a chip whose approval still rests on the rule without edge checks.
+The revisions with the edge rule are the ones to integrate once that rule is approved, and those without it serve a
+chip whose approval still rests on the rule without edge checks. The revisions with the fix let a chip's software
+reload a telltale while the display is stopped, since ``ACTIVE`` reads 0 after the closure (Hawkmoth-TTV interface,
+section Enabling telltales and committing settings). In 0x01 and 0x02 ``ACTIVE`` keeps the closed frame's enables for
+as long as the display stays stopped.
 
-Revisions 0x03 and 0x04 would add to these the release of the telltales at a watchdog closure, with ``ID`` reading
-0x484D0314 and 0x484D0414 (Hawkmoth-TTV interface, section Enabling telltales and committing settings). They are
-specified, and their RTL, model and testbench pass every run, but their metal-only layouts missed timing at both grades
-(run t29-b), so release 1.7 delivers 0x01 and 0x02 alone. In these two revisions ``ACTIVE`` keeps the closed frame's
-enables after a watchdog closure until the next frame opens, so a chip's software cannot reload a telltale while the
-display is stopped.
+Each revision is made from the final layout of another, and the four of a grade stand on two sets of base masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID`` revision field
+     - made from
+     - mask set
+     - views
+     - sign-off configuration
+   * - base
+     - 0x01
+     - the RTL, by the full flow with the spare bank
+     - A
+     - ``build/views/base``, ``build/views/base_100``
+     - ``hawkmoth``, ``hawkmoth_100``
+   * - ECO
+     - 0x02
+     - the final layout of 0x01, in metal on the spare bank
+     - A, with metal of its own
+     - ``build/views/eco``, ``build/views/eco_100``
+     - ``hawkmoth_eco``, ``hawkmoth_eco_100``
+   * - base with the fix
+     - 0x03
+     - the final layout of 0x01, by the ECO that adds cells
+     - B
+     - ``build/views/fix``, ``build/views/fix_100``
+     - ``hawkmoth_fix``, ``hawkmoth_fix_100``
+   * - ECO with the fix
+     - 0x04
+     - the final layout of 0x03, in metal on the spare bank
+     - B, with metal of its own
+     - ``build/views/eco_fix``, ``build/views/eco_fix_100``
+     - ``hawkmoth_eco_fix``, ``hawkmoth_eco_fix_100``
+
+The first view folder and configuration of each row are the 88.8 MHz grade's, and the second the 100 MHz grade's.
+Revision 0x02 connects spares of the bank on which its patch was laid out, in the contact, metal and via layers alone,
+with no cell of the base added, moved, resized or removed (Hawkmoth-TTV specification, section Spare bank and
+metal-only ECO). Revision 0x03 adds 27 cells of its own on free sites of 0x01 at each grade and moves, resizes and
+removes none, and every spare of 0x01 stays on its site, unconnected (run t30-a). Revision 0x04 connects exactly the
+spares on 0x03 that 0x02 connects on 0x01, 265 at 88.8 MHz and 268 at 100 MHz, in metal alone (run t30-a). The frozen
+table of each configuration holds the pins, outline, clock tree and placement of its revision to those of its start,
+and so of 0x01, so a chip can take any of the four without other changes to its floorplan, its grid or its clock
+tree.
 
 The revision field comes from the revision strap, eight tie cells of the block, one a bit. The base revision connects
 bit 0 to the high output of its cell and bits 1 to 7 to the low outputs, which gives 0x01. The ECO revision moves bits
 0 and 1 (``ID`` bits 8 and 9) to the other outputs of their own cells, which gives 0x02 (Hawkmoth-TTV specification,
-section Revision strap). The strap check reads 0x01 on each final base layout and 0x02 on each ECO layout (run t27-r).
-
-Each grade's ECO revision is made on that grade's routed base. The base holds a bank of spare cells, and the ECO
-revision connects the spares on which its patch was laid out in the contact, metal and via layers alone, with no cell of
-the base added, moved, resized or removed (Hawkmoth-TTV specification, section Spare bank and metal-only ECO). A chip
-can therefore take either revision without other changes to its floorplan, its grid or its clock tree.
+section Revision strap). Revision 0x03 moves bit 1 of 0x01, and 0x04 moves bits 0, 1 and 2 of 0x03. The strap check
+reads 0x01 on each final base layout and 0x02 on each ECO layout (run t27-r), and 0x03 and 0x04 on the fix layouts
+(run t30-a).
 
 Masks
 -----
 
-Both revisions of a grade use the same masks at or below ``li1`` and the same two top masks, and differ in the eight
-contact, metal and via masks between them. The layer comparison of base and ECO GDS (``make mask-diff``) gives the same
-eight layers at both grades (runs t27-b and t27-r).
+A mask set is the set of base-layer masks, every drawn mask at or below ``li1``, on which a chip builds one or more
+revisions. Set A carries 0x01 and 0x02, and set B carries 0x03 and 0x04. Each revision has its own eight contact,
+metal and via masks from ``mcon`` to ``met4``, and all four revisions of a grade share ``via4`` and ``met5``. The layer
+comparison of each revision's GDS with its start's (``make mask-diff``, ``make fix-mask-diff`` and ``make
+eco-fix-mask-diff``) gives the same layers at both grades.
 
 .. list-table::
    :header-rows: 1
 
    * - layers
-     - in the base and ECO revision of a grade
-   * - every layer at or below ``li1``, among them ``nwell``, ``diff``, ``tap``, ``poly``, ``licon1``, ``li1``, the
-       implants and ``npc``
+     - 0x02 against 0x01
+     - 0x03 against 0x01, set B against set A
+     - 0x04 against 0x03
+   * - ``diff`` 65/20, ``poly`` 66/20, ``licon1`` 66/44, ``li1`` 67/20, ``psdm`` 94/20, ``npc`` 95/20
+     - the same
+     - differ
+     - the same
+   * - every other layer at or below ``li1``, among them ``nwell``, ``dnwell``, ``tap``, ``hvtp`` and ``nsdm``
+     - the same
+     - the same
      - the same
    * - ``mcon`` 67/44, ``met1`` 68/20, ``via`` 68/44, ``met2`` 69/20, ``via2`` 69/44, ``met3`` 70/20, ``via3`` 70/44,
        ``met4`` 71/20
      - differ
+     - differ
+     - differ
    * - ``via4``, ``met5``
      - the same
+     - the same
+     - the same
 
-A chip therefore makes the common layers of a grade once and chooses the revision with the eight masks that differ.
-The two grades share no mask, since their layouts differ after placement. The comparison judges the layers that the
-kit's layer map names as drawn mask layers, and fails on a grade with the spare bank when one at or below ``li1``
-differs.
+The figures of 0x02 come from runs t27-b and t27-r, and those of 0x03 and 0x04 from run t30-a. Sets A and B therefore
+differ in six base-layer masks. ``nwell``, ``hvtp`` and ``nsdm`` hold other shape counts in 0x03 than in 0x01 but
+cover the same area, and the comparison judges area. Labels, pins, markers and text of 0x03 differ from 0x01's
+too, among them ``areaid.diode`` for the antenna diodes that 0x03 adds, and none of them is a mask. A chip makes the
+base layers of each set once and chooses the revision on it with the eight masks that differ. The two grades share no
+mask, since their layouts differ after placement. The comparison judges the layers that the kit's layer map names as
+drawn mask layers. It fails when one at or below ``li1`` differs in a revision made in metal, and lists the differing
+base layers of 0x03.
 
 Views
 -----
 
-``make views`` builds the hand-off views of both revisions of both grades, together with the layouts that they come
-from. ``make signoff`` builds them too. Each set is a folder of its own.
+``make views`` builds the hand-off views of every revision of both grades, together with the layouts that they come
+from, those of 0x03 and 0x04 with ``FIX`` at 1. ``make signoff`` builds them too. Each set is a folder of its own. The
+sets of 0x03 and 0x04 were not built in run t30-a.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +213,28 @@ from. ``make signoff`` builds them too. Each set is a folder of its own.
      - ``build/views/eco_100``
      - ``make views-eco_100 GRADE=100``
      - ``build/eco_flow_100``
+   * - 88.8 MHz
+     - base with the fix
+     - ``build/views/fix``
+     - ``make views-fix``
+     - ``build/fix_flow``
+   * - 88.8 MHz
+     - ECO with the fix
+     - ``build/views/eco_fix``
+     - ``make views-eco_fix``
+     - ``build/eco_fix_flow``
+   * - 100 MHz
+     - base with the fix
+     - ``build/views/fix_100``
+     - ``make views-fix_100 GRADE=100``
+     - ``build/fix_flow_100``
+   * - 100 MHz
+     - ECO with the fix
+     - ``build/views/eco_fix_100``
+     - ``make views-eco_fix_100 GRADE=100``
+     - ``build/eco_fix_flow_100``
 
-``make views-grade`` builds the two sets of the grade in ``GRADE``. Every set holds the files below. The GDS and the
+``make views-grade`` builds the sets of the grade in ``GRADE``. Every set holds the files below. The GDS and the
 netlist ``hawkmoth.v`` are copies of the final layout's (``results/sky130hd/hawkmoth/base/6_final.gds`` and
 ``6_final.v`` in the layout database's folder), and the other files are written from its routed database.
 

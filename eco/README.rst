@@ -219,26 +219,51 @@ repair and filler cells after them. The memories, pins, power grid, clock tree a
 as they are. With the setting at 0 at both grades the flow rebuilds release 1.4's layouts DEF for DEF (run t27-b), on
 which this ECO adds 248 cells at 88.8 MHz and 251 at 100 MHz and removes and moves none (run t26-a).
 
+The same stage makes revision 0x03 on a base that holds the spare bank (section Watchdog release), with three settings
+that the ECO revision leaves unset.
+
+``ECO_GATED_PATCH``
+   The patch is cut gated, as in section Watchdog release, and the stage connects each gated net to the pins that the
+   cut names instead of a register's data input.
+
+``ECO_NAME_PREFIX``
+   Every cell and net that the stage made is renamed with this prefix before the layout is written, because a later
+   stage on the same layout makes its names from the same counters.
+
+``ECO_GO_SETUP_MARGIN``
+   On the extracted layout the stage writes a go or no-go in ``eco_go.rpt``. It gives GO only when the changed
+   registers keep at least this setup slack and a hold slack of 0, no slew, load, fanout or antenna violation remains,
+   and at most 300 cells were added and moved.
+
+On every start the stage records the cells and nets that the start holds with dont_touch, which on a base with the bank
+are the spares, their tie cells and tie nets and the strap. Repair runs with every old cell held, so it can buffer a
+weak base net that the patch loads but cannot size that net's driver, and ``eco.rpt`` lists each base net so buffered.
+Repair also lifts every hold, so the stage sets the start's holds again before it writes the layout, and fails when a
+held cell is gone or a held net other than the strap's has gained or lost a pin.
+
 Watchdog release
 ----------------
 
-Revisions 0x03 and 0x04 clear the telltales' enables at a watchdog closure (Hawkmoth-TTV specification, section
-Watchdog release). They are meant to be made in metal and via layers alone on the routed layouts of 0x01 and 0x02, as
-the ECO revision is made on 0x01, so that all four revisions of a grade share one set of base-layer masks.
+Revisions 0x03 and 0x04 end every telltale's enables at a watchdog closure (Hawkmoth-TTV specification, section
+Watchdog release). Revision 0x03 is the base with this change. It is made by the stage that adds cells on the final
+layout of 0x01, so it has base layers of its own, a second set of base masks. Revision 0x04 is the edge rule made in
+metal on the final layout of 0x03, on the same spare bank as 0x02 on 0x01, so 0x03 and 0x04 share their base layers as
+0x01 and 0x02 do. A grade builds both with ``FIX`` at 1, which the top Makefile sets from ``FIX_88.8`` or ``FIX_100``.
 
 RTL, model and testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``watchdog_release.patch`` changes the verdict stage, the lanes and their wiring. ``make fix-rtl`` applies it to a copy
-of the RTL in ``build/fix_rtl`` and sets the strap to 0x03, and ``make eco-fix-rtl`` applies ``edge_rule.patch`` and
-then this patch in ``build/eco_fix_rtl`` and sets 0x04. ``watchdog_release_model.patch`` and
-``watchdog_release_bench.patch`` patch copies of the locked model and testbench, which ``make revision-bench`` builds
-for each of the four revisions with the revision that ``ID`` must show. The model applies the edge rule at 0x02 and
-0x04 and the fix at 0x03 and 0x04, and it now keeps every watchdog expiry, where the released model lost one that came
-within 11 edges of another. The design descriptions ``design_fix.json``, ``design_fix_100.json``,
-``design_eco_fix.json`` and ``design_eco_fix_100.json`` name the copies. A bench holds at most twelve runs, so the
-copies of 0x02 and 0x04 run ``eco`` and ``release`` in one simulation (``+test=eco,release``), with both resets between
-them.
+``watchdog_release.patch`` changes the verdict stage, the lanes and their wiring. At a closure the verdict stage clears
+its set ``active`` and the lanes clear their copies together, and both are kept when a frame-start pixel has already
+passed the lanes (Hawkmoth-TTV design review, rows U1 and U4). ``make fix-rtl`` applies the patch to a copy of the RTL
+in ``build/fix_rtl`` and sets the strap to 0x03, and ``make eco-fix-rtl`` applies ``edge_rule.patch`` and then this
+patch in ``build/eco_fix_rtl`` and sets 0x04. ``watchdog_release_model.patch`` and ``watchdog_release_bench.patch``
+patch copies of the locked model and testbench, which ``make revision-bench`` builds for each of the four revisions
+with the revision that ``ID`` must show. The model applies the edge rule at 0x02 and 0x04 and the fix at 0x03 and
+0x04, and it keeps every watchdog expiry, where the released model lost one that came within 11 edges of another. The
+design descriptions ``design_fix.json``, ``design_fix_100.json``, ``design_eco_fix.json`` and
+``design_eco_fix_100.json`` name the copies. A bench holds at most twelve runs, so the copies of 0x02 and 0x04 run
+``eco`` and ``release`` in one simulation (``+test=eco,release``), with both resets between them.
 
 Bench run ``release`` covers the closure with the source stopped and with lines going on, reads ``ACTIVE`` and writes a
 disabled telltale from 40 and 33 edges before the closure, puts frame starts on n+L+1, +10, +11, +12 and +13 after
@@ -246,63 +271,191 @@ limits of 1, 12, 13, 14 and 5048, each followed by a frame with a wrong icon, pu
 expiry edge and the edge before it, and resets ``prst_n`` alone six edges before a closure is due. With the memory
 wrapper's bench model bound in (``tests/cases/memory_word_monitor.sv``), it records lane 0's memory edges and fails a
 read and a write of one word on one edge. ``make memory-word-case`` shows that model failing on 0x03 with the lanes
-never released. ``make fix-mutants`` runs the six hand mutants of ``tests/cases/watchdog_release_mutants.txt`` on 0x03,
-and run ``release`` catches each. Two further mutants cannot change the behaviour and are not listed: leaving marker 0
-out of the lanes' condition, since a frame start at marker 0 loads the lanes on the closure's own edge, where the load
-comes first, and giving the clear priority over that load, since the clear never meets it. At limits 1, 12, 13 and 14
-the next frame keeps the closed frame's ``ENABLE``, so a change of the next frame's enables is tested only at the limit
-of 5048. The run changes ``WATCHDOG`` only while no frame is open, because the model performs a write at ``reg_ack`` and
-cannot place a closure that a lowered limit forces at once.
+never released. ``make fix-mutants`` runs the hand mutants of ``tests/cases/watchdog_release_mutants.txt`` on 0x03,
+each of which run ``release`` must catch. Two further mutants cannot change the behaviour and are not listed: leaving
+marker 0 out of the lanes' condition, since a frame start at marker 0 loads the lanes on the closure's own edge, where
+the load comes first, and giving the clear priority over that load, since the clear never meets it. At limits 1, 12,
+13 and 14 the next frame keeps the closed frame's ``ENABLE``, so a change of the next frame's enables is tested only at
+the limit of 5048. The run changes ``WATCHDOG`` only while no frame is open, because the model performs a write at
+``reg_ack`` and cannot place a closure that a lowered limit forces at once.
 
-Layout
-~~~~~~
+Revision 0x03
+~~~~~~~~~~~~~
 
-``make fix-listing`` lists the free spares within reach of each of the 40 registers on both starts of a grade (run
-t29-l). ``make fix-layout`` and ``make eco-fix-layout`` build 0x03 on the final layout of 0x01 and 0x04 on that of 0x02
-in ``build/fix_flow`` and ``build/eco_fix_flow`` (``_100`` at 100 MHz), and ``make fix-equivalence`` and ``make
-eco-fix-equivalence`` prove each netlist equal to its patched RTL. The steps are those of section Metal-only revision,
-with these differences.
+``make fix-layout`` builds 0x03 in ``build/fix_flow`` (``build/fix_flow_100`` at 100 MHz) from the final layout of 0x01,
+and ``make fix-equivalence`` proves its netlist, without the unused spares, equal to the patched RTL. The register
+comparison of the patched RTL with the base finds 40 changed registers, the 20 bits of ``u_verdict.active`` and the two
+``frame_active`` bits of each lane, and one strap move, bit 1 from ``LO`` to ``HI``.
 
-- The patch is cut on the start itself. Where a changed register's new next state is its old one gated by a clear, the
-  patch is that gate, and where the register's last gate drives nothing else, one input of that gate is gated instead,
-  shared by the registers that share the input. The patch then holds 24 to 30 cells.
-- The patch is synthesized from the masters that at least 12 free spares of the start make, and the trial places it
-  where its wires are shortest and sizes and buffers it with those masters alone, holding every net of the base.
-- The stage binds each cell to the nearest free spare that makes its function, with any other input of the spare kept
-  on its low tie net, and then repairs by moves as written.
-- The go or no-go also holds the changed registers' hold slack and the fanout limit.
+The patch is cut gated, as release 1.7's metal-only attempts cut it. Where a changed register's new next state is its
+old one gated by the clear, the patch is that gate, and where the register's last gate drives nothing else, one input
+of that gate is gated instead, once for all the registers that read that input. Synthesis builds the patch from the
+whole library. The stage that adds cells then places, legalizes, repairs and routes it with ``ECO_GATED_PATCH`` set, the
+prefix ``wdr_`` and a setup margin of 75 ps in its go or no-go (section ECO that adds cells). The margin is
+``FIX_SETUP_MARGIN`` in ``tools/fix.mk``. It covers the 50 ps that every endpoint but an ECO's own must keep over its
+loss, and the largest loss that the edge rule's loads caused on the base, 23 ps (Hawkmoth-TTV design review, rows M3
+and V2), so the changed registers of 0x03 can still pass as unchanged endpoints of 0x04.
 
-Each metal-only change is counted on its own start: the fix's stage holds itself to 300 spares on 0x01 or 0x02, and
-the ECO revision keeps its own 265 and 268 (Hawkmoth-TTV design review, row U2). Counted against the spare base, 0x04
-connects the ECO revision's spares and its own, 362 at 88.8 MHz and 325 at 100 MHz in the third attempts of run
-t29-b.
+Revision 0x04
+~~~~~~~~~~~~~
+
+``make eco-fix-layout`` builds 0x04 in ``build/eco_fix_flow`` (``build/eco_fix_flow_100``) from the final layout of
+0x03 with the metal-only stage, and ``make eco-fix-equivalence`` proves its netlist equal to the RTL with both patches.
+The stage binds the edge rule's patch on the spare bank as in section Metal-only revision, with the grade's own trial
+listing and spare table, because 0x03 keeps every spare of the base on its site. Only the register comparison and the
+strap moves are 0x03's to 0x04's: the 20 mismatch registers of the checker, bits 0 and 1 from ``HI`` to ``LO`` and bit 2
+from ``LO`` to ``HI``.
+
+The trial named its nets on the routed base of 0x01, from the same counters that the stage adding cells used on 0x01,
+so a listed net can name a net of 0x03 with another driver (Hawkmoth-TTV design review, row V1). Before binding,
+``flow/trial_nets.tcl`` sorts the listed nets on the trial's base into those that the trial made and those of the base,
+with the drivers of each base net. The stage makes every net that the trial made again as ``edge_`` and the trial's
+name, fails where a base net has a driver on 0x03 other than its driver in the trial's base, and stops when a touched
+net has two drivers after binding. Its repair names its buffered nets ``edge_buffered_``.
+
+Checks against the starts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each fix layout takes the checks of the ECO revision's layout against its own start, and ``make signoff`` runs them
+with ``FIX`` at 1. The sign-off configurations are ``signoff/hawkmoth_fix.toml``, ``signoff/hawkmoth_eco_fix.toml`` and
+their ``_100`` twins, with the same locked limits as the base and a goal of at most 300 cells added and moved, counted
+on each start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 0x03 against 0x01
+     - 0x04 against 0x03
+   * - layers (``make fix-mask-diff``, ``make eco-fix-mask-diff``)
+     - the differing layers listed, base layers among them
+     - fails where a drawn mask layer at or below ``li1`` differs
+   * - spares (``make fix-check-spares``, ``make eco-fix-check-spares``)
+     - checked as a base: every spare and tie cell of 0x01 on its site with its master and orientation, every spare
+       gate tied and unused, and each tie cell driving spares alone
+     - the stage's own list of used spares, with every spare and tie cell of 0x03 on its site
+   * - frozen table of the sign-off configuration
+     - starts from 0x01's final DEF and keeps ports, pins, pin order, outline, clock tree and placement, without the
+       base layers
+     - starts from 0x03's final DEF and keeps the same and the base layers
+   * - setup slack of every endpoint at the slow corner, both modes
+     - every endpoint keeps its loss plus 50 ps, and the 40 changed registers keep 75 ps
+     - every endpoint keeps its loss plus 50 ps, 0x03's changed registers among them, and the 20 changed registers
+       keep 0
+   * - hold slack of every endpoint at the fast corner, both modes
+     - 0 or more
+     - 0 or more
+   * - strap (``make fix-strap``, ``make eco-fix-strap``)
+     - 0x03
+     - 0x04
+   * - drivers (``make eco-fix-drivers``)
+     - not run
+     - no net with two drivers, and no net of 0x03 (``wdr_``) on a spare's pin
+
+Both layouts also take the floorplan and chain check, the read-register check, the frozen exceptions (``make
+fix-frozen``, ``make eco-fix-frozen``) and the scan shift simulation, which must fail on a copy with a cut chain. The
+checks that are new for the fix revisions have bad cases of their own. ``make fix-spares-case`` moves the first spare
+of 0x03 by one site, which the spare check must refuse. ``make fix-endpoint-cases`` sets a changed register of 0x03 to
+60 ps, which must fail 0x03's comparison, and to 30 ps as an endpoint of 0x04, which must fail 0x04's. ``make
+trial-net-case`` adds a net named like the trial's first made net to a copy of 0x01's final layout. With the table of
+the trial's nets the stage must bind around that net and leave its pins as they were, without the table it must stop
+at the net's two drivers, and with a table that gives a base net another driver it must stop before binding. ``make
+check-drivers-case`` must find exactly the two faults of ``tests/cases/drivers.def``.
 
 Result
 ~~~~~~
 
-The fix missed its go or no-go in three attempts at each grade (run record t29-b). No attempt added, removed, resized or
-moved a cell of its start, every netlist that was checked was equivalent to its patched RTL, and no antenna violation
-remained. The fix's registers missed setup because the free spares stand far from the places where the trial put the
-cells, near the verdict stage and several lanes, so bound cells landed up to 2,088 um away at 88.8 MHz and 2,715 um at
-100 MHz, and the clear nets crossed the die with worst slews of 2.4 to 6.4 ns at the slow corner. The repair by moves
-can take a stronger spare of a cell's kind within reach or put in a spare buffer, and neither shortens a wire.
+Both revisions gave GO at the first attempt at both grades, and every check above passed on the four layouts, apart
+from the frozen tables, which only sign-off applies and which it did not run (run record t30-a). The figures are the
+flow's own timing on the extracted layouts, setup at the slow corner and hold at the fast corner. The hold slack of
+0x04's changed registers and the loss of 0x03's changed registers in 0x04 are read from the endpoint comparison's tables
+of functional mode.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 88.8 MHz
-     - 100 MHz
-   * - best worst setup slack of the fix's registers, extracted
-     - -2.387 ns (0x03, attempt 3)
-     - -4.853 ns (0x04, attempt 3)
-   * - slew and load violations of that layout
-     - 71
-     - 45
-   * - spares used by that layout
-     - 93
-     - 57
+     - 0x03, 88.8 MHz
+     - 0x03, 100 MHz
+     - 0x04, 88.8 MHz
+     - 0x04, 100 MHz
+   * - start
+     - 0x01
+     - 0x01
+     - 0x03
+     - 0x03
+   * - changed registers
+     - 40
+     - 40
+     - 20
+     - 20
+   * - cells added: patch, repair buffers and antenna diodes
+     - 27: 19, 5 and 3
+     - 27: 20, 5 and 2
+     - 0
+     - 0
+   * - cells of the start moved, resized or removed
+     - 0
+     - 0
+     - 0
+     - 0
+   * - base nets buffered by repair, or repair moves kept
+     - 0 nets
+     - 0 nets
+     - 0 moves
+     - 0 moves
+   * - spares used, at most 300
+     - 0
+     - 0
+     - 265
+     - 268
+   * - nets rerouted
+     - 74
+     - 81
+     - 1,177
+     - 1,106
+   * - worst setup slack of the changed registers, functional mode
+     - +3.152 ns
+     - +0.731 ns
+     - +0.461 ns
+     - +1.160 ns
+   * - worst hold slack of the changed registers
+     - +0.294 ns
+     - +0.297 ns
+     - +0.220 ns
+     - +0.255 ns
+   * - worst setup slack of ``access_rdata[8]`` to ``[15]``
+     - not reported
+     - not reported
+     - +0.655 ns
+     - +1.394 ns
+   * - largest loss of 0x03's changed registers in 0x04
+     -
+     -
+     - 7.5 ps
+     - 6.2 ps
+   * - layers that differ from the start
+     - ``diff``, ``poly``, ``licon1``, ``li1``, ``psdm``, ``npc``, and ``mcon`` to ``met4``
+     - the same as at 88.8 MHz
+     - ``mcon`` to ``met4``
+     - ``mcon`` to ``met4``
+   * - go or no-go
+     - GO
+     - GO
+     - GO
+     - GO
 
-Both grades' settings ``FIX_88.8`` and ``FIX_100`` in the top Makefile are therefore 0, and ``make signoff`` builds
-and signs off release 1.6's four layouts. The misses stand in ``signoff/pending``.
+No slew, load, fanout or antenna violation remained, and the detailed router reported no violation. In scan shift the
+changed registers keep 28 ns or more. 0x04 counted against 0x01 holds 0x03's 27 cells and its own 265 or 268 spares, 292
+and 295, within the 300 of the ECO's limit either way (Hawkmoth-TTV design review, row U2). Sign-off was not run on the
+fix layouts in run t30-a.
 
+Release 1.7's metal-only attempts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 tried to make 0x03 and 0x04 in metal alone on the final layouts of 0x01 and 0x02, through the free spares
+of mask set A. The fix missed its go or no-go in three attempts at each grade (run record t29-b), at best by 2.387 ns at
+88.8 MHz and 4.853 ns at 100 MHz on the fix's registers, with 71 and 45 slew and load violations. The free spares stand
+up to 2.7 mm from where the fix's logic must be, and no move of the repair shortens a wire. That target stays a listed
+miss in ``signoff/pending``. ``make fix-listing`` still lists the free spares within reach of each changed register
+(run t29-l).

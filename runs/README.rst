@@ -833,6 +833,16 @@ several draws rather than one.
      -
      - 0
      - 516,590 and 522,096 (bases)
+   * - t30-a
+     - the watchdog release on a second set of base masks, first attempt at both grades: 0x03 by the stage that adds
+       cells on the final layout of 0x01, 0x04 by the metal-only stage on 0x03
+     - fix stages to GDS, GO for 0x03 and 0x04 at both grades, and the fix layouts' own checks passed; not signed off
+     - +0.233, +0.224, +0.392, +0.390 (flow)
+     - 0
+     - +0.101, +0.101, +0.058, +0.057 (flow)
+     -
+     - 0
+     - as t29-r, with 27 cells added in 0x03 at each grade
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -840,12 +850,14 @@ sign-off's figures on the final layout (setup at the slow and hold at the fast c
 cell area without fill), and for the t20-v, t21-c and t21-l runs the flow's at global routing. The t24 runs time
 ``pclk`` at 10.0 ns. For t24-s (both revisions) and t24-c1, WNS, TNS and hold come from sign-off's timing group alone,
 and figures marked (flow) are the flow's own timing on the extracted layout. The t25 runs give the ECO revision's
-figures, those of the 88.8 MHz grade first where a row has two.
+figures, those of the 88.8 MHz grade first where a row has two. The WNS and hold of t30-a are the flow's on the whole
+layouts of 0x03 and 0x04 at 88.8 MHz and then at 100 MHz.
 
 The flow now stands at two speed grades, both laid out anew for release 1.5 with their spare banks: run t27-b built
 them, t27-a rebuilt and signed them off with the record, and t27-r rebuilt them from a clean checkout of the release
 commit. Releases 1.6 and 1.7 keep those layouts. Run t28-a wrote and checked their views anew, and t28-r and t29-r
-rebuilt them from clean checkouts of the release commits. The pictures with ``fix`` in their names show the attempt-3
+rebuilt them from clean checkouts of the release commits. Run t30-a made revisions 0x03 and 0x04 of both grades on
+them, 0x03 with base layers of its own. The pictures with ``fix`` in their names show the attempt-3
 layouts of the watchdog release's fix, which missed (run t29-b). The pictures of the spare bases and their metal-only
 ECOs come from run t27-b: the placed pictures ``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the
 placement density on a 20 um grid, the routed pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png``
@@ -923,6 +935,8 @@ Records
   revisions off, with the own checks, the revisions' bench and the views' checks.
 - ``t29-c.rst``: the insertion delays of both modes measured for the chip context, the cause of the 100 MHz models'
   optimism, and the hand-off SPEFs' via resistances.
+- ``t30-a.rst``: revisions 0x03 and 0x04 on a second set of base masks, 0x03 by the stage that adds cells and 0x04 in
+  metal on it, GO at the first attempt at both grades, with the checks against their starts and their bad cases.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows of all four configurations come from run t27-a.
