@@ -32,12 +32,13 @@ export SPARE_BANK
 SPARE_PREFIX := $(shell sed -n 's/^export SPARE_PREFIX = //p' flow/config.mk)
 
 # watchdog-release fix, a setting of each grade
-# With FIX=1 the grade also builds revisions 0x03 (the base with the fix) and 0x04 (the ECO revision with the fix)
-# on the routed databases of 0x01 and 0x02, in metal and via layers alone, and signs them off with the others.
-# With 0 the grade builds release 1.6's two revisions alone. Both grades are at 0, because the metal-only fix
-# missed its go or no-go in three attempts at each grade (run record t29-b, signoff/pending).
-FIX_88.8 := 0
-FIX_100 := 0
+# With FIX=1 the grade also builds revisions 0x03 (the base with the fix, added by the stage that adds cells on
+# the base's routed database, on base layers of its own) and 0x04 (the edge rule in metal on 0x03's routed
+# database), and signs them off with the others. With 0 the grade builds release 1.6's two revisions alone. Both
+# grades are at 1 since release 1.8, whose fix revisions passed their go or no-go at the first attempt (run record
+# t30-a); release 1.7's metal-only fix on the base's masks missed (run record t29-b, signoff/pending).
+FIX_88.8 := 1
+FIX_100 := 1
 FIX ?= $(FIX_$(GRADE))
 export FIX
 FIX_RESULTS := build/fix_flow$(G)/results/sky130hd/hawkmoth/base
