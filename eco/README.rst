@@ -457,5 +457,5 @@ Release 1.7 tried to make 0x03 and 0x04 in metal alone on the final layouts of 0
 of mask set A. The fix missed its go or no-go in three attempts at each grade (run record t29-b), at best by 2.387 ns at
 88.8 MHz and 4.853 ns at 100 MHz on the fix's registers, with 71 and 45 slew and load violations. The free spares stand
 up to 2.7 mm from where the fix's logic must be, and no move of the repair shortens a wire. That target stays a listed
-miss in ``signoff/pending``. ``make fix-listing`` still lists the free spares within reach of each changed register
-(run t29-l).
+miss in ``signoff/pending``. The binding by distance, the patch for free spares alone and the listing of spares within
+reach of each changed register that those attempts used are no longer part of the flow (run records t29-b and t29-l).

@@ -1269,7 +1269,7 @@ proc eco::joined_choice {choice} {
 }
 
 # choice that forces the old next state
-# A patch for spares alone clears or sets a register under a choice wherever it can, since that takes one
+# A gated patch clears or sets a register under a choice wherever it can, since that takes one
 # gate a register after a choice that registers share. The register's own output is kept out of the choice,
 # which would otherwise differ for each register, and the whole choice is kept, none of it left to the
 # function. An input that the choice wants low is read through its complement where the database has one.

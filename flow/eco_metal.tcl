@@ -118,7 +118,6 @@ proc drive_resistance {master} {
 
 # binding by site
 # Each cell of the trial is bound to the free spare of its master on its site, in its orientation.
-set by_distance [expr {[info exists ::env(ECO_BINDING)] && $::env(ECO_BINDING) eq "distance"}]
 array set spare_at {}
 foreach master [array names free] {
   foreach inst $free($master) {
@@ -138,31 +137,7 @@ array set current {}
 array set holder {}
 array set cell_site {}
 set used {}
-
-# binding by distance
-# A trial on a layout that holds its spares already puts its cells where their wires are shortest, and each
-# cell is bound to a free spare that makes its function, near its place and its neighbours. The spare's
-# inputs that the function leaves stay on their tie net.
-array set pin_map {}
-if {$by_distance} {
-  source [file join [file dirname [info script]] spare_functions.tcl]
-  foreach {name inst} [bind_by_wire $trial_cells $trial_pins free $slew_limit] {
-    set bound($name) $inst
-    set current($name) $inst
-    set holder($inst) $name
-    take $inst
-    lappend used $inst
-  }
-  foreach entry $trial_cells {
-    lassign $entry name master x y orient
-    set cell_site($name) [list $master $x $y]
-    set pin_map($name) [spare_pin_map [[$bound($name) getMaster] getName] $master]
-  }
-  set trial_cells_by_site {}
-} else {
-  set trial_cells_by_site $trial_cells
-}
-foreach entry $trial_cells_by_site {
+foreach entry $trial_cells {
   lassign $entry name master x y orient
   set key [join [list $master $x $y $orient] ,]
   if {![info exists spare_at($key)] || [lsearch -exact $used $spare_at($key)] >= 0} {
@@ -263,9 +238,6 @@ set touched $strap_nets
 foreach name [array names bound] {
   foreach iterm [$bound($name) getITerms] {
     set net [$iterm getNet]
-    if {$by_distance && [[$iterm getMTerm] getName] ni [dict values $pin_map($name)]} {
-      continue
-    }
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       $iterm disconnect
       lappend touched $net
@@ -277,9 +249,6 @@ foreach entry $trial_pins {
   lassign $entry inst_name pin net_name
   if {[info exists bound($inst_name)]} {
     set inst $bound($inst_name)
-    if {$by_distance} {
-      set pin [dict get $pin_map($inst_name) $pin]
-    }
   } else {
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -307,7 +276,7 @@ foreach entry $trial_pins {
   }
   lappend touched $net
 }
-utl::info FLW 342 "[array size bound] trial cells bound to the spares [expr {$by_distance ? "nearest them" : "on their sites"}],\
+utl::info FLW 342 "[array size bound] trial cells bound to the spares on their sites,\
   [llength $trial_pins] pins connected, $made_nets nets made"
 
 # one driver on every touched net, and the start's own nets as they were
@@ -433,9 +402,6 @@ proc exchange {from to} {
   foreach iterm [$to getITerms] {
     set net [$iterm getNet]
     set pin [[$iterm getMTerm] getName]
-    if {$::by_distance && [dict exists $nets $pin] && [is_tie_net [dict get $nets $pin]]} {
-      continue
-    }
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       $iterm disconnect
       lappend touched $net
@@ -767,8 +733,8 @@ foreach entry $trial_cells {
                    [expr {[lindex [$final getLocation] 0] / 1000.0}] [expr {[lindex [$final getLocation] 1] / 1000.0}]]
 }
 close $listing
-utl::info FLW 347 "[llength $trial_cells] trial cells, $at_site on the spare\
-  [expr {$by_distance ? "that they were bound to" : "at their trial site"}], [llength $used] spares used"
+utl::info FLW 347 "[llength $trial_cells] trial cells, $at_site on the spare at their trial site,\
+  [llength $used] spares used"
 
 # detailed routing of the touched nets
 # The router's own antenna repair would add diodes and load gates, and so the base layers. ECO_ROUTE_ARGS holds
@@ -917,19 +883,6 @@ puts $report "nets rerouted $rerouted"
 foreach master [lsort [array names by_master]] {
   puts $report "spare $master $by_master($master)"
 }
-if {$by_distance} {
-  array set by_group {}
-  foreach inst $used {
-    if {[regexp "^${prefix}g(\\d+)_" [$inst getName] -> group]} {
-      incr by_group($group)
-    } else {
-      incr by_group(bank)
-    }
-  }
-  foreach group [lsort -dictionary [array names by_group]] {
-    puts $report "spares of [expr {$group eq "bank" ? "the bank" : "general group $group"}] $by_group($group)"
-  }
-}
 close $report
 utl::info FLW 279 "ECO on spares: [llength $endpoints] registers, [llength $used] spares used, $added cells added,\
   $removed removed, $resized resized, $moved moved, $rerouted nets rerouted"
@@ -973,13 +926,6 @@ for {set bit 8} {$bit <= 15} {incr bit} {
   lappend read_bits "u_regs.access_rdata\\\[$bit\\\]*"
 }
 set groups [list local_fail [list {u_checker.local_fail\[*}] "access_rdata 8 to 15" $read_bits]
-if {$by_distance} {
-  set changed {}
-  foreach register $endpoints {
-    lappend changed [string map {[ \\[ ] \\] * \\* ? \\?} $register]
-  }
-  set groups [list "changed registers" $changed "access_rdata 8 to 15" $read_bits]
-}
 foreach {label patterns} $groups {
   lassign [worst_to $patterns] worst count
   if {$count == 0 || $worst < 0} {
@@ -987,23 +933,14 @@ foreach {label patterns} $groups {
   }
   puts $report [format "%-20s %3d registers, worst setup slack %s ns" $label $count \
                   [expr {$worst eq "inf" ? "none" : [format %.3f $worst]}]]
-  if {$by_distance} {
-    lassign [worst_to $patterns min] hold
-    if {$hold < 0} {
-      set go 0
-    }
-    puts $report [format "%-20s %3d registers, worst hold slack %s ns" $label $count \
-                    [expr {$hold eq "inf" ? "none" : [format %.3f $hold]}]]
-  }
 }
 set limits_report $::env(REPORTS_DIR)/eco_go_limits.rpt
-set fanout [expr {$by_distance ? "-max_fanout" : ""}]
-report_check_types -max_slew -max_capacitance {*}$fanout -violators > $limits_report
+report_check_types -max_slew -max_capacitance -violators > $limits_report
 set file [open $limits_report r]
 set limits [llength [regexp -all -inline VIOLATED [read $file]]]
 close $file
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_go_antennas.log]
-puts $report "slew and load[expr {$by_distance ? ", fanout" : ""}] violations $limits"
+puts $report "slew and load violations $limits"
 puts $report "antenna violations $antennas"
 puts $report "spares used [llength $used] of $spare_limit"
 if {$limits > 0 || $antennas > 0 || [llength $used] > $spare_limit} {

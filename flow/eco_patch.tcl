@@ -23,17 +23,8 @@ foreach cell [array names eco::eco::master] {
 utl::info FLW 204 "[llength $registers] registers change their next state"
 
 # patch for synthesis
-# A patch for a layout's spares alone, or one asked for as gated, clears or sets its registers under a shared
-# choice where it can.
-set for_spares [info exists ::env(ECO_SPARE_MASTERS)]
-set gated [expr {$for_spares || [info exists ::env(ECO_GATED_PATCH)]}]
+# A patch asked for as gated clears or sets its registers under a shared choice where it can.
+set gated [info exists ::env(ECO_GATED_PATCH)]
 foreach line [eco::write_patch $::env(RESULTS_DIR)/eco_patch.v $registers $gated] {
   utl::info FLW 208 $line
-}
-
-# masters that the free spares make, for a patch on spares alone
-if {$for_spares} {
-  source [file join [file dirname [info script]] eco_common.tcl]
-  source [file join [file dirname [info script]] spare_functions.tcl]
-  write_spare_masters $::env(ECO_SPARE_MASTERS) $::env(SPARE_PREFIX)
 }

@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set db [ord::get_db]
 set block [ord::get_db_block]
 set setup_margin 0.2
-set spares_only [info exists ::env(ECO_SPARE_MASTERS)]
 
 # The trial builds the patch on the saved routed base as the ECO that adds cells would, but removes no cell of
 # the base, and writes where each of its cells stands legally, so that the spare step can put a spare of the
@@ -49,9 +48,6 @@ set new_cells {}
 set new_nets {}
 set touched $strap_nets
 foreach register $endpoints {
-  if {$spares_only && "data:$register" ni $eco::eco::outputs} {
-    continue
-  }
   set iterm [$eco::block::object($register) findITerm D]
   set net [net_for "data:$register"]
   set old [$iterm getNet]
@@ -59,27 +55,6 @@ foreach register $endpoints {
     $iterm disconnect
     $iterm connect $net
     lappend touched $old
-  }
-}
-
-# gated pins
-# A patch for spares alone may gate an input of the gate in front of a register in place of its data input,
-# with an output named pins:CELL/PIN,.. for every pin of the layout that takes the gated net.
-if {$spares_only} {
-  foreach output $eco::eco::outputs {
-    if {![regexp {^pins:(.+)$} $output -> pins]} {
-      continue
-    }
-    set net [net_for $output]
-    foreach pin [split $pins ,] {
-      set iterm [$eco::block::object([file dirname $pin]) findITerm [file tail $pin]]
-      set old [$iterm getNet]
-      if {$old ne $net} {
-        $iterm disconnect
-        $iterm connect $net
-        lappend touched $old
-      }
-    }
   }
 }
 
@@ -196,18 +171,9 @@ foreach inst [$block getInsts] {
 foreach inst $new_cells {
   $inst setDoNotTouch 0
 }
-
-# A patch for a layout's spares alone leaves every net of the layout as it is, so that no cell of the layout
-# moves behind a buffer, and only the patch's own nets are sized and buffered.
-array set is_new_net {}
-foreach net $new_nets {
-  set is_new_net([$net getName]) 1
-}
 array set is_touched {}
 foreach name $touched_names {
-  if {!$spares_only || [info exists is_new_net($name)]} {
-    set is_touched($name) 1
-  }
+  set is_touched($name) 1
 }
 set held_nets {}
 foreach net [$block getNets] {
@@ -218,26 +184,6 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -global_routing
 set_max_transition 1.2 [current_design]
-
-# masters of the free spares
-# A patch for a layout's spares alone is sized and buffered only with masters that a free spare has.
-if {$spares_only} {
-  set spare_masters {}
-  set file [open $::env(ECO_SPARE_MASTERS) r]
-  while {[gets $file line] >= 0} {
-    if {[llength $line] == 3 && [lindex $line 1] > 0} {
-      lappend spare_masters [lindex $line 0]
-    }
-  }
-  close $file
-  set barred {}
-  foreach cell [get_lib_cells */*] {
-    if {[get_name $cell] ni $spare_masters} {
-      lappend barred $cell
-    }
-  }
-  set_dont_use $barred
-}
 
 # drive of the new gates
 # A new gate whose output breaks a limit first takes the strongest drive of its kind, as in the ECO that adds
@@ -266,8 +212,7 @@ foreach name [lsort -unique $weak] {
   }
   set strongest $master
   foreach drive {2 4 8 12 16} {
-    if {$drive > $size && [$db findMaster ${family}_$drive] ne "NULL" &&
-        (!$spares_only || "${family}_$drive" in $spare_masters)} {
+    if {$drive > $size && [$db findMaster ${family}_$drive] ne "NULL"} {
       set strongest ${family}_$drive
     }
   }
@@ -322,8 +267,7 @@ utl::info FLW 321 "trial: [llength $new_cells] cells legal, worst setup slack of
 # alternates and tie cells
 # Beside each cell a spare of the next stronger drive of its kind, where the library has one, so that repair
 # after binding can strengthen a cell without leaving its place. Each pair of neighbouring cells shares a tie
-# cell with their alternates, which holds the inputs of all four low while they are spares. A patch for
-# spares alone takes neither, since its cells are bound to spares that the layout already holds.
+# cell with their alternates, which holds the inputs of all four low while they are spares.
 proc alternate_master {master} {
   if {![regexp {^(.*)_(\d+)$} $master -> family drive]} {
     return ""
@@ -344,7 +288,7 @@ array set alternate {}
 set extras {}
 foreach inst $cells {
   set master [alternate_master [[$inst getMaster] getName]]
-  if {$master eq "" || $spares_only} {
+  if {$master eq ""} {
     continue
   }
   set other [odb::dbInst_create $block [$db findMaster $master] "alternate_[$inst getName]"]
@@ -356,7 +300,7 @@ foreach inst $cells {
 array set grouped {}
 set groups {}
 foreach inst $cells {
-  if {[info exists grouped($inst)] || $spares_only} {
+  if {[info exists grouped($inst)]} {
     continue
   }
   set grouped($inst) 1
