@@ -281,22 +281,3 @@ eco-equivalence: $(GRADE_STAMP_DIR)/eco_layout.done
 	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_LIB)|' tools/eco_eqcheck.yaml > $(ECO_EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(ECO_EQCHECK_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || { tail -n 30 eqcheck.out; exit 1; }
 	tail -n 1 $(ECO_EQCHECK_DIR)/eqcheck.out
-
-# free spares within reach of each register that the fix changes, on each start of the grade
-# The listing reads the routed database of the base and of the ECO revision. Each takes about a second, so it is
-# always written anew.
-FIX_LISTING_DIR := build/fix_listing$(G)
-TOOL_BUILD_DIRS += build/fix_listing build/fix_listing_100
-
-.PHONY: fix-listing
-fix-listing: $(GRADE_STAMP_DIR)/final.done $(GRADE_STAMP_DIR)/eco_layout.done
-	rm -rf $(FIX_LISTING_DIR)
-	mkdir -p $(FIX_LISTING_DIR)
-	for start in base eco; do \
-	  odb=$$([ $$start = base ] && echo $(FLOW_RESULTS) || echo $(ECO_RESULTS))/6_final.odb; \
-	  ODB_FILE=$$odb LIB_FILES="$(CELL_LIB) $(MACRO_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd SPARE_PREFIX=$(SPARE_PREFIX) \
-	    LISTING_FILE=$(FIX_LISTING_DIR)/$$start.txt laypnr -threads 4 -exit flow/fix_listing.tcl \
-	    > $(FIX_LISTING_DIR)/$$start.log 2>&1 || { tail -n 20 $(FIX_LISTING_DIR)/$$start.log; exit 1; }; \
-	  grep 'FLW-0407' $(FIX_LISTING_DIR)/$$start.log; \
-	done
