@@ -332,7 +332,7 @@ register write is performed on one ``pclk`` edge between the edge that samples i
      - closure by the watchdog
      - n+L+14
    * - ``ACTIVE``, revisions 0x03 and 0x04
-     - closure by the watchdog, every bit to 0
+     - closure by the watchdog with no frame-start pixel sampled on edges n+L+1 to n+L+11, every bit to 0
      - n+L+14
    * - ``fault_strobe``, ``STATUS`` bit 3
      - rise, at the closure by the watchdog
@@ -345,7 +345,8 @@ register write is performed on one ``pclk`` edge between the edge that samples i
      - the edge on which the write is performed
 
 The strobe stays high past edge n+15 only when the frame-start pixel itself takes a count past a threshold of 0. A
-watchdog closure leaves ``PIXEL_COUNT`` unchanged, and in revisions 0x01 and 0x02 ``ACTIVE`` too. Frame starts on
+watchdog closure leaves ``PIXEL_COUNT`` unchanged. It leaves ``ACTIVE`` unchanged too in revisions 0x01 and 0x02, and
+in revisions 0x03 and 0x04 when a frame-start pixel was sampled on edges n+L+1 to n+L+11. Frame starts on
 consecutive pixels close their frames on consecutive edges, each with the records of its own frame. When the one pixel
 of such a frame takes a count past its threshold, the strobe is high for one cycle, from edge n+15 to edge n+16. A
 frame-start pixel sampled on edge n+L+1 opens its frame on edge n+L+15, one edge after the watchdog closure, and the
@@ -364,7 +365,8 @@ Enabling telltales and committing settings
 closed with that copy, so enabling and disabling take effect at a frame start. ``ACTIVE`` shows the enables of the open
 frame from the edge on which the frame opens at the verdicts, 14 edges after its frame-start pixel was sampled at the
 layer pins, until the next frame opens. In revisions 0x03 and 0x04 a watchdog closure also ends them, and ``ACTIVE``
-then reads 0 until the next frame opens.
+then reads 0 until the next frame opens, unless the next frame-start pixel was sampled within 11 edges after the
+watchdog expired (see Watchdog closure in revisions 0x03 and 0x04).
 
 A frame start needs 14 edges to reach the verdicts, so a frame shorter than that is still in the pipeline when the next
 frame starts. Such frames come only from a failing controller or a glitch on ``layer_fs``, and the block keeps every
@@ -393,20 +395,25 @@ outage lasts and can reload no telltale.
 Watchdog closure in revisions 0x03 and 0x04
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With ``L`` and n as in Output timing, the watchdog closes the frame on edge n+L+14. On that edge every bit of ``ACTIVE``
-becomes 0, so from then on the lock on a telltale's settings and template follows its ``ENABLE`` bit alone. A read of
-``ACTIVE`` and a write to a telltale whose ``ENABLE`` is 0 follow the rule for a value that changes on that edge: the
-read returns 0 and the write is accepted when the ``rclk`` edge that samples the request comes after edge n+L+14, and
-the read returns the old value and the write is refused when ``reg_ack`` rises before it. The closed frame's verdicts,
-strobe and interrupt are those of revisions 0x01 and 0x02. A frame that opens after the closure takes its enables by
-the rule above, including a frame whose frame-start pixel was already in the pipeline at the closure, which is checked
-in full.
+With ``L`` and n as in Output timing, the watchdog closes the frame on edge n+L+14. When no frame-start pixel was
+sampled on edges n+L+1 to n+L+11, every bit of ``ACTIVE`` becomes 0 on that edge, so from then on the lock on a
+telltale's settings and template follows its ``ENABLE`` bit alone. A read of ``ACTIVE`` and a write to a telltale whose
+``ENABLE`` is 0 follow the rule for a value that changes on that edge: the read returns 0 and the write is accepted
+when the ``rclk`` edge that samples the request comes after edge n+L+14, and the read returns the old value and the
+write is refused when ``reg_ack`` rises before it. The closed frame's verdicts, strobe and interrupt are those of
+revisions 0x01 and 0x02. The closure also stops every template fetch of the closed frame, which reads its memory
+before any write accepted after the closure reaches it.
 
-The closure also stops every template fetch of the closed frame, which reads its memory before any write accepted after
-the closure reaches it. With a watchdog limit of 11 or less, a frame start within 12 edges of the closed frame's takes
-the closed frame's enables, and a template write accepted after the closure can then meet a fetch of that frame. This
-is a known fault of revisions 0x03 and 0x04, which are not delivered (Hawkmoth-TTV design review, row U4). Software that
-waits for ``ACTIVE`` to read 0 before it writes, as above, is not exposed to it.
+A frame-start pixel sampled on edges n+L+1 to n+L+11 has already given its frame its enables when the watchdog closes
+the frame before it. ``ACTIVE`` then keeps the closed frame's enables at the closure and shows the new frame's from the
+edge on which that frame opens, 14 edges after its frame-start pixel. The new frame's enables are the closed frame's
+when its frame start came within 12 edges of the closed frame's, which needs a limit of 11 or less, and a fresh copy of
+``ENABLE`` otherwise, and the frame is checked in full with them.
+
+In every revision a telltale's settings and template can be written once its ``ENABLE`` and ``ACTIVE`` bits both read
+0, and such a write never reaches a word that a fetch reads. After a closure that keeps ``ACTIVE``, a disabled telltale
+of the kept enables can be written only when a later frame has opened without it, or a later watchdog closure has
+cleared ``ACTIVE``.
 
 Register port
 -------------
@@ -574,8 +581,7 @@ Requests that meet
    * - requests
      - outcome
    * - template write and a fetch in the same memory
-     - both proceed in the same cycle, since they never address the same telltale (in revisions 0x03 and 0x04, see
-       Watchdog closure in revisions 0x03 and 0x04 for the one exception)
+     - both proceed in the same cycle, since they never address the same telltale
    * - watchdog closure and a read of ``ACTIVE`` or a write to a telltale whose ``ENABLE`` is 0, revisions 0x03 and
        0x04
      - the rule for a value that changes on the closure's edge (Watchdog closure in revisions 0x03 and 0x04)

@@ -842,20 +842,20 @@ specified and verified in RTL but not delivered, and a grade's setting ``FIX`` t
 The frame's enables are held in two places. The verdict stage's copy, ``active``, drives ``ACTIVE`` and the write lock,
 and is loaded at edge 14 of the frame-start pixel. Each lane's copy, ``frame_active``, gates its fetches and class
 selection, and is loaded at edge 3, eleven edges earlier. Its later stages (``match_active`` at edge 4 and
-``active_delay`` up to edge 8) follow it. With the patch, the watchdog closure on edge X = n+L+14 clears ``active``,
-and clears each lane's ``frame_active`` unless a frame-start pixel was sampled on edges n+L+1 to n+L+11. Such a pixel
-has loaded the lanes with its own frame's enables at its edge 3, on X or earlier, and clearing them would let that frame
-pass unchecked, with no fetch and every class read as don't-care (Hawkmoth-TTV design review, row U1). The verdict
-stage sees these pixels in its frame-start markers 0 to 10 in the cycle before X. A frame-start pixel sampled on
-n+L+12 or later reaches the lanes after X and loads them as usual, so every frame that opens after the closure is
-checked with its own enables.
+``active_delay`` up to edge 8) follow it. With the patch, the watchdog closure on edge X = n+L+14 clears both copies
+unless a frame-start pixel was sampled on edges n+L+1 to n+L+11, and then keeps both. Such a pixel has loaded the lanes
+with its own frame's enables at its edge 3, on X or earlier, and clearing them would let that frame pass unchecked,
+with no fetch and every class read as don't-care (Hawkmoth-TTV design review, row U1). Clearing ``active`` alone would
+unlock telltales that a lane can still fetch (row U4). The verdict stage sees these pixels in its frame-start markers 0
+to 10 in the cycle before X. A frame-start pixel sampled on n+L+12 or later reaches the lanes after X and loads them as
+usual, so every frame that opens after the closure is checked with its own enables.
 
 .. list-table::
    :header-rows: 1
 
    * - event, revisions 0x03 and 0x04
      - edge
-   * - watchdog closure, ``active`` and ``frame_active`` cleared
+   * - watchdog closure with no frame-start pixel on n+L+1 to n+L+11, ``active`` and ``frame_active`` cleared
      - X = n+L+14
    * - last write decode that sees the closed frame's ``active``, and so refuses a locked telltale
      - X
@@ -865,26 +865,51 @@ checked with its own enables.
      - X+1, or X+2 for the second telltale of a lane
    * - first template write accepted after the closure, sampled by lane 0's memory
      - X+4 at the earliest, lane m's at X+4+m
+   * - watchdog closure with a frame-start pixel on n+L+1 to n+L+11, both copies kept
+     - X
+   * - that pixel's frame opens, ``active`` loaded with its enables
+     - edge 14 of that pixel, X+1 to X+11
 
-No fetch therefore reads a word that a write accepted after the closure has reached. Where a frame-start pixel on n+L+1
-to n+L+11 leaves the lanes with the next frame's enables, the lanes fetch only for telltales of that frame. When that
-frame took its own copy of ``ENABLE``, on edge 1 of its frame-start pixel, a telltale in its set has ``ENABLE`` at 0
-only when software cleared ``ENABLE`` after that edge, and the verdicts lock it again from the frame's edge 14, so a
-write to it would be decoded at most 14 edges after the ``ENABLE`` write. Two accesses in turn are decoded at least 15
-edges apart, because the handshake between them takes at least seven ``pclk`` and four ``rclk`` cycles (see Register
-crossing), 159 ns at 88.8 MHz and 150 ns at 100 MHz, so such a write is refused. The margin is one edge at both grades.
-It follows from the handshake's stages and was not simulated.
+After a closure that clears both copies, no fetch reads a word that a write accepted after the closure has reached.
+After a closure that keeps them, ``active`` holds the closed frame's enables until the next frame opens and then that
+frame's, as at any frame start. When that frame took the closed frame's enables, because its frame start came within
+12 edges of the closed frame's (see Hawkmoth-TTV interface, section Enabling telltales and committing settings), the
+two sets are equal and the lock holds throughout. That needs a watchdog limit of 11 or less. When the frame took its
+own copy of ``ENABLE``, on edge 1 of its frame-start pixel, a telltale in its set has ``ENABLE`` at 0 only when
+software cleared ``ENABLE`` after that edge, and ``active`` locks it again from the frame's edge 14, so a write to it
+would be decoded at most 14 edges after the ``ENABLE`` write. Two accesses in turn are decoded at least 15 edges apart,
+because the handshake between them takes at least seven ``pclk`` and four ``rclk`` cycles (see Register crossing),
+159 ns at 88.8 MHz and 150 ns at 100 MHz, so such a write is refused with a margin of one edge at both grades. This is
+the rule of every frame start, with or without a watchdog closure before it.
 
-The argument fails when the next frame took the closed frame's enables instead, because its frame start came within 12
-edges of the closed frame's (see Hawkmoth-TTV interface, section Enabling telltales and committing settings). That needs
-a watchdog limit of 11 or less. The lanes then keep the closed frame's set, ``ACTIVE`` is 0 from X, and the lock returns
-only at the next frame's edge 14, up to 26 edges after the closed frame's edge 1. With a limit of 1, for example, an
-``ENABLE`` write decoded on the closed frame's edge 0 and a template write to the same telltale decoded 26 edges later
-are both accepted, and the write can meet a fetch of its word on one edge. This case was found by reading the design
-after run t29-r and is not simulated (Hawkmoth-TTV design review, row U4). It must be closed before revisions 0x03 and
-0x04 are laid out again, for example by clearing the verdicts' set only when the lanes' copies are cleared as well.
-Software that waits for ``ACTIVE`` to read 0 before it writes is not exposed, since that read puts the write after
-X+15.
+Bench run ``release`` simulates the margin. With a frame-start pixel sampled on edge n, it clears a telltale's
+``ENABLE`` with a write decoded on each edge from n-2 to n+11, and sends a template write to that telltale as soon as
+the register port takes one. In the project's own runs a bench model bound into the design records the edge of each
+decode, and fails any template write that reaches a lane whose ``frame_active`` or ``match_active`` holds the
+telltale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``pclk`` period, ``rclk`` 20 ns
+     - smallest gap between two decodes in turn
+     - template write after an ``ENABLE`` write decoded on n, the earliest that the copy does not see
+     - margin
+   * - 11.26 ns
+     - 16 edges
+     - decoded 2 edges after ``active`` takes the copy, refused
+     - 2 edges
+   * - 10 ns
+     - 18 edges
+     - decoded 4 edges after ``active`` takes the copy, refused
+     - 4 edges
+
+The gaps are taken over about 740 pairs of accesses in the run. At 88.8 MHz the testbench's ``rclk`` slides through
+its phases to ``pclk``, while at 100 MHz it keeps one phase, so other phases at that grade rest on the bound of 15
+edges above. The same run repeats the case with watchdog limits of 1 and 11 and a second frame start on edge n+12,
+which takes the closed frame's enables and keeps them in the lanes at the closure. Release 1.7's form of the patch,
+which cleared ``active`` at every watchdog closure, accepts a template write decoded on X+1 to n+26 there, while the
+lanes still hold the telltale, and fails the case.
 
 The lanes' later stages still hold the closed frame's enables for up to five edges after X. They only select classes
 for pixels of the closed frame, which no counter takes, because the verdict stage stops counting at the closure.

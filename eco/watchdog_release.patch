@@ -57,22 +57,25 @@
  );
  
    localparam int MARKER_STAGES = 12;
-@@ -72,6 +73,10 @@
+@@ -72,6 +73,11 @@
    assign close_pixels = pixel_count;
    assign counting = check_valid & frame_open & ~close_by_watchdog;
  
 +  // A watchdog closure ends every telltale's frame. The lanes keep their enables when a frame-start pixel has
-+  // already passed them, since they then hold the next frame's enables.
++  // already passed them, since they then hold the next frame's enables, and the verdicts' set is kept with
++  // them, so that ACTIVE shows every telltale whose lane can still fetch.
 +  assign release_lanes = close_by_watchdog & ~(|start_marker[MARKER_STAGES-2:0]);
 +
    // frame state
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -82,6 +87,7 @@
+@@ -82,6 +88,9 @@
        active <= active_next;
      end else if (close_by_watchdog) begin
        frame_open <= 1'b0;
-+      active <= '0;
++      if (release_lanes) begin
++        active <= '0;
++      end
      end
    end
  

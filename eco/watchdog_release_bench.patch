@@ -1,21 +1,29 @@
 --- a/tb/hawkmoth_tb.sv
 +++ b/tb/hawkmoth_tb.sv
-@@ -1,5 +1,14 @@
+@@ -1,5 +1,22 @@
  `timescale 1ns/1ps
  
-+// template memories as the lanes drive them
++// template memories and the write lock as the design drives them
 +package hm_memory_log;
 +  int monitors;
 +  int collisions;
 +  bit recording;
 +  real lane0_reads[$];
 +  real lane0_writes[$];
++  int lane_monitors;
++  int access_monitors;
++  int locked_writes;
++  int decode_pairs;
++  longint decode_gap = -1;
++  real decodes[$];
++  real enable_copies[$];
++  real openings[$];
 +endpackage
 +
  module hawkmoth_tb;
  
    import hm_model_pkg::*;
-@@ -15,6 +24,9 @@
+@@ -15,6 +32,9 @@
    localparam int RRST_RCLK_CYCLES = 4;
    localparam int RRST_PCLK_CYCLES = 8;
  
@@ -25,7 +33,7 @@
    logic pclk;
    logic rclk;
    logic prst_n;
-@@ -2455,11 +2467,12 @@
+@@ -2455,11 +2475,12 @@
      int cls;
      telltale_bits_t mask;
      int edge_fail[6];
@@ -41,7 +49,7 @@
  
      // plane 1 leaves the last eight rows of its rectangles uncovered, plane 2 the outer eight columns
      scene_next.width = 128;
-@@ -2542,13 +2555,406 @@
+@@ -2542,13 +2563,675 @@
      require(edge_fail[2] == 0 && edge_fail[3] == 0, "no edge pixel fails at tolerance 128 or 255");
    endtask
  
@@ -57,6 +65,7 @@
 +    longint sample;
 +    longint answer;
 +    bit write;
++    bit template;
 +    int telltale;
 +    bit error;
 +    logic [31:0] data;
@@ -111,6 +120,7 @@
 +
 +  // the source stands still between the planned frames
 +  task automatic release_setup(input telltale_bits_t enables);
++    hm_scene s;
 +    int first;
 +    scene_next.width = 64;
 +    scene_next.lines = 0;
@@ -129,9 +139,13 @@
 +    write_expect(ADDR_CONTROL, 32'd1, 1'b0, "commit");
 +    add_telltale(0, 0, 0, 2, STYLE_CORE, RELEASE_COLOUR_0, 0, 0, 255, 0);
 +    add_telltale(1, 0, 0, 1, STYLE_CORE, RELEASE_COLOUR_1, 0, 0, 255, 0);
-+    write(ADDR_WATCHDOG, 32'(RELEASE_PARK));
++    write(ADDR_WATCHDOG, 32'd300);
 +    write_expect(ADDR_ENABLE, 32'(enables), 1'b0, "enable");
-+    first = queue_scene(display_frame(1'b0));
++
++    // one line, which the watchdog closes soon after ACTIVE is read
++    s = display_frame(1'b0);
++    s.lines = 1;
++    first = queue_scene(s);
 +    wait_source_frame(first);
 +    wait_edges(200);
 +    read_expect(ADDR_ACTIVE, 32'(enables), '1, 1'b0, "active after the frame start");
@@ -169,10 +183,100 @@
 +    end
 +  endfunction
 +
++  // the last pclk edge before the rclk edge that samples a request raised on a falling edge
++  function automatic longint fall_sample(real fall);
++    real sample_time;
++    sample_time = fall + RCLK_PERIOD / 2.0 - 0.001;
++    return pclk_edge + longint'($floor((sample_time - edge_time[pclk_edge % 64]) / pclk_period));
++  endfunction
++
++  // the first rclk falling edge after a time, and the edge on which the block samples a request raised there
++  function automatic void request_slot(input real after, output real fall, output longint sampled);
++    real first_fall;
++    first_fall = RCLK_PHASE + RCLK_PERIOD / 2.0;
++    fall = first_fall + RCLK_PERIOD * $ceil((after - first_fall) / RCLK_PERIOD);
++    if (fall <= after + 0.001) begin
++      fall = fall + RCLK_PERIOD;
++    end
++    sampled = fall_sample(fall);
++  endfunction
++
++  // a template write that reaches lane 0's memory on the edge on which the lane would fetch its word
++  // The lane's fetch edges within a line come from its fetches before the closure, and the edges from a request's
++  // sample to the memory from a first write of row 0 with the port idle. Where that write is refused, or no rclk
++  // edge fits, nothing more is written.
++  task automatic aimed_write(input string why, input longint start, input longint closure, input int line,
++                             input int rows);
++    longint fetch_offset;
++    longint latency;
++    longint target;
++    longint sampled;
++    longint edge_index;
++    real fall;
++    int writes;
++    int row;
++    int word;
++    bit found;
++    bit answered;
++    bit error;
++    logic [31:0] data;
++    if (hm_memory_log::monitors == 0) begin
++      return;
++    end
++    fetch_offset = -1;
++    foreach (hm_memory_log::lane0_reads[i]) begin
++      edge_index = edge_of_time(hm_memory_log::lane0_reads[i]);
++      if (edge_index >= start && edge_index < closure
++          && (fetch_offset < 0 || (edge_index - start) % line < fetch_offset)) begin
++        fetch_offset = (edge_index - start) % line;
++      end
++    end
++    if (fetch_offset < 0) begin
++      return;
++    end
++
++    // the write that times the path to the memory
++    repeat (8) @(negedge rclk);
++    request_slot($realtime, fall, sampled);
++    #(fall - $realtime);
++    writes = hm_memory_log::lane0_writes.size();
++    access(1'b1, template_address(0, 0, 0), scene_next.template_word[0], 1'b1, 0, answered, error, data);
++    if (error || hm_memory_log::lane0_writes.size() == writes) begin
++      return;
++    end
++    latency = edge_of_time(hm_memory_log::lane0_writes[writes]) - sampled;
++
++    // the first falling edge whose sample puts the write on a fetch of a later word of the closed frame
++    repeat (8) @(negedge rclk);
++    request_slot($realtime, fall, sampled);
++    found = 1'b0;
++    while (!found && sampled + latency < start + longint'(rows * line)) begin
++      target = sampled + latency - fetch_offset - start;
++      if (target % line < 64 && (target % line) % 16 == 0) begin
++        row = int'(target / line);
++        word = int'((target % line) / 16);
++        found = 1'b1;
++      end else begin
++        fall = fall + RCLK_PERIOD;
++        sampled = fall_sample(fall);
++      end
++    end
++    if (!found) begin
++      return;
++    end
++    #(fall - $realtime);
++    access(1'b1, template_address(0, row, word), scene_next.template_word[row * 4 + word], 1'b1, 0, answered, error,
++           data);
++    $display("%s: template write of row %0d word %0d aimed at lane 0's fetch on edge %s, %s", why, row, word,
++             from_closure(sampled + latency - closure), error ? "refused" : "accepted");
++  endtask
++
 +  // ACTIVE and writes to telltale 0, which its frame still has while ENABLE no longer does, around the closure
 +  task automatic closure_case(input bit stopped, input int lead);
 +    hm_scene s;
 +    int first;
++    int line;
++    int rows;
 +    int limit;
 +    longint closure;
 +    longint start;
@@ -192,22 +296,33 @@
 +    closures = outcomes[0].stat_watchdog_closures;
 +    released = outcomes[0].watchdog_release();
 +    settle_frames();
-+    limit = stopped ? RELEASE_FRAME + 300 : 20 * 72 + 5;
++
++    // Only the edges around the closure matter. The stopped source shows one line before it stops, and with lines
++    // going on the closed frame ends a few rows after the last access and the rows without a frame start take four
++    // more. The next frame is only read for ACTIVE and shows one line.
++    s = display_frame(1'b0);
++    line = s.width + s.hblank;
++    rows = stopped ? 1 : 24;
++    s.lines = rows;
++    limit = stopped ? line + 300 : 20 * line + 5;
 +    write_expect(ADDR_ENABLE, 32'(pick(0, 1)), 1'b0, why);
 +    write(ADDR_IRQ_STATUS, MASK_TELLTALES);
 +    write_expect(ADDR_WATCHDOG, 32'(limit), 1'b0, why);
 +    hm_memory_log::lane0_reads.delete();
 +    hm_memory_log::lane0_writes.delete();
 +    hm_memory_log::recording = 1'b1;
-+    first = queue_scene(display_frame(1'b0));
++    first = queue_scene(s);
 +    if (stopped) begin
 +      void'(queue_scene(pause_frame(limit + 600)));
 +    end else begin
 +      s = display_frame(1'b0);
 +      s.frame_start_missing = 1'b1;
++      s.lines = 4;
 +      void'(queue_scene(s));
 +    end
-+    void'(queue_scene(display_frame(1'b0)));
++    s = display_frame(1'b0);
++    s.lines = 1;
++    void'(queue_scene(s));
 +    wait_source_frame(first);
 +    start = start_edge_of[first];
 +    write_expect(ADDR_ENABLE, 32'(pick(1)), 1'b0, {why, ": telltale 0 disabled in the frame that the watchdog closes"});
@@ -216,6 +331,7 @@
 +    k = 0;
 +    while (pclk_edge < closure + 80) begin
 +      r.write = k % 2 == 1;
++      r.template = r.write && k % 4 == 3;
 +      r.telltale = 0;
 +      if (!r.write) begin
 +        access(1'b0, ADDR_ACTIVE, '0, 1'b0, 0, answered, error, data);
@@ -236,6 +352,9 @@
 +      r.data = data;
 +      records.push_back(r);
 +      k++;
++    end
++    if (!stopped) begin
++      aimed_write(why, start, closure, line, rows);
 +    end
 +    access(1'b1, telltale_address(1, TT_THRESHOLD), 32'd0, 1'b0, 0, answered, error, data);
 +    expect_write(telltale_address(1, TT_THRESHOLD), 32'd0, 1'b1, {why, ": telltale 1 still enabled"});
@@ -266,16 +385,15 @@
 +    wait_source_frame(first + 2);
 +    wait_edges(200);
 +    read_expect(ADDR_ACTIVE, 32'(pick(1)), '1, 1'b0, {why, ": next frame"});
-+    write_expect(ADDR_WATCHDOG, 32'(RELEASE_PARK), 1'b0, why);
 +    check_gap(why);
 +    require(outcomes[0].stat_watchdog_closures > closures, {why, ": closed by the watchdog"});
 +  endtask
 +
 +  // the frame of one pixel on edge n, the next frame start on edge n + limit + offset, and then a frame with a
-+  // wrong icon for telltale 0; with a limit over a frame that frame is closed by the next frame start
-+  task automatic expiry_case(input int limit, input int offset, input telltale_bits_t next_enables);
++  // wrong icon for telltale 0, which the watchdog closes within its first line
++  task automatic expiry_case(input int limit, input int offset);
++    hm_scene s;
 +    int first;
-+    int closing;
 +    longint start;
 +    string why;
 +    logic [31:0] data;
@@ -286,38 +404,73 @@
 +    write_expect(ADDR_WATCHDOG, 32'(limit), 1'b0, why);
 +    first = queue_scene(short_frame(1));
 +    void'(queue_scene(pause_frame(limit + offset - 1)));
-+    void'(queue_scene(display_frame(1'b1)));
-+    closing = -1;
-+    if (limit > RELEASE_FRAME) begin
-+      closing = queue_scene(display_frame(1'b0));
-+    end
++    s = display_frame(1'b1);
++    s.lines = 1;
++    void'(queue_scene(s));
 +    wait_source_frame(first);
 +    start = start_edge_of[first];
-+    if (next_enables != pick(0, 1)) begin
-+      write_expect(ADDR_ENABLE, 32'(next_enables), 1'b0, {why, ": enables of the next frame"});
-+    end
 +    wait_source_frame(first + 2);
 +    require(start_edge_of[first + 2] == start + limit + offset, $sformatf("%s: frame start on its edge", why));
-+    if (closing >= 0) begin
-+      wait_edges(300);
-+      read_expect(ADDR_ACTIVE, 32'(next_enables), '1, 1'b0, {why, ": frame after the closure"});
-+    end else begin
-+      read(ADDR_ACTIVE, data);
-+    end
-+    if (closing >= 0) begin
-+      wait_source_frame(closing);
-+      wait_edges(300);
-+    end else begin
-+      wait_until_edge(start_edge_of[first + 2] + limit + 300);
-+    end
++    read(ADDR_ACTIVE, data);
++    wait_until_edge(start_edge_of[first + 2] + limit + 300);
 +    check_gap(why);
 +    read(telltale_address(0, TT_LAST_COUNT), data);
 +    read(telltale_address(1, TT_LAST_COUNT), data);
 +    require(outcomes[0].last_count[0][12:0] > 0 && outcomes[0].fail_vector[0],
 +            $sformatf("%s: wrong icon counted and failed", why));
-+    if (closing >= 0) begin
++  endtask
++
++  // the same at the limit over a frame, where the frame with the wrong icon is closed by the next frame start
++  // That frame, one line long, is the next case's frame on edge n, so the chain waits for the limit once for each
++  // case. The last case clears ENABLE of telltale 1 before the frame with the wrong icon, which then takes fresh
++  // enables.
++  task automatic park_expiry_chain();
++    hm_scene s;
++    int previous;
++    int wrong;
++    int closing;
++    int offset;
++    telltale_bits_t enables;
++    longint start;
++    string why;
++    logic [31:0] data;
++    settle_frames();
++    write_expect(ADDR_ENABLE, 32'(pick(0, 1)), 1'b0, "limit over a frame");
++    write(ADDR_IRQ_STATUS, MASK_TELLTALES);
++    write_expect(ADDR_WATCHDOG, 32'(RELEASE_PARK), 1'b0, "limit over a frame");
++    s = short_frame(1);
++    previous = queue_scene(s);
++    void'(queue_scene(pause_frame(RELEASE_PARK + expiry_offsets[0] - s.frame_cycles())));
++    foreach (expiry_offsets[k]) begin
++      offset = expiry_offsets[k];
++      enables = (k < $size(expiry_offsets) - 1) ? pick(0, 1) : pick(0);
++      why = $sformatf("limit %0d, frame start on edge n+L+%0d", RELEASE_PARK, offset);
++      wrong = queue_scene(display_frame(1'b1));
++      s = display_frame(1'b0);
++      s.lines = 1;
++      closing = queue_scene(s);
++      if (k < $size(expiry_offsets) - 1) begin
++        void'(queue_scene(pause_frame(RELEASE_PARK + expiry_offsets[k + 1] - s.frame_cycles())));
++      end
++      wait_source_frame(previous);
++      start = start_edge_of[previous];
++      if (enables != pick(0, 1)) begin
++        write_expect(ADDR_ENABLE, 32'(enables), 1'b0, {why, ": enables of the next frame"});
++      end
++      wait_source_frame(wrong);
++      require(start_edge_of[wrong] == start + RELEASE_PARK + offset, $sformatf("%s: frame start on its edge", why));
++      wait_edges(300);
++      read_expect(ADDR_ACTIVE, 32'(enables), '1, 1'b0, {why, ": frame after the closure"});
++      wait_source_frame(closing);
++      wait_edges(300);
++      check_gap(why);
++      read(telltale_address(0, TT_LAST_COUNT), data);
++      read(telltale_address(1, TT_LAST_COUNT), data);
++      require(outcomes[0].last_count[0][12:0] > 0 && outcomes[0].fail_vector[0],
++              $sformatf("%s: wrong icon counted and failed", why));
 +      require(!outcomes[0].status_watchdog && outcomes[0].fail_vector == pick(0),
 +              $sformatf("%s: the frame closed by its successor fails telltale 0 alone", why));
++      previous = closing;
 +    end
 +  endtask
 +
@@ -378,6 +531,130 @@
 +    require(outcomes[0].frame_count == 0, "no closure after prst_n");
 +  endtask
 +
++  // ENABLE cleared around the copy that a frame start takes of it, then a template write as soon as the port takes one
++  // The frame start on edge n copies ENABLE on n+1, and ACTIVE takes the copy on n+14. With held set, a second
++  // frame start on n+12 keeps that copy, and the watchdog closes frame n on n+L+14 while the lanes still hold it.
++  localparam int LOCK_PAUSE = 40;
++  localparam int LOCK_FIRST = -6;
++  localparam int LOCK_LAST = 7;
++  int lock_bound;
++  int lock_margin;
++
++
++  // first recorded event at or after an edge, counted from edge n
++  function automatic longint recorded_edge(real events[$], longint from, longint start);
++    foreach (events[i]) begin
++      if (edge_of_time(events[i]) >= from) begin
++        return edge_of_time(events[i]) - start;
++      end
++    end
++    return -1000;
++  endfunction
++
++  task automatic lock_case(input int limit, input bit held, input int offset);
++    int pause;
++    int first;
++    longint start;
++    longint sampled;
++    real fall;
++    logic [31:0] data;
++    bit answered;
++    bit error;
++    bit refused;
++    longint enable_sample;
++    longint copy;
++    longint opening;
++    longint enable_decode;
++    longint template_decode;
++    string why;
++    why = $sformatf("limit %0d, %s, ENABLE write sampled on edge n%s%0d", limit,
++                    held ? "next frame start on edge n+12" : "no frame start after n", (offset < 0) ? "" : "+",
++                    offset);
++    settle_frames();
++    write_expect(ADDR_ENABLE, 32'(pick(0, 1)), 1'b0, why);
++    write_expect(ADDR_WATCHDOG, 32'(limit), 1'b0, why);
++    hm_memory_log::decodes.delete();
++    hm_memory_log::enable_copies.delete();
++    hm_memory_log::openings.delete();
++    pause = queue_scene(pause_frame(LOCK_PAUSE));
++    wait_source_frame(pause);
++    hm_memory_log::recording = 1'b1;
++
++    // frame n placed around the request's sample
++    request_slot(edge_time[pclk_edge % 64] + real'(LOCK_PAUSE + 24) * pclk_period, fall, sampled);
++    start = sampled - offset;
++    void'(queue_scene(pause_frame(int'(start - start_edge_of[pause]) - LOCK_PAUSE)));
++    first = queue_scene(short_frame(1));
++    if (held) begin
++      void'(queue_scene(pause_frame(ENABLE_HOLD - 1)));
++      void'(queue_scene(short_frame(1)));
++    end
++
++    // the request rises on that falling edge, and the template write follows as fast as the handshake allows
++    #(fall - $realtime);
++    access(1'b1, ADDR_ENABLE, 32'(pick(1)), 1'b1, 0, answered, error, data);
++    expect_write(ADDR_ENABLE, 32'(pick(1)), 1'b0, {why, ": telltale 0 disabled"});
++    enable_sample = access_sample_edge;
++    access(1'b1, template_address(0, 0, 0), outcomes[0].template_word[0], 1'b0, 0, answered, refused, data);
++    require(enable_sample == sampled && start_edge_of[first] == start, {why, ": request and frame start placed"});
++    wait_until_edge(start + 2 * ENABLE_HOLD + limit + 30);
++    hm_memory_log::recording = 1'b0;
++
++    // edges as the design's own registers saw them, where the project's runs bind their recorder
++    if (hm_memory_log::access_monitors == 0) begin
++      $display("%s: template write %s", why, refused ? "refused" : "accepted");
++      return;
++    end
++    if (hm_memory_log::decodes.size() != 2) begin
++      fail($sformatf("%s: %0d accesses decoded, expected 2", why, hm_memory_log::decodes.size()));
++      return;
++    end
++    copy = recorded_edge(hm_memory_log::enable_copies, start, start);
++    opening = recorded_edge(hm_memory_log::openings, start + 1, start);
++    enable_decode = edge_of_time(hm_memory_log::decodes[0]) - start;
++    template_decode = edge_of_time(hm_memory_log::decodes[1]) - start;
++    $display("%s: ENABLE write decoded on edge n%s%0d, template write on n+%0d, %s; ENABLE copied on n+%0d, ACTIVE loaded on n+%0d",
++             why, (enable_decode < 0) ? "" : "+", enable_decode, template_decode, refused ? "refused" : "accepted", copy,
++             opening);
++    require(copy == 1 && opening == 14, {why, ": ENABLE copied on edge n+1 and ACTIVE loaded on n+14"});
++    lock_bound = int'(opening - copy + 1);
++
++    // the earliest ENABLE write that misses the copy leaves the least time before ACTIVE locks the telltale
++    if (enable_decode == copy - 1) begin
++      if (lock_margin < 0 || template_decode - opening < lock_margin) begin
++        lock_margin = int'(template_decode - opening);
++      end
++      pass_note($sformatf("%s: the earliest ENABLE write that misses the copy, and the template write %0d edges after ACTIVE's load: %s",
++                          why, template_decode - opening, refused ? "refused" : "accepted"));
++      require(refused, {why, ": template write refused once ACTIVE holds the telltale"});
++    end
++  endtask
++
++  task automatic lock_cases();
++    lock_bound = -1;
++    lock_margin = -1;
++    for (int offset = LOCK_FIRST; offset <= LOCK_LAST; offset++) begin
++      if (offset <= LOCK_FIRST + 4) begin
++        lock_case(40, 1'b0, offset);
++      end
++      if (offset > LOCK_FIRST) begin
++        lock_case(1, 1'b1, offset);
++        lock_case(11, 1'b1, offset);
++      end
++    end
++    settle_frames();
++    write_expect(ADDR_ENABLE, 32'(pick(0, 1)), 1'b0, "enables after the lock cases");
++    write_expect(ADDR_WATCHDOG, 32'(RELEASE_PARK), 1'b0, "limit after the lock cases");
++    if (hm_memory_log::access_monitors == 0 || hm_memory_log::lane_monitors == 0) begin
++      $display("register port: no write lock monitor bound, so the margin is not measured");
++      return;
++    end
++    pass_note($sformatf("register port at pclk %.2f ns: accesses in turn decoded at least %0d edges apart over %0d pairs; a template write decoded up to %0d edges after an ENABLE write that misses the copy is not locked, so the margin is %0d edges, and %0d in the aimed cases",
++                        pclk_period, hm_memory_log::decode_gap, hm_memory_log::decode_pairs, lock_bound,
++                        hm_memory_log::decode_gap - lock_bound, lock_margin));
++    require(hm_memory_log::decode_gap > lock_bound && lock_margin >= 1, "margin of the write lock");
++  endtask
++
 +  task automatic run_release();
 +    if (outcomes[0].revision == '0) begin
 +      fail("run release needs the revision from ID");
@@ -394,6 +671,9 @@
 +    closure_case(1'b0, 40);
 +    closure_case(1'b0, 33);
 +
++    // a template write right behind the ENABLE write around a frame start
++    lock_cases();
++
 +    // prst_n alone in the middle of the sequence, then the display again
 +    release_reset_case();
 +    release_setup(pick(0, 1));
@@ -401,13 +681,10 @@
 +    // frame starts after the expiry at small and large limits
 +    foreach (expiry_limits[i]) begin
 +      foreach (expiry_offsets[k]) begin
-+        expiry_case(expiry_limits[i], expiry_offsets[k], pick(0, 1));
++        expiry_case(expiry_limits[i], expiry_offsets[k]);
 +      end
 +    end
-+    foreach (expiry_offsets[k]) begin
-+      expiry_case(RELEASE_PARK, expiry_offsets[k], pick(0, 1));
-+    end
-+    expiry_case(RELEASE_PARK, 13, pick(0));
++    park_expiry_chain();
 +
 +    // the pixel on the watchdog's last edge
 +    expiry_pixel_case(1'b1);
@@ -448,7 +725,7 @@
      #(limit_ms * 1.0e6);
      fail($sformatf("bench watchdog: run %s did not finish within %.0f ms of simulated time", test_name, limit_ms));
      $display("BENCH FAIL");
-@@ -2558,6 +2964,19 @@
+@@ -2558,6 +3241,19 @@
    // each run in a process of its own, which keeps the compiled bench small
    event run_start;
    event run_done;
@@ -468,7 +745,7 @@
  
    initial begin
      logic [31:0] id;
-@@ -2565,22 +2984,40 @@
+@@ -2565,22 +3261,44 @@
      power_on();
      pass_note($sformatf("run %s: resets released at their minimum lengths", test_name));
  
@@ -516,10 +793,14 @@
 +    if (hm_memory_log::collisions > 0) begin
 +      fail($sformatf("%0d reads and writes of one word met on one edge", hm_memory_log::collisions));
 +    end
++    if (hm_memory_log::locked_writes > 0) begin
++      fail($sformatf("%0d template writes reached a lane that held the telltale's enable",
++                     hm_memory_log::locked_writes));
++    end
      if (outcomes.size() > 1) begin
        $display("note: %0d outcomes still open at the end", outcomes.size());
      end
-@@ -2682,4 +3119,14 @@
+@@ -2682,4 +3400,14 @@
      end
    end
  
