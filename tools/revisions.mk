@@ -14,10 +14,11 @@ TOOL_BUILD_DIRS += $(foreach revision,$(BENCH_REVISIONS),build/$(revision)_bench
 
 bench_copy = $(addprefix build/$(1)_bench/,$(BENCH_SOURCES))
 
-# The bench model of the memory wrapper is bound into the design, which sign-off's bench may not do, so only the
-# project's own runs of the patched bench read it, and each of them must see it bound.
-MEMORY_WORD_MONITOR := tests/cases/memory_word_monitor.sv
+# The bench models of the memory wrapper and of the write lock are bound into the design, which sign-off's bench
+# may not do, so only the project's own runs of the patched bench read them, and each of them must see them bound.
+BENCH_MONITORS := tests/cases/memory_word_monitor.sv tests/cases/write_lock_monitor.sv
 MEMORY_UNSEEN := no memory model bound
+LOCK_UNSEEN := no write lock monitor bound
 
 define revision_bench
 $(STAMP_DIR)/$(1)_bench.sha256: $(BENCH_PATCHES) $(BENCH_SOURCES) FORCE
@@ -84,9 +85,9 @@ revision-bench: revision-benches $(STAMP_DIR)/eco_rtl.done $(STAMP_DIR)/fix_rtl.
 	failed=0; \
 	$(call revision_runs,locked_base,$(BENCH_SOURCES),$(BASE_BENCH_RUNS),$(REVISION_RTL_base)); \
 	$(call revision_runs,locked_eco,$(BENCH_SOURCES),$(BASE_BENCH_RUNS) eco,$(REVISION_RTL_eco)); \
-	$(foreach revision,$(BENCH_REVISIONS),$(call revision_runs,$(revision),$(call bench_copy,$(revision)) $(MEMORY_WORD_MONITOR),$(REVISION_RUNS_$(revision)),$(REVISION_RTL_$(revision)));) \
-	if grep -l '$(MEMORY_UNSEEN)' $(foreach revision,$(BENCH_REVISIONS),$(REVISION_BENCH_DIR)/$(revision)_*.log); then \
-	  echo "runs above did not see the memory's bench model"; failed=1; \
+	$(foreach revision,$(BENCH_REVISIONS),$(call revision_runs,$(revision),$(call bench_copy,$(revision)) $(BENCH_MONITORS),$(REVISION_RUNS_$(revision)),$(REVISION_RTL_$(revision)));) \
+	if grep -l -e '$(MEMORY_UNSEEN)' -e '$(LOCK_UNSEEN)' $(foreach revision,$(BENCH_REVISIONS),$(REVISION_BENCH_DIR)/$(revision)_*.log); then \
+	  echo "runs above did not see the bench models bound into the design"; failed=1; \
 	fi; \
 	exit $$failed
 
@@ -96,7 +97,7 @@ revision-bench: revision-benches $(STAMP_DIR)/eco_rtl.done $(STAMP_DIR)/fix_rtl.
 FIX_MUTANTS_DIR := build/fix_mutants
 FIX_MUTANTS := tests/cases/watchdog_release_mutants.txt
 TOOL_BUILD_DIRS += $(FIX_MUTANTS_DIR)
-FIX_MUTANT_RUN = $(call REVISION_BENCH,$(call bench_copy,fix) $(MEMORY_WORD_MONITOR),$(1)/*.sv,$(2),11.26,$(3))
+FIX_MUTANT_RUN = $(call REVISION_BENCH,$(call bench_copy,fix) $(BENCH_MONITORS),$(1)/*.sv,$(2),11.26,$(3))
 
 fix-mutants: $(STAMP_DIR)/fix_rtl.done $(STAMP_DIR)/fix_bench.done
 	rm -rf $(FIX_MUTANTS_DIR)
@@ -133,10 +134,10 @@ fix-mutants: $(STAMP_DIR)/fix_rtl.done $(STAMP_DIR)/fix_bench.done
 	exit $$status
 
 # the memory model's word check, seen to fail on a bad case
-# With the lanes never released, revision 0x03 goes on fetching the closed frame's words while run release writes
+# With the lanes' release unwired, revision 0x03 goes on fetching the closed frame's words while run release writes
 # them, and the memory wrapper's bench model must report a read and a write of one word on one edge.
 MEMORY_WORD_DIR := build/memory_word_case
-MEMORY_WORD_MUTANT := lanes_never_released
+MEMORY_WORD_MUTANT := lane_release_unwired
 TOOL_BUILD_DIRS += $(MEMORY_WORD_DIR)
 
 memory-word-case: $(STAMP_DIR)/fix_rtl.done $(STAMP_DIR)/fix_bench.done
@@ -150,8 +151,8 @@ memory-word-case: $(STAMP_DIR)/fix_rtl.done $(STAMP_DIR)/fix_bench.done
 	  ! cmp -s $(MEMORY_WORD_DIR)/rtl/$$file build/fix_rtl/rtl/$$file; \
 	}
 	if $(call FIX_MUTANT_RUN,$(MEMORY_WORD_DIR)/rtl,release,$(MEMORY_WORD_DIR)/release.log); then \
-	  echo "run release passed with the lanes never released"; exit 1; \
+	  echo "run release passed with the lanes' release unwired"; exit 1; \
 	fi
 	grep -m 1 -oE "read and write of word [0-9]+ on one edge, at [0-9.]+ ns" $(MEMORY_WORD_DIR)/release.log
 	grep -qx "BENCH FAIL" $(MEMORY_WORD_DIR)/release.log
-	echo "memory word check fails on the lanes never released, as it must"
+	echo "memory word check fails with the lanes' release unwired, as it must"
