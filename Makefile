@@ -895,6 +895,8 @@ signoff-grade: final eco-layout $(if $(filter 1,$(FIX)),fix-layout eco-fix-layou
 	$(MAKE) --no-print-directory revision-bench || status=1; \
 	$(MAKE) --no-print-directory memory-word-case || status=1; \
 	$(if $(filter 1,$(FIX)),$(call fix_checks_signoff)) \
+	$(MAKE) --no-print-directory spef-check || status=1; \
+	$(MAKE) --no-print-directory spef-check-cases || status=1; \
 	exit $$status
 
 # the fix revisions' sign-off and checks, with FIX=1
@@ -911,7 +913,7 @@ fix_checks_signoff = signoff run $(FIX_CONFIG) -j $(SIGNOFF_CORES) --out build/s
 # the folders that each grade has, the 100 MHz grade's with the suffix _100
 GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift memory_clock memory_clock_netlists \
   phase_check reset_xcheck reset_xcheck_netlists spares mask_diff endpoints strap spare_trial parent fix_flow eco_fix_flow \
-  fix_scan_shift eco_fix_scan_shift
+  fix_scan_shift eco_fix_scan_shift spef_check
 
 clean:
 	rm -rf build/synth build/macros build/signoff build/stamps build/views build/context $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) \

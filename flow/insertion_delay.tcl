@@ -3,19 +3,6 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-# parasitics of the one corner, extracted by the corner's first session
-# The technology LEF gives the contacts and vias no resistance, so the kit's resistance of each is set before
-# the extraction.
-if {![file exists $::env(SPEF_FILE)]} {
-  set cut_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-  dict for {layer ohms} $cut_resistances {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  write_spef $::env(SPEF_FILE)
-}
-
 foreach library $::env(LIB_FILES) {
   read_liberty $library
 }

@@ -6,19 +6,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # parasitics of the one corner
-# Given neither a SPEF file nor extraction rules, the wires are estimated from the placement, which serves
-# only a trial on an unrouted database.
+# Given no SPEF file, the wires are estimated from the placement, which serves only a trial on an unrouted
+# database.
 set design [[ord::get_db_block] getName]
 set views $::env(VIEWS_DIR)
 file mkdir $views
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
-} elseif {[info exists ::env(RC_RULES)]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RC_RULES)
-  set spef [file join $views ${design}_$::env(CORNER).spef]
-  write_spef $spef
-  read_spef $spef
 } else {
   estimate_parasitics -placement
 }

@@ -5,7 +5,7 @@ import re
 import sys
 from decimal import Decimal
 
-SETS = ("base", "eco", "base_100", "eco_100")
+SETS = ("base", "eco", "fix", "eco_fix", "base_100", "eco_100", "fix_100", "eco_fix_100")
 CORNERS = ("slow", "typical", "fast")
 MODES = ("func", "shift")
 VIEWS = ("flat", "model")
