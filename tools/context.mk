@@ -10,8 +10,6 @@ CONTEXT_SDC := constraints/context.sdc
 COMPARE_CONTEXT_SCRIPT := scripts/compare_context.py
 CONTEXT_INPUTS := tools/context.mk flow/context_timing.tcl $(CONTEXT_SDC) $(CONTEXT_NETLIST) $(COMPARE_CONTEXT_SCRIPT) \
   flow/insertion_delay.tcl
-INSERTION_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEF)
 
 # ports without a budget in each mode, as the integration notes list them
 # The comparison holds the tables to these lists, so that a budget missing from the context's constraints fails.
@@ -20,17 +18,13 @@ FREE_PORTS_shift := prst_n rrst_n scan_en scan_mode layer_argb[*] layer_de layer
   fail_vec[*] irq reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_err reg_rdata[*]
 
 # mean insertion delays of one set in one mode at one corner
-# Arguments: the set, its final DEF, the corner's cell library and extraction rules, the set's output folder,
-# then the shell variables corner and mode. The layout is extracted and timed in OpenROAD, as sign-off's timing
-# is. laypnr's extraction of the 100 MHz base at the slow corner holds 2.7% more capacitance and 2.6% less
-# resistance than OpenROAD's, and puts the mean pclk arrival 74 ps earlier. The corner's first session extracts
-# the parasitics and the second reads them.
+# Arguments: the set, its final DEF, the corner's cell library and SPEF file, the output folder, then the shell
+# variables corner and mode. The layout is timed in OpenROAD on the SPEF, as sign-off's timing is.
 define insertion_session
 	table=$(5)/insertion_$${corner}_$${mode}.tsv; \
 	log=$(5)/logs/insertion_$${corner}_$${mode}.log; \
-	spef=$(5)/logs/insertion_$${corner}.spef; \
-	CONTEXT_SET=$(1) CORNER=$$corner MODE=$$mode LEF_FILES="$(INSERTION_LEFS)" DEF_FILE=$(2) \
-	  LIB_FILES="$(3) $(MACRO_LIB)" RC_RULES=$(4) SDC_FILE=constraints/$$mode.sdc SPEF_FILE=$$spef \
+	CONTEXT_SET=$(1) CORNER=$$corner MODE=$$mode LEF_FILES="$(EXTRACTION_LEFS)" DEF_FILE=$(2) \
+	  LIB_FILES="$(3) $(MACRO_LIB)" SDC_FILE=constraints/$$mode.sdc SPEF_FILE=$(4) \
 	  TABLE_FILE=$$table openroad -no_splash -threads 4 -exit flow/insertion_delay.tcl > $$log 2>&1 || \
 	  { tail -n 20 $$log; exit 1; }; \
 	if grep -E '^\[(WARNING|ERROR)' $$log; then echo "$$log: warnings"; exit 1; fi; \
@@ -61,7 +55,8 @@ define context_session
 endef
 
 # the context of one set at every corner in both modes
-# Arguments: the set and its final DEF. The insertion delays of both modes are measured at each corner first.
+# Arguments: the set and its final DEF. The insertion delays of both modes are measured on the hand-off SPEF of
+# each corner first.
 # Each comparison runs even where an earlier one fails, and the target fails at the end if any did. The
 # summary keeps one line a corner and mode, after the measured insertion delays.
 define context_set
@@ -72,16 +67,16 @@ context-$(1): $$(GRADE_STAMP_DIR)/views_$(1).done $$(CONTEXT_INPUTS)
 	set -f; status=0; \
 	for corner in slow typical fast; do \
 	  case $$$$corner in \
-	    slow) library=$$(CELL_LIB); rules=$$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre;; \
-	    typical) library=$$(TYPICAL_CELL_LIB); rules=$$(RC_RULES_DIR)/rules.openrcx.sky130A.nom.calibre;; \
-	    fast) library=$$(FAST_CELL_LIB); rules=$$(RC_RULES_DIR)/rules.openrcx.sky130A.min.calibre;; \
+	    slow) library=$$(CELL_LIB);; \
+	    typical) library=$$(TYPICAL_CELL_LIB);; \
+	    fast) library=$$(FAST_CELL_LIB);; \
 	  esac; \
+	  spef=$$(VIEWS_ROOT)/$(1)/hawkmoth_$$$$corner.spef; \
 	  for mode in func shift; do \
-	    ( $$(call insertion_session,$(1),$(2),$$$$library,$$$$rules,$$(CONTEXT_ROOT)/$(1)) ) || status=1; \
+	    ( $$(call insertion_session,$(1),$(2),$$$$library,$$$$spef,$$(CONTEXT_ROOT)/$(1)) ) || status=1; \
 	    grep -v '^#' $$(CONTEXT_ROOT)/$(1)/insertion_$$$${corner}_$$$$mode.tsv | \
 	      sed "s/^/set $(1) corner $$$$corner $$$$mode insertion delay: /" >> $$(CONTEXT_ROOT)/$(1)/summary.txt || true; \
 	  done; \
-	  rm -f $$(CONTEXT_ROOT)/$(1)/logs/insertion_$$$$corner.spef; \
 	  for mode in func shift; do \
 	    for view in flat model; do \
 	      ( $$(call context_session,$(1),$$$$library,$$(CONTEXT_ROOT)/$(1)) ) || status=1; \
@@ -106,8 +101,9 @@ $(eval $(call context_set,fix$(G),$(FIX_RESULTS)/6_final.def))
 $(eval $(call context_set,eco_fix$(G),$(ECO_FIX_RESULTS)/6_final.def))
 
 # bad cases of the insertion delays
-# A copy of the base's final DEF with scan_in[0] cut from its buffer must stop the measurement without a table,
-# and the base's measured table without its rclk line must stop the context's shift session at the slow corner.
+# A copy of the base's final DEF with scan_in[0] cut from its buffer, extracted at the slow corner, must stop the
+# measurement without a table, and the base's measured table without its rclk line must stop the context's shift
+# session at the slow corner.
 INSERTION_CASE = $(CASE_DIR)/insertion
 INSERTION_CASE_SET = $(INSERTION_CASE)/base$(G)
 CHAIN_CUT := insertion: scan_in[0] reaches 0 registers, one expected
@@ -116,12 +112,12 @@ NO_RCLK := no mean insertion delay of rclk
 .PHONY: context-insertion-cases
 context-insertion-cases: $(FINAL_DEF) $(CONTEXT_ROOT)/base$(G)/insertion_slow_shift.tsv $(CONTEXT_INPUTS)
 	rm -rf $(INSERTION_CASE)
-	mkdir -p $(INSERTION_CASE_SET)/logs
+	mkdir -p $(INSERTION_CASE)/logs $(INSERTION_CASE_SET)/logs
 	sed 's/^\(    - scan_in\[0\] ( PIN scan_in\[0\] )\) ( [^ ]* A )/\1/' $< > $(INSERTION_CASE)/chain_cut.def
 	! cmp -s $< $(INSERTION_CASE)/chain_cut.def
-	status=0; corner=slow; mode=shift; \
-	rules=$(RC_RULES_DIR)/rules.openrcx.sky130A.max.calibre; \
-	( $(call insertion_session,base$(G),$(INSERTION_CASE)/chain_cut.def,$(CELL_LIB),$$rules,$(INSERTION_CASE_SET)) ) \
+	$(call extract_spef,$(INSERTION_CASE),$(INSERTION_CASE)/chain_cut.def,slow,$(SLOW_RC_RULES))
+	status=0; corner=slow; mode=shift; spef=$(INSERTION_CASE)/hawkmoth_slow.spef; \
+	( $(call insertion_session,base$(G),$(INSERTION_CASE)/chain_cut.def,$(CELL_LIB),$$spef,$(INSERTION_CASE_SET)) ) \
 	  > $(INSERTION_CASE)/chain_cut.out 2>&1 || status=$$?; \
 	log=$(INSERTION_CASE_SET)/logs/insertion_slow_shift.log; \
 	grep -F 'insertion:' $$log || true; \
