@@ -481,12 +481,13 @@ Watchdog release
      - The lanes take a frame's enables at edge 3 of its frame-start pixel and the verdicts at edge 14. A frame-start
        pixel already in the lanes when the watchdog closes the frame before it would lose its enables if the closure
        cleared the lanes' copies, and that frame would pass whatever its icons show (section Watchdog release).
-     - The closure clears the verdicts' set always and the lanes' copies only when none of the verdict's frame-start
-       markers 0 to 10 is set, that is, when no frame-start pixel was sampled on edges n+L+1 to n+L+11. A later pixel
-       reaches the lanes after the closure and loads them itself (section Watchdog release).
+     - The closure clears the lanes' copies only when none of the verdict's frame-start markers 0 to 10 is set, that
+       is, when no frame-start pixel was sampled on edges n+L+1 to n+L+11. A later pixel reaches the lanes after the
+       closure and loads them itself (section Watchdog release). Release 1.7 cleared the verdicts' set always, and
+       release 1.8 clears it with the lanes' copies (row U4).
      - Bench run ``release`` on revisions 0x03 and 0x04: frame starts on n+L+1, +10, +11, +12 and +13 after limits of
        1, 12, 13, 14 and 5048, each followed by a frame with a wrong icon that must fail, and ``make fix-mutants``,
-       whose six hand mutants of the clear are all caught by it.
+       whose hand mutants of the clear are all caught by it.
    * - U2
      - medium
      - The fix changes 20 verdict bits and 20 lane bits, which needs at least 40 spares, so 0x04 counted against the
@@ -509,9 +510,14 @@ Watchdog release
        within 12 edges of the closed frame's takes the closed frame's enables, the lanes keep them at the closure
        while ``ACTIVE`` reads 0, and an ``ENABLE`` write and a template write 26 edges apart are both accepted, so
        the write can meet a fetch of its word (section Watchdog release).
-     - None in release 1.7, whose revisions 0x03 and 0x04 are not delivered. A fix is to clear the verdicts' set only
-       when the lanes' copies are cleared too.
-     - Not covered. No bench run writes the template right after clearing ``ENABLE`` at such a limit.
+     - None in release 1.7, whose revisions 0x03 and 0x04 are not delivered. Release 1.8 clears the verdicts' set
+       only when the lanes' copies are cleared, so ``ACTIVE`` keeps the closed frame's set while a frame start with
+       fresh enables stands in frame-start markers 0 to 10 (section Watchdog release).
+     - Bench run ``release`` clears ``ENABLE`` of a telltale on every edge from n-2 to n+11 round a frame start and
+       sends a template write right behind, at limits of 40, 1 and 11. On release 1.7's patch it fails, with 12 writes
+       flagged by the write-lock monitor of the project's runs at 88.8 MHz and 9 at 100 MHz, and on release 1.8's it
+       passes at both grades. Mutant ``verdict_set_always_cleared``, which clears the set at every closure again, is
+       caught by it (``make fix-mutants``, 7 of 7).
 
 Lesser points were taken into the plan. A listing of the free spares within reach of each changed bit came before any
 layout (run t29-l). It found that no single spare drives the lanes' clear at the slew aim, ``buf_16`` included, so

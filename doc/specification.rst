@@ -803,8 +803,8 @@ The revision field of ``ID`` (bits 15:8) comes from the revision strap ``u_regs.
 read term of each bit in the register read multiplexer is connected to the output that gives the revision's value, and
 the other output is left open. The base revision connects bit 0 to ``HI`` and bits 1 to 7 to ``LO``, which gives 0x01.
 The ECO revision's 0x02 moves bits 0 and 1 (``ID`` bits 8 and 9) to the other output of their own tie cells, a change in
-the contact (``mcon``) and metal layers alone. Revision 0x03 moves bit 1 of the base, and 0x04 moves bits 1 and 2 of
-0x02. The value is a parameter of the strap. The build sets it in each revision's copy of the RTL after that
+the contact (``mcon``) and metal layers alone. Revision 0x03 moves bit 1 of the base, and 0x04 moves bits 0, 1 and 2
+of 0x03. The value is a parameter of the strap. The build sets it in each revision's copy of the RTL after that
 revision's functional patches, on the strap's one line, because the edge rule's patch and the watchdog release's patch
 would otherwise both change that line. Both speed grades synthesize the same RTL.
 
@@ -834,10 +834,10 @@ Watchdog release
 Revisions 0x03 and 0x04 end every telltale's enables at a watchdog closure, so that ``ACTIVE`` reads 0 and the
 telltales can be reloaded while the display is stopped. Revision 0x03 is the base with this change and 0x04 the ECO
 revision with it. The change is the patch ``eco/watchdog_release.patch``, which the build applies to a copy of the RTL
-(after the edge rule's patch for 0x04), and it touches the verdict stage, the lanes and their wiring. Both revisions
-are to be made in metal and via layers alone on the routed layouts of 0x01 and 0x02 (ECO revision, section Watchdog
-release). That layout missed timing at both grades in release 1.7 (run record t29-b), so the two revisions are
-specified and verified in RTL but not delivered, and a grade's setting ``FIX`` turns them on.
+(after the edge rule's patch for 0x04), and it touches the verdict stage, the lanes and their wiring. Revision 0x03
+is made by the ECO that adds cells on the routed layout of 0x01, with base layers of its own, and 0x04 by the edge
+rule's metal-only ECO on the routed layout of 0x03 (ECO revision, section Watchdog release). Release 1.7's attempt to
+make both in metal alone on the layouts of 0x01 and 0x02 missed timing at both grades (run record t29-b).
 
 The frame's enables are held in two places. The verdict stage's copy, ``active``, drives ``ACTIVE`` and the write lock,
 and is loaded at edge 14 of the frame-start pixel. Each lane's copy, ``frame_active``, gates its fetches and class

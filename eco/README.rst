@@ -268,10 +268,14 @@ design descriptions ``design_fix.json``, ``design_fix_100.json``, ``design_eco_f
 Bench run ``release`` covers the closure with the source stopped and with lines going on, reads ``ACTIVE`` and writes a
 disabled telltale from 40 and 33 edges before the closure, puts frame starts on n+L+1, +10, +11, +12 and +13 after
 limits of 1, 12, 13, 14 and 5048, each followed by a frame with a wrong icon, puts a rectangle's last pixel on the
-expiry edge and the edge before it, and resets ``prst_n`` alone six edges before a closure is due. With the memory
-wrapper's bench model bound in (``tests/cases/memory_word_monitor.sv``), it records lane 0's memory edges and fails a
-read and a write of one word on one edge. ``make memory-word-case`` shows that model failing on 0x03 with the lanes
-never released. ``make fix-mutants`` runs the hand mutants of ``tests/cases/watchdog_release_mutants.txt`` on 0x03,
+expiry edge and the edge before it, and resets ``prst_n`` alone six edges before a closure is due. Its lock cases
+clear ``ENABLE`` of telltale 0 on every edge from n-2 to n+11 round a frame start on edge n and send a template write
+to it right behind, at a limit of 40 and at limits of 1 and 11 with a second frame start on n+12, and they measure the
+edges between accesses performed in turn (Hawkmoth-TTV specification, section Watchdog release). The project's own
+runs bind two bench models into the design: the memory wrapper's (``tests/cases/memory_word_monitor.sv``), which
+records lane 0's memory edges and fails a read and a write of one word on one edge, and a write-lock monitor
+(``tests/cases/write_lock_monitor.sv``), which fails any template write that reaches a lane while the lane holds the
+telltale's enable. ``make memory-word-case`` shows the first failing on 0x03 with the lanes' release unwired. ``make fix-mutants`` runs the hand mutants of ``tests/cases/watchdog_release_mutants.txt`` on 0x03,
 each of which run ``release`` must catch. Two further mutants cannot change the behaviour and are not listed: leaving
 marker 0 out of the lanes' condition, since a frame start at marker 0 loads the lanes on the closure's own edge, where
 the load comes first, and giving the clear priority over that load, since the clear never meets it. At limits 1, 12,
