@@ -23,7 +23,41 @@ if {[info exists ::env(CORNER)]} {
   if {[info exists ::env(MODEL_NAME)]} {
     set model $::env(MODEL_NAME)
   }
-  write_timing_model -library_name $model [file join $views $model.lib]
+  set model_file [file join $views $model.lib]
+  write_timing_model -library_name $model $model_file
+
+  # hold guard band
+  # The model shows each port net as a capacitance at its pin, so the chip's driver sees no wire resistance, and its
+  # checks are interpolated between slews of 0.22 and 0.63 ns, where the chip's drivers fall. Both made the hold of
+  # long port nets up to 13.2 ps more optimistic than flat timing (scan_in[6] at 100 MHz, slow corner), so every
+  # hold constraint is written 10 ps larger.
+  set hold_guard 0.010
+  set file [open $model_file]
+  set lines [split [read $file] \n]
+  close $file
+  set hold 0
+  set hold_groups 0
+  set hold_tables 0
+  set guarded {}
+  foreach line $lines {
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set hold 0
+    } elseif {[regexp {^\s*timing_type : (\S+);} $line -> type]} {
+      set hold [string match hold_* $type]
+      incr hold_groups $hold
+    } elseif {$hold && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head values tail]} {
+      set values [lmap value [split $values ,] {format %.6g [expr {$value + $hold_guard}]}]
+      set line $head[join $values ,]$tail
+      incr hold_tables [string match {*values(*} $head]
+    }
+    lappend guarded $line
+  }
+  if {$hold_groups == 0 || $hold_tables < $hold_groups} {
+    error "views: $model_file holds $hold_groups hold checks and $hold_tables tables of them"
+  }
+  set file [open $model_file w]
+  puts -nonewline $file [join $guarded \n]
+  close $file
 }
 
 # netlist with the antenna diodes, where asked for
