@@ -311,13 +311,37 @@ writes each abstract without those figures as ``hawkmoth_dropin.lef`` in the sam
 sign-off compares it with release 1.6's. That file is release 1.1's with the openings added, which ``make
 check-dropin`` shows byte for byte, so the outline, pins and supply straps of all four are those of release 1.1.
 
+Parasitics
+~~~~~~~~~~
+
+The three SPEF files are extracted in OpenROAD from the final DEF, read with the platform's technology LEF, the cell
+LEF and the memory's LEF, in one run a corner with the kit's rules of that corner (``flow/extract_parasitics.tcl``).
+The technology LEF gives the contacts and vias no resistance, so the run sets the kit's values first: mcon 9.3 ohm,
+via 4.5 ohm, via2 and via3 3.41 ohm and via4 0.38 ohm. This is the extraction of sign-off's timing, and on release
+1.7's layouts the files equal sign-off's byte for byte apart from the ``*DATE`` line (run t30-c). The timing models and
+the flat timing of the context read the same files. A chip that times the block flat from them therefore sees the
+clock tree that sign-off timed, and the insertion delays of section Port timing hold for it.
+
+``make spef-check`` holds every set to this. It times each hand-off SPEF in OpenROAD on the set's final DEF in
+functional mode and fails where the mean ``pclk`` or ``rclk`` arrival at a corner differs by more than 5 ps from the
+figure in sign-off's report of the same layout. The report must be of the set's configuration and name the same DEF
+by its checksum, so the check runs after the set's sign-off. A missing or malformed table, a missing clock and a
+missing figure fail it too. The SPEF does not depend on the mode, and sign-off's scan shift arrivals equal the
+functional ones, so scan shift is not timed. ``make signoff`` runs the check on every set, and ``make spef-check-cases``
+shows it failing on the router's own SPEF of the base and on a report without its slow ``rclk`` figure. The four sets
+of release 1.7's layouts agree within 0.1 ps at every corner (run t30-c).
+
+The SPEFs of releases 1.6 and 1.7 came from the router's own extraction. Timed from them at the slow corner, the base
+revision's mean ``pclk`` arrival is about 72 ps earlier than the published insertion delay at 88.8 MHz and 78 ps
+earlier at 100 MHz (runs t29-c and t30-c). A chip that holds those files must replace them.
+
 Timing models
 ~~~~~~~~~~~~~
 
 Each Liberty file holds one cell, ``hawkmoth``, in a library named for its mode and corner (``hawkmoth_slow`` or
-``hawkmoth_shift_slow``, for example). It is a timing model that the router writes from the routed database. A chip
-times functional mode with the ``hawkmoth_CORNER.lib`` models and scan shift with the ``hawkmoth_shift_CORNER.lib``
-models.
+``hawkmoth_shift_slow``, for example). It is a timing model that the router writes from the routed database and the
+hand-off SPEF of its corner. A chip times functional mode with the ``hawkmoth_CORNER.lib`` models and scan shift with
+the ``hawkmoth_shift_CORNER.lib`` models.
 
 The functional model contains the setup and hold checks of each input against its clock, the delay from each clock to
 each output, the clock tree delays and the pin capacitances. Scan is held off in it, so ``scan_in`` has no checks and
@@ -335,6 +359,18 @@ timing (run t28-a). The chip must therefore apply an on-chip variation of at lea
 instance (1.05 late, 0.95 early), as it does to its own cells, and must not derate the block's timing checks. The
 models leave out path exceptions given with -through or -to, such as the crossings' maximum delays and the false hold
 paths between the clocks, so they may be tighter than the block's own timing on the paths that those exceptions cover.
+
+Every hold check of both models is 10 ps larger than the router writes it, at every corner and for every input, the
+register port and the scan inputs included. ``flow/views.tcl`` adds the 10 ps to the model file once it is written,
+and stops when the hold tables are not in the form that it expects. The guard band is needed because the model shows
+each port net as a capacitance at its pin, so the chip's driver sees none of the net's resistance and is timed slower
+than in flat timing. The model's check tables also have no slew point between 0.2236 and 0.6300 ns, where the chip's
+drivers put the inputs (0.36 to 0.48 ns). On sign-off's parasitics and without the guard band, the 100 MHz models were
+10.5 ps (``layer_argb[1]``) and 13.2 ps (``scan_in[6]`` in scan shift) more optimistic on hold than the flat timing at
+the slow corner, against the context's limit of 10 ps (run t30-c). The optimism does not follow the port net's RC, so
+every input takes the guard band. A chip therefore sees 10 ps less hold slack at each input with the models than the
+block's own timing gives. The setup checks are left as written, and the same lumped port net makes them pessimistic
+by up to 12.1 ps (``layer_argb[1]`` at 100 MHz, run t30-c).
 
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
@@ -376,11 +412,13 @@ timing misses a budget, and where a table is missing or a line is not parsed. ``
 and ``make context-cases`` shows it failing on a port 20 ps optimistic, on a port missing from one table, on a port
 missing from both, on a port left free against the list and on a line that it cannot parse.
 
-Every set passes at every corner in both modes, and the context timed with the models meets every port budget. The
-smallest slack with the models is +0.138 ns, the hold of ``reg_wdata[10]`` at the fast corner at 100 MHz. The table
-gives the largest difference each way over both revisions of a grade. A positive optimism means that the model gives
-more slack than the flat timing. No port is more than 50 ps more pessimistic in the model, so no cause of pessimism
-had to be traced.
+Until the release rebuild of release 1.8 (run t30-r), figures with the SPEFs of section Parasitics and the hold
+guard band exist for the base revision of each grade alone (run t30-c), and the table gives the largest difference
+each way for these two sets. Both pass at every corner in both modes, and the context timed with the models meets
+every port budget. The smallest slack with the models is +0.1164 ns, the
+hold of ``reg_addr[4]`` at the fast corner at 88.8 MHz, and +0.1185 ns at 100 MHz (``reg_wdata[22]`` hold, fast
+corner). A positive optimism means that the model gives more slack than the flat timing. No port is more than 50 ps
+more pessimistic in the model, so no cause of pessimism had to be traced.
 
 .. list-table::
    :header-rows: 1
@@ -393,78 +431,68 @@ had to be traced.
    * - 88.8 MHz
      - functional
      - slow
-     - 3.8 ps, ``layer_argb[26]`` setup (ECO)
-     - 7.0 ps, ``fault_strobe`` latest (base)
+     - 4.0 ps, ``tap_rgb[2]`` setup
+     - 14.5 ps, ``tap_rgb[1]`` hold
    * - 88.8 MHz
      - functional
      - typical
-     - 2.3 ps, ``layer_argb[22]`` hold (ECO)
-     - 2.7 ps, ``fail_vec[0]`` latest
+     - 2.2 ps, ``tap_rgb[1]`` setup
+     - 12.5 ps, ``layer_argb[55]`` hold
    * - 88.8 MHz
      - functional
      - fast
-     - 2.3 ps, ``layer_argb[22]`` hold
-     - 2.1 ps, ``fault_strobe`` latest (base)
+     - 0.9 ps, ``layer_argb[22]`` setup
+     - 11.0 ps, ``tap_rgb[9]`` hold
    * - 88.8 MHz
      - scan shift
      - slow
-     - 3.8 ps, ``scan_in[0]`` setup
-     - 8.0 ps, ``scan_out[6]`` latest
+     - 4.2 ps, ``scan_in[0]`` setup
+     - 14.6 ps, ``scan_in[0]`` hold
    * - 88.8 MHz
      - scan shift
      - typical
-     - 2.1 ps, ``scan_in[0]`` setup
-     - 3.8 ps, ``scan_out[6]`` latest (base)
+     - 2.3 ps, ``scan_in[0]`` setup
+     - 12.5 ps, ``scan_in[0]`` hold
    * - 88.8 MHz
      - scan shift
      - fast
-     - 0.9 ps, ``scan_in[6]`` hold (base)
-     - 2.9 ps, ``scan_out[6]`` latest (base)
+     - 0.9 ps, ``scan_in[0]`` setup
+     - 10.9 ps, ``scan_in[0]`` hold
    * - 100 MHz
      - functional
      - slow
-     - 8.7 ps, ``layer_argb[1]`` hold
-     - 10.2 ps, ``layer_argb[1]`` setup
+     - 2.5 ps, ``fail_vec[3]`` earliest
+     - 12.4 ps, ``tap_rgb[1]`` hold
    * - 100 MHz
      - functional
      - typical
-     - 5.8 ps, ``layer_argb[1]`` hold
-     - 6.7 ps, ``layer_argb[1]`` setup
+     - 0.9 ps, ``tap_rgb[3]`` setup
+     - 11.0 ps, ``tap_rgb[1]`` hold
    * - 100 MHz
      - functional
      - fast
-     - 1.3 ps, ``layer_argb[11]`` setup (ECO)
-     - 4.2 ps, ``layer_argb[1]`` setup
+     - 0.8 ps, ``layer_argb[11]`` setup
+     - 10.8 ps, ``tap_rgb[3]`` hold
    * - 100 MHz
      - scan shift
      - slow
-     - 8.3 ps, ``scan_in[6]`` hold (base)
-     - 10.3 ps, ``scan_out[2]`` latest (base)
+     - 3.2 ps, ``scan_in[6]`` hold
+     - 12.4 ps, ``scan_in[0]`` hold
    * - 100 MHz
      - scan shift
      - typical
-     - 5.8 ps, ``scan_in[6]`` hold (base)
-     - 6.5 ps, ``scan_in[6]`` setup
+     - 0.9 ps, ``scan_in[0]`` setup
+     - 11.0 ps, ``scan_in[0]`` hold
    * - 100 MHz
      - scan shift
      - fast
-     - 2.1 ps, ``scan_in[4]`` hold
-     - 4.7 ps, ``scan_in[6]`` setup (base)
+     - 0.7 ps, ``scan_in[0]`` setup
+     - 10.8 ps, ``scan_in[0]`` hold
 
-The figures come from run t28-a and were given again by runs t28-r and t29-r, the latter with the insertion delays of
-both modes measured on each layout. A revision is named where the figure is that
-revision's alone. The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism,
-8.7 ps at 100 MHz, leaves 1.3 ps below the limit. It comes from the 430 um port net of ``layer_argb[1]``, which the
-model shows as a lumped capacitance at the pin, checked from an ideal ramp, while the flat timing drives the wire itself
-(run t29-c). A chip that drives a long port net of the block
-should allow for it. The comparison does not cover the clock tree's own timing in a chip, crosstalk, or a driver or
-load other than those of section Port timing.
-
-The hand-off SPEFs are extracted by the router with the via resistances of the flow's technology file, which are lower
-than the kit's that sign-off uses (via3 0.377 against 3.41 ohm, via4 0.0058 against 0.38 ohm), and by another
-extractor. Timed on the slow SPEF, the 100 MHz base's mean ``pclk`` arrival is 3.432 ns against sign-off's 3.509 ns
-(run t29-c). The published insertion delays are sign-off's, so a chip that times the block from the SPEF sees a tree
-about 78 ps shorter than they state.
+The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism, 4.2 ps, leaves 5.8 ps
+below the limit. Most of the pessimism is the guard band itself, which shows on the hold of every input. The ECO
+revisions and the fix revisions have not been timed with the guard band. The comparison does not cover the clock
+tree's own timing in a chip, crosstalk, or a driver or load other than those of section Port timing.
 
 Parent layout
 ~~~~~~~~~~~~~
@@ -552,9 +580,11 @@ stands beside its pin. ``layer_argb[1]`` at 100 MHz has 430 um of wire from the 
 (run t29-c). The other port nets were not surveyed. The budgets below are the delays outside the block. They count from
 the mean arrival of the clock at the block's registers, as for the controller's own registers on the same balanced tree,
 so the chip's tree must deliver the clock to the block's pin earlier by the block's mean insertion delay. That delay,
-measured by sign-off on each final layout (run t27-a, given again by runs t27-r, t28-r and t29-r), is given below. Scan
-shift runs on the same clock tree, and its mean arrivals equal the functional ones at every corner (run t29-c). The
-context of section Views in a chip's context measures both modes' arrivals on each set's layout before it times the set.
+measured by sign-off on each final layout (run t27-a, given again by runs t27-r, t28-r and t29-r), is given below.
+Timed from the hand-off SPEFs of the same layouts, the means agree with these figures to 0.1 ps (section Parasitics,
+run t30-c). Scan shift runs on the same clock tree, and its mean arrivals equal the functional ones at every corner
+(run t29-c). The context of section Views in a chip's context measures both modes' arrivals from each set's hand-off
+SPEFs before it times the set.
 
 .. list-table::
    :header-rows: 1

@@ -843,6 +843,17 @@ several draws rather than one.
      -
      - 0
      - as t29-r, with 27 cells added in 0x03 at each grade
+   * - t30-c
+     - hand-off SPEFs by sign-off's extraction with a check of their insertion delays against sign-off's, and a hold
+       guard band of 10 ps in the timing models, on release 1.7's four layouts
+     - views' checks; SPEF agreement 24 of 24 on release 1.7's sets, the base sets' contexts pass with the guard
+       band; no layout stage run
+     - as t29-r
+     - as t29-r
+     - as t29-r
+     -
+     -
+     - as t29-r
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -937,6 +948,9 @@ Records
   optimism, and the hand-off SPEFs' via resistances.
 - ``t30-a.rst``: revisions 0x03 and 0x04 on a second set of base masks, 0x03 by the stage that adds cells and 0x04 in
   metal on it, GO at the first attempt at both grades, with the checks against their starts and their bad cases.
+- ``t30-c.rst``: the cause of the 78 ps between the hand-off SPEFs and sign-off's insertion delays, the SPEFs
+  extracted as sign-off extracts them with their agreement check, and the 100 MHz models' hold optimism with the hold
+  guard band.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows of all four configurations come from run t27-a.
