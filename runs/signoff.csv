@@ -73,3 +73,79 @@ hawkmoth_eco_100,setup_slack_ns,0.577444
 hawkmoth_eco_100,synth_cells,32175
 hawkmoth_eco_100,timed_endpoints,49904
 hawkmoth_eco_100,wire_length_um,3.54364e+06
+hawkmoth_eco_fix,bench_cycles,41512
+hawkmoth_eco_fix,bench_pixels_per_kcycle,1000
+hawkmoth_eco_fix,bench_strobe_latency_cycles,4
+hawkmoth_eco_fix,bench_workload_from_ns,1.88206e+06
+hawkmoth_eco_fix,bench_workload_to_ns,2.34948e+06
+hawkmoth_eco_fix,cell_area_um2,516773
+hawkmoth_eco_fix,core_area_um2,4.22331e+06
+hawkmoth_eco_fix,die_area_um2,5.06273e+06
+hawkmoth_eco_fix,eco_cells_added_or_moved,0
+hawkmoth_eco_fix,excepted_endpoints,8959
+hawkmoth_eco_fix,exceptions,11
+hawkmoth_eco_fix,hold_slack_ns,0.092685
+hawkmoth_eco_fix,max_delays_ns,11.26
+hawkmoth_eco_fix,period_ns,11.26
+hawkmoth_eco_fix,power_mw,76.6555
+hawkmoth_eco_fix,setup_slack_ns,0.253526
+hawkmoth_eco_fix,synth_cells,32456
+hawkmoth_eco_fix,timed_endpoints,50014
+hawkmoth_eco_fix,wire_length_um,3.55256e+06
+hawkmoth_eco_fix_100,bench_cycles,41512
+hawkmoth_eco_fix_100,bench_pixels_per_kcycle,1000
+hawkmoth_eco_fix_100,bench_strobe_latency_cycles,4
+hawkmoth_eco_fix_100,bench_workload_from_ns,1.76978e+06
+hawkmoth_eco_fix_100,bench_workload_to_ns,2.1849e+06
+hawkmoth_eco_fix_100,cell_area_um2,522328
+hawkmoth_eco_fix_100,core_area_um2,4.22331e+06
+hawkmoth_eco_fix_100,die_area_um2,5.06273e+06
+hawkmoth_eco_fix_100,eco_cells_added_or_moved,0
+hawkmoth_eco_fix_100,excepted_endpoints,8945
+hawkmoth_eco_fix_100,exceptions,11
+hawkmoth_eco_fix_100,hold_slack_ns,0.070795
+hawkmoth_eco_fix_100,max_delays_ns,10
+hawkmoth_eco_fix_100,period_ns,10
+hawkmoth_eco_fix_100,power_mw,85.5212
+hawkmoth_eco_fix_100,setup_slack_ns,0.581529
+hawkmoth_eco_fix_100,synth_cells,32456
+hawkmoth_eco_fix_100,timed_endpoints,49904
+hawkmoth_eco_fix_100,wire_length_um,3.55442e+06
+hawkmoth_fix,bench_cycles,41512
+hawkmoth_fix,bench_pixels_per_kcycle,1000
+hawkmoth_fix,bench_strobe_latency_cycles,4
+hawkmoth_fix,bench_workload_from_ns,1.88206e+06
+hawkmoth_fix,bench_workload_to_ns,2.34948e+06
+hawkmoth_fix,cell_area_um2,516773
+hawkmoth_fix,core_area_um2,4.22331e+06
+hawkmoth_fix,die_area_um2,5.06273e+06
+hawkmoth_fix,eco_cells_added_or_moved,24
+hawkmoth_fix,excepted_endpoints,8959
+hawkmoth_fix,exceptions,11
+hawkmoth_fix,hold_slack_ns,0.09284
+hawkmoth_fix,max_delays_ns,11.26
+hawkmoth_fix,period_ns,11.26
+hawkmoth_fix,power_mw,76.5741
+hawkmoth_fix,setup_slack_ns,0.260309
+hawkmoth_fix,synth_cells,32068
+hawkmoth_fix,timed_endpoints,50014
+hawkmoth_fix,wire_length_um,3.50036e+06
+hawkmoth_fix_100,bench_cycles,41512
+hawkmoth_fix_100,bench_pixels_per_kcycle,1000
+hawkmoth_fix_100,bench_strobe_latency_cycles,4
+hawkmoth_fix_100,bench_workload_from_ns,1.76978e+06
+hawkmoth_fix_100,bench_workload_to_ns,2.1849e+06
+hawkmoth_fix_100,cell_area_um2,522328
+hawkmoth_fix_100,core_area_um2,4.22331e+06
+hawkmoth_fix_100,die_area_um2,5.06273e+06
+hawkmoth_fix_100,eco_cells_added_or_moved,25
+hawkmoth_fix_100,excepted_endpoints,8945
+hawkmoth_fix_100,exceptions,11
+hawkmoth_fix_100,hold_slack_ns,0.070912
+hawkmoth_fix_100,max_delays_ns,10
+hawkmoth_fix_100,period_ns,10
+hawkmoth_fix_100,power_mw,85.4345
+hawkmoth_fix_100,setup_slack_ns,0.568983
+hawkmoth_fix_100,synth_cells,32068
+hawkmoth_fix_100,timed_endpoints,49904
+hawkmoth_fix_100,wire_length_um,3.50334e+06
