@@ -104,7 +104,7 @@ random-start:
 MEMORY_CLOCK_DIR := build/memory_clock$(G)
 MEMORY_CLOCK_RUNS := normal frames workload reset_pclk
 MEMORY_CLOCK_BENCH = poppy sim $(POPPY_MODELS) --threads 4 --timescale $(BENCH_TIMESCALE) --top $(BENCH_TOP) \
-  $(BENCH_FILES) tests/cases/memory_clock_monitor.sv $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
+  $(or $(4),$(BENCH_FILES)) tests/cases/memory_clock_monitor.sv $(1) +test=$(2) +period_ns=$(BENCH_PERIOD) > $(3) 2>&1
 
 .PHONY: memory-clock-check
 memory-clock-check:
@@ -150,6 +150,7 @@ memory_monitor_binds = sed -nE 's/^ *$(MEMORY_CELL) +(\\[^ ]+|[A-Za-z_][A-Za-z0-
   done > $(2)
 
 # bench runs of one netlist, where every port of every memory must see its closing edges
+# Arguments: the revision, its netlist, and the bench's files where the locked bench does not know its ID.
 define memory_clock_netlist
 	test -s $(2) || { echo "$(1): no netlist $(2)"; exit 1; }
 	$(call memory_monitor_binds,$(2),$(MEMORY_NETLIST_DIR)/$(1)_monitors.sv)
@@ -159,7 +160,7 @@ define memory_clock_netlist
 	for run in $(MEMORY_CLOCK_RUNS); do \
 	  log=$(MEMORY_NETLIST_DIR)/$(1)_$$run.log; \
 	  start=$$SECONDS; \
-	  $(call MEMORY_CLOCK_BENCH,-nospecify $(2) $(MEMORY_NETLIST_DIR)/$(1)_monitors.sv,$$run,$$log) || \
+	  $(call MEMORY_CLOCK_BENCH,-nospecify $(2) $(MEMORY_NETLIST_DIR)/$(1)_monitors.sv,$$run,$$log,$(3)) || \
 	    { grep -E "ERROR|FAIL|error" $$log | head -n 5; exit 1; }; \
 	  if grep -q "BENCH FAIL" $$log; then exit 1; fi; \
 	  grep -qx "BENCH PASS" $$log; \
@@ -169,15 +170,16 @@ define memory_clock_netlist
 	done
 endef
 
+# The locked bench refuses the ID of revisions 0x03 and 0x04, so their netlists run their revision's copy.
 .PHONY: memory-clock-netlists
-memory-clock-netlists:
+memory-clock-netlists: $(if $(filter 1,$(FIX)),$(STAMP_DIR)/fix_bench.done $(STAMP_DIR)/eco_fix_bench.done)
 	rm -rf $(MEMORY_NETLIST_DIR)
 	mkdir -p $(MEMORY_NETLIST_DIR)
 	test -n "$(BENCH_TOP)" -a -n "$(BENCH_FILES)" -a -n "$(BENCH_TIMESCALE)" -a -n "$(BENCH_PERIOD)"
 	$(call memory_clock_netlist,base,$(MEMORY_NETLIST))
 	$(call memory_clock_netlist,eco,$(MEMORY_ECO_NETLIST))
-	$(if $(filter 1,$(FIX)),$(call memory_clock_netlist,fix,$(FIX_RESULTS)/6_final.v))
-	$(if $(filter 1,$(FIX)),$(call memory_clock_netlist,eco_fix,$(ECO_FIX_RESULTS)/6_final.v))
+	$(if $(filter 1,$(FIX)),$(call memory_clock_netlist,fix,$(FIX_RESULTS)/6_final.v,$(call bench_copy,fix)))
+	$(if $(filter 1,$(FIX)),$(call memory_clock_netlist,eco_fix,$(ECO_FIX_RESULTS)/6_final.v,$(call bench_copy,eco_fix)))
 	python3 tests/cases/memory_clock_open_netlist.py $(MEMORY_NETLIST) $(MEMORY_NETLIST_DIR)/open.v
 	open="-nospecify $(MEMORY_NETLIST_DIR)/open.v $(MEMORY_NETLIST_DIR)/base_monitors.sv"; \
 	if $(call MEMORY_CLOCK_BENCH,$$open,normal,$(MEMORY_NETLIST_DIR)/open.log); then \
