@@ -328,8 +328,8 @@ figure in sign-off's report of the same layout. The report must be of the set's 
 by its checksum, so the check runs after the set's sign-off. A missing or malformed table, a missing clock and a
 missing figure fail it too. The SPEF does not depend on the mode, and sign-off's scan shift arrivals equal the
 functional ones, so scan shift is not timed. ``make signoff`` runs the check on every set, and ``make spef-check-cases``
-shows it failing on the router's own SPEF of the base and on a report without its slow ``rclk`` figure. The four sets
-of release 1.7's layouts agree within 0.1 ps at every corner (run t30-c).
+shows it failing on the router's own SPEF of the base and on a report without its slow ``rclk`` figure. All eight sets
+agree within 0.1 ps at every corner (run t30-r).
 
 The SPEFs of releases 1.6 and 1.7 came from the router's own extraction. Timed from them at the slow corner, the base
 revision's mean ``pclk`` arrival is about 72 ps earlier than the published insertion delay at 88.8 MHz and 78 ps
@@ -408,14 +408,14 @@ For each port and check (setup and hold of each input, latest and earliest arriv
 the flat slack, the model's slack and their difference. It fails where the model is more than 10 ps more optimistic than
 the flat timing, where a port or check is timed in one and not the other or stands in neither table, where a port with a
 budget is untimed, where a port is free against the list of ports without a budget in section Port timing, where either
-timing misses a budget, and where a table is missing or a line is not parsed. ``make signoff`` runs it on all four sets,
+timing misses a budget, and where a table is missing or a line is not parsed. ``make signoff`` runs it on all eight sets,
 and ``make context-cases`` shows it failing on a port 20 ps optimistic, on a port missing from one table, on a port
 missing from both, on a port left free against the list and on a line that it cannot parse.
 
-Until the release rebuild of release 1.8 (run t30-r), figures with the SPEFs of section Parasitics and the hold
-guard band exist for the base revision of each grade alone (run t30-c), and the table gives the largest difference
-each way for these two sets. Both pass at every corner in both modes, and the context timed with the models meets
-every port budget. The smallest slack with the models is +0.1164 ns, the
+All eight sets pass at every corner in both modes with the SPEFs of section Parasitics and the hold guard band, and
+the context timed with the models meets every port budget (run t30-r). The table gives the largest difference each way
+for the base revision of each grade (run t30-c, equal in run t30-r). Over the four sets of a grade, the worst
+optimism is 4.2 ps at 88.8 MHz and 3.2 ps at 100 MHz, and the worst pessimism 14.6 ps and 12.4 ps (run t30-r). The smallest slack with the models is +0.1164 ns, the
 hold of ``reg_addr[4]`` at the fast corner at 88.8 MHz, and +0.1185 ns at 100 MHz (``reg_wdata[22]`` hold, fast
 corner). A positive optimism means that the model gives more slack than the flat timing. No port is more than 50 ps
 more pessimistic in the model, so no cause of pessimism had to be traced.

@@ -3,14 +3,65 @@ Hawkmoth-TTV release notes
 
 Hawkmoth-TTV is the warning-telltale verifier of an instrument-cluster SoC, one flat sky130hd block with twenty
 telltales and ten SRAM macros. It is built at two speed grades from the same RTL and floorplan, with the pixel clock
-at 88.8 MHz (11.26 ns) and, from release 1.2, at 100 MHz (10.0 ns). Each grade ships in two revisions: the base
-revision, and the ECO revision, in which edge-class pixels count as mismatches beyond twice the tolerance. Release 1.7
-specifies two more, which release the telltales at a watchdog closure, and does not deliver them.
+at 88.8 MHz (11.26 ns) and, from release 1.2, at 100 MHz (10.0 ns). Each grade ships in four revisions: the base
+revision (0x01), the ECO revision (0x02), in which edge-class pixels count as mismatches beyond twice the tolerance,
+and from release 1.8 the two revisions that release the telltales at a watchdog closure (0x03 and 0x04), which
+release 1.7 specified and did not deliver.
 
 Each release was rebuilt and signed off by ``make signoff`` in a clean checkout, the release rebuild. In the
 tables, setup slack is sign-off's in the functional mode at the slow corner (ss, 1.60 V, 100 C), shift setup the same
 in the scan shift mode, and hold slack is read at the fast corner. Power is the workload power at the typical corner,
 and the insertion delay is the mean ``pclk`` arrival at the registers at ss.
+
+Release 1.8
+-----------
+
+The release commit is a76e99b. The release rebuild started at commit 675c099 and was fast-forwarded to take the fix
+configurations' sign-off record (run t30-s) and the memory clock check's use of each fix revision's testbench copy
+(run record t30-r). Later commits change only documents, run records and pictures.
+
+Release 1.8 delivers revisions 0x03 and 0x04 at both grades, in which a watchdog closure releases the telltales, on a
+second set of base masks (mask set B). Revision 0x03 is made by the ECO that adds cells on the routed layout of 0x01,
+and 0x04 is the edge rule made in metal on the routed layout of 0x03 through the same spare bank as 0x02. Release 1.7's
+four layouts are rebuilt DEF for DEF and stay on mask set A (Hawkmoth-TTV integration notes, section Revisions).
+
+- Design review row U4 is closed before any layout: at a watchdog closure the verdicts' set is cleared only when the
+  lanes' copies are, so ``ACTIVE`` keeps the closed frame's set while a frame start with fresh enables stands in
+  frame-start markers 0 to 10 (Hawkmoth-TTV specification, section Watchdog release). Bench run ``release`` gains lock
+  cases that fail on release 1.7's patch and pass now, the project's runs bind a write-lock monitor, the margin between
+  an ``ENABLE`` write and a template write is simulated at both clock ratios (16 and 18 edges between accesses, a
+  margin of 2 and 4 edges), and ``make fix-mutants`` catches seven hand mutants.
+- 0x03 adds 27 cells at each grade and moves, removes and resizes none. Its changed registers keep +3.152 ns
+  (88.8 MHz) and +0.731 ns (100 MHz) of setup at the slow corner in the flow's timing, against a go or no-go of 75 ps,
+  and its stage gave GO at the first attempt (run t30-a). Every cell and net that it makes carries the prefix
+  ``wdr_``.
+- 0x04 binds the edge rule's 265 and 268 spares on 0x03, makes each net of its trial anew under the prefix ``edge_``,
+  and stops where a base net's driver differs from the trial's (Hawkmoth-TTV design review, row V1). It gave GO at
+  the first attempt (run t30-a).
+- 0x03 is checked against 0x01 with its base layers listed and its spares held as a base's, and 0x04 against 0x03
+  in metal alone (rows V2 and V3).
+- The hand-off SPEFs are extracted as sign-off's timing extracts them, and their mean insertion delays agree with
+  sign-off's within 5 ps at every corner for all eight sets, which closes release 1.7's 78 ps shortfall (run t30-c).
+  The timing models carry a hold guard band of 10 ps, since with these SPEFs the 100 MHz models were up to 13.2 ps
+  optimistic on hold at long port nets (run t30-c).
+- Release 1.7's metal-only fix machinery, which no rule calls any more, is taken out.
+
+New own checks, all in ``make signoff``: the SPEF agreement and its cases, the fix revisions' driver check, endpoint
+cases, moved spare, held net and trial-net cases, with the driver check's case in CI.
+
+The release rebuild t30-r gave these verdict lines, and every own check and view check passed, the memory clock check
+of the fix netlists after its mending::
+
+   SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS hawkmoth_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS hawkmoth_eco_fix: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS hawkmoth_100: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS hawkmoth_eco_100: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS hawkmoth_fix_100: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS hawkmoth_eco_fix_100: 32 passed; not applicable: levels, faults
+
+Release 1.7's four final DEFs and netlists equal run t29-r's, and their GDS files differ in date records alone.
 
 Release 1.7
 -----------

@@ -854,6 +854,24 @@ several draws rather than one.
      -
      -
      - as t29-r
+   * - t30-s
+     - sign-off record of the four fix configurations, with the checks that give the record's figures
+     - SIGNOFF PARTIAL, 13 checks passed, record written
+     - +0.260, +0.254, +0.569, +0.582
+     - 0
+     - +0.093, +0.093, +0.071, +0.071
+     -
+     -
+     - 516,773 and 522,328 (0x03 and 0x04)
+   * - t30-r
+     - release rebuild of release 1.8: all eight layouts, views and checks from a clean checkout
+     - eight SIGNOFF PASS; exit 2 on the memory clock check of the fix netlists, which passed after commit a76e99b
+     - +0.262, +0.261, +0.260, +0.254, +0.565, +0.577, +0.569, +0.582
+     - 0
+     - +0.093, +0.093, +0.093, +0.093, +0.071, +0.071, +0.071, +0.071
+     -
+     - 0
+     - as t30-a
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -951,6 +969,10 @@ Records
 - ``t30-c.rst``: the cause of the 78 ps between the hand-off SPEFs and sign-off's insertion delays, the SPEFs
   extracted as sign-off extracts them with their agreement check, and the 100 MHz models' hold optimism with the hold
   guard band.
+- ``t30-s.rst``: the sign-off record of the four fix configurations.
+- ``t30-r.rst``: the release rebuild of release 1.8, eight SIGNOFF PASS, and the memory clock check of the fix netlists
+  mended during it.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
-command with ``--record`` and is not edited by hand. Its rows of all four configurations come from run t27-a.
+command with ``--record`` and is not edited by hand. Its rows of release 1.7's four configurations come from run t27-a,
+and those of the four fix configurations from run t30-s.
