@@ -581,8 +581,10 @@ Watchdog release on a second set of base masks
        ``npc`` beside ``mcon`` to ``met4``, its spare check finds every spare and tie cell of 0x01 in place and none
        used, and ``make fix-spares-case`` fails a spare moved by one site. 0x04 differs from 0x03 in ``mcon`` to
        ``met4`` alone, its spare check lists its own 265 and 268 spares, its register comparison against 0x03 finds
-       20 registers, and the strap checks read 0x03 and 0x04. The dry run of ``make signoff`` with the fix on and the
-       first clean rebuild have not been run.
+       20 registers, and the strap checks read 0x03 and 0x04. The first clean rebuild (run t30-r) signed off 0x03
+       against 0x01's final DEF and 0x04 against 0x03's in their frozen checks, and ran each check above again. No
+       dry run of ``make signoff`` was kept, since the grade's sign-off target holds sub-makes, which a dry run of make
+       still executes.
 
 Lesser points were taken into the plan. The stage that adds cells holds every old cell with dont_touch during repair,
 so it can buffer a weak base net that the fix loads, counted in the 300, but not size its driver. It buffered none in
