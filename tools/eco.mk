@@ -162,7 +162,7 @@ SPARE_TRIAL_LOGS := $(SPARE_TRIAL_WORK)/logs/sky130hd/hawkmoth/base
 SPARE_TRIAL_LISTING := $(SPARE_TRIAL_RESULTS)/spare_trial.txt
 SPARE_TABLE_BUILT := $(SPARE_TRIAL_WORK)/spare_mix.txt
 SPARE_MIX := flow/spare_mix_$(GRADE).txt
-SPARE_MIX_BOUND := 47
+SPARE_MIX_BOUND := 1
 SPARE_TRIAL_FLOW := env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(SPARE_TRIAL_WORK)) OPENROAD_EXE=$(shell command -v laypnr) \
   NUM_CORES=4
