@@ -53,6 +53,7 @@ include tools/views.mk
 include tools/context.mk
 include tools/parent.mk
 include tools/revisions.mk
+include tools/reset_sweep.mk
 
 CONFIG := signoff/hawkmoth$(G).toml
 SIGNOFF_CORES := 8
@@ -662,7 +663,8 @@ fix_check_runs = $(foreach check,$(FIX_CHECKS),$(MAKE) --no-print-directory $(1)
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
   memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases mask-diff-cases \
   endpoint-compare-cases check-strap check-strap-cases spare-mix-cases check-spare-step-cases context-cases \
-  revision-bench memory-word-case check-drivers-case place-100 early-100 check-spares-placed-100 check-strap-100
+  revision-bench memory-word-case check-drivers-case reset-sweep place-100 early-100 check-spares-placed-100 \
+  check-strap-100
 
 # the 100 MHz grade's placement, its early sign-off and its spares
 .PHONY: place-100 early-100 check-spares-placed-100 check-strap-100

@@ -622,11 +622,17 @@ run while either reset is low.
      - Resets the register port. ``reg_ack``, ``reg_err`` and ``reg_rdata`` go low. The ``pclk`` domain and all
        settings are unchanged.
 
-While the ``pclk`` domain is in reset, an access is answered at once with ``reg_err`` and has no effect. This holds
-from the assertion of ``prst_n`` until the end of the reset has crossed to ``rclk``, which takes at most 4 ``pclk`` and
-4 ``rclk`` cycles after ``prst_n`` rises. An access that starts within that window may be refused or served normally. An
-access that is in flight when ``prst_n`` falls is answered with ``reg_err``. If it was a template write, the word is
-either written whole or not at all.
+The register port on ``rclk`` sees the assertion of ``prst_n`` through a two-flop synchronizer, on the second or third
+``rclk`` edge after the fall. An access that is in flight when ``prst_n`` falls, or that is taken before the port sees
+the fall, is answered exactly once within 4 ``rclk`` cycles of the fall. The answer is ``reg_err``, or the normal answer
+if the ``pclk`` domain had completed the access before the fall. If it was a template write, the word is either written
+whole or not at all. From then on, while the ``pclk`` domain is in reset, every access is answered at once with
+``reg_err`` and has no effect. This holds until the end of the reset has crossed to ``rclk``, which takes at most 4
+``pclk`` and 4 ``rclk`` cycles after ``prst_n`` rises. An access that starts within that window may be refused or served
+normally.
+
+A frame-start pixel sampled on the first two ``pclk`` edges after ``prst_n`` rises is ignored, and one sampled from
+the fourth edge on is taken.
 
 While the ``rclk`` domain is in reset, no request is taken or answered. An access that the ``pclk`` domain had taken
 before ``rrst_n`` fell is completed there, whole, and its answer is lost. Its address and data are never mixed with

@@ -481,11 +481,28 @@ only in a phase of the handshake in which the other domain cannot be sampling it
 the handshake is idle on both sides, and the read data and error bit load before the acknowledge rises. They are stable
 for at least two cycles of the receiving clock before they are used, and need no synchronizer.
 
+A read of a template word takes the longest. Counted from the ``rclk`` edge that takes the request, with one cycle more
+at each synchronizer for a metastable first flop, the request reaches ``pclk`` within three cycles. The ``pclk`` side
+takes it, and the configuration registers decode it and put it on the lane bus, in three edges. It reaches lane m after
+m + 1 lane bus stages, waits at most four cycles for the read port (see Template lanes), is sampled by the memory at the
+end of the cycle in which it is served and captured one edge later, and returns through m + 1 return stages. The answer
+and the acknowledge level take two more edges. For lane 9 this is 34 ``pclk`` cycles. The acknowledge reaches ``rclk``
+within three cycles, and ``reg_ack`` rises on the next edge. A request sampled while the previous handshake is still
+returning to idle waits at most four ``pclk`` and two ``rclk`` cycles more. An access is therefore answered within 6
+``rclk`` cycles and 38 ``pclk`` cycles of the edge that samples its request, 548 ns at 88.8 MHz and 500 ns at 100 MHz.
+The bound of 40 ``rclk`` cycles (800 ns) in Hawkmoth-TTV interface, section Register port, holds down to a pixel clock
+of 55.9 MHz.
+
 A reset drops its own side of the handshake, and the other side returns to idle. Because the holding registers have no
 reset and the ``rclk`` side waits for the ``pclk`` side to be idle before it loads them, a reset of one domain never
-changes an address or data word while the other domain is using it. While the ``pclk`` domain is in reset, the ``rclk``
-side answers every access at once with ``reg_err``. The minimum reset lengths are long enough for the other domain's
-synchronizers to see the reset and for both sides of the handshake to reach idle.
+changes an address or data word while the other domain is using it. The ``pclk`` reset reaches the ``rclk`` side only
+as data, through a two-flop synchronizer that gives the ``pclk``-ready flag, and the ``rclk`` reset clears that
+synchronizer and those of the busy and answered levels. Every ``rclk`` register therefore sees the ``pclk`` reset on the
+same edge. Once the flag has fallen, the ``rclk`` side answers an access in flight and every new access with ``reg_err``.
+After a reset of the ``rclk`` domain alone the synchronizers fill again, and an access is neither taken nor refused until
+they have, so that a request in the first cycle after the reset waits for the ``pclk`` side. The minimum reset lengths
+are long enough for the other domain's synchronizers to see the reset and for both sides of the handshake to reach
+idle.
 
 Floorplan
 ---------

@@ -27,30 +27,40 @@ module hm_reg_port (
   logic pclk_busy;
   logic pclk_answered;
 
-  // pclk side state seen from rclk; these stages clear with the pclk reset
+  // pclk side state seen from rclk
+  // The pclk reset crosses as data, so that every rclk flop sees its assertion on the same edge. These stages clear
+  // with the rclk reset, and refusals wait until they have filled.
   logic pclk_ready;
   logic busy_seen;
   logic answered_seen;
+  logic sync_filled;
 
-  hm_reset_sync u_ready_sync (
-    .clk       (rclk),
-    .rst_n_in  (pclk_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (pclk_ready)
+  hm_sync u_ready_sync (
+    .clk   (rclk),
+    .rst_n (rclk_rst_n),
+    .d     (pclk_rst_n),
+    .q     (pclk_ready)
   );
 
   hm_sync u_busy_sync (
     .clk   (rclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (rclk_rst_n),
     .d     (pclk_busy),
     .q     (busy_seen)
   );
 
   hm_sync u_answered_sync (
     .clk   (rclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (rclk_rst_n),
     .d     (pclk_answered),
     .q     (answered_seen)
+  );
+
+  hm_sync u_filled_sync (
+    .clk   (rclk),
+    .rst_n (rclk_rst_n),
+    .d     (1'b1),
+    .q     (sync_filled)
   );
 
   // rclk side
@@ -65,7 +75,7 @@ module hm_reg_port (
   assign new_access = reg_req && armed;
   assign handshake_idle = !cross_request && !busy_seen && !answered_seen;
   assign accept = new_access && handshake_idle && pclk_ready;
-  assign refuse_at_once = new_access && !cross_request && !pclk_ready;
+  assign refuse_at_once = new_access && !cross_request && !pclk_ready && sync_filled;
   assign finish = cross_request && pclk_ready && answered_seen;
   assign finish_refused = cross_request && !pclk_ready;
 

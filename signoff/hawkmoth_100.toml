@@ -44,16 +44,17 @@ modes = ["func"]
 reason = "asynchronous resets, each released through a two-flop synchronizer of its own clock"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_pclk_reset.second_stage"]
+gated_by = ["u_rclk_reset.second_stage"]
 modes = ["func"]
-reason = "the released pclk reset clears the rclk-side pclk-ready, busy and answered synchronizers"
+reason = "the pclk reset reaches rclk only as data, through the register port's two-flop pclk-ready synchronizer, which the rclk reset clears"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.cross_request", "u_reg_port.pclk_busy", "u_reg_port.pclk_answered"]
-gated_by = ["u_pclk_reset.second_stage"]
-reason = "four-phase register-port handshake, each signal through a two-flop synchronizer"
+gated_by = ["u_pclk_reset.second_stage", "u_rclk_reset.second_stage"]
+reason = "four-phase register-port handshake, each signal through a two-flop synchronizer that the reset of its own clock clears"
 
 [[crossing]]
 scheme = "qualified"

@@ -579,8 +579,10 @@ module hawkmoth_tb;
     if (!access_we && error && rdata !== '0) begin
       fail($sformatf("refused read of 0x%04h returned reg_rdata %h, must be 0", access_address, rdata));
     end
-    if (access_prst_hit && !access_in_reset && access_prst_fall > access_ack_time) begin
-      // answered before prst_n fell; a template write then stands, other effects went with the reset
+    if (access_prst_hit && !access_in_reset && access_prst_fall > access_ack_time - 4.0 * RCLK_PERIOD - 0.5
+        && !error) begin
+      // answered normally before prst_n fell, or within four rclk cycles after it when the pclk domain had
+      // completed the access; a template write then stands, other effects went with the reset
       if (access_we && a >= ADDR_TEMPLATE && !error) begin
         foreach (outcomes[i]) begin
           agree.push_back(outcomes[i].write_done);
@@ -591,6 +593,10 @@ module hawkmoth_tb;
         outcomes[i].write_valid = 1'b0;
       end
       return;
+    end
+    if (access_prst_hit && !access_in_reset && access_ack_time > access_prst_fall + 4.0 * RCLK_PERIOD + 0.5) begin
+      fail($sformatf("access to 0x%04h in flight when prst_n fell was answered %0.1f ns after the fall", access_address,
+                     access_ack_time - access_prst_fall));
     end
     if (access_prst_hit || access_in_reset) begin
       if (!error) begin
