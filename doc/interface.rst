@@ -224,6 +224,14 @@ The three checks are made for each pixel inside the rectangle.
 
 Rectangles may overlap, and each telltale counts its own pixels.
 
+Telltales 2m and 2m+1 share one template memory, whose read port fetches one template word a cycle as the pixels arrive.
+A telltale can lose the fetch of a word only in a line of one or two pixels, or in the line after such a line or after
+a line of 17, 33 or 49 pixels while both telltales of its memory have ``X = 0``, within one frame. The pixels of that
+word in that line, from rectangle column 16w to 16w+15 or to the end of the line, then count as don't-care for that
+telltale. Every active telltale fails a frame that holds such a short line, since its length differs from ``WIDTH``, or,
+where it equals ``WIDTH``, no rectangle is scanned to its end. The next frame keeps its fetches, except that a template
+read that has waited four ``pclk`` cycles for the port (Register port) goes ahead of the fetch of its first word.
+
 In the revisions with the edge rule, 0x02 and 0x04 in the revision field of ``ID``, an edge pixel is a mismatch when any
 of the four channels of the telltale's plane, with the alpha taken as for the colour check, differs from the template
 colour's by more than twice the tolerance. A channel differs by at most 255, so at a tolerance of 128 or more no edge
@@ -424,9 +432,10 @@ The block answers with ``reg_ack`` high for exactly one ``rclk`` cycle, with ``r
 cycle. After ``reg_ack``, the master must drive ``reg_req`` low, and the block starts the next access only after it has
 sampled ``reg_req`` low for at least one cycle. A request that stays high after its ``reg_ack`` is not served again.
 
-Every access crosses to ``pclk`` and back. With both clocks at their nominal frequencies and no reset, an access is
-answered within 40 ``rclk`` cycles of the edge that samples the request. A read of a template waits for a cycle in which
-no fetch uses the memory's read port, and this wait is included in the bound.
+Every access crosses to ``pclk`` and back. With ``rclk`` at 50 MHz, ``pclk`` at its grade's frequency and no reset, an
+access is answered within 40 ``rclk`` cycles of the edge that samples the request. At a lower pixel clock it is
+answered within 6 ``rclk`` cycles and 38 ``pclk`` cycles of that edge. A read of a template waits at most four ``pclk``
+cycles for the memory's read port, and this wait is included in both bounds.
 
 An access is refused with ``reg_err`` and has no effect in each of these cases:
 
@@ -586,7 +595,8 @@ Requests that meet
        0x04
      - the rule for a value that changes on the closure's edge (Watchdog closure in revisions 0x03 and 0x04)
    * - template read and a fetch in the same memory
-     - the fetch goes first, and the read takes the next idle cycle of the read port
+     - the fetch goes first, and the read goes first once it has waited four ``pclk`` cycles (see Register port and
+       Telltale checks)
    * - register write and a frame start
      - a write takes effect at the first frame start after it is performed in the ``pclk`` domain, which happens between
        the request and ``reg_ack``. A frame start between the two may or may not take it, so the order is free there. A

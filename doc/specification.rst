@@ -202,10 +202,10 @@ edge n is held in a register clocked by that edge.
      - fetch address sampled by the memory
    * - 6
      - template lanes
-     - template read register
+     - template read register, and the buffer of each pixel's word
    * - 7, 8
      - template lanes
-     - word buffers, 8 for the second telltale of a memory when both fetch in one cycle
+     - word buffers, 8 for a fetch served in the cycle after its pixel's
    * - 9
      - template lanes
      - class selection
@@ -317,14 +317,33 @@ rectangles at edge 4. The template of telltale 2m fills words 0 to 255 of the me
 to 511, with word w of row r at 4r + w.
 
 A mask word covers 16 pixels of a row. When the region match finds the first pixel of a word inside the rectangle of a
-telltale that is active in the pixel's frame, the lane presents that word's address to the read port. The memory samples
-the address at edge 5 and delivers the data after the falling edge that follows, and the template read register captures
-it at edge 6, on which the memory's read clock also pulses (see Memory pin timing). When both telltales of a memory
-reach the first pixel of a word in the same cycle, telltale 2m is served first and 2m+1 one cycle later, so its word
-buffer loads at edge 8 instead of 7. The class selection at edge 9 is timed for the later case. Each telltale has two
-word buffers, one for even and one for odd words, so that a word that arrives early does not overwrite the word whose
-pixels are still being selected. The class selection picks the pixel's two bits from the buffer of its word, and it
-gives the don't-care class to a telltale that is not active in the pixel's frame.
+telltale that is active in the pixel's frame, the lane asks the read port for that word in the cycle after the pixel's
+edge 4, the pixel's cycle. A fetch served in that cycle is sampled by the memory at edge 5 and delivered after the
+falling edge that follows. The template read register captures it at edge 6, on which the memory's read clock also
+pulses (see Memory pin timing), and a word buffer at edge 7. A fetch must be served in its pixel's cycle or in the next,
+when its word buffer loads at edge 8, because the class selection at edge 9 is timed for the later case.
+
+The read port serves one request a cycle, a fetch or a register read of a template word, in this order:
+
+1. a template read that has already waited four cycles,
+2. fetches left over from the previous cycle, telltale 2m before 2m+1, unless this cycle's pixel is a frame-start pixel,
+3. fetches of this cycle, telltale 2m before 2m+1,
+4. a template read.
+
+A fetch left over from the previous cycle that is not served is dropped. At a frame-start pixel a leftover belongs to
+the last pixel of the previous frame, which ends in a short line and fails (see below), so it is dropped and the new
+frame's fetches take the port. A template read therefore waits at most four cycles and is served in the fifth at the
+latest. When both telltales reach the first pixel of a word in the same cycle,
+the word of telltale 2m loads its buffer at edge 7 and that of 2m+1 at edge 8.
+
+Each telltale has two word buffers, and each of its fetches takes the buffer that its previous fetch did not, whether it
+is served or dropped, so that a word that arrives early never overwrites the word whose pixels are still being selected.
+Each pixel carries the buffer of its word from edge 6 to edge 8. A buffer holds a valid flag, which a served fetch sets
+when it loads the buffer, and a dropped fetch clears at edge 7 of its pixel. The class selection at edge 9 picks the
+pixel's two bits from its buffer, so every pixel is classed by its own row and column for any line length and blanking.
+It gives the don't-care class to a pixel whose buffer is not valid, which covers the pixels of a dropped fetch's word in
+that line, from rectangle column 16w to 16w+15 or to the end of the line, and to a telltale that is not active in the
+pixel's frame.
 
 A lane returns four bits for each telltale: in rectangle, last pixel of the rectangle, and the class. Every lane
 registers them at edge 10, and they reach the class decode in the checker within the next cycle.
@@ -336,10 +355,19 @@ of a row or of a frame is never fetched before its telltale is active. This hold
 well, whose first word is fetched by the frame-start pixel itself. Fetching a word ahead of use would have had to read
 the first word before the frame start, while its template could still be written.
 
-The read port serves fetches first. At most two of every 16 cycles are fetches, and a register read of a template takes
-the next cycle in which neither telltale fetches. The read-write port only writes. The memory's read data may drive at
-most 27.6 fF, so the template read registers must stand within 100 um of the ``dout1`` pins. A placement step moves them
-there after global placement (see Floorplan, and Hawkmoth-TTV design review, row R2).
+In lines of 64 pixels or more each telltale fetches at most once in 16 cycles, so at most two of every 16 cycles are
+fetches. While lines of three or more pixels follow each other, the port is never busy for more than three cycles in a
+row, so a template read never takes a fetch's place. Two fetches of one telltale in consecutive cycles need a line whose
+last pixel and the next line's first pixel both start a word, so the telltale's ``X`` is 0 and the line has 1, 17, 33 or
+49 pixels. A fetch can therefore be dropped only in a line of one or two pixels, or in the line after such a line or
+after a line of 17, 33 or 49 pixels while both telltales of the memory have ``X = 0``, within one frame. Every active
+telltale fails a frame that holds such a short line, by its geometry fault or because no rectangle is scanned to its
+end. A frame that follows one ending in such a line keeps its fetches, except that a template read that has waited four
+cycles can take the fetch of its first word (Hawkmoth-TTV interface, section Telltale checks).
+
+The read-write port only writes. The memory's read data may drive at most 27.6 fF, so the template read registers must
+stand within 100 um of the ``dout1`` pins. A placement step moves them there after global placement (see Floorplan, and
+Hawkmoth-TTV design review, row R2).
 
 Memory pin timing
 ~~~~~~~~~~~~~~~~~

@@ -186,74 +186,103 @@ module hm_template_lane #(
     );
   end
 
+  // frame-start pixel at edges 3 and 4
+  logic position_start;
+  logic match_start;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      position_start <= 1'b0;
+      match_start <= 1'b0;
       match_active <= '0;
     end else begin
+      position_start <= copy_de && copy_fs;
+      match_start <= position_start;
       match_active <= frame_active;
     end
   end
 
   // fetch requests at the first pixel of each mask word
   logic [1:0]      fetch_request;
+  logic [1:0][7:0] request_word;
   logic [1:0]      fetch_pending;
   logic [1:0][7:0] pending_word;
-  logic [1:0]      want;
-  logic [1:0][7:0] want_word;
-  logic [1:0]      grant;
 
   for (genvar t = 0; t < 2; t++) begin : g_fetch
     assign fetch_request[t] = match_hit[t] && match_active[t] && match_column[t][3:0] == 4'd0;
-    assign want[t] = fetch_request[t] || fetch_pending[t];
-    assign want_word[t] = fetch_request[t] ? {match_row[t], match_column[t][5:4]} : pending_word[t];
+    assign request_word[t] = {match_row[t], match_column[t][5:4]};
   end
 
-  // telltale 0 wins a tie, and telltale 1 follows one cycle later
-  assign grant[0] = want[0];
-  assign grant[1] = want[1] && !want[0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fetch_pending <= '0;
-    end else begin
-      fetch_pending <= want & ~grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    pending_word <= want_word;
-  end
-
-  // read port: fetches first, template reads in idle cycles
+  // read port arbitration
+  // A fetch must be served in its pixel's cycle or the next, or its word reaches the buffer after the class
+  // selection, so a fetch left over from the previous cycle goes first and is dropped if it loses again. At a
+  // frame-start pixel a leftover belongs to the previous frame, which has a short line and fails, so it is
+  // dropped to keep the port for the new frame. A template read goes ahead of every fetch once it has waited
+  // four cycles, which happens only in lines of one or two pixels.
   logic        template_read_request;
   logic        template_read_pending;
   logic        template_read_wanted;
-  logic        fetch_any;
+  logic [1:0]  read_waited;
+  logic        read_urgent;
+  logic        pending_any;
+  logic        request_any;
+  logic [1:0]  grant_pending;
+  logic [1:0]  grant_request;
+  logic [1:0]  grant_fetch;
+  logic [1:0]  drop;
+  logic        grant_read;
+  logic [1:0]  request_buffer;
   logic        read_enable;
   logic [8:0]  read_address;
   logic [31:0] read_data;
 
   assign template_read_request = forward_valid && forward_local && !forward_write && !forward_origin;
   assign template_read_wanted = template_read_request || template_read_pending;
-  assign fetch_any = want[0] || want[1];
-  assign read_enable = fetch_any || template_read_wanted;
+  assign read_urgent = template_read_pending && (&read_waited);
+  assign pending_any = (fetch_pending[0] || fetch_pending[1]) && !match_start;
+  assign request_any = fetch_request[0] || fetch_request[1];
+
+  assign grant_pending[0] = fetch_pending[0] && !match_start && !read_urgent;
+  assign grant_pending[1] = fetch_pending[1] && !fetch_pending[0] && !match_start && !read_urgent;
+  assign grant_request[0] = fetch_request[0] && !pending_any && !read_urgent;
+  assign grant_request[1] = fetch_request[1] && !fetch_request[0] && !pending_any && !read_urgent;
+  assign grant_fetch = grant_pending | grant_request;
+  assign drop = fetch_pending & ~grant_pending;
+  assign grant_read = read_urgent || (template_read_wanted && !pending_any && !request_any);
+  assign read_enable = grant_fetch[0] || grant_fetch[1] || grant_read;
 
   always_comb begin
-    if (grant[0]) begin
-      read_address = {1'b0, want_word[0]};
-    end else if (grant[1]) begin
-      read_address = {1'b1, want_word[1]};
+    if (grant_pending[0]) begin
+      read_address = {1'b0, pending_word[0]};
+    end else if (grant_request[0]) begin
+      read_address = {1'b0, request_word[0]};
+    end else if (grant_pending[1]) begin
+      read_address = {1'b1, pending_word[1]};
+    end else if (grant_request[1]) begin
+      read_address = {1'b1, request_word[1]};
     end else begin
       read_address = forward_address;
     end
   end
 
+  // Each request of a telltale takes the buffer that its previous request did not, whether it is served or
+  // dropped, so a leftover's buffer is the one that the pointer no longer names.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      fetch_pending <= '0;
+      request_buffer <= '0;
       template_read_pending <= 1'b0;
+      read_waited <= '0;
     end else begin
-      template_read_pending <= template_read_wanted && fetch_any;
+      fetch_pending <= fetch_request & ~grant_request;
+      request_buffer <= request_buffer ^ fetch_request;
+      template_read_pending <= template_read_wanted && !grant_read;
+      read_waited <= template_read_pending && !grant_read ? read_waited + 2'd1 : '0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_word <= request_word;
   end
 
   // read tags follow the data through the macro and the read register
@@ -274,15 +303,18 @@ module hm_template_lane #(
       read_fetch_held <= 1'b0;
     end else begin
       read_valid_issued <= read_enable;
-      read_fetch_issued <= fetch_any;
+      read_fetch_issued <= grant_fetch[0] || grant_fetch[1];
       read_valid_held <= read_valid_issued;
       read_fetch_held <= read_fetch_issued;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_telltale_issued <= !grant[0];
-    read_buffer_issued <= grant[0] ? want_word[0][0] : want_word[1][0];
+    read_telltale_issued <= grant_fetch[1];
+    read_buffer_issued <= grant_pending[0] ? !request_buffer[0]
+                          : grant_request[0] ? request_buffer[0]
+                          : grant_pending[1] ? !request_buffer[1]
+                          : request_buffer[1];
     read_telltale_held <= read_telltale_issued;
     read_buffer_held <= read_buffer_issued;
   end
@@ -331,8 +363,23 @@ module hm_template_lane #(
     .read_data     (read_data)
   );
 
-  // word buffers, two a telltale, by word parity
+  // word buffers, two a telltale, loaded in turn
+  // A dropped fetch marks its buffer as not holding the word, at edge 7 of its pixel, which is no earlier than
+  // a served fetch would have loaded it.
   logic [1:0][1:0][31:0] word_buffer;
+  logic [1:0][1:0]       word_valid;
+  logic [1:0]            drop_issued;
+  logic [1:0]            drop_buffer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_issued <= '0;
+      drop_buffer <= '0;
+    end else begin
+      drop_issued <= drop;
+      drop_buffer <= ~request_buffer;
+    end
+  end
 
   for (genvar t = 0; t < 2; t++) begin : g_telltale
     for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -352,6 +399,16 @@ module hm_template_lane #(
 
       always_ff @(posedge buffer_clock) begin
         word <= read_word;
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          word_valid[t][b] <= 1'b0;
+        end else if (buffer_load) begin
+          word_valid[t][b] <= 1'b1;
+        end else if (drop_issued[t] && drop_buffer[t] == b) begin
+          word_valid[t][b] <= 1'b0;
+        end
       end
 
       assign word_buffer[t][b] = word;
@@ -390,7 +447,24 @@ module hm_template_lane #(
     end
   end
 
+  // buffer of each pixel's word, edges 6 to 8
+  // Once the pixel's own request has turned the pointer, its word's buffer is the one that the pointer does
+  // not name, until the next request of the telltale turns it again.
+  logic [2:0][1:0] buffer_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_delay <= '0;
+    end else begin
+      buffer_delay[0] <= ~request_buffer;
+      for (int stage = 1; stage < 3; stage++) begin
+        buffer_delay[stage] <= buffer_delay[stage - 1];
+      end
+    end
+  end
+
   // class selection, edge 9
+  // a pixel whose word was dropped reads as don't-care
   logic [1:0][4:0]  class_column;
   logic [1:0][31:0] class_word;
   logic [1:0][1:0]  selected_class;
@@ -398,8 +472,9 @@ module hm_template_lane #(
 
   for (genvar t = 0; t < 2; t++) begin : g_class
     assign class_column[t] = column_delay[4] - origin_x[t][4:0];
-    assign class_word[t] = word_buffer[t][class_column[t][4]];
-    assign selected_class[t] = class_word[t][{class_column[t][3:0], 1'b0} +: 2];
+    assign class_word[t] = word_buffer[t][buffer_delay[2][t]];
+    assign selected_class[t] = word_valid[t][buffer_delay[2][t]] ? class_word[t][{class_column[t][3:0], 1'b0} +: 2]
+                                                                  : 2'b11;
   end
 
   // a telltale that is not active in the pixel's frame reads as don't-care

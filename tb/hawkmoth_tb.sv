@@ -2133,6 +2133,183 @@ module hawkmoth_tb;
     report_stats("frames", pick(3, 5, 8) | pick(12, 13));
     require(outcomes[0].stat_watchdog_closures == 2, "two watchdog closures");
     require(outcomes[0].stat_strobe_rises > 20, "strobe rises in short frames");
+    lane_cases();
+    lane_reads();
+  endtask
+
+  // short lines and template reads in the template lanes
+  // Every plane word is 0 and every window closed, so a core pixel fails its colour check and the tap matches the
+  // background. The frames between the cases are single pixels at (0, 0).
+  localparam logic [31:0] LANE_COLOUR = 32'h1234_5678;
+  localparam logic [31:0] LANE_CORE = 32'h5555_5555;
+  localparam logic [31:0] LANE_DONT_CARE = 32'hFFFF_FFFF;
+
+  function automatic hm_scene lane_frame(int width, int lines, int hblank, int vblank);
+    hm_scene s;
+    s = scene_next.copy();
+    s.width = width;
+    s.lines = lines;
+    s.hblank = hblank;
+    s.vblank = vblank;
+    return s;
+  endfunction
+
+  task automatic lane_rows(input int t, input int rows, input int words);
+    for (int i = 0; i < rows * words; i++) begin
+      write(template_address(t, i / words, i % words), LANE_DONT_CARE);
+    end
+  endtask
+
+  task automatic lane_idle();
+    write_expect(ADDR_ENABLE, 32'h0, 1'b0, "lanes: every telltale disabled");
+    wait_in_frame(20);
+    read_expect(ADDR_ACTIVE, 32'h0, '1, 1'b0, "lanes: no telltale active");
+  endtask
+
+  // the frame under test, or the short one right before it, copies ENABLE, so that no earlier frame fetches the words
+  // written for it
+  task automatic lane_frame_case(input telltale_bits_t enables, input hm_scene test, input hm_scene lead = null);
+    int first;
+    wait_in_frame(20);
+    write_expect(ADDR_ENABLE, 32'(enables), 1'b0, "lanes: enables of the next frame");
+    if (lead != null) begin
+      plan.push_back(lead);
+    end
+    first = source_frame + plan.size() + 1;
+    plan.push_back(test);
+    wait_source_frame(first + 1);
+    wait_edges(30);
+  endtask
+
+  task automatic lane_count(input int t, input logic [31:0] expected, input string why);
+    read_expect(telltale_address(t, TT_LAST_COUNT), expected, '1, 1'b0,
+                $sformatf("%s: TT_LAST_COUNT of telltale %0d", why, t));
+  endtask
+
+  task automatic lane_cases();
+    int dropped;
+    write(ADDR_IRQ_MASK, 32'h0);
+    lane_idle();
+    scene_next = new();
+    scene_next.width = 1;
+    scene_next.lines = 1;
+    scene_next.hblank = 0;
+    scene_next.vblank = 400;
+    for (int p = 0; p < plane_loop; p++) begin
+      scene_next.plane_style[p] = PLANE_FLAT;
+      scene_next.plane_colour[p] = '0;
+      set_window(p, 1'b0, 0, 0, 63, 63);
+    end
+    set_geometry(64, 64);
+    write(ADDR_BACKGROUND, 32'h0);
+    write(ADDR_ZORDER, 32'hE4);
+    commit_and_wait();
+    for (int t = 0; t < 4; t++) begin
+      program_telltale(t, 0, 0, 0, LANE_COLOUR, 0, 255, 8191);
+    end
+
+    // lines of 36 pixels: column 35 of row 0 is don't-care, column 3 of row 1 core
+    lane_rows(1, 2, 4);
+    write(template_address(1, 1, 0), 32'hFFFF_FF7F);
+    lane_frame_case(pick(1), lane_frame(36, 2, 0, 10));
+    lane_count(1, 32'h0001_0001, "two lines of 36 pixels");
+    lane_idle();
+
+    // two lines of 10 pixels back to back, row 1 core
+    lane_rows(0, 10, 1);
+    write(template_address(0, 1, 0), LANE_CORE);
+    lane_frame_case(pick(0), lane_frame(10, 2, 0, 10));
+    lane_count(0, 32'h0001_000A, "two lines of 10 pixels");
+    lane_idle();
+
+    // ten lines of one pixel, row 9 core
+    write(template_address(0, 1, 0), LANE_DONT_CARE);
+    write(template_address(0, 9, 0), LANE_CORE);
+    lane_frame_case(pick(0), lane_frame(1, 10, 0, 10));
+    lane_count(0, 32'h0001_0001, "ten lines of one pixel");
+    lane_idle();
+
+    // both telltales of lane 1 on ten lines of one pixel: telltale 3 gets row 0 in the second cycle, and each later
+    // fetch of it is dropped, so its core row 3 counts nothing
+    lane_rows(2, 10, 1);
+    lane_rows(3, 10, 1);
+    write(template_address(2, 2, 0), LANE_CORE);
+    write(template_address(3, 3, 0), LANE_CORE);
+    dropped = outcomes[0].stat_dropped[3];
+    lane_frame_case(pick(2, 3), lane_frame(1, 10, 0, 10));
+    lane_count(2, 32'h0001_0001, "ten lines of one pixel, both telltales of lane 1");
+    lane_count(3, 32'h0001_0000, "ten lines of one pixel, both telltales of lane 1");
+    require(outcomes[0].stat_dropped[3] - dropped == 9, "rows 1 to 9 of telltale 3 dropped");
+    lane_idle();
+
+    // the same with telltale 3's core on row 0, after frames that left don't-care words in its buffers
+    write(template_address(3, 3, 0), LANE_DONT_CARE);
+    write(template_address(3, 0, 0), LANE_CORE);
+    lane_frame_case(pick(2, 3), lane_frame(1, 10, 0, 10));
+    lane_count(2, 32'h0001_0001, "ten lines of one pixel, telltale 3's row 0 core");
+    lane_count(3, 32'h0001_0001, "ten lines of one pixel, telltale 3's row 0 core");
+    lane_idle();
+
+    // a frame of one pixel, and right after it two lines of 36 pixels that keep their own fetches
+    lane_rows(2, 2, 4);
+    lane_rows(3, 2, 4);
+    write(template_address(2, 0, 0), LANE_CORE);
+    write(template_address(3, 0, 0), LANE_CORE);
+    lane_frame_case(pick(2, 3), lane_frame(36, 2, 0, 10), lane_frame(1, 1, 0, 0));
+    lane_count(2, 32'h0001_0010, "two lines of 36 pixels after a frame of one pixel");
+    lane_count(3, 32'h0001_0010, "two lines of 36 pixels after a frame of one pixel");
+    lane_idle();
+  endtask
+
+  task automatic lane_read(input int t, input int row, input logic [31:0] word, input string why);
+    int latency;
+    read_expect(template_address(t, row, 0), word, '1, 1'b0, why);
+    latency = int'(rclk_edge - access_sample_rcyc);
+    if (!result_answered || latency > ACCESS_LIMIT) begin
+      fail($sformatf("%s: template read %s, the specification asks an answer within %0d rclk cycles", why,
+                     result_answered ? $sformatf("answered after %0d rclk cycles", latency) : "not answered",
+                     ACCESS_LIMIT));
+    end else begin
+      pass_note($sformatf("%s: template read answered after %0d rclk cycles", why, latency));
+    end
+  endtask
+
+  // template reads while fetches of both telltales of lane 0 take every cycle of its read port
+  // A read may take the place of a fetch of telltale 1 there, so column 0 of telltale 1 is don't-care.
+  task automatic lane_reads();
+    logic [31:0] words[2][64];
+    logic [31:0] data;
+    hm_scene idle;
+    for (int r = 0; r < 64; r++) begin
+      words[0][r] = mix32(32'(r + 4400));
+      words[1][r] = mix32(32'(r + 4500)) | 32'h3;
+      write(template_address(0, r, 0), words[0][r]);
+      write(template_address(1, r, 0), words[1][r]);
+    end
+    write_expect(ADDR_ENABLE, 32'h3, 1'b0, "lanes: telltales 0 and 1");
+    wait_in_frame(20);
+    read_expect(ADDR_ACTIVE, 32'h3, '1, 1'b0, "lanes: telltales 0 and 1 active");
+
+    // frames of one pixel on every second edge
+    idle = scene_next;
+    scene_next = lane_frame(1, 1, 0, 1);
+    wait_frames(2);
+    for (int k = 0; k < 4; k++) begin
+      lane_read(k % 2, 5 * k + 1, words[k % 2][5 * k + 1], "frames of one pixel on every second edge");
+      wait_edges(k + 1);
+    end
+
+    // frames of 66 lines of one pixel, one blank edge after each line
+    scene_next = lane_frame(1, 66, 1, 0);
+    wait_frames(2);
+    for (int k = 0; k < 4; k++) begin
+      lane_read(1 - k % 2, 63 - 7 * k, words[1 - k % 2][63 - 7 * k], "frames of 66 lines of one pixel");
+      read(telltale_address(k % 2, TT_LAST_COUNT), data);
+    end
+    scene_next = idle;
+    wait_frames(2);
+    lane_idle();
+    report_stats("lanes", pick(0, 1, 2) | pick(3));
   endtask
 
   task automatic run_workload();

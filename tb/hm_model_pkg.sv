@@ -295,6 +295,23 @@ package hm_model_pkg;
     longint edge_now;
     string failure;
 
+    // read port of each memory
+    // A fetch is served in its pixel's cycle or in the next one, and one left over that is not served then is dropped.
+    // Its word's pixels in that line then count as don't-care. A frame-start pixel drops every fetch left over from the
+    // frame before, so that the new frame keeps its own. Template reads, which can take a fetch's place, are not
+    // modelled, so a run reads templates under such fetches only where a lost fetch changes no count.
+    bit port_taken[TELLTALES / 2];
+    bit fetch_left[TELLTALES];
+    longint fetch_left_edge[TELLTALES];
+    int fetch_left_frame[TELLTALES];
+    int fetch_left_row[TELLTALES];
+    int fetch_left_word[TELLTALES];
+    bit word_dropped[TELLTALES];
+    int dropped_frame[TELLTALES];
+    int dropped_row[TELLTALES];
+    int dropped_word[TELLTALES];
+    int stat_dropped[TELLTALES];
+
     function new();
       for (int i = 0; i < TELLTALES * TEMPLATE_WORDS; i++) begin
         template_word[i] = '0;
@@ -313,6 +330,7 @@ package hm_model_pkg;
         stat_fail_frames[t] = 0;
         stat_at_threshold[t] = 0;
         stat_unscanned[t] = 0;
+        stat_dropped[t] = 0;
       end
       stat_geometry_faults = 0;
       stat_watchdog_closures = 0;
@@ -419,6 +437,16 @@ package hm_model_pkg;
       c.stat_strobe_rises = stat_strobe_rises;
       c.edge_now = edge_now;
       c.failure = failure;
+      c.fetch_left = fetch_left;
+      c.fetch_left_edge = fetch_left_edge;
+      c.fetch_left_frame = fetch_left_frame;
+      c.fetch_left_row = fetch_left_row;
+      c.fetch_left_word = fetch_left_word;
+      c.word_dropped = word_dropped;
+      c.dropped_frame = dropped_frame;
+      c.dropped_row = dropped_row;
+      c.dropped_word = dropped_word;
+      c.stat_dropped = stat_dropped;
       return c;
     endfunction
 
@@ -454,6 +482,8 @@ package hm_model_pkg;
         tt_threshold[t] = '0;
         last_count[t] = '0;
         count[t] = 0;
+        fetch_left[t] = 1'b0;
+        word_dropped[t] = 1'b0;
       end
       frame_count = '0;
       pixel_count = '0;
@@ -950,6 +980,10 @@ package hm_model_pkg;
       end
       write_valid = 1'b0;
       read_checks.delete();
+      for (int t = 0; t < telltale_loop; t++) begin
+        fetch_left[t] = 1'b0;
+        word_dropped[t] = 1'b0;
+      end
     endfunction
 
     function bit same(hm_model o);
@@ -980,7 +1014,8 @@ package hm_model_pkg;
       end
       for (int t = 0; t < telltale_loop; t++) begin
         if (tt_origin[t] != o.tt_origin[t] || tt_colour[t] != o.tt_colour[t] || tt_limits[t] != o.tt_limits[t]
-            || tt_threshold[t] != o.tt_threshold[t] || last_count[t] != o.last_count[t] || count[t] != o.count[t]) begin
+            || tt_threshold[t] != o.tt_threshold[t] || last_count[t] != o.last_count[t] || count[t] != o.count[t]
+            || fetch_left[t] != o.fetch_left[t] || word_dropped[t] != o.word_dropped[t]) begin
           return 1'b0;
         end
       end
@@ -1147,6 +1182,71 @@ package hm_model_pkg;
       return 1'b0;
     endfunction
 
+    // fetches left over from the cycle before, telltale 2m before 2m+1
+    function void serve_left_fetches(bit new_frame);
+      for (int t = 0; t < telltale_loop; t++) begin
+        if (t % 2 == 0) begin
+          port_taken[t / 2] = 1'b0;
+        end
+        if (fetch_left[t]) begin
+          if (new_frame || port_taken[t / 2]) begin
+            drop_fetch(t);
+          end else begin
+            port_taken[t / 2] = 1'b1;
+          end
+          fetch_left[t] = 1'b0;
+        end
+      end
+    endfunction
+
+    // a fetch of this cycle, after those left over
+    function void request_fetch(int t, longint edge_index, int row, int word);
+      if (!port_taken[t / 2]) begin
+        port_taken[t / 2] = 1'b1;
+        return;
+      end
+      fetch_left[t] = 1'b1;
+      fetch_left_edge[t] = edge_index;
+      fetch_left_frame[t] = layer_frame;
+      fetch_left_row[t] = row;
+      fetch_left_word[t] = word;
+    endfunction
+
+    // the word's first pixel is already staged, the rest of its line follows
+    function void drop_fetch(int t);
+      entry_t e;
+      int cls;
+      int s;
+      s = slot(fetch_left_edge[t]);
+      e = ring[s];
+      if (e.valid && e.edge_index == 64'(fetch_left_edge[t])) begin
+        cls = template_class(t, fetch_left_row[t], 16 * fetch_left_word[t]);
+        case (cls)
+          0: stat_checked_background[t]--;
+          1: stat_checked_core[t]--;
+          2: stat_edge[t]--;
+          default: stat_dont_care[t]--;
+        endcase
+        stat_dont_care[t]++;
+        e.check_background[t] = 1'b0;
+        e.check_core[t] = 1'b0;
+        e.core_fail[t] = 1'b0;
+        e.colour_fail[t] = 1'b0;
+        e.occlusion_fail[t] = 1'b0;
+        e.edge_fail[t] = 1'b0;
+        ring[s] = e;
+      end
+      word_dropped[t] = 1'b1;
+      dropped_frame[t] = fetch_left_frame[t];
+      dropped_row[t] = fetch_left_row[t];
+      dropped_word[t] = fetch_left_word[t];
+      stat_dropped[t]++;
+    endfunction
+
+    function bit in_dropped_word(int t, int row, int word);
+      return word_dropped[t] && dropped_frame[t] == layer_frame && dropped_row[t] == row && dropped_word[t] == word;
+    endfunction
+
     function void layer_stage(longint edge_index, logic de, logic line_start, logic frame_start,
                               logic [127:0] planes, output logic [23:0] prediction);
       entry_t e;
@@ -1161,6 +1261,7 @@ package hm_model_pkg;
       view_change_t committed;
       e = '0;
       e.edge_index = 64'(edge_index);
+      serve_left_fetches(de && frame_start);
       if (de && frame_start) begin
         if (layer_open) begin
           if (layer_line_pixels != layer_width) begin
@@ -1231,6 +1332,11 @@ package hm_model_pkg;
             cls = template_class(t, y - oy, x - ox);
             if (!template_known[t * TEMPLATE_WORDS + (y - oy) * 4 + (x - ox) / 16]) begin
               failure = $sformatf("bench: telltale %0d is active with template row %0d never written", t, y - oy);
+            end
+            if ((x - ox) % 16 == 0) begin
+              request_fetch(t, edge_index, y - oy, (x - ox) / 16);
+            end else if (in_dropped_word(t, y - oy, (x - ox) / 16)) begin
+              cls = 3;
             end
             e.end_seen[t] = (x == ox + 63 && y == oy + 63);
             e.check_background[t] = (cls == 0);
