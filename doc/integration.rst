@@ -34,11 +34,13 @@ the grade.
      - above 88.8 MHz and up to 100 MHz
      - 100
 
-A display whose pixel rate is 88.8 MHz or less takes the 88.8 MHz grade, which takes less power. A faster display, up
-to 100 MHz, takes the 100 MHz grade. The chip's clock tree must be balanced to the insertion delay of the grade that it
-takes (section Port timing), since the port budgets count from the block's mean clock arrival. The ``pclk`` trees of
-the two grades differ by 0.66 ns at the slow corner (run t27-a), so a chip tree balanced to one grade and given the
-other moves every port's timing by that much.
+A display whose pixel rate is 88.8 MHz or less takes the 88.8 MHz grade, which takes less power. A faster display, up to
+100 MHz, takes the 100 MHz grade. At a pixel clock below its grade's, a telltale's settings and template may be written
+only after a read of ``ACTIVE`` that follows the write clearing ``ENABLE`` returns 0 (Hawkmoth-TTV interface, section
+Watchdog closure in revisions 0x03 and 0x04). The chip's clock tree must be balanced to the insertion delay of the grade
+that it takes (section Port timing), since the port budgets count from the block's mean clock arrival. The ``pclk``
+trees of the two grades differ by 0.66 ns at the slow corner (run t27-a), so a chip tree balanced to one grade and given
+the other moves every port's timing by that much.
 
 Revisions
 ---------
@@ -569,7 +571,8 @@ time, in cycles of both clocks, is given in Hawkmoth-TTV interface, section Rese
 reset is low, because each reset must be seen by the other domain's synchronizers.
 
 The frame watchdog counts ``pclk`` cycles and cannot report a stopped pixel clock. A stopped ``pclk`` must be detected
-by the clock monitoring of the SoC.
+by the clock monitoring of the SoC. While ``pclk`` is stopped, a register access waits and is answered once ``pclk``
+runs again.
 
 Port timing
 -----------

@@ -110,12 +110,12 @@ edge of its clock, and every output is driven from a register clocked by the ris
      - out
      - 1
      - ``rclk``
-     - with ``reg_ack``, the access was refused and had no effect
+     - with ``reg_ack``, the access was refused and had no effect, 0 otherwise
    * - ``reg_rdata``
      - out
      - 32
      - ``rclk``
-     - read data, valid with ``reg_ack``, 0 otherwise
+     - read data, valid with the ``reg_ack`` of a read, 0 otherwise
    * - ``scan_en``
      - in
      - 1
@@ -167,7 +167,8 @@ the next line start or frame start.
 
 The frame watchdog counts ``pclk`` cycles from the frame start of the open frame. When the count reaches
 ``WATCHDOG.LIMIT`` before the next frame start, the frame is closed as a watchdog closure. ``LIMIT = 0`` turns the
-watchdog off. A changed limit applies at once to the open frame.
+watchdog off. A changed limit applies at once to the open frame, and a limit at or below the cycles already counted
+closes the frame on the second edge after the write is performed.
 
 Blend prediction
 ----------------
@@ -418,10 +419,12 @@ edge on which that frame opens, 14 edges after its frame-start pixel. The new fr
 when its frame start came within 12 edges of the closed frame's, which needs a limit of 11 or less, and a fresh copy of
 ``ENABLE`` otherwise, and the frame is checked in full with them.
 
-In every revision a telltale's settings and template can be written once its ``ENABLE`` and ``ACTIVE`` bits both read
-0, and such a write never reaches a word that a fetch reads. After a closure that keeps ``ACTIVE``, a disabled telltale
-of the kept enables can be written only when a later frame has opened without it, or a later watchdog closure has
-cleared ``ACTIVE``.
+In every revision, with ``pclk`` at its speed grade's frequency (Hawkmoth-TTV integration notes, section Speed grades),
+a telltale's settings and template can be written once its ``ENABLE`` and ``ACTIVE`` bits both read 0, and such a write
+never reaches a word that a fetch reads. At a pixel clock below its grade's, a telltale's settings and template may be
+written only after a read of ``ACTIVE`` that follows the write clearing ``ENABLE`` returns 0. After a closure that
+keeps ``ACTIVE``, a disabled telltale of the kept enables can be written only when a later frame has opened without it,
+or a later watchdog closure has cleared ``ACTIVE``.
 
 Register port
 -------------
@@ -472,13 +475,13 @@ W1C (write one to clear) and RS (read and write, shadowed).
    * - 0x0004
      - ``CONTROL``
      - RW
-     - [0] ``COMMIT``, write 1 to request, reads 1 while pending
+     - [0] ``COMMIT``, write 1 to request, a 0 has no effect, reads 1 while pending
      - 0
    * - 0x0008
      - ``STATUS``
      - RO
-     - [0] commit pending, [1] geometry fault in the last closed frame, [2] last frame closed by the watchdog,
-       [3] ``fault_strobe``, [4] a frame is open
+     - [0] commit pending, [1] geometry fault in the last closed frame, 0 after a watchdog closure, [2] last frame
+       closed by the watchdog, [3] ``fault_strobe``, [4] a frame is open
      - 0
    * - 0x000C
      - ``GEOMETRY``
@@ -568,7 +571,8 @@ W1C (write one to clear) and RS (read and write, shadowed).
    * - 0x0410 + 32t
      - ``TT_LAST_COUNT``
      - RO
-     - [12:0] count of the last closed frame, [16] rectangle not scanned to its end
+     - [12:0] count of the last closed frame, [16] rectangle not scanned to its end, both 0 for a telltale not active
+       in that frame
      - 0
    * - 0x4000 + 1024t + 16r + 4w
      - template word w of row r of telltale t

@@ -925,7 +925,12 @@ software cleared ``ENABLE`` after that edge, and ``active`` locks it again from 
 would be decoded at most 14 edges after the ``ENABLE`` write. Two accesses in turn are decoded at least 15 edges apart,
 because the handshake between them takes at least seven ``pclk`` and four ``rclk`` cycles (see Register crossing),
 159 ns at 88.8 MHz and 150 ns at 100 MHz, so such a write is refused with a margin of one edge at both grades. This is
-the rule of every frame start, with or without a watchdog closure before it.
+the rule of every frame start, with or without a watchdog closure before it. This bound of 15 edges holds while seven
+``pclk`` cycles and 80 ns span more than 14 periods, that is for a ``pclk`` period below 11.43 ns (87.5 MHz). At a pixel clock below its grade's,
+software therefore reads ``ACTIVE`` as 0 between the write that clears ``ENABLE`` and the write to the telltale
+(Hawkmoth-TTV interface, section Watchdog closure in revisions 0x03 and 0x04). Each of the two handshakes then spans
+more than seven ``pclk`` cycles, so the write is decoded at least 16 edges after the ``ENABLE`` write at any pixel
+clock.
 
 Bench run ``release`` simulates the margin. With a frame-start pixel sampled on edge n, it clears a telltale's
 ``ENABLE`` with a write decoded on each edge from n-2 to n+11, and sends a template write to that telltale as soon as

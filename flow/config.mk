@@ -46,7 +46,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # write face. Two lanes of about 16,000 um2 after the scan swap fill such a strip to about 45%. The middle
 # channel is wider than its least 60 um, because the lanes of one column cross it to each other, and the wires
 # between the logic block and the lanes turn into the channels at its corners. At 210 um it leaves bands of
-# 104 um.
+# 98.62 um.
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export MACRO_ROW_MARGIN = 20
@@ -78,8 +78,8 @@ export GPL_TIMING_DRIVEN = 0
 
 # The placer swells cells where its global route is crowded. By default it first looks at its routes at a
 # density overflow of 0.15, near its end, which left the channel mouths at 1.16 to 1.18 of its target and
-# the global route with edges over their tracks. From an overflow of 0.3, a third of the way in, the cells
-# swell early and the placement spreads around them in the rounds that follow.
+# the global route with edges over their tracks. From an overflow of 0.6 the cells swell early, and the
+# placement spreads around them in the rounds that follow.
 export GLOBAL_PLACEMENT_ARGS = -routability_check_overflow 0.6
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAIN_CLOCKS = pclk pclk pclk pclk pclk pclk pclk rclk
