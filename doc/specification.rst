@@ -627,8 +627,10 @@ um². The stack with a 210 um middle channel is 1,576.20 um tall, which leaves 9
 355.34 um in the layout.
 
 The outline is fixed from the RTL freeze on. The floorplan check (``make check-floorplan``) prints this derivation from
-the floorplan's cell area and holds the die in the settings to it. It measures a free area of 963,581 um² (run t20-y).
-On the floorplan of release 1.5 the cells fill 46.17% of it (run t27-r).
+the freeze's cell area, which the flow settings hold as ``FREEZE_CELL_AREA``, and holds the die in the settings to it.
+It measures a free area of 963,581 um² (run t20-y). The mends of release 1.9 add cells inside the same outline, and on
+its floorplan the cells fill 47.07% of the free area at 88.8 MHz and 47.08% at 100 MHz (run t31-a), which the check
+prints beside the freeze's figure.
 
 Pins
 ~~~~
@@ -1014,10 +1016,9 @@ listing. Trial cell n becomes the spare ``spare_p<n>`` of the same master on the
 its alternate becomes ``spare_p<n>a``, and each tie cell is named after the first spare that it holds,
 ``spare_p<n>_tie``, with the spares that it holds. The table begins with a digest of the saved base, a SHA-256 over each
 component's name, master, place and orientation in its DEF. The writer sums the bank, which is the new spares together
-with the general set and the flip-flops that the base already holds. It fails when the floorplan's cells and the bank
-fill more than 47% of the free area defined in Outline, one point above the floorplan's 46%. The build compares the
-table that it writes with the committed table and fails on any difference, and ``make spare-mix`` writes the committed
-table of the grade in ``GRADE`` from the build's.
+with the general set and the flip-flops that the base already holds. It fails when the bank takes more than one point of
+the free area defined in Outline. The build compares the table that it writes with the committed table and fails on any
+difference, and ``make spare-mix`` writes the committed table of the grade in ``GRADE`` from the build's.
 
 Spare step
 ~~~~~~~~~~
@@ -1032,8 +1033,8 @@ router. The step writes ``5_route``, from which the final stage continues.
 ``scripts/check_spare_step.py`` compares the DEFs before and after the step. It fails when a base cell was moved,
 resized, reoriented or removed, when a cell other than a spare or filler was added, when a base net was reconnected,
 when a pin, row or supply net changed, or when a new net connects anything but the new spares. It counts the filler
-cells apart and lists the base nets whose routes changed. The floorplan check holds the floorplan's cells and every
-spare to at most 47% of the free area, on the step's DEF and on the final layout.
+cells apart and lists the base nets whose routes changed. The floorplan check holds the spares to at most one point of
+the free area, on the step's DEF and on the final layout.
 
 Metal-only stage
 ~~~~~~~~~~~~~~~~
@@ -1049,8 +1050,8 @@ revision, section Metal-only revision, gives the steps.
 Figures
 ~~~~~~~
 
-The trial, the table and the spare step of each grade give the figures below (run record t27-b, repeated line for line
-in run t27-a). The trial's cell count and slack are given in ECO revision, section Result.
+The trial, the table and the spare step of each grade give the figures below (run t31-a). The trial's cell count and
+slack are given in ECO revision, section Result.
 
 .. list-table::
    :header-rows: 1
@@ -1060,24 +1061,24 @@ in run t27-a). The trial's cell count and slack are given in ECO revision, secti
      - 100 MHz
    * - trial's limit violations, with slew judged against 1.2 ns
      - 2
-     - 0
+     - 7
    * - alternates and tie cells
-     - 241 and 155
-     - 244 and 151
+     - 231 and 140
+     - 247 and 149
    * - area of the patch's spares, alternates, tie cells, and general set with flip-flops
-     - 2,338, 2,461, 582 and 1,757 um²
-     - 2,576, 2,819, 567 and 1,757 um²
-   * - bank
-     - 7,138 um²
-     - 7,719 um²
-   * - floorplan's cells with the bank, at most 47%
-     - 46.91%
-     - 46.98%
+     - 2,275, 2,366, 526 and 1,757 um²
+     - 2,227, 2,532, 559 and 1,757 um²
+   * - bank, at most one point of the free area
+     - 6,923 um², 0.72 points
+     - 7,076 um², 0.73 points
+   * - floorplan's cells with the bank
+     - 47.79%
+     - 47.81%
    * - spares and tie cells put on their sites by the spare step, filler cells replaced
-     - 661, 979
-     - 663, 1,036
+     - 622, 900
+     - 654, 934
    * - base nets rerouted by the spare step
-     - 219
-     - 131
+     - 133
+     - 185
 
 The spare step's check passed at both grades.

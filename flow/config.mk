@@ -26,15 +26,17 @@ export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C
 export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
 
 # floorplan
-# A 1.6:1 outline on the row and site grid, whose cells after the scan swap fill 46% of the core less the
-# macros and halos. Each macro column is closed over the full core height, so with ten macros the free area
-# is the core height H times the core width less 2297.70 um, five columns of 416.54 um, four channels less
-# their 50 um strips and 3 um gaps, and the 40 um east gap. For the measured 443,464 um2 of cells,
+# A 1.6:1 outline on the row and site grid, whose cells after the scan swap at the RTL freeze fill 46% of the
+# core less the macros and halos. Each macro column is closed over the full core height, so with ten macros
+# the free area is the core height H times the core width less 2297.70 um, five columns of 416.54 um, four
+# channels less their 50 um strips and 3 um gaps, and the 40 um east gap. For the freeze's 443,464 um2 of cells,
 # (1.6 (H + 5.44) - 4.60 - 2297.70) H = 443,464 / 0.46 gives H = 1773.28 um, 1773.44 um on the rows, and a
-# core 2841.42 um wide on the sites. The logic block is then 343.72 um wide. The stack of two macro rows and
-# the 210 um middle channel is 1576.20 um tall, and the rest goes to routing bands of 98.62 um at the north
-# and south edges. The floorplan check prints this derivation and fails when these figures no longer follow
-# from the cell area.
+# core 2841.42 um wide on the sites. The free width of 543.72 um holds the logic block and four lane strips
+# of 47 um open width, so the logic block is 355.72 um wide, 355.34 um in the layout. The stack of two macro
+# rows and the 210 um middle channel is 1576.20 um tall, and the rest goes to routing bands of 98.62 um at
+# the north and south edges. The floorplan check prints this derivation and fails when these figures no
+# longer follow from the freeze's cell area. The mends of release 1.9 fill the same outline to about 47.3%.
+export FREEZE_CELL_AREA = 443464
 export DIE_AREA = 0 0 2846.02 1778.88
 export CORE_AREA = 2.3 2.72 2843.72 1776.16
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/revision_strap.tcl

@@ -221,8 +221,13 @@ foreach name [lsort -unique $weak] {
   }
 }
 utl::info FLW 320 "[llength [lsort -unique $weak]] new gates break a limit before repair"
+
+# Repair legalizes its new buffers and shifted a held cell of the base aside, onto which the listing then put a
+# spare, so the base stays locked through repair.
+set locked [lock_old_cells $new_cells]
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_last_gasp
+unlock $locked
 foreach net $held_nets {
   $net setDoNotTouch 0
 }

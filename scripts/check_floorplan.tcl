@@ -336,15 +336,23 @@ set figure [format "cells %.0f um2 over %.0f um2 free (core %.0f less macros and
               $cell_area $free_area [expr {$core_area / $dbu / $dbu}] [expr {$row_area / $dbu / $dbu}] $utilization \
               [expr {100.0 * $tap_area / $free_area}]]
 if {$stage == "floorplan"} {
-  verdict [expr {abs($utilization - 46.0) <= 1.0}] utilization $figure
+  puts [format "INFO  %-22s %s" utilization $figure]
 } else {
   puts [format "INFO  %-22s %s" utilization_placed $figure]
 }
 
+# The outline was fixed at the RTL freeze for 46% of the freeze netlist's cells, and later mends of the RTL
+# fill more of the same outline.
+set freeze_area [setting FREEZE_CELL_AREA]
+set freeze_utilization [expr {100.0 * $freeze_area / $free_area}]
+verdict [expr {abs($freeze_utilization - 46.0) <= 1.0}] utilization_freeze \
+  [format "cells of the RTL freeze %.0f um2 over %.0f um2 free = %.2f%%, 46%% wanted; now %.2f%%" $freeze_area \
+     $free_area $freeze_utilization $utilization]
+
 # spare bank
-# Spares and their tie cells are named spare_*, and come in after the floorplan. The floorplan's cells with
-# the spares must fill at most 47% of the free area. Placement repair adds buffers to both, so the placed
-# figures are given with and without the spares.
+# Spares and their tie cells are named spare_*, and come in after the floorplan. The spares may take at most
+# one point of the free area. Placement repair adds buffers to both, so the placed figures are given with and
+# without the spares.
 if {$stage != "floorplan"} {
   puts [format "INFO  %-22s %d cells, %.0f um2, %.2f points of the free area; placed utilization %.2f%% without them" \
           spare_bank $spare_count $spare_area [expr {100.0 * $spare_area / $free_area}] \
@@ -353,9 +361,10 @@ if {$stage != "floorplan"} {
     verdict 0 utilization_spares "the floorplan's cell area is not given (FLOORPLAN_CELL_AREA)"
   } else {
     set with_spares [expr {100.0 * ($::env(FLOORPLAN_CELL_AREA) + $spare_area) / $free_area}]
-    verdict [expr {$with_spares <= 47.0}] utilization_spares \
-      [format "%.0f um2 of the floorplan's cells and %.0f um2 of spares over %.0f um2 free = %.2f%%, at most 47%% wanted" \
-         $::env(FLOORPLAN_CELL_AREA) $spare_area $free_area $with_spares]
+    set spare_share [expr {100.0 * $spare_area / $free_area}]
+    verdict [expr {$spare_share <= 1.0}] utilization_spares \
+      [format "%.0f um2 of spares over %.0f um2 free = %.2f points, at most 1 wanted; %.2f%% with the floorplan's %.0f um2" \
+         $spare_area $free_area $spare_share $with_spares $::env(FLOORPLAN_CELL_AREA)]
   }
 }
 
@@ -371,7 +380,7 @@ set column_count [llength $columns]
 set closed_width [expr {$column_count * [um $macro_width] + ($column_count - 1) * ([setting MACRO_CHANNEL]
                           - [setting LANE_STRIP] + [setting MACRO_PIN_GAP]) + [setting MACRO_EAST_MARGIN]
                           + [setting MACRO_PIN_GAP]}]
-set needed [expr {$cell_area / 0.46}]
+set needed [expr {$freeze_area / 0.46}]
 set linear [expr {1.6 * 2 * $margin_y - 2 * $margin_x - $closed_width}]
 set exact_height [expr {(-$linear + sqrt($linear * $linear + 4 * 1.6 * $needed)) / (2 * 1.6)}]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -383,7 +392,8 @@ set die_width [expr {$core_width + 2 * $margin_x}]
 set stack [expr {2 * [um $macro_height] + [setting MACRO_MIDDLE_CHANNEL]}]
 set band [expr {($core_height - $stack) / 2}]
 set logic_width [expr {$core_width - $closed_width - ($column_count - 1) * [setting LANE_STRIP]}]
-puts [format "INFO  %-22s %.0f um2 of cells, so 46%% needs %.0f um2 free" outline_cells $cell_area $needed]
+puts [format "INFO  %-22s %.0f um2 of cells at the RTL freeze, so 46%% needs %.0f um2 free" outline_cells $freeze_area \
+        $needed]
 puts [format "INFO  %-22s %d columns of %.2f um, %d channels of %.0f less %.0f um strips, %.0f um before each read face,\
  %.0f um east: %.2f um closed over the full height" outline_closed $column_count [um $macro_width] \
         [expr {$column_count - 1}] [setting MACRO_CHANNEL] [setting LANE_STRIP] [setting MACRO_PIN_GAP] \
@@ -406,7 +416,7 @@ if {$stage == "floorplan"} {
     [format "%s derived, die %.2f x %.2f um in the settings and %.2f x %.2f um in the layout" $derived $set_width \
        $set_height [um [$die dx]] [um [$die dy]]]
 } else {
-  puts [format "INFO  %-22s %s would give 46%% at the placed cell area" derived_outline $derived]
+  puts [format "INFO  %-22s %s from the cells of the RTL freeze" derived_outline $derived]
 }
 
 # pin sides

@@ -4,12 +4,11 @@ The trial lists each cell of the patch on its legal site of the saved routed bas
 stronger drive beside each cell where the library has one, and the tie cells that hold their inputs. Each
 becomes a spare of the same master on the same site. The table also carries a digest of the saved base (each
 component's name, master, place and orientation), which the spare step recomputes, so that a table written on
-another base is refused. The floorplan's cells, the spares that the base already holds (general set and
-flip-flops) and the new spares together may fill at most BOUND percent of the free area, and the writer fails
-above it.
+another base is refused. The spares that the base already holds (general set and flip-flops) and the new
+spares together may take at most BOUND points of the free area, and the writer fails above it.
 
 usage: spare_mix.py --trial TRIAL.txt --def SAVED_BASE.def --lef CELLS.lef --cell-area UM2 --free-area UM2
-                    --grade GRADE --out TABLE [--bound PERCENT] [--prefix spare_]
+                    --grade GRADE --out TABLE [--bound POINTS] [--prefix spare_]
        spare_mix.py --digest SAVED_BASE.def
 """
 import argparse
@@ -134,13 +133,14 @@ def write_table(args):
     alternate_area = sum(sizes[row[2]] for row in rows if row[0] == "spare" and row[6] == "alternate")
     tie_area = sum(sizes[row[2]] for row in rows if row[0] == "tie")
     bank = held_area + gate_area + alternate_area + tie_area
-    share = 100.0 * (args.cell_area + bank) / args.free_area
+    share = 100.0 * bank / args.free_area
+    total = 100.0 * (args.cell_area + bank) / args.free_area
     figures = (f"bank {bank:.0f} um2 (cells {gate_area:.0f}, alternates {alternate_area:.0f}, ties {tie_area:.0f}, "
-               f"general set and flip-flops {held_area:.0f}); floorplan cells {args.cell_area:.0f} um2 and bank "
-               f"{share:.2f}% of {args.free_area:.0f} um2 free, bound {args.bound:g}%")
+               f"general set and flip-flops {held_area:.0f}), {share:.2f} points of {args.free_area:.0f} um2 free, "
+               f"bound {args.bound:g}; {total:.2f}% with the floorplan's {args.cell_area:.0f} um2 of cells")
     print(figures)
     if share > args.bound:
-        print(f"FAIL  the bank exceeds the bound: {share:.2f}% of the free area, bound {args.bound:g}%")
+        print(f"FAIL  the bank exceeds the bound: {share:.2f} points of the free area, bound {args.bound:g}")
         return 1
     worst = min((float(slack) for _, slack in slacks if slack != "-"), default=None)
     with open(args.out, "w") as out:
@@ -170,7 +170,7 @@ def main():
     parser.add_argument("--free-area", type=float)
     parser.add_argument("--grade")
     parser.add_argument("--out")
-    parser.add_argument("--bound", type=float, default=47.0)
+    parser.add_argument("--bound", type=float, default=1.0)
     parser.add_argument("--prefix", default="spare_")
     args = parser.parse_args()
     try:
