@@ -2134,6 +2134,7 @@ module hawkmoth_tb;
     require(outcomes[0].stat_watchdog_closures == 2, "two watchdog closures");
     require(outcomes[0].stat_strobe_rises > 20, "strobe rises in short frames");
     lane_cases();
+    lane_memories();
     lane_reads();
   endtask
 
@@ -2204,7 +2205,7 @@ module hawkmoth_tb;
     write(ADDR_BACKGROUND, 32'h0);
     write(ADDR_ZORDER, 32'hE4);
     commit_and_wait();
-    for (int t = 0; t < 4; t++) begin
+    for (int t = 0; t < telltale_loop; t++) begin
       program_telltale(t, 0, 0, 0, LANE_COLOUR, 0, 255, 8191);
     end
 
@@ -2261,6 +2262,76 @@ module hawkmoth_tb;
     lane_idle();
   endtask
 
+  function automatic telltale_bits_t lane_parity(int parity);
+    telltale_bits_t bits;
+    bits = '0;
+    for (int t = parity; t < telltale_loop; t += 2) begin
+      bits[t] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  task automatic lane_counts(input int parity, input logic [31:0] expected, input string why);
+    for (int t = parity; t < telltale_loop; t += 2) begin
+      lane_count(t, expected, why);
+    end
+  endtask
+
+  task automatic lane_drops(input int dropped[T], input int odd, input string why);
+    for (int t = 0; t < telltale_loop; t++) begin
+      require(outcomes[0].stat_dropped[t] - dropped[t] == (t % 2 == 1 ? odd : 0),
+              $sformatf("%s: %0d fetches of telltale %0d dropped", why, t % 2 == 1 ? odd : 0, t));
+    end
+  endtask
+
+  // the port's order in every memory, both telltales at (0, 0)
+  task automatic lane_memories();
+    int dropped[T];
+    for (int t = 0; t < telltale_loop; t++) begin
+      lane_rows(t, 10, 1);
+      for (int i = 0; i < 6; i++) begin
+        write(template_address(t, i / 3, i % 3 + 1), LANE_DONT_CARE);
+      end
+    end
+
+    // frames of one pixel on consecutive edges, telltale 2m+1 alone
+    // Its fetch must be served in the pixel's own cycle, because the next frame start drops a leftover.
+    for (int t = 1; t < telltale_loop; t += 2) begin
+      write(template_address(t, 0, 0), LANE_CORE);
+    end
+    dropped = outcomes[0].stat_dropped;
+    lane_frame_case(lane_parity(1), lane_frame(1, 1, 0, 0), lane_frame(1, 1, 0, 0));
+    lane_counts(1, 32'h0001_0001, "frames of one pixel on consecutive edges, odd telltales");
+    lane_drops(dropped, 0, "frames of one pixel on consecutive edges, odd telltales");
+    lane_idle();
+
+    // ten lines of one pixel: 2m takes every row, 2m+1 row 0 in the second cycle and no later row
+    for (int t = 0; t < telltale_loop; t += 2) begin
+      write(template_address(t, 2, 0), LANE_CORE);
+      write(template_address(t + 1, 3, 0), LANE_CORE);
+    end
+    dropped = outcomes[0].stat_dropped;
+    lane_frame_case('1, lane_frame(1, 10, 0, 10));
+    lane_counts(0, 32'h0001_0001, "ten lines of one pixel, every telltale");
+    lane_counts(1, 32'h0001_0001, "ten lines of one pixel, every telltale");
+    lane_drops(dropped, 9, "ten lines of one pixel, every telltale");
+    lane_idle();
+
+    // two lines of 64 pixels: each fetch of 2m+1 is left over and served in the next cycle
+    for (int t = 0; t < telltale_loop; t += 2) begin
+      write(template_address(t, 1, 2), LANE_CORE);
+      for (int w = 0; w < 4; w++) begin
+        write(template_address(t + 1, 1, w), LANE_CORE);
+      end
+    end
+    dropped = outcomes[0].stat_dropped;
+    lane_frame_case('1, lane_frame(64, 2, 0, 10));
+    lane_counts(0, 32'h0001_0010, "two lines of 64 pixels, every telltale");
+    lane_counts(1, 32'h0001_0050, "two lines of 64 pixels, every telltale");
+    lane_drops(dropped, 0, "two lines of 64 pixels, every telltale");
+    lane_idle();
+  endtask
+
   task automatic lane_read(input int t, input int row, input logic [31:0] word, input string why);
     int latency;
     read_expect(template_address(t, row, 0), word, '1, 1'b0, why);
@@ -2274,10 +2345,11 @@ module hawkmoth_tb;
     end
   endtask
 
-  // template reads while fetches of both telltales of lane 0 take every cycle of its read port
-  // A read may take the place of a fetch of telltale 1 there, so column 0 of telltale 1 is don't-care.
+  // template reads while fetches of both telltales of a memory take every cycle of its read port
+  // A read may take the place of a fetch of telltale 2m+1 there, so column 0 of every odd telltale is don't-care.
   task automatic lane_reads();
     logic [31:0] words[2][64];
+    logic [31:0] read_words[T];
     logic [31:0] data;
     hm_scene idle;
     for (int r = 0; r < 64; r++) begin
@@ -2286,9 +2358,14 @@ module hawkmoth_tb;
       write(template_address(0, r, 0), words[0][r]);
       write(template_address(1, r, 0), words[1][r]);
     end
-    write_expect(ADDR_ENABLE, 32'h3, 1'b0, "lanes: telltales 0 and 1");
+    for (int t = 2; t < telltale_loop; t++) begin
+      read_words[t] = mix32(32'(t + 4600)) | 32'(t % 2 == 1 ? 3 : 0);
+      write(template_address(t, 0, 0), mix32(32'(t + 4700)) | 32'(t % 2 == 1 ? 3 : 0));
+      write(template_address(t, 1 + t % 7, 0), read_words[t]);
+    end
+    write_expect(ADDR_ENABLE, MASK_TELLTALES, 1'b0, "lanes: every telltale");
     wait_in_frame(20);
-    read_expect(ADDR_ACTIVE, 32'h3, '1, 1'b0, "lanes: telltales 0 and 1 active");
+    read_expect(ADDR_ACTIVE, MASK_TELLTALES, '1, 1'b0, "lanes: every telltale active");
 
     // frames of one pixel on every second edge
     idle = scene_next;
@@ -2298,6 +2375,15 @@ module hawkmoth_tb;
       lane_read(k % 2, 5 * k + 1, words[k % 2][5 * k + 1], "frames of one pixel on every second edge");
       wait_edges(k + 1);
     end
+    for (int t = 2; t < telltale_loop; t++) begin
+      lane_read(t, 1 + t % 7, read_words[t], $sformatf("frames of one pixel on every second edge, memory %0d", t / 2));
+      wait_edges(t % 4 + 1);
+    end
+    scene_next = idle;
+    wait_frames(2);
+    write_expect(ADDR_ENABLE, 32'h3, 1'b0, "lanes: telltales 0 and 1");
+    wait_in_frame(20);
+    read_expect(ADDR_ACTIVE, 32'h3, '1, 1'b0, "lanes: telltales 0 and 1 active");
 
     // frames of 66 lines of one pixel, one blank edge after each line
     scene_next = lane_frame(1, 66, 1, 0);
