@@ -9,7 +9,8 @@ memory clocks of release 1.1. Rows G1 to G5 were found on the plan for the 100 M
 release 1.1 as its base. Rows M1 to M5 were found on the metal-only ECO of release 1.3, N1 to N5 on the revision strap
 of release 1.4 and T1 to T5 on the spares after detailed routing of release 1.5. Rows U1 to U3 were found on the plan of
 release 1.7, the watchdog release in revisions 0x03 and 0x04, and U4 on its design after the release rebuild. Rows V1
-to V3 were found on the plan of release 1.8, which makes that release on a second set of base masks. No target was
+to V3 were found on the plan of release 1.8, which makes that release on a second set of base masks, and W1 to W3 on
+the RTL of release 1.8. No target was
 relaxed. Sign-off runs every bench run of the testbench on the RTL and on each layout's netlist. A section named
 alone is one of the Hawkmoth-TTV specification, and an interface section one of the Hawkmoth-TTV interface.
 
@@ -209,7 +210,7 @@ Gated memory clocks
      - medium
      - The re-laid base failed its global route with 241 edges short of tracks at the mouths of the north row's
        middle channels, and then with 181 at the mouth of the strip of lanes 5 to 7 (run record t23-c).
-     - Routability-driven placement starts at a density overflow of 0.3 instead of 0.15, and the read clock gates stand
+     - Routability-driven placement starts at a density overflow of 0.6 instead of 0.15, and the read clock gates stand
        level with their ``clk1`` pins (run record t23-c).
      - The kept base of run record t23-c leaves no gcell edge over its tracks and no router violation.
    * - P6
@@ -598,3 +599,63 @@ measurement uses the same extractor as those SPEFs and would agree by constructi
 ``ACTIVE`` keeps the closed frame's set when a frame start with fresh enables lies in markers 0 to 10, so the
 interface, the model patch and the expected values of run ``release`` change with the specification. That cure,
 worked through watchdog limits 1 to 14 and frame starts on n+L+1 to n+L+13, closes row U4 and does not reopen row U1.
+
+Faults in the RTL of release 1.8
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+   * - W1
+     - high
+     - Telltale 1 at (0, 0), core only at row 1 column 3, two lines of 36 pixels back to back: ``TT_LAST_COUNT``
+       reads 0x00010002 for 0x00010001, because the class selection chose a buffer by word parity and the next line's
+       first word had loaded the even buffer one edge before the line's last pixel was classed. With telltales 2 and
+       3 of one memory and one-pixel lines, a new request replaced a leftover fetch before it was served, and the
+       pixels of telltale 3 took whatever word their buffer held.
+     - Each fetch of a telltale takes the buffer that its previous fetch did not, and each pixel carries its buffer
+       from edge 6 to edge 8. A leftover fetch goes ahead of new ones and is dropped if it loses again, and its
+       buffer's valid flag then gives its pixels the don't-care class. At a frame-start pixel the previous frame's
+       leftovers are dropped (section Template lanes; interface section Telltale checks).
+     - Bench run ``frames`` ends with the lane cases, which fail on release 1.8's RTL (0x00010002, 0x0001000B,
+       0x00010002, 0x00010009 and 0x00010000 for the expected counts) and pass on this RTL in every revision at both
+       grades (run t31-a). Sign-off runs it on every netlist (run t31-r).
+   * - W2
+     - high
+     - One-pixel frames on every second edge at (0, 0) with telltales 0 and 1 enabled keep the read port busy on
+       every cycle, and a template read, which waited for an idle cycle, was answered 3,004 ``rclk`` cycles after its
+       request when 3,000 frames ended. The register port answers nothing else meanwhile.
+     - A template read that has waited four cycles goes ahead of every fetch. The port is never busy for more than
+       three cycles in a row while lines have three pixels or more, so only frames with a line of one or two pixels,
+       which fail every active telltale, can lose a fetch to it (section Template lanes).
+     - In run ``frames``, eight template reads during one-pixel frames and during frames of one-pixel lines are
+       answered in 11 to 13 ``rclk`` cycles with the written word; on release 1.8's RTL none is answered within 40
+       (run t31-a).
+   * - W3
+     - high
+     - The pclk reset cleared three ``rclk`` synchronizers of the register port asynchronously, and their outputs
+       fed the next state of ``cross_request``, ``reg_ack``, ``reg_err`` and ``reg_rdata``. A fall of ``prst_n`` just
+       before an ``rclk`` edge could give no answer, two ``reg_ack`` pulses, or an answer with ``reg_err`` low and
+       data that no register held.
+     - The pclk reset reaches the ``rclk`` side only as data through a two-flop synchronizer on ``rclk``, and the
+       ``rclk`` reset clears the port's synchronizers, so every ``rclk`` register sees the pclk reset on the same edge
+       (section Register crossing; interface section Resets).
+     - ``make reset-sweep`` simulates the port's netlist with gate delays and moves the fall across an ``rclk`` edge in
+       10 ps steps with an access in flight. All 1,200 steps give exactly one answer, within 3 ``rclk`` edges of the
+       fall. Release 1.8's port fails 90 of them, with answers without ``reg_err`` and double answers at falls
+       between 1.17 and 0.82 ns before an edge (run t31-a).
+
+Lesser points were taken into the design. The mends add about 10,000 um² of cells inside the outline fixed at the RTL
+freeze, so the floorplan's cells fill 47.07% of its free area instead of 46%, and the spare bank is held to one point
+of the free area of its own. A first form of the lane mend carried a fetch outcome and a buffer bit per pixel through
+three stages and failed the 88.8 MHz global route with 181 gcell edges over their tracks at the lane strips; the valid
+flag per buffer took five registers a lane out and routed. The trial of the metal-only ECO shifted a held base cell
+in its repair, which the spare step refused, so the trial now locks the base through repair. A dropped fetch of the
+previous frame could have cost a new frame its first word, which the frame-start rule prevents. A template read that
+has waited four cycles can still take the first word of a frame that directly follows a line of one or two pixels.

@@ -56,8 +56,9 @@ inputs tied and the others read from the database, through complements that the 
 synthesized for area and copied into the database, reusing every database net that it is proved equal to. Where a
 cone's inputs are not all registers of the database, or the fixed inputs are not among them, the function stays a copy
 of the gates of the ECO's netlist. Synthesis
-builds the edge compare of 19 of the 20 telltales as a chain of seven majority gates on the inverted differences that
-the old compare already has, and a telltale's patch takes 10 to 13 cells with its choice (run t22-e).
+builds the edge compare as a chain of seven majority gates on the inverted differences that the old compare already
+has, for 19 of the 20 telltales at 88.8 MHz and for all 20 at 100 MHz. A telltale's patch takes 10 to 13 cells with its
+choice at 88.8 MHz and 10 to 12 at 100 MHz, 225 and 222 cells in all (run t31-a).
 
 Metal-only revision
 -------------------
@@ -163,8 +164,8 @@ read a copy of each netlist without the unused spares.
 Result
 ------
 
-The table gives the metal-only stage's figures at each grade, in the flow's own timing (run record t27-b). The release
-rebuild gave the same cells, spares and rerouted nets (run t27-r).
+The table gives the metal-only stage's figures at each grade, in the flow's own timing (run record t31-a). The final
+DEFs of the release rebuild are byte-equal to these (run t31-r).
 
 .. list-table::
    :header-rows: 1
@@ -173,40 +174,39 @@ rebuild gave the same cells, spares and rerouted nets (run t27-r).
      - 88.8 MHz
      - 100 MHz
    * - trial's cells, all on legal sites
-     - 265
-     - 268
+     - 251
+     - 258
    * - trial's worst estimated setup slack of the changed registers
-     - +0.777 ns
-     - +1.236 ns
+     - +1.477 ns
+     - +0.758 ns
    * - worst estimated setup slack of the changed registers after binding
-     - +0.619 ns
-     - +1.165 ns
+     - +1.517 ns
+     - +0.598 ns
    * - registers whose slack after binding differs from the trial's by more than 50 ps
      - 8
-     - 7
+     - 10
    * - repair moves kept and undone
      - 0 and 0
      - 0 and 0
    * - spares used, each bound on its trial cell's site, at most 300
-     - 265
-     - 268
+     - 251
+     - 258
    * - nets rerouted
-     - 1,206
-     - 1,100
+     - 1,173
+     - 1,279
    * - worst setup slack of the changed registers, extracted
-     - +0.358 ns
-     - +1.162 ns
+     - +1.337 ns
+     - +0.293 ns
    * - worst setup slack of ``access_rdata[8]`` to ``[15]``, extracted
-     - +0.659 ns
-     - +1.389 ns
+     - +1.130 ns
+     - +1.251 ns
    * - go or no-go
      - GO
      - GO
 
 At both grades no cell of the base was added, removed, resized or moved, and no slew, load or antenna violation
 remained. The layer comparison lists ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and ``met4``
-and no layer at or below ``li1`` (run t27-r). In sign-off the worst setup path of each ECO revision lies on a path of
-the base that the ECO does not drive (run t27-a).
+and no layer at or below ``li1`` (run t31-a).
 
 ECO that adds cells
 -------------------
@@ -216,8 +216,9 @@ With ``SPARE_BANK`` at 0 the base holds no spare, and ``make eco-layout`` runs t
 cells are placed and legalized as in the trial, with the base's cells locked. Gates of the base left driving nothing
 are removed. Only the touched nets are routed again, by incremental global routing and detailed routing, with antenna
 repair and filler cells after them. The memories, pins, power grid, clock tree and the place of every base cell stay
-as they are. With the setting at 0 at both grades the flow rebuilds release 1.4's layouts DEF for DEF (run t27-b), on
-which this ECO adds 248 cells at 88.8 MHz and 251 at 100 MHz and removes and moves none (run t26-a).
+as they are. Release 1.4's layouts were built with the setting at 0 at both grades, and on them this ECO added 248
+cells at 88.8 MHz and 251 at 100 MHz and removed and moved none (run t26-a). The mended RTL of release 1.9 gives
+another base, and no base without spares was built from it in run t31-a.
 
 The same stage makes revision 0x03 on a base that holds the spare bank (section Watchdog release), with three settings
 that the ECO revision leaves unset.
@@ -369,11 +370,13 @@ check-drivers-case`` must find exactly the two faults of ``tests/cases/drivers.d
 Result
 ~~~~~~
 
-Both revisions gave GO at the first attempt at both grades, and every check above passed on the four layouts, apart
-from the frozen tables, which only sign-off applies and which it did not run (run record t30-a). The figures are the
-flow's own timing on the extracted layouts, setup at the slow corner and hold at the fast corner. The hold slack of
-0x04's changed registers and the loss of 0x03's changed registers in 0x04 are read from the endpoint comparison's tables
-of functional mode.
+Both revisions gave GO at the first attempt at both grades, and the detailed router left no violation in any of the
+four layouts (run record t31-a). The checks against the starts in the section above were not run in that build, so
+the hold slack of 0x04's changed registers, the loss of 0x03's changed registers in 0x04 and the differing layers,
+which the endpoint and layer comparisons give, are missing from the table. The figures are the flow's own timing on
+the extracted layouts, setup at the slow corner and hold at the fast corner. The cells added are sorted into the
+patch's cells (``wdr_eco``), repair buffers (``wdr_load_slew``) and antenna diodes (``wdr_ANTENNA``) by their names in
+the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +397,8 @@ of functional mode.
      - 20
      - 20
    * - cells added: patch, repair buffers and antenna diodes
-     - 27: 19, 5 and 3
-     - 27: 20, 5 and 2
+     - 33: 25, 8 and 0
+     - 42: 25, 15 and 2
      - 0
      - 0
    * - cells of the start moved, resized or removed
@@ -405,54 +408,56 @@ of functional mode.
      - 0
    * - base nets buffered by repair, or repair moves kept
      - 0 nets
-     - 0 nets
+     - 2 nets
      - 0 moves
      - 0 moves
    * - spares used, at most 300
      - 0
      - 0
-     - 265
-     - 268
+     - 251
+     - 258
    * - nets rerouted
-     - 74
-     - 81
-     - 1,177
-     - 1,106
+     - 92
+     - 149
+     - 1,157
+     - 1,269
    * - worst setup slack of the changed registers, functional mode
-     - +3.152 ns
-     - +0.731 ns
-     - +0.461 ns
-     - +1.160 ns
+     - +1.518 ns
+     - +1.466 ns
+     - +1.322 ns
+     - +0.301 ns
    * - worst hold slack of the changed registers
-     - +0.294 ns
-     - +0.297 ns
-     - +0.220 ns
-     - +0.255 ns
+     - +0.287 ns
+     - +0.286 ns
+     - not measured
+     - not measured
    * - worst setup slack of ``access_rdata[8]`` to ``[15]``
      - not reported
      - not reported
-     - +0.655 ns
-     - +1.394 ns
+     - +1.128 ns
+     - +1.251 ns
    * - largest loss of 0x03's changed registers in 0x04
      -
      -
-     - 7.5 ps
-     - 6.2 ps
+     - not measured
+     - not measured
    * - layers that differ from the start
-     - ``diff``, ``poly``, ``licon1``, ``li1``, ``psdm``, ``npc``, and ``mcon`` to ``met4``
-     - the same as at 88.8 MHz
-     - ``mcon`` to ``met4``
-     - ``mcon`` to ``met4``
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - go or no-go
      - GO
      - GO
      - GO
      - GO
 
-No slew, load, fanout or antenna violation remained, and the detailed router reported no violation. In scan shift the
-changed registers keep 28 ns or more. 0x04 counted against 0x01 holds 0x03's 27 cells and its own 265 or 268 spares, 292
-and 295, within the 300 of the ECO's limit either way (Hawkmoth-TTV design review, row U2). Sign-off was not run on the
-fix layouts in run t30-a.
+The go or no-go found no slew, load or antenna violation in any of the four layouts, and no fanout violation in 0x03.
+At 100 MHz repair buffered two base nets that the patch loads, ``_01921_`` and ``net4223``. Every spare gate and
+flip-flop of 0x03 keeps the connections that it has in the netlist of 0x01, at both grades. 0x04 counted against 0x01
+holds 0x03's 33 or 42 cells and its own 251 or 258 spares, 284 at 88.8 MHz and 300 at 100 MHz, so the 100 MHz pair
+reaches the 300 of the ECO's limit exactly (Hawkmoth-TTV design review, row U2). The sign-off run on the fix layouts
+in run t31-a was a record run of the size, placement, routing, power, slack, exception and constraint checks alone.
 
 Release 1.7's metal-only attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
