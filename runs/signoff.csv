@@ -119,7 +119,7 @@ hawkmoth_fix,bench_workload_to_ns,2.34948e+06
 hawkmoth_fix,cell_area_um2,537372
 hawkmoth_fix,core_area_um2,4.22331e+06
 hawkmoth_fix,die_area_um2,5.06273e+06
-hawkmoth_fix,eco_cells_added_or_moved,24
+hawkmoth_fix,eco_cells_added_or_moved,33
 hawkmoth_fix,excepted_endpoints,9273
 hawkmoth_fix,exceptions,11
 hawkmoth_fix,hold_slack_ns,0.085326
@@ -138,7 +138,7 @@ hawkmoth_fix_100,bench_workload_to_ns,2.1849e+06
 hawkmoth_fix_100,cell_area_um2,548545
 hawkmoth_fix_100,core_area_um2,4.22331e+06
 hawkmoth_fix_100,die_area_um2,5.06273e+06
-hawkmoth_fix_100,eco_cells_added_or_moved,25
+hawkmoth_fix_100,eco_cells_added_or_moved,40
 hawkmoth_fix_100,excepted_endpoints,9277
 hawkmoth_fix_100,exceptions,11
 hawkmoth_fix_100,hold_slack_ns,0.063189
