@@ -5,9 +5,9 @@ Hawkmoth-TTV is the warning-telltale verifier of the instrument-cluster SoC. It 
 memories inside, placed beside the display controller's blender. It taps the four input planes of the blender and,
 twelve clocks later, the blended output, and it reports to the controller's safe-state multiplexer and to the safety
 island. Its ports and registers are defined in Hawkmoth-TTV interface, and its construction in Hawkmoth-TTV
-specification. These notes describe release 1.8, whose revisions 0x03 and 0x04 were laid out in run t30-a. The
-figures of the views, of the timing in a chip's context, of the insertion delays and of the power are those of
-revisions 0x01 and 0x02 as laid out for release 1.7, since the fix revisions' views and sign-off have not been run.
+specification. These notes describe release 1.9, whose layouts are from runs t31-a and t31-r. The two runs give the
+same final layouts, and the figures of the layouts, views and checks are those of the release rebuild, run t31-r,
+unless another run is named.
 
 Speed grades
 ------------
@@ -39,7 +39,7 @@ A display whose pixel rate is 88.8 MHz or less takes the 88.8 MHz grade, which t
 only after a read of ``ACTIVE`` that follows the write clearing ``ENABLE`` returns 0 (Hawkmoth-TTV interface, section
 Watchdog closure in revisions 0x03 and 0x04). The chip's clock tree must be balanced to the insertion delay of the grade
 that it takes (section Port timing), since the port budgets count from the block's mean clock arrival. The ``pclk``
-trees of the two grades differ by 0.66 ns at the slow corner (run t27-a), so a chip tree balanced to one grade and given
+trees of the two grades differ by 0.64 ns at the slow corner (run t31-r), so a chip tree balanced to one grade and given
 the other moves every port's timing by that much.
 
 Revisions
@@ -123,19 +123,18 @@ Each revision is made from the final layout of another, and the four of a grade 
 The first view folder and configuration of each row are the 88.8 MHz grade's, and the second the 100 MHz grade's.
 Revision 0x02 connects spares of the bank on which its patch was laid out, in the contact, metal and via layers alone,
 with no cell of the base added, moved, resized or removed (Hawkmoth-TTV specification, section Spare bank and
-metal-only ECO). Revision 0x03 adds 27 cells of its own on free sites of 0x01 at each grade and moves, resizes and
-removes none, and every spare of 0x01 stays on its site, unconnected (run t30-a). Revision 0x04 connects exactly the
-spares on 0x03 that 0x02 connects on 0x01, 265 at 88.8 MHz and 268 at 100 MHz, in metal alone (run t30-a). The frozen
-table of each configuration holds the pins, outline, clock tree and placement of its revision to those of its start,
-and so of 0x01, so a chip can take any of the four without other changes to its floorplan, its grid or its clock
-tree.
+metal-only ECO). Revision 0x03 adds 33 cells of its own on free sites of 0x01 at 88.8 MHz and 42 at 100 MHz and
+moves, resizes and removes none, and every spare of 0x01 stays on its site, unconnected (run t31-r). Revision 0x04
+connects exactly the spares on 0x03 that 0x02 connects on 0x01, 251 at 88.8 MHz and 258 at 100 MHz, in metal alone
+(run t31-r). The frozen table of each configuration holds the pins, outline, clock tree and placement of its revision
+to those of its start, and so of 0x01, so a chip can take any of the four without other changes to its floorplan, its
+grid or its clock tree.
 
 The revision field comes from the revision strap, eight tie cells of the block, one a bit. The base revision connects
 bit 0 to the high output of its cell and bits 1 to 7 to the low outputs, which gives 0x01. The ECO revision moves bits
 0 and 1 (``ID`` bits 8 and 9) to the other outputs of their own cells, which gives 0x02 (Hawkmoth-TTV specification,
 section Revision strap). Revision 0x03 moves bit 1 of 0x01, and 0x04 moves bits 0, 1 and 2 of 0x03. The strap check
-reads 0x01 on each final base layout and 0x02 on each ECO layout (run t27-r), and 0x03 and 0x04 on the fix layouts
-(run t30-a).
+reads 0x01 on each final base layout, 0x02 on each ECO layout, and 0x03 and 0x04 on the fix layouts (run t31-r).
 
 Masks
 -----
@@ -171,21 +170,20 @@ eco-fix-mask-diff``) gives the same layers at both grades.
      - the same
      - the same
 
-The figures of 0x02 come from runs t27-b and t27-r, and those of 0x03 and 0x04 from run t30-a. Sets A and B therefore
-differ in six base-layer masks. ``nwell``, ``hvtp`` and ``nsdm`` hold other shape counts in 0x03 than in 0x01 but
-cover the same area, and the comparison judges area. Labels, pins, markers and text of 0x03 differ from 0x01's
-too, among them ``areaid.diode`` for the antenna diodes that 0x03 adds, and none of them is a mask. A chip makes the
-base layers of each set once and chooses the revision on it with the eight masks that differ. The two grades share no
-mask, since their layouts differ after placement. The comparison judges the layers that the kit's layer map names as
-drawn mask layers. It fails when one at or below ``li1`` differs in a revision made in metal, and lists the differing
-base layers of 0x03.
+The figures come from run t31-r. Sets A and B therefore differ in six base-layer masks. ``nwell``, ``hvtp`` and ``nsdm``
+hold other shape counts in 0x03 than in 0x01 but cover the same area, and the comparison judges area. Labels, pins,
+markers and text of 0x03 differ from 0x01's too, among them ``areaid.diode`` for the antenna diodes that 0x03 adds, and
+none of them is a mask. A chip makes the base layers of each set once and chooses the revision on it with the eight
+masks that differ. The two grades share no mask, since their layouts differ after placement. The comparison judges the
+layers that the kit's layer map names as drawn mask layers. It fails when one at or below ``li1`` differs in a revision
+made in metal, and lists the differing base layers of 0x03.
 
 Views
 -----
 
 ``make views`` builds the hand-off views of every revision of both grades, together with the layouts that they come
-from, those of 0x03 and 0x04 with ``FIX`` at 1. ``make signoff`` builds them too. Each set is a folder of its own. The
-sets of 0x03 and 0x04 were not built in run t30-a.
+from, those of 0x03 and 0x04 with ``FIX`` at 1. ``make signoff`` builds them too. Each set is a folder of its own. All
+eight sets were built in run t31-r.
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +304,7 @@ pins (run t28-a).
 
 The layout has four more met5 straps of each net, laid over the memories' rings at 103.7, 107.1, 778.94, 782.34,
 996.54, 999.94, 1671.78 and 1675.18 um from the south edge. They are not pins and stay under the obstruction, and the
-block's grid joins them to the others (run t28-a).
+block's grid joins them to the others (run t31-r).
 
 The four abstracts differ only in the antenna figures of the pins, which follow each layout's routing. ``make dropin``
 writes each abstract without those figures as ``hawkmoth_dropin.lef`` in the same folder, and every configuration's
@@ -326,12 +324,12 @@ clock tree that sign-off timed, and the insertion delays of section Port timing 
 
 ``make spef-check`` holds every set to this. It times each hand-off SPEF in OpenROAD on the set's final DEF in
 functional mode and fails where the mean ``pclk`` or ``rclk`` arrival at a corner differs by more than 5 ps from the
-figure in sign-off's report of the same layout. The report must be of the set's configuration and name the same DEF
-by its checksum, so the check runs after the set's sign-off. A missing or malformed table, a missing clock and a
-missing figure fail it too. The SPEF does not depend on the mode, and sign-off's scan shift arrivals equal the
-functional ones, so scan shift is not timed. ``make signoff`` runs the check on every set, and ``make spef-check-cases``
-shows it failing on the router's own SPEF of the base and on a report without its slow ``rclk`` figure. All eight sets
-agree within 0.1 ps at every corner (run t30-r).
+figure in sign-off's report of the same layout. The report must be of the set's configuration and name the same DEF by
+its checksum, so the check runs after the set's sign-off. A missing or malformed table, a missing clock and a missing
+figure fail it too. The SPEF does not depend on the mode, and sign-off's scan shift arrivals equal the functional ones,
+so scan shift is not timed. ``make signoff`` runs the check on every set, and ``make spef-check-cases`` shows it failing
+on the router's own SPEF of the base and on a report without its slow ``rclk`` figure. All eight sets agree within 0.05
+ps at every corner (run t31-r).
 
 The SPEFs of releases 1.6 and 1.7 came from the router's own extraction. Timed from them at the slow corner, the base
 revision's mean ``pclk`` arrival is about 72 ps earlier than the published insertion delay at 88.8 MHz and 78 ps
@@ -354,25 +352,28 @@ shift timing is given with -to, which the models leave out, and a chip leaves th
 timing). Both models are written from the block's constraints of their mode without the driving cell of the inputs,
 so that no arc contains the delay of a driver that the chip replaces with its own.
 
-The models' checks contain the block's on-chip variation derates (5% on cells and wires, 10% on the memories), and
-their clock-to-output arcs do not, because the router leaves the derates out of the arcs that it writes. Without a
-derate the functional model's arc to ``fault_strobe`` was 0.29 ns shorter at the slow corner than the block's own
-timing (run t28-a). The chip must therefore apply an on-chip variation of at least 5% to the cell delays of the block's
-instance (1.05 late, 0.95 early), as it does to its own cells, and must not derate the block's timing checks. The
-models leave out path exceptions given with -through or -to, such as the crossings' maximum delays and the false hold
-paths between the clocks, so they may be tighter than the block's own timing on the paths that those exceptions cover.
+The models' checks contain the block's on-chip variation derates (5% on cells and wires, 10% on the memories), and their
+clock-to-output arcs do not, because the router leaves the derates out of the arcs that it writes. Without a derate the
+functional model's arc to ``fault_strobe`` on release 1.5's layouts was 0.29 ns shorter at the slow corner than the
+block's own timing (run t28-a). The chip must therefore apply an on-chip variation of at least 5% to the cell delays of
+the block's instance (1.05 late, 0.95 early), as it does to its own cells, and must not derate the block's timing
+checks. The models leave out path exceptions given with -through or -to, such as the crossings' maximum delays and the
+false hold paths between the clocks, so they may be tighter than the block's own timing on the paths that those
+exceptions cover.
 
-Every hold check of both models is 10 ps larger than the router writes it, at every corner and for every input, the
-register port and the scan inputs included. ``flow/views.tcl`` adds the 10 ps to the model file once it is written,
-and stops when the hold tables are not in the form that it expects. The guard band is needed because the model shows
-each port net as a capacitance at its pin, so the chip's driver sees none of the net's resistance and is timed slower
-than in flat timing. The model's check tables also have no slew point between 0.2236 and 0.6300 ns, where the chip's
-drivers put the inputs (0.36 to 0.48 ns). On sign-off's parasitics and without the guard band, the 100 MHz models were
-10.5 ps (``layer_argb[1]``) and 13.2 ps (``scan_in[6]`` in scan shift) more optimistic on hold than the flat timing at
-the slow corner, against the context's limit of 10 ps (run t30-c). The optimism does not follow the port net's RC, so
-every input takes the guard band. A chip therefore sees 10 ps less hold slack at each input with the models than the
-block's own timing gives. The setup checks are left as written, and the same lumped port net makes them pessimistic
-by up to 12.1 ps (``layer_argb[1]`` at 100 MHz, run t30-c).
+Every hold check of the models is larger than the router writes it, by 10 ps at 88.8 MHz and 40 ps at 100 MHz, at every
+corner and for every input, the register port and the scan inputs included. ``flow/views.tcl`` adds the guard band to
+the model file once it is written, and stops when the hold tables are not in the form that it expects. The guard band is
+needed because the model shows each port net as a capacitance at its pin, so the chip's driver sees none of the net's
+resistance and is timed slower than in flat timing. The model's check tables also have no slew point between 0.2236 and
+0.6300 ns, where the chip's drivers put the inputs (0.36 to 0.48 ns). On sign-off's parasitics and with a guard band of
+10 ps, the 100 MHz models of release 1.9's layouts were 24.6 ps (``layer_argb[17]``) and 13.4 ps (``layer_argb[22]``)
+more optimistic on hold than the flat timing at the slow corner, against the context's limit of 10 ps, where those of
+release 1.7's layouts had been 10.5 ps and 13.2 ps without a guard band (runs t31-r and t30-c). The optimism does not
+follow the port net's RC, so every input takes the guard band. A chip therefore sees 10 ps less hold slack at each input
+at 88.8 MHz and 40 ps less at 100 MHz with the models than the block's own timing gives. The setup checks are left as
+written, and the same lumped port net makes them pessimistic by up to 32.0 ps (``layer_argb[17]`` at 100 MHz, run
+t31-r).
 
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
@@ -384,14 +385,11 @@ The two SDC files are written by the router from the block's constraints once th
 without any other file. Their clocks are propagated, and their port delays name a register clock pin of the block as
 reference, the one nearest the mean clock arrival at the slow corner. They keep the block's own input driver and output
 load. The 88.8 MHz grade's files equal release 1.1's in both modes apart from the names of the reference registers of
-``pclk`` and ``rclk``, since the layout puts other registers nearest the arrival (``make release-sdc``, runs t28-r and
-t29-r). The
+``pclk`` and ``rclk``, since the layout puts other registers nearest the arrival (``make release-sdc``, run t31-r). The
 SDC files were not read by a tool other than the one that wrote them.
 
-The views of all four sets were built in the release rebuilds of releases 1.6 and 1.7 (runs t28-r and t29-r), from the
-same layouts. No step that
-wrote a view printed a warning of the timer or the extraction, apart from the one on exceptions left out of the models,
-and each view is present and not empty.
+The views of all eight sets were built in run t31-r. No step that wrote a view printed a warning of the timer or the
+extraction, apart from the one on exceptions left out of the models, and each view is present and not empty.
 
 Views in a chip's context
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,8 +401,8 @@ from section Port timing alone (``constraints/context.sdc``). It is timed once w
 mode, and once flat, with ``hawkmoth_physical.v``, the SPEF file of the corner, the kit's Liberty of the corner, the
 memory's typical view and the memory derate of the block's constraints. The flat context is the set's netlist as the
 top, since the context holds the block alone and brings each port out under its own name. Read into the context's
-instance, the parasitics of each port net were not joined to the driver outside the block, which moved port slacks by up
-to 15 ps (run t28-a).
+instance, the parasitics of each port net were not joined to the driver outside the block, which moved port slacks of
+release 1.5's layouts by up to 15 ps (run t28-a).
 
 For each port and check (setup and hold of each input, latest and earliest arrival at each output) the comparison takes
 the flat slack, the model's slack and their difference. It fails where the model is more than 10 ps more optimistic than
@@ -414,13 +412,14 @@ timing misses a budget, and where a table is missing or a line is not parsed. ``
 and ``make context-cases`` shows it failing on a port 20 ps optimistic, on a port missing from one table, on a port
 missing from both, on a port left free against the list and on a line that it cannot parse.
 
-All eight sets pass at every corner in both modes with the SPEFs of section Parasitics and the hold guard band, and
-the context timed with the models meets every port budget (run t30-r). The table gives the largest difference each way
-for the base revision of each grade (run t30-c, equal in run t30-r). Over the four sets of a grade, the worst
-optimism is 4.2 ps at 88.8 MHz and 3.2 ps at 100 MHz, and the worst pessimism 14.6 ps and 12.4 ps (run t30-r). The smallest slack with the models is +0.1164 ns, the
-hold of ``reg_addr[4]`` at the fast corner at 88.8 MHz, and +0.1185 ns at 100 MHz (``reg_wdata[22]`` hold, fast
-corner). A positive optimism means that the model gives more slack than the flat timing. No port is more than 50 ps
-more pessimistic in the model, so no cause of pessimism had to be traced.
+All eight sets pass at every corner in both modes with the SPEFs of section Parasitics and the hold guard band, and the
+context timed with the models meets every port budget (run t31-r). At 100 MHz the base set first failed with a guard
+band of 10 ps, as above, and the four sets of the grade were timed again with 40 ps in the same build. The table gives
+the largest difference each way for the base revision of each grade. Over the four sets of a grade, the worst optimism
+is 1.3 ps at 88.8 MHz and 2.1 ps at 100 MHz, and the worst pessimism 11.4 ps and 42.0 ps. The smallest slack with the
+models is +0.1180 ns, the hold of ``reg_addr[14]`` at the fast corner at 88.8 MHz, and +0.0906 ns, the same hold at 100
+MHz. A positive optimism means that the model gives more slack than the flat timing. No port is more than 50 ps more
+pessimistic in the model, so no cause of pessimism had to be traced.
 
 .. list-table::
    :header-rows: 1
@@ -433,73 +432,73 @@ more pessimistic in the model, so no cause of pessimism had to be traced.
    * - 88.8 MHz
      - functional
      - slow
-     - 4.0 ps, ``tap_rgb[2]`` setup
-     - 14.5 ps, ``tap_rgb[1]`` hold
+     - 1.1 ps, ``reg_addr[8]`` setup
+     - 11.3 ps, ``reg_addr[8]`` hold
    * - 88.8 MHz
      - functional
      - typical
-     - 2.2 ps, ``tap_rgb[1]`` setup
-     - 12.5 ps, ``layer_argb[55]`` hold
+     - 0.9 ps, ``reg_addr[8]`` setup
+     - 11.1 ps, ``reg_addr[8]`` hold
    * - 88.8 MHz
      - functional
      - fast
-     - 0.9 ps, ``layer_argb[22]`` setup
-     - 11.0 ps, ``tap_rgb[9]`` hold
+     - 0.6 ps, ``reg_addr[2]`` setup
+     - 10.7 ps, ``reg_addr[2]`` hold
    * - 88.8 MHz
      - scan shift
      - slow
-     - 4.2 ps, ``scan_in[0]`` setup
-     - 14.6 ps, ``scan_in[0]`` hold
+     - 1.2 ps, ``scan_in[7]`` setup
+     - 11.4 ps, ``scan_in[7]`` hold
    * - 88.8 MHz
      - scan shift
      - typical
-     - 2.3 ps, ``scan_in[0]`` setup
-     - 12.5 ps, ``scan_in[0]`` hold
+     - 1.1 ps, ``scan_in[7]`` setup
+     - 11.1 ps, ``scan_in[7]`` hold
    * - 88.8 MHz
      - scan shift
      - fast
-     - 0.9 ps, ``scan_in[0]`` setup
-     - 10.9 ps, ``scan_in[0]`` hold
+     - 0.7 ps, ``scan_in[7]`` setup
+     - 10.7 ps, ``scan_in[7]`` hold
    * - 100 MHz
      - functional
      - slow
-     - 2.5 ps, ``fail_vec[3]`` earliest
-     - 12.4 ps, ``tap_rgb[1]`` hold
+     - 2.1 ps, ``fail_vec[1]`` min
+     - 42.0 ps, ``tap_rgb[3]`` hold
    * - 100 MHz
      - functional
      - typical
-     - 0.9 ps, ``tap_rgb[3]`` setup
-     - 11.0 ps, ``tap_rgb[1]`` hold
+     - 0.8 ps, ``tap_rgb[3]`` setup
+     - 40.9 ps, ``tap_rgb[3]`` hold
    * - 100 MHz
      - functional
      - fast
-     - 0.8 ps, ``layer_argb[11]`` setup
-     - 10.8 ps, ``tap_rgb[3]`` hold
+     - 0.4 ps, ``reg_ack`` min
+     - 40.3 ps, ``reg_addr[3]`` hold
    * - 100 MHz
      - scan shift
      - slow
-     - 3.2 ps, ``scan_in[6]`` hold
-     - 12.4 ps, ``scan_in[0]`` hold
+     - 1.8 ps, ``scan_in[0]`` setup
+     - 42.0 ps, ``scan_in[0]`` hold
    * - 100 MHz
      - scan shift
      - typical
-     - 0.9 ps, ``scan_in[0]`` setup
-     - 11.0 ps, ``scan_in[0]`` hold
+     - 0.8 ps, ``scan_in[0]`` setup
+     - 40.8 ps, ``scan_in[0]`` hold
    * - 100 MHz
      - scan shift
      - fast
-     - 0.7 ps, ``scan_in[0]`` setup
-     - 10.8 ps, ``scan_in[0]`` hold
+     - 0.3 ps, ``scan_in[7]`` setup
+     - 40.3 ps, ``scan_in[7]`` hold
 
-The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism, 4.2 ps, leaves 5.8 ps
-below the limit. Most of the pessimism is the guard band itself, which shows on the hold of every input. The ECO
-revisions and the fix revisions have not been timed with the guard band. The comparison does not cover the clock
-tree's own timing in a chip, crosstalk, or a driver or load other than those of section Port timing.
+The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism, 1.3 ps at 88.8 MHz and 2.1 ps at
+100 MHz, leaves 7.9 ps or more below the limit. Most of the pessimism is the guard band itself, which shows on the hold of every input.
+The comparison does not cover the clock tree's own timing in a chip, crosstalk, or a driver or load other than those
+of section Port timing.
 
 Parent layout
 ~~~~~~~~~~~~~
 
-``make parent-layout`` places the abstract of the grade's base and ECO revisions as a fixed macro in a small parent
+``make parent-layout`` places the abstract of each of the grade's four revisions as a fixed macro in a small parent
 (``flow/parent.tcl``), with 150 um of room on every side. It brings each signal pin out to a parent pin of the same
 layer and size on the parent edge that faces the block's pin, builds a parent grid of met4 stripes and met5 straps,
 joins each of the abstract's 61 ``VDD`` and 61 ``VSS`` strap pins from both sides with a met5 strap through the
@@ -511,14 +510,14 @@ strap pin that no parent met5 of its net touches, a supply grid in pieces, and a
 parent-cases`` shows it failing on an abstract with one strap moved off the parent's joint and on the abstract
 without openings.
 
-Every set's parent passes (runs t28-a, t28-r and t29-r).
+Every set's parent passes, and the four sets of a grade give the same figures (run t31-r).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 88.8 MHz base and ECO
-     - 100 MHz base and ECO
+     - 88.8 MHz
+     - 100 MHz
    * - signal pins routed to their parent pins
      - 283 of 283
      - 283 of 283
@@ -529,8 +528,8 @@ Every set's parent passes (runs t28-a, t28-r and t29-r).
      - 122 of 122
      - 122 of 122
    * - parent nets given jumpers for antenna violations
-     - 129
-     - 132
+     - 128
+     - 138
    * - parent wire
      - 42,433 um
      - 42,433 um
@@ -578,16 +577,16 @@ Port timing
 -----------
 
 Every input reaches a register through a buffer and every output comes from a register through one. Not every buffer
-stands beside its pin. ``layer_argb[1]`` at 100 MHz has 430 um of wire from the pin to its buffer, and
-``layer_argb[11]`` and ``layer_argb[17]`` at 100 MHz and ``layer_argb[22]`` at 88.8 MHz have port nets of 72 to 112 fF
-(run t29-c). The other port nets were not surveyed. The budgets below are the delays outside the block. They count from
-the mean arrival of the clock at the block's registers, as for the controller's own registers on the same balanced tree,
-so the chip's tree must deliver the clock to the block's pin earlier by the block's mean insertion delay. That delay,
-measured by sign-off on each final layout (run t27-a, given again by runs t27-r, t28-r and t29-r), is given below.
-Timed from the hand-off SPEFs of the same layouts, the means agree with these figures to 0.1 ps (section Parasitics,
-run t30-c). Scan shift runs on the same clock tree, and its mean arrivals equal the functional ones at every corner
-(run t29-c). The context of section Views in a chip's context measures both modes' arrivals from each set's hand-off
-SPEFs before it times the set.
+stands beside its pin. On release 1.6's layouts ``layer_argb[1]`` at 100 MHz had 430 um of wire from the pin to its
+buffer, and ``layer_argb[11]`` and ``layer_argb[17]`` at 100 MHz and ``layer_argb[22]`` at 88.8 MHz had port nets of 72
+to 112 fF (run t29-c). The port nets of release 1.9's layouts have not been surveyed. The budgets below are the delays
+outside the block. They count from the mean arrival of the clock at the block's registers, as for the controller's own
+registers on the same balanced tree, so the chip's tree must deliver the clock to the block's pin earlier by the block's
+mean insertion delay. That delay, measured by sign-off on each final layout (run t31-r), is given below. Timed from the
+hand-off SPEFs of the same layouts, the means agree with these figures within 0.05 ps (section Parasitics, run t31-r).
+Scan shift runs on the same clock tree, and sign-off's mean arrivals in scan shift equal the functional ones at every
+corner (run t31-r). The context of section Views in a chip's context measures both modes' arrivals from each set's
+hand-off SPEFs before it times the set.
 
 .. list-table::
    :header-rows: 1
@@ -597,44 +596,75 @@ SPEFs before it times the set.
      - ``ss_100C_1v60``
      - ``tt_025C_1v80``
      - ``ff_n40C_1v95``
-   * - 88.8 MHz base
+   * - 88.8 MHz, 0x01
      - ``pclk``
-     - 4.173 ns
-     - 2.301 ns
-     - 1.537 ns
-   * - 88.8 MHz ECO
+     - 4.238 ns
+     - 2.339 ns
+     - 1.567 ns
+   * - 88.8 MHz, 0x02
      - ``pclk``
-     - 4.191 ns
-     - 2.312 ns
-     - 1.543 ns
-   * - 88.8 MHz, both
+     - 4.244 ns
+     - 2.342 ns
+     - 1.569 ns
+   * - 88.8 MHz, 0x03
+     - ``pclk``
+     - 4.239 ns
+     - 2.340 ns
+     - 1.567 ns
+   * - 88.8 MHz, 0x04
+     - ``pclk``
+     - 4.243 ns
+     - 2.342 ns
+     - 1.569 ns
+   * - 88.8 MHz, 0x01 and 0x03
      - ``rclk``
-     - 1.470 ns
-     - 0.786 ns
-     - 0.512 ns
-   * - 100 MHz base
-     - ``pclk``
-     - 3.509 ns
-     - 1.955 ns
-     - 1.313 ns
-   * - 100 MHz ECO
-     - ``pclk``
-     - 3.514 ns
-     - 1.957 ns
-     - 1.314 ns
-   * - 100 MHz base
+     - 1.857 ns
+     - 1.007 ns
+     - 0.671 ns
+   * - 88.8 MHz, 0x02 and 0x04
      - ``rclk``
-     - 1.643 ns
-     - 0.881 ns
-     - 0.584 ns
-   * - 100 MHz ECO
+     - 1.859 ns
+     - 1.007 ns
+     - 0.671 ns
+   * - 100 MHz, 0x01
+     - ``pclk``
+     - 4.875 ns
+     - 2.663 ns
+     - 1.767 ns
+   * - 100 MHz, 0x02
+     - ``pclk``
+     - 4.882 ns
+     - 2.667 ns
+     - 1.768 ns
+   * - 100 MHz, 0x03
+     - ``pclk``
+     - 4.876 ns
+     - 2.664 ns
+     - 1.767 ns
+   * - 100 MHz, 0x04
+     - ``pclk``
+     - 4.895 ns
+     - 2.673 ns
+     - 1.773 ns
+   * - 100 MHz, 0x01
      - ``rclk``
-     - 1.644 ns
-     - 0.881 ns
-     - 0.584 ns
+     - 1.437 ns
+     - 0.787 ns
+     - 0.529 ns
+   * - 100 MHz, 0x02 and 0x03
+     - ``rclk``
+     - 1.438 ns
+     - 0.788 ns
+     - 0.529 ns
+   * - 100 MHz, 0x04
+     - ``rclk``
+     - 1.439 ns
+     - 0.788 ns
+     - 0.529 ns
 
-The ECO revision of each grade keeps the clock tree of its base revision unchanged, cell for cell (sign-off's frozen
-check), and its mean ``pclk`` arrivals on the extracted layout lie within 18 ps of the base's (run t27-a).
+The ECO and fix revisions of each grade keep the clock tree of their start, and so of the base revision, unchanged cell
+for cell (sign-off's frozen check), and their mean ``pclk`` arrivals on the extracted layout lie within 20 ps of the
+base's (run t31-r).
 
 .. list-table::
    :header-rows: 1
@@ -729,8 +759,8 @@ is 0. The ``rclk`` chain holds only the ``rclk`` half of the register port and i
 reaches its chain through a buffer beside its pin.
 
 The chain lengths of the delivered netlist are set by the stitching after placement. The bank's eight spare
-flip-flops, tied at their inputs, are on the chains too, one on each. The floorplan and chain check finds all 10,152
-scan flip-flops on the chains, with the same lengths in both revisions of both grades (runs t27-a and t27-r).
+flip-flops, tied at their inputs, are on the chains too, one on each. The floorplan and chain check finds all 10,304
+scan flip-flops on the chains, with the same lengths in the four revisions of both grades (run t31-r).
 
 .. list-table::
    :header-rows: 1
@@ -738,15 +768,15 @@ scan flip-flops on the chains, with the same lengths in both revisions of both g
    * - chains
      - clock
      - flip-flops
-   * - 0 to 5
+   * - 0, 2 and 4
      - ``pclk``
-     - 1,437 each
-   * - 6
+     - 1,458 each
+   * - 1, 3, 5 and 6
      - ``pclk``
-     - 1,438
+     - 1,459 each
    * - 7
      - ``rclk``
-     - 92
+     - 94
 
 Power
 -----
@@ -761,13 +791,13 @@ Static IR drop inside the block is limited to 3% of each rail, 54 mV at ``tt_025
 to the block's straps adds to this and must be kept within the chip's own share.
 
 The power goals are at most 85 mW at 88.8 MHz and at most 95 mW at 100 MHz, the same energy for each pixel. The
-sustained workload of the testbench (214,847 pixel clock cycles with template writes, reads and fetches) takes the
-power below at ``tt_025C_1v80``, at each grade's pixel clock, on the extracted parasitics of each final layout. Each
-memory port's clock runs only on the edges of its accesses, on the edge after each and in reset, so the memories' clock
-power follows their access rate. The specification's 3 mW for each memory at full read rate at 88.8 MHz, 3.4 mW at
-100 MHz, is included, which makes the memory figures an estimate. The static drop is read with ideal supplies at the
-61 met5 strap pins of each net, as a chip feeds them, and the four straps of each net over the memories' rings are fed
-through the block's grid (runs t27-a and t28-r).
+sustained workload of the testbench (214,847 pixel clock cycles at 88.8 MHz and 224,729 at 100 MHz, with template
+writes, reads and fetches) takes the power below at ``tt_025C_1v80``, at each grade's pixel clock, on the extracted
+parasitics of each final layout. Each memory port's clock runs only on the edges of its accesses, on the edge after
+each and in reset, so the memories' clock power follows their access rate. The specification's 3 mW for each memory at
+full read rate at 88.8 MHz, 3.4 mW at 100 MHz, is included, which makes the memory figures an estimate. The static drop
+is read with ideal supplies at the 61 met5 strap pins of each net, as a chip feeds them, and the four straps of each
+net over the memories' rings are fed through the block's grid (run t31-r).
 
 .. list-table::
    :header-rows: 1
@@ -775,27 +805,34 @@ through the block's grid (runs t27-a and t28-r).
    * - grade and revision
      - workload power
      - static drop on ``VDD``
-     - run
-   * - 88.8 MHz base
-     - 76.57 mW
+   * - 88.8 MHz, 0x01
+     - 77.41 mW
      - 1.62 mV (0.090%)
-     - t27-a
-   * - 88.8 MHz ECO
-     - 76.65 mW
-     - 0.090%
-     - t27-a
-   * - 100 MHz base
-     - 85.43 mW
-     - 1.84 mV (0.102%)
-     - t27-a
-   * - 100 MHz ECO
-     - 85.51 mW
-     - 0.102%
-     - t27-a
+   * - 88.8 MHz, 0x02
+     - 77.48 mW
+     - 1.62 mV (0.090%)
+   * - 88.8 MHz, 0x03
+     - 77.41 mW
+     - 1.62 mV (0.090%)
+   * - 88.8 MHz, 0x04
+     - 77.48 mW
+     - 1.62 mV (0.090%)
+   * - 100 MHz, 0x01
+     - 88.30 mW
+     - 1.83 mV (0.102%)
+   * - 100 MHz, 0x02
+     - 88.38 mW
+     - 1.83 mV (0.102%)
+   * - 100 MHz, 0x03
+     - 88.31 mW
+     - 1.83 mV (0.102%)
+   * - 100 MHz, 0x04
+     - 88.39 mW
+     - 1.83 mV (0.102%)
 
-By kind, the 88.8 MHz base takes 16.4 mW in the clock tree, 21.8 mW in registers, 7.9 mW in logic and 30.4 mW in the
-memories with their access power, and the 100 MHz base 17.8, 24.6, 8.6 and 34.4 mW (run t27-a). Leakage, the spare
-bank's included, is 0.177 mW in each layout (run t27-a).
+By kind, the 88.8 MHz base takes 16.2 mW in the clock tree, 22.4 mW in registers, 8.4 mW in logic and 30.4 mW in the
+memories with their access power, and the 100 MHz base 18.6, 25.2, 10.1 and 34.4 mW (run t31-r). Leakage, the spare
+bank's included, is 0.177 mW in each layout (run t31-r).
 
 What the chip must guarantee
 ----------------------------

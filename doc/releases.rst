@@ -13,6 +13,70 @@ tables, setup slack is sign-off's in the functional mode at the slow corner (ss,
 in the scan shift mode, and hold slack is read at the fast corner. Power is the workload power at the typical corner,
 and the insertion delay is the mean ``pclk`` arrival at the registers at ss.
 
+Release 1.9
+-----------
+
+The release commit is 204cb55. The release rebuild built its layouts at commit 8e20500 and was fast-forwarded to
+c0f5a79, whose commits add the sign-off record and the bench's lane cases on all ten memories, before its first
+sign-off run. It was fast-forwarded again to 204cb55 for the record of the cells that 0x03 adds and the 100 MHz
+models' hold guard band of 40 ps, and the fix configurations and the 100 MHz views and context were run again (run
+record t31-r). Later commits change only documents, run records and the tools' notes.
+
+Release 1.9 mends three faults of release 1.8's RTL in all four revisions at both grades and lays every revision out
+again with the same flow and ECO stages (design review rows W1 to W3).
+
+- The template lanes give each fetch of a telltale the word buffer that its previous fetch did not take, and each pixel
+  carries its buffer, so a line that ends in an even word no longer lends its last pixel the next row's class. A
+  leftover fetch goes ahead of new ones and is dropped if it loses again, with the don't-care class for its word's
+  pixels, and a frame-start pixel drops the previous frame's leftovers.
+- A template read that has waited four cycles goes ahead of every fetch, so one-pixel frames no longer hold it off.
+- The register port takes the ``pclk`` reset through a two-flop synchronizer on ``rclk``, and an access in flight at a
+  fall of ``prst_n`` is answered exactly once within 4 ``rclk`` cycles (Hawkmoth-TTV interface, section Resets).
+
+The mends add about 10,000 um² of cells inside the outline fixed at the RTL freeze, which the floorplan's cells now
+fill to 47.07% and 47.08%, and the spare bank is held to one point of the free area. The spare trial locks the base
+through its repair. The interface and integration notes also give the write lock below the grade's pixel clock and
+several rules that they left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run t31-r)
+     - 0x01
+     - 0x02
+     - 0x03
+     - 0x04
+   * - setup slack, 88.8 MHz
+     - +0.770 ns
+     - +0.762 ns
+     - +0.765 ns
+     - +0.756 ns
+   * - setup slack, 100 MHz
+     - +0.669 ns
+     - +0.527 ns
+     - +0.680 ns
+     - +0.533 ns
+   * - hold slack, 88.8 MHz
+     - +0.085 ns
+     - +0.083 ns
+     - +0.085 ns
+     - +0.084 ns
+   * - hold slack, 100 MHz
+     - +0.063 ns
+     - +0.062 ns
+     - +0.063 ns
+     - +0.061 ns
+   * - power, 88.8 MHz
+     - 77.41 mW
+     - 77.48 mW
+     - 77.41 mW
+     - 77.48 mW
+   * - power, 100 MHz
+     - 88.30 mW
+     - 88.38 mW
+     - 88.31 mW
+     - 88.39 mW
+
 Release 1.8
 -----------
 

@@ -302,10 +302,10 @@ Units
 The planned figures were made for 16 telltales and add up to about 35,000 cells and 6,500 flip-flops. The first
 synthesis counted 27,904 cells at 16 telltales and 32,615 cells at 20. The count rises with the telltale count and 20 is
 the largest count accepted, so 20 telltales come nearest the planned 36,000 cells, and the block is built with
-``TELLTALES = 20`` and ten memories. Synthesis of the RTL (``make synth``) counts 32,020 cells, 10,144 of them
-flip-flops (run t26-f), and the sign-off size check of release 1.5 counts 32,010 cells (run t27-a). The block is neither
-padded to the planned size nor cut, and the flip-flop count supersedes the plan's estimate of 6,500. The outline follows
-from the measured cell area of the scan-inserted netlist at the RTL freeze (see Floorplan).
+``TELLTALES = 20`` and ten memories. Synthesis of the RTL (``make synth``) counts 32,925 cells, 10,296 of them
+flip-flops, and the sign-off size check counts 32,915 cells, 32,897 of them without buffers and ties (run t31-r). The
+block is neither padded to the planned size nor cut, and the flip-flop count supersedes the plan's estimate of 6,500.
+The outline follows from the measured cell area of the scan-inserted netlist at the RTL freeze (see Floorplan).
 
 Template lanes
 --------------
@@ -817,7 +817,7 @@ register read multiplexer, one of the slowest paths, whose new cells cost that p
 (run records t24-s and t24-c). The revision strap has since taken that logic out of the ECO. The margin is kept, and
 neither grade was laid out without its margin.
 
-Run record t27-a gives the sign-off figures and worst paths of both revisions of both grades.
+Run record t31-r gives the sign-off figures of the four revisions of both grades.
 
 ECO
 ---

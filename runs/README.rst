@@ -873,6 +873,27 @@ several draws rather than one.
      - 0
      - as t30-a
 
+   * - t31-a
+     - the mends of release 1.9 at both grades: three forms of the lane mend, the spare trial locked through repair,
+       all eight layouts and the sign-off record
+     - GO for 0x02, 0x03 and 0x04 at both grades, no router violation; record of the eight configurations written
+     - +0.729, +0.576 (flow, bases)
+     - 0
+     - +0.090, +0.085 (flow, bases)
+     - 0 edges over their tracks (448 and 416 tracks in the router's share)
+     - 0
+     - 537,148 and 548,151 (bases)
+   * - t31-r
+     - release rebuild of release 1.9: all eight layouts, views and checks from a clean checkout
+     - eight SIGNOFF PASS, the fix configurations after the record of their added cells, and the 100 MHz context after
+       the 40 ps guard band
+     - +0.770, +0.762, +0.765, +0.756, +0.669, +0.527, +0.680, +0.533
+     - 0
+     - +0.085, +0.083, +0.085, +0.084, +0.063, +0.062, +0.063, +0.061
+     -
+     - 0
+     - as t31-a
+
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
 sign-off's figures on the final layout (setup at the slow and hold at the fast corner, on extracted parasitics, and the
@@ -882,20 +903,20 @@ and figures marked (flow) are the flow's own timing on the extracted layout. The
 figures, those of the 88.8 MHz grade first where a row has two. The WNS and hold of t30-a are the flow's on the whole
 layouts of 0x03 and 0x04 at 88.8 MHz and then at 100 MHz.
 
-The flow now stands at two speed grades, both laid out anew for release 1.5 with their spare banks: run t27-b built
-them, t27-a rebuilt and signed them off with the record, and t27-r rebuilt them from a clean checkout of the release
-commit. Releases 1.6 and 1.7 keep those layouts. Run t28-a wrote and checked their views anew, and t28-r and t29-r
-rebuilt them from clean checkouts of the release commits. Run t30-a made revisions 0x03 and 0x04 of both grades on
-them, 0x03 with base layers of its own. The pictures with ``fix`` in their names show the attempt-3
-layouts of the watchdog release's fix, which missed (run t29-b). The pictures of the spare bases and their metal-only
-ECOs come from run t27-b: the placed pictures ``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the
-placement density on a 20 um grid, the routed pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png``
-show the signal wires, and the ECO pictures ``hawkmoth_bank_eco.png`` and ``hawkmoth_100_bank_eco.png`` show the spares
-that each ECO uses with every net that reaches them. The pictures without ``bank`` in their names are of release 1.4's
-layouts without spares (run t26-f: ``hawkmoth_place.png``, ``hawkmoth_route.png``, ``hawkmoth_eco.png`` and their
-``_100`` twins), which the setting-0 flow still builds, and those with ``spare`` are of release 1.4's spare bases and
-its 88.8 MHz metal-only attempt 3 (run t26-b). The pictures of releases 1.1 to 1.3 (runs t23-a, t23-e, t24-a and t24-e)
-are replaced.
+The flow stands at two speed grades with their spare banks. Release 1.5 laid both out anew (runs t27-b, t27-a and
+t27-r), releases 1.6 to 1.8 kept those layouts, and run t30-a made revisions 0x03 and 0x04 on them. Release 1.9 lays
+every revision out again from the mended RTL (run t31-a) and rebuilt them from a clean checkout (run t31-r). The
+pictures of the spare bases, their metal-only ECOs and the cells that 0x03 adds come from run t31-a: the placed pictures
+``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the placement density on a 20 um grid, the routed
+pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png`` show the signal wires, the ECO pictures
+``hawkmoth_bank_eco.png`` and ``hawkmoth_100_bank_eco.png`` show the spares that each ECO uses with every net that
+reaches them, and ``hawkmoth_bank_fix_cells.png``, ``hawkmoth_bank_fix_cells_eco.png`` and their ``_100`` twins show the
+cells of 0x03 and the spares of 0x04. The pictures ``hawkmoth_bank_fix.png``, ``hawkmoth_bank_eco_fix.png`` and their
+``_100`` twins show the attempt-3 layouts of release 1.7's fix, which missed (run t29-b). The pictures without ``bank``
+in their names are of release 1.4's layouts without spares (run t26-f: ``hawkmoth_place.png``, ``hawkmoth_route.png``,
+``hawkmoth_eco.png`` and their ``_100`` twins), and those with ``spare`` are of release 1.4's spare bases and its 88.8
+MHz metal-only attempt 3 (run t26-b). The pictures of releases 1.1 to 1.3 (runs t23-a, t23-e, t24-a and t24-e) are
+replaced.
 
 Records
 -------
@@ -972,7 +993,11 @@ Records
 - ``t30-s.rst``: the sign-off record of the four fix configurations.
 - ``t30-r.rst``: the release rebuild of release 1.8, eight SIGNOFF PASS, and the memory clock check of the fix netlists
   mended during it.
+- ``t31-a.rst``: the mends of release 1.9, their tests on release 1.8's RTL, three forms of the lane mend and the
+  congestion of the second, the spare trial's repair, all eight layouts and the sign-off record.
+- ``t31-r.rst``: the release rebuild of release 1.9, eight SIGNOFF PASS, the record of 0x03's added cells and the
+  100 MHz models' guard band taken during it.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
-command with ``--record`` and is not edited by hand. Its rows of release 1.7's four configurations come from run t27-a,
-and those of the four fix configurations from run t30-s.
+command with ``--record`` and is not edited by hand. Its rows come from run t31-a, and the fix configurations' count of
+added cells from run t31-r.
