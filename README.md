@@ -75,7 +75,7 @@ revisions 0x01, 0x02, 0x03 and 0x04 at 88.8 MHz, then at 100 MHz.
 | models against flat timing, worst pessimism, traced where over 50 ps | 11.4 ps | 42.0 ps | t31-r |
 | parent layout: pins routed, strap pins reached, violations | 283, 122, 0 | 283, 122, 0 | t31-r |
 | each revision's bench, 71 runs | pass | pass | t31-r |
-| register port answers exactly once across a `prst_n` fall, 10 ps steps | 1,200 of 1,200 steps | the same RTL | t31-r |
+| register port answers exactly once across a `prst_n` fall, 10 ps steps | 1,200 of 1,200 steps | the same RTL | t31-a |
 
 [1] Figures that involve the memories are estimates. The drop is read with ideal supplies at the 61 met5 strap pins of each net.
 [2] At the slow, typical and fast corners in functional mode and in scan shift, with the models' hold guard band of 10 ps at 88.8 MHz and 40 ps at 100 MHz (integration notes, Timing models).
@@ -123,7 +123,7 @@ the reset sweep of the register port, and the project's checks with their bad ca
 the views in `build/views/`, signs off the eight configurations in `signoff/` at the release bars, runs every project
 check, compares each view set's hand-off SPEFs with sign-off's insertion delays (`make spef-check`) and checks each
 set in a chip's context (`make context-timing`) and in a parent layout (`make parent-layout`). `GRADE=100` selects the
-100 MHz grade, and 88.8 MHz is the default. `FIX=0` builds release 1.7's two revisions of a grade alone.
+100 MHz grade, and 88.8 MHz is the default. `FIX=0` builds the base and edge-rule revisions of a grade alone.
 `signoff/pending` holds the two misses of the metal-only fix on the first set of masks.
 
 The project needs the installed sign-off command `signoff`, whose SIGNOFF PASS alone signs a revision off,
