@@ -37,6 +37,22 @@ $(GRADE_STAMP_DIR)/cts.done: $(GRADE_STAMP_DIR)/cts.sha256
 # The rule fails where the last full route leaves a gcell edge with more wires than it has tracks. Overflow
 # within the tracks that the layer adjustments keep back for the detailed router is printed and left to it,
 # and the detailed route's own rule fails on any violation.
+# state of the guides that detailed routing gets
+# The repairs after the first route reroute incrementally, so the rule reads the last of laypnr's overflow lines:
+# GRT-9038 of the first route's passes, or the incremental reroute's line, which ends in "all have free tracks" or
+# counts the gcell edges that "have more wires than free tracks".
+route_state = overflow=$$(grep -E '^Total ' $(1) | tail -n 1 | awk '{print $$NF}'); \
+  last=$$(grep -E 'GRT-[0-9]+\].*(edges short of tracks|all have free tracks|more wires than free tracks)' $(1) | tail -n 1); \
+  case "$$last" in \
+    *"all have free tracks"*) short=0 ;; \
+    *"edges short of tracks"*) short=$$(echo "$$last" | sed -n 's/.* \([0-9][0-9]*\) edges short of tracks.*/\1/p') ;; \
+    *"more wires than free tracks"*) short=$$(echo "$$last" | sed -n 's/.* \([0-9][0-9]*\) \(gcell edges \)\{0,1\}have more wires than free tracks.*/\1/p') ;; \
+    *) short= ;; \
+  esac; \
+  echo "global route overflow: $$overflow tracks within the detailed router's share after the first route; last: $$last"; \
+  echo "global route: $$short edges over their tracks in the guides"; \
+  test -n "$$overflow" && test -n "$$short" && test "$$short" = 0
+
 GLOBAL_ROUTE_INPUTS := tools/backend.mk flow/backend.mk flow/pre_global_route.tcl flow/global_route.tcl \
   flow/post_global_route.tcl flow/stage_report.tcl flow/detail_place.tcl
 
@@ -51,10 +67,7 @@ $(GRADE_STAMP_DIR)/global_route.done: $(GRADE_STAMP_DIR)/global_route.sha256
 	  { tail -n 30 $(FLOW_WORK)/global_route.log; exit 1; }
 	$(call write_stage_def,5_1_grt)
 	grep -E 'wns|clock pin slew|antenna' $(FLOW_REPORTS)/5_1_grt.rpt
-	overflow=$$(grep -E '^Total ' $(FLOW_LOGS)/5_1_grt.log | tail -n 1 | awk '{print $$NF}'); \
-	  short=$$(grep -E 'GRT-9038' $(FLOW_LOGS)/5_1_grt.log | tail -n 1 | sed -n 's/.* \([0-9][0-9]*\) edges short of tracks.*/\1/p'); \
-	  echo "global route overflow: $$overflow tracks within the detailed router's share, $$short edges over their tracks"; \
-	  test -n "$$overflow" && test -n "$$short" && test "$$short" = 0
+	$(call route_state,$(FLOW_LOGS)/5_1_grt.log)
 	touch $@
 
 # detailed routing and filler cells
