@@ -202,6 +202,29 @@ module hm_template_lane #(
     end
   end
 
+  // lines of one or two pixels, seen two pixels ahead
+  // Data enable stays high through a line, so a line has ended once an edge brings no pixel or a line start.
+  logic copy_ends_line;
+  logic lane_ends_line;
+  logic position_short;
+  logic match_short;
+  logic pending_short;
+
+  assign copy_ends_line = !copy_de || copy_ls || copy_fs;
+  assign lane_ends_line = !lane_de || lane_ls || lane_fs;
+  assign position_short = position_x == 11'd0 ? copy_ends_line || lane_ends_line
+                                              : position_x == 11'd1 && copy_ends_line;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_short <= 1'b0;
+      pending_short <= 1'b0;
+    end else begin
+      match_short <= position_short;
+      pending_short <= match_short;
+    end
+  end
+
   // fetch requests at the first pixel of each mask word
   logic [1:0]      fetch_request;
   logic [1:0][7:0] request_word;
@@ -215,15 +238,17 @@ module hm_template_lane #(
 
   // read port arbitration
   // A fetch must be served in its pixel's cycle or the next, or its word reaches the buffer after the class
-  // selection, so a fetch left over from the previous cycle goes first and is dropped if it loses again. At a
-  // frame-start pixel a leftover belongs to the previous frame, which has a short line and fails, so it is
-  // dropped to keep the port for the new frame. A template read goes ahead of every fetch once it has waited
-  // four cycles, which happens only in lines of one or two pixels.
+  // selection, so a fetch left over from the previous cycle goes first and is dropped if it loses again. A
+  // frame-start pixel that fetches for both telltales drops the previous frame's leftover instead, so that the new
+  // frame keeps both of its first words. A template read that has waited four cycles goes ahead only of fetches of
+  // lines of one or two pixels, which no schedule can serve together with it.
   logic        template_read_request;
   logic        template_read_pending;
   logic        template_read_wanted;
   logic [1:0]  read_waited;
   logic        read_urgent;
+  logic        request_both;
+  logic [1:0]  pending_kept;
   logic        pending_any;
   logic        request_any;
   logic [1:0]  grant_pending;
@@ -238,12 +263,15 @@ module hm_template_lane #(
 
   assign template_read_request = forward_valid && forward_local && !forward_write && !forward_origin;
   assign template_read_wanted = template_read_request || template_read_pending;
-  assign read_urgent = template_read_pending && (&read_waited);
-  assign pending_any = (fetch_pending[0] || fetch_pending[1]) && !match_start;
+  assign request_both = fetch_request[0] && fetch_request[1];
+  assign pending_kept = match_start && request_both ? 2'b00 : fetch_pending;
+  assign pending_any = pending_kept[0] || pending_kept[1];
   assign request_any = fetch_request[0] || fetch_request[1];
+  assign read_urgent = template_read_pending && (&read_waited) && (!pending_any || pending_short)
+                       && (!request_any || match_short);
 
-  assign grant_pending[0] = fetch_pending[0] && !match_start && !read_urgent;
-  assign grant_pending[1] = fetch_pending[1] && !fetch_pending[0] && !match_start && !read_urgent;
+  assign grant_pending[0] = pending_kept[0] && !read_urgent;
+  assign grant_pending[1] = pending_kept[1] && !pending_kept[0] && !read_urgent;
   assign grant_request[0] = fetch_request[0] && !pending_any && !read_urgent;
   assign grant_request[1] = fetch_request[1] && !fetch_request[0] && !pending_any && !read_urgent;
   assign grant_fetch = grant_pending | grant_request;
@@ -277,7 +305,7 @@ module hm_template_lane #(
       fetch_pending <= fetch_request & ~grant_request;
       request_buffer <= request_buffer ^ fetch_request;
       template_read_pending <= template_read_wanted && !grant_read;
-      read_waited <= template_read_pending && !grant_read ? read_waited + 2'd1 : '0;
+      read_waited <= template_read_pending && !grant_read ? read_waited + 2'(!(&read_waited)) : '0;
     end
   end
 
