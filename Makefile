@@ -660,10 +660,31 @@ fix_check_runs = $(foreach check,$(FIX_CHECKS),$(MAKE) --no-print-directory $(1)
 
 # the continuous-integration set
 # .ci/run reads the list from ci-checks and runs each check as a step of its own.
+# exhaustive search of one lane's read port
+# The mended arbitration must pass, and release 1.9's must fail with drops by a waiting read and by the frame-start
+# rule, the two faults that the mend removes.
+LANE_SEARCH_DIR := build/lane_port_search
+LANE_SEARCH := python3 scripts/lane_port_search.py
+
+.PHONY: lane-port-search
+lane-port-search: scripts/lane_port_search.py
+	@mkdir -p $(LANE_SEARCH_DIR)
+	@status=0; $(LANE_SEARCH) > $(LANE_SEARCH_DIR)/mended.txt || status=$$?; \
+	if [ $$status -ne 0 ] || ! tail -n 1 $(LANE_SEARCH_DIR)/mended.txt | grep -q '^SEARCH PASS: mended rule'; then \
+	  cat $(LANE_SEARCH_DIR)/mended.txt; echo "the search of the mended read port failed (exit $$status)"; exit 1; \
+	fi
+	@status=0; $(LANE_SEARCH) --release-1.9 > $(LANE_SEARCH_DIR)/release_1.9.txt || status=$$?; \
+	if [ $$status -ne 1 ] || ! tail -n 1 $(LANE_SEARCH_DIR)/release_1.9.txt | \
+	    grep -q '^SEARCH FAIL: release 1.9 rule, .*by a waiting read.*by the frame-start rule'; then \
+	  cat $(LANE_SEARCH_DIR)/release_1.9.txt; echo "the search did not refuse release 1.9's read port (exit $$status)"; \
+	  exit 1; \
+	fi
+	@echo "$$(tail -n 1 $(LANE_SEARCH_DIR)/mended.txt); release 1.9 refused"
+
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
   memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases mask-diff-cases \
   endpoint-compare-cases check-strap check-strap-cases spare-mix-cases check-spare-step-cases context-cases \
-  revision-bench memory-word-case check-drivers-case reset-sweep place-100 early-100 check-spares-placed-100 \
+  revision-bench memory-word-case check-drivers-case reset-sweep lane-port-search place-100 early-100 check-spares-placed-100 \
   check-strap-100
 
 # the 100 MHz grade's placement, its early sign-off and its spares
@@ -867,6 +888,7 @@ signoff-grade: final eco-layout $(if $(filter 1,$(FIX)),fix-layout eco-fix-layou
 	$(MAKE) --no-print-directory memory-clock-check || status=1; \
 	$(MAKE) --no-print-directory memory-clock-netlists || status=1; \
 	if [ "$(GRADE)" = 100 ]; then $(MAKE) --no-print-directory phase-check || status=1; fi; \
+	if [ "$(GRADE)" = 88.8 ]; then $(MAKE) --no-print-directory lane-port-search || status=1; fi; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(FINAL_DEF) || status=1; \
@@ -918,6 +940,6 @@ GRADE_DIRS := flow stamps cases views_trial eco_flow scan_shift eco_scan_shift m
   fix_scan_shift eco_fix_scan_shift spef_check
 
 clean:
-	rm -rf build/synth build/macros build/signoff build/stamps build/views build/context $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) \
+	rm -rf build/synth build/macros build/signoff build/stamps build/views build/context build/lane_port_search $(ECO_RTL_DIR) $(ECO_SYNTH_DIR) \
 	  $(ECO_DIFF_DIR) build/fix_rtl build/fix_synth build/fix_diff build/eco_fix_rtl build/eco_fix_synth build/eco_fix_diff \
 	  $(TOOL_BUILD_DIRS) $(foreach d,$(GRADE_DIRS),build/$(d) build/$(d)_100)
