@@ -2260,6 +2260,58 @@ module hawkmoth_tb;
     lane_count(2, 32'h0001_0010, "two lines of 36 pixels after a frame of one pixel");
     lane_count(3, 32'h0001_0010, "two lines of 36 pixels after a frame of one pixel");
     lane_idle();
+    lane_frame_ends();
+  endtask
+
+  // a fetch left over from the last pixel of a frame, at the next frame's first pixel
+  // The frames under test end right before a frame of one pixel at (0, 0). Origins up to X = 37 need a wider geometry.
+  task automatic lane_frame_ends();
+    set_geometry(120, 70);
+    commit_and_wait();
+
+    // one line of 38 pixels with telltales 2 and 3 at X = 5 and 37, and a next first pixel outside both rectangles
+    program_telltale(2, 5, 0, 0, LANE_COLOUR, 0, 255, 8191);
+    program_telltale(3, 37, 0, 0, LANE_COLOUR, 0, 255, 8191);
+    for (int w = 0; w < 4; w++) begin
+      write(template_address(2, 0, w), LANE_CORE);
+      write(template_address(3, 0, w), LANE_CORE);
+    end
+    lane_frame_case(pick(2, 3), lane_frame(38, 1, 0, 0));
+    lane_count(2, 32'h0001_0021, "one line of 38 pixels, next first pixel outside both rectangles");
+    lane_count(3, 32'h0001_0001, "one line of 38 pixels, next first pixel outside both rectangles");
+    lane_idle();
+
+    // two lines of 17 pixels with telltales 0 and 1 at X = 0 and 16, and a next first pixel that fetches for telltale 0
+    program_telltale(1, 16, 0, 0, LANE_COLOUR, 0, 255, 8191);
+    for (int r = 0; r < 2; r++) begin
+      write(template_address(0, r, 0), LANE_CORE);
+      write(template_address(0, r, 1), LANE_CORE);
+      write(template_address(1, r, 0), LANE_CORE);
+    end
+    lane_frame_case(pick(0, 1), lane_frame(17, 2, 0, 0));
+    lane_count(0, 32'h0001_0022, "two lines of 17 pixels, next first pixel fetches for telltale 0");
+    lane_count(1, 32'h0001_0002, "two lines of 17 pixels, next first pixel fetches for telltale 0");
+    lane_idle();
+
+    // one line of 17 pixels with telltales 4 and 5 at the origin, and a next first pixel that fetches for both
+    // Three fetches meet in two cycles there. Telltale 5 loses its last word of the old frame, and the new frame keeps
+    // both of its first words.
+    for (int t = 4; t < 6; t++) begin
+      write(template_address(t, 0, 0), LANE_CORE);
+      write(template_address(t, 0, 1), LANE_CORE);
+    end
+    lane_frame_case(pick(4, 5), lane_frame(17, 1, 0, 0));
+    lane_count(4, 32'h0001_0011, "one line of 17 pixels, next first pixel fetches for both");
+    lane_count(5, 32'h0001_0010, "one line of 17 pixels, next first pixel fetches for both");
+    wait_frames(1);
+    wait_edges(30);
+    lane_count(4, 32'h0001_0001, "frame of one pixel after a line of 17 pixels");
+    lane_count(5, 32'h0001_0001, "frame of one pixel after a line of 17 pixels");
+    lane_idle();
+
+    for (int t = 1; t < 4; t++) begin
+      program_telltale(t, 0, 0, 0, LANE_COLOUR, 0, 255, 8191);
+    end
   endtask
 
   function automatic telltale_bits_t lane_parity(int parity);
@@ -2287,6 +2339,7 @@ module hawkmoth_tb;
   // the port's order in every memory, both telltales at (0, 0)
   task automatic lane_memories();
     int dropped[T];
+    int first;
     for (int t = 0; t < telltale_loop; t++) begin
       lane_rows(t, 10, 1);
       for (int i = 0; i < 6; i++) begin
@@ -2294,8 +2347,7 @@ module hawkmoth_tb;
       end
     end
 
-    // frames of one pixel on consecutive edges, telltale 2m+1 alone
-    // Its fetch must be served in the pixel's own cycle, because the next frame start drops a leftover.
+    // frames of one pixel on consecutive edges, telltale 2m+1 alone, each fetch served in its pixel's own cycle
     for (int t = 1; t < telltale_loop; t += 2) begin
       write(template_address(t, 0, 0), LANE_CORE);
     end
@@ -2303,6 +2355,26 @@ module hawkmoth_tb;
     lane_frame_case(lane_parity(1), lane_frame(1, 1, 0, 0), lane_frame(1, 1, 0, 0));
     lane_counts(1, 32'h0001_0001, "frames of one pixel on consecutive edges, odd telltales");
     lane_drops(dropped, 0, "frames of one pixel on consecutive edges, odd telltales");
+    lane_idle();
+
+    // two lines of 33 pixels with telltale 2m+1 alone, then a frame whose first pixel fetches for both
+    // That frame start drops a leftover of the last pixel, so the last fetch of 2m+1 must be served in its own cycle.
+    // ENABLE is written within the first frame and taken by the second.
+    for (int t = 1; t < telltale_loop; t += 2) begin
+      write(template_address(t, 1, 2), LANE_CORE);
+    end
+    write_expect(ADDR_ENABLE, 32'(lane_parity(1)), 1'b0, "lanes: odd telltales");
+    wait_in_frame(20);
+    dropped = outcomes[0].stat_dropped;
+    first = source_frame + 1;
+    plan.push_back(lane_frame(33, 2, 0, 0));
+    wait_source_frame(first);
+    write_expect(ADDR_ENABLE, MASK_TELLTALES, 1'b0, "lanes: every telltale from the next frame");
+    require(source_frame == first, "ENABLE written within the two lines of 33 pixels");
+    wait_source_frame(first + 1);
+    wait_edges(30);
+    lane_counts(1, 32'h0001_0011, "two lines of 33 pixels, odd telltales, then a first pixel that fetches for both");
+    lane_drops(dropped, 0, "two lines of 33 pixels, odd telltales, then a first pixel that fetches for both");
     lane_idle();
 
     // ten lines of one pixel: 2m takes every row, 2m+1 row 0 in the second cycle and no later row
@@ -2395,7 +2467,135 @@ module hawkmoth_tb;
     scene_next = idle;
     wait_frames(2);
     lane_idle();
+    lane_full_frames();
     report_stats("lanes", pick(0, 1, 2) | pick(3));
+  endtask
+
+  // template reads at the first fetches of a full frame
+  // Telltales 0, 1, 18 and 19 sit at the origin with FAIL 15, and only row 0, word 0 of their templates is core, so
+  // each counts 16 in a 64 x 64 frame. The frame follows 24 lines of one pixel, which keep the read ports busy, and
+  // the read of a word of memory 0 or 9 is sampled a set number of pclk edges before the frame start. The read word
+  // holds background and don't-care pixels only, so it changes no count.
+  localparam logic [31:0] LANE_READ_WORD = 32'h3CF0_0FC3;
+
+  function automatic real edge_time_ahead(longint index);
+    return edge_time[pclk_edge % 64] + real'(index - pclk_edge) * pclk_period;
+  endfunction
+
+  // a pause, lines of one pixel and a test frame, with a read of telltale t's word sampled offset edges before the
+  // test frame starts
+  // The read is sampled at the rclk edge whose phase is nearest half a pclk period, so that every offset crosses to
+  // pclk in the same number of edges.
+  task automatic lane_race(input int t, input int row, input int offset, input int lines, input hm_scene test,
+                           input string why);
+    longint next_start;
+    longint sample_edge;
+    longint index;
+    real sample_time;
+    real at;
+    real distance;
+    real best;
+    int first;
+    if (start_edge_of[source_frame] + source_length - pclk_edge < 40) begin
+      wait_frames(1);
+    end
+    next_start = start_edge_of[source_frame] + source_length;
+    at = RCLK_PHASE + RCLK_PERIOD * $ceil((edge_time_ahead(next_start + lines) - RCLK_PHASE) / RCLK_PERIOD);
+    best = pclk_period;
+    for (int i = 0; i < 16; i++) begin
+      index = pclk_edge + longint'($floor((at - edge_time_ahead(pclk_edge)) / pclk_period));
+      distance = at - edge_time_ahead(index) - pclk_period / 2.0;
+      distance = distance < 0.0 ? -distance : distance;
+      if (distance < best) begin
+        best = distance;
+        sample_time = at;
+        sample_edge = index;
+      end
+      at += RCLK_PERIOD;
+    end
+
+    first = source_frame + 1;
+    plan.push_back(pause_frame(int'(sample_edge + offset - lines - next_start)));
+    plan.push_back(lane_frame(1, lines, 0, 0));
+    plan.push_back(test);
+    #(sample_time - RCLK_PERIOD + 1.0 - $realtime);
+    lane_read(t, row, LANE_READ_WORD, why);
+    require(access_sample_edge == sample_edge, $sformatf("%s: read sampled on edge %0d", why, sample_edge));
+    wait_source_frame(first + 3);
+    wait_edges(20);
+    require(start_edge_of[first + 2] == sample_edge + offset, $sformatf("%s: frame start on the planned edge", why));
+  endtask
+
+  task automatic lane_full_frame(input int t, input int row, input int offset);
+    string why;
+    why = $sformatf("full frame, read of telltale %0d sampled %0d edges before its start", t, offset);
+    lane_race(t, row, offset, 24, lane_frame(64, 64, 0, 0), why);
+    if (fail_vec !== T'(32'h000C_0003)) begin
+      fail($sformatf("%s: fail_vec %h, the specification asks C0003", why, fail_vec));
+    end
+    lane_count(0, 32'h0000_0010, why);
+    lane_count(1, 32'h0000_0010, why);
+    lane_count(18, 32'h0000_0010, why);
+    lane_count(19, 32'h0000_0010, why);
+  endtask
+
+  task automatic lane_full_frames();
+    hm_scene idle;
+    int counted[4] = '{0, 1, 18, 19};
+    set_geometry(64, 64);
+    commit_and_wait();
+    foreach (counted[k]) begin
+      for (int i = 0; i < TEMPLATE_WORDS; i++) begin
+        write(template_address(counted[k], i / 4, i % 4), i == 0 ? LANE_CORE : LANE_DONT_CARE);
+      end
+      program_telltale(counted[k], 0, 0, 0, LANE_COLOUR, 0, 255, 15);
+    end
+    write(template_address(1, 23, 0), LANE_READ_WORD);
+    write(template_address(18, 40, 0), LANE_READ_WORD);
+    idle = scene_next;
+    scene_next = lane_frame(1, 1, 0, 200);
+    write_expect(ADDR_ENABLE, 32'h000C_0003, 1'b0, "lanes: telltales 0, 1, 18 and 19");
+
+    // offsets round the two at which a read that has waited four cycles meets the frame's first fetches
+    // A read reaches lane m after m + 1 bus stages, so the two offsets are 5 + m and 6 + m.
+    for (int offset = 3; offset <= 8; offset++) begin
+      lane_full_frame(1, 23, offset);
+    end
+    for (int offset = 12; offset <= 17; offset++) begin
+      lane_full_frame(18, 40, offset);
+    end
+    lane_idle();
+
+    // the same in every memory with a frame of one line of 20 pixels, at those two offsets
+    // Row 0, word 0 is core, and the rest of the line and the six lines of one pixel before it are don't-care.
+    for (int t = 0; t < telltale_loop; t++) begin
+      if (!(t inside {counted})) begin
+        for (int r = 0; r < 6; r++) begin
+          write(template_address(t, r, 0), r == 0 ? LANE_CORE : LANE_DONT_CARE);
+        end
+        write(template_address(t, 0, 1), LANE_DONT_CARE);
+      end
+      if (t % 2 == 0) begin
+        write(template_address(t, 63, 0), LANE_READ_WORD);
+      end
+    end
+    scene_next = lane_frame(1, 1, 0, 120);
+    write_expect(ADDR_ENABLE, MASK_TELLTALES, 1'b0, "lanes: every telltale");
+    for (int m = 0; m < telltale_loop / 2; m++) begin
+      for (int offset = 5 + m; offset <= 6 + m; offset++) begin
+        lane_line_race(m, offset);
+      end
+    end
+    scene_next = idle;
+    lane_idle();
+  endtask
+
+  task automatic lane_line_race(input int m, input int offset);
+    string why;
+    why = $sformatf("line of 20 pixels, read of memory %0d sampled %0d edges before its start", m, offset);
+    lane_race(2 * m, 63, offset, 6, lane_frame(20, 1, 0, 0), why);
+    lane_count(2 * m, 32'h0001_0010, why);
+    lane_count(2 * m + 1, 32'h0001_0010, why);
   endtask
 
   task automatic run_workload();

@@ -297,8 +297,9 @@ package hm_model_pkg;
 
     // read port of each memory
     // A fetch is served in its pixel's cycle or in the next one, and one left over that is not served then is dropped.
-    // Its word's pixels in that line then count as don't-care. A frame-start pixel drops every fetch left over from the
-    // frame before, so that the new frame keeps its own. Template reads, which can take a fetch's place, are not
+    // Its word's pixels in that line then count as don't-care. A frame-start pixel that fetches for both telltales of
+    // a memory drops that memory's leftover from the frame before, so that the new frame keeps both of its first words.
+    // Any other leftover is served first, as within a frame. Template reads, which can take a fetch's place, are not
     // modelled, so a run reads templates under such fetches only where a lost fetch changes no count.
     bit port_taken[TELLTALES / 2];
     bit fetch_left[TELLTALES];
@@ -1182,6 +1183,16 @@ package hm_model_pkg;
       return 1'b0;
     endfunction
 
+    // both telltales of memory m start a word at this frame-start pixel
+    function bit frame_start_fetches_both(int m);
+      for (int t = 2 * m; t < 2 * m + 2; t++) begin
+        if (!active[t] || tt_origin[t][10:0] != '0 || tt_origin[t][26:16] != '0) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
     // fetches left over from the cycle before, telltale 2m before 2m+1
     function void serve_left_fetches(bit new_frame);
       for (int t = 0; t < telltale_loop; t++) begin
@@ -1189,7 +1200,7 @@ package hm_model_pkg;
           port_taken[t / 2] = 1'b0;
         end
         if (fetch_left[t]) begin
-          if (new_frame || port_taken[t / 2]) begin
+          if (port_taken[t / 2] || (new_frame && frame_start_fetches_both(t / 2))) begin
             drop_fetch(t);
           end else begin
             port_taken[t / 2] = 1'b1;
@@ -1261,7 +1272,6 @@ package hm_model_pkg;
       view_change_t committed;
       e = '0;
       e.edge_index = 64'(edge_index);
-      serve_left_fetches(de && frame_start);
       if (de && frame_start) begin
         if (layer_open) begin
           if (layer_line_pixels != layer_width) begin
@@ -1310,6 +1320,9 @@ package hm_model_pkg;
         layer_x = 0;
         layer_line_pixels = 0;
       end
+
+      // the frame's own enables decide what a frame-start pixel fetches
+      serve_left_fetches(de && frame_start);
       x = layer_x;
       y = layer_y;
       for (int p = 0; p < plane_loop; p++) begin
