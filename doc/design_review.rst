@@ -621,8 +621,8 @@ Faults in the RTL of release 1.8
        pixels of telltale 3 took whatever word their buffer held.
      - Each fetch of a telltale takes the buffer that its previous fetch did not, and each pixel carries its buffer
        from edge 6 to edge 8. A leftover fetch goes ahead of new ones and is dropped if it loses again, and its
-       buffer's valid flag then gives its pixels the don't-care class. At a frame-start pixel the previous frame's
-       leftovers are dropped (section Template lanes; interface section Telltale checks).
+       buffer's valid flag then gives its pixels the don't-care class (section Template lanes; interface section
+       Telltale checks).
      - Bench run ``frames`` ends with the lane cases, which fail on release 1.8's RTL (0x00010002, 0x0001000B,
        0x00010002, 0x00010009 and 0x00010000 for the expected counts) and pass on this RTL in every revision at both
        grades (run t31-a). Sign-off runs it on every netlist (run t31-r).
@@ -631,9 +631,8 @@ Faults in the RTL of release 1.8
      - One-pixel frames on every second edge at (0, 0) with telltales 0 and 1 enabled keep the read port busy on
        every cycle, and a template read, which waited for an idle cycle, was answered 3,004 ``rclk`` cycles after its
        request when 3,000 frames ended. The register port answers nothing else meanwhile.
-     - A template read that has waited four cycles goes ahead of every fetch. The port is never busy for more than
-       three cycles in a row while lines have three pixels or more, so only frames with a line of one or two pixels,
-       which fail every active telltale, can lose a fetch to it (section Template lanes).
+     - A template read that has waited four cycles goes ahead of the fetches of lines of one or two pixels, which fail
+       every active telltale, and waits at most nine cycles (section Template lanes; row X1).
      - In run ``frames``, eight template reads during one-pixel frames and during frames of one-pixel lines are
        answered in 11 to 13 ``rclk`` cycles with the written word; on release 1.8's RTL none is answered within 40
        (run t31-a).
@@ -656,6 +655,35 @@ freeze, so the floorplan's cells fill 47.07% of its free area instead of 46%, an
 of the free area of its own. A first form of the lane mend carried a fetch outcome and a buffer bit per pixel through
 three stages and failed the 88.8 MHz global route with 181 gcell edges over their tracks at the lane strips; the valid
 flag per buffer took five registers a lane out and routed. The trial of the metal-only ECO shifted a held base cell
-in its repair, which the spare step refused, so the trial now locks the base through repair. A dropped fetch of the
-previous frame could have cost a new frame its first word, which the frame-start rule prevents. A template read that
-has waited four cycles can still take the first word of a frame that directly follows a line of one or two pixels.
+in its repair, which the spare step refused, so the trial now locks the base through repair.
+
+Faults in the RTL of release 1.9
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - row
+     - severity
+     - failing case
+     - fix, or the reason for none
+     - covered by
+   * - X1
+     - high
+     - ``GEOMETRY`` 64 x 64, telltales 0, 1, 18 and 19 at (0, 0), row 0 word 0 core, a frame of 24 one-pixel lines and
+       then a full 64 x 64 frame. A template read that had waited four cycles at the full frame's first pixel went
+       ahead of the fetch of telltale 2m+1 left over from that pixel, and the full frame gave ``fail_vec`` 0x40003 or
+       0xC0001 for 0xC0003.
+     - A waiting template read goes ahead only of fetches whose pixels lie in lines of one or two pixels, which each
+       lane sees two pixels ahead (section Template lanes).
+     - The lane cases of bench run ``frames``. ``make lane-port-search`` finds no drop outside the interface's list
+       and a longest wait of nine cycles, and refuses release 1.9's rule (run t32-a).
+   * - X2
+     - medium
+     - Telltales 2 and 3 at X = 5 and 37, a frame of one 38-pixel line and the next frame's first pixel:
+       ``TT_LAST_COUNT`` of telltale 3 read 0x00010000 for 0x00010001, because every frame-start pixel dropped the
+       leftover of the last pixel, with the port free.
+     - A frame-start pixel drops the previous frame's leftover only when it fetches for both telltales of the memory
+       (section Template lanes; interface section Telltale checks).
+     - The lane cases of bench run ``frames`` and ``make lane-port-search`` (run t32-a).

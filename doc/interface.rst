@@ -227,11 +227,12 @@ Rectangles may overlap, and each telltale counts its own pixels.
 
 Telltales 2m and 2m+1 share one template memory, whose read port fetches one template word a cycle as the pixels arrive.
 A telltale can lose the fetch of a word only in a line of one or two pixels, or in the line after such a line or after
-a line of 17, 33 or 49 pixels while both telltales of its memory have ``X = 0``, within one frame. The pixels of that
-word in that line, from rectangle column 16w to 16w+15 or to the end of the line, then count as don't-care for that
-telltale. Every active telltale fails a frame that holds such a short line, since its length differs from ``WIDTH``, or,
-where it equals ``WIDTH``, no rectangle is scanned to its end. The next frame keeps its fetches, except that a template
-read that has waited four ``pclk`` cycles for the port (Register port) goes ahead of the fetch of its first word.
+a line of 17, 33 or 49 pixels while both telltales of its memory have ``X = 0``, within one frame, and at the last
+pixel of a frame whose last line has 17, 33 or 49 pixels while both telltales of its memory have ``X = 0``. The pixels
+of that word in that line, from rectangle column 16w to 16w+15 or to the end of the line, then count as don't-care for
+that telltale. Every active telltale fails a frame that holds such a short line, since its length differs from
+``WIDTH``, or, where it equals ``WIDTH``, no rectangle is scanned to its end. Every other pixel, the first line of a
+frame included, is classed by its own row and column.
 
 In the revisions with the edge rule, 0x02 and 0x04 in the revision field of ``ID``, an edge pixel is a mismatch when any
 of the four channels of the telltale's plane, with the alpha taken as for the colour check, differs from the template
@@ -437,7 +438,7 @@ sampled ``reg_req`` low for at least one cycle. A request that stays high after 
 
 Every access crosses to ``pclk`` and back. With ``rclk`` at 50 MHz, ``pclk`` at its grade's frequency and no reset, an
 access is answered within 40 ``rclk`` cycles of the edge that samples the request. At a lower pixel clock it is
-answered within 6 ``rclk`` cycles and 38 ``pclk`` cycles of that edge. A read of a template waits at most four ``pclk``
+answered within 6 ``rclk`` cycles and 43 ``pclk`` cycles of that edge. A read of a template waits at most nine ``pclk``
 cycles for the memory's read port, and this wait is included in both bounds.
 
 An access is refused with ``reg_err`` and has no effect in each of these cases:
@@ -599,8 +600,8 @@ Requests that meet
        0x04
      - the rule for a value that changes on the closure's edge (Watchdog closure in revisions 0x03 and 0x04)
    * - template read and a fetch in the same memory
-     - the fetch goes first, and the read goes first once it has waited four ``pclk`` cycles (see Register port and
-       Telltale checks)
+     - the fetch goes first. Once the read has waited four ``pclk`` cycles, it goes first where the fetch belongs to a
+       line of one or two pixels (see Register port and Telltale checks)
    * - register write and a frame start
      - a write takes effect at the first frame start after it is performed in the ``pclk`` domain, which happens between
        the request and ``reg_ack``. A frame start between the two may or may not take it, so the order is free there. A

@@ -325,16 +325,25 @@ when its word buffer loads at edge 8, because the class selection at edge 9 is t
 
 The read port serves one request a cycle, a fetch or a register read of a template word, in this order:
 
-1. a template read that has already waited four cycles,
-2. fetches left over from the previous cycle, telltale 2m before 2m+1, unless this cycle's pixel is a frame-start pixel,
+1. a template read that has already waited four cycles, where every fetch that it holds back belongs to a pixel of a
+   line of one or two pixels,
+2. fetches left over from the previous cycle, telltale 2m before 2m+1,
 3. fetches of this cycle, telltale 2m before 2m+1,
 4. a template read.
 
-A fetch left over from the previous cycle that is not served is dropped. At a frame-start pixel a leftover belongs to
-the last pixel of the previous frame, which ends in a short line and fails (see below), so it is dropped and the new
-frame's fetches take the port. A template read therefore waits at most four cycles and is served in the fifth at the
-latest. When both telltales reach the first pixel of a word in the same cycle,
-the word of telltale 2m loads its buffer at edge 7 and that of 2m+1 at edge 8.
+A fetch left over from the previous cycle that is not served is dropped. A frame-start pixel that fetches for both
+telltales drops the previous frame's leftovers instead of serving them, because a leftover served first would leave
+one of the new frame's two fetches without a cycle. That leftover belongs to the last pixel of a frame whose last line
+has 17, 33 or 49 pixels (or one pixel), and both telltales have ``X = 0``. A leftover at any other frame-start pixel is
+served like any other, and the new frame's single fetch is served in the next cycle. When both telltales reach the
+first pixel of a word in the same cycle, the word of telltale 2m loads its buffer at edge 7 and that of 2m+1 at edge 8.
+
+A lane knows whether a pixel's line has one or two pixels at the pixel's edge 4, because data enable stays high through
+a line, so a line has ended at the first edge that brings no pixel or a line start. At edge 3 the pixel's position, the
+copy stage and the lane inputs hold three consecutive edges. A pixel at column 0 is in a short line when either of the
+next two edges ends its line, and a pixel at column 1 when the next edge does. The flag follows the pixel to the match
+stage and then to its leftovers. A waiting template read therefore takes the port only where the fetches that it
+displaces belong to lines that fail their frame, and elsewhere waits for a cycle without a fetch.
 
 Each telltale has two word buffers, and each of its fetches takes the buffer that its previous fetch did not, whether it
 is served or dropped, so that a word that arrives early never overwrites the word whose pixels are still being selected.
@@ -356,14 +365,22 @@ well, whose first word is fetched by the frame-start pixel itself. Fetching a wo
 the first word before the frame start, while its template could still be written.
 
 In lines of 64 pixels or more each telltale fetches at most once in 16 cycles, so at most two of every 16 cycles are
-fetches. While lines of three or more pixels follow each other, the port is never busy for more than three cycles in a
-row, so a template read never takes a fetch's place. Two fetches of one telltale in consecutive cycles need a line whose
-last pixel and the next line's first pixel both start a word, so the telltale's ``X`` is 0 and the line has 1, 17, 33 or
-49 pixels. A fetch can therefore be dropped only in a line of one or two pixels, or in the line after such a line or
-after a line of 17, 33 or 49 pixels while both telltales of the memory have ``X = 0``, within one frame. Every active
+fetches. While lines of three or more pixels follow each other, the port is busy for at most four cycles in a row, as
+with both telltales at ``X = 0`` in lines of 18 pixels. Two fetches of one telltale in consecutive cycles need a line
+whose last pixel and the next line's first pixel both start a word, so the telltale's ``X`` is 0 and the line has 1,
+17, 33 or 49 pixels. A fetch can therefore be dropped only in a line of one or two pixels, or in the line after such a
+line or after a line of 17, 33 or 49 pixels while both telltales of the memory have ``X = 0``, within one frame, and at
+the last pixel of a frame whose last line has 17, 33 or 49 pixels while both telltales have ``X = 0``. Every active
 telltale fails a frame that holds such a short line, by its geometry fault or because no rectangle is scanned to its
-end. A frame that follows one ending in such a line keeps its fetches, except that a template read that has waited four
-cycles can take the fetch of its first word (Hawkmoth-TTV interface, section Telltale checks).
+end.
+
+A template read waits at most nine cycles. The longest wait comes at origins 0 and 1: a read that takes the port in a
+run of one-pixel lines leaves a leftover behind it, and the lines of three pixels that follow keep the port busy until
+their first cycle without a fetch. ``make lane-port-search`` models one lane's port cycle by cycle and searches every
+sequence of pixels, line starts, frame starts, rows in or out of each rectangle and template reads, for 635 pairs of
+origins, from which every other pair differs only by pixels that fetch nothing. It finds no dropped fetch outside the
+list above and no longer wait. Run on release 1.9's rule, it
+finds the drops of a waiting read in the first line of a frame and of the frame-start rule at a free port.
 
 The read-write port only writes. The memory's read data may drive at most 27.6 fF, so the template read registers must
 stand within 100 um of the ``dout1`` pins. A placement step moves them there after global placement (see Floorplan, and
@@ -512,14 +529,14 @@ for at least two cycles of the receiving clock before they are used, and need no
 A read of a template word takes the longest. Counted from the ``rclk`` edge that takes the request, with one cycle more
 at each synchronizer for a metastable first flop, the request reaches ``pclk`` within three cycles. The ``pclk`` side
 takes it, and the configuration registers decode it and put it on the lane bus, in three edges. It reaches lane m after
-m + 1 lane bus stages, waits at most four cycles for the read port (see Template lanes), is sampled by the memory at the
+m + 1 lane bus stages, waits at most nine cycles for the read port (see Template lanes), is sampled by the memory at the
 end of the cycle in which it is served and captured one edge later, and returns through m + 1 return stages. The answer
-and the acknowledge level take two more edges. For lane 9 this is 34 ``pclk`` cycles. The acknowledge reaches ``rclk``
+and the acknowledge level take two more edges. For lane 9 this is 39 ``pclk`` cycles. The acknowledge reaches ``rclk``
 within three cycles, and ``reg_ack`` rises on the next edge. A request sampled while the previous handshake is still
 returning to idle waits at most four ``pclk`` and two ``rclk`` cycles more. An access is therefore answered within 6
-``rclk`` cycles and 38 ``pclk`` cycles of the edge that samples its request, 548 ns at 88.8 MHz and 500 ns at 100 MHz.
+``rclk`` cycles and 43 ``pclk`` cycles of the edge that samples its request, 604 ns at 88.8 MHz and 550 ns at 100 MHz.
 The bound of 40 ``rclk`` cycles (800 ns) in Hawkmoth-TTV interface, section Register port, holds down to a pixel clock
-of 55.9 MHz.
+of 63.2 MHz.
 
 A reset drops its own side of the handshake, and the other side returns to idle. Because the holding registers have no
 reset and the ``rclk`` side waits for the ``pclk`` side to be idle before it loads them, a reset of one domain never
