@@ -9,6 +9,8 @@ module hawkmoth_tb;
   localparam real RCLK_PERIOD = 20.0;
   localparam real RCLK_PHASE = 7.3;
   localparam int ACCESS_LIMIT = 40;
+  localparam int ANSWER_RCLK = 6;
+  localparam int ANSWER_PCLK = 43;
   localparam int MAX_OUTCOMES = 12;
   localparam int PRST_PCLK_CYCLES = 24;
   localparam int PRST_RCLK_CYCLES = 4;
@@ -2404,14 +2406,17 @@ module hawkmoth_tb;
     lane_idle();
   endtask
 
+  // the bound of 6 rclk and 43 pclk cycles is the tighter one at both grades
   task automatic lane_read(input int t, input int row, input logic [31:0] word, input string why);
     int latency;
+    real bound;
     read_expect(template_address(t, row, 0), word, '1, 1'b0, why);
     latency = int'(rclk_edge - access_sample_rcyc);
-    if (!result_answered || latency > ACCESS_LIMIT) begin
-      fail($sformatf("%s: template read %s, the specification asks an answer within %0d rclk cycles", why,
+    bound = real'(ANSWER_RCLK) * RCLK_PERIOD + real'(ANSWER_PCLK) * pclk_period;
+    if (!result_answered || latency > ACCESS_LIMIT || real'(latency) * RCLK_PERIOD > bound) begin
+      fail($sformatf("%s: template read %s, the specification asks an answer within %0d rclk cycles and within %s", why,
                      result_answered ? $sformatf("answered after %0d rclk cycles", latency) : "not answered",
-                     ACCESS_LIMIT));
+                     ACCESS_LIMIT, $sformatf("%0d rclk and %0d pclk cycles (%0.1f ns)", ANSWER_RCLK, ANSWER_PCLK, bound)));
     end else begin
       pass_note($sformatf("%s: template read answered after %0d rclk cycles", why, latency));
     end
@@ -2468,6 +2473,7 @@ module hawkmoth_tb;
     wait_frames(2);
     lane_idle();
     lane_full_frames();
+    lane_run_reads();
     report_stats("lanes", pick(0, 1, 2) | pick(3));
   endtask
 
@@ -2585,6 +2591,42 @@ module hawkmoth_tb;
       for (int offset = 5 + m; offset <= 6 + m; offset++) begin
         lane_line_race(m, offset);
       end
+    end
+    scene_next = idle;
+    lane_idle();
+  endtask
+
+  // template reads in frames of one-pixel lines with no blanking, on every memory
+  // Both telltales of each memory sit at the origin, so every cycle of each read port holds a leftover and a fetch,
+  // and a read goes ahead of them only once it has waited four cycles. A read that waited for a free cycle instead
+  // would miss the answer bound. The read of memory m is sampled m + 1 edges before the frame start, which brings it to
+  // its lane with the fetches of row 1, so it takes the place of the leftover of row 4 of telltale 2m, or of row 5 if
+  // the crossing takes a cycle more. Row 2 of 2m is core and counts unless the read goes ahead too early.
+  // The other rows up to row 5 keep the words of the cases before, with row 0 core and the rest don't-care. Fetches
+  // of 2m + 1 after its row 0 are dropped, so its rows 6 to 9 keep older words too.
+  localparam int LANE_RUN_LINES = 44;
+
+  task automatic lane_run_reads();
+    hm_scene idle;
+    string why;
+    for (int t = 0; t < telltale_loop; t++) begin
+      if (t % 2 == 0) begin
+        write(template_address(t, 2, 0), LANE_CORE);
+      end
+      if (!(t inside {0, 1, 18, 19})) begin
+        for (int r = t % 2 == 0 ? 6 : 10; r < LANE_RUN_LINES; r++) begin
+          write(template_address(t, r, 0), LANE_DONT_CARE);
+        end
+      end
+    end
+    idle = scene_next;
+    scene_next = lane_frame(1, 1, 0, 120);
+    write_expect(ADDR_ENABLE, MASK_TELLTALES, 1'b0, "lanes: every telltale");
+    for (int m = 0; m < telltale_loop / 2; m++) begin
+      why = $sformatf("%0d lines of one pixel, read of memory %0d", LANE_RUN_LINES, m);
+      lane_race(2 * m, 63, m + 1, 1, lane_frame(1, LANE_RUN_LINES, 0, 20), why);
+      lane_count(2 * m, 32'h0001_0002, why);
+      lane_count(2 * m + 1, 32'h0001_0001, why);
     end
     scene_next = idle;
     lane_idle();
