@@ -893,6 +893,25 @@ several draws rather than one.
      -
      - 0
      - as t31-a
+   * - t32-a
+     - release 1.10's mend of the lanes' read port at both grades: the search of the port, the global-route rule,
+       all eight layouts and the sign-off record
+     - GO for 0x02, 0x03 and 0x04 at both grades, no router violation; record of the eight configurations written
+     - +0.727, +0.688 (flow, bases)
+     - 0
+     - +0.097, +0.101 (flow, bases)
+     - 0 edges over their tracks after the reroute (180 and 60 edges short after the first route)
+     - 0
+     - 535,020 and 553,280 (bases)
+   * - t32-r
+     - release rebuild of release 1.10: all eight layouts, views and checks from a clean checkout
+     - RESULT_T32R
+     - WNS_T32R
+     - 0
+     - HOLD_T32R
+     -
+     - 0
+     - as t32-a
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -905,8 +924,9 @@ layouts of 0x03 and 0x04 at 88.8 MHz and then at 100 MHz.
 
 The flow stands at two speed grades with their spare banks. Release 1.5 laid both out anew (runs t27-b, t27-a and
 t27-r), releases 1.6 to 1.8 kept those layouts, and run t30-a made revisions 0x03 and 0x04 on them. Release 1.9 lays
-every revision out again from the mended RTL (run t31-a) and rebuilt them from a clean checkout (run t31-r). The
-pictures of the spare bases, their metal-only ECOs and the cells that 0x03 adds come from run t31-a: the placed pictures
+every revision out again from the mended RTL (run t31-a) and rebuilt them from a clean checkout (run t31-r), and
+release 1.10 does the same for its mend of the lanes' read port (runs t32-a and t32-r). The pictures of the spare
+bases, their metal-only ECOs and the cells that 0x03 adds come from run t32-a: the placed pictures
 ``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the placement density on a 20 um grid, the routed
 pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png`` show the signal wires, the ECO pictures
 ``hawkmoth_bank_eco.png`` and ``hawkmoth_100_bank_eco.png`` show the spares that each ECO uses with every net that
@@ -997,7 +1017,10 @@ Records
   congestion of the second, the spare trial's repair, all eight layouts and the sign-off record.
 - ``t31-r.rst``: the release rebuild of release 1.9, eight SIGNOFF PASS, the record of 0x03's added cells and the
   100 MHz models' guard band taken during it.
+- ``t32-a.rst``: the read-port mend of release 1.10, the search of the port on both rules, the global route's first
+  pass and the rule that now reads its reroute, all eight layouts and the sign-off record.
+- ``t32-r.rst``: the release rebuild of release 1.10, and the bench cases for two surviving mutants run after it
+  (run t32-b).
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
-command with ``--record`` and is not edited by hand. Its rows come from run t31-a, and the fix configurations' count of
-added cells from run t31-r.
+command with ``--record`` and is not edited by hand. Its rows come from run t32-a.
