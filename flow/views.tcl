@@ -29,10 +29,9 @@ if {[info exists ::env(CORNER)]} {
   # hold guard band
   # The model shows each port net as a capacitance at its pin, so the chip's driver sees no wire resistance, and its
   # checks are interpolated between slews of 0.22 and 0.63 ns, where the chip's drivers fall. Both made the hold of
-  # long port nets more optimistic than flat timing at the slow corner, by less than 10 ps at 88.8 MHz and by up to
-  # 34.6 ps at 100 MHz (layer_argb[17]), so every hold constraint is written 10 ps larger at 88.8 MHz and 40 ps
-  # larger at 100 MHz.
-  set hold_guard [expr {$::env(GRADE) eq "100" ? 0.040 : 0.010}]
+  # long port nets more optimistic than flat timing at the slow corner, by up to 34.6 ps at 100 MHz (layer_argb[17])
+  # and 36.4 ps at 88.8 MHz (layer_argb[9]), so every hold constraint is written 40 ps larger at both grades.
+  set hold_guard 0.040
   set file [open $model_file]
   set lines [split [read $file] \n]
   close $file
