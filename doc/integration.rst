@@ -5,8 +5,8 @@ Hawkmoth-TTV is the warning-telltale verifier of the instrument-cluster SoC. It 
 memories inside, placed beside the display controller's blender. It taps the four input planes of the blender and,
 twelve clocks later, the blended output, and it reports to the controller's safe-state multiplexer and to the safety
 island. Its ports and registers are defined in Hawkmoth-TTV interface, and its construction in Hawkmoth-TTV
-specification. These notes describe release 1.9, whose layouts are from runs t31-a and t31-r. The two runs give the
-same final layouts, and the figures of the layouts, views and checks are those of the release rebuild, run t31-r,
+specification. These notes describe release 1.10, whose layouts are from runs t32-a and t32-r. The two runs give the
+same final layouts, and the figures of the layouts, views and checks are those of the release rebuild, run t32-r,
 unless another run is named.
 
 Speed grades
@@ -39,7 +39,7 @@ A display whose pixel rate is 88.8 MHz or less takes the 88.8 MHz grade, which t
 only after a read of ``ACTIVE`` that follows the write clearing ``ENABLE`` returns 0 (Hawkmoth-TTV interface, section
 Watchdog closure in revisions 0x03 and 0x04). The chip's clock tree must be balanced to the insertion delay of the grade
 that it takes (section Port timing), since the port budgets count from the block's mean clock arrival. The ``pclk``
-trees of the two grades differ by 0.64 ns at the slow corner (run t31-r), so a chip tree balanced to one grade and given
+trees of the two grades differ by 0.25 ns at the slow corner (run t32-r), so a chip tree balanced to one grade and given
 the other moves every port's timing by that much.
 
 Revisions
@@ -123,10 +123,10 @@ Each revision is made from the final layout of another, and the four of a grade 
 The first view folder and configuration of each row are the 88.8 MHz grade's, and the second the 100 MHz grade's.
 Revision 0x02 connects spares of the bank on which its patch was laid out, in the contact, metal and via layers alone,
 with no cell of the base added, moved, resized or removed (Hawkmoth-TTV specification, section Spare bank and
-metal-only ECO). Revision 0x03 adds 33 cells of its own on free sites of 0x01 at 88.8 MHz and 42 at 100 MHz and
-moves, resizes and removes none, and every spare of 0x01 stays on its site, unconnected (run t31-r). Revision 0x04
-connects exactly the spares on 0x03 that 0x02 connects on 0x01, 251 at 88.8 MHz and 258 at 100 MHz, in metal alone
-(run t31-r). The frozen table of each configuration holds the pins, outline, clock tree and placement of its revision
+metal-only ECO). Revision 0x03 adds 43 cells of its own on free sites of 0x01 at 88.8 MHz and 38 at 100 MHz and
+moves, resizes and removes none, and every spare of 0x01 stays on its site, unconnected (run t32-r). Revision 0x04
+connects exactly the spares on 0x03 that 0x02 connects on 0x01, 265 at 88.8 MHz and 259 at 100 MHz, in metal alone
+(run t32-r). The frozen table of each configuration holds the pins, outline, clock tree and placement of its revision
 to those of its start, and so of 0x01, so a chip can take any of the four without other changes to its floorplan, its
 grid or its clock tree.
 
@@ -134,7 +134,7 @@ The revision field comes from the revision strap, eight tie cells of the block, 
 bit 0 to the high output of its cell and bits 1 to 7 to the low outputs, which gives 0x01. The ECO revision moves bits
 0 and 1 (``ID`` bits 8 and 9) to the other outputs of their own cells, which gives 0x02 (Hawkmoth-TTV specification,
 section Revision strap). Revision 0x03 moves bit 1 of 0x01, and 0x04 moves bits 0, 1 and 2 of 0x03. The strap check
-reads 0x01 on each final base layout, 0x02 on each ECO layout, and 0x03 and 0x04 on the fix layouts (run t31-r).
+reads 0x01 on each final base layout, 0x02 on each ECO layout, and 0x03 and 0x04 on the fix layouts (run t32-r).
 
 Masks
 -----
@@ -170,20 +170,20 @@ eco-fix-mask-diff``) gives the same layers at both grades.
      - the same
      - the same
 
-The figures come from run t31-r. Sets A and B therefore differ in six base-layer masks. ``nwell``, ``hvtp`` and ``nsdm``
+The figures come from run t32-r. Sets A and B therefore differ in six base-layer masks. ``nwell``, ``hvtp`` and ``nsdm``
 hold other shape counts in 0x03 than in 0x01 but cover the same area, and the comparison judges area. Labels, pins,
-markers and text of 0x03 differ from 0x01's too, among them ``areaid.diode`` for the antenna diodes that 0x03 adds, and
-none of them is a mask. A chip makes the base layers of each set once and chooses the revision on it with the eight
-masks that differ. The two grades share no mask, since their layouts differ after placement. The comparison judges the
-layers that the kit's layer map names as drawn mask layers. It fails when one at or below ``li1`` differs in a revision
-made in metal, and lists the differing base layers of 0x03.
+markers and text of 0x03 differ from 0x01's too, among them ``areaid.diode`` at 88.8 MHz for the antenna diode that
+0x03 adds there, and none of them is a mask. A chip makes the base layers of each set once and chooses the revision on
+it with the eight masks that differ. The two grades share no mask, since their layouts differ after placement. The
+comparison judges the layers that the kit's layer map names as drawn mask layers. It fails when one at or below
+``li1`` differs in a revision made in metal, and lists the differing base layers of 0x03.
 
 Views
 -----
 
 ``make views`` builds the hand-off views of every revision of both grades, together with the layouts that they come
 from, those of 0x03 and 0x04 with ``FIX`` at 1. ``make signoff`` builds them too. Each set is a folder of its own. All
-eight sets were built in run t31-r.
+eight sets were built in run t32-r.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ pins (run t28-a).
 
 The layout has four more met5 straps of each net, laid over the memories' rings at 103.7, 107.1, 778.94, 782.34,
 996.54, 999.94, 1671.78 and 1675.18 um from the south edge. They are not pins and stay under the obstruction, and the
-block's grid joins them to the others (run t31-r).
+block's grid joins them to the others (run t32-r).
 
 The four abstracts differ only in the antenna figures of the pins, which follow each layout's routing. ``make dropin``
 writes each abstract without those figures as ``hawkmoth_dropin.lef`` in the same folder, and every configuration's
@@ -329,7 +329,7 @@ its checksum, so the check runs after the set's sign-off. A missing or malformed
 figure fail it too. The SPEF does not depend on the mode, and sign-off's scan shift arrivals equal the functional ones,
 so scan shift is not timed. ``make signoff`` runs the check on every set, and ``make spef-check-cases`` shows it failing
 on the router's own SPEF of the base and on a report without its slow ``rclk`` figure. All eight sets agree within 0.05
-ps at every corner (run t31-r).
+ps at every corner (run t32-r).
 
 The SPEFs of releases 1.6 and 1.7 came from the router's own extraction. Timed from them at the slow corner, the base
 revision's mean ``pclk`` arrival is about 72 ps earlier than the published insertion delay at 88.8 MHz and 78 ps
@@ -361,7 +361,7 @@ checks. The models leave out path exceptions given with -through or -to, such as
 false hold paths between the clocks, so they may be tighter than the block's own timing on the paths that those
 exceptions cover.
 
-Every hold check of the models is larger than the router writes it, by 10 ps at 88.8 MHz and 40 ps at 100 MHz, at every
+Every hold check of the models is larger than the router writes it, by 40 ps at both grades, at every
 corner and for every input, the register port and the scan inputs included. ``flow/views.tcl`` adds the guard band to
 the model file once it is written, and stops when the hold tables are not in the form that it expects. The guard band is
 needed because the model shows each port net as a capacitance at its pin, so the chip's driver sees none of the net's
@@ -371,9 +371,11 @@ resistance and is timed slower than in flat timing. The model's check tables als
 more optimistic on hold than the flat timing at the slow corner, against the context's limit of 10 ps, where those of
 release 1.7's layouts had been 10.5 ps and 13.2 ps without a guard band (runs t31-r and t30-c). The optimism does not
 follow the port net's RC, so every input takes the guard band. A chip therefore sees 10 ps less hold slack at each input
-at 88.8 MHz and 40 ps less at 100 MHz with the models than the block's own timing gives. The setup checks are left as
-written, and the same lumped port net makes them pessimistic by up to 32.0 ps (``layer_argb[17]`` at 100 MHz, run
-t31-r).
+at 88.8 MHz and 40 ps less at 100 MHz with the models than the block's own timing gives. On release 1.10's 88.8 MHz
+base layout this does not hold at eight inputs of the layer bus, whose models give up to 26.4 ps more hold slack than
+the flat timing with the band (section Views in a chip's context). The setup checks are left as written, and the same
+lumped port net makes them pessimistic by up to 37.7 ps at 88.8 MHz (``layer_argb[9]``) and 20.6 ps at 100 MHz
+(``layer_argb[42]``, run t32-r).
 
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
@@ -385,10 +387,10 @@ The two SDC files are written by the router from the block's constraints once th
 without any other file. Their clocks are propagated, and their port delays name a register clock pin of the block as
 reference, the one nearest the mean clock arrival at the slow corner. They keep the block's own input driver and output
 load. The 88.8 MHz grade's files equal release 1.1's in both modes apart from the names of the reference registers of
-``pclk`` and ``rclk``, since the layout puts other registers nearest the arrival (``make release-sdc``, run t31-r). The
+``pclk`` and ``rclk``, since the layout puts other registers nearest the arrival (``make release-sdc``, run t32-r). The
 SDC files were not read by a tool other than the one that wrote them.
 
-The views of all eight sets were built in run t31-r. No step that wrote a view printed a warning of the timer or the
+The views of all eight sets were built in run t32-r. No step that wrote a view printed a warning of the timer or the
 extraction, apart from the one on exceptions left out of the models, and each view is present and not empty.
 
 Views in a chip's context
@@ -412,14 +414,16 @@ timing misses a budget, and where a table is missing or a line is not parsed. ``
 and ``make context-cases`` shows it failing on a port 20 ps optimistic, on a port missing from one table, on a port
 missing from both, on a port left free against the list and on a line that it cannot parse.
 
-All eight sets pass at every corner in both modes with the SPEFs of section Parasitics and the hold guard band, and the
-context timed with the models meets every port budget (run t31-r). At 100 MHz the base set first failed with a guard
-band of 10 ps, as above, and the four sets of the grade were timed again with 40 ps in the same build. The table gives
-the largest difference each way for the base revision of each grade. Over the four sets of a grade, the worst optimism
-is 1.3 ps at 88.8 MHz and 2.1 ps at 100 MHz, and the worst pessimism 11.4 ps and 42.0 ps. The smallest slack with the
-models is +0.1180 ns, the hold of ``reg_addr[14]`` at the fast corner at 88.8 MHz, and +0.0906 ns, the same hold at 100
-MHz. A positive optimism means that the model gives more slack than the flat timing. No port is more than 50 ps more
-pessimistic in the model, so no cause of pessimism had to be traced.
+At 100 MHz the four sets pass at every corner in both modes with the SPEFs of section Parasitics and the hold guard
+band of 40 ps, with which they were timed from the start, and the context timed with the models meets every port
+budget (run t32-r). At 88.8 MHz the four sets pass the same way with the guard band of 40 ps. With 10 ps the base
+set's models had been more optimistic on hold than the flat timing at eight inputs of the layer bus, by up to 26.4 ps
+(``layer_argb[9]`` at the slow corner), and the grade's views were written again with 40 ps in the same build. Over
+the four sets the worst optimism is 2.1 ps at 88.8 MHz and 2.2 ps at 100 MHz, and the worst pessimism 42.3 ps and
+42.4 ps. The smallest slack with the models is +0.0848 ns at 88.8 MHz, the hold of ``reg_wdata[4]`` at the fast
+corner, and +0.1100 ns at 100 MHz, the hold of ``reg_wdata[14]``. A positive optimism means that the model gives more
+slack than the flat timing. No port is more than 50 ps more pessimistic in the model, so no cause of pessimism had to
+be traced. The table below gives the run with 10 ps for the 88.8 MHz base set.
 
 .. list-table::
    :header-rows: 1
@@ -432,66 +436,68 @@ pessimistic in the model, so no cause of pessimism had to be traced.
    * - 88.8 MHz
      - functional
      - slow
-     - 1.1 ps, ``reg_addr[8]`` setup
-     - 11.3 ps, ``reg_addr[8]`` hold
+     - 26.4 ps, ``layer_argb[9]`` hold
+     - 37.7 ps, ``layer_argb[9]`` setup
    * - 88.8 MHz
      - functional
      - typical
-     - 0.9 ps, ``reg_addr[8]`` setup
-     - 11.1 ps, ``reg_addr[8]`` hold
+     - 19.0 ps, ``layer_argb[9]`` hold
+     - 14.6 ps, ``layer_argb[10]`` setup
    * - 88.8 MHz
      - functional
      - fast
-     - 0.6 ps, ``reg_addr[2]`` setup
-     - 10.7 ps, ``reg_addr[2]`` hold
+     - 10.1 ps, ``layer_argb[9]`` hold
+     - 17.9 ps, ``layer_argb[11]`` setup
    * - 88.8 MHz
      - scan shift
      - slow
-     - 1.2 ps, ``scan_in[7]`` setup
-     - 11.4 ps, ``scan_in[7]`` hold
+     - 2.1 ps, ``scan_in[0]`` setup
+     - 12.2 ps, ``scan_in[0]`` hold
    * - 88.8 MHz
      - scan shift
      - typical
-     - 1.1 ps, ``scan_in[7]`` setup
-     - 11.1 ps, ``scan_in[7]`` hold
+     - 0.9 ps, ``scan_in[0]`` setup
+     - 11.0 ps, ``scan_in[0]`` hold
    * - 88.8 MHz
      - scan shift
      - fast
-     - 0.7 ps, ``scan_in[7]`` setup
-     - 10.7 ps, ``scan_in[7]`` hold
+     - 0.4 ps, ``scan_in[0]`` setup
+     - 10.5 ps, ``scan_in[0]`` hold
    * - 100 MHz
      - functional
      - slow
-     - 2.1 ps, ``fail_vec[1]`` min
-     - 42.0 ps, ``tap_rgb[3]`` hold
+     - 2.2 ps, ``reg_rdata[12]`` min
+     - 42.4 ps, ``reg_addr[10]`` hold
    * - 100 MHz
      - functional
      - typical
-     - 0.8 ps, ``tap_rgb[3]`` setup
-     - 40.9 ps, ``tap_rgb[3]`` hold
+     - 0.9 ps, ``reg_rdata[5]`` min
+     - 40.9 ps, ``reg_addr[4]`` hold
    * - 100 MHz
      - functional
      - fast
-     - 0.4 ps, ``reg_ack`` min
-     - 40.3 ps, ``reg_addr[3]`` hold
+     - 0.4 ps, ``layer_argb[20]`` setup
+     - 40.3 ps, ``reg_addr[5]`` hold
    * - 100 MHz
      - scan shift
      - slow
-     - 1.8 ps, ``scan_in[0]`` setup
-     - 42.0 ps, ``scan_in[0]`` hold
+     - 2.1 ps, ``scan_in[7]`` setup
+     - 42.3 ps, ``scan_in[7]`` hold
    * - 100 MHz
      - scan shift
      - typical
-     - 0.8 ps, ``scan_in[0]`` setup
-     - 40.8 ps, ``scan_in[0]`` hold
+     - 0.8 ps, ``scan_in[7]`` setup
+     - 40.9 ps, ``scan_in[7]`` hold
    * - 100 MHz
      - scan shift
      - fast
      - 0.3 ps, ``scan_in[7]`` setup
-     - 40.3 ps, ``scan_in[7]`` hold
+     - 40.4 ps, ``scan_in[7]`` hold
 
-The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism, 1.3 ps at 88.8 MHz and 2.1 ps at
-100 MHz, leaves 7.9 ps or more below the limit. Most of the pessimism is the guard band itself, which shows on the hold of every input.
+The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. At 100 MHz the worst
+optimism, 2.2 ps, leaves 7.8 ps below the limit, and most of the pessimism is the guard band itself, which shows on the
+hold of every input. The 88.8 MHz base set's worst optimism, 26.4 ps, is 16.4 ps over the limit, and its largest
+pessimism is on the setup of the same inputs.
 The comparison does not cover the clock tree's own timing in a chip, crosstalk, or a driver or load other than those
 of section Port timing.
 
@@ -510,7 +516,7 @@ strap pin that no parent met5 of its net touches, a supply grid in pieces, and a
 parent-cases`` shows it failing on an abstract with one strap moved off the parent's joint and on the abstract
 without openings.
 
-Every set's parent passes, and the four sets of a grade give the same figures (run t31-r).
+Every set's parent passes, and the four sets of a grade give the same figures (run t32-r).
 
 .. list-table::
    :header-rows: 1
@@ -528,8 +534,8 @@ Every set's parent passes, and the four sets of a grade give the same figures (r
      - 122 of 122
      - 122 of 122
    * - parent nets given jumpers for antenna violations
-     - 128
-     - 138
+     - 109
+     - 111
    * - parent wire
      - 42,433 um
      - 42,433 um
@@ -582,10 +588,10 @@ buffer, and ``layer_argb[11]`` and ``layer_argb[17]`` at 100 MHz and ``layer_arg
 to 112 fF (run t29-c). The port nets of release 1.9's layouts have not been surveyed. The budgets below are the delays
 outside the block. They count from the mean arrival of the clock at the block's registers, as for the controller's own
 registers on the same balanced tree, so the chip's tree must deliver the clock to the block's pin earlier by the block's
-mean insertion delay. That delay, measured by sign-off on each final layout (run t31-r), is given below. Timed from the
-hand-off SPEFs of the same layouts, the means agree with these figures within 0.05 ps (section Parasitics, run t31-r).
+mean insertion delay. That delay, measured by sign-off on each final layout (run t32-r), is given below. Timed from the
+hand-off SPEFs of the same layouts, the means agree with these figures within 0.05 ps (section Parasitics, run t32-r).
 Scan shift runs on the same clock tree, and sign-off's mean arrivals in scan shift equal the functional ones at every
-corner (run t31-r). The context of section Views in a chip's context measures both modes' arrivals from each set's
+corner (run t32-r). The context of section Views in a chip's context measures both modes' arrivals from each set's
 hand-off SPEFs before it times the set.
 
 .. list-table::
@@ -598,73 +604,78 @@ hand-off SPEFs before it times the set.
      - ``ff_n40C_1v95``
    * - 88.8 MHz, 0x01
      - ``pclk``
-     - 4.238 ns
-     - 2.339 ns
-     - 1.567 ns
+     - 4.858 ns
+     - 2.665 ns
+     - 1.768 ns
    * - 88.8 MHz, 0x02
      - ``pclk``
-     - 4.244 ns
-     - 2.342 ns
-     - 1.569 ns
+     - 4.863 ns
+     - 2.668 ns
+     - 1.770 ns
    * - 88.8 MHz, 0x03
      - ``pclk``
-     - 4.239 ns
-     - 2.340 ns
-     - 1.567 ns
+     - 4.859 ns
+     - 2.666 ns
+     - 1.769 ns
    * - 88.8 MHz, 0x04
      - ``pclk``
-     - 4.243 ns
-     - 2.342 ns
-     - 1.569 ns
-   * - 88.8 MHz, 0x01 and 0x03
+     - 4.865 ns
+     - 2.668 ns
+     - 1.770 ns
+   * - 88.8 MHz, 0x01, 0x02 and 0x03
      - ``rclk``
-     - 1.857 ns
-     - 1.007 ns
-     - 0.671 ns
-   * - 88.8 MHz, 0x02 and 0x04
+     - 1.392 ns
+     - 0.730 ns
+     - 0.475 ns
+   * - 88.8 MHz, 0x04
      - ``rclk``
-     - 1.859 ns
-     - 1.007 ns
-     - 0.671 ns
+     - 1.393 ns
+     - 0.730 ns
+     - 0.475 ns
    * - 100 MHz, 0x01
      - ``pclk``
-     - 4.875 ns
-     - 2.663 ns
-     - 1.767 ns
+     - 4.603 ns
+     - 2.526 ns
+     - 1.676 ns
    * - 100 MHz, 0x02
      - ``pclk``
-     - 4.882 ns
-     - 2.667 ns
-     - 1.768 ns
+     - 4.612 ns
+     - 2.531 ns
+     - 1.678 ns
    * - 100 MHz, 0x03
      - ``pclk``
-     - 4.876 ns
-     - 2.664 ns
-     - 1.767 ns
+     - 4.606 ns
+     - 2.528 ns
+     - 1.677 ns
    * - 100 MHz, 0x04
      - ``pclk``
-     - 4.895 ns
-     - 2.673 ns
-     - 1.773 ns
+     - 4.619 ns
+     - 2.537 ns
+     - 1.682 ns
    * - 100 MHz, 0x01
      - ``rclk``
-     - 1.437 ns
-     - 0.787 ns
-     - 0.529 ns
-   * - 100 MHz, 0x02 and 0x03
+     - 2.150 ns
+     - 1.194 ns
+     - 0.799 ns
+   * - 100 MHz, 0x02
      - ``rclk``
-     - 1.438 ns
-     - 0.788 ns
-     - 0.529 ns
+     - 2.152 ns
+     - 1.195 ns
+     - 0.799 ns
+   * - 100 MHz, 0x03
+     - ``rclk``
+     - 2.151 ns
+     - 1.194 ns
+     - 0.799 ns
    * - 100 MHz, 0x04
      - ``rclk``
-     - 1.439 ns
-     - 0.788 ns
-     - 0.529 ns
+     - 2.155 ns
+     - 1.197 ns
+     - 0.801 ns
 
 The ECO and fix revisions of each grade keep the clock tree of their start, and so of the base revision, unchanged cell
 for cell (sign-off's frozen check), and their mean ``pclk`` arrivals on the extracted layout lie within 20 ps of the
-base's (run t31-r).
+base's (run t32-r).
 
 .. list-table::
    :header-rows: 1
@@ -759,8 +770,8 @@ is 0. The ``rclk`` chain holds only the ``rclk`` half of the register port and i
 reaches its chain through a buffer beside its pin.
 
 The chain lengths of the delivered netlist are set by the stitching after placement. The bank's eight spare
-flip-flops, tied at their inputs, are on the chains too, one on each. The floorplan and chain check finds all 10,304
-scan flip-flops on the chains, with the same lengths in the four revisions of both grades (run t31-r).
+flip-flops, tied at their inputs, are on the chains too, one on each. The floorplan and chain check finds all 10,324
+scan flip-flops on the chains, with the same lengths in the four revisions of both grades (run t32-r).
 
 .. list-table::
    :header-rows: 1
@@ -768,12 +779,12 @@ scan flip-flops on the chains, with the same lengths in the four revisions of bo
    * - chains
      - clock
      - flip-flops
-   * - 0, 2 and 4
+   * - 0, 1, 3 and 5
      - ``pclk``
-     - 1,458 each
-   * - 1, 3, 5 and 6
+     - 1,461 each
+   * - 2, 4 and 6
      - ``pclk``
-     - 1,459 each
+     - 1,462 each
    * - 7
      - ``rclk``
      - 94
@@ -797,7 +808,7 @@ parasitics of each final layout. Each memory port's clock runs only on the edges
 each and in reset, so the memories' clock power follows their access rate. The specification's 3 mW for each memory at
 full read rate at 88.8 MHz, 3.4 mW at 100 MHz, is included, which makes the memory figures an estimate. The static drop
 is read with ideal supplies at the 61 met5 strap pins of each net, as a chip feeds them, and the four straps of each
-net over the memories' rings are fed through the block's grid (run t31-r).
+net over the memories' rings are fed through the block's grid (run t32-r).
 
 .. list-table::
    :header-rows: 1
@@ -806,33 +817,33 @@ net over the memories' rings are fed through the block's grid (run t31-r).
      - workload power
      - static drop on ``VDD``
    * - 88.8 MHz, 0x01
-     - 77.41 mW
+     - 79.31 mW
      - 1.62 mV (0.090%)
    * - 88.8 MHz, 0x02
-     - 77.48 mW
+     - 79.39 mW
      - 1.62 mV (0.090%)
    * - 88.8 MHz, 0x03
-     - 77.41 mW
+     - 79.33 mW
      - 1.62 mV (0.090%)
    * - 88.8 MHz, 0x04
-     - 77.48 mW
+     - 79.41 mW
      - 1.62 mV (0.090%)
    * - 100 MHz, 0x01
-     - 88.30 mW
+     - 88.95 mW
      - 1.83 mV (0.102%)
    * - 100 MHz, 0x02
-     - 88.38 mW
+     - 89.04 mW
      - 1.83 mV (0.102%)
    * - 100 MHz, 0x03
-     - 88.31 mW
+     - 88.95 mW
      - 1.83 mV (0.102%)
    * - 100 MHz, 0x04
-     - 88.39 mW
+     - 89.05 mW
      - 1.83 mV (0.102%)
 
-By kind, the 88.8 MHz base takes 16.2 mW in the clock tree, 22.4 mW in registers, 8.4 mW in logic and 30.4 mW in the
-memories with their access power, and the 100 MHz base 18.6, 25.2, 10.1 and 34.4 mW (run t31-r). Leakage, the spare
-bank's included, is 0.177 mW in each layout (run t31-r).
+By kind, the 88.8 MHz base takes 17.7 mW in the clock tree, 22.5 mW in registers, 8.6 mW in logic and 30.4 mW in the
+memories with their access power, and the 100 MHz base 19.2, 25.3, 10.1 and 34.4 mW (run t32-r). Leakage, the spare
+bank's included, is 0.177 mW in each layout (run t32-r).
 
 What the chip must guarantee
 ----------------------------

@@ -13,6 +13,69 @@ tables, setup slack is sign-off's in the functional mode at the slow corner (ss,
 in the scan shift mode, and hold slack is read at the fast corner. Power is the workload power at the typical corner,
 and the insertion delay is the mean ``pclk`` arrival at the registers at ss.
 
+Release 1.10
+------------
+
+The release commit is 18ea4da. The release rebuild built its layouts at commit 667b22a and ran ``make signoff`` at
+273d971, whose commits add the sign-off record, the bench's lane cases and the documents. Its 88.8 MHz context check
+refused the models with a hold guard band of 10 ps, and at 18ea4da, which gives the 88.8 MHz models the 40 ps band of
+the 100 MHz grade, that grade's views, context check and parent layout ran again in the same build (run record
+t32-r). Commit 6948c53, between the two, adds a bench case that catches two mutants of the read port that the rebuild's
+mutant check left alive, and sign-off's bench checks passed on it in all eight configurations (run t32-b), but the
+rebuild's sign-off runs did not run it. Later commits change only documents and run records.
+
+Release 1.10 mends two faults of release 1.9's template lanes in all four revisions at both grades and lays every
+revision out again with the same flow and ECO stages (design review rows X1 and X2).
+
+- A template read that has waited four cycles goes ahead only of fetches of pixels in lines of one or two pixels,
+  which each lane sees two pixels ahead, so the first line of a frame after one-pixel lines keeps its fetches. A read
+  waits at most nine cycles, and an access is answered within 6 ``rclk`` and 43 ``pclk`` cycles, so the bound of 40
+  ``rclk`` cycles holds down to a pixel clock of 63.2 MHz.
+- A frame-start pixel drops the previous frame's leftover fetch only when it fetches for both telltales of the memory,
+  and the interface lists that pixel, the last of a frame whose last line has 17, 33 or 49 pixels.
+- ``make lane-port-search`` searches one lane's read port over every input sequence, in CI and in ``make signoff``.
+- The global-route rule reads the reroute after the stage's repairs, since the first route of both grades now ends its
+  passes with edges short of tracks in the channels beside the lane strips (run t32-a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run t32-r)
+     - 0x01
+     - 0x02
+     - 0x03
+     - 0x04
+   * - setup slack, 88.8 MHz
+     - +0.815 ns
+     - +0.808 ns
+     - +0.813 ns
+     - +0.803 ns
+   * - setup slack, 100 MHz
+     - +0.737 ns
+     - +0.738 ns
+     - +0.737 ns
+     - +0.735 ns
+   * - hold slack, 88.8 MHz
+     - +0.085 ns
+     - +0.076 ns
+     - +0.083 ns
+     - +0.075 ns
+   * - hold slack, 100 MHz
+     - +0.081 ns
+     - +0.091 ns
+     - +0.083 ns
+     - +0.091 ns
+   * - power, 88.8 MHz
+     - 79.31 mW
+     - 79.39 mW
+     - 79.33 mW
+     - 79.41 mW
+   * - power, 100 MHz
+     - 88.95 mW
+     - 89.04 mW
+     - 88.95 mW
+     - 89.05 mW
+
 Release 1.9
 -----------
 

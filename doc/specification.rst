@@ -302,8 +302,8 @@ Units
 The planned figures were made for 16 telltales and add up to about 35,000 cells and 6,500 flip-flops. The first
 synthesis counted 27,904 cells at 16 telltales and 32,615 cells at 20. The count rises with the telltale count and 20 is
 the largest count accepted, so 20 telltales come nearest the planned 36,000 cells, and the block is built with
-``TELLTALES = 20`` and ten memories. Synthesis of the RTL (``make synth``) counts 32,925 cells, 10,296 of them
-flip-flops, and the sign-off size check counts 32,915 cells, 32,897 of them without buffers and ties (run t31-r). The
+``TELLTALES = 20`` and ten memories. Synthesis of the RTL (``make synth``) counts 33,268 cells, 10,316 of them
+flip-flops, and the sign-off size check counts 33,258 cells, 33,240 of them without buffers and ties (run t32-r). The
 block is neither padded to the planned size nor cut, and the flip-flop count supersedes the plan's estimate of 6,500.
 The outline follows from the measured cell area of the scan-inserted netlist at the RTL freeze (see Floorplan).
 
@@ -646,8 +646,8 @@ um². The stack with a 210 um middle channel is 1,576.20 um tall, which leaves 9
 The outline is fixed from the RTL freeze on. The floorplan check (``make check-floorplan``) prints this derivation from
 the freeze's cell area, which the flow settings hold as ``FREEZE_CELL_AREA``, and holds the die in the settings to it.
 It measures a free area of 963,581 um² (run t20-y). The mends of release 1.9 add cells inside the same outline, and on
-its floorplan the cells fill 47.07% of the free area at 88.8 MHz and 47.08% at 100 MHz (run t31-a), which the check
-prints beside the freeze's figure.
+release 1.10's floorplan the cells fill 47.22% of the free area at 88.8 MHz and 47.22% at 100 MHz (run t32-a), which
+the check prints beside the freeze's figure.
 
 Pins
 ~~~~
@@ -834,7 +834,7 @@ register read multiplexer, one of the slowest paths, whose new cells cost that p
 (run records t24-s and t24-c). The revision strap has since taken that logic out of the ECO. The margin is kept, and
 neither grade was laid out without its margin.
 
-Run record t31-r gives the sign-off figures of the four revisions of both grades.
+Run record t32-r gives the sign-off figures of the four revisions of both grades.
 
 ECO
 ---
@@ -1067,7 +1067,7 @@ revision, section Metal-only revision, gives the steps.
 Figures
 ~~~~~~~
 
-The trial, the table and the spare step of each grade give the figures below (run t31-a). The trial's cell count and
+The trial, the table and the spare step of each grade give the figures below (run t32-a). The trial's cell count and
 slack are given in ECO revision, section Result.
 
 .. list-table::
@@ -1077,25 +1077,25 @@ slack are given in ECO revision, section Result.
      - 88.8 MHz
      - 100 MHz
    * - trial's limit violations, with slew judged against 1.2 ns
-     - 2
-     - 7
+     - 0
+     - 10
    * - alternates and tie cells
-     - 231 and 140
-     - 247 and 149
+     - 250 and 151
+     - 241 and 149
    * - area of the patch's spares, alternates, tie cells, and general set with flip-flops
-     - 2,275, 2,366, 526 and 1,757 um²
-     - 2,227, 2,532, 559 and 1,757 um²
+     - 2,325, 2,554, 567 and 1,757 um²
+     - 2,474, 2,776, 559 and 1,757 um²
    * - bank, at most one point of the free area
-     - 6,923 um², 0.72 points
-     - 7,076 um², 0.73 points
+     - 7,202 um², 0.75 points
+     - 7,566 um², 0.79 points
    * - floorplan's cells with the bank
-     - 47.79%
-     - 47.81%
+     - 47.97%
+     - 48.01%
    * - spares and tie cells put on their sites by the spare step, filler cells replaced
-     - 622, 900
-     - 654, 934
+     - 666, 951
+     - 649, 1,014
    * - base nets rerouted by the spare step
-     - 133
-     - 185
+     - 102
+     - 149
 
 The spare step's check passed at both grades.

@@ -57,8 +57,8 @@ synthesized for area and copied into the database, reusing every database net th
 cone's inputs are not all registers of the database, or the fixed inputs are not among them, the function stays a copy
 of the gates of the ECO's netlist. Synthesis
 builds the edge compare as a chain of seven majority gates on the inverted differences that the old compare already
-has, for 19 of the 20 telltales at 88.8 MHz and for all 20 at 100 MHz. A telltale's patch takes 10 to 13 cells with its
-choice at 88.8 MHz and 10 to 12 at 100 MHz, 225 and 222 cells in all (run t31-a).
+has, for 18 of the 20 telltales at 88.8 MHz and for 19 of the 20 at 100 MHz. A telltale's patch takes 10 to 13 cells
+with its choice at 88.8 MHz and 10 to 13 at 100 MHz, 227 and 225 cells in all (run t32-a).
 
 Metal-only revision
 -------------------
@@ -164,8 +164,8 @@ read a copy of each netlist without the unused spares.
 Result
 ------
 
-The table gives the metal-only stage's figures at each grade, in the flow's own timing (run record t31-a). The final
-DEFs of the release rebuild are byte-equal to these (run t31-r).
+The table gives the metal-only stage's figures at each grade, in the flow's own timing (run record t32-a). The final
+DEFs of the release rebuild are byte-equal to these (run t32-r).
 
 .. list-table::
    :header-rows: 1
@@ -174,39 +174,39 @@ DEFs of the release rebuild are byte-equal to these (run t31-r).
      - 88.8 MHz
      - 100 MHz
    * - trial's cells, all on legal sites
-     - 251
-     - 258
+     - 265
+     - 259
    * - trial's worst estimated setup slack of the changed registers
-     - +1.477 ns
-     - +0.758 ns
+     - +1.011 ns
+     - +1.266 ns
    * - worst estimated setup slack of the changed registers after binding
-     - +1.517 ns
-     - +0.598 ns
+     - +0.868 ns
+     - +1.310 ns
    * - registers whose slack after binding differs from the trial's by more than 50 ps
-     - 8
+     - 7
      - 10
    * - repair moves kept and undone
      - 0 and 0
      - 0 and 0
    * - spares used, each bound on its trial cell's site, at most 300
-     - 251
-     - 258
+     - 265
+     - 259
    * - nets rerouted
-     - 1,173
-     - 1,279
+     - 1,030
+     - 1,467
    * - worst setup slack of the changed registers, extracted
-     - +1.337 ns
-     - +0.293 ns
+     - +0.863 ns
+     - +1.139 ns
    * - worst setup slack of ``access_rdata[8]`` to ``[15]``, extracted
-     - +1.130 ns
-     - +1.251 ns
+     - +1.519 ns
+     - +1.132 ns
    * - go or no-go
      - GO
      - GO
 
 At both grades no cell of the base was added, removed, resized or moved, and no slew, load or antenna violation
-remained. The layer comparison lists ``mcon``, ``met1``, ``via``, ``met2``, ``via2``, ``met3``, ``via3`` and ``met4``
-and no layer at or below ``li1`` (run t31-a).
+remained (run t32-a). The layer comparison of the release rebuild lists ``mcon``, ``met1``, ``via``, ``met2``,
+``via2``, ``met3``, ``via3`` and ``met4`` and no layer at or below ``li1`` (run t32-r).
 
 ECO that adds cells
 -------------------
@@ -217,8 +217,8 @@ cells are placed and legalized as in the trial, with the base's cells locked. Ga
 are removed. Only the touched nets are routed again, by incremental global routing and detailed routing, with antenna
 repair and filler cells after them. The memories, pins, power grid, clock tree and the place of every base cell stay
 as they are. Release 1.4's layouts were built with the setting at 0 at both grades, and on them this ECO added 248
-cells at 88.8 MHz and 251 at 100 MHz and removed and moved none (run t26-a). The mended RTL of release 1.9 gives
-another base, and no base without spares was built from it in run t31-a.
+cells at 88.8 MHz and 251 at 100 MHz and removed and moved none (run t26-a). The mended RTL of release 1.10 gives
+another base, and no base without spares was built from it in run t32-a.
 
 The same stage makes revision 0x03 on a base that holds the spare bank (section Watchdog release), with three settings
 that the ECO revision leaves unset.
@@ -371,12 +371,15 @@ Result
 ~~~~~~
 
 Both revisions gave GO at the first attempt at both grades, and the detailed router left no violation in any of the
-four layouts (run record t31-a). The checks against the starts in the section above were not run in that build, so
-the hold slack of 0x04's changed registers, the loss of 0x03's changed registers in 0x04 and the differing layers,
-which the endpoint and layer comparisons give, are missing from the table. The figures are the flow's own timing on
-the extracted layouts, setup at the slow corner and hold at the fast corner. The cells added are sorted into the
+four layouts (run record t32-a). The checks against the starts in the section above were not run in that build. The
+release rebuild ran them and passed at both grades, and its endpoint and layer comparisons give the hold slack of
+0x04's changed registers, the loss of 0x03's changed registers in 0x04 and the differing layers (run t32-r). These
+cover every pin of the registers in both modes, scan inputs included. At 88.8 MHz the largest loss, 635.3 ps, is at
+the scan input of ``g_lane[7].u_lane.frame_active[1]``, which keeps 8.732 ns of setup slack, and no other pin of those
+registers loses more than 66.7 ps. The other figures are the flow's own timing on the extracted layouts, setup at the
+slow corner and hold at the fast corner. The cells added are sorted into the
 patch's cells (``wdr_eco``), repair buffers (``wdr_load_slew``) and antenna diodes (``wdr_ANTENNA``) by their names in
-the final DEF.
+the final DEF. The buffer that antenna repair put into 0x03 at 88.8 MHz (``wdr_antbuf``) counts as a repair buffer.
 
 .. list-table::
    :header-rows: 1
@@ -397,8 +400,8 @@ the final DEF.
      - 20
      - 20
    * - cells added: patch, repair buffers and antenna diodes
-     - 33: 25, 8 and 0
-     - 42: 25, 15 and 2
+     - 43: 30, 12 and 1
+     - 38: 28, 10 and 0
      - 0
      - 0
    * - cells of the start moved, resized or removed
@@ -407,45 +410,45 @@ the final DEF.
      - 0
      - 0
    * - base nets buffered by repair, or repair moves kept
-     - 0 nets
      - 2 nets
+     - 1 net
      - 0 moves
      - 0 moves
    * - spares used, at most 300
      - 0
      - 0
-     - 251
-     - 258
+     - 265
+     - 259
    * - nets rerouted
-     - 92
-     - 149
-     - 1,157
-     - 1,269
+     - 257
+     - 198
+     - 1,101
+     - 1,466
    * - worst setup slack of the changed registers, functional mode
-     - +1.518 ns
-     - +1.466 ns
-     - +1.322 ns
-     - +0.301 ns
+     - +0.793 ns
+     - +1.116 ns
+     - +0.849 ns
+     - +1.138 ns
    * - worst hold slack of the changed registers
-     - +0.287 ns
-     - +0.286 ns
-     - not measured
-     - not measured
+     - +0.267 ns
+     - +0.257 ns
+     - +0.142 ns
+     - +0.135 ns
    * - worst setup slack of ``access_rdata[8]`` to ``[15]``
      - not reported
      - not reported
-     - +1.128 ns
-     - +1.251 ns
+     - +1.515 ns
+     - +1.131 ns
    * - largest loss of 0x03's changed registers in 0x04
      -
      -
-     - not measured
-     - not measured
+     - 635.3 ps
+     - 50.1 ps
    * - layers that differ from the start
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - ``diff``, ``poly``, ``licon1``, ``li1``, ``psdm``, ``npc`` and ``mcon`` to ``met4``
+     - ``diff``, ``poly``, ``licon1``, ``li1``, ``psdm``, ``npc`` and ``mcon`` to ``met4``
+     - ``mcon`` to ``met4``
+     - ``mcon`` to ``met4``
    * - go or no-go
      - GO
      - GO
@@ -453,11 +456,13 @@ the final DEF.
      - GO
 
 The go or no-go found no slew, load or antenna violation in any of the four layouts, and no fanout violation in 0x03.
-At 100 MHz repair buffered two base nets that the patch loads, ``_01921_`` and ``net4223``. Every spare gate and
-flip-flop of 0x03 keeps the connections that it has in the netlist of 0x01, at both grades. 0x04 counted against 0x01
-holds 0x03's 33 or 42 cells and its own 251 or 258 spares, 284 at 88.8 MHz and 300 at 100 MHz, so the 100 MHz pair
-reaches the 300 of the ECO's limit exactly (Hawkmoth-TTV design review, row U2). The sign-off run on the fix layouts
-in run t31-a was a record run of the size, placement, routing, power, slack, exception and constraint checks alone.
+Repair buffered two base nets at 88.8 MHz, ``net3513`` with two buffers and ``net3864``, and one at 100 MHz,
+``net598``. Every spare gate and flip-flop of 0x03 keeps the connections that it has in the netlist of 0x01, at both
+grades. 0x04 counted against 0x01 holds 0x03's 43 or 38 cells and its own 265 or 259 spares,
+308 at 88.8 MHz and 297 at 100 MHz, so the 88.8 MHz pair goes 8 over the 300 of the ECO's limit, which each revision
+meets on its own start (Hawkmoth-TTV design review, row U2). The sign-off run on the fix layouts in run t32-a was a
+record run of the size, placement, routing, power, slack, exception and constraint checks, with the frozen and goals
+checks added.
 
 Release 1.7's metal-only attempts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

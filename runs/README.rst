@@ -905,10 +905,10 @@ several draws rather than one.
      - 535,020 and 553,280 (bases)
    * - t32-r
      - release rebuild of release 1.10: all eight layouts, views and checks from a clean checkout
-     - RESULT_T32R
-     - WNS_T32R
+     - eight SIGNOFF PASS; exit 2 on the 88.8 MHz context check, which passed after the 40 ps guard band
+     - +0.815, +0.808, +0.813, +0.803, +0.737, +0.738, +0.737, +0.735
      - 0
-     - HOLD_T32R
+     - +0.085, +0.076, +0.083, +0.075, +0.081, +0.091, +0.083, +0.091
      -
      - 0
      - as t32-a
