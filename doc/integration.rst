@@ -370,10 +370,7 @@ resistance and is timed slower than in flat timing. The model's check tables als
 10 ps, the 100 MHz models of release 1.9's layouts were 24.6 ps (``layer_argb[17]``) and 13.4 ps (``layer_argb[22]``)
 more optimistic on hold than the flat timing at the slow corner, against the context's limit of 10 ps, where those of
 release 1.7's layouts had been 10.5 ps and 13.2 ps without a guard band (runs t31-r and t30-c). The optimism does not
-follow the port net's RC, so every input takes the guard band. A chip therefore sees 10 ps less hold slack at each input
-at 88.8 MHz and 40 ps less at 100 MHz with the models than the block's own timing gives. On release 1.10's 88.8 MHz
-base layout this does not hold at eight inputs of the layer bus, whose models give up to 26.4 ps more hold slack than
-the flat timing with the band (section Views in a chip's context). The setup checks are left as written, and the same
+follow the port net's RC, so every input takes the guard band. A chip therefore sees 40 ps less hold slack at each input with the models than the block's own timing gives. With 10 ps, release 1.10's 88.8 MHz base models were up to 26.4 ps optimistic at eight inputs of the layer bus, so the 88.8 MHz grade takes 40 ps as well (run t32-r). The setup checks are left as written, and the same
 lumped port net makes them pessimistic by up to 37.7 ps at 88.8 MHz (``layer_argb[9]``) and 20.6 ps at 100 MHz
 (``layer_argb[42]``, run t32-r).
 
