@@ -85,7 +85,7 @@ revisions 0x01, 0x02, 0x03 and 0x04 at 88.8 MHz, then at 100 MHz.
 | register port answers exactly once across a `prst_n` fall, 10 ps steps | 1,200 of 1,200 steps | the same RTL | CI on 2c776b8 |
 
 [1] Figures that involve the memories are estimates. The drop is read with ideal supplies at the 61 met5 strap pins of each net.
-[2] At the slow, typical and fast corners in functional mode and in scan shift, with the models' hold guard band of 10 ps at 88.8 MHz and 40 ps at 100 MHz (integration notes, Timing models).
+[2] At the slow, typical and fast corners in functional mode and in scan shift, with the models' hold guard band of 40 ps (integration notes, Timing models).
 
 ## Closed and open
 
@@ -113,7 +113,7 @@ Open:
 - The reference model has no template reads, so the bench's read cases make the pixels that a read may take don't-care.
 - Two mutants survive: `return_out_valid` without its reset, which clears on the first `pclk` edge of any reset of the specification's length, and a memory's read gate without its opening during reset (`hm_sram`, control set, run t32-b), for which no case was written in this release.
 - The metal-only fix on the first set of masks missed in three attempts at each grade and stays a listed miss in `signoff/pending` (run t29-b). An edge-rule revision with the fix needs mask set B.
-- The timing models carry a hold guard band on every input, 10 ps at 88.8 MHz and 40 ps at 100 MHz, which costs that much hold slack at the chip where no optimism was found. The 100 MHz band was raised from 10 ps after the models of release 1.9's layouts were 24.6 ps optimistic on `layer_argb[17]` (runs t30-c and t31-r).
+- The timing models carry a hold guard band of 40 ps on every input at both grades, which costs that much hold slack at the chip where no optimism was found. The band was raised from 10 ps after the models were optimistic by 24.6 ps at 100 MHz on release 1.9's layouts and by 26.4 ps at 88.8 MHz on release 1.10's (runs t31-r and t32-r).
 - The SPEF check times the functional mode and the final DEF, not the hand-off netlist, and its 5 ps would not catch the via resistances alone (3.2 ps). The via resistances are written out in the extraction script (run t30-c).
 - The stage's own check of held nets' pins (0x03) was not seen to fail by itself, since the database refuses a new pin on a held net first, and the metal-only stage's stops on a malformed table of the trial's nets and on a start's net that loses its pins were not seen to fail either (ECO notes, Watchdog release).
 - The bench models of the memory wrapper and of the write lock are bound only in the project's own runs. Sign-off runs 0x01 and 0x02 with the locked bench, which accepts either of their `ID` values, so on those layouts only the strap check holds the value. 0x03 and 0x04 run their own copies, which hold it exactly.
