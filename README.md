@@ -149,7 +149,7 @@ four tools that [tools/README.rst](tools/README.rst) lists with their versions a
 | `constraints/` | SDC by mode and grade, the flow's and the timing models' SDC, the chip context's SDC |
 | `flow/` | layout, spare, ECO, picture and view scripts, the context's timing and the parent layout, spare tables |
 | `scripts/` | the project's own checks and reports, the abstract's openings |
-| `eco/` | the RTL, model and bench patches of the ECO and the watchdog release, notes and design descriptions |
+| `eco/` | the RTL, model and bench patches of the ECO and the watchdog release, notes and design descriptions; in `eco/retired/`, outside the build and CI, the ECO scripts of releases 1.3, 1.4 and 1.7 that the layouts no longer need, with the commit at which each runs (642cc04, 2985544, 3f573ae) |
 | `signoff/` | sign-off configurations, locked limits, pending items, release 1.1's views, release 1.6's abstract |
 | `doc/` | specification, interface, integration notes, design review, release notes |
 | `tests/` | bad inputs for the checks, the memory clock, memory word and write-lock monitors, mutants, the chip context's netlist |
