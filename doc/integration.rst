@@ -5,8 +5,8 @@ Hawkmoth-TTV is the warning-telltale verifier of the instrument-cluster SoC. It 
 memories inside, placed beside the display controller's blender. It taps the four input planes of the blender and,
 twelve clocks later, the blended output, and it reports to the controller's safe-state multiplexer and to the safety
 island. Its ports and registers are defined in Hawkmoth-TTV interface, and its construction in Hawkmoth-TTV
-specification. These notes describe release 1.10, whose layouts are from runs t32-a and t32-r. The two runs give the
-same final layouts, and the figures of the layouts, views and checks are those of the release rebuild, run t32-r,
+specification. These notes describe release 1.10, whose layouts are from runs t32-a and t33-r. The two runs give the
+same final layouts, and the figures of the layouts, views and checks are those of the release rebuild, run t33-r,
 unless another run is named.
 
 Speed grades
@@ -39,7 +39,7 @@ A display whose pixel rate is 88.8 MHz or less takes the 88.8 MHz grade, which t
 only after a read of ``ACTIVE`` that follows the write clearing ``ENABLE`` returns 0 (Hawkmoth-TTV interface, section
 Watchdog closure in revisions 0x03 and 0x04). The chip's clock tree must be balanced to the insertion delay of the grade
 that it takes (section Port timing), since the port budgets count from the block's mean clock arrival. The ``pclk``
-trees of the two grades differ by 0.25 ns at the slow corner (run t32-r), so a chip tree balanced to one grade and given
+trees of the two grades differ by 0.25 ns at the slow corner (run t33-r), so a chip tree balanced to one grade and given
 the other moves every port's timing by that much.
 
 Revisions
@@ -124,9 +124,9 @@ The first view folder and configuration of each row are the 88.8 MHz grade's, an
 Revision 0x02 connects spares of the bank on which its patch was laid out, in the contact, metal and via layers alone,
 with no cell of the base added, moved, resized or removed (Hawkmoth-TTV specification, section Spare bank and
 metal-only ECO). Revision 0x03 adds 43 cells of its own on free sites of 0x01 at 88.8 MHz and 38 at 100 MHz and
-moves, resizes and removes none, and every spare of 0x01 stays on its site, unconnected (run t32-r). Revision 0x04
+moves, resizes and removes none, and every spare of 0x01 stays on its site, unconnected (run t33-r). Revision 0x04
 connects exactly the spares on 0x03 that 0x02 connects on 0x01, 265 at 88.8 MHz and 259 at 100 MHz, in metal alone
-(run t32-r). The frozen table of each configuration holds the pins, outline, clock tree and placement of its revision
+(run t33-r). The frozen table of each configuration holds the pins, outline, clock tree and placement of its revision
 to those of its start, and so of 0x01, so a chip can take any of the four without other changes to its floorplan, its
 grid or its clock tree.
 
@@ -134,7 +134,7 @@ The revision field comes from the revision strap, eight tie cells of the block, 
 bit 0 to the high output of its cell and bits 1 to 7 to the low outputs, which gives 0x01. The ECO revision moves bits
 0 and 1 (``ID`` bits 8 and 9) to the other outputs of their own cells, which gives 0x02 (Hawkmoth-TTV specification,
 section Revision strap). Revision 0x03 moves bit 1 of 0x01, and 0x04 moves bits 0, 1 and 2 of 0x03. The strap check
-reads 0x01 on each final base layout, 0x02 on each ECO layout, and 0x03 and 0x04 on the fix layouts (run t32-r).
+reads 0x01 on each final base layout, 0x02 on each ECO layout, and 0x03 and 0x04 on the fix layouts (run t33-r).
 
 Masks
 -----
@@ -170,7 +170,7 @@ eco-fix-mask-diff``) gives the same layers at both grades.
      - the same
      - the same
 
-The figures come from run t32-r. Sets A and B therefore differ in six base-layer masks. ``nwell``, ``hvtp`` and ``nsdm``
+The figures come from run t33-r. Sets A and B therefore differ in six base-layer masks. ``nwell``, ``hvtp`` and ``nsdm``
 hold other shape counts in 0x03 than in 0x01 but cover the same area, and the comparison judges area. Labels, pins,
 markers and text of 0x03 differ from 0x01's too, among them ``areaid.diode`` at 88.8 MHz for the antenna diode that
 0x03 adds there, and none of them is a mask. A chip makes the base layers of each set once and chooses the revision on
@@ -183,7 +183,7 @@ Views
 
 ``make views`` builds the hand-off views of every revision of both grades, together with the layouts that they come
 from, those of 0x03 and 0x04 with ``FIX`` at 1. ``make signoff`` builds them too. Each set is a folder of its own. All
-eight sets were built in run t32-r.
+eight sets were built in run t33-r.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ pins (run t28-a).
 
 The layout has four more met5 straps of each net, laid over the memories' rings at 103.7, 107.1, 778.94, 782.34,
 996.54, 999.94, 1671.78 and 1675.18 um from the south edge. They are not pins and stay under the obstruction, and the
-block's grid joins them to the others (run t32-r).
+block's grid joins them to the others (run t33-r).
 
 The four abstracts differ only in the antenna figures of the pins, which follow each layout's routing. ``make dropin``
 writes each abstract without those figures as ``hawkmoth_dropin.lef`` in the same folder, and every configuration's
@@ -329,7 +329,7 @@ its checksum, so the check runs after the set's sign-off. A missing or malformed
 figure fail it too. The SPEF does not depend on the mode, and sign-off's scan shift arrivals equal the functional ones,
 so scan shift is not timed. ``make signoff`` runs the check on every set, and ``make spef-check-cases`` shows it failing
 on the router's own SPEF of the base and on a report without its slow ``rclk`` figure. All eight sets agree within 0.05
-ps at every corner (run t32-r).
+ps at every corner (run t33-r).
 
 The SPEFs of releases 1.6 and 1.7 came from the router's own extraction. Timed from them at the slow corner, the base
 revision's mean ``pclk`` arrival is about 72 ps earlier than the published insertion delay at 88.8 MHz and 78 ps
@@ -366,13 +366,14 @@ corner and for every input, the register port and the scan inputs included. ``fl
 the model file once it is written, and stops when the hold tables are not in the form that it expects. The guard band is
 needed because the model shows each port net as a capacitance at its pin, so the chip's driver sees none of the net's
 resistance and is timed slower than in flat timing. The model's check tables also have no slew point between 0.2236 and
-0.6300 ns, where the chip's drivers put the inputs (0.36 to 0.48 ns). On sign-off's parasitics and with a guard band of
-10 ps, the 100 MHz models of release 1.9's layouts were 24.6 ps (``layer_argb[17]``) and 13.4 ps (``layer_argb[22]``)
-more optimistic on hold than the flat timing at the slow corner, against the context's limit of 10 ps, where those of
-release 1.7's layouts had been 10.5 ps and 13.2 ps without a guard band (runs t31-r and t30-c). The optimism does not
-follow the port net's RC, so every input takes the guard band. A chip therefore sees 40 ps less hold slack at each input with the models than the block's own timing gives. With 10 ps, release 1.10's 88.8 MHz base models were up to 26.4 ps optimistic at eight inputs of the layer bus, so the 88.8 MHz grade takes 40 ps as well (run t32-r). The setup checks are left as written, and the same
+0.6300 ns, where the chip's drivers put the inputs (0.36 to 0.48 ns). Without the band, the models of release 1.10's
+layouts would be more optimistic on hold than the flat timing by up to 36.4 ps at 88.8 MHz (``layer_argb[9]``) and
+18.2 ps at 100 MHz (``layer_argb[42]``), both at the slow corner, against the context's limit of 10 ps; these are the
+context check's hold differences of section Views in a chip's context with the 40 ps added back (run t33-r). The
+optimism does not follow the port net's RC, so every input takes the guard band, and a chip sees 40 ps less hold slack
+at each input with the models than the block's own timing gives. The setup checks are left as written, and the same
 lumped port net makes them pessimistic by up to 37.7 ps at 88.8 MHz (``layer_argb[9]``) and 20.6 ps at 100 MHz
-(``layer_argb[42]``, run t32-r).
+(``layer_argb[42]``, run t33-r).
 
 The memories have a typical Liberty view only, which every model uses at its corner. Every figure in the views that
 involves the memories is therefore an estimate.
@@ -384,10 +385,10 @@ The two SDC files are written by the router from the block's constraints once th
 without any other file. Their clocks are propagated, and their port delays name a register clock pin of the block as
 reference, the one nearest the mean clock arrival at the slow corner. They keep the block's own input driver and output
 load. The 88.8 MHz grade's files equal release 1.1's in both modes apart from the names of the reference registers of
-``pclk`` and ``rclk``, since the layout puts other registers nearest the arrival (``make release-sdc``, run t32-r). The
+``pclk`` and ``rclk``, since the layout puts other registers nearest the arrival (``make release-sdc``, run t33-r). The
 SDC files were not read by a tool other than the one that wrote them.
 
-The views of all eight sets were built in run t32-r. No step that wrote a view printed a warning of the timer or the
+The views of all eight sets were built in run t33-r. No step that wrote a view printed a warning of the timer or the
 extraction, apart from the one on exceptions left out of the models, and each view is present and not empty.
 
 Views in a chip's context
@@ -411,16 +412,13 @@ timing misses a budget, and where a table is missing or a line is not parsed. ``
 and ``make context-cases`` shows it failing on a port 20 ps optimistic, on a port missing from one table, on a port
 missing from both, on a port left free against the list and on a line that it cannot parse.
 
-At 100 MHz the four sets pass at every corner in both modes with the SPEFs of section Parasitics and the hold guard
-band of 40 ps, with which they were timed from the start, and the context timed with the models meets every port
-budget (run t32-r). At 88.8 MHz the four sets pass the same way with the guard band of 40 ps. With 10 ps the base
-set's models had been more optimistic on hold than the flat timing at eight inputs of the layer bus, by up to 26.4 ps
-(``layer_argb[9]`` at the slow corner), and the grade's views were written again with 40 ps in the same build. Over
-the four sets the worst optimism is 2.1 ps at 88.8 MHz and 2.2 ps at 100 MHz, and the worst pessimism 42.3 ps and
-42.4 ps. The smallest slack with the models is +0.0848 ns at 88.8 MHz, the hold of ``reg_wdata[4]`` at the fast
-corner, and +0.1100 ns at 100 MHz, the hold of ``reg_wdata[14]``. A positive optimism means that the model gives more
-slack than the flat timing. No port is more than 50 ps more pessimistic in the model, so no cause of pessimism had to
-be traced. The table below gives the run with 10 ps for the 88.8 MHz base set.
+At both grades the four sets pass at every corner in both modes with the SPEFs of section Parasitics and the hold
+guard band of 40 ps, and the context timed with the models meets every port budget (run t33-r). Over the four sets the
+worst optimism is 2.1 ps at 88.8 MHz and 2.2 ps at 100 MHz, and the worst pessimism 42.3 ps and 42.4 ps. The smallest
+slack with the models is +0.0848 ns at 88.8 MHz, the hold of ``reg_wdata[4]`` at the fast corner, and +0.1100 ns at
+100 MHz, the hold of ``reg_wdata[14]``. A positive optimism means that the model gives more slack than the flat timing.
+No port is more than 50 ps more pessimistic in the model, so no cause of pessimism had to be traced. The table below
+gives the base set of each grade.
 
 .. list-table::
    :header-rows: 1
@@ -433,33 +431,33 @@ be traced. The table below gives the run with 10 ps for the 88.8 MHz base set.
    * - 88.8 MHz
      - functional
      - slow
-     - 26.4 ps, ``layer_argb[9]`` hold
-     - 37.7 ps, ``layer_argb[9]`` setup
+     - 2.1 ps, ``tap_rgb[10]`` setup
+     - 42.3 ps, ``layer_argb[80]`` hold
    * - 88.8 MHz
      - functional
      - typical
-     - 19.0 ps, ``layer_argb[9]`` hold
-     - 14.6 ps, ``layer_argb[10]`` setup
+     - 0.9 ps, ``tap_rgb[1]`` setup
+     - 41.0 ps, ``tap_rgb[1]`` hold
    * - 88.8 MHz
      - functional
      - fast
-     - 10.1 ps, ``layer_argb[9]`` hold
-     - 17.9 ps, ``layer_argb[11]`` setup
+     - 0.8 ps, ``layer_argb[7]`` setup
+     - 40.6 ps, ``tap_rgb[1]`` hold
    * - 88.8 MHz
      - scan shift
      - slow
      - 2.1 ps, ``scan_in[0]`` setup
-     - 12.2 ps, ``scan_in[0]`` hold
+     - 42.2 ps, ``scan_in[0]`` hold
    * - 88.8 MHz
      - scan shift
      - typical
      - 0.9 ps, ``scan_in[0]`` setup
-     - 11.0 ps, ``scan_in[0]`` hold
+     - 41.0 ps, ``scan_in[0]`` hold
    * - 88.8 MHz
      - scan shift
      - fast
      - 0.4 ps, ``scan_in[0]`` setup
-     - 10.5 ps, ``scan_in[0]`` hold
+     - 40.5 ps, ``scan_in[0]`` hold
    * - 100 MHz
      - functional
      - slow
@@ -491,10 +489,8 @@ be traced. The table below gives the run with 10 ps for the 88.8 MHz base set.
      - 0.3 ps, ``scan_in[7]`` setup
      - 40.4 ps, ``scan_in[7]`` hold
 
-The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. At 100 MHz the worst
-optimism, 2.2 ps, leaves 7.8 ps below the limit, and most of the pessimism is the guard band itself, which shows on the
-hold of every input. The 88.8 MHz base set's worst optimism, 26.4 ps, is 16.4 ps over the limit, and its largest
-pessimism is on the setup of the same inputs.
+The tables of each set are written to ``build/context/SET/CORNER_MODE.txt``. The worst optimism, 2.2 ps, leaves
+7.8 ps below the limit, and most of the pessimism is the guard band itself, which shows on the hold of every input.
 The comparison does not cover the clock tree's own timing in a chip, crosstalk, or a driver or load other than those
 of section Port timing.
 
@@ -513,7 +509,7 @@ strap pin that no parent met5 of its net touches, a supply grid in pieces, and a
 parent-cases`` shows it failing on an abstract with one strap moved off the parent's joint and on the abstract
 without openings.
 
-Every set's parent passes, and the four sets of a grade give the same figures (run t32-r).
+Every set's parent passes, and the four sets of a grade give the same figures (run t33-r).
 
 .. list-table::
    :header-rows: 1
@@ -585,10 +581,10 @@ buffer, and ``layer_argb[11]`` and ``layer_argb[17]`` at 100 MHz and ``layer_arg
 to 112 fF (run t29-c). The port nets of release 1.9's layouts have not been surveyed. The budgets below are the delays
 outside the block. They count from the mean arrival of the clock at the block's registers, as for the controller's own
 registers on the same balanced tree, so the chip's tree must deliver the clock to the block's pin earlier by the block's
-mean insertion delay. That delay, measured by sign-off on each final layout (run t32-r), is given below. Timed from the
-hand-off SPEFs of the same layouts, the means agree with these figures within 0.05 ps (section Parasitics, run t32-r).
+mean insertion delay. That delay, measured by sign-off on each final layout (run t33-r), is given below. Timed from the
+hand-off SPEFs of the same layouts, the means agree with these figures within 0.05 ps (section Parasitics, run t33-r).
 Scan shift runs on the same clock tree, and sign-off's mean arrivals in scan shift equal the functional ones at every
-corner (run t32-r). The context of section Views in a chip's context measures both modes' arrivals from each set's
+corner (run t33-r). The context of section Views in a chip's context measures both modes' arrivals from each set's
 hand-off SPEFs before it times the set.
 
 .. list-table::
@@ -672,7 +668,7 @@ hand-off SPEFs before it times the set.
 
 The ECO and fix revisions of each grade keep the clock tree of their start, and so of the base revision, unchanged cell
 for cell (sign-off's frozen check), and their mean ``pclk`` arrivals on the extracted layout lie within 20 ps of the
-base's (run t32-r).
+base's (run t33-r).
 
 .. list-table::
    :header-rows: 1
@@ -768,7 +764,7 @@ reaches its chain through a buffer beside its pin.
 
 The chain lengths of the delivered netlist are set by the stitching after placement. The bank's eight spare
 flip-flops, tied at their inputs, are on the chains too, one on each. The floorplan and chain check finds all 10,324
-scan flip-flops on the chains, with the same lengths in the four revisions of both grades (run t32-r).
+scan flip-flops on the chains, with the same lengths in the four revisions of both grades (run t33-r).
 
 .. list-table::
    :header-rows: 1
@@ -805,7 +801,7 @@ parasitics of each final layout. Each memory port's clock runs only on the edges
 each and in reset, so the memories' clock power follows their access rate. The specification's 3 mW for each memory at
 full read rate at 88.8 MHz, 3.4 mW at 100 MHz, is included, which makes the memory figures an estimate. The static drop
 is read with ideal supplies at the 61 met5 strap pins of each net, as a chip feeds them, and the four straps of each
-net over the memories' rings are fed through the block's grid (run t32-r).
+net over the memories' rings are fed through the block's grid (run t33-r).
 
 .. list-table::
    :header-rows: 1
@@ -839,8 +835,8 @@ net over the memories' rings are fed through the block's grid (run t32-r).
      - 1.83 mV (0.102%)
 
 By kind, the 88.8 MHz base takes 17.7 mW in the clock tree, 22.5 mW in registers, 8.6 mW in logic and 30.4 mW in the
-memories with their access power, and the 100 MHz base 19.2, 25.3, 10.1 and 34.4 mW (run t32-r). Leakage, the spare
-bank's included, is 0.177 mW in each layout (run t32-r).
+memories with their access power, and the 100 MHz base 19.2, 25.3, 10.1 and 34.4 mW (run t33-r). Leakage, the spare
+bank's included, is 0.177 mW in each layout (run t33-r).
 
 What the chip must guarantee
 ----------------------------

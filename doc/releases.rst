@@ -16,13 +16,9 @@ and the insertion delay is the mean ``pclk`` arrival at the registers at ss.
 Release 1.10
 ------------
 
-The release commit is 18ea4da. The release rebuild built its layouts at commit 667b22a and ran ``make signoff`` at
-273d971, whose commits add the sign-off record, the bench's lane cases and the documents. Its 88.8 MHz context check
-refused the models with a hold guard band of 10 ps, and at 18ea4da, which gives the 88.8 MHz models the 40 ps band of
-the 100 MHz grade, that grade's views, context check and parent layout ran again in the same build (run record
-t32-r). Commit 6948c53, between the two, adds a bench case that catches two mutants of the read port that the rebuild's
-mutant check left alive, and sign-off's bench checks passed on it in all eight configurations (run t32-b), but the
-rebuild's sign-off runs did not run it. Later commits change only documents and run records.
+The release commit is 958753d. The release rebuild (run t33-r) ran ``make signoff`` once from a clean checkout of
+that commit and ended with exit 0, with all eight configurations signed off and every project check passed. Later
+commits change only documents and run records.
 
 Release 1.10 mends two faults of release 1.9's template lanes in all four revisions at both grades and lays every
 revision out again with the same flow and ECO stages (design review rows X1 and X2).
@@ -36,11 +32,13 @@ revision out again with the same flow and ECO stages (design review rows X1 and 
 - ``make lane-port-search`` searches one lane's read port over every input sequence, in CI and in ``make signoff``.
 - The global-route rule reads the reroute after the stage's repairs, since the first route of both grades now ends its
   passes with edges short of tracks in the channels beside the lane strips (run t32-a).
+- The ECO scripts of releases 1.3, 1.4 and 1.7 that the layouts no longer need are kept in ``eco/retired/``, outside
+  the build and CI, each with the commit at which it runs.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run t32-r)
+   * - figure (run t33-r)
      - 0x01
      - 0x02
      - 0x03

@@ -303,7 +303,7 @@ The planned figures were made for 16 telltales and add up to about 35,000 cells 
 synthesis counted 27,904 cells at 16 telltales and 32,615 cells at 20. The count rises with the telltale count and 20 is
 the largest count accepted, so 20 telltales come nearest the planned 36,000 cells, and the block is built with
 ``TELLTALES = 20`` and ten memories. Synthesis of the RTL (``make synth``) counts 33,268 cells, 10,316 of them
-flip-flops, and the sign-off size check counts 33,258 cells, 33,240 of them without buffers and ties (run t32-r). The
+flip-flops, and the sign-off size check counts 33,258 cells, 33,240 of them without buffers and ties (run t33-r). The
 block is neither padded to the planned size nor cut, and the flip-flop count supersedes the plan's estimate of 6,500.
 The outline follows from the measured cell area of the scan-inserted netlist at the RTL freeze (see Floorplan).
 
@@ -834,7 +834,7 @@ register read multiplexer, one of the slowest paths, whose new cells cost that p
 (run records t24-s and t24-c). The revision strap has since taken that logic out of the ECO. The margin is kept, and
 neither grade was laid out without its margin.
 
-Run record t32-r gives the sign-off figures of the four revisions of both grades.
+Run record t33-r gives the sign-off figures of the four revisions of both grades.
 
 ECO
 ---

@@ -165,7 +165,7 @@ Result
 ------
 
 The table gives the metal-only stage's figures at each grade, in the flow's own timing (run record t32-a). The final
-DEFs of the release rebuild are byte-equal to these (run t32-r).
+DEFs of the release rebuild are byte-equal to these (run t33-r).
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +206,7 @@ DEFs of the release rebuild are byte-equal to these (run t32-r).
 
 At both grades no cell of the base was added, removed, resized or moved, and no slew, load or antenna violation
 remained (run t32-a). The layer comparison of the release rebuild lists ``mcon``, ``met1``, ``via``, ``met2``,
-``via2``, ``met3``, ``via3`` and ``met4`` and no layer at or below ``li1`` (run t32-r).
+``via2``, ``met3``, ``via3`` and ``met4`` and no layer at or below ``li1`` (run t33-r).
 
 ECO that adds cells
 -------------------
@@ -373,7 +373,7 @@ Result
 Both revisions gave GO at the first attempt at both grades, and the detailed router left no violation in any of the
 four layouts (run record t32-a). The checks against the starts in the section above were not run in that build. The
 release rebuild ran them and passed at both grades, and its endpoint and layer comparisons give the hold slack of
-0x04's changed registers, the loss of 0x03's changed registers in 0x04 and the differing layers (run t32-r). These
+0x04's changed registers, the loss of 0x03's changed registers in 0x04 and the differing layers (run t33-r). These
 cover every pin of the registers in both modes, scan inputs included. At 88.8 MHz the largest loss, 635.3 ps, is at
 the scan input of ``g_lane[7].u_lane.frame_active[1]``, which keeps 8.732 ns of setup slack, and no other pin of those
 registers loses more than 66.7 ps. The other figures are the flow's own timing on the extracted layouts, setup at the

@@ -912,6 +912,16 @@ several draws rather than one.
      -
      - 0
      - as t32-a
+   * - t33-r
+     - release rebuild of release 1.10 at commit 958753d: all eight layouts, views and checks from a clean checkout,
+       in one uninterrupted ``make signoff``
+     - eight SIGNOFF PASS, every project check passed, exit 0
+     - +0.815, +0.808, +0.813, +0.803, +0.737, +0.738, +0.737, +0.735
+     - 0
+     - +0.085, +0.076, +0.083, +0.075, +0.081, +0.091, +0.083, +0.091
+     -
+     - 0
+     - as t32-a
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -925,7 +935,7 @@ layouts of 0x03 and 0x04 at 88.8 MHz and then at 100 MHz.
 The flow stands at two speed grades with their spare banks. Release 1.5 laid both out anew (runs t27-b, t27-a and
 t27-r), releases 1.6 to 1.8 kept those layouts, and run t30-a made revisions 0x03 and 0x04 on them. Release 1.9 lays
 every revision out again from the mended RTL (run t31-a) and rebuilt them from a clean checkout (run t31-r), and
-release 1.10 does the same for its mend of the lanes' read port (runs t32-a and t32-r). The pictures of the spare
+release 1.10 does the same for its mend of the lanes' read port (runs t32-a, t32-r and t33-r). The pictures of the spare
 bases, their metal-only ECOs and the cells that 0x03 adds come from run t32-a: the placed pictures
 ``hawkmoth_bank_place.png`` and ``hawkmoth_100_bank_place.png`` give the placement density on a 20 um grid, the routed
 pictures ``hawkmoth_bank_route.png`` and ``hawkmoth_100_bank_route.png`` show the signal wires, the ECO pictures
@@ -1021,6 +1031,8 @@ Records
   pass and the rule that now reads its reroute, all eight layouts and the sign-off record.
 - ``t32-r.rst``: the release rebuild of release 1.10, and the bench cases for two surviving mutants run after it
   (run t32-b).
+- ``t33-r.rst``: the release rebuild of release 1.10 at its release commit, in one ``make signoff`` with exit 0, eight
+  SIGNOFF PASS, the context figures with the guard band of 40 ps at both grades, and the mutants and bench times.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows come from run t32-a.

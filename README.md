@@ -21,15 +21,20 @@ t32-a).
 
 ## Release 1.10
 
-Release 1.10 is commit 18ea4da. It mends two faults of release 1.9's template lanes in all four revisions at both
+Release 1.10 is commit 958753d. It mends two faults of release 1.9's template lanes in all four revisions at both
 grades (design review rows X1 and X2). A template read that has waited four cycles now goes ahead only of fetches of
 pixels in lines of one or two pixels, so the first line of a frame keeps its fetches, and a frame-start pixel drops the
 previous frame's leftover fetch only when it fetches for both telltales of the memory, so a frame's last fetch is served
 when the port is free. A template read now waits at most nine cycles for the port, and an access is answered within 6
 `rclk` and 43 `pclk` cycles, which keeps the interface's bound of 40 `rclk` cycles down to a pixel clock of 63.2 MHz.
 Every layout is new, made by the same flow and ECO stages as release 1.9's, and each go or no-go gave GO at its first
-attempt (run t32-a), so no script or patch of an ECO was set aside. The release rebuild (run t32-r) ran `make signoff`
-from a clean checkout and signed off all eight configurations:
+attempt (run t32-a), so no script or patch of an ECO was set aside; `eco/retired/` keeps those of earlier releases that
+the layouts no longer need, outside the build and CI, with the commit at which each runs.
+
+The release rebuild (run t33-r) ran `make signoff` once, uninterrupted, from a clean checkout of commit 958753d with
+`build/` in a new folder. It took 153 minutes and ended with exit 0. All eight configurations signed off, and every
+project check that `make signoff` runs passed, the revisions' bench, the context check and the parent layout of both
+grades included:
 
     SIGNOFF PASS hawkmoth: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS hawkmoth_eco: 32 passed; not applicable: levels, faults
@@ -40,47 +45,38 @@ from a clean checkout and signed off all eight configurations:
     SIGNOFF PASS hawkmoth_fix_100: 32 passed; not applicable: levels, faults
     SIGNOFF PASS hawkmoth_eco_fix_100: 32 passed; not applicable: levels, faults
 
-The rebuild built its layouts at commit 667b22a and ran `make signoff` at 273d971, which adds the sign-off record of run
-t32-a, the bench's lane cases and the documents. `make signoff` ended with exit 2, because the 88.8 MHz context check
-refused the base set's models, 26.4 ps more optimistic on hold than flat timing with the 10 ps guard band. At 18ea4da,
-which gives the 88.8 MHz models the 40 ps band of the 100 MHz grade, the 88.8 MHz views, context check and parent layout
-were run again in the same build (run record t32-r). Commit 6948c53, between the two, adds a bench case that catches
-two mutants of the read port that the rebuild's mutant check left alive; sign-off's lock, design and bench checks
-passed on it in all eight configurations, and its coverage and mutant checks in the 88.8 MHz base (run t32-b), but the
-rebuild's sign-off runs did not run it. No commit after 667b22a changes an input of a layout stage. Earlier releases
-are described in the Hawkmoth-TTV release notes.
+Commits after 958753d change documents and run records alone. Earlier releases are described in the Hawkmoth-TTV release notes.
 
 ## Targets and results
 
-Figures come from run t32-r on the layouts of commit 667b22a, except where a row names another run. Columns are the
+Figures come from run t33-r, the release rebuild of commit 958753d, except where a row names another run. Columns are the
 revisions 0x01, 0x02, 0x03 and 0x04 at 88.8 MHz, then at 100 MHz.
 
 | target | 88.8 MHz | 100 MHz | run |
 |---|---|---|---|
-| setup at ss, functional (ns) | +0.815, +0.808, +0.813, +0.803 | +0.737, +0.738, +0.737, +0.735 | t32-r |
-| setup at ss, scan shift (ns) | +1.380, +1.380, +1.372, +1.371 | +1.767, +1.766, +1.764, +1.766 | t32-r |
-| hold at ff (ns) | +0.085, +0.076, +0.083, +0.075 | +0.081, +0.091, +0.083, +0.091 | t32-r |
-| port budgets, slew, capacitance, fanout, routing, DRC, LVS, antennas | pass | pass | t32-r |
-| clock slew at tt, at most 150 ps | 149.0 ps | 139.3 ps | t32-r |
-| workload power at tt, at most 85 or 95 mW [1] | 79.31, 79.39, 79.33, 79.41 mW | 88.95, 89.04, 88.95, 89.05 mW | t32-r |
-| static IR drop, within 3% [1] | 0.090% | 0.102% | t32-r |
-| pixels per 1,000 clocks, strobe latency | 1,000, 4 clocks | 1,000, 4 clocks | t32-r |
-| lines and branches covered, at least 90% | 99.7%, 97.9% | 99.7%, 97.9% | t32-r |
-| mutants caught, at least 85% and 70% in control | 29/30, 17/20 (0x03 and 0x04: 29/30, 19/20) | the same | t32-r |
-| the same with the bench of commit 6948c53, 0x01 | 29/30, 19/20 | not run | t32-b |
-| about 36,000 cells (at synthesis) | 33,258, 33,490, 33,222, 33,498 | the same | t32-r |
+| setup at ss, functional (ns) | +0.815, +0.808, +0.813, +0.803 | +0.737, +0.738, +0.737, +0.735 | t33-r |
+| setup at ss, scan shift (ns) | +1.380, +1.380, +1.372, +1.371 | +1.767, +1.766, +1.764, +1.766 | t33-r |
+| hold at ff (ns) | +0.085, +0.076, +0.083, +0.075 | +0.081, +0.091, +0.083, +0.091 | t33-r |
+| port budgets, slew, capacitance, fanout, routing, DRC, LVS, antennas | pass | pass | t33-r |
+| clock slew at tt, at most 150 ps | 149.0 ps | 139.3 ps | t33-r |
+| workload power at tt, at most 85 or 95 mW [1] | 79.31, 79.39, 79.33, 79.41 mW | 88.95, 89.04, 88.95, 89.05 mW | t33-r |
+| static IR drop, within 3% [1] | 0.090% | 0.102% | t33-r |
+| pixels per 1,000 clocks, strobe latency | 1,000, 4 clocks | 1,000, 4 clocks | t33-r |
+| lines and branches covered, at least 90% | 99.7%, 97.9% | 99.7%, 97.9% | t33-r |
+| mutants caught, at least 85% and 70% in control | 29/30, 19/20 (0x03 and 0x04: 29/30, 20/20) | the same | t33-r |
+| about 36,000 cells (at synthesis) | 33,258, 33,490, 33,222, 33,498 | the same | t33-r |
 | utilization 46% at the RTL freeze; floorplan's cells now, spare bank at most one point | 47.22%, 0.75 points | 47.22%, 0.79 points | t32-a |
-| cells added or moved by an ECO, at most 300, on its own start | 0x02: 0, 0x03: 42, 0x04: 0 | 0x02: 0, 0x03: 38, 0x04: 0 | t32-r |
+| cells added or moved by an ECO, at most 300, on its own start | 0x02: 0, 0x03: 42, 0x04: 0 | 0x02: 0, 0x03: 38, 0x04: 0 | t33-r |
 | spares used by 0x02 and by 0x04 | 265 | 259 | t32-a |
-| each ECO netlist equal to its patched RTL | pass | pass | t32-r |
-| mask layers that differ from the start | 0x02 and 0x04: `mcon` to `met4`; 0x03: those and `diff`, `poly`, `licon1`, `li1`, `psdm`, `npc` | the same | t32-r |
-| endpoints keep their loss plus 50 ps; 0x03's own registers 75 ps | pass | pass | t32-r |
-| revision field of `ID` on the layouts, by the strap check | 0x01 to 0x04 | 0x01 to 0x04 | t32-r |
-| hand-off SPEFs against sign-off's insertion delays, within 5 ps | 0.0 ps at every corner | 0.0 ps at every corner | t32-r |
-| models against flat timing, worst optimism at most 10 ps [2] | 2.1 ps | 2.2 ps | t32-r |
-| models against flat timing, worst pessimism, traced where over 50 ps | 42.3 ps | 42.4 ps | t32-r |
-| parent layout: pins routed, strap pins reached, violations | 283, 122, 0 | 283, 122, 0 | t32-r |
-| each revision's bench, 71 runs | pass | pass | t32-r |
+| each ECO netlist equal to its patched RTL | pass | pass | t33-r |
+| mask layers that differ from the start | 0x02 and 0x04: `mcon` to `met4`; 0x03: those and `diff`, `poly`, `licon1`, `li1`, `psdm`, `npc` | the same | t33-r |
+| endpoints keep their loss plus 50 ps; 0x03's own registers 75 ps | pass | pass | t33-r |
+| revision field of `ID` on the layouts, by the strap check | 0x01 to 0x04 | 0x01 to 0x04 | t33-r |
+| hand-off SPEFs against sign-off's insertion delays, within 5 ps | 0.0 ps at every corner | 0.0 ps at every corner | t33-r |
+| models against flat timing, worst optimism at most 10 ps [2] | 2.1 ps | 2.2 ps | t33-r |
+| models against flat timing, worst pessimism, traced where over 50 ps | 42.3 ps | 42.4 ps | t33-r |
+| parent layout: pins routed, strap pins reached, violations | 283, 122, 0 | 283, 122, 0 | t33-r |
+| each revision's bench, 71 runs | pass | pass | t33-r |
 | template read port: no fetch lost outside the interface's list, longest read wait | none, 9 cycles (`make lane-port-search`) | the same RTL | t32-a |
 | register port answers exactly once across a `prst_n` fall, 10 ps steps | 1,200 of 1,200 steps | the same RTL | CI on 2c776b8 |
 
@@ -91,8 +87,8 @@ revisions 0x01, 0x02, 0x03 and 0x04 at 88.8 MHz, then at 100 MHz.
 
 Closed in release 1.10:
 
-- Review row X1: a template read that has waited four cycles goes ahead only of fetches of lines of one or two pixels, so the full frame after a frame of one-pixel lines keeps its verdicts. The bench's sweeps of a read across that frame's first pixel fail on release 1.9 at offsets 5 and 6 (memory 0) and 14 and 15 (memory 9) and pass now, in every revision at both grades (runs t32-a and t32-r).
-- Review row X2: a frame-start pixel drops the previous frame's leftover only when it fetches for both telltales, and the interface lists that pixel. The cases of a frame's last fetch with the port free fail on release 1.9 and pass now (runs t32-a and t32-r).
+- Review row X1: a template read that has waited four cycles goes ahead only of fetches of lines of one or two pixels, so the full frame after a frame of one-pixel lines keeps its verdicts. The bench's sweeps of a read across that frame's first pixel fail on release 1.9 at offsets 5 and 6 (memory 0) and 14 and 15 (memory 9) and pass now, in every revision at both grades (runs t32-a and t33-r).
+- Review row X2: a frame-start pixel drops the previous frame's leftover only when it fetches for both telltales, and the interface lists that pixel. The cases of a frame's last fetch with the port free fail on release 1.9 and pass now (runs t32-a and t33-r).
 - `make lane-port-search` searches one lane's read port over every input sequence and 635 pairs of origins: no fetch is lost outside the interface's list and a read waits at most nine cycles, while release 1.9's rule is refused (in CI and in `make signoff`).
 - The specification and interface give the read's wait of nine cycles, the answer bound of 6 `rclk` and 43 `pclk` cycles and the busy run of four cycles that lines of 18 pixels give, where they had said three.
 - The global-route rule judges the guides that detailed routing gets, after the reroute of the stage's repairs (tools notes).
@@ -103,17 +99,17 @@ Open:
 - The first global route of both grades ends its passes with gcell edges short of tracks (180 at 88.8 MHz and 60 at 100 MHz), in the vertical channels beside the lane strips. The reroute after the stage's repairs clears them and detailed routing leaves no violation, but those channels have no room left for more lane logic (run t32-a).
 - A template read waits up to nine `pclk` cycles, against four in release 1.9, so the interface's bound of 40 `rclk` cycles now holds down to a pixel clock of 63.2 MHz instead of 55.9 MHz.
 - `make lane-port-search` models the read port; the model was compared with the RTL cycle by cycle only in a harness outside the tree (1,800 random runs, no mismatch, run t32-a). The bench's case of three fetches in two cycles and its case of two 33-pixel lines pass on release 1.9 as well; they hold the port's order, not a fault of release 1.9. The bench's counts in frames of one-pixel lines with a read rest on the specification's order of the port, which the interface leaves open.
-- The bench's runs take 41 to 49 s in all, over sign-off's guidance of 40 s, mostly in the template writes of the new lane cases (run t32-r).
+- Sign-off's bench on the RTL took 29.3 to 48.5 s across the eight configurations, over sign-off's guidance of 40 s in 0x03 at both grades (48.5 s at 88.8 MHz and 42.5 s at 100 MHz), on a machine that ran both grades side by side (run t33-r).
 - Counted against 0x01, 0x04's change is 0x03's 43 cells and 265 spares, 308 at 88.8 MHz and 297 at 100 MHz. Each ECO keeps the limit of 300 on its own start, which is how the specification counts it (design review row U2).
-- The clock slew at the typical corner is 149.0 ps at 88.8 MHz, 1 ps inside its limit of 150 ps, against 131.1 ps in release 1.9 (run t32-r).
-- The worst path of the scan shift mode at 88.8 MHz is the budget of `prst_n` to the origin clock gate of lane 7, which keeps +1.380 ns after a chain of buffers across the die (run t32-r).
-- The 75 ps that 0x03's changed registers keep rests on a loss of 23 ps from run t24-a. On this release's layouts the edge rule costs those registers up to 634.9 ps at 88.8 MHz (the scan input of `frame_active[1]` in lane 7, which keeps +8.732 ns) and 43.3 ps at 100 MHz (0x02 against 0x01, run t32-r), more than the 25 ps that the margin leaves beyond 50 ps. They keep +0.793 and +1.116 ns in 0x03, so 0x04 passes.
+- The clock slew at the typical corner is 149.0 ps at 88.8 MHz, 1 ps inside its limit of 150 ps, against 131.1 ps in release 1.9 (runs t33-r and t31-r).
+- The worst path of the scan shift mode at 88.8 MHz is the budget of `prst_n` to the origin clock gate of lane 7, which keeps +1.380 ns after a chain of buffers across the die (run t33-r).
+- The 75 ps that 0x03's changed registers keep rests on a loss of 23 ps from run t24-a. On this release's layouts the edge rule costs those registers up to 634.9 ps at 88.8 MHz (the scan input of `frame_active[1]` in lane 7, which keeps +8.732 ns) and 43.3 ps at 100 MHz (0x02 against 0x01, run t33-r), more than the 25 ps that the margin leaves beyond 50 ps. They keep +0.793 and +1.116 ns in 0x03, so 0x04 passes.
 - The 88.8 MHz base keeps +0.815 ns and the 100 MHz base +0.737 ns of setup, with each grade's repair margin of 0.1 and 0.4 ns, and neither grade was laid out without that margin.
 - The reset sweep times the register port alone, with cell delays and no wires, not the routed netlist.
 - The reference model has no template reads, so the bench's read cases make the pixels that a read may take don't-care.
-- Two mutants survive: `return_out_valid` without its reset, which clears on the first `pclk` edge of any reset of the specification's length, and a memory's read gate without its opening during reset (`hm_sram`, control set, run t32-b), for which no case was written in this release.
+- Mutants that survive sign-off's check: `return_out_valid` without its reset, in every configuration, which clears on the first `pclk` edge of any reset of the specification's length; in the control draw of 0x01 a memory's read gate without its opening during reset (`hm_sram`), and in that of 0x02 `read_fetch_held` without its reset. 0x03 and 0x04 lose no control mutant. No case was written for these in this release (run t33-r).
 - The metal-only fix on the first set of masks missed in three attempts at each grade and stays a listed miss in `signoff/pending` (run t29-b). An edge-rule revision with the fix needs mask set B.
-- The timing models carry a hold guard band of 40 ps on every input at both grades, which costs that much hold slack at the chip where no optimism was found. The band was raised from 10 ps after the models were optimistic by 24.6 ps at 100 MHz on release 1.9's layouts and by 26.4 ps at 88.8 MHz on release 1.10's (runs t31-r and t32-r).
+- The timing models carry a hold guard band of 40 ps on every input at both grades, which costs that much hold slack at the chip where a model is not optimistic. Without it the models of this release's layouts would be up to 36.4 ps (88.8 MHz) and 18.2 ps (100 MHz) more optimistic on hold than flat timing, against the limit of 10 ps (integration notes, Timing models; run t33-r).
 - The SPEF check times the functional mode and the final DEF, not the hand-off netlist, and its 5 ps would not catch the via resistances alone (3.2 ps). The via resistances are written out in the extraction script (run t30-c).
 - The stage's own check of held nets' pins (0x03) was not seen to fail by itself, since the database refuses a new pin on a held net first, and the metal-only stage's stops on a malformed table of the trial's nets and on a start's net that loses its pins were not seen to fail either (ECO notes, Watchdog release).
 - The bench models of the memory wrapper and of the write lock are bound only in the project's own runs. Sign-off runs 0x01 and 0x02 with the locked bench, which accepts either of their `ID` values, so on those layouts only the strap check holds the value. 0x03 and 0x04 run their own copies, which hold it exactly.
