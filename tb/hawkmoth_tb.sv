@@ -2474,6 +2474,7 @@ module hawkmoth_tb;
     lane_idle();
     lane_full_frames();
     lane_run_reads();
+    lane_single_reads();
     report_stats("lanes", pick(0, 1, 2) | pick(3));
   endtask
 
@@ -2638,6 +2639,34 @@ module hawkmoth_tb;
     lane_race(2 * m, 63, offset, 6, lane_frame(20, 1, 0, 0), why);
     lane_count(2 * m, 32'h0001_0010, why);
     lane_count(2 * m + 1, 32'h0001_0010, why);
+  endtask
+
+  // template reads while telltale 2m alone fetches on every edge, on every memory
+  // Only the even telltales are enabled and each sits at the origin, so in lines of one pixel the read port of memory
+  // m holds a fetch of telltale 2m in every cycle and no leftover. The read of memory m is sampled 20 edges into a
+  // frame of 40 such lines and reaches its lane within it. It waits four cycles and then goes ahead of the fetch of
+  // its cycle, which is left over, and each later fetch of the frames that follow without a blank edge is served in
+  // the cycle after its pixel's, so no fetch is dropped. A read taken together with the fetch of its cycle is never
+  // answered. The frame under test is one pixel at (0, 0), whose row 0 is core.
+  localparam int LANE_SINGLE_LINES = 40;
+
+  task automatic lane_single_reads();
+    hm_scene idle;
+    string why;
+    int dropped[T];
+    idle = scene_next;
+    scene_next = lane_frame(1, 1, 0, 120);
+    write_expect(ADDR_ENABLE, 32'(lane_parity(0)), 1'b0, "lanes: even telltales");
+    dropped = outcomes[0].stat_dropped;
+    for (int m = 0; m < telltale_loop / 2; m++) begin
+      why = $sformatf("%0d lines of one pixel with telltale %0d alone, read of memory %0d", LANE_SINGLE_LINES, 2 * m,
+                      m);
+      lane_race(2 * m, 63, LANE_SINGLE_LINES / 2, LANE_SINGLE_LINES, lane_frame(1, 1, 0, 20), why);
+      lane_count(2 * m, 32'h0001_0001, why);
+    end
+    lane_drops(dropped, 0, "lines of one pixel with the even telltales alone");
+    scene_next = idle;
+    lane_idle();
   endtask
 
   task automatic run_workload();
