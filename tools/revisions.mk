@@ -1,4 +1,4 @@
-# bench runs of the four revisions, the watchdog release's mutants and the memory model's bad case
+# bench runs of the four revisions, the watchdog release's and the read port's mutants and the memory model's bad case
 
 # revisions' copies of the testbench
 # Each copy takes the watchdog release's model and bench patches. The revision that ID must show is set in the copy
@@ -130,6 +130,64 @@ fix-mutants: $(STAMP_DIR)/fix_rtl.done $(STAMP_DIR)/fix_bench.done
 	  fi; \
 	done < $(FIX_MUTANTS); \
 	echo "$$caught of $$count mutants caught"; \
+	test $$count -gt 0; \
+	exit $$status
+
+# hand mutants of the template lanes' read port
+# Each mutant of tests/cases/lane_read_mutants.txt is applied to its file in a copy of the RTL, and the run that it
+# names must end with BENCH FAIL on it at the pclk period of each grade. The RTL must pass each named run at each
+# period first.
+LANE_MUTANTS_DIR := build/lane_mutants
+LANE_MUTANTS := tests/cases/lane_read_mutants.txt
+LANE_MUTANT_DESIGNS := design.json design_100.json
+TOOL_BUILD_DIRS += $(LANE_MUTANTS_DIR)
+LANE_MUTANT_PERIODS = $(foreach design,$(LANE_MUTANT_DESIGNS),$(shell python3 -c \
+  'import json; print(json.load(open("$(design)"))["clocks"][0]["period_ns"])'))
+LANE_MUTANT_RUN = $(call REVISION_BENCH,$(BENCH_SOURCES),$(1)/*.sv,$(2),$(3),$(4))
+
+.PHONY: lane-mutants
+lane-mutants: $(LANE_MUTANTS) $(BENCH_SOURCES) $(RTL_FILES)
+	rm -rf $(LANE_MUTANTS_DIR)
+	mkdir -p $(LANE_MUTANTS_DIR)/rtl
+	periods="$(LANE_MUTANT_PERIODS)"; \
+	if [ "$$(echo $$periods | wc -w)" -ne $(words $(LANE_MUTANT_DESIGNS)) ]; then \
+	  echo "the pclk periods of $(LANE_MUTANT_DESIGNS) could not be read: '$$periods'"; exit 1; \
+	fi
+	cp $(RTL_FILES) $(LANE_MUTANTS_DIR)/rtl/
+	for run in $$(grep -v '^#' $(LANE_MUTANTS) | cut -f 3 | sort -u); do \
+	  for period in $(LANE_MUTANT_PERIODS); do \
+	    log=$(LANE_MUTANTS_DIR)/rtl_$${run}_$$period.log; \
+	    $(call LANE_MUTANT_RUN,$(LANE_MUTANTS_DIR)/rtl,$$run,$$period,$$log) || \
+	      { grep -E "ERROR|FAIL|error" $$log | head -n 5; exit 1; }; \
+	    ! grep -q "^BENCH FAIL" $$log; \
+	    grep -q "^BENCH PASS" $$log; \
+	    echo "RTL, run $$run at $$period ns: BENCH PASS"; \
+	  done; \
+	done
+	status=0; caught=0; count=0; \
+	while IFS=$$'\t' read -r name file run substitution; do \
+	  case "$$name" in ''|'#'*) continue;; esac; \
+	  count=$$((count + 1)); \
+	  mkdir -p $(LANE_MUTANTS_DIR)/$$name; \
+	  cp $(LANE_MUTANTS_DIR)/rtl/*.sv $(LANE_MUTANTS_DIR)/$$name/; \
+	  perl -0pi -e "$$substitution" $(LANE_MUTANTS_DIR)/$$name/$$file; \
+	  if cmp -s $(LANE_MUTANTS_DIR)/$$name/$$file $(LANE_MUTANTS_DIR)/rtl/$$file; then \
+	    echo "$$name: the substitution changes nothing"; status=1; continue; \
+	  fi; \
+	  for period in $(LANE_MUTANT_PERIODS); do \
+	    log=$(LANE_MUTANTS_DIR)/$${name}_$$period.log; \
+	    $(call LANE_MUTANT_RUN,$(LANE_MUTANTS_DIR)/$$name,$$run,$$period,$$log) || true; \
+	    if grep -q "^BENCH FAIL" $$log; then \
+	      echo "$$name: caught by run $$run at $$period ns, $$(grep -v '^ERROR: ' $$log | grep -m 1 '^ERROR')"; \
+	      caught=$$((caught + 1)); \
+	    elif grep -q "^BENCH PASS" $$log; then \
+	      echo "$$name: survived run $$run at $$period ns"; status=1; \
+	    else \
+	      echo "$$name: run $$run at $$period ns ended without a verdict"; status=1; \
+	    fi; \
+	  done; \
+	done < $(LANE_MUTANTS); \
+	echo "$$caught of $$((count * $(words $(LANE_MUTANT_DESIGNS)))) mutant runs caught"; \
 	test $$count -gt 0; \
 	exit $$status
 
