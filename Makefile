@@ -684,8 +684,8 @@ lane-port-search: scripts/lane_port_search.py
 CI_CHECKS := function place equivalence-placed early check-floorplan read-registers reset-xcheck random-start \
   memory-clock-check scan-shift check-dropin check-spares-placed check-spares-cases mask-diff-cases \
   endpoint-compare-cases check-strap check-strap-cases spare-mix-cases check-spare-step-cases context-cases \
-  revision-bench memory-word-case check-drivers-case reset-sweep lane-port-search place-100 early-100 check-spares-placed-100 \
-  check-strap-100
+  revision-bench memory-word-case check-drivers-case reset-sweep lane-port-search lane-mutants place-100 early-100 \
+  check-spares-placed-100 check-strap-100
 
 # the 100 MHz grade's placement, its early sign-off and its spares
 .PHONY: place-100 early-100 check-spares-placed-100 check-strap-100
@@ -889,6 +889,7 @@ signoff-grade: final eco-layout $(if $(filter 1,$(FIX)),fix-layout eco-fix-layou
 	$(MAKE) --no-print-directory memory-clock-netlists || status=1; \
 	if [ "$(GRADE)" = 100 ]; then $(MAKE) --no-print-directory phase-check || status=1; fi; \
 	if [ "$(GRADE)" = 88.8 ]; then $(MAKE) --no-print-directory lane-port-search || status=1; fi; \
+	if [ "$(GRADE)" = 88.8 ]; then $(MAKE) --no-print-directory lane-mutants || status=1; fi; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory read-registers READ_REGISTERS_DEF=$(FINAL_DEF) || status=1; \
