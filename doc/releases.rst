@@ -17,8 +17,15 @@ Release 1.10
 ------------
 
 The release commit is 958753d. The release rebuild (run t33-r) ran ``make signoff`` once from a clean checkout of
-that commit and ended with exit 0, with all eight configurations signed off and every project check passed. Later
-commits change only documents and run records.
+that commit and ended with exit 0, with all eight configurations signed off and every project check passed.
+
+Commit a257f3a adds one case to the testbench's run ``frames`` and the rule ``make lane-mutants``, in CI and in ``make
+signoff``, and changes no RTL, constraint or layout script. The case reads a word of each memory while the even
+telltale of that memory alone fetches in every cycle of its read port. A read port that takes such a read together
+with the fetch of its cycle never answers it; it passed every test of release 1.10, and it fails the new case at both
+grades. Run t34-r ran ``make signoff`` once from a clean checkout of commit a257f3a and ended with exit 0, with the
+same eight SIGNOFF PASS lines and the 150 figures of the sign-off record equal. Later commits change only documents
+and run records.
 
 Release 1.10 mends two faults of release 1.9's template lanes in all four revisions at both grades and lays every
 revision out again with the same flow and ECO stages (design review rows X1 and X2).

@@ -922,6 +922,16 @@ several draws rather than one.
      -
      - 0
      - as t32-a
+   * - t34-r
+     - rebuild of release 1.10 with the read port's new bench case at commit a257f3a: all eight layouts, views and
+       checks from a clean checkout, in one uninterrupted ``make signoff``
+     - eight SIGNOFF PASS, every project check passed, exit 0
+     - +0.815, +0.808, +0.813, +0.803, +0.737, +0.738, +0.737, +0.735
+     - 0
+     - +0.085, +0.076, +0.083, +0.075, +0.081, +0.091, +0.083, +0.091
+     -
+     - 0
+     - as t32-a
 
 From t20-v9 on, runs reach detailed routing, and DRC is the count of the detailed router's violations. For t20-w
 to t20-y and for t21-a, t21-e, t21-r, t22-e, t22-r, t23-a, t23-e, t23-r, t24-a and t24-e, WNS, hold and area are
@@ -1033,6 +1043,8 @@ Records
   (run t32-b).
 - ``t33-r.rst``: the release rebuild of release 1.10 at its release commit, in one ``make signoff`` with exit 0, eight
   SIGNOFF PASS, the context figures with the guard band of 40 ps at both grades, and the mutants and bench times.
+- ``t34-r.rst``: the read port's bench case for a read beside one telltale's fetches and ``make lane-mutants``, the
+  rebuild at commit a257f3a in one ``make signoff`` with exit 0, eight SIGNOFF PASS, and the mutants and bench times.
 
 ``signoff.csv`` holds the sign-off figures that the record check compares against. It is written by the sign-off
 command with ``--record`` and is not edited by hand. Its rows come from run t32-a.

@@ -45,7 +45,13 @@ grades included:
     SIGNOFF PASS hawkmoth_fix_100: 32 passed; not applicable: levels, faults
     SIGNOFF PASS hawkmoth_eco_fix_100: 32 passed; not applicable: levels, faults
 
-Commits after 958753d change documents and run records alone. Earlier releases are described in the Hawkmoth-TTV release notes.
+Commit a257f3a adds one case to the testbench's run `frames` and the rule `make lane-mutants`, and changes no RTL,
+constraint or layout script: a template read that meets a fetch of one telltale of its memory alone must be answered
+with its word, on every memory, and a read port that takes such a read together with that fetch fails the case at
+both grades. Run t34-r ran `make signoff` once, uninterrupted, from a clean
+checkout of commit a257f3a on a machine with no earlier build. It took 163 minutes, ended with exit 0 and gave the same
+eight SIGNOFF PASS lines, and the 150 figures of the sign-off record came out equal. Later commits change documents and
+run records alone. Earlier releases are described in the Hawkmoth-TTV release notes.
 
 ## Targets and results
 
@@ -63,7 +69,7 @@ revisions 0x01, 0x02, 0x03 and 0x04 at 88.8 MHz, then at 100 MHz.
 | static IR drop, within 3% [1] | 0.090% | 0.102% | t33-r |
 | pixels per 1,000 clocks, strobe latency | 1,000, 4 clocks | 1,000, 4 clocks | t33-r |
 | lines and branches covered, at least 90% | 99.7%, 97.9% | 99.7%, 97.9% | t33-r |
-| mutants caught, at least 85% and 70% in control | 29/30, 19/20 (0x03 and 0x04: 29/30, 20/20) | the same | t33-r |
+| mutants caught, at least 85% and 70% in control | 29/30, 19/20 (0x04: 29/30, 20/20) | the same | t34-r |
 | about 36,000 cells (at synthesis) | 33,258, 33,490, 33,222, 33,498 | the same | t33-r |
 | utilization 46% at the RTL freeze; floorplan's cells now, spare bank at most one point | 47.22%, 0.75 points | 47.22%, 0.79 points | t32-a |
 | cells added or moved by an ECO, at most 300, on its own start | 0x02: 0, 0x03: 42, 0x04: 0 | 0x02: 0, 0x03: 38, 0x04: 0 | t33-r |
@@ -76,7 +82,8 @@ revisions 0x01, 0x02, 0x03 and 0x04 at 88.8 MHz, then at 100 MHz.
 | models against flat timing, worst optimism at most 10 ps [2] | 2.1 ps | 2.2 ps | t33-r |
 | models against flat timing, worst pessimism, traced where over 50 ps | 42.3 ps | 42.4 ps | t33-r |
 | parent layout: pins routed, strap pins reached, violations | 283, 122, 0 | 283, 122, 0 | t33-r |
-| each revision's bench, 71 runs | pass | pass | t33-r |
+| each revision's bench, 71 runs | pass | pass | t34-r |
+| read port's hand mutants caught by run `frames` at both grades' periods (`make lane-mutants`) | 1 of 1 | the same RTL | t34-r |
 | template read port: no fetch lost outside the interface's list, longest read wait | none, 9 cycles (`make lane-port-search`) | the same RTL | t32-a |
 | register port answers exactly once across a `prst_n` fall, 10 ps steps | 1,200 of 1,200 steps | the same RTL | CI on 2c776b8 |
 
@@ -93,13 +100,17 @@ Closed in release 1.10:
 - The specification and interface give the read's wait of nine cycles, the answer bound of 6 `rclk` and 43 `pclk` cycles and the busy run of four cycles that lines of 18 pixels give, where they had said three.
 - The global-route rule judges the guides that detailed routing gets, after the reroute of the stage's repairs (tools notes).
 
+Closed after release 1.10:
+
+- A template read that meets a fetch of one telltale of its memory alone is tested. Run `frames` reads a word of each memory while only its even telltale fetches, in every cycle of the read port; the read must be answered with its word within the bound and the next frame's count must stand. A read port that takes the read together with the fetch of its cycle (in `hm_template_lane`, `request_any` without `fetch_request[0]`) never answers it, and `make lane-mutants`, in CI and in `make signoff`, sees run `frames` fail on it at both grades' periods. With the testbench of commit 1ffd353 that fault passes and the rule fails (run t34-r).
+
 Open:
 
 - The mends of releases 1.9 and 1.10 add about 11,500 um² of cells inside the outline fixed at the RTL freeze, so the floorplan's cells fill 47.22% of the free area at both grades instead of 46%, and the spare bank is held to one point of its own (0.75 and 0.79 points, run t32-a).
 - The first global route of both grades ends its passes with gcell edges short of tracks (180 at 88.8 MHz and 60 at 100 MHz), in the vertical channels beside the lane strips. The reroute after the stage's repairs clears them and detailed routing leaves no violation, but those channels have no room left for more lane logic (run t32-a).
 - A template read waits up to nine `pclk` cycles, against four in release 1.9, so the interface's bound of 40 `rclk` cycles now holds down to a pixel clock of 63.2 MHz instead of 55.9 MHz.
 - `make lane-port-search` models the read port; the model was compared with the RTL cycle by cycle only in a harness outside the tree (1,800 random runs, no mismatch, run t32-a). The bench's case of three fetches in two cycles and its case of two 33-pixel lines pass on release 1.9 as well; they hold the port's order, not a fault of release 1.9. The bench's counts in frames of one-pixel lines with a read rest on the specification's order of the port, which the interface leaves open.
-- Sign-off's bench on the RTL took 29.3 to 48.5 s across the eight configurations, over sign-off's guidance of 40 s in 0x03 at both grades (48.5 s at 88.8 MHz and 42.5 s at 100 MHz), on a machine that ran both grades side by side (run t33-r).
+- Sign-off's bench on the RTL takes 41 to 70 s across the eight configurations on an idle machine, over sign-off's guidance of 40 s in all of them; the build and compilation before the first run take 33 to 58 s of it, and run `frames` 4 s (run t34-r, after the rebuild). In run t33-r, on another machine, it took 29.3 to 48.5 s.
 - Counted against 0x01, 0x04's change is 0x03's 43 cells and 265 spares, 308 at 88.8 MHz and 297 at 100 MHz. Each ECO keeps the limit of 300 on its own start, which is how the specification counts it (design review row U2).
 - The clock slew at the typical corner is 149.0 ps at 88.8 MHz, 1 ps inside its limit of 150 ps, against 131.1 ps in release 1.9 (runs t33-r and t31-r).
 - The worst path of the scan shift mode at 88.8 MHz is the budget of `prst_n` to the origin clock gate of lane 7, which keeps +1.380 ns after a chain of buffers across the die (run t33-r).
@@ -107,7 +118,7 @@ Open:
 - The 88.8 MHz base keeps +0.815 ns and the 100 MHz base +0.737 ns of setup, with each grade's repair margin of 0.1 and 0.4 ns, and neither grade was laid out without that margin.
 - The reset sweep times the register port alone, with cell delays and no wires, not the routed netlist.
 - The reference model has no template reads, so the bench's read cases make the pixels that a read may take don't-care.
-- Mutants that survive sign-off's check: `return_out_valid` without its reset, in every configuration, which clears on the first `pclk` edge of any reset of the specification's length; in the control draw of 0x01 a memory's read gate without its opening during reset (`hm_sram`), and in that of 0x02 `read_fetch_held` without its reset. 0x03 and 0x04 lose no control mutant. No case was written for these in this release (run t33-r).
+- Mutants that survive sign-off's check: `return_out_valid` without its reset, in every configuration, which clears on the first `pclk` edge of any reset of the specification's length; in the control draw of 0x01 a memory's read gate without its opening during reset (`hm_sram`), and in those of 0x02 and 0x03 `read_fetch_held` without its reset. 0x04 loses no control mutant. No case was written for these (run t34-r; in run t33-r 0x03 lost no control mutant, and the two runs' draws were not compared).
 - The metal-only fix on the first set of masks missed in three attempts at each grade and stays a listed miss in `signoff/pending` (run t29-b). An edge-rule revision with the fix needs mask set B.
 - The timing models carry a hold guard band of 40 ps on every input at both grades, which costs that much hold slack at the chip where a model is not optimistic. Without it the models of this release's layouts would be up to 36.4 ps (88.8 MHz) and 18.2 ps (100 MHz) more optimistic on hold than flat timing, against the limit of 10 ps (integration notes, Timing models; run t33-r).
 - The SPEF check times the functional mode and the final DEF, not the hand-off netlist, and its 5 ps would not catch the via resistances alone (3.2 ps). The via resistances are written out in the extraction script (run t30-c).
